@@ -819,9 +819,19 @@ package top_pkg;
         "detection":           test_detection();
         "false_flags":         test_false_flags();
         "memory_budget":       test_memory_budget();
-        default:               fail($sformatf("unknown test %s", name));
+        default: begin
+          bit found = 0;
+          run_judge_test(name, found);
+          if (!found) run_pins_test(name, found);
+          if (!found) run_full_test(name, found);
+          if (!found) fail($sformatf("unknown test %s", name));
+        end
       endcase
     endtask
+
+    `include "judge_tests.svh"
+    `include "pins_tests.svh"
+    `include "full_tests.svh"
   endclass
 
 endpackage

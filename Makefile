@@ -5,6 +5,7 @@ SEEDS   ?= $(SEED) 2 3 4
 DEVICE  := --85k --package CABGA381 --speed 8
 PLACER  ?= static
 ROUTER  ?= router2
+FLOORPLAN_UNITS ?= link judge engine log stats
 
 PACKAGES := rtl/pkg/serenje_pkg.sv $(filter-out rtl/pkg/serenje_pkg.sv,$(sort $(shell find rtl -name '*_pkg.sv')))
 RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(shell find rtl -name '*.sv')))
@@ -42,8 +43,10 @@ pack: $(SYNTH)
 
 pnr: $(BUILD)/pnr/seed$(SEED)/routed.json
 $(BUILD)/pnr/seed%/routed.json: $(SYNTH) FORCE
-	flow/stage pnr-$* $@ -- $(SYNTH) $(LPF) -- \
+	flow/stage pnr-$* $@ -- $(SYNTH) $(LPF) flow/floorplan.py -- \
+	  env FLOORPLAN_UNITS="$(FLOORPLAN_UNITS)" \
 	  nextpnr-ecp5 $(DEVICE) --json $(SYNTH) --lpf $(LPF) --seed $* --placer $(PLACER) --router $(ROUTER) \
+	    --pre-place flow/floorplan.py \
 	    --write $@ --textcfg $(BUILD)/pnr/seed$*/routed.config \
 	    --report $(BUILD)/pnr/seed$*/report.json --detailed-timing-report \
 	    --placed-svg $(BUILD)/pnr/seed$*/placed.svg -l $(BUILD)/pnr/seed$*/nextpnr.log

@@ -30,10 +30,10 @@ COLOURS = {
 # Boxes (x0, y0, x1, y1, inclusive) of the planned floorplan. The placement report measures
 # against them, and nextpnr applies them when this file is given to --pre-place.
 REGIONS = collections.OrderedDict([
-    ("port[0]", (1, 1, 41, 46)),
-    ("port[1]", (1, 47, 41, 93)),
-    ("port[2]", (84, 1, 124, 46)),
-    ("port[3]", (84, 47, 124, 93)),
+    ("port[0]", (1, 1, 62, 46)),
+    ("port[1]", (1, 47, 62, 93)),
+    ("port[2]", (63, 1, 124, 46)),
+    ("port[3]", (63, 47, 124, 93)),
     ("top", (42, 1, 83, 31)),
 ])
 TOP_UNITS = ("memory", "host", "merge", "registers", "flash")
@@ -169,6 +169,9 @@ def constrain(context, units):
             counts[region] += 1
     for region, count in sorted(counts.items()):
         print("floorplan: %d cells constrained to %s %s" % (count, region, REGIONS[region]))
+    empty = [region for region in REGIONS if region.startswith("port") and not counts[region]]
+    if units and empty:
+        raise RuntimeError("floorplan: no cell of %s matched for %s" % (" ".join(units), " ".join(empty)))
 
 
 def write_png(path, width, height, pixels):
@@ -240,9 +243,9 @@ def main():
     print("picture %s (%d bytes)" % (picture, os.path.getsize(picture)))
 
 
-# Inside nextpnr the context is a global and there are no arguments. Only the receive ports and the
-# scoreboards are boxed, because they are the parts that close timing hardest.
+# Inside nextpnr the context is a global and there are no arguments. The units to box come from
+# FLOORPLAN_UNITS, which the Makefile sets to every per-port unit.
 if "ctx" in globals():
-    constrain(ctx, os.environ.get("FLOORPLAN_UNITS", "link judge").split())
+    constrain(ctx, os.environ.get("FLOORPLAN_UNITS", "link judge engine log stats").split())
 elif __name__ == "__main__":
     main()

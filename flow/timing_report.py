@@ -52,6 +52,11 @@ def summarize(folder):
     for pattern, _ in TARGETS:
         if pattern not in seen:
             problems.append("no clock matching %s reported" % pattern)
+    # nextpnr prints a hold count only when it is not zero, so the count is trusted only where the
+    # final timing analysis after routing is in the log
+    routed = log.rfind("Running router2")
+    if routed < 0 or log.find("Critical path report for clock", routed) < 0:
+        problems.append("no timing analysis after routing in %s" % log_path)
     hold = re.findall(r"(\d+) Hold/min time violations", log)
     hold_count = int(hold[-1]) if hold else 0
     if hold_count:

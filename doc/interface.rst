@@ -350,7 +350,8 @@ Where requests meet
        normally.
    * - two frames carry different pieces of one read
      - Pieces must arrive in offset order. A piece ahead of its turn gives GAP_OVERRUN and retires the
-       request. A piece already received gives DUPLICATE.
+       request, and the pieces after it up to the one that ends the request give no record. A piece
+       already received gives DUPLICATE.
    * - a completion and the sweep reach one entry in the same cycle
      - Completions go first. Both orders give the same records, TIMEOUT and LATE for a late piece and
        nothing extra for an on-time one.

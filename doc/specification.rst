@@ -760,8 +760,8 @@ rows are used, and the field upgrade needs no other RAM sizes.
      - 32
      - core cycle of issue
    * - error
-     - 2
-     - none, bad status, timeout or gap, retrain
+     - 3
+     - none, bad status, timeout, gap, retrain
    * - repair_attempt
      - 2
      - 0 for a script request, 1 to 3 for a repair
@@ -769,8 +769,8 @@ rows are used, and the field upgrade needs no other RAM sizes.
      - 1
      - an ORDER record has been given for this request
    * - **total**
-     - **141**
-     - 3 bits spare
+     - **142**
+     - 2 bits spare
 
 Tag life cycle
 --------------
@@ -797,8 +797,10 @@ Tag life cycle
 
 An entry keeps its last state and generation until its tag is issued again. A late copy that arrives
 after the tag has left quarantine, but before it is reused, therefore still finds QUARANTINED and is
-reported as LATE. The entry remembers why it was retired, and only an entry retired by timeout gives
-LATE. A copy that finds an entry retired by a gap, an overrun or a bad status is a DUPLICATE.
+reported as LATE. The entry remembers why it was retired in its error field. Only an entry retired by
+timeout gives LATE, an entry retired by a gap or an overrun takes the rest of its request's pieces
+without a record (see `Requests retired for a gap`_), and a copy that finds an entry retired by a bad
+status is a DUPLICATE.
 
 Operations and the pipeline
 ---------------------------
@@ -896,7 +898,8 @@ decides, and gives one record, except the TIMEOUT and LATE pair.
      - DUPLICATE
    * - 4
      - entry QUARANTINED
-     - LATE (secondary) when it was retired by timeout, DUPLICATE otherwise
+     - LATE (secondary) when it was retired by timeout. For a gap, no record when the offset is at or
+       above received, DUPLICATE otherwise. For a bad status or a retrain, DUPLICATE.
    * - 5
      - entry LIVE and now >= issue_time + TIMEOUT
      - TIMEOUT (primary, time stamp = deadline) and LATE (secondary). The request is retired with an
@@ -907,7 +910,7 @@ decides, and gives one record, except the TIMEOUT and LATE pair.
    * - 7
      - offset below received (DUPLICATE), or offset above received, piece beyond the request, wrong last
        flag, or a write acknowledgement other than offset 0, length 0 and last set (GAP_OVERRUN)
-     - DUPLICATE, or GAP_OVERRUN with the request retired with an error and quarantined
+     - DUPLICATE, or GAP_OVERRUN with the request retired for a gap and quarantined
    * - 8
      - status not OKAY
      - BAD_STATUS once per request, data not compared. The request retires with an error when its last
@@ -924,6 +927,40 @@ and ends its request retires it, frees the tag, sends the latency to the statist
 the trace sample. A request that finishes with an ORDER or MISCOMPARE also frees its tag without
 quarantine, and its latency is counted, but it is not a trace candidate. A later piece of a request
 that has had BAD_STATUS is checked in steps 1 to 7 and 9 and not compared.
+
+Requests retired for a gap
+--------------------------
+
+A request retired by GAP_OVERRUN keeps its received count and length. The pieces of the request that
+are still on the link arrive after it, and they give no record, so that one lost or misplaced piece
+gives exactly one GAP_OVERRUN. A piece ends the request when it is a write acknowledgement, or a read
+piece with the last flag set whose last word is at or beyond the request's last word. The piece that
+ends the request, whether it is the one that gave GAP_OVERRUN or a later one, sets received to 16.
+
+.. list-table:: Pieces that find an entry retired for a gap (same epoch and generation)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Piece
+     - Outcome
+   * - offset at or above received, does not end the request
+     - no record, entry unchanged
+   * - offset at or above received, ends the request
+     - no record, received set to 16
+   * - offset below received
+     - DUPLICATE
+   * - any piece after the one that ended the request
+     - DUPLICATE, because received is 16
+
+Absorbed pieces are not compared, take no order check and give no latency. The entry stays in this state
+when its tag leaves quarantine, and a remaining piece that arrives between the release and the next
+issue of the tag is still absorbed. Once the tag is issued again, a piece of the old request carries the
+old generation and gives DUPLICATE at step 3. A lost piece that arrives after the piece that ended its
+request also gives DUPLICATE, which is a second primary record for one fault.
+
+For example, a 64-byte read returned in four pieces at offsets 0, 4, 8 and 12 with the piece at 4 lost
+gives GAP_OVERRUN at offset 8 (received stays 4) and no record at offset 12, which ends the request. A
+copy of the piece at 0 that arrives later gives DUPLICATE.
 
 Record classes
 --------------
@@ -1087,8 +1124,7 @@ Quarantine
 ----------
 
 A tag retired with an error is held out of the free list until at least QUARANTINE cycles after its
-deadline for a timeout, after the retrain for a retrain, and after the retirement for a gap or a bad
-status. The quarantine FIFO holds ``{tag, generation, release time, repair flag}`` for up to 256 tags,
+deadline for a timeout, a gap or a bad status, and after the retrain for a retrain. The quarantine FIFO holds ``{tag, generation, release time, repair flag}`` for up to 256 tags,
 and its head is released when the current time reaches its release time. Because the sweep retires
 entries out of deadline order, a tag can be held up to one sweep period (27.3 us) longer. Tags that
 finish cleanly go straight to the tail of the free list, which holds ``{tag, next generation}`` for up

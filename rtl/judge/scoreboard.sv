@@ -70,6 +70,15 @@ module scoreboard
     ENTRY_FREE        = 2'd3
   } entry_state_t;
 
+  // why an entry left LIVE with an error, or a bad status still LIVE
+  typedef enum logic [2:0] {
+    ERROR_NONE       = 3'd0,
+    ERROR_BAD_STATUS = 3'd1,
+    ERROR_TIMEOUT    = 3'd2,
+    ERROR_GAP        = 3'd3,
+    ERROR_RETRAIN    = 3'd4
+  } error_t;
+
   typedef struct packed {
     entry_state_t        state;
     gen_t                gen;
@@ -78,10 +87,8 @@ module scoreboard
     epoch_t              epoch;
     logic [3:0]          length;
     logic [4:0]          received;
-    logic                failed;
+    error_t              error;
     logic                flagged;
-    logic                timed_out;
-    logic                retrained;
     logic [1:0]          attempt;
     logic [SEQ_BITS-1:0] seq;
     logic [31:0]         address;
@@ -401,6 +408,7 @@ module scoreboard
   id_t                   highest_pending_id;
   op_t                   highest_pending_op;
   logic                  shape_bad_c;
+  logic                  closes_c;
   logic [1:0]            offset_ram_c;
   logic [1:0]            offset_e_c;
   logic [1:0]            offset_f_c;
@@ -536,6 +544,7 @@ module scoreboard
       shape_bad_c <= header_b.length != '0 || header_b.offset != '0 || !header_b.last;
     else
       shape_bad_c <= stage_b.piece_end > {1'b0, length_b} || header_b.last != (stage_b.piece_end == {1'b0, length_b});
+    closes_c <= request_op_b == OP_WRITE || (header_b.last && stage_b.piece_end >= {1'b0, length_b});
   end
 
   always_ff @(posedge clock) begin
@@ -666,23 +675,32 @@ module scoreboard
           slot[0].record_class = CLASS_MALFORMED;
         end else if (header.epoch != epoch) begin
           slot[0].record_class = CLASS_STALE_EPOCH;
-          slot[0].primary = !(entry.state == ENTRY_QUARANTINED && entry.retrained && gen_same &&
+          slot[0].primary = !(entry.state == ENTRY_QUARANTINED && entry.error == ERROR_RETRAIN && gen_same &&
                               entry.epoch == header.epoch);
         end else if (entry.state == ENTRY_NEVER) begin
           slot[0].record_class = CLASS_UNEXPECTED_TAG;
-        end else if (!gen_same || entry.state == ENTRY_FREE ||
-                     (entry.state == ENTRY_QUARANTINED && !entry.timed_out)) begin
-          // a copy landing on a request retired for a gap or a bad status is a duplicate
+        end else if (!gen_same || entry.state == ENTRY_FREE) begin
           slot[0].record_class = CLASS_DUPLICATE;
-        end else if (entry.state == ENTRY_QUARANTINED) begin
+        end else if (entry.state == ENTRY_QUARANTINED && entry.error == ERROR_TIMEOUT) begin
           slot[0].record_class = CLASS_LATE;
           slot[0].primary = 1'b0;
+        end else if (entry.state == ENTRY_QUARANTINED) begin
+          // A request retired for a gap takes the rest of its pieces silently,
+          // up to the one that ends it, which sets received to 16 so that any
+          // later copy is a duplicate.
+          if (entry.error == ERROR_GAP && !offset_order[1]) begin
+            slot[0].valid = 1'b0;
+            if (closes_c) begin
+              write = 1'b1;
+              next_entry.received = 5'd16;
+            end
+          end
         end else if (late) begin
           slot[0].record_class = CLASS_TIMEOUT;
           slot[1].valid = 1'b1;
           slot[1].record_class = CLASS_LATE;
           slot[1].primary = 1'b0;
-          next_entry.timed_out = 1'b1;
+          next_entry.error = ERROR_TIMEOUT;
           retire = 1'b1;
           retire_failed = 1'b1;
         end else if (op_differs_c) begin
@@ -691,6 +709,8 @@ module scoreboard
           slot[0].record_class = CLASS_DUPLICATE;
         end else if (offset_order[0] || shape_bad_c) begin
           slot[0].record_class = CLASS_GAP_OVERRUN;
+          next_entry.error = ERROR_GAP;
+          if (closes_c) next_entry.received = 5'd16;
           retire = 1'b1;
           retire_failed = 1'b1;
         end else begin
@@ -698,10 +718,10 @@ module scoreboard
           landed = 1'b1;
           write = 1'b1;
           next_entry.received = piece_end_c;
-          if (header.status != STATUS_OKAY && !entry.failed) begin
+          if (header.status != STATUS_OKAY && entry.error != ERROR_BAD_STATUS) begin
             slot[0].valid = 1'b1;
             slot[0].record_class = CLASS_BAD_STATUS;
-            next_entry.failed = 1'b1;
+            next_entry.error = ERROR_BAD_STATUS;
             if (header.last) begin
               retire = 1'b1;
               retire_failed = 1'b1;
@@ -714,12 +734,12 @@ module scoreboard
               next_entry.flagged = 1'b1;
               ordered = 1'b1;
             end
-            compare = entry.op == OP_READ && !entry.failed;
+            compare = entry.op == OP_READ && entry.error != ERROR_BAD_STATUS;
             if (header.last) begin
               retire = 1'b1;
-              retire_failed = entry.failed;
+              retire_failed = entry.error == ERROR_BAD_STATUS;
               finished = 1'b1;
-              trace_candidate = !entry.failed && !next_entry.flagged;
+              trace_candidate = entry.error != ERROR_BAD_STATUS && !next_entry.flagged;
             end
           end
         end
@@ -730,7 +750,7 @@ module scoreboard
           slot[0].valid = 1'b1;
           slot[0].record_class = CLASS_TIMEOUT;
           slot[0].primary = 1'b1;
-          next_entry.timed_out = 1'b1;
+          next_entry.error = ERROR_TIMEOUT;
           retire = 1'b1;
           retire_failed = 1'b1;
         end
@@ -745,10 +765,10 @@ module scoreboard
           retire_failed = 1'b1;
           if (late) begin
             slot[0].record_class = CLASS_TIMEOUT;
-            next_entry.timed_out = 1'b1;
+            next_entry.error = ERROR_TIMEOUT;
           end else begin
             slot[0].record_class = CLASS_RETRAIN;
-            next_entry.retrained = 1'b1;
+            next_entry.error = ERROR_RETRAIN;
             held_from_now = 1'b1;
           end
         end

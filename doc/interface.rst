@@ -352,6 +352,9 @@ Where requests meet
      - Pieces must arrive in offset order. A piece ahead of its turn gives GAP_OVERRUN and retires the
        request, and the pieces after it up to the one that ends the request give no record. A piece
        already received gives DUPLICATE.
+   * - a retrain flush and a deadline that passes during its walk
+     - The deadline is compared with the cycle of link_down. A request whose deadline had not passed
+       then gives RETRAIN, wherever the walk is.
    * - a completion and the sweep reach one entry in the same cycle
      - Completions go first. Both orders give the same records, TIMEOUT and LATE for a late piece and
        nothing extra for an on-time one.

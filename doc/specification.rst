@@ -838,9 +838,9 @@ operation per cycle.
      - judges one piece (see `Judging a piece`_) and passes its payload words to the compare stage
    * - retrain flush
      - after ``link_down_pulse``, walks all 256 entries and retires each LIVE one with a RETRAIN
-       record, or with a TIMEOUT record stamped with the deadline when the entry is already past it.
-       ``table_ready`` stays high, because the flush takes 256 cycles (3.4 us) and the link cannot be
-       up again in less than the 18 us of the eye scan.
+       record, or with a TIMEOUT record stamped with the deadline when the deadline is at or before
+       the cycle of ``link_down_pulse``. ``table_ready`` stays high, because the flush takes 256
+       cycles (3.4 us) and the link cannot be up again in less than the 18 us of the eye scan.
    * - issue
      - writes a new LIVE entry for the offered tag
    * - quarantine release
@@ -1102,6 +1102,10 @@ on where the sweep is.
 * A piece that finds the entry QUARANTINED with its generation gives one LATE record.
 * The sweep retires each LIVE entry at or past its deadline with a TIMEOUT record stamped with the
   deadline.
+* From ``link_down_pulse`` to the end of the retrain flush, the sweep, the flush and completion pieces
+  compare deadlines with the cycle of ``link_down_pulse``, which the scoreboard latches, instead of
+  the current cycle. An entry that is LIVE at link_down therefore gives TIMEOUT when its deadline had
+  passed by then and RETRAIN otherwise, wherever the flush walk is.
 
 Late pieces are not compared and take no order check. One late completion always gives TIMEOUT and
 LATE, and a dropped completion gives TIMEOUT only.

@@ -126,6 +126,7 @@ module scoreboard
     logic [31:0] address;
     logic [31:0] seed;
     time_t       now;
+    logic        frozen;
   } operation_t;
 
   typedef struct packed {
@@ -263,6 +264,7 @@ module scoreboard
   operation_t          stage_c;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                flushing;
+  time_t               down_time;
   tag_t                flush_pointer;
   tag_t                sweep_pointer;
   logic [2:0]          sweep_wait;
@@ -303,6 +305,7 @@ module scoreboard
     select = '0;
     select.kind = KIND_NONE;
     select.now = now;
+    select.frozen = flushing;
     free_pop = 1'b0;
     held_pop = 1'b0;
     if (!table_ready) begin
@@ -364,6 +367,7 @@ module scoreboard
         flush_pointer <= '0;
       end
     end
+    if (link_down_pulse) down_time <= now;
   end
 
   // stage B, registered table read
@@ -447,7 +451,9 @@ module scoreboard
   // is still in flight. A piece could only be late against such an issue
   // with a timeout below four cycles, which is not supported.
   assign read_b = entry_t'(table_read);
-  assign past_b = stage_b.now - read_b.deadline;
+  // Deadlines are held against the time of link_down for the whole flush,
+  // so the verdict of each entry does not depend on where the walk is.
+  assign past_b = (stage_b.frozen ? down_time : stage_b.now) - read_b.deadline;
   assign issue_c_b = stage_c.kind == KIND_ISSUE && stage_c.tag == stage_b.tag;
   assign issue_d_b = stage_d_write && stage_d_issue && stage_d_tag == stage_b.tag;
   assign issue_e_b = stage_e_write && stage_e_issue && stage_e_tag == stage_b.tag;

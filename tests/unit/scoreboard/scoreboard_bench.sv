@@ -499,6 +499,7 @@ module scoreboard_bench;
   //   complete NAME [offset=N] [words=N] [last=0|1] [gen=N] [epoch=N] [status=N] [op=read|write] [corrupt=1]
   //   unexpected tag=N gen=N
   //   wait N | deadline NAME N | retrain | drop_repairs N | expect CLASS N
+  //   advance N (N clean one-word reads, which move the free list on by N tags)
   typedef struct {
     string        name;
     tag_t         tag;
@@ -600,6 +601,12 @@ module scoreboard_bench;
           while (cycle_now() < target) @(posedge clock);
         end
         "retrain": retrain();
+        "advance":
+          for (int i = 0; i < name.atoi(); i++) begin
+            issue(OP_READ, '0, 0, 32'h0010_0000, 32'h0, 0, tag);
+            piece_payload(tag, 0, 1, payload);
+            send_now(piece_header(tag, 0, 1, 1), payload);
+          end
         "drop_repairs": repair_drops = name.atoi();
         "expect": expected_counts[name] = second.atoi();
         default: begin

@@ -124,7 +124,8 @@ within the 7.8 us that 8,192 rows in 64 ms need) and masks all four byte lanes t
 ``sdram_dqm``. After power-on and after each memory reset it waits 200 us with ``sdram_dqm`` high,
 precharges all banks, gives eight auto-refresh commands and loads the mode register (CAS latency 3,
 burst length 1). It then writes a known pattern to one word, reads it back to measure its read latency,
-and restores the word.
+and restores the word. After a memory reset the first command is a precharge of all banks, at least
+tWR after the last write, and a refresh follows every 1,000 cycles through the wait.
 
 .. list-table:: SDRAM figures (assumed, typical of 512 Mb x32 PC133 parts)
    :header-rows: 1

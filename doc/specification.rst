@@ -1671,7 +1671,9 @@ core decides when to reset it.
        ``table_ready``
    * - mem
      - power-on, PLL_L lock loss, memory reset bit (16 core cycles)
-     - controller, arbiter, refresh timer and mem-side client FIFOs, then the SDRAM is initialised again
+     - controller, arbiter, refresh timer and mem-side client FIFOs. The first SDRAM command is a
+       precharge of all banks, 3 cycles after the reset (tWR), then a refresh every 1,000 cycles through
+       the 200 us wait, then the SDRAM is initialised again
      - ``mem_ready`` falls and all unfinished commands are void
      - fetch resends its command, the log counts voided records in REG_LOG_DROPPED and the host
        DMA reports an error. Client FIFOs refuse writes until ``mem_ready``.
@@ -1726,12 +1728,15 @@ its time limit (interface manual, section "Host packets").
 Memory reset
 ------------
 
-Bit 1 of REG_CONTROL resets the mem and mem_capture domains for 16 core cycles. The controller then
-runs the same sequence as at power-on: a 200 us wait, precharge of all banks, eight auto-refresh
-commands and the mode register. It then measures its read latency with a pattern that it writes to one
-word and restores afterwards. After the first initialisation the controller keeps issuing a refresh
-every 1,000 cycles through the wait, because the SDRAM may fall at most eight refreshes (70.3 us)
-behind, so the contents are kept.
+Bit 1 of REG_CONTROL resets the mem and mem_capture domains for 16 core cycles. The reset can cut off
+the controller with rows open in every bank and a write just issued. Once the reset ends, the
+controller waits 3 cycles for the write recovery time and precharges all banks as its first command.
+It then issues a refresh every 1,000 cycles through the 200 us wait, because the SDRAM may fall at most
+eight refreshes (70.3 us) behind, and an auto refresh must never reach an open bank. After the wait it
+runs the power-on sequence (precharge of all banks, eight auto-refresh commands and the mode register)
+and measures its read latency with a pattern that it writes to one word and restores afterwards. The
+contents of every other word are kept. At power-on no bank is open and no refresh is issued during the
+wait.
 
 Each client retires a command only on the controller's ``done``, and when ``mem_ready`` falls every
 unfinished command is void. The fetch client sends its command again. The log merge counts each voided

@@ -453,16 +453,18 @@ module sdram_controller #(
     case (state)
       // after a memory reset the wait would leave the device without refresh
       // for 200 us, far past the eight refreshes it may fall behind. its
-      // banks are therefore closed and the usual refresh goes on, stopping
-      // short of the end of the wait to keep tRFC before the start-up refreshes.
+      // banks may still be open, so all are precharged first, and the usual
+      // refresh goes on, stopping short of the end of the wait to keep tRFC
+      // before the start-up refreshes. the precharge waits out tWR because a
+      // write may have reached the pins in the cycle before the reset.
       POWER_UP: begin
         if (waited && stream_primed) begin
           state <= INIT_PRECHARGE;
-        end else if (mode_loaded && !banks_closed) begin
+        end else if (mode_loaded && !banks_closed && wait_count <= 15'(INIT_CYCLES - T_WR)) begin
           command          = COMMAND_PRECHARGE;
           init_address[10] <= 1'b1;
           banks_closed     <= 1'b1;
-        end else if (mode_loaded && refresh_timer == '0 && wait_count > 15'(2 * T_RFC)) begin
+        end else if (mode_loaded && banks_closed && refresh_timer == '0 && wait_count > 15'(2 * T_RFC)) begin
           command = COMMAND_REFRESH;
         end
       end

@@ -7,7 +7,7 @@ mkdir -p $out
 verilator --lint-only -Wall --timescale 1ns/1ps sim/ecp5/models.vlt rtl/cdc/*.sv sim/ecp5/ODDRX1F.sv rtl/memory/*.sv rtl/host/clock_monitor.sv \
   --top-module memory_system || exit 1
 
-verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j ${JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_memory -Mdir $out/obj \
   rtl/cdc/*.sv sim/ecp5/ODDRX1F.sv rtl/memory/*.sv rtl/host/clock_monitor.sv \
   tests/unit/memory_dev/dev_sdram.sv tests/unit/memory_dev/dev_client.sv \

@@ -206,6 +206,24 @@ module tb_memory #(
   // bench
   int failures = 0;
 
+  // the first command after a memory reset must close every bank
+  bit awaiting_first = 0;
+  int open_at_reset = 0;
+
+  always @(posedge sdram_clock) begin
+    if (awaiting_first && sdram_cke && !sdram_cs_n && {sdram_ras_n, sdram_cas_n, sdram_we_n} != 3'b111) begin
+      awaiting_first = 0;
+      if ({sdram_ras_n, sdram_cas_n, sdram_we_n} == 3'b010 && sdram_address[10]) begin
+        $display("%t first command after the reset is a precharge of all banks, %0d were open",
+                 $realtime, open_at_reset);
+      end else begin
+        failures++;
+        $display("FAIL first command after the reset is %b, not a precharge of all banks",
+                 {sdram_ras_n, sdram_cas_n, sdram_we_n});
+      end
+    end
+  end
+
   task automatic report_rates(string label, realtime span, logic [5:0][31:0] start);
     for (int c = 0; c < 6; c++) begin
       real rate;
@@ -267,11 +285,19 @@ module tb_memory #(
     $display("rates under full load:");
     report_rates("load", $realtime - started, start);
 
-    // memory reset in mid-traffic
+    // memory reset in mid-traffic, with rows open in at least two banks
+    wait ($countones(memory.bank_open) >= 2);
     $display("%t memory reset", $realtime);
     @(posedge mem_clock);
     mem_reset_source = 1;
-    #30ns;
+    repeat (2) @(posedge mem_clock);
+    open_at_reset = $countones(memory.bank_open);
+    if (open_at_reset < 2) begin
+      failures++;
+      $display("FAIL only %0d banks open at the reset", open_at_reset);
+    end
+    awaiting_first = 1;
+    #15ns;
     mem_reset_source = 0;
     wait (!mem_ready);
     $display("%t mem_ready fell", $realtime);
@@ -320,6 +346,10 @@ module tb_memory #(
     end
     if (!LOG_ONLY && checked_total() < 1000) failures++;
     if (mem_status[2:1] != 0) failures++;
+    if (awaiting_first) begin
+      failures++;
+      $display("FAIL no command after the memory reset");
+    end
     if (failures == 0) $display("PASS");
     else $display("FAIL (%0d)", failures);
     $finish;

@@ -1176,7 +1176,8 @@ Ring, trace and trigger
 The log merge writes the records of all four ports into one ring of 2^21 records (32 MB) at SDRAM word
 ``0x80_0000``. Record i of the ring is at word ``0x80_0000 + 4i``. The ring pointer and wrap count live
 in the core-domain log merge, which sends an address with each write, and are cleared only at power-on
-and by a log clear. The merge writes one to four consecutive records per SDRAM command. Records of one
+and by a log clear. The merge writes one record, or four consecutive records of one port, per SDRAM
+command (section "Cycle budget"). Records of one
 port appear in the ring in the order the scoreboard made them, and the interleaving between ports is
 free.
 
@@ -1270,12 +1271,81 @@ At minimum-size traffic on all four ports (4-byte reads, 22.2 M/s each):
   22.2 M/s x 32 bytes / 15 MB/s = 47.4, so 48 requests. Loops replayed from the window cost nothing.
 * Host traffic is at most 60 MB/s. A MEM_WRITE of 1,024 words carries 99.8% payload.
 
-The controller must also deliver the caps in clock cycles. At the caps, with each command paying a row
-change (6 cycles) and reads their CAS latency, the log needs 68.8 M cycles/s in 16-word commands, fetch
-31.9 M, host 23.4 M and refresh 1.3 M, 125 M of the 133 M cycles/s. This is why the merge writes up to
-four records per command and the log has two banks to itself. The ``memory_budget`` run measures the real
-figure.
+Cycle budget
+------------
 
+The caps are in bytes, but the controller also spends cycles on every command. A command of N words
+takes N + 2 cycles when its row is open, because a new command is taken only after the last one has
+left and its row is looked up in the next cycle. A row change adds 6 cycles, the precharge with tRP
+(3 cycles) and the activate with tRCD (3 cycles). After a write the precharge must also wait tWR
+(3 cycles) from the last word. The two turnaround cycles of the next command fall in that wait, so
+there are tWR + tRP + tRCD = 9 cycles from the last word of a write to the first word of the next
+command in another row, and a command with a row change takes N + 8 cycles. A refresh every 1,000
+cycles costs at most 25 cycles, counting the precharge of all banks, tRFC and the four rows opened again
+afterwards.
+
+In the worst case every client runs at its cap and every command changes row.
+
+.. list-table:: Cycles at the caps with a row change on every command
+   :header-rows: 1
+   :widths: 26 14 14 16 14 16
+
+   * - Client
+     - Cap
+     - Command
+     - Commands/s
+     - Cycles each
+     - M cycles/s
+   * - host DMA
+     - 60 MB/s
+     - 16 words
+     - 0.94 M
+     - 24
+     - 22.5
+   * - descriptor fetch
+     - 4 x 15 MB/s
+     - 8 words
+     - 1.88 M
+     - 16
+     - 30.0
+   * - log merge, four records a command
+     - 200 MB/s
+     - 16 words
+     - 3.13 M
+     - 24
+     - 75.0
+   * - refresh
+     -
+     -
+     - 0.13 M
+     - 25
+     - 3.3
+   * - **total**
+     -
+     -
+     -
+     -
+     - **130.8 of 133.3**
+
+The caps are therefore met in cycles, with 2.5 M cycles/s to spare. With one record per command the log
+would need 12.5 M x 12 = 150 M cycles/s on its own. The other clients leave it 133.3 - 22.5 - 30.0 -
+3.3 = 77.5 M cycles/s, which carry 6.5 M single records/s (103 MB/s).
+
+The log merge therefore writes four consecutive records of one port in one 16-word command whenever
+that port's record FIFO holds at least five records, and a single record otherwise. A log that the
+controller cannot serve one record at a time backs up in the FIFOs and moves to four-record commands by
+itself, and what still does not fit is dropped and counted in the port's LOG_DROPPED. A four-record
+command never runs past the end of the ring, and after a trigger records go singly so that POST_COUNT
+is kept exactly. The log has banks 2 and 3 to itself, so in practice its rows change only once every 32
+commands or after a host access to the ring, and the real margin is larger.
+
+The host figure assumes 16-word commands. The host DMA splits each packet into 16-word commands, so
+only the last command of a packet is shorter. Packets of fewer than 16 words at the full host rate cost
+up to 9 cycles a word, and can take the log below its cap while they last. The records that do not fit
+are then dropped and counted.
+
+The memory unit bench checks this budget in its worst-case run, with every client at its cap and a row
+change on nearly every command, and fails when any client falls below 97% of its cap.
 
 Host interface
 ==============

@@ -17,6 +17,7 @@ module log_builder
 
   output logic         record_valid,
   output log_record_t  record,
+  output logic         record_many,
   input  logic         record_ready,
   input  logic         discard,
 
@@ -125,6 +126,7 @@ module log_builder
     .write_valid,
     .write_data,
     .full        (fifo_full),
+    .many        (record_many),
     .read_valid  (record_valid),
     .read_data   (record),
     .read_ready  (record_ready)

@@ -7,6 +7,7 @@ module log_merge
   input  time_t        now,
 
   input  logic [3:0]   record_valid,
+  input  logic [3:0]   record_many,
   input  log_record_t  records [4],
   output logic [3:0]   record_ready,
   input  logic [3:0]   trigger,
@@ -43,23 +44,32 @@ module log_merge
   input  logic         mem_ready
 );
 
-  localparam int RING_BITS = $clog2(LOG_RING_RECORDS);
-  localparam int MAX_IN_FLIGHT = 8;
+  localparam int RING_BITS     = $clog2(LOG_RING_RECORDS);
+  localparam int BATCH         = 4;
+  localparam int MAX_IN_FLIGHT = 16;
+  localparam int MAX_COMMANDS  = 4;
 
   localparam logic [31:0] MARK_RESET   = 32'd1;
   localparam logic [31:0] MARK_TRIGGER = 32'd2;
   localparam logic [31:0] MARK_CLEAR   = 32'd3;
 
   logic        trigger_mark_pending;
-  logic        mark_take;
-  logic        last_word;
-  logic        restart_now;
-
-  // reset and clear marks
   logic        reset_mark_pending;
   logic        clear_mark_pending;
   time_t       clear_mark_time;
+  logic        mark_take;
+  logic        record_take;
+  logic        restart_pending;
+  logic        restart_now;
 
+  // ring position, one bit wider than the ring so that a full lap shows
+  logic [RING_BITS:0]   issue_count;
+  logic [RING_BITS:0]   written_count;
+  logic [RING_BITS-1:0] issue_index;
+
+  assign issue_index = issue_count[RING_BITS-1:0];
+
+  // reset and clear marks
   always_ff @(posedge clock) begin
     if (mark_take && reset_mark_pending)
       reset_mark_pending <= 1'b0;
@@ -76,16 +86,15 @@ module log_merge
   end
 
   // trigger and freeze
-  time_t       trigger_time;
-  logic [3:0]  trigger_ports;
-  logic [1:0]  trigger_port;
+  time_t                trigger_time;
+  logic [3:0]           trigger_ports;
+  logic [1:0]           trigger_port;
   logic [RING_BITS-1:0] trigger_index;
-  logic [RING_BITS-1:0] issue_index;
-  logic        fire;
-  logic        restart_pending;
-  logic        counted_issue;
+  logic                 fire;
+  logic                 counted_take;
 
-  assign fire = trigger_arm && !triggered && ((|trigger) || trigger_request);
+  assign fire         = trigger_arm && !triggered && ((|trigger) || trigger_request);
+  assign counted_take = record_take && triggered && !trigger_mark_pending;
 
   always_ff @(posedge clock) begin
     if (fire) begin
@@ -101,7 +110,7 @@ module log_merge
       trigger_index        <= issue_index;
       if (post_count == '0)
         frozen <= 1'b1;
-    end else if (counted_issue) begin
+    end else if (counted_take) begin
       post_remaining <= post_remaining - 32'd1;
       if (post_remaining == 32'd1)
         frozen <= 1'b1;
@@ -118,29 +127,8 @@ module log_merge
     end
   end
 
-  // record selection, marks first, then ports in turn
-  log_record_t current;
-  logic        current_valid;
-  logic        current_mark;
-  logic [1:0]  turn;
-  logic [1:0]  chosen;
-  logic        any_record;
-  logic        accepting;
-  logic        discarding;
+  // marks
   log_record_t mark;
-
-  assign accepting  = (!current_valid || last_word) && !restart_pending && log_enable && !frozen;
-  assign discarding = !log_enable || frozen;
-  assign discard    = discarding;
-  assign mark_take  = accepting && (reset_mark_pending || trigger_mark_pending || clear_mark_pending);
-  assign any_record = |record_valid;
-
-  always_comb begin
-    chosen = turn;
-    for (int step = 3; step >= 0; step--)
-      if (record_valid[2'(turn + 2'(step))])
-        chosen = 2'(turn + 2'(step));
-  end
 
   always_comb begin
     mark = '0;
@@ -160,121 +148,185 @@ module log_merge
     end
   end
 
+  // batch selection
+  // a command carries one mark, one record, or four records of one port when
+  // that port has at least four waiting. a batch never runs past the end of
+  // the ring, and after a trigger records go singly so the post count is exact.
+  log_record_t current;
+  logic        current_valid;
+  logic [1:0]  word;
+  logic [1:0]  turn;
+  logic [1:0]  chosen;
+  logic [1:0]  batch_port;
+  logic [2:0]  batch_left;
+  logic        batch_fits;
+  logic        batch_four;
+  logic        idle;
+  logic        can_start;
+  logic        capture;
+  logic [4:0]  in_flight;
+  logic [2:0]  commands;
+
   always_comb begin
-    record_ready = '0;
-    if (discarding)
-      record_ready = record_valid;
-    else if (accepting && !mark_take && any_record)
-      record_ready[chosen] = 1'b1;
+    chosen = turn;
+    for (int step = 3; step >= 0; step--)
+      if (record_valid[2'(turn + 2'(step))])
+        chosen = 2'(turn + 2'(step));
   end
 
-  // ring write
-  typedef enum logic {
-    WRITE_IDLE,
-    WRITE_DATA
-  } write_state_t;
+  assign idle        = batch_left == '0 && !current_valid && record_ready == '0 && !mem_cmd_valid;
+  assign can_start   = idle && mem_ready && !restart_pending && log_enable && !frozen &&
+                       in_flight <= 5'(MAX_IN_FLIGHT - BATCH) && commands != 3'(MAX_COMMANDS);
+  assign mark_take   = can_start && (reset_mark_pending || trigger_mark_pending || clear_mark_pending);
+  assign record_take = can_start && !mark_take && record_valid != '0;
+  assign batch_fits  = !(&issue_index[RING_BITS-1:2]) || issue_index[1:0] == '0;
+  assign batch_four  = record_many[chosen] && batch_fits && !triggered;
+  assign capture     = (record_ready & record_valid) != '0 && !discard;
+  assign restart_now = restart_pending && in_flight == '0 && commands == '0 && idle;
 
-  write_state_t          write_state;
-  logic [1:0]            word;
-  logic [RING_BITS-1:0]  written_index;
-  logic [3:0]            in_flight;
-  logic                  command_accept;
-  logic                  memory_lost;
-  logic                  done_counted;
+  // record sizes of the commands awaiting done
+  logic [MAX_COMMANDS-1:0][1:0] sizes;
+  logic [1:0]                   size_head;
+  logic [1:0]                   size_tail;
+  logic [2:0]                   done_records;
+  logic                         done_counted;
 
-  assign mem_cmd_valid   = (write_state == WRITE_IDLE) && current_valid && mem_ready && !restart_pending
-                        && in_flight < 4'(MAX_IN_FLIGHT);
-  assign last_word       = mem_wdata_valid && mem_wdata_ready && word == 2'd3;
-  assign mem_cmd_write   = 1'b1;
-  assign mem_cmd_address = SDRAM_LOG_BASE + {1'b0, issue_index, 2'b00};
-  assign mem_cmd_length  = 4'd3;
-  assign mem_wdata_valid = (write_state == WRITE_DATA) && mem_ready;
-  assign mem_wdata       = current[32 * word +: 32];
-  assign command_accept  = mem_cmd_valid && mem_cmd_ready;
-  assign counted_issue   = command_accept && triggered && !current_mark && !trigger_mark_pending;
-  assign restart_now     = restart_pending && in_flight == '0 && write_state == WRITE_IDLE;
-  assign memory_lost     = !mem_ready && in_flight != '0;
-  assign done_counted    = mem_done && in_flight != '0;
+  assign done_counted = mem_done && commands != '0;
+  assign done_records = done_counted ? 3'(sizes[size_head]) + 3'd1 : 3'd0;
+
+  // command, capture and word stream
+  logic words_allowed;
+
+  assign mem_cmd_write = 1'b1;
+  assign words_allowed = (!mem_wdata_valid || mem_wdata_ready) && (!mem_cmd_valid || mem_cmd_ready);
 
   always_ff @(posedge clock) begin
-    if (last_word)
-      current_valid <= 1'b0;
-    if (mark_take) begin
-      current       <= mark;
-      current_valid <= 1'b1;
-      current_mark  <= 1'b1;
-    end else if (|record_ready && !discarding) begin
-      current       <= records[chosen];
-      current_valid <= 1'b1;
-      current_mark  <= 1'b0;
-      turn          <= chosen + 2'd1;
+    logic [RING_BITS:0] written_next;
+
+    if (mem_cmd_valid && mem_cmd_ready)
+      mem_cmd_valid <= 1'b0;
+    if (mem_wdata_valid && mem_wdata_ready)
+      mem_wdata_valid <= 1'b0;
+
+    // discard pops last one cycle, and only while no batch is being captured
+    discard      <= (!log_enable || frozen) && batch_left == '0;
+    record_ready <= '0;
+    if (discard && (!log_enable || frozen) && batch_left == '0)
+      record_ready <= record_valid & ~record_ready;
+
+    if (mark_take || record_take) begin
+      mem_cmd_valid   <= 1'b1;
+      mem_cmd_address <= SDRAM_LOG_BASE + {1'b0, issue_index, 2'b00};
+      sizes[size_tail] <= '0;
+      size_tail        <= size_tail + 1'b1;
     end
 
-    case (write_state)
-      WRITE_IDLE:
-        if (command_accept) begin
-          write_state <= WRITE_DATA;
-          word        <= '0;
-        end
-      WRITE_DATA:
-        if (mem_wdata_valid && mem_wdata_ready) begin
-          word <= word + 2'd1;
-          if (word == 2'd3)
-            write_state <= WRITE_IDLE;
-        end
-      default: write_state <= WRITE_IDLE;
-    endcase
+    if (mark_take) begin
+      current        <= mark;
+      current_valid  <= 1'b1;
+      word           <= '0;
+      mem_cmd_length <= 4'd3;
+      issue_count    <= issue_count + 1'b1;
+    end
 
-    if (command_accept)
-      issue_index <= issue_index + 1'b1;
-    in_flight <= in_flight + 4'(command_accept) - 4'(done_counted);
+    if (record_take) begin
+      record_ready[chosen] <= 1'b1;
+      batch_port           <= chosen;
+      turn                 <= chosen + 2'd1;
+      batch_left           <= batch_four ? 3'(BATCH) : 3'd1;
+      mem_cmd_length       <= batch_four ? 4'(4 * BATCH - 1) : 4'd3;
+      sizes[size_tail]     <= batch_four ? 2'(BATCH - 1) : 2'd0;
+      issue_count          <= issue_count + (batch_four ? (RING_BITS + 1)'(BATCH) : (RING_BITS + 1)'(1));
+    end
+
+    // the next record of a batch is asked for as the last word of the
+    // current one leaves, and its first word goes straight to the output.
+    if (capture) begin
+      batch_left <= batch_left - 1'b1;
+      if (words_allowed) begin
+        mem_wdata       <= records[batch_port][31:0];
+        mem_wdata_valid <= 1'b1;
+        word            <= 2'd1;
+      end else begin
+        word <= 2'd0;
+      end
+      current       <= records[batch_port];
+      current_valid <= 1'b1;
+    end else if (current_valid && words_allowed) begin
+      mem_wdata       <= current[32 * word +: 32];
+      mem_wdata_valid <= 1'b1;
+      word            <= word + 2'd1;
+      if (word == 2'd3) begin
+        current_valid <= 1'b0;
+        if (batch_left != '0)
+          record_ready[batch_port] <= 1'b1;
+      end
+    end
+    if (record_ready[batch_port] && !record_valid[batch_port] && batch_left != '0 && !discard)
+      record_ready[batch_port] <= 1'b1;
+
+    // confirmation
+    written_next = written_count + (RING_BITS + 1)'(done_records);
     if (done_counted) begin
-      written_index <= written_index + 1'b1;
-      if (&written_index)
+      size_head     <= size_head + 1'b1;
+      written_count <= written_next;
+      if (written_next[RING_BITS] != written_count[RING_BITS])
         log_wraps <= log_wraps + 32'd1;
     end
-    // a memory reset voids every unconfirmed record, so the ring resumes at the last confirmed one
+    commands  <= commands + 3'(mark_take || record_take) - 3'(done_counted);
+    in_flight <= in_flight + 5'(mark_take) + 5'(capture) - 5'(done_records);
+
+    // a memory reset voids every unconfirmed record, so the ring resumes at the last confirmed one.
+    // records of a batch not yet taken stay in their builder.
     if (!mem_ready) begin
-      if (write_state == WRITE_DATA)
-        current_valid <= 1'b0;
-      if (write_state != WRITE_IDLE)
-        write_state <= WRITE_IDLE;
-      issue_index <= written_index + RING_BITS'(done_counted);
-      in_flight   <= '0;
-      if (memory_lost)
-        log_dropped <= log_dropped + 32'(in_flight) - 32'(done_counted);
+      mem_cmd_valid   <= 1'b0;
+      mem_wdata_valid <= 1'b0;
+      current_valid   <= 1'b0;
+      batch_left      <= '0;
+      record_ready    <= '0;
+      size_head       <= '0;
+      size_tail       <= '0;
+      commands        <= '0;
+      in_flight       <= '0;
+      issue_count     <= done_counted ? written_next : written_count;
+      log_dropped     <= log_dropped + 32'(in_flight) + 32'(capture) - 32'(done_records);
     end
 
     if (log_restart)
       restart_pending <= 1'b1;
     if (restart_now) begin
       restart_pending <= 1'b0;
-      issue_index     <= '0;
-      written_index   <= '0;
+      issue_count     <= '0;
+      written_count   <= '0;
       log_wraps       <= '0;
       log_dropped     <= '0;
     end
 
     // a core reset drops the records in flight and resumes the ring after the last confirmed one
     if (reset) begin
+      mem_cmd_valid   <= 1'b0;
+      mem_wdata_valid <= 1'b0;
       current_valid   <= 1'b0;
-      current_mark    <= 1'b0;
+      batch_left      <= '0;
+      record_ready    <= '0;
+      discard         <= 1'b0;
       turn            <= '0;
-      write_state     <= WRITE_IDLE;
-      word            <= '0;
-      issue_index     <= written_index;
+      size_head       <= '0;
+      size_tail       <= '0;
+      commands        <= '0;
       in_flight       <= '0;
+      issue_count     <= written_count;
       restart_pending <= 1'b0;
     end
     if (por_reset) begin
-      issue_index   <= '0;
-      written_index <= '0;
+      issue_count   <= '0;
+      written_count <= '0;
       log_wraps     <= '0;
       log_dropped   <= '0;
     end
   end
 
-  assign log_pointer = 32'(written_index);
+  assign log_pointer = 32'(written_count[RING_BITS-1:0]);
   assign log_trigger = {triggered, frozen, 2'b00, trigger_ports, 3'b000, trigger_index};
 
 endmodule

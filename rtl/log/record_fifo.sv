@@ -1,6 +1,7 @@
 module record_fifo #(
   parameter int WIDTH = 128,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter int MANY = 5
 ) (
   input  logic             clock,
   input  logic             reset,
@@ -8,6 +9,7 @@ module record_fifo #(
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
+  output logic             many,
 
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
@@ -38,6 +40,7 @@ module record_fifo #(
     if (fetch)
       read_pointer <= read_pointer + 1'b1;
     fetched <= fetch;
+    many    <= stored >= (DEPTH_LOG2 + 1)'(MANY);
     if (read_valid && read_ready)
       read_valid <= 1'b0;
     if (fetched) begin
@@ -49,6 +52,7 @@ module record_fifo #(
       read_pointer  <= '0;
       fetched       <= 1'b0;
       read_valid    <= 1'b0;
+      many          <= 1'b0;
     end
   end
 

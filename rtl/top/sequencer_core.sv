@@ -113,6 +113,7 @@ module sequencer_core
 
   // log records toward the merge
   logic [PORTS-1:0]        record_valid;
+  logic [PORTS-1:0]        record_many;
   log_record_t             records [PORTS];
   logic                    log_clear;
   logic                    log_discard;
@@ -326,6 +327,7 @@ module sequencer_core
       .record_valid (record_valid[p]),
       .record       (records[p]),
       .record_ready (record_ready[p]),
+      .record_many  (record_many[p]),
       .trigger      (port_trigger[p]),
       .dropped      (log_dropped[p])
     );
@@ -391,6 +393,7 @@ module sequencer_core
     .record_valid    (record_valid),
     .records         (records),
     .record_ready    (record_ready),
+    .record_many     (record_many),
     .trigger         (port_trigger),
     .log_enable      (log_control[0]),
     .trigger_arm     (log_control[1]),

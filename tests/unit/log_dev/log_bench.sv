@@ -27,7 +27,7 @@ module log_bench;
   // builders
   logic [1:0]   event_valid [4];
   judge_event_t events [4][2];
-  logic [3:0]   record_valid, record_ready, trigger;
+  logic [3:0]   record_valid, record_many, record_ready, trigger;
   logic         discard;
   log_record_t  records [4];
   logic [31:0]  dropped [4];
@@ -43,6 +43,7 @@ module log_bench;
       .trigger_mask,
       .record_valid (record_valid[port]),
       .record       (records[port]),
+      .record_many  (record_many[port]),
       .record_ready (record_ready[port]),
       .discard,
       .trigger      (trigger[port]),
@@ -129,25 +130,28 @@ module log_bench;
 
   // memory model: the ring is kept by word address, commands finish in order
   logic [31:0] ring_words [logic [23:0]];
-  typedef struct { logic [23:0] address; int due; logic [31:0] data [4]; } write_t;
+  typedef struct { logic [23:0] address; int due; int words; logic [31:0] data [16]; } write_t;
   write_t      in_flight [$];
   write_t      receiving;
   int          receive_words = -1;
   int          cycle = 0;
   int          memory_resets_done = 0;
+  int          batches = 0;
+  int          commands_seen = 0;
 
   always @(posedge clock) begin
     cycle <= cycle + 1;
     mem_done <= 1'b0;
-    mem_cmd_ready   <= mem_ready && receive_words < 0 && ($urandom_range(99) < memory_ready_percent);
-    mem_wdata_ready <= mem_ready && ($urandom_range(99) < memory_ready_percent);
     if (mem_ready) begin
       if (mem_cmd_valid && mem_cmd_ready) begin
-        if (!mem_cmd_write || mem_cmd_length != 4'd3) begin
-          $display("ERROR log command not a four-word write");
+        if (!mem_cmd_write || (mem_cmd_length != 4'd3 && mem_cmd_length != 4'd15)) begin
+          $display("ERROR log command not a write of one or four records");
           errors++;
         end
         receiving.address = mem_cmd_address;
+        receiving.words = int'(mem_cmd_length) + 1;
+        if (mem_cmd_length == 4'd15) batches++;
+        commands_seen++;
         receive_words = 0;
       end
       if (mem_wdata_valid && mem_wdata_ready) begin
@@ -157,7 +161,7 @@ module log_bench;
         end else begin
           receiving.data[receive_words] = mem_wdata;
           receive_words++;
-          if (receive_words == 4) begin
+          if (receive_words == receiving.words) begin
             receiving.due = cycle + memory_latency + $urandom_range(10);
             in_flight.push_back(receiving);
             receive_words = -1;
@@ -167,7 +171,7 @@ module log_bench;
       if (in_flight.size() > 0 && in_flight[0].due <= cycle) begin
         write_t w;
         w = in_flight.pop_front();
-        for (int k = 0; k < 4; k++) ring_words[w.address + 24'(k)] = w.data[k];
+        for (int k = 0; k < w.words; k++) ring_words[w.address + 24'(k)] = w.data[k];
         mem_done <= 1'b1;
       end
       if (memory_resets && $urandom_range(3000) == 0 && in_flight.size() > 0) begin
@@ -179,6 +183,9 @@ module log_bench;
     end else if ($urandom_range(20) == 0) begin
       mem_ready <= 1'b1;
     end
+    // a command is taken only after the last word of the one before, as in the memory port
+    mem_cmd_ready   <= mem_ready && receive_words < 0 && ($urandom_range(99) < memory_ready_percent);
+    mem_wdata_ready <= mem_ready && ($urandom_range(99) < memory_ready_percent);
   end
 
   // checks on the finished ring
@@ -286,6 +293,26 @@ module log_bench;
           $display("ERROR overload dropped nothing");
           errors++;
         end
+        if (batches == 0) begin
+          $display("ERROR no command carried four records");
+          errors++;
+        end
+      end
+      // the merge must carry the 200 MB/s log cap at the 75 MHz core clock, one record in six cycles
+      "rate": begin
+        int start_pointer;
+        event_percent = 50; trace_percent = 0;
+        repeat (2000) @(posedge clock);
+        start_pointer = int'(log_pointer);
+        repeat (20000) @(posedge clock);
+        $display("rate %0.3f records a cycle", real'(int'(log_pointer) - start_pointer) / 20000.0);
+        if (real'(int'(log_pointer) - start_pointer) / 20000.0 < 1.0 / 6.0) begin
+          $display("ERROR merge below one record in six cycles");
+          errors++;
+        end
+        drain();
+        collect_ring();
+        check_ring(1);
       end
       "memory_reset": begin
         event_percent = 15; memory_resets = 1;
@@ -356,6 +383,7 @@ module log_bench;
       end
     endcase
 
+    $display("commands %0d, of four records %0d", commands_seen, batches);
     if (errors == 0) $display("PASS %s", test_name);
     else $display("FAIL %s (%0d errors)", test_name, errors);
     $finish;

@@ -33,6 +33,7 @@ module dev_sdram (
   int          refreshes;
   int          reads;
   int          writes;
+  int          activates;
   int          pending;
   logic        mode_set;
 
@@ -43,6 +44,7 @@ module dev_sdram (
     refreshes = 0;
     reads = 0;
     writes = 0;
+    activates = 0;
     pending = 0;
     mode_set = 0;
     last_activate_any = -100;
@@ -96,6 +98,7 @@ module dev_sdram (
           check_gap(last_mode, 2, "tMRD");
           bank_open[ba] = 1'b1;
           bank_row[ba] = address;
+          activates++;
           last_activate[ba] = cycle;
           last_activate_any = cycle;
         end

@@ -3,7 +3,12 @@ module tb_memory #(
   parameter int LOG_LENGTH       = 0,
   parameter bit LOG_SEQUENTIAL   = 0,
   parameter bit LOG_ONLY         = 0,
-  parameter int INIT_CYCLES      = 26_667
+  parameter int INIT_CYCLES      = 26_667,
+  // every client at its cap with a row change on nearly every command: fetch in 8-word
+  // reads, log in 16-word writes spread over 64 rows, host in 16-word commands on one row
+  // of the log banks
+  parameter bit WORST_CASE       = 0,
+  parameter int WORST_LOG_LENGTH = 16
 );
 
   // the device may fall eight refreshes behind its 7.8125 us interval
@@ -157,9 +162,9 @@ module tb_memory #(
       .READS     (c != 4),
       .WRITES    (c == 4),
       .PRELOADED (c != 4),
-      .IDLE_MAX  (c == 4 ? 0 : 8),
-      .LENGTH    (c == 4 ? LOG_LENGTH : 0),
-      .SPAN_LOG2 (c == 4 && LOG_SEQUENTIAL ? 14 : 10),
+      .IDLE_MAX  (c == 4 || WORST_CASE ? 0 : 8),
+      .LENGTH    (WORST_CASE ? (c == 4 ? WORST_LOG_LENGTH : 8) : c == 4 ? LOG_LENGTH : 0),
+      .SPAN_LOG2 (c == 4 && WORST_CASE ? 16 : c == 4 && LOG_SEQUENTIAL ? 14 : 10),
       .SEQUENTIAL (c == 4 && LOG_SEQUENTIAL)
     ) client (
       .clock       (core_clock),
@@ -182,8 +187,10 @@ module tb_memory #(
   end
 
   dev_client #(
-    .SEED (6),
-    .BASE (24'h40_0000)
+    .SEED     (6),
+    .BASE     (WORST_CASE ? 24'hC0_0000 : 24'h40_0000),
+    .IDLE_MAX (WORST_CASE ? 0 : 8),
+    .LENGTH   (WORST_CASE ? 16 : 0)
   ) host_client (
     .clock       (bridge_clock),
     .reset       (bridge_reset),
@@ -224,11 +231,18 @@ module tb_memory #(
     end
   end
 
+  // caps in MB/s: fetch 0 to 3, log, host
+  localparam real CAPS [6] = '{15.0, 15.0, 15.0, 15.0, 200.0, 60.0};
+
   task automatic report_rates(string label, realtime span, logic [5:0][31:0] start);
     for (int c = 0; c < 6; c++) begin
       real rate;
       rate = real'(mem_bytes[c] - start[c]) / (span / 1s) / 1.0e6;
       $display("  %s client %0d: %0.1f MB/s", label, c, rate);
+      if (WORST_CASE && rate < 0.97 * CAPS[c]) begin
+        failures++;
+        $display("FAIL client %0d below 97%% of its %0.0f MB/s cap", c, CAPS[c]);
+      end
     end
   endtask
 
@@ -236,6 +250,12 @@ module tb_memory #(
     return core_client[0].client.words_checked + core_client[1].client.words_checked +
            core_client[2].client.words_checked + core_client[3].client.words_checked +
            core_client[4].client.words_checked + host_client.words_checked;
+  endfunction
+
+  function automatic int commands_total();
+    return core_client[0].client.commands_done + core_client[1].client.commands_done +
+           core_client[2].client.commands_done + core_client[3].client.commands_done +
+           core_client[4].client.commands_done + host_client.commands_done;
   endfunction
 
   function automatic int bad_total();
@@ -250,6 +270,8 @@ module tb_memory #(
   initial begin
     logic [5:0][31:0] start;
     realtime          started;
+    int               activates;
+    int               commands;
 
     // fetch regions hold a known pattern, written behind the controller
     for (int c = 0; c < 4; c++) begin
@@ -281,9 +303,12 @@ module tb_memory #(
     #20us;
     start = mem_bytes;
     started = $realtime;
+    activates = memory.activates;
+    commands = commands_total();
     #100us;
     $display("rates under full load:");
     report_rates("load", $realtime - started, start);
+    $display("  %0d activates for %0d commands", memory.activates - activates, commands_total() - commands);
 
     // memory reset in mid-traffic, with rows open in at least two banks
     wait ($countones(memory.bank_open) >= 2);

@@ -331,6 +331,35 @@ The host drives the flash through the REG_FLASH registers (specification, sectio
 golden image nor the jump table can be changed from a running image.
 
 
+Log ring
+========
+
+The log ring holds 2^21 records of four words at SDRAM word ``0x80_0000``, and record n since the last
+log clear is in slot n mod 2^21. The host reads it with MEM_READ packets and keeps its own count of the
+records it has read. The registers below are the host's side of the ring, and their bits are given in
+the specification's register map.
+
+.. list-table:: Log ring registers
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Register
+     - Use by the host
+   * - REG_LOG_POINTER, REG_LOG_WRAPS
+     - The merge has written REG_LOG_WRAPS x 2^21 + REG_LOG_POINTER records. Read them before a
+       MEM_READ to bound the records that are complete.
+   * - REG_LOG_READ
+     - Write the count of records read, modulo 2^22, after each MEM_READ. Read it back after each
+       MEM_READ, and drop the records below it, which were overwritten while the packet ran.
+   * - REG_LOG_OVERRUN
+     - Records lost because the ring was full of unread records.
+   * - REG_LOG_CONTROL bit 4
+     - 0 to overwrite the oldest unread records (with the trigger), 1 to keep them and discard new
+       records, trace first.
+
+At minimum-size traffic the log writes 22.2 MB/s, so a host that reads at that rate loses nothing.
+
+
 Where requests meet
 ===================
 
@@ -396,7 +425,17 @@ Where requests meet
        MEM_WRITE answers only when done.
    * - the host reads the log ring while records are written
      - Each record is read wholly old or wholly new when the MEM_READ starts on a multiple of 4
-       words. REG_LOG_POINTER read before the MEM_READ bounds the records that are complete.
+       words. REG_LOG_POINTER read before the MEM_READ bounds the records that are complete. In
+       overwrite mode a record below REG_LOG_READ read after the MEM_READ may be a newer one, and the
+       host drops it.
+   * - the ring is full of unread records
+     - With bit 4 of REG_LOG_CONTROL clear the newest record replaces the oldest unread one, and
+       REG_LOG_READ moves on. With it set the new record is discarded, and TRACE records are discarded
+       once 65,536 free slots or fewer remain. Either way REG_LOG_OVERRUN counts the loss.
+   * - a REG_LOG_READ write and a record that overwrites an unread one
+     - The merge takes no record in the cycle of the write or the next, so the write applies first. A
+       write that would put REG_LOG_READ ahead of the merge or more than 2^21 records behind it is
+       ignored.
    * - triggers from two ports in one cycle
      - The lower port number is the trigger and both records are written.
    * - a host trigger and a port trigger in one cycle

@@ -1191,12 +1191,49 @@ on a host trigger (bit 3 of REG_LOG_CONTROL or a rising edge on the ``trigger_in
 writes a MARK, writes POST_COUNT more records of any port, and freezes the ring for all four ports.
 When two ports' triggering records arrive in one cycle, the lower port number is the trigger.
 
+Unread records
+--------------
+
+The host tells the card how far it has read by writing REG_LOG_READ, the number of records it has read
+since the last log clear, modulo 2^22. Record n since the clear is in ring slot n mod 2^21, and the merge
+has written REG_LOG_WRAPS x 2^21 + REG_LOG_POINTER records. The records from REG_LOG_READ up to the
+merge's position are unread. A write that would put REG_LOG_READ ahead of the merge or more than 2^21
+records behind it is ignored. Bit 4 of REG_LOG_CONTROL decides what happens when the ring is full of
+unread records.
+
+.. list-table:: Full ring
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bit 4
+     - Behaviour
+   * - 0 (overwrite)
+     - The ring keeps the newest records. Each record written over an unread one moves REG_LOG_READ on
+       by one and counts one in REG_LOG_OVERRUN. This is the mode for the trigger, where the records
+       before the trigger are the ones wanted.
+   * - 1 (keep)
+     - Unread records are never overwritten. Once 65,536 free slots or fewer remain, TRACE records are
+       discarded, so the last 1 MB of the ring is kept for error and MARK records. A full ring discards
+       every record. Each discarded record counts one in REG_LOG_OVERRUN. A MARK waits for a free slot.
+
+At minimum-size traffic with trace at 1 in 64 on all four ports the log writes 4 x 347 k = 1.39 M
+records/s (22.2 MB/s) and fills the ring in 2^21 / 1.39 M = 1.5 s. A host that reads the ring at that
+rate, 37% of the bridge's 60 MB/s, loses nothing. If it falls behind in keep mode, trace stops after
+(2^21 - 65,536) / 1.39 M = 1.46 s, and the reserve then holds the next 65,536 error records. The
+overwrite mode never stops, and REG_LOG_OVERRUN tells the host how many unread records it lost.
+
+The host reads the ring with MEM_READ packets that start on a multiple of 4 words. Because an
+overwrite can land while a packet is in progress, the host reads REG_LOG_READ after each packet and
+drops the records below it, which are counted in REG_LOG_OVERRUN. It then writes its new count to
+REG_LOG_READ.
+
 Every record that is not written is counted. A port's LOG_DROPPED counts its records that did not reach
 the merge (record FIFO full under the rate cap, log disabled, ring frozen). REG_LOG_DROPPED counts
-records that reached the merge but whose write was voided by a memory reset. The statistics count all
-events before the log and stay exact. When statistics and log are cleared together, the per-class
-counts of the error classes of all ports plus the MARKs equal the error and MARK records in the ring
-plus all drop counts, and the TRACE records in the ring are the sampled subset of the TRACE counts.
+records that reached the merge but whose write was voided by a memory reset. REG_LOG_OVERRUN counts the
+records lost to a full ring, MARKs included. The statistics count all events before the log and stay
+exact. When statistics and log are cleared together, the per-class counts of the error classes of all
+ports plus the MARKs equal the error and MARK records that the host read from the ring plus all drop
+counts and REG_LOG_OVERRUN, and the TRACE records read are the sampled subset of the TRACE counts.
 
 Statistics
 ----------
@@ -1409,7 +1446,8 @@ cleared by a core reset and by the statistics clear bit, and wrap.
      - REG_LOG_CONTROL
      - RW
      - ``0x0000_0001``
-     - 0 enable, 1 arm trigger, 2 clear (SC), 3 host trigger (SC)
+     - 0 enable, 1 arm trigger, 2 clear (SC), 3 host trigger (SC), 4 keep unread records (section
+       "Unread records")
    * - ``0x0024``
      - REG_LOG_POINTER
      - RO
@@ -1436,6 +1474,17 @@ cleared by a core reset and by the statistics clear bit, and wrap.
      - RO
      - 0
      - records voided by a memory reset (power-on and log clear only)
+   * - ``0x0038``
+     - REG_LOG_READ
+     - RW
+     - 0
+     - 21:0 records the host has read since the last log clear, modulo 2^22. Moved on by the card as
+       it overwrites unread records (power-on and log clear only)
+   * - ``0x003C``
+     - REG_LOG_OVERRUN
+     - RO
+     - 0
+     - records lost to a full ring (power-on and log clear only)
    * - ``0x0040``
      - REG_MEM_STATUS
      - RO
@@ -1781,8 +1830,9 @@ A core reset comes from power-on, lock loss of PLL_C or bit 0 of REG_CONTROL, wh
 acknowledged before the reset starts. The reset is held for at least 16 core cycles.
 
 Some state sits outside the core reset. The epoch counters are cleared only at power-on. The log ring
-pointer, its wrap count, REG_LOG_DROPPED and the trigger state are cleared only at power-on or by a log
-clear. Every register of the register file returns to its reset value, so the ports are disabled and
+pointer, its wrap count, REG_LOG_DROPPED, REG_LOG_READ, REG_LOG_OVERRUN and the trigger state are
+cleared only at power-on or by a log clear. REG_LOG_CONTROL is not, so a core reset returns the ring to
+overwrite mode. Every register of the register file returns to its reset value, so the ports are disabled and
 their scripts stopped, and the host enables and starts them again. A core reset sends all
 ports through training into a new epoch once they are enabled. Each receive path delivers nothing until the new epoch is set
 and the clearing walk (256 entries, 3.4 us) has finished, so no completion of a request issued before

@@ -67,6 +67,10 @@ module register_file
   input  logic [31:0]            log_wraps,
   input  logic [31:0]            log_trigger,
   input  logic [31:0]            log_dropped_total,
+  output logic                   log_read_write,
+  output logic [21:0]            log_read_value,
+  input  logic [31:0]            log_read,
+  input  logic [31:0]            log_overrun,
   input  logic                   log_frozen,
 
   input  logic [31:0]            mem_status,
@@ -119,6 +123,8 @@ module register_file
   logic [31:0]            log_pointer_sample;
   logic [31:0]            log_wraps_sample;
   logic [31:0]            log_trigger_sample;
+  logic [31:0]            log_read_sample;
+  logic [31:0]            log_overrun_sample;
   logic [31:0]            log_dropped_total_sample;
   logic                   log_frozen_sample;
   logic [31:0]            mem_status_sample;
@@ -146,6 +152,8 @@ module register_file
     log_pointer_sample       <= log_pointer;
     log_wraps_sample         <= log_wraps;
     log_trigger_sample       <= log_trigger;
+    log_read_sample          <= log_read;
+    log_overrun_sample       <= log_overrun;
     log_dropped_total_sample <= log_dropped_total;
     log_frozen_sample        <= log_frozen;
     mem_status_sample        <= mem_status;
@@ -227,12 +235,14 @@ module register_file
                                                4'(running_sample), 4'(link_up_sample)};
         REG_TIME_LOW:       global_value[g] = time_counter[31:0];
         REG_TIME_HIGH:      global_value[g] = time_high_latched;
-        REG_LOG_CONTROL:    global_value[g] = {30'd0, log_control[1:0]};
+        REG_LOG_CONTROL:    global_value[g] = {27'd0, log_control[4], 2'd0, log_control[1:0]};
         REG_LOG_POINTER:    global_value[g] = log_pointer_sample;
         REG_LOG_WRAPS:      global_value[g] = log_wraps_sample;
         REG_LOG_TRIGGER:    global_value[g] = log_trigger_sample;
         REG_LOG_POST_COUNT: global_value[g] = log_post_count;
         REG_LOG_DROPPED:    global_value[g] = log_dropped_total_sample;
+        REG_LOG_READ:       global_value[g] = log_read_sample;
+        REG_LOG_OVERRUN:    global_value[g] = log_overrun_sample;
         REG_MEM_STATUS:     global_value[g] = mem_status_sample;
         REG_FLASH_CONTROL:  global_value[g] = flash_control_sample;
         REG_FLASH_STATUS:   global_value[g] = flash_status_sample;
@@ -302,6 +312,7 @@ module register_file
     statistics_clear     <= 1'b0;
     core_reset_request   <= 1'b0;
     log_control_write    <= 1'b0;
+    log_read_write       <= 1'b0;
     flash_control_write  <= 1'b0;
     flash_data_write     <= 1'b0;
     reg_rvalid           <= 1'b0;
@@ -340,6 +351,10 @@ module register_file
               log_control_write <= 1'b1;
             end
             REG_LOG_POST_COUNT: log_post_count <= {11'd0, wdata[20:0]};
+            REG_LOG_READ: begin
+              log_read_value <= wdata[21:0];
+              log_read_write <= 1'b1;
+            end
             REG_FLASH_CONTROL:  flash_control_write <= 1'b1;
             REG_FLASH_DATA:     flash_data_write <= 1'b1;
             REG_BOOT:           pointer_unlock <= wdata[1];

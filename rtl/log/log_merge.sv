@@ -1,6 +1,9 @@
 module log_merge
   import serenje_pkg::*;
-(
+#(
+  parameter int RING_RECORDS = LOG_RING_RECORDS,
+  parameter int RESERVE      = 65_536
+) (
   input  logic         clock,
   input  logic         reset,
   input  logic         por_reset,
@@ -17,12 +20,17 @@ module log_merge
   input  logic         trigger_arm,
   input  logic         trigger_request,
   input  logic         log_restart,
+  input  logic         keep_unread,
+  input  logic         read_write,
+  input  logic [$clog2(RING_RECORDS):0] read_value,
   input  logic [31:0]  post_count,
   output logic [31:0]  log_pointer,
   output logic [31:0]  log_wraps,
   output logic [31:0]  log_trigger,
   output logic [31:0]  post_remaining,
   output logic [31:0]  log_dropped,
+  output logic [31:0]  log_read,
+  output logic [31:0]  log_overrun,
   output logic         triggered,
   output logic         frozen,
 
@@ -44,7 +52,7 @@ module log_merge
   input  logic         mem_ready
 );
 
-  localparam int RING_BITS     = $clog2(LOG_RING_RECORDS);
+  localparam int RING_BITS     = $clog2(RING_RECORDS);
   localparam int BATCH         = 4;
   localparam int MAX_IN_FLIGHT = 16;
   localparam int MAX_COMMANDS  = 4;
@@ -68,6 +76,25 @@ module log_merge
   logic [RING_BITS-1:0] issue_index;
 
   assign issue_index = issue_count[RING_BITS-1:0];
+
+  // unread records
+  // room is what the ring holds beyond the records the host has not read. it
+  // is registered, so a decision waits one cycle after a host write, and
+  // decisions are at least five cycles apart.
+  logic [RING_BITS:0] read_count;
+  logic [RING_BITS:0] room;
+  logic [RING_BITS:0] read_distance;
+  logic               read_settling;
+  logic               ring_full;
+  logic               ring_reserve;
+  logic               batch_room;
+  logic               overwrite;
+  logic [2:0]         over;
+
+  assign read_distance = issue_count - (RING_BITS + 1)'(read_value);
+  assign ring_full     = room == '0;
+  assign ring_reserve  = room <= (RING_BITS + 1)'(RESERVE);
+  assign batch_room    = room >= (RING_BITS + 1)'(RESERVE + BATCH);
 
   // reset and clear marks
   always_ff @(posedge clock) begin
@@ -174,14 +201,34 @@ module log_merge
         chosen = 2'(turn + 2'(step));
   end
 
-  assign idle        = batch_left == '0 && !current_valid && record_ready == '0 && !mem_cmd_valid;
-  assign can_start   = idle && mem_ready && !restart_pending && log_enable && !frozen &&
-                       in_flight <= 5'(MAX_IN_FLIGHT - BATCH) && commands != 3'(MAX_COMMANDS);
-  assign mark_take   = can_start && (reset_mark_pending || trigger_mark_pending || clear_mark_pending);
-  assign record_take = can_start && !mark_take && record_valid != '0;
-  assign batch_fits  = !(&issue_index[RING_BITS-1:2]) || issue_index[1:0] == '0;
-  assign batch_four  = record_many[chosen] && batch_fits && !triggered;
-  assign capture     = (record_ready & record_valid) != '0 && !discard;
+  // with keep_unread set a full ring takes no more records, and trace stops
+  // once the ring is within the reserve, so the last room goes to errors
+  logic overrun_take;
+  logic dropping;
+  logic dropped_now;
+
+  assign idle         = batch_left == '0 && !current_valid && record_ready == '0 && !mem_cmd_valid;
+  assign can_start    = idle && mem_ready && !restart_pending && log_enable && !frozen && !read_write && !read_settling &&
+                        in_flight <= 5'(MAX_IN_FLIGHT - BATCH) && commands != 3'(MAX_COMMANDS);
+  assign mark_take    = can_start && (reset_mark_pending || trigger_mark_pending || clear_mark_pending) &&
+                        !(keep_unread && ring_full);
+  assign overrun_take = can_start && !mark_take && record_valid != '0 && keep_unread &&
+                        (ring_full || (ring_reserve && records[chosen].record_class == CLASS_TRACE));
+  assign record_take  = can_start && !mark_take && !overrun_take && record_valid != '0;
+  assign batch_fits   = !(&issue_index[RING_BITS-1:2]) || issue_index[1:0] == '0;
+  assign batch_four   = record_many[chosen] && batch_fits && !triggered && (batch_room || !keep_unread);
+  assign capture      = (record_ready & record_valid) != '0 && !discard && !dropping;
+  assign dropped_now  = (record_ready & record_valid) != '0 && dropping;
+
+  // records that overwrite unread ones
+  assign overwrite = !keep_unread && (mark_take || record_take);
+  always_comb begin
+    logic [2:0] size;
+    size = record_take && batch_four ? 3'(BATCH) : 3'd1;
+    over = '0;
+    if (room < (RING_BITS + 1)'(size))
+      over = size - 3'(room);
+  end
   assign restart_now = restart_pending && in_flight == '0 && commands == '0 && idle;
 
   // record sizes of the commands awaiting done
@@ -229,6 +276,28 @@ module log_merge
       issue_count    <= issue_count + 1'b1;
     end
 
+    if (overrun_take) begin
+      record_ready[chosen] <= 1'b1;
+      batch_port           <= chosen;
+      turn                 <= chosen + 2'd1;
+      dropping             <= 1'b1;
+    end
+    if (dropped_now) begin
+      dropping    <= 1'b0;
+      log_overrun <= log_overrun + 32'd1;
+    end
+
+    if (overwrite) begin
+      read_count  <= read_count + (RING_BITS + 1)'(over);
+      log_overrun <= log_overrun + 32'(over);
+    end
+    read_settling <= 1'b0;
+    if (read_write && (!read_distance[RING_BITS] || read_distance == (RING_BITS + 1)'(RING_RECORDS))) begin
+      read_count    <= (RING_BITS + 1)'(read_value);
+      read_settling <= 1'b1;
+    end
+    room <= (RING_BITS + 1)'(RING_RECORDS) + read_count - issue_count;
+
     if (record_take) begin
       record_ready[chosen] <= 1'b1;
       batch_port           <= chosen;
@@ -262,7 +331,7 @@ module log_merge
           record_ready[batch_port] <= 1'b1;
       end
     end
-    if (record_ready[batch_port] && !record_valid[batch_port] && batch_left != '0 && !discard)
+    if (record_ready[batch_port] && !record_valid[batch_port] && (batch_left != '0 || dropping) && !discard)
       record_ready[batch_port] <= 1'b1;
 
     // confirmation
@@ -284,6 +353,7 @@ module log_merge
       current_valid   <= 1'b0;
       batch_left      <= '0;
       record_ready    <= '0;
+      dropping        <= 1'b0;
       size_head       <= '0;
       size_tail       <= '0;
       commands        <= '0;
@@ -300,6 +370,8 @@ module log_merge
       written_count   <= '0;
       log_wraps       <= '0;
       log_dropped     <= '0;
+      read_count      <= '0;
+      log_overrun     <= '0;
     end
 
     // a core reset drops the records in flight and resumes the ring after the last confirmed one
@@ -309,6 +381,8 @@ module log_merge
       current_valid   <= 1'b0;
       batch_left      <= '0;
       record_ready    <= '0;
+      dropping        <= 1'b0;
+      read_settling   <= 1'b0;
       discard         <= 1'b0;
       turn            <= '0;
       size_head       <= '0;
@@ -323,10 +397,14 @@ module log_merge
       written_count <= '0;
       log_wraps     <= '0;
       log_dropped   <= '0;
+      read_count    <= '0;
+      log_overrun   <= '0;
     end
   end
 
   assign log_pointer = 32'(written_count[RING_BITS-1:0]);
-  assign log_trigger = {triggered, frozen, 2'b00, trigger_ports, 3'b000, trigger_index};
+  assign log_read    = 32'(read_count);
+  assign log_trigger = {21'(trigger_index), 5'd0, trigger_port, triggered && trigger_ports == '0, frozen, triggered,
+                        trigger_arm};
 
 endmodule

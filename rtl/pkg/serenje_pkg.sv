@@ -241,6 +241,8 @@ package serenje_pkg;
   localparam logic [15:0] REG_LOG_TRIGGER     = 16'h002C;
   localparam logic [15:0] REG_LOG_POST_COUNT  = 16'h0030;
   localparam logic [15:0] REG_LOG_DROPPED     = 16'h0034;
+  localparam logic [15:0] REG_LOG_READ        = 16'h0038;
+  localparam logic [15:0] REG_LOG_OVERRUN     = 16'h003C;
   localparam logic [15:0] REG_MEM_STATUS      = 16'h0040;
   localparam logic [15:0] REG_MEM_BYTES       = 16'h0044;
   localparam logic [15:0] REG_FLASH_CONTROL   = 16'h0060;

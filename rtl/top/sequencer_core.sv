@@ -362,6 +362,10 @@ module sequencer_core
   logic [31:0] log_pointer;
   logic [31:0] log_wraps;
   logic [31:0] log_trigger;
+  logic [31:0] log_read;
+  logic [31:0] log_overrun;
+  logic        log_read_write;
+  logic [21:0] log_read_value;
   logic [31:0] log_dropped_total;
   logic        log_triggered;
   logic        trigger_in_seen;
@@ -399,12 +403,17 @@ module sequencer_core
     .trigger_arm     (log_control[1]),
     .trigger_request (host_trigger),
     .log_restart     (log_clear),
+    .keep_unread     (log_control[4]),
+    .read_write      (log_read_write),
+    .read_value      (log_read_value),
     .post_count      (log_post_count),
     .log_pointer     (log_pointer),
     .log_wraps       (log_wraps),
     .log_trigger     (log_trigger),
     .post_remaining  (),
     .log_dropped     (log_dropped_total),
+    .log_read        (log_read),
+    .log_overrun     (log_overrun),
     .triggered       (log_triggered),
     .frozen          (log_frozen),
     .mem_cmd_valid   (cmd_valid[4]),
@@ -616,6 +625,10 @@ module sequencer_core
     .log_wraps                  (log_wraps),
     .log_trigger                (log_trigger),
     .log_dropped_total          (log_dropped_total),
+    .log_read_write             (log_read_write),
+    .log_read_value             (log_read_value),
+    .log_read                   (log_read),
+    .log_overrun                (log_overrun),
     .log_frozen                 (log_frozen),
     .mem_status                 (mem_status),
     .mem_bytes                  (mem_bytes),

@@ -2,7 +2,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/engine/log
 RTL   := $(ROOT)/rtl/pkg/serenje_pkg.sv $(ROOT)/rtl/log/record_fifo.sv \
          $(ROOT)/rtl/log/log_builder.sv $(ROOT)/rtl/log/log_merge.sv
-TESTS := stream overload rate memory_reset trigger disabled
+TESTS := stream overload rate keep overwrite memory_reset trigger disabled
 
 # the package declares sizes that not every unit uses
 LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDPARAM
@@ -22,7 +22,7 @@ $(BUILD)/bench/Vlog_bench: $(RTL) log_bench.sv
 sim: $(BUILD)/bench/Vlog_bench
 	@fail=0; for t in $(TESTS); do \
 	  $(BUILD)/bench/Vlog_bench +test=$$t > $(BUILD)/$$t.log 2>&1; \
-	  grep -E "^(PASS|FAIL|ERROR|kept|trigger|rate|commands)" $(BUILD)/$$t.log | head -6; \
+	  grep -E "^(PASS|FAIL|ERROR|kept|trigger|rate|commands|full|wraps)" $(BUILD)/$$t.log | head -8; \
 	  grep -q "^PASS" $(BUILD)/$$t.log || fail=1; \
 	done; exit $$fail
 

@@ -54,7 +54,9 @@ module log_bench;
   // merge
   logic        log_enable = 1, trigger_arm = 0, trigger_request = 0, log_restart = 0;
   logic [31:0] post_count = 0;
-  logic [31:0] log_pointer, log_wraps, log_trigger, post_remaining, log_dropped;
+  logic [31:0] log_pointer, log_wraps, log_trigger, post_remaining, log_dropped, log_read, log_overrun;
+  logic        keep_unread = 0, read_write = 0;
+  logic [15:0] read_value = 0;
   logic        triggered, frozen;
   logic        por_reset;
   assign por_reset = reset;
@@ -66,7 +68,11 @@ module log_bench;
   logic        mem_rdata_valid = 0, mem_rdata_last = 0, mem_done = 0, mem_ready = 1;
   logic [31:0] mem_rdata = 0;
 
-  log_merge merge (.*);
+  // a small ring, so that the tests can fill it
+  localparam int RING    = 32_768;
+  localparam int RESERVE = 2_048;
+
+  log_merge #(.RING_RECORDS(RING), .RESERVE(RESERVE)) merge (.*);
 
   // event sources and reference
   log_record_t expected [4][$];
@@ -208,16 +214,56 @@ module log_bench;
     end
   endtask
 
+  // host reader: reads what is written, drops what the card says was overwritten
+  // meanwhile, and then tells the card how far it has read
+  longint host_count = 0;
+
+  function automatic longint card_read_count();
+    return host_count + longint'((log_read[15:0] - 16'(host_count)) & 16'hFFFF);
+  endfunction
+
+  task automatic read_once();
+    longint      written;
+    longint      first;
+    longint      card;
+    log_record_t got [$];
+    written = longint'(log_wraps) * RING + longint'(log_pointer);
+    first = card_read_count() > host_count ? card_read_count() : host_count;
+    for (longint n = first; n < written; n++) begin
+      log_record_t r;
+      logic [23:0] base = SDRAM_LOG_BASE + 24'((n % RING) * 4);
+      for (int k = 0; k < 4; k++) r[32 * k +: 32] = ring_words[base + 24'(k)];
+      got.push_back(r);
+    end
+    repeat (50) @(posedge clock);
+    card = card_read_count();
+    for (longint n = first; n < written; n++)
+      if (n >= card) ring.push_back(got[n - first]);
+    host_count = written;
+    read_value <= 16'(written);
+    read_write <= 1'b1;
+    @(posedge clock);
+    read_write <= 1'b0;
+    @(posedge clock);
+  endtask
+
+  // marks the merge made, when a test knows them; overrun counts marks too
+  int marks_made = -1;
+
   task automatic check_ring(bit expect_all);
     int     next [4];
     longint in_ring = 0;
+    longint marks_in_ring = 0;
     longint builder_drops = 0;
     for (int port = 0; port < 4; port++) next[port] = 0;
     foreach (ring[index]) begin
       log_record_t r = ring[index];
       int port = int'(r.port);
       bit found = 0;
-      if (r.record_class == CLASS_MARK) continue;
+      if (r.record_class == CLASS_MARK) begin
+        marks_in_ring++;
+        continue;
+      end
       in_ring++;
       // records of one port arrive in order, possibly with gaps where some were dropped
       while (next[port] < expected[port].size()) begin
@@ -235,10 +281,13 @@ module log_bench;
       end
     end
     for (int port = 0; port < 4; port++) builder_drops += dropped[port];
-    $display("kept %0d, in ring %0d, builder dropped %0d, merge dropped %0d, memory resets %0d",
-             kept_total, in_ring, builder_drops, log_dropped, memory_resets_done);
-    if (expect_all && kept_total != in_ring + builder_drops + longint'(log_dropped)) begin
-      $display("ERROR records unaccounted for: %0d", kept_total - in_ring - builder_drops - longint'(log_dropped));
+    $display("kept %0d, in ring %0d, builder dropped %0d, merge dropped %0d, overrun %0d, memory resets %0d",
+             kept_total, in_ring, builder_drops, log_dropped, log_overrun, memory_resets_done);
+    if (marks_made < 0) marks_made = int'(marks_in_ring);
+    if (expect_all && kept_total + marks_made !=
+        in_ring + marks_in_ring + builder_drops + longint'(log_dropped) + longint'(log_overrun)) begin
+      $display("ERROR records unaccounted for: %0d", kept_total + marks_made - in_ring - marks_in_ring -
+               builder_drops - longint'(log_dropped) - longint'(log_overrun));
       errors++;
     end
   endtask
@@ -314,6 +363,47 @@ module log_bench;
         collect_ring();
         check_ring(1);
       end
+      // the ring fills while nobody reads it: nothing is overwritten, trace stops at the reserve
+      "keep": begin
+        int trace_in_reserve = 0;
+        keep_unread = 1; event_percent = 20; trace_percent = 70;
+        while (int'(log_pointer) < RING - 1 || merge.room != 0) @(posedge clock);
+        repeat (20000) @(posedge clock);
+        if (log_wraps != 1 || log_pointer != 0 || log_overrun == 0) begin
+          $display("ERROR full ring: wraps %0d, overrun %0d", log_wraps, log_overrun);
+          errors++;
+        end
+        for (int index = RING - RESERVE + 4; index < RING; index++)
+          if (ring_words[SDRAM_LOG_BASE + 24'(index * 4)][31:28] == 4'(CLASS_TRACE)) trace_in_reserve++;
+        $display("full: overrun %0d, trace records in the reserve %0d", log_overrun, trace_in_reserve);
+        if (trace_in_reserve != 0) begin
+          $display("ERROR trace written into the reserve");
+          errors++;
+        end
+        repeat (20) begin
+          read_once();
+          repeat (3000) @(posedge clock);
+        end
+        drain();
+        read_once();
+        check_ring(1);
+      end
+      // the host reads too slowly: the oldest unread records are overwritten and counted
+      "overwrite": begin
+        event_percent = 20; trace_percent = 70; marks_made = 1;
+        repeat (3) begin
+          repeat (160000) @(posedge clock);
+          read_once();
+        end
+        drain();
+        read_once();
+        $display("wraps %0d, overrun %0d, read %0d", log_wraps, log_overrun, log_read);
+        if (log_wraps == 0 || log_overrun == 0) begin
+          $display("ERROR the ring never overran");
+          errors++;
+        end
+        check_ring(1);
+      end
       "memory_reset": begin
         event_percent = 15; memory_resets = 1;
         repeat (60000) @(posedge clock);
@@ -334,7 +424,7 @@ module log_bench;
         inject(2, CLASS_MISCOMPARE);
         repeat (5000) @(posedge clock);
         drain();
-        if (!frozen || !triggered || log_trigger[27:24] != 4'b0100) begin
+        if (!frozen || !triggered || log_trigger[5:1] != 5'b10_0_1_1) begin
           $display("ERROR trigger state %h", log_trigger);
           errors++;
         end
@@ -343,8 +433,8 @@ module log_bench;
           int mark_at = -1;
           foreach (ring[index])
             if (ring[index].record_class == CLASS_MARK && ring[index].detail_a == 2) mark_at = index;
-          if (mark_at < 0 || mark_at != int'(log_trigger[20:0])) begin
-            $display("ERROR trigger mark at %0d, register says %0d", mark_at, log_trigger[20:0]);
+          if (mark_at < 0 || mark_at != int'(log_trigger[31:11])) begin
+            $display("ERROR trigger mark at %0d, register says %0d", mark_at, log_trigger[31:11]);
             errors++;
           end else begin
             int after = 0;

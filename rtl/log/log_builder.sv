@@ -42,42 +42,56 @@ module log_builder
     return result;
   endfunction
 
-  judge_event_t first_event;
-  judge_event_t second_event;
+  // input stage
+  // settings are registered with the events, so each event still meets the
+  // settings of its own cycle
+  logic [1:0]   event_valid_q;
+  judge_event_t events_q [2];
+  logic         sampling;
+  logic [29:0]  sample_mask;
+  logic [15:0]  trigger_mask_q;
+  logic         restart_q;
 
-  assign first_event  = events[0];
-  assign second_event = events[1];
+  always_ff @(posedge clock) begin
+    event_valid_q  <= event_valid;
+    events_q       <= events;
+    sampling       <= trace_enable && sample_shift != 5'd31;
+    sample_mask    <= ~(30'h3FFF_FFFF << sample_shift);
+    trigger_mask_q <= trigger_mask;
+    restart_q      <= sample_restart;
+    if (reset) begin
+      event_valid_q <= '0;
+      restart_q     <= 1'b0;
+    end
+  end
 
   // trace sampling
-  logic [30:0] trace_count;
-  logic [30:0] sample_mask;
+  // candidate n is kept when n mod 2^k is 0. the second lane's candidate is
+  // n + 1, which is kept when n mod 2^k is 2^k - 1, so no adder sits on the path.
+  logic [29:0] trace_count;
+  logic [29:0] phase;
   logic [1:0]  is_trace;
   logic [1:0]  keep;
-  logic [30:0] lane_count [2];
 
-  assign sample_mask = ~(31'h7FFF_FFFF << sample_shift);
+  assign phase = trace_count & sample_mask;
 
   always_comb begin
-    is_trace[0] = event_valid[0] && first_event.record_class == CLASS_TRACE;
-    is_trace[1] = event_valid[1] && second_event.record_class == CLASS_TRACE;
-    lane_count[0] = trace_count;
-    lane_count[1] = trace_count + 31'(is_trace[0]);
-    for (int lane = 0; lane < 2; lane++)
-      keep[lane] = event_valid[lane]
-                && (!is_trace[lane]
-                    || (trace_enable && sample_shift != 5'd31 && (lane_count[lane] & sample_mask) == '0));
+    is_trace[0] = event_valid_q[0] && events_q[0].record_class == CLASS_TRACE;
+    is_trace[1] = event_valid_q[1] && events_q[1].record_class == CLASS_TRACE;
+    keep[0] = event_valid_q[0] && (!is_trace[0] || (sampling && phase == '0));
+    keep[1] = event_valid_q[1] && (!is_trace[1] || (sampling && (is_trace[0] ? phase == sample_mask : phase == '0)));
   end
 
   always_ff @(posedge clock) begin
-    trace_count <= trace_count + 31'(is_trace[0]) + 31'(is_trace[1]);
-    if (reset || sample_restart)
+    trace_count <= trace_count + 30'(is_trace[0]) + 30'(is_trace[1]);
+    if (reset || restart_q)
       trace_count <= '0;
   end
 
   // trigger
   always_ff @(posedge clock) begin
-    trigger <= (keep[0] && trigger_mask[first_event.record_class])
-            || (keep[1] && trigger_mask[second_event.record_class]);
+    trigger <= (keep[0] && trigger_mask_q[events_q[0].record_class])
+            || (keep[1] && trigger_mask_q[events_q[1].record_class]);
     if (reset)
       trigger <= 1'b0;
   end
@@ -89,6 +103,8 @@ module log_builder
   logic        write_valid;
   log_record_t write_data;
   logic [1:0]  lost;
+  logic [1:0]  lost_q;
+  logic        discarded_q;
 
   always_comb begin
     write_valid = 1'b1;
@@ -96,7 +112,7 @@ module log_builder
     lost        = 2'd0;
     if (!hold_valid) begin
       write_valid = keep[0] || keep[1];
-      write_data  = keep[0] ? record_of(first_event) : record_of(second_event);
+      write_data  = keep[0] ? record_of(events_q[0]) : record_of(events_q[1]);
     end
     if (write_valid && fifo_full)
       lost = 2'd1;
@@ -104,18 +120,24 @@ module log_builder
       lost = lost + 2'd1;
   end
 
+  // losses are counted a cycle late, to keep the counter off the event path
   always_ff @(posedge clock) begin
     if (hold_valid) begin
       hold_valid <= keep[0] || keep[1];
-      hold       <= keep[0] ? record_of(first_event) : record_of(second_event);
+      hold       <= keep[0] ? record_of(events_q[0]) : record_of(events_q[1]);
     end else begin
       hold_valid <= keep[0] && keep[1];
-      hold       <= record_of(second_event);
+      hold       <= record_of(events_q[1]);
     end
+    lost_q      <= lost;
     // records the merge takes while the log is disabled or frozen count as dropped here
-    dropped <= dropped + 32'(lost) + 32'(record_valid && record_ready && discard);
-    if (reset || clear)
-      dropped <= '0;
+    discarded_q <= record_valid && record_ready && discard;
+    dropped     <= dropped + 32'(lost_q) + 32'(discarded_q);
+    if (reset || clear) begin
+      dropped     <= '0;
+      lost_q      <= '0;
+      discarded_q <= 1'b0;
+    end
     if (reset)
       hold_valid <= 1'b0;
   end

@@ -25,7 +25,6 @@ module record_fifo #(
   logic                  fetched;
 
   assign stored = write_pointer - read_pointer;
-  assign full   = stored[DEPTH_LOG2];
   assign fetch  = (stored != '0) && !fetched && (!read_valid || read_ready);
 
   always_ff @(posedge clock) begin
@@ -41,6 +40,8 @@ module record_fifo #(
       read_pointer <= read_pointer + 1'b1;
     fetched <= fetch;
     many    <= stored >= (DEPTH_LOG2 + 1)'(MANY);
+    // full is registered and set one entry early, which covers the write of this cycle
+    full    <= stored >= (DEPTH_LOG2 + 1)'((1 << DEPTH_LOG2) - 1);
     if (read_valid && read_ready)
       read_valid <= 1'b0;
     if (fetched) begin
@@ -53,6 +54,7 @@ module record_fifo #(
       fetched       <= 1'b0;
       read_valid    <= 1'b0;
       many          <= 1'b0;
+      full          <= 1'b0;
     end
   end
 

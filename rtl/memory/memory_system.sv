@@ -288,11 +288,13 @@ module memory_system #(
   );
 
   // output stage
-  // every output passes one fabric register before its i/o register, because
+  // every output passes two fabric registers before its i/o register, because
   // the pins in bank 8 sit at the far corner from the controller and a single
-  // hop from the controller does not fit in a mem cycle. all outputs take the
-  // stage, so they stay aligned, and the read latency measured at start-up
-  // includes it.
+  // hop from the controller does not fit in a mem cycle. the first is the
+  // controller's own output register and this stage takes it with no logic
+  // between. all outputs take both, so they stay aligned, and the read latency
+  // measured at start-up includes them. this stage needs no reset because the
+  // pin registers hold the inhibit for the whole reset.
   logic        stage_cs_n;
   logic        stage_ras_n;
   logic        stage_cas_n;
@@ -313,14 +315,6 @@ module memory_system #(
     stage_dqm       <= command_dqm;
     stage_dq        <= command_dq;
     stage_dq_enable <= command_dq_enable;
-    if (mem_reset) begin
-      stage_cs_n      <= 1'b1;
-      stage_ras_n     <= 1'b1;
-      stage_cas_n     <= 1'b1;
-      stage_we_n      <= 1'b1;
-      stage_dqm       <= 1'b1;
-      stage_dq_enable <= 1'b0;
-    end
   end
 
   // Every SDRAM output leaves from a register marked for the I/O cell, so

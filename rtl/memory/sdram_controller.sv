@@ -689,16 +689,29 @@ module sdram_controller #(
     end
   end
 
-  assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = running ? run_command : init_command;
-  assign sdram_ba               = running ? run_ba : '0;
-  assign sdram_address          = running ? run_address : init_address;
-  assign sdram_dq_out           = running ? run_dq : init_dq;
-  assign sdram_dq_output_enable = running ? run_dq_enable : init_dq_enable;
-  assign sdram_cke              = 1'b1;
+  // the select is registered here, so the route toward the output stage at
+  // the pins starts from a flop with no logic after it
+  logic early_dqm;
+
+  always_ff @(posedge clock) begin
+    {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= running ? run_command : init_command;
+    sdram_ba               <= running ? run_ba : '0;
+    sdram_address          <= running ? run_address : init_address;
+    sdram_dq_out           <= running ? run_dq : init_dq;
+    sdram_dq_output_enable <= running ? run_dq_enable : init_dq_enable;
+    sdram_dqm              <= early_dqm;
+    if (reset) begin
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= 4'b1111;
+      sdram_dq_output_enable <= 1'b0;
+      sdram_dqm              <= 1'b1;
+    end
+  end
+
+  assign sdram_cke = 1'b1;
 
   // masks stay high until the device is set up
   always_ff @(posedge clock) begin
-    sdram_dqm <= reset || state == POWER_UP;
+    early_dqm <= reset || state == POWER_UP;
   end
 
   // calibration store, with the pattern compare a cycle behind the window

@@ -17,6 +17,8 @@ if {[info exists ::env(EXPOSE_IO)]} {
     expose -evert $top/t:$type
   }
   hierarchy -top $top
+  # with no pads the output registers cannot go into the I/O cells
+  setattr -unset syn_useioff t:TRELLIS_FF
 }
 
 write_json $output

@@ -1971,6 +1971,12 @@ Sizes and margins
    * - record FIFO per port
      - 512 records
      - a flush of 160 RETRAIN records while the cap drains 11, three times over
+   * - log ring reserve
+     - 65,536 records
+     - the ring's last 1 MB kept for errors in keep mode, 21 ms of one port's 3.1 M error records/s
+   * - log records in flight
+     - 16 records, 4 commands
+     - at the 12.5 M records/s cap, 16 records allow 1.28 us (96 core cycles) from command to done
    * - descriptor window
      - 64
      - loop body of 32 plus 32 fetched ahead, one block RAM
@@ -1988,8 +1994,8 @@ stated and the arithmetic recorded here.
   half-and-half mix 18.2 M/s, so 20 M/s holds for reads only (see `Rates`_).
 * 160 pins of 205: four ports of ten pairs (80 pins), SDRAM 54, bridge 14, flash 3 and the oscillator
   1 give 152, and the LEDs and trigger pins of bank 7 bring the total to about 160.
-* 70% of 533 MB/s: 373 MB/s against caps of 320 MB/s (86%), and 125 M of 133 M cycles/s in the worst
-  case of row changes.
+* 70% of 533 MB/s: 373 MB/s against caps of 320 MB/s (86%), and 130.8 M of 133.3 M cycles/s in the
+  worst case of row changes with tWR counted (see `Cycle budget`_).
 
 
 Protocol model results

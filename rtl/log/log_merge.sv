@@ -78,23 +78,27 @@ module log_merge
   assign issue_index = issue_count[RING_BITS-1:0];
 
   // unread records
-  // room is what the ring holds beyond the records the host has not read. it
-  // is registered, so a decision waits one cycle after a host write, and
-  // decisions are at least five cycles apart.
+  // the count is registered, so a decision waits one cycle after a host
+  // write, and decisions are at least five cycles apart. it never exceeds
+  // the ring, so its top bit alone marks a full ring.
   logic [RING_BITS:0] read_count;
-  logic [RING_BITS:0] room;
+  logic [RING_BITS:0] unread;
   logic [RING_BITS:0] read_distance;
   logic               read_settling;
   logic               ring_full;
   logic               ring_reserve;
   logic               batch_room;
+  logic               near_full;
+  logic [2:0]         gap;
   logic               overwrite;
   logic [2:0]         over;
 
   assign read_distance = issue_count - (RING_BITS + 1)'(read_value);
-  assign ring_full     = room == '0;
-  assign ring_reserve  = room <= (RING_BITS + 1)'(RESERVE);
-  assign batch_room    = room >= (RING_BITS + 1)'(RESERVE + BATCH);
+  assign ring_full     = unread[RING_BITS];
+  assign ring_reserve  = unread >= (RING_BITS + 1)'(RING_RECORDS - RESERVE);
+  assign batch_room    = unread <= (RING_BITS + 1)'(RING_RECORDS - RESERVE - BATCH);
+  assign near_full     = unread >= (RING_BITS + 1)'(RING_RECORDS - BATCH);
+  assign gap           = 3'd0 - unread[2:0];
 
   // reset and clear marks
   always_ff @(posedge clock) begin
@@ -118,6 +122,7 @@ module log_merge
   logic [1:0]           trigger_port;
   logic [RING_BITS-1:0] trigger_index;
   logic                 fire;
+  logic [20:0]          post_left;
   logic                 counted_take;
 
   assign fire         = trigger_arm && !triggered && ((|trigger) || trigger_request);
@@ -130,7 +135,7 @@ module log_merge
       trigger_time         <= now;
       trigger_ports        <= trigger;
       trigger_port         <= trigger[0] ? 2'd0 : trigger[1] ? 2'd1 : trigger[2] ? 2'd2 : trigger[3] ? 2'd3 : 2'd0;
-      post_remaining       <= post_count;
+      post_left            <= post_count[20:0];
     end
     if (trigger_mark_pending && mark_take && !reset_mark_pending) begin
       trigger_mark_pending <= 1'b0;
@@ -138,8 +143,8 @@ module log_merge
       if (post_count == '0)
         frozen <= 1'b1;
     end else if (counted_take) begin
-      post_remaining <= post_remaining - 32'd1;
-      if (post_remaining == 32'd1)
+      post_left <= post_left - 1'b1;
+      if (post_left == 21'd1)
         frozen <= 1'b1;
     end
     // the trigger state outlives a core reset
@@ -149,7 +154,7 @@ module log_merge
       trigger_ports        <= '0;
       trigger_port         <= '0;
       trigger_index        <= '0;
-      post_remaining       <= '0;
+      post_left            <= '0;
       frozen               <= 1'b0;
     end
   end
@@ -181,6 +186,8 @@ module log_merge
   // the ring, and after a trigger records go singly so the post count is exact.
   log_record_t current;
   logic        current_valid;
+  log_record_t mark_held;
+  logic        mark_sending;
   logic [1:0]  word;
   logic [1:0]  turn;
   logic [1:0]  chosen;
@@ -207,7 +214,7 @@ module log_merge
   logic dropping;
   logic dropped_now;
 
-  assign idle         = batch_left == '0 && !current_valid && record_ready == '0 && !mem_cmd_valid;
+  assign idle         = batch_left == '0 && !current_valid && !mark_sending && record_ready == '0 && !mem_cmd_valid;
   assign can_start    = idle && mem_ready && !restart_pending && log_enable && !frozen && !read_write && !read_settling &&
                         in_flight <= 5'(MAX_IN_FLIGHT - BATCH) && commands != 3'(MAX_COMMANDS);
   assign mark_take    = can_start && (reset_mark_pending || trigger_mark_pending || clear_mark_pending) &&
@@ -226,8 +233,8 @@ module log_merge
     logic [2:0] size;
     size = record_take && batch_four ? 3'(BATCH) : 3'd1;
     over = '0;
-    if (room < (RING_BITS + 1)'(size))
-      over = size - 3'(room);
+    if (near_full && size > gap)
+      over = size - gap;
   end
   assign restart_now = restart_pending && in_flight == '0 && commands == '0 && idle;
 
@@ -269,8 +276,8 @@ module log_merge
     end
 
     if (mark_take) begin
-      current        <= mark;
-      current_valid  <= 1'b1;
+      mark_held      <= mark;
+      mark_sending   <= 1'b1;
       word           <= '0;
       mem_cmd_length <= 4'd3;
       issue_count    <= issue_count + 1'b1;
@@ -296,7 +303,7 @@ module log_merge
       read_count    <= (RING_BITS + 1)'(read_value);
       read_settling <= 1'b1;
     end
-    room <= (RING_BITS + 1)'(RING_RECORDS) + read_count - issue_count;
+    unread <= issue_count - read_count;
 
     if (record_take) begin
       record_ready[chosen] <= 1'b1;
@@ -321,6 +328,12 @@ module log_merge
       end
       current       <= records[batch_port];
       current_valid <= 1'b1;
+    end else if (mark_sending && words_allowed) begin
+      mem_wdata       <= mark_held[32 * word +: 32];
+      mem_wdata_valid <= 1'b1;
+      word            <= word + 2'd1;
+      if (word == 2'd3)
+        mark_sending <= 1'b0;
     end else if (current_valid && words_allowed) begin
       mem_wdata       <= current[32 * word +: 32];
       mem_wdata_valid <= 1'b1;
@@ -351,6 +364,7 @@ module log_merge
       mem_cmd_valid   <= 1'b0;
       mem_wdata_valid <= 1'b0;
       current_valid   <= 1'b0;
+      mark_sending    <= 1'b0;
       batch_left      <= '0;
       record_ready    <= '0;
       dropping        <= 1'b0;
@@ -379,6 +393,7 @@ module log_merge
       mem_cmd_valid   <= 1'b0;
       mem_wdata_valid <= 1'b0;
       current_valid   <= 1'b0;
+      mark_sending    <= 1'b0;
       batch_left      <= '0;
       record_ready    <= '0;
       dropping        <= 1'b0;
@@ -404,6 +419,7 @@ module log_merge
 
   assign log_pointer = 32'(written_count[RING_BITS-1:0]);
   assign log_read    = 32'(read_count);
+  assign post_remaining = 32'(post_left);
   assign log_trigger = {21'(trigger_index), 5'd0, trigger_port, triggered && trigger_ports == '0, frozen, triggered,
                         trigger_arm};
 

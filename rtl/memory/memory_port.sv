@@ -50,9 +50,12 @@ module memory_port #(
   input  logic [4:0]  response_entries,
   output logic [6:0]  response_space,
   input  logic        response_push,
+  // verilator lint_off UNUSEDSIGNAL
+  // a port without reads takes no response fields
   input  logic        response_has_data,
   input  logic        response_last,
   input  logic [31:0] response_data
+  // verilator lint_on UNUSEDSIGNAL
 );
 
   localparam int DEPTH = 1 << RESPONSE_DEPTH_LOG2;
@@ -66,7 +69,6 @@ module memory_port #(
   typedef struct packed {
     logic        has_data;
     logic        last;
-    logic        done;
     logic [31:0] data;
   } response_t;
 
@@ -216,37 +218,66 @@ module memory_port #(
   end
 
   // responses
-  response_t response_in;
-  response_t response_out;
+  // a write command ends with one response and no data, so a port without
+  // reads keeps only a marker per command
   logic      response_seen;
   // verilator lint_off UNUSEDSIGNAL
   // space is reserved before a command is granted, so the queue is never full here
   logic      response_write_ready;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign response_in = '{has_data: response_has_data, last: response_last,
-                         done: response_last, data: response_data};
+  if (READS) begin : read_responses
+    response_t response_in;
+    response_t response_out;
 
-  async_fifo #(
-    .WIDTH      ($bits(response_t)),
-    .DEPTH_LOG2 (RESPONSE_DEPTH_LOG2)
-  ) response_fifo (
-    .write_clock (mem_clock),
-    .write_reset (mem_reset),
-    .write_valid (response_push),
-    .write_data  (response_in),
-    .write_ready (response_write_ready),
-    .read_clock  (client_clock),
-    .read_reset  (shim_reset),
-    .read_valid  (response_seen),
-    .read_data   (response_out),
-    .read_ready  (1'b1)
-  );
+    assign response_in = '{has_data: response_has_data, last: response_last, data: response_data};
 
-  assign rdata_valid = response_seen && mem_ready && response_out.has_data;
-  assign rdata       = response_out.data;
-  assign rdata_last  = response_out.last;
-  assign done        = response_seen && mem_ready && response_out.done;
+    async_fifo #(
+      .WIDTH      ($bits(response_t)),
+      .DEPTH_LOG2 (RESPONSE_DEPTH_LOG2)
+    ) response_fifo (
+      .write_clock (mem_clock),
+      .write_reset (mem_reset),
+      .write_valid (response_push),
+      .write_data  (response_in),
+      .write_ready (response_write_ready),
+      .read_clock  (client_clock),
+      .read_reset  (shim_reset),
+      .read_valid  (response_seen),
+      .read_data   (response_out),
+      .read_ready  (1'b1)
+    );
+
+    assign rdata_valid = response_seen && mem_ready && response_out.has_data;
+    assign rdata       = response_out.data;
+    assign rdata_last  = response_out.last;
+    assign done        = response_seen && mem_ready && response_out.last;
+  end else begin : write_responses
+    // verilator lint_off UNUSEDSIGNAL
+    logic response_out;
+    // verilator lint_on UNUSEDSIGNAL
+
+    async_fifo #(
+      .WIDTH      (1),
+      .DEPTH_LOG2 (RESPONSE_DEPTH_LOG2)
+    ) response_fifo (
+      .write_clock (mem_clock),
+      .write_reset (mem_reset),
+      .write_valid (response_push),
+      .write_data  (1'b1),
+      .write_ready (response_write_ready),
+      .read_clock  (client_clock),
+      .read_reset  (shim_reset),
+      .read_valid  (response_seen),
+      .read_data   (response_out),
+      .read_ready  (1'b1)
+    );
+
+    assign rdata_valid = 1'b0;
+    assign rdata       = '0;
+    assign rdata_last  = 1'b0;
+    assign done        = response_seen && mem_ready;
+  end
 
   // response credits
   logic [7:0] popped;

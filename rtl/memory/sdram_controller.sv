@@ -94,6 +94,7 @@ module sdram_controller #(
   typedef struct packed {
     logic       valid;
     logic [2:0] client;
+    logic       generation;
     logic       has_data;
     logic       last;
   } marker_t;
@@ -169,7 +170,6 @@ module sdram_controller #(
   logic [4:0]  previous_index;
 
   marker_t              issued_marker;
-  marker_t [WINDOW:0]   chain;
 
   // output registers
   logic                 running;
@@ -182,8 +182,7 @@ module sdram_controller #(
   logic [12:0]          init_address;
   logic [31:0]          init_dq;
   logic                 init_dq_enable;
-  logic [WINDOW:0]      insert_here;
-  logic [5:0]           tap;
+  logic [CLIENTS-1:0]   client_generation;
 
   // address fields
   logic [1:0]  bank;
@@ -666,7 +665,8 @@ module sdram_controller #(
     if (issue_access) begin
       run_command         <= write ? COMMAND_WRITE : COMMAND_READ;
       word_issued[client] <= 1'b1;
-      marker = '{valid: !write || remaining == '0, client: client, has_data: !write, last: remaining == '0};
+      marker = '{valid: !write || remaining == '0, client: client, generation: client_generation[client],
+                 has_data: !write, last: remaining == '0};
     end
     if (issue_precharge) run_command <= COMMAND_PRECHARGE;
     if (issue_activate) begin
@@ -722,31 +722,52 @@ module sdram_controller #(
     restore_word <= saved_words[return_latency];
   end
 
-  // markers enter the return chain at a tap set by the measured latency and
-  // all leave from its end, so no wide multiplexer sits on the return path.
-  // they are dropped while their client link is in reset.
+  // client generations
+  // a client's generation steps as its link leaves reset, so a marker issued
+  // before or during a reset no longer matches when it returns, however
+  // short the reset was.
+  logic [CLIENTS-1:0] client_reset_seen;
+
   always_ff @(posedge clock) begin
-    for (int i = 0; i <= WINDOW; i++) begin
-      marker_t next;
-      next = insert_here[i] ? issued_marker : (i == 0 ? marker_t'('0) : chain[i-1]);
-      if (client_reset[next.client]) next.valid = 1'b0;
-      chain[i] <= next;
-      insert_here[i] <= 6'(i) == tap;
+    client_reset_seen <= client_reset;
+    client_generation <= client_generation ^ (client_reset_seen & ~client_reset);
+    if (reset) begin
+      client_reset_seen <= '0;
+      client_generation <= '0;
     end
-    tap <= 6'(WINDOW + 1) - 6'(return_latency);
-    if (reset) chain <= '0;
+  end
+
+  // return delay line
+  // markers are written every cycle and read back return_latency cycles
+  // later, in step with their read data. the line holds stale markers after
+  // a reset, which the initialised flag hides until calibration is done.
+  (* ram_style = "distributed" *)
+  marker_t     delay_line [WINDOW];
+  logic [4:0]  line_write;
+  logic [4:0]  line_delay;
+  marker_t     delayed;
+
+  always_ff @(posedge clock) begin
+    delay_line[line_write] <= issued_marker;
+    line_write <= line_write + 1'b1;
+    line_delay <= return_latency - 5'd1;
+    delayed    <= delay_line[line_write - line_delay];
   end
 
   // responses
   marker_t     returning;
   logic [31:0] returning_data;
+  logic        returning_valid;
+
+  assign returning_valid = returning.valid && initialised && !client_reset[returning.client] &&
+                           returning.generation == client_generation[returning.client];
 
   always_ff @(posedge clock) begin
-    returning      <= chain[WINDOW];
+    returning      <= delayed;
     returning_data <= stream_data;
 
     response_valid <= '0;
-    response_valid[returning.client] <= returning.valid && !client_reset[returning.client];
+    response_valid[returning.client] <= returning_valid;
     response_has_data <= returning.has_data;
     response_last     <= returning.last;
     response_data     <= returning_data;

@@ -367,7 +367,7 @@ module log_bench;
       "keep": begin
         int trace_in_reserve = 0;
         keep_unread = 1; event_percent = 20; trace_percent = 70;
-        while (int'(log_pointer) < RING - 1 || merge.room != 0) @(posedge clock);
+        while (int'(log_pointer) < RING - 1 || !merge.ring_full) @(posedge clock);
         repeat (20000) @(posedge clock);
         if (log_wraps != 1 || log_pointer != 0 || log_overrun == 0) begin
           $display("ERROR full ring: wraps %0d, overrun %0d", log_wraps, log_overrun);

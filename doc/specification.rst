@@ -1216,7 +1216,8 @@ Ring, trace and trigger
 The log merge writes the records of all four ports into one ring of 2^21 records (32 MB) at SDRAM word
 ``0x80_0000``. Record i of the ring is at word ``0x80_0000 + 4i``. The ring pointer and wrap count live
 in the core-domain log merge, which sends an address with each write, and are cleared only at power-on
-and by a log clear. The merge writes one to four consecutive records per SDRAM command. Records of one
+and by a log clear. The merge writes one record, or four consecutive records of one port, per SDRAM
+command (section "Cycle budget"). Records of one
 port appear in the ring in the order the scoreboard made them, and the interleaving between ports is
 free.
 
@@ -1230,12 +1231,49 @@ on a host trigger (bit 3 of REG_LOG_CONTROL or a rising edge on the ``trigger_in
 writes a MARK, writes POST_COUNT more records of any port, and freezes the ring for all four ports.
 When two ports' triggering records arrive in one cycle, the lower port number is the trigger.
 
+Unread records
+--------------
+
+The host tells the card how far it has read by writing REG_LOG_READ, the number of records it has read
+since the last log clear, modulo 2^22. Record n since the clear is in ring slot n mod 2^21, and the merge
+has written REG_LOG_WRAPS x 2^21 + REG_LOG_POINTER records. The records from REG_LOG_READ up to the
+merge's position are unread. A write that would put REG_LOG_READ ahead of the merge or more than 2^21
+records behind it is ignored. Bit 4 of REG_LOG_CONTROL decides what happens when the ring is full of
+unread records.
+
+.. list-table:: Full ring
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bit 4
+     - Behaviour
+   * - 0 (overwrite)
+     - The ring keeps the newest records. Each record written over an unread one moves REG_LOG_READ on
+       by one and counts one in REG_LOG_OVERRUN. This is the mode for the trigger, where the records
+       before the trigger are the ones wanted.
+   * - 1 (keep)
+     - Unread records are never overwritten. Once 65,536 free slots or fewer remain, TRACE records are
+       discarded, so the last 1 MB of the ring is kept for error and MARK records. A full ring discards
+       every record. Each discarded record counts one in REG_LOG_OVERRUN. A MARK waits for a free slot.
+
+At minimum-size traffic with trace at 1 in 64 on all four ports the log writes 4 x 347 k = 1.39 M
+records/s (22.2 MB/s) and fills the ring in 2^21 / 1.39 M = 1.5 s. A host that reads the ring at that
+rate, 37% of the bridge's 60 MB/s, loses nothing. If it falls behind in keep mode, trace stops after
+(2^21 - 65,536) / 1.39 M = 1.46 s, and the reserve then holds the next 65,536 error records. The
+overwrite mode never stops, and REG_LOG_OVERRUN tells the host how many unread records it lost.
+
+The host reads the ring with MEM_READ packets that start on a multiple of 4 words. Because an
+overwrite can land while a packet is in progress, the host reads REG_LOG_READ after each packet and
+drops the records below it, which are counted in REG_LOG_OVERRUN. It then writes its new count to
+REG_LOG_READ.
+
 Every record that is not written is counted. A port's LOG_DROPPED counts its records that did not reach
 the merge (record FIFO full under the rate cap, log disabled, ring frozen). REG_LOG_DROPPED counts
-records that reached the merge but whose write was voided by a memory reset. The statistics count all
-events before the log and stay exact. When statistics and log are cleared together, the per-class
-counts of the error classes of all ports plus the MARKs equal the error and MARK records in the ring
-plus all drop counts, and the TRACE records in the ring are the sampled subset of the TRACE counts.
+records that reached the merge but whose write was voided by a memory reset. REG_LOG_OVERRUN counts the
+records lost to a full ring, MARKs included. The statistics count all events before the log and stay
+exact. When statistics and log are cleared together, the per-class counts of the error classes of all
+ports plus the MARKs equal the error and MARK records that the host read from the ring plus all drop
+counts and REG_LOG_OVERRUN, and the TRACE records read are the sampled subset of the TRACE counts.
 
 Statistics
 ----------
@@ -1310,12 +1348,81 @@ At minimum-size traffic on all four ports (4-byte reads, 22.2 M/s each):
   22.2 M/s x 32 bytes / 15 MB/s = 47.4, so 48 requests. Loops replayed from the window cost nothing.
 * Host traffic is at most 60 MB/s. A MEM_WRITE of 1,024 words carries 99.8% payload.
 
-The controller must also deliver the caps in clock cycles. At the caps, with each command paying a row
-change (6 cycles) and reads their CAS latency, the log needs 68.8 M cycles/s in 16-word commands, fetch
-31.9 M, host 23.4 M and refresh 1.3 M, 125 M of the 133 M cycles/s. This is why the merge writes up to
-four records per command and the log has two banks to itself. The ``memory_budget`` run measures the real
-figure.
+Cycle budget
+------------
 
+The caps are in bytes, but the controller also spends cycles on every command. A command of N words
+takes N + 2 cycles when its row is open, because a new command is taken only after the last one has
+left and its row is looked up in the next cycle. A row change adds 6 cycles, the precharge with tRP
+(3 cycles) and the activate with tRCD (3 cycles). After a write the precharge must also wait tWR
+(3 cycles) from the last word. The two turnaround cycles of the next command fall in that wait, so
+there are tWR + tRP + tRCD = 9 cycles from the last word of a write to the first word of the next
+command in another row, and a command with a row change takes N + 8 cycles. A refresh every 1,000
+cycles costs at most 25 cycles, counting the precharge of all banks, tRFC and the four rows opened again
+afterwards.
+
+In the worst case every client runs at its cap and every command changes row.
+
+.. list-table:: Cycles at the caps with a row change on every command
+   :header-rows: 1
+   :widths: 26 14 14 16 14 16
+
+   * - Client
+     - Cap
+     - Command
+     - Commands/s
+     - Cycles each
+     - M cycles/s
+   * - host DMA
+     - 60 MB/s
+     - 16 words
+     - 0.94 M
+     - 24
+     - 22.5
+   * - descriptor fetch
+     - 4 x 15 MB/s
+     - 8 words
+     - 1.88 M
+     - 16
+     - 30.0
+   * - log merge, four records a command
+     - 200 MB/s
+     - 16 words
+     - 3.13 M
+     - 24
+     - 75.0
+   * - refresh
+     -
+     -
+     - 0.13 M
+     - 25
+     - 3.3
+   * - **total**
+     -
+     -
+     -
+     -
+     - **130.8 of 133.3**
+
+The caps are therefore met in cycles, with 2.5 M cycles/s to spare. With one record per command the log
+would need 12.5 M x 12 = 150 M cycles/s on its own. The other clients leave it 133.3 - 22.5 - 30.0 -
+3.3 = 77.5 M cycles/s, which carry 6.5 M single records/s (103 MB/s).
+
+The log merge therefore writes four consecutive records of one port in one 16-word command whenever
+that port's record FIFO holds at least five records, and a single record otherwise. A log that the
+controller cannot serve one record at a time backs up in the FIFOs and moves to four-record commands by
+itself, and what still does not fit is dropped and counted in the port's LOG_DROPPED. A four-record
+command never runs past the end of the ring, and after a trigger records go singly so that POST_COUNT
+is kept exactly. The log has banks 2 and 3 to itself, so in practice its rows change only once every 32
+commands or after a host access to the ring, and the real margin is larger.
+
+The host figure assumes 16-word commands. The host DMA splits each packet into 16-word commands, so
+only the last command of a packet is shorter. Packets of fewer than 16 words at the full host rate cost
+up to 9 cycles a word, and can take the log below its cap while they last. The records that do not fit
+are then dropped and counted.
+
+The memory unit bench checks this budget in its worst-case run, with every client at its cap and a row
+change on nearly every command, and fails when any client falls below 97% of its cap.
 
 Host interface
 ==============
@@ -1379,7 +1486,8 @@ cleared by a core reset and by the statistics clear bit, and wrap.
      - REG_LOG_CONTROL
      - RW
      - ``0x0000_0001``
-     - 0 enable, 1 arm trigger, 2 clear (SC), 3 host trigger (SC)
+     - 0 enable, 1 arm trigger, 2 clear (SC), 3 host trigger (SC), 4 keep unread records (section
+       "Unread records")
    * - ``0x0024``
      - REG_LOG_POINTER
      - RO
@@ -1406,6 +1514,17 @@ cleared by a core reset and by the statistics clear bit, and wrap.
      - RO
      - 0
      - records voided by a memory reset (power-on and log clear only)
+   * - ``0x0038``
+     - REG_LOG_READ
+     - RW
+     - 0
+     - 21:0 records the host has read since the last log clear, modulo 2^22. Moved on by the card as
+       it overwrites unread records (power-on and log clear only)
+   * - ``0x003C``
+     - REG_LOG_OVERRUN
+     - RO
+     - 0
+     - records lost to a full ring (power-on and log clear only)
    * - ``0x0040``
      - REG_MEM_STATUS
      - RO
@@ -1711,7 +1830,9 @@ core decides when to reset it.
        ``table_ready``
    * - mem
      - power-on, PLL_L lock loss, memory reset bit (16 core cycles)
-     - controller, arbiter, refresh timer and mem-side client FIFOs, then the SDRAM is initialised again
+     - controller, arbiter, refresh timer and mem-side client FIFOs. The first SDRAM command is a
+       precharge of all banks, 3 cycles after the reset (tWR), then a refresh every 1,000 cycles through
+       the 200 us wait, then the SDRAM is initialised again
      - ``mem_ready`` falls and all unfinished commands are void
      - fetch resends its command, the log counts voided records in REG_LOG_DROPPED and the host
        DMA reports an error. Client FIFOs refuse writes until ``mem_ready``.
@@ -1749,8 +1870,9 @@ A core reset comes from power-on, lock loss of PLL_C or bit 0 of REG_CONTROL, wh
 acknowledged before the reset starts. The reset is held for at least 16 core cycles.
 
 Some state sits outside the core reset. The epoch counters are cleared only at power-on. The log ring
-pointer, its wrap count, REG_LOG_DROPPED and the trigger state are cleared only at power-on or by a log
-clear. Every register of the register file returns to its reset value, so the ports are disabled and
+pointer, its wrap count, REG_LOG_DROPPED, REG_LOG_READ, REG_LOG_OVERRUN and the trigger state are
+cleared only at power-on or by a log clear. REG_LOG_CONTROL is not, so a core reset returns the ring to
+overwrite mode. Every register of the register file returns to its reset value, so the ports are disabled and
 their scripts stopped, and the host enables and starts them again. A core reset sends all
 ports through training into a new epoch once they are enabled. Each receive path delivers nothing until the new epoch is set
 and the clearing walk (256 entries, 3.4 us) has finished, so no completion of a request issued before
@@ -1766,12 +1888,15 @@ its time limit (interface manual, section "Host packets").
 Memory reset
 ------------
 
-Bit 1 of REG_CONTROL resets the mem and mem_capture domains for 16 core cycles. The controller then
-runs the same sequence as at power-on: a 200 us wait, precharge of all banks, eight auto-refresh
-commands and the mode register. It then measures its read latency with a pattern that it writes to one
-word and restores afterwards. After the first initialisation the controller keeps issuing a refresh
-every 1,000 cycles through the wait, because the SDRAM may fall at most eight refreshes (70.3 us)
-behind, so the contents are kept.
+Bit 1 of REG_CONTROL resets the mem and mem_capture domains for 16 core cycles. The reset can cut off
+the controller with rows open in every bank and a write just issued. Once the reset ends, the
+controller waits 3 cycles for the write recovery time and precharges all banks as its first command.
+It then issues a refresh every 1,000 cycles through the 200 us wait, because the SDRAM may fall at most
+eight refreshes (70.3 us) behind, and an auto refresh must never reach an open bank. After the wait it
+runs the power-on sequence (precharge of all banks, eight auto-refresh commands and the mode register)
+and measures its read latency with a pattern that it writes to one word and restores afterwards. The
+contents of every other word are kept. At power-on no bank is open and no refresh is issued during the
+wait.
 
 Each client retires a command only on the controller's ``done``, and when ``mem_ready`` falls every
 unfinished command is void. The fetch client sends its command again. The log merge counts each voided
@@ -1886,6 +2011,12 @@ Sizes and margins
    * - record FIFO per port
      - 512 records
      - a flush of 160 RETRAIN records while the cap drains 11, three times over
+   * - log ring reserve
+     - 65,536 records
+     - the ring's last 1 MB kept for errors in keep mode, 21 ms of one port's 3.1 M error records/s
+   * - log records in flight
+     - 16 records, 4 commands
+     - at the 12.5 M records/s cap, 16 records allow 1.28 us (96 core cycles) from command to done
    * - descriptor window
      - 64
      - loop body of 32 plus 32 fetched ahead, one block RAM
@@ -1903,8 +2034,8 @@ stated and the arithmetic recorded here.
   half-and-half mix 18.2 M/s, so 20 M/s holds for reads only (see `Rates`_).
 * 160 pins of 205: four ports of ten pairs (80 pins), SDRAM 54, bridge 14, flash 3 and the oscillator
   1 give 152, and the LEDs and trigger pins of bank 7 bring the total to about 160.
-* 70% of 533 MB/s: 373 MB/s against caps of 320 MB/s (86%), and 125 M of 133 M cycles/s in the worst
-  case of row changes.
+* 70% of 533 MB/s: 373 MB/s against caps of 320 MB/s (86%), and 130.8 M of 133.3 M cycles/s in the
+  worst case of row changes with tWR counted (see `Cycle budget`_).
 
 
 Protocol model results

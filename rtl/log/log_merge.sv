@@ -1,12 +1,16 @@
 module log_merge
   import serenje_pkg::*;
-(
+#(
+  parameter int RING_RECORDS = LOG_RING_RECORDS,
+  parameter int RESERVE      = 65_536
+) (
   input  logic         clock,
   input  logic         reset,
   input  logic         por_reset,
   input  time_t        now,
 
   input  logic [3:0]   record_valid,
+  input  logic [3:0]   record_many,
   input  log_record_t  records [4],
   output logic [3:0]   record_ready,
   input  logic [3:0]   trigger,
@@ -16,12 +20,17 @@ module log_merge
   input  logic         trigger_arm,
   input  logic         trigger_request,
   input  logic         log_restart,
+  input  logic         keep_unread,
+  input  logic         read_write,
+  input  logic [$clog2(RING_RECORDS):0] read_value,
   input  logic [31:0]  post_count,
   output logic [31:0]  log_pointer,
   output logic [31:0]  log_wraps,
   output logic [31:0]  log_trigger,
   output logic [31:0]  post_remaining,
   output logic [31:0]  log_dropped,
+  output logic [31:0]  log_read,
+  output logic [31:0]  log_overrun,
   output logic         triggered,
   output logic         frozen,
 
@@ -43,23 +52,55 @@ module log_merge
   input  logic         mem_ready
 );
 
-  localparam int RING_BITS = $clog2(LOG_RING_RECORDS);
-  localparam int MAX_IN_FLIGHT = 8;
+  localparam int RING_BITS     = $clog2(RING_RECORDS);
+  localparam int BATCH         = 4;
+  localparam int MAX_IN_FLIGHT = 16;
+  localparam int MAX_COMMANDS  = 4;
 
   localparam logic [31:0] MARK_RESET   = 32'd1;
   localparam logic [31:0] MARK_TRIGGER = 32'd2;
   localparam logic [31:0] MARK_CLEAR   = 32'd3;
 
   logic        trigger_mark_pending;
-  logic        mark_take;
-  logic        last_word;
-  logic        restart_now;
-
-  // reset and clear marks
   logic        reset_mark_pending;
   logic        clear_mark_pending;
   time_t       clear_mark_time;
+  logic        mark_take;
+  logic        record_take;
+  logic        restart_pending;
+  logic        restart_now;
 
+  // ring position, one bit wider than the ring so that a full lap shows
+  logic [RING_BITS:0]   issue_count;
+  logic [RING_BITS:0]   written_count;
+  logic [RING_BITS-1:0] issue_index;
+
+  assign issue_index = issue_count[RING_BITS-1:0];
+
+  // unread records
+  // the count is registered, so a decision waits one cycle after a host
+  // write, and decisions are at least five cycles apart. it never exceeds
+  // the ring, so its top bit alone marks a full ring.
+  logic [RING_BITS:0] read_count;
+  logic [RING_BITS:0] unread;
+  logic [RING_BITS:0] read_distance;
+  logic               read_settling;
+  logic               ring_full;
+  logic               ring_reserve;
+  logic               batch_room;
+  logic               near_full;
+  logic [2:0]         gap;
+  logic               overwrite;
+  logic [2:0]         over;
+
+  assign read_distance = issue_count - (RING_BITS + 1)'(read_value);
+  assign ring_full     = unread[RING_BITS];
+  assign ring_reserve  = unread >= (RING_BITS + 1)'(RING_RECORDS - RESERVE);
+  assign batch_room    = unread <= (RING_BITS + 1)'(RING_RECORDS - RESERVE - BATCH);
+  assign near_full     = unread >= (RING_BITS + 1)'(RING_RECORDS - BATCH);
+  assign gap           = 3'd0 - unread[2:0];
+
+  // reset and clear marks
   always_ff @(posedge clock) begin
     if (mark_take && reset_mark_pending)
       reset_mark_pending <= 1'b0;
@@ -76,16 +117,16 @@ module log_merge
   end
 
   // trigger and freeze
-  time_t       trigger_time;
-  logic [3:0]  trigger_ports;
-  logic [1:0]  trigger_port;
+  time_t                trigger_time;
+  logic [3:0]           trigger_ports;
+  logic [1:0]           trigger_port;
   logic [RING_BITS-1:0] trigger_index;
-  logic [RING_BITS-1:0] issue_index;
-  logic        fire;
-  logic        restart_pending;
-  logic        counted_issue;
+  logic                 fire;
+  logic [20:0]          post_left;
+  logic                 counted_take;
 
-  assign fire = trigger_arm && !triggered && ((|trigger) || trigger_request);
+  assign fire         = trigger_arm && !triggered && ((|trigger) || trigger_request);
+  assign counted_take = record_take && triggered && !trigger_mark_pending;
 
   always_ff @(posedge clock) begin
     if (fire) begin
@@ -94,16 +135,16 @@ module log_merge
       trigger_time         <= now;
       trigger_ports        <= trigger;
       trigger_port         <= trigger[0] ? 2'd0 : trigger[1] ? 2'd1 : trigger[2] ? 2'd2 : trigger[3] ? 2'd3 : 2'd0;
-      post_remaining       <= post_count;
+      post_left            <= post_count[20:0];
     end
     if (trigger_mark_pending && mark_take && !reset_mark_pending) begin
       trigger_mark_pending <= 1'b0;
       trigger_index        <= issue_index;
       if (post_count == '0)
         frozen <= 1'b1;
-    end else if (counted_issue) begin
-      post_remaining <= post_remaining - 32'd1;
-      if (post_remaining == 32'd1)
+    end else if (counted_take) begin
+      post_left <= post_left - 1'b1;
+      if (post_left == 21'd1)
         frozen <= 1'b1;
     end
     // the trigger state outlives a core reset
@@ -113,34 +154,13 @@ module log_merge
       trigger_ports        <= '0;
       trigger_port         <= '0;
       trigger_index        <= '0;
-      post_remaining       <= '0;
+      post_left            <= '0;
       frozen               <= 1'b0;
     end
   end
 
-  // record selection, marks first, then ports in turn
-  log_record_t current;
-  logic        current_valid;
-  logic        current_mark;
-  logic [1:0]  turn;
-  logic [1:0]  chosen;
-  logic        any_record;
-  logic        accepting;
-  logic        discarding;
+  // marks
   log_record_t mark;
-
-  assign accepting  = (!current_valid || last_word) && !restart_pending && log_enable && !frozen;
-  assign discarding = !log_enable || frozen;
-  assign discard    = discarding;
-  assign mark_take  = accepting && (reset_mark_pending || trigger_mark_pending || clear_mark_pending);
-  assign any_record = |record_valid;
-
-  always_comb begin
-    chosen = turn;
-    for (int step = 3; step >= 0; step--)
-      if (record_valid[2'(turn + 2'(step))])
-        chosen = 2'(turn + 2'(step));
-  end
 
   always_comb begin
     mark = '0;
@@ -160,121 +180,247 @@ module log_merge
     end
   end
 
+  // batch selection
+  // a command carries one mark, one record, or four records of one port when
+  // that port has at least four waiting. a batch never runs past the end of
+  // the ring, and after a trigger records go singly so the post count is exact.
+  log_record_t current;
+  logic        current_valid;
+  log_record_t mark_held;
+  logic        mark_sending;
+  logic [1:0]  word;
+  logic [1:0]  turn;
+  logic [1:0]  chosen;
+  logic [1:0]  batch_port;
+  logic [2:0]  batch_left;
+  logic        batch_fits;
+  logic        batch_four;
+  logic        idle;
+  logic        can_start;
+  logic        capture;
+  logic [4:0]  in_flight;
+  logic [2:0]  commands;
+
   always_comb begin
-    record_ready = '0;
-    if (discarding)
-      record_ready = record_valid;
-    else if (accepting && !mark_take && any_record)
-      record_ready[chosen] = 1'b1;
+    chosen = turn;
+    for (int step = 3; step >= 0; step--)
+      if (record_valid[2'(turn + 2'(step))])
+        chosen = 2'(turn + 2'(step));
   end
 
-  // ring write
-  typedef enum logic {
-    WRITE_IDLE,
-    WRITE_DATA
-  } write_state_t;
+  // with keep_unread set a full ring takes no more records, and trace stops
+  // once the ring is within the reserve, so the last room goes to errors
+  logic overrun_take;
+  logic dropping;
+  logic dropped_now;
 
-  write_state_t          write_state;
-  logic [1:0]            word;
-  logic [RING_BITS-1:0]  written_index;
-  logic [3:0]            in_flight;
-  logic                  command_accept;
-  logic                  memory_lost;
-  logic                  done_counted;
+  assign idle         = batch_left == '0 && !current_valid && !mark_sending && record_ready == '0 && !mem_cmd_valid;
+  assign can_start    = idle && mem_ready && !restart_pending && log_enable && !frozen && !read_write && !read_settling &&
+                        in_flight <= 5'(MAX_IN_FLIGHT - BATCH) && commands != 3'(MAX_COMMANDS);
+  assign mark_take    = can_start && (reset_mark_pending || trigger_mark_pending || clear_mark_pending) &&
+                        !(keep_unread && ring_full);
+  assign overrun_take = can_start && !mark_take && record_valid != '0 && keep_unread &&
+                        (ring_full || (ring_reserve && records[chosen].record_class == CLASS_TRACE));
+  assign record_take  = can_start && !mark_take && !overrun_take && record_valid != '0;
+  assign batch_fits   = !(&issue_index[RING_BITS-1:2]) || issue_index[1:0] == '0;
+  assign batch_four   = record_many[chosen] && batch_fits && !triggered && (batch_room || !keep_unread);
+  assign capture      = (record_ready & record_valid) != '0 && !discard && !dropping;
+  assign dropped_now  = (record_ready & record_valid) != '0 && dropping;
 
-  assign mem_cmd_valid   = (write_state == WRITE_IDLE) && current_valid && mem_ready && !restart_pending
-                        && in_flight < 4'(MAX_IN_FLIGHT);
-  assign last_word       = mem_wdata_valid && mem_wdata_ready && word == 2'd3;
-  assign mem_cmd_write   = 1'b1;
-  assign mem_cmd_address = SDRAM_LOG_BASE + {1'b0, issue_index, 2'b00};
-  assign mem_cmd_length  = 4'd3;
-  assign mem_wdata_valid = (write_state == WRITE_DATA) && mem_ready;
-  assign mem_wdata       = current[32 * word +: 32];
-  assign command_accept  = mem_cmd_valid && mem_cmd_ready;
-  assign counted_issue   = command_accept && triggered && !current_mark && !trigger_mark_pending;
-  assign restart_now     = restart_pending && in_flight == '0 && write_state == WRITE_IDLE;
-  assign memory_lost     = !mem_ready && in_flight != '0;
-  assign done_counted    = mem_done && in_flight != '0;
+  // records that overwrite unread ones
+  assign overwrite = !keep_unread && (mark_take || record_take);
+  always_comb begin
+    logic [2:0] size;
+    size = record_take && batch_four ? 3'(BATCH) : 3'd1;
+    over = '0;
+    if (near_full && size > gap)
+      over = size - gap;
+  end
+  assign restart_now = restart_pending && in_flight == '0 && commands == '0 && idle;
+
+  // record sizes of the commands awaiting done
+  logic [MAX_COMMANDS-1:0][1:0] sizes;
+  logic [1:0]                   size_head;
+  logic [1:0]                   size_tail;
+  logic [2:0]                   done_records;
+  logic                         done_counted;
+
+  assign done_counted = mem_done && commands != '0;
+  assign done_records = done_counted ? 3'(sizes[size_head]) + 3'd1 : 3'd0;
+
+  // command, capture and word stream
+  logic words_allowed;
+
+  assign mem_cmd_write = 1'b1;
+  assign words_allowed = (!mem_wdata_valid || mem_wdata_ready) && (!mem_cmd_valid || mem_cmd_ready);
 
   always_ff @(posedge clock) begin
-    if (last_word)
-      current_valid <= 1'b0;
-    if (mark_take) begin
-      current       <= mark;
-      current_valid <= 1'b1;
-      current_mark  <= 1'b1;
-    end else if (|record_ready && !discarding) begin
-      current       <= records[chosen];
-      current_valid <= 1'b1;
-      current_mark  <= 1'b0;
-      turn          <= chosen + 2'd1;
+    logic [RING_BITS:0] written_next;
+
+    if (mem_cmd_valid && mem_cmd_ready)
+      mem_cmd_valid <= 1'b0;
+    if (mem_wdata_valid && mem_wdata_ready)
+      mem_wdata_valid <= 1'b0;
+
+    // discard pops last one cycle, and only while no batch is being captured
+    discard      <= (!log_enable || frozen) && batch_left == '0;
+    record_ready <= '0;
+    if (discard && (!log_enable || frozen) && batch_left == '0)
+      record_ready <= record_valid & ~record_ready;
+
+    if (mark_take || record_take) begin
+      mem_cmd_valid   <= 1'b1;
+      mem_cmd_address <= SDRAM_LOG_BASE + {1'b0, issue_index, 2'b00};
+      sizes[size_tail] <= '0;
+      size_tail        <= size_tail + 1'b1;
     end
 
-    case (write_state)
-      WRITE_IDLE:
-        if (command_accept) begin
-          write_state <= WRITE_DATA;
-          word        <= '0;
-        end
-      WRITE_DATA:
-        if (mem_wdata_valid && mem_wdata_ready) begin
-          word <= word + 2'd1;
-          if (word == 2'd3)
-            write_state <= WRITE_IDLE;
-        end
-      default: write_state <= WRITE_IDLE;
-    endcase
+    if (mark_take) begin
+      mark_held      <= mark;
+      mark_sending   <= 1'b1;
+      word           <= '0;
+      mem_cmd_length <= 4'd3;
+      issue_count    <= issue_count + 1'b1;
+    end
 
-    if (command_accept)
-      issue_index <= issue_index + 1'b1;
-    in_flight <= in_flight + 4'(command_accept) - 4'(done_counted);
+    if (overrun_take) begin
+      record_ready[chosen] <= 1'b1;
+      batch_port           <= chosen;
+      turn                 <= chosen + 2'd1;
+      dropping             <= 1'b1;
+    end
+    if (dropped_now) begin
+      dropping    <= 1'b0;
+      log_overrun <= log_overrun + 32'd1;
+    end
+
+    if (overwrite) begin
+      read_count  <= read_count + (RING_BITS + 1)'(over);
+      log_overrun <= log_overrun + 32'(over);
+    end
+    read_settling <= 1'b0;
+    if (read_write && (!read_distance[RING_BITS] || read_distance == (RING_BITS + 1)'(RING_RECORDS))) begin
+      read_count    <= (RING_BITS + 1)'(read_value);
+      read_settling <= 1'b1;
+    end
+    unread <= issue_count - read_count;
+
+    if (record_take) begin
+      record_ready[chosen] <= 1'b1;
+      batch_port           <= chosen;
+      turn                 <= chosen + 2'd1;
+      batch_left           <= batch_four ? 3'(BATCH) : 3'd1;
+      mem_cmd_length       <= batch_four ? 4'(4 * BATCH - 1) : 4'd3;
+      sizes[size_tail]     <= batch_four ? 2'(BATCH - 1) : 2'd0;
+      issue_count          <= issue_count + (batch_four ? (RING_BITS + 1)'(BATCH) : (RING_BITS + 1)'(1));
+    end
+
+    // the next record of a batch is asked for as the last word of the
+    // current one leaves, and its first word goes straight to the output.
+    if (capture) begin
+      batch_left <= batch_left - 1'b1;
+      if (words_allowed) begin
+        mem_wdata       <= records[batch_port][31:0];
+        mem_wdata_valid <= 1'b1;
+        word            <= 2'd1;
+      end else begin
+        word <= 2'd0;
+      end
+      current       <= records[batch_port];
+      current_valid <= 1'b1;
+    end else if (mark_sending && words_allowed) begin
+      mem_wdata       <= mark_held[32 * word +: 32];
+      mem_wdata_valid <= 1'b1;
+      word            <= word + 2'd1;
+      if (word == 2'd3)
+        mark_sending <= 1'b0;
+    end else if (current_valid && words_allowed) begin
+      mem_wdata       <= current[32 * word +: 32];
+      mem_wdata_valid <= 1'b1;
+      word            <= word + 2'd1;
+      if (word == 2'd3) begin
+        current_valid <= 1'b0;
+        if (batch_left != '0)
+          record_ready[batch_port] <= 1'b1;
+      end
+    end
+    if (record_ready[batch_port] && !record_valid[batch_port] && (batch_left != '0 || dropping) && !discard)
+      record_ready[batch_port] <= 1'b1;
+
+    // confirmation
+    written_next = written_count + (RING_BITS + 1)'(done_records);
     if (done_counted) begin
-      written_index <= written_index + 1'b1;
-      if (&written_index)
+      size_head     <= size_head + 1'b1;
+      written_count <= written_next;
+      if (written_next[RING_BITS] != written_count[RING_BITS])
         log_wraps <= log_wraps + 32'd1;
     end
-    // a memory reset voids every unconfirmed record, so the ring resumes at the last confirmed one
+    commands  <= commands + 3'(mark_take || record_take) - 3'(done_counted);
+    in_flight <= in_flight + 5'(mark_take) + 5'(capture) - 5'(done_records);
+
+    // a memory reset voids every unconfirmed record, so the ring resumes at the last confirmed one.
+    // records of a batch not yet taken stay in their builder.
     if (!mem_ready) begin
-      if (write_state == WRITE_DATA)
-        current_valid <= 1'b0;
-      if (write_state != WRITE_IDLE)
-        write_state <= WRITE_IDLE;
-      issue_index <= written_index + RING_BITS'(done_counted);
-      in_flight   <= '0;
-      if (memory_lost)
-        log_dropped <= log_dropped + 32'(in_flight) - 32'(done_counted);
+      mem_cmd_valid   <= 1'b0;
+      mem_wdata_valid <= 1'b0;
+      current_valid   <= 1'b0;
+      mark_sending    <= 1'b0;
+      batch_left      <= '0;
+      record_ready    <= '0;
+      dropping        <= 1'b0;
+      size_head       <= '0;
+      size_tail       <= '0;
+      commands        <= '0;
+      in_flight       <= '0;
+      issue_count     <= done_counted ? written_next : written_count;
+      log_dropped     <= log_dropped + 32'(in_flight) + 32'(capture) - 32'(done_records);
     end
 
     if (log_restart)
       restart_pending <= 1'b1;
     if (restart_now) begin
       restart_pending <= 1'b0;
-      issue_index     <= '0;
-      written_index   <= '0;
+      issue_count     <= '0;
+      written_count   <= '0;
       log_wraps       <= '0;
       log_dropped     <= '0;
+      read_count      <= '0;
+      log_overrun     <= '0;
     end
 
     // a core reset drops the records in flight and resumes the ring after the last confirmed one
     if (reset) begin
+      mem_cmd_valid   <= 1'b0;
+      mem_wdata_valid <= 1'b0;
       current_valid   <= 1'b0;
-      current_mark    <= 1'b0;
+      mark_sending    <= 1'b0;
+      batch_left      <= '0;
+      record_ready    <= '0;
+      dropping        <= 1'b0;
+      read_settling   <= 1'b0;
+      discard         <= 1'b0;
       turn            <= '0;
-      write_state     <= WRITE_IDLE;
-      word            <= '0;
-      issue_index     <= written_index;
+      size_head       <= '0;
+      size_tail       <= '0;
+      commands        <= '0;
       in_flight       <= '0;
+      issue_count     <= written_count;
       restart_pending <= 1'b0;
     end
     if (por_reset) begin
-      issue_index   <= '0;
-      written_index <= '0;
+      issue_count   <= '0;
+      written_count <= '0;
       log_wraps     <= '0;
       log_dropped   <= '0;
+      read_count    <= '0;
+      log_overrun   <= '0;
     end
   end
 
-  assign log_pointer = 32'(written_index);
-  assign log_trigger = {triggered, frozen, 2'b00, trigger_ports, 3'b000, trigger_index};
+  assign log_pointer = 32'(written_count[RING_BITS-1:0]);
+  assign log_read    = 32'(read_count);
+  assign post_remaining = 32'(post_left);
+  assign log_trigger = {21'(trigger_index), 5'd0, trigger_port, triggered && trigger_ports == '0, frozen, triggered,
+                        trigger_arm};
 
 endmodule

@@ -113,6 +113,7 @@ module sequencer_core
 
   // log records toward the merge
   logic [PORTS-1:0]        record_valid;
+  logic [PORTS-1:0]        record_many;
   log_record_t             records [PORTS];
   logic                    log_clear;
   logic                    log_discard;
@@ -326,6 +327,7 @@ module sequencer_core
       .record_valid (record_valid[p]),
       .record       (records[p]),
       .record_ready (record_ready[p]),
+      .record_many  (record_many[p]),
       .trigger      (port_trigger[p]),
       .dropped      (log_dropped[p])
     );
@@ -360,6 +362,10 @@ module sequencer_core
   logic [31:0] log_pointer;
   logic [31:0] log_wraps;
   logic [31:0] log_trigger;
+  logic [31:0] log_read;
+  logic [31:0] log_overrun;
+  logic        log_read_write;
+  logic [21:0] log_read_value;
   logic [31:0] log_dropped_total;
   logic        log_triggered;
   logic        trigger_in_seen;
@@ -391,17 +397,23 @@ module sequencer_core
     .record_valid    (record_valid),
     .records         (records),
     .record_ready    (record_ready),
+    .record_many     (record_many),
     .trigger         (port_trigger),
     .log_enable      (log_control[0]),
     .trigger_arm     (log_control[1]),
     .trigger_request (host_trigger),
     .log_restart     (log_clear),
+    .keep_unread     (log_control[4]),
+    .read_write      (log_read_write),
+    .read_value      (log_read_value),
     .post_count      (log_post_count),
     .log_pointer     (log_pointer),
     .log_wraps       (log_wraps),
     .log_trigger     (log_trigger),
     .post_remaining  (),
     .log_dropped     (log_dropped_total),
+    .log_read        (log_read),
+    .log_overrun     (log_overrun),
     .triggered       (log_triggered),
     .frozen          (log_frozen),
     .mem_cmd_valid   (cmd_valid[4]),
@@ -613,6 +625,10 @@ module sequencer_core
     .log_wraps                  (log_wraps),
     .log_trigger                (log_trigger),
     .log_dropped_total          (log_dropped_total),
+    .log_read_write             (log_read_write),
+    .log_read_value             (log_read_value),
+    .log_read                   (log_read),
+    .log_overrun                (log_overrun),
     .log_frozen                 (log_frozen),
     .mem_status                 (mem_status),
     .mem_bytes                  (mem_bytes),

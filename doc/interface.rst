@@ -374,9 +374,15 @@ Where requests meet
    * - a write to SAMPLE_SHIFT, TRIGGER_MASK or trace enable while the port runs
      - Applies from the next record. A record made in the cycle of the write uses the old value.
    * - start while the port runs
-     - Ignored.
+     - Ignored. ``running`` stays high after END or stop until every repair of the run has retired,
+       and ``done`` rises with its fall, so a start made when ``done`` is seen is always taken.
+   * - a write retired with an error near the end of a script, and a new start
+     - The run holds ``running`` high and ``done`` low until the repair of that write has retired
+       cleanly or failed for the third time. The new run then starts with no repair due, and its
+       write and read-back of the same word give no record.
    * - stop, retrain or enable cleared while the port runs
-     - Stop ends issuing at the next request boundary and lets outstanding requests finish. Retrain
+     - Stop ends issuing at the next request boundary and lets outstanding requests and pending
+       repairs finish. Retrain
        takes the link down, retires all outstanding requests as RETRAIN and lets the script continue
        after link-up. Clearing enable takes the link down until enable is set again, and the script
        waits.

@@ -613,13 +613,15 @@ The engine fetches descriptors into a window of 64 on chip and executes them in 
   bandwidth. Half the window stays free for fetching ahead. Loops do not nest.
 * FENCE waits until no request of the port is outstanding and no repair is pending.
 * DELAY waits ``count`` core cycles.
-* END stops the script and sets ``done``.
+* END stops issuing. The run ends, with ``done`` set and ``running`` cleared, once no request is
+  outstanding and no repair is pending (see `Write repair`_).
 
 The script stops with ``error_stop`` set and the reason in the port's STATUS when it meets an unknown
 op, a LOOP whose body is 0, above 32, reaches before the script start or contains another LOOP, a
 request that would cross a 64-byte block, or a failed repair. The offending request or descriptor is
-not executed. After an error stop the engine issues nothing more, pending repairs are dropped, and
-``running`` falls when no request is outstanding.
+not executed. After an error stop the engine issues nothing more, and each pending repair is taken
+and dropped when the scoreboard offers it. ``running`` falls once no request is outstanding and no
+repair is pending, and ``done`` stays clear.
 
 Addresses
 ---------
@@ -704,7 +706,23 @@ releases the words. A late execution of the original write stores the same data 
 
 A repair is attempted up to 3 times. Each failed attempt gives an error record of its class. After the
 third failure the scoreboard gives a REPAIR_FAILED record, the script stops with ``error_stop``, and
-the words stay held. The next start of the script clears the filter and the repair queue.
+the words stay held.
+
+A repair belongs to the run that issued its write, and a run does not end while one of its repairs is
+pending. The engine counts a repair as pending from the error retirement of a write until it takes the
+repair request, and the reissued write is then outstanding until it retires. END, stop and an error
+stop therefore clear ``running`` only after the last repair has retired, and END sets ``done`` in the
+same cycle. Start is taken only while ``running`` is low. It clears the filter, and at that point no
+tag of the previous run is in quarantine with a repair due, so a repair can never clear a hazard bit
+of a later run's write. The only state that a run leaves behind is in the quarantine FIFO, where a
+tag of a write retired for the third time gives its REPAIR_FAILED record on release and issues
+nothing.
+
+With the link up, one attempt lasts from issue to the repair request at most TIMEOUT + QUARANTINE +
+one sweep period, 87.3 us at the reset values, and the third repair retires at most TIMEOUT + one
+sweep period (47.3 us) after its issue. A run whose last write fails every time therefore ends at
+most 3 x 87.3 + 47.3 = 309 us after that write was issued. Time with the link down is added, because
+a repair is issued only while the link is up.
 
 
 Scoreboard
@@ -1563,7 +1581,8 @@ to 7 read 0. Reading SUM_LOW latches SUM_HIGH of the same set.
 
 With ``enable`` clear, the port holds its link down and sends pattern A. Start is taken only while the
 port is not running, and clears ``done``, ``error_stop`` and the stop reason. Stop ends issuing at the
-next request boundary, and ``running`` falls when the last outstanding request has retired.
+next request boundary, and ``running`` falls when the last outstanding request has retired and no
+repair is pending. ``done`` is set only by END, in the cycle in which ``running`` falls.
 
 
 Flash and configuration

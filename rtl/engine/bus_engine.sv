@@ -431,6 +431,7 @@ module bus_engine
   logic [31:0] loop_count_now;
   logic        repair_failed;
   logic        crossing_stop;
+  logic        end_reached;
 
   assign drained        = (outstanding == '0) && (repairs_pending == '0) && !check_first && !result_valid
                        && !issue_full && sender_empty;
@@ -508,8 +509,8 @@ module bus_engine
             exec_state  <= EXEC_DELAY;
           end
           DESC_END: begin
-            done       <= 1'b1;
-            exec_state <= EXEC_DRAIN;
+            end_reached <= 1'b1;
+            exec_state  <= EXEC_DRAIN;
           end
           default: ;
         endcase
@@ -533,9 +534,11 @@ module bus_engine
         end else begin
           delay_count <= delay_count - 32'd1;
         end
+      // done waits with running for the last repair, so a restart never meets a repair of this run
       EXEC_DRAIN:
         if (drained) begin
           running    <= 1'b0;
+          done       <= end_reached && !error_stop;
           exec_state <= EXEC_IDLE;
         end
       default: ;
@@ -552,6 +555,7 @@ module bus_engine
     if (start && !running) begin
       running         <= 1'b1;
       done            <= 1'b0;
+      end_reached     <= 1'b0;
       error_stop      <= 1'b0;
       error_code      <= ERROR_NONE;
       exec_index      <= '0;
@@ -564,6 +568,7 @@ module bus_engine
       exec_state      <= EXEC_IDLE;
       running         <= 1'b0;
       done            <= 1'b0;
+      end_reached     <= 1'b0;
       error_stop      <= 1'b0;
       error_code      <= ERROR_NONE;
       exec_index      <= '0;

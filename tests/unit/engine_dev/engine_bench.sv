@@ -20,6 +20,7 @@ module engine_bench;
   int  issue_stall_percent = 0;
   int  fail_write_tag_count = 0;
   int  repair_failures = 0;
+  int  quarantine_cycles = 0;
   bit  link_drops = 0;
 
   // device under test
@@ -230,6 +231,7 @@ module engine_bench;
   int     last_issue_cycle = 0;
   int     failures_made = 0;
   int     repair_queue [$];
+  int     repair_release [$];
   int     repaired_ok = 0;
 
   assign offer_valid = (free_tags.size() > 0) && (live_count < outstanding_limit) && !reset;
@@ -328,7 +330,10 @@ module engine_bench;
         table_entries[pick].live = 0;
         if (e.fail && e.op == OP_WRITE) begin
           table_entries[pick].held = 1;
-          if (e.attempt < 3) repair_queue.push_back(pick);
+          if (e.attempt < 3) begin
+            repair_queue.push_back(pick);
+            repair_release.push_back(cycle + quarantine_cycles);
+          end
         end
         if (!e.fail && e.attempt != 0) repaired_ok++;
         live_count--;
@@ -343,9 +348,10 @@ module engine_bench;
     if (repair_valid && repair_ready)
       repair_valid <= 1'b0;
     if (!repair_valid || (repair_valid && repair_ready)) begin
-      if (repair_queue.size() > 0 && $urandom_range(15) == 0) begin
+      if (repair_queue.size() > 0 && repair_release[0] <= cycle && $urandom_range(15) == 0) begin
         int t;
         t = repair_queue.pop_front();
+        void'(repair_release.pop_front());
         repair_valid <= 1'b1;
         repair_id <= table_entries[t].id;
         repair_address <= table_entries[t].address;
@@ -681,6 +687,53 @@ module engine_bench;
         if (real'(last_issue_cycle - first_issue_cycle) / real'(issued_script - 1) > 3.05) begin
           $display("ERROR 4-byte writes below one request per three cycles");
           errors++;
+        end
+      end
+      "final_write_repair": begin
+        // the last write of a script fails and its repair leaves quarantine long after the script ends
+        fail_write_tag_count = 1; quarantine_cycles = 3000; latency_min = 10; latency_max = 50;
+        put_descriptor(0, DESC_WRITE, 0, 0, 0, ADDRESS_LINEAR, 0, 1, 32'h7000, 1, 32'h42, 0);
+        put_descriptor(1, DESC_END, 0, 0, 0, ADDRESS_LINEAR, 0, 0, 0, 0, 0, 0);
+        expand_script();
+        @(posedge clock);
+        start <= 1'b1;
+        @(posedge clock);
+        start <= 1'b0;
+        @(posedge clock);
+        for (int c = 0; c < 20000 && running; c++) begin
+          if (done) begin
+            $display("ERROR done set while running at cycle %0d", cycle);
+            errors++;
+            break;
+          end
+          @(posedge clock);
+        end
+        if (running || !done || repair_count != 1 || repaired_ok != 1 || live_count != 0
+            || repair_queue.size() != 0 || repair_valid) begin
+          $display("ERROR end of script with a repair open: running %0d done %0d repairs %0d ok %0d live %0d queued %0d",
+                   running, done, repair_count, repaired_ok, live_count, repair_queue.size());
+          errors++;
+        end
+        compare_issues();
+        check_end(0, 0);
+
+        // restart at once with a write and read-back of the same word
+        put_descriptor(0, DESC_WRITE, 0, 0, 0, ADDRESS_LINEAR, 0, 1, 32'h7000, 1, 32'h43, 0);
+        put_descriptor(1, DESC_READ, 0, 0, 0, ADDRESS_LINEAR, 0, 1, 32'h7000, 1, 32'h43, 0);
+        put_descriptor(2, DESC_END, 0, 0, 0, ADDRESS_LINEAR, 0, 0, 0, 0, 0, 0);
+        issued_queue.delete();
+        messages = 0;
+        begin
+          int repairs_before;
+          repairs_before = int'(repair_count);
+          run_script(20000);
+          messages = messages + repairs_before;
+          compare_issues();
+          check_end(0, 0);
+          if (int'(repair_count) != repairs_before) begin
+            $display("ERROR a repair of the first run was issued during the second");
+            errors++;
+          end
         end
       end
       default: begin

@@ -528,6 +528,67 @@ When an up link goes down, the port raises ``link_down_pulse`` and the scoreboar
 outstanding tags of that port as a RETRAIN error (see `Scoreboard`_). The other three ports are not
 affected.
 
+The 50 us of the retrain run from the clock's return or the alignment loss to a usable link. The
+outstanding tags are retired well inside that time, by the flush that ``link_down_pulse`` starts.
+The table gives the time from the loss to the retirement of the port's last outstanding tag. A clock
+loss starts at the last edge of ``rx_clock_p``. An alignment loss starts at the first corrupted link
+word, or at the end of the last good frame when the frames simply stop.
+
+.. list-table:: Time from a loss to the retirement of the outstanding tags
+   :header-rows: 1
+   :widths: 40 24 12 12 12
+
+   * - Step
+     - Derivation
+     - Clock loss (us)
+     - Bad frames (us)
+     - Silence (us)
+   * - detection in the receive domain
+     - 4 bad frames of at most 68 link words, or 1,024 link words
+     - 0.04
+     - 2.72
+     - 10.24
+   * - into the core through ``bit_sync`` and compare
+     - 1 rx_sclk and 3 core cycles
+     - 0.04
+     - 0.05
+     - 0.05
+   * - clock loss qualification
+     - 16 core cycles without a toggle
+     - 0.21
+     -
+     -
+   * - retrain decision to the scoreboard
+     - ``link_down_pulse`` and up to 2 interface registers, 3 core cycles
+     - 0.04
+     - 0.04
+     - 0.04
+   * - flush walk
+     - 256 entries, one sweep slot in eight, up to 8 headers of a frame already accepted
+       (301 core cycles)
+     - 4.01
+     - 4.01
+     - 4.01
+   * - read, decide and write of the last entry
+     - 3 core cycles
+     - 0.04
+     - 0.04
+     - 0.04
+   * - **total**
+     -
+     - **4.38**
+     - **6.86**
+     - **14.38**
+
+For the clock loss the first line is the toggle's period. ``clock_divider[2]`` of rx_sclk changes every
+40 ns, so the last change is seen at most 40 ns before the clock stops. A test of a loss must show the
+port's last RETRAIN record of the flush stamped no later than 4.4 us (330 core cycles) after a clock
+loss and 14.4 us (1,080 core cycles) after the frames stop, with the loss converted to the core cycle
+counter of the record time stamps. A TIMEOUT record of the flush is stamped with its deadline, which
+is earlier. A burst of bad frames whose length words are hit sends the receiver hunting. It then
+counts no bad frames and is caught by the silence limit, so 14.4 us is the bound for every alignment
+loss.
+
 
 Bus engine
 ==========

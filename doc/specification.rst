@@ -100,8 +100,8 @@ that same edge clock. The first and last fabric registers at each gearing bounda
      - one reset synchroniser per domain
 
 Each crossing between two of these clocks goes through one of the project's cells in ``rtl/cdc/``
-(``reset_sync``, ``bit_sync``, ``pulse_sync``, ``value_sync``, ``async_fifo``), and a script lists the
-crossings from them. This includes the transfer from mem_capture to mem, which uses an ``async_fifo``
+(``reset_sync``, ``bit_sync``, ``pulse_sync``, ``value_sync``, ``async_fifo``, ``commit_fifo``), and a
+script lists the crossings from them. This includes the transfer from mem_capture to mem, which uses an ``async_fifo``
 although both clocks come from one PLL.
 
 
@@ -1741,7 +1741,8 @@ core decides when to reset it.
    * - tx_eclk, tx_sclk of a side
      - power-on, lock loss of PLL_L or PLL_R
      - framers, CRC, transmit FIFO read side of both ports of the side, ODDRX2F
-     - both ports of the side go down and retrain, as the far end sees no frames
+     - both ports of the side go down within 3 core cycles and retrain once the reset has ended. The
+       scoreboard flushes them. The other side runs on, and so does memory unless the PLL is PLL_L.
      - transmit FIFOs reset on both sides, ``request_ready`` low until the link is up again
    * - rx_eclk, rx_sclk of a port
      - power-on, receive clock loss, retrain
@@ -1857,7 +1858,10 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
    * - ``reset_port``
      - one receive clock stopped. That port retrains within 50 us and the others are undisturbed.
 
-The transmit side reset follows only a PLL lock loss and has no named test yet. The osc reset is
+The transmit side reset follows only a PLL lock loss and has no top-level test yet. The link unit
+bench stops the transmit clocks for 2 us with the reset held in mid-traffic, and checks that the link
+goes down, that no request is taken during the reset or in the first core cycle after it, and that
+requests sent after the new link-up arrive intact with the credits balanced. The osc reset is
 power-on, which each test starts from, and the four-state run checks that no control output is unknown
 after it.
 

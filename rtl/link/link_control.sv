@@ -16,6 +16,7 @@ module link_control
   input  logic        enable,
   input  logic        retrain_request,
 
+  input  logic        tx_in_reset,
   input  logic        rx_toggle,
   input  logic        rx_aligned,
   input  logic        rx_failed,
@@ -90,7 +91,8 @@ module link_control
     endcase
   end
 
-  assign retrain = state == UP && (clock_lost || rx_fault || !rx_aligned || retrain_request);
+  // a transmit reset restarts the framer and its request count, so the link must train again
+  assign retrain = state == UP && (clock_lost || rx_fault || !rx_aligned || retrain_request || tx_in_reset);
 
   // training sequence
   always_ff @(posedge clock) begin
@@ -171,7 +173,7 @@ module link_control
       endcase
 
       if ((state != DOWN && state != HOLD && clock_lost) || give_up || retrain ||
-          (state != DOWN && state != HOLD && retrain_request)) begin
+          (state != DOWN && state != HOLD && retrain_request) || (state != DOWN && tx_in_reset)) begin
         state       <= HOLD;
         step_cycles <= '0;
       end

@@ -72,6 +72,14 @@ module lvds_port
     .reset       (tx_reset)
   );
 
+  logic tx_in_reset;
+
+  bit_sync tx_reset_seen_sync (
+    .clock    (clock),
+    .data_in  (tx_reset),
+    .data_out (tx_in_reset)
+  );
+
   reset_sync epoch_reset_sync (
     .clock       (clock),
     .async_reset (por_reset),
@@ -238,6 +246,7 @@ module lvds_port
     .epoch_reset     (epoch_reset),
     .enable          (enable),
     .retrain_request (retrain_request),
+    .tx_in_reset     (tx_in_reset),
     .rx_toggle       (rx_toggle),
     .rx_aligned      (rx_aligned),
     .rx_failed       (rx_failed),

@@ -13,7 +13,8 @@ module link_bench;
   time_t now           = '0;
 
   always #6667 clock = ~clock;
-  always #2500 tx_eclk_source = ~tx_eclk_source;
+  bit   tx_pll_stopped = 1'b0;
+  always #2500 if (!tx_pll_stopped) tx_eclk_source = ~tx_eclk_source;
   always @(posedge tx_eclk_source) tx_sclk <= ~tx_sclk;
   always @(posedge clock) now <= now + 1'b1;
 
@@ -41,9 +42,7 @@ module link_bench;
   logic [31:0] frames_received;
   logic        malformed_pulse;
   logic [2:0]  training_state;
-  logic        tx_side_reset;
-
-  assign tx_side_reset = 1'b0;
+  logic        tx_side_reset = 1'b0;
 
   lvds_port dut (.*);
 
@@ -225,6 +224,29 @@ module link_bench;
     disable fork;
     took = $realtime - from;
   endtask
+
+  // nothing may enter the request FIFO while its read side is in reset
+  int accepted_in_tx_reset;
+
+  always @(posedge clock)
+    if (dut.request_fifo_valid && dut.request_fifo_ready && (dut.tx_reset || dut.requests.read_clear))
+      accepted_in_tx_reset++;
+
+  // background reads run in their own process, because wait_up and wait_down disable their forks
+  bit   stop_traffic;
+  bit   traffic_done;
+  event start_traffic;
+
+  initial forever begin
+    logic [31:0] words [$];
+    @(start_traffic);
+    traffic_done = 1'b0;
+    for (int n = 0; !stop_traffic; n++) begin
+      request_message(3 * n + 1, words);
+      send_request(words);
+    end
+    traffic_done = 1'b1;
+  end
 
   // tests
   initial begin
@@ -490,6 +512,47 @@ module link_bench;
     wait_down(1us, detect);
     wait_up(100us, took);
     check(link_up && took < RETRAIN_LIMIT_PS, $sformatf("requested retrain took %0.2f us", took / 1.0e6));
+
+    // transmit side reset in mid-traffic, as on a lock loss of the side's PLL
+    retrains_before = retrains;
+    epoch_before    = epoch;
+    link_downs      = 0;
+    stop_traffic    = 1'b0;
+    -> start_traffic;
+    repeat (300) @(posedge clock);
+    stop_traffic   = 1'b1;
+    tx_side_reset  = 1'b1;
+    tx_pll_stopped = 1'b1;
+    wait_down(1us, detect);
+    repeat (2) @(posedge clock);
+    check(!link_up && link_downs == 1, $sformatf("transmit reset takes the link down after %0.0f ns", detect / 1.0e3));
+    #2us;
+    tx_pll_stopped = 1'b0;
+    #500ns;
+    tx_side_reset = 1'b0;
+    wait (!dut.tx_reset);
+    @(posedge clock);
+    #1;
+    check(!request_ready && !link_up, "no request accepted in the first core cycle after the transmit reset");
+    wait_up(100us, took);
+    check(link_up && retrains == retrains_before + 1 && epoch == epoch_before + 1'b1 && took < RETRAIN_LIMIT_PS,
+          $sformatf("after the transmit reset the link is up in epoch %0d after %0.2f us", epoch, took / 1.0e6));
+    wait (traffic_done);
+    repeat (400) @(posedge clock);
+    soc.request_words.delete();
+    soc.request_sizes.delete();
+    sent_requests.delete();
+    for (int n = 0; n < 40; n++) begin
+      request_message(n, words);
+      send_request(words);
+      foreach (words[i]) sent_requests.push_back(words[i]);
+    end
+    repeat (400) @(posedge clock);
+    check(soc.request_words == sent_requests,
+          $sformatf("40 requests after the transmit reset decoded intact (%0d words)", soc.request_words.size()));
+    check(dut.control.sent == dut.control.returned, "credits balance after the transmit reset");
+    check(accepted_in_tx_reset == 0, $sformatf("no request word entered the FIFO in a transmit reset (%0d)",
+                                               accepted_in_tx_reset));
 
     // core reset in mid-traffic
     epoch_before = epoch;

@@ -129,8 +129,9 @@ their configured values.
      - ``clocks.core_reset_sync`` gives ``core_power_on_reset``, and ``core_reset`` is held from it
      - power-on, PLL_C lock loss, and for ``core_reset`` also bit 0 of REG_CONTROL for 16 cycles
    * - tx_sclk of port p
-     - ``core.port[p].link.tx_reset_sync``
-     - ``core_power_on_reset``
+     - ``clocks.left_tx_reset_sync`` or ``clocks.right_tx_reset_sync``, then
+       ``core.port[p].link.tx_reset_sync``
+     - power-on, lock loss of PLL_L (ports 0 and 1) or PLL_R (ports 2 and 3), ``core_power_on_reset``
    * - rx_sclk of port p
      - ``core.port[p].link.rx_reset_sync``, and ``rx_monitor_reset_sync`` for the clock monitor
      - ``core_power_on_reset``, and ``rx_hold`` of the link control while the port retrains
@@ -147,9 +148,11 @@ their configured values.
      - ``core.port[p].link.epoch_reset_sync``
      - ``core_power_on_reset`` only, so a core reset keeps the epoch
 
-``clock_reset`` also makes a transmit reset for each side from the lock of PLL_L or PLL_R, but the
-ports do not use it, so a transmit PLL that loses lock does not reset the transmit side. The bridge
-domain is reset at power-on only, and no monitor of the bridge clock drives its reset.
+A transmit reset reaches the port's link control through ``tx_reset_seen_sync`` (``bit_sync``). An up
+link goes down at once and the control waits in its hold state until the reset has ended, because the
+framer restarts its request count and the far end would otherwise take the new counts against the old
+ones. The other side's PLL and ports are not involved. The bridge domain is reset at power-on only,
+and no monitor of the bridge clock drives its reset.
 
 The CLKDIVF of each port is reset by ``divider_hold`` from the core-domain link control at the start of
 every retrain, so that rx_sclk restarts in a known phase. The receive logic stays in reset until the
@@ -231,8 +234,9 @@ The bound is chosen for the multi-bit crossings and applied to the single bits a
 The RAM crossing is not timed by nextpnr. Block RAM writes and reads inside one DP16KD, and nextpnr
 does not time the write clock through a distributed RAM to its read output. A word is written before
 the pointer that exposes it is launched, and it is read no earlier than two read-clock edges after that
-pointer reaches the read side, so the gray bound also covers the word. The commit FIFO of the link
-publishes its pointer one entry per write cycle behind the commit point, which keeps it a gray sequence.
+pointer reaches the read side, so the gray bound also covers the word. ``commit_fifo`` holds each
+received frame until its CRC is checked. It publishes its write pointer one entry per write cycle
+behind the commit point, which keeps it a gray sequence.
 
 A ``reset_sync`` has no routed bound. Its assertion is asynchronous by design, and at the release both
 later stages still hold 1, so the release order of the three flops cannot shorten the reset.
@@ -243,6 +247,8 @@ later stages still hold 1, so the release order of the three flops cannot shorte
   first stages above,
 * a first stage fed through logic, which could capture a glitch,
 * a first stage whose output feeds anything but the second stage of its own clock,
+* a first stage whose source file attribute is missing or names a file other than the cells of
+  ``rtl/cdc`` above for its kind (the table prints the cell of each crossing),
 * an asynchronous reset from another clock on a flop that is not part of a ``reset_sync`` chain,
 * a PLL lock sampled without a synchronizer,
 * a block RAM written and read in two clocks that is not the ``storage`` of a FIFO,

@@ -24,6 +24,20 @@ CLOCK_AND_PAD_CELLS = {"TRELLIS_IO", "DCCA", "DCSC", "ECLKSYNCB", "ECLKBRIDGECS"
 # what stands in for a routed bound in the table
 UNBOUNDED = {"reset": "async", "RAM": "pointer"}
 
+# the cells of rtl/cdc that may hold the first stage of each kind of crossing
+CELL_DIRECTORY = "rtl/cdc"
+CELL_FILES = {"sync": {"bit_sync.sv", "reset_sync.sv"}, "reset": {"reset_sync.sv"},
+              "held": {"value_sync.sv"}, "ram": {"async_fifo.sv", "commit_fifo.sv"}}
+
+
+def cell_file(info):
+    """The project source file that a cell came from, by its yosys src attribute."""
+    for part in info.get("attributes", {}).get("src", "").split("|"):
+        path = part.rsplit(":", 1)[0] if ":" in part else part
+        if path.startswith("rtl/"):
+            return path
+    return None
+
 
 class Unreadable(Exception):
     pass
@@ -430,6 +444,21 @@ def analyse(folder):
 
     problems.extend(model.problems)
 
+    # every first stage must come from a cell of rtl/cdc made for its kind
+    cells_of = {}
+    for (category, instance), group in groups.items():
+        files = set()
+        for cell in group["bits"]:
+            path = cell_file(netlist.cells[cell])
+            if path is None:
+                problems.append("first stages without a source file attribute: %s" % cell)
+                continue
+            files.add(os.path.basename(path))
+            if os.path.dirname(path) != CELL_DIRECTORY or os.path.basename(path) not in CELL_FILES[category]:
+                unsafe.add((cell, "-", label(group["destination"]), path, "-",
+                            "first stage outside the crossing cells"))
+        cells_of[(category, instance)] = ",".join(sorted(name[:-3] for name in files))
+
     # bounds
     rows = []
     over = []
@@ -453,6 +482,7 @@ def analyse(folder):
         rows.append({
             "kind": kind,
             "instance": instance,
+            "cell": cells_of.get((category, instance), ""),
             "bits": len(group["bits"]),
             "source_clock": ",".join(label(c) for c in clocks),
             "destination_clock": label(destination),
@@ -511,8 +541,8 @@ def render(folder, rows, unsafe, over, problems, periods, label):
 
     # one row per synchronizer instance
     rows = sorted(rows, key=lambda row: (row["kind"], row["instance"]))
-    lines += columns([("kind", "instance", "bits", "from", "to", "max ns", "skew ns", "bound ns", "status")] +
-                     [(row["kind"], row["instance"], str(row["bits"]), row["source_clock"],
+    lines += columns([("kind", "instance", "cell", "bits", "from", "to", "max ns", "skew ns", "bound ns", "status")] +
+                     [(row["kind"], row["instance"], row["cell"], str(row["bits"]), row["source_clock"],
                        row["destination_clock"], row["worst"], row["skew"], row["bound"], row["status"])
                       for row in rows])
     lines.append("")

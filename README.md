@@ -121,8 +121,9 @@ Each item stays until it is met, with its best figure and what limits it.
     system 3,778 against 2,400, host interface and register file 3,677 against 2,200, log 4,399 for
     four builders and the merge against 3,600, LVDS port 1,600 against 1,400. The estimates are
     neither padded nor cut to.
-12. The receive commit FIFO of the link is the port's own cell, not one of rtl/cdc/, although it has
-    the same gray-pointer structure and the crossing check accepts it.
+12. The receive commit FIFO is now `rtl/cdc/commit_fifo.sv`, and `flow/crossings.py` fails any first
+    stage that is not in a cell of rtl/cdc for its kind. The check has not yet been run on a routed
+    build of the whole design.
 13. SDRAM: the read capture register and the DQ output release sit in the fabric, because a DQ
     pin's I/O cell takes only one clock. The SDRAM I/O timing budget in the interface manual uses
     assumed figures and is not checked in the routed timing.
@@ -136,7 +137,7 @@ Each item stays until it is met, with its best figure and what limits it.
 17. The plan as changed by the specification (framing with a length word, request-count credits,
     write repair, word-granular hazards, deterministic late records) has not had a further independent
     review.
-18. The transmit-side reset on PLL lock loss has no test of its own.
+18. The transmit-side reset on PLL lock loss is tested in the link unit bench only, not at the top level.
 19. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s; the
     20 M completions/s figure holds for reads (22.2 M/s), as the specification records.
 20. Edge-clock assignment: a zero-tap DELAYF on the transmit pins of ports 1 and 3 makes nextpnr give

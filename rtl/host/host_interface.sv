@@ -301,7 +301,6 @@ module host_interface #(
   logic [39:0]  reply_bytes;
   logic [2:0]   reply_left;
   logic [7:0]   error_after_skip;
-  logic [17:0]  skip_left;
   logic [3:0]   tag;
   logic [12:0]  timer;
 
@@ -320,9 +319,8 @@ module host_interface #(
   logic [1:0]   byte_index;
   logic [31:0]  word;
   logic         word_full;
-  logic [17:0]  payload_left;
-  logic [10:0]  commands;
-  logic [10:0]  dones;
+  logic [17:0]  bytes_left;
+  logic [6:0]   writes_open;
   logic         aborted;
 
   logic         buffer_reset;
@@ -403,7 +401,8 @@ module host_interface #(
   end
 
   always_ff @(posedge bridge_clock) begin
-    if (host_done) dones <= dones + 1'b1;
+    writes_open <= writes_open + 7'(parse_state == MEMORY_WRITE && host_cmd_valid && host_cmd_ready)
+                               - 7'(host_done);
 
     case (parse_state)
       PARSE_OPCODE: begin
@@ -442,9 +441,8 @@ module host_interface #(
         chunk_left  <= '0;
         byte_index  <= '0;
         word_full   <= 1'b0;
-        commands    <= '0;
-        dones       <= '0;
-        payload_left <= {field_count, 2'b00};
+        writes_open <= '0;
+        bytes_left  <= {field_count, 2'b00};
         reply_bytes <= {24'd0, ERROR_ADDRESS, HOST_ERROR};
         reply_left  <= 3'd2;
         after_reply <= PARSE_OPCODE;
@@ -466,7 +464,6 @@ module host_interface #(
           end
           default: begin
             if (!count_valid || !host_mem_ready) begin
-              skip_left        <= {field_count, 2'b00};
               error_after_skip <= count_valid ? ERROR_MEMORY : ERROR_COUNT;
               parse_state      <= SKIP;
             end else begin
@@ -546,12 +543,11 @@ module host_interface #(
           dma_address <= dma_address + 24'(chunk);
           issue_left  <= issue_left - 11'(chunk);
           chunk_left  <= chunk;
-          commands    <= commands + 1'b1;
         end
         if (rx_pop) begin
           word         <= {rx_byte, word[31:8]};
           byte_index   <= byte_index + 1'b1;
-          payload_left <= payload_left - 1'b1;
+          bytes_left   <= bytes_left - 1'b1;
           if (byte_index == 2'd3) word_full <= 1'b1;
         end
         if (host_wdata_valid && host_wdata_ready) begin
@@ -560,14 +556,13 @@ module host_interface #(
           if (chunk_left == 5'd1 && issue_left == '0) parse_state <= MEMORY_WRITE_DRAIN;
         end
         if (!host_mem_ready) begin
-          skip_left        <= payload_left;
           error_after_skip <= ERROR_MEMORY;
           parse_state      <= SKIP;
         end
       end
 
       MEMORY_WRITE_DRAIN: begin
-        if (dones == commands) begin
+        if (writes_open == '0) begin
           reply_bytes <= {32'd0, HOST_RESPONSE | HOST_MEM_WRITE};
           reply_left  <= 3'd1;
           after_reply <= PARSE_OPCODE;
@@ -581,13 +576,13 @@ module host_interface #(
       end
 
       SKIP: begin
-        if (skip_left == '0) begin
+        if (bytes_left == '0) begin
           reply_bytes <= {24'd0, error_after_skip, HOST_ERROR};
           reply_left  <= 3'd2;
           after_reply <= PARSE_OPCODE;
           parse_state <= REPLY;
         end else if (rx_valid) begin
-          skip_left <= skip_left - 1'b1;
+          bytes_left <= bytes_left - 1'b1;
         end
       end
 
@@ -606,7 +601,7 @@ module host_interface #(
       parse_state <= PARSE_OPCODE;
       tag         <= '0;
       aborted     <= 1'b0;
-      dones       <= '0;
+      writes_open <= '0;
     end
   end
 

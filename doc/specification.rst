@@ -100,8 +100,8 @@ that same edge clock. The first and last fabric registers at each gearing bounda
      - one reset synchroniser per domain
 
 Each crossing between two of these clocks goes through one of the project's cells in ``rtl/cdc/``
-(``reset_sync``, ``bit_sync``, ``pulse_sync``, ``value_sync``, ``async_fifo``), and a script lists the
-crossings from them. This includes the transfer from mem_capture to mem, which uses an ``async_fifo``
+(``reset_sync``, ``bit_sync``, ``pulse_sync``, ``value_sync``, ``async_fifo``, ``commit_fifo``), and a
+script lists the crossings from them. This includes the transfer from mem_capture to mem, which uses an ``async_fifo``
 although both clocks come from one PLL.
 
 
@@ -528,6 +528,67 @@ When an up link goes down, the port raises ``link_down_pulse`` and the scoreboar
 outstanding tags of that port as a RETRAIN error (see `Scoreboard`_). The other three ports are not
 affected.
 
+The 50 us of the retrain run from the clock's return or the alignment loss to a usable link. The
+outstanding tags are retired well inside that time, by the flush that ``link_down_pulse`` starts.
+The table gives the time from the loss to the retirement of the port's last outstanding tag. A clock
+loss starts at the last edge of ``rx_clock_p``. An alignment loss starts at the first corrupted link
+word, or at the end of the last good frame when the frames simply stop.
+
+.. list-table:: Time from a loss to the retirement of the outstanding tags
+   :header-rows: 1
+   :widths: 40 24 12 12 12
+
+   * - Step
+     - Derivation
+     - Clock loss (us)
+     - Bad frames (us)
+     - Silence (us)
+   * - detection in the receive domain
+     - 4 bad frames of at most 68 link words, or 1,024 link words
+     - 0.04
+     - 2.72
+     - 10.24
+   * - into the core through ``bit_sync`` and compare
+     - 1 rx_sclk and 3 core cycles
+     - 0.04
+     - 0.05
+     - 0.05
+   * - clock loss qualification
+     - 16 core cycles without a toggle
+     - 0.21
+     -
+     -
+   * - retrain decision to the scoreboard
+     - ``link_down_pulse`` and up to 2 interface registers, 3 core cycles
+     - 0.04
+     - 0.04
+     - 0.04
+   * - flush walk
+     - 256 entries, one sweep slot in eight, up to 8 headers of a frame already accepted
+       (301 core cycles)
+     - 4.01
+     - 4.01
+     - 4.01
+   * - read, decide and write of the last entry
+     - 3 core cycles
+     - 0.04
+     - 0.04
+     - 0.04
+   * - **total**
+     -
+     - **4.38**
+     - **6.86**
+     - **14.38**
+
+For the clock loss the first line is the toggle's period. ``clock_divider[2]`` of rx_sclk changes every
+40 ns, so the last change is seen at most 40 ns before the clock stops. A test of a loss must show the
+port's last RETRAIN record of the flush stamped no later than 4.4 us (330 core cycles) after a clock
+loss and 14.4 us (1,080 core cycles) after the frames stop, with the loss converted to the core cycle
+counter of the record time stamps. A TIMEOUT record of the flush is stamped with its deadline, which
+is earlier. A burst of bad frames whose length words are hit sends the receiver hunting. It then
+counts no bad frames and is caught by the silence limit, so 14.4 us is the bound for every alignment
+loss.
+
 
 Bus engine
 ==========
@@ -613,13 +674,15 @@ The engine fetches descriptors into a window of 64 on chip and executes them in 
   bandwidth. Half the window stays free for fetching ahead. Loops do not nest.
 * FENCE waits until no request of the port is outstanding and no repair is pending.
 * DELAY waits ``count`` core cycles.
-* END stops the script and sets ``done``.
+* END stops issuing. The run ends, with ``done`` set and ``running`` cleared, once no request is
+  outstanding and no repair is pending (see `Write repair`_).
 
 The script stops with ``error_stop`` set and the reason in the port's STATUS when it meets an unknown
 op, a LOOP whose body is 0, above 32, reaches before the script start or contains another LOOP, a
 request that would cross a 64-byte block, or a failed repair. The offending request or descriptor is
-not executed. After an error stop the engine issues nothing more, pending repairs are dropped, and
-``running`` falls when no request is outstanding.
+not executed. After an error stop the engine issues nothing more, and each pending repair is taken
+and dropped when the scoreboard offers it. ``running`` falls once no request is outstanding and no
+repair is pending, and ``done`` stays clear.
 
 Addresses
 ---------
@@ -704,7 +767,23 @@ releases the words. A late execution of the original write stores the same data 
 
 A repair is attempted up to 3 times. Each failed attempt gives an error record of its class. After the
 third failure the scoreboard gives a REPAIR_FAILED record, the script stops with ``error_stop``, and
-the words stay held. The next start of the script clears the filter and the repair queue.
+the words stay held.
+
+A repair belongs to the run that issued its write, and a run does not end while one of its repairs is
+pending. The engine counts a repair as pending from the error retirement of a write until it takes the
+repair request, and the reissued write is then outstanding until it retires. END, stop and an error
+stop therefore clear ``running`` only after the last repair has retired, and END sets ``done`` in the
+same cycle. Start is taken only while ``running`` is low. It clears the filter, and at that point no
+tag of the previous run is in quarantine with a repair due, so a repair can never clear a hazard bit
+of a later run's write. The only state that a run leaves behind is in the quarantine FIFO, where a
+tag of a write retired for the third time gives its REPAIR_FAILED record on release and issues
+nothing.
+
+With the link up, one attempt lasts from issue to the repair request at most TIMEOUT + QUARANTINE +
+one sweep period, 87.3 us at the reset values, and the third repair retires at most TIMEOUT + one
+sweep period (47.3 us) after its issue. A run whose last write fails every time therefore ends at
+most 3 x 87.3 + 47.3 = 309 us after that write was issued. Time with the link down is added, because
+a repair is issued only while the link is up.
 
 
 Scoreboard
@@ -1722,7 +1801,8 @@ to 7 read 0. Reading SUM_LOW latches SUM_HIGH of the same set.
 
 With ``enable`` clear, the port holds its link down and sends pattern A. Start is taken only while the
 port is not running, and clears ``done``, ``error_stop`` and the stop reason. Stop ends issuing at the
-next request boundary, and ``running`` falls when the last outstanding request has retired.
+next request boundary, and ``running`` falls when the last outstanding request has retired and no
+repair is pending. ``done`` is set only by END, in the cycle in which ``running`` falls.
 
 
 Flash and configuration
@@ -1820,7 +1900,8 @@ core decides when to reset it.
    * - tx_eclk, tx_sclk of a side
      - power-on, lock loss of PLL_L or PLL_R
      - framers, CRC, transmit FIFO read side of both ports of the side, ODDRX2F
-     - both ports of the side go down and retrain, as the far end sees no frames
+     - both ports of the side go down within 3 core cycles and retrain once the reset has ended. The
+       scoreboard flushes them. The other side runs on, and so does memory unless the PLL is PLL_L.
      - transmit FIFOs reset on both sides, ``request_ready`` low until the link is up again
    * - rx_eclk, rx_sclk of a port
      - power-on, receive clock loss, retrain
@@ -1942,7 +2023,10 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
    * - ``reset_port``
      - one receive clock stopped. That port retrains within 50 us and the others are undisturbed.
 
-The transmit side reset follows only a PLL lock loss and has no named test yet. The osc reset is
+The transmit side reset follows only a PLL lock loss and has no top-level test yet. The link unit
+bench stops the transmit clocks for 2 us with the reset held in mid-traffic, and checks that the link
+goes down, that no request is taken during the reset or in the first core cycle after it, and that
+requests sent after the new link-up arrive intact with the credits balanced. The osc reset is
 power-on, which each test starts from, and the four-state run checks that no control output is unknown
 after it.
 

@@ -6,6 +6,7 @@ module sdram_model #(
   parameter realtime T_RCD  = 20000,
   parameter realtime T_RP   = 20000,
   parameter realtime T_RAS  = 45000,
+  parameter realtime T_RAS_MAX = 100_000_000,
   parameter realtime T_RC   = 67500,
   parameter realtime T_RRD  = 14000,
   parameter realtime T_WR   = 15000,
@@ -61,6 +62,7 @@ module sdram_model #(
   realtime     activated_at [BANKS];
   realtime     precharged_at [BANKS];
   realtime     written_at [BANKS];
+  bit          open_too_long [BANKS];
   realtime     any_activated_at = -1.0e9;
   realtime     refreshed_at = -1.0e9;
   longint      cycle;
@@ -138,6 +140,12 @@ module sdram_model #(
     storage[int'(index)] = value;
   endfunction
 
+  function automatic int open_banks();
+    int count = 0;
+    for (int b = 0; b < BANKS; b++) count += int'(bank_open[b]);
+    return count;
+  endfunction
+
   function automatic int cas_latency();
     return int'(mode[6:4]);
   endfunction
@@ -190,6 +198,7 @@ module sdram_model #(
         violation($sformatf("tWR bank %0d (%0t since write data)", b, now - written_at[b]));
     end
     bank_open[b] = 0;
+    open_too_long[b] = 0;
     precharged_at[b] = now;
   endtask
 
@@ -273,15 +282,30 @@ module sdram_model #(
       if (burst_left == 0 && auto_precharge) close_bank(burst_bank, now, 1);
     end
 
+    // only NOP or inhibit may follow a refresh within tRFC and a mode register set within tMRD
+    if (command != COMMAND_INHIBIT && command != COMMAND_NOP) begin
+      if (now - refreshed_at < T_RFC) violation($sformatf("%s during tRFC (%0t)", command.name(), now - refreshed_at));
+      if (cycle - mode_cycle < T_MRD_CYCLES) violation($sformatf("%s during tMRD", command.name()));
+    end
+
+    // write data driven into read data that the mask has not turned off
+    if (command == COMMAND_WRITE && data_drive) violation("write data on dq while read data is driven");
+
+    // a row left open past tRAS(max) loses its contents
+    for (int k = 0; k < BANKS; k++)
+      if (bank_open[k] && !open_too_long[k] && now - activated_at[k] > T_RAS_MAX) begin
+        open_too_long[k] = 1;
+        violation($sformatf("bank %0d open for longer than tRAS(max)", k));
+      end
+
     case (command)
       COMMAND_ACTIVE: begin
         if (bank_open[b]) violation($sformatf("active to open bank %0d", b));
         if (now - precharged_at[b] < T_RP) violation($sformatf("tRP bank %0d (%0t)", b, now - precharged_at[b]));
         if (now - activated_at[b] < T_RC) violation($sformatf("tRC bank %0d (%0t)", b, now - activated_at[b]));
         if (now - any_activated_at < T_RRD) violation($sformatf("tRRD (%0t)", now - any_activated_at));
-        if (now - refreshed_at < T_RFC) violation($sformatf("tRFC before active (%0t)", now - refreshed_at));
-        if (cycle - mode_cycle < T_MRD_CYCLES) violation("tMRD before active");
         bank_open[b] = 1;
+        open_too_long[b] = 0;
         open_row[b] = address;
         activated_at[b] = now;
         any_activated_at = now;
@@ -332,8 +356,6 @@ module sdram_model #(
           if (bank_open[k]) violation($sformatf("refresh with bank %0d open", k));
           if (now - precharged_at[k] < T_RP) violation($sformatf("tRP before refresh, bank %0d", k));
         end
-        if (now - refreshed_at < T_RFC) violation($sformatf("tRFC (%0t)", now - refreshed_at));
-        if (cycle - mode_cycle < T_MRD_CYCLES) violation("tMRD before refresh");
         refreshed_at = now;
         refreshes++;
         if (initialised) refresh_debt -= 1.0;
@@ -345,7 +367,6 @@ module sdram_model #(
           if (bank_open[k]) violation($sformatf("mode register set with bank %0d open", k));
           if (now - precharged_at[k] < T_RP) violation($sformatf("tRP before mode register set, bank %0d", k));
         end
-        if (now - refreshed_at < T_RFC) violation("tRFC before mode register set");
         if (bank != 2'b00) violation("mode register set with bank address not 0");
         if (address[6:4] != 3'd2 && address[6:4] != 3'd3)
           violation($sformatf("cas latency %0d not supported", address[6:4]));

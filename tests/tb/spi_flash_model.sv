@@ -5,8 +5,8 @@ module spi_flash_model #(
   parameter logic [23:0] JEDEC_ID = 24'hEF4018,
   parameter int          SIZE_BYTES = 16 * 1024 * 1024,
   // program and erase are far shorter than a real part (0.7 ms and 45 ms) to keep runs fast
-  parameter realtime     PROGRAM_TIME = 20_000_000,
-  parameter realtime     ERASE_TIME = 100_000_000
+  parameter realtime     PROGRAM_TIME = 5_000_000,
+  parameter realtime     ERASE_TIME = 20_000_000
 ) (
   input  logic clock,
   input  logic chip_select_n,
@@ -21,6 +21,8 @@ module spi_flash_model #(
   localparam logic [7:0] COMMAND_FAST_READ     = 8'h0B;
   localparam logic [7:0] COMMAND_PAGE_PROGRAM  = 8'h02;
   localparam logic [7:0] COMMAND_SECTOR_ERASE  = 8'h20;
+  localparam logic [7:0] COMMAND_BLOCK_ERASE   = 8'hD8;
+  localparam logic [7:0] COMMAND_RELEASE       = 8'hAB;
   localparam logic [7:0] COMMAND_JEDEC_ID      = 8'h9F;
 
   logic [7:0] storage [int];
@@ -29,6 +31,7 @@ module spi_flash_model #(
   longint     errors;
   longint     programs;
   longint     erases;
+  longint     cancelled;
 
   int         bit_count;
   logic [7:0] shift_in;
@@ -67,10 +70,16 @@ module spi_flash_model #(
     page_buffer.delete();
   end
 
-  // end of command: program and erase start when chip select rises
+  // end of command: program and erase start when chip select rises after a whole number of bytes, and a
+  // select released anywhere else cancels them, which is how the card refuses a protected address
   always @(posedge chip_select_n) begin
     automatic int bytes_in = bit_count / 8;
-    if (command == COMMAND_PAGE_PROGRAM && bytes_in >= 4 && !busy) begin
+    automatic bit whole = bit_count % 8 == 0;
+    automatic bit erase = command == COMMAND_SECTOR_ERASE || command == COMMAND_BLOCK_ERASE;
+    if ((command == COMMAND_PAGE_PROGRAM && (bytes_in < 5 || !whole) || erase && (bytes_in != 4 || !whole)) &&
+        bit_count >= 8 && !busy) begin
+      cancelled++;
+    end else if (command == COMMAND_PAGE_PROGRAM && !busy) begin
       if (!write_enabled) complain("page program without write enable");
       else begin
         foreach (page_buffer[i]) begin
@@ -80,20 +89,19 @@ module spi_flash_model #(
         programs++;
         start_busy(PROGRAM_TIME);
       end
-    end
-    if (command == COMMAND_SECTOR_ERASE && !busy) begin
-      if (bytes_in != 4) complain($sformatf("sector erase with %0d bytes", bytes_in));
-      else if (!write_enabled) complain("sector erase without write enable");
+    end else if (erase && !busy) begin
+      automatic int unsigned size = command == COMMAND_BLOCK_ERASE ? 65536 : 4096;
+      if (!write_enabled) complain($sformatf("erase %02h without write enable", command));
       else begin
-        for (int i = 0; i < 4096; i++) storage.delete(int'({address[23:12], 12'h000}) + i);
+        for (int unsigned i = 0; i < size; i++) storage.delete(int'((address & ~(size - 1)) + i));
         erases++;
         start_busy(ERASE_TIME);
       end
     end
     if (command == COMMAND_WRITE_ENABLE && bytes_in == 1 && !busy) write_enabled = 1;
     if (command == COMMAND_WRITE_DISABLE && bytes_in == 1 && !busy) write_enabled = 0;
-    if (bit_count % 8 != 0 && command != COMMAND_READ && command != COMMAND_FAST_READ &&
-        command != COMMAND_READ_STATUS && command != COMMAND_JEDEC_ID)
+    if (!whole && !(command inside {COMMAND_READ, COMMAND_FAST_READ, COMMAND_READ_STATUS, COMMAND_JEDEC_ID,
+                                    COMMAND_PAGE_PROGRAM, COMMAND_SECTOR_ERASE, COMMAND_BLOCK_ERASE}))
       complain($sformatf("chip select rose after %0d bits", bit_count));
   end
 
@@ -126,10 +134,11 @@ module spi_flash_model #(
       command = value;
       if (busy && value != COMMAND_READ_STATUS) complain($sformatf("command %02h while busy", value));
       if (!(value inside {COMMAND_WRITE_ENABLE, COMMAND_WRITE_DISABLE, COMMAND_READ_STATUS, COMMAND_READ,
-                          COMMAND_FAST_READ, COMMAND_PAGE_PROGRAM, COMMAND_SECTOR_ERASE, COMMAND_JEDEC_ID}))
+                          COMMAND_FAST_READ, COMMAND_PAGE_PROGRAM, COMMAND_SECTOR_ERASE, COMMAND_BLOCK_ERASE,
+                          COMMAND_JEDEC_ID, COMMAND_RELEASE}))
         complain($sformatf("unknown command %02h", value));
     end else if (index <= 4 && command inside {COMMAND_READ, COMMAND_FAST_READ, COMMAND_PAGE_PROGRAM,
-                                                COMMAND_SECTOR_ERASE}) begin
+                                                COMMAND_SECTOR_ERASE, COMMAND_BLOCK_ERASE}) begin
       address = {address[15:0], value};
     end else if (command == COMMAND_PAGE_PROGRAM) begin
       // data past the page end wraps to its start

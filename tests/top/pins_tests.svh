@@ -1,6 +1,641 @@
+    // pins and models as tb_top sees them
+    bit          trigger_level;
+    bit          trigger_out_level;
+    longint      flash_programs;
+    longint      flash_erases;
+    bit          flash_busy;
+    logic [7:0]  flash_preset[int unsigned];
+    int          memory_resets;
+    int          banks_open_at_memory_reset;
+    bit          lose_right_lock;
+    bit          watching_transmit;
+    bit          transmit_resets_seen[PORTS];
+    int          writes_in_transmit_reset[PORTS];
+    int          cycles_to_link_down[PORTS];
+    realtime     transmit_reset_ended[PORTS];
+    int          stale_after_transmit_reset[PORTS];
+    realtime     first_write_after_transmit_reset[PORTS];
+    bit          link_up_at_first_write[PORTS];
+
     task run_pins_test(string name, output bit found);
       found = 1;
       case (name)
+        "log_trigger":            test_log_trigger();
+        "statistics_every_id":    test_statistics_every_id();
+        "flash_update":           test_flash_update();
+        "reset_transmit":         test_reset_transmit();
+        "repair_after_end":       test_repair_after_end();
+        "reset_memory_open_rows": test_reset_memory_open_rows();
         default: found = 0;
       endcase
     endtask
+
+    // the ring in slot order, MARKs included
+    task read_ring_in_order(output log_record_t records[$], output logic [31:0] pointer);
+      logic [31:0] words[$];
+      bit ok;
+      records = {};
+      read_register(REG_LOG_POINTER, pointer);
+      host.mem_read(32'(SDRAM_LOG_BASE), 4 * int'(pointer[20:0]), words, ok);
+      if (!ok) begin
+        fail("log ring not read");
+        return;
+      end
+      for (int r = 0; r + 3 < words.size(); r += 4) records.push_back({words[r + 3], words[r + 2], words[r + 1], words[r]});
+    endtask
+
+    task pulse_trigger_pin();
+      trigger_level = 1;
+      wait_time(0.2 * MICROSECOND);
+      trigger_level = 0;
+      wait_time(2 * MICROSECOND);
+    endtask
+
+    // log trigger and cross-trigger
+    localparam int TRIGGER_POST_COUNT = 48;
+
+    task test_log_trigger();
+      log_record_t records[$];
+      logic [31:0] value, pointer;
+      int mark_index = -1;
+      int trigger_record = -1;
+      int in_ring[PORTS];
+
+      // with every trace candidate kept, all four ports log steadily up to the freeze
+      sample_shift = 0;
+      fork
+        run_traffic("log_trigger", 3000 * MICROSECOND);
+        begin
+          wait_traffic(2 * MICROSECOND);
+          write_register(REG_LOG_POST_COUNT, TRIGGER_POST_COUNT);
+          write_register(port_register(2, PORT_TRIGGER_MASK), 32'(1) << CLASS_MISCOMPARE);
+          write_register(REG_LOG_CONTROL, 32'h3);
+          wait_time(30 * MICROSECOND);
+          arm_fault(2, FAULT_DATA_CORRUPT);
+        end
+      join
+      finish_and_judge();
+
+      // trigger MARK, then exactly POST_COUNT records, then nothing
+      read_ring_in_order(records, pointer);
+      foreach (records[r]) begin
+        if (records[r].record_class == CLASS_MARK && records[r].detail_a == 2) begin
+          if (mark_index >= 0) fail($sformatf("second trigger MARK at ring slot %0d", r));
+          else mark_index = r;
+        end
+        if (records[r].record_class == CLASS_MISCOMPARE && records[r].port == 2 && trigger_record < 0) trigger_record = r;
+      end
+      if (mark_index < 0) begin
+        fail("no trigger MARK in the ring");
+        return;
+      end
+      $display("[tb_top] trigger MARK at ring slot %0d, %0d records after it, MISCOMPARE at slot %0d", mark_index,
+               records.size() - mark_index - 1, trigger_record);
+      if (records[mark_index].detail_b != 2) fail($sformatf("trigger MARK names port %0d, not 2", records[mark_index].detail_b));
+      if (records.size() - mark_index - 1 != TRIGGER_POST_COUNT)
+        fail($sformatf("%0d records after the trigger MARK, POST_COUNT is %0d", records.size() - mark_index - 1,
+                       TRIGGER_POST_COUNT));
+      if (trigger_record < 0) fail("the triggering MISCOMPARE is not in the frozen ring");
+
+      // every port stopped logging, and each record made is in the ring or dropped
+      foreach (in_ring[p]) in_ring[p] = 0;
+      foreach (records[r]) if (records[r].record_class != CLASS_MARK) in_ring[records[r].port]++;
+      foreach (port_used[p]) if (port_used[p]) begin
+        longint made = 0;
+        for (int c = 0; c < 16; c++) if (c != CLASS_MARK) made += counters[p].class_count[c];
+        if (counters[p].log_dropped == 0) fail($sformatf("port %0d dropped nothing after the freeze", p));
+        if (made != in_ring[p] + counters[p].log_dropped)
+          fail($sformatf("port %0d made %0d records, %0d in the ring and %0d dropped", p, made, in_ring[p],
+                         counters[p].log_dropped));
+      end
+
+      // trigger register, status and pin
+      read_register(REG_LOG_TRIGGER, value);
+      $display("[tb_top] REG_LOG_TRIGGER %08h", value);
+      if (!value[1] || !value[2] || value[3] || value[5:4] != 2'd2 || value[31:11] != 21'(mark_index))
+        fail($sformatf("REG_LOG_TRIGGER %08h, wanted triggered, frozen, port 2 and MARK slot %0d", value, mark_index));
+      read_register(REG_STATUS, value);
+      if (!value[21]) fail("REG_STATUS does not show the log frozen");
+      if (!trigger_out_level) fail("trigger_out low after the trigger");
+
+      // a log clear ends the freeze and drops trigger_out
+      write_register(REG_LOG_CONTROL, 32'h5);
+      wait_time(2 * MICROSECOND);
+      read_register(REG_LOG_TRIGGER, value);
+      if (value[1] || value[2]) fail($sformatf("REG_LOG_TRIGGER %08h after a log clear", value));
+      if (trigger_out_level) fail("trigger_out still high after a log clear");
+
+      // trigger_in is ignored while the trigger is not armed
+      pulse_trigger_pin();
+      read_register(REG_LOG_TRIGGER, value);
+      if (value[1]) fail("trigger_in fired the trigger while not armed");
+
+      // armed, a rising edge on trigger_in is a host trigger
+      write_register(REG_LOG_POST_COUNT, 0);
+      write_register(REG_LOG_CONTROL, 32'h3);
+      pulse_trigger_pin();
+      read_register(REG_LOG_TRIGGER, value);
+      if (!value[1] || !value[2] || !value[3]) fail($sformatf("REG_LOG_TRIGGER %08h after trigger_in", value));
+      if (!trigger_out_level) fail("trigger_out low after trigger_in");
+      read_ring_in_order(records, pointer);
+      if (records.size() != 2 || records[0].record_class != CLASS_MARK || records[0].detail_a != 3 ||
+          records[1].record_class != CLASS_MARK || records[1].detail_a != 2 || records[1].detail_b != 4)
+        fail($sformatf("after a clear and trigger_in the ring holds %0d records, not the clear and host trigger MARKs",
+                       records.size()));
+
+      // no register sets the ring size, so the smallest ring is the whole 32 MB and a wrap is out of reach here
+      $display("[tb_top] ring wrap not run: the ring is fixed at %0d records by the register map", LOG_RING_RECORDS);
+    endtask
+
+    // latency and error statistics of every ID, against the reference
+    task test_statistics_every_id();
+      logic [31:0] value, words[8];
+      fork
+        run_traffic("statistics_every_id", 3000 * MICROSECOND);
+        begin
+          wait_traffic(10 * MICROSECOND);
+          for (int p = 0; p < PORTS; p++) faults_of_each_kind(p, 1);
+        end
+      join
+      finish_and_judge();
+
+      // every set against the reference's counts, the unused one at its reset values
+      foreach (port_used[p]) if (port_used[p]) begin
+        longint counted = 0;
+        for (int id = 0; id < IDS; id++)
+          for (int direction = 0; direction < 2; direction++) begin
+            longint count = counters[p].latency_count[id][direction];
+            longint minimum = counters[p].latency_min[id][direction];
+            longint maximum = counters[p].latency_max[id][direction];
+            longint sum = counters[p].latency_sum[id][direction];
+            counted += count;
+            if (p == 0 && id == 15 && direction == OP_WRITE) continue;
+            if (count == 0) fail($sformatf("port %0d id %0d %s has no latency count", p, id, direction ? "write" : "read"));
+            else if (minimum > maximum || sum < count * minimum || sum > count * maximum)
+              fail($sformatf("port %0d id %0d %s: min %0d, max %0d, sum %0d over %0d", p, id,
+                             direction ? "write" : "read", minimum, maximum, sum, count));
+          end
+        if (counted != counters[p].completed)
+          fail($sformatf("port %0d: latency counts add up to %0d, PORT_COMPLETED is %0d", p, counted, counters[p].completed));
+        for (int c = 13; c < 16; c++) if (counters[p].class_count[c] != 0)
+          fail($sformatf("port %0d: error count %0d reads %0d", p, c, counters[p].class_count[c]));
+        $display("[tb_top] port %0d: %0d latency counts over 32 sets, %0d completed", p, counted, counters[p].completed);
+      end
+      for (int i = 0; i < 8; i++) read_register(port_register(0, PORT_LATENCY + 12'(32 * (2 * 15 + OP_WRITE) + 4 * i)), words[i]);
+      if (words[LATENCY_MIN] != 32'hFFFF_FFFF || words[LATENCY_MAX] != 0 || words[LATENCY_SUM_LOW] != 0 ||
+          words[LATENCY_SUM_HIGH] != 0 || words[LATENCY_COUNT] != 0 || words[5] != 0 || words[6] != 0 || words[7] != 0)
+        fail($sformatf("port 0 id 15 write set, never used, reads %08h %08h %08h %08h %08h %08h %08h %08h", words[0],
+                       words[1], words[2], words[3], words[4], words[5], words[6], words[7]));
+      for (int s = 0; s < 2 * IDS; s++)
+        for (int i = 5; i < 8; i++) begin
+          read_register(port_register(0, PORT_LATENCY + 12'(32 * s + 4 * i)), value);
+          if (value != 0) fail($sformatf("port 0 set %0d word %0d reads %08h", s, i, value));
+        end
+
+      // statistics clear
+      write_register(REG_CONTROL, 32'h4);
+      for (int s = 0; s < 2 * IDS; s++) begin
+        read_register(port_register(0, PORT_LATENCY + 12'(32 * s + 4 * LATENCY_COUNT)), words[LATENCY_COUNT]);
+        read_register(port_register(0, PORT_LATENCY + 12'(32 * s + 4 * LATENCY_MIN)), words[LATENCY_MIN]);
+        if (words[LATENCY_COUNT] != 0 || words[LATENCY_MIN] != 32'hFFFF_FFFF)
+          fail($sformatf("port 0 set %0d after a statistics clear: count %0d, min %08h", s, words[LATENCY_COUNT],
+                         words[LATENCY_MIN]));
+      end
+      foreach (port_used[p]) if (port_used[p])
+        for (int c = 0; c < 16; c++) begin
+          read_register(port_register(p, PORT_ERROR_COUNT + 12'(4 * c)), value);
+          if (value != 0) fail($sformatf("port %0d error count %0d reads %0d after a statistics clear", p, c, value));
+        end
+    endtask
+
+    // flash, driven byte by byte through REG_FLASH_CONTROL, REG_FLASH_DATA and REG_FLASH_STATUS
+    localparam int unsigned FLASH_POINTER = 24'h00_0000;
+    localparam int unsigned FLASH_GOLDEN  = 24'h10_0000;
+    localparam int unsigned FLASH_GOLDEN_END = 24'h4F_FFF0;
+    localparam int unsigned FLASH_SLOT    = 24'h50_0000;
+    localparam int unsigned FLASH_JUMP    = 24'hFF_FF00;
+    localparam int          IMAGE_BYTES   = 96;
+    localparam int          IMAGE_CHUNK   = 48;
+    localparam int          POINTER_BYTES = 16;
+
+    typedef enum { CUT_NONE, CUT_PROGRAM, CUT_READ_BACK, CUT_AFTER_CHECK, CUT_POINTER_ERASED, CUT_POINTER_PROGRAM,
+                   CUT_POINTER_READ_BACK } cut_t;
+
+    typedef logic [7:0] flash_bytes_t[$];
+
+    bit flash_cut;
+    bit cut_in_next_run;
+
+    function flash_bytes_t pointer_bytes(int unsigned target, int version);
+      flash_bytes_t bytes = {8'hA5, 8'(target >> 16), 8'(target >> 8), 8'(target)};
+      for (int i = 4; i < POINTER_BYTES; i++) bytes.push_back(8'(17 * i + 29 * version));
+      return bytes;
+    endfunction
+
+    // the image is programmed in two runs and carries a CRC-16 of its body in its last two bytes
+    function flash_bytes_t image_bytes(int version);
+      flash_bytes_t bytes;
+      logic [15:0] crc = FRAME_CRC_INIT;
+      for (int i = 0; i < IMAGE_BYTES - 2; i++) bytes.push_back(8'(payload_word(32'(version), 32'(i))));
+      for (int i = 0; i + 1 < IMAGE_BYTES - 2; i += 2) crc = crc16_word(crc, {bytes[i], bytes[i + 1]});
+      bytes.push_back(crc[15:8]);
+      bytes.push_back(crc[7:0]);
+      return bytes;
+    endfunction
+
+    function bit image_checks(flash_bytes_t bytes);
+      logic [15:0] crc = FRAME_CRC_INIT;
+      if (bytes.size() != IMAGE_BYTES) return 0;
+      for (int i = 0; i + 1 < IMAGE_BYTES - 2; i += 2) crc = crc16_word(crc, {bytes[i], bytes[i + 1]});
+      return crc == {bytes[IMAGE_BYTES - 2], bytes[IMAGE_BYTES - 1]};
+    endfunction
+
+    function logic [7:0] golden_byte(int unsigned address);
+      return 8'(payload_word(32'h601D, 32'(address)));
+    endfunction
+
+    // golden image ends, jump table and the pointer to the golden image, loaded before power-up
+    function void preset_flash();
+      flash_bytes_t pointer = pointer_bytes(FLASH_GOLDEN, 0);
+      for (int unsigned a = FLASH_GOLDEN; a < FLASH_GOLDEN + 16; a++) flash_preset[a] = golden_byte(a);
+      for (int unsigned a = FLASH_GOLDEN_END; a < FLASH_GOLDEN_END + 16; a++) flash_preset[a] = golden_byte(a);
+      for (int unsigned a = FLASH_JUMP; a < FLASH_JUMP + 16; a++) flash_preset[a] = golden_byte(a);
+      foreach (pointer[i]) flash_preset[FLASH_POINTER + i] = pointer[i];
+    endfunction
+
+    // after a cut the host stops, so later accesses of the interrupted step are not sent
+    task flash_write_register(logic [15:0] address, logic [31:0] value);
+      if (!flash_cut) write_register(address, value);
+    endtask
+
+    task flash_read_register(logic [15:0] address, output logic [31:0] value);
+      value = '0;
+      if (!flash_cut) read_register(address, value);
+    endtask
+
+    // a core reset in the middle of a run releases the chip select with the command unfinished
+    task cut_now();
+      flash_cut = 1;
+      write_register(REG_CONTROL, 32'h1);
+      wait_time(5 * MICROSECOND);
+    endtask
+
+    // one run of up to 256 bytes with select held
+    task flash_shift(flash_bytes_t bytes, int count, bit capture, output flash_bytes_t received, output bit refused);
+      logic [31:0] value;
+      received = {};
+      refused = 0;
+      foreach (bytes[i]) flash_write_register(REG_FLASH_DATA, 32'(bytes[i]));
+      flash_write_register(REG_FLASH_CONTROL, {8'd0, 8'(count - 1), 13'd0, capture, 2'b11});
+      if (cut_in_next_run && !flash_cut) begin
+        cut_in_next_run = 0;
+        wait_time(real'(count) * 0.12 * MICROSECOND);
+        cut_now();
+      end
+      do flash_read_register(REG_FLASH_STATUS, value); while (value[0]);
+      refused = value[1];
+      if (capture) repeat (int'(value[24:16])) begin
+        flash_read_register(REG_FLASH_DATA, value);
+        received.push_back(value[7:0]);
+      end
+    endtask
+
+    task flash_deselect();
+      flash_write_register(REG_FLASH_CONTROL, 32'h0);
+    endtask
+
+    task flash_command(flash_bytes_t bytes, output bit refused);
+      flash_bytes_t received;
+      flash_shift(bytes, bytes.size(), 0, received, refused);
+      flash_deselect();
+    endtask
+
+    task flash_wait_ready();
+      flash_bytes_t bytes = {8'h05};
+      flash_bytes_t received;
+      bit refused;
+      realtime limit = $realtime + 2000 * MICROSECOND;
+      do begin
+        flash_shift(bytes, 2, 1, received, refused);
+        flash_deselect();
+      end while (!flash_cut && received.size() == 2 && received[1][0] && $realtime < limit);
+      if (!flash_cut && (received.size() != 2 || received[1][0])) fail("flash never ready");
+    endtask
+
+    task flash_write_enable();
+      flash_bytes_t bytes = {8'h06};
+      bit refused;
+      flash_command(bytes, refused);
+      if (refused) fail("write enable refused");
+    endtask
+
+    task flash_read(int unsigned address, int count, output flash_bytes_t data);
+      flash_bytes_t bytes = {8'h03, 8'(address >> 16), 8'(address >> 8), 8'(address)};
+      flash_bytes_t received, none;
+      bit refused;
+      data = {};
+      flash_shift(bytes, 4, 0, received, refused);
+      while (count > 0 && !flash_cut) begin
+        int run = count > 256 ? 256 : count;
+        flash_shift(none, run, 1, received, refused);
+        data = {data, received};
+        count -= run;
+      end
+      flash_deselect();
+    endtask
+
+    task flash_program(int unsigned address, flash_bytes_t data, output bit refused);
+      flash_bytes_t bytes = {8'h02, 8'(address >> 16), 8'(address >> 8), 8'(address)};
+      flash_bytes_t received;
+      flash_write_enable();
+      flash_shift(bytes, 4, 0, received, refused);
+      if (!refused) flash_shift(data, data.size(), 0, received, refused);
+      flash_deselect();
+      if (!refused) flash_wait_ready();
+    endtask
+
+    task flash_erase(logic [7:0] opcode, int unsigned address, output bit refused);
+      flash_bytes_t bytes = {opcode, 8'(address >> 16), 8'(address >> 8), 8'(address)};
+      flash_write_enable();
+      flash_command(bytes, refused);
+      if (!refused) flash_wait_ready();
+    endtask
+
+    task expect_flash(int unsigned address, flash_bytes_t want, string what);
+      flash_bytes_t data;
+      int wrong = 0;
+      flash_read(address, want.size(), data);
+      if (data.size() != want.size()) begin
+        fail($sformatf("%s: %0d bytes read of %0d", what, data.size(), want.size()));
+        return;
+      end
+      foreach (want[i]) if (data[i] !== want[i]) wrong++;
+      if (wrong != 0) fail($sformatf("%s: %0d of %0d bytes differ from %06h", what, wrong, want.size(), address));
+    endtask
+
+    task expect_protected_regions(string when);
+      flash_bytes_t want;
+      want = {};
+      for (int unsigned a = FLASH_GOLDEN; a < FLASH_GOLDEN + 16; a++) want.push_back(golden_byte(a));
+      expect_flash(FLASH_GOLDEN, want, {"golden image start ", when});
+      want = {};
+      for (int unsigned a = FLASH_GOLDEN_END; a < FLASH_GOLDEN_END + 16; a++) want.push_back(golden_byte(a));
+      expect_flash(FLASH_GOLDEN_END, want, {"golden image end ", when});
+      want = {};
+      for (int unsigned a = FLASH_JUMP; a < FLASH_JUMP + 16; a++) want.push_back(golden_byte(a));
+      expect_flash(FLASH_JUMP, want, {"jump table ", when});
+    endtask
+
+    task expect_unlock(bit want, string when);
+      logic [31:0] value;
+      read_register(REG_BOOT, value);
+      if (value[1] != want) fail($sformatf("pointer unlock %0d %s", value[1], when));
+    endtask
+
+    // update steps 1 to 3: slot erased and programmed, read back, checked on the host
+    task update_slot(int version, cut_t cut);
+      flash_bytes_t image = image_bytes(version);
+      flash_bytes_t page, data;
+      bit refused;
+
+      flash_erase(8'hD8, FLASH_SLOT, refused);
+      if (refused) fail("erase of the update slot refused");
+      for (int start = 0; start < IMAGE_BYTES; start += IMAGE_CHUNK) begin
+        page = image[start : start + IMAGE_CHUNK - 1];
+        if (cut == CUT_PROGRAM && start + IMAGE_CHUNK >= IMAGE_BYTES) cut_in_next_run = 1;
+        flash_program(FLASH_SLOT + start, page, refused);
+        if (refused) fail($sformatf("program of the update slot at %06h refused", FLASH_SLOT + start));
+      end
+
+      if (cut == CUT_READ_BACK) cut_in_next_run = 1;
+      flash_read(FLASH_SLOT, IMAGE_BYTES, data);
+      if (flash_cut) return;
+      if (data != image) fail($sformatf("update %0d: slot read back differs from the image", version));
+      if (!image_checks(data)) fail($sformatf("update %0d: image check failed on the read-back", version));
+    endtask
+
+    // update steps 4 and 5: pointer erased and programmed with the unlock, then read back
+    task update_pointer(int version, cut_t cut);
+      flash_bytes_t pointer = pointer_bytes(FLASH_SLOT, version);
+      flash_bytes_t data;
+      bit refused;
+
+      flash_write_register(REG_BOOT, 32'h2);
+      flash_erase(8'h20, FLASH_POINTER, refused);
+      if (refused) fail("erase of the unlocked pointer block refused");
+      if (!flash_cut) expect_unlock(0, "after the pointer erase");
+      if (cut == CUT_POINTER_ERASED) cut_now();
+
+      flash_write_register(REG_BOOT, 32'h2);
+      if (cut == CUT_POINTER_PROGRAM) cut_in_next_run = 1;
+      flash_program(FLASH_POINTER, pointer, refused);
+      if (refused) fail("program of the unlocked pointer refused");
+      if (!flash_cut) expect_unlock(0, "after the pointer program");
+
+      if (cut == CUT_POINTER_READ_BACK) cut_in_next_run = 1;
+      flash_read(FLASH_POINTER, POINTER_BYTES, data);
+      if (!flash_cut && data != pointer) fail($sformatf("update %0d: pointer read back differs", version));
+    endtask
+
+    // after a cut the host comes back, waits out the flash and reads what the cut left
+    task check_after_cut(cut_t cut, flash_bytes_t old_pointer, flash_bytes_t new_pointer);
+      flash_bytes_t data;
+      int neither = 0;
+      if (!flash_cut) fail($sformatf("%s: the cut never happened", cut.name()));
+      flash_cut = 0;
+      cut_in_next_run = 0;
+      flash_wait_ready();
+      expect_unlock(0, {"after the cut in ", cut.name()});
+      flash_read(FLASH_POINTER, POINTER_BYTES, data);
+      case (cut)
+        CUT_PROGRAM, CUT_READ_BACK, CUT_AFTER_CHECK:
+          if (data != old_pointer) fail($sformatf("%s: the old pointer was not kept", cut.name()));
+        CUT_POINTER_ERASED:
+          foreach (data[i]) if (data[i] != 8'hFF) neither++;
+        CUT_POINTER_PROGRAM:
+          foreach (data[i]) if (data[i] != 8'hFF && data[i] != new_pointer[i]) neither++;
+        default:
+          if (data != new_pointer) fail($sformatf("%s: the new pointer was not kept", cut.name()));
+      endcase
+      if (neither != 0) fail($sformatf("%s: %0d pointer bytes neither erased nor new", cut.name(), neither));
+      $display("[tb_top] update cut in %s: pointer %02h %02h %02h %02h", cut.name(), data[0], data[1], data[2], data[3]);
+    endtask
+
+    task test_flash_update();
+      logic [31:0] value;
+      longint programs, erases;
+      bit refused;
+      flash_bytes_t pointer_golden = pointer_bytes(FLASH_GOLDEN, 0);
+      flash_bytes_t pointer_first = pointer_bytes(FLASH_SLOT, 1);
+      flash_bytes_t pointer_second = pointer_bytes(FLASH_SLOT, 2);
+      flash_bytes_t page;
+      typedef struct { logic [7:0] opcode; int unsigned address; bit with_address; } attempt_t;
+      attempt_t attempts[$] = '{
+        '{8'h02, FLASH_GOLDEN, 1}, '{8'h02, FLASH_GOLDEN_END, 1}, '{8'h02, FLASH_JUMP, 1},
+        '{8'h20, FLASH_GOLDEN, 1}, '{8'hD8, 24'h40_0000, 1}, '{8'hD8, 24'hFF_0000, 1}, '{8'h20, FLASH_JUMP, 1},
+        '{8'h02, FLASH_POINTER, 1}, '{8'h20, FLASH_POINTER, 1}, '{8'h02, 24'h90_0000, 1}, '{8'h02, 24'h4F_FF00, 1},
+        '{8'hC7, 0, 0}, '{8'h60, 0, 0}, '{8'h52, FLASH_GOLDEN, 1}};
+
+      read_register(REG_BOOT, value);
+      if (value[0]) fail("REG_BOOT reports the golden image in the production build");
+      expect_protected_regions("at power-up");
+
+      // refused writes, none reaching the flash
+      for (int i = 0; i < 8; i++) page.push_back(8'h00);
+      foreach (attempts[k]) begin
+        flash_bytes_t bytes = {attempts[k].opcode};
+        if (attempts[k].with_address)
+          bytes = {bytes, 8'(attempts[k].address >> 16), 8'(attempts[k].address >> 8), 8'(attempts[k].address)};
+        if (attempts[k].opcode == 8'h02) bytes = {bytes, page};
+        programs = flash_programs;
+        erases = flash_erases;
+        flash_write_enable();
+        flash_command(bytes, refused);
+        wait_time(1 * MICROSECOND);
+        read_register(REG_FLASH_STATUS, value);
+        if (!refused) fail($sformatf("opcode %02h at %06h was not refused", attempts[k].opcode, attempts[k].address));
+        if (value[1]) fail("refused still set after select was cleared");
+        if (flash_programs != programs || flash_erases != erases)
+          fail($sformatf("opcode %02h at %06h reached the flash", attempts[k].opcode, attempts[k].address));
+      end
+      begin
+        flash_bytes_t bytes = {8'h04};
+        flash_command(bytes, refused);
+      end
+      expect_protected_regions("after the refused writes");
+      expect_flash(FLASH_POINTER, pointer_golden, "pointer after the refused writes");
+
+      // a whole update
+      update_slot(1, CUT_NONE);
+      update_pointer(1, CUT_NONE);
+      expect_protected_regions("after the update");
+      $display("[tb_top] whole update done, %0d programs and %0d erases", flash_programs, flash_erases);
+
+      // the second update cut at each step
+      update_slot(2, CUT_PROGRAM);
+      check_after_cut(CUT_PROGRAM, pointer_first, pointer_second);
+      update_slot(2, CUT_READ_BACK);
+      check_after_cut(CUT_READ_BACK, pointer_first, pointer_second);
+      update_slot(2, CUT_NONE);
+      cut_now();
+      check_after_cut(CUT_AFTER_CHECK, pointer_first, pointer_second);
+      update_pointer(2, CUT_POINTER_ERASED);
+      check_after_cut(CUT_POINTER_ERASED, pointer_first, pointer_second);
+      update_pointer(2, CUT_POINTER_PROGRAM);
+      check_after_cut(CUT_POINTER_PROGRAM, pointer_first, pointer_second);
+      update_pointer(2, CUT_POINTER_READ_BACK);
+      check_after_cut(CUT_POINTER_READ_BACK, pointer_first, pointer_second);
+      expect_protected_regions("after the cut updates");
+      check_soc_models();
+    endtask
+
+    // transmit-side reset of ports 2 and 3 on a lock loss of PLL_R
+    task test_reset_transmit();
+      int resets_before;
+
+      // a piece lost at the link drop would shift the trace sample
+      trace_enable = 0;
+      fork
+        run_traffic("reset_transmit", 3000 * MICROSECOND);
+        begin
+          wait_traffic(20 * MICROSECOND);
+          resets_before = memory_resets;
+          watching_transmit = 1;
+          lose_right_lock = 1;
+        end
+      join
+      finish_and_judge();
+
+      for (int p = 2; p < PORTS; p++) begin
+        $display("[tb_top] port %0d: link up %0d core cycles into the transmit reset, reset ended at %0.2f us, first request taken at %0.2f us with link %s",
+                 p, cycles_to_link_down[p], transmit_reset_ended[p] / MICROSECOND,
+                 first_write_after_transmit_reset[p] / MICROSECOND, link_up_at_first_write[p] ? "up" : "down");
+        if (!transmit_resets_seen[p]) fail($sformatf("port %0d saw no transmit reset", p));
+        if (cycles_to_link_down[p] > 3)
+          fail($sformatf("port %0d link still up %0d core cycles into its transmit reset", p, cycles_to_link_down[p]));
+        if (writes_in_transmit_reset[p] != 0)
+          fail($sformatf("port %0d took %0d requests during its transmit reset", p, writes_in_transmit_reset[p]));
+        if (stale_after_transmit_reset[p] != 0)
+          fail($sformatf("port %0d transmit fifo offered a request in the first cycle after the reset", p));
+        if (first_write_after_transmit_reset[p] == 0) fail($sformatf("port %0d took no request after the reset", p));
+        else if (first_write_after_transmit_reset[p] < transmit_reset_ended[p])
+          fail($sformatf("port %0d first request after the reset taken before the reset ended", p));
+        else if (!link_up_at_first_write[p]) fail($sformatf("port %0d took a request before its link was up", p));
+        if (counters[p].retrains != 1) fail($sformatf("port %0d retrained %0d times, once expected", p, counters[p].retrains));
+      end
+      for (int p = 0; p < 2; p++)
+        if (counters[p].retrains != 0) fail($sformatf("port %0d disturbed by the PLL_R lock loss", p));
+      if (memory_resets != resets_before) fail("the PLL_R lock loss reset the memory domain");
+    endtask
+
+    // a dropped final write whose repair outlives its script
+    task test_repair_after_end();
+      logic [31:0] value, next_base;
+      realtime limit;
+
+      trace_enable = 0;
+      load_scripts("repair_after_end_next");
+      next_base = script_base[0];
+      load_scripts("repair_after_end");
+      configure_port(0);
+      bring_links_up();
+      clear_statistics_and_log();
+
+      // the table is fresh, so the eighth and last write of the first script takes tag 7
+      engine[0].fault_on_tag(tag_t'(7), FAULT_DROP);
+      start_ports();
+
+      // the next script is started as soon as the port reads as idle, and started again while a start is refused
+      limit = $realtime + 1000 * MICROSECOND;
+      do read_register(port_register(0, PORT_STATUS), value); while ((value[1] || !value[2]) && $realtime < limit);
+      if (value[1] || !value[2]) fail($sformatf("first script never finished, status %08h", value));
+      write_register(port_register(0, PORT_SCRIPT_BASE), next_base);
+      reference.script_started(0);
+      do begin
+        write_register(port_register(0, PORT_CONTROL), control_bits(1, 0));
+        read_register(port_register(0, PORT_STATUS), value);
+      end while (!value[1] && value[2] && $realtime < limit);
+      if (!value[1] && value[2]) fail($sformatf("next script never started, status %08h", value));
+      wait_ports_idle(2000 * MICROSECOND);
+      finish_and_judge();
+
+      read_register(port_register(0, PORT_STATUS), value);
+      if (value[3]) fail($sformatf("next script stopped with reason %0d", value[11:8]));
+      if (!value[2]) fail("next script not done");
+      if (class_total(CLASS_TIMEOUT, 0) != 1) fail($sformatf("%0d TIMEOUT for one dropped acknowledgement",
+                                                             class_total(CLASS_TIMEOUT, 0)));
+      if (class_total(CLASS_MISCOMPARE, 0) != 0) fail($sformatf("%0d MISCOMPARE on the next script's read-backs",
+                                                                class_total(CLASS_MISCOMPARE, 0)));
+      if (class_total(CLASS_REPAIR_FAILED, 0) != 0) fail("REPAIR_FAILED after the restart");
+    endtask
+
+    // memory reset with rows open in two banks
+    task test_reset_memory_open_rows();
+      logic [31:0] value;
+      int tries = 0;
+      fork
+        run_traffic("reset_memory_open_rows", 3000 * MICROSECOND);
+        begin
+          wait_traffic(20 * MICROSECOND);
+          do begin
+            logic [31:0] words[$];
+            bit ok;
+            tries++;
+
+            // host reads open a row in banks 0 and 1 beside the log's bank, unless a refresh comes between
+            host.mem_read(32'h0000_1000, 4, words, ok);
+            host.mem_read(32'h0000_0200, 4, words, ok);
+            write_register(REG_CONTROL, 32'h2);
+            do read_register(REG_MEM_STATUS, value); while (!value[0]);
+            $display("[tb_top] memory reset %0d with %0d banks open", tries, banks_open_at_memory_reset);
+          end while (banks_open_at_memory_reset < 2 && tries < 4);
+        end
+      join
+      finish_and_judge();
+      if (banks_open_at_memory_reset < 2) fail("no memory reset found two banks open");
+      foreach (port_used[p]) if (port_used[p]) begin
+        read_register(port_register(p, PORT_STATUS), value);
+        if (!value[2]) fail($sformatf("port %0d script did not finish after the memory reset", p));
+      end
+    endtask
+

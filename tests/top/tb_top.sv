@@ -87,6 +87,61 @@ module tb_top;
     end
   end
 
+  // trigger pins
+  always @(posedge osc) if (bench != null) trigger_in <= bench.trigger_level;
+  always @(posedge card.core_clock) if (bench != null) bench.trigger_out_level = trigger_out;
+
+  // flash contents and counts
+  always @(posedge osc) if (bench != null) begin
+    bench.flash_programs = flash.programs;
+    bench.flash_erases = flash.erases;
+    bench.flash_busy = flash.busy;
+  end
+
+  // banks open as the memory reset starts
+  always @(posedge card.mem_reset) if (bench != null) begin
+    bench.memory_resets++;
+    bench.banks_open_at_memory_reset = memory.open_banks();
+  end
+
+  // lock loss of PLL_R, which clocks the transmit side of ports 2 and 3. The model drops lock when its
+  // input looks unstable and relocks after eight steady periods and its lock time.
+  always @(posedge osc) if (bench != null && bench.lose_right_lock) begin
+    bench.lose_right_lock = 0;
+    card.clocks.pll_right.stable = 0;
+  end
+
+  // transmit fifo of ports 2 and 3 around their transmit reset
+  for (genvar p = 2; p < PORTS; p++) begin : transmit_watch
+    bit in_reset;
+
+    always @(posedge card.core_clock) if (bench != null && bench.watching_transmit) begin
+      if (card.core.port[p].link.tx_reset) begin
+        if (!in_reset) bench.cycles_to_link_down[p] = 0;
+        else if (card.core.port[p].link.link_up) bench.cycles_to_link_down[p]++;
+        in_reset = 1;
+        bench.transmit_resets_seen[p] = 1;
+        if (card.core.port[p].link.requests.write_valid && card.core.port[p].link.requests.write_ready)
+          bench.writes_in_transmit_reset[p]++;
+      end
+    end
+
+    always @(posedge card.tx_sclk[p]) if (bench != null && bench.watching_transmit && in_reset &&
+                                          !card.core.port[p].link.tx_reset) begin
+      in_reset = 0;
+      bench.transmit_reset_ended[p] = $realtime;
+      if (card.core.port[p].link.requests.read_valid) bench.stale_after_transmit_reset[p]++;
+    end
+
+    always @(posedge card.core_clock) if (bench != null && bench.transmit_reset_ended[p] > 0) begin
+      if (card.core.port[p].link.requests.write_valid && card.core.port[p].link.requests.write_ready &&
+          bench.first_write_after_transmit_reset[p] == 0) begin
+        bench.first_write_after_transmit_reset[p] = $realtime;
+        bench.link_up_at_first_write[p] = card.core.port[p].link.link_up;
+      end
+    end
+  end
+
   // settings reach the soc models at time 0, before they start
   top_bench bench;
   string    test_name;
@@ -101,6 +156,8 @@ module tb_top;
     bench.full_length = bench.length_scale > 0;
     bench.test_name = test_name;
     bench.default_settings();
+    bench.preset_flash();
+    foreach (bench.flash_preset[address]) flash.load(address, bench.flash_preset[address]);
     bench.judge_settings = new;
     bench.judge_settings.request_latency = 0.7 * MICROSECOND;
     bench.judge_settings.completion_latency = 0.3 * MICROSECOND;

@@ -26,6 +26,7 @@
         "reset_transmit":         test_reset_transmit();
         "repair_after_end":       test_repair_after_end();
         "reset_memory_open_rows": test_reset_memory_open_rows();
+        "log_ring_overrun":       test_log_ring_overrun();
         default: found = 0;
       endcase
     endtask
@@ -639,3 +640,124 @@
       end
     endtask
 
+    // ring full of unread records, made by declaring exactly one ring of records unread
+    localparam logic [15:0] LOG_READ_REGISTER    = 16'h0038;
+    localparam logic [15:0] LOG_OVERRUN_REGISTER = 16'h003C;
+    localparam int          READ_COUNT_MODULO    = 2 * LOG_RING_RECORDS;
+    localparam int          TRACE_RESERVE        = 65_536;
+    localparam int          RESERVE_MARGIN       = 8;
+
+    task log_position(output int position);
+      logic [31:0] pointer, wraps;
+      read_register(REG_LOG_POINTER, pointer);
+      read_register(REG_LOG_WRAPS, wraps);
+      position = int'(wraps) * LOG_RING_RECORDS + int'(pointer[20:0]);
+    endtask
+
+    task set_read_count(int count);
+      logic [31:0] value;
+      count = ((count % READ_COUNT_MODULO) + READ_COUNT_MODULO) % READ_COUNT_MODULO;
+      write_register(LOG_READ_REGISTER, 32'(count));
+      read_register(LOG_READ_REGISTER, value);
+      if (value != 32'(count)) fail($sformatf("REG_LOG_READ reads %08h after a write of %08h", value, count));
+    endtask
+
+    // one run of port 0's script with fresh statistics, giving the records the port made and dropped
+    task ring_phase(string name, output longint made, output longint errors, output longint dropped);
+      logic [31:0] value;
+      write_register(REG_CONTROL, 32'h4);
+      reference.clear_counters(0);
+      fork
+        start_ports();
+        begin
+          wait_time(8 * MICROSECOND);
+          arm_fault(0, FAULT_DATA_CORRUPT, 3);
+        end
+      join
+      wait_ports_idle(1000 * MICROSECOND);
+      wait_time(20 * MICROSECOND);
+      read_counters(0);
+      made = 0;
+      for (int c = 0; c < 16; c++) if (c != CLASS_MARK) made += counters[0].class_count[c];
+      errors = made - counters[0].class_count[CLASS_TRACE];
+      dropped = counters[0].log_dropped;
+      $display("[tb_top] %s: %0d records made, %0d of them errors, %0d dropped", name, made, errors, dropped);
+      if (errors == 0) fail($sformatf("%s: no error records made", name));
+    endtask
+
+    task count_ring_records(int first, int last, output int traces, output int errors);
+      logic [31:0] words[$];
+      bit ok;
+      traces = 0;
+      errors = 0;
+      if (last <= first) return;
+      host.mem_read(32'(SDRAM_LOG_BASE) + 32'(4 * (first % LOG_RING_RECORDS)), 4 * (last - first), words, ok);
+      if (!ok) fail("log ring not read");
+      for (int r = 0; r + 3 < words.size(); r += 4) begin
+        log_record_t record = {words[r + 3], words[r + 2], words[r + 1], words[r]};
+        if (record.record_class == CLASS_TRACE) traces++;
+        else if (record.record_class != CLASS_MARK) errors++;
+      end
+    endtask
+
+    task test_log_ring_overrun();
+      logic [31:0] overrun, read_count;
+      int start, finish, traces, kept;
+      longint made, errors, dropped, overrun_before;
+
+      sample_shift = 0;
+      load_scripts("log_ring_overrun");
+      configure_port(0);
+      bring_links_up();
+      clear_statistics_and_log();
+      wait_time(2 * MICROSECOND);
+
+      // overwrite mode: every record written replaces an unread one and is counted
+      log_position(start);
+      set_read_count(start - LOG_RING_RECORDS);
+      ring_phase("overwrite", made, errors, dropped);
+      log_position(finish);
+      read_register(LOG_OVERRUN_REGISTER, overrun);
+      read_register(LOG_READ_REGISTER, read_count);
+      count_ring_records(start, finish, traces, kept);
+      $display("[tb_top] overwrite: %0d records written, REG_LOG_OVERRUN %0d, REG_LOG_READ %0d", finish - start, overrun,
+               read_count);
+      if (finish - start != made - dropped) fail($sformatf("overwrite: %0d records written of %0d made and %0d dropped",
+                                                          finish - start, made, dropped));
+      if (longint'(overrun) != finish - start) fail($sformatf("overwrite: REG_LOG_OVERRUN %0d for %0d records written over unread ones",
+                                                             overrun, finish - start));
+      if (read_count != 32'((finish - LOG_RING_RECORDS + READ_COUNT_MODULO) % READ_COUNT_MODULO))
+        fail($sformatf("overwrite: REG_LOG_READ %0d did not move on with the overwrites", read_count));
+      if (kept != errors) fail($sformatf("overwrite: %0d error records in the ring of %0d made", kept, errors));
+
+      // keep mode with the ring full: every record is discarded and counted
+      write_register(REG_LOG_CONTROL, 32'h11);
+      log_position(start);
+      set_read_count(start - LOG_RING_RECORDS);
+      overrun_before = overrun;
+      ring_phase("keep, ring full", made, errors, dropped);
+      log_position(finish);
+      read_register(LOG_OVERRUN_REGISTER, overrun);
+      $display("[tb_top] keep, ring full: %0d records written, REG_LOG_OVERRUN up by %0d", finish - start,
+               longint'(overrun) - overrun_before);
+      if (finish != start) fail($sformatf("keep, ring full: %0d records written over unread ones", finish - start));
+      if (longint'(overrun) - overrun_before != made - dropped)
+        fail($sformatf("keep, ring full: REG_LOG_OVERRUN up by %0d for %0d records made and %0d dropped",
+                       longint'(overrun) - overrun_before, made, dropped));
+
+      // keep mode at the reserve: trace stops and the error records still go in
+      log_position(start);
+      set_read_count(start - LOG_RING_RECORDS + TRACE_RESERVE + RESERVE_MARGIN);
+      overrun_before = overrun;
+      ring_phase("keep, reserve", made, errors, dropped);
+      log_position(finish);
+      read_register(LOG_OVERRUN_REGISTER, overrun);
+      count_ring_records(start, finish, traces, kept);
+      $display("[tb_top] keep, reserve: %0d TRACE and %0d error records written, REG_LOG_OVERRUN up by %0d", traces, kept,
+               longint'(overrun) - overrun_before);
+      if (kept != errors) fail($sformatf("keep, reserve: %0d error records in the ring of %0d made", kept, errors));
+      if (traces > RESERVE_MARGIN) fail($sformatf("keep, reserve: %0d TRACE records written into the reserve", traces));
+      if (longint'(overrun) - overrun_before != made - dropped - (finish - start))
+        fail($sformatf("keep, reserve: REG_LOG_OVERRUN up by %0d, %0d made, %0d written, %0d dropped",
+                       longint'(overrun) - overrun_before, made, finish - start, dropped));
+    endtask

@@ -153,3 +153,55 @@ own, which are listed with their test cases in the model findings document.
        TIMEOUT stamped with the deadline, and then LATE.
      - ``late_sweep_range``, ``late_past_timeout``
      - passed (6a59004)
+
+The changed plan
+================
+
+The plan as changed by the specification (framing with a checked length word, request-count credits,
+write repair, word-granular hazards and deterministic late records) was reviewed again in the
+same way. Its cases are rows C1 to C5, and its notes against the requirements follow them.
+
+.. list-table:: Review findings of the changed plan
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C2
+     - A script ended with a write to word A whose acknowledgement was dropped. The sweep retired it and
+       ``running`` fell while its tag was still in quarantine with a repair due. The next script cleared
+       the hazard filter, wrote A and read it back, and the old repair could land after the new write.
+       This gave a MISCOMPARE on clean traffic, or a repair failure that was not the new script's.
+     - major
+     - A run ends, with ``running`` cleared and ``done`` set, only once no request is outstanding and no
+       repair is pending, so a start never meets an old repair.
+     - ``repair_after_end``
+     - passed (074fcfe). A card whose run ends with a repair pending gave 36 MISCOMPARE records.
+   * - C4
+     - A memory reset with rows open in two banks. The controller refreshed through the 200 us wait and
+       precharged only after it, so the first AUTO REFRESH reached active banks, which the SDRAM command
+       rules forbid.
+     - major
+     - The first command after a memory reset is a precharge of all banks, at least tWR after the last
+       write, and the refreshes of the wait follow it.
+     - ``reset_memory_open_rows``, with the SDRAM model rejecting every command that the command rules
+       forbid in the state of its banks
+     - passed (074fcfe) with three banks open at the reset. Without the first precharge the model
+       stopped the run at the first refresh.
+   * - ring
+     - At minimum-size traffic a 1-in-64 trace fills the 32 MB ring in about 1.5 s. The merge then
+       overwrote unread error records without a count, although the log must keep errors.
+     - note
+     - The host writes the count of records it has read to REG_LOG_READ. In overwrite mode each record
+       written over an unread one is counted in REG_LOG_OVERRUN. In keep mode unread records are never
+       overwritten, trace stops in the last 65,536 slots so that they hold errors, and each discarded
+       record is counted.
+     - ``log_ring_overrun``, which declares exactly one ring of records unread instead of writing 2^21
+       records
+     - fails (074fcfe) on a card without the two registers. With the changed log merge, 150 of 150
+       overwrites were counted, 150 records were discarded from a full ring, and 3 of 3 error records
+       went into the reserve.

@@ -158,8 +158,8 @@ The changed plan
 ================
 
 The plan as changed by the specification (framing with a checked length word, request-count credits,
-write repair, word-granular hazards and deterministic late records) was reviewed again in the
-same way. Its cases are rows C1 to C5, and its notes against the requirements follow them.
+write repair, word-granular hazards and deterministic late records) was reviewed again in the same way.
+Its cases are rows C1 to C5, and its notes against the requirements follow them.
 
 .. list-table:: Review findings of the changed plan
    :header-rows: 1

@@ -3,7 +3,6 @@
     bit          trigger_out_level;
     longint      flash_programs;
     longint      flash_erases;
-    bit          flash_busy;
     logic [7:0]  flash_preset[int unsigned];
     int          memory_resets;
     int          banks_open_at_memory_reset;

@@ -95,7 +95,6 @@ module tb_top;
   always @(posedge osc) if (bench != null) begin
     bench.flash_programs = flash.programs;
     bench.flash_erases = flash.erases;
-    bench.flash_busy = flash.busy;
   end
 
   // banks open as the memory reset starts

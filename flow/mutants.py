@@ -5,6 +5,7 @@ A row names a file, the text of the line it was drawn on (its anchor), the opera
 fail on it. When the line has moved or been rewritten, the row follows the most similar line of the file, and
 the operator is applied to that line as it is now.
 """
+import concurrent.futures
 import difflib
 import os
 import random
@@ -12,8 +13,10 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
+import time
 
-TABLE = "flow/mutants.tsv"
+TABLE = os.environ.get("MUTANTS_TABLE", "flow/mutants.tsv")
 COLUMNS = ["id", "file", "occurrence", "operator", "checks", "anchor"]
 FOLLOW_RATIO = 0.75
 
@@ -34,11 +37,15 @@ def op_swap_logic(line):
 
 
 def op_off_by_one(line):
-    match = re.search(r"(?<![\w'.])(\d+)(?![\w'.])", line.split("//")[0])
-    if not match:
-        return None
-    value = int(match.group(1))
-    return line[:match.start(1)] + str(value + 1) + line[match.end(1):]
+    # bounds of a range are skipped, because a wider declaration or part-select is mostly an equivalent fault
+    code = line.split("//")[0]
+    ranges = [span.span() for span in re.finditer(r"\[[^\[\]]*:[^\[\]]*\]", code)]
+    for match in re.finditer(r"(?<![\w'.])(\d+)(?![\w'.])", code):
+        if any(start < match.start(1) < end for start, end in ranges):
+            continue
+        value = int(match.group(1))
+        return line[:match.start(1)] + str(value + 1) + line[match.end(1):]
+    return None
 
 
 def op_negate_condition(line):
@@ -162,55 +169,91 @@ def copy_tree(files, root):
             shutil.copy2(name, os.path.join(root, name))
 
 
-def run_check(check, root, log):
-    environment = dict(os.environ, BUILD=os.path.join(root, "build"), ORIGINAL=os.getcwd())
-    result = subprocess.run("%s > %s 2>&1" % (check.replace("+", " "), log), shell=True, cwd=root,
-                            env=environment)
+def log_name(root, check):
+    return os.path.join(root, "check-%s.log" % re.sub(r"[^\w.-]", "_", check))
+
+
+def run_check(check, root, jobs):
+    # test results are shared with the original tree, so a baseline that CI has just run is not run again
+    environment = dict(os.environ, BUILD=os.path.join(root, "build"), ORIGINAL=os.getcwd(), JOBS=str(jobs))
+    environment.setdefault("TEST_RESULTS", os.path.join(os.getcwd(), "build", "test-results"))
+    with open(log_name(root, check), "w") as log:
+        result = subprocess.run(check.replace("+", " "), shell=True, cwd=root, env=environment,
+                                stdout=log, stderr=subprocess.STDOUT)
     return result.returncode == 0
 
 
+def run_fault(row, files, out, jobs, planted):
+    root = os.path.join(out, "fault%s" % row["id"])
+    copy_tree(files, root)
+    if planted:
+        problem = apply(row, root)
+        if problem:
+            return "problem", problem
+    for check in row["checks"].split(","):
+        if not run_check(check, root, jobs):
+            return "caught", check
+    return "missed", None
+
+
 def run(arguments):
+    planted = "--unplanted" not in arguments
+    arguments = [argument for argument in arguments if argument != "--unplanted"]
     out = os.path.abspath(arguments[0] if arguments else "build/mutants")
     rows = read_table()
+    if arguments[1:]:
+        rows = [row for row in rows if row["id"] in arguments[1:]]
     if not rows:
         print("error: no planted faults in %s" % TABLE)
         print("0 passed, 1 failed")
         sys.exit(1)
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
 
-    # every check must pass on the unchanged design, or a fault it "catches" proves nothing
-    baseline = {}
+    # each check and each fault is one task, with a share of the cores
+    total = int(os.environ.get("JOBS") or os.cpu_count())
+    jobs = min(total, int(os.environ.get("FAULT_JOBS", "3")))
     clean = os.path.join(out, "clean")
     copy_tree(files, clean)
-    for check in sorted({check for row in rows for check in row["checks"].split(",")}):
-        log = os.path.join(clean, "check-%s.log" % re.sub(r"[^\w.-]", "_", check))
-        baseline[check] = run_check(check, clean, log)
-        print("%s baseline %s" % ("PASS" if baseline[check] else "FAIL", check))
+    checks = sorted({check for row in rows for check in row["checks"].split(",")})
+    lock = threading.Lock()
+    start = time.time()
+
+    def report(text):
+        with lock:
+            print("%s (%d s)" % (text, time.time() - start), flush=True)
+
+    def baseline_task(check):
+        passed = run_check(check, clean, jobs)
+        report("%s baseline %s" % ("PASS" if passed else "FAIL", check))
+        return passed
+
+    def fault_task(row):
+        try:
+            outcome = run_fault(row, files, out, jobs, planted)
+        except Exception as error:
+            outcome = ("problem", "%s: %s" % (type(error).__name__, error))
+        report("fault %s %s" % (row["id"], outcome[0]))
+        return outcome
+
+    # every check must pass on the unchanged design, or a fault it "catches" proves nothing
+    with concurrent.futures.ThreadPoolExecutor(max(1, total // jobs)) as pool:
+        baselines = {check: pool.submit(baseline_task, check) for check in checks}
+        outcomes = [(row, pool.submit(fault_task, row)) for row in rows]
+        baseline = {check: future.result() for check, future in baselines.items()}
+        outcomes = [(row, future.result()) for row, future in outcomes]
 
     caught = missed = 0
-    for row in rows:
+    for row, (outcome, detail) in outcomes:
         label = "fault %s (%s, %s)" % (row["id"], row["file"], row["operator"])
-        checks = row["checks"].split(",")
-        broken = [check for check in checks if not baseline[check]]
+        broken = [check for check in row["checks"].split(",") if not baseline[check]]
         if broken:
             print("FAIL %s: check fails on the unchanged design: %s" % (label, ", ".join(broken)))
             missed += 1
-            continue
-        root = os.path.join(out, "fault%s" % row["id"])
-        copy_tree(files, root)
-        problem = apply(row, root)
-        if problem:
-            print("FAIL %s: %s" % (label, problem))
+        elif outcome == "problem":
+            print("FAIL %s: %s" % (label, detail))
             missed += 1
-            continue
-        detected = None
-        for check in checks:
-            log = os.path.join(root, "check-%s.log" % re.sub(r"[^\w.-]", "_", check))
-            if not run_check(check, root, log):
-                detected = check
-                break
-        if detected:
-            print("PASS %s caught by %s" % (label, detected))
+        elif outcome == "caught":
+            print("PASS %s caught by %s" % (label, detail))
             caught += 1
         else:
             print("FAIL %s not caught by %s" % (label, row["checks"]))
@@ -221,7 +264,7 @@ def run(arguments):
 
 def main():
     if len(sys.argv) < 2 or sys.argv[1] not in ("draw", "run"):
-        sys.exit("usage: mutants.py draw COUNT SEED OPERATORS CHECKS FILE... | mutants.py run [OUT]")
+        sys.exit("usage: mutants.py draw COUNT SEED OPERATORS CHECKS FILE... | mutants.py run [--unplanted] [OUT [ID...]]")
     (draw if sys.argv[1] == "draw" else run)(sys.argv[2:])
 
 

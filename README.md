@@ -27,16 +27,41 @@ Rumur.
 
 ## Building and testing
 
-The test command is `flow/ci`. It checks that the tools are present, lints the whole top level,
-runs the top-level testbench set and the scoreboard unit bench (`tests/run --ci`), synthesizes the
-design, checks the pin constraints against the device database, packs the design for the device, and
-runs the planted faults of `flow/mutants.tsv`, each of which must be caught. It ends with one line
-'N passed, N failed'. `.ci/run` installs the Debian packages it needs and calls it.
+The test command is `flow/ci`. After checking that the tools are present, it runs lint, synthesis,
+the pin constraint check against the device database and packing for the device on one core each,
+while the other cores run the top-level tests of the `ci` and `finding` sets at their short length and
+the scoreboard unit bench (`tests/run --ci`). The planted faults of `flow/mutants.tsv` are run after
+both, and each of them must be caught. Every check is counted as passed or failed, and the run ends
+with one line 'N passed, N failed'. A failure listed in tests/known_misses is counted as failed but
+does not fail the run. `JOBS` sets the number of cores (all of them by default). `.ci/run` installs the
+Debian packages it needs and calls `flow/ci`.
+
+`tests/run` builds each bench once, runs the tests side by side (`JOBS` at a time) and judges each as
+it ends. Every verdict is kept in build/test-results under a digest of what the benches read: the RTL,
+the cell models, the testbench, the cases and lists, the script itself, the seed, the length and the
+Verilator version. A time-out is judged but not kept, because it depends on the load of the machine.
+The options are as follows.
+
+| Option | Effect |
+|---|---|
+| `--ci` | the `ci` and `finding` sets (also the default) |
+| `--full` | every listed test, with the `full` set at `LENGTH` (100 by default) |
+| `--first-failure` | stop at the first failing test and kill the others, leaving out the tests listed in tests/known_misses |
+| `--reuse` | take a kept verdict for the same content instead of running the test again |
+
+A planted fault names its checks in its row. Every check is first run on an unchanged copy of the tree
+(its baseline), and each fault is planted in a copy of its own, where it is caught when one of its
+checks fails. Rows that are judged by the top-level set use the check `tests/run --ci --first-failure
+--reuse`, so a fault costs its own bench build and the tests up to the first failure. Their baseline
+reuses the verdicts that CI has just kept for the same content, and a listed miss neither catches a
+fault nor fails the baseline. Baselines and faults run side by side with `FAULT_JOBS` cores each (3 by
+default). `flow/mutants.py run OUT ID...` runs the named rows only, and with `--unplanted` the copies
+are left unchanged, so every row must then come out as not caught.
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of the top level with the cell models |
-| `make test` | `tests/run --ci` |
+| `make test` | `tests/run --ci`, the tests that CI runs |
 | `make test-full` | every top-level test, the finding tests and the full-length runs |
 | `make model` | both Murphi models, every configuration and every planted fault (outside CI) |
 | `make synth`, `make pack` | synthesis and packing of the whole device |

@@ -790,9 +790,10 @@ ruleset choice: 1..4; i: id_t; p: op_t do
   end;
 end;
 
--- time passes the deadline of the oldest open request
+-- time passes the deadline of the oldest open request; deadlines are held
+-- against the cycle of link_down while the flush runs
 rule "deadline"
-  exists i: tag_t do i < age_order.count & !request[age_order.item[i].tag].expired end
+  !flushing & exists i: tag_t do i < age_order.count & !request[age_order.item[i].tag].expired end
 ==>
 var done: boolean;
 begin

@@ -1122,7 +1122,10 @@ are 1,500 cycles (20 us) for TIMEOUT and 3,000 cycles (40 us) for QUARANTINE.
 The reference model judges from times seen at the link pins. The card's internal path adds between 0.2 us
 and 1.9 us to a turnaround (transmit FIFO, frame waits, framing of the completion and its crossing), a
 spread of 1.6 us. The SoC model therefore keeps each clean turnaround at least 2 us below TIMEOUT minus
-the nominal round trip and each late one at least 2 us above it. The verdict is then predictable.
+the nominal round trip and each late one at least 2 us above it. The verdict is then predictable. A
+piece that lands closer than 1.6 us to its deadline at the pins, which happens when the completion
+link is held full for longer than the guard band, can be judged either way. A model that judges from
+the pins must accept for it either its on-time records, data checks included, or TIMEOUT and LATE.
 
 Quarantine
 ----------
@@ -1139,6 +1142,13 @@ arrives after its tag has been reused gives DUPLICATE, and one that arrives afte
 full rate) can alias (see `Epochs, tags and generations`_). Quarantined tags are taken from the 96
 spare tags. At a 1% drop rate and full load, quarantine holds 22.2 M/s x 1% x (40 + 27.3) us = 15 of
 them. When the free list is empty the scoreboard offers no tag, and the engine waits.
+
+Reuse is ordered by the card's own cycles. A tag is reused at its issue handshake, which comes before
+the request reaches the link, and a copy is judged against the entry as decide finds it. A copy that
+reaches the pins shortly before the new request can therefore still give DUPLICATE. Under overload
+every spare tag can be in quarantine, and a released tag is then issued again within a few cycles.
+A model that judges from the pins must accept DUPLICATE or LATE for a copy that lands within 1.6 us
+(the spread of the card's internal path) of the next issue of its tag.
 
 
 Log and statistics

@@ -106,10 +106,16 @@ Each item stays until it is met, with its best figure and what limits it.
 7. Three link-level protocol-model cases (`model_ready_repeats`, `model_request_frame_lost`,
    `model_retrain_pool`) fail on the scoreboard unit bench, which cannot drive link events, and no
    link-level runner replays them yet. They are listed in tests/known_misses and counted as failed.
-8. Under overload the card and the reference judge disagree. `read_write_pass` runs at 32
-   outstanding, because at 128 outstanding (about 49 us of 64-byte reads against a 20 us timeout) the
-   card gave DUPLICATE on three pieces of one tag where the reference predicted LATE. An overloaded
-   detection run gave TIMEOUT and LATE where a MISCOMPARE was predicted. The causes have not been found.
+8. Under overload the card and the reference judge disagree, and the reference must change.
+   `read_write_pass` runs at 32 outstanding. At 128 outstanding (about 49 us of 64-byte reads against
+   a 20 us timeout, seed 1, at 2a18a84 and again at 91cfa5f) the one difference is a late copy of tag
+   160, generation 0, which reached decide 14 cycles after the card had issued generation 1 of that tag.
+   The card gave DUPLICATE, as the specification requires, and the reference predicted LATE because it
+   applies a reuse only when the new request is seen at the link. The specification (section
+   "Quarantine") now requires a model that judges from the pins to accept either class within 1.6 us
+   of a reuse, and (section "Timeout, late and sweep") either outcome for a piece within 1.6 us of its
+   deadline. The overloaded detection run with TIMEOUT and LATE in place of a MISCOMPARE was not
+   repeated, and the second rule is the likely explanation, not a shown one.
 9. `clock_loss_held` holds its requests for 8 us instead of the planned 20 us, so that none of them
    times out before the clock loss.
 10. The log merge writes one 16-byte record per SDRAM command, which reaches 147 MB/s with the other

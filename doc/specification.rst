@@ -836,20 +836,25 @@ operation per cycle.
        3.4 us). ``table_ready`` is low and nothing else runs meanwhile.
    * - completion header
      - judges one piece (see `Judging a piece`_) and passes its payload words to the compare stage
+   * - issue
+     - writes a new LIVE entry for a tag taken at the offer (see `Tag offer`_)
    * - retrain flush
      - after ``link_down_pulse``, walks all 256 entries and retires each LIVE one with a RETRAIN
        record, or with a TIMEOUT record stamped with the deadline when the deadline is at or before
        the cycle of ``link_down_pulse``. ``table_ready`` stays high, because the flush takes 256
        cycles (3.4 us) and the link cannot be up again in less than the 18 us of the eye scan.
-   * - issue
-     - writes a new LIVE entry for the offered tag
    * - quarantine release
      - reads a released write's entry to build its repair request
    * - sweep
      - checks one entry against its deadline, in idle slots, but at least one slot in eight
 
 The sweep visits the 256 entries in turn. With one slot in eight it completes a pass in
-256 x 8 / 75 MHz = 27.3 us, and on an idle pipeline in 3.4 us.
+256 x 8 / 75 MHz = 27.3 us, and on an idle pipeline in 3.4 us. The forced sweep slot goes ahead of
+an issue, so the issue waits a cycle.
+
+Every output of the scoreboard and of the statistics unit is driven by a register, so no
+combinational path leaves either unit. Events leave two cycles after the compare of their word, and
+the records of one slot keep the order in which decide and compare made them.
 
 The block RAM returns the old contents when one address is read and written on the same edge. An
 operation that follows another on the same tag by one, two or three cycles therefore reads a stale
@@ -872,6 +877,20 @@ read in the RAM-output stage, keyed by a LUT-RAM copy of each tag's ID, and writ
 decide stage, and the updates of the two operations ahead are forwarded, so the decide stage sees
 exactly the state that a one-cycle update would give. The statistics unit keys
 its read-modify-writes by ID and direction and forwards them the same way.
+
+Tag offer
+---------
+
+The scoreboard offers the head of the free list to the bus engine in registers (``offer_valid``,
+``offer_tag``, ``offer_gen``), and ``issue_ready`` is ``offer_valid`` itself. An issue is taken when
+``issue_valid`` and ``offer_valid`` are both high. It waits in a one-entry buffer for the next slot
+that no completion header or forced sweep holds, and ``offer_valid`` is low in the cycle after each
+issue, so the engine can issue at most every second cycle (37.5 M/s against the 22.2 M/s of the
+link). ``offer_valid`` is high only while the table is ready, the link is up, no flush runs, the
+buffer is empty or being emptied, and the live count after this cycle's issue and retirement is
+below OUTSTANDING_LIMIT. The issue keeps the cycle of its handshake as ``issue_time``. The buffered
+issue goes ahead of the retrain flush, so an issue taken just before ``link_down_pulse`` is written
+LIVE before the walk begins and is retired by it.
 
 Judging a piece
 ---------------
@@ -1131,11 +1150,12 @@ Quarantine
 ----------
 
 A tag retired with an error is held out of the free list until at least QUARANTINE cycles after its
-deadline for a timeout, a gap or a bad status, and after the retrain for a retrain. The quarantine FIFO holds ``{tag, generation, release time, repair flag}`` for up to 256 tags,
-and its head is released when the current time reaches its release time. Because the sweep retires
-entries out of deadline order, a tag can be held up to one sweep period (27.3 us) longer. Tags that
-finish cleanly go straight to the tail of the free list, which holds ``{tag, next generation}`` for up
-to 256 tags.
+deadline for a timeout, a gap or a bad status, and after the retrain for a retrain. The quarantine
+FIFO holds ``{tag, generation, release time, repair flag}`` for up to 256 tags, and its head is
+released when the current time reaches its release time. Because the sweep retires entries
+out of deadline order, a tag can be held up to one sweep period (27.3 us) longer. Tags that finish
+cleanly go straight to the tail of the free list, which holds ``{tag, next generation}`` for up to 256
+tags.
 
 Quarantine must be longer than the lateness of any copy that is to be reported as LATE. A copy that
 arrives after its tag has been reused gives DUPLICATE, and one that arrives after 16 reuses (69 us at

@@ -252,9 +252,6 @@ module scoreboard
     .head_data  (held_head)
   );
 
-  assign offer_tag = free_head[GEN_BITS +: TAG_BITS];
-  assign offer_gen = free_head[GEN_BITS-1:0];
-
   // stage A, one operation a cycle
 
   operation_t          select;
@@ -298,15 +295,60 @@ module scoreboard
 
   assign release_due = release_time_reached && held_valid && !repair_valid && !release_in_flight;
 
-  assign offer_valid = table_ready && link_up && !flushing && free_valid && live_count < outstanding_limit;
-  assign issue_ready = offer_valid && !header_arrives && !sweep_forced;
+  // Tag offer and issue handshake. Both sides see only registers, so an
+  // accepted issue waits in a one-entry buffer for its pipeline slot and the
+  // next offer follows a cycle later.
+  logic               offer_loaded;
+  logic               issue_fire;
+  logic               issue_pending;
+  logic               issue_take;
+  logic [8:0]         live_next;
+  operation_t         pending;
+
+  assign issue_ready = offer_valid;
+  assign issue_fire = issue_valid && offer_valid;
+  assign free_pop = free_valid && (!offer_loaded || issue_fire);
+  assign live_next = live_count + 9'(issue_fire) - 9'(retire_valid);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      offer_loaded <= 1'b0;
+      offer_valid <= 1'b0;
+      issue_pending <= 1'b0;
+    end else begin
+      if (free_pop) offer_loaded <= 1'b1;
+      else if (issue_fire) offer_loaded <= 1'b0;
+      if (issue_fire) issue_pending <= 1'b1;
+      else if (issue_take) issue_pending <= 1'b0;
+      offer_valid <= table_ready && link_up && !link_down_pulse && !flushing && !issue_fire &&
+                     (free_pop || offer_loaded) && (!issue_pending || issue_take) &&
+                     live_next < outstanding_limit;
+    end
+    if (free_pop) begin
+      offer_tag <= free_head[GEN_BITS +: TAG_BITS];
+      offer_gen <= free_head[GEN_BITS-1:0];
+    end
+    if (issue_fire) begin
+      pending <= '0;
+      pending.kind <= KIND_ISSUE;
+      pending.tag <= offer_tag;
+      pending.gen <= offer_gen;
+      pending.op <= issue_op;
+      pending.id <= issue_id;
+      pending.length <= issue_length;
+      pending.attempt <= issue_repair_attempt;
+      pending.address <= issue_address;
+      pending.seed <= issue_seed;
+      pending.now <= now;
+    end
+  end
 
   always_comb begin
     select = '0;
     select.kind = KIND_NONE;
     select.now = now;
     select.frozen = flushing;
-    free_pop = 1'b0;
+    issue_take = 1'b0;
     held_pop = 1'b0;
     if (!table_ready) begin
       select.kind = KIND_NONE;
@@ -316,18 +358,13 @@ module scoreboard
       select.piece_end = {1'b0, arriving.offset} + {1'b0, arriving.length};
     end else if (sweep_forced) begin
       select.kind = KIND_SWEEP;
+    end else if (issue_pending) begin
+      // Ahead of the flush, so that an issue taken just before link_down is
+      // flushed too. It keeps the cycle of its handshake as its issue time.
+      select = pending;
+      issue_take = 1'b1;
     end else if (flushing) begin
       select.kind = KIND_FLUSH;
-    end else if (issue_valid && issue_ready) begin
-      select.kind = KIND_ISSUE;
-      select.gen = offer_gen;
-      select.op = issue_op;
-      select.id = issue_id;
-      select.length = issue_length;
-      select.attempt = issue_repair_attempt;
-      select.address = issue_address;
-      select.seed = issue_seed;
-      free_pop = 1'b1;
     end else if (release_due) begin
       select.kind = KIND_RELEASE;
       select.gen = held_head.gen;
@@ -336,12 +373,12 @@ module scoreboard
       select.kind = KIND_SWEEP;
     end
 
-    // the tags read from the two lists arrive late from their RAMs, so they are muxed last
+    // the quarantine head arrives late from its RAM, so it is muxed last
     if (header_arrives) early_tag = arriving.tag;
+    else if (issue_pending && !sweep_forced) early_tag = pending.tag;
     else if (flushing && !sweep_forced) early_tag = flush_pointer;
     else early_tag = sweep_pointer;
-    if (free_pop) select.tag = offer_tag;
-    else if (held_pop) select.tag = held_head.tag;
+    if (held_pop) select.tag = held_head.tag;
     else select.tag = early_tag;
   end
 
@@ -925,8 +962,8 @@ module scoreboard
       repair_failed <= repair_exhausted;
       if (repair_start) repair_valid <= 1'b1;
       else if (repair_ready) repair_valid <= 1'b0;
-      live_count <= live_count + 9'(issue_valid && issue_ready) - 9'(retire_valid);
-      if (issue_valid && issue_ready) issued <= issued + 1'b1;
+      live_count <= live_next;
+      if (issue_fire) issued <= issued + 1'b1;
       if (done_valid) completed <= completed + 1'b1;
     end
     retire_op <= entry.op;
@@ -1013,6 +1050,8 @@ module scoreboard
 
   decision_t [1:0] slot_d;
   lane_t [1:0]     slot_e;
+  lane_t [1:0]     slot_f;
+  lane_t           word_f;
   completion_header_t record_header;
   tag_t            record_tag;
   id_t             record_id;
@@ -1096,6 +1135,8 @@ module scoreboard
     if (reset) begin
       slot_d <= '0;
       slot_e <= '0;
+      slot_f <= '0;
+      word_f <= '0;
       event_valid <= '0;
       piece_missed <= 1'b0;
       miscompared <= '0;
@@ -1107,6 +1148,11 @@ module scoreboard
       slot_e[0].value <= format(slot_d[0].record_class, slot_d[0].primary);
       slot_e[1].valid <= slot_d[1].valid;
       slot_e[1].value <= format(slot_d[1].record_class, slot_d[1].primary);
+
+      // word verdicts and slot records are both held one more cycle, so the
+      // compare does not share a cycle with the lane choice and their order is kept
+      slot_f <= slot_e;
+      word_f <= word_event;
       if (check_e.valid) piece_missed <= missed_before || mismatch;
       // The flag of a new request is cleared a cycle after C to keep the 256
       // enables off the decision. Its first word reads the flag in D two
@@ -1117,7 +1163,7 @@ module scoreboard
       clear_missed <= landed && header.offset == '0;
 
       // at most two of the first three are valid, so only a malformed frame waits
-      candidates = {malformed_event, word_event, slot_e[1], slot_e[0]};
+      candidates = {malformed_event, word_f, slot_f[1], slot_f[0]};
       event_valid <= '0;
       malformed_taken = 1'b0;
       begin

@@ -240,11 +240,8 @@ module statistics
   logic [27:0] read_stage_high;
   logic [1:0]  read_stage_pending;
   logic [3:0]  read_stage_low;
-  logic        read_out_latency;
-  logic [2:0]  read_out_field;
-  logic [31:0] read_out_word;
-  latency_t    snapshot;
-  logic        snapshot_empty;
+  logic [15:0] snapshot_high;
+  latency_t    fresh;
 
   always_ff @(posedge clock) begin
     read_stage         <= read_valid;
@@ -266,44 +263,37 @@ module statistics
       snapshot_entry         <= read_entry;
       snapshot_valid         <= 1'b1;
     end
-    if (read_stage_refresh) begin
-      snapshot       <= ram_q;
-      snapshot_empty <= !read_stage_valid_entry;
-    end
+    if (read_stage_refresh) snapshot_high <= fresh.sum[47:32];
     if (reset || clear)
       snapshot_valid <= 1'b0;
     if (reset)
       read_stage <= 1'b0;
   end
 
+  // Latency words are selected straight from the RAM output, and only the
+  // upper sum is kept for a SUM_HIGH read that follows its SUM_LOW.
+  assign fresh = read_stage_valid_entry ? ram_q : EMPTY;
+
   always_ff @(posedge clock) begin
-    read_data_valid  <= read_stage;
-    read_out_latency <= read_stage_latency;
-    read_out_field   <= read_stage_field;
+    read_data_valid <= read_stage;
+    read_data       <= '0;
     if (read_stage_error)
-      read_out_word <= {read_stage_high + 28'(read_stage_pending), read_stage_low};
+      read_data <= {read_stage_high + 28'(read_stage_pending), read_stage_low};
     else if (read_stage_lost)
-      read_out_word <= lost;
-    else
-      read_out_word <= '0;
+      read_data <= lost;
+    else if (read_stage_latency && !read_stage_refresh)
+      read_data <= {16'b0, snapshot_high};
+    else if (read_stage_latency)
+      case (read_stage_field)
+        3'(LATENCY_MIN):      read_data <= fresh.minimum;
+        3'(LATENCY_MAX):      read_data <= fresh.maximum;
+        3'(LATENCY_SUM_LOW):  read_data <= fresh.sum[31:0];
+        3'(LATENCY_SUM_HIGH): read_data <= {16'b0, fresh.sum[47:32]};
+        3'(LATENCY_COUNT):    read_data <= fresh.count;
+        default:              read_data <= '0;
+      endcase
     if (reset)
       read_data_valid <= 1'b0;
-  end
-
-  // the snapshot is taken at the end of the first cycle, so latency words are selected from it directly
-  always_comb begin
-    read_data = read_out_word;
-    if (read_out_latency && snapshot_empty)
-      read_data = (read_out_field == 3'(LATENCY_MIN)) ? '1 : '0;
-    else if (read_out_latency)
-      case (read_out_field)
-        3'(LATENCY_MIN):      read_data = snapshot.minimum;
-        3'(LATENCY_MAX):      read_data = snapshot.maximum;
-        3'(LATENCY_SUM_LOW):  read_data = snapshot.sum[31:0];
-        3'(LATENCY_SUM_HIGH): read_data = {16'b0, snapshot.sum[47:32]};
-        3'(LATENCY_COUNT):    read_data = snapshot.count;
-        default:              read_data = '0;
-      endcase
   end
 
 endmodule

@@ -36,8 +36,8 @@ own, which are listed with their test cases in the model findings document.
        them, read the ID's order state before the first update was written. One update was lost and
        every later completion of the ID was flagged. Per-ID statistics lost counts the same way.
      - critical
-     - The order state of each ID and direction is kept in flip-flops and updated in one cycle, and
-       the statistics forward their read-modify-writes by ID and direction.
+     - The order state of each ID and direction is kept apart from the tag RAM and updated in one
+       cycle, and the statistics forward their read-modify-writes by ID and direction.
      - ``single_id_burst``, pipeline model
      - passed (6a59004), pipeline model passed
    * - R3

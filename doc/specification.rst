@@ -833,7 +833,8 @@ operation per cycle.
      - Work
    * - clearing walk
      - after a core reset, writes each entry INVALID with generation 0, one per cycle (256 cycles,
-       3.4 us). ``table_ready`` is low and nothing else runs meanwhile.
+       3.4 us), and in its first 32 cycles sets the order state. ``table_ready`` is low and nothing
+       else runs meanwhile.
    * - completion header
      - judges one piece (see `Judging a piece`_) and passes its payload words to the compare stage
    * - issue
@@ -870,13 +871,17 @@ Payload words are compared one per cycle in a stage after decide, against ``payl
 address + offset + i)`` from the entry. They wait in a 16-word buffer while their header passes the
 pipeline. The compare stage keeps a copy of the address and seed, which lets the tag be freed in the
 write stage while its last words are still being compared. The latency, the trace sample and any
-MISCOMPARE of a read are given when the compare of its last piece has finished.
+MISCOMPARE of a read are given when the compare of its last piece has finished. A flag per tag in
+distributed RAM records that an earlier piece of the request miscompared, so that its last piece gives
+no TRACE. The first bad word of a piece sets it, and the landing of the first piece of a read clears
+it. The first piece never reads the flag, which therefore needs no reset.
 
-The order state ``next_issue`` and ``highest_landed`` of each ID and direction is in flip-flops. It is
-read in the RAM-output stage, keyed by a LUT-RAM copy of each tag's ID, and written one cycle after the
-decide stage, and the updates of the two operations ahead are forwarded, so the decide stage sees
-exactly the state that a one-cycle update would give. The statistics unit keys
-its read-modify-writes by ID and direction and forwards them the same way.
+The order state ``next_issue`` and ``highest_landed`` of each ID and direction is held in two
+32-word distributed RAMs beside the tag table, not in the tag RAM. It is read in the RAM-output stage,
+keyed by a LUT-RAM copy of each tag's ID, and written one cycle after the decide stage, and the
+updates of the two operations ahead are forwarded, so the decide stage sees exactly the state that a
+one-cycle update would give. The statistics unit keys its read-modify-writes by ID and direction and
+forwards them the same way.
 
 Tag offer
 ---------
@@ -1152,7 +1157,7 @@ Quarantine
 A tag retired with an error is held out of the free list until at least QUARANTINE cycles after its
 deadline for a timeout, a gap or a bad status, and after the retrain for a retrain. The quarantine
 FIFO holds ``{tag, generation, release time, repair flag}`` for up to 256 tags, and its head is
-released when the current time reaches its release time. Because the sweep retires entries
+released one cycle after the current time reaches its release time. Because the sweep retires entries
 out of deadline order, a tag can be held up to one sweep period (27.3 us) longer. Tags that finish
 cleanly go straight to the tail of the free list, which holds ``{tag, next generation}`` for up to 256
 tags.

@@ -174,11 +174,13 @@ module scoreboard
   localparam logic [SEQ_BITS-1:0] ORDER_WINDOW = SEQ_BITS'(256);
   localparam logic [SEQ_BITS-1:0] ORDER_HALF = SEQ_BITS'(2 ** (SEQ_BITS - 1));
 
-  // the equality runs beside the subtraction rather than after it
-  function automatic logic older(input logic [SEQ_BITS-1:0] a, input logic [SEQ_BITS-1:0] b);
-    logic [SEQ_BITS-1:0] behind;
-    behind = b - a;
-    return a != b && behind < ORDER_HALF;
+  // {sequence older than highest, highest older than sequence}, modulo 2^16
+  // within half the range, both from one subtraction
+  function automatic logic [1:0] order_of(input logic [SEQ_BITS-1:0] sequence_number,
+                                          input logic [SEQ_BITS-1:0] highest_landed);
+    logic [SEQ_BITS-1:0] ahead;
+    ahead = highest_landed - sequence_number;
+    return {ahead != '0 && ahead < ORDER_HALF, ahead > ORDER_HALF};
   endfunction
 
   function automatic judge_event_t record(input record_class_t record_class, input logic primary,
@@ -201,9 +203,11 @@ module scoreboard
     return value;
   endfunction
 
-  // same-ID order state per ID and direction
-  logic [SEQ_BITS-1:0] next_issue [IDS][2];
-  logic [SEQ_BITS-1:0] highest [IDS][2];
+  // same-ID order state per ID and direction, set by the clearing walk
+  (* ram_style = "distributed" *)
+  logic [SEQ_BITS-1:0] next_issue [2 * IDS];
+  (* ram_style = "distributed" *)
+  logic [SEQ_BITS-1:0] highest [2 * IDS];
 
   // clearing walk
 
@@ -284,9 +288,10 @@ module scoreboard
   logic  release_time_reached;
   tag_t  early_tag;
 
-  // compared a cycle ahead to keep the RAM output off the select path; the
-  // head that follows a pop is blocked for that cycle by release_in_flight
-  assign release_wait = now + 1'b1 - held_head.release_time;
+  // Registered to keep the RAM output off the select path, so a tag leaves
+  // quarantine one cycle after its release time. The head that follows a pop
+  // is blocked for that cycle by release_in_flight.
+  assign release_wait = now - held_head.release_time;
 
   always_ff @(posedge clock) begin
     if (reset) release_time_reached <= 1'b0;
@@ -546,7 +551,7 @@ module scoreboard
   assign pair_op_b = stage_b.kind == KIND_ISSUE ? stage_b.op : header_b.op;
 
   // an issue of the same pair in C has not written its count yet
-  assign issue_seq_b = next_issue[stage_b.id][stage_b.op] +
+  assign issue_seq_b = next_issue[{stage_b.id, stage_b.op}] +
                        SEQ_BITS'(stage_c.kind == KIND_ISSUE && stage_c.id == stage_b.id && stage_c.op == stage_b.op);
 
   // piece shape against the request, with piece_end the last word offset
@@ -577,7 +582,7 @@ module scoreboard
     if (highest_pending && highest_pending_id == pair_id_b && highest_pending_op == pair_op_b)
       highest_c <= highest_pending_value;
     else
-      highest_c <= highest[pair_id_b][pair_op_b];
+      highest_c <= highest[{pair_id_b, pair_op_b}];
     forward_pair <= pair_id_c == pair_id_b && pair_op_c == pair_op_b;
     forward_update <= highest_update;
     forward_value <= highest_update_value;
@@ -687,9 +692,13 @@ module scoreboard
   logic highest_forward;
   logic highest_behind;
 
+  logic [1:0] order_forward;
+  logic [1:0] order_stored;
+
   assign highest_forward = forward_update && forward_pair;
-  assign order_broken = highest_forward ? older(seq_c, forward_value) : older(seq_c, highest_c);
-  assign highest_behind = highest_forward ? older(forward_value, seq_c) : older(highest_c, seq_c);
+  assign order_forward = order_of(seq_c, forward_value);
+  assign order_stored = order_of(seq_c, highest_c);
+  assign {order_broken, highest_behind} = highest_forward ? order_forward : order_stored;
 
   always_comb begin
     next_entry = entry;
@@ -891,18 +900,18 @@ module scoreboard
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
-      for (int i = 0; i < IDS; i++)
-        for (int d = 0; d < 2; d++) begin
-          next_issue[i][d] <= '0;
-          highest[i][d] <= '0 - ORDER_WINDOW;
-        end
-      highest_pending <= 1'b0;
+    if (!table_ready) begin
+      next_issue[walk_pointer[4:0]] <= '0;
+      highest[walk_pointer[4:0]] <= '0 - ORDER_WINDOW;
     end else begin
-      if (stage_c.kind == KIND_ISSUE) next_issue[stage_c.id][stage_c.op] <= issue_next;
-      if (highest_pending) highest[highest_pending_id][highest_pending_op] <= highest_pending_value;
-      highest_pending <= highest_update;
+      if (stage_c.kind == KIND_ISSUE) next_issue[{stage_c.id, stage_c.op}] <= issue_next;
+      if (highest_pending) highest[{highest_pending_id, highest_pending_op}] <= highest_pending_value;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) highest_pending <= 1'b0;
+    else highest_pending <= highest_update;
     highest_pending_id <= pair_id_c;
     highest_pending_op <= pair_op_c;
     highest_pending_value <= highest_update_value;
@@ -995,9 +1004,24 @@ module scoreboard
   check_t          check_d;
   compared_t       check_e;
   logic            piece_missed;
-  logic [TAGS-1:0] miscompared;
+  logic            set_missed;
   logic            clear_missed;
   tag_t            clear_tag;
+  logic            clear_deferred;
+  tag_t            deferred_tag;
+
+  // One flag per tag, set by the first bad word of a piece and cleared when
+  // the first piece of a read lands. Sets and clears are each at least two
+  // cycles apart, so a clear that meets a set waits one cycle. A first piece
+  // never reads the flag, so it needs no reset.
+  (* ram_style = "distributed" *)
+  logic            miscompared [TAGS];
+
+  always_ff @(posedge clock) begin
+    if (set_missed) miscompared[check_e.header.tag] <= 1'b1;
+    else if (clear_deferred) miscompared[deferred_tag] <= 1'b0;
+    else if (clear_missed) miscompared[clear_tag] <= 1'b0;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1039,8 +1063,9 @@ module scoreboard
     check_e.last <= check_d.last;
     check_e.trace <= check_d.trace;
     // earlier pieces have left E by now, since a header separates them
-    check_e.request_missed <= miscompared[check_d.header.tag];
+    check_e.request_missed <= check_d.header.offset != '0 && miscompared[check_d.header.tag];
     clear_tag <= stage_c.tag;
+    deferred_tag <= clear_tag;
     check_e.data <= check_d.data;
     check_e.expected <= payload_word(check_d.seed, check_d.address);
     check_e.header <= check_d.header;
@@ -1072,10 +1097,10 @@ module scoreboard
     record_epoch <= entry.epoch;
     record_address <= entry.address;
     record_deadline <= entry.deadline;
+    record_elapsed <= elapsed;
     record_now <= stage_c.now;
   end
 
-  assign record_elapsed = record_now - record_deadline + timeout;
 
   // the class decides which side a record is taken from and what it carries
   function automatic judge_event_t format(input record_class_t record_class, input logic primary);
@@ -1112,6 +1137,7 @@ module scoreboard
   always_comb begin
     missed_before = !check_e.first && piece_missed;
     mismatch = check_e.valid && check_e.data != check_e.expected;
+    set_missed = mismatch && !missed_before;
     word_event = '0;
     word_event.value = check_e.header;
     if (mismatch && !missed_before) begin
@@ -1139,8 +1165,8 @@ module scoreboard
       word_f <= '0;
       event_valid <= '0;
       piece_missed <= 1'b0;
-      miscompared <= '0;
       clear_missed <= 1'b0;
+      clear_deferred <= 1'b0;
       malformed_pending <= '0;
     end else begin
       slot_d <= slot;
@@ -1154,13 +1180,8 @@ module scoreboard
       slot_f <= slot_e;
       word_f <= word_event;
       if (check_e.valid) piece_missed <= missed_before || mismatch;
-      // The flag of a new request is cleared a cycle after C to keep the 256
-      // enables off the decision. Its first word reads the flag in D two
-      // cycles after C at the earliest, and the clear wins over a set on the
-      // same edge from the last word of the tag's previous request.
-      if (mismatch) miscompared[check_e.header.tag] <= 1'b1;
-      if (clear_missed) miscompared[clear_tag] <= 1'b0;
-      clear_missed <= landed && header.offset == '0;
+      clear_missed <= landed && header.offset == '0 && entry.op == OP_READ;
+      clear_deferred <= clear_missed && set_missed;
 
       // at most two of the first three are valid, so only a malformed frame waits
       candidates = {malformed_event, word_f, slot_f[1], slot_f[0]};

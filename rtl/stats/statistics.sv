@@ -160,14 +160,15 @@ module statistics
     end
   end
 
-  // error counters: a four-bit count per class in flops, with carries folded into upper bits held in
-  // distributed ram one class a cycle
+  // Error counters: a four-bit count per class in flops, with carries folded into upper bits held in
+  // distributed ram one class a cycle. A register read of a counter takes the ram's one read port, and
+  // folding pauses for that cycle.
   logic [CLASSES-1:0][3:0]  low;
   logic [CLASSES-1:0][1:0]  pending;
   logic [CLASSES-1:0]       waiting;
   logic [CLASSES-1:0]       high_valid;
   logic [27:0]              high [16];
-  logic [27:0]              high_copy [16];
+  logic [3:0]               high_address;
   logic [3:0]               serve;
   logic                     serving;
   logic [1:0]               served_pending;
@@ -175,7 +176,7 @@ module statistics
 
   always_comb begin
     serve   = '0;
-    serving = |waiting;
+    serving = |waiting && !read_error;
     for (int index = CLASSES - 1; index >= 0; index--)
       if (waiting[index])
         serve = 4'(index);
@@ -185,13 +186,12 @@ module statistics
         served_pending = pending[index];
   end
 
-  assign folded = (high_valid[serve] ? high[serve] : 28'd0) + 28'(served_pending);
+  assign high_address = read_error ? read_class : serve;
+  assign folded = (high_valid[serve] ? high[high_address] : 28'd0) + 28'(served_pending);
 
   always_ff @(posedge clock) begin
-    if (serving) begin
-      high[serve]      <= folded;
-      high_copy[serve] <= folded;
-    end
+    if (serving)
+      high[serve] <= folded;
   end
 
   always_ff @(posedge clock) begin
@@ -250,7 +250,7 @@ module statistics
     read_stage_error   <= read_error && read_class < 4'(CLASSES);
     read_stage_lost    <= read_lost;
     read_stage_field   <= read_field;
-    read_stage_high    <= high_valid[read_class] ? high_copy[read_class] : 28'd0;
+    read_stage_high    <= high_valid[read_class] ? high[high_address] : 28'd0;
     read_stage_pending <= '0;
     read_stage_low     <= '0;
     for (int index = 0; index < CLASSES; index++)

@@ -68,7 +68,7 @@ the unit's clock; device figures are from runs/first_placement.md unless stated 
 | every pin placed with its I/O standard | 118 ports, 0 errors | `flow/check_constraints.py` |
 | the whole design packs for the device | 58,749 of 83,640 LUT4 cells, 91 of 208 DP16KD | `make pack` |
 | every clock other than core and mem on the device, two seeds | rx_sclk 106.7 to 123.5, tx_sclk 104.4 to 115.6, bridge 88.6 and 94.5 MHz | runs/timing_second_pass.md |
-| units out of context a third above their clock | lvds_port, bus_engine, log, statistics, scoreboard (110.4 MHz at 100), memory_system, host_interface, register_file on seed 1 | each unit's own timing script |
+| units out of context a third above their clock | lvds_port, bus_engine, log, memory_system, host_interface, register_file on seed 1; scoreboard (107.6 to 115.9 MHz at 100) and statistics (104.0 to 108.1 MHz) on seeds 1, 2 and 3 | each unit's own timing script; `flow/ooc`, runs/judge_out_of_context.md |
 | CI on a clean clone | 39 passed, 3 failed (the listed known misses), exit status 0, 21 minutes | `.ci/run`, f690181 |
 | planted faults caught | 4 of 4 | `flow/mutants.py run` |
 
@@ -86,7 +86,9 @@ Each item stays until it is met, with its best figure and what limits it.
    register read path pipelined, the limit is a port's scoreboard spread across the device and the log
    builders' carry chains into their drop counters (13.8 to 14.0 ns of routing in 16.4 to 17.7 ns); the
    register file's worst arrival is still 14.1 ns against 13.33 ns. A placement box for one unit left
-   the router unconverged.
+   the router unconverged. Since then every output of the scoreboard and statistics is registered and
+   the scoreboard is a third smaller (runs/judge_out_of_context.md), but the device has not been
+   placed again.
 2. Mem clock on the device: 135.98 MHz on seed 1 and 122.79 MHz on seed 2 against 133.33 MHz
    (runs/timing_second_pass.md). On seed 2 the controller's `running` select reaches the SDRAM output
    stage beside the bank 8 pins over a long route.
@@ -123,10 +125,10 @@ Each item stays until it is met, with its best figure and what limits it.
     the budget holds, but an error storm is cut at the lower rate (records beyond it are counted as
     dropped).
 11. Units above the customer's estimates (figures out of context, LUT4 including carry and RAM
-    logic): scoreboard 5,625 against 4,200, statistics 1,746 and 4 DP16KD against 800 and 2, memory
+    logic): statistics 1,755 and 4 DP16KD against 800 and 2 (runs/judge_out_of_context.md), memory
     system 3,778 against 2,400, host interface and register file 3,677 against 2,200, log 4,399 for
     four builders and the merge against 3,600, LVDS port 1,600 against 1,400. The estimates are
-    neither padded nor cut to.
+    neither padded nor cut to. The scoreboard is now below its estimate, at 3,845 LUT4.
 12. The receive commit FIFO of the link is the port's own cell, not one of rtl/cdc/, although it has
     the same gray-pointer structure and the crossing check accepts it.
 13. SDRAM: the read capture register and the DQ output release sit in the fabric, because a DQ

@@ -1,0 +1,52 @@
+# Scoreboard and statistics out of context: registered outputs and size
+
+On the whole device the core clock was missed at 61 MHz. The worst paths ran inside one port's
+scoreboard from the payload compare to the event outputs, and from the event outputs into the log
+builders, with 13.8 to 14 ns of routing, because the scoreboard of one port was spread over most of
+the device. Out of context the scoreboard took 5,791 LUT4 against the estimate of 4,200 and the
+statistics 1,746 LUT4 and 4 DP16KD against 800 and 2.
+
+Every output of both units now leaves from a register. The tag offer and `issue_ready` are one
+register and an accepted issue waits in a one-entry buffer, so neither the link's header valid nor the
+free-list RAM reaches the bus engine. The statistics read word is registered at the same latency as
+before. Word verdicts and slot records are held one more cycle, so the 32-bit compare no longer
+shares a cycle with the choice of event lane.
+
+Most of the scoreboard's excess was two flag arrays held in flip-flops. The per-tag miscompare flag
+(256 flops, set and cleared from two tags a cycle) cost about 1,100 LUT4 of decode and multiplexing,
+and the same-ID order state (2 x 32 words of 16 bits) was read through wide multiplexers. Both are now
+distributed RAM, the order state set by the clearing walk and the miscompare flag written from one
+port with a clear deferred by a cycle when it meets a set. The two order verdicts share one
+subtraction per source, the event latency is taken from the register that already held it, and the
+quarantine release compares with one subtraction and is one cycle later. In the statistics unit the
+copy of the counter RAM kept for register reads was removed and the 144-bit read snapshot was cut to
+the 16 bits that a SUM_HIGH read needs.
+
+Both units were built with `UNITS="scoreboard statistics" flow/ooc` at a clock of 100 MHz, before at
+commit 2a18a84 and after at the working tree of this change, each seed in its own run.
+
+| Unit, figure | Before, seeds 1 / 2 / 3 | After, seeds 1 / 2 / 3 |
+|---|---|---|
+| scoreboard, MHz | 121.70 / 112.97 / 117.32 | 111.87 / 107.61 / 115.94 |
+| scoreboard, LUT4 | 5,791 | 3,845 |
+| scoreboard, flip-flops | 3,911 | 3,162 |
+| scoreboard, DP16KD | 7 | 7 |
+| statistics, MHz | 109.61 / 107.53 / 112.33 | 103.96 / 107.54 / 108.10 |
+| statistics, LUT4 | 1,746 | 1,755 |
+| statistics, flip-flops | 919 | 786 |
+| statistics, DP16KD | 4 | 4 |
+
+```
+scoreboard seed 2  9.29 ns  tag_entries.memory.0.3.DOA15 -> shape_bad_c   5.33 ns logic, 3.96 ns routing
+statistics seed 1  9.62 ns  table_ram.0.2.DOA12 -> read_data               5.19 ns logic, 4.43 ns routing
+```
+
+The scoreboard now sits below its estimate. The statistics unit is still above its own, at 1,755
+LUT4 and 4 DP16KD. Its latency entry is 144 bits, which takes four 36-bit block RAMs for one
+read-modify-write a cycle, and the two levels of forwarding that let back-to-back completions of one
+ID all be counted cost about 290 LUT4. The error counters of the 13 classes take about 320 LUT4. The
+registered read word took back what the removed counter copy and snapshot saved. The statistics read
+path now starts at the block RAM output and is its worst path.
+
+The whole device was not placed and routed again, so the effect on the 61 MHz core clock is not
+known.

@@ -117,7 +117,11 @@ Each item stays until it is met, with its best figure and what limits it.
    "Quarantine") now requires a model that judges from the pins to accept either class within 1.6 us
    of a reuse, and (section "Timeout, late and sweep") either outcome for a piece within 1.6 us of its
    deadline. The overloaded detection run with TIMEOUT and LATE in place of a MISCOMPARE was not
-   repeated, and the second rule is the likely explanation, not a shown one.
+   repeated, and the second rule is the likely explanation, not a shown one. The reference also still
+   gives DUPLICATE for the pieces that follow a gap in their request, which the card now takes
+   without a record (specification, "Requests retired for a gap"), so `smoke`, `split_gap`,
+   `split_gap_loaded` and the scoreboard case `scoreboard_gap_pieces` fail on those records alone and
+   are listed in tests/known_misses.
 9. `clock_loss_held` holds its requests for 8 us instead of the planned 20 us, so that none of them
    times out before the clock loss.
 10. The log merge writes one 16-byte record per SDRAM command, which reaches 147 MB/s with the other

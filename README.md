@@ -68,7 +68,7 @@ the unit's clock; device figures are from runs/first_placement.md unless stated 
 | every pin placed with its I/O standard | 118 ports, 0 errors | `flow/check_constraints.py` |
 | the whole design packs for the device | 58,749 of 83,640 LUT4 cells, 91 of 208 DP16KD | `make pack` |
 | every clock other than core and mem on the device, two seeds | rx_sclk 106.7 to 123.5, tx_sclk 104.4 to 115.6, bridge 88.6 and 94.5 MHz | runs/timing_second_pass.md |
-| units out of context a third above their clock | lvds_port, bus_engine, log, memory_system, host_interface, register_file on seed 1; scoreboard (107.6 to 115.9 MHz at 100) and statistics (104.0 to 108.1 MHz) on seeds 1, 2 and 3 | each unit's own timing script; `flow/ooc`, runs/judge_out_of_context.md |
+| units out of context a third above their clock | lvds_port, bus_engine, log, memory_system, host_interface, register_file on seed 1; scoreboard (113.8 to 120.0 MHz at 100) and statistics (104.0 to 108.1 MHz) on seeds 1, 2 and 3 | each unit's own timing script; `flow/ooc`, runs/judge_out_of_context.md |
 | CI on a clean clone | 39 passed, 3 failed (the listed known misses), exit status 0, 21 minutes | `.ci/run`, f690181 |
 | planted faults caught | 4 of 4 | `flow/mutants.py run` |
 
@@ -132,7 +132,7 @@ Each item stays until it is met, with its best figure and what limits it.
     logic): statistics 1,755 and 4 DP16KD against 800 and 2 (runs/judge_out_of_context.md), memory
     system 3,778 against 2,400, host interface and register file 3,677 against 2,200, log 4,399 for
     four builders and the merge against 3,600, LVDS port 1,600 against 1,400. The estimates are
-    neither padded nor cut to. The scoreboard is now below its estimate, at 3,845 LUT4.
+    neither padded nor cut to. The scoreboard is now below its estimate, at 3,911 LUT4.
 12. The receive commit FIFO of the link is the port's own cell, not one of rtl/cdc/, although it has
     the same gray-pointer structure and the crossing check accepts it.
 13. SDRAM: the read capture register and the DQ output release sit in the fabric, because a DQ

@@ -23,12 +23,14 @@ copy of the counter RAM kept for register reads was removed and the 144-bit read
 the 16 bits that a SUM_HIGH read needs.
 
 Both units were built with `UNITS="scoreboard statistics" flow/ooc` at a clock of 100 MHz, before at
-commit 2a18a84 and after at the working tree of this change, each seed in its own run.
+commit 2a18a84 and after at commit 38258ae. The same logic built from the tree before one expression
+in the offer was rewritten gave 3,845 LUT4, so the count moves by about 70 LUT4 with the form of the
+source.
 
 | Unit, figure | Before, seeds 1 / 2 / 3 | After, seeds 1 / 2 / 3 |
 |---|---|---|
-| scoreboard, MHz | 121.70 / 112.97 / 117.32 | 111.87 / 107.61 / 115.94 |
-| scoreboard, LUT4 | 5,791 | 3,845 |
+| scoreboard, MHz | 121.70 / 112.97 / 117.32 | 113.77 / 120.03 / 116.74 |
+| scoreboard, LUT4 | 5,791 | 3,911 |
 | scoreboard, flip-flops | 3,911 | 3,162 |
 | scoreboard, DP16KD | 7 | 7 |
 | statistics, MHz | 109.61 / 107.53 / 112.33 | 103.96 / 107.54 / 108.10 |
@@ -37,7 +39,8 @@ commit 2a18a84 and after at the working tree of this change, each seed in its ow
 | statistics, DP16KD | 4 | 4 |
 
 ```
-scoreboard seed 2  9.29 ns  tag_entries.memory.0.3.DOA15 -> shape_bad_c   5.33 ns logic, 3.96 ns routing
+scoreboard seed 1  8.79 ns  tag_entries.memory.0.3.DOA16 -> shape_bad_c   5.70 ns logic, 3.09 ns routing
+scoreboard seed 2  8.33 ns  check_e -> miscompared write enable           2.27 ns logic, 6.07 ns routing
 statistics seed 1  9.62 ns  table_ram.0.2.DOA12 -> read_data               5.19 ns logic, 4.43 ns routing
 ```
 

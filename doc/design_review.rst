@@ -153,3 +153,20 @@ own, which are listed with their test cases in the model findings document.
        TIMEOUT stamped with the deadline, and then LATE.
      - ``late_sweep_range``, ``late_past_timeout``
      - passed (6a59004)
+   * - C1
+     - A 64-byte read returned in four pieces with the second lost gave GAP_OVERRUN at the third piece
+       and DUPLICATE at the fourth, and in 4-byte pieces one GAP_OVERRUN and 13 DUPLICATE records. The
+       error field coded timeout and gap alike.
+     - major
+     - A request retired for a gap keeps its received count and takes the rest of its pieces without
+       a record, up to the piece that ends it. Timeout and gap have their own error codes.
+     - ``split_gap``, ``split_gap_loaded``, scoreboard case ``scoreboard_gap_pieces``
+     - the card gives one GAP_OVERRUN per gap and no DUPLICATE (38258ae), the reference judge does
+       not follow yet
+   * - C3
+     - Two live requests with deadlines 100 and 101 cycles after link_down got RETRAIN or TIMEOUT
+       depending on where the 256-cycle flush walk was.
+     - minor
+     - The cycle of link_down is latched, and every deadline is compared with it until the flush ends.
+     - scoreboard case ``scoreboard_flush_deadline``
+     - passed (91cfa5f)

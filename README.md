@@ -93,7 +93,7 @@ the unit's clock; device figures are from runs/first_placement.md unless stated 
 | every pin placed with its I/O standard | 118 ports, 0 errors | `flow/check_constraints.py` |
 | the whole design packs for the device | 58,749 of 83,640 LUT4 cells, 91 of 208 DP16KD | `make pack` |
 | every clock other than core and mem on the device, two seeds | rx_sclk 106.7 to 123.5, tx_sclk 104.4 to 115.6, bridge 88.6 and 94.5 MHz | runs/timing_second_pass.md |
-| units out of context a third above their clock | lvds_port, bus_engine, log, statistics, scoreboard (110.4 MHz at 100), memory_system, host_interface, register_file on seed 1 | each unit's own timing script |
+| units out of context a third above their clock | lvds_port, bus_engine, log, memory_system, host_interface, register_file on seed 1; scoreboard (113.8 to 120.0 MHz at 100) and statistics (104.0 to 108.1 MHz) on seeds 1, 2 and 3 | each unit's own timing script; `flow/ooc`, runs/judge_out_of_context.md |
 | CI on a clean clone | 39 passed, 3 failed (the listed known misses), exit status 0, 21 minutes | `.ci/run`, f690181 |
 | planted faults caught | 4 of 4 | `flow/mutants.py run` |
 
@@ -111,7 +111,9 @@ Each item stays until it is met, with its best figure and what limits it.
    register read path pipelined, the limit is a port's scoreboard spread across the device and the log
    builders' carry chains into their drop counters (13.8 to 14.0 ns of routing in 16.4 to 17.7 ns); the
    register file's worst arrival is still 14.1 ns against 13.33 ns. A placement box for one unit left
-   the router unconverged.
+   the router unconverged. Since then every output of the scoreboard and statistics is registered and
+   the scoreboard is a third smaller (runs/judge_out_of_context.md), but the device has not been
+   placed again.
 2. Mem clock on the device: 135.98 MHz on seed 1 and 122.79 MHz on seed 2 against 133.33 MHz
    (runs/timing_second_pass.md). On seed 2 the controller's `running` select reaches the SDRAM output
    stage beside the bank 8 pins over a long route.
@@ -131,10 +133,20 @@ Each item stays until it is met, with its best figure and what limits it.
 7. Three link-level protocol-model cases (`model_ready_repeats`, `model_request_frame_lost`,
    `model_retrain_pool`) fail on the scoreboard unit bench, which cannot drive link events, and no
    link-level runner replays them yet. They are listed in tests/known_misses and counted as failed.
-8. Under overload the card and the reference judge disagree. `read_write_pass` runs at 32
-   outstanding, because at 128 outstanding (about 49 us of 64-byte reads against a 20 us timeout) the
-   card gave DUPLICATE on three pieces of one tag where the reference predicted LATE. An overloaded
-   detection run gave TIMEOUT and LATE where a MISCOMPARE was predicted. The causes have not been found.
+8. Under overload the card and the reference judge disagree, and the reference must change.
+   `read_write_pass` runs at 32 outstanding. At 128 outstanding (about 49 us of 64-byte reads against
+   a 20 us timeout, seed 1, at 2a18a84 and again at 91cfa5f) the one difference is a late copy of tag
+   160, generation 0, which reached decide 14 cycles after the card had issued generation 1 of that tag.
+   The card gave DUPLICATE, as the specification requires, and the reference predicted LATE because it
+   applies a reuse only when the new request is seen at the link. The specification (section
+   "Quarantine") now requires a model that judges from the pins to accept either class within 1.6 us
+   of a reuse, and (section "Timeout, late and sweep") either outcome for a piece within 1.6 us of its
+   deadline. The overloaded detection run with TIMEOUT and LATE in place of a MISCOMPARE was not
+   repeated, and the second rule is the likely explanation, not a shown one. The reference also still
+   gives DUPLICATE for the pieces that follow a gap in their request, which the card now takes
+   without a record (specification, "Requests retired for a gap"), so `smoke`, `split_gap`,
+   `split_gap_loaded` and the scoreboard case `scoreboard_gap_pieces` fail on those records alone and
+   are listed in tests/known_misses.
 9. `clock_loss_held` holds its requests for 8 us instead of the planned 20 us, so that none of them
    times out before the clock loss.
 10. The log merge writes one 16-byte record per SDRAM command, which reaches 147 MB/s with the other
@@ -142,7 +154,7 @@ Each item stays until it is met, with its best figure and what limits it.
     the budget holds, but an error storm is cut at the lower rate (records beyond it are counted as
     dropped).
 11. Units above the customer's estimates (figures out of context, LUT4 including carry and RAM
-    logic): scoreboard 5,625 against 4,200, statistics 1,746 and 4 DP16KD against 800 and 2, memory
+    logic): statistics 1,755 and 4 DP16KD against 800 and 2 (runs/judge_out_of_context.md), memory
     system 3,778 against 2,400, host interface and register file 3,677 against 2,200, log 4,399 for
     four builders and the merge against 3,600, LVDS port 1,600 against 1,400. The estimates are
     neither padded nor cut to.

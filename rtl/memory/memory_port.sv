@@ -95,8 +95,14 @@ module memory_port #(
     .data_out (initialised_seen)
   );
 
+  // responses leave from registers that already follow the next reset state,
+  // so none is seen while mem_ready is low
+  logic shim_reset_next;
+
+  assign shim_reset_next = client_reset || mem_link_reset || !initialised_seen;
+
   always_ff @(posedge client_clock) begin
-    shim_reset <= client_reset || mem_link_reset || !initialised_seen;
+    shim_reset <= shim_reset_next;
   end
 
   assign mem_ready = !shim_reset;
@@ -248,10 +254,12 @@ module memory_port #(
       .read_ready  (1'b1)
     );
 
-    assign rdata_valid = response_seen && mem_ready && response_out.has_data;
-    assign rdata       = response_out.data;
-    assign rdata_last  = response_out.last;
-    assign done        = response_seen && mem_ready && response_out.last;
+    always_ff @(posedge client_clock) begin
+      rdata_valid <= response_seen && mem_ready && !shim_reset_next && response_out.has_data;
+      rdata       <= response_out.data;
+      rdata_last  <= response_out.last;
+      done        <= response_seen && mem_ready && !shim_reset_next && response_out.last;
+    end
   end else begin : write_responses
     // verilator lint_off UNUSEDSIGNAL
     logic response_out;
@@ -276,7 +284,10 @@ module memory_port #(
     assign rdata_valid = 1'b0;
     assign rdata       = '0;
     assign rdata_last  = 1'b0;
-    assign done        = response_seen && mem_ready;
+
+    always_ff @(posedge client_clock) begin
+      done <= response_seen && mem_ready && !shim_reset_next;
+    end
   end
 
   // response credits

@@ -245,7 +245,10 @@ module log_merge
   logic [2:0]                   done_records;
   logic                         done_counted;
 
+  logic [4:0]                   lost_records;
+
   assign done_counted = mem_done && commands != '0;
+  assign lost_records = in_flight + 5'(capture) - 5'(done_records);
   assign done_records = done_counted ? 3'(sizes[size_head]) + 3'd1 : 3'd0;
 
   // command, capture and word stream
@@ -373,7 +376,7 @@ module log_merge
       commands        <= '0;
       in_flight       <= '0;
       issue_count     <= done_counted ? written_next : written_count;
-      log_dropped     <= log_dropped + 32'(in_flight) + 32'(capture) - 32'(done_records);
+      log_dropped     <= log_dropped + 32'(lost_records);
     end
 
     if (log_restart)

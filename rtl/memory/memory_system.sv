@@ -154,7 +154,9 @@ module memory_system #(
     );
   end
 
-  assign mem_ready = &core_mem_ready;
+  always_ff @(posedge core_clock) begin
+    mem_ready <= &core_mem_ready;
+  end
 
   // host client reset
   // the host interface holds its side of the bridge domain in reset while

@@ -1369,9 +1369,10 @@ would need 12.5 M x 12 = 150 M cycles/s on its own. The other clients leave it 1
 3.3 = 77.5 M cycles/s, which carry 6.5 M single records/s (103 MB/s).
 
 The log merge therefore writes four consecutive records of one port in one 16-word command whenever
-that port's record FIFO holds at least five records, and a single record otherwise. A log that the
-controller cannot serve one record at a time backs up in the FIFOs and moves to four-record commands by
-itself, and what still does not fit is dropped and counted in the port's LOG_DROPPED. A four-record
+that port's record FIFO holds at least five records behind the one at its output, and a single record
+otherwise. A log that the controller cannot serve one record at a time backs up in the FIFOs and moves
+to four-record commands by itself, and what still does not fit is dropped and counted in the port's
+LOG_DROPPED. A four-record
 command never runs past the end of the ring, and after a trigger records go singly so that POST_COUNT
 is kept exactly. The log has banks 2 and 3 to itself, so in practice its rows change only once every 32
 commands or after a host access to the ring, and the real margin is larger.

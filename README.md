@@ -86,10 +86,14 @@ Each item stays until it is met, with its best figure and what limits it.
    register read path pipelined, the limit is a port's scoreboard spread across the device and the log
    builders' carry chains into their drop counters (13.8 to 14.0 ns of routing in 16.4 to 17.7 ns); the
    register file's worst arrival is still 14.1 ns against 13.33 ns. A placement box for one unit left
-   the router unconverged.
+   the router unconverged. The log builders now register their events and count drops a cycle late
+   (log_builder 152.1 to 165.2 MHz out of context, runs/memory_log_units.md); the device has not been
+   placed since.
 2. Mem clock on the device: 135.98 MHz on seed 1 and 122.79 MHz on seed 2 against 133.33 MHz
    (runs/timing_second_pass.md). On seed 2 the controller's `running` select reaches the SDRAM output
-   stage beside the bank 8 pins over a long route.
+   stage beside the bank 8 pins over a long route. The select is now registered ahead of that stage
+   (memory_system 190.0 to 192.6 MHz against 177.8 out of context, runs/memory_log_units.md); the
+   device has not been placed since.
 3. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time. The
    ODDRX2F transfer from a PLL-sourced SCLK is a named risk that cannot be shown without a board.
 4. nextpnr printed no hold violations in the first placement; the committed seed and three others
@@ -112,15 +116,15 @@ Each item stays until it is met, with its best figure and what limits it.
    detection run gave TIMEOUT and LATE where a MISCOMPARE was predicted. The causes have not been found.
 9. `clock_loss_held` holds its requests for 8 us instead of the planned 20 us, so that none of them
    times out before the clock loss.
-10. The log merge writes one 16-byte record per SDRAM command, which reaches 147 MB/s with the other
-    clients at their caps against the 200 MB/s log cap. Minimum-size traffic needs 22 MB/s of log, so
-    the budget holds, but an error storm is cut at the lower rate (records beyond it are counted as
-    dropped).
+10. The review's worst-case memory run (every client at its cap at once in the top-level testbench)
+    has not been made. The memory unit bench's worst case, with a row change on every command, gives
+    fetch 14.7 to 15.0, log 200.2 and host 60.2 MB/s (commit 168f834), as the specification's cycle
+    budget predicts. Host packets shorter than 16 words are not covered by that budget.
 11. Units above the customer's estimates (figures out of context, LUT4 including carry and RAM
     logic): scoreboard 5,625 against 4,200, statistics 1,746 and 4 DP16KD against 800 and 2, memory
-    system 3,778 against 2,400, host interface and register file 3,677 against 2,200, log 4,399 for
-    four builders and the merge against 3,600, LVDS port 1,600 against 1,400. The estimates are
-    neither padded nor cut to.
+    system 3,937 against 2,400, host interface and register file 3,677 against 2,200, log 4,750 for
+    four builders and the merge against 3,600 (memory and log from `flow/ooc`, runs/memory_log_units.md),
+    LVDS port 1,600 against 1,400. The estimates are neither padded nor cut to.
 12. The receive commit FIFO of the link is the port's own cell, not one of rtl/cdc/, although it has
     the same gray-pointer structure and the crossing check accepts it.
 13. SDRAM: the read capture register and the DQ output release sit in the fabric, because a DQ
@@ -142,6 +146,6 @@ Each item stays until it is met, with its best figure and what limits it.
 20. Edge-clock assignment: a zero-tap DELAYF on the transmit pins of ports 1 and 3 makes nextpnr give
     each side's receive clocks both CLKDIVF indices. It depends on nextpnr's packing order and fails
     loudly at packing if that changes.
-21. Out of context the memory system missed 177 MHz on seed 4 (176.1 MHz) before its controller was
-    pipelined, and the units have not been rerun on seeds 2 to 4 since; `make ooc` has not been run
-    as one target.
+21. Out of context memory_system, log_builder and log_merge meet their targets on seeds 1 to 3
+    (runs/memory_log_units.md). The other units have not been rerun on seeds 2 to 4, and `make ooc`
+    has not been run as one target.

@@ -107,54 +107,57 @@ module memory_port #(
 
   assign mem_ready = !shim_reset;
 
-  // a write command is queued with its last word, so the controller never
-  // waits on a client in the middle of a burst, and the first word may come
-  // with the command.
+  // handshakes
+  // cmd_ready and wdata_ready leave from flops. a command is held and pushed
+  // from SEND, and a write command only with all of its words queued, so the
+  // controller never waits on a client in the middle of a burst. a word that
+  // meets a full write queue waits in a skid register, and wdata_ready stays
+  // low until it has gone. each port is built for the direction its client
+  // uses, and the client never sends the other.
   shim_state_t shim_state;
+  shim_state_t shim_state_next;
   command_t    held;
   logic [4:0]  words_left;
   logic        command_write_ready;
   logic        command_push;
-  command_t    command_in;
   logic        data_write_ready;
+  logic        command_taken;
   logic        word_taken;
-  logic        last_word;
+  logic        skid_valid;
+  logic        skid_valid_next;
+  // verilator lint_off UNUSEDSIGNAL
+  // a port without writes leaves it unused
+  logic [31:0] skid;
+  // verilator lint_on UNUSEDSIGNAL
 
-  // a port built without a direction never accepts a command for it
-  logic allowed;
+  assign command_taken = cmd_valid && cmd_ready;
+  assign word_taken    = wdata_valid && wdata_ready;
+  assign command_push  = shim_state == SEND && !skid_valid;
 
-  assign allowed      = cmd_write ? WRITES : READS;
-  assign cmd_ready    = shim_state == IDLE && mem_ready && allowed && (cmd_write || command_write_ready);
-  assign wdata_ready  = mem_ready && data_write_ready &&
-                        (shim_state == COLLECT || (shim_state == IDLE && cmd_valid && cmd_write && allowed));
-  assign word_taken   = wdata_valid && wdata_ready;
-  assign last_word    = shim_state == COLLECT && word_taken && words_left == 5'd1;
-  assign command_push = (shim_state == IDLE && cmd_valid && !cmd_write && READS && mem_ready) ||
-                        (last_word && mem_ready) || (shim_state == SEND && mem_ready);
-  assign command_in   = shim_state == IDLE ? command_t'{write: cmd_write, address: cmd_address,
-                                                        length: cmd_length} : held;
+  always_comb begin
+    shim_state_next = shim_state;
+    case (shim_state)
+      IDLE:    if (command_taken) shim_state_next = cmd_write ? COLLECT : SEND;
+      COLLECT: if (word_taken && words_left == 5'd1) shim_state_next = SEND;
+      SEND:    if (!skid_valid && command_write_ready) shim_state_next = IDLE;
+      default: shim_state_next = IDLE;
+    endcase
+    if (shim_reset) shim_state_next = IDLE;
+    skid_valid_next = (skid_valid || word_taken) && !data_write_ready && !shim_reset;
+  end
 
   always_ff @(posedge client_clock) begin
-    case (shim_state)
-      IDLE: begin
-        if (cmd_valid && cmd_ready && cmd_write) begin
-          held       <= '{write: 1'b1, address: cmd_address, length: cmd_length};
-          words_left <= 5'(cmd_length) + (word_taken ? 5'd0 : 5'd1);
-          shim_state <= word_taken && cmd_length == '0 ? SEND : COLLECT;
-        end
-      end
-      COLLECT: begin
-        if (word_taken) begin
-          words_left <= words_left - 1'b1;
-          if (last_word) shim_state <= command_write_ready ? IDLE : SEND;
-        end
-      end
-      SEND: begin
-        if (command_write_ready) shim_state <= IDLE;
-      end
-      default: shim_state <= IDLE;
-    endcase
-    if (shim_reset) shim_state <= IDLE;
+    shim_state  <= shim_state_next;
+    skid_valid  <= skid_valid_next;
+    cmd_ready   <= shim_state_next == IDLE && !shim_reset_next;
+    wdata_ready <= shim_state_next == COLLECT && !skid_valid_next && !shim_reset_next;
+    if (!skid_valid) skid <= wdata;
+    if (command_taken) begin
+      held       <= '{write: cmd_write, address: cmd_address, length: cmd_length};
+      words_left <= 5'(cmd_length) + 5'd1;
+    end else if (word_taken) begin
+      words_left <= words_left - 1'b1;
+    end
   end
 
   // mem side resets
@@ -186,7 +189,7 @@ module memory_port #(
     .write_clock (client_clock),
     .write_reset (shim_reset),
     .write_valid (command_push),
-    .write_data  (command_in),
+    .write_data  (held),
     .write_ready (command_write_ready),
     .read_clock  (mem_clock),
     .read_reset  (mem_reset),
@@ -202,14 +205,20 @@ module memory_port #(
 
   // write words
   if (WRITES) begin : write_path
+    logic        queue_write;
+    logic [31:0] queue_data;
+
+    assign queue_write = skid_valid || word_taken;
+    assign queue_data  = skid_valid ? skid : wdata;
+
     async_fifo #(
       .WIDTH      (32),
       .DEPTH_LOG2 (WRITE_DEPTH_LOG2)
     ) write_fifo (
       .write_clock (client_clock),
       .write_reset (shim_reset),
-      .write_valid (word_taken),
-      .write_data  (wdata),
+      .write_valid (queue_write),
+      .write_data  (queue_data),
       .write_ready (data_write_ready),
       .read_clock  (mem_clock),
       .read_reset  (mem_reset),

@@ -248,7 +248,8 @@ later stages still hold 1, so the release order of the three flops cannot shorte
 * a first stage fed through logic, which could capture a glitch,
 * a first stage whose output feeds anything but the second stage of its own clock,
 * a first stage whose source file attribute is missing or names a file other than the cells of
-  ``rtl/cdc`` above for its kind (the table prints the cell of each crossing),
+  ``rtl/cdc`` above for its kind (the table prints the cell of each crossing). Mapped RAM keeps
+  only the library's attribute, so a RAM crossing takes the file of its FIFO's own flops,
 * an asynchronous reset from another clock on a flop that is not part of a ``reset_sync`` chain,
 * a PLL lock sampled without a synchronizer,
 * a block RAM written and read in two clocks that is not the ``storage`` of a FIFO,

@@ -39,6 +39,18 @@ def cell_file(info):
     return None
 
 
+def instance_file(netlist, instance):
+    """The source file of an instance, as the most common one among its own cells. Mapped RAM and
+    its output register carry only the library's src, so a FIFO is known by its pointer flops."""
+    files = collections.Counter()
+    for name, info in netlist.cells.items():
+        if name.startswith(instance + ".") and "." not in name[len(instance) + 1:]:
+            path = cell_file(info)
+            if path:
+                files[path] += 1
+    return files.most_common(1)[0][0] if files else None
+
+
 class Unreadable(Exception):
     pass
 
@@ -449,7 +461,10 @@ def analyse(folder):
     for (category, instance), group in groups.items():
         files = set()
         for cell in group["bits"]:
-            path = cell_file(netlist.cells[cell])
+            if category == "ram":
+                path = instance_file(netlist, instance)
+            else:
+                path = cell_file(netlist.cells[cell])
             if path is None:
                 problems.append("first stages without a source file attribute: %s" % cell)
                 continue

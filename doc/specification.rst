@@ -1361,7 +1361,15 @@ Host interface
 
 The host talks to the card through packets over the 8-bit sync FIFO, executed strictly in order. Their
 format, error codes and timing are given in the interface manual, section "Host packets". The bridge
-reaches the register bus through the core with one access in flight. The host DMA splits a memory
+reaches the register bus through the core with one access in flight.
+
+The register file sits with the bridge and the memory unit along the top of the device, away from the
+ports. Each port takes its settings, its start, stop and retrain pulses and the statistics clear through
+one plain register placed beside it, so every one of them reaches the port one core cycle after the
+register file holds it, and their order is kept. Each port also counts its own copy of the core cycle
+counter from the same core reset, so the time stamps of its records equal ``REG_TIME_LOW`` in every
+cycle. The register file samples every status input on arrival, so a read returns the status of one
+core cycle before the access. The host DMA splits a memory
 packet into commands of 16 words from its start address, and a last shorter one. A packet that starts
 on a multiple of 4 words therefore keeps each log record in one command, and one that starts on a
 multiple of 8 keeps each descriptor in one command.

@@ -149,9 +149,17 @@ module bus_engine
   assign ahead         = fetch_index - anchor;
   assign fetched_word0 = descriptor_t'({224'b0, mem_rdata});
 
-  assign mem_cmd_valid   = (fetch_state == FETCH_COMMAND) && mem_ready;
+  // the memory sits across the device, so its ready is taken through a register and the command
+  // address leaves from one. a command taken in the cycle in which ready falls is voided with the rest.
+  logic memory_ready;
+
+  always_ff @(posedge clock) begin
+    memory_ready    <= mem_ready;
+    mem_cmd_address <= script_base + {fetch_index[20:0], 3'b000};
+  end
+
+  assign mem_cmd_valid   = (fetch_state == FETCH_COMMAND) && memory_ready;
   assign mem_cmd_write   = 1'b0;
-  assign mem_cmd_address = script_base + {fetch_index[20:0], 3'b000};
   assign mem_cmd_length  = 4'd7;
   assign mem_wdata_valid = 1'b0;
   assign mem_wdata       = '0;
@@ -159,7 +167,7 @@ module bus_engine
   always_ff @(posedge clock) begin
     case (fetch_state)
       FETCH_IDLE:
-        if (running && exec_state != EXEC_DRAIN && !fetch_end && ahead < 24'(MAX_LOOP_BODY) && mem_ready)
+        if (running && exec_state != EXEC_DRAIN && !fetch_end && ahead < 24'(MAX_LOOP_BODY) && memory_ready)
           fetch_state <= FETCH_COMMAND;
       FETCH_COMMAND:
         if (mem_cmd_valid && mem_cmd_ready) begin
@@ -185,7 +193,7 @@ module bus_engine
     endcase
 
     // a memory reset voids the command in flight, so it is fetched again
-    if (!mem_ready && fetch_state != FETCH_IDLE) begin
+    if (!memory_ready && fetch_state != FETCH_IDLE) begin
       fetch_state   <= FETCH_IDLE;
       fetch_discard <= 1'b0;
     end
@@ -253,7 +261,8 @@ module bus_engine
                             : generate_address;
   assign produce_crossing = ({1'b0, produce_address[3:0]} + {1'b0, descriptor.length}) > 5'd15;
   assign candidate_kept   = candidate_count - 2'(candidate_pop);
-  assign produce          = generating && candidate_kept < 2'd2;
+  // produce looks at the registered count only, to keep the hazard verdict off the generator
+  assign produce          = generating && candidate_count < 2'd2;
 
   // hazard filter and issue stage
   logic        check_valid;
@@ -284,7 +293,9 @@ module bus_engine
   assign check_valid  = (exec_state == EXEC_RUN) && running && link_up && !repair_valid && !check_first
                      && gap_timer == '0 && (!result_live || descriptor.gap == '0)
                      && candidate_count > {1'b0, check_index} && !candidate_crossing[check_index];
-  assign check_commit = result_live && !halt && (!issue_full || issue_fire);
+  // a verdict or repair waits for an empty issue register rather than for one emptying in the same
+  // cycle, which keeps the scoreboard's issue_ready off the hazard and candidate paths
+  assign check_commit = result_live && !halt && !issue_full;
   assign result_fail  = result_live && !result_pass;
   assign candidate_pop = result_pass;
 
@@ -292,7 +303,7 @@ module bus_engine
   assign issue_fire   = issue_valid && issue_ready;
   // after an error stop, repairs are taken and dropped
   assign repair_ready = error_stop
-                     || (filter_ready && link_up && !check_first && !result_valid && (!issue_full || issue_fire));
+                     || (filter_ready && link_up && !check_first && !result_valid && !issue_full);
 
   // a write retired with an error keeps its words held until a repair of it succeeds
   assign release_valid   = retire_valid && !(retire_error && retire_op == OP_WRITE);
@@ -578,6 +589,7 @@ module bus_engine
     end
   end
 
-  assign script_pointer = script_base + {exec_index[20:0], 3'b000};
+  always_ff @(posedge clock)
+    script_pointer <= script_base + {exec_index[20:0], 3'b000};
 
 endmodule

@@ -128,13 +128,16 @@ module hazard_filter
   logic                 forward_read;
   logic                 forward;
   slot_t                last_value;
+  slot_t                stored_next;
+
+  assign stored_next = forward_read ? last_value : ram_q;
 
   always_ff @(posedge clock) begin
     ram_q      <= table_ram[slot_in];
     step_read  <= step_in;
     slot_read  <= slot_in;
     words_read <= check_accept ? check_words : words_of(release_head.offset, release_head.length);
-    stored     <= forward_read ? last_value : ram_q;
+    stored     <= stored_next;
     step       <= step_read;
     slot       <= slot_read;
     words      <= words_read;
@@ -151,6 +154,22 @@ module hazard_filter
   logic  conflict;
 
   assign current = forward ? last_value : stored;
+
+  // the verdict is found a cycle ahead for both values that stage 2 may take, so only a select
+  // remains between the forward flag and the engine
+  function automatic logic clashes(input logic [15:0] write_mask, input logic [15:0] read_mask,
+                                   input logic [15:0] mask, input step_t kind);
+    if (kind == STEP_CHECK_WRITE) return |((write_mask | read_mask) & mask);
+    return |(write_mask & mask);
+  endfunction
+
+  logic conflict_stored;
+  logic conflict_forwarded;
+
+  always_ff @(posedge clock) begin
+    conflict_stored    <= clashes(stored_next.write_mask, stored_next.read_mask, words_read, step_read);
+    conflict_forwarded <= clashes(updated.write_mask, updated.read_mask, words_read, step_read);
+  end
 
   always_comb begin
     updated      = current;
@@ -174,13 +193,13 @@ module hazard_filter
         write_enable       = 1'b1;
       end
       STEP_CHECK_READ: begin
-        conflict           = |(current.write_mask & words);
+        conflict           = forward ? conflict_forwarded : conflict_stored;
         updated.read_mask  = current.read_mask | words;
         updated.read_count = current.read_count + 8'd1;
         write_enable       = !conflict && check_commit;
       end
       STEP_CHECK_WRITE: begin
-        conflict           = |((current.write_mask | current.read_mask) & words);
+        conflict           = forward ? conflict_forwarded : conflict_stored;
         updated.write_mask = current.write_mask | words;
         write_enable       = !conflict && check_commit;
       end

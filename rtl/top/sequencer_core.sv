@@ -123,6 +123,45 @@ module sequencer_core
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar p = 0; p < PORTS; p++) begin : port
 
+    // settings copy beside the port
+    // the register file sits far from the ports, so its outputs get one plain register here and
+    // nothing else on the long route. keep stops synthesis from merging the copies of shared bits.
+    logic         local_enable;
+    logic         local_start;
+    logic         local_stop;
+    logic         local_retrain;
+    logic         local_trace_enable;
+    logic         local_statistics_clear;
+    logic [23:0]  local_script_base;
+    logic [8:0]   local_outstanding_limit;
+    logic [31:0]  local_timeout;
+    logic [31:0]  local_quarantine;
+    logic [4:0]   local_sample_shift;
+    logic [15:0]  local_trigger_mask;
+    time_t        local_now;
+
+    (* keep *) always_ff @(posedge core_clock) begin
+      local_enable            <= port_enable[p];
+      local_start             <= port_start[p];
+      local_stop              <= port_stop[p];
+      local_retrain           <= port_retrain[p];
+      local_trace_enable      <= port_trace_enable[p];
+      local_statistics_clear  <= statistics_clear;
+      local_script_base       <= script_base[p];
+      local_outstanding_limit <= outstanding_limit[p];
+      local_timeout           <= timeout[p];
+      local_quarantine        <= quarantine[p];
+      local_sample_shift      <= sample_shift[p];
+      local_trigger_mask      <= trigger_mask[p];
+    end
+
+    // the port counts its own copy of the time, which equals the register file's because both
+    // leave the same core reset together
+    (* keep *) always_ff @(posedge core_clock) begin
+      if (core_reset) local_now <= '0;
+      else local_now <= local_now + 1'b1;
+    end
+
     // link to engine and scoreboard
     logic [31:0]  request_data;
     logic         request_valid;
@@ -172,7 +211,7 @@ module sequencer_core
     lvds_port link (
       .clock            (core_clock),
       .reset            (core_reset),
-      .now              (now),
+      .now              (local_now),
       .por_reset        (core_power_on_reset),
       .tx_side_reset    (tx_reset[p]),
       .rx_clock_p       (rx_clock_p[p]),
@@ -189,8 +228,8 @@ module sequencer_core
       .completion_valid (completion_valid),
       .completion_first (completion_first),
       .completion_last  (completion_last),
-      .enable           (port_enable[p]),
-      .retrain_request  (port_retrain[p]),
+      .enable           (local_enable),
+      .retrain_request  (local_retrain),
       .table_ready      (table_ready[p]),
       .link_up          (link_up[p]),
       .epoch            (epoch[p]),
@@ -205,7 +244,7 @@ module sequencer_core
     scoreboard judge (
       .clock                 (core_clock),
       .reset                 (core_reset),
-      .now                   (now),
+      .now                   (local_now),
       .completion_data       (completion_data),
       .completion_valid      (completion_valid),
       .completion_first      (completion_first),
@@ -244,9 +283,9 @@ module sequencer_core
       .done_id               (done_id),
       .done_op               (done_op),
       .done_latency          (done_latency),
-      .outstanding_limit     (outstanding_limit[p]),
-      .timeout               (timeout[p]),
-      .quarantine            (quarantine[p]),
+      .outstanding_limit     (local_outstanding_limit),
+      .timeout               (local_timeout),
+      .quarantine            (local_quarantine),
       .table_ready           (table_ready[p]),
       .live_count            (outstanding[p]),
       .repair_failed         (),
@@ -257,9 +296,9 @@ module sequencer_core
     bus_engine engine (
       .clock                 (core_clock),
       .reset                 (core_reset),
-      .script_base           (script_base[p]),
-      .start                 (port_start[p]),
-      .stop                  (port_stop[p]),
+      .script_base           (local_script_base),
+      .start                 (local_start),
+      .stop                  (local_stop),
       .running               (running[p]),
       .done                  (done[p]),
       .error_stop            (error_stop[p]),
@@ -316,13 +355,13 @@ module sequencer_core
       .clock          (core_clock),
       .reset          (core_reset),
       .clear          (log_clear),
-      .sample_restart (port_start[p]),
+      .sample_restart (local_start),
       .discard        (log_discard),
       .event_valid  (event_valid),
       .events       (events),
-      .trace_enable (port_trace_enable[p]),
-      .sample_shift (sample_shift[p]),
-      .trigger_mask (trigger_mask[p]),
+      .trace_enable (local_trace_enable),
+      .sample_shift (local_sample_shift),
+      .trigger_mask (local_trigger_mask),
       .record_valid (record_valid[p]),
       .record       (records[p]),
       .record_ready (record_ready[p]),
@@ -333,7 +372,7 @@ module sequencer_core
     statistics stats (
       .clock           (core_clock),
       .reset           (core_reset),
-      .clear           (statistics_clear),
+      .clear           (local_statistics_clear),
       .done_valid      (done_valid),
       .done_id         (done_id),
       .done_op         (done_op),

@@ -15,6 +15,7 @@ def main():
             sys.exit("%s: unparsed clock line %r" % (unit, line))
         targets[match.group(1)] = float(match.group(2))
     best = {}
+    per_seed = {}
     utilization = None
     for seed in seeds:
         path = os.path.join(folder, "report%s.json" % seed)
@@ -25,14 +26,25 @@ def main():
         utilization = report["utilization"]
         for clock, entry in report.get("fmax", {}).items():
             best[clock] = max(best.get(clock, 0.0), entry["achieved"])
+            per_seed.setdefault(clock, []).append("%.2f" % entry["achieved"])
     if utilization is None:
         sys.exit("%s: no seed produced a report" % unit)
+    # nextpnr names a clock by any alias of its net, so targets are matched through the net's bits
+    aliases = {}
+    netlist_path = os.path.join(folder, "%s.json" % unit)
+    if os.path.exists(netlist_path):
+        netnames = json.load(open(netlist_path))["modules"][unit]["netnames"]
+        bits = {name: tuple(net["bits"]) for name, net in netnames.items()}
+        for clock in targets:
+            if clock in bits:
+                aliases[clock] = {name for name, value in bits.items() if value == bits[clock]}
     lut = utilization["TRELLIS_COMB"]["used"]
     ram = utilization["DP16KD"]["used"]
     failed = False
     print("%s: %d LUT4, %d DP16KD" % (unit, lut, ram))
     for clock, target in targets.items():
-        found = [name for name in best if name == clock or name.endswith("." + clock) or clock in name]
+        found = [name for name in best if name == clock or name.endswith("." + clock) or clock in name
+                 or name in aliases.get(clock, ())]
         if not found:
             print("  %-20s not reported" % clock)
             failed = True
@@ -40,7 +52,8 @@ def main():
         achieved = min(best[name] for name in found)
         met = achieved >= target
         failed |= not met
-        print("  %-20s %8.2f MHz, target %8.2f  %s" % (clock, achieved, target, "met" if met else "MISSED"))
+        print("  %-20s %8.2f MHz, target %8.2f  %s  (seeds %s)" % (clock, achieved, target, "met" if met else "MISSED",
+                                                             " ".join(per_seed[found[0]])))
     sys.exit(1 if failed else 0)
 
 

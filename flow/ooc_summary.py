@@ -15,7 +15,7 @@ def main():
             sys.exit("%s: unparsed clock line %r" % (unit, line))
         targets[match.group(1)] = float(match.group(2))
     best = {}
-    constraints = {}
+    per_seed = {}
     utilization = None
     for seed in seeds:
         path = os.path.join(folder, "report%s.json" % seed)
@@ -26,24 +26,25 @@ def main():
         utilization = report["utilization"]
         for clock, entry in report.get("fmax", {}).items():
             best[clock] = max(best.get(clock, 0.0), entry["achieved"])
-            constraints[clock] = entry["constraint"]
+            per_seed.setdefault(clock, []).append("%.2f" % entry["achieved"])
     if utilization is None:
         sys.exit("%s: no seed produced a report" % unit)
+    # nextpnr names a clock by any alias of its net, so targets are matched through the net's bits
+    aliases = {}
+    netlist_path = os.path.join(folder, "%s.json" % unit)
+    if os.path.exists(netlist_path):
+        netnames = json.load(open(netlist_path))["modules"][unit]["netnames"]
+        bits = {name: tuple(net["bits"]) for name, net in netnames.items()}
+        for clock in targets:
+            if clock in bits:
+                aliases[clock] = {name for name, value in bits.items() if value == bits[clock]}
     lut = utilization["TRELLIS_COMB"]["used"]
     ram = utilization["DP16KD"]["used"]
     failed = False
     print("%s: %d LUT4, %d DP16KD" % (unit, lut, ram))
-    by_name = {clock: [name for name in best if name == clock or name.endswith("." + clock) or clock in name]
-               for clock in targets}
-    named = {name for names in by_name.values() for name in names}
     for clock, target in targets.items():
-        found = by_name[clock]
-        # an exposed I/O cell can give the clock net its own name (sdram_clock_output.SCLK for mem_clock),
-        # so a clock not found by name takes the one unnamed net with its constraint
-        if not found:
-            found = [name for name in best if name not in named and abs(constraints[name] - target) < 0.05]
-            if len(found) > 1:
-                found = []
+        found = [name for name in best if name == clock or name.endswith("." + clock) or clock in name
+                 or name in aliases.get(clock, ())]
         if not found:
             print("  %-20s not reported" % clock)
             failed = True
@@ -51,7 +52,8 @@ def main():
         achieved = min(best[name] for name in found)
         met = achieved >= target
         failed |= not met
-        print("  %-20s %8.2f MHz, target %8.2f  %s" % (clock, achieved, target, "met" if met else "MISSED"))
+        print("  %-20s %8.2f MHz, target %8.2f  %s  (seeds %s)" % (clock, achieved, target, "met" if met else "MISSED",
+                                                             " ".join(per_seed[found[0]])))
     sys.exit(1 if failed else 0)
 
 

@@ -238,6 +238,7 @@ package soc_pkg;
     int  read_latency_ns = -1;
     int  write_latency_ns = -1;
     real split_chance = 0.3;
+    int  piece_words = 0;
     int  piece_gap_max_ns = 80;
 
     // guard band around the card's timeout
@@ -251,6 +252,7 @@ package soc_pkg;
     int  duplicate_delay_min_ns = 200;
     int  duplicate_delay_max_ns = 6000;
     int  clock_loss_ns = 2000;
+    int  gap_piece = -1;
     real length_word_share = 1.0 / 3.0;
 
     longint seed = 1;
@@ -285,6 +287,7 @@ package soc_pkg;
     bit              started;
     bit              order_done;
     bit              withheld;
+    soc_request      passed;
     int              pieces_left;
     int              duplicate_offset;
     soc_message      held[$];
@@ -348,6 +351,11 @@ package soc_pkg;
     longint read_write_passes;
     longint max_clean_turnaround_ns;
     longint finished;
+    longint readys_received;
+    longint acks_sent;
+    longint pool_dropped;
+    longint healed_by_idle;
+    longint frames_dropped;
   endclass
 
   class soc_engine;
@@ -366,7 +374,7 @@ package soc_pkg;
     bit          link_up;
     epoch_t      epoch;
     int          epoch_serial;
-    bit          ack_pending;
+    int          acks_pending;
     epoch_t      ack_epoch;
     int          pattern_index;
     bit          pattern_b;
@@ -378,6 +386,10 @@ package soc_pkg;
     longint      transmit_words;
     longint      last_frame_fault;
     longint      last_receive_edge;
+    longint      last_clock_edge;
+    int          crc_burst;
+    longint      mute_until;
+    longint      loss_started;
 
     // receive monitors
     longint      receive_words;
@@ -427,6 +439,7 @@ package soc_pkg;
       shadow = new;
       epoch = '0;
       next_clock_loss = -1;
+      loss_started = -1;
       check_tables();
       check_settings();
     endfunction
@@ -509,6 +522,17 @@ package soc_pkg;
       record_fault(FAULT_CLOCK_LOSS, '0, '0, duration_ns, now);
     endfunction
 
+    // alignment losses for the retrain timing tests, each timed from its first bad link word
+    function void corrupt_frames(int count);
+      crc_burst = count;
+      loss_started = -1;
+    endfunction
+
+    function void mute(longint now, int duration_ns);
+      mute_until = now + longint'(duration_ns) * NANOSECOND;
+      loss_started = -1;
+    endfunction
+
     function void plan_clock_loss(longint at, int duration_ns);
       next_clock_loss = at;
       clock_loss_planned = 1;
@@ -537,7 +561,9 @@ package soc_pkg;
         if (cfg.verbose) $display("%t soc %0d: link down (%s)", stamp(now), port, reason);
         if (observer != null) observer.link_event(port, 0, epoch, stamp(now));
       end
-      ack_pending = 0;
+      acks_pending = 0;
+      crc_burst = 0;
+      mute_until = 0;
       frame_sent(now, 0);
       frame_words = {};
       frame_index = 0;
@@ -565,8 +591,13 @@ package soc_pkg;
       logic [15:0] word;
       service(now);
       if (frame_index >= frame_words.size() && pattern_index == 0) begin
-        if (ack_pending) start_ack_frame(now);
-        else if (link_up) start_data_frame(now);
+        if (acks_pending > 0) start_ack_frame(now);
+        else if (link_up && now < mute_until) begin
+          // the card's receiver hunts through a dead line and finds no length word in it
+          if (loss_started < 0) loss_started = now;
+          void'(shadow_push(16'h0000));
+          return 16'h0000;
+        end else if (link_up) start_data_frame(now);
       end
       if (frame_index < frame_words.size()) begin
         word = frame_words[frame_index++];
@@ -581,7 +612,8 @@ package soc_pkg;
 
     function void start_ack_frame(longint now);
       logic [31:0] none[$];
-      ack_pending = 0;
+      acks_pending--;
+      statistics.acks_sent++;
       frame_words = build_frame(FRAME_READY_ACK, 0, ack_epoch, 16'(cfg.pool_size), none);
       frame_index = 0;
       frame_messages = {};
@@ -615,13 +647,13 @@ package soc_pkg;
         soc_message message = transmit_queue[0];
         longint sent = now + longint'(6 + 2 * body.size() + 2 * message.payload.size()) * WORD_PS;
         if (payload_words + message.payload.size() > MAX_PAYLOAD_WORDS) break;
-        if (message.clean && message.request != null && current(message.request)) begin
+        if (guarded(message)) begin
           longint turnaround = sent - message.request.received;
           if (turnaround > clean_limit()) begin
             force_late(message.request, now);
             continue;
           end
-          if (message.last_piece && turnaround / NANOSECOND > statistics.max_clean_turnaround_ns)
+          if (message.clean && message.last_piece && turnaround / NANOSECOND > statistics.max_clean_turnaround_ns)
             statistics.max_clean_turnaround_ns = turnaround / NANOSECOND;
         end
         void'(transmit_queue.pop_front());
@@ -671,6 +703,13 @@ package soc_pkg;
           corrupt_frame(fault, now);
           last_frame_fault = transmit_words;
         end
+      end
+
+      // directed burst of bad frames, each with its crc word hit
+      if (crc_burst > 0 && !faulty) begin
+        frame_words[frame_words.size() - 1][0] ^= 1'b1;
+        if (loss_started < 0) loss_started = now + longint'(frame_words.size() - 1) * WORD_PS;
+        crc_burst--;
       end
 
       // shadow of the card's receiver
@@ -791,6 +830,15 @@ package soc_pkg;
 
       if (header.kind == FRAME_READY) begin
         if (!aligner.aligned) return;
+        statistics.readys_received++;
+
+        // requests still queued in the pool belong to the old epoch and hold no credit of the new one
+        if (header.epoch != epoch) begin
+          foreach (pool[i]) tag_busy[pool[i].header.tag]--;
+          statistics.pool_dropped += longint'(pool.size());
+          pool = {};
+          acks_pending = 0;
+        end
         if (!link_up || header.epoch != epoch) begin
           if (link_up) go_down(now, "new epoch");
           epoch = header.epoch;
@@ -798,7 +846,7 @@ package soc_pkg;
           accounted = '0;
           pool_count = 0;
         end
-        ack_pending = 1;
+        acks_pending++;
         ack_epoch = header.epoch;
         return;
       end
@@ -866,6 +914,7 @@ package soc_pkg;
         if (!drop && !quiet(now)) drop = random.chance(cfg.fault_rate[FAULT_CRC_REQUEST_FRAME]);
       end
       if (drop) begin
+        statistics.frames_dropped++;
         foreach (requests[i])
           record_fault(FAULT_CRC_REQUEST_FRAME, requests[i].header.tag, requests[i].header.gen,
                        int'(requests[i].header), now);
@@ -878,6 +927,7 @@ package soc_pkg;
         if (lost < 16'h8000) begin
           returned += lost;
           statistics.credits_healed += longint'(lost);
+          if (requests.size() == 0) statistics.healed_by_idle += longint'(lost);
         end else begin
           statistics.protocol_errors++;
           $display("%t soc %0d: request count went back by %0d", stamp(now), port, 16'h0 - lost);
@@ -900,9 +950,9 @@ package soc_pkg;
         pool.push_back(request);
         pool_count++;
         if (longint'(pool_count) > statistics.pool_peak) statistics.pool_peak = longint'(pool_count);
-        if (pool_count > cfg.pool_size) begin
+        if (pool_count > cfg.pool_size || pool.size() > cfg.pool_size) begin
           statistics.pool_overflow++;
-          $display("%t soc %0d: request pool overflow, %0d entries", stamp(now), port, pool_count);
+          $display("%t soc %0d: request pool overflow, %0d entries", stamp(now), port, pool.size());
         end
       end
     endfunction
@@ -945,8 +995,9 @@ package soc_pkg;
           EVENT_DUPLICATE: begin
             if (current(item.message.request)) begin
               transmit_queue.push_front(item.message);
-              record_fault(FAULT_DUPLICATE, item.message.header.tag, item.message.header.gen,
-                           item.message.duplicate_delay_ns, now);
+              if (item.message.request.forced) statistics.voided++;
+              else record_fault(FAULT_DUPLICATE, item.message.header.tag, item.message.header.gen,
+                                item.message.duplicate_delay_ns, now);
             end else statistics.voided++;
           end
           EVENT_FINISH: finish(item.request, now);
@@ -1078,6 +1129,7 @@ package soc_pkg;
           FAULT_SAME_ID_REORDER: begin
             soc_request older = order_queue[request.queue_index][$];
             older.victim = 1;
+            request.passed = older;
             record_fault(FAULT_SAME_ID_REORDER, older.header.tag, older.header.gen, int'(request.header.tag), now);
             order_queue[request.queue_index].insert(order_queue[request.queue_index].size() - 1, request);
             schedule(ready, EVENT_READY, request);
@@ -1126,9 +1178,11 @@ package soc_pkg;
         bit split = words > 1 && (random.chance(cfg.split_chance) ||
                                   (live_fault && fault == FAULT_SPLIT_GAP && variant != 1));
         int offset = 0;
+        if (cfg.piece_words > 0) split = words > cfg.piece_words;
         while (offset < words) begin
           int size = split ? random.between(1, words - offset) : words - offset;
           if (split && offset == 0 && size == words) size = random.between(1, words - 1);
+          if (cfg.piece_words > 0) size = (words - offset < cfg.piece_words) ? words - offset : cfg.piece_words;
           pieces.push_back(make_piece(request, offset, size, offset + size == words));
           offset += size;
         end
@@ -1153,7 +1207,8 @@ package soc_pkg;
           end
           FAULT_SPLIT_GAP: begin
             if (variant == 0) begin
-              pieces.delete(random.below(pieces.size() - 1));
+              if (cfg.gap_piece >= 0 && cfg.gap_piece < pieces.size() - 1) pieces.delete(cfg.gap_piece);
+              else pieces.delete(random.below(pieces.size() - 1));
             end else if (variant == 1) begin
               soc_message last = pieces[pieces.size() - 1];
               if (last.payload.size() == MAX_PAYLOAD_WORDS) variant = 2;
@@ -1249,8 +1304,21 @@ package soc_pkg;
       if (cfg.credit_on_completion) return_credit(request);
     endfunction
 
-    // a clean completion that would land too near the timeout is held past it instead
+    // Every completion that is not late on purpose keeps the guard band, faulty ones included, or the card's
+    // verdict near the timeout could not be predicted.
+    function bit guarded(soc_message message);
+      soc_request request = message.request;
+      if (message.copy || request == null || !current(request)) return 0;
+      return !(request.has_fault && request.fault == FAULT_LATE);
+    endfunction
+
+    // a completion that would land too near the timeout is held past it instead, which replaces its fault
     function void force_late(soc_request request, longint now);
+      if (request.has_fault && !(request.fault inside {FAULT_SAME_ID_REORDER, FAULT_DUPLICATE, FAULT_DROP}))
+        void_fault(request.fault, request);
+      if (request.victim) void_fault(FAULT_SAME_ID_REORDER, request);
+      if (request.passed != null && request.has_fault && request.fault == FAULT_SAME_ID_REORDER)
+        void_fault(FAULT_SAME_ID_REORDER, request.passed);
       request.has_fault = 1;
       request.fault = FAULT_LATE;
       request.forced = 1;
@@ -1271,6 +1339,11 @@ package soc_pkg;
       schedule(request.received + (longint'(cfg.timeout_ns) + longint'(cfg.guard_ns)) * NANOSECOND, EVENT_RELEASE,
                request);
       record_fault(FAULT_LATE, request.header.tag, request.header.gen, cfg.guard_ns, now, 1);
+    endfunction
+
+    function void void_fault(fault_t fault, soc_request request);
+      statistics.voided++;
+      if (observer != null) observer.fault_voided(port, fault, request.header.tag, request.header.gen, stamp(0));
     endfunction
 
     // a fabricated completion names a tag the tester never used or, failing that, a tag that is idle here
@@ -1325,6 +1398,8 @@ package soc_pkg;
       $display("soc %0d: %0d links up, %0d retrains (%0d foreseen from bad frames), %0d forced late, %0d voided faults",
                port, statistics.links_up, statistics.retrains, statistics.predicted_retrains, statistics.forced_late,
                statistics.voided);
+      $display("soc %0d: %0d READY received, %0d READY_ACK sent, %0d queued requests dropped at a new epoch", port,
+               statistics.readys_received, statistics.acks_sent, statistics.pool_dropped);
       $display("soc %0d: longest clean turnaround %0d ns, %0d clean messages lost behind a hit length word", port,
                statistics.max_clean_turnaround_ns, statistics.messages_undelivered);
       for (int f = 0; f < FAULT_KINDS; f++)

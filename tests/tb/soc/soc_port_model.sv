@@ -111,7 +111,10 @@ module soc_port_model
           // a skewed group whose lanes keep their level needs no timed step
           if (!group_mask[g][0] && ((tx_lane_p ^ level[4:1]) & group_mask[g][4:1]) == '0) continue;
           if (delay > 0) #(delay);
-          if (group_mask[g][0]) tx_clock_p = level[0];
+          if (group_mask[g][0]) begin
+            tx_clock_p = level[0];
+            engine.last_clock_edge = $time;
+          end
           tx_lane_p = (tx_lane_p & ~group_mask[g][4:1]) | (level[4:1] & group_mask[g][4:1]);
         end
         edge_time += half_period;

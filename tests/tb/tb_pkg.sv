@@ -29,6 +29,8 @@ package tb_pkg;
     endfunction
     virtual function void link_event(int port, bit up, epoch_t epoch, realtime at);
     endfunction
+    virtual function void fault_voided(int port, fault_t fault, tag_t tag, gen_t gen, realtime at);
+    endfunction
   endclass
 
   // host side of the fifo bridge, whose pins the bridge model drives
@@ -204,6 +206,7 @@ package tb_pkg;
     bit           unclean;
     bit           retired_by_retrain;
     bit           timed_out;
+    longint       retired_cycle;
     bit           maybe_retrained;
     int           repair_attempt;
   } entry_t;
@@ -240,6 +243,7 @@ package tb_pkg;
     int      record = -1;
     bit      found;
     bit      void_by_reset;
+    bit      voided;
   endclass
 
   // counters as read from the card
@@ -297,6 +301,7 @@ package tb_pkg;
     longint  judged_pieces[PORTS];
     int      unexpected_count[PORTS];
     longint  marks;
+    longint  voided_faults;
     fault_entry faults[$];
 
     typedef struct {
@@ -521,6 +526,7 @@ package tb_pkg;
     function void retire_with_error(int port, tag_t tag, longint cycle, bit by_retrain);
       table_entry[port][tag].state = ENTRY_QUARANTINED;
       table_entry[port][tag].retired_by_retrain = by_retrain;
+      table_entry[port][tag].retired_cycle = cycle;
       if (table_entry[port][tag].op == OP_WRITE) begin
         repair_t repair;
         repair.id = table_entry[port][tag].id;
@@ -628,6 +634,13 @@ package tb_pkg;
                             "late after retirement", header, 1);
         record.detail_b_tolerance = config_value.time_tolerance;
         if (!entry.address_known) record.care &= ~CARE_DETAIL_A;
+
+        // Near the end of quarantine the card may already have issued the tag again while its request is still
+        // on the way to the soc, and the copy is then a DUPLICATE.
+        if (reissue_possible(entry, cycle)) begin
+          allow_class(port, record, CLASS_DUPLICATE);
+          record.care &= ~(CARE_PRIMARY | CARE_ID | CARE_DETAIL_A | CARE_DETAIL_B);
+        end
         return;
       end
 
@@ -726,6 +739,11 @@ package tb_pkg;
       end
     endfunction
 
+    // an error retirement holds the tag for QUARANTINE cycles at least
+    function bit reissue_possible(entry_t entry, longint cycle);
+      return cycle + config_value.time_tolerance >= entry.retired_cycle + config_value.quarantine;
+    endfunction
+
     // a piece that passes the split checks lands: highest_landed takes the younger of the two
     function void land(int port, tag_t tag);
       entry_t entry = table_entry[port][tag];
@@ -763,6 +781,16 @@ package tb_pkg;
           issue(port, header, 32'h0, 0, cycle);
         end
       end
+    endfunction
+
+    // a fault whose request the soc model had to hold past the timeout gives the records of a late completion
+    virtual function void fault_voided(int port, fault_t fault, tag_t tag, gen_t gen, realtime at);
+      for (int f = faults.size() - 1; f >= 0; f--)
+        if (faults[f].port == port && faults[f].fault == fault && faults[f].tag == tag && faults[f].gen == gen &&
+            !faults[f].voided) begin
+          faults[f].voided = 1;
+          return;
+        end
     endfunction
 
     virtual function void link_event(int port, bit up, epoch_t epoch_in, realtime at);
@@ -996,6 +1024,12 @@ package tb_pkg;
       foreach (faults[f]) begin
         fault_entry x = faults[f];
         if (x.port != port || x.void_by_reset) continue;
+
+        // voided by the soc model, neither found nor missed
+        if (x.voided) begin
+          voided_faults++;
+          continue;
+        end
         if (x.fault == FAULT_CRC_COMPLETION_FRAME || x.fault == FAULT_HEADER_BIT) begin
           frame_faults++;
           x.found = frame_faults <= card.crc_errors;

@@ -1,6 +1,332 @@
+    // the card's time counter as it stood before the latest core clock edge, kept by tb_top
+    longint  time_before_edge;
+    realtime time_edge_at;
+
+    // Retirement times are measured to a cycle, which the middle of a register read (about 0.7 us) cannot give,
+    // so the zero of the record time stamps is taken from the counter itself.
+    task align_time_exactly();
+      wait_time(CORE_PERIOD);
+      judge_settings.core_zero = time_edge_at - real'(time_before_edge + 1) * CORE_PERIOD;
+    endtask
+
+    function longint to_core_cycle(realtime at);
+      return longint'($floor((at - judge_settings.core_zero) / CORE_PERIOD));
+    endfunction
+
+    task peak_outstanding(int port, int samples, output int highest);
+      logic [31:0] value;
+      highest = 0;
+      repeat (samples) begin
+        read_register(port_register(port, PORT_OUTSTANDING), value);
+        if (int'(value[8:0]) > highest) highest = int'(value[8:0]);
+      end
+    endtask
+
+    // every error class stays at 0 but the one given
+    task expect_only(int port, record_class_t allowed, longint count);
+      for (int c = 1; c < 16; c++) begin
+        record_class_t record_class = record_class_t'(c);
+        longint want = (record_class == allowed) ? count : 0;
+        if (c == CLASS_MARK) continue;
+        if (class_total(record_class, port) != want)
+          fail($sformatf("port %0d: %0d %s, %0d expected", port, class_total(record_class, port), record_class.name(),
+                         want));
+      end
+    endtask
+
+    // overload
+
+    // the old read_write_pass load: 128 reads of 64 bytes against the 20 us timeout, so the soc model holds
+    // most of them past it and their late copies meet reissued tags
+    task test_read_write_overload();
+      soc_settings[0].read_latency_ns = 3000;
+      soc_settings[0].write_latency_ns = 200;
+      run_traffic("read_write_pass", 3000 * MICROSECOND);
+      finish_and_judge();
+      $display("[tb_top] %0d held late, %0d TIMEOUT, %0d LATE, %0d DUPLICATE", engine[0].statistics.forced_late,
+               class_total(CLASS_TIMEOUT, 0), class_total(CLASS_LATE, 0), class_total(CLASS_DUPLICATE, 0));
+      if (engine[0].statistics.forced_late == 0) fail("no completion was held late, the load is not an overload");
+    endtask
+
+    task test_detection_overload();
+      longint found, missed, false_flags, clean;
+      real rate;
+      foreach (soc_settings[p]) begin
+        soc_settings[p].set_all_rates(3.0e-3);
+        soc_settings[p].set_rate(FAULT_CLOCK_LOSS, 0.0);
+      end
+      sample_shift = 6;
+      run_traffic("detection_overload", 3000 * MICROSECOND);
+      finish_and_judge();
+      foreach (port_used[p]) if (port_used[p]) begin
+        reference.score(p, counters[p], found, missed, false_flags);
+        clean += reference.clean_completions[p];
+        $display("[tb_top] port %0d: %0d completions held late", p, engine[p].statistics.forced_late);
+      end
+      rate = (found + missed) > 0 ? 100.0 * real'(found) / real'(found + missed) : 0.0;
+      $display("[tb_top] detection %0.3f %% (%0d of %0d), %0d voided, %0d false flags in %0d clean completions",
+               rate, found, found + missed, reference.voided_faults, false_flags, clean);
+      if (found + missed == 0) fail("no faults injected");
+      if (missed != 0) fail($sformatf("%0d injected faults missed", missed));
+      if (false_flags != 0) fail($sformatf("%0d false flags", false_flags));
+      if (engine[0].statistics.forced_late == 0) fail("no completion was held late, the load is not an overload");
+    endtask
+
+    // split gap, one GAP_OVERRUN per lost piece
+
+    task test_gap_retired_pieces();
+      soc_settings[0].piece_words = 1;
+      soc_settings[0].gap_piece = 1;
+      engine[0].fault_on_tag(tag_t'(1), FAULT_SPLIT_GAP, 0);
+      run_traffic("gap_retired_pieces", 3000 * MICROSECOND);
+      finish_and_judge();
+      expect_only(0, CLASS_GAP_OVERRUN, 1);
+      if (class_total(CLASS_TRACE, 0) != 3) fail($sformatf("%0d clean reads, 3 expected", class_total(CLASS_TRACE, 0)));
+    endtask
+
+    // 128 reads in 4-byte pieces queue about 92 us on the completion link, so the timeout is 120 us
+    task test_gap_retired_loaded();
+      int highest;
+      timeout_cycles = 9000;
+      soc_settings[0].timeout_ns = timeout_cycles * 40 / 3;
+      soc_settings[0].piece_words = 1;
+      soc_settings[0].gap_piece = 1;
+      engine[0].fault_on_tag(tag_t'(200), FAULT_SPLIT_GAP, 0);
+      fork
+        run_traffic("gap_retired_loaded", 3000 * MICROSECOND);
+        begin
+          wait_traffic(20 * MICROSECOND);
+          peak_outstanding(0, 10, highest);
+        end
+      join
+      finish_and_judge();
+      $display("[tb_top] %0d reads outstanding at most, %0d held late", highest, engine[0].statistics.forced_late);
+      if (highest < 120) fail("fewer than 120 reads outstanding");
+      expect_only(0, CLASS_GAP_OVERRUN, 1);
+    endtask
+
+    // retrain flush against the latched link_down cycle
+
+    task test_flush_deadline();
+      realtime stop_at, limit;
+      longint link_down, first_retrain_stamp = -1, first_retrain_tag = -1, latest_timeout = -1, placed = 0;
+      trace_enable = 0;
+      align_time_exactly();
+      fork
+        run_traffic("flush_deadline", 3000 * MICROSECOND);
+        begin
+          wait_traffic(1 * MICROSECOND);
+          limit = $realtime + 200 * MICROSECOND;
+          while (engine[0].statistics.finished < 128 && $realtime < limit) #(100_000);
+          hold_soc_fabric(0, 1);
+
+          // the link goes down a few cycles after the deadline of tag 128
+          while (!(reference.table_entry[0][200].state == ENTRY_LIVE && reference.table_entry[0][200].gen == 0) &&
+                 $realtime < limit + 100 * MICROSECOND)
+            #(100_000);
+          link_down = reference.table_entry[0][128].deadline + 5;
+          stop_at = judge_settings.core_zero + real'(link_down) * CORE_PERIOD - 0.33 * MICROSECOND;
+          if (stop_at < $realtime) fail("tag 128 issued too late to place the clock stop");
+          else wait_time(stop_at - $realtime);
+          for (int t = 128; t < TAGS; t++)
+            if (reference.table_entry[0][t].deadline > link_down &&
+                reference.table_entry[0][t].deadline < link_down + longint'(t)) placed++;
+          stop_soc_clock(0, 2000);
+          wait_time(60 * MICROSECOND);
+          hold_soc_fabric(0, 0);
+        end
+      join
+      finish_and_judge();
+
+      // The walk reaches tag t no sooner than t cycles after link_down, so the first RETRAIN bounds the latched
+      // cycle from above without any tolerance.
+      foreach (ring[0][r]) begin
+        if (ring[0][r].record_class == CLASS_RETRAIN && (first_retrain_stamp < 0 ||
+            longint'(ring[0][r].time_stamp) < first_retrain_stamp)) begin
+          first_retrain_stamp = longint'(ring[0][r].time_stamp);
+          first_retrain_tag = longint'(ring[0][r].tag);
+        end
+        if (ring[0][r].record_class == CLASS_TIMEOUT && longint'(ring[0][r].time_stamp) > latest_timeout)
+          latest_timeout = longint'(ring[0][r].time_stamp);
+      end
+      $display("[tb_top] about %0d deadlines inside the walk, %0d TIMEOUT, %0d RETRAIN", placed,
+               class_total(CLASS_TIMEOUT, 0), class_total(CLASS_RETRAIN, 0));
+      $display("[tb_top] link_down latched at or before cycle %0d (first RETRAIN tag %0d at %0d), latest TIMEOUT deadline %0d",
+               first_retrain_stamp - first_retrain_tag, first_retrain_tag, first_retrain_stamp, latest_timeout);
+      if (first_retrain_stamp < 0) fail("no RETRAIN record");
+      else if (latest_timeout > first_retrain_stamp - first_retrain_tag)
+        fail("a TIMEOUT of the flush has a deadline after link_down");
+      if (placed < 8) fail("too few deadlines placed inside the walk");
+      if (class_total(CLASS_TIMEOUT, 0) + class_total(CLASS_RETRAIN, 0) != 128)
+        fail("the 128 held reads did not all retire by timeout or retrain");
+    endtask
+
+    // link-level cases of the protocol model
+
+    task test_model_ready_repeats();
+      soc_statistics s;
+      run_traffic("replay_ready_repeats", 3000 * MICROSECOND);
+      finish_and_judge();
+      s = engine[0].statistics;
+      $display("[tb_top] %0d READY received and %0d READY_ACK sent in the training, %0d links up", s.readys_received,
+               s.acks_sent, s.links_up);
+      if (s.readys_received < 3) fail("fewer than three READY frames");
+      if (s.acks_sent != s.readys_received) fail("a READY was not answered");
+      if (s.links_up != 1 || counters[0].retrains != 0) fail("the link came up more than once");
+      expect_only(0, CLASS_TRACE, 0);
+      if (class_total(CLASS_TRACE, 0) != 1) fail("the read after the training did not finish cleanly");
+    endtask
+
+    task test_model_request_frame_lost();
+      soc_statistics s;
+      engine[0].fault_on_tag(tag_t'(1), FAULT_CRC_REQUEST_FRAME);
+      engine[0].fault_on_tag(tag_t'(2), FAULT_CRC_REQUEST_FRAME);
+      fork
+        run_traffic("replay_request_frame_lost", 3000 * MICROSECOND);
+        begin
+          realtime limit;
+          wait_traffic(1 * MICROSECOND);
+          limit = $realtime + 20 * MICROSECOND;
+          while (engine[0].statistics.finished < 1 && $realtime < limit) #(100_000);
+          hold_soc_fabric(0, 1);
+          limit = $realtime + 150 * MICROSECOND;
+          while (engine[0].pool.size() < 128 && $realtime < limit) #(100_000);
+          wait_time(2 * MICROSECOND);
+          hold_soc_fabric(0, 0);
+        end
+      join
+      finish_and_judge();
+      s = engine[0].statistics;
+      $display("[tb_top] %0d request frame dropped, %0d credits healed (%0d by idle frames), pool peak %0d",
+               s.frames_dropped, s.credits_healed, s.healed_by_idle, s.pool_peak);
+      expect_only(0, CLASS_TIMEOUT, 2);
+      if (s.frames_dropped != 1) fail("the two reads did not share one request frame");
+      if (s.credits_healed != 2 || s.healed_by_idle != 2) fail("the two lost credits were not healed by idle frames");
+      if (s.pool_peak != 128) fail("the pool never held all 128 credits' requests");
+      if (class_total(CLASS_TRACE, 0) != 129) fail("the write and the full pool of reads did not finish cleanly");
+    endtask
+
+    task test_model_retrain_pool();
+      soc_statistics s;
+      int highest_after = 0;
+      trace_enable = 0;
+      hold_soc_fabric(0, 1);
+      fork
+        run_traffic("replay_retrain_pool", 3000 * MICROSECOND);
+        begin
+          realtime limit;
+          wait_traffic(1 * MICROSECOND);
+          limit = $realtime + 50 * MICROSECOND;
+          while (engine[0].pool.size() < 2 && $realtime < limit) #(100_000);
+          stop_soc_clock(0, 2000);
+          limit = $realtime + 200 * MICROSECOND;
+          while (!engine[0].link_up && $realtime < limit) #(100_000);
+          limit = $realtime + 15 * MICROSECOND;
+          while ($realtime < limit && highest_after < 128) begin
+            #(100_000);
+            if (engine[0].pool.size() > highest_after) highest_after = engine[0].pool.size();
+          end
+          wait_time(1 * MICROSECOND);
+          if (engine[0].pool.size() > highest_after) highest_after = engine[0].pool.size();
+          hold_soc_fabric(0, 0);
+        end
+      join
+      finish_and_judge();
+      s = engine[0].statistics;
+      $display("[tb_top] %0d queued requests dropped at the new epoch, pool held %0d after it", s.pool_dropped,
+               highest_after);
+      if (s.pool_dropped != 2) fail("the two queued requests of the old epoch were not dropped");
+      if (highest_after != 128) fail("the pool did not fill to 128 in the new epoch");
+      expect_only(0, CLASS_RETRAIN, 2);
+      if (class_total(CLASS_TRACE, 0) != 128) fail("the full pool of reads did not finish cleanly");
+    endtask
+
+    // retirement after a clock or alignment loss, with the loss on the card's receive pins
+
+    task test_retrain_timing();
+      string   cause[3] = '{"clock loss", "bad frames", "silence"};
+      longint  limit_cycles[3] = '{330, 515, 1080};
+      realtime loss_at[3], up_at[3];
+      longint  last_retrain[3];
+      trace_enable = 0;
+      align_time_exactly();
+      fork
+        run_traffic("retrain_timing", 3000 * MICROSECOND);
+        begin
+          logic [31:0] value;
+          wait_traffic(1 * MICROSECOND);
+          for (int p = 0; p < 3; p++) begin
+            realtime limit = $realtime + 200 * MICROSECOND;
+            while (engine[p].statistics.finished < 192 && $realtime < limit) #(100_000);
+            hold_soc_fabric(p, 1);
+          end
+          for (int p = 0; p < 3; p++) begin
+            realtime limit = $realtime + 100 * MICROSECOND;
+            do read_register(port_register(p, PORT_OUTSTANDING), value);
+            while (value[8:0] != 9'd64 && $realtime < limit);
+            if (value[8:0] != 9'd64) fail($sformatf("port %0d: %0d outstanding, 64 wanted", p, value[8:0]));
+          end
+          stop_soc_clock(0, 2000);
+          engine[1].corrupt_frames(4);
+          engine[2].mute(longint'($realtime), 20_000);
+          wait_time(1 * MICROSECOND);
+          loss_at[0] = realtime'(engine[0].last_clock_edge);
+          loss_at[1] = realtime'(engine[1].loss_started);
+          loss_at[2] = realtime'(engine[2].loss_started);
+          for (int p = 0; p < 3; p++) begin
+            automatic int q = p;
+            fork
+              begin
+                realtime limit = $realtime + 200 * MICROSECOND;
+                while (engine[q].link_up && $realtime < limit) #(10_000);
+                while (!engine[q].link_up && $realtime < limit) #(10_000);
+                if (engine[q].link_up) up_at[q] = $realtime;
+                else fail($sformatf("port %0d did not retrain", q));
+              end
+            join_none
+          end
+          wait fork;
+          for (int p = 0; p < 3; p++) hold_soc_fabric(p, 0);
+        end
+      join
+      finish_and_judge();
+
+      for (int p = 0; p < 3; p++) begin
+        longint loss_cycle = to_core_cycle(loss_at[p]);
+        int last_tag = -1;
+        last_retrain[p] = -1;
+        foreach (ring[p][r])
+          if (ring[p][r].record_class == CLASS_RETRAIN && longint'(ring[p][r].time_stamp) > last_retrain[p]) begin
+            last_retrain[p] = longint'(ring[p][r].time_stamp);
+            last_tag = int'(ring[p][r].tag);
+          end
+        if (last_tag != TAGS - 1) fail($sformatf("port %0d: the flush ended on tag %0d, not on a live tag 255", p, last_tag));
+        if (class_total(CLASS_RETRAIN, p) != 64) fail($sformatf("port %0d: %0d RETRAIN for 64 held reads", p,
+                                                                class_total(CLASS_RETRAIN, p)));
+        if (last_retrain[p] < 0 || loss_at[p] <= 0) begin
+          fail($sformatf("port %0d: no loss or no RETRAIN record to time", p));
+          continue;
+        end
+        $display("[tb_top] port %0d %s: last tag retired %0d core cycles (%0.2f us) after the loss, limit %0d, link usable %0.1f us after it",
+                 p, cause[p], last_retrain[p] - loss_cycle, real'(last_retrain[p] - loss_cycle) * CORE_PERIOD / MICROSECOND,
+                 limit_cycles[p], (up_at[p] - loss_at[p]) / MICROSECOND);
+        if (last_retrain[p] - loss_cycle > limit_cycles[p])
+          fail($sformatf("port %0d: retirement after %s beyond the specification's limit", p, cause[p]));
+      end
+    endtask
+
     task run_judge_test(string name, output bit found);
       found = 1;
       case (name)
+        "read_write_overload":      test_read_write_overload();
+        "detection_overload":       test_detection_overload();
+        "gap_retired_pieces":       test_gap_retired_pieces();
+        "gap_retired_loaded":       test_gap_retired_loaded();
+        "flush_deadline":           test_flush_deadline();
+        "model_ready_repeats":      test_model_ready_repeats();
+        "model_request_frame_lost": test_model_request_frame_lost();
+        "model_retrain_pool":       test_model_retrain_pool();
+        "retrain_timing":           test_retrain_timing();
         default: found = 0;
       endcase
     endtask

@@ -77,6 +77,8 @@ module tb_top;
       -> bench.core_reset_ended;
     end
     bench.core_in_reset = card.core_reset;
+    bench.time_before_edge = card.core.now;
+    bench.time_edge_at = $realtime;
     if (card.core_reset) begin
       bench.cycles_after_reset = 0;
       bench.first_access_after_reset = -1;

@@ -619,9 +619,11 @@ package top_pkg;
       if (rate < 0.9 * LINE_RATE_READS) fail("request rate below 90% of line rate");
     endtask
 
-    // 32 reads of 64 bytes fill the completion link for 12 us, which keeps every clean turnaround inside the timeout
+    // 128 reads of 64 bytes queue about 50 us on the completion link, so the timeout is raised to 80 us to keep
+    // every clean turnaround inside it
     task test_read_write_pass();
-      outstanding_limit[0] = 32;
+      timeout_cycles = 6000;
+      soc_settings[0].timeout_ns = timeout_cycles * 40 / 3;
       soc_settings[0].read_latency_ns = 3000;
       soc_settings[0].write_latency_ns = 200;
       run_traffic("read_write_pass", 3000 * MICROSECOND);

@@ -206,6 +206,7 @@ package tb_pkg;
     bit           unclean;
     bit           retired_by_retrain;
     bit           timed_out;
+    bit           gap_retired;
     longint       retired_cycle;
     bit           maybe_retrained;
     int           repair_attempt;
@@ -619,12 +620,30 @@ package tb_pkg;
         return;
       end
 
-      // 3 other generation, finished, or retired for a gap, a bad status or a retrain
+      // 3 other generation, finished, or retired for a bad status or a retrain
       if (entry.gen != header.gen || entry.state == ENTRY_FREE ||
-          (entry.state == ENTRY_QUARANTINED && !entry.timed_out)) begin
+          (entry.state == ENTRY_QUARANTINED && !entry.timed_out && !entry.gap_retired)) begin
         record = add_record(port, CLASS_DUPLICATE, 1, tag, cycle, header_word, entry.address, "duplicate",
                             header, 1);
         record.care &= ~(CARE_DETAIL_B | CARE_ID);
+        return;
+      end
+
+      // 4 retired for a gap: the rest of the request's pieces are taken without a record
+      if (entry.state == ENTRY_QUARANTINED && entry.gap_retired) begin
+        if (int'(header.offset) < entry.received) begin
+          record = add_record(port, CLASS_DUPLICATE, 1, tag, cycle, header_word, entry.address,
+                              "piece after its request ended", header, 1);
+          record.care &= ~CARE_DETAIL_B;
+          return;
+        end
+        if (ends_request(header, entry)) table_entry[port][tag].received = 16;
+        if (reissue_possible(entry, cycle)) begin
+          record = add_record(port, CLASS_DUPLICATE, 1, tag, cycle, header_word, entry.address,
+                              "remaining piece, tag perhaps issued again", header, 1);
+          record.care &= ~(CARE_DETAIL_B | CARE_ID);
+          record.optional = 1;
+        end
         return;
       end
 
@@ -677,6 +696,8 @@ package tb_pkg;
         void'(add_record(port, CLASS_GAP_OVERRUN, 1, tag, cycle, header_word, entry.address, "gap or overrun",
                          header, 1));
         retire_with_error(port, tag, cycle, 0);
+        table_entry[port][tag].gap_retired = 1;
+        if (ends_request(header, entry)) table_entry[port][tag].received = 16;
         return;
       end
       table_entry[port][tag].received = int'(header.offset) + words;
@@ -739,6 +760,11 @@ package tb_pkg;
       end
     endfunction
 
+    function bit ends_request(completion_header_t header, entry_t entry);
+      if (header.op == OP_WRITE) return 1;
+      return header.last && int'(header.offset) + int'(header.length) + 1 >= int'(entry.length) + 1;
+    endfunction
+
     // an error retirement holds the tag for QUARANTINE cycles at least
     function bit reissue_possible(entry_t entry, longint cycle);
       return cycle + config_value.time_tolerance >= entry.retired_cycle + config_value.quarantine;
@@ -795,13 +821,18 @@ package tb_pkg;
 
     virtual function void link_event(int port, bit up, epoch_t epoch_in, realtime at);
       longint cycle = to_cycle(at);
-      advance(port, cycle);
+      longint window = config_value.time_tolerance;
       if (up) begin
+        advance(port, cycle);
         epoch[port] = epoch_in;
         link_up[port] = 1;
         return;
       end
       link_up[port] = 0;
+
+      // The flush judges every live entry against the latched cycle of link_down, which is known here only to
+      // within the tolerance, so a deadline that close to it may give either record.
+      advance(port, cycle - window);
 
       // a piece judged just before the link went down may have been lost in the card's receive path
       foreach (recent[port][i]) begin
@@ -821,15 +852,14 @@ package tb_pkg;
       end
       recent[port] = {};
 
-      // the retrain flush retires every live tag, and one already past its deadline when the walk reaches it
-      // times out instead
+      // the retrain flush retires every live tag, and one whose deadline had passed at link_down times out
       for (int t = 0; t < TAGS; t++)
         if (table_entry[port][t].state == ENTRY_LIVE) begin
           expected_record record = add_record(port, CLASS_RETRAIN, 1, tag_t'(t), cycle,
                                               table_entry[port][t].address, 32'h0, "retrain");
           if (!table_entry[port][t].address_known) record.care &= ~CARE_DETAIL_A;
           record.time_tolerance += TAGS;
-          if (table_entry[port][t].deadline <= cycle + TAGS + config_value.time_tolerance) begin
+          if (table_entry[port][t].deadline <= cycle + window) begin
             allow_class(port, record, CLASS_TIMEOUT);
             record.care &= ~CARE_DETAIL_B;
             record.time_tolerance += config_value.time_tolerance;

@@ -120,11 +120,11 @@
           while (engine[0].statistics.finished < 128 && $realtime < limit) #(100_000);
           hold_soc_fabric(0, 1);
 
-          // the link goes down a few cycles after the deadline of tag 128
+          // the link goes down about 30 issues after the deadline of tag 128
           while (!(reference.table_entry[0][200].state == ENTRY_LIVE && reference.table_entry[0][200].gen == 0) &&
                  $realtime < limit + 100 * MICROSECOND)
             #(100_000);
-          link_down = reference.table_entry[0][128].deadline + 5;
+          link_down = reference.table_entry[0][128].deadline + 60;
           stop_at = judge_settings.core_zero + real'(link_down) * CORE_PERIOD - 0.33 * MICROSECOND;
           if (stop_at < $realtime) fail("tag 128 issued too late to place the clock stop");
           else wait_time(stop_at - $realtime);

@@ -46,8 +46,9 @@ phases agree, which resolves up to seven bits of lane-to-lane skew.
 
 The model sends `TRAINING_PATTERN_A` while its receiver is not aligned and `TRAINING_PATTERN_B` once it
 is, switching only at a pattern boundary. Every good READY frame is answered with a READY_ACK in the
-READY's epoch carrying `pool_size` in its credit field. A READY in a new epoch restarts both credit
-counts. The link is up from the start of the first READY_ACK of the epoch, and the observer gets
+READY's epoch carrying `pool_size` in its credit field, so READY frames that cross the first
+READY_ACK on the line are answered after the link is up. A READY in a new epoch restarts both credit
+counts and drops the requests still queued in the pool, because no credit of the new epoch covers them. The link is up from the start of the first READY_ACK of the epoch, and the observer gets
 `link_event(up)` then.
 
 The link goes down, and the observer gets `link_event(down)`, on any of these conditions.
@@ -61,9 +62,9 @@ The link goes down, and the observer gets `link_event(down)`, on any of these co
 | the model stops its own transmit clock | `stop_clock`, `plan_clock_loss` |
 
 On the way down the model cuts the frame that it is sending (its messages are reported with
-`delivered` = 0), resets its aligner and sends pattern A until it has realigned. Requests and completions
-of the old epoch stay in the fabric and are sent after the next link-up with their old epoch, unless
-`discard_on_retrain` is set.
+`delivered` = 0), resets its aligner and sends pattern A until it has realigned. Requests already in the
+fabric and completions of the old epoch stay and are sent after the next link-up with their old epoch,
+unless `discard_on_retrain` is set.
 
 ## Framing and credits
 
@@ -95,17 +96,21 @@ Each accepted request gets a latency, uniform between `latency_min_ns` and `late
 `write_latency_ns` fixes it for that direction. Requests of one ID and direction complete in arrival
 order, and every other order is free, so reads pass writes of the same ID and different IDs interleave.
 A read of more than one word is split with probability `split_chance` into pieces of random size, sent
-in offset order at random gaps of up to `piece_gap_max_ns`.
+in offset order at random gaps of up to `piece_gap_max_ns`. With `piece_words` above 0, every read longer
+than that is cut into pieces of exactly that many words, the last one shorter.
 
 The memory is an associative array of 32-bit words that starts as `payload_word(0, address)`. Every
 received write is applied when the request is accepted, including writes whose acknowledgement is later
 dropped or held, and a read takes its data at acceptance.
 
-Every clean completion must land well clear of the card's timeout. The model keeps the turnaround of a
-clean request (from its arrival to its last piece on the wire) at most `timeout_ns - round_trip_ns -
-guard_ns`. A clean request that would exceed this is held until `timeout_ns + guard_ns` after its arrival
-and reported as `FAULT_LATE` with the injection marked forced. This happens only when the link or the
-fabric is slower than the settings assume (`forced_late` counts it).
+Every completion that is not late on purpose must land well clear of the card's timeout, faulty ones
+included, or the card's verdict could not be predicted from the pins. The model keeps the turnaround of
+such a request (from its arrival to its last piece on the wire) at most `timeout_ns - round_trip_ns -
+guard_ns`. A request that would exceed this is held until `timeout_ns + guard_ns` after its arrival and
+reported as `FAULT_LATE` with the injection marked forced. A fault that the request carried, or a
+same-ID reorder that it took part in, is then reported void through `observer.fault_voided`, and a
+duplicate of it is sent but not reported. This happens only when the link or the fabric is slower than
+the settings assume (`forced_late` counts it).
 
 ## Faults
 
@@ -127,7 +132,7 @@ retrain. Random faults keep clear of a coming clock loss by the timeout plus the
 | `FAULT_CLOCK_LOSS` | ms of link-up time | forwarded clock and lanes held | tag 0, gen 0 | stop time in ns |
 | `FAULT_BAD_STATUS` | request | SLVERR or DECERR on one piece | the request | status |
 | `FAULT_DATA_CORRUPT` | read | one bit of one payload word inverted | the request | word offset |
-| `FAULT_SPLIT_GAP` | read | a middle piece left out (0), one word too many (1) or a wrong last flag (2) | the request | variant |
+| `FAULT_SPLIT_GAP` | read | a middle piece left out (0, piece `gap_piece` when set), one word too many (1) or a wrong last flag (2) | the request | variant |
 | `FAULT_UNEXPECTED_TAG` | completion piece | a one-word read completion | the fabricated header | 0 |
 
 A lateness below `guard_ns` is raised to it with a message, and a random one is `guard_ns` plus up to
@@ -163,6 +168,7 @@ could alias a reused tag.
 | `latency_tail_chance`, `latency_tail_ns` | 0.0, 5000 | long tail of the latency |
 | `read_latency_ns`, `write_latency_ns` | -1, -1 | fixed latency per direction when not negative |
 | `split_chance` | 0.3 | chance that a read of two words or more is split |
+| `piece_words` | 0 | fixed piece size of split reads when above 0 |
 | `piece_gap_max_ns` | 80 | largest gap between pieces |
 | `timeout_ns` | 20000 | the card's TIMEOUT |
 | `round_trip_ns` | 1000 | nominal link round trip |
@@ -171,6 +177,7 @@ could alias a reused tag.
 | `fault_rate[12]` | 0 | rate per fault, indexed by `fault_t`, see `set_rate` and `set_all_rates` |
 | `duplicate_delay_min_ns`, `duplicate_delay_max_ns` | 200, 6000 | delay of a duplicate |
 | `clock_loss_ns` | 2000 | stop time of a random clock loss |
+| `gap_piece` | -1 | index of the piece that a split gap of variant 0 leaves out, random when negative |
 | `length_word_share` | 1/3 | share of header bit faults in the length word |
 | `seed` | 1 | random seed, mixed with `PORT` |
 | `verbose` | 0 | print faults and link events |
@@ -190,8 +197,13 @@ directly.
 | `stop_clock(duration_ns)` | stop the forwarded clock now |
 | `plan_clock_loss(after_ns, duration_ns)` | stop it later, keeping random faults clear of the retrain |
 | `hold_fabric(hold)` | keep every request in the pool, so that no credit returns |
+| `engine.corrupt_frames(count)` | invert a CRC bit in each of the next `count` frames, idle ones included |
+| `engine.mute(now, duration_ns)` | send no frame for `duration_ns` while the link is up, only words that are no length word |
 | `wait_link_up()` | wait for `link_up` |
 | `report()` | print the statistics |
+
+The engine keeps the time of the last forwarded clock edge in `last_clock_edge`, and the time of the first
+corrupted link word of a burst, or of the end of the last frame before a mute, in `loss_started`.
 
 ## Self-test
 

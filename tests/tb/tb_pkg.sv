@@ -239,6 +239,7 @@ package tb_pkg;
     longint  cycle;
     int      record = -1;
     bit      found;
+    bit      hidden;
     bit      void_by_reset;
   endclass
 
@@ -298,6 +299,7 @@ package tb_pkg;
     int      unexpected_count[PORTS];
     longint  marks;
     fault_entry faults[$];
+    longint  foreseen_retrains[PORTS];
 
     typedef struct {
       tag_t   tag;
@@ -1001,7 +1003,7 @@ package tb_pkg;
           x.found = frame_faults <= card.crc_errors;
         end else if (x.fault == FAULT_CLOCK_LOSS) begin
           clock_faults++;
-          x.found = clock_faults <= card.retrains;
+          x.found = clock_faults <= card.retrains - foreseen_retrains[port];
         end else begin
           foreach (by_tag[port][x.tag][k]) begin
             int i = by_tag[port][x.tag][k];
@@ -1014,7 +1016,20 @@ package tb_pkg;
               break;
             end
           end
+
+          // a retrain retires the request with RETRAIN before its own fault can show
+          if (x.record < 0)
+            foreach (by_tag[port][x.tag][k]) begin
+              expected_record e = predicted[port][by_tag[port][x.tag][k]];
+              if (e.event_value.record_class == CLASS_RETRAIN && e.event_value.primary && e.matched >= 0 &&
+                  e.event_value.gen == x.gen && longint'(e.event_value.time_stamp) + window >= x.cycle) begin
+                e.claimed = 1;
+                x.hidden = 1;
+                break;
+              end
+            end
         end
+        if (x.hidden) continue;
         if (x.found) found++;
         else begin
           missed++;

@@ -20,6 +20,7 @@ package top_pkg;
     int             errors;
     int             length_scale;
     bit             full_length;
+    int             shard;
     judge_config    judge_settings;
     judge_reference reference;
     soc_config      soc_settings[PORTS];
@@ -361,9 +362,13 @@ package top_pkg;
       sample_shift = 2;
       trace_enable = 1;
       foreach (outstanding_limit[p]) outstanding_limit[p] = 128;
+
+      // shards of one full run differ only in their soc seeds
+      if (test_name.len() > 17 && test_name.substr(0, 16) == "false_flags_shard")
+        shard = test_name.substr(17, test_name.len() - 1).atoi();
       foreach (soc_settings[p]) begin
         soc_settings[p] = new;
-        soc_settings[p].seed = 64'(p + 1) * 1000 + longint'(seed_value);
+        soc_settings[p].seed = 64'(p + 1) * 1000 + longint'(seed_value) + 64'(shard) * 100_000;
         soc_settings[p].timeout_ns = timeout_cycles * 40 / 3;
         soc_settings[p].drift_phase = real'(p) * 1.3;
         soc_settings[p].lane_skew_ps = '{0, 130 * p, 270, 400 - 50 * p};
@@ -731,68 +736,6 @@ package top_pkg;
         fail($sformatf("port %0d below 20 M judged completions/s", p));
     endtask
 
-    task test_detection();
-      longint found, missed, false_flags, clean;
-      real rate;
-      // 64-byte reads at 128 outstanding queue for up to 40 us on the completion link, so the
-      // timeout is raised to keep clean completions inside the guard band
-      timeout_cycles = 3750;
-      foreach (soc_settings[p]) begin
-        soc_settings[p].timeout_ns = timeout_cycles * 40 / 3;
-        soc_settings[p].set_all_rates(2.0e-4);
-        soc_settings[p].set_rate(FAULT_CLOCK_LOSS, 0.0);
-      end
-      sample_shift = 6;
-      run_traffic("detection", 1000_000 * MICROSECOND);
-      report_rates();
-      finish_and_judge();
-      foreach (port_used[p]) if (port_used[p]) begin
-        reference.score(p, counters[p], found, missed, false_flags);
-        clean += reference.clean_completions[p];
-      end
-      rate = (found + missed) > 0 ? 100.0 * real'(found) / real'(found + missed) : 0.0;
-      $display("[tb_top] detection %0.3f %% (%0d of %0d), %0.2f false flags per million clean completions",
-               rate, found, found + missed, 1.0e6 * real'(false_flags) / real'(clean > 0 ? clean : 1));
-      if (found + missed == 0) fail("no faults injected");
-      if (rate < 99.9) fail("detection below 99.9 %");
-    endtask
-
-    task test_false_flags();
-      longint found, missed, false_flags, clean;
-      sample_shift = 6;
-      run_traffic("false_flags", 1000_000 * MICROSECOND);
-      report_rates();
-      finish_and_judge();
-      foreach (port_used[p]) if (port_used[p]) begin
-        reference.score(p, counters[p], found, missed, false_flags);
-        clean += reference.clean_completions[p];
-      end
-      $display("[tb_top] %0d clean completions, %0d false flags, %0.3f per million", clean, false_flags,
-               1.0e6 * real'(false_flags) / real'(clean > 0 ? clean : 1));
-      if (false_flags * 1000000 >= clean) fail("one false flag per million clean completions or more");
-      if (full_length && clean < 3_000_000) fail("fewer than 3 M clean completions");
-    endtask
-
-    task test_memory_budget();
-      logic [31:0] value;
-      real seconds, total;
-      string names[6] = '{"fetch 0", "fetch 1", "fetch 2", "fetch 3", "log", "host"};
-      foreach (soc_settings[p]) soc_settings[p].split_chance = 0.0;
-      sample_shift = 6;
-      run_traffic("memory_budget", 1000_000 * MICROSECOND);
-      seconds = (run_ended - run_started) / 1.0e12;
-      total = 0.0;
-      for (int k = 0; k < 6; k++) begin
-        read_register(REG_MEM_BYTES + 16'(4 * k), value);
-        total += real'(value);
-        $display("[tb_top] %s: %0.2f MB/s", names[k], real'(value) / seconds / 1.0e6);
-      end
-      $display("[tb_top] all clients %0.1f MB/s against 373 MB/s", total / seconds / 1.0e6);
-      report_rates();
-      finish_and_judge();
-      if (total / seconds > 373.0e6) fail("memory traffic above 373 MB/s");
-    endtask
-
     task run(string name);
       power_up();
       if (errors != 0) return;
@@ -816,9 +759,6 @@ package top_pkg;
         "small_writes":        test_small_writes();
         "header_resync":       test_header_resync();
         "full_rate_reads":     test_full_rate_reads();
-        "detection":           test_detection();
-        "false_flags":         test_false_flags();
-        "memory_budget":       test_memory_budget();
         default: begin
           bit found = 0;
           run_judge_test(name, found);

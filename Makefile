@@ -26,7 +26,7 @@ test:
 	tests/run --ci
 
 test-full:
-	tests/run --full
+	tests/run --full; status=$$?; tests/cases/sum_shards.py $${BENCH_DIR:-build/bench}/logs || status=1; exit $$status
 
 synth: $(SYNTH)
 $(SYNTH): FORCE

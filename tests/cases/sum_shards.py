@@ -10,7 +10,7 @@ import sys
 
 MINIMUM_CLEAN = 3_000_000
 SUMMARY = re.compile(r"^\[tb_top\] shard (\d+): (\d+) clean completions, (\d+) false flags, (\d+) faults injected$")
-FLAG = re.compile(r"false flag|unexpected record")
+FLAG = re.compile(r"^\[judge_reference\] (false flag|unexpected record) ")
 
 
 def listed_shards():

@@ -20,7 +20,7 @@
     endfunction
 
     // score every port, then count by fault kind
-    task score_faults(output longint found, output longint missed, output longint hidden,
+    task score_faults(bit every_kind, output longint found, output longint missed, output longint hidden,
                       output longint false_flags, output longint clean);
       longint injected[FAULT_KINDS], reported[FAULT_KINDS], unreported[FAULT_KINDS], retired[FAULT_KINDS];
       longint made = 0, listed = 0;
@@ -64,7 +64,7 @@
       end
       foreach (retired[k]) hidden += retired[k];
       $display("[tb_top] %0d faults hidden by a retrain that retired their request first", hidden);
-      if (full_length)
+      if (every_kind)
         for (int k = 0; k < FAULT_KINDS; k++) if (injected[k] == 0) begin
           fault_t kind = fault_t'(k);
           fail($sformatf("no %s injected", kind.name()));
@@ -92,7 +92,7 @@
       report_rates();
       finish_and_judge();
 
-      score_faults(found, missed, hidden, false_flags, clean);
+      score_faults(full_length, found, missed, hidden, false_flags, clean);
       rate = (found + missed) > 0 ? 100.0 * real'(found) / real'(found + missed) : 0.0;
       $display("[tb_top] detection %0.3f %% (%0d of %0d, %0d hidden), %0d false flags in %0d clean completions",
                rate, found, found + missed, hidden, false_flags, clean);
@@ -108,7 +108,7 @@
       report_rates();
       finish_and_judge();
 
-      score_faults(found, missed, hidden, false_flags, clean);
+      score_faults(0, found, missed, hidden, false_flags, clean);
       $display("[tb_top] shard %0d: %0d clean completions, %0d false flags, %0d faults injected", shard, clean,
                false_flags, found + missed + hidden);
       if (found + missed + hidden != 0) fail("faults injected in a clean run");

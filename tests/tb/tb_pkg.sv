@@ -243,6 +243,7 @@ package tb_pkg;
     longint  cycle;
     int      record = -1;
     bit      found;
+    bit      hidden;
     bit      void_by_reset;
     bit      voided;
   endclass
@@ -304,6 +305,7 @@ package tb_pkg;
     longint  marks;
     longint  voided_faults;
     fault_entry faults[$];
+    longint  foreseen_retrains[PORTS];
 
     typedef struct {
       tag_t   tag;
@@ -1065,7 +1067,7 @@ package tb_pkg;
           x.found = frame_faults <= card.crc_errors;
         end else if (x.fault == FAULT_CLOCK_LOSS) begin
           clock_faults++;
-          x.found = clock_faults <= card.retrains;
+          x.found = clock_faults <= card.retrains - foreseen_retrains[port];
         end else begin
           foreach (by_tag[port][x.tag][k]) begin
             int i = by_tag[port][x.tag][k];
@@ -1078,7 +1080,20 @@ package tb_pkg;
               break;
             end
           end
+
+          // a retrain retires the request with RETRAIN before its own fault can show
+          if (x.record < 0)
+            foreach (by_tag[port][x.tag][k]) begin
+              expected_record e = predicted[port][by_tag[port][x.tag][k]];
+              if (e.event_value.record_class == CLASS_RETRAIN && e.event_value.primary && e.matched >= 0 &&
+                  e.event_value.gen == x.gen && longint'(e.event_value.time_stamp) + window >= x.cycle) begin
+                e.claimed = 1;
+                x.hidden = 1;
+                break;
+              end
+            end
         end
+        if (x.hidden) continue;
         if (x.found) found++;
         else begin
           missed++;

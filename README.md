@@ -92,7 +92,7 @@ Each item stays until it is met, with its best figure and what limits it.
 2. Mem clock on the device: 135.98 MHz on seed 1 and 122.79 MHz on seed 2 against 133.33 MHz
    (runs/timing_second_pass.md). On seed 2 the controller's `running` select reaches the SDRAM output
    stage beside the bank 8 pins over a long route. The select is now registered ahead of that stage
-   (memory_system 190.0 to 192.6 MHz against 177.8 out of context, runs/memory_log_units.md); the
+   (memory_system 206.9 to 219.3 MHz against 177.8 out of context, runs/memory_log_units.md); the
    device has not been placed since.
 3. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time. The
    ODDRX2F transfer from a PLL-sourced SCLK is a named risk that cannot be shown without a board.
@@ -122,7 +122,7 @@ Each item stays until it is met, with its best figure and what limits it.
     budget predicts. Host packets shorter than 16 words are not covered by that budget.
 11. Units above the customer's estimates (figures out of context, LUT4 including carry and RAM
     logic): scoreboard 5,625 against 4,200, statistics 1,746 and 4 DP16KD against 800 and 2, memory
-    system 3,937 against 2,400, host interface and register file 3,677 against 2,200, log 4,750 for
+    system 4,053 against 2,400, host interface and register file 3,677 against 2,200, log 4,750 for
     four builders and the merge against 3,600 (memory and log from `flow/ooc`, runs/memory_log_units.md),
     LVDS port 1,600 against 1,400. The estimates are neither padded nor cut to.
 12. The receive commit FIFO of the link is the port's own cell, not one of rtl/cdc/, although it has

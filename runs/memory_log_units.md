@@ -23,6 +23,7 @@ except the trimming) were placed on seed 1 only. `flow/ooc` could not pack memor
 | memory_system | 2a18a84 | 1 | 4,319 | 5 | mem 175.56 (177.8), core 167.67, bridge 167.84 |
 | memory_system | ed14b77 | 1 | 4,349 | 5 | mem 176.93 (177.8), core 181.42, bridge 183.35, capture 246.55 |
 | memory_system | 851bdbd | 1, 2, 3 | 3,937 | 5 | mem 192.64, 192.23, 189.97; core 167.98, 165.29, 153.28; bridge 170.65, 151.77, 195.39; capture 342.82, 354.23, 332.56 |
+| memory_system | 1ce74f1 | 1, 2, 3 | 4,053 | 5 | mem 219.25, 206.91, 210.00; core 191.98, 180.12, 187.09; bridge 189.07, 197.28, 194.55; capture 336.59, 300.84, 254.97 |
 | log_builder | 2a18a84 | 1 | 820 | 4 | 115.31 (100) |
 | log_builder | fa47e11 | 1, 2, 3 | 823 | 4 | 161.37, 165.15, 152.14 |
 | log_merge | 2a18a84 | 1 | 1,107 | 0 | 177.40 (100) |
@@ -38,7 +39,9 @@ log_merge   ed14b77 seed 1 10.49 ns  room[2] -> read_count[21]            5.18 n
 log_merge   851bdbd seed 1  8.96 ns  batch_left[1] -> frozen (CE)         2.40 ns logic, 6.56 ns routing
 ```
 
-The memory system fell by 382 LUT4 (8.8%) from the base. The log, four builders and the merge, went
+The memory system fell by 382 LUT4 (8.8%) from the base at commit 851bdbd. Registering the ports'
+cmd_ready and wdata_ready at commit 1ce74f1, with a skid register on each write queue, put 116 back,
+so the final figure is 4,053, 266 (6.2%) below the base. The log, four builders and the merge, went
 from 4 x 820 + 1,107 = 4,387 to 4 x 823 + 1,458 = 4,750. The growth is the merge's new function (four
 record commands with their size queue, the read pointer, the overrun count and the registered
 outputs). The trimming took 39 LUT4 from the merge, and the builders' record and hold multiplexers,
@@ -47,6 +50,5 @@ above the customer's estimates of 2,400 and 3,600.
 
 The README's earlier figures (memory system 3,778, log 4,399) came from the units' own scripts, which
 delete the ODDRX1F before synthesis, and are not comparable with these. The device has not been placed
-again, so the core and mem clock figures on the device are unchanged. The memory ports' command and
-write-data ready signals are still formed from registered state with one level of logic, not taken
-from a flop. mem_ready became a register in commit 041457d, after these runs.
+again, so the core and mem clock figures on the device are unchanged. mem_ready became a register in
+commit 041457d, which only the 1ce74f1 runs include.

@@ -48,6 +48,11 @@ outputs). The trimming took 39 LUT4 from the merge, and the builders' record and
 which hold most of their 823, are needed for two events a cycle into one FIFO port. Both units stay
 above the customer's estimates of 2,400 and 3,600.
 
+A whole-device place and route of commit 8d144c7 (the RTL of 041457d) was started on seeds 1 and 2
+with the static placer and router2. Placement took 558 s on seed 1, but after about 35 minutes of
+routing router2 still had 3,682 and 6,222 overused wires at iterations 48 and 24, rising on seed 1,
+and both runs were stopped. They give no device figure.
+
 The README's earlier figures (memory system 3,778, log 4,399) came from the units' own scripts, which
 delete the ODDRX1F before synthesis, and are not comparable with these. The device has not been placed
 again, so the core and mem clock figures on the device are unchanged. mem_ready became a register in

@@ -117,7 +117,7 @@ Each item stays until it is met, with its best figure and what limits it.
 2. Mem clock on the device: 135.98 MHz on seed 1 and 122.79 MHz on seed 2 against 133.33 MHz
    (runs/timing_second_pass.md). On seed 2 the controller's `running` select reaches the SDRAM output
    stage beside the bank 8 pins over a long route. The select is now registered ahead of that stage
-   (memory_system 190.0 to 192.6 MHz against 177.8 out of context, runs/memory_log_units.md); the
+   (memory_system 206.9 to 219.3 MHz against 177.8 out of context, runs/memory_log_units.md); the
    device has not been placed since.
 3. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time. The
    ODDRX2F transfer from a PLL-sourced SCLK is a named risk that cannot be shown without a board.

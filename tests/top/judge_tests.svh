@@ -163,18 +163,36 @@
 
     // link-level cases of the protocol model
 
+    // the log is cleared after the first training, so the READYs that count are those of a retrain
     task test_model_ready_repeats();
       soc_statistics s;
-      run_traffic("replay_ready_repeats", 3000 * MICROSECOND);
+      longint readys, acks;
+      fork
+        run_traffic("replay_ready_repeats", 3000 * MICROSECOND);
+        begin
+          realtime limit;
+          wait_traffic(5 * MICROSECOND);
+          readys = engine[0].statistics.readys_received;
+          acks = engine[0].statistics.acks_sent;
+          stop_soc_clock(0, 2000);
+          limit = $realtime + 100 * MICROSECOND;
+          while (!engine[0].link_up && $realtime < limit) #(100_000);
+
+          // the card keeps sending READY until the first READY_ACK has crossed the line back
+          wait_time(2 * MICROSECOND);
+          readys = engine[0].statistics.readys_received - readys;
+          acks = engine[0].statistics.acks_sent - acks;
+        end
+      join
       finish_and_judge();
       s = engine[0].statistics;
-      $display("[tb_top] %0d READY received and %0d READY_ACK sent in the training, %0d links up", s.readys_received,
-               s.acks_sent, s.links_up);
-      if (s.readys_received < 3) fail("fewer than three READY frames");
-      if (s.acks_sent != s.readys_received) fail("a READY was not answered");
-      if (s.links_up != 1 || counters[0].retrains != 0) fail("the link came up more than once");
+      $display("[tb_top] %0d READY received and %0d READY_ACK sent in the retrain, %0d links up", readys, acks,
+               s.links_up);
+      if (readys < 3) fail("fewer than three READY frames");
+      if (acks != readys) fail("a READY was not answered");
+      if (s.links_up != 2 || counters[0].retrains != 1) fail("the link did not come up exactly once after the retrain");
       expect_only(0, CLASS_TRACE, 0);
-      if (class_total(CLASS_TRACE, 0) != 1) fail("the read after the training did not finish cleanly");
+      if (class_total(CLASS_TRACE, 0) != 1) fail("the read after the retrain did not finish cleanly");
     endtask
 
     task test_model_request_frame_lost();

@@ -707,8 +707,9 @@ package soc_pkg;
 
       // directed burst of bad frames, each with its crc word hit
       if (crc_burst > 0 && !faulty) begin
-        frame_words[frame_words.size() - 1][0] ^= 1'b1;
-        if (loss_started < 0) loss_started = now + longint'(frame_words.size() - 1) * WORD_PS;
+        int last = frame_words.size() - 1;
+        frame_words[last][0] ^= 1'b1;
+        if (loss_started < 0) loss_started = now + longint'(last) * WORD_PS;
         crc_burst--;
       end
 

@@ -369,7 +369,8 @@ module selftest_top;
     drain(60);
     report_pair(1);
     check(tester1.engine.record_count[CLASS_RETRAIN] >= 128, "held requests retired by the retrain");
-    check(tester1.engine.record_count[CLASS_STALE_EPOCH] >= 128, "their completions arrive as stale epoch");
+    check(soc1.engine.statistics.pool_dropped == 128, "the held requests dropped at the READY of the new epoch");
+    check(tester1.engine.record_count[CLASS_STALE_EPOCH] == 0, "none of them served after the retrain");
     check(tester1.engine.record_count[CLASS_TIMEOUT] == 0 && tester1.engine.record_count[CLASS_DUPLICATE] == 0,
           "no timeout or duplicate on reused tags");
     check_reference(1);

@@ -220,7 +220,7 @@ and runs every test.
 | `rate` | 4-byte reads at 128 outstanding, completions per second |
 | `faults` | every fault kind, random and directed, detected by the tester end and predicted by the reference judge |
 | `credits` | request frames dropped at a 5% rate, one timeout per lost request and no lost credit |
-| `held` | 128 requests held in the pool through a clock loss, retired by the retrain and returned as stale |
+| `held` | 128 requests held in the pool through a clock loss, retired by the retrain and dropped at the READY of the new epoch |
 | `resync` | the largest rate of length word hits, with false starts and the retrains they can cause |
 | `interop` | one model against the card's `lvds_port` and the project's ECP5 cell models, with training, reads with splits, frame faults counted in CRC_ERRORS, and a clock loss with its retrain, run again with `+wide_skew` (skews up to 1.1 ns, 500 ppm drift) |
 

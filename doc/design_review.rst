@@ -78,8 +78,8 @@ own, which are listed with their test cases in the model findings document.
        allows, was flagged as an order error.
      - major
      - Same-ID order is kept per ID and direction.
-     - ``read_write_pass``
-     - passed at 32 outstanding (6a59004), open at 128
+     - ``read_write_pass``, ``read_write_overload``
+     - passed at 128 outstanding with an 80 us timeout (e2a30cd), and overloaded at the 20 us timeout
    * - R8
      - A 10-cycle core reset at full traffic kept the links in their epoch, and completions of
        pre-reset requests landed on new requests that reused their tags.
@@ -153,3 +153,33 @@ own, which are listed with their test cases in the model findings document.
        TIMEOUT stamped with the deadline, and then LATE.
      - ``late_sweep_range``, ``late_past_timeout``
      - passed (6a59004)
+   * - C1
+     - A 64-byte read returned in 4-byte pieces lost its piece at offset 1. The piece at offset 2 gave
+       GAP_OVERRUN and quarantined the entry, and each later piece found it quarantined and gave
+       DUPLICATE, so one lost piece gave one GAP_OVERRUN and 13 DUPLICATE records.
+     - major
+     - A request retired for a gap keeps received and length and takes the rest of its pieces, up to the
+       one that ends it, without a record. Timeout and gap have separate error codes.
+     - ``gap_retired_pieces``, ``gap_retired_loaded`` (128 outstanding)
+     - both fail on the scoreboard before the fix (fbcb0f4), 1 GAP_OVERRUN and 13 DUPLICATE, and pass
+       on the scoreboard of 91cfa5f
+   * - C3
+     - Two live requests had deadlines 100 and 101 cycles after link_down. The flush walk takes about
+       300 cycles, so the one visited first gave RETRAIN and the one visited after its deadline gave
+       TIMEOUT, and the reference model could not predict which.
+     - minor
+     - The scoreboard latches the cycle of link_down, and until the flush ends the sweep, the flush and
+       completion pieces compare deadlines with it.
+     - ``flush_deadline``
+     - fails on the scoreboard before the fix (fbcb0f4), 117 TIMEOUT and 11 RETRAIN for 128 held reads,
+       with a TIMEOUT deadline at least 241 cycles after link_down, and passes on the scoreboard of
+       91cfa5f, 12 TIMEOUT with deadlines before link_down and 116 RETRAIN
+   * - N1
+     - The 50 us retrain was counted from the clock's return. The time from a clock or alignment loss
+       to the retirement of the outstanding tags was neither specified nor measured.
+     - note
+     - The training section of the specification gives the time from each kind of loss to the
+       retirement of the last outstanding tag.
+     - ``retrain_timing``
+     - passed (8d2251b), 4.13 us after a clock loss, 4.13 us after bad frames and 14.25 us after
+       silence, against 4.4, 6.86 and 14.4 us

@@ -62,6 +62,8 @@ the unit's clock; device figures are from runs/first_placement.md unless stated 
 | minimum-size traffic within 70 % of the SDRAM's 533 MB/s | 22.3 MB/s of 373 MB/s on all clients | `memory_budget`, runs/full_length.md (bcbb55e) |
 | request rate at line rate with the specified SoC pool (R6) | 22.14 M/s against 22.2 M/s, pool peak 8 | `credit_pool_rate`, runs/full_length.md (4afb4e2) |
 | port retrains alone within 50 us | 21.1 us after the clock returns, other ports undisturbed | `reset_port`, 6a59004 |
+| outstanding tags retired within the specification's time after a loss | 4.13 us after a clock loss (limit 4.4), 4.13 us after bad frames (6.86), 14.25 us after silence (14.4) | `retrain_timing`, 8d2251b |
+| link-level protocol-model cases replayed at the pins | all three pass | `model_ready_repeats` (e2a30cd), `model_request_frame_lost`, `model_retrain_pool` (8d2251b) |
 | review findings R2 to R5, R7 to R10, R12 to R16 | each test passes | `tests/run`, 6a59004 (doc/design_review.rst) |
 | resets of core, memory, bridge and one port alone, mid-traffic, access right after | all four pass | `tests/run --ci`, 6a59004 |
 | protocol models, smallest colliding size, under five minutes | five configurations pass, eleven planted faults found | `make model` (model/findings.rst) |
@@ -103,13 +105,22 @@ Each item stays until it is met, with its best figure and what limits it.
    flag (runs/full_length.md), which is too few faults to resolve 99.9 % and too few completions to
    resolve one per million. A false-flag run over 3 M clean completions needs about an hour of
    simulation and has not been made.
-7. Three link-level protocol-model cases (`model_ready_repeats`, `model_request_frame_lost`,
-   `model_retrain_pool`) fail on the scoreboard unit bench, which cannot drive link events, and no
-   link-level runner replays them yet. They are listed in tests/known_misses and counted as failed.
-8. Under overload the card and the reference judge disagree. `read_write_pass` runs at 32
-   outstanding, because at 128 outstanding (about 49 us of 64-byte reads against a 20 us timeout) the
-   card gave DUPLICATE on three pieces of one tag where the reference predicted LATE. An overloaded
-   detection run gave TIMEOUT and LATE where a MISCOMPARE was predicted. The causes have not been found.
+7. Review cases C1 and C3 are settled in the specification, but the scoreboard on this branch predates
+   the fix. `gap_retired_pieces` and `gap_retired_loaded` get 13 DUPLICATE records after the one
+   GAP_OVERRUN of a lost 4-byte piece, and `flush_deadline` gets TIMEOUT for held reads whose deadlines
+   fall inside the flush walk. They are listed in tests/known_misses. The reference judge follows the
+   settled rules, so `smoke` and `detection_overload` also differ from this scoreboard on split-gap
+   faults.
+8. The overload disagreements came from the testbench. In `read_write_overload` a late copy landed
+   14 cycles after its tag had left quarantine and been issued again, so the card gave DUPLICATE as
+   specified, while the reference had not yet seen the reissued request on the link. The reference now
+   accepts DUPLICATE for a late copy near the end of quarantine. The SoC model kept its guard band around
+   the timeout for clean completions only, so a faulty completion could land at the deadline, where the
+   verdict cannot be predicted from the pins. Every completion now keeps it, and a fault whose request
+   has to be held late is voided. With the old guard band `detection_overload` gave one missed reorder
+   and one false TIMEOUT. The MISCOMPARE predicted against TIMEOUT and LATE was not seen again, so that
+   it had the same cause is inferred, not shown. `read_write_pass` runs at 128 outstanding with an 80 us
+   timeout.
 9. `clock_loss_held` holds its requests for 8 us instead of the planned 20 us, so that none of them
    times out before the clock loss.
 10. The log merge writes one 16-byte record per SDRAM command, which reaches 147 MB/s with the other

@@ -78,8 +78,8 @@ own, which are listed with their test cases in the model findings document.
        allows, was flagged as an order error.
      - major
      - Same-ID order is kept per ID and direction.
-     - ``read_write_pass``
-     - passed at 32 outstanding (6a59004), open at 128
+     - ``read_write_pass``, ``read_write_overload``
+     - passed at 128 outstanding with an 80 us timeout (e2a30cd), and overloaded at the 20 us timeout
    * - R8
      - A 10-cycle core reset at full traffic kept the links in their epoch, and completions of
        pre-reset requests landed on new requests that reused their tags.
@@ -155,4 +155,83 @@ own, which are listed with their test cases in the model findings document.
      - passed (6a59004)
 
 The changed plan
-=========
+================
+
+The plan as changed by the specification (framing with a checked length word, request-count credits,
+write repair, word-granular hazards and deterministic late records) was reviewed again in the same way.
+Its cases are rows C1 to C5, and its notes against the requirements follow them.
+
+.. list-table:: Review findings of the changed plan
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - A 64-byte read returned in 4-byte pieces lost its piece at offset 1. The piece at offset 2 gave
+       GAP_OVERRUN and quarantined the entry, and each later piece found it quarantined and gave
+       DUPLICATE, so one lost piece gave one GAP_OVERRUN and 13 DUPLICATE records.
+     - major
+     - A request retired for a gap keeps received and length and takes the rest of its pieces, up to the
+       one that ends it, without a record. Timeout and gap have separate error codes.
+     - ``gap_retired_pieces``, ``gap_retired_loaded`` (128 outstanding)
+     - both fail on the scoreboard before the fix (fbcb0f4), 1 GAP_OVERRUN and 13 DUPLICATE, and pass
+       on the scoreboard of 91cfa5f
+   * - C2
+     - A script ended with a write to word A whose acknowledgement was dropped. The sweep retired it and
+       ``running`` fell while its tag was still in quarantine with a repair due. The next script cleared
+       the hazard filter, wrote A and read it back, and the old repair could land after the new write.
+       This gave a MISCOMPARE on clean traffic, or a repair failure that was not the new script's.
+     - major
+     - A run ends, with ``running`` cleared and ``done`` set, only once no request is outstanding and no
+       repair is pending, so a start never meets an old repair.
+     - ``repair_after_end``
+     - passed (074fcfe). A card whose run ends with a repair pending gave 36 MISCOMPARE records.
+   * - C3
+     - Two live requests had deadlines 100 and 101 cycles after link_down. The flush walk takes about
+       300 cycles, so the one visited first gave RETRAIN and the one visited after its deadline gave
+       TIMEOUT, and the reference model could not predict which.
+     - minor
+     - The scoreboard latches the cycle of link_down, and until the flush ends the sweep, the flush and
+       completion pieces compare deadlines with it.
+     - ``flush_deadline``
+     - fails on the scoreboard before the fix (fbcb0f4), 117 TIMEOUT and 11 RETRAIN for 128 held reads,
+       with a TIMEOUT deadline at least 241 cycles after link_down, and passes on the scoreboard of
+       91cfa5f, 12 TIMEOUT with deadlines before link_down and 116 RETRAIN
+   * - C4
+     - A memory reset with rows open in two banks. The controller refreshed through the 200 us wait and
+       precharged only after it, so the first AUTO REFRESH reached active banks, which the SDRAM command
+       rules forbid.
+     - major
+     - The first command after a memory reset is a precharge of all banks, at least tWR after the last
+       write, and the refreshes of the wait follow it.
+     - ``reset_memory_open_rows``, with the SDRAM model rejecting every command that the command rules
+       forbid in the state of its banks
+     - passed (074fcfe) with three banks open at the reset. Without the first precharge the model
+       stopped the run at the first refresh.
+   * - N1
+     - The 50 us retrain was counted from the clock's return. The time from a clock or alignment loss
+       to the retirement of the outstanding tags was neither specified nor measured.
+     - note
+     - The training section of the specification gives the time from each kind of loss to the
+       retirement of the last outstanding tag.
+     - ``retrain_timing``
+     - passed (8d2251b), 4.13 us after a clock loss, 4.13 us after bad frames and 14.25 us after
+       silence, against 4.4, 6.86 and 14.4 us
+   * - ring
+     - At minimum-size traffic a 1-in-64 trace fills the 32 MB ring in about 1.5 s. The merge then
+       overwrote unread error records without a count, although the log must keep errors.
+     - note
+     - The host writes the count of records it has read to REG_LOG_READ. In overwrite mode each record
+       written over an unread one is counted in REG_LOG_OVERRUN. In keep mode unread records are never
+       overwritten, trace stops in the last 65,536 slots so that they hold errors, and each discarded
+       record is counted.
+     - ``log_ring_overrun``, which declares exactly one ring of records unread instead of writing 2^21
+       records
+     - fails (074fcfe) on a card without the two registers. With the changed log merge, 150 of 150
+       overwrites were counted, 150 records were discarded from a full ring, and 3 of 3 error records
+       went into the reserve.

@@ -87,6 +87,8 @@ the unit's clock; device figures are from runs/first_placement.md unless stated 
 | minimum-size traffic within 70 % of the SDRAM's 533 MB/s | 22.3 MB/s of 373 MB/s on all clients | `memory_budget`, runs/full_length.md (bcbb55e) |
 | request rate at line rate with the specified SoC pool (R6) | 22.14 M/s against 22.2 M/s, pool peak 8 | `credit_pool_rate`, runs/full_length.md (4afb4e2) |
 | port retrains alone within 50 us | 21.1 us after the clock returns, other ports undisturbed | `reset_port`, 6a59004 |
+| outstanding tags retired within the specification's time after a loss | 4.13 us after a clock loss (limit 4.4), 4.13 us after bad frames (6.86), 14.25 us after silence (14.4) | `retrain_timing`, 8d2251b |
+| link-level protocol-model cases replayed at the pins | all three pass | `model_ready_repeats` (e2a30cd), `model_request_frame_lost`, `model_retrain_pool` (8d2251b) |
 | review findings R2 to R5, R7 to R10, R12 to R16 | each test passes | `tests/run`, 6a59004 (doc/design_review.rst) |
 | resets of core, memory, bridge and one port alone, mid-traffic, access right after | all four pass | `tests/run --ci`, 6a59004 |
 | protocol models, smallest colliding size, under five minutes | five configurations pass, eleven planted faults found | `make model` (model/findings.rst) |

@@ -66,7 +66,7 @@ the unit's clock; device figures are from runs/first_placement.md unless stated 
 | resets of core, memory, bridge and one port alone, mid-traffic, access right after | all four pass | `tests/run --ci`, 6a59004 |
 | protocol models, smallest colliding size, under five minutes | five configurations pass, eleven planted faults found | `make model` (model/findings.rst) |
 | every pin placed with its I/O standard | 118 ports, 0 errors | `flow/check_constraints.py` |
-| the whole design packs for the device | 58,749 of 83,640 LUT4 cells, 91 of 208 DP16KD | `make pack` |
+| the whole design packs for the device | 52,578 of 83,640 LUT4 cells, 91 of 208 DP16KD | `make pack`, d1f8a95 |
 | every clock other than core and mem on the device, two seeds | rx_sclk 106.7 to 123.5, tx_sclk 104.4 to 115.6, bridge 88.6 and 94.5 MHz | runs/timing_second_pass.md |
 | units out of context a third above their clock | lvds_port, bus_engine, log, memory_system, host_interface, register_file on seed 1; scoreboard (113.8 to 120.0 MHz at 100) and statistics (104.0 to 108.1 MHz) on seeds 1, 2 and 3 | each unit's own timing script; `flow/ooc`, runs/judge_out_of_context.md |
 | CI on a clean clone | 39 passed, 3 failed (the listed known misses), exit status 0, 21 minutes | `.ci/run`, f690181 |

@@ -51,5 +51,25 @@ ID all be counted cost about 290 LUT4. The error counters of the 13 classes take
 registered read word took back what the removed counter copy and snapshot saved. The statistics read
 path now starts at the block RAM output and is its worst path.
 
-The whole device was not placed and routed again, so the effect on the 61 MHz core clock is not
-known.
+## Whole device, seed 1
+
+`make pnr` at commit d1f8a95 (same RTL as 38258ae) on the committed seed 1, static placer and
+router2, gave these clocks. nextpnr printed no hold violations. `flow/timing_report.py` then failed,
+as before, because the 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells and nextpnr reports
+no figure for them.
+
+| Clock | Target MHz | Second pass, seed 1 | This run, seed 1 |
+|---|---|---|---|
+| core | 75.00 | 61.07 | 76.31 |
+| mem | 133.33 | 135.98 | 139.24 |
+| rx_sclk, worst port | 100.00 | 109.24 | 107.08 |
+| tx_sclk, worst side | 100.00 | 114.22 | 112.74 |
+| bridge | 60.00 | 88.59 | 93.01 |
+
+```
+core  seed 1  13.10 ns  port[0].judge.source_c -> port[0].judge.stage_d_entry   1.85 ns logic, 11.26 ns routing
+```
+
+The core clock now closes on seed 1 with 0.23 ns to spare, and its worst path is still routing
+inside one scoreboard, in the forwarding of the tag entry. The other seeds were not run in this pass,
+so the requirement of the committed seed and one of three others is not yet shown.

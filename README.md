@@ -93,7 +93,7 @@ the unit's clock; device figures are from runs/first_placement.md unless stated 
 | resets of core, memory, bridge and one port alone, mid-traffic, access right after | all four pass | `tests/run --ci`, 6a59004 |
 | protocol models, smallest colliding size, under five minutes | five configurations pass, eleven planted faults found | `make model` (model/findings.rst) |
 | every pin placed with its I/O standard | 118 ports, 0 errors | `flow/check_constraints.py` |
-| the whole design packs for the device | 58,749 of 83,640 LUT4 cells, 91 of 208 DP16KD | `make pack` |
+| the whole design packs for the device | 52,578 of 83,640 LUT4 cells, 91 of 208 DP16KD | `make pack`, d1f8a95 |
 | every clock other than core and mem on the device, two seeds | rx_sclk 106.7 to 123.5, tx_sclk 104.4 to 115.6, bridge 88.6 and 94.5 MHz | runs/timing_second_pass.md |
 | units out of context a third above their clock | lvds_port, bus_engine, log, memory_system, host_interface, register_file on seed 1; scoreboard (113.8 to 120.0 MHz at 100) and statistics (104.0 to 108.1 MHz) on seeds 1, 2 and 3 | each unit's own timing script; `flow/ooc`, runs/judge_out_of_context.md |
 | CI on a clean clone | 39 passed, 3 failed (the listed known misses), exit status 0, 21 minutes | `.ci/run`, f690181 |
@@ -114,8 +114,9 @@ Each item stays until it is met, with its best figure and what limits it.
    builders' carry chains into their drop counters (13.8 to 14.0 ns of routing in 16.4 to 17.7 ns); the
    register file's worst arrival is still 14.1 ns against 13.33 ns. A placement box for one unit left
    the router unconverged. Since then every output of the scoreboard and statistics is registered and
-   the scoreboard is a third smaller (runs/judge_out_of_context.md), but the device has not been
-   placed again.
+   the scoreboard is a third smaller, and the committed seed 1 closes the core clock at 76.31 MHz with
+   every other clock met (d1f8a95, runs/judge_out_of_context.md). The item stays open until a second
+   seed closes as well.
 2. Mem clock on the device: 135.98 MHz on seed 1 and 122.79 MHz on seed 2 against 133.33 MHz
    (runs/timing_second_pass.md). On seed 2 the controller's `running` select reaches the SDRAM output
    stage beside the bank 8 pins over a long route. The select is now registered ahead of that stage

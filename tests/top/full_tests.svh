@@ -183,7 +183,27 @@
 
     // The host chases the ring pointer through the bridge until the traffic ends. It leaves the bridge free
     // for two bridge clocks after each block, or the status polls would never get a turn.
-    bit host_reading;
+    bit      host_reading;
+    realtime first_completion[PORTS], last_completion[PORTS];
+
+    // The status poll can wait a whole ring block behind the host, and the first fetch of a short run
+    // weighs on its rate, so each port's rate is taken from its first to its last completion as its soc
+    // model sent them.
+    task watch_completions();
+      longint seen[PORTS];
+      foreach (seen[p]) begin
+        seen[p] = engine[p].statistics.completions;
+        first_completion[p] = 0;
+      end
+      while (host_reading) begin
+        foreach (seen[p]) if (engine[p].statistics.completions != seen[p]) begin
+          seen[p] = engine[p].statistics.completions;
+          if (first_completion[p] == 0) first_completion[p] = $realtime;
+          last_completion[p] = $realtime;
+        end
+        wait_time(MICROSECOND / 10);
+      end
+    endtask
 
     task read_ring_while(output longint blocks);
       logic [31:0] pointer, words[$];
@@ -231,6 +251,7 @@
           host_reading = 0;
         end
         read_ring_while(blocks);
+        watch_completions();
       join
       for (int k = 0; k < 6; k++) read_register(REG_MEM_BYTES + 16'(4 * k), last[k]);
 
@@ -248,7 +269,6 @@
       foreach (port_used[p]) if (port_used[p] && moved[p] < 32 * descriptors[p])
         fail($sformatf("port %0d fetched %0d bytes for %0d descriptors", p, moved[p], descriptors[p]));
 
-      report_rates();
       finish_and_judge();
 
       // every record made is in the ring or in a drop count
@@ -257,7 +277,9 @@
         for (int c = 0; c < 16; c++) if (c != CLASS_TRACE) made += counters[p].class_count[c];
         foreach (reference.predicted[p][i]) if (reference.predicted[p][i].event_value.record_class == CLASS_TRACE)
           sampled++;
-        rate = real'(reference.judged_pieces[p]) / seconds;
+        rate = real'(reference.judged_pieces[p] - 1) / ((last_completion[p] - first_completion[p]) / 1.0e12);
+        $display("[tb_top] port %0d: %0.2f M judged completions/s from its first to its last completion", p,
+                 rate / 1.0e6);
         $display("[tb_top] port %0d: %0d error and %0d trace records made, %0d in the ring, %0d dropped, %0.2f MB/s of log",
                  p, made, sampled, ring[p].size(), counters[p].log_dropped, 16.0 * real'(ring[p].size()) / seconds / 1.0e6);
         if (made + sampled != longint'(ring[p].size()) + counters[p].log_dropped)

@@ -87,9 +87,10 @@ Each item stays until it is met, with its best figure and what limits it.
    builders' carry chains into their drop counters (13.8 to 14.0 ns of routing in 16.4 to 17.7 ns); the
    register file's worst arrival is still 14.1 ns against 13.33 ns. A placement box for one unit left
    the router unconverged. Since then every output of the scoreboard and statistics is registered and
-   the scoreboard is a third smaller, and the committed seed 1 closes the core clock at 76.31 MHz with
-   every other clock met (d1f8a95, runs/judge_out_of_context.md). The item stays open until a second
-   seed closes as well.
+   the scoreboard is a third smaller. The committed seed 1 then closed the core clock at 76.31 MHz
+   with every other clock met, but seed 2 missed it at 63.16 MHz on the path from the scoreboard's
+   event register through the log builder's logic into its drop counter (d1f8a95,
+   runs/judge_out_of_context.md).
 2. Mem clock on the device: 135.98 MHz on seed 1 and 122.79 MHz on seed 2 against 133.33 MHz
    (runs/timing_second_pass.md). On seed 2 the controller's `running` select reaches the SDRAM output
    stage beside the bank 8 pins over a long route.

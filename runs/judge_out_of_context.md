@@ -51,25 +51,30 @@ ID all be counted cost about 290 LUT4. The error counters of the 13 classes take
 registered read word took back what the removed counter copy and snapshot saved. The statistics read
 path now starts at the block RAM output and is its worst path.
 
-## Whole device, seed 1
+## Whole device, seeds 1 and 2
 
-`make pnr` at commit d1f8a95 (same RTL as 38258ae) on the committed seed 1, static placer and
-router2, gave these clocks. nextpnr printed no hold violations. `flow/timing_report.py` then failed,
-as before, because the 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells and nextpnr reports
-no figure for them.
+`make pnr` at commit d1f8a95 (same RTL as 38258ae), static placer and router2, one seed after the
+other, gave these clocks. nextpnr printed no hold violations on either seed.
+`flow/timing_report.py` failed on seed 1, as before, because the 200 MHz edge clocks drive only
+IDDRX2F and ODDRX2F cells and nextpnr reports no figure for them. On seed 2 nextpnr itself failed the
+run on the core and mem clocks.
 
-| Clock | Target MHz | Second pass, seed 1 | This run, seed 1 |
+| Clock | Target MHz | Second pass, seed 1 / 2 | This run, seed 1 / 2 |
 |---|---|---|---|
-| core | 75.00 | 61.07 | 76.31 |
-| mem | 133.33 | 135.98 | 139.24 |
-| rx_sclk, worst port | 100.00 | 109.24 | 107.08 |
-| tx_sclk, worst side | 100.00 | 114.22 | 112.74 |
-| bridge | 60.00 | 88.59 | 93.01 |
+| core | 75.00 | 61.07 / 56.65 | 76.31 / 63.16 |
+| mem | 133.33 | 135.98 / 122.79 | 139.24 / 122.40 |
+| rx_sclk, worst port | 100.00 | 109.24 / 106.67 | 107.08 / 110.67 |
+| tx_sclk, worst side | 100.00 | 114.22 / 104.40 | 112.74 / 111.73 |
+| bridge | 60.00 | 88.59 / 94.54 | 93.01 / 100.70 |
 
 ```
 core  seed 1  13.10 ns  port[0].judge.source_c -> port[0].judge.stage_d_entry   1.85 ns logic, 11.26 ns routing
+core  seed 2  15.83 ns  port[0].judge.events -> port[0].log.dropped              4.39 ns logic, 11.44 ns routing
+mem   seed 2   8.17 ns  clocks.mem_reset -> memory.byte_count[4].bytes_sync.held CE
 ```
 
-The core clock now closes on seed 1 with 0.23 ns to spare, and its worst path is still routing
-inside one scoreboard, in the forwarding of the tag entry. The other seeds were not run in this pass,
-so the requirement of the committed seed and one of three others is not yet shown.
+The core clock closes on seed 1 with 0.23 ns to spare, where the worst path is routing inside one
+scoreboard, in the forwarding of the tag entry. On seed 2 it misses at 63.16 MHz on the path from the
+scoreboard's event register through the log builder's logic into its drop counter, which starts at a
+register now but still has 4.39 ns of logic on the receiving side. The requirement of the committed
+seed and one of three others is therefore not met, and seeds 3 and 4 were not run.

@@ -208,6 +208,32 @@ module sequencer_core
     op_t          done_op;
     logic [31:0]  done_latency;
 
+    // judge outputs, one plain register for each consumer
+    // the log builder and the statistics may be placed apart from the judge, and keep stops synthesis
+    // from sharing their event decoding, which would join the two units by a long route
+    logic [1:0]   log_event_valid;
+    judge_event_t log_events [2];
+    logic [1:0]   stats_event_valid;
+    judge_event_t stats_events [2];
+    logic         stats_done_valid;
+    id_t          stats_done_id;
+    op_t          stats_done_op;
+    logic [31:0]  stats_done_latency;
+
+    (* keep *) always_ff @(posedge core_clock) begin
+      log_event_valid <= core_reset ? '0 : event_valid;
+      log_events      <= events;
+    end
+
+    (* keep *) always_ff @(posedge core_clock) begin
+      stats_event_valid  <= core_reset ? '0 : event_valid;
+      stats_events       <= events;
+      stats_done_valid   <= !core_reset && done_valid;
+      stats_done_id      <= done_id;
+      stats_done_op      <= done_op;
+      stats_done_latency <= done_latency;
+    end
+
     lvds_port link (
       .clock            (core_clock),
       .reset            (core_reset),
@@ -357,8 +383,8 @@ module sequencer_core
       .clear          (log_clear),
       .sample_restart (local_start),
       .discard        (log_discard),
-      .event_valid  (event_valid),
-      .events       (events),
+      .event_valid  (log_event_valid),
+      .events       (log_events),
       .trace_enable (local_trace_enable),
       .sample_shift (local_sample_shift),
       .trigger_mask (local_trigger_mask),
@@ -373,12 +399,12 @@ module sequencer_core
       .clock           (core_clock),
       .reset           (core_reset),
       .clear           (local_statistics_clear),
-      .done_valid      (done_valid),
-      .done_id         (done_id),
-      .done_op         (done_op),
-      .done_latency    (done_latency),
-      .event_valid     (event_valid),
-      .events          (events),
+      .done_valid      (stats_done_valid),
+      .done_id         (stats_done_id),
+      .done_op         (stats_done_op),
+      .done_latency    (stats_done_latency),
+      .event_valid     (stats_event_valid),
+      .events          (stats_events),
       .read_valid      (statistics_read_valid[p]),
       .read_address    (statistics_read_address),
       .read_data       (statistics_read_data[p]),

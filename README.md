@@ -80,13 +80,13 @@ See the known issues below for each item and its reason.
 
 Each item stays until it is met, with its best figure and what limits it.
 
-1. Core clock on the device: best 61.08 MHz against 75 MHz, over three attempts (runs/first_placement.md,
-   runs/timing_second_pass.md). The first was limited by the scoreboard's order-state forwarding
-   (13.9 of 16.4 ns routing). After the scoreboard was restructured (110.4 MHz out of context) and the
-   register read path pipelined, the limit is a port's scoreboard spread across the device and the log
-   builders' carry chains into their drop counters (13.8 to 14.0 ns of routing in 16.4 to 17.7 ns); the
-   register file's worst arrival is still 14.1 ns against 13.33 ns. A placement box for one unit left
-   the router unconverged.
+1. Core clock on the device: best 73.94 MHz against 75 MHz (seed 1 at commit 91b2f4d, 65.96 MHz on
+   seed 2), over four attempts (runs/first_placement.md, runs/timing_second_pass.md,
+   runs/timing_third_pass.md). The settings now reach each port through a register beside it, the
+   judge's events reach the log builder and statistics through their own registers, and the engine's
+   hazard verdict path is shortened. The remaining worst paths are inside a port's scoreboard (13.52 ns)
+   and, on seed 2, the register file's write of a clamped setting to flops that the placer pulled
+   towards the ports (15.16 ns). Seed-to-seed spread is up to 9 MHz for one netlist.
 2. Mem clock on the device: 135.98 MHz on seed 1 and 122.79 MHz on seed 2 against 133.33 MHz
    (runs/timing_second_pass.md). On seed 2 the controller's `running` select reaches the SDRAM output
    stage beside the bank 8 pins over a long route.
@@ -118,12 +118,14 @@ Each item stays until it is met, with its best figure and what limits it.
     dropped).
 11. Units above the customer's estimates (figures out of context, LUT4 including carry and RAM
     logic): scoreboard 5,625 against 4,200, statistics 1,746 and 4 DP16KD against 800 and 2, memory
-    system 3,778 against 2,400, host interface and register file 3,677 against 2,200, log 4,399 for
-    four builders and the merge against 3,600, LVDS port 1,600 against 1,400. The estimates are
-    neither padded nor cut to.
-12. The receive commit FIFO is now `rtl/cdc/commit_fifo.sv`, and `flow/crossings.py` fails any first
-    stage that is not in a cell of rtl/cdc for its kind. The check has not yet been run on a routed
-    build of the whole design.
+    system 3,778 against 2,400, host interface and register file 3,523 against 2,200 (TRELLIS_COMB at
+    d48fd89, 3,611 before), log 4,399 for four builders and the merge against 3,600, LVDS port 2,610
+    TRELLIS_COMB (2,705 before) or about 1,630 LUT4 and 300 CCU2C against 1,400. Most of the register
+    file is its read multiplexer over the 17 port registers of four ports. The estimates are neither
+    padded nor cut to.
+12. `flow/crossings.py` names the cell of every crossing and fails a first stage outside the rtl/cdc
+    cells of its kind. It passed on one routed build (runs/timing_third_pass.md, run A, seed 1, 211
+    crossings) and has not been run on the committed seed of a release.
 13. SDRAM: the read capture register and the DQ output release sit in the fabric, because a DQ
     pin's I/O cell takes only one clock. The SDRAM I/O timing budget in the interface manual uses
     assumed figures and is not checked in the routed timing.
@@ -144,5 +146,6 @@ Each item stays until it is met, with its best figure and what limits it.
     each side's receive clocks both CLKDIVF indices. It depends on nextpnr's packing order and fails
     loudly at packing if that changes.
 21. Out of context the memory system missed 177 MHz on seed 4 (176.1 MHz) before its controller was
-    pipelined, and the units have not been rerun on seeds 2 to 4 since; `make ooc` has not been run
-    as one target.
+    pipelined. Of the units, only bus_engine, register_file, lvds_port and host_interface have been
+    rerun on seeds 1 to 3 since (all met, runs/timing_third_pass.md); `make ooc` has not been run as one
+    target.

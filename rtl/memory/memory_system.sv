@@ -319,6 +319,22 @@ module memory_system #(
     stage_dq_enable <= command_dq_enable;
   end
 
+  // The pin registers take the reset two plain stages late, so the long route
+  // from the reset synchronizer to the bank 8 pins is cut into flop-to-flop
+  // hops. by then the controller's own reset has put an inhibit and a released
+  // bus through the stages anyway, so only commands already in flight reach the
+  // pins. the stages start set, as the reset does after configuration.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] pin_reset_delay = 2'b11;
+  /* verilator lint_on PROCASSINIT */
+  logic       pin_reset;
+
+  always_ff @(posedge mem_clock) begin
+    pin_reset_delay <= {pin_reset_delay[0], mem_reset};
+  end
+
+  assign pin_reset = pin_reset_delay[1];
+
   // Every SDRAM output leaves from a register marked for the I/O cell, so
   // commands, write data and the forwarded clock share one clock-to-pin
   // delay. the registers are set to an inhibit at the first reset edge,
@@ -348,7 +364,7 @@ module memory_system #(
     pin_dqm       <= stage_dqm;
     pin_dq        <= stage_dq;
     pin_dq_release <= {32{!stage_dq_enable}};
-    if (mem_reset) begin
+    if (pin_reset) begin
       pin_cs_n      <= 1'b1;
       pin_ras_n     <= 1'b1;
       pin_cas_n     <= 1'b1;

@@ -125,8 +125,9 @@ module sequencer_core
   for (genvar p = 0; p < PORTS; p++) begin : port
 
     // settings copy beside the port
-    // the register file sits far from the ports, so its outputs get one plain register here and
-    // nothing else on the long route. keep stops synthesis from merging the copies of shared bits.
+    // the register file sits far from the ports, so its outputs cross in two plain register
+    // stages with nothing between them, which lets the placer put the first halfway. keep stops
+    // synthesis from merging the copies of shared bits.
     logic         local_enable;
     logic         local_start;
     logic         local_stop;
@@ -141,19 +142,47 @@ module sequencer_core
     logic [15:0]  local_trigger_mask;
     time_t        local_now;
 
+    logic         relay_enable;
+    logic         relay_start;
+    logic         relay_stop;
+    logic         relay_retrain;
+    logic         relay_trace_enable;
+    logic         relay_statistics_clear;
+    logic [23:0]  relay_script_base;
+    logic [8:0]   relay_outstanding_limit;
+    logic [31:0]  relay_timeout;
+    logic [31:0]  relay_quarantine;
+    logic [4:0]   relay_sample_shift;
+    logic [15:0]  relay_trigger_mask;
+
     (* keep *) always_ff @(posedge core_clock) begin
-      local_enable            <= port_enable[p];
-      local_start             <= port_start[p];
-      local_stop              <= port_stop[p];
-      local_retrain           <= port_retrain[p];
-      local_trace_enable      <= port_trace_enable[p];
-      local_statistics_clear  <= statistics_clear;
-      local_script_base       <= script_base[p];
-      local_outstanding_limit <= outstanding_limit[p];
-      local_timeout           <= timeout[p];
-      local_quarantine        <= quarantine[p];
-      local_sample_shift      <= sample_shift[p];
-      local_trigger_mask      <= trigger_mask[p];
+      relay_enable            <= port_enable[p];
+      relay_start             <= port_start[p];
+      relay_stop              <= port_stop[p];
+      relay_retrain           <= port_retrain[p];
+      relay_trace_enable      <= port_trace_enable[p];
+      relay_statistics_clear  <= statistics_clear;
+      relay_script_base       <= script_base[p];
+      relay_outstanding_limit <= outstanding_limit[p];
+      relay_timeout           <= timeout[p];
+      relay_quarantine        <= quarantine[p];
+      relay_sample_shift      <= sample_shift[p];
+      relay_trigger_mask      <= trigger_mask[p];
+    end
+
+    (* keep *) always_ff @(posedge core_clock) begin
+      local_enable            <= relay_enable;
+      local_start             <= relay_start;
+      local_stop              <= relay_stop;
+      local_retrain           <= relay_retrain;
+      local_trace_enable      <= relay_trace_enable;
+      local_statistics_clear  <= relay_statistics_clear;
+      local_script_base       <= relay_script_base;
+      local_outstanding_limit <= relay_outstanding_limit;
+      local_timeout           <= relay_timeout;
+      local_quarantine        <= relay_quarantine;
+      local_sample_shift      <= relay_sample_shift;
+      local_trigger_mask      <= relay_trigger_mask;
     end
 
     // the port counts its own copy of the time, which equals the register file's because both

@@ -942,9 +942,11 @@ entry, and decide forwards from the write stage and from the two entries written
 pieces of one tag so see each other's updates.
 
 Completion headers reach the pipeline at most 40 M/s (eight write acknowledgements per 20 link words),
-issues at most 22.2 M/s and the sweep needs 9.4 M slots/s. The worst sum is 64.8 M of the 75 M slots,
-so a 16-entry header queue in front of the pipeline does not fill. A frame delivers at most eight headers
-in eight cycles, and the pipeline gives completions at least seven slots in eight.
+issues at most 22.2 M/s and the sweep needs 9.4 M slots/s. The worst sum is 64.8 M of the 75 M slots.
+A completion header takes the pipeline in the cycle it arrives, ahead of every other operation, so
+completions are never queued or held back. The sweep's forced slot yields to a header too, so the
+sweep's one slot in eight holds on average over a frame time rather than in every window of eight
+cycles, because headers take at most 40 M of the 75 M slots each second.
 
 Payload words are compared one per cycle in a stage after decide, against ``payload_word(seed,
 address + offset + i)`` from the entry. They wait in a 16-word buffer while their header passes the
@@ -2130,9 +2132,6 @@ Sizes and margins
    * - transmit FIFO
      - 32 words
      - the message words of the longest frame
-   * - header queue
-     - 16
-     - at most one header gained per frame of eight, drained between frames
    * - payload buffer
      - 16 words
      - one piece while its header passes the pipeline

@@ -176,6 +176,14 @@ module register_file
   logic          write;
   logic [15:0]   address;
   logic [31:0]   wdata;
+  logic [30:0]   cycles;
+
+  // each read multiplexer has its own copy of the address, loaded with the
+  // original, so the address flops do not fan out across the device
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic [15:0] global_address;
+  /* verilator lint_on UNUSEDSIGNAL */
+  (* keep *) logic [11:0] port_offset [PORTS];
 
   logic          is_port;
   logic [1:0]    port;
@@ -224,7 +232,7 @@ module register_file
   always_comb begin
     logic [15:0] where;
     for (int g = 0; g < 4; g++) begin
-      where           = {address[15:7], 2'(g), address[4:0]};
+      where           = {global_address[15:7], 2'(g), global_address[4:0]};
       global_value[g] = UNMAPPED;
       case (where)
         REG_ID:             global_value[g] = ID_VALUE;
@@ -260,7 +268,7 @@ module register_file
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int h = 0; h < 2; h++) begin
-        case ({offset[11:6], 1'(h), offset[4:0]})
+        case ({port_offset[p][11:6], 1'(h), port_offset[p][4:0]})
           PORT_CONTROL:           port_value[p][h] = {27'd0, port_trace_enable[p], 3'd0, port_enable[p]};
           PORT_STATUS:            port_value[p][h] = {20'd0, stop_reason_sample[p], training_state_sample[p],
                                                       table_ready_sample[p], error_stop_sample[p], done_sample[p],
@@ -297,10 +305,8 @@ module register_file
 
   // idle only settings
   logic port_idle;
-  logic [30:0] cycles;
 
   assign port_idle = !running_sample[port] && outstanding_sample[port] == '0;
-  assign cycles    = wdata[30:0] == '0 ? 31'd1 : wdata[30:0];
 
   // a core reset requested by a register write waits until the write's
   // response has crossed to the bridge, because the reset clears that path.
@@ -327,10 +333,13 @@ module register_file
     case (state)
       IDLE: begin
         if (reg_valid) begin
-          write   <= reg_write;
-          address <= {reg_address[15:2], 2'b00};
-          wdata   <= reg_wdata;
-          state   <= DECODE;
+          write          <= reg_write;
+          address        <= {reg_address[15:2], 2'b00};
+          global_address <= {reg_address[15:2], 2'b00};
+          for (int p = 0; p < PORTS; p++) port_offset[p] <= {reg_address[11:2], 2'b00};
+          wdata          <= reg_wdata;
+          cycles         <= reg_wdata[30:0] == '0 ? 31'd1 : reg_wdata[30:0];
+          state          <= DECODE;
         end
       end
 

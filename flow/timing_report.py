@@ -19,6 +19,12 @@ TARGETS = [
 ]
 
 
+# The edge clocks load only IDDRX2F and ODDRX2F cells, for which nextpnr has no timing arcs, so it
+# gives them no figure. They are printed as not timed, never as met.
+UNTIMED = {r"tx_eclk": "loads only ODDRX2F cells, which nextpnr does not time",
+           r"rx_eclk": "loads only IDDRX2F cells, which nextpnr does not time"}
+
+
 def target_of(clock):
     for pattern, mhz in TARGETS:
         if re.search(pattern, clock):
@@ -50,7 +56,10 @@ def summarize(folder):
             problems.append("clock %s at %.2f MHz, target %.2f" % (clock, entry["achieved"], target))
     seen = {pattern for pattern, _ in TARGETS if any(re.search(pattern, c) for c in fmax)}
     for pattern, _ in TARGETS:
-        if pattern not in seen:
+        if pattern in UNTIMED:
+            if pattern in seen:
+                problems.append("clock matching %s is now timed; take it out of UNTIMED" % pattern)
+        elif pattern not in seen:
             problems.append("no clock matching %s reported" % pattern)
     # nextpnr prints a hold count only when it is not zero, so the count is trusted only where the
     # final timing analysis after routing is in the log
@@ -74,6 +83,8 @@ def print_folder(folder, result, problems):
         for clock, achieved, target, met in rows:
             print("  %-48s %9.2f %9.2f %s" % (clock[:48], achieved, target, "met" if met else "MISSED"))
         print("  hold violations: %d" % hold_count)
+    for pattern, reason in UNTIMED.items():
+        print("  %-48s not timed: %s" % (pattern, reason))
     for problem in problems:
         print("  problem:", problem)
 
@@ -84,14 +95,18 @@ def main():
     folders = arguments[1:] if summary else arguments
     if not folders:
         sys.exit("usage: timing_report.py [--summary] RUN_FOLDER...")
+    # the first folder is the committed seed, which must meet, and one other must meet with it
     clean = 0
-    for folder in folders:
+    first_clean = False
+    for index, folder in enumerate(folders):
         result, problems = summarize(folder)
         print_folder(folder, result, problems)
         clean += not problems
+        if index == 0:
+            first_clean = not problems
     if summary:
-        print("%d of %d runs meet every clock and hold" % (clean, len(folders)))
-    sys.exit(0 if clean == len(folders) or (summary and clean >= 1) else 1)
+        print("%d of %d runs meet every timed clock and hold; the edge clocks are not timed" % (clean, len(folders)))
+    sys.exit(0 if clean == len(folders) or (summary and first_clean and clean >= 2) else 1)
 
 
 if __name__ == "__main__":

@@ -8,6 +8,7 @@ module memory_system #(
   /* verilator lint_off SYNCASYNCNET */
   input  logic                 mem_reset,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                 mem_pin_reset,
   input  logic                 core_clock,
   input  logic                 core_reset,
   input  logic                 bridge_clock,
@@ -60,6 +61,19 @@ module memory_system #(
   output logic [31:0]          sdram_dq_release,
   input  logic [31:0]          sdram_dq_in
 );
+
+  // The unit takes the memory reset one plain register late, because the
+  // synchronizer sits among its other loads in the middle of the device. the
+  // whole unit, the reset synchronizers it drives included, shifts together.
+  /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off SYNCASYNCNET */
+  logic unit_reset = 1'b1;
+  /* verilator lint_on SYNCASYNCNET */
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge mem_clock) begin
+    unit_reset <= mem_reset;
+  end
 
   localparam int CLIENTS = 6;
   localparam int LOG     = 4;
@@ -133,7 +147,7 @@ module memory_system #(
       .done              (done[c]),
       .mem_ready         (core_mem_ready[c]),
       .mem_clock         (mem_clock),
-      .mem_reset         (mem_reset),
+      .mem_reset          (unit_reset),
       .mem_initialised   (initialised),
       .link_reset        (link_reset[c]),
       .command_valid     (command_valid[c]),
@@ -196,7 +210,7 @@ module memory_system #(
     .done              (host_done),
     .mem_ready         (host_mem_ready),
     .mem_clock         (mem_clock),
-    .mem_reset         (mem_reset),
+    .mem_reset          (unit_reset),
     .mem_initialised   (initialised),
     .link_reset        (link_reset[HOST]),
     .command_valid     (command_valid[HOST]),
@@ -221,7 +235,7 @@ module memory_system #(
     .RATES   (RATES)
   ) arbiter (
     .clock            (mem_clock),
-    .reset            (mem_reset),
+    .reset            (unit_reset),
     .command_valid    (command_valid),
     .command_write    (command_write),
     .command_address  (command_address),
@@ -256,7 +270,7 @@ module memory_system #(
     .REFRESH_INTERVAL (REFRESH_INTERVAL)
   ) controller (
     .clock                  (mem_clock),
-    .reset                  (mem_reset),
+    .reset                  (unit_reset),
     .offer_valid            (offer_valid),
     .offer_client           (offer_client),
     .offer_write            (offer_write),
@@ -319,22 +333,6 @@ module memory_system #(
     stage_dq_enable <= command_dq_enable;
   end
 
-  // The pin registers take the reset two plain stages late, so the long route
-  // from the reset synchronizer to the bank 8 pins is cut into flop-to-flop
-  // hops. by then the controller's own reset has put an inhibit and a released
-  // bus through the stages anyway, so only commands already in flight reach the
-  // pins. the stages start set, as the reset does after configuration.
-  /* verilator lint_off PROCASSINIT */
-  logic [1:0] pin_reset_delay = 2'b11;
-  /* verilator lint_on PROCASSINIT */
-  logic       pin_reset;
-
-  always_ff @(posedge mem_clock) begin
-    pin_reset_delay <= {pin_reset_delay[0], mem_reset};
-  end
-
-  assign pin_reset = pin_reset_delay[1];
-
   // Every SDRAM output leaves from a register marked for the I/O cell, so
   // commands, write data and the forwarded clock share one clock-to-pin
   // delay. the registers are set to an inhibit at the first reset edge,
@@ -364,7 +362,7 @@ module memory_system #(
     pin_dqm       <= stage_dqm;
     pin_dq        <= stage_dq;
     pin_dq_release <= {32{!stage_dq_enable}};
-    if (pin_reset) begin
+    if (mem_pin_reset) begin
       pin_cs_n      <= 1'b1;
       pin_ras_n     <= 1'b1;
       pin_cas_n     <= 1'b1;
@@ -387,7 +385,7 @@ module memory_system #(
   sdram_capture capture (
     .capture_clock (mem_capture_clock),
     .mem_clock     (mem_clock),
-    .mem_reset     (mem_reset),
+    .mem_reset      (unit_reset),
     .sdram_dq_in   (sdram_dq_in),
     .stream_primed (stream_primed),
     .stream_data   (stream_data),
@@ -409,7 +407,7 @@ module memory_system #(
 
   always_ff @(posedge mem_clock) begin
     for (int c = 0; c < CLIENTS; c++) begin
-      if (mem_reset) bytes[c] <= '0;
+      if (unit_reset) bytes[c] <= '0;
       else if (word_issued[c]) bytes[c] <= bytes[c] + 32'd4;
     end
   end
@@ -419,7 +417,7 @@ module memory_system #(
       .WIDTH (32)
     ) bytes_sync (
       .source_clock      (mem_clock),
-      .source_reset      (mem_reset),
+      .source_reset      (unit_reset),
       .source_value      (bytes[c]),
       .destination_clock (core_clock),
       .destination_reset (core_reset),

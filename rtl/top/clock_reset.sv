@@ -13,6 +13,7 @@ module clock_reset #(
 
   output logic       mem_clock,
   output logic       mem_reset,
+  output logic       mem_pin_reset,
   output logic       mem_capture_clock,
   output logic       mem_capture_reset,
   input  logic       memory_reset_request,
@@ -164,6 +165,14 @@ module clock_reset #(
     .clock       (mem_clock),
     .async_reset (power_on_reset || !left_locked || memory_reset_request),
     .reset       (mem_reset)
+  );
+
+  // the SDRAM pin registers have their own copy, which the placer can put
+  // between the two pin groups, because the shared one sits in the middle
+  reset_sync mem_pin_reset_sync (
+    .clock       (mem_clock),
+    .async_reset (power_on_reset || !left_locked || memory_reset_request),
+    .reset       (mem_pin_reset)
   );
 
   reset_sync mem_capture_reset_sync (

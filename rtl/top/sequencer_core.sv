@@ -13,6 +13,7 @@ module sequencer_core
   input  logic              mem_clock,
   input  logic              mem_capture_clock,
   input  logic              mem_reset,
+  input  logic              mem_pin_reset,
   output logic              memory_reset_request,
 
   input  logic              bridge_clock,
@@ -550,6 +551,7 @@ module sequencer_core
     .mem_clock              (mem_clock),
     .mem_capture_clock      (mem_capture_clock),
     .mem_reset              (mem_reset),
+    .mem_pin_reset          (mem_pin_reset),
     .core_clock             (core_clock),
     .core_reset             (core_reset),
     .bridge_clock           (bridge_clock),

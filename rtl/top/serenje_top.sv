@@ -41,6 +41,7 @@ module serenje_top (
   logic [3:0] tx_reset;
   logic       mem_clock;
   logic       mem_reset;
+  logic       mem_pin_reset;
   logic       mem_capture_clock;
   logic       mem_capture_reset;
   logic       memory_reset_request;
@@ -60,6 +61,7 @@ module serenje_top (
     .tx_reset             (tx_reset),
     .mem_clock            (mem_clock),
     .mem_reset            (mem_reset),
+    .mem_pin_reset        (mem_pin_reset),
     .mem_capture_clock    (mem_capture_clock),
     .mem_capture_reset    (mem_capture_reset),
     .memory_reset_request (memory_reset_request),
@@ -155,6 +157,7 @@ module serenje_top (
     .mem_clock                 (mem_clock),
     .mem_capture_clock         (mem_capture_clock),
     .mem_reset                 (mem_reset),
+    .mem_pin_reset             (mem_pin_reset),
     .memory_reset_request      (memory_reset_request),
     .bridge_clock              (bridge_clock),
     .bridge_reset              (bridge_reset),

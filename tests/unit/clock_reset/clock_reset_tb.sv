@@ -22,6 +22,7 @@ module clock_reset_tb;
   logic [3:0] tx_reset;
   logic       mem_clock;
   logic       mem_reset;
+  logic       mem_pin_reset;
   logic       mem_capture_clock;
   logic       mem_capture_reset;
   logic       memory_reset_request = 1'b0;
@@ -143,7 +144,7 @@ module clock_reset_tb;
     // a memory reset request resets the memory domains alone
     @(posedge core_clock) memory_reset_request <= 1'b1;
     #(1);
-    if (mem_reset !== 1'b1 || mem_capture_reset !== 1'b1) fail("memory reset did not assert at once");
+    if (mem_reset !== 1'b1 || mem_pin_reset !== 1'b1 || mem_capture_reset !== 1'b1) fail("memory reset did not assert at once");
     repeat (10) @(posedge core_clock);
     if (core_reset || tx_reset != 4'h0 || bridge_reset) fail("memory reset reached another domain");
     @(posedge core_clock) memory_reset_request <= 1'b0;

@@ -93,6 +93,7 @@ module tb_memory #(
     .mem_clock              (mem_clock),
     .mem_capture_clock      (mem_capture_clock),
     .mem_reset              (mem_reset),
+    .mem_pin_reset          (mem_reset),
     .core_clock             (core_clock),
     .core_reset             (core_reset),
     .bridge_clock           (bridge_clock),

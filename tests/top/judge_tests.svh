@@ -1,6 +1,7 @@
     // the card's time counter as it stood before the latest core clock edge, kept by tb_top
     longint  time_before_edge;
     realtime time_edge_at;
+    int      messages_cut[PORTS];
 
     // Retirement times are measured to a cycle, which the middle of a register read (about 0.7 us) cannot give,
     // so the zero of the record time stamps is taken from the counter itself.
@@ -259,6 +260,37 @@
       if (class_total(CLASS_TRACE, 0) != 128) fail("the full pool of reads did not finish cleanly");
     endtask
 
+    // A loss in the middle of a request message must not carry into the next epoch's credit count. The card
+    // would then have one credit fewer than the soc, and once every credit has come back it stalls until the next
+    // retrain, so the writes after the pause time out with no fault behind them.
+    task test_retrain_cut_message();
+      int losses = 0;
+      trace_enable = 0;
+      fork
+        run_traffic("retrain_cut_message", 1500 * MICROSECOND);
+        begin
+          wait_traffic(1 * MICROSECOND);
+          while (messages_cut[0] == 0 && losses < 4) begin
+            realtime limit = $realtime + 100 * MICROSECOND;
+            longint finished = engine[0].statistics.finished;
+            while (engine[0].statistics.finished < finished + 100 && $realtime < limit) #(100_000);
+            stop_soc_clock(0, 2000);
+            losses++;
+            while (!engine[0].link_up && $realtime < limit + 100 * MICROSECOND) #(100_000);
+          end
+        end
+      join
+      finish_and_judge();
+      $display("[tb_top] %0d clock losses, %0d cut a request message, %0d TIMEOUT, %0d RETRAIN, %0d REPAIR_FAILED",
+               losses, messages_cut[0], class_total(CLASS_TIMEOUT, 0), class_total(CLASS_RETRAIN, 0),
+               class_total(CLASS_REPAIR_FAILED, 0));
+      if (messages_cut[0] == 0) fail("no clock loss cut a request message");
+      if (counters[0].retrains != losses) fail($sformatf("%0d retrains for %0d clock losses", counters[0].retrains, losses));
+      if (class_total(CLASS_TIMEOUT, 0) != 0) fail("writes timed out with no fault behind them");
+      if (class_total(CLASS_REPAIR_FAILED, 0) != 0) fail("a repair failed with no fault behind it");
+      if (class_total(CLASS_RETRAIN, 0) == 0) fail("no write was outstanding at a clock loss");
+    endtask
+
     // retirement after a clock or alignment loss, with the loss on the card's receive pins
 
     task test_retrain_timing();
@@ -345,6 +377,7 @@
         "model_request_frame_lost": test_model_request_frame_lost();
         "model_retrain_pool":       test_model_retrain_pool();
         "retrain_timing":           test_retrain_timing();
+        "retrain_cut_message":      test_retrain_cut_message();
         "split_gap":                test_split_gap(8);
         "split_gap_loaded":         test_split_gap(128);
         default: found = 0;

@@ -89,6 +89,13 @@ module tb_top;
     end
   end
 
+  // link losses that cut a request message in the credit count
+  for (genvar p = 0; p < PORTS; p++) begin : cut
+    always @(posedge card.core_clock)
+      if (bench != null && card.core.port[p].link_down_pulse && card.core.port[p].link.control.in_message)
+        bench.messages_cut[p]++;
+  end
+
   // trigger pins
   always @(posedge osc) if (bench != null) trigger_in <= bench.trigger_level;
   always @(posedge card.core_clock) if (bench != null) bench.trigger_out_level = trigger_out;

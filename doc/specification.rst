@@ -358,7 +358,10 @@ the cumulative count of request messages sent in the current epoch, including th
 itself. SoC-to-tester frames carry the cumulative count of request credits returned in the epoch. Both
 counts are 16 bits, wrap modulo 2^16, and restart at 0 with each epoch. The tester may send a request
 when ``pool - (sent - returned) mod 2^16`` is above zero, where pool is the credit field of the
-READY_ACK frame. Completions need no credit because the judge is faster than the link.
+READY_ACK frame. Completions need no credit because the judge is faster than the link. A request
+message that a link loss cuts off is dropped, and the count of the new epoch starts with the first
+message sent in it. A sent count that falls one short is not healed by the SoC. The port would then
+stall from the moment every credit has come back until its next retrain.
 
 A request frame that is lost on the line would keep its credits for good if the SoC only returned what
 it received. The SoC therefore keeps an accounted count. On each good frame with credit S and m

@@ -239,6 +239,9 @@ module link_control
     end else begin
       if (accept) in_message <= !request_last;
       if (accept && !in_message) sent <= sent + 16'd1;
+      // Cleared while down because the sender drops the rest of a cut message. Left set, it would let the
+      // first request of the next epoch through without counting its credit.
+      if (!link_up) in_message <= 1'b0;
       if (data_frame) returned <= returned_credit;
       if (state == READY && ready_ack) begin
         pool     <= ack_credit;

@@ -755,6 +755,8 @@ A slot has no tag. Aliasing only makes requests wait more often than needed.
 
 The filter is one read-modify-write pipeline with forwarding. The masks are per word. Sequential
 small writes to one block do not wait for each other, and 4-byte writes reach the outstanding limit.
+Start and reset clear the slots one per core cycle, and no request is checked until all 1,024 are
+clear. The first request of a run therefore leaves at least 13.7 us after its start.
 
 Write repair
 ------------
@@ -1538,6 +1540,28 @@ are then dropped and counted.
 
 The memory unit bench checks this budget in its worst-case run, with every client at its cap and a row
 change on nearly every command, and fails when any client falls below 97% of its cap.
+
+Descriptor fetch
+----------------
+
+Each bus engine keeps one 8-word fetch command in flight and fetches up to 32 descriptors ahead of the
+one it executes. The arbiter grants a client only when its tokens cover the whole command, and the
+tokens of a client that waits grow to at most 32 words. After a pause a fetch can therefore run four
+descriptors ahead of its cap, and from then on it gets one descriptor every 32 bytes / 15 MB/s =
+2.13 us.
+
+A script of 48-request descriptors at the line rate of 22.2 M requests/s needs one descriptor every
+48 / 22.2 M/s = 2.16 us, which is 14.8 MB/s of fetch. The cap alone would allow
+15 MB/s / 32 bytes x 48 = 22.5 M requests/s. The link and not the fetch therefore sets the rate of the
+densest script that the specification allows, and the fetch runs 1.3% below its cap.
+
+Because only one command is in flight, the fetch keeps up only while its round trip stays below
+2.16 us. A fetch command waits at most for the command in progress, one command of each of the five
+other clients (round robin) and one refresh. With a row change on each, that is 24 + 24 + 24 +
+3 x 16 + 25 = 145 cycles (1.09 us), and its own command takes 16 cycles (0.12 us) more. The crossings
+and registers between the engine and the arbiter add about 0.37 us, taken from the round trip of 30 to
+33 core cycles that an idle memory gave in memory_worst_short (run record "Streamed-script rate"). The
+worst round trip is therefore about 1.6 us and leaves 0.5 us in hand.
 
 Host interface
 ==============

@@ -39,9 +39,17 @@ time (sections "Descriptor fetch" and "Hazards").
 | memory_worst_short | 0f5aa41 | 10.62 M | 7.19 MB/s | 197.0 MB/s |
 | memory_worst_short | fd04a2f | 22.08 to 22.10 M | 7.19 MB/s | 197.0 MB/s |
 
-The MB/s figures still divide the bytes counted between two register reads by the time from the start
-write to the idle poll, so they understate the rates during traffic. In the trace the fetch ran at
+The MB/s figures divide the bytes counted between two register reads by the time from the start write
+to the idle poll, so they understate the rates during traffic. In the trace the fetch ran at
 14.99 MB/s.
+
+The scripts replayed from the on-chip window kept their rates on the same tree. Both runs used
+`LENGTH=100`, 101,000 reads a port, and memory_budget moved 22.3 MB/s on all clients together.
+
+| Run | Commit | Judged completions/s a port |
+|---|---|---|
+| full_rate_reads | fd04a2f | 22.11 M |
+| memory_budget | fd04a2f | 22.11 M |
 
 The worst round trip of a fetch with every client at its cap was derived, not measured. The crossing
 time in that derivation comes from the first three fetches of the trace (30 to 33 core cycles), when the

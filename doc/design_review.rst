@@ -213,6 +213,18 @@ Its cases are rows C1 to C5, and its notes against the requirements follow them.
        forbid in the state of its banks
      - passed (074fcfe) with three banks open at the reset. Without the first precharge the model
        stopped the run at the first refresh.
+   * - C5
+     - Every client at its cap (log 4 x 50, fetch 4 x 15, host 60 MB/s) with a row change on every
+       command. A log write's row change costs tWR + tRP + tRCD = 9 cycles, not 6, so the mix needed
+       134.8 M cycles/s against 133.3 M before turnarounds.
+     - minor
+     - tWR is counted in the specification's cycle budget, and the log merge writes four records of
+       one port in one 16-word command when five are waiting, so the mix needs 130.8 M of 133.3 M
+       cycles/s.
+     - memory unit bench, worst case with a row change on every command; ``memory_worst`` and
+       ``memory_worst_short`` at the top level
+     - passed: the unit bench gives fetch 14.7 to 15.0, log 200.2 and host 60.2 MB/s (168f834), and
+       ``memory_worst_short`` 22.10 M judged completions/s a port with every client busy (76a0362)
    * - N1
      - The 50 us retrain was counted from the clock's return. The time from a clock or alignment loss
        to the retirement of the outstanding tags was neither specified nor measured.
@@ -222,7 +234,7 @@ Its cases are rows C1 to C5, and its notes against the requirements follow them.
      - ``retrain_timing``
      - passed (8d2251b), 4.13 us after a clock loss, 4.13 us after bad frames and 14.25 us after
        silence, against 4.4, 6.86 and 14.4 us
-   * - ring
+   * - N2
      - At minimum-size traffic a 1-in-64 trace fills the 32 MB ring in about 1.5 s. The merge then
        overwrote unread error records without a count, although the log must keep errors.
      - note
@@ -232,6 +244,14 @@ Its cases are rows C1 to C5, and its notes against the requirements follow them.
        record is counted.
      - ``log_ring_overrun``, which declares exactly one ring of records unread instead of writing 2^21
        records
-     - fails (074fcfe) on a card without the two registers. With the changed log merge, 150 of 150
-       overwrites were counted, 150 records were discarded from a full ring, and 3 of 3 error records
-       went into the reserve.
+     - passed (bf93486): 150 of 150 overwrites were counted, 150 records were discarded from a full
+       ring, and 3 of 3 error records went into the reserve. It failed (074fcfe) on the card before the
+       two registers were added.
+   * - N3
+     - A streamed script sustains minimum-size traffic only with at least 48 requests per
+       descriptor, so the worst-case memory run must use the densest script the specification allows.
+     - note
+     - The specification derives the fetch rate and round trip of 48-request descriptors (14.8 MB/s of
+       the 15 MB/s cap at line rate, a round trip of about 1.6 us against 2.16 us).
+     - ``memory_worst``, with every port streaming 48-request descriptors from SDRAM
+     - passed in its short form at 22.10 M judged completions/s a port (76a0362)

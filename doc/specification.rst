@@ -1255,7 +1255,10 @@ the request reaches the link, and a copy is judged against the entry as decide f
 reaches the pins shortly before the new request can therefore still give DUPLICATE. Under overload
 every spare tag can be in quarantine, and a released tag is then issued again within a few cycles.
 A model that judges from the pins must accept DUPLICATE or LATE for a copy that lands within 1.6 us
-(the spread of the card's internal path) of the next issue of its tag.
+(the spread of the card's internal path) of the next issue of its tag. A copy from an earlier epoch
+that lands after its tag has left quarantine can likewise find the tag issued again. It then gives a
+primary STALE_EPOCH with the new request's ID, and a model that judges from the pins must accept that
+in place of the secondary one.
 
 
 Log and statistics

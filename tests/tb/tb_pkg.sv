@@ -608,6 +608,9 @@ package tb_pkg;
         record.care &= ~CARE_DETAIL_B;
         if (entry.gen != header.gen || entry.state == ENTRY_INVALID) record.care &= ~CARE_ID;
         if (entry.maybe_retrained && entry.gen == header.gen) record.care &= ~CARE_PRIMARY;
+
+        // the card may have issued the tag again after its quarantine, while the request is still on the line
+        if (secondary && reissue_possible(entry, cycle)) record.care &= ~(CARE_PRIMARY | CARE_ID);
         return;
       end
 

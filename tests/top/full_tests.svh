@@ -6,6 +6,7 @@
         "memory_budget":      test_memory_budget();
         "memory_worst":       test_memory_worst();
         "detection_short":    begin length_scale = 4; test_detection(); end
+        "detection_retrains": begin length_scale = 4; full_length = 0; clock_loss_rate = 10.0; test_detection(); end
         "false_flags_short":  begin length_scale = 2; test_false_flags(); end
         "memory_worst_short": begin length_scale = 2; test_memory_worst(); end
         default:
@@ -71,6 +72,8 @@
         end
     endtask
 
+    real clock_loss_rate = 1.0;
+
     // Clock losses are drawn at one per millisecond of link-up time so that even the short run has one.
     // The timeout is raised because 64-byte reads at 128 outstanding queue for up to 40 us on the completion
     // link, and clean completions must stay inside the guard band.
@@ -81,7 +84,7 @@
       foreach (soc_settings[p]) begin
         soc_settings[p].timeout_ns = timeout_cycles * 40 / 3;
         soc_settings[p].set_all_rates(3.0e-3);
-        soc_settings[p].set_rate(FAULT_CLOCK_LOSS, 1.0);
+        soc_settings[p].set_rate(FAULT_CLOCK_LOSS, clock_loss_rate);
       end
       // a piece lost at a clock loss would shift the trace sample
       trace_enable = 0;

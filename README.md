@@ -134,7 +134,11 @@ Each item stays until it is met, with its best figure and what limits it.
    the card. After the bench was resized, a detection run found 422 of 422 injected faults with no false
    flag (runs/full_length.md), which is too few faults to resolve 99.9 % and too few completions to
    resolve one per million. A false-flag run over 3 M clean completions needs about an hour of
-   simulation and has not been made.
+   simulation and has not been made. The later full-length detection run (runs/full_tests.md)
+   disagreed with the reference after retrains, because a link loss inside a request message cost the
+   card a credit and stalled the port. That is fixed in `link_control` and a run at a fifth of the
+   length agrees with the reference, but the full length has not been repeated, so `detection` stays
+   in tests/known_misses.
 7. Three link-level protocol-model cases (`model_ready_repeats`, `model_request_frame_lost`,
    `model_retrain_pool`) fail on the scoreboard unit bench, which cannot drive link events, and no
    link-level runner replays them yet. They are listed in tests/known_misses and counted as failed.

@@ -46,8 +46,8 @@ The run failed on its comparison with the reference judge, in eight events over 
 each, five writes issued two cycles apart gave a TIMEOUT that the reference did not predict, and no
 record names a fault behind them, so the score counts them as false flags (78 per million clean
 completions). The reference also predicted 60 REPAIR_FAILED records, 12 to 16 a port, that the card
-never gave. Each group lies in a different epoch, so after a retrain. The cause has not been found, and whether the card or the
-reference is wrong is open.
+never gave. Each group lies in a different epoch, so after a retrain. The card was wrong, as the next
+section shows.
 
 ```
 [judge_reference] unexpected record port 0 CLASS_TIMEOUT tag 111 gen 0 id 4 epoch 4 offset 0 t 247183 a 000c0000 b 00000ea6
@@ -59,6 +59,76 @@ reference is wrong is open.
 Faults stop when the traffic ends, so that a clock loss cannot land while the counters are read.
 Trace is off in this test, as in the other clock-loss tests, because a piece lost at a clock loss
 shifts the trace sample.
+
+## Disagreement after retrains
+
+The card lost one request credit at some retrains. `link_control` keeps an `in_message` flag so that
+only the first word of a request message is checked against the credits and counted in `sent`. A link
+loss in the middle of a message left the flag set, while the request sender dropped the rest of the
+message. The first request of the next epoch was then taken as the tail of the old one and was never
+counted, although the SoC returned its credit. From then on `returned` ran one ahead of `sent`, and as
+soon as every credit had come back `sent - returned` was 0xFFFF and no request could leave. The port
+stalled with one request in the sender's word builder and four in its queue, until the next clock loss.
+Those five writes timed out with no fault behind them, and the reference, which learns of a request
+only when the SoC receives it, had no entry for them. The specification's credit section already says
+that the count restarts at 0 with each epoch, so the card was wrong. The flag is now cleared while the
+link is down (882134f), and the section states the rule.
+
+The stall was traced with a temporary probe of the testbench (not committed) in `detection_short` at 10
+clock losses per millisecond, seed 1, where port 0 issued 0xC0000 to 0xC0004 at cycles 75,694 to 75,702
+and the SoC never received them:
+
+```
+probe state now 71000 up 0 sent 351 returned 295 pool 128 in_message 1 fifo_ready 1 valid 0 ready 1 queue 0 active 0
+probe state now 74500 up 1 sent 944 returned 945 pool 128 in_message 0 fifo_ready 1 valid 0 ready 0 queue 0 active 0
+probe state now 76000 up 1 sent 944 returned 945 pool 128 in_message 0 fifo_ready 1 valid 1 ready 0 queue 4 active 1
+```
+
+`retrain_cut_message` makes the case directly. It cuts a stream of 4-byte writes with a clock loss until
+one lands inside a message (the testbench counts these at `link_down_pulse`), then pauses the script
+for 3,000 cycles so that every credit comes back, and issues 64 more writes.
+
+| Run | Commit | Result | Figures | Wall time |
+|---|---|---|---|---|
+| retrain_cut_message | 154436f, RTL of 262d331 | failed | 1 clock loss, 1 message cut, 5 TIMEOUT on 0xC1000 to 0xC1004, port 0 never finished | 187 s |
+| retrain_cut_message | 882134f | passed | 1 clock loss, 1 message cut, 0 TIMEOUT, 64 RETRAIN | 77 s |
+| detection, `LENGTH=20` | 262d331 | failed | 18 clock losses, 2,410 of 2,410 faults reported, 11 false flags in 91,925 clean completions, 8 differences on port 0 and 6 on port 2 | 606 s |
+| detection, `LENGTH=20` | 882134f | failed, fault floor only | 16 clock losses, 2,839 of 2,839 faults reported, 0 false flags in 106,268 clean completions, no difference from the reference | 693 s |
+
+The shortened detection runs fail on the full run's floor of 10,000 injected faults, as any run below
+full length does. Before the fix the stall also caught repairs, and the card gave REPAIR_FAILED records
+that the reference did not predict, because each attempt timed out without reaching the SoC:
+
+```
+[judge_reference] unexpected record port 0 CLASS_TIMEOUT           tag 97 gen 6 id 6 epoch 6 offset 0 t 138787 a 000c0052 b 00000ea6
+[judge_reference] unexpected record port 0 CLASS_REPAIR_FAILED secondary tag 97 gen 6 id 6 epoch 6 offset 0 t 141788 a 000c0052 b 00000000
+```
+
+The full-length run showed the opposite, REPAIR_FAILED records that the reference predicted and the card
+did not give. That direction was not reproduced in the shortened runs, and how the stall produced it
+was not worked out. The full-length run has not been repeated on 882134f.
+
+At 10 clock losses per millisecond the fixed card still differed from the reference on port 1, where
+copies of an earlier epoch landed after their tags had left quarantine and been issued again. The card
+gave a primary STALE_EPOCH with the new request's ID, as the specification's decision order requires,
+and the reference predicted a secondary one because it applies an issue only when the SoC receives
+the request. The reference now accepts either once the tag's quarantine has ended, and the
+specification's quarantine section says so. `detection_retrains` (full set) runs this stress.
+
+| Run | Commit | Result | Figures |
+|---|---|---|---|
+| detection_short at 10 losses/ms (probe) | 262d331 | failed | 35 clock losses, 24 false flags in 22,710 clean completions, differences on ports 0, 1 and 3 |
+| detection_short at 10 losses/ms (probe) | 882134f | failed | 37 clock losses, 19 false flags in 24,426 clean completions, STALE_EPOCH differences on port 1 only |
+| detection_short at 20 losses/ms (probe) | 882134f | failed | STALE_EPOCH differences on ports 1 to 3, 2 REPAIR_FAILED on port 2 (epoch 15) that the reference did not predict |
+| detection_retrains | 1652181 | passed | 37 clock losses, 355 of 355 faults reported, 0 false flags in 24,426 clean completions, no difference from the reference |
+
+`tests/run --ci` on the tree of 1652181 (before `detection_retrains` was kept to the short form) passed
+all 61 of its runs, `retrain_cut_message` included. The check that a clock loss cut a message has not
+been seen to fail.
+
+The two unpredicted REPAIR_FAILED records at 20 losses per millisecond were not traced. A repair that
+is issued just before a link-down and never reaches the SoC is retired by RETRAIN and counted as an
+attempt by the card, which the reference cannot see, and that is the likely cause but not a shown one.
 
 ## False flags
 
@@ -138,8 +208,8 @@ too large.
 
 ## Not shown
 
-The detection run met 99.9 % but did not pass, because of its differences from the reference. No
-passing sum of the false-flag shards exists yet. The full memory_worst run was not repeated after the
+The detection run met 99.9 % but did not pass, because of its differences from the reference, and it
+has not been repeated at full length since the credit fix. No passing sum of the false-flag shards exists yet. The full memory_worst run was not repeated after the
 rate fix. The checks that fetch covers every descriptor, that the clean ports drop nothing and that
 the merge voids no record were not seen to fail. The host read the ring at 30.4 MB/s in the full run,
 half the bridge's 60 MB/s, and what limits it was not looked into.

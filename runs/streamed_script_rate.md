@@ -38,6 +38,18 @@ time (sections "Descriptor fetch" and "Hazards").
 |---|---|---|---|---|
 | memory_worst_short | 0f5aa41 | 10.62 M | 7.19 MB/s | 197.0 MB/s |
 | memory_worst_short | fd04a2f | 22.08 to 22.10 M | 7.19 MB/s | 197.0 MB/s |
+| memory_worst | fd04a2f | 22.22 M | 14.38 MB/s | 283.8 MB/s |
+
+The full-length run, 2,121 descriptors and 101,808 reads a port, passed as well.
+
+```
+[tb_top] fetch 0: 14.38 MB/s
+[tb_top] log: 195.89 MB/s
+[tb_top] all clients 283.8 MB/s against 373 MB/s, host read 35 ring blocks of 4 KB
+[tb_top] port 0: 22.22 M judged completions/s from its first to its last completion
+[tb_top] port 3: 101808 error and 0 trace records made, 53024 in the ring, 48784 dropped, 179.71 MB/s of log
+PASS memory_worst
+```
 
 The MB/s figures divide the bytes counted between two register reads by the time from the start write
 to the idle poll, so they understate the rates during traffic. In the trace the fetch ran at

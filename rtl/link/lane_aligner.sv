@@ -112,21 +112,22 @@ module lane_aligner
 
   // Deskew against the latest lane, from the bit time at which each lane
   // completes the pattern, so skew up to 7 UI either way is resolved. The
-  // centre and deskew sums run once per training, so one adder takes the
-  // lanes in turn, four cycles a step.
-  logic [1:0]          turn;
-  logic [3:0][2:0]     lane_delay;
-  logic [3:0][4:0]     lead;
-  logic [1:0]          latest;
-  logic [3:0]          bit_time;
-  logic [5:0]          distance;
-  logic [TAP_BITS-1:0] centre_moves;
+  // sum is spread over three registered steps.
+  logic [3:0][2:0] lane_delay;
+  logic [3:0][4:0] lead;
+  logic [1:0]      latest;
+  logic [3:0][3:0] bit_time;
+  logic [1:0]      latest_next;
+  logic [3:0][5:0] distance;
 
   always_comb begin
-    bit_time     = ({phase[turn], 2'b00} - 4'(offset[turn])) - ({phase[0], 2'b00} - 4'(offset[0]));
-    distance     = 6'(signed'(lead[latest])) - 6'(signed'(lead[turn])) +
-                   6'(offset[latest]) - 6'(offset[turn]);
-    centre_moves = TAP_BITS'(TAPS - 1) - best_start[turn] - TAP_BITS'((best_length[turn] - 1'b1) >> 1);
+    for (int k = 0; k < 4; k++) bit_time[k] = {phase[k], 2'b00} - 4'(offset[k]);
+    latest_next = '0;
+    for (int k = 1; k < 4; k++)
+      if (signed'(lead[k]) > signed'(lead[latest_next])) latest_next = 2'(k);
+    for (int k = 0; k < 4; k++)
+      distance[k] = 6'(signed'(lead[latest])) - 6'(signed'(lead[k])) +
+                    6'(offset[latest]) - 6'(offset[k]);
   end
 
   always_ff @(posedge clock) begin
@@ -151,7 +152,6 @@ module lane_aligner
       lane_delay      <= '0;
       lead            <= '0;
       latest          <= '0;
-      turn            <= '0;
     end else begin
       count <= count + 7'd1;
 
@@ -235,12 +235,11 @@ module lane_aligner
 
         // walk each lane back from the last tap to the middle of its widest window
         CENTRE_SETUP: begin
-          moves_left[turn] <= centre_moves;
-          turn             <= turn + 2'd1;
-          if (turn == 2'd3) begin
-            if (&eye_open) state <= CENTRE;
-            else state <= FAILED;
-          end
+          for (int k = 0; k < 4; k++)
+            moves_left[k] <= TAP_BITS'(TAPS - 1) - best_start[k] -
+                             TAP_BITS'((best_length[k] - 1'b1) >> 1);
+          if (&eye_open) state <= CENTRE;
+          else state <= FAILED;
         end
 
         CENTRE: begin
@@ -261,22 +260,18 @@ module lane_aligner
         end
 
         DESKEW: begin
-          lead[turn] <= 5'(signed'(bit_time));
-          latest     <= '0;
-          turn       <= turn + 2'd1;
-          if (turn == 2'd3) state <= DESKEW_LATEST;
+          for (int k = 0; k < 4; k++) lead[k] <= 5'(signed'(bit_time[k] - bit_time[0]));
+          state <= DESKEW_LATEST;
         end
 
         DESKEW_LATEST: begin
-          if (signed'(lead[turn]) > signed'(lead[latest])) latest <= turn;
-          turn <= turn + 2'd1;
-          if (turn == 2'd3) state <= DESKEW_DELAY;
+          latest <= latest_next;
+          state  <= DESKEW_DELAY;
         end
 
         DESKEW_DELAY: begin
-          lane_delay[turn] <= 3'(distance >> 2);
-          turn             <= turn + 2'd1;
-          if (turn == 2'd3) state <= ALIGNED;
+          for (int k = 0; k < 4; k++) lane_delay[k] <= 3'(distance[k] >> 2);
+          state <= ALIGNED;
         end
 
         default: ;

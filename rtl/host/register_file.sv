@@ -179,11 +179,22 @@ module register_file
   logic [30:0]   cycles;
 
   // each read multiplexer has its own copy of the address, loaded with the
-  // original, so the address flops do not fan out across the device
+  // original, so the address flops do not fan out across the device. keep
+  // stops synthesis from merging the copies back into one.
   /* verilator lint_off UNUSEDSIGNAL */
-  (* keep *) logic [15:0] global_address;
+  logic [15:0] global_address;
   /* verilator lint_on UNUSEDSIGNAL */
-  (* keep *) logic [11:0] port_offset [PORTS];
+  logic [11:0] port_offset [PORTS];
+
+  (* keep *) always_ff @(posedge clock) begin
+    if (state == IDLE && reg_valid) global_address <= {reg_address[15:2], 2'b00};
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : offset_copy
+    (* keep *) always_ff @(posedge clock) begin
+      if (state == IDLE && reg_valid) port_offset[p] <= {reg_address[11:2], 2'b00};
+    end
+  end
 
   logic          is_port;
   logic [1:0]    port;
@@ -335,8 +346,6 @@ module register_file
         if (reg_valid) begin
           write          <= reg_write;
           address        <= {reg_address[15:2], 2'b00};
-          global_address <= {reg_address[15:2], 2'b00};
-          for (int p = 0; p < PORTS; p++) port_offset[p] <= {reg_address[11:2], 2'b00};
           wdata          <= reg_wdata;
           cycles         <= reg_wdata[30:0] == '0 ? 31'd1 : reg_wdata[30:0];
           state          <= DECODE;

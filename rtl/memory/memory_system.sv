@@ -75,6 +75,16 @@ module memory_system #(
     unit_reset <= mem_reset;
   end
 
+  // the controller at the top of the device has its own copy, taken from the
+  // same register input, so it leaves reset in the same cycle as the rest
+  /* verilator lint_off PROCASSINIT */
+  logic controller_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge mem_clock) begin
+    controller_reset <= mem_reset;
+  end
+
   localparam int CLIENTS = 6;
   localparam int LOG     = 4;
   localparam int HOST    = 5;
@@ -270,7 +280,7 @@ module memory_system #(
     .REFRESH_INTERVAL (REFRESH_INTERVAL)
   ) controller (
     .clock                  (mem_clock),
-    .reset                  (unit_reset),
+    .reset                  (controller_reset),
     .offer_valid            (offer_valid),
     .offer_client           (offer_client),
     .offer_write            (offer_write),

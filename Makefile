@@ -1,7 +1,7 @@
 BUILD   ?= build
 TOP     ?= serenje_top
 SEED    ?= $(shell cat flow/seed)
-SEEDS   ?= $(SEED) 2 3 4
+SEEDS   ?= $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4))
 DEVICE  := --85k --package CABGA381 --speed 8
 PLACER  ?= static
 ROUTER  ?= router2

@@ -213,3 +213,27 @@ has not been repeated at full length since the credit fix. No passing sum of the
 rate fix. The checks that fetch covers every descriptor, that the clean ports drop nothing and that
 the merge voids no record were not seen to fail. The host read the ring at 30.4 MB/s in the full run,
 half the bridge's 60 MB/s, and what limits it was not looked into.
+
+## Runs on the merged design
+
+After every unit's changes of this round were merged, the full-length set was run again with
+`LENGTH=100` beside the place-and-route runs, on the bench and RTL of commit 1a95db5 (the RTL of
+7e79fb1). The later commits change the register file's address copies, the memory reset registers
+and the lane aligner's adders, none of which changes a verdict or a rate in these tests, and were
+not rerun.
+
+| Test | Result | Figures |
+|---|---|---|
+| credit_pool_rate | passed | 22.14 M requests/s against a line rate of 22.2 M/s, pool peak 8 |
+| full_rate_reads | passed | 22.11 M judged completions/s on each port |
+| memory_budget | passed | 22.3 MB/s of 373 MB/s, 22.11 M judged completions/s a port |
+| false_flags_shard1 to 3 | passed | 3,636,000 clean completions, 0 false flags, summed by `tests/cases/sum_shards.py` |
+
+```
+shard                           clean  flags
+false_flags_shard1          1,212,000      0
+false_flags_shard2          1,212,000      0
+false_flags_shard3          1,212,000      0
+total                       3,636,000      0
+0.000 false flags per million clean completions
+```

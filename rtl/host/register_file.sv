@@ -178,21 +178,26 @@ module register_file
   logic [31:0]   wdata;
   logic [30:0]   cycles;
 
-  // each read multiplexer has its own copy of the address, loaded with the
-  // original, so the address flops do not fan out across the device. keep
-  // stops synthesis from merging the copies back into one.
+  // each read multiplexer has its own copy of the address, so the address
+  // flops do not fan out across the device. a copy is loaded only by an
+  // access to its own window, which is the only one that reads it, and the
+  // different enables stop synthesis from merging the copies back into one.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] global_address;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] port_offset [PORTS];
+  logic        global_access;
 
-  (* keep *) always_ff @(posedge clock) begin
-    if (state == IDLE && reg_valid) global_address <= {reg_address[15:2], 2'b00};
+  assign global_access = reg_address[15:12] == 4'd0 || reg_address[15:12] > 4'd4;
+
+  always_ff @(posedge clock) begin
+    if (state == IDLE && reg_valid && global_access) global_address <= {reg_address[15:2], 2'b00};
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : offset_copy
-    (* keep *) always_ff @(posedge clock) begin
-      if (state == IDLE && reg_valid) port_offset[p] <= {reg_address[11:2], 2'b00};
+    always_ff @(posedge clock) begin
+      if (state == IDLE && reg_valid && reg_address[15:12] == 4'(p + 1))
+        port_offset[p] <= {reg_address[11:2], 2'b00};
     end
   end
 

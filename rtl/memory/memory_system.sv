@@ -75,15 +75,6 @@ module memory_system #(
     unit_reset <= mem_reset;
   end
 
-  // the controller at the top of the device has its own copy, taken from the
-  // same register input, so it leaves reset in the same cycle as the rest
-  /* verilator lint_off PROCASSINIT */
-  logic controller_reset = 1'b1;
-  /* verilator lint_on PROCASSINIT */
-
-  (* keep *) always_ff @(posedge mem_clock) begin
-    controller_reset <= mem_reset;
-  end
 
   localparam int CLIENTS = 6;
   localparam int LOG     = 4;
@@ -280,7 +271,7 @@ module memory_system #(
     .REFRESH_INTERVAL (REFRESH_INTERVAL)
   ) controller (
     .clock                  (mem_clock),
-    .reset                  (controller_reset),
+    .reset                  (unit_reset),
     .offer_valid            (offer_valid),
     .offer_client           (offer_client),
     .offer_write            (offer_write),

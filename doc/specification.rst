@@ -539,21 +539,24 @@ word, or at the end of the last good frame when the frames simply stop.
 
 .. list-table:: Time from a loss to the retirement of the outstanding tags
    :header-rows: 1
-   :widths: 40 24 12 12 12
+   :widths: 32 24 11 11 11 11
 
    * - Step
      - Derivation
      - Clock loss (us)
      - Bad frames (us)
      - Silence (us)
+     - Far end training (us)
    * - detection in the receive domain
-     - 4 bad frames of at most 68 link words, or 1,024 link words
+     - 4 bad frames of at most 68 link words, 1,024 link words, or 8 words of pattern A
      - 0.04
      - 2.72
      - 10.24
+     - 0.08
    * - into the core through ``bit_sync`` and compare
      - 1 rx_sclk and 3 core cycles
      - 0.04
+     - 0.05
      - 0.05
      - 0.05
    * - clock loss qualification
@@ -561,8 +564,10 @@ word, or at the end of the last good frame when the frames simply stop.
      - 0.21
      -
      -
+     -
    * - retrain decision to the scoreboard
      - ``link_down_pulse`` and up to 2 interface registers, 3 core cycles
+     - 0.04
      - 0.04
      - 0.04
      - 0.04
@@ -572,8 +577,10 @@ word, or at the end of the last good frame when the frames simply stop.
      - 4.01
      - 4.01
      - 4.01
+     - 4.01
    * - read, decide and write of the last entry
      - 3 core cycles
+     - 0.04
      - 0.04
      - 0.04
      - 0.04
@@ -582,11 +589,13 @@ word, or at the end of the last good frame when the frames simply stop.
      - **4.38**
      - **6.86**
      - **14.38**
+     - **4.22**
 
 For the clock loss the first line is the toggle's period. ``clock_divider[2]`` of rx_sclk changes every
 40 ns, so the last change is seen at most 40 ns before the clock stops. A test of a loss must show the
 port's last RETRAIN record of the flush stamped no later than 4.4 us (330 core cycles) after a clock
-loss and 14.4 us (1,080 core cycles) after the frames stop, with the loss converted to the core cycle
+loss or after the far end goes back to training (from its decision, so its own transmit delay is
+counted in) and 14.4 us (1,080 core cycles) after the frames stop, with the loss converted to the core cycle
 counter of the record time stamps. A TIMEOUT record of the flush is stamped with its deadline, which
 is earlier. A burst of bad frames whose length words are hit sends the receiver hunting. It then
 counts no bad frames and is caught by the silence limit, so 14.4 us is the bound for every alignment

@@ -94,6 +94,25 @@ OPERATORS = {
 }
 
 
+EQUIVALENT = "flow/mutants_equivalent.tsv"
+
+
+def read_equivalent(rows):
+    """Rows shown to be equivalent, with the argument; they stay in the table and are not run."""
+    shown = {}
+    if not os.path.exists(EQUIVALENT):
+        return shown
+    ids = {row["id"] for row in rows}
+    for line in open(EQUIVALENT):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 2 or fields[0] not in ids:
+            sys.exit("%s: unparsed row or unknown fault %r" % (EQUIVALENT, line))
+        shown[fields[0]] = fields[1]
+    return shown
+
+
 def read_table():
     rows = []
     if not os.path.exists(TABLE):
@@ -203,6 +222,11 @@ def run(arguments):
     rows = read_table()
     if arguments[1:]:
         rows = [row for row in rows if row["id"] in arguments[1:]]
+    equivalent = read_equivalent(read_table())
+    for row in rows:
+        if row["id"] in equivalent:
+            print("EQUIVALENT fault %s (%s, %s): %s" % (row["id"], row["file"], row["operator"], equivalent[row["id"]]))
+    rows = [row for row in rows if row["id"] not in equivalent]
     if not rows:
         print("error: no planted faults in %s" % TABLE)
         print("0 passed, 1 failed")

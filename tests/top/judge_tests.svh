@@ -294,10 +294,10 @@
     // retirement after a clock or alignment loss, with the loss on the card's receive pins
 
     task test_retrain_timing();
-      string   cause[3] = '{"clock loss", "bad frames", "silence"};
-      longint  limit_cycles[3] = '{330, 515, 1080};
-      realtime loss_at[3], up_at[3];
-      longint  last_retrain[3];
+      string   cause[4] = '{"clock loss", "bad frames", "silence", "far end training"};
+      longint  limit_cycles[4] = '{330, 515, 1080, 330};
+      realtime loss_at[4], up_at[4];
+      longint  last_retrain[4];
       trace_enable = 0;
       align_time_exactly();
       fork
@@ -305,12 +305,12 @@
         begin
           logic [31:0] value;
           wait_traffic(1 * MICROSECOND);
-          for (int p = 0; p < 3; p++) begin
+          for (int p = 0; p < 4; p++) begin
             realtime limit = $realtime + 200 * MICROSECOND;
             while (engine[p].statistics.finished < 192 && $realtime < limit) #(100_000);
             hold_soc_fabric(p, 1);
           end
-          for (int p = 0; p < 3; p++) begin
+          for (int p = 0; p < 4; p++) begin
             realtime limit = $realtime + 100 * MICROSECOND;
             do read_register(port_register(p, PORT_OUTSTANDING), value);
             while (value[8:0] != 9'd64 && $realtime < limit);
@@ -319,11 +319,14 @@
           stop_soc_clock(0, 2000);
           engine[1].corrupt_frames(4);
           engine[2].mute(longint'($realtime), 20_000);
+          // the soc goes back to training on its own, so the card must see its pattern
+          loss_at[3] = $realtime;
+          engine[3].go_down(longint'($realtime), "far end training");
           wait_time(1 * MICROSECOND);
           loss_at[0] = realtime'(engine[0].last_clock_edge);
           loss_at[1] = realtime'(engine[1].loss_started);
           loss_at[2] = realtime'(engine[2].loss_started);
-          for (int p = 0; p < 3; p++) begin
+          for (int p = 0; p < 4; p++) begin
             automatic int q = p;
             fork
               begin
@@ -336,12 +339,12 @@
             join_none
           end
           wait fork;
-          for (int p = 0; p < 3; p++) hold_soc_fabric(p, 0);
+          for (int p = 0; p < 4; p++) hold_soc_fabric(p, 0);
         end
       join
       finish_and_judge();
 
-      for (int p = 0; p < 3; p++) begin
+      for (int p = 0; p < 4; p++) begin
         longint loss_cycle = to_core_cycle(loss_at[p]);
         int last_tag = -1;
         last_retrain[p] = -1;

@@ -272,308 +272,14 @@ that flop and fails on the one with it, naming the flop.
 Crossing table
 ==============
 
-The table below comes from a routed build of the whole design that was made before the release flow
-had produced one. The RTL was the working tree of all units at the time, with one port name in
-``sequencer_core`` corrected so that it would elaborate. It was synthesized with ``flow/synth.tcl``,
-placed by nextpnr-ecp5 0.11.1 with the heap placer and seed 1, and routed with router2. The committed
-flow (static placer, router1) was run on the same netlist as well, but router1 still had 125,949 of
-254,335 arcs to route after 46 minutes and was stopped. The placed netlist was reloaded for routing,
-which loses the constraints that nextpnr derives through the PLLs and dividers, so they were given
-again as ``FREQUENCY NET`` lines. In this build core reached 59.0 MHz and mem 114.5 MHz, short of
-their targets, and every other clock met its target.
+The table below is the output of ``make crossings`` (``flow/crossings.py``) on the routing of the
+committed seed 2 at commit f6a87d9, made with the static placer, router2 and the quadrant floorplan,
+which meets every timed clock. It is kept in ``runs/crossings_seed2.txt`` as the script wrote it.
 
-``flow/crossings.py`` found 197 crossings in it: 8 level, 50 handshake, 25 held buses, 50 gray
-pointers, 25 RAM crossings and 39 reset synchronizers. Identical synchronizers are merged by
-synthesis, so the two ports of a side share one ``tx_reset_sync`` and one reset pair of their request
-FIFOs, and the four fetch clients share their link resets with the log client. No arrival or skew
-reached its bound. The largest arrival is 2.47 ns on the byte counters from mem to core, against
-7.5 ns. The grouped results follow, one row for each kind and pair of clocks.
+``flow/crossings.py`` found 210 crossings: 24 RAM crossings (the storage of every FIFO), 50 gray
+pointers, 50 handshakes, 25 held buses, 14 levels, 2 pulses and 45 reset synchronizers. Every first
+stage is in a cell of rtl/cdc made for its kind, none is unsynchronized, and no routed arrival or
+skew reaches its bound.
 
-.. list-table:: Crossings of the routed build, worst case of each group
-   :header-rows: 1
-   :widths: 12 12 12 11 8 15 15 15
-
-   * - Kind
-     - From
-     - To
-     - Instances
-     - Bits
-     - Arrival ns
-     - Skew ns
-     - Bound ns
-   * - level
-     - lock
-     - core
-     - 1
-     - 3
-     - not timed
-     - not timed
-     - none
-   * - level
-     - mem
-     - bridge
-     - 1
-     - 1
-     - 1.15
-     - 0.00
-     - 7.50
-   * - level
-     - mem
-     - core
-     - 1
-     - 1
-     - 0.91
-     - 0.00
-     - 7.50
-   * - level
-     - pin
-     - core
-     - 1
-     - 1
-     - 1.03
-     - 0.00
-     - none
-   * - level
-     - rx_sclk
-     - core
-     - 4
-     - 16
-     - 2.03
-     - 0.68
-     - 10.00
-   * - handshake
-     - bridge
-     - mem
-     - 1
-     - 1
-     - 0.91
-     - 0.00
-     - 7.50
-   * - handshake
-     - core
-     - mem
-     - 12
-     - 12
-     - 1.32
-     - 0.00
-     - 7.50
-   * - handshake
-     - core
-     - rx_sclk
-     - 4
-     - 4
-     - 1.15
-     - 0.00
-     - 10.00
-   * - handshake
-     - core
-     - tx_sclk
-     - 8
-     - 8
-     - 1.19
-     - 0.00
-     - 10.00
-   * - handshake
-     - mem
-     - bridge
-     - 1
-     - 1
-     - 0.95
-     - 0.00
-     - 7.50
-   * - handshake
-     - mem
-     - core
-     - 12
-     - 12
-     - 1.14
-     - 0.00
-     - 7.50
-   * - handshake
-     - rx_sclk
-     - core
-     - 4
-     - 4
-     - 1.14
-     - 0.00
-     - 10.00
-   * - handshake
-     - tx_sclk
-     - core
-     - 8
-     - 8
-     - 1.35
-     - 0.00
-     - 10.00
-   * - held bus
-     - bridge
-     - mem
-     - 1
-     - 8
-     - 1.33
-     - 0.55
-     - 7.50
-   * - held bus
-     - core
-     - mem
-     - 5
-     - 40
-     - 1.38
-     - 0.55
-     - 7.50
-   * - held bus
-     - core
-     - tx_sclk
-     - 4
-     - 24
-     - 1.53
-     - 0.39
-     - 10.00
-   * - held bus
-     - mem
-     - core
-     - 7
-     - 188
-     - 2.47
-     - 1.69
-     - 7.50
-   * - held bus
-     - rx_sclk
-     - core
-     - 4
-     - 64
-     - 1.35
-     - 0.56
-     - 10.00
-   * - held bus
-     - tx_sclk
-     - core
-     - 4
-     - 24
-     - 1.32
-     - 0.38
-     - 10.00
-   * - gray
-     - bridge
-     - core
-     - 2
-     - 6
-     - 1.17
-     - 0.25
-     - 13.33
-   * - gray
-     - bridge
-     - mem
-     - 3
-     - 16
-     - 1.59
-     - 0.82
-     - 7.50
-   * - gray
-     - core
-     - bridge
-     - 2
-     - 6
-     - 1.13
-     - 0.19
-     - 13.33
-   * - gray
-     - core
-     - mem
-     - 11
-     - 52
-     - 1.95
-     - 1.18
-     - 7.50
-   * - gray
-     - core
-     - rx_sclk
-     - 4
-     - 32
-     - 1.62
-     - 0.53
-     - 10.00
-   * - gray
-     - core
-     - tx_sclk
-     - 4
-     - 24
-     - 1.54
-     - 0.60
-     - 10.00
-   * - gray
-     - mem
-     - bridge
-     - 3
-     - 16
-     - 1.59
-     - 0.66
-     - 7.50
-   * - gray
-     - mem
-     - core
-     - 11
-     - 52
-     - 1.59
-     - 0.79
-     - 7.50
-   * - gray
-     - mem
-     - mem_capture
-     - 1
-     - 5
-     - 1.44
-     - 0.52
-     - 7.50
-   * - gray
-     - mem_capture
-     - mem
-     - 1
-     - 5
-     - 1.16
-     - 0.21
-     - 7.50
-   * - gray
-     - rx_sclk
-     - core
-     - 4
-     - 32
-     - 1.39
-     - 0.48
-     - 10.00
-   * - gray
-     - tx_sclk
-     - core
-     - 4
-     - 24
-     - 1.56
-     - 0.61
-     - 10.00
-
-The 25 RAM crossings (the storage of every FIFO listed above) and the 39 reset synchronizers carry no
-routed bound, for the reasons given in `Crossings`_. The longest reset arrival is 10.4 ns, from the
-core reset to the write side of a frame store in rx_sclk.
-
-The build fails the check on eight first stages, two in each port.
-
-.. list-table:: Unsynchronized crossings of the routed build
-   :header-rows: 1
-   :widths: 30 16 54
-
-   * - First stage
-     - Clocks
-     - Cause
-   * - ``link.monitor_enable_sync.meta``
-     - core to rx_sclk
-     - ``monitor_enable`` of ``link_control`` is decoded from the state register (``state == UP``)
-       and reaches the synchronizer through a LUT
-   * - ``link.receive_status_sync.meta`` (``pattern_b_seen``)
-     - rx_sclk to core
-     - ``pattern_b_seen`` of ``lane_aligner`` is ``b_hold != 0``, a LUT over the four counter bits
-
-A LUT whose inputs change together can glitch, and the synchronizer may capture the glitch as a
-pulse that was never sent. Both signals must be registered in their own clock before ``bit_sync``.
-The same two findings appear in an earlier four-port build of the link alone.
-
-Neither the complete crossing list of the committed seed nor its ``crossings.txt`` exists yet,
-because ``make pnr`` has not produced a routed run of the release flow.
+.. literalinclude:: ../runs/crossings_seed2.txt
+   :language: none

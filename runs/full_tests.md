@@ -228,6 +228,7 @@ not rerun.
 | full_rate_reads | passed | 22.11 M judged completions/s on each port |
 | memory_budget | passed | 22.3 MB/s of 373 MB/s, 22.11 M judged completions/s a port |
 | false_flags_shard1 to 3 | passed | 3,636,000 clean completions, 0 false flags, summed by `tests/cases/sum_shards.py` |
+| memory_worst | passed | 22.22 M judged completions/s on every port from streamed 48-request descriptors, 283.8 of 373 MB/s (fetch 14.38 MB/s a port, log 195.90, host 30.37), no record lost on ports 0 to 2, port 3's storm of 101,808 error records with 53,023 in the ring and 48,785 counted as dropped |
 
 ```
 shard                           clean  flags
@@ -237,3 +238,30 @@ false_flags_shard3          1,212,000      0
 total                       3,636,000      0
 0.000 false flags per million clean completions
 ```
+
+After the credit fix in link_control and the reference's STALE_EPOCH rule (commit 5c525f4), the
+full-length `detection` run was made again on that commit. Every injected fault was reported and no
+false flag was raised, but the test still fails its comparison with the reference: in 42 places over
+the four ports the reference predicts a secondary REPAIR_FAILED record (third repair failed) that the
+card does not give, each after a retrain, and the card gives no REPAIR_FAILED record at all in the run. Which side is wrong has not been found.
+
+```
+[tb_top] detection 100.000 % (13900 of 13900, 0 hidden), 0 false flags in 511336 clean completions
+[judge_reference] missing record port 0 CLASS_REPAIR_FAILED secondary tag 235 gen 11 id 6 epoch 10 offset 0 t 554330 a 00000000 b 00000000 (third repair failed)
+[tb_top] ERROR port 0: 11 differences from the reference model
+```
+
+| Fault kind | Injected | Reported |
+|---|---|---|
+| same-ID reorder | 1,460 | 1,460 |
+| duplicate | 1,495 | 1,495 |
+| drop | 1,491 | 1,491 |
+| late | 1,440 | 1,440 |
+| CRC of a request frame | 1,552 | 1,552 |
+| CRC of a completion frame | 316 | 316 |
+| header bit | 303 | 303 |
+| clock loss | 74 | 74 |
+| bad status | 1,380 | 1,380 |
+| wrong data | 1,481 | 1,481 |
+| split gap | 1,391 | 1,391 |
+| unexpected tag | 1,517 | 1,517 |

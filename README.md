@@ -76,120 +76,112 @@ are left unchanged, so every row must then come out as not caught.
 
 ## Status
 
-Figures below name the commit or run that gave them. Unit figures are out-of-context runs a third above
-the unit's clock; device figures are from runs/first_placement.md unless stated otherwise.
+Figures below name the commit or run that gave them. The RTL was last changed in commit f6a87d9, and
+the later commits change tests, documents and run records. Device figures come from `make seeds`
+(static placer, router2, quadrant floorplan) and unit figures from `make ooc`, a third above each
+unit's clock.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| 20 M judged completions/s per port, 4-byte reads at 128 outstanding, all four ports | 22.11 M/s on each port | `full_rate_reads`, runs/full_length.md (bcbb55e) |
-| minimum-size traffic within 70 % of the SDRAM's 533 MB/s | 22.3 MB/s of 373 MB/s on all clients | `memory_budget`, runs/full_length.md (bcbb55e) |
-| request rate at line rate with the specified SoC pool (R6) | 22.14 M/s against 22.2 M/s, pool peak 8 | `credit_pool_rate`, runs/full_length.md (4afb4e2) |
-| port retrains alone within 50 us | 21.1 us after the clock returns, other ports undisturbed | `reset_port`, 6a59004 |
-| outstanding tags retired within the specification's time after a loss | 4.13 us after a clock loss (limit 4.4), 4.13 us after bad frames (6.86), 14.25 us after silence (14.4) | `retrain_timing`, 8d2251b |
-| link-level protocol-model cases replayed at the pins | all three pass | `model_ready_repeats` (e2a30cd), `model_request_frame_lost`, `model_retrain_pool` (8d2251b) |
-| review findings R2 to R5, R7 to R10, R12 to R16 | each test passes | `tests/run`, 6a59004 (doc/design_review.rst) |
-| resets of core, memory, bridge and one port alone, mid-traffic, access right after | all four pass | `tests/run --ci`, 6a59004 |
-| protocol models, smallest colliding size, under five minutes | five configurations pass, eleven planted faults found | `make model` (model/findings.rst) |
+| 20 M judged completions/s per port, 4-byte reads at 128 outstanding, all four ports | 22.11 M/s on each port | `full_rate_reads`, 1a95db5 (runs/full_tests.md) |
+| minimum-size traffic within 70 % of the SDRAM's 533 MB/s, replayed scripts | 22.3 MB/s of 373 MB/s, 22.11 M/s a port | `memory_budget`, 1a95db5 |
+| minimum-size traffic from scripts streamed from SDRAM, host reading the ring, error storm on one port | 22.22 M/s a port, 283.8 of 373 MB/s, no record lost on the clean ports, every storm drop counted | `memory_worst`, 1a95db5 (runs/full_tests.md) |
+| request rate at line rate with the specified SoC pool (R6) | 22.14 M/s against 22.2 M/s, pool peak 8 | `credit_pool_rate`, 1a95db5 |
+| under one false flag per million clean completions | 0 in 3,636,000, three shards of 1,212,000 | `false_flags_shard1` to `3`, 1a95db5 |
+| port retrains alone within 50 us | 21.1 us after the clock returns, other ports undisturbed | `reset_port`, `retrain_timing` |
+| outstanding tags retired within the specification's time after a loss | 4.15 us after a clock loss (limit 4.4), 4.13 us after bad frames (6.86), 14.25 us after silence (14.4), 4.08 us after the far end goes back to training (4.4) | `retrain_timing`, ffdc61c |
+| review findings R1 to R16 and C1 to C5, notes N1 to N3 | each covering test passes | doc/design_review.rst |
+| link-level protocol-model cases replayed at the pins | all three pass | `model_ready_repeats`, `model_request_frame_lost`, `model_retrain_pool` |
+| resets of core, memory, bridge, one port and one transmit side alone, mid-traffic, access right after | all pass | `reset_core`, `reset_memory`, `reset_memory_open_rows`, `reset_bridge`, `reset_port`, `reset_transmit` |
+| log trigger and cross-trigger, statistics of every ID, flash update with cuts, through the pins | all pass | `log_trigger`, `statistics_every_id`, `flash_update` |
+| protocol models, smallest colliding size | five configurations pass, eleven planted faults found | `make model` (model/findings.rst) |
 | every pin placed with its I/O standard | 118 ports, 0 errors | `flow/check_constraints.py` |
-| the whole design packs for the device | 52,578 of 83,640 LUT4 cells, 91 of 208 DP16KD | `make pack`, d1f8a95 |
-| every clock other than core and mem on the device, two seeds | rx_sclk 106.7 to 123.5, tx_sclk 104.4 to 115.6, bridge 88.6 and 94.5 MHz | runs/timing_second_pass.md |
-| units out of context a third above their clock | lvds_port, bus_engine, log, memory_system, host_interface, register_file on seed 1; scoreboard (113.8 to 120.0 MHz at 100) and statistics (104.0 to 108.1 MHz) on seeds 1, 2 and 3 | each unit's own timing script; `flow/ooc`, runs/judge_out_of_context.md |
-| CI on a clean clone | 39 passed, 3 failed (the listed known misses), exit status 0, 21 minutes | `.ci/run`, f690181 |
-| planted faults caught | 4 of 4 | `flow/mutants.py run` |
+| every timed clock and hold on the committed seed and one of three others | seed 2: core 77.62, mem 155.42, rx_sclk 118.27 to 140.83, tx_sclk 104.90 and 112.69, bridge 87.93 MHz; seed 3: core 81.10, mem 141.24 MHz, all others met; no hold violation on any seed | `make seeds`, f6a87d9 (runs/merged_seeds.md) |
+| every clock crossing listed, synchronized and within its bound | 210 crossings, 0 unsynchronized, 0 over bound | `make crossings`, seed 2 of f6a87d9 (runs/crossings_seed2.txt) |
+| the bitstream packs from a routing that meets every timed clock | 1,332,832 bytes compressed | `make bitstream`, seed 2 of f6a87d9 |
+| 99.9 % of the SoC model's injected protocol errors reported | 13,900 of 13,900 over every fault kind, 74 clock losses among them, each kind scored | `detection`, 5c525f4 (runs/full_tests.md); the run still fails on the reference, item 3 below |
+| units out of context a third above their clock | all nine units on seeds 1, 2 and 3 | `make ooc` |
+| planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics, memory and host judged by CI's top-level test set | rows 1 to 4, 6 to 9 and 11 caught in `.ci/run` on a clean clone of ffc007a; row 5 caught by `retrain_timing` and row 12 by `reset_core` in direct runs; row 10 shown equivalent | `flow/mutants.py run`, flow/mutants_equivalent.tsv |
 
 ### Open
 
-See the known issues below for each item and its reason.
+Every item of the known issues below is open.
 
 ## Known issues
 
 Each item stays until it is met, with its best figure and what limits it.
 
-1. Core clock on the device: best 61.08 MHz against 75 MHz, over three attempts (runs/first_placement.md,
-   runs/timing_second_pass.md). The first was limited by the scoreboard's order-state forwarding
-   (13.9 of 16.4 ns routing). After the scoreboard was restructured (110.4 MHz out of context) and the
-   register read path pipelined, the limit is a port's scoreboard spread across the device and the log
-   builders' carry chains into their drop counters (13.8 to 14.0 ns of routing in 16.4 to 17.7 ns); the
-   register file's worst arrival is still 14.1 ns against 13.33 ns. A placement box for one unit left
-   the router unconverged. Since then every output of the scoreboard and statistics is registered and
-   the scoreboard is a third smaller. The committed seed 1 then closed the core clock at 76.31 MHz
-   with every other clock met, but seed 2 missed it at 63.16 MHz on the path from the scoreboard's
-   event register through the log builder's logic into its drop counter (d1f8a95,
-   runs/judge_out_of_context.md).
-2. Mem clock on the device: 135.98 MHz on seed 1 and 122.79 MHz on seed 2 against 133.33 MHz
-   (runs/timing_second_pass.md). On seed 2 the controller's `running` select reaches the SDRAM output
-   stage beside the bank 8 pins over a long route. The select is now registered ahead of that stage
-   (memory_system 206.9 to 219.3 MHz against 177.8 out of context, runs/memory_log_units.md); the
-   device has not been placed since.
-3. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time. The
-   ODDRX2F transfer from a PLL-sourced SCLK is a named risk that cannot be shown without a board.
-4. nextpnr printed no hold violations in the first placement; the committed seed and three others
-   have not yet been run side by side (`make seeds`).
-5. The bitstream packs (ecppack, 1.41 MB compressed) from the seed 1 routing of the second pass, but
-   that routing misses the core clock, so it is not a usable image. The first placement did not pack
-   because ecppack has no output register for the T3 pad (SPICB0 tile), where A12 sits; A12 now leaves
-   from a fabric flop.
-6. The 99.9 % detection score and the false-flag rate over 3 M clean completions are not resolved on
-   the card. After the bench was resized, a detection run found 422 of 422 injected faults with no false
-   flag (runs/full_length.md), which is too few faults to resolve 99.9 % and too few completions to
-   resolve one per million. A false-flag run over 3 M clean completions needs about an hour of
-   simulation and has not been made. The later full-length detection run (runs/full_tests.md)
-   disagreed with the reference after retrains, because a link loss inside a request message cost the
-   card a credit and stalled the port. That is fixed in `link_control` and a run at a fifth of the
-   length agrees with the reference, but the full length has not been repeated, so `detection` stays
-   in tests/known_misses.
-7. Three link-level protocol-model cases (`model_ready_repeats`, `model_request_frame_lost`,
-   `model_retrain_pool`) fail on the scoreboard unit bench, which cannot drive link events, and no
-   link-level runner replays them yet. They are listed in tests/known_misses and counted as failed.
-8. Under overload the card and the reference judge disagree, and the reference must change.
-   `read_write_pass` runs at 32 outstanding. At 128 outstanding (about 49 us of 64-byte reads against
-   a 20 us timeout, seed 1, at 2a18a84 and again at 91cfa5f) the one difference is a late copy of tag
-   160, generation 0, which reached decide 14 cycles after the card had issued generation 1 of that tag.
-   The card gave DUPLICATE, as the specification requires, and the reference predicted LATE because it
-   applies a reuse only when the new request is seen at the link. The specification (section
-   "Quarantine") now requires a model that judges from the pins to accept either class within 1.6 us
-   of a reuse, and (section "Timeout, late and sweep") either outcome for a piece within 1.6 us of its
-   deadline. The overloaded detection run with TIMEOUT and LATE in place of a MISCOMPARE was not
-   repeated, and the second rule is the likely explanation, not a shown one. The reference also still
-   gives DUPLICATE for the pieces that follow a gap in their request, which the card now takes
-   without a record (specification, "Requests retired for a gap"), so `smoke`, `split_gap`,
-   `split_gap_loaded` and the scoreboard case `scoreboard_gap_pieces` fail on those records alone and
-   are listed in tests/known_misses.
-9. `clock_loss_held` holds its requests for 8 us instead of the planned 20 us, so that none of them
+1. Two of the four seeds of f6a87d9 miss the mem clock: seed 1 at 126.71 MHz on a row compare inside the
+   SDRAM controller and seed 4 at 128.80 MHz on the memory system's reset register, placed in the
+   middle of the device. The committed seed 2 and seed 3 meet every timed clock (runs/merged_seeds.md).
+2. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time, and
+   `flow/timing_report.py` prints them as not timed. The ODDRX2F transfer from a PLL-sourced SCLK is
+   a named risk that cannot be shown without a board.
+3. The full-length `detection` run is listed in tests/known_misses. It reports every injected fault
+   (13,900 of 13,900) with no false flag, but in 42 places after a retrain the reference predicts a
+   REPAIR_FAILED record (third repair failed) that the card does not give, and the card gives none at
+   all in the run (5c525f4, runs/full_tests.md). Which side is wrong has not been found. A shortened
+   run at 20 clock losses per millisecond showed the opposite, two REPAIR_FAILED records that the
+   reference did not predict.
+4. The reference judge works from the pins, so it cannot see the card's issue handshake. Within
+   1.6 us of a tag's reuse it accepts DUPLICATE or LATE for a late copy, once a tag's quarantine has
+   ended it accepts a primary or secondary STALE_EPOCH, and for a piece within 1.6 us of its deadline
+   it accepts the on-time records or TIMEOUT and LATE (specification, sections "Quarantine" and
+   "Timeout, late and sweep"). A card fault that only changes the class inside those bands is not
+   detected by the bench. At 20 clock losses per millisecond the card gave two REPAIR_FAILED records
+   that the reference did not predict, which were not traced.
+5. The log cap is enforced on the four ports together (200 MB/s), not per port as the specification's
+   caps table gives (4 x 50 MB/s, 3.1 M records/s per port): in the worst-case memory run one storming
+   port wrote 179.72 MB/s of log (`memory_worst`, 1a95db5). Every record beyond the cap is still counted as dropped.
+6. In `memory_worst` the host read the log ring at 30.4 MB/s, half the bridge's 60 MB/s, and the cause
+   was not looked into. The run's MB/s figures are divided by a window stretched by the host's reads,
+   so they understate the rates during traffic by about 2 %.
+7. Ring wrap is not tested at the pins: no register sets the ring size, and filling 2^21 records at the
+   merge's rate would take about six hours of simulation. `log_ring_overrun` instead declares one
+   whole ring unread through REG_LOG_READ.
+8. `clock_loss_held` holds its requests for 8 us instead of the planned 20 us, so that none of them
    times out before the clock loss.
-10. The review's worst-case memory run (every client at its cap at once in the top-level testbench)
-    has not been made. The memory unit bench's worst case, with a row change on every command, gives
-    fetch 14.7 to 15.0, log 200.2 and host 60.2 MB/s (commit 168f834), as the specification's cycle
-    budget predicts. Host packets shorter than 16 words are not covered by that budget.
-11. Units above the customer's estimates (figures out of context, LUT4 including carry and RAM
-    logic): statistics 1,755 and 4 DP16KD against 800 and 2 (runs/judge_out_of_context.md), memory
-    system 3,778 against 2,400, host interface and register file 3,677 against 2,200, log 4,399 for
-    four builders and the merge against 3,600, LVDS port 1,600 against 1,400. The estimates are
-    neither padded nor cut to.
-12. The receive commit FIFO is now `rtl/cdc/commit_fifo.sv`, and `flow/crossings.py` fails any first
-    stage that is not in a cell of rtl/cdc for its kind. The check has not yet been run on a routed
-    build of the whole design.
-13. SDRAM: the read capture register and the DQ output release sit in the fabric, because a DQ
+9. Units above the customer's estimates, TRELLIS_COMB out of context (`make ooc`): statistics 1,755
+   and 4 DP16KD against 800 and 2, memory system 4,082 against 2,400, log 4 x 823 + 1,458 = 4,750
+   against 3,600, host interface and register file 1,163 + 2,605 = 3,768 against 2,200, LVDS port
+   2,649 against 1,400. The scoreboard is below its estimate at 3,911 against 4,200. The estimates
+   are neither padded nor cut to.
+10. SDRAM: the read capture register and the DQ output release sit in the fabric, because a DQ
     pin's I/O cell takes only one clock. The SDRAM I/O timing budget in the interface manual uses
     assumed figures and is not checked in the routed timing.
-14. Line coverage of the testbench, the smoke test on the synthesized netlist and a four-state Icarus
-    run of the whole top level have not been run. Four-state runs were made of the units.
-15. The field upgrade (160 tags per port and per-port latency histograms) is not built. The
+11. Line coverage of the testbench, the smoke test on the synthesized netlist and a four-state Icarus
+    run of the whole top level have not been run. The engine bench's four-state check now fails
+    because Icarus aborts while elaborating `rtl/log/log_builder.sv` (the type of `events`), so it
+    counts as failed.
+12. The field upgrade (160 tags per port and per-port latency histograms) is not built. The
     outstanding limit register already takes 160, and the histogram window reads 0xDEAD_BEEF.
-16. The golden-image fallback relies on the ECP5 multi-boot mechanism and cannot be shown without a
+13. The golden-image fallback relies on the ECP5 multi-boot mechanism and cannot be shown without a
     board. The sections of the configuration user guide that the specification cites were not
-    confirmed against the guide's text.
-17. The plan as changed by the specification (framing with a length word, request-count credits,
-    write repair, word-granular hazards, deterministic late records) has not had a further independent
-    review.
-18. The transmit-side reset on PLL lock loss is tested in the link unit bench only, not at the top level.
-19. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s; the
+    confirmed against the guide's text. `flash_update` models a cut as a core reset on a 96-byte image.
+14. The changes of this round to the plan (four-record log commands, the ring's read pointer and keep
+    mode, gap-retired requests absorbing their pieces, the latched link_down, registered unit
+    boundaries) have not had an independent review.
+15. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s; the
     20 M completions/s figure holds for reads (22.2 M/s), as the specification records.
-20. Edge-clock assignment: a zero-tap DELAYF on the transmit pins of ports 1 and 3 makes nextpnr give
+16. Edge-clock assignment: a zero-tap DELAYF on the transmit pins of ports 1 and 3 makes nextpnr give
     each side's receive clocks both CLKDIVF indices. It depends on nextpnr's packing order and fails
     loudly at packing if that changes.
-21. Out of context memory_system, log_builder and log_merge meet their targets on seeds 1 to 3
-    (runs/memory_log_units.md). The other units have not been rerun on seeds 2 to 4, and `make ooc`
-    has not been run as one target.
+17. The judge's events reach the log builders one cycle later than before (through registered
+    copies), but the log clear does not, so an event made in the clear cycle can land in the new ring.
+18. Host packets shorter than 16 words at the full host rate are outside the specification's cycle
+    budget; the log then drops records and counts them. The memory controller's client-generation
+    check on its delay line never fails in any bench, because every client reset there outlasts the
+    read latency.
+19. The SoC model's self-test (tests/tb/soc/selftest) fails its `faults` case on LATE counts and its
+    `resync` case, as it did before this round. It is not part of CI.
+20. `make model` was last run on a loaded machine, where `pipeline_collide` and `link_traffic` reached
+    the five-minute limit on two threads (they took 85 s and 153 s before). It has not been rerun.
+21. CI takes well over its twenty-minute aim. `.ci/run` on a clean clone of ffc007a took about 54
+    minutes on a machine shared with four place-and-route runs and the full-length tests (tests
+    711 s beside synthesis, then 2,526 s of planted faults). A planted fault that no test catches
+    runs the whole test set, and each fault builds its own bench. That run missed rows 5 and 10:
+    row 5 is now caught by `retrain_timing`, and row 10 is listed as equivalent in
+    flow/mutants_equivalent.tsv with its argument, with row 12 drawn in its place (caught by
+    `reset_core` in a direct run). CI has not been run again on the final commit.

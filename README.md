@@ -102,7 +102,7 @@ unit's clock.
 | every clock crossing listed, synchronized and within its bound | 210 crossings, 0 unsynchronized, 0 over bound | `make crossings`, seed 2 of f6a87d9 (runs/crossings_seed2.txt) |
 | the bitstream packs from a routing that meets every timed clock | 1,332,832 bytes compressed | `make bitstream`, seed 2 of f6a87d9 |
 | 99.9 % of the SoC model's injected protocol errors reported | 13,900 of 13,900 over every fault kind, 74 clock losses among them, each kind scored | `detection`, 5c525f4 (runs/full_tests.md); the run still fails on the reference, item 3 below |
-| units out of context a third above their clock | all nine units on seeds 1, 2 and 3 | `make ooc` |
+| units out of context a third above their clock | all nine units on seeds 1, 2 and 3 (scoreboard 113.8 to 120.0 MHz and statistics 104.0 to 108.1 MHz at 100) | `make ooc`, f6a87d9 |
 | planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics, memory and host judged by CI's top-level test set | rows 1 to 4, 6 to 9 and 11 caught in `.ci/run` on a clean clone of ffc007a; row 5 caught by `retrain_timing` and row 12 by `reset_core` in direct runs; row 10 shown equivalent | `flow/mutants.py run`, flow/mutants_equivalent.tsv |
 
 ### Open
@@ -143,11 +143,13 @@ Each item stays until it is met, with its best figure and what limits it.
    whole ring unread through REG_LOG_READ.
 8. `clock_loss_held` holds its requests for 8 us instead of the planned 20 us, so that none of them
    times out before the clock loss.
-9. Units above the customer's estimates, TRELLIS_COMB out of context (`make ooc`): statistics 1,755
-   and 4 DP16KD against 800 and 2, memory system 4,082 against 2,400, log 4 x 823 + 1,458 = 4,750
-   against 3,600, host interface and register file 1,163 + 2,605 = 3,768 against 2,200, LVDS port
-   2,649 against 1,400. The scoreboard is below its estimate at 3,911 against 4,200. The estimates
-   are neither padded nor cut to.
+9. Units above the customer's estimates, TRELLIS_COMB out of context (`make ooc`, f6a87d9):
+   statistics 1,755 and 4 DP16KD against 800 and 2, memory system 4,082 against 2,400, log
+   4 x 823 + 1,458 = 4,750 against 3,600, host interface and register file 1,163 + 3,510 = 4,673
+   against 2,200, LVDS port 2,674 against 1,400. The register file grew from 2,605 when each read
+   window got its own address copy, which closed the core clock on all four seeds, because synthesis
+   no longer shares the decode between the windows. The scoreboard is below its estimate at 3,911
+   against 4,200. The estimates are neither padded nor cut to.
 10. SDRAM: the read capture register and the DQ output release sit in the fabric, because a DQ
     pin's I/O cell takes only one clock. The SDRAM I/O timing budget in the interface manual uses
     assumed figures and is not checked in the routed timing.

@@ -92,7 +92,7 @@ unit's clock.
 | under one false flag per million clean completions | 0 in 3,636,000, three shards of 1,212,000 | `false_flags_shard1` to `3`, 1a95db5 |
 | port retrains alone within 50 us | 21.1 us after the clock returns, other ports undisturbed | `reset_port`, `retrain_timing` |
 | outstanding tags retired within the specification's time after a loss | 4.15 us after a clock loss (limit 4.4), 4.13 us after bad frames (6.86), 14.25 us after silence (14.4), 4.08 us after the far end goes back to training (4.4) | `retrain_timing`, ffdc61c |
-| review findings R1 to R16 and C1 to C5, notes N1 to N3 | each covering test passes | doc/design_review.rst |
+| review findings R1 to R16 and C1 to C5, notes N1 to N3 | each covering test passes | doc/design_review.rst; `tests/run --ci` 61 of 61 at 480da29 |
 | link-level protocol-model cases replayed at the pins | all three pass | `model_ready_repeats`, `model_request_frame_lost`, `model_retrain_pool` |
 | resets of core, memory, bridge, one port and one transmit side alone, mid-traffic, access right after | all pass | `reset_core`, `reset_memory`, `reset_memory_open_rows`, `reset_bridge`, `reset_port`, `reset_transmit` |
 | log trigger and cross-trigger, statistics of every ID, flash update with cuts, through the pins | all pass | `log_trigger`, `statistics_every_id`, `flash_update` |
@@ -103,7 +103,7 @@ unit's clock.
 | the bitstream packs from a routing that meets every timed clock | 1,332,832 bytes compressed | `make bitstream`, seed 2 of f6a87d9 |
 | 99.9 % of the SoC model's injected protocol errors reported | 13,900 of 13,900 over every fault kind, 74 clock losses among them, each kind scored | `detection`, 5c525f4 (runs/full_tests.md); the run still fails on the reference, item 3 below |
 | units out of context a third above their clock | all nine units on seeds 1, 2 and 3 (scoreboard 113.8 to 120.0 MHz and statistics 104.0 to 108.1 MHz at 100) | `make ooc`, f6a87d9 |
-| planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics, memory and host judged by CI's top-level test set | rows 1 to 4, 6 to 9 and 11 caught in `.ci/run` on a clean clone of ffc007a; row 5 caught by `retrain_timing` and row 12 by `reset_core` in direct runs; row 10 shown equivalent | `flow/mutants.py run`, flow/mutants_equivalent.tsv |
+| planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics, memory and host judged by CI's top-level test set | rows 1 to 4, 6 to 9 and 11 caught in `.ci/run` on a clean clone of ffc007a; rows 5 (by `retrain_timing`) and 12 (by `reset_core`) caught by `flow/mutants.py run` at 480da29; row 10 shown equivalent | `flow/mutants.py run`, flow/mutants_equivalent.tsv |
 
 ### Open
 
@@ -185,5 +185,6 @@ Each item stays until it is met, with its best figure and what limits it.
     711 s beside synthesis, then 2,526 s of planted faults). A planted fault that no test catches
     runs the whole test set, and each fault builds its own bench. That run missed rows 5 and 10:
     row 5 is now caught by `retrain_timing`, and row 10 is listed as equivalent in
-    flow/mutants_equivalent.tsv with its argument, with row 12 drawn in its place (caught by
-    `reset_core` in a direct run). CI has not been run again on the final commit.
+    flow/mutants_equivalent.tsv with its argument, with row 12 drawn in its place. At 480da29
+    `tests/run --ci` passed 61 of 61 runs and `flow/mutants.py run` caught rows 5 and 12, but the
+    whole `.ci/run` has not been repeated on that commit.

@@ -71,7 +71,8 @@ mutants:
 ci:
 	flow/ci $(BUILD)/ci
 
-release: lint model test-full seeds bitstream crossings ooc
+release:
+	flow/release $(BUILD)/release
 
 clean:
 	rm -rf $(BUILD)/*

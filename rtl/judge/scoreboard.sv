@@ -524,7 +524,7 @@ module scoreboard
     end
   end
 
-  assign request_op_b = issue_forward_b ? forward_op_b : read_b.op;
+  assign request_op_b = op_t'(issue_forward_b ? forward_op_b : read_b.op);
   assign seq_b = issue_forward_b ? forward_seq_b : read_b.seq;
   assign length_b = issue_forward_b ? forward_length_b : read_b.length;
 
@@ -548,7 +548,7 @@ module scoreboard
   end
 
   assign pair_id_b = stage_b.kind == KIND_ISSUE ? stage_b.id : tag_id_b;
-  assign pair_op_b = stage_b.kind == KIND_ISSUE ? stage_b.op : header_b.op;
+  assign pair_op_b = op_t'(stage_b.kind == KIND_ISSUE ? stage_b.op : header_b.op);
 
   // an issue of the same pair in C has not written its count yet
   assign issue_seq_b = next_issue[{stage_b.id, stage_b.op}] +
@@ -952,7 +952,7 @@ module scoreboard
   end
 
   assign held_push = to_held_d;
-  assign held_push_data = '{tag: held_tag_d, gen: held_gen_d, release_time: held_base_d + quarantine};
+  assign held_push_data = {held_tag_d, held_gen_d, held_base_d + quarantine};
 
   // retire, done and repair
 
@@ -1106,17 +1106,17 @@ module scoreboard
   function automatic judge_event_t format(input record_class_t record_class, input logic primary);
     judge_event_t value;
     logic from_entry;
-    from_entry = record_class inside {CLASS_TIMEOUT, CLASS_RETRAIN, CLASS_REPAIR_FAILED};
+    from_entry = record_class == CLASS_TIMEOUT || record_class == CLASS_RETRAIN || record_class == CLASS_REPAIR_FAILED;
     value.record_class = record_class;
     value.primary = primary;
     value.tag = record_tag;
     value.id = record_id;
-    value.op = from_entry ? record_op : record_header.op;
+    value.op = op_t'(from_entry ? record_op : record_header.op);
     value.gen = from_entry ? record_gen : record_header.gen;
     value.epoch = from_entry ? record_epoch : record_header.epoch;
     value.offset = from_entry ? 4'd0 : record_header.offset;
     value.time_stamp = record_class == CLASS_TIMEOUT ? record_deadline : record_now;
-    if (from_entry || record_class inside {CLASS_LATE, CLASS_TRACE})
+    if (from_entry || record_class == CLASS_LATE || record_class == CLASS_TRACE)
       value.detail_a = record_address;
     else
       value.detail_a = record_header;

@@ -56,6 +56,7 @@ module bus_engine
   input  logic [31:0] retire_address,
   input  logic [3:0]  retire_length,
   input  logic        retire_error,
+  input  logic        retire_retrain,
   input  logic [1:0]  retire_repair_attempt,
 
   input  logic        repair_valid,
@@ -307,7 +308,9 @@ module bus_engine
 
   // a write retired with an error keeps its words held until a repair of it succeeds
   assign release_valid   = retire_valid && !(retire_error && retire_op == OP_WRITE);
-  assign repair_expected = retire_valid && retire_error && retire_op == OP_WRITE && retire_repair_attempt != 2'd3;
+  // a repair cut by a retrain is issued again under the same number, so even a third one is still due
+  assign repair_expected = retire_valid && retire_error && retire_op == OP_WRITE
+                        && (retire_retrain || retire_repair_attempt != 2'd3);
 
   hazard_filter filter (
     .clock,
@@ -446,7 +449,8 @@ module bus_engine
 
   assign drained        = (outstanding == '0) && (repairs_pending == '0) && !check_first && !result_valid
                        && !issue_full && sender_empty;
-  assign repair_failed  = retire_valid && retire_error && retire_op == OP_WRITE && retire_repair_attempt == 2'd3;
+  assign repair_failed  = retire_valid && retire_error && retire_op == OP_WRITE && !retire_retrain
+                       && retire_repair_attempt == 2'd3;
   assign crossing_stop  = exec_state == EXEC_RUN && candidate_count != '0 && candidate_crossing[0]
                        && !check_first && !result_live;
   assign halt           = stop || repair_failed || crossing_stop;

@@ -34,6 +34,7 @@ module scoreboard
   output logic [31:0]  retire_address,
   output logic [3:0]   retire_length,
   output logic         retire_error,
+  output logic         retire_retrain,
   output logic [1:0]   retire_repair_attempt,
 
   output logic         repair_valid,
@@ -648,6 +649,8 @@ module scoreboard
   logic                held_from_now;
   logic                repair_start;
   logic                repair_exhausted;
+  logic                retrain_cut;
+  logic                attempt_kept;
   logic [2:0]          attempt_next;
 
   logic [1:0] offset_order;
@@ -686,7 +689,11 @@ module scoreboard
   assign header_reserved = header.reserved;
   assign late = late_c;
   assign elapsed = stage_c.now - entry.deadline + timeout;
-  assign attempt_next = {1'b0, entry.attempt} + 3'd1;
+
+  // A repair retired by the flush is issued again under the same attempt number, so that a retrain
+  // never brings a write nearer to REPAIR_FAILED.
+  assign attempt_kept = entry.error == ERROR_RETRAIN && entry.attempt != 2'd0;
+  assign attempt_next = {1'b0, entry.attempt} + 3'(!attempt_kept);
 
   // both order verdicts are formed from registers and the late forward only selects
   logic highest_forward;
@@ -716,6 +723,7 @@ module scoreboard
     held_from_now = 1'b0;
     repair_start = 1'b0;
     repair_exhausted = 1'b0;
+    retrain_cut = 1'b0;
 
 
     case (stage_c.kind)
@@ -727,8 +735,9 @@ module scoreboard
           slot[0].record_class = CLASS_MALFORMED;
         end else if (header.epoch != epoch) begin
           slot[0].record_class = CLASS_STALE_EPOCH;
-          slot[0].primary = !(entry.state == ENTRY_QUARANTINED && entry.error == ERROR_RETRAIN && gen_same &&
-                              entry.epoch == header.epoch);
+          // a piece of a request that already has its RETRAIN or GAP_OVERRUN record is secondary
+          slot[0].primary = !(entry.state == ENTRY_QUARANTINED && gen_same && entry.epoch == header.epoch &&
+                              (entry.error == ERROR_RETRAIN || entry.error == ERROR_GAP));
         end else if (entry.state == ENTRY_NEVER) begin
           slot[0].record_class = CLASS_UNEXPECTED_TAG;
         end else if (!gen_same || entry.state == ENTRY_FREE) begin
@@ -822,6 +831,7 @@ module scoreboard
             slot[0].record_class = CLASS_RETRAIN;
             next_entry.error = ERROR_RETRAIN;
             held_from_now = 1'b1;
+            retrain_cut = 1'b1;
           end
         end
       end
@@ -979,6 +989,7 @@ module scoreboard
     retire_address <= entry.address;
     retire_length <= entry.length;
     retire_error <= retire_failed;
+    retire_retrain <= retrain_cut;
     retire_repair_attempt <= entry.attempt;
     done_id <= entry.id;
     done_op <= entry.op;

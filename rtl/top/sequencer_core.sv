@@ -222,6 +222,7 @@ module sequencer_core
     logic [31:0]  retire_address;
     logic [3:0]   retire_length;
     logic         retire_error;
+    logic         retire_retrain;
     logic [1:0]   retire_repair_attempt;
     logic         repair_valid;
     logic         repair_ready;
@@ -326,6 +327,7 @@ module sequencer_core
       .retire_address        (retire_address),
       .retire_length         (retire_length),
       .retire_error          (retire_error),
+      .retire_retrain        (retire_retrain),
       .retire_repair_attempt (retire_repair_attempt),
       .repair_valid          (repair_valid),
       .repair_ready          (repair_ready),
@@ -398,6 +400,7 @@ module sequencer_core
       .retire_address        (retire_address),
       .retire_length         (retire_length),
       .retire_error          (retire_error),
+      .retire_retrain        (retire_retrain),
       .retire_repair_attempt (retire_repair_attempt),
       .repair_valid          (repair_valid),
       .repair_ready          (repair_ready),

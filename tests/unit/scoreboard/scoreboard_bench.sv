@@ -37,6 +37,7 @@ module scoreboard_bench;
   logic [31:0] retire_address;
   logic [3:0]  retire_length;
   logic        retire_error;
+  logic        retire_retrain;
   logic [1:0]  retire_repair_attempt;
   logic        repair_valid;
   logic        repair_ready = 1'b0;

@@ -32,6 +32,7 @@ module judge_dev_bench;
   logic [31:0]  retire_address;
   logic [3:0]   retire_length;
   logic         retire_error;
+  logic         retire_retrain;
   logic [1:0]   retire_repair_attempt;
   logic         repair_valid;
   logic         repair_ready = 1'b1;
@@ -68,6 +69,9 @@ module judge_dev_bench;
   int flush_timeouts = 0;
   int ready_drops = 0;
   bit quiet = 1'b0;
+  int repair_attempts [$];
+  int retrain_retirements = 0;
+  int stale_primaries = 0;
 
   always @(posedge clock) if (!reset) begin
     for (int k = 0; k < 2; k++)
@@ -81,7 +85,13 @@ module judge_dev_bench;
                    events[k].gen, events[k].id, events[k].offset, events[k].detail_a, events[k].detail_b,
                    events[k].time_stamp);
       end
-    if (repair_valid && repair_ready) repairs++;
+    if (repair_valid && repair_ready) begin
+      repairs++;
+      repair_attempts.push_back(int'(repair_attempt));
+    end
+    if (retire_valid && retire_error && retire_retrain) retrain_retirements++;
+    for (int k = 0; k < 2; k++)
+      if (event_valid[k] && events[k].record_class == CLASS_STALE_EPOCH && events[k].primary) stale_primaries++;
     if (issue_valid && issue_ready) issued_at = now;
 
     // only the inside shows that the flush (kind 4) decided a timeout
@@ -95,10 +105,11 @@ module judge_dev_bench;
   endtask
 
   task automatic issue(op_t op, id_t id, int length, logic [31:0] address, logic [31:0] seed,
-                       output tag_t tag, output gen_t gen);
+                       output tag_t tag, output gen_t gen, input int attempt = 0);
     while (!offer_valid) @(posedge clock);
     @(negedge clock);
     issue_valid = 1'b1;
+    issue_repair_attempt = 2'(attempt);
     issue_op = op;
     issue_id = id;
     issue_length = 4'(length);
@@ -109,6 +120,23 @@ module judge_dev_bench;
     do @(posedge clock); while (!issue_ready);
     @(negedge clock);
     issue_valid = 1'b0;
+    issue_repair_attempt = '0;
+  endtask
+
+  task automatic link_down();
+    @(negedge clock);
+    link_down_pulse = 1'b1;
+    link_up = 1'b0;
+    @(negedge clock);
+    link_down_pulse = 1'b0;
+  endtask
+
+  task automatic expect_attempts(string what, int wanted [$]);
+    repair_attempts.sort();
+    if (repair_attempts != wanted) begin
+      $display("FAIL %s: repair attempts %p, %p expected", what, repair_attempts, wanted);
+      errors++;
+    end
   endtask
 
   // one completion message, words back to back
@@ -312,6 +340,63 @@ module judge_dev_bench;
     idle(int'(quarantine) + 8 * TAGS + 50);
     if (repairs != 3) begin
       $display("FAIL flush past deadline: %0d repair requests in all, 3 expected", repairs);
+      errors++;
+    end
+
+    // a retrain cuts the original write and two repairs, and each goes out again under its own number
+    clear_counts();
+    repair_attempts = {};
+    retrain_retirements = 0;
+    issue(OP_WRITE, 4'd13, 0, 32'hB00, 32'h2, tags[0], gens[0]);
+    issue(OP_WRITE, 4'd13, 0, 32'hB10, 32'h2, tags[1], gens[1], 1);
+    issue(OP_WRITE, 4'd13, 0, 32'hB20, 32'h2, tags[2], gens[2], 3);
+    link_down();
+    idle(TAGS + 20);
+    expect_count("retrain cut", CLASS_RETRAIN, 3);
+    if (retrain_retirements != 3) begin
+      $display("FAIL retrain cut: %0d retirements marked as retrain, 3 expected", retrain_retirements);
+      errors++;
+    end
+    epoch = 4'd4;
+    link_up = 1'b1;
+    idle(int'(quarantine) + 50);
+    expect_count("retrain cut", CLASS_REPAIR_FAILED, 0);
+    expect_attempts("retrain cut", '{1, 1, 3});
+
+    // only failures that the SoC caused count, so a third repair that times out still fails
+    clear_counts();
+    repair_attempts = {};
+    retrain_retirements = 0;
+    issue(OP_WRITE, 4'd13, 0, 32'hB30, 32'h2, tags[0], gens[0], 2);
+    issue(OP_WRITE, 4'd13, 0, 32'hB40, 32'h2, tags[1], gens[1], 3);
+    idle(int'(timeout) + int'(quarantine) + 8 * TAGS + 50);
+    expect_count("counted failure", CLASS_TIMEOUT, 2);
+    expect_count("counted failure", CLASS_REPAIR_FAILED, 1);
+    expect_attempts("counted failure", '{3});
+    if (retrain_retirements != 0) begin
+      $display("FAIL counted failure: %0d timeouts marked as retrain", retrain_retirements);
+      errors++;
+    end
+
+    // pieces of a gap-retired read that land after a retrain are secondary, as after a RETRAIN
+    clear_counts();
+    stale_primaries = 0;
+    issue(OP_READ, 4'd14, 7, 32'hC00, 32'h6, tags[0], gens[0]);
+    piece(tags[0], gens[0], OP_READ, 0, 2, 1'b0, 32'hC00, 32'h6, -1, STATUS_OKAY, epoch);
+    piece(tags[0], gens[0], OP_READ, 4, 2, 1'b0, 32'hC00, 32'h6, -1, STATUS_OKAY, epoch);
+    idle(8);
+    expect_count("gap then retrain", CLASS_GAP_OVERRUN, 1);
+    link_down();
+    idle(TAGS + 20);
+    expect_count("gap then retrain", CLASS_RETRAIN, 0);
+    epoch = 4'd5;
+    link_up = 1'b1;
+    piece(tags[0], gens[0], OP_READ, 6, 2, 1'b1, 32'hC00, 32'h6, -1, STATUS_OKAY, 4'd4);
+    piece(tags[0], gens[0], OP_READ, 2, 2, 1'b0, 32'hC00, 32'h6, -1, STATUS_OKAY, 4'd4);
+    idle(8);
+    expect_count("gap then retrain", CLASS_STALE_EPOCH, 2);
+    if (stale_primaries != 0) begin
+      $display("FAIL gap then retrain: %0d of the STALE_EPOCH records primary, 0 expected", stale_primaries);
       errors++;
     end
 

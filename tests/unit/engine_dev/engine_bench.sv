@@ -22,6 +22,8 @@ module engine_bench;
   int  repair_failures = 0;
   int  quarantine_cycles = 0;
   bit  link_drops = 0;
+  int  cut_attempt = 0;
+  int  cuts_left = 0;
 
   // device under test
   logic [23:0] script_base = 24'h00_1000;
@@ -56,6 +58,7 @@ module engine_bench;
   logic [31:0] retire_address = 0;
   logic [3:0]  retire_length = 0;
   logic        retire_error = 0;
+  logic        retire_retrain = 0;
   logic [1:0]  retire_repair_attempt = 0;
   logic        repair_valid = 0, repair_ready;
   id_t         repair_id = 0;
@@ -218,6 +221,7 @@ module engine_bench;
     logic [1:0]  attempt;
     int          retire_at;
     bit          fail;
+    bit          cut;
     bit          sent;
   } entry_t;
 
@@ -232,6 +236,7 @@ module engine_bench;
   int     failures_made = 0;
   int     repair_queue [$];
   int     repair_release [$];
+  logic [1:0] repair_next [$];
   int     repaired_ok = 0;
 
   assign offer_valid = (free_tags.size() > 0) && (live_count < outstanding_limit) && !reset;
@@ -274,7 +279,8 @@ module engine_bench;
         end
         table_entries[tag] = '{live: 1, held: 0, op: issue_op, id: issue_id, length: issue_length,
                                address: issue_address, seed: issue_seed, attempt: issue_repair_attempt,
-                               retire_at: cycle + $urandom_range(latency_max, latency_min), fail: 0, sent: 0};
+                               retire_at: cycle + $urandom_range(latency_max, latency_min), fail: 0, cut: 0,
+                               sent: 0};
         if (issue_op == OP_WRITE && failures_made < fail_write_tag_count && issue_repair_attempt == 0) begin
           table_entries[tag].fail = 1;
           failures_made++;
@@ -303,6 +309,7 @@ module engine_bench;
       for (int t = 0; t < 256; t++)
         if (table_entries[t].live) begin
           table_entries[t].fail = 1;
+          table_entries[t].cut = 1;
           table_entries[t].sent = 1;
           table_entries[t].retire_at = cycle;
         end
@@ -326,13 +333,17 @@ module engine_bench;
         retire_address <= e.address;
         retire_length <= e.length;
         retire_error <= e.fail;
+        retire_retrain <= e.fail && e.cut;
         retire_repair_attempt <= e.attempt;
         table_entries[pick].live = 0;
+
+        // a repair cut by a retrain goes out again under its own number
         if (e.fail && e.op == OP_WRITE) begin
           table_entries[pick].held = 1;
-          if (e.attempt < 3) begin
+          if ((e.cut && e.attempt != 0) || e.attempt < 3) begin
             repair_queue.push_back(pick);
             repair_release.push_back(cycle + quarantine_cycles);
+            repair_next.push_back(e.cut && e.attempt != 0 ? e.attempt : e.attempt + 2'd1);
           end
         end
         if (!e.fail && e.attempt != 0) repaired_ok++;
@@ -352,12 +363,12 @@ module engine_bench;
         int t;
         t = repair_queue.pop_front();
         void'(repair_release.pop_front());
+        repair_attempt <= repair_next.pop_front();
         repair_valid <= 1'b1;
         repair_id <= table_entries[t].id;
         repair_address <= table_entries[t].address;
         repair_length <= table_entries[t].length;
         repair_seed <= table_entries[t].seed;
-        repair_attempt <= table_entries[t].attempt + 2'd1;
       end
     end
   end
@@ -405,10 +416,20 @@ module engine_bench;
     end
   end
 
+  function automatic bit repair_on_link();
+    for (int t = 0; t < 256; t++)
+      if (table_entries[t].live && table_entries[t].sent && int'(table_entries[t].attempt) == cut_attempt)
+        return 1;
+    return 0;
+  endfunction
+
   always @(posedge clock)
     if (link_drops && running) begin
       if (link_up && $urandom_range(4000) == 0) link_up <= 1'b0;
       else if (!link_up && $urandom_range(300) == 0) link_up <= 1'b1;
+    end else if (link_up && cuts_left > 0 && repair_on_link()) begin
+      link_up <= 1'b0;
+      cuts_left <= cuts_left - 1;
     end else if (!link_up && $urandom_range(300) == 0) link_up <= 1'b1;
 
   task automatic run_script(int limit_cycles);
@@ -455,7 +476,7 @@ module engine_bench;
       free_tags.push_back(t);
       generation[t] = 0;
       table_entries[t] = '{live: 0, held: 0, op: OP_READ, id: 0, length: 0, address: 0, seed: 0,
-                           attempt: 0, retire_at: 0, fail: 0, sent: 0};
+                           attempt: 0, retire_at: 0, fail: 0, cut: 0, sent: 0};
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "mixed";
     repeat (5) @(posedge clock);
@@ -550,6 +571,22 @@ module engine_bench;
         run_script(200000);
         compare_issues();
         check_end(1, 4);
+      end
+      "repair_retrain": begin
+        // the third repair of a write is cut by three retrains and still goes through
+        fail_write_tag_count = 1; repair_failures = 2; cut_attempt = 3; cuts_left = 3;
+        latency_min = 100; latency_max = 200;
+        put_descriptor(0, DESC_WRITE, 0, 0, 0, ADDRESS_LINEAR, 0, 4, 32'h6000, 1, 32'h3, 0);
+        put_descriptor(1, DESC_END, 0, 0, 0, ADDRESS_LINEAR, 0, 0, 0, 0, 0, 0);
+        run_script(200000);
+        compare_issues();
+        check_end(0, 0);
+        $display("repair_retrain: %0d repairs issued, %0d succeeded, %0d cuts left", repair_count, repaired_ok,
+                 cuts_left);
+        if (cuts_left != 0 || repaired_ok != 1 || repair_count != 6) begin
+          $display("ERROR repair count");
+          errors++;
+        end
       end
       "link_down": begin
         link_drops = 1; latency_min = 20; latency_max = 300; port_stall_percent = 10;

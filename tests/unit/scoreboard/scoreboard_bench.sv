@@ -499,7 +499,7 @@ module scoreboard_bench;
   //   issue NAME read|write id=N length=N address=N seed=N
   //   complete NAME [offset=N] [words=N] [last=0|1] [gen=N] [epoch=N] [status=N] [op=read|write] [corrupt=1]
   //   unexpected tag=N gen=N
-  //   wait N | deadline NAME N | retrain | drop_repairs N | expect CLASS N
+  //   wait N | deadline NAME N | retrain | drop_repairs N | expect CLASS N [primary=0|1]
   //   advance N (N clean one-word reads, which move the free list on by N tags)
   typedef struct {
     string        name;
@@ -507,6 +507,7 @@ module scoreboard_bench;
   } named_t;
   named_t names[$];
   int     expected_counts[string];
+  int     expected_primary[string];
 
   function automatic int field(string text, string key, int fallback);
     int position;
@@ -609,7 +610,10 @@ module scoreboard_bench;
             send_now(piece_header(tag, 0, 1, 1), payload);
           end
         "drop_repairs": repair_drops = name.atoi();
-        "expect": expected_counts[name] = second.atoi();
+        "expect": begin
+          expected_counts[name] = second.atoi();
+          expected_primary[name] = field(line, "primary", -1);
+        end
         default: begin
           $display("ERROR %s: unknown step '%s'", path, word);
           errors++;
@@ -999,6 +1003,15 @@ module scoreboard_bench;
         record_class = record_class_t'(c);
         if (record_class.name() == {"CLASS_", name}) break;
       end
+
+      // records of the class with the other primary bit are not counted
+      if (c < 16 && expected_primary[name] >= 0)
+        foreach (card_records[r])
+          if (card_records[r].record_class == record_class && card_records[r].primary != expected_primary[name][0]) begin
+            $display("ERROR %s: a %s record has primary %0d, the case expects %0d", label, name,
+                     card_records[r].primary, expected_primary[name]);
+            difference++;
+          end
       if (c == 16 || card.class_count[c] != expected_counts[name]) begin
         $display("ERROR %s: %0d %s records, the case expects %0d", label, c < 16 ? card.class_count[c] : -1, name,
                  expected_counts[name]);
@@ -1017,6 +1030,7 @@ module scoreboard_bench;
     retirements = 0;
     error_retirements = 0;
     expected_counts.delete();
+    expected_primary.delete();
   endtask
 
   initial begin

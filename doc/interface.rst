@@ -380,8 +380,8 @@ Where requests meet
        normally.
    * - two frames carry different pieces of one read
      - Pieces must arrive in offset order. A piece ahead of its turn gives GAP_OVERRUN and retires the
-       request, and the pieces after it up to the one that ends the request give no record. A piece
-       already received gives DUPLICATE.
+       request, and the pieces after it up to the one that ends the request give no record, or a
+       secondary STALE_EPOCH when they land after a retrain. A piece already received gives DUPLICATE.
    * - a retrain flush and a deadline that passes during its walk
      - The deadline is compared with the cycle of link_down. A request whose deadline had not passed
        then gives RETRAIN, wherever the walk is.
@@ -412,14 +412,15 @@ Where requests meet
        and ``done`` rises with its fall, so a start made when ``done`` is seen is always taken.
    * - a write retired with an error near the end of a script, and a new start
      - The run holds ``running`` high and ``done`` low until the repair of that write has retired
-       cleanly or failed for the third time. The new run then starts with no repair due, and its
-       write and read-back of the same word give no record.
+       cleanly or failed for the third time by timeout, gap or bad status. The new run then starts
+       with no repair due, and its write and read-back of the same word give no record.
    * - stop, retrain or enable cleared while the port runs
      - Stop ends issuing at the next request boundary and lets outstanding requests and pending
        repairs finish. Retrain
        takes the link down, retires all outstanding requests as RETRAIN and lets the script continue
-       after link-up. Clearing enable takes the link down until enable is set again, and the script
-       waits.
+       after link-up. A repair retired this way is issued again after link-up with the same attempt
+       number, and retrains alone never give REPAIR_FAILED. Clearing enable takes the link down until
+       enable is set again, and the script waits.
    * - two retrain causes at once
      - One retrain, counted once in PORT_RETRAINS.
    * - reading counters while a port runs

@@ -779,9 +779,34 @@ with the write's ID, address, length, seed and attempt number. The engine reissu
 fresh tag, ahead of the script and without taking the filter again. A clean retirement of the repair
 releases the words. A late execution of the original write stores the same data and does no harm.
 
-A repair is attempted up to 3 times. Each failed attempt gives an error record of its class. After the
-third failure the scoreboard gives a REPAIR_FAILED record, the script stops with ``error_stop``, and
-the words stay held.
+A repair is attempted up to 3 times. Each failed attempt gives an error record of its class, and a
+failure by timeout, gap or bad status counts toward the three. A repair that the retrain flush retires
+is issued again with the same attempt number, because the request sender empties its queue while the
+link is down and the repair may never have reached the SoC. A retrain therefore never brings a write
+nearer to REPAIR_FAILED. A script write that the flush retires is repaired as attempt 1, as after any
+other error. After the third counted failure the scoreboard gives a REPAIR_FAILED record, the script
+stops with ``error_stop``, and the words stay held.
+
+The scoreboard marks a retirement by the flush with ``retire_retrain``. The engine expects a repair
+after every error retirement of a write except an unmarked one of attempt 3, at which it stops the
+script.
+
+.. list-table:: Attempt number of the next repair
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Retired attempt
+     - by RETRAIN
+     - by TIMEOUT, gap or bad status
+   * - 0 (the script write)
+     - 1
+     - 1
+   * - 1 or 2
+     - the same
+     - one more
+   * - 3
+     - 3
+     - none, REPAIR_FAILED
 
 A repair belongs to the run that issued its write, and a run does not end while one of its repairs is
 pending. The engine counts a repair as pending from the error retirement of a write until it takes the
@@ -790,14 +815,22 @@ stop therefore clear ``running`` only after the last repair has retired, and END
 same cycle. Start is taken only while ``running`` is low. It clears the filter, and at that point no
 tag of the previous run is in quarantine with a repair due, so a repair can never clear a hazard bit
 of a later run's write. The only state that a run leaves behind is in the quarantine FIFO, where a
-tag of a write retired for the third time gives its REPAIR_FAILED record on release and issues
-nothing.
+tag of a write retired for the third counted time gives its REPAIR_FAILED record on release and
+issues nothing.
 
-With the link up, one attempt lasts from issue to the repair request at most TIMEOUT + QUARANTINE +
-one sweep period, 87.3 us at the reset values, and the third repair retires at most TIMEOUT + one
-sweep period (47.3 us) after its issue. A run whose last write fails every time therefore ends at
-most 3 x 87.3 + 47.3 = 309 us after that write was issued. Time with the link down is added, because
-a repair is issued only while the link is up.
+The time from the issue of an attempt to the next repair request is bounded as follows, at the reset
+values. The attempt is retired at the latest when the sweep finds it past its deadline, TIMEOUT + one
+sweep period (47.3 us) after its issue. A flush gives TIMEOUT to an entry past its deadline, so a
+RETRAIN retirement always comes earlier. The quarantine FIFO releases only its head, and a tag retired
+for a gap or a bad status is released QUARANTINE after its own deadline, which can lie up to TIMEOUT
+after its retirement. A tag pushed at time t is therefore released by t + TIMEOUT + QUARANTINE at the
+latest, and an attempt leads to the next repair request within 47.3 + 20 + 40 = 107.3 us. The third
+counted repair retires at most 47.3 us after its issue. A run whose last write fails every time
+therefore ends at most (3 + R) x 107.3 + 47.3 us after that write was issued, where R is the number of
+retrains that cut one of its repairs, which is 369 us with no retrain. Time with the link down is added,
+because a repair is issued only while the link is up. Retrains have no such bound, so a link that
+retrains while each repair is outstanding keeps the run open. Stop waits for the repair as well, and
+only a core reset ends such a run.
 
 
 Scoreboard
@@ -1007,8 +1040,8 @@ decides, and gives one record, except the TIMEOUT and LATE pair.
      - Outcome
    * - 1
      - epoch differs from the current epoch
-     - STALE_EPOCH, secondary when the entry has this generation and was retired by retrain, primary
-       otherwise
+     - STALE_EPOCH, secondary when the entry has this epoch and generation and was retired by retrain
+       or for a gap, primary otherwise
    * - 2
      - entry INVALID
      - UNEXPECTED_TAG
@@ -1070,6 +1103,10 @@ ends the request, whether it is the one that gave GAP_OVERRUN or a later one, se
      - DUPLICATE
    * - any piece after the one that ended the request
      - DUPLICATE, because received is 16
+
+A remaining piece that lands after a retrain carries the old epoch and gives a secondary STALE_EPOCH at
+step 1 instead, whatever its offset, and leaves the entry unchanged. The request already has its
+GAP_OVERRUN, so a retrain during the pieces of a 64-byte read adds no primary record.
 
 Absorbed pieces are not compared, take no order check and give no latency. The entry stays in this state
 when its tag leaves quarantine, and a remaining piece that arrives between the release and the next
@@ -1151,7 +1188,7 @@ Record classes
    * - REPAIR_FAILED
      - 11
      - no
-     - third failed repair
+     - third counted failure of a repair
      - request address / 0
    * - MALFORMED
      - 12

@@ -1288,17 +1288,19 @@ Quarantine
 
 A tag retired with an error is held out of the free list until at least QUARANTINE cycles after its
 deadline for a timeout, a gap or a bad status, and after the retrain for a retrain. The quarantine
-FIFO holds ``{tag, generation, release time, repair flag}`` for up to 256 tags, and its head is
-released one cycle after the current time reaches its release time. Because the sweep retires entries
-out of deadline order, a tag can be held up to one sweep period (27.3 us) longer. Tags that finish
-cleanly go straight to the tail of the free list, which holds ``{tag, next generation}`` for up to 256
-tags.
+FIFO holds ``{tag, generation, release time}`` for up to 256 tags, and its head is released one cycle
+after the current time reaches its release time. The release reads the entry, which tells a write to
+repair from the rest. Only the head is released, and tags are pushed in retirement order. The sweep
+retires entries up to one sweep period (27.3 us) after their deadline, and a tag retired for a gap or
+a bad status is released from a deadline up to TIMEOUT (20 us) after its retirement, so a tag can be
+held up to 47.3 us longer behind the tags pushed before it. Tags that finish cleanly go straight to the
+tail of the free list, which holds ``{tag, next generation}`` for up to 256 tags.
 
 Quarantine must be longer than the lateness of any copy that is to be reported as LATE. A copy that
 arrives after its tag has been reused gives DUPLICATE, and one that arrives after 16 reuses (69 us at
 full rate) can alias (see `Epochs, tags and generations`_). Quarantined tags are taken from the 96
-spare tags. At a 1% drop rate and full load, quarantine holds 22.2 M/s x 1% x (40 + 27.3) us = 15 of
-them. When the free list is empty the scoreboard offers no tag, and the engine waits.
+spare tags. At a 1% drop rate and full load, quarantine holds 22.2 M/s x 1% x (40 + 47.3) us = 19
+of them. When the free list is empty the scoreboard offers no tag, and the engine waits.
 
 Reuse is ordered by the card's own cycles. A tag is reused at its issue handshake, which comes before
 the request reaches the link, and a copy is judged against the entry as decide finds it. A copy that

@@ -34,6 +34,7 @@ module scoreboard
   output logic [31:0]  retire_address,
   output logic [3:0]   retire_length,
   output logic         retire_error,
+  output logic         retire_retrain,
   output logic [1:0]   retire_repair_attempt,
 
   output logic         repair_valid,
@@ -524,7 +525,7 @@ module scoreboard
     end
   end
 
-  assign request_op_b = issue_forward_b ? forward_op_b : read_b.op;
+  assign request_op_b = op_t'(issue_forward_b ? forward_op_b : read_b.op);
   assign seq_b = issue_forward_b ? forward_seq_b : read_b.seq;
   assign length_b = issue_forward_b ? forward_length_b : read_b.length;
 
@@ -548,7 +549,7 @@ module scoreboard
   end
 
   assign pair_id_b = stage_b.kind == KIND_ISSUE ? stage_b.id : tag_id_b;
-  assign pair_op_b = stage_b.kind == KIND_ISSUE ? stage_b.op : header_b.op;
+  assign pair_op_b = op_t'(stage_b.kind == KIND_ISSUE ? stage_b.op : header_b.op);
 
   // an issue of the same pair in C has not written its count yet
   assign issue_seq_b = next_issue[{stage_b.id, stage_b.op}] +
@@ -648,6 +649,8 @@ module scoreboard
   logic                held_from_now;
   logic                repair_start;
   logic                repair_exhausted;
+  logic                retrain_cut;
+  logic                attempt_kept;
   logic [2:0]          attempt_next;
 
   logic [1:0] offset_order;
@@ -686,7 +689,11 @@ module scoreboard
   assign header_reserved = header.reserved;
   assign late = late_c;
   assign elapsed = stage_c.now - entry.deadline + timeout;
-  assign attempt_next = {1'b0, entry.attempt} + 3'd1;
+
+  // A repair retired by the flush is issued again under the same attempt number, so that a retrain
+  // never brings a write nearer to REPAIR_FAILED.
+  assign attempt_kept = entry.error == ERROR_RETRAIN && entry.attempt != 2'd0;
+  assign attempt_next = {1'b0, entry.attempt} + 3'(!attempt_kept);
 
   // both order verdicts are formed from registers and the late forward only selects
   logic highest_forward;
@@ -716,6 +723,7 @@ module scoreboard
     held_from_now = 1'b0;
     repair_start = 1'b0;
     repair_exhausted = 1'b0;
+    retrain_cut = 1'b0;
 
 
     case (stage_c.kind)
@@ -727,8 +735,9 @@ module scoreboard
           slot[0].record_class = CLASS_MALFORMED;
         end else if (header.epoch != epoch) begin
           slot[0].record_class = CLASS_STALE_EPOCH;
-          slot[0].primary = !(entry.state == ENTRY_QUARANTINED && entry.error == ERROR_RETRAIN && gen_same &&
-                              entry.epoch == header.epoch);
+          // a piece of a request that already has its RETRAIN or GAP_OVERRUN record is secondary
+          slot[0].primary = !(entry.state == ENTRY_QUARANTINED && gen_same && entry.epoch == header.epoch &&
+                              (entry.error == ERROR_RETRAIN || entry.error == ERROR_GAP));
         end else if (entry.state == ENTRY_NEVER) begin
           slot[0].record_class = CLASS_UNEXPECTED_TAG;
         end else if (!gen_same || entry.state == ENTRY_FREE) begin
@@ -822,6 +831,7 @@ module scoreboard
             slot[0].record_class = CLASS_RETRAIN;
             next_entry.error = ERROR_RETRAIN;
             held_from_now = 1'b1;
+            retrain_cut = 1'b1;
           end
         end
       end
@@ -952,7 +962,7 @@ module scoreboard
   end
 
   assign held_push = to_held_d;
-  assign held_push_data = '{tag: held_tag_d, gen: held_gen_d, release_time: held_base_d + quarantine};
+  assign held_push_data = {held_tag_d, held_gen_d, held_base_d + quarantine};
 
   // retire, done and repair
 
@@ -979,6 +989,7 @@ module scoreboard
     retire_address <= entry.address;
     retire_length <= entry.length;
     retire_error <= retire_failed;
+    retire_retrain <= retrain_cut;
     retire_repair_attempt <= entry.attempt;
     done_id <= entry.id;
     done_op <= entry.op;
@@ -1106,17 +1117,17 @@ module scoreboard
   function automatic judge_event_t format(input record_class_t record_class, input logic primary);
     judge_event_t value;
     logic from_entry;
-    from_entry = record_class inside {CLASS_TIMEOUT, CLASS_RETRAIN, CLASS_REPAIR_FAILED};
+    from_entry = record_class == CLASS_TIMEOUT || record_class == CLASS_RETRAIN || record_class == CLASS_REPAIR_FAILED;
     value.record_class = record_class;
     value.primary = primary;
     value.tag = record_tag;
     value.id = record_id;
-    value.op = from_entry ? record_op : record_header.op;
+    value.op = op_t'(from_entry ? record_op : record_header.op);
     value.gen = from_entry ? record_gen : record_header.gen;
     value.epoch = from_entry ? record_epoch : record_header.epoch;
     value.offset = from_entry ? 4'd0 : record_header.offset;
     value.time_stamp = record_class == CLASS_TIMEOUT ? record_deadline : record_now;
-    if (from_entry || record_class inside {CLASS_LATE, CLASS_TRACE})
+    if (from_entry || record_class == CLASS_LATE || record_class == CLASS_TRACE)
       value.detail_a = record_address;
     else
       value.detail_a = record_header;

@@ -6,6 +6,8 @@ module log_builder
   input  logic         clock,
   input  logic         reset,
   input  logic         clear,
+  input  logic         statistics_clear,
+  input  time_t        now,
 
   input  logic [1:0]   event_valid,
   input  judge_event_t events [2],
@@ -25,6 +27,11 @@ module log_builder
   output logic [31:0]  dropped
 );
 
+  // one record per CAP_CYCLES on average, with BURST records of allowance
+  localparam int CAP_CYCLES   = 24;
+  localparam int BURST        = 8;
+  localparam int FILTER_LOG2  = 20;
+
   function automatic log_record_t record_of(input judge_event_t source);
     log_record_t result;
     result.detail_b     = source.detail_b;
@@ -42,11 +49,45 @@ module log_builder
     return result;
   endfunction
 
+  // stale events after a clear
+  // events stamped before the clear belong to the old log. the compare is
+  // made while the events are registered, and it stops 2^20 cycles after
+  // the clear, long before the modulo 2^32 compare could turn over.
+  time_t                  cutoff;
+  logic                   filtering;
+  logic [FILTER_LOG2-1:0] filter_left;
+  judge_event_t           first_in;
+  judge_event_t           second_in;
+  logic [1:0]             stale_in;
+
+  assign first_in  = events[0];
+  assign second_in = events[1];
+
+  assign stale_in[0] = filtering && $signed(first_in.time_stamp - cutoff) < 0;
+  assign stale_in[1] = filtering && $signed(second_in.time_stamp - cutoff) < 0;
+
+  always_ff @(posedge clock) begin
+    if (filtering) begin
+      filter_left <= filter_left - 1'b1;
+      if (filter_left == '0)
+        filtering <= 1'b0;
+    end
+    if (clear) begin
+      cutoff      <= now;
+      filtering   <= 1'b1;
+      filter_left <= '1;
+    end
+    if (reset)
+      filtering <= 1'b0;
+  end
+
   // input stage
   // settings are registered with the events, so each event still meets the
   // settings of its own cycle
   logic [1:0]   event_valid_q;
-  judge_event_t events_q [2];
+  logic [1:0]   stale;
+  judge_event_t first_event;
+  judge_event_t second_event;
   logic         sampling;
   logic [29:0]  sample_mask;
   logic [15:0]  trigger_mask_q;
@@ -54,11 +95,16 @@ module log_builder
 
   always_ff @(posedge clock) begin
     event_valid_q  <= event_valid;
-    events_q       <= events;
+    stale          <= stale_in;
+    first_event    <= first_in;
+    second_event   <= second_in;
     sampling       <= trace_enable && sample_shift != 5'd31;
     sample_mask    <= ~(30'h3FFF_FFFF << sample_shift);
     trigger_mask_q <= trigger_mask;
     restart_q      <= sample_restart;
+    // events arriving with the clear were made before it
+    if (clear)
+      stale <= 2'b11;
     if (reset) begin
       event_valid_q <= '0;
       restart_q     <= 1'b0;
@@ -75,12 +121,11 @@ module log_builder
 
   assign phase = trace_count & sample_mask;
 
-  always_comb begin
-    is_trace[0] = event_valid_q[0] && events_q[0].record_class == CLASS_TRACE;
-    is_trace[1] = event_valid_q[1] && events_q[1].record_class == CLASS_TRACE;
-    keep[0] = event_valid_q[0] && (!is_trace[0] || (sampling && phase == '0));
-    keep[1] = event_valid_q[1] && (!is_trace[1] || (sampling && (is_trace[0] ? phase == sample_mask : phase == '0)));
-  end
+  assign is_trace[0] = event_valid_q[0] && first_event.record_class == CLASS_TRACE;
+  assign is_trace[1] = event_valid_q[1] && second_event.record_class == CLASS_TRACE;
+  assign keep[0]     = event_valid_q[0] && !stale[0] && (!is_trace[0] || (sampling && phase == '0));
+  assign keep[1]     = event_valid_q[1] && !stale[1] &&
+                       (!is_trace[1] || (sampling && (is_trace[0] ? phase == sample_mask : phase == '0)));
 
   always_ff @(posedge clock) begin
     trace_count <= trace_count + 30'(is_trace[0]) + 30'(is_trace[1]);
@@ -90,68 +135,103 @@ module log_builder
 
   // trigger
   always_ff @(posedge clock) begin
-    trigger <= (keep[0] && trigger_mask_q[events_q[0].record_class])
-            || (keep[1] && trigger_mask_q[events_q[1].record_class]);
+    trigger <= ((keep[0] && trigger_mask_q[first_event.record_class])
+            || (keep[1] && trigger_mask_q[second_event.record_class])) && !clear;
     if (reset)
       trigger <= 1'b0;
   end
 
-  // one record a cycle goes to the fifo, and the second of a pair waits in a holding register
-  logic        hold_valid;
-  log_record_t hold;
-  logic        fifo_full;
-  logic        write_valid;
-  log_record_t write_data;
+  // both records of a cycle go to the fifo
+  logic [1:0]  write_valid;
+  log_record_t write_first;
+  log_record_t write_second;
+  logic        room_one;
+  logic        room_two;
   logic [1:0]  lost;
   logic [1:0]  lost_q;
   logic        discarded_q;
 
-  always_comb begin
-    write_valid = 1'b1;
-    write_data  = hold;
-    lost        = 2'd0;
-    if (!hold_valid) begin
-      write_valid = keep[0] || keep[1];
-      write_data  = keep[0] ? record_of(events_q[0]) : record_of(events_q[1]);
+  assign write_valid  = {keep[0] && keep[1], keep[0] || keep[1]};
+  assign write_first  = keep[0] ? record_of(first_event) : record_of(second_event);
+  assign write_second = record_of(second_event);
+  assign lost         = !write_valid[0] ? 2'd0 :
+                        !room_one ? (write_valid[1] ? 2'd2 : 2'd1) :
+                        (write_valid[1] && !room_two) ? 2'd1 : 2'd0;
+
+  // rate cap
+  // the allowance counts cycles up to BURST records' worth and each record
+  // taken by the merge spends CAP_CYCLES. the flags are registered from the
+  // next allowance, so a take is never made without its cycles. records the
+  // merge discards are not capped.
+  // with five or more records waiting the port waits for four records' worth,
+  // so that a storming port is written four records a command and the sdram
+  // budget holds. the rest of those four then need one record's worth each.
+  localparam int ALLOWANCE_MAX = CAP_CYCLES * BURST;
+
+  logic [7:0] allowance;
+  logic       allow_one;
+  logic       allow_four;
+  logic [1:0] batch_rest;
+  logic       offer;
+  logic       fifo_valid;
+  logic       fifo_many;
+  logic       fifo_ready;
+  logic       taken;
+
+  assign offer        = allow_one && (!fifo_many || allow_four || batch_rest != '0);
+  assign record_valid = fifo_valid && (offer || discard);
+  assign record_many  = fifo_many && allow_four;
+  assign fifo_ready   = record_ready && (offer || discard);
+  assign taken        = fifo_valid && fifo_ready && !discard;
+
+  always_ff @(posedge clock) begin
+    logic [7:0] next;
+    next = allowance;
+    if (allowance != 8'(ALLOWANCE_MAX))
+      next = next + 1'b1;
+    if (taken)
+      next = next - 8'(CAP_CYCLES);
+    allowance  <= next;
+    allow_one  <= next >= 8'(CAP_CYCLES);
+    allow_four <= next >= 8'(4 * CAP_CYCLES);
+    if (taken)
+      batch_rest <= batch_rest != '0 ? batch_rest - 1'b1 : allow_four ? 2'd3 : 2'd0;
+    if (reset || clear)
+      batch_rest <= '0;
+    if (reset) begin
+      allowance  <= 8'(ALLOWANCE_MAX);
+      allow_one  <= 1'b1;
+      allow_four <= 1'b1;
     end
-    if (write_valid && fifo_full)
-      lost = 2'd1;
-    if (hold_valid && keep[0] && keep[1])
-      lost = lost + 2'd1;
   end
 
-  // losses are counted a cycle late, to keep the counter off the event path
+  // drop count
+  // losses are counted a cycle late, to keep the counter off the event path.
+  // records the merge takes while the log is disabled or frozen count here.
   always_ff @(posedge clock) begin
-    if (hold_valid) begin
-      hold_valid <= keep[0] || keep[1];
-      hold       <= keep[0] ? record_of(events_q[0]) : record_of(events_q[1]);
-    end else begin
-      hold_valid <= keep[0] && keep[1];
-      hold       <= record_of(events_q[1]);
-    end
-    lost_q      <= lost;
-    // records the merge takes while the log is disabled or frozen count as dropped here
-    discarded_q <= record_valid && record_ready && discard;
+    lost_q      <= clear ? 2'd0 : lost;
+    discarded_q <= fifo_valid && fifo_ready && discard && !clear;
     dropped     <= dropped + 32'(lost_q) + 32'(discarded_q);
-    if (reset || clear) begin
+    if (reset || statistics_clear) begin
       dropped     <= '0;
       lost_q      <= '0;
       discarded_q <= 1'b0;
     end
-    if (reset)
-      hold_valid <= 1'b0;
   end
 
   record_fifo #(.WIDTH($bits(log_record_t)), .DEPTH_LOG2(9)) fifo (
     .clock,
     .reset,
+    .flush        (clear),
     .write_valid,
-    .write_data,
-    .full        (fifo_full),
-    .many        (record_many),
-    .read_valid  (record_valid),
-    .read_data   (record),
-    .read_ready  (record_ready)
+    .write_first,
+    .write_second,
+    .room_one,
+    .room_two,
+    .many         (fifo_many),
+    .read_valid   (fifo_valid),
+    .read_data    (record),
+    .read_ready   (fifo_ready)
   );
 
 endmodule

@@ -1,8 +1,7 @@
 module log_merge
   import serenje_pkg::*;
 #(
-  parameter int RING_RECORDS = LOG_RING_RECORDS,
-  parameter int RESERVE      = 65_536
+  parameter int RING_RECORDS = LOG_RING_RECORDS
 ) (
   input  logic         clock,
   input  logic         reset,
@@ -20,11 +19,14 @@ module log_merge
   input  logic         trigger_arm,
   input  logic         trigger_request,
   input  logic         log_restart,
+  input  logic [4:0]   ring_size,
+  output logic         flush,
   input  logic         keep_unread,
   input  logic         read_write,
   input  logic [$clog2(RING_RECORDS):0] read_value,
   input  logic [31:0]  post_count,
   output logic [31:0]  log_pointer,
+  output logic [31:0]  log_written,
   output logic [31:0]  log_wraps,
   output logic [31:0]  log_trigger,
   output logic [31:0]  post_remaining,
@@ -53,6 +55,7 @@ module log_merge
 );
 
   localparam int RING_BITS     = $clog2(RING_RECORDS);
+  localparam int RING_BITS_MIN = 10;
   localparam int BATCH         = 4;
   localparam int MAX_IN_FLIGHT = 16;
   localparam int MAX_COMMANDS  = 4;
@@ -70,12 +73,38 @@ module log_merge
   logic        restart_pending;
   logic        restart_now;
 
-  // ring position, one bit wider than the ring so that a full lap shows
+  // ring size
+  // the size is taken at power-on and at a log clear, and every limit that
+  // depends on it is registered then
+  logic [RING_BITS:0]   ring_records;
+  logic [RING_BITS-1:0] ring_mask;
+  logic [RING_BITS:0]   reserve_limit;
+  logic [RING_BITS:0]   room_limit;
+  logic [RING_BITS:0]   near_limit;
+  logic                 size_take;
+  logic [4:0]           size_bits;
+
+  assign size_bits = ring_size < 5'(RING_BITS_MIN) ? 5'(RING_BITS_MIN) :
+                     ring_size > 5'(RING_BITS) ? 5'(RING_BITS) : ring_size;
+
+  always_ff @(posedge clock) begin
+    logic [RING_BITS:0] size;
+    size = (RING_BITS + 1)'(1) << size_bits;
+    if (size_take) begin
+      ring_records  <= size;
+      ring_mask     <= RING_BITS'(size - 1'b1);
+      reserve_limit <= size - (size >> 5);
+      room_limit    <= size - (size >> 5) - (RING_BITS + 1)'(BATCH);
+      near_limit    <= size - (RING_BITS + 1)'(BATCH);
+    end
+  end
+
+  // ring position, counted modulo twice the largest ring
   logic [RING_BITS:0]   issue_count;
   logic [RING_BITS:0]   written_count;
   logic [RING_BITS-1:0] issue_index;
 
-  assign issue_index = issue_count[RING_BITS-1:0];
+  assign issue_index = issue_count[RING_BITS-1:0] & ring_mask;
 
   // unread records
   // the count is registered, so a decision waits one cycle after a host
@@ -94,10 +123,10 @@ module log_merge
   logic [2:0]         over;
 
   assign read_distance = issue_count - (RING_BITS + 1)'(read_value);
-  assign ring_full     = unread[RING_BITS];
-  assign ring_reserve  = unread >= (RING_BITS + 1)'(RING_RECORDS - RESERVE);
-  assign batch_room    = unread <= (RING_BITS + 1)'(RING_RECORDS - RESERVE - BATCH);
-  assign near_full     = unread >= (RING_BITS + 1)'(RING_RECORDS - BATCH);
+  assign ring_full     = (unread & ~{1'b0, ring_mask}) != '0;
+  assign ring_reserve  = unread >= reserve_limit;
+  assign batch_room    = unread <= room_limit;
+  assign near_full     = unread >= near_limit;
   assign gap           = 3'd0 - unread[2:0];
 
   // reset and clear marks
@@ -106,7 +135,9 @@ module log_merge
       reset_mark_pending <= 1'b0;
     else if (mark_take && clear_mark_pending && !trigger_mark_pending)
       clear_mark_pending <= 1'b0;
-    if (restart_now) begin
+    // the builders empty their fifos in the flush cycle and keep only events
+    // stamped from then on, so the mark carries the same time
+    if (flush) begin
       clear_mark_pending <= 1'b1;
       clear_mark_time    <= now;
     end
@@ -124,9 +155,12 @@ module log_merge
   logic                 fire;
   logic [20:0]          post_left;
   logic                 counted_take;
+  logic                 post_four;
+  logic                 batch_four;
 
   assign fire         = trigger_arm && !triggered && ((|trigger) || trigger_request);
   assign counted_take = record_take && triggered && !trigger_mark_pending;
+  assign post_four    = !trigger_mark_pending && post_left[20:2] != '0;
 
   always_ff @(posedge clock) begin
     if (fire) begin
@@ -143,8 +177,8 @@ module log_merge
       if (post_count == '0)
         frozen <= 1'b1;
     end else if (counted_take) begin
-      post_left <= post_left - 1'b1;
-      if (post_left == 21'd1)
+      post_left <= post_left - (batch_four ? 21'(BATCH) : 21'd1);
+      if (post_left == (batch_four ? 21'(BATCH) : 21'd1))
         frozen <= 1'b1;
     end
     // the trigger state outlives a core reset
@@ -183,7 +217,7 @@ module log_merge
   // batch selection
   // a command carries one mark, one record, or four records of one port when
   // that port has at least four waiting. a batch never runs past the end of
-  // the ring, and after a trigger records go singly so the post count is exact.
+  // the ring, and after a trigger it never runs past the post count.
   log_record_t current;
   logic        current_valid;
   log_record_t mark_held;
@@ -194,18 +228,23 @@ module log_merge
   logic [1:0]  batch_port;
   logic [2:0]  batch_left;
   logic        batch_fits;
-  logic        batch_four;
   logic        idle;
   logic        can_start;
   logic        capture;
   logic [4:0]  in_flight;
   logic [2:0]  commands;
 
+  // only the class of the chosen record is looked at here
+  /* verilator lint_off UNUSEDSIGNAL */
+  log_record_t chosen_record;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_comb begin
     chosen = turn;
     for (int step = 3; step >= 0; step--)
       if (record_valid[2'(turn + 2'(step))])
         chosen = 2'(turn + 2'(step));
+    chosen_record = records[chosen];
   end
 
   // with keep_unread set a full ring takes no more records, and trace stops
@@ -220,10 +259,10 @@ module log_merge
   assign mark_take    = can_start && (reset_mark_pending || trigger_mark_pending || clear_mark_pending) &&
                         !(keep_unread && ring_full);
   assign overrun_take = can_start && !mark_take && record_valid != '0 && keep_unread &&
-                        (ring_full || (ring_reserve && records[chosen].record_class == CLASS_TRACE));
+                        (ring_full || (ring_reserve && chosen_record.record_class == CLASS_TRACE));
   assign record_take  = can_start && !mark_take && !overrun_take && record_valid != '0;
-  assign batch_fits   = !(&issue_index[RING_BITS-1:2]) || issue_index[1:0] == '0;
-  assign batch_four   = record_many[chosen] && batch_fits && !triggered && (batch_room || !keep_unread);
+  assign batch_fits   = !(&(issue_count[RING_BITS-1:2] | ~ring_mask[RING_BITS-1:2])) || issue_count[1:0] == '0;
+  assign batch_four   = record_many[chosen] && batch_fits && (!triggered || post_four) && (batch_room || !keep_unread);
   assign capture      = (record_ready & record_valid) != '0 && !discard && !dropping;
   assign dropped_now  = (record_ready & record_valid) != '0 && dropping;
 
@@ -236,7 +275,7 @@ module log_merge
     if (near_full && size > gap)
       over = size - gap;
   end
-  assign restart_now = restart_pending && in_flight == '0 && commands == '0 && idle;
+  assign restart_now = restart_pending && !flush && in_flight == '0 && commands == '0 && idle;
 
   // record sizes of the commands awaiting done
   logic [MAX_COMMANDS-1:0][1:0] sizes;
@@ -302,7 +341,7 @@ module log_merge
       log_overrun <= log_overrun + 32'(over);
     end
     read_settling <= 1'b0;
-    if (read_write && (!read_distance[RING_BITS] || read_distance == (RING_BITS + 1)'(RING_RECORDS))) begin
+    if (read_write && read_distance <= ring_records) begin
       read_count    <= (RING_BITS + 1)'(read_value);
       read_settling <= 1'b1;
     end
@@ -355,7 +394,7 @@ module log_merge
     if (done_counted) begin
       size_head     <= size_head + 1'b1;
       written_count <= written_next;
-      if (written_next[RING_BITS] != written_count[RING_BITS])
+      if (((written_next ^ written_count) & ring_records) != '0)
         log_wraps <= log_wraps + 32'd1;
     end
     commands  <= commands + 3'(mark_take || record_take) - 3'(done_counted);
@@ -379,10 +418,12 @@ module log_merge
       log_dropped     <= log_dropped + 32'(lost_records);
     end
 
+    flush <= restart_now;
     if (log_restart)
       restart_pending <= 1'b1;
-    if (restart_now) begin
+    if (flush)
       restart_pending <= 1'b0;
+    if (restart_now) begin
       issue_count     <= '0;
       written_count   <= '0;
       log_wraps       <= '0;
@@ -409,6 +450,7 @@ module log_merge
       in_flight       <= '0;
       issue_count     <= written_count;
       restart_pending <= 1'b0;
+      flush           <= 1'b0;
     end
     if (por_reset) begin
       issue_count   <= '0;
@@ -420,7 +462,9 @@ module log_merge
     end
   end
 
-  assign log_pointer = 32'(written_count[RING_BITS-1:0]);
+  assign size_take   = por_reset || restart_now;
+  assign log_pointer = 32'(written_count[RING_BITS-1:0] & ring_mask);
+  assign log_written = 32'(written_count);
   assign log_read    = 32'(read_count);
   assign post_remaining = 32'(post_left);
   assign log_trigger = {21'(trigger_index), 5'd0, trigger_port, triggered && trigger_ports == '0, frozen, triggered,

@@ -64,6 +64,8 @@ module register_file
   output logic                   log_control_write,
   output logic [31:0]            log_post_count,
   input  logic [31:0]            log_pointer,
+  input  logic [31:0]            log_written,
+  output logic [4:0]             log_ring_size,
   input  logic [31:0]            log_wraps,
   input  logic [31:0]            log_trigger,
   input  logic [31:0]            log_dropped_total,
@@ -92,6 +94,7 @@ module register_file
   // time
   logic [63:0] time_counter;
   logic [31:0] time_high_latched;
+  logic [31:0] log_wraps_latched;
 
   always_ff @(posedge clock) begin
     if (reset) time_counter <= '0;
@@ -121,6 +124,7 @@ module register_file
   logic [PORTS-1:0][31:0] frames_sample;
   logic [PORTS-1:0][23:0] script_pointer_sample;
   logic [31:0]            log_pointer_sample;
+  logic [31:0]            log_written_sample;
   logic [31:0]            log_wraps_sample;
   logic [31:0]            log_trigger_sample;
   logic [31:0]            log_read_sample;
@@ -150,6 +154,7 @@ module register_file
     frames_sample            <= frames;
     script_pointer_sample    <= script_pointer;
     log_pointer_sample       <= log_pointer;
+    log_written_sample       <= log_written;
     log_wraps_sample         <= log_wraps;
     log_trigger_sample       <= log_trigger;
     log_read_sample          <= log_read;
@@ -261,7 +266,9 @@ module register_file
         REG_TIME_HIGH:      global_value[g] = time_high_latched;
         REG_LOG_CONTROL:    global_value[g] = {27'd0, log_control[4], 2'd0, log_control[1:0]};
         REG_LOG_POINTER:    global_value[g] = log_pointer_sample;
-        REG_LOG_WRAPS:      global_value[g] = log_wraps_sample;
+        REG_LOG_WRAPS:      global_value[g] = log_wraps_latched;
+        REG_LOG_WRITTEN:    global_value[g] = log_written_sample;
+        REG_LOG_RING_SIZE:  global_value[g] = {27'd0, log_ring_size};
         REG_LOG_TRIGGER:    global_value[g] = log_trigger_sample;
         REG_LOG_POST_COUNT: global_value[g] = log_post_count;
         REG_LOG_DROPPED:    global_value[g] = log_dropped_total_sample;
@@ -361,6 +368,8 @@ module register_file
         statistics_pending <= !write && is_statistics;
         flash_read_pending <= !write && is_flash_data;
         if (!write && address == REG_TIME_LOW) time_high_latched <= time_counter[63:32];
+        // the pointer read in this cycle and the wrap count latched with it come from one sample
+        if (!write && address == REG_LOG_POINTER) log_wraps_latched <= log_wraps_sample;
 
         if (write && !is_port) begin
           case (address)
@@ -374,6 +383,11 @@ module register_file
               log_control_write <= 1'b1;
             end
             REG_LOG_POST_COUNT: log_post_count <= {11'd0, wdata[20:0]};
+            REG_LOG_RING_SIZE: begin
+              if (wdata < 32'd10) log_ring_size <= 5'd10;
+              else if (wdata > 32'd21) log_ring_size <= 5'd21;
+              else log_ring_size <= wdata[4:0];
+            end
             REG_LOG_READ: begin
               log_read_value <= wdata[21:0];
               log_read_write <= 1'b1;
@@ -440,6 +454,8 @@ module register_file
       core_reset_delay   <= '0;
       core_reset_request <= 1'b0;
       time_high_latched  <= '0;
+      log_wraps_latched  <= '0;
+      log_ring_size      <= 5'd21;
       log_control        <= 32'h0000_0001;
       log_post_count     <= 32'h0010_0000;
       pointer_unlock     <= 1'b0;

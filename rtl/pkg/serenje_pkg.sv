@@ -235,6 +235,8 @@ package serenje_pkg;
   localparam logic [15:0] REG_STATUS          = 16'h000C;
   localparam logic [15:0] REG_TIME_LOW        = 16'h0010;
   localparam logic [15:0] REG_TIME_HIGH       = 16'h0014;
+  localparam logic [15:0] REG_LOG_WRITTEN     = 16'h0018;
+  localparam logic [15:0] REG_LOG_RING_SIZE   = 16'h001C;
   localparam logic [15:0] REG_LOG_CONTROL     = 16'h0020;
   localparam logic [15:0] REG_LOG_POINTER     = 16'h0024;
   localparam logic [15:0] REG_LOG_WRAPS       = 16'h0028;

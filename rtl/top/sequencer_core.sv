@@ -117,6 +117,7 @@ module sequencer_core
   logic [PORTS-1:0]        record_many;
   log_record_t             records [PORTS];
   logic                    log_clear;
+  logic                    log_flush;
   logic                    log_discard;
   logic [PORTS-1:0]        record_ready;
   logic [PORTS-1:0]        port_trigger;
@@ -411,7 +412,9 @@ module sequencer_core
     log_builder #(.PORT(2'(p))) log (
       .clock          (core_clock),
       .reset          (core_reset),
-      .clear          (log_clear),
+      .clear          (log_flush),
+      .statistics_clear (local_statistics_clear),
+      .now            (local_now),
       .sample_restart (local_start),
       .discard        (log_discard),
       .event_valid  (log_event_valid),
@@ -455,6 +458,8 @@ module sequencer_core
   logic        log_control_write;
   logic [31:0] log_post_count;
   logic [31:0] log_pointer;
+  logic [31:0] log_written;
+  logic [4:0]  log_ring_size;
   logic [31:0] log_wraps;
   logic [31:0] log_trigger;
   logic [31:0] log_read;
@@ -498,11 +503,14 @@ module sequencer_core
     .trigger_arm     (log_control[1]),
     .trigger_request (host_trigger),
     .log_restart     (log_clear),
+    .ring_size       (log_ring_size),
+    .flush           (log_flush),
     .keep_unread     (log_control[4]),
     .read_write      (log_read_write),
     .read_value      (log_read_value),
     .post_count      (log_post_count),
     .log_pointer     (log_pointer),
+    .log_written     (log_written),
     .log_wraps       (log_wraps),
     .log_trigger     (log_trigger),
     .post_remaining  (),
@@ -718,6 +726,8 @@ module sequencer_core
     .log_control_write          (log_control_write),
     .log_post_count             (log_post_count),
     .log_pointer                (log_pointer),
+    .log_written                (log_written),
+    .log_ring_size              (log_ring_size),
     .log_wraps                  (log_wraps),
     .log_trigger                (log_trigger),
     .log_dropped_total          (log_dropped_total),

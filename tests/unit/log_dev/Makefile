@@ -2,7 +2,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/engine/log
 RTL   := $(ROOT)/rtl/pkg/serenje_pkg.sv $(ROOT)/rtl/log/record_fifo.sv \
          $(ROOT)/rtl/log/log_builder.sv $(ROOT)/rtl/log/log_merge.sv
-TESTS := stream overload rate keep overwrite memory_reset trigger disabled
+TESTS := stream overload rate keep overwrite memory_reset trigger disabled pairs cap clear wrap trigger_storm
 
 # the package declares sizes that not every unit uses
 LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDPARAM

@@ -23,6 +23,9 @@ module log_bench;
   logic [4:0]  sample_shift = 5'd2;
   logic        trace_enable = 1'b1;
   logic [15:0] trigger_mask = 16'h0000;
+  int          port_percent [4] = '{-1, -1, -1, -1};
+  int          pair_cycles = 0;
+  logic        statistics_clear = 1'b0;
 
   // builders
   logic [1:0]   event_valid [4];
@@ -34,7 +37,7 @@ module log_bench;
 
   for (genvar port = 0; port < 4; port++) begin : builder
     log_builder #(.PORT(2'(port))) unit (
-      .clock, .reset, .clear (1'b0),
+      .clock, .reset, .clear (flush), .statistics_clear, .now,
       .event_valid  (event_valid[port]),
       .events       (events[port]),
       .trace_enable,
@@ -54,9 +57,11 @@ module log_bench;
   // merge
   logic        log_enable = 1, trigger_arm = 0, trigger_request = 0, log_restart = 0;
   logic [31:0] post_count = 0;
-  logic [31:0] log_pointer, log_wraps, log_trigger, post_remaining, log_dropped, log_read, log_overrun;
+  logic [31:0] log_pointer, log_written, log_wraps, log_trigger, post_remaining, log_dropped, log_read, log_overrun;
   logic        keep_unread = 0, read_write = 0;
-  logic [15:0] read_value = 0;
+  logic [21:0] read_value = 0;
+  logic [4:0]  ring_size = 5'd15;
+  logic        flush;
   logic        triggered, frozen;
   logic        por_reset;
   assign por_reset = reset;
@@ -69,23 +74,52 @@ module log_bench;
   logic [31:0] mem_rdata = 0;
 
   // a small ring, so that the tests can fill it
-  localparam int RING    = 32_768;
-  localparam int RESERVE = 2_048;
+  int RING    = 32_768;
+  int RESERVE = 1_024;
 
-  log_merge #(.RING_RECORDS(RING), .RESERVE(RESERVE)) merge (.*);
+  log_merge merge (.*);
+
+  // records taken by the merge from each builder, and the cap on them
+  int taken [4] = '{0, 0, 0, 0};
+  int cap_cycles = 0;
+
+  always @(posedge clock) begin
+    if (!reset) cap_cycles <= cap_cycles + 1;
+    for (int port = 0; port < 4; port++)
+      if (record_valid[port] && record_ready[port] && !discard) begin
+        taken[port] <= taken[port] + 1;
+        if (taken[port] + 1 > cap_cycles / 24 + 8 + 1) begin
+          $display("ERROR port %0d took %0d records in %0d cycles", port, taken[port] + 1, cap_cycles);
+          errors++;
+        end
+      end
+  end
+
+  // one position, in two forms
+  always @(negedge clock)
+    if (!reset && !flush && log_written != ((log_wraps * 32'(RING) + log_pointer) & 32'h3F_FFFF)) begin
+      $display("ERROR written %0d against wraps %0d and pointer %0d", log_written, log_wraps, log_pointer);
+      errors++;
+    end
 
   // event sources and reference
   log_record_t expected [4][$];
   longint      kept_total = 0;
   int          trace_seen [4];
+  int          fifo_peak = 0;
+
+  always @(posedge clock)
+    if (int'(builder[0].unit.fifo.stored) > fifo_peak) fifo_peak = int'(builder[0].unit.fifo.stored);
   int          events_sent = 0;
 
   always @(posedge clock) begin
+    if (pair_cycles > 0) pair_cycles <= pair_cycles - 1;
     for (int port = 0; port < 4; port++) begin
       event_valid[port] <= 2'b00;
       if (!reset)
         for (int lane = 0; lane < 2; lane++)
-          if ($urandom_range(99) < event_percent || (inject_port == port && lane == 0)) begin
+          if ($urandom_range(99) < (port_percent[port] < 0 ? event_percent : port_percent[port]) ||
+              (inject_port == port && lane == 0) || (port == 0 && pair_cycles > 0)) begin
             judge_event_t e;
             log_record_t r;
             bit keep;
@@ -93,6 +127,7 @@ module log_bench;
             e.record_class = ($urandom_range(99) < trace_percent) ? CLASS_TRACE
                                                                   : record_class_t'($urandom_range(12, 1));
             if (e.record_class == CLASS_MISCOMPARE) e.record_class = CLASS_ORDER;
+            if (port == 0 && pair_cycles > 0) e.record_class = lane == 0 ? CLASS_TIMEOUT : CLASS_LATE;
             e.tag = 8'($urandom());
             e.id = 4'($urandom());
             e.time_stamp = now;
@@ -155,6 +190,10 @@ module log_bench;
           errors++;
         end
         receiving.address = mem_cmd_address;
+        if (mem_cmd_address - SDRAM_LOG_BASE + 24'(int'(mem_cmd_length) + 1) > 24'(4 * RING)) begin
+          $display("ERROR command at word %h runs past the ring of %0d records", mem_cmd_address, RING);
+          errors++;
+        end
         receiving.words = int'(mem_cmd_length) + 1;
         if (mem_cmd_length == 4'd15) batches++;
         commands_seen++;
@@ -219,7 +258,7 @@ module log_bench;
   longint host_count = 0;
 
   function automatic longint card_read_count();
-    return host_count + longint'((log_read[15:0] - 16'(host_count)) & 16'hFFFF);
+    return host_count + longint'((log_read[21:0] - 22'(host_count)) & 22'h3F_FFFF);
   endfunction
 
   task automatic read_once();
@@ -240,7 +279,7 @@ module log_bench;
     for (longint n = first; n < written; n++)
       if (n >= card) ring.push_back(got[n - first]);
     host_count = written;
-    read_value <= 16'(written);
+    read_value <= 22'(written);
     read_write <= 1'b1;
     @(posedge clock);
     read_write <= 1'b0;
@@ -347,16 +386,16 @@ module log_bench;
           errors++;
         end
       end
-      // the merge must carry the 200 MB/s log cap at the 75 MHz core clock, one record in six cycles
+      // four ports at their cap of one record in 24 cycles fill the merge's one record in six
       "rate": begin
         int start_pointer;
         event_percent = 50; trace_percent = 0;
         repeat (2000) @(posedge clock);
-        start_pointer = int'(log_pointer);
-        repeat (20000) @(posedge clock);
-        $display("rate %0.3f records a cycle", real'(int'(log_pointer) - start_pointer) / 20000.0);
-        if (real'(int'(log_pointer) - start_pointer) / 20000.0 < 1.0 / 6.0) begin
-          $display("ERROR merge below one record in six cycles");
+        start_pointer = int'(log_written);
+        repeat (24000) @(posedge clock);
+        $display("rate %0.4f records a cycle", real'(int'(log_written) - start_pointer) / 24000.0);
+        if (int'(log_written) - start_pointer < 4 * (24000 / 24) - 8) begin
+          $display("ERROR merge below four times the port cap");
           errors++;
         end
         drain();
@@ -391,8 +430,9 @@ module log_bench;
       // the host reads too slowly: the oldest unread records are overwritten and counted
       "overwrite": begin
         event_percent = 20; trace_percent = 70; marks_made = 1;
+        // four ports at their cap write about 26,700 records in 160,000 cycles, less than the ring
         repeat (3) begin
-          repeat (160000) @(posedge clock);
+          repeat (240000) @(posedge clock);
           read_once();
         end
         drain();
@@ -466,6 +506,183 @@ module log_bench;
           $display("ERROR nothing counted while the log was disabled");
           errors++;
         end
+        begin
+          logic [31:0] dropped_before = dropped[0];
+          log_restart <= 1'b1;
+          @(posedge clock);
+          log_restart <= 1'b0;
+          repeat (200) @(posedge clock);
+          if (dropped[0] != dropped_before) begin
+            $display("ERROR a log clear changed LOG_DROPPED from %0d to %0d", dropped_before, dropped[0]);
+            errors++;
+          end
+          statistics_clear <= 1'b1;
+          @(posedge clock);
+          statistics_clear <= 1'b0;
+          repeat (3) @(posedge clock);
+          if (dropped[0] != 0) begin
+            $display("ERROR a statistics clear left LOG_DROPPED at %0d", dropped[0]);
+            errors++;
+          end
+        end
+      end
+      // back-to-back pairs into an empty fifo, as TIMEOUT with LATE, are all kept
+      "pairs": begin
+        event_percent = 0;
+        repeat (200) @(posedge clock);
+        pair_cycles = 8;
+        repeat (400) @(posedge clock);
+        if (dropped[0] != 0) begin
+          $display("ERROR %0d of 16 paired records dropped", dropped[0]);
+          errors++;
+        end
+        pair_cycles = 240;
+        repeat (400) @(posedge clock);
+        $display("pairs: fifo held up to %0d, dropped %0d", fifo_peak, dropped[0]);
+        if (dropped[0] != 0) begin
+          $display("ERROR paired records dropped below a full fifo");
+          errors++;
+        end
+        pair_cycles = 400;
+        repeat (600) @(posedge clock);
+        $display("pairs: fifo held up to %0d, dropped %0d", fifo_peak, dropped[0]);
+        if (dropped[0] == 0 || fifo_peak < 509) begin
+          $display("ERROR a long pair stream should fill the fifo and then drop");
+          errors++;
+        end
+        drain();
+        collect_ring();
+        check_ring(1);
+      end
+      // one port storms: it writes at its cap, and the others keep every record
+      "cap": begin
+        int start_taken;
+        trace_percent = 0;
+        port_percent = '{100, 2, 2, 2};
+        repeat (2000) @(posedge clock);
+        start_taken = taken[0];
+        repeat (24000) @(posedge clock);
+        $display("cap: port 0 took %0d records in 24000 cycles, dropped %0d", taken[0] - start_taken, dropped[0]);
+        port_percent = '{-1, -1, -1, -1};
+        if (taken[0] - start_taken < 1000 - 1 || taken[0] - start_taken > 1000 + 8 + 1) begin
+          $display("ERROR port 0 not held at one record in 24 cycles");
+          errors++;
+        end
+        if (dropped[1] + dropped[2] + dropped[3] != 0) begin
+          $display("ERROR quiet ports dropped records");
+          errors++;
+        end
+        drain();
+        collect_ring();
+        check_ring(1);
+      end
+      // a log clear with records waiting empties the fifos, and the new log holds only
+      // records stamped at or after its mark
+      "clear": begin
+        int     held;
+        time_t  mark_time;
+        longint total;
+        event_percent = 1; trace_percent = 0;
+        repeat (1000) @(posedge clock);
+        pair_cycles = 100;
+        repeat (60) @(posedge clock);
+        log_restart <= 1'b1;
+        @(posedge clock);
+        log_restart <= 1'b0;
+        while (!flush) @(posedge clock);
+        held = int'(builder[0].unit.fifo.stored);
+        mark_time = now;
+        $display("clear: port 0 fifo held %0d records at the flush", held);
+        if (held < 50) begin
+          $display("ERROR the clear test needs records waiting");
+          errors++;
+        end
+        repeat (3000) @(posedge clock);
+        drain();
+        collect_ring();
+        if (ring.size() == 0 || ring[0].record_class != CLASS_MARK || ring[0].detail_a != 3 ||
+            ring[0].time_stamp != mark_time) begin
+          $display("ERROR the new log does not start with the clear mark at %0d", mark_time);
+          errors++;
+        end
+        foreach (ring[index])
+          if (ring[index].record_class != CLASS_MARK && $signed(ring[index].time_stamp - mark_time) < 0) begin
+            $display("ERROR record %0d stamped %0d, before the clear mark", index, ring[index].time_stamp);
+            errors++;
+          end
+        // the old log's records leave the reference, and none of them counts as dropped
+        total = 0;
+        for (int port = 0; port < 4; port++) begin
+          log_record_t kept [$];
+          kept.delete();
+          foreach (expected[port][k])
+            if ($signed(expected[port][k].time_stamp - mark_time) >= 0) kept.push_back(expected[port][k]);
+          expected[port] = kept;
+          total += kept.size();
+        end
+        kept_total = total;
+        marks_made = 1;
+        check_ring(1);
+      end
+      // a size written now is used from the next clear, and the position stays one count
+      "wrap": begin
+        event_percent = 20; trace_percent = 50;
+        ring_size = 5'd10;
+        repeat (8000) @(posedge clock);
+        if (log_pointer < 1024) begin
+          $display("ERROR the new size was used before a clear, pointer %0d", log_pointer);
+          errors++;
+        end
+        log_restart <= 1'b1;
+        @(posedge clock);
+        log_restart <= 1'b0;
+        while (!flush) @(posedge clock);
+        @(posedge clock);
+        RING = 1024;
+        RESERVE = 32;
+        for (int port = 0; port < 4; port++) expected[port].delete();
+        kept_total = 0;
+        repeat (40000) @(posedge clock);
+        $display("wrap: wraps %0d, pointer %0d, written %0d", log_wraps, log_pointer, log_written);
+        if (log_wraps < 5 || log_pointer >= 1024) begin
+          $display("ERROR the small ring did not wrap");
+          errors++;
+        end
+      end
+      // a storm after a trigger still goes four records a command, up to the post count
+      "trigger_storm": begin
+        int batches_before;
+        event_percent = 40; trace_percent = 0; trigger_mask = 16'h0040; post_count = 1000;
+        repeat (2000) @(posedge clock);
+        trigger_arm <= 1'b1;
+        repeat (1000) @(posedge clock);
+        inject(1, CLASS_MISCOMPARE);
+        while (!triggered) @(posedge clock);
+        batches_before = batches;
+        event_percent = 0;
+        drain();
+        if (!frozen) begin
+          $display("ERROR ring not frozen after the post count");
+          errors++;
+        end
+        collect_ring();
+        begin
+          int mark_at = -1;
+          int after = 0;
+          foreach (ring[index])
+            if (ring[index].record_class == CLASS_MARK && ring[index].detail_a == 2) mark_at = index;
+          for (int index = mark_at + 1; index < ring.size(); index++) after++;
+          $display("trigger: %0d records after the mark, %0d commands of four", after, batches - batches_before);
+          if (mark_at < 0 || after != 1000) begin
+            $display("ERROR post-trigger records %0d", after);
+            errors++;
+          end
+          if (batches - batches_before < 200) begin
+            $display("ERROR post-trigger records went singly");
+            errors++;
+          end
+        end
+        check_ring(1);
       end
       default: begin
         $display("ERROR unknown test %s", test_name);

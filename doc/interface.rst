@@ -334,10 +334,11 @@ golden image nor the jump table can be changed from a running image.
 Log ring
 ========
 
-The log ring holds 2^21 records of four words at SDRAM word ``0x80_0000``, and record n since the last
-log clear is in slot n mod 2^21. The host reads it with MEM_READ packets and keeps its own count of the
-records it has read. The registers below are the host's side of the ring, and their bits are given in
-the specification's register map.
+The log ring holds 2^k records of four words at SDRAM word ``0x80_0000``, and record n since the last
+log clear is in slot n mod 2^k. k is set by REG_LOG_RING_SIZE from 10 to 21 and is 21 (32 MB) after
+reset. The host reads the ring with MEM_READ packets and keeps its own count of the records it has
+read. The registers below are the host's side of the ring, and their bits are given in the
+specification's register map.
 
 .. list-table:: Log ring registers
    :header-rows: 1
@@ -345,9 +346,14 @@ the specification's register map.
 
    * - Register
      - Use by the host
+   * - REG_LOG_WRITTEN
+     - Records written since the last log clear, modulo 2^22. Read it before a MEM_READ to bound the
+       records that are complete. (REG_LOG_WRITTEN - REG_LOG_READ) mod 2^22 records are unread.
    * - REG_LOG_POINTER, REG_LOG_WRAPS
-     - The merge has written REG_LOG_WRAPS x 2^21 + REG_LOG_POINTER records. Read them before a
-       MEM_READ to bound the records that are complete.
+     - The same position as REG_LOG_WRAPS x 2^k + REG_LOG_POINTER. Read REG_LOG_POINTER first, which
+       latches the wrap count of the same cycle, and then REG_LOG_WRAPS.
+   * - REG_LOG_RING_SIZE
+     - k for the next log clear. Write it, then clear the log (bit 2 of REG_LOG_CONTROL).
    * - REG_LOG_READ
      - Write the count of records read, modulo 2^22, after each MEM_READ. Read it back after each
        MEM_READ, and drop the records below it, which were overwritten while the packet ran.
@@ -435,17 +441,34 @@ Where requests meet
        MEM_WRITE answers only when done.
    * - the host reads the log ring while records are written
      - Each record is read wholly old or wholly new when the MEM_READ starts on a multiple of 4
-       words. REG_LOG_POINTER read before the MEM_READ bounds the records that are complete. In
+       words. REG_LOG_WRITTEN read before the MEM_READ bounds the records that are complete. In
        overwrite mode a record below REG_LOG_READ read after the MEM_READ may be a newer one, and the
        host drops it.
    * - the ring is full of unread records
      - With bit 4 of REG_LOG_CONTROL clear the newest record replaces the oldest unread one, and
        REG_LOG_READ moves on. With it set the new record is discarded, and TRACE records are discarded
-       once 65,536 free slots or fewer remain. Either way REG_LOG_OVERRUN counts the loss.
+       once 2^(k-5) free slots or fewer remain (65,536 in the full ring). Either way
+       REG_LOG_OVERRUN counts the loss.
    * - a REG_LOG_READ write and a record that overwrites an unread one
      - The merge takes no record in the cycle of the write or the next, so the write applies first. A
-       write that would put REG_LOG_READ ahead of the merge or more than 2^21 records behind it is
+       write that would put REG_LOG_READ ahead of the merge or more than 2^k records behind it is
        ignored.
+   * - a REG_LOG_POINTER read and a command that crosses the end of the ring
+     - The pointer and the wrap count latched by the read are taken in one cycle, so
+       REG_LOG_WRAPS x 2^k + REG_LOG_POINTER is a position the merge has held, and REG_LOG_WRAPS
+       keeps that value until the next REG_LOG_POINTER read.
+   * - a REG_LOG_RING_SIZE write while the log runs
+     - Stored and read back at once, used by the merge from the next log clear.
+   * - a log clear while records wait in the builders
+     - The clear takes effect in the flush cycle, once the merge has no command in flight. Every
+       record waiting in a builder and every event stamped before the flush cycle belongs to the old
+       log and is not written or counted as dropped. Events made in the flush cycle or later are in
+       the new log after its clear MARK.
+   * - two records of one port in one cycle
+     - Both are kept, in the scoreboard's order, unless the port's record FIFO is full.
+   * - a port's records above its cap of one record per 24 core cycles
+     - They wait in the port's record FIFO and are dropped and counted in PORT_LOG_DROPPED only when it
+       is full. Other ports' records are not held back.
    * - triggers from two ports in one cycle
      - The lower port number is the trigger and both records are written.
    * - a host trigger and a port trigger in one cycle

@@ -1343,16 +1343,65 @@ log builder turns them into ``log_record_t`` records of four words.
 MARK records are made by the log merge with detail_a giving the reason: 1 after a core reset, 2 at a
 trigger (detail_b is the triggering port, or 4 for the host), 3 after a log clear.
 
+Each builder keeps its records in a record FIFO of 512 records, built from two banks of 256 written
+side by side. Record n of the FIFO is held in bank n mod 2, so both records of a cycle (TIMEOUT with
+LATE, or any two) are written together. The FIFO's room flags are registered and leave space for the
+writes of the cycle in which they are computed. A single record is therefore refused when the FIFO held
+510 or more records in the cycle before, and the second record of a pair when it held 509 or more. A
+record is dropped only when the FIFO is full, the log is disabled or the ring is frozen, and each
+dropped record counts one in the port's LOG_DROPPED.
+
+Each port hands records to the merge at up to 50 MB/s, a quarter of the log's 200 MB/s (section
+"Bandwidth"). A record is 16 bytes, so the cap is 3.125 M records/s, or one record per
+75 MHz / 3.125 M = 24 core cycles. The builder keeps an allowance in core cycles, which gains one each
+cycle up to 192 (eight records) and loses 24 for each record the merge takes. A record is offered to
+the merge only while the allowance holds at least 24. With five or more records waiting the builder
+waits until the allowance holds 96 and then offers four, so that a storming port is written four
+records a command (section "Cycle budget"). Over any T core cycles a port hands over at most
+8 + T/24 records, and the four ports together at most 32 + T/6, which is 200 MB/s with a burst of
+512 bytes. Records beyond the cap wait in the FIFO, which drains at the cap in 512 x 24 = 12,288 cycles
+(164 us). Records that the merge discards while the log is disabled or frozen are not capped.
+
+.. list-table:: Log builder figures
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Basis
+   * - record FIFO
+     - 512 records
+     - two banks of 256 x 128 bits
+   * - cap per port
+     - 1 record per 24 cycles
+     - 50 MB/s of 16-byte records at 75 MHz
+   * - burst allowance
+     - 8 records
+     - two four-record commands
+   * - stale-event filter after a clear
+     - 2^20 cycles (14 ms)
+     - far beyond a sweep period (27.3 us) plus a retrain (50 us)
+
 Ring, trace and trigger
 -----------------------
 
-The log merge writes the records of all four ports into one ring of 2^21 records (32 MB) at SDRAM word
-``0x80_0000``. Record i of the ring is at word ``0x80_0000 + 4i``. The ring pointer and wrap count live
-in the core-domain log merge, which sends an address with each write, and are cleared only at power-on
-and by a log clear. The merge writes one record, or four consecutive records of one port, per SDRAM
-command (section "Cycle budget"). Records of one
-port appear in the ring in the order the scoreboard made them, and the interleaving between ports is
-free.
+The log merge writes the records of all four ports into one ring of 2^k records at SDRAM word
+``0x80_0000``, where k is taken from REG_LOG_RING_SIZE. Record i of the ring is at word
+``0x80_0000 + 4i``. k is 10 to 21, and its reset value of 21 gives the full ring of 32 MB. The merge
+takes k at power-on and at every log clear, so a write to REG_LOG_RING_SIZE takes effect at the next
+log clear. The ring pointer and wrap count live in the core-domain log merge, which sends an address
+with each write, and are cleared only at power-on and by a log clear. The merge writes one record, or
+four consecutive records of one port, per SDRAM command (section "Cycle budget"). Records of one port
+appear in the ring in the order the scoreboard made them, and the interleaving between ports is free.
+
+A log clear (bit 2 of REG_LOG_CONTROL) waits until the merge has no command in flight. In the next
+cycle, the flush cycle, the merge returns to slot 0 with the new ring size, and every builder empties
+its record FIFO. The clear MARK is the first record of the new log and carries the flush cycle as its
+time stamp. For 2^20 cycles after the flush each builder discards every event stamped before the flush
+cycle. Records emptied or discarded this way belong to the old log and are not counted as dropped. An
+event made in the flush cycle or later goes to the new log, so no record in the new log is stamped
+before its clear MARK. Note that a TIMEOUT record carries its deadline, so a timeout found after the
+clear whose deadline lies before the flush is discarded.
 
 A clean request is a trace candidate. The scoreboard gives a TRACE event for every candidate, and the
 port's TRACE counter counts them all. When trace is enabled, candidate n of a port since its script
@@ -1362,17 +1411,22 @@ SAMPLE_SHIFT, and SAMPLE_SHIFT 31 writes none.
 The trigger fires, when armed, on the first record whose class is set in its port's TRIGGER_MASK, or
 on a host trigger (bit 3 of REG_LOG_CONTROL or a rising edge on the ``trigger_in`` pin). The merge then
 writes a MARK, writes POST_COUNT more records of any port, and freezes the ring for all four ports.
-When two ports' triggering records arrive in one cycle, the lower port number is the trigger.
+After the MARK a command still carries four records of one port while at least four of POST_COUNT
+remain, and single records after that, so POST_COUNT is kept exactly. When two ports' triggering
+records arrive in one cycle, the lower port number is the trigger.
 
 Unread records
 --------------
 
 The host tells the card how far it has read by writing REG_LOG_READ, the number of records it has read
-since the last log clear, modulo 2^22. Record n since the clear is in ring slot n mod 2^21, and the merge
-has written REG_LOG_WRAPS x 2^21 + REG_LOG_POINTER records. The records from REG_LOG_READ up to the
-merge's position are unread. A write that would put REG_LOG_READ ahead of the merge or more than 2^21
-records behind it is ignored. Bit 4 of REG_LOG_CONTROL decides what happens when the ring is full of
-unread records.
+since the last log clear, modulo 2^22. REG_LOG_WRITTEN gives the number of records the merge has
+written since the last log clear with the same modulus, so one read gives the merge's position and
+(REG_LOG_WRITTEN - REG_LOG_READ) mod 2^22 records are unread. Record n since the clear is in ring slot
+n mod 2^k. The same position is also REG_LOG_WRAPS x 2^k + REG_LOG_POINTER, because a read of
+REG_LOG_POINTER latches the wrap count of the same cycle into REG_LOG_WRAPS, which then reads the
+latched value (as REG_TIME_LOW latches REG_TIME_HIGH). A write that would put REG_LOG_READ ahead of the
+merge or more than 2^k records behind it is ignored. Bit 4 of REG_LOG_CONTROL decides what happens when
+the ring is full of unread records.
 
 .. list-table:: Full ring
    :header-rows: 1
@@ -1385,12 +1439,13 @@ unread records.
        by one and counts one in REG_LOG_OVERRUN. This is the mode for the trigger, where the records
        before the trigger are the ones wanted.
    * - 1 (keep)
-     - Unread records are never overwritten. Once 65,536 free slots or fewer remain, TRACE records are
-       discarded, so the last 1 MB of the ring is kept for error and MARK records. A full ring discards
-       every record. Each discarded record counts one in REG_LOG_OVERRUN. A MARK waits for a free slot.
+     - Unread records are never overwritten. Once 2^(k-5) free slots or fewer remain (65,536 in the
+       full ring), TRACE records are discarded, so the last 1/32 of the ring is kept for error and MARK
+       records. A full ring discards every record. Each discarded record counts one in REG_LOG_OVERRUN.
+       A MARK waits for a free slot.
 
 At minimum-size traffic with trace at 1 in 64 on all four ports the log writes 4 x 347 k = 1.39 M
-records/s (22.2 MB/s) and fills the ring in 2^21 / 1.39 M = 1.5 s. A host that reads the ring at that
+records/s (22.2 MB/s) and fills the full ring in 2^21 / 1.39 M = 1.5 s. A host that reads the ring at that
 rate, 37% of the bridge's 60 MB/s, loses nothing. If it falls behind in keep mode, trace stops after
 (2^21 - 65,536) / 1.39 M = 1.46 s, and the reserve then holds the next 65,536 error records. The
 overwrite mode never stops, and REG_LOG_OVERRUN tells the host how many unread records it lost.
@@ -1401,7 +1456,8 @@ drops the records below it, which are counted in REG_LOG_OVERRUN. It then writes
 REG_LOG_READ.
 
 Every record that is not written is counted. A port's LOG_DROPPED counts its records that did not reach
-the merge (record FIFO full under the rate cap, log disabled, ring frozen). REG_LOG_DROPPED counts
+the merge (record FIFO full under the rate cap, log disabled, ring frozen). Like the other port
+counters it is cleared by a core reset and by the statistics clear bit, and a log clear leaves it. REG_LOG_DROPPED counts
 records that reached the merge but whose write was voided by a memory reset. REG_LOG_OVERRUN counts the
 records lost to a full ring, MARKs included. The statistics count all events before the log and stay
 exact. When statistics and log are cleared together, the per-class counts of the error classes of all
@@ -1440,7 +1496,7 @@ Addresses are 24-bit word addresses.
      - scripts and host buffers
    * - ``0x80_0000`` to ``0xFF_FFFF``
      - 32 MB
-     - log ring, 2^21 records of 16 bytes
+     - log ring, up to 2^21 records of 16 bytes
 
 The controller maps word address A to bank ``{A[23], A[9]}``, row ``A[22:10]`` and column ``A[8:0]``.
 The log ring therefore lies in banks 2 and 3 and the scripts in banks 0 and 1, and the log never
@@ -1467,7 +1523,7 @@ The peak is 133.33 MHz x 4 bytes = 533 MB/s, and descriptor fetch, logging and h
      - 32-byte descriptors, loops replayed from the window
    * - log merge
      - 4 x 50 MB/s
-     - 16-byte records, errors and sampled trace
+     - 16-byte records, errors and sampled trace, one record per 24 core cycles per port
    * - **total**
      - **320 MB/s**
      - **86% of 373 MB/s**
@@ -1542,12 +1598,12 @@ would need 12.5 M x 12 = 150 M cycles/s on its own. The other clients leave it 1
 3.3 = 77.5 M cycles/s, which carry 6.5 M single records/s (103 MB/s).
 
 The log merge therefore writes four consecutive records of one port in one 16-word command whenever
-that port's record FIFO holds at least five records behind the one at its output, and a single record
-otherwise. A log that the controller cannot serve one record at a time backs up in the FIFOs and moves
-to four-record commands by itself, and what still does not fit is dropped and counted in the port's
-LOG_DROPPED. A four-record
-command never runs past the end of the ring, and after a trigger records go singly so that POST_COUNT
-is kept exactly. The log has banks 2 and 3 to itself, so in practice its rows change only once every 32
+that port's record FIFO holds at least five records behind the one at its output and its cap allows
+four, and a single record otherwise. A port with five or more records waiting is offered only in fours
+(section "Records"), so a port at its cap costs 3.125 M / 4 commands/s. A log that the controller
+cannot serve one record at a time backs up in the FIFOs and moves to four-record commands by itself,
+and what still does not fit is dropped and counted in the port's LOG_DROPPED. A four-record command
+never runs past the end of the ring or past the records that remain of POST_COUNT after a trigger. The log has banks 2 and 3 to itself, so in practice its rows change only once every 32
 commands or after a host access to the ring, and the real margin is larger.
 
 The host figure assumes 16-word commands. The host DMA splits each packet into 16-word commands, so
@@ -1646,6 +1702,18 @@ cleared by a core reset and by the statistics clear bit, and wrap.
      - RO
      - 0
      - bits 63:32 as latched
+   * - ``0x0018``
+     - REG_LOG_WRITTEN
+     - RO
+     - 0
+     - 21:0 records written by the merge since the last log clear, modulo 2^22 (power-on and log
+       clear only)
+   * - ``0x001C``
+     - REG_LOG_RING_SIZE
+     - RW
+     - 21
+     - 4:0 k, for a ring of 2^k records. A written value below 10 is stored as 10 and one above 21 as
+       21. The merge takes it at power-on and at each log clear.
    * - ``0x0020``
      - REG_LOG_CONTROL
      - RW
@@ -1656,12 +1724,13 @@ cleared by a core reset and by the statistics clear bit, and wrap.
      - REG_LOG_POINTER
      - RO
      - 0
-     - 20:0 index of the next ring slot (power-on and log clear only)
+     - 20:0 index of the next ring slot, below 2^k (power-on and log clear only). Reading it latches
+       the wrap count into REG_LOG_WRAPS.
    * - ``0x0028``
      - REG_LOG_WRAPS
      - RO
      - 0
-     - ring wraps (power-on and log clear only)
+     - ring wraps, as latched by the last read of REG_LOG_POINTER (power-on and log clear only)
    * - ``0x002C``
      - REG_LOG_TRIGGER
      - RO
@@ -2178,8 +2247,9 @@ Sizes and margins
      - 512 records
      - a flush of 160 RETRAIN records while the cap drains 11, three times over
    * - log ring reserve
-     - 65,536 records
-     - the ring's last 1 MB kept for errors in keep mode, 21 ms of one port's 3.1 M error records/s
+     - 2^(k-5) records
+     - the ring's last 1/32 kept for errors in keep mode, 65,536 records in the full ring or 21 ms of
+       one port's 3.1 M error records/s
    * - log records in flight
      - 16 records, 4 commands
      - at the 12.5 M records/s cap, 16 records allow 1.28 us (96 core cycles) from command to done

@@ -159,17 +159,11 @@ module log_builder
                         (write_valid[1] && !room_two) ? 2'd1 : 2'd0;
 
   // rate cap
-  // the allowance counts cycles up to BURST records' worth and each record
-  // taken by the merge spends CAP_CYCLES. the flags are registered from the
-  // next allowance, so a take is never made without its cycles. records the
-  // merge discards are not capped.
-  // with five or more records waiting the port waits for four records' worth,
-  // so that a storming port is written four records a command and the sdram
-  // budget holds. the rest of those four then need one record's worth each.
+  // with five or more records waiting a port is offered only in fours, so a
+  // storming port costs the sdram one command per four records
   localparam int ALLOWANCE_MAX = CAP_CYCLES * BURST;
 
   logic [7:0] allowance;
-  logic       allow_one;
   logic       allow_four;
   logic [1:0] batch_rest;
   logic       offer;
@@ -178,30 +172,35 @@ module log_builder
   logic       fifo_ready;
   logic       taken;
 
-  assign offer        = allow_one && (!fifo_many || allow_four || batch_rest != '0);
   assign record_valid = fifo_valid && (offer || discard);
   assign record_many  = fifo_many && allow_four;
   assign fifo_ready   = record_ready && (offer || discard);
   assign taken        = fifo_valid && fifo_ready && !discard;
 
+  // the offer is registered from the next allowance, so a take never runs
+  // ahead of its cycles and only one gate sits on the way to the merge
   always_ff @(posedge clock) begin
     logic [7:0] next;
+    logic [1:0] rest;
     next = allowance;
     if (allowance != 8'(ALLOWANCE_MAX))
       next = next + 1'b1;
     if (taken)
       next = next - 8'(CAP_CYCLES);
-    allowance  <= next;
-    allow_one  <= next >= 8'(CAP_CYCLES);
-    allow_four <= next >= 8'(4 * CAP_CYCLES);
+    rest = batch_rest;
     if (taken)
-      batch_rest <= batch_rest != '0 ? batch_rest - 1'b1 : allow_four ? 2'd3 : 2'd0;
-    if (reset || clear)
-      batch_rest <= '0;
+      rest = batch_rest != '0 ? batch_rest - 1'b1 : allow_four ? 2'd3 : 2'd0;
+    if (clear)
+      rest = '0;
+    allowance  <= next;
+    allow_four <= next >= 8'(4 * CAP_CYCLES);
+    batch_rest <= rest;
+    offer      <= next >= 8'(CAP_CYCLES) && (!fifo_many || next >= 8'(4 * CAP_CYCLES) || rest != '0);
     if (reset) begin
       allowance  <= 8'(ALLOWANCE_MAX);
-      allow_one  <= 1'b1;
       allow_four <= 1'b1;
+      batch_rest <= '0;
+      offer      <= 1'b1;
     end
   end
 

@@ -19,10 +19,18 @@ $(BUILD)/bench/Vlog_bench: $(RTL) log_bench.sv
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir $(BUILD)/bench \
 	  --top-module log_bench $(RTL) log_bench.sv > $(BUILD)/bench.log 2>&1
 
-sim: $(BUILD)/bench/Vlog_bench
-	@fail=0; for t in $(TESTS); do \
+$(BUILD)/registers/Vregister_bench: $(ROOT)/rtl/pkg/serenje_pkg.sv $(ROOT)/rtl/host/register_file.sv register_bench.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir $(BUILD)/registers \
+	  --top-module register_bench $^ > $(BUILD)/registers.log 2>&1
+
+sim: $(BUILD)/bench/Vlog_bench $(BUILD)/registers/Vregister_bench
+	@fail=0; $(BUILD)/registers/Vregister_bench > $(BUILD)/register_bench.log 2>&1; \
+	grep -E "^(PASS|FAIL|ERROR)" $(BUILD)/register_bench.log | head -8; \
+	grep -q "^PASS" $(BUILD)/register_bench.log || fail=1; \
+	for t in $(TESTS); do \
 	  $(BUILD)/bench/Vlog_bench +test=$$t > $(BUILD)/$$t.log 2>&1; \
-	  grep -E "^(PASS|FAIL|ERROR|kept|trigger|rate|commands|full|wraps)" $(BUILD)/$$t.log | head -8; \
+	  grep -E "^(PASS|FAIL|ERROR|kept|trigger|rate|commands|full|wraps|pairs|cap|clear|wrap)" $(BUILD)/$$t.log | head -8; \
 	  grep -q "^PASS" $(BUILD)/$$t.log || fail=1; \
 	done; exit $$fail
 

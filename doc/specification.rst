@@ -1389,7 +1389,8 @@ The log merge writes the records of all four ports into one ring of 2^k records 
 ``0x80_0000``, where k is taken from REG_LOG_RING_SIZE. Record i of the ring is at word
 ``0x80_0000 + 4i``. k is 10 to 21, and its reset value of 21 gives the full ring of 32 MB. The merge
 takes k at power-on and at every log clear, so a write to REG_LOG_RING_SIZE takes effect at the next
-log clear. The ring pointer and wrap count live in the core-domain log merge, which sends an address
+log clear. A core reset returns REG_LOG_RING_SIZE to 21 but leaves the ring's size as it is until the
+next log clear. The ring pointer and wrap count live in the core-domain log merge, which sends an address
 with each write, and are cleared only at power-on and by a log clear. The merge writes one record, or
 four consecutive records of one port, per SDRAM command (section "Cycle budget"). Records of one port
 appear in the ring in the order the scoreboard made them, and the interleaving between ports is free.

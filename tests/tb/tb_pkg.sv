@@ -27,6 +27,8 @@ package tb_pkg;
     virtual function void fault_injected(int port, fault_t fault, tag_t tag, gen_t gen, int detail,
                                          realtime at);
     endfunction
+    virtual function void request_lost(int port, request_header_t header, logic [31:0] address, realtime at);
+    endfunction
     virtual function void link_event(int port, bit up, epoch_t epoch, realtime at);
     endfunction
     virtual function void fault_voided(int port, fault_t fault, tag_t tag, gen_t gen, realtime at);
@@ -210,6 +212,7 @@ package tb_pkg;
     longint       retired_cycle;
     bit           maybe_retrained;
     int           repair_attempt;
+    int           repair_spread;
   } entry_t;
 
   class expected_record;
@@ -335,6 +338,7 @@ package tb_pkg;
       logic [31:0] address;
       logic [3:0]  length;
       int          attempt;
+      int          spread;
     } repair_t;
     repair_t pending_repair[PORTS][$];
 
@@ -491,6 +495,7 @@ package tb_pkg;
           if (pending_repair[port][i].id == header.id && pending_repair[port][i].address == address &&
               pending_repair[port][i].length == header.length) begin
             entry.repair_attempt = pending_repair[port][i].attempt;
+            entry.repair_spread = pending_repair[port][i].spread;
             pending_repair[port].delete(i);
             break;
           end
@@ -526,24 +531,30 @@ package tb_pkg;
       table_entry[port][tag].timed_out = 1;
     endfunction
 
-    function void retire_with_error(int port, tag_t tag, longint cycle, bit by_retrain);
+    // A repair retired by RETRAIN is issued again with the same attempt number. Where the flush may have timed
+    // a repair out instead, the attempt count is carried as a range and a REPAIR_FAILED inside it is optional.
+    function void retire_with_error(int port, tag_t tag, longint cycle, bit by_retrain, bit maybe_timeout = 0);
+      entry_t entry = table_entry[port][tag];
       table_entry[port][tag].state = ENTRY_QUARANTINED;
       table_entry[port][tag].retired_by_retrain = by_retrain;
       table_entry[port][tag].retired_cycle = cycle;
-      if (table_entry[port][tag].op == OP_WRITE) begin
+      if (entry.op == OP_WRITE) begin
         repair_t repair;
-        repair.id = table_entry[port][tag].id;
-        repair.address = table_entry[port][tag].address;
-        repair.length = table_entry[port][tag].length;
-        repair.attempt = table_entry[port][tag].repair_attempt + 1;
-        if (repair.attempt > config_value.repair_limit) begin
+        bit repair_cut = by_retrain && entry.repair_attempt > 0;
+        repair.id = entry.id;
+        repair.address = entry.address;
+        repair.length = entry.length;
+        repair.attempt = entry.repair_attempt + (repair_cut ? 0 : 1);
+        repair.spread = entry.repair_spread + (repair_cut && maybe_timeout ? 1 : 0);
+        if (repair.attempt + repair.spread > config_value.repair_limit) begin
           // given when the tag leaves quarantine, so its time is left open
           expected_record record = add_record(port, CLASS_REPAIR_FAILED, 0, tag, cycle, repair.address, 32'h0,
                                               "third repair failed");
           record.care &= ~CARE_TIME;
-        end else begin
-          pending_repair[port].push_back(repair);
+          if (!entry.address_known) record.care &= ~CARE_DETAIL_A;
+          record.optional = repair.attempt <= config_value.repair_limit;
         end
+        if (repair.attempt <= config_value.repair_limit) pending_repair[port].push_back(repair);
       end
     endfunction
 
@@ -601,8 +612,8 @@ package tb_pkg;
 
       // 1 stale epoch
       if (header.epoch != epoch[port]) begin
-        bit secondary = entry.state == ENTRY_QUARANTINED && entry.retired_by_retrain && entry.gen == header.gen &&
-                        entry.epoch == header.epoch;
+        bit secondary = entry.state == ENTRY_QUARANTINED && (entry.retired_by_retrain || entry.gap_retired) &&
+                        entry.gen == header.gen && entry.epoch == header.epoch;
         record = add_record(port, CLASS_STALE_EPOCH, !secondary, tag, cycle, header_word, entry.address,
                             "stale epoch", header, 1);
         record.care &= ~CARE_DETAIL_B;
@@ -801,17 +812,17 @@ package tb_pkg;
       entry.at = at;
       entry.cycle = to_cycle(at);
       faults.push_back(entry);
+    endfunction
 
-      // a request lost in a request frame is live in the card and is never answered
-      if (fault == FAULT_CRC_REQUEST_FRAME &&
-          !(table_entry[port][tag].state == ENTRY_LIVE && table_entry[port][tag].gen == gen)) begin
-        request_header_t header = request_header_t'(detail);
-        if (header.tag == tag && header.gen == gen) begin
-          longint cycle = to_cycle(at - config_value.request_latency);
-          advance(port, cycle);
-          issue(port, header, 32'h0, 0, cycle);
-        end
-      end
+    // A request lost in a request frame is live in the card and is never answered. It is entered with its real
+    // address, because its repair is matched by ID, address and length.
+    virtual function void request_lost(int port, request_header_t header, logic [31:0] address, realtime at);
+      longint cycle = to_cycle(at - config_value.request_latency);
+      if (!link_up[port]) return;
+      if (table_entry[port][header.tag].state == ENTRY_LIVE && table_entry[port][header.tag].gen == header.gen)
+        return;
+      advance(port, cycle);
+      issue(port, header, address, 1, cycle);
     endfunction
 
     // a fault whose request the soc model had to hold past the timeout gives the records of a late completion
@@ -870,7 +881,7 @@ package tb_pkg;
             record.time_tolerance += config_value.time_tolerance;
             table_entry[port][t].maybe_retrained = 1;
           end
-          retire_with_error(port, tag_t'(t), cycle, 1);
+          retire_with_error(port, tag_t'(t), cycle, 1, table_entry[port][t].maybe_retrained);
         end
     endfunction
 

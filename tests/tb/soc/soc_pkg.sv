@@ -916,9 +916,11 @@ package soc_pkg;
       end
       if (drop) begin
         statistics.frames_dropped++;
-        foreach (requests[i])
+        foreach (requests[i]) begin
+          if (observer != null) observer.request_lost(port, requests[i].header, requests[i].address, stamp(now));
           record_fault(FAULT_CRC_REQUEST_FRAME, requests[i].header.tag, requests[i].header.gen,
                        int'(requests[i].header), now);
+        end
         return;
       end
 

@@ -1,12 +1,13 @@
 ROOT := $(abspath ../../../..)
 BUILD := $(ROOT)/build/soc/selftest
 TB_PKG := $(ROOT)/tests/tb/tb_pkg.sv
+JOBS ?= 3
 
 SOURCES := $(ROOT)/rtl/pkg/serenje_pkg.sv $(TB_PKG) ../soc_pkg.sv ../soc_port_model.sv \
            selftest_pkg.sv selftest_tester.sv selftest_top.sv
 
 # width warnings are left on in the rtl lint, not in this bench
-VERILATOR_FLAGS := --binary --timing -O3 -j 8 --top-module selftest_top -Wno-WIDTH -Wno-DECLFILENAME \
+VERILATOR_FLAGS := --binary --timing -O3 -j $(JOBS) --top-module selftest_top -Wno-WIDTH -Wno-DECLFILENAME \
                    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-IMPLICITSTATIC -Wno-SYMRSVDWORD
 
 TESTS := training traffic rate faults credits held resync

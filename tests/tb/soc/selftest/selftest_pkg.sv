@@ -42,6 +42,8 @@ package selftest_pkg;
     longint      deadline;
     bit          order_flagged;
     bit          error;
+    bit          timed_out;
+    bit          gap_retired;
     logic [31:0] data[$];
     bit          known[$];
   endclass
@@ -204,6 +206,8 @@ package selftest_pkg;
         entry.deadline = now + cfg.timeout_ns * NANOSECOND;
         entry.order_flagged = 0;
         entry.error = 0;
+        entry.timed_out = 0;
+        entry.gap_retired = 0;
         entry.data = {};
         entry.known = {};
         seed = 32'(random.next());
@@ -328,16 +332,24 @@ package selftest_pkg;
         record(CLASS_UNEXPECTED_TAG, header.tag, header.gen, now);
         return;
       end
-      if (header.gen != entry.gen || entry.state == TAG_FREE) begin
+      if (header.gen != entry.gen || (entry.state == TAG_FREE && !entry.gap_retired)) begin
         record(CLASS_DUPLICATE, header.tag, header.gen, now);
         return;
       end
+
+      // the rest of a request retired for a gap is taken without a record, even after its release
+      if (entry.gap_retired) begin
+        if (int'(header.offset) < entry.received) record(CLASS_DUPLICATE, header.tag, header.gen, now);
+        else if (ends_request(header, entry)) entry.received = 16;
+        return;
+      end
       if (entry.state == TAG_QUARANTINED) begin
-        record(CLASS_LATE, header.tag, header.gen, now);
+        record(entry.timed_out ? CLASS_LATE : CLASS_DUPLICATE, header.tag, header.gen, now);
         return;
       end
       if (now >= entry.deadline) begin
         record(CLASS_TIMEOUT, header.tag, entry.gen, now);
+        entry.timed_out = 1;
         retire(header.tag, 1, now);
         record(CLASS_LATE, header.tag, header.gen, now);
         return;
@@ -356,6 +368,8 @@ package selftest_pkg;
           (entry.op == OP_READ && int'(header.offset) + words > entry.length + 1) ||
           (entry.op == OP_WRITE && header.length != 0) || header.last != last_expected) begin
         record(CLASS_GAP_OVERRUN, header.tag, header.gen, now);
+        entry.gap_retired = 1;
+        if (ends_request(header, entry)) entry.received = 16;
         retire(header.tag, 1, now);
         return;
       end
@@ -387,6 +401,11 @@ package selftest_pkg;
           end
         end
       if (header.last) retire(header.tag, entry.error, now);
+    endfunction
+
+    function bit ends_request(completion_header_t header, tag_entry entry);
+      if (header.op == OP_WRITE) return 1;
+      return header.last && int'(header.offset) + int'(header.length) + 1 >= entry.length + 1;
     endfunction
 
     function void retire(tag_t tag, bit error, longint now);
@@ -451,6 +470,7 @@ package selftest_pkg;
         for (int t = 0; t < TAGS; t++)
           if (table_entry[t].state == TAG_LIVE && now >= table_entry[t].deadline) begin
             record(CLASS_TIMEOUT, tag_t'(t), table_entry[t].gen, now);
+            table_entry[t].timed_out = 1;
             retire(tag_t'(t), 1, now);
           end
       end
@@ -536,9 +556,19 @@ package selftest_pkg;
       second.fault_injected(port, fault, tag, gen, detail, at);
     endfunction
 
+    virtual function void request_lost(int port, request_header_t header, logic [31:0] address, realtime at);
+      first.request_lost(port, header, address, at);
+      second.request_lost(port, header, address, at);
+    endfunction
+
     virtual function void link_event(int port, bit up, epoch_t epoch, realtime at);
       first.link_event(port, up, epoch, at);
       second.link_event(port, up, epoch, at);
+    endfunction
+
+    virtual function void fault_voided(int port, fault_t fault, tag_t tag, gen_t gen, realtime at);
+      first.fault_voided(port, fault, tag, gen, at);
+      second.fault_voided(port, fault, tag, gen, at);
     endfunction
   endclass
 

@@ -147,8 +147,7 @@ module selftest_top;
     reference.finish($realtime);
     if (p == 0) soc0.report();
     else soc1.report();
-    $display({"tester %0d: %0d issued, %0d clean, %0d pieces, %0d words compared, %0d frames, %0d bad crc, ",
-              "%0d bad length, %0d retrains, credit stalls %0d"},
+    $display("tester %0d: %0d issued, %0d clean, %0d pieces, %0d words compared, %0d frames, %0d bad crc, %0d bad length, %0d retrains, credit stalls %0d",
              p, tester.issued, tester.clean, tester.pieces, tester.words_compared, tester.frames, tester.bad_crc,
              tester.bad_length, tester.retrains, tester.credit_stalls);
     for (int c = 1; c < 16; c++)

@@ -72,7 +72,10 @@ The receive deframer follows the specification's rules for the length word, hunt
 are taken only from good DATA frames of the current epoch. On each such frame with credit S and m
 requests, the model returns `S - m - accounted` credits at once and sets accounted to S. A request frame
 chosen for `FAULT_CRC_REQUEST_FRAME` is treated as if its CRC had failed, so it is dropped whole and is
-healed by the next good frame.
+healed by the next good frame. Every request of a dropped frame is reported through
+`observer.request_lost` with its header and address. The reference judge enters such a request as live,
+and it must know the address, because the card's repair of a lost write is matched by ID, address and
+length.
 
 A request enters the pool on arrival and reaches the fabric `accept_delay_ns` later, no sooner than
 `accept_interval_ns` after the previous one. With probability `stall_chance` per accepted request the
@@ -209,9 +212,15 @@ corrupted link word of a burst, or of the end of the last frame before a mute, i
 
 The self-test in `selftest/` connects two model instances to a small behavioural tester end of its own
 (training, READY, request frames with credits, a tag table, order, split and data checks, a sweep and a
-quarantine). The bench's `judge_reference`, fed only from the model's reports, runs beside it and must
-predict the tester end's record counts. `make -C tests/tb/soc/selftest` builds into `build/soc/selftest`
-and runs every test.
+quarantine). The tester end judges a piece for a quarantined entry as the card does: LATE after a
+timeout, DUPLICATE after a bad status or a retrain, and no record for the remaining pieces of a request
+retired for a gap. The bench's `judge_reference`, fed only from the model's reports, runs beside it and
+must predict the tester end's record counts.
+
+`tests/tb/soc/selftest/run` builds into `build/soc/selftest`, runs every test, prints `PASS` or `FAIL`
+for each and ends with a line `N passed, M failed`. It exits with status 1 when any test fails, does not
+build or runs past 30 minutes, and takes test names to run a subset. Each test can also be run alone
+with `make -C tests/tb/soc/selftest NAME`.
 
 | Test | Shows |
 |---|---|
@@ -224,10 +233,13 @@ and runs every test.
 | `resync` | the largest rate of length word hits, with false starts and the retrains they can cause |
 | `interop` | one model against the card's `lvds_port` and the project's ECP5 cell models, with training, reads with splits, frame faults counted in CRC_ERRORS, and a clock loss with its retrain, run again with `+wide_skew` (skews up to 1.1 ns, 500 ppm drift) |
 
-Results of the runs made with the sources as they stand are below. The figures are from two ports.
+The figures below are from two ports. Only the first row was made with the sources as they stand. The
+other rows were made before lost requests were reported with their address and before the tester end
+followed the card's rules for quarantined entries, which changes no model output.
 
 | Run | Result |
 |---|---|
+| `run`, every test at its default length | 8 passed, 0 failed, with equal record counts in every class of `faults` and `resync` |
 | `rate`, 1,000 us | 22.21 M completions/s and 22.22 M requests/s on each port, pool peak 8 |
 | `traffic`, 2,000 us | 0 records, every request clean |
 | `faults`, 2,000 us, seeds 1 and 2 | 978 and 1,052 faults injected, 0 missed, 0 unexplained records, about 37,800 clean completions |

@@ -96,6 +96,20 @@ module tb_top;
         bench.messages_cut[p]++;
   end
 
+  // repair requests at the scoreboard's issue handshake
+  for (genvar p = 0; p < PORTS; p++) begin : repair_watch
+    always @(posedge card.core_clock)
+      if (bench != null && card.core.port[p].issue_valid && card.core.port[p].issue_ready &&
+          card.core.port[p].issue_repair_attempt != 2'd0) begin
+        bench.repair_attempts[p].push_back(int'(card.core.port[p].issue_repair_attempt));
+        bench.repair_addresses[p].push_back(card.core.port[p].issue_address);
+        if ($test$plusargs("show_repairs"))
+          $display("[tb_top] %0t port %0d repair of %08h issued as attempt %0d on tag %0d, core cycle %0d", $realtime, p,
+                   card.core.port[p].issue_address, card.core.port[p].issue_repair_attempt, card.core.port[p].offer_tag,
+                   card.core.now);
+      end
+  end
+
   // trigger pins
   always @(posedge osc) if (bench != null) trigger_in <= bench.trigger_level;
   always @(posedge card.core_clock) if (bench != null) bench.trigger_out_level = trigger_out;

@@ -763,7 +763,8 @@ package top_pkg;
         "full_rate_reads":     test_full_rate_reads();
         default: begin
           bit found = 0;
-          run_judge_test(name, found);
+          run_repair_test(name, found);
+          if (!found) run_judge_test(name, found);
           if (!found) run_pins_test(name, found);
           if (!found) run_full_test(name, found);
           if (!found) fail($sformatf("unknown test %s", name));
@@ -771,6 +772,7 @@ package top_pkg;
       endcase
     endtask
 
+    `include "repair_tests.svh"
     `include "judge_tests.svh"
     `include "pins_tests.svh"
     `include "full_tests.svh"

@@ -176,6 +176,9 @@ module tb_top;
     if (!$value$plusargs("seed=%d", bench.seed_value)) bench.seed_value = 1;
     if (!$value$plusargs("length=%d", bench.length_scale)) bench.length_scale = 0;
     bench.full_length = bench.length_scale > 0;
+
+    // clock losses per millisecond of link-up time for the detection runs, for tracing at higher rates
+    void'($value$plusargs("clock_loss_rate=%f", bench.clock_loss_rate));
     bench.test_name = test_name;
     bench.default_settings();
     bench.preset_flash();

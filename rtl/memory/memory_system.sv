@@ -62,17 +62,36 @@ module memory_system #(
   input  logic [31:0]          sdram_dq_in
 );
 
-  // The unit takes the memory reset one plain register late, because the
-  // synchronizer sits among its other loads in the middle of the device. the
-  // whole unit, the reset synchronizers it drives included, shifts together.
+  // reset tree
+  // The shared synchronizer sits among its other loads in the middle of the
+  // device, far from the controller at the top. Its output passes three plain
+  // registers here, split after the first into a chain for the controller and
+  // one for the rest of the unit, so each chain can be placed across the
+  // distance. keep stops synthesis from merging the two chains. both are three
+  // deep, so the whole unit, the reset synchronizers it drives included,
+  // still shifts together.
   /* verilator lint_off PROCASSINIT */
   /* verilator lint_off SYNCASYNCNET */
-  logic unit_reset = 1'b1;
+  logic unit_reset       = 1'b1;
+  logic controller_relay = 1'b1;
+  logic controller_reset = 1'b1;
+  logic system_relay     = 1'b1;
+  logic system_reset     = 1'b1;
   /* verilator lint_on SYNCASYNCNET */
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge mem_clock) begin
     unit_reset <= mem_reset;
+  end
+
+  (* keep *) always_ff @(posedge mem_clock) begin
+    controller_relay <= unit_reset;
+    controller_reset <= controller_relay;
+  end
+
+  (* keep *) always_ff @(posedge mem_clock) begin
+    system_relay <= unit_reset;
+    system_reset <= system_relay;
   end
 
 
@@ -148,7 +167,7 @@ module memory_system #(
       .done              (done[c]),
       .mem_ready         (core_mem_ready[c]),
       .mem_clock         (mem_clock),
-      .mem_reset          (unit_reset),
+      .mem_reset          (system_reset),
       .mem_initialised   (initialised),
       .link_reset        (link_reset[c]),
       .command_valid     (command_valid[c]),
@@ -211,7 +230,7 @@ module memory_system #(
     .done              (host_done),
     .mem_ready         (host_mem_ready),
     .mem_clock         (mem_clock),
-    .mem_reset          (unit_reset),
+    .mem_reset          (system_reset),
     .mem_initialised   (initialised),
     .link_reset        (link_reset[HOST]),
     .command_valid     (command_valid[HOST]),
@@ -236,7 +255,7 @@ module memory_system #(
     .RATES   (RATES)
   ) arbiter (
     .clock            (mem_clock),
-    .reset            (unit_reset),
+    .reset            (system_reset),
     .command_valid    (command_valid),
     .command_write    (command_write),
     .command_address  (command_address),
@@ -271,7 +290,7 @@ module memory_system #(
     .REFRESH_INTERVAL (REFRESH_INTERVAL)
   ) controller (
     .clock                  (mem_clock),
-    .reset                  (unit_reset),
+    .reset                  (controller_reset),
     .offer_valid            (offer_valid),
     .offer_client           (offer_client),
     .offer_write            (offer_write),
@@ -352,6 +371,20 @@ module memory_system #(
   // the release stays in the fabric because one flop drives all 32 tristates
   logic [31:0] pin_dq_release;
 
+  // The pins keep the inhibit for two cycles after mem_pin_reset, because the
+  // controller leaves its reset two cycles later than it did with a single
+  // register, and commands it held before the reset must not reach the device.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] pin_hold = 2'b11;
+  /* verilator lint_on PROCASSINIT */
+  logic       pin_inhibit;
+
+  always_ff @(posedge mem_clock) begin
+    pin_hold <= {pin_hold[0], mem_pin_reset};
+  end
+
+  assign pin_inhibit = mem_pin_reset || pin_hold != '0;
+
   always_ff @(posedge mem_clock) begin
     pin_cs_n      <= stage_cs_n;
     pin_ras_n     <= stage_ras_n;
@@ -363,7 +396,7 @@ module memory_system #(
     pin_dqm       <= stage_dqm;
     pin_dq        <= stage_dq;
     pin_dq_release <= {32{!stage_dq_enable}};
-    if (mem_pin_reset) begin
+    if (pin_inhibit) begin
       pin_cs_n      <= 1'b1;
       pin_ras_n     <= 1'b1;
       pin_cas_n     <= 1'b1;
@@ -386,7 +419,7 @@ module memory_system #(
   sdram_capture capture (
     .capture_clock (mem_capture_clock),
     .mem_clock     (mem_clock),
-    .mem_reset      (unit_reset),
+    .mem_reset      (system_reset),
     .sdram_dq_in   (sdram_dq_in),
     .stream_primed (stream_primed),
     .stream_data   (stream_data),
@@ -408,7 +441,7 @@ module memory_system #(
 
   always_ff @(posedge mem_clock) begin
     for (int c = 0; c < CLIENTS; c++) begin
-      if (unit_reset) bytes[c] <= '0;
+      if (system_reset) bytes[c] <= '0;
       else if (word_issued[c]) bytes[c] <= bytes[c] + 32'd4;
     end
   end
@@ -418,7 +451,7 @@ module memory_system #(
       .WIDTH (32)
     ) bytes_sync (
       .source_clock      (mem_clock),
-      .source_reset      (unit_reset),
+      .source_reset      (system_reset),
       .source_value      (bytes[c]),
       .destination_clock (core_clock),
       .destination_reset (core_reset),

@@ -128,6 +128,11 @@ module sdram_controller #(
   logic [3:0]       rp_ok;
   logic [3:0]       rc_ok;
   logic [3:0]       wr_ok;
+  logic [3:0]       rcd_ready;
+  logic [3:0]       ras_ready;
+  logic [3:0]       rp_ready;
+  logic [3:0]       rc_ready;
+  logic [3:0]       wr_ready;
   logic             act_ok;
   logic             read_to_write_ok;
   logic             current_rcd_ok;
@@ -309,12 +314,11 @@ module sdram_controller #(
   // loads of the current bank are taken from the issue terms directly, to
   // keep the bank decode off this path.
   always_ff @(posedge clock) begin
-    current_rcd_ok <= !issue_activate && (rcd_ok[bank] || wait_rcd[bank] == 2'd1);
-    current_ras_ok <= !issue_activate && (ras_ok[bank] || wait_ras[bank] == 3'd1);
-    current_rc_ok  <= !issue_activate && (rc_ok[bank] || wait_rc[bank] == 4'd1);
-    current_rp_ok  <= !(issue_precharge || precharge_all) && (rp_ok[bank] || wait_rp[bank] == 2'd1);
-    current_wr_ok  <= !(issue_access && write) && !(write_issued && write_bank == bank) &&
-                      (wr_ok[bank] || wait_wr[bank] == 2'd1);
+    current_rcd_ok <= !issue_activate && rcd_ready[bank];
+    current_ras_ok <= !issue_activate && ras_ready[bank];
+    current_rc_ok  <= !issue_activate && rc_ready[bank];
+    current_rp_ok  <= !(issue_precharge || precharge_all) && rp_ready[bank];
+    current_wr_ok  <= !(issue_access && write) && !(write_issued && write_bank == bank) && wr_ready[bank];
   end
 
   // the write recovery timer is loaded a cycle after the write, to keep it
@@ -324,6 +328,25 @@ module sdram_controller #(
     write_issued <= issue_access && write;
     write_bank   <= bank;
     if (reset) write_issued <= 1'b0;
+  end
+
+  // each ready term is the timer's flag or a count of one, registered from
+  // the timer's own next state, so the copy above meets only a bank select
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < 4; b++) begin
+      rcd_ready[b] <= load_activate[b] ? T_RCD - 1 == 1 : rcd_ok[b] || wait_rcd[b] == 2'd1 || wait_rcd[b] == 2'd2;
+      ras_ready[b] <= load_activate[b] ? T_RAS - 1 == 1 : ras_ok[b] || wait_ras[b] == 3'd1 || wait_ras[b] == 3'd2;
+      rc_ready[b]  <= load_activate[b] ? T_RC - 1 == 1 : rc_ok[b] || wait_rc[b] == 4'd1 || wait_rc[b] == 4'd2;
+      rp_ready[b]  <= load_precharge[b] ? T_RP - 1 == 1 : rp_ok[b] || wait_rp[b] == 2'd1 || wait_rp[b] == 2'd2;
+      wr_ready[b]  <= load_write[b] ? T_WR - 2 == 1 : wr_ok[b] || wait_wr[b] == 2'd1 || wait_wr[b] == 2'd2;
+    end
+    if (reset) begin
+      rcd_ready <= '1;
+      ras_ready <= '1;
+      rp_ready  <= '1;
+      rc_ready  <= '1;
+      wr_ready  <= '1;
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -665,8 +688,11 @@ module sdram_controller #(
     if (issue_access) begin
       run_command         <= write ? COMMAND_WRITE : COMMAND_READ;
       word_issued[client] <= 1'b1;
-      marker = '{valid: !write || remaining == '0, client: client, generation: client_generation[client],
-                 has_data: !write, last: remaining == '0};
+      marker.valid      = !write || remaining == '0;
+      marker.client     = client;
+      marker.generation = client_generation[client];
+      marker.has_data   = !write;
+      marker.last       = remaining == '0;
     end
     if (issue_precharge) run_command <= COMMAND_PRECHARGE;
     if (issue_activate) begin

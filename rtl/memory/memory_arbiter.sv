@@ -26,6 +26,8 @@ module memory_arbiter #(
   // tokens in words with 16 fraction bits
   localparam int FRACTION = 16;
 
+  logic [CLIENTS-1:0][15:0] rate;
+  logic [CLIENTS-1:0]       filled;
   logic [CLIENTS-1:0][21:0] tokens;
   logic [CLIENTS-1:0][21:0] change;
   logic [CLIENTS-1:0]       eligible;
@@ -43,9 +45,15 @@ module memory_arbiter #(
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       ready[c] = command_valid[c] && !client_reset[c] &&
-                 tokens[c][21:FRACTION] > 6'(command_length[c]) &&
+                 6'(tokens[c] >> FRACTION) > 6'(command_length[c]) &&
                  response_space[c] > (command_write[c] ? '0 : 7'(command_length[c]));
     end
+  end
+
+  assign rate = RATES;
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : bucket
+    assign filled[c] = tokens[c][21];
   end
 
   // round robin from the client after the last one served
@@ -91,9 +99,8 @@ module memory_arbiter #(
     // filling stops at 32 words, and the debit of a grant lands one cycle
     // late, which the quiet cycles after a grant cover.
     for (int c = 0; c < CLIENTS; c++) begin
-      change[c][FRACTION-1:0]  <= tokens[c][21] ? '0 : RATES[c*16 +: 16];
-      change[c][21:FRACTION]   <= grant && chosen_select[c] ? -6'(words[c]) : '0;
-      tokens[c]                <= tokens[c] + change[c];
+      change[c] <= {grant && chosen_select[c] ? -6'(words[c]) : 6'd0, filled[c] ? 16'd0 : rate[c]};
+      tokens[c] <= tokens[c] + change[c];
     end
 
     if (offer_take) offer_valid <= 1'b0;

@@ -137,7 +137,8 @@ module memory_port #(
   always_comb begin
     shim_state_next = shim_state;
     case (shim_state)
-      IDLE:    if (command_taken) shim_state_next = cmd_write ? COLLECT : SEND;
+      IDLE:    if (command_taken && cmd_write) shim_state_next = COLLECT;
+               else if (command_taken) shim_state_next = SEND;
       COLLECT: if (word_taken && words_left == 5'd1) shim_state_next = SEND;
       SEND:    if (!skid_valid && command_write_ready) shim_state_next = IDLE;
       default: shim_state_next = IDLE;
@@ -153,7 +154,9 @@ module memory_port #(
     wdata_ready <= shim_state_next == COLLECT && !skid_valid_next && !shim_reset_next;
     if (!skid_valid) skid <= wdata;
     if (command_taken) begin
-      held       <= '{write: cmd_write, address: cmd_address, length: cmd_length};
+      held.write   <= cmd_write;
+      held.address <= cmd_address;
+      held.length  <= cmd_length;
       words_left <= 5'(cmd_length) + 5'd1;
     end else if (word_taken) begin
       words_left <= words_left - 1'b1;
@@ -245,7 +248,9 @@ module memory_port #(
     response_t response_in;
     response_t response_out;
 
-    assign response_in = '{has_data: response_has_data, last: response_last, data: response_data};
+    assign response_in.has_data = response_has_data;
+    assign response_in.last     = response_last;
+    assign response_in.data     = response_data;
 
     async_fifo #(
       .WIDTH      ($bits(response_t)),

@@ -18,4 +18,13 @@ for worst in 0 1; do
   $out/obj$worst/Vtb_memory | tee $out/tb_memory$worst.log
   grep -qx PASS $out/tb_memory$worst.log || status=1
 done
+
+# client reset shorter than the read latency, on the controller alone
+verilator --binary --timing -j ${JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_generation -Mdir $out/generation \
+  rtl/cdc/*.sv rtl/memory/sdram_controller.sv rtl/memory/sdram_capture.sv \
+  tests/unit/memory_dev/dev_sdram.sv tests/unit/memory_dev/tb_generation.sv > $out/build_generation.log 2>&1 || exit 1
+
+$out/generation/Vtb_generation | tee $out/tb_generation.log
+grep -qx PASS $out/tb_generation.log || status=1
 exit $status

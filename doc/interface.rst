@@ -236,6 +236,44 @@ more than 0.8 ns of hold. The card's outputs must be valid at its pins no later 
 2.5 to 5.5 ns (I/O register, clock tree included) leaves 2.2 ns. The input hold is the tight side, and
 the platform flow checks it with the routed delays.
 
+Reads from the bridge run at one byte a cycle. Writes to the bridge run at one byte every two cycles,
+because the card offers the next byte only after it has seen ``bridge_txe_n`` at the edge that took
+the last one. ``bridge_txe_n`` reaches the card's input register one cycle after that edge, and by then
+``bridge_wr_n`` and the data for the following edge already leave from their output registers. A
+second byte offered in that cycle could be taken while the first was refused, and the host would
+receive them out of order. With the input and output figures above, ``bridge_wr_n`` cannot follow
+``bridge_txe_n`` within one cycle, so the card keeps to 30 MB/s towards the host.
+
+.. list-table:: Host read of the log ring, one MEM_READ of 1,024 words and one REG_READ a block
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Bytes
+     - Bridge cycles
+   * - REG_READ of REG_LOG_POINTER, request and response
+     - 5 + 5
+     - about 50
+   * - MEM_READ request
+     - 7
+     - about 10
+   * - first word from the SDRAM, through both crossings
+     -
+     - about 30
+   * - response code and 1,024 words, two cycles a byte
+     - 4,097
+     - 8,194
+   * - **block of 4 KB**
+     -
+     - **about 8,284 (138 us)**
+
+A host that reads the ring in 4 KB blocks therefore gets about 4,096 bytes / 138 us = 29.7 MB/s, which
+is above the 22.2 MB/s that the log writes at minimum-size traffic. The cycles of the first three rows
+are estimates from the packet lengths and the crossings. A trace of ``memory_worst_short`` (run record
+"Memory reset tree and host read rate") shows the write side at exactly two cycles a byte, with the
+transmit queue full in half of the cycles in which a MEM_READ had words to send and the read buffer
+empty in 0.3% of them, so the bus and not the SDRAM sets the rate.
+
 When ``bridge_clock`` stops, the card holds its bridge logic in reset until the clock is seen running
 again, and loses any packet in progress.
 

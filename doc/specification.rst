@@ -1558,6 +1558,16 @@ are then dropped and counted.
 The memory unit bench checks this budget in its worst-case run, with every client at its cap and a row
 change on nearly every command, and fails when any client falls below 97% of its cap.
 
+Client resets
+-------------
+
+Each client's link to the controller stays in reset until 16 mem cycles after the client's own reset
+has ended, and the controller drops every word that returns for a client in reset. The controller also
+keeps a generation bit per client, which steps as the link leaves reset and is carried by each read
+in the delay line. A word whose generation no longer matches is dropped, so a link reset shorter than
+the read latency cannot deliver a word issued before it. The memory unit bench shows both with a
+2-cycle and a longer client reset on the controller alone (``tb_generation``).
+
 Descriptor fetch
 ----------------
 
@@ -1597,6 +1607,11 @@ core cycle before the access. The host DMA splits a memory
 packet into commands of 16 words from its start address, and a last shorter one. A packet that starts
 on a multiple of 4 words therefore keeps each log record in one command, and one that starts on a
 multiple of 8 keeps each descriptor in one command.
+
+The bridge takes bytes from the host at one a cycle but gives them at one every two cycles, so MEM_READ
+data reaches the host at up to 30 MB/s and a host that reads the log ring in 4 KB blocks gets about
+29.7 MB/s. The interface manual derives this in section "USB FIFO bridge". MEM_WRITE data arrives at
+up to 60 MB/s, the host DMA's cap.
 
 Register map
 ------------

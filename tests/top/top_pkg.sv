@@ -584,13 +584,16 @@ package top_pkg;
 
       // a piece lost at the clock stop would shift the trace sample
       trace_enable = 0;
+
+      // the timeout sits above the 20 us hold, so every held request retires by the retrain and none by timeout
+      timeout_cycles = 3750;
+      soc_settings[0].timeout_ns = timeout_cycles * 40 / 3;
       fork
         run_traffic("clock_loss_held", 3000 * MICROSECOND);
         begin
           wait_traffic(20 * MICROSECOND);
-          // the clock stops well inside the timeout, or held requests would time out instead of retraining
           hold_soc_fabric(0, 1);
-          wait_time(8 * MICROSECOND);
+          wait_time(20 * MICROSECOND);
           read_register(port_register(0, PORT_OUTSTANDING), value);
           $display("[tb_top] %0d requests held in the soc", value);
           stop_soc_clock(0, 2000);
@@ -600,6 +603,7 @@ package top_pkg;
       join
       finish_and_judge();
       if (value[8:0] != 9'd128) fail($sformatf("%0d requests held, 128 wanted", value[8:0]));
+      if (class_total(CLASS_TIMEOUT, 0) != 0) fail($sformatf("%0d TIMEOUT before the clock loss", class_total(CLASS_TIMEOUT, 0)));
       if (class_total(CLASS_RETRAIN, 0) < 128) fail($sformatf("%0d RETRAIN, 128 held", class_total(CLASS_RETRAIN, 0)));
     endtask
 
@@ -766,6 +770,7 @@ package top_pkg;
           run_judge_test(name, found);
           if (!found) run_pins_test(name, found);
           if (!found) run_full_test(name, found);
+          if (!found) run_review_test(name, found);
           if (!found) fail($sformatf("unknown test %s", name));
         end
       endcase
@@ -774,6 +779,7 @@ package top_pkg;
     `include "judge_tests.svh"
     `include "pins_tests.svh"
     `include "full_tests.svh"
+    `include "review_tests.svh"
   endclass
 
 endpackage

@@ -22,9 +22,9 @@
     localparam real         PORT_LOG_CAP      = 3.125e6;
     localparam real         MEMORY_BUDGET     = 373.0e6;
 
-    // The cap is an average with a burst allowance, and a window measured through the bridge is uncertain by
-    // the length of a register read at each end, so a port may show this many records above the cap.
-    localparam int          CAP_SLACK         = 64;
+    // A port may hand over eight records above its cap in any window, and up to 16 records taken before the
+    // window opens can still be written inside it.
+    localparam int          CAP_SLACK         = 24;
 
     bit ring_size_taken;
 
@@ -342,7 +342,7 @@
         end
         begin
           wait_traffic(1 * MICROSECOND);
-          while (traffic || read_count < written) begin
+          while ((traffic || read_count < written) && errors < 20) begin
             int count;
             written_since_clear(written);
             read_register(REG_LOG_POINTER, pointer);
@@ -412,11 +412,11 @@
       int marks_seen = 0, older = 0;
 
       trace_enable = 0;
-      foreach (soc_settings[p]) soc_settings[p].set_rate(FAULT_DATA_CORRUPT, 0.3);
+      foreach (soc_settings[p]) soc_settings[p].set_rate(FAULT_DATA_CORRUPT, 0.5);
       fork
         run_traffic("log_clear_mid_traffic", 3000 * MICROSECOND);
         begin
-          wait_traffic(200 * MICROSECOND);
+          wait_traffic(150 * MICROSECOND);
           foreach (counters[p]) reference.clear_counters(p);
           write_register(REG_CONTROL, 32'h4);
           write_register(REG_LOG_CONTROL, 32'h5);
@@ -471,11 +471,41 @@
       end
     endtask
 
+    // The whole ring since the clear, read once, with each port's records handed to the reference
+    task judge_whole_ring(output log_record_t records[$], output longint dropped, output longint overrun);
+      logic [31:0] pointer, wraps;
+      longint allowance[PORTS], written = 0;
+      drain();
+      written_since_clear(written);
+      read_register(REG_LOG_POINTER, pointer);
+      read_register(REG_LOG_WRAPS, wraps);
+      if (wraps != 0) fail($sformatf("log ring wrapped %0d times in a short test", wraps));
+      if (written != longint'(pointer))
+        fail($sformatf("REG_LOG_WRITTEN reads %0d with REG_LOG_POINTER at %0d", written, pointer));
+      ring_slots(0, int'(pointer), 1 << 21, records);
+      read_global_log(dropped, overrun);
+      foreach (port_used[p]) if (port_used[p]) begin
+        logic [31:0] value;
+        read_register(port_register(p, PORT_LOG_DROPPED), value);
+        allowance[p] = longint'(value) + dropped;
+      end
+      judge_records(records, allowance);
+      check_soc_models();
+    endtask
+
+    function int port_records(log_record_t records[$], int port, int first = 0, int last = -1);
+      int count = 0;
+      if (last < 0) last = records.size();
+      for (int r = first; r < last; r++) if (records[r].record_class != CLASS_MARK && records[r].port == port) count++;
+      return count;
+    endfunction
+
     // Every read of a storming port has a one-in-two chance of a corrupted word, about 11 M errors/s. Clean
     // ports carry trace and a few errors. The window opens once the storming ports' fifos are full.
     task test_storm(bit storming[PORTS]);
+      logic [31:0] value;
       log_record_t records[$];
-      longint first = 0, last = 0, bytes_first, bytes_last, in_window[PORTS];
+      longint first = 0, last = 0, bytes_first, bytes_last, dropped, overrun;
       realtime opened, closed;
       real seconds, traffic_rate;
 
@@ -484,38 +514,40 @@
       fork
         run_traffic("storm", 3000 * MICROSECOND);
         begin
-          wait_traffic(150 * MICROSECOND);
+          wait_traffic(100 * MICROSECOND);
           memory_bytes(bytes_first);
           opened = $realtime;
-          written_since_clear(first);
-          wait_time(200 * MICROSECOND);
-          written_since_clear(last);
+          read_register(REG_LOG_POINTER, value);
+          first = value;
+          wait_time(150 * MICROSECOND);
+          read_register(REG_LOG_POINTER, value);
+          last = value;
           closed = $realtime;
           memory_bytes(bytes_last);
         end
       join
       foreach (soc_settings[p]) soc_settings[p].set_rate(FAULT_DATA_CORRUPT, 0.0);
-      finish_and_judge();
+      judge_whole_ring(records, dropped, overrun);
 
       seconds = (closed - opened) / 1.0e12;
       traffic_rate = real'(bytes_last - bytes_first) / seconds;
-      ring_slots(first, int'(last - first), 1 << 21, records);
-      foreach (in_window[p]) in_window[p] = 0;
-      foreach (records[r]) if (records[r].record_class != CLASS_MARK) in_window[records[r].port]++;
       $display("[tb_top] window of %0.1f us, %0d records, SDRAM %0.1f MB/s against %0.0f MB/s", seconds * 1.0e6,
                last - first, traffic_rate / 1.0e6, MEMORY_BUDGET / 1.0e6);
       if (traffic_rate > MEMORY_BUDGET) fail("SDRAM traffic above the budget");
+      if (last - first < 100) fail("too few records written in the window to measure a rate");
+      if (dropped != 0 || overrun != 0) fail($sformatf("REG_LOG_DROPPED %0d and REG_LOG_OVERRUN %0d", dropped, overrun));
 
       foreach (port_used[p]) if (port_used[p]) begin
         longint made = records_made(p);
-        real rate = real'(in_window[p]) / seconds;
+        int in_ring = port_records(records, p);
+        int in_window = port_records(records, p, int'(first), int'(last));
+        real rate = real'(in_window) / seconds;
         $display("[tb_top] port %0d: %0.2f M records/s (%0.1f MB/s) in the window, %0d made, %0d in the ring, %0d dropped",
-                 p, rate / 1.0e6, 16.0 * rate / 1.0e6, made, ring[p].size(), counters[p].log_dropped);
-        if (made != longint'(ring[p].size()) + counters[p].log_dropped)
-          fail($sformatf("port %0d: %0d made, %0d in the ring and %0d dropped", p, made, ring[p].size(),
-                         counters[p].log_dropped));
-        if (real'(in_window[p]) > PORT_LOG_CAP * seconds + real'(CAP_SLACK))
-          fail($sformatf("port %0d: %0d records in %0.1f us, above the cap", p, in_window[p], seconds * 1.0e6));
+                 p, rate / 1.0e6, 16.0 * rate / 1.0e6, made, in_ring, counters[p].log_dropped);
+        if (made != longint'(in_ring) + counters[p].log_dropped)
+          fail($sformatf("port %0d: %0d made, %0d in the ring and %0d dropped", p, made, in_ring, counters[p].log_dropped));
+        if (real'(in_window) > PORT_LOG_CAP * seconds + real'(CAP_SLACK))
+          fail($sformatf("port %0d: %0d records in %0.1f us, above the cap", p, in_window, seconds * 1.0e6));
         if (storming[p] && counters[p].log_dropped == 0) fail($sformatf("the storm on port %0d never reached the cap", p));
         if (!storming[p] && counters[p].log_dropped != 0)
           fail($sformatf("clean port %0d dropped %0d records", p, counters[p].log_dropped));
@@ -524,10 +556,10 @@
 
     // A host trigger in a storm on all four ports. Each port's fifo is full, so four-record commands let the
     // merge take POST_COUNT records at the four caps together, about twice what single records allow.
-    localparam int STORM_POST_COUNT = 3000;
+    localparam int STORM_POST_COUNT = 2000;
 
     task test_trigger_post_storm();
-      logic [31:0] value, pointer;
+      logic [31:0] value;
       log_record_t records[$];
       realtime fired, frozen_at;
       longint dropped, overrun;
@@ -539,7 +571,7 @@
       fork
         run_traffic("trigger_post_storm", 3000 * MICROSECOND);
         begin
-          wait_traffic(150 * MICROSECOND);
+          wait_traffic(100 * MICROSECOND);
           write_register(REG_LOG_POST_COUNT, STORM_POST_COUNT);
           write_register(REG_LOG_CONTROL, 32'h3);
           write_register(REG_LOG_CONTROL, 32'hB);
@@ -551,7 +583,7 @@
         end
       join
       foreach (soc_settings[p]) soc_settings[p].set_rate(FAULT_DATA_CORRUPT, 0.0);
-      finish_and_judge();
+      judge_whole_ring(records, dropped, overrun);
 
       rate = real'(STORM_POST_COUNT) / ((frozen_at - fired) / 1.0e12);
       $display("[tb_top] %0d records after the trigger in %0.1f us, %0.2f M records/s against %0.2f M/s for the four caps",
@@ -559,20 +591,21 @@
       if (rate < 0.9 * 4.0 * PORT_LOG_CAP) fail("records after the trigger went slower than four caps allow");
 
       read_register(REG_LOG_TRIGGER, value);
-      read_register(REG_LOG_POINTER, pointer);
-      read_global_log(dropped, overrun);
       mark_index = int'(value[31:11]);
-      ring_slots(0, int'(pointer), 1 << 21, records);
       if (mark_index >= records.size() || records[mark_index].record_class != CLASS_MARK ||
           records[mark_index].detail_a != 2 || records[mark_index].detail_b != 4)
         fail($sformatf("no host trigger MARK at slot %0d", mark_index));
-      if (int'(pointer) - mark_index - 1 != STORM_POST_COUNT)
-        fail($sformatf("%0d records after the trigger MARK, POST_COUNT is %0d", int'(pointer) - mark_index - 1,
+      if (records.size() - mark_index - 1 != STORM_POST_COUNT)
+        fail($sformatf("%0d records after the trigger MARK, POST_COUNT is %0d", records.size() - mark_index - 1,
                        STORM_POST_COUNT));
       for (int r = mark_index + 1; r < records.size(); r++)
         if (records[r].record_class == CLASS_MARK) fail($sformatf("MARK at slot %0d after the trigger", r));
       if (dropped != 0 || overrun != 0) fail($sformatf("REG_LOG_DROPPED %0d and REG_LOG_OVERRUN %0d", dropped, overrun));
-      foreach (port_used[p]) if (port_used[p] && records_made(p) != longint'(ring[p].size()) + counters[p].log_dropped)
-        fail($sformatf("port %0d: %0d made, %0d in the ring and %0d dropped", p, records_made(p), ring[p].size(),
-                       counters[p].log_dropped));
+      foreach (port_used[p]) if (port_used[p]) begin
+        $display("[tb_top] port %0d: %0d records after the trigger MARK, %0d dropped", p,
+                 port_records(records, p, mark_index + 1), counters[p].log_dropped);
+        if (records_made(p) != longint'(port_records(records, p)) + counters[p].log_dropped)
+          fail($sformatf("port %0d: %0d made, %0d in the ring and %0d dropped", p, records_made(p),
+                         port_records(records, p), counters[p].log_dropped));
+      end
     endtask

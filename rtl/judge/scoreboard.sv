@@ -690,8 +690,8 @@ module scoreboard
   assign late = late_c;
   assign elapsed = stage_c.now - entry.deadline + timeout;
 
-  // A repair retired by the flush is issued again under the same attempt number, so that a retrain
-  // never brings a write nearer to REPAIR_FAILED.
+  // a repair retired by the flush is issued again under the same attempt number, so that a retrain
+  // never brings a write nearer to REPAIR_FAILED
   assign attempt_kept = entry.error == ERROR_RETRAIN && entry.attempt != 2'd0;
   assign attempt_next = {1'b0, entry.attempt} + 3'(!attempt_kept);
 

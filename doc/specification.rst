@@ -1390,10 +1390,11 @@ The log merge writes the records of all four ports into one ring of 2^k records 
 ``0x80_0000 + 4i``. k is 10 to 21, and its reset value of 21 gives the full ring of 32 MB. The merge
 takes k at power-on and at every log clear, so a write to REG_LOG_RING_SIZE takes effect at the next
 log clear. A core reset returns REG_LOG_RING_SIZE to 21 but leaves the ring's size as it is until the
-next log clear. The ring pointer and wrap count live in the core-domain log merge, which sends an address
-with each write, and are cleared only at power-on and by a log clear. The merge writes one record, or
-four consecutive records of one port, per SDRAM command (section "Cycle budget"). Records of one port
-appear in the ring in the order the scoreboard made them, and the interleaving between ports is free.
+next log clear. The ring pointer and wrap count live in the core-domain log merge, which sends an
+address with each write, and are cleared only at power-on and by a log clear. The merge writes one
+record, or four consecutive records of one port, per SDRAM command (section "Cycle budget"). Records of
+one port appear in the ring in the order the scoreboard made them, and the interleaving between ports
+is free.
 
 A log clear (bit 2 of REG_LOG_CONTROL) waits until the merge has no command in flight. In the next
 cycle, the flush cycle, the merge returns to slot 0 with the new ring size, and every builder empties
@@ -1446,8 +1447,8 @@ the ring is full of unread records.
        A MARK waits for a free slot.
 
 At minimum-size traffic with trace at 1 in 64 on all four ports the log writes 4 x 347 k = 1.39 M
-records/s (22.2 MB/s) and fills the full ring in 2^21 / 1.39 M = 1.5 s. A host that reads the ring at that
-rate, 37% of the bridge's 60 MB/s, loses nothing. If it falls behind in keep mode, trace stops after
+records/s (22.2 MB/s) and fills the full ring in 2^21 / 1.39 M = 1.5 s. A host that reads the ring at
+that rate, 37% of the bridge's 60 MB/s, loses nothing. If it falls behind in keep mode, trace stops after
 (2^21 - 65,536) / 1.39 M = 1.46 s, and the reserve then holds the next 65,536 error records. The
 overwrite mode never stops, and REG_LOG_OVERRUN tells the host how many unread records it lost.
 
@@ -1458,12 +1459,15 @@ REG_LOG_READ.
 
 Every record that is not written is counted. A port's LOG_DROPPED counts its records that did not reach
 the merge (record FIFO full under the rate cap, log disabled, ring frozen). Like the other port
-counters it is cleared by a core reset and by the statistics clear bit, and a log clear leaves it. REG_LOG_DROPPED counts
-records that reached the merge but whose write was voided by a memory reset. REG_LOG_OVERRUN counts the
-records lost to a full ring, MARKs included. The statistics count all events before the log and stay
-exact. When statistics and log are cleared together, the per-class counts of the error classes of all
-ports plus the MARKs equal the error and MARK records that the host read from the ring plus all drop
-counts and REG_LOG_OVERRUN, and the TRACE records read are the sampled subset of the TRACE counts.
+counters it is cleared by a core reset and by the statistics clear bit, and a log clear leaves it.
+REG_LOG_DROPPED counts records that reached the merge but whose write was voided by a memory reset.
+REG_LOG_OVERRUN counts the records lost to a full ring, MARKs included. The statistics count all
+events before the log and stay exact. When statistics and log are cleared together, the per-class
+counts of the error classes of all ports plus the MARKs equal the error and MARK records that the host
+read from the ring plus all drop counts and REG_LOG_OVERRUN, and the TRACE records read are the sampled
+subset of the TRACE counts. This holds only when no event is made between the clears and the log's
+flush cycle (with the ports stopped, for example), because the records that a log clear empties or
+discards are not counted.
 
 Statistics
 ----------
@@ -1604,8 +1608,9 @@ four, and a single record otherwise. A port with five or more records waiting is
 (section "Records"), so a port at its cap costs 3.125 M / 4 commands/s. A log that the controller
 cannot serve one record at a time backs up in the FIFOs and moves to four-record commands by itself,
 and what still does not fit is dropped and counted in the port's LOG_DROPPED. A four-record command
-never runs past the end of the ring or past the records that remain of POST_COUNT after a trigger. The log has banks 2 and 3 to itself, so in practice its rows change only once every 32
-commands or after a host access to the ring, and the real margin is larger.
+never runs past the end of the ring or past the records that remain of POST_COUNT after a trigger.
+The log has banks 2 and 3 to itself, so in practice its rows change only once every 32 commands or
+after a host access to the ring, and the real margin is larger.
 
 The host figure assumes 16-word commands. The host DMA splits each packet into 16-word commands, so
 only the last command of a packet is shorter. Packets of fewer than 16 words at the full host rate cost
@@ -1731,7 +1736,8 @@ cleared by a core reset and by the statistics clear bit, and wrap.
      - REG_LOG_WRAPS
      - RO
      - 0
-     - ring wraps, as latched by the last read of REG_LOG_POINTER (power-on and log clear only)
+     - ring wraps, as latched by the last read of REG_LOG_POINTER, or 0 after a core reset. The count
+       behind it is cleared only at power-on and by a log clear.
    * - ``0x002C``
      - REG_LOG_TRIGGER
      - RO

@@ -239,7 +239,7 @@ followed the card's rules for quarantined entries, which changes no model output
 
 | Run | Result |
 |---|---|
-| `run`, every test at its default length | 8 passed, 0 failed, with equal record counts in every class of `faults` and `resync` |
+| `run` at ae624a2, every test at its default length | 8 passed, 0 failed, with equal record counts in every class of `faults` and `resync` |
 | `rate`, 1,000 us | 22.21 M completions/s and 22.22 M requests/s on each port, pool peak 8 |
 | `traffic`, 2,000 us | 0 records, every request clean |
 | `faults`, 2,000 us, seeds 1 and 2 | 978 and 1,052 faults injected, 0 missed, 0 unexplained records, about 37,800 clean completions |
@@ -249,7 +249,9 @@ followed the card's rules for quarantined entries, which changes no model output
 
 Four mutants of `soc_pkg.sv` were each caught by the named test: no credit healing (`credits`), requests
 served past the head of their ID queue (`traffic`), `delivered` always set (`faults`) and two receive
-lanes swapped (`rate`).
+lanes swapped (`rate`). The first was planted again in a copy of commit 710edfd to check `run`, which
+printed `FAIL credits` with both ports' "no credit leaked" check, then `7 passed, 1 failed`, and exited
+with status 1.
 
 Simulation speed with Verilator 5.046 and `-O3` on a shared, loaded host is about 220 to 370 simulated
 microseconds per wall second for two model and tester pairs at line rate, and about 440 to 660 for four

@@ -20,7 +20,9 @@
       if (!value[2]) fail($sformatf("port %0d script did not finish, status %08h", port, value));
     endtask
 
-    // several request frames with writes of one ID and length are lost, and each lost write is repaired once
+    // Request frames with writes of one ID and length are lost 25 us apart, so that each lost write is issued
+    // while the one before it waits in quarantine for its repair. Repairs leave 60 to 64 us after their write,
+    // which keeps them 10 us clear of every lost frame. Each lost write must be repaired once.
     task test_dropped_write_repairs();
       longint lost;
       trace_enable = 0;
@@ -30,7 +32,7 @@
           wait_traffic(10 * MICROSECOND);
           repeat (6) begin
             arm_fault(0, FAULT_CRC_REQUEST_FRAME);
-            wait_time(4 * MICROSECOND);
+            wait_time(25 * MICROSECOND);
           end
         end
       join

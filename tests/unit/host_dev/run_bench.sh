@@ -9,7 +9,7 @@ for top in host_interface register_file flash_programmer; do
     sim/ecp5/USRMCLK.sv rtl/host/*.sv --top-module $top || exit 1
 done
 
-verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j ${JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_host -Mdir $out/obj \
   rtl/pkg/serenje_pkg.sv rtl/cdc/*.sv sim/ecp5/ODDRX1F.sv sim/ecp5/USRMCLK.sv \
   rtl/memory/*.sv rtl/host/*.sv tests/unit/memory_dev/dev_sdram.sv \

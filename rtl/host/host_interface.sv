@@ -606,10 +606,7 @@ module host_interface #(
   end
 
   assign request_push = parse_state == REGISTER_SEND && request_space && !core_held;
-  assign request_out.tag     = tag;
-  assign request_out.write   = opcode == HOST_REG_WRITE;
-  assign request_out.address = field_address[15:0];
-  assign request_out.data    = field_data;
+  assign request_out = {tag, opcode == HOST_REG_WRITE, field_address[15:0], field_data};
   assign response_pop = parse_state == REGISTER_WAIT || parse_state == PARSE_OPCODE;
 
   // register crossing
@@ -671,8 +668,7 @@ module host_interface #(
 
   assign request_take  = master_state == MASTER_IDLE && request_seen;
   assign reg_valid     = master_state == MASTER_REQUEST;
-  assign response_in.tag  = master_tag;
-  assign response_in.data = reg_rdata;
+  assign response_in   = {master_tag, reg_rdata};
 
   // the core never waits for the bridge. a response that finds the queue
   // full, or whose request was cut off by a bridge reset, is dropped and the

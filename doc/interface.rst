@@ -269,8 +269,8 @@ receive them out of order. With the input and output figures above, ``bridge_wr_
 
 A host that reads the ring in 4 KB blocks therefore gets about 4,096 bytes / 138 us = 29.7 MB/s, which
 is above the 22.2 MB/s that the log writes at minimum-size traffic. The cycles of the first three rows
-are estimates from the packet lengths and the crossings. A trace of ``memory_worst_short`` (run record
-"Memory reset tree and host read rate") shows the write side at exactly two cycles a byte, with the
+are estimates from the packet lengths and the crossings. A trace of ``tests/run memory_worst_short`` at
+commit c9a00b5 (run record "Memory reset tree and host read rate") shows the write side at exactly two cycles a byte, with the
 transmit queue full in half of the cycles in which a MEM_READ had words to send and the read buffer
 empty in 0.3% of them, so the bus and not the SDRAM sets the rate.
 

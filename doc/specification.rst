@@ -1608,10 +1608,8 @@ packet into commands of 16 words from its start address, and a last shorter one.
 on a multiple of 4 words therefore keeps each log record in one command, and one that starts on a
 multiple of 8 keeps each descriptor in one command.
 
-The bridge takes bytes from the host at one a cycle but gives them at one every two cycles, so MEM_READ
-data reaches the host at up to 30 MB/s and a host that reads the log ring in 4 KB blocks gets about
-29.7 MB/s. The interface manual derives this in section "USB FIFO bridge". MEM_WRITE data arrives at
-up to 60 MB/s, the host DMA's cap.
+The bridge gives bytes to the host at half the rate at which it takes them, which bounds how fast the
+host can read the log ring. The interface manual derives the rate in section "USB FIFO bridge".
 
 Register map
 ------------

@@ -88,3 +88,21 @@ read after the reset: 1 responses, 0 dropped by generation, 0 dropped in reset
 
 With the generation compare taken out of a scratch copy of the controller the same case printed
 `reset shorter than the read latency: 1 responses` and failed.
+
+## Out of context
+
+`flow/ooc` with `UNITS` set to each unit, a third above its clocks, seeds 1 to 3. The host interface
+was run again at 8de1f3b, one seed at a time, after its register request and response went back to
+being packed by concatenation. The field-by-field form that c9a00b5 had used for Icarus cost 79 LUT4
+and 46 PFUMX in synthesis.
+
+| Unit | Commit | LUT4 | Worst clock, MHz (target) |
+|---|---|---|---|
+| memory_system | f6a87d9 | 4,082 | mem 186.50 (177.8) |
+| memory_system | c9a00b5 | 4,087 | mem 190.15 (177.8) |
+| host_interface | f6a87d9 | 1,163 | bridge 116.06 (80.0) |
+| host_interface | c9a00b5 | 1,242 | bridge 107.47 (80.0) |
+| host_interface | 8de1f3b | 1,163 | bridge 116.06 (80.0) |
+
+The seeds above were routed at c9a00b5, so the whole-device figures include the larger host
+interface. The bridge clock had at least 35 MHz in hand on every seed.

@@ -316,7 +316,9 @@
     endtask
 
     // The host follows the merge across several wraps. It reads REG_LOG_WRITTEN, REG_LOG_POINTER and then the
-    // latched REG_LOG_WRAPS, reads what is new and hands back its count.
+    // latched REG_LOG_WRAPS, reads what is new and hands back its count. The log runs at 22 MB/s, which the
+    // host keeps up with. A host a whole ring behind can keep a record that is overwritten between its
+    // REG_LOG_READ read and its write, and that record is then counted in REG_LOG_OVERRUN as well.
     task test_ring_wrap_poll();
       logic [31:0] value, pointer, wraps;
       log_record_t kept[$], records[$];
@@ -324,7 +326,7 @@
       longint made = 0, allowance[PORTS], polls = 0, ahead = 0, skipped = 0;
       bit traffic = 1;
 
-      sample_shift = 4;
+      sample_shift = 5;
       prepare_small_ring("ring_wrap_poll", 0);
       if (!ring_size_taken) return;
       fork
@@ -361,11 +363,13 @@
             read_register(REG_LOG_READ, value);
             card_read = read_count + (longint'(value[21:0]) - read_count % WRITTEN_MODULO + WRITTEN_MODULO) % WRITTEN_MODULO;
             if (card_read > read_count) begin
+              if ($test$plusargs("show_skips")) $display("[tb_top] %0d records written over before the read at %0d",
+                                                         card_read - read_count, read_count);
               skipped += card_read - read_count;
               read_count = card_read;
             end
             count = int'(written - read_count);
-            if (count > 256) count = 256;
+            if (count > 128) count = 128;
             if (count > 0) begin
               ring_slots(read_count, count, SMALL_RING, records);
 
@@ -373,12 +377,14 @@
               read_register(REG_LOG_READ, value);
               card_read = read_count + (longint'(value[21:0]) - read_count % WRITTEN_MODULO + WRITTEN_MODULO) % WRITTEN_MODULO;
               foreach (records[r]) if (read_count + r >= card_read) kept.push_back(records[r]);
-              if (card_read > read_count + count) card_read = read_count + count;
+              if (card_read > read_count && $test$plusargs("show_skips"))
+                $display("[tb_top] %0d of %0d records written over while read at %0d", card_read - read_count, count,
+                         read_count);
               skipped += card_read - read_count;
-              read_count += count;
+              read_count = card_read > read_count + count ? card_read : read_count + count;
               write_register(REG_LOG_READ, 32'(read_count % WRITTEN_MODULO));
             end else begin
-              wait_time(5 * MICROSECOND);
+              wait_time(2 * MICROSECOND);
             end
           end
         end
@@ -514,12 +520,12 @@
       fork
         run_traffic("storm", 3000 * MICROSECOND);
         begin
-          wait_traffic(100 * MICROSECOND);
+          wait_traffic(80 * MICROSECOND);
           memory_bytes(bytes_first);
           opened = $realtime;
           read_register(REG_LOG_POINTER, value);
           first = value;
-          wait_time(150 * MICROSECOND);
+          wait_time(100 * MICROSECOND);
           read_register(REG_LOG_POINTER, value);
           last = value;
           closed = $realtime;
@@ -571,7 +577,7 @@
       fork
         run_traffic("trigger_post_storm", 3000 * MICROSECOND);
         begin
-          wait_traffic(100 * MICROSECOND);
+          wait_traffic(80 * MICROSECOND);
           write_register(REG_LOG_POST_COUNT, STORM_POST_COUNT);
           write_register(REG_LOG_CONTROL, 32'h3);
           write_register(REG_LOG_CONTROL, 32'hB);

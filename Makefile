@@ -12,7 +12,7 @@ RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(shell find rtl -name '
 LPF     := flow/serenje.lpf
 SYNTH   := $(BUILD)/synth/$(TOP).json
 
-.PHONY: print-rtl all lint model test test-full synth pack pnr seeds bitstream ooc crossings mutants ci release clean
+.PHONY: print-rtl all lint model test test-full synth pack pnr seeds bitstream ooc crossings io-budget mutants ci release clean
 
 all: lint test synth pack
 
@@ -65,13 +65,16 @@ ooc:
 crossings: pnr
 	flow/crossings.py $(BUILD)/pnr/seed$(SEED)
 
+io-budget: pnr
+	flow/io_budget.py $(BUILD)/pnr/seed$(SEED)
+
 mutants:
 	flow/mutants.py run $(BUILD)/mutants
 
 ci:
 	flow/ci $(BUILD)/ci
 
-release: lint model test-full seeds bitstream crossings ooc
+release: lint model test-full seeds bitstream crossings io-budget ooc
 
 clean:
 	rm -rf $(BUILD)/*

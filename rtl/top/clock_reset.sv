@@ -1,6 +1,7 @@
 module clock_reset #(
-  parameter int POWER_ON_CYCLES     = 256,
-  parameter int CAPTURE_PHASE_STEPS = 0
+  parameter int POWER_ON_CYCLES      = 256,
+  parameter int CAPTURE_PHASE_STEPS  = 0,
+  parameter int TRANSMIT_PHASE_STEPS = 0
 ) (
   input  logic       osc_clock,
   input  logic       bridge_clock,
@@ -30,6 +31,8 @@ module clock_reset #(
   localparam int VCO_STEPS_PER_CYCLE = 8;
   localparam int CAPTURE_COARSE      = CAPTURE_PHASE_STEPS / VCO_STEPS_PER_CYCLE;
   localparam int CAPTURE_FINE        = CAPTURE_PHASE_STEPS % VCO_STEPS_PER_CYCLE;
+  localparam int TRANSMIT_COARSE     = TRANSMIT_PHASE_STEPS / VCO_STEPS_PER_CYCLE;
+  localparam int TRANSMIT_FINE       = TRANSMIT_PHASE_STEPS % VCO_STEPS_PER_CYCLE;
   localparam int COUNT_BITS          = $clog2(POWER_ON_CYCLES + 1);
 
   // power-on reset
@@ -69,8 +72,8 @@ module clock_reset #(
     .CLKOP_FPHASE  (0),
     .CLKOS_ENABLE  ("ENABLED"),
     .CLKOS_DIV     (8),
-    .CLKOS_CPHASE  (7),
-    .CLKOS_FPHASE  (0),
+    .CLKOS_CPHASE  (7 + TRANSMIT_COARSE),
+    .CLKOS_FPHASE  (TRANSMIT_FINE),
     .CLKOS2_ENABLE ("ENABLED"),
     .CLKOS2_DIV    (6),
     .CLKOS2_CPHASE (5),
@@ -104,8 +107,8 @@ module clock_reset #(
     .CLKOP_FPHASE (0),
     .CLKOS_ENABLE ("ENABLED"),
     .CLKOS_DIV    (8),
-    .CLKOS_CPHASE (7),
-    .CLKOS_FPHASE (0)
+    .CLKOS_CPHASE (7 + TRANSMIT_COARSE),
+    .CLKOS_FPHASE (TRANSMIT_FINE)
   ) pll_right (
     .CLKI (osc_clock), .CLKFB (1'b0), .RST (1'b0), .STDBY (1'b0), .PLLWAKESYNC (1'b0),
     .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
@@ -139,6 +142,8 @@ module clock_reset #(
   // transmit clocks
   // tx_eclk is the PLL output itself. Each port puts it through the
   // ECLKSYNCB of its own bank, because an edge clock serves one bank only.
+  // tx_sclk trails it by TRANSMIT_PHASE_STEPS, which stands in for the
+  // ECLKSYNCB and CLKDIVF delay that a divided sclk would have.
   assign tx_eclk = {right_eclk, right_eclk, left_eclk, left_eclk};
   assign tx_sclk = {right_sclk, right_sclk, left_sclk, left_sclk};
 

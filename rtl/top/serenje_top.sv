@@ -52,7 +52,11 @@ module serenje_top (
   logic [2:0] core_pll_locked;
   logic       bridge_reset;
 
-  clock_reset clocks (
+  // phases from the transmit and SDRAM read budgets of the interface manual
+  clock_reset #(
+    .CAPTURE_PHASE_STEPS  (20),
+    .TRANSMIT_PHASE_STEPS (9)
+  ) clocks (
     .osc_clock            (osc_clock),
     .bridge_clock         (bridge_clock),
     .power_on_reset       (power_on_reset),

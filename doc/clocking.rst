@@ -30,7 +30,7 @@ Clocks
      - ECLKSYNCB in the bank of each port, ODDRX2F of the transmit pairs
    * - tx_sclk_l, tx_sclk_r
      - 100 MHz
-     - CLKOS of PLL_L and PLL_R
+     - CLKOS of PLL_L and PLL_R, 1.406 ns after CLKOP
      - primary clock, ODDRX2F, transmit framing, CRC and the read side of the request FIFO
    * - rx_eclk[p]
      - 200 MHz
@@ -73,12 +73,13 @@ feedback divider and the VCO is CLKOP times its output divider.
      - EHXPLL_UL (X1/Y4)
      - 8
      - 800 MHz
-     - CLKOP / 4 = 200 MHz, CLKOS / 8 = 100 MHz, CLKOS2 / 6 = 133.33 MHz, CLKOS3 / 6 = 133.33 MHz
+     - CLKOP / 4 = 200 MHz, CLKOS / 8 = 100 MHz 9 steps after CLKOP, CLKOS2 / 6 = 133.33 MHz,
+       CLKOS3 / 6 = 133.33 MHz 20 steps after CLKOS2
    * - PLL_R
      - EHXPLL_UR (X125/Y4)
      - 8
      - 800 MHz
-     - CLKOP / 4 = 200 MHz, CLKOS / 8 = 100 MHz
+     - CLKOP / 4 = 200 MHz, CLKOS / 8 = 100 MHz 9 steps after CLKOP
    * - PLL_C
      - EHXPLL_LL (X2/Y94)
      - 3
@@ -89,12 +90,16 @@ The PLL sites are fixed with ``BEL`` attributes because nextpnr ignores ``LOC`` 
 sit at the upper left to take the oscillator on its dedicated input. The loop filter attributes are
 given explicitly, because the bitstream otherwise leaves the charge pump and filter at zero.
 
-The mem_capture clock is delayed from mem by ``CAPTURE_PHASE_STEPS`` of ``clock_reset``, in steps of
-one eighth of a VCO period (156.25 ps), so a full mem period is 48 steps. The default is 0. Its value
-comes from the SDRAM read budget in the interface manual, section "SDRAM".
+A phase step is one eighth of a VCO period (156.25 ps), so a mem period is 48 steps and a tx_sclk
+period 64. ``serenje_top`` sets two phases of ``clock_reset``, whose defaults are 0:
 
-A side's transmit clock pair comes from one PLL, edge-aligned, with tx_sclk taken from CLKOS instead of
-a divider. The four receive clocks need all four CLKDIVF of the device, and CLKDIV_x0 takes only ECLK0
+* ``CAPTURE_PHASE_STEPS`` = 20 delays mem_capture from mem by 3.125 ns, which centres the capture edge
+  in the read window of the SDRAM read budget (interface manual, section "SDRAM").
+* ``TRANSMIT_PHASE_STEPS`` = 9 delays tx_sclk from tx_eclk on both sides by 1.406 ns. It stands in
+  for the ECLKSYNCB and CLKDIVF delay that a divided sclk would have at the ODDRX2F, and centres the
+  transfer of the transmit budget (interface manual, section "Transmit budget").
+
+A side's transmit clock pair comes from one PLL, with tx_sclk taken from CLKOS instead of a divider. The four receive clocks need all four CLKDIVF of the device, and CLKDIV_x0 takes only ECLK0
 and CLKDIV_x1 only ECLK1, so the two receive clocks of a side use different edge clock indices. The
 design therefore uses:
 
@@ -102,6 +107,11 @@ design therefore uses:
 * 8 of the 10 ECLKSYNCB (a transmit and a receive edge clock in each of banks 2, 3, 6 and 7),
 * all 4 CLKDIVF,
 * 11 primary clocks (osc, two tx_sclk, four rx_sclk, mem, mem_capture, core and bridge).
+
+Ten of the primary clocks also feed a block RAM clock or a PLL input, which nextpnr's global router
+counts as fabric loads and serves only from global networks 0 to 7. On seed 2 it left core, mem and
+bridge without routing and gave no message, and its timing report still passes them (interface
+manual, section "Timing budgets"). ``make io-budget`` fails on such a run.
 
 The flash clock leaves through USRMCLK as a data signal of the core domain and is not a clock of the
 design. ``sdram_clock`` is mem itself, driven out through ODDRX1F with D0 = 0 and D1 = 1 so that the

@@ -70,6 +70,192 @@ trigger is armed. It passes through ``bit_sync`` and must stay high for at least
 (27 ns).
 
 
+Timing budgets
+==============
+
+Every external interface has a timing budget in its section below. ``make io-budget`` works them out
+on the routing of the committed seed (``flow/io_budget.py`` on ``build/pnr/seed$(SEED)``). It prints
+every figure with its margin and fails when a margin is negative, when a cell, figure or report
+section cannot be read, or when a clock that a budget passes through has no routing.
+
+nextpnr gives the routed delay of every fabric path that starts or ends at a flop or a pad, in its
+detailed timing report and with its own model of the speed grade 8 flops and LUTs. It gives much less
+for the I/O cells and the clock networks:
+
+* Its timing gives every global and edge clock net zero delay. ``flow/io_delays.py`` runs inside
+  nextpnr on the routed netlist and sums the pip delays of each clock route instead. The database gives
+  every clock pip the same 50 ps, and the global router binds the start of each branch without a pip,
+  so these sums stand for the routing only and leave out the spine of a global clock.
+* The PLL outputs, DCCA, ECLKSYNCB, CLKDIVF, USRMCLK and the pad buffers have no delay.
+* ODDRX2F, IDDRX2F and DELAYF have no timing arcs. The I/O registers have a fixed setup of 0.1 ns, and
+  the input registers a fixed clock to output of 0.5 ns.
+
+The figures that nextpnr does not give are listed below, with the range used for each. Where a budget
+compares two paths that pass through the same kind of cell, the shared part is left out and only the
+stated mismatch is kept.
+
+.. list-table:: Figures not given by nextpnr (ns)
+   :header-rows: 1
+   :widths: 44 9 9 38
+
+   * - Item
+     - Min
+     - Max
+     - Source
+   * - ECLKSYNCB
+     - 0.30
+     - 0.70
+     - assumed
+   * - bank edge clock buffer
+     - 0.05
+     - 0.25
+     - assumed
+   * - CLKDIVF
+     - 0.30
+     - 0.60
+     - assumed
+   * - DCCA and primary clock tree
+     - 0.90
+     - 1.60
+     - assumed
+   * - skew between two sinks of one primary clock
+     - -0.15
+     - 0.15
+     - assumed
+   * - phase error between two outputs of one PLL
+     - -0.10
+     - 0.10
+     - assumed
+   * - setup plus hold of the tx_sclk to tx_eclk transfer in ODDRX2F
+     - 0.30
+     - 0.30
+     - assumed
+   * - ODDRX2F data to clock skew (tDIA, tDIB, GDDRX2 aligned at 400 MHz)
+     - 0.16
+     - 0.16
+     - data sheet, quoted in "ECP5 and ECP5-5G High-Speed I/O Interface", section "DDR Clock to Out
+       Constraints for Transmit Interfaces"
+   * - IDDRX2F setup plus hold (tSU, tHO, GDDRX2 centred at 400 MHz)
+     - 0.64
+     - 0.64
+     - data sheet, quoted in the same technical note, section "Receive Centered Interface"
+   * - DELAYF tap
+     - 0.025
+     - 0.025
+     - assumed
+   * - drift of a trained DELAYF setting with voltage and temperature
+     - 0.10
+     - 0.10
+     - assumed
+   * - LVCMOS33 input buffer
+     - 0.60
+     - 1.20
+     - assumed
+   * - I/O register clock to pad, LVCMOS33, fast slew
+     - 1.80
+     - 3.20
+     - assumed
+   * - LVCMOS33 output buffer driven from the fabric
+     - 1.40
+     - 2.80
+     - assumed
+   * - mismatch between two I/O output registers
+     - -0.10
+     - 0.10
+     - assumed
+   * - USRMCLK to the configuration clock ball
+     - 1.00
+     - 5.00
+     - assumed
+   * - fabric flop hold
+     - 0.25
+     - 0.25
+     - assumed
+   * - SoC data valid window per lane at the card's pins
+     - 1.50
+     - 1.50
+     - assumed
+   * - board trace, each way
+     - 0.50
+     - 0.50
+     - assumed
+   * - trace mismatch within one interface
+     - -0.20
+     - 0.20
+     - assumed
+
+The figures of the SDRAM, the bridge and the flash are in their sections. All of them are assumed.
+
+.. list-table:: Budget results, ``make io-budget`` on seed 2 at commit fa03a04
+   :header-rows: 1
+   :widths: 62 14 24
+
+   * - Budget
+     - Margin (ns)
+     - Limited by
+   * - LVDS receive, delay line reach beyond one unit interval and the smallest eye
+     - 0.50
+     - DELAYF reach (assumed tap)
+   * - LVDS receive, sampling point to the nearer eye edge after training
+     - 0.28
+     - SoC eye (assumed)
+   * - LVDS receive, lane skew of 5 UI at the pins, every port
+     - 1.80
+     - DELAYF reach
+   * - LVDS transmit, tx_sclk to tx_eclk transfer, every port
+     - 1.46
+     - ECLKSYNCB and CLKDIVF delays (assumed)
+   * - LVDS transmit, lane to clock skew at the pins, every port
+     - 0.04
+     - ODDRX2F skew (data sheet)
+   * - SDRAM, command and write setup, I/O register outputs
+     - 1.70
+     -
+   * - SDRAM, command and write setup, ``sdram_address[12]``
+     - -4.43
+     - fabric flop 5.3 ns from its pad
+   * - SDRAM, command and write hold
+     - 2.40
+     -
+   * - SDRAM, read capture setup
+     - -0.42
+     - routed spread of the capture flops
+   * - SDRAM, read capture hold
+     - -0.47
+     - routed spread of the capture flops
+   * - bridge, input setup
+     - 7.81
+     -
+   * - bridge, input hold
+     - -0.85
+     - primary clock insertion (assumed)
+   * - bridge, outputs valid at the pins
+     - -0.97
+     - primary clock insertion (assumed)
+   * - bridge, output hold
+     - 5.02
+     -
+   * - flash, ``flash_mosi`` setup
+     - 8.46
+     -
+   * - flash, ``flash_mosi`` hold
+     - 4.97
+     - USRMCLK (assumed)
+   * - flash, ``flash_miso`` setup
+     - 3.27
+     - USRMCLK (assumed)
+   * - flash, ``flash_miso`` hold
+     - 9.90
+     -
+
+nextpnr left three clock nets without routing on this run: ``core_clock``, ``mem_clock`` and
+``bridge_clock``. Its global router gives a clock that also feeds a block RAM clock or a PLL input only
+global networks 0 to 7, and ten of the eleven primary clocks of the design do, so it skips the last
+three without a message. Its timing then treats them as routed, so the timing report passes. The
+budgets through these clocks are computed with their routing left out, and ``make io-budget`` fails
+on them until the clocks are routed.
+
+
 LVDS ports
 ==========
 
@@ -88,7 +274,7 @@ training patterns and the link-up sequence are given in the specification, secti
    * - data to clock phase
      - edge-aligned, data changes on both clock edges
    * - skew between any lane and the clock at the card's pins
-     - within 0.2 ns (assumed output skew of ODDRX2F in one bank)
+     - within 0.2 ns (see `Transmit budget`_)
    * - while training or disabled
      - pattern A or B on all lanes, clock running
 
@@ -104,15 +290,134 @@ training patterns and the link-up sequence are given in the specification, secti
      - any, as each lane has its own DELAYF of 128 taps of about 25 ps (3.2 ns, more than one unit
        interval)
    * - skew between lanes
-     - up to 7 unit intervals (17.5 ns) either way
+     - up to 5 unit intervals (12.5 ns) either way (see `Receive budget`_)
    * - eye
-     - at least 8 taps (about 0.2 ns) of error-free sampling per lane
+     - at least 1.5 ns of valid data per lane (assumed, see `Receive budget`_), of which training
+       needs 8 taps (about 0.2 ns) of error-free sampling
    * - clock stop
      - detected within 213 ns, and the port retrains when the clock returns
 
 Training runs at link-up and after any retrain trigger of the specification. From the return of a
 stopped receive clock the link is up again within 27.9 us, and from an alignment loss within 37.2 us,
 both against the required 50 us. The other ports are not affected.
+
+Receive budget
+--------------
+
+The forwarded clock enters ECLKSYNCB and reaches every IDDRX2F of its bank on the edge clock, and each
+lane reaches its IDDRX2F through its own DELAYF. Training places each lane's sampling point in the
+middle of its widest run of good taps (specification, section "Training and retraining"), so any fixed
+phase between a lane and the clock is absorbed, whether it comes from the SoC, the board or the routing
+inside the card. The budget therefore checks three things:
+
+* The delay line must reach beyond one unit interval by at least the smallest eye that training
+  accepts, so that a whole run of good taps can always be seen.
+* A run cut off by the end of the delay line is centred on its visible part. When the reach R exceeds
+  the unit interval by less than the eye E, the narrowest widest run is (R - UI + E) / 2, and the
+  sampling point is half of that from the nearer edge of the eye.
+* Lane-to-lane skew is removed in whole bits over 7 UI either way, but the DELAYF settings of two lanes
+  can differ by up to the full reach, and the routed spread between lanes adds to that.
+
+.. list-table:: Receive budget per lane (ns)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Value
+     - Margin
+   * - DELAYF reach, 128 taps of 0.025 (assumed)
+     - 3.20
+     -
+   * - reach less one unit interval and the smallest eye of 8 taps
+     - 3.20 - 2.50 - 0.20
+     - 0.50
+   * - eye at the IDDRX2F, SoC window less the IDDRX2F aperture
+     - 1.50 - 0.64 = 0.86
+     -
+   * - narrowest widest run, min(0.86, (0.70 + 0.86) / 2)
+     - 0.78
+     -
+   * - sampling point to the nearer edge, less half a tap and 0.10 of drift
+     - 0.39 - 0.0125 - 0.10
+     - 0.28
+   * - routed clock from the pad to the IDDRX2F, every port
+     - 0.45
+     -
+   * - routed spread of the lane data paths, every port
+     - 0.00
+     -
+   * - lane skew resolved, 7 UI less the reach and the spread
+     - 17.50 - 3.20 - 0.00 = 14.30
+     -
+   * - lane skew allowed at the pins, 5 UI
+     - 12.50
+     - 1.80
+
+The allowed lane skew at the pins is therefore 5 UI (12.5 ns), not the 7 UI that the deskew step
+resolves. Drift after training is not tracked. A lane that drifts out of its eye gives bad frames, and
+four bad frames within 256 link words retrain the port.
+
+Transmit budget
+---------------
+
+Each ODDRX2F takes a 4-bit word on tx_sclk and shifts it out on tx_eclk. The device expects its sclk
+from a CLKDIVF of the same edge clock, but all four CLKDIVF are taken by the receive ports, so tx_sclk is
+CLKOS of the side's PLL on a primary clock, while tx_eclk is CLKOP through the ECLKSYNCB of the bank.
+This transfer is the design's named risk. Its budget compares the lag of tx_sclk behind tx_eclk at the
+ODDRX2F with the lag that a CLKDIVF of the same edge clock would give. Both reach the ODDRX2F through a
+DCCA and the primary tree, so the tree is common to both and cancels::
+
+    lag(CLKOS) - lag(CLKDIVF) = phase + r(CLKOS to DCCA) - r(CLKOP to ECLKSYNCB) - ECLKSYNCB - r(ECLKSYNCB
+    to bank buffer) - bank buffer - r(bank buffer to CLKDIVF) - CLKDIVF - r(CLKDIVF to DCCA) ± skew
+
+where r is a routed delay. The routes to and from the CLKDIVF are taken from the receive port in the
+same bank, whose CLKDIVF is the one a transmit sclk would otherwise use. The skew term is the primary
+skew between two sinks and the phase error between two PLL outputs. The gearbox takes a word on any
+tx_eclk edge, so the result counts modulo one tx_eclk period (5 ns). The transfer is assumed to
+tolerate an offset of half a tx_eclk period less 0.3 ns of setup and hold, which is 2.2 ns either way.
+That tolerance is the weakest figure of the budget, because the gearbox's internal timing is not
+published.
+
+.. list-table:: tx_sclk to tx_eclk transfer, every port (ns)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Min
+     - Max
+   * - routed CLKOS to DCCA
+     - 0.15
+     - 0.15
+   * - routed CLKOP to ECLKSYNCB and ECLKSYNCB to the bank buffer
+     - 0.25
+     - 0.25
+   * - routed bank buffer to CLKDIVF and CLKDIVF to DCCA (receive port of the bank)
+     - 0.25
+     - 0.25
+   * - ECLKSYNCB, bank buffer and CLKDIVF (assumed)
+     - 0.65
+     - 1.55
+   * - primary skew and PLL output phase error (assumed)
+     - -0.25
+     - 0.25
+   * - lag against a CLKDIVF sclk with CLKOS at 0
+     - -2.15
+     - -0.75
+   * - with CLKOS at 9 steps of 0.15625 (1.406)
+     - -0.744
+     - 0.656
+   * - margin against 2.2
+     - 1.456
+     -
+
+CLKOS of PLL_L and PLL_R is therefore set 9 steps (1.406 ns) after CLKOP, which centres the lag. With
+CLKOS at 0, as before, the margin was 0.05 ns.
+
+The four lanes and the forwarded clock of a port leave from ODDRX2F cells in one bank on one edge clock.
+The data sheet gives 0.16 ns between data and clock for this arrangement, and the routed edge clock and
+output paths of the five pins differ by 0.00 ns on seed 2, so the skew at the card's pins is 0.16 ns
+against the 0.2 ns stated above, a margin of 0.04 ns. The zero-tap DELAYF on the transmit pins of ports
+1 and 3 is in every pin of the port alike.
 
 
 SDRAM
@@ -160,46 +465,75 @@ tWR after the last write, and a refresh follows every 1,000 cycles through the w
      - one every 1,000 cycles
 
 Command, address and write data leave the card from I/O registers on the rising edge of ``mem``.
-``sdram_clock`` is ``mem`` inverted and forwarded through an identical I/O register, and it rises half a
-period after the data changes at the pins. With an assumed skew of 0.5 ns between these outputs, the
-SDRAM sees a setup of 3.75 - 0.5 = 3.25 ns against 1.5 ns and a hold of 3.25 ns against 0.8 ns.
+``sdram_clock`` is ``mem`` inverted and forwarded through an identical I/O register, so it rises half a
+period after the data changes at the pins. The two paths share the I/O register's clock to pad, and
+differ by their routed clock and pad connections, 0.1 ns of register mismatch, 0.15 ns of primary clock
+skew and 0.2 ns of trace mismatch. ``sdram_address[12]`` is the exception. Its pin (T3) has no output
+register in the bitstream database, so it leaves from a fabric flop through the fabric output buffer.
+
+.. list-table:: Command and write budget at the SDRAM (ns)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Outputs
+     - Setup
+     - Hold
+     - Needed
+   * - from I/O registers
+     - 1.70
+     - 2.40
+     - 1.5, 0.8
+   * - ``sdram_address[12]``, routed 5.27 to 5.33 from its flop to the pad
+     - -4.43
+     - 5.87
+     - 1.5, 0.8
+
+The A12 flop is placed 5.3 ns of routing away from its pad, because nextpnr has no output constraint
+to pull it closer, and its setup at the SDRAM is 4.43 ns short. Any command that changes A12 (row
+addresses with bit 12 set, the mode register load) can be taken wrongly.
 
 Read data for a command sampled at SDRAM clock edge E0 is valid at the SDRAM pins from
-E0 + 2 tCK + tAC to E0 + 3 tCK + tOH, a window of 4.8 ns. The window at the card's capture registers,
-with assumed figures, is computed below relative to the ``mem`` edge that launched the command.
+E0 + 2 tCK + tAC to E0 + 3 tCK + tOH, a window of 4.8 ns. At the card's capture flops the window is
+shifted by the round trip, whose spread narrows it: the clock and data buffers, the trace mismatch and
+the routed spread of the 32 pad-to-flop connections.
 
-.. list-table:: Read capture budget (assumed figures)
+.. list-table:: Read capture budget, relative to the mem edge that launched the command (ns)
    :header-rows: 1
    :widths: 60 20 20
 
    * - Item
-     - Early (ns)
-     - Late (ns)
-   * - output delay of ``sdram_clock`` (half period plus 3.0 to 4.5 ns)
-     - 6.75
-     - 8.25
-   * - clock trace to the SDRAM
-     - 0.5
-     - 0.5
-   * - SDRAM edge E0
-     - 7.25
-     - 8.75
-   * - data valid at the SDRAM from E0 + 20.4, until E0 + 25.2
-     -
-     -
-   * - data trace back and input delay (1.0 to 1.5 ns)
-     - 1.5
-     - 2.0
-   * - window at the capture registers
-     - 31.15 (latest start)
-     - 33.95 (earliest end)
+     - Latest start
+     - Earliest end
+   * - ``sdram_clock`` at its pin, half a period plus 1.95 to 3.55
+     - 7.30
+     - 5.70
+   * - trace to the SDRAM
+     - 0.50
+     - 0.50
+   * - data valid from E0 + 20.4, until E0 + 25.2
+     - 20.40
+     - 25.20
+   * - trace back, with 0.2 of mismatch
+     - 0.70
+     - 0.30
+   * - LVCMOS33 input buffer
+     - 1.20
+     - 0.60
+   * - routed pad to capture flop, over the 32 bits
+     - 3.28
+     - 1.04
+   * - window at the capture flops
+     - 33.38
+     - 33.34
 
-The window is 2.8 ns wide with its centre at 32.55 ns, which is four ``mem`` periods plus 2.55 ns.
-``mem_capture`` (CLKOS3 of PLL_L) is therefore set 120 degrees (2.5 ns) after ``mem``, leaving about
-1.0 ns on each side after an assumed register setup and hold of 0.3 ns. Read data for a command
-issued at ``mem`` edge n is captured at the ``mem_capture`` edge that follows ``mem`` edge n + 4, and
-the controller confirms this latency with its pattern at initialisation. The routed delays replace the
-assumed ones in the platform flow's own budget.
+The window has closed before the flop's setup (0.29 ns, nextpnr) and hold (0.25 ns) are counted, by
+the routed spread of 2.24 ns between the DQ bits. The capture flops sit in the fabric, because the I/O
+cell of a DQ pin already holds the write register on ``mem``, and nextpnr places them without regard to
+their pads. ``mem_capture`` (CLKOS3 of PLL_L) is set 20 steps (3.125 ns) after ``mem``, which puts its
+edge after ``mem`` edge n + 4 in the middle of the window, and the margins are -0.42 ns of setup and
+-0.47 ns of hold. The controller measures the read latency in whole cycles with its pattern at
+initialisation, so the phase only has to place the edge within the window, not in a given cycle. The
+read capture closes when the 32 capture flops are placed within about 0.5 ns of routing of their pads.
 
 A write that follows a read waits until the read data has left the bus, to avoid the card and the SDRAM
 driving ``sdram_dq`` together.
@@ -226,15 +560,38 @@ cycle before ``bridge_rd_n``, and the card drives ``bridge_data`` only while ``b
      - 8.0 ns
    * - hold of the same after the clock
      - 0 ns
-   * - board trace, each way, matched to within 0.2 ns
-     - 0.5 ns
 
 Relative to ``bridge_clock`` at the card's pin, the inputs change between 0.8 and 7.35 ns after a rising
-edge. The card's input registers therefore have 9.3 ns of setup before the next edge and must need no
-more than 0.8 ns of hold. The card's outputs must be valid at its pins no later than
-16.67 - 0.5 - 8.0 - 0.5 = 7.67 ns after the rising edge at its pin, and an assumed clock-to-output of
-2.5 to 5.5 ns (I/O register, clock tree included) leaves 2.2 ns. The input hold is the tight side, and
-the platform flow checks it with the routed delays.
+edge. The bridge clock enters on a PCLK pin and reaches the input flops through its pad buffer, 0.25 ns
+of routing to its DCCA and the primary tree, 1.75 to 3.05 ns in all. The data reach the same flops
+through their pad buffers and 1.05 to 1.77 ns of routing. The outputs leave from fabric flops and LUTs
+through the fabric output buffers, and must be valid at the card's pins no later than
+16.67 - 0.5 - 8.0 - 0.5 = 7.67 ns after the rising edge there.
+
+.. list-table:: Bridge budget (ns)
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Check
+     - Worst pin
+     - Margin
+   * - input setup, 16.67 + 1.75 - 7.35 - 1.20 - 1.77 - 0.29
+     - ``bridge_data[6]``
+     - 7.81
+   * - input hold, 0.80 + 0.60 + 1.05 - 3.05 - 0.25
+     - ``bridge_txe_n``
+     - -0.85
+   * - output valid at the pin by 7.67, 3.05 + 2.78 + 2.80 = 8.63
+     - ``bridge_oe_n``
+     - -0.97
+   * - output hold at the bridge, 1.75 + 1.07 + 1.40 + 1.0 of traces - 0.2
+     - ``bridge_data[0]``
+     - 5.02
+
+Both failures come from the primary tree's insertion delay, which the input data do not see and the
+outputs add to their own. An input register in the I/O cell with a zero-hold input delay, or output
+registers in the I/O cells, would remove them. The bridge clock was not routed on this run (see
+`Timing budgets`_), so its routed spine is missing from these figures.
 
 When ``bridge_clock`` stops, the card holds its bridge logic in reset until the clock is seen running
 again, and loses any packet in progress.
@@ -310,21 +667,39 @@ The flash is a 128 Mb SPI NOR part (assumed), driven in SPI mode 0 at 37.5 MHz (
 by 2) through USRMCLK after configuration. ``flash_mosi`` changes at the core edge that drives the
 clock low, and ``flash_miso`` is sampled at the same edge, one flash clock period after the falling
 edge on which the flash changed it. Each byte takes 18 core cycles (240 ns), 16 of them shifting.
+The flash is assumed to need 2 ns of setup and 5 ns of hold, and to drive its output valid within
+8 ns of the falling clock.
 
-.. list-table:: Flash budget (assumed figures)
+.. list-table:: Flash budget (ns)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 64 18 18
 
-   * - Item
+   * - Check
      - Value
-   * - difference between the clock path through USRMCLK and the ``flash_mosi`` path
-     - within 5 ns
-   * - setup and hold of ``flash_mosi`` at the flash
-     - at least 13.3 - 5 = 8.3 ns each, against 2 ns and 5 ns needed
-   * - flash output valid after its clock falls
-     - 8 ns
-   * - ``flash_miso`` arrival after the sampling edge of the previous bit
-     - at most 5 + 8 + 3 = 16 ns, against 26.7 ns
+     - Margin
+   * - flash clock at the configuration clock ball after its core edge, routed 3.91 to 3.98 from
+       its flop to USRMCLK and 1.0 to 5.0 through USRMCLK (assumed)
+     - 5.06 to 9.13
+     -
+   * - ``flash_mosi`` at its pin, routed 4.57 to 4.64 and the output buffer
+     - 5.97 to 7.74
+     -
+   * - ``flash_mosi`` setup at the flash, one core period after it changes
+     - 13.33 + 5.06 - 0.2 - 7.74 - 2.0
+     - 8.46
+   * - ``flash_mosi`` hold at the flash
+     - 13.33 + 5.97 - 9.13 - 0.2 - 5.0
+     - 4.97
+   * - ``flash_miso`` setup, sampled two core edges after the clock fell
+     - 26.67 - 23.11 - 0.29
+     - 3.27
+   * - ``flash_miso`` hold
+     -
+     - 9.90
+
+The USRMCLK delay is the largest unknown, and the budget holds over its whole assumed range. The core
+clock was not routed on this run (see `Timing budgets`_), so its routed spine is missing from these
+figures.
 
 The host drives the flash through the REG_FLASH registers (specification, sections "Register map" and
 "Flash and configuration"). The engine accepts only the opcodes and addresses listed there. Neither the

@@ -36,7 +36,7 @@ Clocks
      - ODDRX2F of the transmit pairs
    * - tx_sclk_l, tx_sclk_r
      - 100 MHz
-     - CLKOS of the same PLL, phase-aligned with CLKOP
+     - CLKOS of the same PLL, 1.406 ns after CLKOP (clock and reset plan)
      - transmit framing, CRC, transmit FIFO read side
    * - rx_eclk[p]
      - 200 MHz

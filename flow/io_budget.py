@@ -174,13 +174,13 @@ class Report:
                 entry = self.arrivals.setdefault(key, {})
                 old = entry.get(net["event"])
                 entry[net["event"]] = (min(low, old[0]), max(high, old[1])) if old else (low, high)
-        self.flop_timing = {"clk-to-q": [], "setup": []}
+        # nextpnr's flop setup, taken from the critical paths
+        self.setups = []
         for path in report["critical_paths"]:
             for step in path["path"]:
-                kind = step["type"]
                 cell = netlist.cells.get(step["from"]["cell"], {})
-                if kind in self.flop_timing and cell.get("type") == "TRELLIS_FF":
-                    self.flop_timing[kind].append(step["delay"])
+                if step["type"] == "setup" and cell.get("type") == "TRELLIS_FF":
+                    self.setups.append(step["delay"])
 
     def arrival(self, cell, port, event=None):
         entry = self.arrivals.get((cell, port))
@@ -195,9 +195,9 @@ class Report:
         return next(iter(entry.values()))
 
     def flop_setup(self):
-        if not self.flop_timing["setup"]:
+        if not self.setups:
             raise Unreadable("report.json gives no flop setup time in its critical paths")
-        return max(self.flop_timing["setup"])
+        return max(self.setups)
 
 
 def run_nextpnr(folder, request):

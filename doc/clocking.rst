@@ -99,9 +99,10 @@ period 64. ``serenje_top`` sets two phases of ``clock_reset``, whose defaults ar
   for the ECLKSYNCB and CLKDIVF delay that a divided sclk would have at the ODDRX2F, and centres the
   transfer of the transmit budget (interface manual, section "Transmit budget").
 
-A side's transmit clock pair comes from one PLL, with tx_sclk taken from CLKOS instead of a divider. The four receive clocks need all four CLKDIVF of the device, and CLKDIV_x0 takes only ECLK0
-and CLKDIV_x1 only ECLK1, so the two receive clocks of a side use different edge clock indices. The
-design therefore uses:
+A side's transmit clock pair comes from one PLL, with tx_sclk taken from CLKOS instead of a divider.
+The four receive clocks need all four CLKDIVF of the device, and CLKDIV_x0 takes only ECLK0 and
+CLKDIV_x1 only ECLK1, so the two receive clocks of a side use different edge clock indices. The design
+therefore uses:
 
 * 3 of the 4 PLLs,
 * 8 of the 10 ECLKSYNCB (a transmit and a receive edge clock in each of banks 2, 3, 6 and 7),

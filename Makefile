@@ -12,7 +12,7 @@ RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(shell find rtl -name '
 LPF     := flow/serenje.lpf
 SYNTH   := $(BUILD)/synth/$(TOP).json
 
-.PHONY: print-rtl all lint model test test-full synth pack pnr seeds bitstream ooc crossings mutants ci release clean
+.PHONY: print-rtl all lint model test test-full coverage synth pack pnr seeds bitstream ooc crossings mutants ci release clean
 
 all: lint test synth pack
 
@@ -28,6 +28,9 @@ test:
 
 test-full:
 	tests/run --full; status=$$?; tests/cases/sum_shards.py $${BENCH_DIR:-build/bench}/logs || status=1; exit $$status
+
+coverage:
+	flow/coverage $(BUILD)/coverage
 
 synth: $(SYNTH)
 $(SYNTH): FORCE

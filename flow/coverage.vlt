@@ -1,0 +1,4 @@
+`verilator_config
+// only the rtl is measured
+coverage_off -file "*tests/*"
+coverage_off -file "*sim/ecp5/*"

@@ -45,6 +45,13 @@ def ranges(numbers):
     return ", ".join(str(a) if a == b else f"{a}-{b}" for a, b in spans)
 
 
+def annotated_misses(directory, name):
+    path = directory / name.name
+    if not path.is_file():
+        return []
+    return [number for number, text in enumerate(path.read_text().splitlines(), 1) if text.startswith("%")]
+
+
 def percent(hit, total):
     return 100.0 * hit / total if total else 0.0
 
@@ -55,6 +62,7 @@ def main():
     parser.add_argument("--root", default="rtl")
     parser.add_argument("--target", type=float, default=90.0)
     parser.add_argument("--unreached", type=pathlib.Path)
+    parser.add_argument("--annotated", type=pathlib.Path)
     arguments = parser.parse_args()
 
     if not arguments.info.is_file():
@@ -88,7 +96,16 @@ def main():
         folders[folder][0] += hit
         folders[folder][1] += total
         module = module_of(pathlib.Path(name)) if pathlib.Path(name).is_file() else name.stem
-        rows.append((folder, module, hit, total, [line for line, count in hits.items() if count == 0]))
+        unreached = [line for line, count in hits.items() if count == 0]
+        # the lcov lines of verilator_coverage can sit one above the statement, so the list is taken
+        # from its annotated sources when they are given
+        if arguments.annotated:
+            marked = annotated_misses(arguments.annotated, name)
+            if len(marked) != len(unreached):
+                print(f"coverage: {name} has {len(unreached)} unreached lines in lcov but {len(marked)} annotated")
+                return 1
+            unreached = marked
+        rows.append((folder, module, hit, total, unreached))
 
     print(f"{'folder':<14} {'lines':>7} {'reached':>8} {'cover':>7}")
     for folder in sorted(folders):

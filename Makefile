@@ -12,7 +12,7 @@ RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(shell find rtl -name '
 LPF     := flow/serenje.lpf
 SYNTH   := $(BUILD)/synth/$(TOP).json
 
-.PHONY: print-rtl all lint model test test-full coverage synth pack pnr seeds bitstream ooc crossings mutants ci release clean
+.PHONY: print-rtl all lint model test test-full coverage netlist-smoke synth pack pnr seeds bitstream ooc crossings mutants ci release clean
 
 all: lint test synth pack
 
@@ -31,6 +31,9 @@ test-full:
 
 coverage:
 	flow/coverage $(BUILD)/coverage
+
+netlist-smoke: $(SYNTH)
+	flow/netlist_smoke $(SYNTH) $(BUILD)/netlist
 
 synth: $(SYNTH)
 $(SYNTH): FORCE

@@ -70,6 +70,9 @@ module tb_top;
   spi_flash_model flash (.clock (`FLASH_CLOCK), .chip_select_n (flash_cs_n), .data_in (flash_mosi),
                          .data_out (flash_miso));
 
+  // the synthesized netlist is flat, so the probes below are left out of its build
+`ifndef NETLIST
+
   // core reset and the first register access after it, for the reset tests
   always @(posedge card.core_clock) if (bench != null) begin
     if (!card.core_reset && bench.core_in_reset) begin
@@ -149,6 +152,8 @@ module tb_top;
       end
     end
   end
+
+`endif
 
   // settings reach the soc models at time 0, before they start
   top_bench bench;

@@ -12,7 +12,7 @@ RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(shell find rtl -name '
 LPF     := flow/serenje.lpf
 SYNTH   := $(BUILD)/synth/$(TOP).json
 
-.PHONY: print-rtl all lint model test test-full coverage netlist-smoke synth pack pnr seeds bitstream ooc crossings mutants ci release clean
+.PHONY: print-rtl all lint model test test-full coverage netlist-smoke four-state synth pack pnr seeds bitstream ooc crossings mutants ci release clean
 
 all: lint test synth pack
 
@@ -34,6 +34,9 @@ coverage:
 
 netlist-smoke: $(SYNTH)
 	flow/netlist_smoke $(SYNTH) $(BUILD)/netlist
+
+four-state:
+	flow/four_state $(BUILD)/four_state
 
 synth: $(SYNTH)
 $(SYNTH): FORCE

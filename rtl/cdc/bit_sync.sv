@@ -7,8 +7,12 @@ module bit_sync #(
   output logic [WIDTH-1:0] data_out
 );
 
-  logic [WIDTH-1:0]             meta;
-  logic [STAGES-2:0][WIDTH-1:0] settle;
+  // the flops start at their power-up value of zero, so that a four-state simulation does not carry
+  // an unknown into the toggle compare of value_sync, where it never clears
+  /* verilator lint_off PROCASSINIT */
+  logic [WIDTH-1:0]             meta   = '0;
+  logic [STAGES-2:0][WIDTH-1:0] settle = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock) begin
     meta      <= data_in;

@@ -76,3 +76,57 @@ Four tests would reach most of the lines that matter: host command errors (unkno
 and 1025, memory access during a memory reset), a register access held across a core reset for longer
 than its time limit, scripts with each error stop and a host stop in mid-run, and a memory reset timed
 to land inside a descriptor fetch. The ring-wrap tests of the review set will reach the wrap count.
+
+## Four-state run
+
+Icarus 13 cannot read the RTL as it stands. It rejects the named assignment patterns of
+host_interface, scoreboard, memory_port and sdram_controller and the `inside` operator of the
+scoreboard, it takes the loop variable of memory_arbiter for a non-constant index, and it aborts while
+elaborating line 223 of log_merge and the `events` port of log_builder. `make four-state` therefore
+has Yosys read the same sources with read_slang, as synthesis does, and write the elaborated design as
+Verilog before any optimisation or mapping. Icarus simulates that with the project's models of the
+ECP5 clock and I/O cells.
+
+Note that the elaborated design holds multiplexers in place of every if and case, so an unknown select
+gives an unknown result where the RTL would take the else arm. The check is stricter than a four-state
+run of the RTL. Every unknown that it reports still starts in a register with neither a reset nor an
+initial value, but one that the RTL would hide behind a branch can persist.
+
+The bench (tests/four_state) drives the 25 MHz oscillator and the 60 MHz bridge clock, answers the
+SDRAM at CAS latency 3 and gives every receiver a 200 MHz forwarded clock with idle lanes. Once the
+core, memory, bridge and all four transmit resets are released (10.31 us), every checked output is
+tested for X and Z whenever one of them changes, until the end of the run. The host then reads REG_ID and
+REG_TIME_LOW, writes and reads back REG_LOG_POST_COUNT eight times with a REG_STATUS read after each,
+and the links keep training for another 20 us. The run ends at about 41 us, so the SDRAM's 200 us
+power-up wait is not finished and no memory traffic is made.
+
+| Run | Checks that found an unknown | Outputs found unknown | Result |
+|---|---|---|---|
+| `make four-state` at eec6c98 | 82,367 | SDRAM command pins from 10.34 us, LVDS lanes of every port from 10.40 us | fail |
+| `make four-state` at 514a5f0 (bit_sync starts at zero) | 46,952 | SDRAM command pins from 10.34 us | fail |
+| scratch copy of 514a5f0, sdram_controller `state` starting at POWER_UP | 0 | none | pass |
+| the same scratch copy with the core reset of the heartbeat counter removed (planted) | 46,972 | led[3] from 10.31 us | fail |
+
+Every run answered all 27 register accesses correctly. The planted run shows that an uninitialised
+register is caught at the first check after reset:
+
+```
+ERROR 10313333 ps: unknown LED or trigger output, 000000000000000000000000000x1110
+four_state_bench: 46972 unknown control outputs after reset, 0 traffic errors
+FAIL four_state
+```
+
+The LVDS lanes were unknown because value_sync compares its request toggle with the output of a
+bit_sync, which is unknown for two cycles after power-up. In the elaborated design the toggle then
+becomes unknown and never clears, so the send mode reaching each transmitter is unknown, and the lane
+bits in which training patterns A and B differ follow it. bit_sync now starts its flops at zero, their
+power-up value in the device. `JOBS=2 tests/run smoke reset_port` passes after that change (2 passed,
+0 failed).
+
+The SDRAM command pins are unknown because `state` in sdram_controller has no initial value and is
+loaded only by the reset, while `mode_loaded`, which a memory reset must not clear, is updated from
+`state` at the first mem clock edge. It stays unknown until the INIT_MODE step 200 us later, and the
+POWER_UP arm that it guards drives unknown commands in the meantime. In the device both registers come
+up at zero and the pins are correct. An initial value of POWER_UP for `state` clears it in the scratch
+run. That file belongs to the memory unit and is not changed here, so `make four-state` fails until it
+is.

@@ -130,3 +130,31 @@ POWER_UP arm that it guards drives unknown commands in the meantime. In the devi
 up at zero and the pins are correct. An initial value of POWER_UP for `state` clears it in the scratch
 run. That file belongs to the memory unit and is not changed here, so `make four-state` fails until it
 is.
+
+## Netlist smoke
+
+`make netlist-smoke` writes the netlist of `make synth` as Verilog with Yosys and builds the top-level
+testbench on it with Verilator, then runs `smoke`. The logic, carry, flop, distributed and block RAM
+cells use Yosys' installed ECP5 models (cells_sim.v and the files it includes) where they lie. The
+PLL, delay, gearing, edge-clock and configuration-clock cells, which Yosys does not model, use the
+project's own models in sim/ecp5, the same ones as the RTL bench.
+
+Three things had to be done. The testbench probes signals inside the card that the flat netlist no
+longer has, so tb_top leaves those probes out when NETLIST is defined. The smoke test reads none of
+them, and the flash model's clock, which is taken from inside USRMCLK, is tied low. Synthesis turns
+each BB into a TRELLIS_IO, and Yosys' model of it compares T with z, which Verilator rejects 40 times,
+once for each bidirectional pin:
+
+```
+%Error-UNSUPPORTED: build/netlist/serenje_top.v:1035427:6: Unsupported: tristate in top-level IO: 'T'
+```
+
+sim/netlist/TRELLIS_IO.sv is therefore read before Yosys' cells, and Verilator keeps the first
+definition (MODDUP warning).
+
+The netlist of f6a87d9 holds 87,212 cells, among them 35,675 LUT4, 40,522 TRELLIS_FF, 5,166 CCU2C
+and 91 DP16KD, in 1.1 M lines of Verilog. Verilator turns the bench into 212 C++ files (164 MB), and
+with the machine shared, about one file a minute was compiled on three cores. The bench was not
+finished before the end of this round, so the smoke test has not been run on the netlist and whether
+it passes is open. The RTL smoke test takes 171 s for its 2 ms of simulated time, and the netlist is
+expected to be much slower, so the run belongs outside CI with the release targets.

@@ -153,8 +153,8 @@ sim/netlist/TRELLIS_IO.sv is therefore read before Yosys' cells, and Verilator k
 definition (MODDUP warning).
 
 The netlist of f6a87d9 holds 87,212 cells, among them 35,675 LUT4, 40,522 TRELLIS_FF, 5,166 CCU2C
-and 91 DP16KD, in 1.1 M lines of Verilog. Verilator turns the bench into 212 C++ files (164 MB), and
-with the machine shared, about one file a minute was compiled on three cores. The bench was not
-finished before the end of this round, so the smoke test has not been run on the netlist and whether
-it passes is open. The RTL smoke test takes 171 s for its 2 ms of simulated time, and the netlist is
+and 91 DP16KD, in 1.1 M lines of Verilog. Verilator turns the bench into 212 C++ files (164 MB). On the
+shared machine a 3.3 MB file took about a minute on one free core, and 6 objects were built in about
+20 minutes on one to three cores. The compile was stopped there, because it would have taken hours,
+so the smoke test has not been run on the netlist and whether it passes is open. The RTL smoke test takes 171 s for its 2 ms of simulated time, and the netlist is
 expected to be much slower, so the run belongs outside CI with the release targets.

@@ -1,0 +1,160 @@
+# Line coverage, netlist smoke and four-state run
+
+## Line coverage
+
+Line coverage is Verilator's own (`--coverage-line`), taken on the RTL only: `flow/coverage.vlt` turns
+it off for the testbench and the cell models. A line is a coverage point of Verilator, which is a
+statement line inside a procedural block or one of its branches. Continuous assignments and instances
+carry no point, so pulse_sync, receive_phy and transmit_phy do not appear. Every run of
+`tests/run --ci` writes its own data file, and `make coverage` merges them with `verilator_coverage`,
+reports each rtl/ folder and module, lists the unreached lines from the annotated sources and fails
+under 90 %.
+
+The run below was made on the RTL of f6a87d9, with the tree of 4b4229e, as
+`JOBS=2 tests/run --coverage --ci` followed by the merge and report steps of `flow/coverage`. All 61
+runs passed (40 top-level tests of the `ci` and `finding` sets, the scoreboard bench's random run and
+its 20 case files) and each wrote its data file. It took about 46 minutes on a loaded machine.
+
+```
+total: 3029 of 3123 lines of rtl/ reached, 96.99 % (target 90 %)
+sources with no line points (instances and assignments only): rtl/cdc/pulse_sync.sv rtl/link/receive_phy.sv rtl/link/transmit_phy.sv
+```
+
+| Folder | Lines | Reached | Coverage |
+|---|---|---|---|
+| rtl/cdc | 100 | 100 | 100.0 % |
+| rtl/engine | 385 | 361 | 93.8 % |
+| rtl/host | 562 | 514 | 91.5 % |
+| rtl/judge | 566 | 564 | 99.6 % |
+| rtl/link | 577 | 568 | 98.4 % |
+| rtl/log | 280 | 278 | 99.3 % |
+| rtl/memory | 471 | 466 | 98.9 % |
+| rtl/stats | 122 | 118 | 96.7 % |
+| rtl/top | 60 | 60 | 100.0 % |
+| Total | 3123 | 3029 | 97.0 % |
+
+Modules below 100 % are listed next. Every other module reaches all its lines.
+
+| Module | Lines | Reached | Coverage |
+|---|---|---|---|
+| bus_engine | 237 | 213 | 89.9 % |
+| host_interface | 253 | 211 | 83.4 % |
+| register_file | 199 | 194 | 97.5 % |
+| flash_programmer | 70 | 69 | 98.6 % |
+| scoreboard | 550 | 548 | 99.6 % |
+| frame_parser | 75 | 70 | 93.3 % |
+| frame_receiver | 104 | 103 | 99.0 % |
+| lane_aligner | 167 | 164 | 98.2 % |
+| log_merge | 190 | 188 | 98.9 % |
+| memory_port | 44 | 43 | 97.7 % |
+| sdram_capture | 12 | 11 | 91.7 % |
+| sdram_controller | 336 | 333 | 99.1 % |
+| statistics | 122 | 118 | 96.7 % |
+
+The log, judge, engine, memory and host units are being changed, so these figures will be taken
+again at the release. Note that the lcov file of `verilator_coverage` places some points one line
+above their statement, so the line numbers below come from its annotated sources, which the report
+checks against the lcov counts.
+
+### Unreached lines
+
+| Group | Lines | Why no test reaches them | Matters |
+|---|---|---|---|
+| Default arms of fully decoded case statements | bus_engine 193, 527; host_interface 260, 598, 698; register_file 385, 408, 435; flash_programmer 173; frame_parser 148; frame_receiver 131; memory_port 144; sdram_controller 627 | every value of the state or address is decoded by its own arm | no |
+| Host command errors | host_interface 417-421, 458, 468-469, 532-535, 560-561, 572-575, 579-586 | no test sends an unknown opcode, a word count out of range, or a memory command while the memory is not ready or is reset during the transfer, so no error reply and no skip of a refused payload is made | yes, the error replies are part of the bridge protocol |
+| Register access across a core reset | host_interface 485-489, 495-497, 509-513 | `reset_core` reads only after the reset ends, so no request is cleared from the crossing and sent again, and no register access times out | yes, this is the reset rule of the requirements |
+| Script error stops and a host stop | bus_engine 381, 460-465, 467, 470-472, 474-476, 560-561, 565 | no script has a bad opcode, a bad loop, a block crossing or a third failed repair, and no test stops a script that is still running | yes, error_stop and its code are seen at the registers |
+| Descriptor with a count of zero | bus_engine 500-501 | no script contains one | little |
+| Memory reset during a descriptor fetch | bus_engine 198-199, 208 | the memory reset of `reset_memory` never lands while a fetch is in flight | yes, the command must be fetched again |
+| Link faults that the SoC model does not make | lane_aligner 195, 243, 260; frame_parser 114-116, 146; scoreboard 727-728 | the lanes always align and a frame with a good CRC always holds well-formed completion messages, so no lane fails and no MALFORMED record is given | yes for MALFORMED, which is a judged class |
+| Statistics overflow and one register | statistics 84, 283-284, 292 | the event queue never fills at the tested rates, and no test reads LATENCY_SUM_HIGH | little |
+| Memory start-up faults | sdram_controller 577-578; sdram_capture 63 | the SDRAM model always answers at the expected latency, so calibration never fails and the capture stream never slips | little in simulation, the failure is reported in REG_MEM_STATUS |
+| Ring wrap and a short batch | log_merge 352, 360 | the ring never wraps (README, known issue 7) and a port's FIFO never runs empty inside a batch | yes for the wrap count |
+| Register writes and reads not made | register_file 307, 400 | no test reads PORT_SCRIPT_POINTER or writes an outstanding limit of 0 | little |
+
+Four tests would reach most of the lines that matter: host command errors (unknown opcode, counts of 0
+and 1025, memory access during a memory reset), a register access held across a core reset for longer
+than its time limit, scripts with each error stop and a host stop in mid-run, and a memory reset timed
+to land inside a descriptor fetch. The ring-wrap tests of the review set will reach the wrap count.
+
+## Four-state run
+
+Icarus 13 cannot read the RTL as it stands. It rejects the named assignment patterns of
+host_interface, scoreboard, memory_port and sdram_controller and the `inside` operator of the
+scoreboard, it takes the loop variable of memory_arbiter for a non-constant index, and it aborts while
+elaborating line 223 of log_merge and the `events` port of log_builder. `make four-state` therefore
+has Yosys read the same sources with read_slang, as synthesis does, and write the elaborated design as
+Verilog before any optimisation or mapping. Icarus simulates that with the project's models of the
+ECP5 clock and I/O cells.
+
+Note that the elaborated design holds multiplexers in place of every if and case, so an unknown select
+gives an unknown result where the RTL would take the else arm. The check is stricter than a four-state
+run of the RTL. Every unknown that it reports still starts in a register with neither a reset nor an
+initial value, but one that the RTL would hide behind a branch can persist.
+
+The bench (tests/four_state) drives the 25 MHz oscillator and the 60 MHz bridge clock, answers the
+SDRAM at CAS latency 3 and gives every receiver a 200 MHz forwarded clock with idle lanes. Once the
+core, memory, bridge and all four transmit resets are released (10.31 us), every checked output is
+tested for X and Z whenever one of them changes, until the end of the run. The host then reads REG_ID and
+REG_TIME_LOW, writes and reads back REG_LOG_POST_COUNT eight times with a REG_STATUS read after each,
+and the links keep training for another 20 us. The run ends at about 41 us, so the SDRAM's 200 us
+power-up wait is not finished and no memory traffic is made.
+
+| Run | Checks that found an unknown | Outputs found unknown | Result |
+|---|---|---|---|
+| `make four-state` at eec6c98 | 82,367 | SDRAM command pins from 10.34 us, LVDS lanes of every port from 10.40 us | fail |
+| `make four-state` at 514a5f0 (bit_sync starts at zero) | 46,952 | SDRAM command pins from 10.34 us | fail |
+| scratch copy of 514a5f0, sdram_controller `state` starting at POWER_UP | 0 | none | pass |
+| the same scratch copy with the core reset of the heartbeat counter removed (planted) | 46,972 | led[3] from 10.31 us | fail |
+
+Every run answered all 27 register accesses correctly. The planted run shows that an uninitialised
+register is caught at the first check after reset:
+
+```
+ERROR 10313333 ps: unknown LED or trigger output, 000000000000000000000000000x1110
+four_state_bench: 46972 unknown control outputs after reset, 0 traffic errors
+FAIL four_state
+```
+
+The LVDS lanes were unknown because value_sync compares its request toggle with the output of a
+bit_sync, which is unknown for two cycles after power-up. In the elaborated design the toggle then
+becomes unknown and never clears, so the send mode reaching each transmitter is unknown, and the lane
+bits in which training patterns A and B differ follow it. bit_sync now starts its flops at zero, their
+power-up value in the device. `JOBS=2 tests/run smoke reset_port` passes after that change (2 passed,
+0 failed).
+
+The SDRAM command pins are unknown because `state` in sdram_controller has no initial value and is
+loaded only by the reset, while `mode_loaded`, which a memory reset must not clear, is updated from
+`state` at the first mem clock edge. It stays unknown until the INIT_MODE step 200 us later, and the
+POWER_UP arm that it guards drives unknown commands in the meantime. In the device both registers come
+up at zero and the pins are correct. An initial value of POWER_UP for `state` clears it in the scratch
+run. That file belongs to the memory unit and is not changed here, so `make four-state` fails until it
+is.
+
+## Netlist smoke
+
+`make netlist-smoke` writes the netlist of `make synth` as Verilog with Yosys and builds the top-level
+testbench on it with Verilator, then runs `smoke`. The logic, carry, flop, distributed and block RAM
+cells use Yosys' installed ECP5 models (cells_sim.v and the files it includes) where they lie. The
+PLL, delay, gearing, edge-clock and configuration-clock cells, which Yosys does not model, use the
+project's own models in sim/ecp5, the same ones as the RTL bench.
+
+Three things had to be done. The testbench probes signals inside the card that the flat netlist no
+longer has, so tb_top leaves those probes out when NETLIST is defined. The smoke test reads none of
+them, and the flash model's clock, which is taken from inside USRMCLK, is tied low. Synthesis turns
+each BB into a TRELLIS_IO, and Yosys' model of it compares T with z, which Verilator rejects 40 times,
+once for each bidirectional pin:
+
+```
+%Error-UNSUPPORTED: build/netlist/serenje_top.v:1035427:6: Unsupported: tristate in top-level IO: 'T'
+```
+
+sim/netlist/TRELLIS_IO.sv is therefore read before Yosys' cells, and Verilator keeps the first
+definition (MODDUP warning).
+
+The netlist of f6a87d9 holds 87,212 cells, among them 35,675 LUT4, 40,522 TRELLIS_FF, 5,166 CCU2C
+and 91 DP16KD, in 1.1 M lines of Verilog. Verilator turns the bench into 212 C++ files (164 MB). On the
+shared machine a 3.3 MB file took about a minute on one free core, and 6 objects were built in about
+20 minutes on one to three cores. The compile was stopped there, because it would have taken hours,
+so the smoke test has not been run on the netlist and whether it passes is open. The RTL smoke test takes 171 s for its 2 ms of simulated time, and the netlist is
+expected to be much slower, so the run belongs outside CI with the release targets.

@@ -192,7 +192,18 @@ def log_name(root, check):
     return os.path.join(root, "check-%s.log" % re.sub(r"[^\w.-]", "_", check))
 
 
+NAMED_TESTS = re.compile(r"^tests/run(\+[A-Za-z0-9_]+)+$")
+
+
+def wait_for(path):
+    while not os.path.exists(path):
+        time.sleep(5)
+
+
 def run_check(check, root, jobs):
+    # a check that reads the original tree's build waits until CI has made it
+    if "$ORIGINAL" in check and os.environ.get("ORIGINAL_READY"):
+        wait_for(os.environ["ORIGINAL_READY"])
     # test results are shared with the original tree, so a baseline that CI has just run is not run again
     environment = dict(os.environ, BUILD=os.path.join(root, "build"), ORIGINAL=os.getcwd(), JOBS=str(jobs))
     environment.setdefault("TEST_RESULTS", os.path.join(os.getcwd(), "build", "test-results"))
@@ -200,6 +211,30 @@ def run_check(check, root, jobs):
         result = subprocess.run(check.replace("+", " "), shell=True, cwd=root, env=environment,
                                 stdout=log, stderr=subprocess.STDOUT)
     return result.returncode == 0
+
+
+def first_failure(root, check):
+    # the test that failed, when the check is a test run
+    try:
+        for line in open(log_name(root, check)):
+            match = re.match(r"FAIL (\S+?):? ", line)
+            if match:
+                return match.group(1)
+    except OSError:
+        pass
+    return None
+
+
+def baseline_from_tests(check, log):
+    """A check of named tests passes on the unchanged design when CI's own run of the test set passed each of them."""
+    wait_for(log + ".done")
+    verdicts = {}
+    for line in open(log):
+        match = re.match(r"(PASS|FAIL) ([\w.]+)", line)
+        if match:
+            verdicts[match.group(2)] = match.group(1)
+    names = check.split("+")[1:]
+    return all(verdicts.get(name) == "PASS" for name in names)
 
 
 def run_fault(row, files, out, jobs, planted):
@@ -211,7 +246,8 @@ def run_fault(row, files, out, jobs, planted):
             return "problem", problem
     for check in row["checks"].split(","):
         if not run_check(check, root, jobs):
-            return "caught", check
+            failed = first_failure(root, check)
+            return "caught", check + (" (%s failed)" % failed if failed else "")
     return "missed", None
 
 
@@ -246,9 +282,15 @@ def run(arguments):
         with lock:
             print("%s (%d s)" % (text, time.time() - start), flush=True)
 
+    tests_log = os.environ.get("MUTANTS_BASELINE_TESTS")
+
     def baseline_task(check):
-        passed = run_check(check, clean, jobs)
-        report("%s baseline %s" % ("PASS" if passed else "FAIL", check))
+        if tests_log and NAMED_TESTS.match(check):
+            passed = baseline_from_tests(check, tests_log)
+            report("%s baseline %s, from %s" % ("PASS" if passed else "FAIL", check, tests_log))
+        else:
+            passed = run_check(check, clean, jobs)
+            report("%s baseline %s" % ("PASS" if passed else "FAIL", check))
         return passed
 
     def fault_task(row):
@@ -259,12 +301,17 @@ def run(arguments):
         report("fault %s %s" % (row["id"], outcome[0]))
         return outcome
 
-    # every check must pass on the unchanged design, or a fault it "catches" proves nothing
-    with concurrent.futures.ThreadPoolExecutor(max(1, total // jobs)) as pool:
-        baselines = {check: pool.submit(baseline_task, check) for check in checks}
-        outcomes = [(row, pool.submit(fault_task, row)) for row in rows]
+    # every check must pass on the unchanged design, or a fault it "catches" proves nothing; a baseline taken
+    # from CI's test run only waits, so it has its own thread, and faults judged by a top-level bench go first
+    # because they take longest
+    waiting = [check for check in checks if tests_log and NAMED_TESTS.match(check)]
+    ordered = sorted(rows, key=lambda row: not row["checks"].startswith("tests/run"))
+    with concurrent.futures.ThreadPoolExecutor(max(1, total // jobs)) as pool, \
+            concurrent.futures.ThreadPoolExecutor(max(1, len(waiting))) as waiter:
+        futures = {row["id"]: pool.submit(fault_task, row) for row in ordered}
+        baselines = {check: (waiter if check in waiting else pool).submit(baseline_task, check) for check in checks}
         baseline = {check: future.result() for check, future in baselines.items()}
-        outcomes = [(row, future.result()) for row, future in outcomes]
+        outcomes = [(row, futures[row["id"]].result()) for row in rows]
 
     caught = missed = 0
     for row, (outcome, detail) in outcomes:

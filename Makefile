@@ -12,7 +12,7 @@ RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(shell find rtl -name '
 LPF     := flow/serenje.lpf
 SYNTH   := $(BUILD)/synth/$(TOP).json
 
-.PHONY: print-rtl all lint model test test-full synth pack pnr seeds bitstream ooc crossings mutants ci release clean
+.PHONY: print-rtl all lint model test test-full synth pack pnr seeds bitstream flash-image golden-pnr ooc crossings mutants ci release clean
 
 all: lint test synth pack
 
@@ -32,7 +32,7 @@ test-full:
 synth: $(SYNTH)
 $(SYNTH): FORCE
 	flow/stage synth $@ -- $(RTL) flow/synth.tcl -- \
-	  env TOP=$(TOP) OUTPUT=$@ SOURCES="$(RTL)" \
+	  env TOP=$(TOP) OUTPUT=$@ SOURCES="$(RTL)" $(if $(GOLDEN),GOLDEN=$(GOLDEN)) \
 	  yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
 pack: $(SYNTH)
@@ -59,6 +59,18 @@ seeds:
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/routed.config $(BUILD)/$(TOP).bit
 
+# the images are uncompressed because the slots are sized for a whole bitstream
+flash-image: pnr golden-pnr
+	mkdir -p $(BUILD)/flash
+	ecppack $(BUILD)/pnr/seed$(SEED)/routed.config $(BUILD)/flash/production.bit
+	ecppack $(BUILD)/golden/pnr/seed$(GOLDEN_SEED)/routed.config $(BUILD)/flash/golden.bit
+	flow/flash_image.py $(BUILD)/flash/production.bit $(BUILD)/flash/golden.bit $(BUILD)/flash
+
+# the golden build is its own synthesis and place and route, because GOLDEN changes the register file
+GOLDEN_SEED ?= $(SEED)
+golden-pnr:
+	$(MAKE) BUILD=$(BUILD)/golden GOLDEN=1 SEED=$(GOLDEN_SEED) pnr
+
 ooc:
 	flow/ooc $(BUILD)/ooc
 
@@ -71,7 +83,7 @@ mutants:
 ci:
 	flow/ci $(BUILD)/ci
 
-release: lint model test-full seeds bitstream crossings ooc
+release: lint model test-full seeds bitstream crossings ooc flash-image
 
 clean:
 	rm -rf $(BUILD)/*

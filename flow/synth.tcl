@@ -5,8 +5,14 @@ set output $::env(OUTPUT)
 set sources [split [string trim $::env(SOURCES)]]
 set cells [file join [exec yosys-config --datdir] ecp5]
 
+# the golden build differs only in its top-level GOLDEN parameter
+set parameters {}
+if {[info exists ::env(GOLDEN)]} {
+  set parameters [list -G GOLDEN=$::env(GOLDEN)]
+}
+
 read_verilog -lib $cells/cells_io.vh
-read_slang --top $top --empty-blackboxes -v $cells/cells_bb.v {*}$sources
+read_slang --top $top {*}$parameters --empty-blackboxes -v $cells/cells_bb.v {*}$sources
 hierarchy -check -top $top
 
 synth_ecp5 -top $top

@@ -1,6 +1,8 @@
 module sequencer_core
   import serenje_pkg::*;
-(
+#(
+  parameter bit GOLDEN = 1'b0
+) (
   input  logic              core_clock,
   input  logic              core_reset,
   input  logic              core_power_on_reset,
@@ -669,7 +671,7 @@ module sequencer_core
   );
 
   // registers
-  register_file registers (
+  register_file #(.BOOT_IMAGE({31'd0, GOLDEN})) registers (
     .clock                      (core_clock),
     .reset                      (core_reset),
     .reg_valid                  (reg_valid),

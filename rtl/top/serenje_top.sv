@@ -1,4 +1,6 @@
-module serenje_top (
+module serenje_top #(
+  parameter bit GOLDEN = 1'b0
+) (
   input  logic        osc_clock,
 
   input  logic [3:0]  rx_clock_p,
@@ -146,7 +148,7 @@ module serenje_top (
   assign unused = ^{power_on_reset, mem_capture_reset, link_up};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  sequencer_core core (
+  sequencer_core #(.GOLDEN(GOLDEN)) core (
     .core_clock                (core_clock),
     .core_reset                (core_reset),
     .core_power_on_reset       (core_power_on_reset),

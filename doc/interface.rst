@@ -330,6 +330,12 @@ The host drives the flash through the REG_FLASH registers (specification, sectio
 "Flash and configuration"). The engine accepts only the opcodes and addresses listed there. Neither the
 golden image nor the jump table can be changed from a running image.
 
+An update writes two files of ``make flash-image``: ``update.bin`` at ``0x50_0000``, and after it has
+been read back and checked, ``pointer.bin`` at address 0 with the pointer unlock bit of REG_BOOT set.
+Pages of ``update.bin`` that are all ``0xFF`` need not be programmed. Bit 0 of REG_BOOT reads 1 only in
+the golden image, so a host that finds it set knows that the card has fallen back to the golden image
+and that the update slot or the pointer must be written again.
+
 
 Log ring
 ========

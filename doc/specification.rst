@@ -1897,8 +1897,8 @@ The card boots from a 128 Mb SPI flash (assumed size) in master SPI mode. The la
 ECP5 dual-boot mechanism described in the "ECP5 and ECP5-5G sysCONFIG Usage Guide", in its material on
 master SPI configuration and on dual boot and multi-boot, and in the technical note "LatticeECP3,
 LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature". The device loads the pattern at
-address 0. If that load fails, it reads the jump command held in the last 256 bytes of the flash and
-loads the golden pattern it points to.
+address 0, which is a jump command to one of the two image slots. If that load fails, it reads the
+jump command held in the last 256 bytes of the flash and loads the golden image it points to.
 
 .. list-table:: Flash layout
    :header-rows: 1
@@ -1920,8 +1920,48 @@ loads the golden pattern it points to.
      - 64 KB
      - jump table at ``0xFF_FF00``, pointing to the golden image
 
-An uncompressed LFE5U-85F bitstream packed by ecppack is 1.93 MB, so a 4 MB slot leaves room for
-block RAM contents and later growth.
+Images
+------
+
+``make flash-image`` builds the flash contents in ``build/flash``. The production image is packed by
+ecppack from the routed configuration of the committed seed. The golden image comes from its own
+synthesis and place and route of the same sources with the top-level parameter ``GOLDEN`` set to 1,
+which is the only difference between the two builds, and it uses the committed seed unless
+``GOLDEN_SEED`` names another. A golden build reads bit 0 of REG_BOOT as 1, so the host can tell that a
+fallback has happened. The golden run must meet timing on its own, because its netlist is not the
+production netlist.
+
+Both images are uncompressed. An uncompressed LFE5U-85F bitstream is 1,927,725 bytes, and each image
+is placed after one erased page of 256 bytes, as the vendor tools and ecpmulti place it, so an image
+takes 1,927,981 bytes of its 4 MB slot and leaves room for block RAM contents and later growth.
+``flow/flash_image.py`` lays out the images and writes the jump commands. Each jump command is 58 bytes:
+16 dummy bytes, the preamble ``0xFFFF_BDB3``, 4 dummy bytes, a zero write to control register 0, the
+JUMP command (``0x7E``) with read opcode ``0x03`` and the 24-bit target address, and 18 dummy bytes.
+
+.. list-table:: Files of make flash-image
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``flash.bin``
+     - the whole 16 MB flash as shipped: pointer to the update slot, golden image, production image in
+       the update slot and the jump table
+   * - ``update.bin``
+     - the update slot contents, written at ``0x50_0000`` by a field update
+   * - ``pointer.bin``
+     - the jump command to the update slot, written at address 0 in step 4 of an update
+   * - ``update_pages.txt``
+     - every page of ``update.bin`` in the form the testbench reads
+
+ecpmulti cannot build this layout. It writes a whole bitstream at address 0, places the golden image
+only after it, and serializes every input again with multi-boot set. The generator therefore does the
+layout itself, and on every run it checks its jump command to ``0x50_0000`` byte for byte against the
+jump table that ecpmulti writes for a golden image at that address. That run also confirms that
+ecpmulti can read both bitstreams as LFE5U-85F bitstreams.
+
+Flash engine
+------------
 
 The flash engine is a byte SPI engine in the core domain. It drives the configuration clock pin through
 USRMCLK at 37.5 MHz (core clock divided by 2) in SPI mode 0. The host fills its 256-byte transmit
@@ -1939,22 +1979,42 @@ address is checked before its last byte is shifted. Any other opcode or address 
 select is then released before the command is complete, REG_FLASH_STATUS reports refused, and nothing
 more is shifted until select is cleared.
 
+Update
+------
+
 An update follows these steps:
 
-#. Erase the update slot and program the new image into it.
+#. Erase the update slot and program ``update.bin`` into it. Pages that are all ``0xFF`` can be skipped.
 #. Read the whole slot back and compare it with the image on the host.
 #. Check the image's bitstream header and CRC on the host.
-#. Set the pointer unlock bit, erase the boot pointer block and program a jump to the update slot.
+#. Set the pointer unlock bit, erase the boot pointer block and program ``pointer.bin``.
 #. Read the pointer back.
 
 The new image is loaded at the next power-on or PROGRAMN. An interrupted update leaves the old pointer,
 and an interruption during step 4 leaves an erased or partial pointer. If the pointer or the image it
-names fails to load, the device falls back to the golden image through the jump table. A golden image
-reports bit 0 of REG_BOOT as 1, which shows the host that a fallback has happened.
+names fails to load, the device falls back to the golden image through the jump table.
 
-The testbench covers the flash engine, its protection and the update protocol against a SPI flash
-model. What cannot be shown without a board is that the device follows the jump in the boot pointer,
-that a failed load falls back through the jump table, that USRMCLK drives the flash clock after
+Verification
+------------
+
+The ``flash_update`` test (CI set) starts from a flash that holds the golden image's first two pages,
+the jump table and a jump to the golden image at address 0. It checks that REG_BOOT bit 0 reads 0 in
+the production build and that 14 commands are refused without reaching the flash: programs and erases
+aimed at the golden image, the jump table and the pointer block without the unlock or outside every
+region, and the chip erases (``0xC7``, ``0x60``) and the 32 KB erase (``0x52``). It then runs a whole
+update and a second update cut by a core reset at each step. The pages it writes come from
+``tests/cases/flash_update.txt``, which ``flow/flash_image.py --case`` writes from the images of
+``make flash-image``: the erased lead page, the page holding the bitstream header and preamble, the
+last page of the production image, both jump commands and the golden image's first two pages. The file
+must be written again when the images change.
+
+The ``flash_update_whole`` test (full set) writes every page of ``build/flash/update_pages.txt`` and
+reads it back, so ``make flash-image`` must be run first. Each byte costs about 1.1 us of simulated time
+at the pins, and the bench runs at about 12 us of simulated time a second, so the whole image takes
+about 4 s of simulated time and four days. It has not been run.
+
+What cannot be shown without a board is that the device follows the jump in the boot pointer, that a
+failed load falls back through the jump table, that USRMCLK drives the flash clock after
 configuration, and the timing of the real flash part.
 
 

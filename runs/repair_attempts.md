@@ -100,7 +100,11 @@ which the current RTL no longer produces.
 The shortened detection run fails only on the full run's floor of 10,000 injected faults, as any run
 below full length does. The merge 9717536 is this branch at 710edfd with the scoreboard and engine
 changes of 68b5a75 to b4a7692, and it was not kept. `JOBS=2 tests/run --ci` at 710edfd passed 62 of 64
-runs, with `retrain_cut_repairs` and `gap_retired_retrain` failing as listed in tests/known_misses. The
+runs, with `retrain_cut_repairs` and `gap_retired_retrain` failing as listed in tests/known_misses. A
+second scratch merge (1495ee2) of cca6b0d with the same scoreboard change and the review tests of
+086a7d8 passed the three directed tests with the figures above (41 writes lost and repaired once in
+`dropped_write_repairs`), and 36 of 36 runs of the finding and ci tests that involve retrains, lost
+frames, repairs or gaps, `scoreboard` among them. The
 directed tests were run with `tests/run NAME`, and the 20 losses per millisecond runs with
 `build/bench/top/sim +test=detection_short +cases=build/bench/cases +seed=1 +clock_loss_rate=20
 +show_repairs`.

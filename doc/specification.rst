@@ -1929,11 +1929,15 @@ synthesis and place and route of the same sources with the top-level parameter `
 which is the only difference between the two builds, and it uses the committed seed unless
 ``GOLDEN_SEED`` names another. A golden build reads bit 0 of REG_BOOT as 1, so the host can tell that a
 fallback has happened. The golden run must meet timing on its own, because its netlist is not the
-production netlist.
+production netlist, and ``make flash-image`` stops when it does not. On the committed seed 2 the golden
+netlist reaches 123.30 MHz on ``mem_clock`` against 133.33 MHz (``make golden-pnr`` at commit 7d10f23), so a golden image
+needs another seed.
 
-Both images are uncompressed. An uncompressed LFE5U-85F bitstream is 1,927,725 bytes, and each image
-is placed after one erased page of 256 bytes, as the vendor tools and ecpmulti place it, so an image
-takes 1,927,981 bytes of its 4 MB slot and leaves room for block RAM contents and later growth.
+Both images are uncompressed, and each is placed after one erased page of 256 bytes, as the vendor
+tools and ecpmulti place it. The configuration frames of an LFE5U-85F take 1,927,725 bytes whatever the
+design, and the block RAM contents add the rest. The production bitstream of the committed seed is
+2,138,663 bytes (ecppack of the ``make pnr`` routing at commit 7d10f23), so its image fills 2,138,919 bytes or 51% of
+the 4 MB slot, which leaves room for the field upgrade's larger units.
 ``flow/flash_image.py`` lays out the images and writes the jump commands. Each jump command is 58 bytes:
 16 dummy bytes, the preamble ``0xFFFF_BDB3``, 4 dummy bytes, a zero write to control register 0, the
 JUMP command (``0x7E``) with read opcode ``0x03`` and the 24-bit target address, and 18 dummy bytes.
@@ -2006,12 +2010,15 @@ update and a second update cut by a core reset at each step. The pages it writes
 ``tests/cases/flash_update.txt``, which ``flow/flash_image.py --case`` writes from the images of
 ``make flash-image``: the erased lead page, the page holding the bitstream header and preamble, the
 last page of the production image, both jump commands and the golden image's first two pages. The file
-must be written again when the images change.
+must be written again when the images change. The committed file was written from the seed 2 routings
+of commit 7d10f23, so its golden pages come from a golden routing that misses ``mem_clock`` and would
+not be shipped.
 
 The ``flash_update_whole`` test (full set) writes every page of ``build/flash/update_pages.txt`` and
-reads it back, so ``make flash-image`` must be run first. Each byte costs about 1.1 us of simulated time
-at the pins, and the bench runs at about 12 us of simulated time a second, so the whole image takes
-about 4 s of simulated time and four days. It has not been run.
+reads it back, so ``make flash-image`` must be run first. The short test moves about 3,800 bytes
+through the engine in 4 ms of simulated time, which the bench runs in 359 s, so each byte costs about
+1 us at the pins. Writing and reading back the whole image would take about 4.3 s of simulated time and
+four to five days, and it has not been run.
 
 What cannot be shown without a board is that the device follows the jump in the boot pointer, that a
 failed load falls back through the jump table, that USRMCLK drives the flash clock after

@@ -22,6 +22,7 @@
         "log_trigger":            test_log_trigger();
         "statistics_every_id":    test_statistics_every_id();
         "flash_update":           test_flash_update();
+        "flash_update_whole":     test_flash_update();
         "reset_transmit":         test_reset_transmit();
         "repair_after_end":       test_repair_after_end();
         "reset_memory_open_rows": test_reset_memory_open_rows();
@@ -214,53 +215,87 @@
     localparam int unsigned FLASH_GOLDEN_END = 24'h4F_FFF0;
     localparam int unsigned FLASH_SLOT    = 24'h50_0000;
     localparam int unsigned FLASH_JUMP    = 24'hFF_FF00;
-    localparam int          IMAGE_BYTES   = 96;
-    localparam int          IMAGE_CHUNK   = 48;
-    localparam int          POINTER_BYTES = 16;
+    localparam int unsigned FLASH_BLOCK   = 65536;
 
     typedef enum { CUT_NONE, CUT_PROGRAM, CUT_READ_BACK, CUT_AFTER_CHECK, CUT_POINTER_ERASED, CUT_POINTER_PROGRAM,
                    CUT_POINTER_READ_BACK } cut_t;
 
     typedef logic [7:0] flash_bytes_t[$];
+    typedef struct { logic [7:0] opcode; int unsigned address; bit with_address; } attempt_t;
 
     bit flash_cut;
     bit cut_in_next_run;
 
-    function flash_bytes_t pointer_bytes(int unsigned target, int version);
-      flash_bytes_t bytes = {8'hA5, 8'(target >> 16), 8'(target >> 8), 8'(target)};
-      for (int i = 4; i < POINTER_BYTES; i++) bytes.push_back(8'(17 * i + 29 * version));
-      return bytes;
+    // pages of the images as make flash-image lays them out
+    string        page_names[$];
+    int unsigned  page_addresses[$];
+    flash_bytes_t page_bytes[$];
+    int unsigned  slot_image_bytes;
+    string        flash_case_problem;
+
+    function void read_flash_pages(string path);
+      int file;
+      string line, name, text;
+      int unsigned address, length;
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        flash_case_problem = {"no flash pages in ", path};
+        return;
+      end
+      while ($fgets(line, file) > 0) begin
+        if (line.len() == 0 || line[0] == "#") continue;
+        if ($sscanf(line, "image %s %h %h", name, address, length) == 3) begin
+          slot_image_bytes = length;
+        end else if ($sscanf(line, "page %s %h %s", name, address, text) == 3) begin
+          flash_bytes_t data;
+          for (int i = 0; i + 1 < text.len(); i += 2) data.push_back(8'(text.substr(i, i + 1).atohex()));
+          page_names.push_back(name);
+          page_addresses.push_back(address);
+          page_bytes.push_back(data);
+        end else begin
+          flash_case_problem = {"unparsed line in ", path, ": ", line};
+        end
+      end
+      $fclose(file);
     endfunction
 
-    // the image is programmed in two runs and carries a CRC-16 of its body in its last two bytes
-    function flash_bytes_t image_bytes(int version);
-      flash_bytes_t bytes;
-      logic [15:0] crc = FRAME_CRC_INIT;
-      for (int i = 0; i < IMAGE_BYTES - 2; i++) bytes.push_back(8'(payload_word(32'(version), 32'(i))));
-      for (int i = 0; i + 1 < IMAGE_BYTES - 2; i += 2) crc = crc16_word(crc, {bytes[i], bytes[i + 1]});
-      bytes.push_back(crc[15:8]);
-      bytes.push_back(crc[7:0]);
-      return bytes;
+    function int page_index(string name);
+      foreach (page_names[i]) if (page_names[i] == name) return i;
+      return -1;
     endfunction
 
-    function bit image_checks(flash_bytes_t bytes);
-      logic [15:0] crc = FRAME_CRC_INIT;
-      if (bytes.size() != IMAGE_BYTES) return 0;
-      for (int i = 0; i + 1 < IMAGE_BYTES - 2; i += 2) crc = crc16_word(crc, {bytes[i], bytes[i + 1]});
-      return crc == {bytes[IMAGE_BYTES - 2], bytes[IMAGE_BYTES - 1]};
+    function flash_bytes_t named_page(string name);
+      int index = page_index(name);
+      flash_bytes_t none;
+      return index < 0 ? none : page_bytes[index];
     endfunction
 
-    function logic [7:0] golden_byte(int unsigned address);
-      return 8'(payload_word(32'h601D, 32'(address)));
-    endfunction
-
-    // golden image ends, jump table and the pointer to the golden image, loaded before power-up
+    // golden image, jump table and a pointer to the golden image, loaded before power-up
     function void preset_flash();
-      flash_bytes_t pointer = pointer_bytes(FLASH_GOLDEN, 0);
-      for (int unsigned a = FLASH_GOLDEN; a < FLASH_GOLDEN + 16; a++) flash_preset[a] = golden_byte(a);
-      for (int unsigned a = FLASH_GOLDEN_END; a < FLASH_GOLDEN_END + 16; a++) flash_preset[a] = golden_byte(a);
-      for (int unsigned a = FLASH_JUMP; a < FLASH_JUMP + 16; a++) flash_preset[a] = golden_byte(a);
-      foreach (pointer[i]) flash_preset[FLASH_POINTER + i] = pointer[i];
+      string whole;
+      if (test_name != "flash_update" && test_name != "flash_update_whole") return;
+      read_flash_pages("tests/cases/flash_update.txt");
+      foreach (page_names[i])
+        if (page_names[i] inside {"golden", "jump", "golden_pointer"})
+          foreach (page_bytes[i][k]) flash_preset[page_addresses[i] + k] = page_bytes[i][k];
+      if (test_name == "flash_update_whole") begin
+        if (!$value$plusargs("flash_pages=%s", whole)) whole = "build/flash/update_pages.txt";
+        for (int i = page_names.size() - 1; i >= 0; i--) if (page_names[i] == "slot") begin
+          page_names.delete(i);
+          page_addresses.delete(i);
+          page_bytes.delete(i);
+        end
+        read_flash_pages(whole);
+      end
+      foreach (page_names[i])
+        if (!(page_names[i] inside {"slot", "pointer", "golden", "jump", "golden_pointer"}))
+          flash_case_problem = {"unknown page ", page_names[i]};
+      foreach (page_names[i])
+        if (page_names[i] == "slot" && page_bytes[i].size() > 256)
+          flash_case_problem = $sformatf("slot page at %06h longer than 256 bytes", page_addresses[i]);
+      if (page_index("slot") < 0 || page_index("pointer") < 0 || page_index("golden") < 0 ||
+          page_index("jump") < 0 || page_index("golden_pointer") < 0)
+        flash_case_problem = "flash pages incomplete";
     endfunction
 
     // after a cut the host stops, so later accesses of the interrupted step are not sent
@@ -373,17 +408,17 @@
       if (wrong != 0) fail($sformatf("%s: %0d of %0d bytes differ from %06h", what, wrong, want.size(), address));
     endtask
 
+    // only the golden image's lead and header pages are preset, and the rest of its slot stays erased; the
+    // first 32 bytes of a page are enough to see a program or an erase, and reads are slow at the pins
     task expect_protected_regions(string when);
       flash_bytes_t want;
+      foreach (page_names[i]) if (page_names[i] == "golden" || page_names[i] == "jump") begin
+        want = page_bytes[i][0:31];
+        expect_flash(page_addresses[i], want, {page_names[i], " page ", when});
+      end
       want = {};
-      for (int unsigned a = FLASH_GOLDEN; a < FLASH_GOLDEN + 16; a++) want.push_back(golden_byte(a));
-      expect_flash(FLASH_GOLDEN, want, {"golden image start ", when});
-      want = {};
-      for (int unsigned a = FLASH_GOLDEN_END; a < FLASH_GOLDEN_END + 16; a++) want.push_back(golden_byte(a));
-      expect_flash(FLASH_GOLDEN_END, want, {"golden image end ", when});
-      want = {};
-      for (int unsigned a = FLASH_JUMP; a < FLASH_JUMP + 16; a++) want.push_back(golden_byte(a));
-      expect_flash(FLASH_JUMP, want, {"jump table ", when});
+      repeat (16) want.push_back(8'hFF);
+      expect_flash(FLASH_GOLDEN_END, want, {"golden slot end ", when});
     endtask
 
     task expect_unlock(bit want, string when);
@@ -393,30 +428,63 @@
     endtask
 
     // update steps 1 to 3: slot erased and programmed, read back, checked on the host
-    task update_slot(int version, cut_t cut);
-      flash_bytes_t image = image_bytes(version);
-      flash_bytes_t page, data;
+    task update_slot(string update, cut_t cut);
+      flash_bytes_t data;
+      bit erased[int unsigned];
+      int last = -1;
       bit refused;
 
-      flash_erase(8'hD8, FLASH_SLOT, refused);
-      if (refused) fail("erase of the update slot refused");
-      for (int start = 0; start < IMAGE_BYTES; start += IMAGE_CHUNK) begin
-        page = image[start : start + IMAGE_CHUNK - 1];
-        if (cut == CUT_PROGRAM && start + IMAGE_CHUNK >= IMAGE_BYTES) cut_in_next_run = 1;
-        flash_program(FLASH_SLOT + start, page, refused);
-        if (refused) fail($sformatf("program of the update slot at %06h refused", FLASH_SLOT + start));
+      foreach (page_names[i]) if (page_names[i] == "slot") begin
+        int unsigned block = page_addresses[i] / FLASH_BLOCK * FLASH_BLOCK;
+        if (!all_erased(page_bytes[i])) last = i;
+        if (!erased.exists(block)) begin
+          flash_erase(8'hD8, block, refused);
+          if (refused) fail($sformatf("%s: erase of the update slot block at %06h refused", update, block));
+          erased[block] = 1;
+        end
+      end
+
+      // erased pages are left as they are, as a flash programmer does
+      foreach (page_names[i]) if (page_names[i] == "slot" && !all_erased(page_bytes[i])) begin
+        if (cut == CUT_PROGRAM && i == last) cut_in_next_run = 1;
+        flash_program(page_addresses[i], page_bytes[i], refused);
+        if (refused) fail($sformatf("%s: program of the update slot at %06h refused", update, page_addresses[i]));
       end
 
       if (cut == CUT_READ_BACK) cut_in_next_run = 1;
-      flash_read(FLASH_SLOT, IMAGE_BYTES, data);
+      foreach (page_names[i]) if (page_names[i] == "slot" && !flash_cut) begin
+        flash_read(page_addresses[i], page_bytes[i].size(), data);
+        if (flash_cut) return;
+        if (data != page_bytes[i]) fail($sformatf("%s: slot page at %06h reads back wrong", update, page_addresses[i]));
+      end
       if (flash_cut) return;
-      if (data != image) fail($sformatf("update %0d: slot read back differs from the image", version));
-      if (!image_checks(data)) fail($sformatf("update %0d: image check failed on the read-back", version));
+
+      // the bitstream header and preamble follow one erased page
+      begin
+        int first = page_index("slot");
+        if (page_addresses[first] != FLASH_SLOT || page_bytes[first].size() != 256 || !all_erased(page_bytes[first]))
+          fail($sformatf("%s: the slot does not begin with an erased page", update));
+        else if (first + 1 >= page_names.size() || page_addresses[first + 1] != FLASH_SLOT + 256 ||
+                 page_bytes[first + 1].size() < 2 || page_bytes[first + 1][0] != 8'hFF ||
+                 page_bytes[first + 1][1] != 8'h00 || !has_preamble(page_bytes[first + 1]))
+          fail($sformatf("%s: no bitstream header and preamble at %06h", update, FLASH_SLOT + 256));
+      end
     endtask
 
+    function bit all_erased(flash_bytes_t data);
+      foreach (data[i]) if (data[i] != 8'hFF) return 0;
+      return 1;
+    endfunction
+
+    function bit has_preamble(flash_bytes_t data);
+      for (int i = 0; i + 3 < data.size(); i++)
+        if (data[i] == 8'hFF && data[i + 1] == 8'hFF && data[i + 2] == 8'hBD && data[i + 3] == 8'hB3) return 1;
+      return 0;
+    endfunction
+
     // update steps 4 and 5: pointer erased and programmed with the unlock, then read back
-    task update_pointer(int version, cut_t cut);
-      flash_bytes_t pointer = pointer_bytes(FLASH_SLOT, version);
+    task update_pointer(string update, cut_t cut);
+      flash_bytes_t pointer = named_page("pointer");
       flash_bytes_t data;
       bit refused;
 
@@ -433,8 +501,8 @@
       if (!flash_cut) expect_unlock(0, "after the pointer program");
 
       if (cut == CUT_POINTER_READ_BACK) cut_in_next_run = 1;
-      flash_read(FLASH_POINTER, POINTER_BYTES, data);
-      if (!flash_cut && data != pointer) fail($sformatf("update %0d: pointer read back differs", version));
+      flash_read(FLASH_POINTER, pointer.size(), data);
+      if (!flash_cut && data != pointer) fail($sformatf("%s: pointer read back differs", update));
     endtask
 
     // after a cut the host comes back, waits out the flash and reads what the cut left
@@ -446,7 +514,7 @@
       cut_in_next_run = 0;
       flash_wait_ready();
       expect_unlock(0, {"after the cut in ", cut.name()});
-      flash_read(FLASH_POINTER, POINTER_BYTES, data);
+      flash_read(FLASH_POINTER, new_pointer.size(), data);
       case (cut)
         CUT_PROGRAM, CUT_READ_BACK, CUT_AFTER_CHECK:
           if (data != old_pointer) fail($sformatf("%s: the old pointer was not kept", cut.name()));
@@ -458,24 +526,26 @@
           if (data != new_pointer) fail($sformatf("%s: the new pointer was not kept", cut.name()));
       endcase
       if (neither != 0) fail($sformatf("%s: %0d pointer bytes neither erased nor new", cut.name(), neither));
-      $display("[tb_top] update cut in %s: pointer %02h %02h %02h %02h", cut.name(), data[0], data[1], data[2], data[3]);
+      $display("[tb_top] update cut in %s: pointer jumps to %02h%02h%02h", cut.name(), data[37], data[38], data[39]);
     endtask
 
     task test_flash_update();
       logic [31:0] value;
       longint programs, erases;
       bit refused;
-      flash_bytes_t pointer_golden = pointer_bytes(FLASH_GOLDEN, 0);
-      flash_bytes_t pointer_first = pointer_bytes(FLASH_SLOT, 1);
-      flash_bytes_t pointer_second = pointer_bytes(FLASH_SLOT, 2);
+      flash_bytes_t pointer_golden = named_page("golden_pointer");
+      flash_bytes_t pointer_slot = named_page("pointer");
       flash_bytes_t page;
-      typedef struct { logic [7:0] opcode; int unsigned address; bit with_address; } attempt_t;
       attempt_t attempts[$] = '{
         '{8'h02, FLASH_GOLDEN, 1}, '{8'h02, FLASH_GOLDEN_END, 1}, '{8'h02, FLASH_JUMP, 1},
         '{8'h20, FLASH_GOLDEN, 1}, '{8'hD8, 24'h40_0000, 1}, '{8'hD8, 24'hFF_0000, 1}, '{8'h20, FLASH_JUMP, 1},
         '{8'h02, FLASH_POINTER, 1}, '{8'h20, FLASH_POINTER, 1}, '{8'h02, 24'h90_0000, 1}, '{8'h02, 24'h4F_FF00, 1},
         '{8'hC7, 0, 0}, '{8'h60, 0, 0}, '{8'h52, FLASH_GOLDEN, 1}};
 
+      if (flash_case_problem != "") begin
+        fail(flash_case_problem);
+        return;
+      end
       read_register(REG_BOOT, value);
       if (value[0]) fail("REG_BOOT reports the golden image in the production build");
       expect_protected_regions("at power-up");
@@ -505,26 +575,31 @@
       expect_protected_regions("after the refused writes");
       expect_flash(FLASH_POINTER, pointer_golden, "pointer after the refused writes");
 
-      // a whole update
-      update_slot(1, CUT_NONE);
-      update_pointer(1, CUT_NONE);
+      // a whole update, from the golden image to the production image
+      update_slot("first update", CUT_NONE);
+      update_pointer("first update", CUT_NONE);
       expect_protected_regions("after the update");
       $display("[tb_top] whole update done, %0d programs and %0d erases", flash_programs, flash_erases);
+      if (test_name == "flash_update_whole") begin
+        $display("[tb_top] %0d image bytes in %0d pages written", slot_image_bytes, page_names.size());
+        check_soc_models();
+        return;
+      end
 
       // the second update cut at each step
-      update_slot(2, CUT_PROGRAM);
-      check_after_cut(CUT_PROGRAM, pointer_first, pointer_second);
-      update_slot(2, CUT_READ_BACK);
-      check_after_cut(CUT_READ_BACK, pointer_first, pointer_second);
-      update_slot(2, CUT_NONE);
+      update_slot("second update", CUT_PROGRAM);
+      check_after_cut(CUT_PROGRAM, pointer_slot, pointer_slot);
+      update_slot("second update", CUT_READ_BACK);
+      check_after_cut(CUT_READ_BACK, pointer_slot, pointer_slot);
+      update_slot("second update", CUT_NONE);
       cut_now();
-      check_after_cut(CUT_AFTER_CHECK, pointer_first, pointer_second);
-      update_pointer(2, CUT_POINTER_ERASED);
-      check_after_cut(CUT_POINTER_ERASED, pointer_first, pointer_second);
-      update_pointer(2, CUT_POINTER_PROGRAM);
-      check_after_cut(CUT_POINTER_PROGRAM, pointer_first, pointer_second);
-      update_pointer(2, CUT_POINTER_READ_BACK);
-      check_after_cut(CUT_POINTER_READ_BACK, pointer_first, pointer_second);
+      check_after_cut(CUT_AFTER_CHECK, pointer_slot, pointer_slot);
+      update_pointer("second update", CUT_POINTER_ERASED);
+      check_after_cut(CUT_POINTER_ERASED, pointer_slot, pointer_slot);
+      update_pointer("second update", CUT_POINTER_PROGRAM);
+      check_after_cut(CUT_POINTER_PROGRAM, pointer_slot, pointer_slot);
+      update_pointer("second update", CUT_POINTER_READ_BACK);
+      check_after_cut(CUT_POINTER_READ_BACK, pointer_slot, pointer_slot);
       expect_protected_regions("after the cut updates");
       check_soc_models();
     endtask

@@ -47,6 +47,7 @@ type
     flagged: boolean;
     timed_out: boolean;
     retrained: boolean;
+    gapped: boolean;
     seq: seq_t;
     younger: boolean;
   end;
@@ -158,7 +159,8 @@ function same_entry(a: entry_t; b: entry_t): boolean;
 begin
   return a.state = b.state & a.gen = b.gen & a.id = b.id & a.op = b.op
        & a.epoch = b.epoch & a.received = b.received & a.failed = b.failed
-       & a.flagged = b.flagged & a.timed_out = b.timed_out & a.retrained = b.retrained;
+       & a.flagged = b.flagged & a.timed_out = b.timed_out & a.retrained = b.retrained
+       & a.gapped = b.gapped;
 end;
 
 function same_record(a: record_t; b: record_t): boolean;
@@ -187,7 +189,7 @@ begin
   case COMPLETION:
     if o.epoch != epoch then
       r.first.class := STALE_EPOCH;
-      r.first.primary := !(e.state = QUARANTINED & e.retrained & e.gen = o.gen & e.epoch = o.epoch);
+      r.first.primary := !(e.state = QUARANTINED & (e.retrained | e.gapped) & e.gen = o.gen & e.epoch = o.epoch);
     elsif e.state = NEVER then
       r.first.class := UNEXPECTED_TAG;
     elsif o.gen != e.gen | e.state = FREE | (e.state = QUARANTINED & !e.timed_out) then
@@ -224,6 +226,7 @@ begin
       if r.first.class = GAP_OVERRUN then
         r.entry.state := QUARANTINED;
         r.entry.failed := true;
+        r.entry.gapped := true;
         r.action := TO_QUARANTINE;
       end;
       if r.landed then
@@ -290,6 +293,7 @@ begin
     r.entry.flagged := false;
     r.entry.timed_out := false;
     r.entry.retrained := false;
+    r.entry.gapped := false;
     r.entry.seq := 0;
     r.entry.younger := false;
   end;

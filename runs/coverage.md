@@ -10,19 +10,22 @@ carry no point, so pulse_sync, receive_phy and transmit_phy do not appear. Every
 reports each rtl/ folder and module, lists the unreached lines from the annotated sources and fails
 under 90 %.
 
-The run below was made on the RTL of f6a87d9, with the tree of 4b4229e, as
-`JOBS=2 tests/run --coverage --ci` followed by the merge and report steps of `flow/coverage`. All 61
-runs passed (40 top-level tests of the `ci` and `finding` sets, the scoreboard bench's random run and
-its 20 case files) and each wrote its data file. It took about 46 minutes on a loaded machine.
+The run below is `JOBS=3 make coverage` at 67b89c3, whose RTL is that of f6a87d9 with the initial
+values of bit_sync. All 61 runs passed (40 top-level tests of the `ci` and `finding` sets, the
+scoreboard bench's random run and its 20 case files), each wrote its data file, and the target passed
+in about 29 minutes on a shared machine. An earlier run on the RTL of f6a87d9 itself gave the same
+unreached lines (3029 of 3123, 96.99 %). Note that smoke and reset_port alone already reach 92.99 %
+(`flow/coverage build/coverage_check smoke reset_port`), so the 90 % bar says little on its own, and
+the list below is the more useful result.
 
 ```
-total: 3029 of 3123 lines of rtl/ reached, 96.99 % (target 90 %)
+total: 3031 of 3125 lines of rtl/ reached, 96.99 % (target 90 %)
 sources with no line points (instances and assignments only): rtl/cdc/pulse_sync.sv rtl/link/receive_phy.sv rtl/link/transmit_phy.sv
 ```
 
 | Folder | Lines | Reached | Coverage |
 |---|---|---|---|
-| rtl/cdc | 100 | 100 | 100.0 % |
+| rtl/cdc | 102 | 102 | 100.0 % |
 | rtl/engine | 385 | 361 | 93.8 % |
 | rtl/host | 562 | 514 | 91.5 % |
 | rtl/judge | 566 | 564 | 99.6 % |
@@ -31,7 +34,7 @@ sources with no line points (instances and assignments only): rtl/cdc/pulse_sync
 | rtl/memory | 471 | 466 | 98.9 % |
 | rtl/stats | 122 | 118 | 96.7 % |
 | rtl/top | 60 | 60 | 100.0 % |
-| Total | 3123 | 3029 | 97.0 % |
+| Total | 3125 | 3031 | 97.0 % |
 
 Modules below 100 % are listed next. Every other module reaches all its lines.
 

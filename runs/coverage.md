@@ -2,8 +2,8 @@
 
 ## Line coverage
 
-Line coverage is Verilator's own (`--coverage-line`), taken on the RTL only: `flow/coverage.vlt` turns
-it off for the testbench and the cell models. A line is a coverage point of Verilator, which is a
+Line coverage is Verilator's own (`--coverage-line`) and is taken on the RTL only, because
+`flow/coverage.vlt` turns it off for the testbench and the cell models. A line is a coverage point of Verilator, which is a
 statement line inside a procedural block or one of its branches. Continuous assignments and instances
 carry no point, so pulse_sync, receive_phy and transmit_phy do not appear. Every run of
 `tests/run --ci` writes its own data file, and `make coverage` merges them with `verilator_coverage`,

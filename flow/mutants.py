@@ -95,20 +95,21 @@ OPERATORS = {
 
 
 EQUIVALENT = "flow/mutants_equivalent.tsv"
+RETIRED = "flow/mutants_retired.tsv"
 
 
-def read_equivalent(rows):
-    """Rows shown to be equivalent, with the argument; they stay in the table and are not run."""
+def read_equivalent(rows, path=EQUIVALENT):
+    """Rows shown to be equivalent, or whose logic was deleted, with the reason; they stay in the table and are not run."""
     shown = {}
-    if not os.path.exists(EQUIVALENT):
+    if not os.path.exists(path):
         return shown
     ids = {row["id"] for row in rows}
-    for line in open(EQUIVALENT):
+    for line in open(path):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.rstrip("\n").split("\t")
         if len(fields) != 2 or fields[0] not in ids:
-            sys.exit("%s: unparsed row or unknown fault %r" % (EQUIVALENT, line))
+            sys.exit("%s: unparsed row or unknown fault %r" % (path, line))
         shown[fields[0]] = fields[1]
     return shown
 
@@ -259,10 +260,13 @@ def run(arguments):
     if arguments[1:]:
         rows = [row for row in rows if row["id"] in arguments[1:]]
     equivalent = read_equivalent(read_table())
+    retired = read_equivalent(read_table(), RETIRED)
     for row in rows:
         if row["id"] in equivalent:
             print("EQUIVALENT fault %s (%s, %s): %s" % (row["id"], row["file"], row["operator"], equivalent[row["id"]]))
-    rows = [row for row in rows if row["id"] not in equivalent]
+        if row["id"] in retired:
+            print("RETIRED fault %s (%s, %s): %s" % (row["id"], row["file"], row["operator"], retired[row["id"]]))
+    rows = [row for row in rows if row["id"] not in equivalent and row["id"] not in retired]
     if not rows:
         print("error: no planted faults in %s" % TABLE)
         print("0 passed, 1 failed")

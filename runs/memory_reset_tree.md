@@ -106,3 +106,9 @@ and 46 PFUMX in synthesis.
 
 The seeds above were routed at c9a00b5, so the whole-device figures include the larger host
 interface. The bridge clock had at least 35 MHz in hand on every seed.
+
+## Tests
+
+`JOBS=2 tests/run --ci` at 2ed5a4a passed 61 of 61, and `tests/unit/memory_dev/run_bench.sh` passed its
+normal, worst-case and generation runs. The host bench passed 1,514 checks at 2ed5a4a. Neither was
+run again after 8de1f3b, which changes only how the host interface packs two structures.

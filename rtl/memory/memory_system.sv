@@ -94,10 +94,25 @@ module memory_system #(
     system_reset <= system_relay;
   end
 
-
   localparam int CLIENTS = 6;
   localparam int LOG     = 4;
   localparam int HOST    = 5;
+
+  // the memory ports sit beside their clients all over the device, so each
+  // takes its last reset stage from a copy of its own
+  logic [CLIENTS-1:0] port_reset;
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : port_reset_copy
+    /* verilator lint_off PROCASSINIT */
+    logic copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge mem_clock) begin
+      copy <= system_relay;
+    end
+
+    assign port_reset[c] = copy;
+  end
 
   // caps in words per mem cycle with 16 fraction bits, rounded down:
   // fetch 15 MB/s is 1843, log 200 MB/s is 24576, host 60 MB/s is 7372.
@@ -167,7 +182,7 @@ module memory_system #(
       .done              (done[c]),
       .mem_ready         (core_mem_ready[c]),
       .mem_clock         (mem_clock),
-      .mem_reset          (system_reset),
+      .mem_reset          (port_reset[c]),
       .mem_initialised   (initialised),
       .link_reset        (link_reset[c]),
       .command_valid     (command_valid[c]),
@@ -230,7 +245,7 @@ module memory_system #(
     .done              (host_done),
     .mem_ready         (host_mem_ready),
     .mem_clock         (mem_clock),
-    .mem_reset          (system_reset),
+    .mem_reset          (port_reset[HOST]),
     .mem_initialised   (initialised),
     .link_reset        (link_reset[HOST]),
     .command_valid     (command_valid[HOST]),

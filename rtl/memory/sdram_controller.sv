@@ -99,7 +99,11 @@ module sdram_controller #(
     logic       last;
   } marker_t;
 
-  state_t state;
+  // starts in POWER_UP, its reset state and the flops' power-up value, so that
+  // nothing derived from it is unknown before the first reset edge
+  /* verilator lint_off PROCASSINIT */
+  state_t state = POWER_UP;
+  /* verilator lint_on PROCASSINIT */
   logic [14:0] wait_count;
   logic        waited;
   logic [3:0]  refresh_steps;

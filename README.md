@@ -27,14 +27,14 @@ Rumur.
 
 ## Building and testing
 
-The test command is `flow/ci`. After checking that the tools are present, it runs lint, synthesis,
-the pin constraint check against the device database and packing for the device on one core each,
-while the other cores run the top-level tests of the `ci` and `finding` sets at their short length and
-the scoreboard unit bench (`tests/run --ci`). The planted faults of `flow/mutants.tsv` are run after
-both, and each of them must be caught. Every check is counted as passed or failed, and the run ends
-with one line 'N passed, N failed'. A failure listed in tests/known_misses is counted as failed but
-does not fail the run. `JOBS` sets the number of cores (all of them by default). `.ci/run` installs the
-Debian packages it needs and calls `flow/ci`.
+The test command is `flow/ci`. After checking that the tools are present, it starts, side by side:
+lint, synthesis, the pin constraint check and packing on one core each; the SoC model's self-test on
+one core; the top-level tests of the `ci` and `finding` sets at their short length with the scoreboard
+unit bench (`tests/run --ci`) on three fifths of the cores (`CI_TEST_JOBS` changes this); and the
+planted faults of `flow/mutants.tsv` on the rest. Each planted fault must be caught. Every check is
+counted as passed or failed, and the run ends with one line 'N passed, N failed'. A failure listed in
+tests/known_misses is counted as failed but does not fail the run. `JOBS` sets the number of cores (all
+of them by default). `.ci/run` installs the Debian packages it needs and calls `flow/ci`.
 
 `tests/run` builds each bench once, runs the tests side by side (`JOBS` at a time) and judges each as
 it ends. Every verdict is kept in build/test-results under a digest of what the benches read: the RTL,
@@ -49,28 +49,36 @@ The options are as follows.
 | `--first-failure` | stop at the first failing test and kill the others, leaving out the tests listed in tests/known_misses |
 | `--reuse` | take a kept verdict for the same content instead of running the test again |
 
-A planted fault names its checks in its row. Every check is first run on an unchanged copy of the tree
-(its baseline), and each fault is planted in a copy of its own, where it is caught when one of its
-checks fails. Rows that are judged by the top-level set use the check `tests/run --ci --first-failure
---reuse`, so a fault costs its own bench build and the tests up to the first failure. Their baseline
-reuses the verdicts that CI has just kept for the same content, and a listed miss neither catches a
-fault nor fails the baseline. Baselines and faults run side by side with `FAULT_JOBS` cores each (3 by
-default). `flow/mutants.py run OUT ID...` runs the named rows only, and with `--unplanted` the copies
-are left unchanged, so every row must then come out as not caught.
+A planted fault names its checks in its row. Each fault is planted in a copy of its own, where it is
+caught when one of its checks fails, and every check must also pass on the unchanged design (its
+baseline). A row in the top-level RTL names the test that caught it in a first-failure run of the whole
+set (for example `tests/run smoke`), so a fault costs one bench build and one test. The baseline of
+such a check is taken from CI's own run of the test set, and other checks run their baseline on an
+unchanged copy of the tree. A check that reads the synthesized netlist waits for CI's synthesis.
+Faults judged by a top-level bench start first, with `FAULT_JOBS` cores each (1 in CI). A row whose
+logic was deleted from the design is listed in flow/mutants_retired.tsv and one shown equivalent in
+flow/mutants_equivalent.tsv, each with its reason, and another row is drawn for it. `flow/mutants.py
+run OUT ID...` runs the named rows only, and with `--unplanted` the copies are left unchanged, so every
+row must then come out as not caught.
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of the top level with the cell models |
 | `make test` | `tests/run --ci`, the tests that CI runs |
 | `make test-full` | every top-level test, the finding tests and the full-length runs |
+| `make coverage` | line coverage of rtl/ over the `ci` and `finding` sets, per unit, failing under 90 % |
+| `make netlist-smoke` | the `smoke` test on the synthesized netlist with the installed ECP5 cell models |
+| `make four-state` | Icarus run of the elaborated top level after reset, failing on any unknown control output |
 | `make model` | both Murphi models, every configuration and every planted fault (outside CI) |
 | `make synth`, `make pack` | synthesis and packing of the whole device |
 | `make pnr` | place and route on the committed seed (flow/seed) |
 | `make seeds` | the committed seed and three others side by side |
 | `make ooc` | out-of-context timing of each unit a third above its clock |
 | `make crossings` | every clock crossing with its routed delay and bound |
+| `make io-budget` | the LVDS, SDRAM, bridge and flash timing budgets from the committed seed's routing, failing on a negative margin |
 | `make bitstream` | ecppack of the committed seed |
-| `make release` | every full-size result from a clean checkout |
+| `make flash-image` | golden and production images, boot pointer and jump table in build/flash (the golden build is a second synthesis and place and route, `GOLDEN_SEED`) |
+| `make release` | every full-size result from a clean checkout, through `flow/release` |
 
 `build/` holds every output; stages rerun when the content of their inputs changes.
 

@@ -106,7 +106,7 @@ module commit_fifo #(
     .data_out (published_seen)
   );
 
-  // block RAM output, then a fabric register
+  // RAM output register, then the read register
   assign advance = fetched_valid && (!read_valid || read_ready);
   assign fetch   = read_gray != published_seen && (!fetched_valid || advance);
 
@@ -133,6 +133,10 @@ module commit_fifo #(
   end
 
   // storage
+  // The frames are kept in LUT RAM. A block RAM would put the receive clock on
+  // a DP16KD, and a global that drives block RAM must come from the eight
+  // that are shared with the core, memory and bridge clocks.
+  (* ram_style = "distributed" *)
   logic [WIDTH-1:0] storage [DEPTH];
 
   always_ff @(posedge write_clock) begin

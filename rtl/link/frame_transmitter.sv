@@ -31,6 +31,8 @@ module frame_transmitter
   typedef logic [ADDRESS_BITS-1:0] address_t;
 
   // staging buffer, two frames deep
+  // kept in LUT RAM so that tx_sclk drives no block RAM
+  (* ram_style = "distributed" *)
   logic [31:0] staging [2 * FRAME_BODY_WORDS];
   address_t    read_address;
   logic [31:0] staging_word;
@@ -254,7 +256,7 @@ module frame_transmitter
     end
   end
 
-  // the staging read is registered twice to keep the block RAM output off the CRC path
+  // the staging read is registered twice to keep the RAM read off the CRC path
   always_ff @(posedge clock) begin
     if (store) staging[write_address] <= request_data[31:0];
     staging_word <= staging[read_address];

@@ -11,6 +11,7 @@ module receive_phy (
 );
 
   logic       rx_eclk;
+  logic       divided_clock;
   logic [3:0] delayed;
 
   ECLKSYNCB edge_clock (
@@ -23,7 +24,17 @@ module receive_phy (
     .CLKI    (rx_eclk),
     .RST     (divider_reset),
     .ALIGNWD (1'b0),
-    .CDIVX   (rx_sclk)
+    .CDIVX   (divided_clock)
+  );
+
+  // The divided clock takes its global through a DCCA of its own. nextpnr
+  // hands out globals to netlist DCCAs after the ones it inserts, so the core,
+  // memory and bridge clocks are served first from the eight that can also
+  // reach block RAM and PLL inputs.
+  DCCA global_buffer (
+    .CLKI (divided_clock),
+    .CE   (1'b1),
+    .CLKO (rx_sclk)
   );
 
   // lane_bits[k][3] is the earliest bit of the cycle

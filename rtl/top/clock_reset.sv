@@ -53,7 +53,8 @@ module clock_reset #(
   // loop filter attributes are the ones ecppll writes, because the bitstream
   // otherwise leaves the charge pump and filter at zero.
   logic left_eclk;
-  logic left_sclk;
+  logic left_sclk_source;
+  logic capture_source;
   logic left_locked;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -83,13 +84,13 @@ module clock_reset #(
     .CLKI (osc_clock), .CLKFB (1'b0), .RST (1'b0), .STDBY (1'b0), .PLLWAKESYNC (1'b0),
     .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
     .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
-    .CLKOP (left_eclk), .CLKOS (left_sclk), .CLKOS2 (mem_clock), .CLKOS3 (mem_capture_clock),
+    .CLKOP (left_eclk), .CLKOS (left_sclk_source), .CLKOS2 (mem_clock), .CLKOS3 (capture_source),
     .LOCK (left_locked), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
 
   // PLL_R with an 800 MHz VCO
   logic right_eclk;
-  logic right_sclk;
+  logic right_sclk_source;
   logic right_locked;
 
   (* BEL = "X125/Y4/EHXPLL_UR", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1",
@@ -110,7 +111,7 @@ module clock_reset #(
     .CLKI (osc_clock), .CLKFB (1'b0), .RST (1'b0), .STDBY (1'b0), .PLLWAKESYNC (1'b0),
     .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
     .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
-    .CLKOP (right_eclk), .CLKOS (right_sclk), .CLKOS2 (), .CLKOS3 (),
+    .CLKOP (right_eclk), .CLKOS (right_sclk_source), .CLKOS2 (), .CLKOS3 (),
     .LOCK (right_locked), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
 
@@ -135,6 +136,32 @@ module clock_reset #(
     .LOCK (core_locked), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // global buffers
+  // The transmit and capture clocks drive no block RAM or PLL input, so they
+  // can use any of the sixteen globals. They get DCCAs here because nextpnr
+  // serves netlist DCCAs after the nets it promotes itself, and so core, mem,
+  // bridge and osc are placed first on the eight globals that reach block RAM.
+  logic left_sclk;
+  logic right_sclk;
+
+  DCCA left_sclk_buffer (
+    .CLKI (left_sclk_source),
+    .CE   (1'b1),
+    .CLKO (left_sclk)
+  );
+
+  DCCA right_sclk_buffer (
+    .CLKI (right_sclk_source),
+    .CE   (1'b1),
+    .CLKO (right_sclk)
+  );
+
+  DCCA capture_buffer (
+    .CLKI (capture_source),
+    .CE   (1'b1),
+    .CLKO (mem_capture_clock)
+  );
 
   // transmit clocks
   // tx_eclk is the PLL output itself. Each port puts it through the

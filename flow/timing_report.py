@@ -32,14 +32,63 @@ def target_of(clock):
     return None
 
 
+def check_globals(netlist_path, log):
+    """Return the global index of each DCCA-driven net and the faults of the global clock routing."""
+    problems = []
+    promoted = re.findall(r"promoting clock net (\S+) to global network", log)
+    routed = dict(re.findall(r"routing clock net (\S+) using global (\d+)", log))
+    netlist = json.load(open(netlist_path))
+    modules = netlist.get("modules", {})
+    if len(modules) != 1:
+        return [], ["%s holds %d modules, expected one" % (netlist_path, len(modules))]
+    top = next(iter(modules.values()))
+    names = {}
+    for name, net in top["netnames"].items():
+        for bit in net["bits"]:
+            names.setdefault(bit, []).append(name)
+    users = {}
+    for cell in top["cells"].values():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input":
+                for bit in bits:
+                    users[bit] = users.get(bit, 0) + 1
+    buffers = [(name, cell) for name, cell in sorted(top["cells"].items()) if cell["type"] == "DCCA"]
+    rows = []
+    for name, cell in buffers:
+        bit = cell["connections"]["CLKO"][0]
+        nets = names.get(bit, [])
+        if not nets:
+            problems.append("DCCA %s drives no named net" % name)
+            continue
+        net = min(nets, key=lambda n: (n not in routed, len(n)))
+        routing = top["netnames"][net]["attributes"].get("ROUTING", "").split(";")
+        pips = [pip for pip in routing[1::3] if pip]
+        if not users.get(bit):
+            problems.append("DCCA %s drives %s, which has no load" % (name, net))
+        elif not pips:
+            problems.append("global clock net %s of DCCA %s has no routing" % (net, name))
+        rows.append((net, routed.get(net), len(pips)))
+    # nextpnr skips a global that it cannot place without a message, so each DCCA must have its line
+    if len(routed) < len(buffers):
+        problems.append("%d 'routing clock net' lines for %d DCCAs" % (len(routed), len(buffers)))
+    promoted_buffers = {"$glbnet$" + net for net in promoted}
+    missing = promoted_buffers - {net for net, _, _ in rows}
+    for net in sorted(missing):
+        problems.append("promoted clock net %s has no DCCA in the netlist" % net)
+    return rows, problems
+
+
 def summarize(folder):
     report_path = os.path.join(folder, "report.json")
     log_path = os.path.join(folder, "nextpnr.log")
+    netlist_path = os.path.join(folder, "routed.json")
     problems = []
-    if not os.path.exists(report_path) or not os.path.exists(log_path):
-        return None, ["missing report or log in %s" % folder]
+    if not all(os.path.exists(path) for path in (report_path, log_path, netlist_path)):
+        return None, ["missing report, log or routed netlist in %s" % folder]
     report = json.load(open(report_path))
     log = open(log_path).read()
+    globals_rows, global_problems = check_globals(netlist_path, log)
+    problems += global_problems
     fmax = report.get("fmax")
     if not fmax:
         problems.append("report has no fmax section")
@@ -72,17 +121,21 @@ def summarize(folder):
         problems.append("%d hold violations" % hold_count)
     if "ERROR" in log and not hold_count:
         problems.append("nextpnr log has errors")
-    return (rows, hold_count), problems
+    return (rows, hold_count, globals_rows), problems
 
 
 def print_folder(folder, result, problems):
     print("run %s" % folder)
     if result:
-        rows, hold_count = result
+        rows, hold_count, globals_rows = result
         print("  %-48s %9s %9s %s" % ("clock", "achieved", "target", ""))
         for clock, achieved, target, met in rows:
             print("  %-48s %9.2f %9.2f %s" % (clock[:48], achieved, target, "met" if met else "MISSED"))
         print("  hold violations: %d" % hold_count)
+        print("  %-48s %9s %9s" % ("global clock net", "global", "pips"))
+        for net, index, pips in globals_rows:
+            print("  %-48s %9s %9d %s" % (net[:48], "none" if index is None else index, pips,
+                                          "routed" if pips else "UNROUTED"))
     for pattern, reason in UNTIMED.items():
         print("  %-48s not timed: %s" % (pattern, reason))
     for problem in problems:

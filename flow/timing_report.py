@@ -71,10 +71,11 @@ def check_globals(netlist_path, log):
     # nextpnr skips a global that it cannot place without a message, so each DCCA must have its line
     if len(routed) < len(buffers):
         problems.append("%d 'routing clock net' lines for %d DCCAs" % (len(routed), len(buffers)))
-    promoted_buffers = {"$glbnet$" + net for net in promoted}
-    missing = promoted_buffers - {net for net, _, _ in rows}
-    for net in sorted(missing):
-        problems.append("promoted clock net %s has no DCCA in the netlist" % net)
+    # a net that a netlist DCCA drives is reported as promoted but keeps its own name
+    buffered = {net for net, _, _ in rows}
+    for net in promoted:
+        if net not in buffered and "$glbnet$" + net not in buffered:
+            problems.append("promoted clock net %s has no DCCA in the netlist" % net)
     return rows, problems
 
 

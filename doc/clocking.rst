@@ -31,7 +31,8 @@ Clocks
    * - tx_sclk_l, tx_sclk_r
      - 100 MHz
      - CLKOS of PLL_L and PLL_R
-     - primary clock, ODDRX2F, transmit framing, CRC and the read side of the request FIFO
+     - DCCA ``clocks.left_sclk_buffer`` or ``right_sclk_buffer``, ODDRX2F, transmit framing, CRC, the
+       staging buffer and the read side of the request FIFO
    * - rx_eclk[p]
      - 200 MHz
      - ``rx_clock_p[p]`` on the PCLKT?_0 pair of the port's bank
@@ -39,7 +40,8 @@ Clocks
    * - rx_sclk[p]
      - 100 MHz
      - CLKDIVF of rx_eclk[p], divide by 2
-     - primary clock, IDDRX2F, alignment, deskew, framing and the write side of the frame store
+     - DCCA ``receiver.global_buffer`` of the port, IDDRX2F, alignment, deskew, framing and the write
+       side of the frame store
    * - mem
      - 133.33 MHz
      - CLKOS2 of PLL_L
@@ -47,7 +49,7 @@ Clocks
    * - mem_capture
      - 133.33 MHz
      - CLKOS3 of PLL_L
-     - primary clock, SDRAM read-data registers and the write side of their FIFO
+     - DCCA ``clocks.capture_buffer``, SDRAM read-data registers and the write side of their FIFO
    * - core
      - 75 MHz
      - CLKOP of PLL_C
@@ -106,6 +108,138 @@ design therefore uses:
 The flash clock leaves through USRMCLK as a data signal of the core domain and is not a clock of the
 design. ``sdram_clock`` is mem itself, driven out through ODDRX1F with D0 = 0 and D1 = 1 so that the
 SDRAM samples on the rising edge in the middle of the mem cycle.
+
+
+Global clock networks
+=====================
+
+The device has sixteen global clock networks, each driven by a DCCA. The global router of nextpnr-ecp5
+0.11.1 gives a clock that drives fabric one of globals 0 to 7, and any of the sixteen to a clock whose
+loads are only flip-flop clocks, LUT RAM write clocks and IOLOGIC clocks. A clock drives fabric when
+any other port is among its loads, such as CLKA or CLKB of a DP16KD or CLKI of a PLL. The router takes
+the DCCAs in the order of nextpnr's cell list, which holds the DCCAs inserted while promoting nets
+first, in the reverse order of promotion, and the DCCAs of the netlist after them. Each takes the
+lowest free index of its range. A fabric clock that finds globals 0 to 7 taken is skipped without a
+message and left with no routing, and the timing report still passes it because global nets are given
+zero delay.
+
+Eleven clocks need a global. The four that drive fabric are left to nextpnr's promotion, and each of the
+other seven is buffered by a DCCA in the RTL, so the four are served first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 28 14
+
+   * - Clock
+     - Loads other than flip-flops, LUT RAM and IOLOGIC
+     - DCCA
+     - Globals
+   * - core
+     - DP16KD of the engines, scoreboards, logs, statistics, flash buffers and memory clients
+     - inserted by nextpnr
+     - 0 to 7
+   * - mem
+     - DP16KD of the memory client and host FIFOs
+     - inserted by nextpnr
+     - 0 to 7
+   * - bridge
+     - DP16KD of the host read responses
+     - inserted by nextpnr
+     - 0 to 7
+   * - osc
+     - CLKI of PLL_R and PLL_C
+     - inserted by nextpnr
+     - 0 to 7
+   * - tx_sclk_l, tx_sclk_r
+     - none
+     - ``clocks.left_sclk_buffer``, ``clocks.right_sclk_buffer``
+     - 0 to 15
+   * - rx_sclk[p]
+     - none
+     - ``core.port[p].link.receiver.global_buffer``
+     - 0 to 15
+   * - mem_capture
+     - none
+     - ``clocks.capture_buffer``
+     - 0 to 15
+
+The osc clock keeps its global and is not marked ``noglobal``, because globals 0 to 7 have room for all
+four fabric clocks.
+
+The receive, transmit and capture clocks must drive no block RAM and no PLL input. A DP16KD on one of
+them turns it into a fabric clock that is walked after the other netlist DCCAs, which may already hold
+globals 0 to 7. Their memories are therefore LUT RAM. The frame store (``commit_fifo``, 128 words of
+33 bits, written on rx_sclk and read on core) and the transmit staging buffer (64 words of 32 bits on
+tx_sclk) carry ``ram_style = "distributed"``. ``async_fifo`` uses block RAM only from 64 entries up,
+and the FIFOs on these clocks have 32 entries (request FIFO) and 16 entries (SDRAM capture).
+
+``flow/timing_report.py`` checks the global routing of every run. It fails the run when the output net
+of any DCCA in ``routed.json`` has no routing or no load, when a promoted net has no DCCA, or when the
+log holds fewer "routing clock net" lines than the netlist holds DCCAs. It prints each global clock
+net with its index and its count of routed PIPs. The check only asks for routing on each global net.
+It does not trace every load back to its global.
+
+The table below gives the global of each clock before and after the change. The earlier figures are
+from ``make pnr SEED=2`` at commit 055b5d7, where osc, mem_capture, the four rx_sclk and both tx_sclk
+took globals 0 to 7 and core, mem and bridge were left with no routing. nextpnr passed their timing
+there, and ``flow/timing_report.py`` now fails that run on the three nets. The later figures are from
+``make seeds`` at commit c3c4672, where every clock took the same global on seeds 1 to 4 and every
+global net was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Global clock net
+     - 055b5d7, seed 2
+     - c3c4672, seeds 1 to 4
+   * - osc
+     - 0
+     - 0
+   * - bridge
+     - none, unrouted
+     - 1
+   * - mem
+     - none, unrouted
+     - 2
+   * - core
+     - none, unrouted
+     - 3
+   * - rx_sclk[1], rx_sclk[2], rx_sclk[0], rx_sclk[3]
+     - 2, 4, 5, 3
+     - 4, 5, 6, 7
+   * - tx_sclk_r (``tx_sclk[2]``), tx_sclk_l (``tx_sclk[0]``)
+     - 6, 7
+     - 8, 9
+   * - mem_capture
+     - 1
+     - 10
+
+Moving the two port memories to LUT RAM costs logic. The synthesis figures are from ``make synth``
+and the placed figures from seed 2 of the same runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Resource
+     - 055b5d7
+     - c3c4672
+   * - LUT4 after synthesis
+     - 35,675
+     - 36,816
+   * - TRELLIS_DPR16X4 after synthesis
+     - 638
+     - 1,054
+   * - DP16KD
+     - 91
+     - 83
+   * - TRELLIS_COMB, placed
+     - 53,031
+     - 56,668
+   * - TRELLIS_RAMW, placed
+     - 638
+     - 1,054
 
 
 Resets

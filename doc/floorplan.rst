@@ -42,7 +42,7 @@ Regions
 A quadrant holds about 20,900 LUT4, against some 8,800 to 9,500 used by one port (link 2,400, judge
 3,700, engine 2,000, statistics 1,700, log builder 800, as placed at commit 7e79fb1), so it is filled
 to about 45 % by its own port and leaves room for the shared units that the placer puts at its inner
-corner. Each port's block RAMs (21 DP16KD) are a fraction of the RAM columns in its quadrant.
+corner. Each port's block RAMs (19 DP16KD) are a fraction of the RAM columns in its quadrant.
 
 The boxes are kept in ``flow/floorplan.py`` (``REGIONS``). ``make pnr`` gives the script to nextpnr as
 ``--pre-place flow/floorplan.py``, and ``FLOORPLAN_UNITS`` names the per-port units to box. Only the

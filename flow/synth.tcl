@@ -13,7 +13,7 @@ synth_ecp5 -top $top
 
 # out of context the I/O cells have no pads, so their pins become ports of the unit
 if {[info exists ::env(EXPOSE_IO)]} {
-  foreach type {DELAYF IDDRX2F ODDRX2F ODDRX1F IDDRX1F ECLKSYNCB CLKDIVF USRMCLK BB} {
+  foreach type {DELAYF IDDRX2F ODDRX2F ODDRX1F IDDRX1F ECLKSYNCB CLKDIVF DCCA USRMCLK BB} {
     expose -evert $top/t:$type
   }
   hierarchy -top $top

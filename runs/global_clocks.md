@@ -57,6 +57,22 @@ The port memories in LUT RAM raise the placed TRELLIS_COMB on seed 2 from 53,031
 TRELLIS_RAMW from 638 to 1,054, and lower DP16KD from 91 to 83.
 
 `JOBS=1 tests/run smoke reset_port reset_transmit` passed 3 of 3 with the new RTL, and
-`tests/unit/clock_reset/run` passed in Verilator and Icarus. The full ci set, the crossings script
-and the out-of-context units were not run on these commits. The check does not trace each load of a
-global net back to its global, so a net that is routed to only part of its loads would still pass it.
+`tests/unit/clock_reset/run` passed in Verilator and Icarus. `flow/crossings.py` on seed 2 found the
+same 210 crossings as before (24 of them RAM), none unsynchronized and none over its bound.
+
+Out of context, nextpnr aborted in router1 on the link unit, whose DCCA now took its input from a
+unit port. Commit 0a03a09 exposes the DCCA as ports, as was already done for CLKDIVF, and moves the
+receive clock target to its output. `UNITS=lvds_port OOC_SEEDS=2 flow/ooc` then met every clock
+(tx_sclk 138.31 MHz against 133.3). `tests/unit/link/ooc`, which sets the same targets a third above
+use, gives tx_sclk on seeds 1 to 4:
+
+| tx_sclk, MHz, target 133.3 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 055b5d7 | 151.95 | 147.86 | 144.07 | 144.72 |
+| 0a03a09 | 139.88 | 133.14 | 146.03 | 138.89 |
+
+Seed 2 misses by 0.02 ns, so that script fails. Its worst path is the framer's control logic
+(`body_left` to `open_messages`, 1.85 ns logic and 5.66 ns routing), not the staging read. The full
+ci set, the other out-of-context units and the bitstream were not run on these commits. The check does
+not trace each load of a global net back to its global, so a net that is routed to only part of its
+loads would still pass it.

@@ -72,7 +72,9 @@ use, gives tx_sclk on seeds 1 to 4:
 | 0a03a09 | 139.88 | 133.14 | 146.03 | 138.89 |
 
 Seed 2 misses by 0.02 ns, so that script fails. Its worst path is the framer's control logic
-(`body_left` to `open_messages`, 1.85 ns logic and 5.66 ns routing), not the staging read. The full
-ci set, the other out-of-context units and the bitstream were not run on these commits. The check does
+(`body_left` to `open_messages`, 1.85 ns logic and 5.66 ns routing), not the staging read.
+
+`JOBS=5 tests/run --ci` at commit 184d508 passed 61 of 61. The other out-of-context units, the
+full-length tests and the bitstream were not run on these commits. The check does
 not trace each load of a global net back to its global, so a net that is routed to only part of its
 loads would still pass it.

@@ -873,6 +873,10 @@ Where requests meet
      - The merge takes no record in the cycle of the write or the next, so the write applies first. A
        write that would put REG_LOG_READ ahead of the merge or more than 2^k records behind it is
        ignored.
+   * - a record overwritten between the host's REG_LOG_READ read and its REG_LOG_READ write
+     - The record is counted in REG_LOG_OVERRUN even when the host read it before it was written over.
+       A host that is a whole ring behind in overwrite mode can therefore find the records it read
+       plus REG_LOG_OVERRUN a few more than the records written.
    * - a REG_LOG_POINTER read and a command that crosses the end of the ring
      - The pointer and the wrap count latched by the read are taken in one cycle, so
        REG_LOG_WRAPS x 2^k + REG_LOG_POINTER is a position the merge has held, and REG_LOG_WRAPS

@@ -255,3 +255,100 @@ Its cases are rows C1 to C5, and its notes against the requirements follow them.
        the 15 MB/s cap at line rate, a round trip of about 1.6 us against 2.16 us).
      - ``memory_worst``, with every port streaming 48-request descriptors from SDRAM
      - passed in its short form at 22.10 M judged completions/s a port (76a0362)
+
+The round's changes
+===================
+
+The changes of the next round (four-record log commands, the ring's read pointer and keep mode,
+gap-retired requests absorbing their pieces, the latched link_down and cleared in-message flag, the
+registered unit boundaries, the late memory reset and write repair across a retrain) were reviewed
+from the requirements, the plan, the specification, the interface manual, the log RTL and the
+testbench's reference judge. Nothing was run for the review itself. Rows D1 to D4 are its cases and
+M1 to M4 its minor ones.
+
+.. list-table:: Review findings of the round's changes
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The SoC model reported a dropped request frame by its header alone, so the reference judge
+       entered each lost write at address 0 and kept its pending repair under ID, address 0 and
+       length. The card's repair carries the real address and never matched, so the next lost write
+       of the same ID and length inherited the attempt count, and the reference predicted
+       REPAIR_FAILED records that the card rightly did not give (42 in the full-length detection run).
+     - major
+     - The SoC model reports every request of a dropped frame with its address, and the reference
+       enters it under its real repair key.
+     - ``dropped_write_repairs``, several dropped writes of one ID and length 25 us apart; the
+       full-length ``detection`` run
+     - ``dropped_write_repairs`` passed (94d0439, release run); it failed with the old address-0 entry planted in the reference. DETECTION_STATUS
+   * - D2
+     - A repair issued just before link_down never left the card, the flush retired it as RETRAIN
+       and the scoreboard counted the attempt. Three such retrains stopped the script with
+       REPAIR_FAILED and error_stop although the SoC had written nothing wrong.
+     - major
+     - A repair retired by RETRAIN is issued again with the same attempt number, and only TIMEOUT,
+       gap and bad-status retirements count toward the three attempts. The scoreboard tells the
+       engine which retirements were retrains.
+     - ``retrain_cut_repairs``, three clock losses that each cut the repair of one write; the
+       scoreboard cases ``scoreboard_retrain_repair``; the engine bench case ``repair_retrain``
+     - passed (94d0439): no REPAIR_FAILED, every repair issued as attempt 1. It failed on the previous scoreboard with attempts 1, 2, 3 and an error stop
+   * - D3
+     - Write acknowledgements of one ID held 2 us past TIMEOUT and returned eight to a frame gave
+       TIMEOUT and LATE in each of eight consecutive cycles. The log builder wrote one record a cycle
+       with one holding register and dropped seven LATE records with its FIFO empty.
+     - major
+     - Each builder writes both records of a cycle into a FIFO of two banks written side by side, so
+       only a full FIFO, the rate cap, a disabled log or a frozen ring drop records.
+     - ``late_ack_pairs``, every TIMEOUT and LATE record in the ring and LOG_DROPPED at 0; log unit
+       bench case ``pairs``
+     - passed (94d0439): 32 TIMEOUT and 32 LATE records in the ring, LOG_DROPPED 0. It failed on the previous builder with 14 LATE records dropped
+   * - D4
+     - REG_LOG_POINTER and REG_LOG_WRAPS were read at two moments. A four-record command that crossed
+       the wrap between the two reads made the host count a whole ring of records that were never
+       written.
+     - major
+     - REG_LOG_WRITTEN gives the records written since the last log clear modulo 2^22, the count
+       that REG_LOG_READ uses, in one read. A read of REG_LOG_POINTER also latches the wrap count
+       into REG_LOG_WRAPS. REG_LOG_RING_SIZE sets a ring of 2^10 to 2^21 records from the next log
+       clear, so a wrap can be tested at the pins.
+     - ``ring_wrap_poll``, ``ring_wrap_overwrite`` and ``ring_wrap_keep`` on a ring of 2^10
+       records; the log register bench, with a wrap in each cycle of a pointer read
+     - passed (94d0439): 111 polls over two wraps with no position out of step, and in overwrite mode REG_LOG_OVERRUN and REG_LOG_READ both 3,067 after three wraps
+   * - M1
+     - A retrain during the remaining pieces of a gap-retired read gave one primary STALE_EPOCH per
+       late piece.
+     - minor
+     - STALE_EPOCH is secondary for a gap-retired entry of the same generation and epoch, in the
+       scoreboard, the reference judge and the pipeline model.
+     - ``gap_retired_retrain``; scoreboard case ``scoreboard_gap_stale``; ``make model``
+     - passed (94d0439): 9 secondary STALE_EPOCH; the previous scoreboard gave 9 primary ones
+   * - M2
+     - Records queued in the builder FIFOs survived a log clear and landed after the clear's MARK
+       with older time stamps. An event made in the clear cycle could also reach the new ring.
+     - minor
+     - A log clear empties the builder FIFOs, and events stamped before the clear are discarded
+       without being counted as dropped.
+     - ``log_clear_mid_traffic``; log unit bench case ``clear``
+     - passed (94d0439): no record in the new ring older than the clear MARK; the previous builder left 2,048 old records after the clear
+   * - M3
+     - A port's LOG_DROPPED cleared on a log clear, against the register map's rule for counters.
+     - minor
+     - LOG_DROPPED is cleared by a core reset and by the statistics clear, as every other counter.
+     - log unit bench case ``disabled``
+     - passed (log unit bench at ac8b073)
+   * - M4
+     - After a trigger the merge wrote one record per command, so a storm that fired the trigger lost
+       about half of its post-trigger records at 6.5 M records/s.
+     - minor
+     - The merge keeps writing four records of one port per command while at least four remain of
+       POST_COUNT.
+     - ``trigger_post_storm``, 12.45 M records/s after the MARK; log unit bench case
+       ``trigger_storm``
+     - passed (94d0439); the previous merge wrote 9.87 M records/s after the trigger

@@ -35,12 +35,12 @@ module record_fifo #(
   logic [ROW_BITS-1:0] bank_row [2];
   logic [WIDTH-1:0]    bank_data [2];
   logic [1:0]          bank_write;
-  logic [WIDTH-1:0]    bank_q [2];
+  logic [1:0][WIDTH-1:0] bank_q;
   logic                read_bank;
 
   assign stored = write_pointer - read_pointer;
   assign free   = (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2) - stored;
-  assign fetch  = (stored != '0) && !fetched && (!read_valid || read_ready);
+  assign fetch  = write_pointer != read_pointer && !fetched && (!read_valid || read_ready);
 
   assign accepted  = {write_valid[1] && room_two, write_valid[0] && room_one} & {2{!flush}};
   assign write_row = write_pointer[DEPTH_LOG2-1:1];
@@ -53,6 +53,9 @@ module record_fifo #(
   assign bank_data[1]  = write_pointer[0] ? write_first : write_second;
 
   for (genvar b = 0; b < 2; b++) begin : bank
+    // the room flags keep the slot being fetched from being written in the
+    // same cycle, so the block ram is built without a read-during-write bypass
+    (* no_rw_check *)
     logic [WIDTH-1:0] storage [1 << ROW_BITS];
 
     always_ff @(posedge clock) begin

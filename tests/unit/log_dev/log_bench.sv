@@ -102,6 +102,25 @@ module log_bench;
       errors++;
     end
 
+  // the fetched slot is never written in the same cycle
+  // the fifo's block ram has no read-during-write bypass, so such a write would return a wrong record
+  for (genvar port = 0; port < 4; port++) begin : slot_check
+    always @(negedge clock) begin
+      logic [9:0] write_at;
+      logic [9:0] read_at;
+      logic [9:0] second_at;
+      write_at  = builder[port].unit.fifo.write_pointer;
+      read_at   = builder[port].unit.fifo.read_pointer;
+      second_at = write_at + 10'd1;
+      if (builder[port].unit.fifo.fetch &&
+          ((builder[port].unit.fifo.accepted[0] && write_at[8:0] == read_at[8:0]) ||
+           (builder[port].unit.fifo.accepted[1] && second_at[8:0] == read_at[8:0]))) begin
+        $display("ERROR port %0d writes fifo slot %0d as it is fetched", port, read_at[8:0]);
+        errors++;
+      end
+    end
+  end
+
   // event sources and reference
   log_record_t expected [4][$];
   longint      kept_total = 0;

@@ -106,6 +106,22 @@ module log_merge
 
   assign issue_index = issue_count[RING_BITS-1:0] & ring_mask;
 
+  // the counters' next values for both batch sizes are formed from registers,
+  // so the take decision and the memory's done only steer muxes
+  logic [RING_BITS:0] issue_plus_one;
+  logic [RING_BITS:0] issue_plus_batch;
+  logic [RING_BITS:0] written_plus_one;
+  logic [RING_BITS:0] written_plus_batch;
+  logic               wrap_one;
+  logic               wrap_batch;
+
+  assign issue_plus_one     = issue_count + 1'b1;
+  assign issue_plus_batch   = issue_count + (RING_BITS + 1)'(BATCH);
+  assign written_plus_one   = written_count + 1'b1;
+  assign written_plus_batch = written_count + (RING_BITS + 1)'(BATCH);
+  assign wrap_one           = ((written_plus_one ^ written_count) & ring_records) != '0;
+  assign wrap_batch         = ((written_plus_batch ^ written_count) & ring_records) != '0;
+
   // unread records
   // the count is registered, so a decision waits one cycle after a host
   // write, and decisions are at least five cycles apart. it never exceeds
@@ -157,6 +173,15 @@ module log_merge
   logic                 counted_take;
   logic                 post_four;
   logic                 batch_four;
+  logic [20:0]          post_less_one;
+  logic [20:0]          post_less_batch;
+  logic                 post_last_one;
+  logic                 post_last_batch;
+
+  assign post_less_one   = post_left - 21'd1;
+  assign post_less_batch = post_left - 21'(BATCH);
+  assign post_last_one   = post_left == 21'd1;
+  assign post_last_batch = post_left == 21'(BATCH);
 
   assign fire         = trigger_arm && !triggered && ((|trigger) || trigger_request);
   assign counted_take = record_take && triggered && !trigger_mark_pending;
@@ -177,8 +202,8 @@ module log_merge
       if (post_count == '0)
         frozen <= 1'b1;
     end else if (counted_take) begin
-      post_left <= post_left - (batch_four ? 21'(BATCH) : 21'd1);
-      if (post_left == (batch_four ? 21'(BATCH) : 21'd1))
+      post_left <= batch_four ? post_less_batch : post_less_one;
+      if (batch_four ? post_last_batch : post_last_one)
         frozen <= 1'b1;
     end
     // the trigger state outlives a core reset
@@ -234,17 +259,22 @@ module log_merge
   logic [4:0]  in_flight;
   logic [2:0]  commands;
 
-  // only the class of the chosen record is looked at here
-  /* verilator lint_off UNUSEDSIGNAL */
-  log_record_t chosen_record;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  trace_waiting;
 
   always_comb begin
     chosen = turn;
     for (int step = 3; step >= 0; step--)
       if (record_valid[2'(turn + 2'(step))])
         chosen = 2'(turn + 2'(step));
-    chosen_record = records[chosen];
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : waiting
+    // only the class of the waiting record is looked at here
+    /* verilator lint_off UNUSEDSIGNAL */
+    log_record_t head;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign head                = records[port];
+    assign trace_waiting[port] = head.record_class == CLASS_TRACE;
   end
 
   // with keep_unread set a full ring takes no more records, and trace stops
@@ -259,7 +289,7 @@ module log_merge
   assign mark_take    = can_start && (reset_mark_pending || trigger_mark_pending || clear_mark_pending) &&
                         !(keep_unread && ring_full);
   assign overrun_take = can_start && !mark_take && record_valid != '0 && keep_unread &&
-                        (ring_full || (ring_reserve && chosen_record.record_class == CLASS_TRACE));
+                        (ring_full || (ring_reserve && trace_waiting[chosen]));
   assign record_take  = can_start && !mark_take && !overrun_take && record_valid != '0;
   assign batch_fits   = !(&(issue_count[RING_BITS-1:2] | ~ring_mask[RING_BITS-1:2])) || issue_count[1:0] == '0;
   assign batch_four   = record_many[chosen] && batch_fits && (!triggered || post_four) && (batch_room || !keep_unread);
@@ -283,12 +313,14 @@ module log_merge
   logic [1:0]                   size_tail;
   logic [2:0]                   done_records;
   logic                         done_counted;
+  logic                         done_batch;
 
   logic [4:0]                   lost_records;
 
   assign done_counted = mem_done && commands != '0;
   assign lost_records = in_flight + 5'(capture) - 5'(done_records);
   assign done_records = done_counted ? 3'(sizes[size_head]) + 3'd1 : 3'd0;
+  assign done_batch   = sizes[size_head] != '0;
 
   // command, capture and word stream
   logic words_allowed;
@@ -322,7 +354,7 @@ module log_merge
       mark_sending   <= 1'b1;
       word           <= '0;
       mem_cmd_length <= 4'd3;
-      issue_count    <= issue_count + 1'b1;
+      issue_count    <= issue_plus_one;
     end
 
     if (overrun_take) begin
@@ -354,7 +386,7 @@ module log_merge
       batch_left           <= batch_four ? 3'(BATCH) : 3'd1;
       mem_cmd_length       <= batch_four ? 4'(4 * BATCH - 1) : 4'd3;
       sizes[size_tail]     <= batch_four ? 2'(BATCH - 1) : 2'd0;
-      issue_count          <= issue_count + (batch_four ? (RING_BITS + 1)'(BATCH) : (RING_BITS + 1)'(1));
+      issue_count          <= batch_four ? issue_plus_batch : issue_plus_one;
     end
 
     // the next record of a batch is asked for as the last word of the
@@ -390,11 +422,11 @@ module log_merge
       record_ready[batch_port] <= 1'b1;
 
     // confirmation
-    written_next = written_count + (RING_BITS + 1)'(done_records);
+    written_next = !done_counted ? written_count : done_batch ? written_plus_batch : written_plus_one;
     if (done_counted) begin
       size_head     <= size_head + 1'b1;
       written_count <= written_next;
-      if (((written_next ^ written_count) & ring_records) != '0)
+      if (done_batch ? wrap_batch : wrap_one)
         log_wraps <= log_wraps + 32'd1;
     end
     commands  <= commands + 3'(mark_take || record_take) - 3'(done_counted);

@@ -136,7 +136,6 @@ module log_merge
   logic               near_full;
   logic [2:0]         gap;
   logic               overwrite;
-  logic [2:0]         over;
 
   assign read_distance = issue_count - (RING_BITS + 1)'(read_value);
   assign ring_full     = (unread & ~{1'b0, ring_mask}) != '0;
@@ -297,14 +296,21 @@ module log_merge
   assign dropped_now  = (record_ready & record_valid) != '0 && dropping;
 
   // records that overwrite unread ones
-  assign overwrite = !keep_unread && (mark_take || record_take);
-  always_comb begin
-    logic [2:0] size;
-    size = record_take && batch_four ? 3'(BATCH) : 3'd1;
-    over = '0;
-    if (near_full && size > gap)
-      over = size - gap;
-  end
+  // both outcomes are summed ahead of the take decision, as for the ring counters
+  logic [2:0]         over_one;
+  logic [2:0]         over_batch;
+  logic [RING_BITS:0] read_after_one;
+  logic [RING_BITS:0] read_after_batch;
+  logic [31:0]        overrun_after_one;
+  logic [31:0]        overrun_after_batch;
+
+  assign overwrite           = !keep_unread && (mark_take || record_take);
+  assign over_one            = near_full && 3'd1 > gap ? 3'd1 - gap : 3'd0;
+  assign over_batch          = near_full && 3'(BATCH) > gap ? 3'(BATCH) - gap : 3'd0;
+  assign read_after_one      = read_count + (RING_BITS + 1)'(over_one);
+  assign read_after_batch    = read_count + (RING_BITS + 1)'(over_batch);
+  assign overrun_after_one   = log_overrun + 32'(over_one);
+  assign overrun_after_batch = log_overrun + 32'(over_batch);
   assign restart_now = restart_pending && !flush && in_flight == '0 && commands == '0 && idle;
 
   // record sizes of the commands awaiting done
@@ -369,8 +375,8 @@ module log_merge
     end
 
     if (overwrite) begin
-      read_count  <= read_count + (RING_BITS + 1)'(over);
-      log_overrun <= log_overrun + 32'(over);
+      read_count  <= record_take && batch_four ? read_after_batch : read_after_one;
+      log_overrun <= record_take && batch_four ? overrun_after_batch : overrun_after_one;
     end
     read_settling <= 1'b0;
     if (read_write && read_distance <= ring_records) begin

@@ -44,6 +44,7 @@ module frame_transmitter
   address_t    write_address;
   address_t    message_start;
   logic [3:0]  open_messages;
+  logic        messages_full;
   logic [4:0]  payload_room;
   logic        message_active;
   logic [4:0]  message_payload;
@@ -54,16 +55,17 @@ module frame_transmitter
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]      next_payload;
   logic [5:0]      open_words;
+  logic [5:0]      kept_words;
+  logic            body_full;
   logic            fits;
   logic            accept;
   logic            store;
 
-  assign building      = mode_sent == SEND_DATA;
   assign next_header   = request_data[31:0];
   assign next_payload  = next_header.op == OP_WRITE ? 5'(next_header.length) + 5'd1 : 5'd0;
   assign open_words    = 6'(write_address - open_start);
   // eight messages of two words and sixteen payload words fill the body exactly
-  assign fits          = open_messages != 4'(MAX_MESSAGES) &&
+  assign fits          = !messages_full &&
                          (next_header.op == OP_READ || {1'b0, next_header.length} < payload_room);
 
   // sender
@@ -77,6 +79,7 @@ module frame_transmitter
   logic [15:0]     request_count;
   logic            settle;
   logic            boundary;
+  logic            settle_next;
   logic            take;
   logic            take_next;
   logic            take_decided;
@@ -89,18 +92,20 @@ module frame_transmitter
   epoch_t          epoch_next;
 
   // The next frame is decided one cycle before the boundary and the builder
-  // pauses in that cycle, so the frame length comes from registers.
-  assign settle     = (state == PATTERN && pattern_index == 2'd2) ||
-                      ((state == HEADER_LOW || state == BODY_LOW) && body_left == '0);
-  assign boundary   = (state == PATTERN && pattern_index == 2'd3) || state == CRC;
-  assign take       = boundary && take_decided;
-  assign take_next  = mode == SEND_DATA && mode_sent == SEND_DATA && open_messages != '0;
-  assign take_words = take_next ? 6'((message_active ? message_start : write_address) - open_start) : 6'd0;
-  assign pattern    = mode_next == SEND_PATTERN_A ? TRAINING_PATTERN_A : TRAINING_PATTERN_B;
+  // pauses in that cycle, so the frame length comes from registers. Settle,
+  // boundary, building and the two full flags are registered a cycle ahead to
+  // keep body_left, the state decode and the address subtraction off the
+  // request handshake.
+  assign settle_next = (state == PATTERN && pattern_index == 2'd1) ||
+                       ((state == HEADER_HIGH || state == BODY_HIGH) && body_left == '0);
+  assign take        = boundary && take_decided;
+  assign take_next   = mode == SEND_DATA && mode_sent == SEND_DATA && open_messages != '0;
+  assign take_words  = take_next ? 6'((message_active ? message_start : write_address) - open_start) : 6'd0;
+  assign pattern     = mode_next == SEND_PATTERN_A ? TRAINING_PATTERN_A : TRAINING_PATTERN_B;
 
   assign request_ready = !building || (!settle && (message_active || fits));
   assign accept        = request_valid && request_ready && building;
-  assign store         = accept && open_words != 6'(FRAME_BODY_WORDS);
+  assign store         = accept && !body_full;
 
   always_comb begin
     frame_next         = '0;
@@ -128,7 +133,7 @@ module frame_transmitter
       HEADER_HIGH: {next_word, next_in_crc} = {header[15:0], 1'b1};
       BODY_HIGH:   {next_word, next_in_crc} = {read_word[15:0], 1'b1};
       HEADER_LOW, BODY_LOW:
-        if (body_left == '0) next_word = crc;
+        if (settle) next_word = crc;
         else {next_word, next_in_crc} = {read_word[31:16], 1'b1};
       default: ;
     endcase
@@ -148,6 +153,9 @@ module frame_transmitter
     if (reset) begin
       state            <= PATTERN;
       pattern_index    <= 2'd2;
+      settle           <= 1'b1;
+      boundary         <= 1'b0;
+      building         <= 1'b0;
       pattern_rest     <= '0;
       word             <= '0;
       crc              <= FRAME_CRC_INIT;
@@ -163,7 +171,9 @@ module frame_transmitter
       take_words_next  <= '0;
       length_word_next <= '0;
     end else begin
-      word <= next_word;
+      word     <= next_word;
+      settle   <= settle_next;
+      boundary <= settle;
       if (next_in_crc) crc <= crc16_word(next_first ? FRAME_CRC_INIT : crc, next_word);
 
       case (state)
@@ -180,7 +190,7 @@ module frame_transmitter
         end
 
         HEADER_LOW, BODY_LOW: begin
-          if (body_left == '0) begin
+          if (settle) begin
             state <= CRC;
           end else begin
             body_left <= body_left - 6'd1;
@@ -207,6 +217,7 @@ module frame_transmitter
 
       if (boundary) begin
         mode_sent  <= mode_next;
+        building   <= mode_next == SEND_DATA;
         epoch_sent <= epoch_next;
         if (mode_next == SEND_PATTERN_A || mode_next == SEND_PATTERN_B) begin
           pattern_index <= 2'd0;
@@ -224,19 +235,26 @@ module frame_transmitter
   end
 
   // builder
+  assign kept_words = !take ? open_words : message_active ? 6'(write_address - message_start) : 6'd0;
+
   always_ff @(posedge clock) begin
     if (reset || !building) begin
       open_start      <= '0;
       write_address   <= '0;
       message_start   <= '0;
       open_messages   <= '0;
+      messages_full   <= 1'b0;
+      body_full       <= 1'b0;
       payload_room    <= 5'(MAX_PAYLOAD_WORDS);
       message_active  <= 1'b0;
       message_payload <= '0;
     end else begin
+      body_full <= store ? kept_words == 6'(FRAME_BODY_WORDS - 1) : kept_words == 6'(FRAME_BODY_WORDS);
+
       if (take) begin
         open_start    <= message_active ? message_start : write_address;
         open_messages <= '0;
+        messages_full <= 1'b0;
         payload_room  <= 5'(MAX_PAYLOAD_WORDS);
       end
 
@@ -249,6 +267,7 @@ module frame_transmitter
         message_active <= !request_data[32];
         if (request_data[32]) begin
           open_messages <= (take ? 4'd0 : open_messages) + 4'd1;
+          messages_full <= !take && open_messages == 4'(MAX_MESSAGES - 1);
           payload_room  <= (take ? 5'(MAX_PAYLOAD_WORDS) : payload_room) -
                            (message_active ? message_payload : next_payload);
         end

@@ -115,19 +115,28 @@ module lane_aligner
   // sum is spread over three registered steps.
   logic [3:0][2:0] lane_delay;
   logic [3:0][4:0] lead;
+  logic [3:0][5:0] reach;
   logic [1:0]      latest;
   logic [3:0][3:0] bit_time;
   logic [1:0]      latest_next;
   logic [3:0][5:0] distance;
 
+  // The latest lane is the first one that no other lane passes. Every pair is
+  // compared side by side to avoid a chain of three compares and selects.
   always_comb begin
     for (int k = 0; k < 4; k++) bit_time[k] = {phase[k], 2'b00} - 4'(offset[k]);
+
     latest_next = '0;
-    for (int k = 1; k < 4; k++)
-      if (signed'(lead[k]) > signed'(lead[latest_next])) latest_next = 2'(k);
-    for (int k = 0; k < 4; k++)
-      distance[k] = 6'(signed'(lead[latest])) - 6'(signed'(lead[k])) +
-                    6'(offset[latest]) - 6'(offset[k]);
+    for (int k = 1; k < 4; k++) begin
+      logic first_latest;
+      first_latest = 1'b1;
+      for (int j = 0; j < 4; j++)
+        if (j < k ? signed'(lead[j]) >= signed'(lead[k]) : signed'(lead[j]) > signed'(lead[k]))
+          first_latest = 1'b0;
+      if (first_latest) latest_next = 2'(k);
+    end
+
+    for (int k = 0; k < 4; k++) distance[k] = reach[latest] - reach[k];
   end
 
   always_ff @(posedge clock) begin
@@ -151,6 +160,7 @@ module lane_aligner
       moves_left      <= '0;
       lane_delay      <= '0;
       lead            <= '0;
+      reach           <= '0;
       latest          <= '0;
     end else begin
       count <= count + 7'd1;
@@ -266,6 +276,7 @@ module lane_aligner
 
         DESKEW_LATEST: begin
           latest <= latest_next;
+          for (int k = 0; k < 4; k++) reach[k] <= 6'(signed'(lead[k])) + 6'(offset[k]);
           state  <= DESKEW_DELAY;
         end
 

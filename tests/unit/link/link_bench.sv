@@ -200,6 +200,47 @@ module link_bench;
     end
   end
 
+  // registered flags of the transmitter against their state
+  int flag_mismatches;
+
+  always @(posedge tx_sclk) begin
+    if (!dut.tx_reset) begin
+      if (dut.transmitter.settle !=
+          ((dut.transmitter.state.name() == "PATTERN" && dut.transmitter.pattern_index == 2'd2) ||
+           ((dut.transmitter.state.name() == "HEADER_LOW" || dut.transmitter.state.name() == "BODY_LOW") &&
+            dut.transmitter.body_left == '0)))
+        flag_mismatches++;
+      if (dut.transmitter.boundary !=
+          ((dut.transmitter.state.name() == "PATTERN" && dut.transmitter.pattern_index == 2'd3) ||
+           dut.transmitter.state.name() == "CRC"))
+        flag_mismatches++;
+      if (dut.transmitter.building != (dut.transmitter.mode_sent == link_pkg::SEND_DATA))
+        flag_mismatches++;
+      if (dut.transmitter.messages_full != (dut.transmitter.open_messages == 4'(MAX_MESSAGES)))
+        flag_mismatches++;
+      if (dut.transmitter.body_full != (dut.transmitter.open_words == 6'(link_pkg::FRAME_BODY_WORDS)))
+        flag_mismatches++;
+    end
+  end
+
+  // deskew against a serial search for the first latest lane
+  int deskew_mismatches;
+  int deskews;
+
+  always @(posedge dut.rx_sclk) begin
+    if (dut.aligner.state.name() == "DESKEW_DELAY") begin
+      automatic int latest = 0;
+      for (int k = 1; k < 4; k++)
+        if (signed'(dut.aligner.lead[k]) > signed'(dut.aligner.lead[latest])) latest = k;
+      deskews++;
+      if (int'(dut.aligner.latest) != latest) deskew_mismatches++;
+      for (int k = 0; k < 4; k++)
+        if (dut.aligner.distance[k] != 6'(6'(signed'(dut.aligner.lead[latest])) - 6'(signed'(dut.aligner.lead[k])) +
+                                          6'(dut.aligner.offset[latest]) - 6'(dut.aligner.offset[k])))
+          deskew_mismatches++;
+    end
+  end
+
   // commit buffer occupancy
   int most_used;
 
@@ -587,6 +628,12 @@ module link_bench;
       wait_quiet(200);
       check(received == expected, "completions delivered intact (planted loss)");
     end
+
+    check(flag_mismatches == 0, $sformatf("transmitter lookahead flags follow their state (%0d mismatches)",
+                                          flag_mismatches));
+    check(deskews != 0 && deskew_mismatches == 0,
+          $sformatf("latest lane and distances match a serial search (%0d deskews, %0d mismatches)",
+                    deskews, deskew_mismatches));
 
     $display("crc_errors %0d, retrains %0d, frames_received %0d, far end bad frames %0d",
              crc_errors, retrains, frames_received, soc.bad_frames);

@@ -184,6 +184,16 @@ module memory_port #(
   // command queue
   command_t command_out;
   logic     command_seen;
+  logic     command_taken_late;
+
+  // the pop crosses the device from the arbiter, so it is registered beside
+  // the queue and acts a cycle late. the arbiter's quiet cycles after a grant
+  // cover that cycle, and the pop is kept only for a command already shown,
+  // so it can never take one that arrives meanwhile.
+  always_ff @(posedge mem_clock) begin
+    command_taken_late <= command_pop && command_seen;
+    if (mem_reset) command_taken_late <= 1'b0;
+  end
 
   async_fifo #(
     .WIDTH      ($bits(command_t)),
@@ -198,7 +208,7 @@ module memory_port #(
     .read_reset  (mem_reset),
     .read_valid  (command_seen),
     .read_data   (command_out),
-    .read_ready  (command_pop)
+    .read_ready  (command_taken_late)
   );
 
   assign command_valid   = command_seen && !link_reset;

@@ -105,6 +105,7 @@ module sdram_controller #(
   state_t state = POWER_UP;
   /* verilator lint_on PROCASSINIT */
   logic [14:0] wait_count;
+  logic [5:0]  step_count;
   logic        waited;
   logic [3:0]  refresh_steps;
   logic [4:0]  window_index;
@@ -466,9 +467,12 @@ module sdram_controller #(
     init_dq_enable <= 1'b0;
     init_address   <= '0;
 
-    // every load below is at least one, so the flag drops with each load
+    // the power-up wait is loaded by reset alone, which keeps the state decode
+    // off the long count. every step load below is at least one and lands
+    // with both counts at zero, so the flag drops with each load.
     if (wait_count != '0) wait_count <= wait_count - 1'b1;
-    waited <= wait_count <= 15'd1;
+    if (step_count != '0) step_count <= step_count - 1'b1;
+    waited <= wait_count <= 15'd1 && step_count <= 6'd1;
 
     if (refresh_timer != '0) refresh_timer <= refresh_timer - 1'b1;
     else begin
@@ -498,7 +502,7 @@ module sdram_controller #(
       INIT_PRECHARGE: begin
         command          = COMMAND_PRECHARGE;
         init_address[10] <= 1'b1;
-        wait_count       <= 15'(T_RP - 1);
+        step_count       <= 6'(T_RP - 1);
         waited           <= 1'b0;
         refresh_steps    <= 4'(INIT_REFRESHES - 1);
         state            <= INIT_REFRESH;
@@ -507,7 +511,7 @@ module sdram_controller #(
       INIT_REFRESH: begin
         if (waited) begin
           command    = COMMAND_REFRESH;
-          wait_count <= 15'(T_RFC - 1);
+          step_count <= 6'(T_RFC - 1);
           waited     <= 1'b0;
           if (refresh_steps == '0) state <= INIT_MODE;
           else refresh_steps <= refresh_steps - 1'b1;
@@ -519,7 +523,7 @@ module sdram_controller #(
           command       = COMMAND_MODE;
           init_address <= MODE_WORD;
           mode_loaded  <= 1'b1;
-          wait_count    <= 15'(T_MRD - 1);
+          step_count    <= 6'(T_MRD - 1);
           waited        <= 1'b0;
           state         <= CAL_ACTIVATE;
         end
@@ -531,7 +535,7 @@ module sdram_controller #(
       CAL_ACTIVATE: begin
         if (waited) begin
           command    = COMMAND_ACTIVATE;
-          wait_count <= 15'(T_RCD - 1);
+          step_count <= 6'(T_RCD - 1);
           waited     <= 1'b0;
           state      <= CAL_SAVE_READ;
         end
@@ -562,7 +566,7 @@ module sdram_controller #(
       CAL_GUARD: begin
         init_dq                <= ~CALIBRATION_PATTERN;
         init_dq_enable         <= 1'b1;
-        wait_count             <= 15'(WINDOW);
+        step_count             <= 6'(WINDOW);
         waited                 <= 1'b0;
         state                  <= CAL_DRAIN;
       end
@@ -585,7 +589,7 @@ module sdram_controller #(
           return_latency <= previous_index;
         end
         if (window_index == 5'(WINDOW - 1)) begin
-          wait_count <= 15'd1;
+          step_count <= 6'd1;
           waited     <= 1'b0;
           state      <= CAL_RESTORE;
         end
@@ -596,7 +600,7 @@ module sdram_controller #(
           command                = COMMAND_WRITE;
           init_dq                <= restore_word;
           init_dq_enable         <= 1'b1;
-          wait_count             <= 15'(T_WR - 1);
+          step_count             <= 6'(T_WR - 1);
           waited                 <= 1'b0;
           state                  <= CAL_CLOSE;
         end else if (waited) begin
@@ -609,7 +613,7 @@ module sdram_controller #(
         if (waited) begin
           command          = COMMAND_PRECHARGE;
           init_address[10] <= 1'b1;
-          wait_count       <= 15'(T_RP - 1);
+          step_count       <= 6'(T_RP - 1);
           waited           <= 1'b0;
           state            <= CAL_SETTLE;
         end
@@ -658,6 +662,7 @@ module sdram_controller #(
     if (reset) begin
       state                  <= POWER_UP;
       wait_count             <= 15'(INIT_CYCLES);
+      step_count             <= '0;
       waited                 <= 1'b0;
       refresh_timer          <= 11'(REFRESH_INTERVAL - 1);
       refresh_due            <= 1'b0;

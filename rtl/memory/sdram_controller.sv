@@ -250,6 +250,18 @@ module sdram_controller #(
     activated  <= issue_activate;
   end
 
+  // a copy of state == RUN, which is entered once after calibration and left
+  // only by reset, so the paths that test for it meet one flop instead of the
+  // state decode
+  /* verilator lint_off PROCASSINIT */
+  logic in_run = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (state == CAL_SETTLE && waited) in_run <= 1'b1;
+    if (reset) in_run <= 1'b0;
+  end
+
   // the row state of the current address is kept in registers. it is
   // recomputed, at the cost of one idle cycle, after a new command, an
   // activate or precharge, and at the cost of two after a step into the next row.
@@ -268,7 +280,7 @@ module sdram_controller #(
     if (issue_precharge || issue_activate || offer_take) flags_fresh <= 1'b0;
     if (reset) flags_fresh <= 1'b0;
 
-    armed <= state == RUN && active;
+    armed <= in_run && active;
     if (row_step || step_settling) armed <= 1'b0;
     if (issue_precharge || issue_activate || offer_take || finishing || aborting) armed <= 1'b0;
     if (reset) begin
@@ -280,20 +292,13 @@ module sdram_controller #(
 
   // a new command is taken only once the last one has left, which keeps the
   // issue decision off the command load path at the cost of one cycle.
-  assign offer_take = state == RUN && offer_valid && !refresh_due && !active;
+  assign offer_take = in_run && offer_valid && !refresh_due && !active;
 
   assign all_idle_for_precharge = &ras_ok && &wr_ok && !write_issued;
   assign all_ready_for_refresh  = &rp_ok && &rc_ok && act_ok && bank_open == '0;
 
   // refresh between commands
   logic refresh_now;
-  logic in_run;
-
-  // the run state is entered once after calibration and left only by reset
-  always_ff @(posedge clock) begin
-    if (state == CAL_SETTLE && waited) in_run <= 1'b1;
-    if (reset) in_run <= 1'b0;
-  end
   logic precharge_all;
   logic refresh_command;
 
@@ -477,7 +482,7 @@ module sdram_controller #(
     if (refresh_timer != '0) refresh_timer <= refresh_timer - 1'b1;
     else begin
       refresh_timer <= 11'(REFRESH_INTERVAL - 1);
-      if (state == RUN) refresh_due <= 1'b1;
+      if (in_run) refresh_due <= 1'b1;
     end
 
     case (state)
@@ -686,7 +691,7 @@ module sdram_controller #(
     marker_t marker;
     marker = '0;
 
-    running       <= state == RUN;
+    running       <= in_run;
     run_command   <= COMMAND_NOP;
     run_ba        <= bank;
     run_address   <= {4'b0000, column};

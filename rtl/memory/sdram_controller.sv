@@ -105,6 +105,7 @@ module sdram_controller #(
   state_t state = POWER_UP;
   /* verilator lint_on PROCASSINIT */
   logic [14:0] wait_count;
+  logic [5:0]  step_count;
   logic        waited;
   logic [3:0]  refresh_steps;
   logic [4:0]  window_index;
@@ -249,6 +250,18 @@ module sdram_controller #(
     activated  <= issue_activate;
   end
 
+  // a copy of state == RUN, which is entered once after calibration and left
+  // only by reset, so the paths that test for it meet one flop instead of the
+  // state decode
+  /* verilator lint_off PROCASSINIT */
+  logic in_run = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (state == CAL_SETTLE && waited) in_run <= 1'b1;
+    if (reset) in_run <= 1'b0;
+  end
+
   // the row state of the current address is kept in registers. it is
   // recomputed, at the cost of one idle cycle, after a new command, an
   // activate or precharge, and at the cost of two after a step into the next row.
@@ -267,7 +280,7 @@ module sdram_controller #(
     if (issue_precharge || issue_activate || offer_take) flags_fresh <= 1'b0;
     if (reset) flags_fresh <= 1'b0;
 
-    armed <= state == RUN && active;
+    armed <= in_run && active;
     if (row_step || step_settling) armed <= 1'b0;
     if (issue_precharge || issue_activate || offer_take || finishing || aborting) armed <= 1'b0;
     if (reset) begin
@@ -279,20 +292,13 @@ module sdram_controller #(
 
   // a new command is taken only once the last one has left, which keeps the
   // issue decision off the command load path at the cost of one cycle.
-  assign offer_take = state == RUN && offer_valid && !refresh_due && !active;
+  assign offer_take = in_run && offer_valid && !refresh_due && !active;
 
   assign all_idle_for_precharge = &ras_ok && &wr_ok && !write_issued;
   assign all_ready_for_refresh  = &rp_ok && &rc_ok && act_ok && bank_open == '0;
 
   // refresh between commands
   logic refresh_now;
-  logic in_run;
-
-  // the run state is entered once after calibration and left only by reset
-  always_ff @(posedge clock) begin
-    if (state == CAL_SETTLE && waited) in_run <= 1'b1;
-    if (reset) in_run <= 1'b0;
-  end
   logic precharge_all;
   logic refresh_command;
 
@@ -466,14 +472,17 @@ module sdram_controller #(
     init_dq_enable <= 1'b0;
     init_address   <= '0;
 
-    // every load below is at least one, so the flag drops with each load
+    // the power-up wait is loaded by reset alone, which keeps the state decode
+    // off the long count. every step load below is at least one and lands
+    // with both counts at zero, so the flag drops with each load.
     if (wait_count != '0) wait_count <= wait_count - 1'b1;
-    waited <= wait_count <= 15'd1;
+    if (step_count != '0) step_count <= step_count - 1'b1;
+    waited <= wait_count <= 15'd1 && step_count <= 6'd1;
 
     if (refresh_timer != '0) refresh_timer <= refresh_timer - 1'b1;
     else begin
       refresh_timer <= 11'(REFRESH_INTERVAL - 1);
-      if (state == RUN) refresh_due <= 1'b1;
+      if (in_run) refresh_due <= 1'b1;
     end
 
     case (state)
@@ -498,7 +507,7 @@ module sdram_controller #(
       INIT_PRECHARGE: begin
         command          = COMMAND_PRECHARGE;
         init_address[10] <= 1'b1;
-        wait_count       <= 15'(T_RP - 1);
+        step_count       <= 6'(T_RP - 1);
         waited           <= 1'b0;
         refresh_steps    <= 4'(INIT_REFRESHES - 1);
         state            <= INIT_REFRESH;
@@ -507,7 +516,7 @@ module sdram_controller #(
       INIT_REFRESH: begin
         if (waited) begin
           command    = COMMAND_REFRESH;
-          wait_count <= 15'(T_RFC - 1);
+          step_count <= 6'(T_RFC - 1);
           waited     <= 1'b0;
           if (refresh_steps == '0) state <= INIT_MODE;
           else refresh_steps <= refresh_steps - 1'b1;
@@ -519,7 +528,7 @@ module sdram_controller #(
           command       = COMMAND_MODE;
           init_address <= MODE_WORD;
           mode_loaded  <= 1'b1;
-          wait_count    <= 15'(T_MRD - 1);
+          step_count    <= 6'(T_MRD - 1);
           waited        <= 1'b0;
           state         <= CAL_ACTIVATE;
         end
@@ -531,7 +540,7 @@ module sdram_controller #(
       CAL_ACTIVATE: begin
         if (waited) begin
           command    = COMMAND_ACTIVATE;
-          wait_count <= 15'(T_RCD - 1);
+          step_count <= 6'(T_RCD - 1);
           waited     <= 1'b0;
           state      <= CAL_SAVE_READ;
         end
@@ -562,7 +571,7 @@ module sdram_controller #(
       CAL_GUARD: begin
         init_dq                <= ~CALIBRATION_PATTERN;
         init_dq_enable         <= 1'b1;
-        wait_count             <= 15'(WINDOW);
+        step_count             <= 6'(WINDOW);
         waited                 <= 1'b0;
         state                  <= CAL_DRAIN;
       end
@@ -585,7 +594,7 @@ module sdram_controller #(
           return_latency <= previous_index;
         end
         if (window_index == 5'(WINDOW - 1)) begin
-          wait_count <= 15'd1;
+          step_count <= 6'd1;
           waited     <= 1'b0;
           state      <= CAL_RESTORE;
         end
@@ -596,7 +605,7 @@ module sdram_controller #(
           command                = COMMAND_WRITE;
           init_dq                <= restore_word;
           init_dq_enable         <= 1'b1;
-          wait_count             <= 15'(T_WR - 1);
+          step_count             <= 6'(T_WR - 1);
           waited                 <= 1'b0;
           state                  <= CAL_CLOSE;
         end else if (waited) begin
@@ -609,7 +618,7 @@ module sdram_controller #(
         if (waited) begin
           command          = COMMAND_PRECHARGE;
           init_address[10] <= 1'b1;
-          wait_count       <= 15'(T_RP - 1);
+          step_count       <= 6'(T_RP - 1);
           waited           <= 1'b0;
           state            <= CAL_SETTLE;
         end
@@ -658,6 +667,7 @@ module sdram_controller #(
     if (reset) begin
       state                  <= POWER_UP;
       wait_count             <= 15'(INIT_CYCLES);
+      step_count             <= '0;
       waited                 <= 1'b0;
       refresh_timer          <= 11'(REFRESH_INTERVAL - 1);
       refresh_due            <= 1'b0;
@@ -681,7 +691,7 @@ module sdram_controller #(
     marker_t marker;
     marker = '0;
 
-    running       <= state == RUN;
+    running       <= in_run;
     run_command   <= COMMAND_NOP;
     run_ba        <= bank;
     run_address   <= {4'b0000, column};

@@ -390,15 +390,34 @@ module memory_system #(
   // controller leaves its reset two cycles later than it did with a single
   // register, and commands it held before the reset must not reach the device.
   /* verilator lint_off PROCASSINIT */
-  logic [1:0] pin_hold = 2'b11;
+  logic       pin_hold = 1'b1;
   /* verilator lint_on PROCASSINIT */
   logic       pin_inhibit;
+  logic       data_inhibit;
 
   always_ff @(posedge mem_clock) begin
-    pin_hold <= {pin_hold[0], mem_pin_reset};
+    pin_hold <= mem_pin_reset;
   end
 
-  assign pin_inhibit = mem_pin_reset || pin_hold != '0;
+  // The inhibit is registered, one copy for the command pins and one for the
+  // data pins, because a gate after mem_pin_reset drove the reset of pins on
+  // both sides of the device. It rises one cycle later than mem_pin_reset and
+  // falls in the same cycle as before.
+  /* verilator lint_off PROCASSINIT */
+  logic pin_inhibit_copy  = 1'b1;
+  logic data_inhibit_copy = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge mem_clock) begin
+    pin_inhibit_copy <= mem_pin_reset || pin_hold;
+  end
+
+  (* keep *) always_ff @(posedge mem_clock) begin
+    data_inhibit_copy <= mem_pin_reset || pin_hold;
+  end
+
+  assign pin_inhibit  = pin_inhibit_copy;
+  assign data_inhibit = data_inhibit_copy;
 
   always_ff @(posedge mem_clock) begin
     pin_cs_n      <= stage_cs_n;
@@ -417,8 +436,8 @@ module memory_system #(
       pin_cas_n     <= 1'b1;
       pin_we_n      <= 1'b1;
       pin_dqm       <= 1'b1;
-      pin_dq_release <= '1;
     end
+    if (data_inhibit) pin_dq_release <= '1;
   end
 
   assign sdram_cs_n             = pin_cs_n;

@@ -789,7 +789,8 @@ stops with ``error_stop``, and the words stay held.
 
 The scoreboard marks a retirement by the flush with ``retire_retrain``. The engine expects a repair
 after every error retirement of a write except an unmarked one of attempt 3, at which it stops the
-script.
+script. The scoreboard flags that retirement with ``retire_exhausted`` in the same cycle, and the engine
+stops on this flag alone.
 
 .. list-table:: Attempt number of the next repair
    :header-rows: 1

@@ -58,6 +58,7 @@ module bus_engine
   input  logic        retire_error,
   input  logic        retire_retrain,
   input  logic [1:0]  retire_repair_attempt,
+  input  logic        retire_exhausted,
 
   input  logic        repair_valid,
   output logic        repair_ready,
@@ -287,11 +288,12 @@ module bus_engine
   logic [8:0]  repairs_pending;
   logic        repair_expected;
   logic        halt;
+  logic        link_ready;
 
   // the next candidate may enter while the one before it is judged, and is killed if that one fails
   assign result_live  = result_valid && !second_killed;
   assign check_index  = result_live;
-  assign check_valid  = (exec_state == EXEC_RUN) && running && link_up && !repair_valid && !check_first
+  assign check_valid  = (exec_state == EXEC_RUN) && running && link_ready && !repair_valid && !check_first
                      && gap_timer == '0 && (!result_live || descriptor.gap == '0)
                      && candidate_count > {1'b0, check_index} && !candidate_crossing[check_index];
   // a verdict or repair waits for an empty issue register rather than for one emptying in the same
@@ -304,7 +306,7 @@ module bus_engine
   assign issue_fire   = issue_valid && issue_ready;
   // after an error stop, repairs are taken and dropped
   assign repair_ready = error_stop
-                     || (filter_ready && link_up && !check_first && !result_valid && !issue_full);
+                     || (filter_ready && link_ready && !check_first && !result_valid && !issue_full);
 
   // a write retired with an error keeps its words held until a repair of it succeeds
   assign release_valid   = retire_valid && !(retire_error && retire_op == OP_WRITE);
@@ -330,6 +332,12 @@ module bus_engine
     .result_valid,
     .result_pass
   );
+
+  // Admission sees link_up a cycle late to keep the training state's long route off the issue
+  // register enables. What is admitted in that cycle waits in the issue register, which issues on the
+  // live link_up only.
+  always_ff @(posedge clock)
+    link_ready <= link_up;
 
   always_ff @(posedge clock) begin
     check_first   <= check_accept;
@@ -449,8 +457,7 @@ module bus_engine
 
   assign drained        = (outstanding == '0) && (repairs_pending == '0) && !check_first && !result_valid
                        && !issue_full && sender_empty;
-  assign repair_failed  = retire_valid && retire_error && retire_op == OP_WRITE && !retire_retrain
-                       && retire_repair_attempt == 2'd3;
+  assign repair_failed  = retire_exhausted;
   assign crossing_stop  = exec_state == EXEC_RUN && candidate_count != '0 && candidate_crossing[0]
                        && !check_first && !result_live;
   assign halt           = stop || repair_failed || crossing_stop;

@@ -36,6 +36,7 @@ module scoreboard
   output logic         retire_error,
   output logic         retire_retrain,
   output logic [1:0]   retire_repair_attempt,
+  output logic         retire_exhausted,
 
   output logic         repair_valid,
   input  logic         repair_ready,
@@ -969,6 +970,7 @@ module scoreboard
   always_ff @(posedge clock) begin
     if (reset) begin
       retire_valid <= 1'b0;
+      retire_exhausted <= 1'b0;
       done_valid <= 1'b0;
       repair_valid <= 1'b0;
       repair_failed <= 1'b0;
@@ -977,6 +979,7 @@ module scoreboard
       completed <= '0;
     end else begin
       retire_valid <= retire;
+      retire_exhausted <= retire && retire_failed && entry.op == OP_WRITE && !retrain_cut && entry.attempt == 2'd3;
       done_valid <= finished;
       repair_failed <= repair_exhausted;
       if (repair_start) repair_valid <= 1'b1;

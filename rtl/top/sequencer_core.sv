@@ -227,6 +227,7 @@ module sequencer_core
     logic         retire_error;
     logic         retire_retrain;
     logic [1:0]   retire_repair_attempt;
+    logic         retire_exhausted;
     logic         repair_valid;
     logic         repair_ready;
     id_t          repair_id;
@@ -332,6 +333,7 @@ module sequencer_core
       .retire_error          (retire_error),
       .retire_retrain        (retire_retrain),
       .retire_repair_attempt (retire_repair_attempt),
+      .retire_exhausted      (retire_exhausted),
       .repair_valid          (repair_valid),
       .repair_ready          (repair_ready),
       .repair_id             (repair_id),
@@ -405,6 +407,7 @@ module sequencer_core
       .retire_error          (retire_error),
       .retire_retrain        (retire_retrain),
       .retire_repair_attempt (retire_repair_attempt),
+      .retire_exhausted      (retire_exhausted),
       .repair_valid          (repair_valid),
       .repair_ready          (repair_ready),
       .repair_id             (repair_id),

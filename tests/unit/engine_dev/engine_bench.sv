@@ -60,6 +60,7 @@ module engine_bench;
   logic        retire_error = 0;
   logic        retire_retrain = 0;
   logic [1:0]  retire_repair_attempt = 0;
+  logic        retire_exhausted = 0;
   logic        repair_valid = 0, repair_ready;
   id_t         repair_id = 0;
   logic [31:0] repair_address = 0, repair_seed = 0;
@@ -318,6 +319,7 @@ module engine_bench;
   // retire stream, one per cycle at most, oldest due first
   always @(posedge clock) begin
     retire_valid <= 1'b0;
+    retire_exhausted <= 1'b0;
     if (!reset) begin
       int pick;
       entry_t e;
@@ -335,6 +337,7 @@ module engine_bench;
         retire_error <= e.fail;
         retire_retrain <= e.fail && e.cut;
         retire_repair_attempt <= e.attempt;
+        retire_exhausted <= e.fail && !e.cut && e.op == OP_WRITE && e.attempt == 2'd3;
         table_entries[pick].live = 0;
 
         // a repair cut by a retrain goes out again under its own number

@@ -42,6 +42,7 @@ module reset_xcheck;
     .issue_repair_attempt,
     .retire_valid (1'b0), .retire_op (OP_READ), .retire_address ('0), .retire_length ('0),
     .retire_error (1'b0), .retire_retrain (1'b0), .retire_repair_attempt ('0),
+    .retire_exhausted (1'b0),
     .repair_valid (1'b0), .repair_ready, .repair_id ('0), .repair_address ('0), .repair_length ('0),
     .repair_seed ('0), .repair_attempt ('0)
   );

@@ -34,6 +34,7 @@ module judge_dev_bench;
   logic         retire_error;
   logic         retire_retrain;
   logic [1:0]   retire_repair_attempt;
+  logic         retire_exhausted;
   logic         repair_valid;
   logic         repair_ready = 1'b1;
   id_t          repair_id;
@@ -72,6 +73,14 @@ module judge_dev_bench;
   int repair_attempts [$];
   int retrain_retirements = 0;
   int stale_primaries = 0;
+
+  // the engine stops on retire_exhausted alone, so it must match the retirement it stands for
+  always @(posedge clock)
+    if (!reset && retire_exhausted != (retire_valid && retire_error && retire_op == OP_WRITE && !retire_retrain
+                                       && retire_repair_attempt == 2'd3)) begin
+      $display("ERROR %0d: retire_exhausted %b does not match the retirement", now, retire_exhausted);
+      errors++;
+    end
 
   always @(posedge clock) if (!reset) begin
     for (int k = 0; k < 2; k++)

@@ -39,6 +39,7 @@ module scoreboard_bench;
   logic        retire_error;
   logic        retire_retrain;
   logic [1:0]  retire_repair_attempt;
+  logic        retire_exhausted;
   logic        repair_valid;
   logic        repair_ready = 1'b0;
   id_t         repair_id;
@@ -84,6 +85,14 @@ module scoreboard_bench;
   function automatic longint cycle_now();
     return longint'(now);
   endfunction
+
+  // the engine stops on retire_exhausted alone, so it must match the retirement it stands for
+  always @(posedge clock)
+    if (!reset && retire_exhausted != (retire_valid && retire_error && retire_op == OP_WRITE && !retire_retrain
+                                       && retire_repair_attempt == 2'd3)) begin
+      $display("ERROR %0d: retire_exhausted %b does not match the retirement", now, retire_exhausted);
+      errors++;
+    end
 
   // events and statistics as the card gives them
   always @(posedge clock) if (!reset) begin

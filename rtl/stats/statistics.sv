@@ -172,8 +172,13 @@ module statistics
   logic [3:0]               serve;
   logic                     serving;
   logic [1:0]               served_pending;
+  logic                     fold_valid;
+  logic                     fold_write;
+  logic [3:0]               fold_class;
+  logic [1:0]               fold_pending;
   logic [27:0]              folded;
 
+  // select a class
   always_comb begin
     serve   = '0;
     serving = |waiting && !read_error;
@@ -186,17 +191,32 @@ module statistics
         served_pending = pending[index];
   end
 
-  assign high_address = read_error ? read_class : serve;
-  assign folded = (high_valid[serve] ? high[high_address] : 28'd0) + 28'(served_pending);
+  // The carries of the selected class are added in the next cycle, to keep the priority select off
+  // the ram read and the adder. A register read in that cycle holds the fold, and the carries in
+  // flight are added to the value read.
+  assign fold_write = fold_valid && !read_error;
 
   always_ff @(posedge clock) begin
-    if (serving)
-      high[serve] <= folded;
+    if (!fold_valid || fold_write) begin
+      fold_valid   <= serving;
+      fold_class   <= serve;
+      fold_pending <= served_pending;
+    end
+    if (reset || clear)
+      fold_valid <= 1'b0;
+  end
+
+  assign high_address = read_error ? read_class : fold_class;
+  assign folded = (high_valid[fold_class] ? high[high_address] : 28'd0) + 28'(fold_pending);
+
+  always_ff @(posedge clock) begin
+    if (fold_write)
+      high[fold_class] <= folded;
   end
 
   always_ff @(posedge clock) begin
-    if (serving)
-      high_valid[serve] <= 1'b1;
+    if (fold_write)
+      high_valid[fold_class] <= 1'b1;
     if (reset || clear)
       high_valid <= '0;
   end
@@ -238,10 +258,13 @@ module statistics
   logic        read_stage_valid_entry;
   logic [2:0]  read_stage_field;
   logic [27:0] read_stage_high;
-  logic [1:0]  read_stage_pending;
+  logic [2:0]  read_stage_pending;
+  logic [1:0]  in_flight;
   logic [3:0]  read_stage_low;
   logic [15:0] snapshot_high;
   latency_t    fresh;
+
+  assign in_flight = (fold_valid && fold_class == read_class) ? fold_pending : 2'd0;
 
   always_ff @(posedge clock) begin
     read_stage         <= read_valid;
@@ -255,7 +278,7 @@ module statistics
     read_stage_low     <= '0;
     for (int index = 0; index < CLASSES; index++)
       if (read_class == 4'(index)) begin
-        read_stage_pending <= pending[index];
+        read_stage_pending <= 3'(pending[index]) + 3'(in_flight);
         read_stage_low     <= low[index];
       end
     if (read_refresh) begin

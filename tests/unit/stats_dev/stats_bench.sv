@@ -208,6 +208,37 @@ module stats_bench;
         drive(3000, 1);
         compare_all();
       end
+      "counter_reads": begin
+        // a counter read right after a burst of its class meets its carries in every stage of the fold
+        for (int round = 0; round < 3000; round++) begin
+          record_class_t target, other;
+          logic [31:0] value;
+          target = record_class_t'($urandom_range(12));
+          other  = record_class_t'($urandom_range(12));
+          repeat ($urandom_range(40, 1)) begin
+            @(posedge clock);
+            for (int lane = 0; lane < 2; lane++) begin
+              record_class_t k;
+              k = $urandom_range(3) == 0 ? other : target;
+              events[lane] <= '0;
+              events[lane].record_class <= k;
+              event_valid[lane] <= 1'b1;
+              class_count[k]++;
+            end
+          end
+          @(posedge clock);
+          event_valid <= 2'b00;
+          repeat ($urandom_range(4)) @(posedge clock);
+          read_word(10'(10'h040 + target), value);
+          if (value != 32'(class_count[target])) begin
+            $display("ERROR round %0d class %0d: read %0d expected %0d", round, target, value,
+                     class_count[target]);
+            errors++;
+          end
+        end
+        repeat (10) @(posedge clock);
+        compare_all();
+      end
       default: begin
         $display("ERROR unknown test %s", test_name);
         errors++;

@@ -91,6 +91,7 @@ are still those of 94d0439.
 | engine bench, `make -C tests/unit/engine_dev lint sim` | 18 of 18 pass |
 | stats bench, `make -C tests/unit/stats_dev lint sim` | 6 of 6 pass |
 | `JOBS=1 tests/run retrain_cut_repairs write_repair repair_after_end dropped_write_repairs statistics_every_id smoke reset_port` | 7 passed, 0 failed |
+| `JOBS=1 tests/run --reuse clock_loss_held retrain_timing retrain_cut_message model_retrain_pool detection_short gap_retired_retrain reset_core` | 7 passed, 0 failed |
 | judge bench, `tests/unit/judge_dev/run.sh` | PASS, 0 errors |
 | `tests/run scoreboard` | 24 passed, 0 failed |
 | engine four-state reset check, `make -C tests/unit/engine_dev xcheck` | PASS |
@@ -104,5 +105,5 @@ read value of statistics.sv, `counter_reads` failed with 53 wrong reads (the fir
 class 2: read 96 expected 112`). The five older stats cases check counters only after traffic has
 stopped, so they do not cover that case.
 
-The remaining top-level tests (`tests/run --ci`) and the engine bench's out-of-context script were
-not run.
+The other 45 tests of the ci and finding sets and the engine bench's out-of-context script were not
+run.

@@ -105,5 +105,5 @@ read value of statistics.sv, `counter_reads` failed with 53 wrong reads (the fir
 class 2: read 96 expected 112`). The five older stats cases check counters only after traffic has
 stopped, so they do not cover that case.
 
-The other 45 tests of the ci and finding sets and the engine bench's out-of-context script were not
+The other 35 tests of the ci and finding lists and the engine bench's out-of-context script were not
 run.

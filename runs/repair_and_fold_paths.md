@@ -79,8 +79,16 @@ the named source to the named flip-flop inputs:
 | engine input `retire_exhausted` to `issue_seed` enable | | 4 LUT4 |
 | statistics, any flop to the `high` LUT RAM data | 11 LUT4 and mux cells, 14 carry cells | 6 LUT4 and mux cells, 14 carry cells |
 
-The whole device was not placed and routed with these changes, so the seed 1, 3 and 4 figures above
-are still those of 94d0439.
+The whole device was placed and routed once with these changes and nothing else, at commit c5d710f
+with the Makefile's pnr command and `--threads 1`, on seed 3 only. The core clock still misses, at
+68.57 MHz against 72.17 MHz before, but its worst path has moved out of the judge and engine into
+the log merge, and the mem clock fell to 116.36 MHz. Only the worst path of each clock is reported,
+so this run shows that the chain is no longer the worst, not by how much it improved. Seeds 1 and 4
+were not routed in time.
+
+```
+seed 3  14.59 ns  core.merge.unread -> ... -> core.merge.post_left   2.17 ns logic, 12.42 ns routing
+```
 
 ## Checks
 

@@ -45,7 +45,8 @@ The units were built with `flow/ooc` (one seed per call, `OOC_SEEDS=n UNITS=unit
 100 MHz, before from commit e98aa4c and after from the RTL of commit c5d710f. Out of context the
 worst path of each unit is a block RAM read that these changes do not touch (the hazard table into
 `conflict_stored`, the latency table into `read_data`, the tag table into `shape_bad_c`), so the
-figures show only that nothing got worse. Their inputs are ports out of context, so the cross-unit
+figures do not measure the paths that were changed. The engine's seed 1 fell from 119.89 to
+108.65 MHz on the same hazard table path (8.34 ns before, 9.20 ns after). Their inputs are ports out of context, so the cross-unit
 chain of seeds 1 and 3 cannot appear there.
 
 | Unit | Figure | Before, seeds 1 / 2 / 3 | After, seeds 1 / 2 / 3 |

@@ -155,9 +155,77 @@ once for each bidirectional pin:
 sim/netlist/TRELLIS_IO.sv is therefore read before Yosys' cells, and Verilator keeps the first
 definition (MODDUP warning).
 
-The netlist of f6a87d9 holds 87,212 cells, among them 35,675 LUT4, 40,522 TRELLIS_FF, 5,166 CCU2C
-and 91 DP16KD, in 1.1 M lines of Verilog. Verilator turns the bench into 212 C++ files (164 MB). On the
-shared machine a 3.3 MB file took about a minute on one free core, and 6 objects were built in about
-20 minutes on one to three cores. The compile was stopped there, because it would have taken hours,
-so the smoke test has not been run on the netlist and whether it passes is open. The RTL smoke test takes 171 s for its 2 ms of simulated time, and the netlist is
-expected to be much slower, so the run belongs outside CI with the release targets.
+### Build time
+
+The netlist of 875515c (`make synth`) holds 88,296 cells, among them 36,246 LUT4, 41,471 TRELLIS_FF,
+5,498 CCU2C, 4,150 PFUMX, 638 TRELLIS_DPR16X4 and 107 DP16KD, in 1.13 M lines of Verilog. Verilator
+inlines every cell into one flat model of 212 C++ files (189 MB). Verilating takes about 6 minutes and
+4 GB on one core, and the rest of the time goes into the C++ compiler. Verilator's makefile compiles
+the evaluation code at -Os, and one 1.7 MB file of it took 170 s at -Os, 25 s at -O1 and 13 s at -O0.
+The initialisation code (the `__Slow` files) is compiled without optimisation in every case, and a
+3.3 MB file of it took 20 s. With `-j N`, Verilator also concatenates the files into N groups of each
+kind, so the earlier build at three jobs made six objects of about 30 MB each.
+
+The target now passes `-MAKEFLAGS OPT_FAST=-O1` to Verilator and builds with four jobs by default
+(`JOBS`). The cell models stay where Yosys installs them, and the netlist is written as before.
+
+| Build of the netlist bench | Jobs | Result |
+|---|---|---|
+| -Os, grouped objects (f6a87d9) | 3 | 6 objects after about 20 minutes, stopped |
+| -O1, separate objects, `make -f Vtb_top.mk OPT_FAST=-O1` in a scratch folder (875515c) | 4 | compiled in 364 s |
+| -O1, grouped objects, `JOBS=3 flow/netlist_smoke` (875515c, beside two simulations) | 3 | verilated and compiled in 791 s |
+
+Mapping LUT4, CCU2C, PFUMX, L6MUX21 and TRELLIS_FF through the installed models with Yosys (`techmap
+-autoproc -map cells_sim.v`) before writing the netlist was tried as well. It gives plain assignments
+and always blocks, but the C++ is no smaller (246 files, 188 MB, 6:51 to verilate), and Verilator
+reports 107 UNOPTFLAT loops because the models' vector wires join unrelated bits. It was not kept.
+
+### Result
+
+The netlist bench runs, and `smoke` fails on it. The card never answers the host over the FIFO
+bridge, so the script writes and every register access after them time out one by one:
+
+```
+[bridge_host] 423654475 no response to 21
+[tb_top] 423654475 ERROR script of port 0 not written
+[bridge_host] 624158485 no response to 11
+[tb_top] 624158485 ERROR register write 1008 failed
+...
+[tb_top] simulation limit of 2500 us reached
+FAIL smoke
+- Verilator: $finish at 2ms; walltime 371.876 s; speed 6.787 us/s
+```
+
+This is the bench of the scratch build above, run with `+test=smoke +seed=1 +limit_us=2500`. A run of
+the same binary without a limit gave the same two messages every 200 us up to 8.8 ms and was stopped
+after 28 minutes. The RTL bench passes `smoke` at the same commit (`tests/run smoke`, 2 ms in 121 s,
+12.6 us/s), so the netlist bench runs at about half its speed.
+
+| Run at 875515c | Simulated | Wall time | Result |
+|---|---|---|---|
+| RTL bench, `tests/run smoke` | 2 ms | 121 s | pass |
+| netlist bench, `+limit_us=2500` | 2.5 ms | 372 s | fail, no bridge response |
+
+Whether the netlist, a model or the bench is at fault is not yet known. The project's TRELLIS_IO model
+was checked on its own in Verilator with a bus driven from both sides and passes values both ways,
+and a TRELLIS_FF with REGSET set starts at one as the power-on logic needs. The bridge pins carry no
+other cell model, so the next step is a trace of `bridge_clock`, `bridge_rxf_n`, `bridge_rd_n`,
+`bridge_oe_n` and the host interface's reset in the netlist bench.
+
+Because the RTL finishes `smoke` near 2 ms, the target runs it with `+limit_us=5000`, so a stalled
+netlist fails after about 12 minutes instead of running to the bench's 20 ms limit.
+
+### Planted fault
+
+A netlist with one LUT inverted was made from the synthesized one and given to the target:
+
+```
+yosys -p "read_json build/synth/serenje_top.json; \
+  setparam -set INIT 16'h0ff0 serenje_top/c:core.port?0?.link.framer.crc_TRELLIS_FF_Q_10_DI_LUT4_Z; \
+  write_json build/bad/serenje_top.json"
+JOBS=3 flow/netlist_smoke build/bad/serenje_top.json build/bad/netlist
+```
+
+The LUT (INIT 16'hf00f) computes one bit of the CRC of port 0. Because the unchanged netlist already
+fails `smoke`, this run cannot show that the test finds the change, only that the target builds a
+changed netlist and reports the failure.

@@ -137,8 +137,9 @@ is.
 ## Netlist smoke
 
 `make netlist-smoke` writes the netlist of `make synth` as Verilog with Yosys and builds the top-level
-testbench on it with Verilator, then runs `smoke`. The logic, carry, flop, distributed and block RAM
-cells use Yosys' installed ECP5 models (cells_sim.v and the files it includes) where they lie. The
+testbench on it with Verilator, then runs `smoke`. The logic, carry, flop and distributed RAM cells
+use Yosys' installed ECP5 models (cells_sim.v and the files it includes) where they lie. The block RAM
+(DP16KD) has none there, as the result below shows. The
 PLL, delay, gearing, edge-clock and configuration-clock cells, which Yosys does not model, use the
 project's own models in sim/ecp5, the same ones as the RTL bench.
 
@@ -174,6 +175,7 @@ The target now passes `-MAKEFLAGS OPT_FAST=-O1` to Verilator and builds with fou
 | -Os, grouped objects (f6a87d9) | 3 | 6 objects after about 20 minutes, stopped |
 | -O1, separate objects, `make -f Vtb_top.mk OPT_FAST=-O1` in a scratch folder (875515c) | 4 | compiled in 364 s |
 | -O1, grouped objects, `JOBS=3 flow/netlist_smoke` (875515c, beside two simulations) | 3 | verilated and compiled in 791 s |
+| -O1, grouped objects, the target's Verilator command with a scratch copy of tb_top (875515c) | 4 | verilated in 344 s, compiled in 283 s, 655 s in all |
 
 Mapping LUT4, CCU2C, PFUMX, L6MUX21 and TRELLIS_FF through the installed models with Yosys (`techmap
 -autoproc -map cells_sim.v`) before writing the netlist was tried as well. It gives plain assignments
@@ -182,8 +184,8 @@ reports 107 UNOPTFLAT loops because the models' vector wires join unrelated bits
 
 ### Result
 
-The netlist bench runs, and `smoke` fails on it. The card never answers the host over the FIFO
-bridge, so the script writes and every register access after them time out one by one:
+The netlist bench runs, and `smoke` fails on it. The card answers register reads over the FIFO
+bridge, but not the first script write, and from then on every access times out:
 
 ```
 [bridge_host] 423654475 no response to 21
@@ -206,11 +208,17 @@ after 28 minutes. The RTL bench passes `smoke` at the same commit (`tests/run sm
 | RTL bench, `tests/run smoke` | 2 ms | 121 s | pass |
 | netlist bench, `+limit_us=2500` | 2.5 ms | 372 s | fail, no bridge response |
 
-Whether the netlist, a model or the bench is at fault is not yet known. The project's TRELLIS_IO model
-was checked on its own in Verilator with a bus driven from both sides and passes values both ways,
-and a TRELLIS_FF with REGSET set starts at one as the power-on logic needs. The bridge pins carry no
-other cell model, so the next step is a trace of `bridge_clock`, `bridge_rxf_n`, `bridge_rd_n`,
-`bridge_oe_n` and the host interface's reset in the netlist bench.
+The fault is in the cell models, not in the netlist or the bench. The DP16KD of the installed
+cells_sim.v is a blackbox with parameters and ports and no body, so in Verilator every block RAM output
+reads zero. A scratch copy of tb_top that prints the bridge pins shows the card answering REG_ID with
+the right value at 20 us and REG_MEM_STATUS until the memory is ready at about 220 us. The first script
+write at 223 us is then taken and never answered, because the write path to the SDRAM passes through
+block RAM FIFOs. The project's TRELLIS_IO model was also checked on its own in Verilator with a bus
+driven from both sides, and it passes values both ways.
+
+The fix is a DP16KD model of the project's own in sim/netlist, read ahead of cells_sim.v like
+TRELLIS_IO. The netlist uses the widths 9, 18 and 36 on both ports, with CSDECODE 0b000. It has not
+been written yet, so `make netlist-smoke` fails until it is.
 
 Because the RTL finishes `smoke` near 2 ms, the target runs it with `+limit_us=5000`, so a stalled
 netlist fails after about 12 minutes instead of running to the bench's 20 ms limit.

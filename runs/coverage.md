@@ -216,9 +216,14 @@ write at 223 us is then taken and never answered, because the write path to the 
 block RAM FIFOs. The project's TRELLIS_IO model was also checked on its own in Verilator with a bus
 driven from both sides, and it passes values both ways.
 
-The fix is a DP16KD model of the project's own in sim/netlist, read ahead of cells_sim.v like
-TRELLIS_IO. The netlist uses the widths 9, 18 and 36 on both ports, with CSDECODE 0b000. It has not
-been written yet, so `make netlist-smoke` fails until it is.
+The fix is sim/netlist/DP16KD.sv, a block RAM model of the project's own, read ahead of cells_sim.v
+like TRELLIS_IO. It covers what synthesis uses here: the widths 9, 18 and 36 with the same width on
+both ports, CSDECODE 0b000, NOREG, the NORMAL and READBEFOREWRITE write modes, no initial contents and
+no write on port B. In the 36-bit FIFOs, port A writes with its byte enables on ADA0 to ADA3 and the
+word address on ADA5 to ADA13, and port B reads from ADB5 to ADB13. The low 18 bits go in on DIA and
+come out on DOA, and the high 18 bits use DIB and DOB. A scratch bench of two instances (36 bits, and
+18 bits in READBEFOREWRITE) read back both 36-bit words written and gave the old word on port A during
+a write.
 
 Because the RTL finishes `smoke` near 2 ms, the target runs it with `+limit_us=5000`, so a stalled
 netlist fails after about 12 minutes instead of running to the bench's 20 ms limit.
@@ -234,6 +239,5 @@ yosys -p "read_json build/synth/serenje_top.json; \
 JOBS=3 flow/netlist_smoke build/bad/serenje_top.json build/bad/netlist
 ```
 
-The LUT (INIT 16'hf00f) computes one bit of the CRC of port 0. Because the unchanged netlist already
-fails `smoke`, this run cannot show that the test finds the change, only that the target builds a
-changed netlist and reports the failure.
+The LUT (INIT 16'hf00f) computes one bit of the CRC of port 0. This run was made before the DP16KD
+model existed, and it was stopped during the simulation, so it shows nothing about the test.

@@ -139,9 +139,9 @@ is.
 `make netlist-smoke` writes the netlist of `make synth` as Verilog with Yosys and builds the top-level
 testbench on it with Verilator, then runs `smoke`. The logic, carry, flop and distributed RAM cells
 use Yosys' installed ECP5 models (cells_sim.v and the files it includes) where they lie. The block RAM
-(DP16KD) has none there, as the result below shows. The
-PLL, delay, gearing, edge-clock and configuration-clock cells, which Yosys does not model, use the
-project's own models in sim/ecp5, the same ones as the RTL bench.
+(DP16KD) has no working model there and uses the project's own in sim/netlist. The PLL, delay,
+gearing, edge-clock and configuration-clock cells, which Yosys does not model, use the project's own
+models in sim/ecp5, the same ones as the RTL bench.
 
 Three things had to be done. The testbench probes signals inside the card that the flat netlist no
 longer has, so tb_top leaves those probes out when NETLIST is defined. The smoke test reads none of

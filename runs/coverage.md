@@ -221,9 +221,19 @@ like TRELLIS_IO. It covers what synthesis uses here: the widths 9, 18 and 36 wit
 both ports, CSDECODE 0b000, NOREG, the NORMAL and READBEFOREWRITE write modes, no initial contents and
 no write on port B. In the 36-bit FIFOs, port A writes with its byte enables on ADA0 to ADA3 and the
 word address on ADA5 to ADA13, and port B reads from ADB5 to ADB13. The low 18 bits go in on DIA and
-come out on DOA, and the high 18 bits use DIB and DOB. A scratch bench of two instances (36 bits, and
-18 bits in READBEFOREWRITE) read back both 36-bit words written and gave the old word on port A during
-a write.
+come out on DOA, and the high 18 bits use DIB and DOB. Any other configuration, and any
+non-zero INITVAL, stops the simulation with $fatal. A scratch bench of two instances (36 bits, and 18
+bits in READBEFOREWRITE) read back both 36-bit words written and gave the old word on port A during a
+write, and the same bench with REGMODE_A set to OUTREG stopped as it should:
+
+```
+[0] %Fatal: DP16KD.sv:140: Assertion failed in tbram.wide: DP16KD tbram.wide: configuration not modelled
+```
+
+The first version of the model left out CLKAMUX, CLKBMUX and the INITVAL parameters, which the netlist
+sets, so Verilator stopped with PINNOTFOUND. With them added, `make netlist-smoke` was started again,
+but it had not finished when this record was written, so whether `smoke` passes on the netlist is
+still open.
 
 Because the RTL finishes `smoke` near 2 ms, the target runs it with `+limit_us=5000`, so a stalled
 netlist fails after about 12 minutes instead of running to the bench's 20 ms limit.

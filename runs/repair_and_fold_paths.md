@@ -80,15 +80,17 @@ the named source to the named flip-flop inputs:
 | engine input `retire_exhausted` to `issue_seed` enable | | 4 LUT4 |
 | statistics, any flop to the `high` LUT RAM data | 11 LUT4 and mux cells, 14 carry cells | 6 LUT4 and mux cells, 14 carry cells |
 
-The whole device was placed and routed once with these changes and nothing else, at commit c5d710f
-with the Makefile's pnr command and `--threads 1`, on seed 3 only. The core clock still misses, at
-68.57 MHz against 72.17 MHz before, but its worst path has moved out of the judge and engine into
-the log merge, and the mem clock fell to 116.36 MHz. Only the worst path of each clock is reported,
-so this run shows that the chain is no longer the worst, not by how much it improved. Seeds 1 and 4
-were not routed in time.
+The whole device was placed and routed with these changes and nothing else, at commit c5d710f
+with the Makefile's pnr command and `--threads 1`, on seeds 3 and 4. The core clock still misses, at
+68.57 MHz (seed 3, 72.17 before) and 73.61 MHz (seed 4, 72.57 before), but on both seeds its worst
+path has moved out of the judge, engine and statistics into the log merge. The mem clock gave
+116.36 MHz on seed 3 and 139.78 MHz on seed 4. Only the worst path of each clock is reported, so
+these runs show that the chains are no longer the worst, not by how much they improved. Seed 1 was
+not routed.
 
 ```
-seed 3  14.59 ns  core.merge.unread -> ... -> core.merge.post_left   2.17 ns logic, 12.42 ns routing
+seed 3  14.59 ns  core.merge.unread -> ... -> core.merge.post_left            2.17 ns logic, 12.42 ns routing
+seed 4  13.58 ns  core.port[0].log.record_ready -> ... -> core.merge.log_overrun  3.29 ns logic, 10.29 ns routing
 ```
 
 ## Checks

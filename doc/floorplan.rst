@@ -42,7 +42,7 @@ Regions
 A quadrant holds about 20,900 LUT4, against some 8,800 to 9,500 used by one port (link 2,400, judge
 3,700, engine 2,000, statistics 1,700, log builder 800, as placed at commit 7e79fb1), so it is filled
 to about 45 % by its own port and leaves room for the shared units that the placer puts at its inner
-corner. Each port's block RAMs (19 DP16KD) are a fraction of the RAM columns in its quadrant.
+corner. Each port's block RAMs (23 DP16KD: judge 7, log builder 8, engine 4, statistics 4) are a fraction of the RAM columns in its quadrant.
 
 The boxes are kept in ``flow/floorplan.py`` (``REGIONS``). ``make pnr`` gives the script to nextpnr as
 ``--pre-place flow/floorplan.py``, and ``FLOORPLAN_UNITS`` names the per-port units to box. Only the
@@ -55,7 +55,7 @@ spread and the share of cells inside the unit's box, and draws the placement.
 
 .. figure:: floorplan.png
 
-   Placement by tile of the committed seed 2 at commit f6a87d9. Port 0 is blue, port 1 cyan, port 2 red, port 3
+   Placement by tile of the committed seed 2 at commit e29a042. Port 0 is blue, port 1 cyan, port 2 red, port 3
    orange, the memory system green, the host, register file and flash engine purple, the log merge
    brown and everything else grey. Block RAM tiles are black.
 
@@ -104,7 +104,13 @@ halfway.
    * - SDRAM command and data pins
      - the controller's output register and one plain stage before the I/O register
    * - SDRAM pin reset
-     - its own reset synchronizer, so the shared memory reset is not routed to the bank 8 pins
+     - its own reset synchronizer, then a registered inhibit with one copy for the command pins and
+       one for the data pins, so no gate sits on the route to the pins' set inputs
+   * - memory reset within the memory system
+     - one shared register, then two kept chains, one for the controller and one for the rest of the
+       unit, and a kept last stage for each memory port beside its client
+   * - the arbiter's grant to a memory port's command queue
+     - registered beside the queue, which pops a cycle after the grant
 
 
 Placement history

@@ -1,5 +1,9 @@
 # Whole device after the units were merged, four seeds
 
+The core, mem and bridge clocks of every run below had no routing on their global networks, which
+nextpnr 0.11.1 did not report and its timing passed with zero clock delay (runs/global_clocks.md).
+Their figures for those clocks therefore describe no working bitstream.
+
 Every unit's changes of this round were merged and placed together with the quadrant floorplan
 (runs/floorplan_quadrants.md): registered outputs at every unit boundary, the smaller scoreboard,
 the log builders' drop counters off the event path, the SDRAM select registered before the output

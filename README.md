@@ -197,14 +197,14 @@ Each item stays until it is met, with its best figure and what limits it.
 9. A run whose repairs are cut by retrains again and again does not end, because a repair retired
    by RETRAIN keeps its attempt number (specification, section "Write repair"). Only a core reset ends
    such a run.
-10. Units above the customer's estimates, out of context (`flow/ooc` by unit, at the commits named):
-    log 4 x 883 + 1,958 = 5,490 TRELLIS_COMB and 32 DP16KD against 3,600 and 16 (timing-log commits of
-    e29a042; the builders doubled their block RAM to write two records a cycle), statistics 1,770 and 4
-    DP16KD against 800 and 2, memory system 4,104 against 2,400, host interface and register file
-    1,163 + 3,176 against 2,200, LVDS port 1,815 against 1,400, plus 1,054 LUT RAM cells that moved
-    the port clocks' memories out of block RAM. The scoreboard (3,895 against 4,200) and the bus
-    engine (2,416 against 2,600) are below. The estimates are neither padded nor cut to. `make ooc` was
-    not run on e29a042 as a whole.
+10. Units above the customer's estimates, out of context (`flow/ooc` by unit, in the run records of
+    this round): log 4 x 883 + 1,958 = 5,490 TRELLIS_COMB and 32 DP16KD against 3,600 and 16
+    (runs/timing_log.md; the builders doubled their block RAM to write two records a cycle),
+    statistics 1,770 and 4 DP16KD against 800 and 2 (runs/repair_and_fold_paths.md), memory system
+    4,104 against 2,400, host interface and register file 1,163 + 3,176 against 2,200, LVDS port
+    1,815 against 1,400, plus the 1,054 LUT RAM cells that took the port clocks' memories out of block
+    RAM. The scoreboard (3,895 against 4,200) and the bus engine (2,416 against 2,600) are below. The
+    estimates are neither padded nor cut to. `make ooc` was not run on e29a042 as a whole.
 11. The golden build (GOLDEN=1) missed timing on seed 2 of 94d0439 (core 72.25 MHz) and on seed 2 of
     006a234 (mem 123.30 MHz), and it was not built from e29a042, so `make flash-image` has not
     produced a flash image. flash_update writes the layout of an image made from the 006a234 routing

@@ -120,6 +120,7 @@ router2, quadrant floorplan) and unit figures from `flow/ooc`, a third above eac
 | the smoke test passes on the synthesized netlist | passes, bench built in 703 s, smoke in 307 s | `make netlist-smoke`, be8de50 (RTL of e29a042; runs/coverage.md) |
 | no unknown control output after reset in a four-state run | 0 unknown SDRAM, bridge, flash, LVDS, LED or trigger outputs to 48.7 us | `make four-state`, be8de50 and 94d0439 |
 | planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics, memory, host and the constraints | every row caught by its named check; row 8 retired with its deleted logic and row 13 drawn; row 10 shown equivalent | `.ci/run` on a clean clone of e29a042, 96 passed, 0 failed |
+| CI within its twenty-minute aim | 14 min 34 s for the whole `.ci/run` on a clean clone, 15 cores, otherwise idle (tests 870 s beside synthesis 448 s and the planted faults 871 s) | `.ci/run` of c517210 (RTL of e29a042), 96 passed, 0 failed |
 
 ### Utilisation
 
@@ -236,8 +237,3 @@ Each item stays until it is met, with its best figure and what limits it.
     read the RTL itself, and it ends at 48.7 us, before the SDRAM's 200 us power-up wait, so no SDRAM
     traffic is checked for unknowns. The netlist smoke test uses the project's own DP16KD model,
     because the one installed with Yosys has no simulation body.
-20. CI takes more than its twenty-minute aim on this machine. `.ci/run` on a clean clone of e29a042
-    took 29 min 30 s with `JOBS=8` while four place-and-route runs and a netlist build shared the 15
-    cores (tests 73 of 73, planted faults 1,765 s beside them). It has not been timed on an otherwise
-    idle machine.
-

@@ -104,6 +104,7 @@ steps were run one by one from clean checkouts, not through `make release`.
 |---|---|---|---|
 | seeds | e29a042 | 3 of 4 seeds meet every timed clock and hold, the committed seed 2 among them | table below |
 | CI (`.ci/run`, `JOBS=8`, machine shared with the seeds) | e29a042 | passed | 96 passed, 0 failed in 29 min 30 s; every planted fault caught |
+| CI (`.ci/run`, all 15 cores, otherwise idle) | c517210 (RTL of e29a042) | passed | 96 passed, 0 failed in 14 min 34 s: tests 870 s, synthesis and packing 448 s, SoC self-test 144 s and planted faults 871 s side by side |
 | netlist-smoke | be8de50 (RTL of e29a042) | passed | bench built in 703 s, smoke ran 307 s |
 | four-state | be8de50 | passed | 0 unknown control outputs after reset |
 | crossings | e29a042, seed 2 | passed | 222 crossings, 0 unsynchronized, 0 over bound |

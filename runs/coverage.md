@@ -72,7 +72,7 @@ checks against the lcov counts.
 | Link faults that the SoC model does not make | lane_aligner 195, 243, 260; frame_parser 114-116, 146; scoreboard 727-728 | the lanes always align and a frame with a good CRC always holds well-formed completion messages, so no lane fails and no MALFORMED record is given | yes for MALFORMED, which is a judged class |
 | Statistics overflow and one register | statistics 84, 283-284, 292 | the event queue never fills at the tested rates, and no test reads LATENCY_SUM_HIGH | little |
 | Memory start-up faults | sdram_controller 577-578; sdram_capture 63 | the SDRAM model always answers at the expected latency, so calibration never fails and the capture stream never slips | little in simulation, the failure is reported in REG_MEM_STATUS |
-| Ring wrap and a short batch | log_merge 352, 360 | the ring never wraps (README, known issue 7) and a port's FIFO never runs empty inside a batch | yes for the wrap count |
+| Ring wrap and a short batch | log_merge 352, 360 | the ring never wrapped in the tests of this run, which came before `ring_wrap_overwrite`, `ring_wrap_keep` and `ring_wrap_poll` (not measured since), and a port's FIFO never runs empty inside a batch | yes for the wrap count |
 | Register writes and reads not made | register_file 307, 400 | no test reads PORT_SCRIPT_POINTER or writes an outstanding limit of 0 | little |
 
 Four tests would reach most of the lines that matter: host command errors (unknown opcode, counts of 0

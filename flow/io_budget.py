@@ -37,6 +37,8 @@ FIGURES = {
     "io_register_match": ((-0.10, 0.10), "assumed", "difference between two I/O output registers"),
     "usrmclk": ((1.00, 5.00), "assumed", "USRMCLK to the MCLK ball"),
     "fabric_hold": ((0.25, 0.25), "assumed", "fabric flop hold"),
+    "io_input_setup": ((0.10, 0.10), "assumed", "I/O input register setup, as in nextpnr's cell model"),
+    "io_input_hold": ((0.30, 0.30), "assumed", "I/O input register hold"),
 
     # far end and board
     "soc_eye": ((1.50, 1.50), "assumed", "SoC data valid window per lane at the card's pins"),
@@ -66,7 +68,7 @@ DESKEW_SPAN_UI = 7
 PIN_SKEW_UI = 5
 TX_OUTPUT_SKEW = 0.2
 SDRAM_CAS = 3
-CAPTURE_STEPS_PER_CYCLE = 48
+PHASE_STEPS_PER_CYCLE = 48
 
 
 class Unreadable(Exception):
@@ -129,6 +131,14 @@ class Netlist:
                 if found and self.cells[found[0]]["type"] in ("IOLOGIC", "SIOLOGIC"):
                     return found[0]
         raise Unreadable("no I/O register cell on %s" % port)
+
+    def input_register(self, port):
+        """The I/O cell whose input register takes the pad, and whether it samples on the falling edge."""
+        logic = self.io_logic(port)
+        parameters = self.cells[logic]["parameters"]
+        if parameters.get("FF.INREGMODE") != "FF" or self.bit(logic, "INFF") is None:
+            raise Unreadable("%s is not taken by an I/O input register" % port)
+        return logic, parameters.get("CLKIMUX") == "INV"
 
     def cells_of_type(self, kind):
         return sorted(name for name, cell in self.cells.items() if cell["type"] == kind)
@@ -368,20 +378,21 @@ def evaluate(folder):
             raise Unreadable("no flop samples %s directly" % pin)
         return found
 
-    capture = {pin: input_flops(pin) for pin in dq}
-    bridge_in = {pin: input_flops(pin) for pin in bridge_inputs}
+    # the SDRAM read data and the bridge inputs are taken by the input registers of their I/O cells
+    capture = {pin: netlist.input_register(pin) for pin in dq}
+    bridge_in = {pin: netlist.input_register(pin) for pin in bridge_inputs}
     miso = input_flops("flash_miso")
-    for group in list(capture.values()) + list(bridge_in.values()) + [miso]:
-        clocks += [(cell, "CLK") for cell, _ in group]
+    clocks += [(logic, "CLK") for logic, _ in list(capture.values()) + list(bridge_in.values())]
+    clocks += [(cell, "CLK") for cell, _ in miso]
 
     bridge_out = {}
     for pin in bridge_outputs:
         pad = netlist.pad(pin)
-        flop = netlist.launching_flop(netlist.bit(pad, "I"))
-        if flop is None:
-            raise Unreadable("no flop launches %s" % pin)
-        bridge_out[pin] = flop
-        clocks.append((flop, "CLK"))
+        if netlist.bit(pad, "IOLDO") is None:
+            raise Unreadable("%s does not leave from an I/O register" % pin)
+        bridge_out[pin] = netlist.io_logic(pin)
+        clocks.append((bridge_out[pin], "CLK"))
+        connections.append((pad, "IOLDO"))
 
     usrmclk = netlist.cells_of_type("USRMCLK")
     if len(usrmclk) != 1:
@@ -422,7 +433,7 @@ def evaluate(folder):
     receive(budget, netlist, rx_lanes, clock, connection)
     transmit(budget, netlist, tx_pins, rx_lanes, clock, connection)
     sdram(budget, netlist, report, sdram_registered, sdram_fabric, constant, capture, clock, connection)
-    bridge(budget, netlist, report, bridge_in, bridge_out, clock)
+    bridge(budget, netlist, report, bridge_in, bridge_out, clock, connection)
     flash(budget, netlist, report, usrmclk, flash_clock_flop, flash_out, miso, clock)
     return budget
 
@@ -525,8 +536,8 @@ def sdram(budget, netlist, report, registered, fabric, constant, capture, clock,
         budget.line("constant, not timed: %s" % ", ".join(constant))
 
     def output_times(pin):
-        """Change at the pin after the mem edge at the PLL, in ns (min, max), without the I/O register's
-        own clock to pad, which every registered output shares."""
+        """Change at the pin after the edge of the launching clock at the PLL, in ns (min, max), without
+        the I/O register's own clock to pad, which every registered output shares."""
         if pin in registered:
             logic = registered[pin]
             route = hop_sum(clock(logic))
@@ -540,89 +551,97 @@ def sdram(budget, netlist, report, registered, fabric, constant, capture, clock,
         register = figure("lvcmos33_out")
         return (route[0] + arrival[0] + buffer[0] - register[1], route[1] + arrival[1] + buffer[1] - register[0])
 
-    # write and command: sdram_clock rises half a period after mem, from an identical I/O register
+    # sdram_clock leaves from an ODDRX1F on mem_forward_clock, another output of the PLL that makes mem
+    commands = sorted(pin for pin in set(registered) | set(fabric) if pin != "sdram_clock")
+    mem_pll, mem_output = source_pll(netlist, clock(registered[commands[0]]))
+    forward_pll, forward_output = source_pll(netlist, clock(registered["sdram_clock"]))
+    if forward_pll != mem_pll:
+        raise Unreadable("sdram_clock and mem come from different PLLs")
+    forward, step = pll_phase(netlist, forward_pll, forward_output)
+    forward = (forward - pll_phase(netlist, mem_pll, mem_output)[0]) % MEM_PERIOD
+    steps = round(forward / step)
+
     clock_out = output_times("sdram_clock")
     register = figure("lvcmos33_out")
-    clock_pin = (MEM_PERIOD / 2 + clock_out[0] + register[0], MEM_PERIOD / 2 + clock_out[1] + register[1])
     skew = figure("primary_skew")
+    pll = figure("pll_output_skew")
     match = figure("board_match")
-    worst_setup = worst_hold = None
-    for pin in sorted(set(registered) | set(fabric)):
-        if pin == "sdram_clock":
-            continue
-        low, high = output_times(pin)
-        setup = MEM_PERIOD / 2 + clock_out[0] + skew[0] + match[0] - high - figure("sdram_tis")[0]
-        hold = low + MEM_PERIOD - MEM_PERIOD / 2 - clock_out[1] - skew[1] - match[1] - figure("sdram_tih")[0]
-        if worst_setup is None or setup < worst_setup[1]:
-            worst_setup = (pin, setup)
-        if worst_hold is None or hold < worst_hold[1]:
-            worst_hold = (pin, hold)
-    budget.line("sdram_clock at its pin %.3f to %.3f ns after mem, half a period included" % clock_pin)
+    trace = figure("board_trace")[0]
+    launch = {pin: output_times(pin) for pin in commands}
+    io_setup = figure("io_input_setup")[0]
+    io_hold = figure("io_input_hold")[0]
+
+    # each read register samples on mem, or on its falling edge when its clock is inverted
+    edge_spread = None
+    for pin, (logic, falling) in sorted(capture.items()):
+        route = hop_sum(clock(logic))
+        late = MEM_PERIOD / 2 if falling else 0.0
+        low, high = late + route[0] + skew[0], late + route[1] + skew[1]
+        edge_spread = (low, high) if edge_spread is None else (min(edge_spread[0], low), max(edge_spread[1], high))
+
+    def margins(offset):
+        """Command and read margins with the SDRAM clock's own edge offset after mem."""
+        rise = (MEM_PERIOD / 2 + offset) % MEM_PERIOD
+        worst_setup = worst_hold = None
+        for pin in commands:
+            low, high = launch[pin]
+            setup = rise + clock_out[0] + pll[0] + skew[0] + match[0] - high - figure("sdram_tis")[0]
+            hold = low + MEM_PERIOD - rise - clock_out[1] - pll[1] - skew[1] - match[1] - figure("sdram_tih")[0]
+            if worst_setup is None or setup < worst_setup[1]:
+                worst_setup = (pin, setup)
+            if worst_hold is None or hold < worst_hold[1]:
+                worst_hold = (pin, hold)
+
+        # read data window at the I/O registers, after the mem edge that launched the READ command
+        clock_pin = (rise + clock_out[0] + register[0] + pll[0], rise + clock_out[1] + register[1] + pll[1])
+        start = clock_pin[1] + trace + (SDRAM_CAS - 1) * MEM_PERIOD + figure("sdram_tac")[0] + trace \
+            + match[1] + figure("lvcmos33_in")[1]
+        end = clock_pin[0] + trace + SDRAM_CAS * MEM_PERIOD + figure("sdram_toh")[0] + trace \
+            + match[0] + figure("lvcmos33_in")[0]
+
+        # the controller measures the read latency, so the best whole number of periods is taken
+        best = None
+        for cycle in range(SDRAM_CAS + 4):
+            edge = (cycle * MEM_PERIOD + edge_spread[0], cycle * MEM_PERIOD + edge_spread[1])
+            read = (edge[0] - start - io_setup, end - edge[1] - io_hold)
+            if best is None or min(read) > min(best[1]):
+                best = (cycle, read)
+        return rise, clock_pin, worst_setup, worst_hold, (start, end), best
+
+    rise, clock_pin, worst_setup, worst_hold, window, best = margins(forward)
+    budget.line("mem_forward_clock is set %.3f ns (%d steps of %.4f ns) after mem" % (forward, steps, step))
+    budget.line("sdram_clock rises at its pin %.3f to %.3f ns after mem" % clock_pin)
     for pin in sorted(fabric):
         budget.line("%s leaves from a fabric flop, routed arrival at the pad %.3f to %.3f ns"
                     % ((pin,) + report.arrival(netlist.pad(pin), "I")))
     budget.check("command and write setup at the SDRAM, worst %s" % worst_setup[0], worst_setup[1])
     budget.check("command and write hold at the SDRAM, worst %s" % worst_hold[0], worst_hold[1])
-
-    # read: the window at the capture flops, from the mem edge that launched the command
-    trace = figure("board_trace")[0]
-    start = end = None
-    capture_clock = None
-    for pin, flops in sorted(capture.items()):
-        for cell, port in flops:
-            arrival = report.arrival(cell, port, "<async>")
-            low = clock_pin[1] + trace + (SDRAM_CAS - 1) * MEM_PERIOD + figure("sdram_tac")[0] + trace \
-                + match[1] + figure("lvcmos33_in")[1] + arrival[1]
-            high = clock_pin[0] + trace + SDRAM_CAS * MEM_PERIOD + figure("sdram_toh")[0] + trace \
-                + match[0] + figure("lvcmos33_in")[0] + arrival[0]
-            start = low if start is None else max(start, low)
-            end = high if end is None else min(end, high)
-            route = hop_sum(clock(cell))
-            capture_clock = route if capture_clock is None else (min(capture_clock[0], route[0]),
-                                                                  max(capture_clock[1], route[1]))
-    first = sorted(capture)[0]
-    pll, output = source_pll(netlist, clock(capture[first][0][0]))
-    if output != "CLKOS3":
-        raise Unreadable("the capture flops are not clocked from CLKOS3")
-    phase, step = pll_phase(netlist, pll, "CLKOS3")
-    phase -= pll_phase(netlist, pll, "CLKOS2")[0]
-    setup = report.flop_setup()
-    hold = figure("fabric_hold")[0]
-    edge_spread = (capture_clock[0] + skew[0], capture_clock[1] + skew[1])
-    width = end - start - setup - hold - (edge_spread[1] - edge_spread[0])
-    spread = [report.arrival(cell, port, "<async>") for flops in capture.values() for cell, port in flops]
-    budget.line("routed pad to capture flop %.3f to %.3f ns over the %d bits"
-                % (min(a[0] for a in spread), max(a[1] for a in spread), len(spread)))
-    budget.line("read data valid at the capture flops %.3f to %.3f ns after the launching mem edge"
-                % (start, end))
-    centre = (start + setup + end - hold) / 2 - (edge_spread[0] + edge_spread[1]) / 2
-    cycles = int(centre // MEM_PERIOD)
-    centre_steps = round((centre - cycles * MEM_PERIOD) / step) % CAPTURE_STEPS_PER_CYCLE
-    budget.line("window %.3f ns after setup %.3f ns, hold %.2f ns and clock spread, centred by %d steps of "
-                "%.4f ns after mem edge n + %d" % (width, setup, hold, centre_steps, step, cycles))
-    budget.line("mem_capture is set %.3f ns (%d steps) after mem" % (phase, round(phase / step)))
-
-    # the controller measures the read latency, so the best whole number of periods is taken
-    best = None
-    for cycle in range(SDRAM_CAS + 4):
-        edge = (cycle * MEM_PERIOD + phase + edge_spread[0], cycle * MEM_PERIOD + phase + edge_spread[1])
-        margins = (edge[0] - start - setup, end - edge[1] - hold)
-        if best is None or min(margins) > min(best[1]):
-            best = (cycle, margins)
-    budget.line("captured at the mem_capture edge after mem edge n + %d" % best[0])
+    budget.line("read data valid at the I/O registers %.3f to %.3f ns after the launching mem edge" % window)
+    budget.line("register clock %.3f to %.3f ns after each mem edge over the %d bits"
+                % (edge_spread + (len(capture),)))
+    budget.line("captured at mem edge n + %d" % best[0])
     budget.check("read capture setup", best[1][0])
     budget.check("read capture hold", best[1][1])
 
+    # the phase that leaves the most on the worst of the four margins
+    def worst(offset):
+        _, _, setup, hold, _, read = margins(offset)
+        return min(setup[1], hold[1], read[1][0], read[1][1])
 
-def bridge(budget, netlist, report, inputs, outputs, clock):
+    centre = max(range(PHASE_STEPS_PER_CYCLE), key=lambda candidate: worst(candidate * step))
+    budget.line("worst of the four margins %.3f ns at %d steps, best %.3f ns at %d steps"
+                % (worst(forward), steps, worst(centre * step), centre))
+
+
+def bridge(budget, netlist, report, inputs, outputs, clock, connection):
     budget.start("USB bridge at 60 MHz")
     trace = figure("board_trace")[0]
     match = figure("board_match")
     clock_buffer = figure("lvcmos33_in")
-    setup = report.flop_setup()
-    hold = figure("fabric_hold")[0]
+    io_setup = figure("io_input_setup")[0]
+    io_hold = figure("io_input_hold")[0]
 
-    # the bridge clock enters on a PCLK pin and reaches every flop over the primary tree
+    # the bridge clock enters on a PCLK pin and reaches every register over the primary tree
     def clock_arrival(cell):
         route = hop_sum(clock(cell))
         insertion = figure("primary_insertion")
@@ -630,29 +649,35 @@ def bridge(budget, netlist, report, inputs, outputs, clock):
 
     changes = (figure("bridge_output")[0] + match[0], figure("bridge_output")[1] + match[1])
     budget.line("inputs change %.2f to %.2f ns after the clock at the card's pin" % changes)
+
+    # an input launched at one bridge edge is sampled half a period later on a falling edge, or
+    # a period later, and must not change again before the next edge's output delay
     worst_setup = worst_hold = None
-    for pin, flops in sorted(inputs.items()):
-        for cell, port in flops:
-            arrival = report.arrival(cell, port, "<async>")
-            edge = clock_arrival(cell)
-            data_low = changes[0] + figure("lvcmos33_in")[0] + arrival[0]
-            data_high = changes[1] + figure("lvcmos33_in")[1] + arrival[1]
-            setup_margin = BRIDGE_PERIOD + edge[0] - data_high - setup
-            hold_margin = data_low - edge[1] - hold
-            if worst_setup is None or setup_margin < worst_setup[1]:
-                worst_setup = (pin, setup_margin)
-            if worst_hold is None or hold_margin < worst_hold[1]:
-                worst_hold = (pin, hold_margin)
+    for pin, (logic, falling) in sorted(inputs.items()):
+        edge = clock_arrival(logic)
+        sample = BRIDGE_PERIOD / 2 if falling else BRIDGE_PERIOD
+        data_low = changes[0] + figure("lvcmos33_in")[0]
+        data_high = changes[1] + figure("lvcmos33_in")[1]
+        setup_margin = sample + edge[0] - data_high - io_setup
+        hold_margin = BRIDGE_PERIOD + data_low - sample - edge[1] - io_hold
+        if worst_setup is None or setup_margin < worst_setup[1]:
+            worst_setup = (pin, setup_margin)
+        if worst_hold is None or hold_margin < worst_hold[1]:
+            worst_hold = (pin, hold_margin)
+    falling = sorted(pin for pin, (_, inverted) in inputs.items() if inverted)
+    budget.line("%d of %d inputs taken on the falling edge" % (len(falling), len(inputs)))
     budget.check("input setup, worst %s" % worst_setup[0], worst_setup[1])
     budget.check("input hold, worst %s" % worst_hold[0], worst_hold[1])
 
     latest = earliest = None
-    for pin, flop in sorted(outputs.items()):
-        edge = clock_arrival(flop)
-        arrival = report.arrival(netlist.pad(pin), "I")
-        buffer = figure("lvcmos33_out_fabric")
-        valid = edge[1] + arrival[1] + buffer[1]
-        change = edge[0] + arrival[0] + buffer[0]
+    register = figure("lvcmos33_out")
+    for pin, logic in sorted(outputs.items()):
+        if netlist.cells[logic]["parameters"].get("CLKOMUX") == "INV":
+            raise Unreadable("%s leaves from a register on the falling edge, which the budget does not take" % pin)
+        edge = clock_arrival(logic)
+        pad = connection(netlist.pad(pin), "IOLDO")
+        valid = edge[1] + pad[1] + register[1]
+        change = edge[0] + pad[0] + register[0]
         if latest is None or valid > latest[1]:
             latest = (pin, valid)
         if earliest is None or change < earliest[1]:

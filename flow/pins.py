@@ -10,6 +10,7 @@ LPF = ROOT / "flow" / "serenje.lpf"
 PINOUT = ROOT / "doc" / "pinout.rst"
 
 PORT_BANKS = {0: 7, 1: 6, 2: 2, 3: 3}
+NO_OUTPUT_REGISTER = "T3"
 LANES = 4
 
 
@@ -47,6 +48,11 @@ class Device:
         if len(found) != 1:
             fail("bank %d has %d pins with function %s" % (bank, len(found), function))
         return found[0]
+
+    def by_site(self, site):
+        if site not in self.pins:
+            fail("site %s is not a %s pin" % (site, PACKAGE))
+        return self.pins[site]
 
     def pairs(self, bank, true_pio):
         complement = chr(ord(true_pio) + 1)
@@ -137,8 +143,10 @@ def main():
     for (name, direction, extra), pin in zip(bridge, sorted(near[:len(bridge)], key=lambda p: (p["col"], p["pio"]))):
         place(name, pin, "LVCMOS33", direction, "bridge", extra)
 
-    # SDRAM signals that change least often go to bank 8, the rest to banks 0 and 1
-    slow = ["sdram_cke", "sdram_cs_n", "sdram_dqm", "sdram_bank[0]", "sdram_bank[1]"]
+    # SDRAM signals that change least often go to bank 8, the rest to banks 0 and 1. T3 takes the
+    # constant CKE, because its tile (SPICB0) has no output register in the bitstream database.
+    place("sdram_cke", device.by_site(NO_OUTPUT_REGISTER), "LVCMOS33", "output", "sdram", "SLEWRATE=FAST")
+    slow = ["sdram_cs_n", "sdram_dqm", "sdram_bank[0]", "sdram_bank[1]"]
     slow += ["sdram_address[%d]" % bit for bit in (9, 11, 12)]
     bank8 = sorted(device.free(8), key=lambda pin: (pin["col"], pin["pio"]))
     if len(bank8) != len(slow):

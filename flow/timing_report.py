@@ -12,17 +12,19 @@ TARGETS = [
     (r"tx_sclk", 100.0),
     (r"rx_eclk", 200.0),
     (r"rx_sclk", 100.0),
-    (r"mem_capture", 133.33),
+    (r"mem_forward", 133.33),
     (r"mem", 133.33),
     (r"core", 75.0),
     (r"bridge", 60.0),
 ]
 
 
-# The edge clocks load only IDDRX2F and ODDRX2F cells, for which nextpnr has no timing arcs, so it
-# gives them no figure. They are printed as not timed, never as met.
+# The edge clocks load only IDDRX2F and ODDRX2F cells, for which nextpnr has no timing arcs, and the
+# forwarded SDRAM clock has no data path, so nextpnr gives them no figure. They are printed as not
+# timed, never as met.
 UNTIMED = {r"tx_eclk": "loads only ODDRX2F cells, which nextpnr does not time",
-           r"rx_eclk": "loads only IDDRX2F cells, which nextpnr does not time"}
+           r"rx_eclk": "loads only IDDRX2F cells, which nextpnr does not time",
+           r"mem_forward": "loads only the ODDRX1F of sdram_clock, whose inputs are constant"}
 
 
 def target_of(clock):

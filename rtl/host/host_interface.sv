@@ -93,15 +93,25 @@ module host_interface #(
   logic       rxf_sampled;
   logic       txe_sampled;
   logic       read_strobe_seen;
-  logic       read_strobe;
-  logic       write_strobe;
-  logic       output_request;
+
+  // The inputs are taken by the I/O cells on the falling edge, half a period
+  // after the bridge launched them, because the insertion delay of the bridge
+  // clock leaves them no hold time at the rising edge. the rising edge after
+  // moves them on, so they are seen at the same edge as before.
+  (* syn_useioff *) logic [7:0] data_falling;
+  (* syn_useioff *) logic       rxf_falling;
+  (* syn_useioff *) logic       txe_falling;
+
+  always_ff @(negedge bridge_clock) begin
+    data_falling <= data_in;
+    rxf_falling  <= rxf_n;
+    txe_falling  <= txe_n;
+  end
 
   always_ff @(posedge bridge_clock) begin
-    data_sampled     <= data_in;
-    rxf_sampled      <= rxf_n;
-    txe_sampled      <= txe_n;
-    read_strobe_seen <= read_strobe;
+    data_sampled <= data_falling;
+    rxf_sampled  <= rxf_falling;
+    txe_sampled  <= txe_falling;
   end
 
   // byte queues
@@ -170,11 +180,24 @@ module host_interface #(
   logic       held_valid;
   logic       tx_waiting;
 
-  // strobes are held active high and inverted at the pins, so registers
-  // that power up at zero leave the bridge idle before the first reset.
-  assign rd_n = !read_strobe;
-  assign wr_n = !write_strobe;
-  assign oe_n = !output_request;
+  // the read strobe was low at the last edge
+  always_ff @(posedge bridge_clock) begin
+    read_strobe_seen <= bus_state == BUS_READ;
+  end
+
+  // pin registers, each in its I/O cell
+  // the strobes start high so that the bridge is left idle before the first reset
+  /* verilator lint_off PROCASSINIT */
+  (* syn_useioff *) logic       pin_rd_n = 1'b1;
+  (* syn_useioff *) logic       pin_wr_n = 1'b1;
+  (* syn_useioff *) logic       pin_oe_n = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+  (* syn_useioff *) logic [7:0] pin_data;
+
+  assign rd_n     = pin_rd_n;
+  assign wr_n     = pin_wr_n;
+  assign oe_n     = pin_oe_n;
+  assign data_out = pin_data;
 
   assign tx_waiting = held_valid || tx_valid;
   assign tx_pop     = tx_valid && (
@@ -191,11 +214,11 @@ module host_interface #(
     if (interface_reset) begin
       bus_state          <= BUS_IDLE;
       held_valid         <= 1'b0;
-      data_out           <= '0;
+      pin_data           <= '0;
       data_output_enable <= 1'b0;
-      output_request     <= 1'b0;
-      read_strobe        <= 1'b0;
-      write_strobe       <= 1'b0;
+      pin_oe_n           <= 1'b1;
+      pin_rd_n           <= 1'b1;
+      pin_wr_n           <= 1'b1;
     end else begin
       case (bus_state)
         BUS_IDLE: begin
@@ -203,34 +226,34 @@ module host_interface #(
             data_output_enable <= 1'b1;
             bus_state          <= BUS_WRITE_OFFER;
           end else if (!rxf_sampled && rx_count <= 5'd8) begin
-            output_request <= 1'b1;
+            pin_oe_n  <= 1'b0;
             bus_state <= BUS_READ_TURN;
           end
         end
 
         BUS_READ_TURN: begin
-          read_strobe <= 1'b1;
+          pin_rd_n  <= 1'b0;
           bus_state <= BUS_READ;
         end
 
         BUS_READ: begin
           if (rxf_sampled || rx_count > 5'd11 || tx_waiting) begin
-            read_strobe <= 1'b0;
+            pin_rd_n  <= 1'b1;
             bus_state <= BUS_READ_END;
           end
         end
 
         BUS_READ_END: begin
-          output_request <= 1'b0;
+          pin_oe_n  <= 1'b1;
           bus_state <= BUS_IDLE;
         end
 
         BUS_WRITE_OFFER: begin
           if (!held_valid && tx_valid) begin
             held_valid <= 1'b1;
-            data_out   <= tx_byte;
+            pin_data   <= tx_byte;
           end else if (held_valid && !txe_sampled) begin
-            write_strobe <= 1'b1;
+            pin_wr_n  <= 1'b0;
             bus_state <= BUS_WRITE_STROBE;
           end else if (!held_valid) begin
             data_output_enable <= 1'b0;
@@ -239,7 +262,7 @@ module host_interface #(
         end
 
         BUS_WRITE_STROBE: begin
-          write_strobe <= 1'b0;
+          pin_wr_n  <= 1'b1;
           bus_state <= BUS_WRITE_CHECK;
         end
 
@@ -249,8 +272,8 @@ module host_interface #(
             held_valid <= 1'b0;
             if (tx_valid) begin
               held_valid <= 1'b1;
-              data_out   <= tx_byte;
-              write_strobe <= 1'b1;
+              pin_data   <= tx_byte;
+              pin_wr_n   <= 1'b0;
               bus_state  <= BUS_WRITE_STROBE;
             end
           end

@@ -3,7 +3,7 @@ module memory_system #(
   parameter int REFRESH_INTERVAL = 1_000
 ) (
   input  logic                 mem_clock,
-  input  logic                 mem_capture_clock,
+  input  logic                 mem_forward_clock,
   // mem_reset also drives the reset synchronizers of the other domains
   /* verilator lint_off SYNCASYNCNET */
   input  logic                 mem_reset,
@@ -123,7 +123,6 @@ module memory_system #(
   logic [4:0]                       return_latency;
   logic                             stream_primed;
   logic [31:0]                      stream_data;
-  logic                             stream_slip;
 
   logic [CLIENTS-1:0]               link_reset;
   logic [CLIENTS-1:0]               command_valid;
@@ -369,18 +368,15 @@ module memory_system #(
   end
 
   // Every SDRAM output leaves from a register marked for the I/O cell, so
-  // commands, write data and the forwarded clock share one clock-to-pin
-  // delay. the registers are set to an inhibit at the first reset edge,
-  // before the forwarded clock has risen.
+  // commands and write data share one clock-to-pin delay. the registers are
+  // set to an inhibit at the first reset edge, before the forwarded clock has
+  // risen.
   (* syn_useioff *) logic        pin_cs_n;
   (* syn_useioff *) logic        pin_ras_n;
   (* syn_useioff *) logic        pin_cas_n;
   (* syn_useioff *) logic        pin_we_n;
   (* syn_useioff *) logic [1:0]  pin_ba;
-  // A12 sits on T3, whose SPICB0 tile has no output register in the bitstream database, so it
-  // leaves from a fabric flop
-  (* syn_useioff *) logic [11:0] pin_address;
-  logic                          pin_address_top;
+  (* syn_useioff *) logic [12:0] pin_address;
   (* syn_useioff *) logic        pin_dqm;
   (* syn_useioff *) logic [31:0] pin_dq;
   // the release stays in the fabric because one flop drives all 32 tristates
@@ -425,8 +421,7 @@ module memory_system #(
     pin_cas_n     <= stage_cas_n;
     pin_we_n      <= stage_we_n;
     pin_ba        <= stage_ba;
-    pin_address     <= stage_address[11:0];
-    pin_address_top <= stage_address[12];
+    pin_address   <= stage_address;
     pin_dqm       <= stage_dqm;
     pin_dq        <= stage_dq;
     pin_dq_release <= {32{!stage_dq_enable}};
@@ -445,27 +440,26 @@ module memory_system #(
   assign sdram_cas_n            = pin_cas_n;
   assign sdram_we_n             = pin_we_n;
   assign sdram_ba               = pin_ba;
-  assign sdram_address          = {pin_address_top, pin_address};
+  assign sdram_address          = pin_address;
   assign sdram_dqm              = pin_dqm;
   assign sdram_dq_out           = pin_dq;
   assign sdram_dq_release       = pin_dq_release;
 
   sdram_capture capture (
-    .capture_clock (mem_capture_clock),
     .mem_clock     (mem_clock),
-    .mem_reset      (system_reset),
+    .mem_reset     (system_reset),
     .sdram_dq_in   (sdram_dq_in),
     .stream_primed (stream_primed),
-    .stream_data   (stream_data),
-    .stream_slip   (stream_slip)
+    .stream_data   (stream_data)
   );
 
-  // the SDRAM clock is the mem clock inverted in the output cell, so the
-  // device samples commands and write data in the middle of their cycle.
+  // The SDRAM clock is mem_forward_clock inverted in the output cell, so the
+  // device samples commands and write data a little before the middle of
+  // their cycle and its read data is valid across a mem edge.
   ODDRX1F sdram_clock_output (
     .D0   (1'b0),
     .D1   (1'b1),
-    .SCLK (mem_clock),
+    .SCLK (mem_forward_clock),
     .RST  (1'b0),
     .Q    (sdram_clock)
   );
@@ -497,7 +491,7 @@ module memory_system #(
   logic [31:0] status;
 
   always_ff @(posedge mem_clock) begin
-    status <= {19'd0, return_latency, 5'd0, stream_slip, calibration_failed, initialised};
+    status <= {19'd0, return_latency, 6'd0, calibration_failed, initialised};
   end
 
   value_sync #(

@@ -1,6 +1,6 @@
 module clock_reset #(
   parameter int POWER_ON_CYCLES      = 256,
-  parameter int CAPTURE_PHASE_STEPS  = 0,
+  parameter int FORWARD_PHASE_STEPS  = 0,
   parameter int TRANSMIT_PHASE_STEPS = 0
 ) (
   input  logic       osc_clock,
@@ -15,8 +15,7 @@ module clock_reset #(
   output logic       mem_clock,
   output logic       mem_reset,
   output logic       mem_pin_reset,
-  output logic       mem_capture_clock,
-  output logic       mem_capture_reset,
+  output logic       mem_forward_clock,
   input  logic       memory_reset_request,
 
   output logic       core_clock,
@@ -29,8 +28,8 @@ module clock_reset #(
 );
 
   localparam int VCO_STEPS_PER_CYCLE = 8;
-  localparam int CAPTURE_COARSE      = CAPTURE_PHASE_STEPS / VCO_STEPS_PER_CYCLE;
-  localparam int CAPTURE_FINE        = CAPTURE_PHASE_STEPS % VCO_STEPS_PER_CYCLE;
+  localparam int FORWARD_COARSE      = FORWARD_PHASE_STEPS / VCO_STEPS_PER_CYCLE;
+  localparam int FORWARD_FINE        = FORWARD_PHASE_STEPS % VCO_STEPS_PER_CYCLE;
   localparam int TRANSMIT_COARSE     = TRANSMIT_PHASE_STEPS / VCO_STEPS_PER_CYCLE;
   localparam int TRANSMIT_FINE       = TRANSMIT_PHASE_STEPS % VCO_STEPS_PER_CYCLE;
   localparam int COUNT_BITS          = $clog2(POWER_ON_CYCLES + 1);
@@ -57,7 +56,7 @@ module clock_reset #(
   // otherwise leaves the charge pump and filter at zero.
   logic left_eclk;
   logic left_sclk_source;
-  logic capture_source;
+  logic forward_source;
   logic left_locked;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -81,13 +80,13 @@ module clock_reset #(
     .CLKOS2_FPHASE (0),
     .CLKOS3_ENABLE ("ENABLED"),
     .CLKOS3_DIV    (6),
-    .CLKOS3_CPHASE (5 + CAPTURE_COARSE),
-    .CLKOS3_FPHASE (CAPTURE_FINE)
+    .CLKOS3_CPHASE (5 + FORWARD_COARSE),
+    .CLKOS3_FPHASE (FORWARD_FINE)
   ) pll_left (
     .CLKI (osc_clock), .CLKFB (1'b0), .RST (1'b0), .STDBY (1'b0), .PLLWAKESYNC (1'b0),
     .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
     .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
-    .CLKOP (left_eclk), .CLKOS (left_sclk_source), .CLKOS2 (mem_clock), .CLKOS3 (capture_source),
+    .CLKOP (left_eclk), .CLKOS (left_sclk_source), .CLKOS2 (mem_clock), .CLKOS3 (forward_source),
     .LOCK (left_locked), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
 
@@ -141,7 +140,7 @@ module clock_reset #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // global buffers
-  // The transmit and capture clocks drive no block RAM or PLL input, so they
+  // The transmit and forwarded SDRAM clocks drive no block RAM or PLL input, so they
   // can use any of the sixteen globals. They get DCCAs here because nextpnr
   // serves netlist DCCAs after the nets it promotes itself, and so core, mem,
   // bridge and osc are placed first on the eight globals that reach block RAM.
@@ -160,10 +159,10 @@ module clock_reset #(
     .CLKO (right_sclk)
   );
 
-  DCCA capture_buffer (
-    .CLKI (capture_source),
+  DCCA forward_buffer (
+    .CLKI (forward_source),
     .CE   (1'b1),
-    .CLKO (mem_capture_clock)
+    .CLKO (mem_forward_clock)
   );
 
   // transmit clocks
@@ -205,12 +204,6 @@ module clock_reset #(
     .clock       (mem_clock),
     .async_reset (power_on_reset || !left_locked || memory_reset_request),
     .reset       (mem_pin_reset)
-  );
-
-  reset_sync mem_capture_reset_sync (
-    .clock       (mem_capture_clock),
-    .async_reset (power_on_reset || !left_locked || memory_reset_request),
-    .reset       (mem_capture_reset)
   );
 
   // core reset

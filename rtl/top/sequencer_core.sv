@@ -13,7 +13,7 @@ module sequencer_core
   input  logic [PORTS-1:0]  tx_reset,
 
   input  logic              mem_clock,
-  input  logic              mem_capture_clock,
+  input  logic              mem_forward_clock,
   input  logic              mem_reset,
   input  logic              mem_pin_reset,
   output logic              memory_reset_request,
@@ -565,7 +565,7 @@ module sequencer_core
 
   memory_system memory (
     .mem_clock              (mem_clock),
-    .mem_capture_clock      (mem_capture_clock),
+    .mem_forward_clock      (mem_forward_clock),
     .mem_reset              (mem_reset),
     .mem_pin_reset          (mem_pin_reset),
     .core_clock             (core_clock),

@@ -44,8 +44,7 @@ module serenje_top #(
   logic       mem_clock;
   logic       mem_reset;
   logic       mem_pin_reset;
-  logic       mem_capture_clock;
-  logic       mem_capture_reset;
+  logic       mem_forward_clock;
   logic       memory_reset_request;
   logic       core_clock;
   logic       core_reset;
@@ -54,9 +53,10 @@ module serenje_top #(
   logic [2:0] core_pll_locked;
   logic       bridge_reset;
 
-  // phases from the transmit and SDRAM read budgets of the interface manual
+  // phases from the transmit and SDRAM budgets of the interface manual, the
+  // SDRAM clock 6 of 48 steps ahead of mem
   clock_reset #(
-    .CAPTURE_PHASE_STEPS  (20),
+    .FORWARD_PHASE_STEPS  (42),
     .TRANSMIT_PHASE_STEPS (9)
   ) clocks (
     .osc_clock            (osc_clock),
@@ -68,8 +68,7 @@ module serenje_top #(
     .mem_clock            (mem_clock),
     .mem_reset            (mem_reset),
     .mem_pin_reset        (mem_pin_reset),
-    .mem_capture_clock    (mem_capture_clock),
-    .mem_capture_reset    (mem_capture_reset),
+    .mem_forward_clock    (mem_forward_clock),
     .memory_reset_request (memory_reset_request),
     .core_clock           (core_clock),
     .core_reset           (core_reset),
@@ -145,11 +144,10 @@ module serenje_top #(
 
   // units
   /* verilator lint_off UNUSEDSIGNAL */
-  // the capture domain is reset with mem
   logic       unused;
   logic [3:0] link_up;
 
-  assign unused = ^{power_on_reset, mem_capture_reset, link_up};
+  assign unused = ^{power_on_reset, link_up};
   /* verilator lint_on UNUSEDSIGNAL */
 
   sequencer_core #(.GOLDEN(GOLDEN)) core (
@@ -161,7 +159,7 @@ module serenje_top #(
     .tx_sclk                   (tx_sclk),
     .tx_reset                  (tx_reset),
     .mem_clock                 (mem_clock),
-    .mem_capture_clock         (mem_capture_clock),
+    .mem_forward_clock         (mem_forward_clock),
     .mem_reset                 (mem_reset),
     .mem_pin_reset             (mem_pin_reset),
     .memory_reset_request      (memory_reset_request),

@@ -3,7 +3,7 @@
 module clock_reset_tb;
 
   localparam int      POWER_ON_CYCLES = 64;
-  localparam int      CAPTURE_STEPS   = 11;
+  localparam int      FORWARD_STEPS   = 42;
   localparam realtime OSC_PERIOD      = 40_000;
   localparam realtime BRIDGE_PERIOD   = 16_667;
 
@@ -23,8 +23,7 @@ module clock_reset_tb;
   logic       mem_clock;
   logic       mem_reset;
   logic       mem_pin_reset;
-  logic       mem_capture_clock;
-  logic       mem_capture_reset;
+  logic       mem_forward_clock;
   logic       memory_reset_request = 1'b0;
   logic       core_clock;
   logic       core_reset;
@@ -35,7 +34,7 @@ module clock_reset_tb;
 
   clock_reset #(
     .POWER_ON_CYCLES     (POWER_ON_CYCLES),
-    .CAPTURE_PHASE_STEPS (CAPTURE_STEPS)
+    .FORWARD_PHASE_STEPS (FORWARD_STEPS)
   ) dut (.*);
 
   initial begin
@@ -62,8 +61,6 @@ module clock_reset_tb;
   always @(negedge tx_reset[0]) if (tx_sclk[0] !== 1'b1) fail("tx_reset[0] released off its clock edge");
   always @(negedge tx_reset[2]) if (tx_sclk[2] !== 1'b1) fail("tx_reset[2] released off its clock edge");
   always @(negedge mem_reset) if (mem_clock !== 1'b1) fail("mem_reset released off its clock edge");
-  always @(negedge mem_capture_reset)
-    if (mem_capture_clock !== 1'b1) fail("mem_capture_reset released off its clock edge");
   always @(negedge core_reset) if (core_clock !== 1'b1) fail("core_reset released off its clock edge");
   always @(negedge bridge_reset) if (bridge_clock !== 1'b1) fail("bridge_reset released off its clock edge");
 
@@ -71,7 +68,7 @@ module clock_reset_tb;
   localparam int CLOCKS = 7;
 
   string   names[CLOCKS] = '{"tx_eclk[0]", "tx_eclk[3]", "tx_sclk[1]", "tx_sclk[2]", "mem_clock",
-                             "mem_capture_clock", "core_clock"};
+                             "mem_forward_clock", "core_clock"};
   realtime expected[CLOCKS] = '{5_000, 5_000, 10_000, 10_000, 7_500, 7_500, 40_000.0 / 3.0};
 
   logic    measuring = 1'b0;
@@ -80,7 +77,7 @@ module clock_reset_tb;
   int      rises[CLOCKS];
   logic [CLOCKS-1:0] probes;
 
-  assign probes = {core_clock, mem_capture_clock, mem_clock, tx_sclk[2], tx_sclk[1], tx_eclk[3], tx_eclk[0]};
+  assign probes = {core_clock, mem_forward_clock, mem_clock, tx_sclk[2], tx_sclk[1], tx_eclk[3], tx_eclk[0]};
 
   for (genvar index = 0; index < CLOCKS; index++) begin : probe
     always @(posedge probes[index]) begin
@@ -106,7 +103,7 @@ module clock_reset_tb;
     if (core_reset !== 1'b1) fail("core reset released before the core PLL locked");
     wait (core_pll_locked == 3'b111);
     repeat (8) @(posedge core_clock);
-    if (tx_reset !== 4'h0 || mem_reset || mem_capture_reset || core_reset || core_power_on_reset || bridge_reset)
+    if (tx_reset !== 4'h0 || mem_reset || core_reset || core_power_on_reset || bridge_reset)
       fail("a reset is still asserted after lock");
 
     // frequencies
@@ -122,9 +119,9 @@ module clock_reset_tb;
     end
     @(posedge mem_clock);
     rise = $realtime;
-    @(posedge mem_capture_clock);
-    if ($realtime - rise < CAPTURE_STEPS * 156.25 - 1 || $realtime - rise > CAPTURE_STEPS * 156.25 + 1)
-      fail($sformatf("mem_capture_clock trails mem_clock by %.1f ps", $realtime - rise));
+    @(posedge mem_forward_clock);
+    if ($realtime - rise < FORWARD_STEPS * 156.25 - 1 || $realtime - rise > FORWARD_STEPS * 156.25 + 1)
+      fail($sformatf("mem_forward_clock trails mem_clock by %.1f ps", $realtime - rise));
     @(posedge tx_sclk[0]);
     rise = $realtime;
     #1 if (eclk_rise != rise) fail("tx_sclk rose away from a tx_eclk rising edge");
@@ -144,7 +141,7 @@ module clock_reset_tb;
     // a memory reset request resets the memory domains alone
     @(posedge core_clock) memory_reset_request <= 1'b1;
     #(1);
-    if (mem_reset !== 1'b1 || mem_pin_reset !== 1'b1 || mem_capture_reset !== 1'b1) fail("memory reset did not assert at once");
+    if (mem_reset !== 1'b1 || mem_pin_reset !== 1'b1) fail("memory reset did not assert at once");
     repeat (10) @(posedge core_clock);
     if (core_reset || tx_reset != 4'h0 || bridge_reset) fail("memory reset reached another domain");
     @(posedge core_clock) memory_reset_request <= 1'b0;

@@ -3,7 +3,7 @@ module tb_host;
   import serenje_pkg::*;
 
   logic mem_clock = 0;
-  logic mem_capture_clock = 0;
+  logic mem_forward_clock = 0;
   logic core_clock = 0;
   logic bridge_clock = 0;
   bit   bridge_running = 1;
@@ -11,7 +11,7 @@ module tb_host;
   always #3.75ns mem_clock = ~mem_clock;
   initial begin
     #4ns;
-    forever #3.75ns mem_capture_clock = ~mem_capture_clock;
+    forever #3.75ns mem_forward_clock = ~mem_forward_clock;
   end
   always #6.667ns core_clock = ~core_clock;
   always begin
@@ -295,7 +295,7 @@ module tb_host;
     else if (sdram_dq_output_enable) bus = sdram_dq_out;
     else bus = keeper;
   end
-  always @(posedge mem_capture_clock) begin
+  always @(posedge mem_forward_clock) begin
     if (model_drive || sdram_dq_output_enable) keeper <= bus;
   end
 
@@ -303,7 +303,7 @@ module tb_host;
     .INIT_CYCLES (400)
   ) memory (
     .mem_clock              (mem_clock),
-    .mem_capture_clock      (mem_capture_clock),
+    .mem_forward_clock      (mem_forward_clock),
     .mem_reset              (mem_reset),
     .mem_pin_reset          (mem_reset),
     .core_clock             (core_clock),

@@ -7,7 +7,7 @@ memory="rtl/host/clock_monitor.sv rtl/memory/sdram_controller.sv rtl/memory/sdra
 host="rtl/host/clock_monitor.sv rtl/host/staging_fifo.sv rtl/host/flash_buffer.sv rtl/host/host_interface.sv rtl/host/register_file.sv rtl/host/flash_programmer.sv"
 
 RTL_FILES="$cells $memory" tests/unit/memory_dev/ooc.sh memory_system build/memhost/ooc \
-  mem_clock:177 mem_capture_clock:177 core_clock:100 bridge_clock:80
+  mem_clock:177 mem_forward_clock:177 core_clock:100 bridge_clock:80
 RTL_FILES="rtl/pkg/serenje_pkg.sv $cells $host" tests/unit/memory_dev/ooc.sh host_interface build/memhost/ooc \
   bridge_clock:80 core_clock:100
 RTL_FILES="rtl/pkg/serenje_pkg.sv $cells $host" tests/unit/memory_dev/ooc.sh register_file build/memhost/ooc \

@@ -1,5 +1,5 @@
 module tb_generation #(
-  parameter int CAPTURE_PHASE_PS = 4000,
+  parameter int FORWARD_PHASE_PS = 4000,
   parameter int INIT_CYCLES      = 26_667
 );
 
@@ -7,13 +7,13 @@ module tb_generation #(
   localparam int CLIENT  = 1;
 
   logic mem_clock = 0;
-  logic mem_capture_clock = 0;
+  logic mem_forward_clock = 0;
   logic reset = 1;
 
   always #3.75ns mem_clock = ~mem_clock;
   initial begin
-    #(CAPTURE_PHASE_PS * 1ps);
-    forever #3.75ns mem_capture_clock = ~mem_capture_clock;
+    #(FORWARD_PHASE_PS * 1ps);
+    forever #3.75ns mem_forward_clock = ~mem_forward_clock;
   end
 
   // controller
@@ -29,7 +29,6 @@ module tb_generation #(
   logic [CLIENTS-1:0]       word_issued;
   logic                     stream_primed;
   logic [31:0]              stream_data;
-  logic                     stream_slip;
   logic                     initialised;
   logic                     calibration_failed;
   logic [4:0]               return_latency;
@@ -88,13 +87,11 @@ module tb_generation #(
   );
 
   sdram_capture capture (
-    .capture_clock (mem_capture_clock),
     .mem_clock     (mem_clock),
     .mem_reset     (reset),
     .sdram_dq_in   (bus),
     .stream_primed (stream_primed),
-    .stream_data   (stream_data),
-    .stream_slip   (stream_slip)
+    .stream_data   (stream_data)
   );
 
   // device on the controller's outputs, clocked half a cycle later as at the pins
@@ -104,7 +101,7 @@ module tb_generation #(
     else if (sdram_dq_output_enable) bus = sdram_dq_out;
     else bus = keeper;
   end
-  always @(posedge mem_capture_clock) begin
+  always @(posedge mem_forward_clock) begin
     if (model_drive || sdram_dq_output_enable) keeper <= bus;
   end
 

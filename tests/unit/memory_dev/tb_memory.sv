@@ -1,5 +1,5 @@
 module tb_memory #(
-  parameter int CAPTURE_PHASE_PS = 4000,
+  parameter int FORWARD_PHASE_PS = 4000,
   parameter int LOG_LENGTH       = 0,
   parameter bit LOG_SEQUENTIAL   = 0,
   parameter bit LOG_ONLY         = 0,
@@ -15,14 +15,14 @@ module tb_memory #(
   localparam realtime REFRESH_LIMIT = 9 * 7812.5ns;
 
   logic mem_clock = 0;
-  logic mem_capture_clock = 0;
+  logic mem_forward_clock = 0;
   logic core_clock = 0;
   logic bridge_clock = 0;
 
   always #3.75ns mem_clock = ~mem_clock;
   initial begin
-    #(CAPTURE_PHASE_PS * 1ps);
-    forever #3.75ns mem_capture_clock = ~mem_capture_clock;
+    #(FORWARD_PHASE_PS * 1ps);
+    forever #3.75ns mem_forward_clock = ~mem_forward_clock;
   end
   always #6.667ns core_clock = ~core_clock;
   always #8.333ns bridge_clock = ~bridge_clock;
@@ -83,7 +83,7 @@ module tb_memory #(
     else if (sdram_dq_output_enable) bus = sdram_dq_out;
     else bus = keeper;
   end
-  always @(posedge mem_capture_clock) begin
+  always @(posedge mem_forward_clock) begin
     if (model_drive || sdram_dq_output_enable) keeper <= bus;
   end
 
@@ -91,7 +91,7 @@ module tb_memory #(
     .INIT_CYCLES (INIT_CYCLES)
   ) dut (
     .mem_clock              (mem_clock),
-    .mem_capture_clock      (mem_capture_clock),
+    .mem_forward_clock      (mem_forward_clock),
     .mem_reset              (mem_reset),
     .mem_pin_reset          (mem_reset),
     .core_clock             (core_clock),

@@ -45,11 +45,12 @@ Clocks
    * - mem
      - 133.33 MHz
      - CLKOS2 of PLL_L
-     - primary clock, controller, arbiter, SDRAM command and data pins, ``sdram_clock`` through ODDRX1F
-   * - mem_capture
+     - primary clock, controller, arbiter, the I/O registers of the SDRAM command, write-data and
+       read-data pins
+   * - mem_forward
      - 133.33 MHz
-     - CLKOS3 of PLL_L
-     - DCCA ``clocks.capture_buffer``, SDRAM read-data registers and the write side of their FIFO
+     - CLKOS3 of PLL_L, 42 steps after CLKOS2
+     - DCCA ``clocks.forward_buffer``, the ODDRX1F of ``sdram_clock`` only
    * - core
      - 75 MHz
      - CLKOP of PLL_C
@@ -76,7 +77,7 @@ feedback divider and the VCO is CLKOP times its output divider.
      - 8
      - 800 MHz
      - CLKOP / 4 = 200 MHz, CLKOS / 8 = 100 MHz 9 steps after CLKOP, CLKOS2 / 6 = 133.33 MHz,
-       CLKOS3 / 6 = 133.33 MHz 20 steps after CLKOS2
+       CLKOS3 / 6 = 133.33 MHz 42 steps after CLKOS2
    * - PLL_R
      - EHXPLL_UR (X125/Y4)
      - 8
@@ -95,8 +96,9 @@ given explicitly, because the bitstream otherwise leaves the charge pump and fil
 A phase step is one eighth of a VCO period (156.25 ps), so a mem period is 48 steps and a tx_sclk
 period 64. ``serenje_top`` sets two phases of ``clock_reset``, whose defaults are 0:
 
-* ``CAPTURE_PHASE_STEPS`` = 20 delays mem_capture from mem by 3.125 ns, which centres the capture edge
-  in the read window of the SDRAM read budget (interface manual, section "SDRAM").
+* ``FORWARD_PHASE_STEPS`` = 42 delays mem_forward from mem by 6.5625 ns, so it leads the next mem edge
+  by 0.9375 ns. This balances the command and read margins of the SDRAM budget (interface manual,
+  section "SDRAM").
 * ``TRANSMIT_PHASE_STEPS`` = 9 delays tx_sclk from tx_eclk on both sides by 1.406 ns. It stands in
   for the ECLKSYNCB and CLKDIVF delay that a divided sclk would have at the ODDRX2F, and centres the
   transfer of the transmit budget (interface manual, section "Transmit budget").
@@ -109,16 +111,18 @@ therefore uses:
 * 3 of the 4 PLLs,
 * 8 of the 10 ECLKSYNCB (a transmit and a receive edge clock in each of banks 2, 3, 6 and 7),
 * all 4 CLKDIVF,
-* 11 primary clocks (osc, two tx_sclk, four rx_sclk, mem, mem_capture, core and bridge).
+* 11 primary clocks (osc, two tx_sclk, four rx_sclk, mem, mem_forward, core and bridge).
 
-Ten of the primary clocks also feed a block RAM clock or a PLL input, which nextpnr's global router
+Four of the primary clocks (core, mem, bridge and osc) also feed a block RAM clock or a PLL input, which nextpnr's global router
 counts as fabric loads and serves only from global networks 0 to 7. On seed 2 it left core, mem and
 bridge without routing and gave no message, and its timing report still passes them (interface
 manual, section "Timing budgets"). ``make io-budget`` fails on such a run.
 
 The flash clock leaves through USRMCLK as a data signal of the core domain and is not a clock of the
-design. ``sdram_clock`` is mem itself, driven out through ODDRX1F with D0 = 0 and D1 = 1 so that the
-SDRAM samples on the rising edge in the middle of the mem cycle.
+design. ``sdram_clock`` is mem_forward driven out through ODDRX1F with D0 = 0 and D1 = 1, so the SDRAM
+samples on a rising edge 2.8125 ns after each mem edge at the PLL, before the middle of the mem cycle.
+The read data is taken by the input registers of the DQ pins on mem, which share their I/O cells with
+the write-data registers, so no clock domain of its own is needed for the read path.
 
 
 Global clock networks
@@ -169,20 +173,20 @@ other seven is buffered by a DCCA in the RTL, so the four are served first.
      - none
      - ``core.port[p].link.receiver.global_buffer``
      - 0 to 15
-   * - mem_capture
+   * - mem_forward
      - none
-     - ``clocks.capture_buffer``
+     - ``clocks.forward_buffer``
      - 0 to 15
 
 The osc clock keeps its global and is not marked ``noglobal``, because globals 0 to 7 have room for all
 four fabric clocks.
 
-The receive, transmit and capture clocks must drive no block RAM and no PLL input. A DP16KD on one of
+The receive, transmit and forwarded SDRAM clocks must drive no block RAM and no PLL input. A DP16KD on one of
 them turns it into a fabric clock that is walked after the other netlist DCCAs, which may already hold
 globals 0 to 7. Their memories are therefore LUT RAM. The frame store (``commit_fifo``, 128 words of
 33 bits, written on rx_sclk and read on core) and the transmit staging buffer (64 words of 32 bits on
 tx_sclk) carry ``ram_style = "distributed"``. ``async_fifo`` uses block RAM only from 64 entries up,
-and the FIFOs on these clocks have 32 entries (request FIFO) and 16 entries (SDRAM capture).
+and the FIFO on these clocks has 32 entries (request FIFO).
 
 ``flow/timing_report.py`` checks the global routing of every run. It fails the run when the output net
 of any DCCA in ``routed.json`` has no routing or no load, when a promoted net has no DCCA, or when the
@@ -222,7 +226,7 @@ global net was routed.
    * - tx_sclk_r (``tx_sclk[2]``), tx_sclk_l (``tx_sclk[0]``)
      - 6, 7
      - 8, 9
-   * - mem_capture
+   * - mem_capture, since replaced by mem_forward
      - 1
      - 10
 
@@ -283,9 +287,6 @@ their configured values.
    * - mem
      - ``clocks.mem_reset_sync``
      - power-on, PLL_L lock loss, memory reset bit
-   * - mem_capture
-     - ``core.memory.capture.capture_reset_sync``
-     - ``mem_reset``
    * - bridge
      - ``clocks.bridge_reset_sync``
      - power-on
@@ -360,7 +361,7 @@ Every crossing is made by one of the cells below. The synchronizing flop of ``bi
      - none
 
 B is the smaller of the source and destination clock periods, which is 7.5 ns for every crossing that
-touches mem or mem_capture, 10 ns between core and a transmit or receive domain, and 13.3 ns between
+touches mem, 10 ns between core and a transmit or receive domain, and 13.3 ns between
 bridge and core. The arrival is the latest time, after the launching clock edge, at which a change
 reaches the first stage, including clock to output, routing and any logic, as nextpnr reports it with
 ``--detailed-timing-report``. The skew is the spread of the arrivals over the bits of one instance.

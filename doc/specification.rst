@@ -49,11 +49,11 @@ Clocks
    * - mem
      - 133.33 MHz
      - CLKOS2 of PLL_L
-     - SDRAM controller, arbiter, command and write-data pins
-   * - mem_capture
+     - SDRAM controller, arbiter, command, write-data and read-data pins
+   * - mem_forward
      - 133.33 MHz
-     - CLKOS3 of PLL_L, phase set by the SDRAM read budget
-     - SDRAM read-data input registers and the write side of their FIFO
+     - CLKOS3 of PLL_L, phase set by the SDRAM budget
+     - ``sdram_clock`` only
    * - core
      - 75 MHz
      - PLL_C (VCO 600 MHz)
@@ -91,7 +91,7 @@ that same edge clock. The first and last fabric registers at each gearing bounda
      - none
    * - memory unit (controller, arbiter)
      - core for the five core clients, bridge for the host DMA client, mem for the SDRAM pins
-     - mem, mem_capture
+     - mem, mem_forward
    * - bridge
      - bridge for the FIFO pins, core for the register bus master
      - bridge
@@ -101,8 +101,8 @@ that same edge clock. The first and last fabric registers at each gearing bounda
 
 Each crossing between two of these clocks goes through one of the project's cells in ``rtl/cdc/``
 (``reset_sync``, ``bit_sync``, ``pulse_sync``, ``value_sync``, ``async_fifo``, ``commit_fifo``), and a
-script lists the crossings from them. This includes the transfer from mem_capture to mem, which uses an ``async_fifo``
-although both clocks come from one PLL.
+script lists the crossings from them. mem_forward has no data path, because it only drives
+``sdram_clock`` through an ODDRX1F with constant inputs.
 
 
 Link
@@ -1822,8 +1822,7 @@ cleared by a core reset and by the statistics clear bit, and wrap.
      - REG_MEM_STATUS
      - RO
      - 0
-     - 0 ready, 1 read calibration failed, 2 read capture slipped, 12:8 measured read latency in mem
-       cycles
+     - 0 ready, 1 read calibration failed, 12:8 measured read latency in mem cycles
    * - ``0x0044`` + 4c
      - REG_MEM_BYTES
      - RO
@@ -2198,11 +2197,6 @@ core decides when to reset it.
      - ``mem_ready`` falls and all unfinished commands are void
      - fetch resends its command, the log counts voided records in REG_LOG_DROPPED and the host
        DMA reports an error. Client FIFOs refuse writes until ``mem_ready``.
-   * - mem_capture
-     - as mem
-     - read-data input registers and the write side of their FIFO
-     - nothing beyond the mem reset
-     - capture FIFO reset on both sides with mem
    * - core
      - power-on, PLL_C lock loss, core reset bit (held 16 core cycles)
      - engines, scoreboards (clearing walk follows), log builders, statistics, register bus, training
@@ -2250,7 +2244,7 @@ its time limit (interface manual, section "Host packets").
 Memory reset
 ------------
 
-Bit 1 of REG_CONTROL resets the mem and mem_capture domains for 16 core cycles. The reset can cut off
+Bit 1 of REG_CONTROL resets the mem domain for 16 core cycles. The reset can cut off
 the controller with rows open in every bank and a write just issued. Once the reset ends, the
 controller waits 3 cycles for the write recovery time and precharges all banks as its first command.
 It then issues a refresh every 1,000 cycles through the 200 us wait, because the SDRAM may fall at most

@@ -360,6 +360,14 @@ def evaluate(folder):
     if "sdram_clock" not in sdram_registered:
         raise Unreadable("sdram_clock does not leave from an I/O register")
 
+    # the output enable of each DQ pin must come from its own I/O cell, or the first word of a write
+    # would be driven later than its data
+    for pin in dq:
+        pad = netlist.pad(pin)
+        if netlist.bit(pad, "IOLTO") is None:
+            raise Unreadable("the output enable of %s does not come from an I/O register" % pin)
+        connections.append((pad, "IOLTO"))
+
     # flops that take pad inputs directly, found from the report's pad arrivals
     def input_flops(pin):
         pad = netlist.pad(pin)
@@ -568,6 +576,12 @@ def sdram(budget, netlist, report, registered, fabric, constant, capture, clock,
     match = figure("board_match")
     trace = figure("board_trace")[0]
     launch = {pin: output_times(pin) for pin in commands}
+    for pin in commands:
+        if pin.startswith("sdram_dq["):
+            route = hop_sum(clock(registered[pin]))
+            pad = connection(netlist.pad(pin), "IOLTO")
+            mismatch = figure("io_register_match")
+            launch[pin + " enable"] = (route[0] + pad[0] + mismatch[0], route[1] + pad[1] + mismatch[1])
     io_setup = figure("io_input_setup")[0]
     io_hold = figure("io_input_hold")[0]
 
@@ -583,8 +597,7 @@ def sdram(budget, netlist, report, registered, fabric, constant, capture, clock,
         """Command and read margins with the SDRAM clock's own edge offset after mem."""
         rise = (MEM_PERIOD / 2 + offset) % MEM_PERIOD
         worst_setup = worst_hold = None
-        for pin in commands:
-            low, high = launch[pin]
+        for pin, (low, high) in sorted(launch.items()):
             setup = rise + clock_out[0] + pll[0] + skew[0] + match[0] - high - figure("sdram_tis")[0]
             hold = low + MEM_PERIOD - rise - clock_out[1] - pll[1] - skew[1] - match[1] - figure("sdram_tih")[0]
             if worst_setup is None or setup < worst_setup[1]:

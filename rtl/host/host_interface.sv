@@ -103,9 +103,15 @@ module host_interface #(
   (* syn_useioff *) logic       txe_falling;
 
   always_ff @(negedge bridge_clock) begin
-    data_falling <= data_in;
-    rxf_falling  <= rxf_n;
-    txe_falling  <= txe_n;
+    rxf_falling <= rxf_n;
+    txe_falling <= txe_n;
+  end
+
+  // the data registers share their I/O cells with the output registers, so
+  // they take the same asynchronous reset
+  always_ff @(negedge bridge_clock or posedge interface_reset) begin
+    if (interface_reset) data_falling <= '0;
+    else data_falling <= data_in;
   end
 
   always_ff @(posedge bridge_clock) begin

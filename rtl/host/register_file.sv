@@ -173,6 +173,7 @@ module register_file
     DECODE,
     SELECT,
     GATHER,
+    SETTLE,
     COLLECT,
     RESPOND
   } access_state_t;
@@ -430,8 +431,10 @@ module register_file
         state       <= GATHER;
       end
 
-      // statistics answer two cycles after their request in SELECT
-      GATHER: state <= COLLECT;
+      // statistics answer three cycles after their request in SELECT
+      GATHER: state <= SETTLE;
+
+      SETTLE: state <= COLLECT;
 
       COLLECT: state <= RESPOND;
 

@@ -379,8 +379,6 @@ module memory_system #(
   (* syn_useioff *) logic [12:0] pin_address;
   (* syn_useioff *) logic        pin_dqm;
   (* syn_useioff *) logic [31:0] pin_dq;
-  // the release stays in the fabric because one flop drives all 32 tristates
-  logic [31:0] pin_dq_release;
 
   // The pins keep the inhibit for two cycles after mem_pin_reset, because the
   // controller leaves its reset two cycles later than it did with a single
@@ -424,7 +422,6 @@ module memory_system #(
     pin_address   <= stage_address;
     pin_dqm       <= stage_dqm;
     pin_dq        <= stage_dq;
-    pin_dq_release <= {32{!stage_dq_enable}};
     if (pin_inhibit) begin
       pin_cs_n      <= 1'b1;
       pin_ras_n     <= 1'b1;
@@ -432,7 +429,19 @@ module memory_system #(
       pin_we_n      <= 1'b1;
       pin_dqm       <= 1'b1;
     end
-    if (data_inhibit) pin_dq_release <= '1;
+  end
+
+  // Each DQ pin has its own copy of the release in its I/O cell, so the
+  // first word of a write is driven with the data's own clock-to-pin delay.
+  // keep stops synthesis from merging the 32 copies into one flop.
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : dq_release
+    (* syn_useioff *) logic pin_release;
+
+    (* keep *) always_ff @(posedge mem_clock) begin
+      pin_release <= data_inhibit || !stage_dq_enable;
+    end
+
+    assign sdram_dq_release[bit_index] = pin_release;
   end
 
   assign sdram_cs_n             = pin_cs_n;
@@ -443,7 +452,6 @@ module memory_system #(
   assign sdram_address          = pin_address;
   assign sdram_dqm              = pin_dqm;
   assign sdram_dq_out           = pin_dq;
-  assign sdram_dq_release       = pin_dq_release;
 
   sdram_capture capture (
     .mem_clock     (mem_clock),

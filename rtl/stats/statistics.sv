@@ -44,14 +44,26 @@ module statistics
   logic       snapshot_valid;
   logic [4:0] snapshot_entry;
 
-  assign read_latency = read_valid && read_address[9:8] == LATENCY_WORD[9:8];
+  // The request is registered here before its decode, because the register
+  // file sends one address to all four ports and the decode of it would
+  // otherwise be shared between them and placed across the device. The
+  // enable is the port's own, which keeps the four copies apart.
+  logic       request;
+  logic [9:0] request_address;
+
+  always_ff @(posedge clock) begin
+    request <= read_valid && !reset;
+    if (read_valid) request_address <= read_address;
+  end
+
+  assign read_latency = request && request_address[9:8] == LATENCY_WORD[9:8];
   assign read_refresh = read_latency && !(read_field == 3'(LATENCY_SUM_HIGH) && snapshot_valid
                                           && snapshot_entry == read_entry);
-  assign read_error   = read_valid && read_address[9:4] == ERROR_WORD[9:4];
-  assign read_lost    = read_valid && read_address == LOST_WORD;
-  assign read_entry   = read_address[7:3];
-  assign read_field   = read_address[2:0];
-  assign read_class   = read_address[3:0];
+  assign read_error   = request && request_address[9:4] == ERROR_WORD[9:4];
+  assign read_lost    = request && request_address == LOST_WORD;
+  assign read_entry   = request_address[7:3];
+  assign read_field   = request_address[2:0];
+  assign read_class   = request_address[3:0];
 
   // done queue, drained whenever a register read does not need the table
   // every latency read but SUM_HIGH takes a fresh snapshot of its entry, so SUM_HIGH is latched by SUM_LOW
@@ -267,7 +279,7 @@ module statistics
   assign in_flight = (fold_valid && fold_class == read_class) ? fold_pending : 2'd0;
 
   always_ff @(posedge clock) begin
-    read_stage         <= read_valid;
+    read_stage         <= request;
     read_stage_latency <= read_latency;
     read_stage_refresh <= read_refresh;
     read_stage_error   <= read_error && read_class < 4'(CLASSES);

@@ -352,3 +352,58 @@ M1 to M4 its minor ones.
      - ``trigger_post_storm``, 12.45 M records/s after the MARK; log unit bench case
        ``trigger_storm``
      - passed (94d0439); the previous merge wrote 9.87 M records/s after the trigger
+
+
+Review of the I/O cell changes
+==============================
+
+The next changes moved the SDRAM read data into the input registers of the DQ pins on mem, drove
+``sdram_clock`` from a second PLL output 6 phase steps ahead of mem, put ``sdram_address[12]`` on an
+I/O register, and took the bridge inputs on the falling edge and its outputs from I/O registers. They
+were reviewed together with the other unreviewed changes of the round (the two-bank builder FIFO, the
+per-port log cap, REG_LOG_RING_SIZE and REG_LOG_WRITTEN, the retrain rule for repairs, the LUT RAM
+and DCCAs of the port clocks and the registered SDRAM pin inhibit), from the requirements, the
+specification, the interface manual, the clock and reset plan, the RTL and ``flow/io_budget.py`` on
+seed 2 of the routing at 533bf63 with the bridge data reset of 5c224a2. Rows E1 and E2 are its cases.
+
+.. list-table:: Review findings of the I/O cell changes
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The output enable of ``sdram_dq`` was one fabric flop that turned on at the edge that put the
+       first write word into the pin registers. Its routes to the 32 pads took 1.52 to 4.50 ns, so
+       ``sdram_dq[30]`` was driven 6.40 to 7.80 ns after mem, while the SDRAM sampled it from
+       5.26 ns. The calibration pattern and the first word of every write would be taken from an
+       undriven bus. The path was 3.45 ns short before the clock moved as well, and the zero-delay
+       testbench cannot show it.
+     - critical
+     - Each DQ pin has its own copy of the enable as a tristate register in its I/O cell, so the
+       enable shares the data's clock-to-pin delay. ``make io-budget`` times every enable with the
+       write data and fails when one comes from the fabric.
+     - ``make io-budget``
+     - fixed in 5c224a2; the budget stopped on the routing of 533bf63 with "the output enable of
+       sdram_dq[0] does not come from an I/O register". RELEASE_E1
+   * - E2
+     - The clock and reset plan said that ten primary clocks feed a block RAM or a PLL input, where
+       the netlist and the plan's own table have four (core, mem, bridge and osc).
+     - minor
+     - The sentence gives the four clocks.
+     - review of the clock and reset plan
+     - fixed in 5c224a2
+
+The review found the rest sound, with these figures on the same routing: command and write setup
+0.66 ns and hold 3.24 ns at 42 steps, the read window 29.36 to 31.36 ns after the launching mem
+edge with 0.64 ns of setup and 0.66 ns of hold at edge n + 4, a calibrated read latency of 8 cycles
+inside the controller's window of 32, no bus overlap at a read to write turnaround of 5 cycles, the
+bridge at 1.53 ns of input setup, 6.28 ns of input hold, 1.22 ns of output setup and 4.55 ns of
+output hold, each byte moved once in each direction, and the log cap, builder FIFO, ring registers
+and repair rule as the specification gives them. Note that the falling-edge bridge inputs rely on a
+bridge clock near 50 % duty, which the bridge figures do not give. A high time of 7.5 ns would leave
+about 0.7 ns of input setup.

@@ -417,7 +417,8 @@ module host_interface #(
     tx_push_byte = reply_bytes[7:0];
     buffer_pop   = 1'b0;
     case (parse_state)
-      PARSE_OPCODE, PARSE_FIELDS, SKIP: rx_pop = rx_valid;
+      PARSE_OPCODE, PARSE_FIELDS: rx_pop = rx_valid;
+      SKIP: rx_pop = rx_valid && bytes_left != '0;
       MEMORY_WRITE: rx_pop = rx_valid && !word_full && chunk_left != '0 && host_mem_ready;
       REPLY: tx_push = 1'b1;
       MEMORY_READ: begin

@@ -1165,7 +1165,7 @@ module scoreboard
       word_event.value.primary = 1'b0;
     end
     malformed_event.valid = malformed_pending != '0;
-    malformed_event.value = record(CLASS_MALFORMED, 1'b1, OP_READ, '0, '0, '0, epoch, 4'd0, now, 32'd0, 32'd0);
+    malformed_event.value = record(CLASS_MALFORMED, 1'b1, OP_READ, '0, '0, '0, '0, 4'd0, now, 32'd0, 32'd0);
   end
 
   always_ff @(posedge clock) begin

@@ -255,6 +255,10 @@ package soc_pkg;
     int  gap_piece = -1;
     real length_word_share = 1.0 / 3.0;
 
+    // directed link faults outside the fault list
+    int  malformed_frames = 0;
+    int  stuck_lane = -1;
+
     longint seed = 1;
     bit  verbose = 0;
 
@@ -331,6 +335,7 @@ package soc_pkg;
     longint bad_length;
     longint stale_frames;
     longint malformed;
+    longint malformed_sent;
     longint protocol_errors;
     longint credits_healed;
     longint pool_peak;
@@ -664,6 +669,21 @@ package soc_pkg;
         if (!message.clean || message.request == null || !current(message.request)) all_clean = 0;
       end
       frame_words = build_frame(FRAME_DATA, messages.size(), epoch, returned, body);
+
+      // An idle frame is replaced by one with a good CRC and an ill-formed body, in turn a count with no
+      // message, a message that is not a completion and a read completion without its payload.
+      if (messages.size() == 0 && cfg.malformed_frames > 0) begin
+        completion_header_t short_read = '{message: MESSAGE_COMPLETION, op: OP_READ, length: 4'd3, offset: 4'd0,
+                                           last: 1'b1, status: STATUS_OKAY, gen: '0, epoch: epoch, reserved: '0,
+                                           tag: '0};
+        case (cfg.malformed_frames % 3)
+          0: frame_words = build_frame(FRAME_DATA, 1, epoch, returned, body);
+          1: frame_words = build_frame(FRAME_DATA, 1, epoch, returned, '{32'hC000_0000});
+          default: frame_words = build_frame(FRAME_DATA, 1, epoch, returned, '{32'(short_read)});
+        endcase
+        cfg.malformed_frames--;
+        statistics.malformed_sent++;
+      end
       frame_index = 0;
       frame_messages = messages;
       if (messages.size() == 0) statistics.idle_frames++;

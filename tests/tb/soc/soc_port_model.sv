@@ -105,6 +105,7 @@ module soc_port_model
       link_up = engine.link_up;
       for (int b = 0; b < 4; b++) begin
         automatic logic [4:0] level = {word[15 - b], word[11 - b], word[7 - b], word[3 - b], ~b[0]};
+        if (configuration.stuck_lane inside {[0:3]}) level[configuration.stuck_lane + 1] = 1'b0;
         for (int g = 0; g < group_count; g++) begin
           automatic longint delay = longint'(edge_time + group_offset[g]) - longint'($time);
 

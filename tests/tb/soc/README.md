@@ -182,6 +182,8 @@ could alias a reused tag.
 | `clock_loss_ns` | 2000 | stop time of a random clock loss |
 | `gap_piece` | -1 | index of the piece that a split gap of variant 0 leaves out, random when negative |
 | `length_word_share` | 1/3 | share of header bit faults in the length word |
+| `malformed_frames` | 0 | idle frames still to be replaced by ill-formed ones, see below |
+| `stuck_lane` | -1 | transmit lane held low when 0 to 3, so that the card's training of it fails |
 | `seed` | 1 | random seed, mixed with `PORT` |
 | `verbose` | 0 | print faults and link events |
 
@@ -204,6 +206,12 @@ directly.
 | `engine.mute(now, duration_ns)` | send no frame for `duration_ns` while the link is up, only words that are no length word |
 | `wait_link_up()` | wait for `link_up` |
 | `report()` | print the statistics |
+
+While `malformed_frames` is above 0, each idle frame is sent with a good CRC and an ill-formed body
+instead, and the count is lowered. The bodies take turns: a count of 1 with no message, a message whose
+type is not a completion, and a read completion of four words with no payload. The card must give one
+MALFORMED record for each. These frames are not reported to the observer, and
+`statistics.malformed_sent` counts them.
 
 The engine keeps the time of the last forwarded clock edge in `last_clock_edge`, and the time of the first
 corrupted link word of a burst, or of the end of the last frame before a mute, in `loss_started`.

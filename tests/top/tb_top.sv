@@ -136,6 +136,15 @@ module tb_top;
     card.clocks.pll_right.stable = 0;
   end
 
+  // lock loss of PLL_C for as long as the bench holds it, and of PLL_L for one edge
+  always @(posedge osc) if (bench != null) begin
+    if (bench.hold_core_unlocked) card.clocks.pll_core.stable = 0;
+    if (bench.lose_left_lock) begin
+      bench.lose_left_lock = 0;
+      card.clocks.pll_left.stable = 0;
+    end
+  end
+
   // transmit fifo of ports 2 and 3 around their transmit reset
   for (genvar p = 2; p < PORTS; p++) begin : transmit_watch
     bit in_reset;

@@ -772,6 +772,7 @@ package top_pkg;
           if (!found) run_pins_test(name, found);
           if (!found) run_full_test(name, found);
           if (!found) run_review_test(name, found);
+          if (!found) run_coverage_test(name, found);
           if (!found) fail($sformatf("unknown test %s", name));
         end
       endcase
@@ -782,6 +783,7 @@ package top_pkg;
     `include "pins_tests.svh"
     `include "full_tests.svh"
     `include "review_tests.svh"
+    `include "coverage_tests.svh"
   endclass
 
 endpackage

@@ -355,6 +355,8 @@ module host_interface #(
   logic         buffer_reset;
   logic         buffer_valid;
   logic [31:0]  buffer_word;
+  logic [31:0]  sending_word;
+  logic         sending_zero;
   logic         buffer_pop;
   logic [5:0]   buffer_count;
   // verilator lint_off UNUSEDSIGNAL
@@ -422,7 +424,9 @@ module host_interface #(
       MEMORY_WRITE: rx_pop = rx_valid && !word_full && chunk_left != '0 && host_mem_ready;
       REPLY: tx_push = 1'b1;
       MEMORY_READ: begin
-        tx_push_byte = aborted ? 8'h00 : buffer_word[8*byte_index +: 8];
+        // a word that has started is finished from its copy, because an abort clears the buffer
+        if (byte_index == 2'd0) tx_push_byte = aborted ? 8'h00 : buffer_word[7:0];
+        else tx_push_byte = sending_zero ? 8'h00 : sending_word[8*byte_index +: 8];
         tx_push      = send_left != '0 && (aborted || buffer_valid);
         buffer_pop   = tx_push && tx_space && byte_index == 2'd3 && !aborted;
       end
@@ -553,6 +557,10 @@ module host_interface #(
                                - 6'(host_rdata_valid && !aborted);
         if (tx_push && tx_space) begin
           byte_index <= byte_index + 1'b1;
+          if (byte_index == 2'd0) begin
+            sending_word <= buffer_word;
+            sending_zero <= aborted;
+          end
           if (byte_index == 2'd3) begin
             send_left <= send_left - 1'b1;
             if (send_left == 11'd1) begin

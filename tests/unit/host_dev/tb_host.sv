@@ -153,13 +153,17 @@ module tb_host;
   logic              flash_mosi;
   logic              flash_miso;
 
-  // statistics answer two cycles after the request
+  // statistics answer three cycles after the request, as the unit does
+  logic [3:0]       statistics_request;
+  logic [9:0]       statistics_request_address;
   logic [3:0]       statistics_stage;
   logic [9:0]       statistics_address_stage;
 
   always_ff @(posedge core_clock) begin
-    statistics_stage         <= statistics_read_valid;
-    statistics_address_stage <= statistics_read_address;
+    statistics_request         <= statistics_read_valid;
+    statistics_request_address <= statistics_read_address;
+    statistics_stage           <= statistics_request;
+    statistics_address_stage   <= statistics_request_address;
     statistics_read_data_valid <= statistics_stage;
     for (int p = 0; p < 4; p++) statistics_read_data[p] <= {16'h5000 + 16'(p), 6'd0, statistics_address_stage};
   end

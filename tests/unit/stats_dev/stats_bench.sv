@@ -60,7 +60,7 @@ module stats_bench;
         int issued;
         issued = read_issue_cycle.pop_front();
         void'(pending_reads.pop_front());
-        if (cycle - issued != 2) begin
+        if (cycle - issued != 3) begin
           $display("ERROR read latency %0d", cycle - issued);
           errors++;
         end

@@ -71,7 +71,8 @@ module sdram_controller #(
   localparam logic [3:0] COMMAND_REFRESH   = 4'b0001;
   localparam logic [3:0] COMMAND_MODE      = 4'b0000;
 
-  typedef enum logic [4:0] {
+  // state bits, one flop each
+  typedef enum int {
     POWER_UP,
     INIT_PRECHARGE,
     INIT_REFRESH,
@@ -87,9 +88,10 @@ module sdram_controller #(
     CAL_RESTORE,
     CAL_CLOSE,
     CAL_SETTLE,
-    RUN,
-    FAILED
-  } state_t;
+    RUN
+  } state_bit_t;
+
+  localparam int STATES = RUN + 1;
 
   typedef struct packed {
     logic       valid;
@@ -99,10 +101,11 @@ module sdram_controller #(
     logic       last;
   } marker_t;
 
-  // starts in POWER_UP, its reset state and the flops' power-up value, so that
-  // nothing derived from it is unknown before the first reset edge
+  // the state is one-hot, so each state test is a single flop. it starts in
+  // POWER_UP, its reset state and the flops' power-up value, so that nothing
+  // derived from it is unknown before the first reset edge
   /* verilator lint_off PROCASSINIT */
-  state_t state = POWER_UP;
+  logic [STATES-1:0] state = STATES'(1) << POWER_UP;
   /* verilator lint_on PROCASSINIT */
   logic [14:0] wait_count;
   logic [5:0]  step_count;
@@ -250,15 +253,14 @@ module sdram_controller #(
     activated  <= issue_activate;
   end
 
-  // a copy of state == RUN, which is entered once after calibration and left
-  // only by reset, so the paths that test for it meet one flop instead of the
-  // state decode
+  // a copy of state[RUN] for the running datapath, which keeps the wide
+  // fanout of the sequencing branch off the paths that test for it
   /* verilator lint_off PROCASSINIT */
   logic in_run = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock) begin
-    if (state == CAL_SETTLE && waited) in_run <= 1'b1;
+    if (state[CAL_SETTLE] && waited) in_run <= 1'b1;
     if (reset) in_run <= 1'b0;
   end
 
@@ -485,187 +487,206 @@ module sdram_controller #(
       if (in_run) refresh_due <= 1'b1;
     end
 
-    case (state)
-      // after a memory reset the wait would leave the device without refresh
-      // for 200 us, far past the eight refreshes it may fall behind. its
-      // banks may still be open, so all are precharged first, and the usual
-      // refresh goes on, stopping short of the end of the wait to keep tRFC
-      // before the start-up refreshes. the precharge waits out tWR because a
-      // write may have reached the pins in the cycle before the reset.
-      POWER_UP: begin
-        if (waited && stream_primed) begin
-          state <= INIT_PRECHARGE;
-        end else if (mode_loaded && !banks_closed && wait_count <= 15'(INIT_CYCLES - T_WR)) begin
-          command          = COMMAND_PRECHARGE;
-          init_address[10] <= 1'b1;
-          banks_closed     <= 1'b1;
-        end else if (mode_loaded && banks_closed && refresh_timer == '0 && wait_count > 15'(2 * T_RFC)) begin
-          command = COMMAND_REFRESH;
+    // after a memory reset the wait would leave the device without refresh
+    // for 200 us, far past the eight refreshes it may fall behind. its
+    // banks may still be open, so all are precharged first, and the usual
+    // refresh goes on, stopping short of the end of the wait to keep tRFC
+    // before the start-up refreshes. the precharge waits out tWR because a
+    // write may have reached the pins in the cycle before the reset.
+    if (state[POWER_UP]) begin
+      if (waited && stream_primed) begin
+        state[POWER_UP] <= 1'b0;
+        state[INIT_PRECHARGE] <= 1'b1;
+      end else if (mode_loaded && !banks_closed && wait_count <= 15'(INIT_CYCLES - T_WR)) begin
+        command          = COMMAND_PRECHARGE;
+        init_address[10] <= 1'b1;
+        banks_closed     <= 1'b1;
+      end else if (mode_loaded && banks_closed && refresh_timer == '0 && wait_count > 15'(2 * T_RFC)) begin
+        command = COMMAND_REFRESH;
+      end
+    end
+
+    if (state[INIT_PRECHARGE]) begin
+      command          = COMMAND_PRECHARGE;
+      init_address[10] <= 1'b1;
+      step_count       <= 6'(T_RP - 1);
+      waited           <= 1'b0;
+      refresh_steps    <= 4'(INIT_REFRESHES - 1);
+      state[INIT_PRECHARGE] <= 1'b0;
+      state[INIT_REFRESH] <= 1'b1;
+    end
+
+    if (state[INIT_REFRESH]) begin
+      if (waited) begin
+        command    = COMMAND_REFRESH;
+        step_count <= 6'(T_RFC - 1);
+        waited     <= 1'b0;
+        if (refresh_steps == '0) begin
+          state[INIT_REFRESH] <= 1'b0;
+          state[INIT_MODE] <= 1'b1;
+        end else begin
+          refresh_steps <= refresh_steps - 1'b1;
         end
       end
+    end
 
-      INIT_PRECHARGE: begin
+    if (state[INIT_MODE]) begin
+      if (waited) begin
+        command       = COMMAND_MODE;
+        init_address <= MODE_WORD;
+        mode_loaded  <= 1'b1;
+        step_count    <= 6'(T_MRD - 1);
+        waited        <= 1'b0;
+        state[INIT_MODE] <= 1'b0;
+        state[CAL_ACTIVATE] <= 1'b1;
+      end
+    end
+
+    // the read return latency is measured on word 0 and the word is
+    // restored afterwards, so the calibration leaves memory contents intact
+    // across a memory reset.
+    if (state[CAL_ACTIVATE]) begin
+      if (waited) begin
+        command    = COMMAND_ACTIVATE;
+        step_count <= 6'(T_RCD - 1);
+        waited     <= 1'b0;
+        state[CAL_ACTIVATE] <= 1'b0;
+        state[CAL_SAVE_READ] <= 1'b1;
+      end
+    end
+
+    if (state[CAL_SAVE_READ]) begin
+      if (waited) begin
+        command      = COMMAND_READ;
+        window_index <= '0;
+        state[CAL_SAVE_READ] <= 1'b0;
+        state[CAL_SAVE_WINDOW] <= 1'b1;
+      end
+    end
+
+    if (state[CAL_SAVE_WINDOW]) begin
+      window_index <= window_index + 1'b1;
+      if (window_index == 5'(WINDOW - 1)) begin
+        state[CAL_SAVE_WINDOW] <= 1'b0;
+        state[CAL_WRITE] <= 1'b1;
+      end
+    end
+
+    if (state[CAL_WRITE]) begin
+      command                = COMMAND_WRITE;
+      init_dq                <= CALIBRATION_PATTERN;
+      init_dq_enable         <= 1'b1;
+      state[CAL_WRITE] <= 1'b0;
+      state[CAL_GUARD] <= 1'b1;
+    end
+
+    // drive the complement for one cycle so that a bus keeper cannot hold
+    // the pattern into the check window.
+    if (state[CAL_GUARD]) begin
+      init_dq                <= ~CALIBRATION_PATTERN;
+      init_dq_enable         <= 1'b1;
+      step_count             <= 6'(WINDOW);
+      waited                 <= 1'b0;
+      state[CAL_GUARD] <= 1'b0;
+      state[CAL_DRAIN] <= 1'b1;
+    end
+
+    if (state[CAL_DRAIN]) begin
+      if (waited) begin
+        state[CAL_DRAIN] <= 1'b0;
+        state[CAL_CHECK_READ] <= 1'b1;
+      end
+    end
+
+    if (state[CAL_CHECK_READ]) begin
+      command       = COMMAND_READ;
+      window_index  <= '0;
+      pattern_found <= 1'b0;
+      state[CAL_CHECK_READ] <= 1'b0;
+      state[CAL_CHECK_WINDOW] <= 1'b1;
+    end
+
+    if (state[CAL_CHECK_WINDOW]) begin
+      window_index <= window_index + 1'b1;
+      if (!pattern_found && pattern_seen && previous_index != '0 && window_index != '0) begin
+        pattern_found  <= 1'b1;
+        return_latency <= previous_index;
+      end
+      if (window_index == 5'(WINDOW - 1)) begin
+        step_count <= 6'd1;
+        waited     <= 1'b0;
+        state[CAL_CHECK_WINDOW] <= 1'b0;
+        state[CAL_RESTORE] <= 1'b1;
+      end
+    end
+
+    if (state[CAL_RESTORE]) begin
+      if (waited && pattern_found) begin
+        command                = COMMAND_WRITE;
+        init_dq                <= restore_word;
+        init_dq_enable         <= 1'b1;
+        step_count             <= 6'(T_WR - 1);
+        waited                 <= 1'b0;
+        state[CAL_RESTORE] <= 1'b0;
+        state[CAL_CLOSE] <= 1'b1;
+      end else if (waited) begin
+        // no state bit is left set, so the controller idles until reset
+        calibration_failed <= 1'b1;
+        state[CAL_RESTORE] <= 1'b0;
+      end
+    end
+
+    if (state[CAL_CLOSE]) begin
+      if (waited) begin
         command          = COMMAND_PRECHARGE;
         init_address[10] <= 1'b1;
         step_count       <= 6'(T_RP - 1);
         waited           <= 1'b0;
-        refresh_steps    <= 4'(INIT_REFRESHES - 1);
-        state            <= INIT_REFRESH;
+        state[CAL_CLOSE] <= 1'b0;
+        state[CAL_SETTLE] <= 1'b1;
+      end
+    end
+
+    if (state[CAL_SETTLE]) begin
+      if (waited) begin
+        initialised <= 1'b1;
+        refresh_due <= 1'b1;
+        state[CAL_SETTLE] <= 1'b0;
+        state[RUN] <= 1'b1;
+      end
+    end
+
+    if (state[RUN]) begin
+      // the three issue conditions exclude each other through the row flags
+      if (issue_access) begin
+        address   <= address + 1'b1;
+        remaining <= remaining - 1'b1;
+        if (finishing) active <= 1'b0;
+      end
+      if (issue_precharge) bank_open[bank] <= 1'b0;
+      if (issue_activate) begin
+        bank_open[bank] <= 1'b1;
+        bank_row[bank]  <= row;
       end
 
-      INIT_REFRESH: begin
-        if (waited) begin
-          command    = COMMAND_REFRESH;
-          step_count <= 6'(T_RFC - 1);
-          waited     <= 1'b0;
-          if (refresh_steps == '0) state <= INIT_MODE;
-          else refresh_steps <= refresh_steps - 1'b1;
-        end
+      if (aborting) active <= 1'b0;
+
+      if (offer_take) begin
+        active    <= 1'b1;
+        client    <= offer_client;
+        write     <= offer_write;
+        address   <= offer_address;
+        remaining <= offer_length;
       end
 
-      INIT_MODE: begin
-        if (waited) begin
-          command       = COMMAND_MODE;
-          init_address <= MODE_WORD;
-          mode_loaded  <= 1'b1;
-          step_count    <= 6'(T_MRD - 1);
-          waited        <= 1'b0;
-          state         <= CAL_ACTIVATE;
-        end
-      end
-
-      // the read return latency is measured on word 0 and the word is
-      // restored afterwards, so the calibration leaves memory contents intact
-      // across a memory reset.
-      CAL_ACTIVATE: begin
-        if (waited) begin
-          command    = COMMAND_ACTIVATE;
-          step_count <= 6'(T_RCD - 1);
-          waited     <= 1'b0;
-          state      <= CAL_SAVE_READ;
-        end
-      end
-
-      CAL_SAVE_READ: begin
-        if (waited) begin
-          command      = COMMAND_READ;
-          window_index <= '0;
-          state        <= CAL_SAVE_WINDOW;
-        end
-      end
-
-      CAL_SAVE_WINDOW: begin
-        window_index <= window_index + 1'b1;
-        if (window_index == 5'(WINDOW - 1)) state <= CAL_WRITE;
-      end
-
-      CAL_WRITE: begin
-        command                = COMMAND_WRITE;
-        init_dq                <= CALIBRATION_PATTERN;
-        init_dq_enable         <= 1'b1;
-        state                  <= CAL_GUARD;
-      end
-
-      // drive the complement for one cycle so that a bus keeper cannot hold
-      // the pattern into the check window.
-      CAL_GUARD: begin
-        init_dq                <= ~CALIBRATION_PATTERN;
-        init_dq_enable         <= 1'b1;
-        step_count             <= 6'(WINDOW);
-        waited                 <= 1'b0;
-        state                  <= CAL_DRAIN;
-      end
-
-      CAL_DRAIN: begin
-        if (waited) state <= CAL_CHECK_READ;
-      end
-
-      CAL_CHECK_READ: begin
-        command       = COMMAND_READ;
-        window_index  <= '0;
-        pattern_found <= 1'b0;
-        state         <= CAL_CHECK_WINDOW;
-      end
-
-      CAL_CHECK_WINDOW: begin
-        window_index <= window_index + 1'b1;
-        if (!pattern_found && pattern_seen && previous_index != '0 && window_index != '0) begin
-          pattern_found  <= 1'b1;
-          return_latency <= previous_index;
-        end
-        if (window_index == 5'(WINDOW - 1)) begin
-          step_count <= 6'd1;
-          waited     <= 1'b0;
-          state      <= CAL_RESTORE;
-        end
-      end
-
-      CAL_RESTORE: begin
-        if (waited && pattern_found) begin
-          command                = COMMAND_WRITE;
-          init_dq                <= restore_word;
-          init_dq_enable         <= 1'b1;
-          step_count             <= 6'(T_WR - 1);
-          waited                 <= 1'b0;
-          state                  <= CAL_CLOSE;
-        end else if (waited) begin
-          calibration_failed <= 1'b1;
-          state              <= FAILED;
-        end
-      end
-
-      CAL_CLOSE: begin
-        if (waited) begin
-          command          = COMMAND_PRECHARGE;
-          init_address[10] <= 1'b1;
-          step_count       <= 6'(T_RP - 1);
-          waited           <= 1'b0;
-          state            <= CAL_SETTLE;
-        end
-      end
-
-      CAL_SETTLE: begin
-        if (waited) begin
-          initialised <= 1'b1;
-          refresh_due <= 1'b1;
-          state       <= RUN;
-        end
-      end
-
-      RUN: begin
-        // the three issue conditions exclude each other through the row flags
-        if (issue_access) begin
-          address   <= address + 1'b1;
-          remaining <= remaining - 1'b1;
-          if (finishing) active <= 1'b0;
-        end
-        if (issue_precharge) bank_open[bank] <= 1'b0;
-        if (issue_activate) begin
-          bank_open[bank] <= 1'b1;
-          bank_row[bank]  <= row;
-        end
-
-        if (aborting) active <= 1'b0;
-
-        if (offer_take) begin
-          active    <= 1'b1;
-          client    <= offer_client;
-          write     <= offer_write;
-          address   <= offer_address;
-          remaining <= offer_length;
-        end
-
-        if (precharge_all) bank_open <= '0;
-        if (refresh_command) refresh_due <= 1'b0;
-      end
-
-      default: ;
-    endcase
+      if (precharge_all) bank_open <= '0;
+      if (refresh_command) refresh_due <= 1'b0;
+    end
 
     init_command <= command;
 
     if (reset) begin
-      state                  <= POWER_UP;
+      state                  <= STATES'(1) << POWER_UP;
       wait_count             <= 15'(INIT_CYCLES);
       step_count             <= '0;
       waited                 <= 1'b0;
@@ -751,14 +772,14 @@ module sdram_controller #(
 
   // masks stay high until the device is set up
   always_ff @(posedge clock) begin
-    early_dqm <= reset || state == POWER_UP;
+    early_dqm <= reset || state[POWER_UP];
   end
 
   // calibration store, with the pattern compare a cycle behind the window
   always_ff @(posedge clock) begin
     pattern_seen   <= stream_data == CALIBRATION_PATTERN;
     previous_index <= window_index;
-    if (state == CAL_SAVE_WINDOW) saved_words[window_index] <= stream_data;
+    if (state[CAL_SAVE_WINDOW]) saved_words[window_index] <= stream_data;
     restore_word <= saved_words[return_latency];
   end
 

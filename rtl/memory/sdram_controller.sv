@@ -108,6 +108,9 @@ module sdram_controller #(
   logic [STATES-1:0] state = STATES'(1) << POWER_UP;
   /* verilator lint_on PROCASSINIT */
   logic [14:0] wait_count;
+  logic        wait_ending;
+  logic        wait_past_write;
+  logic        wait_refresh_room;
   logic [5:0]  step_count;
   logic        waited;
   logic [3:0]  refresh_steps;
@@ -167,6 +170,7 @@ module sdram_controller #(
   logic             staging_pop;
 
   logic [10:0] refresh_timer;
+  logic        refresh_tick;
   logic        refresh_due;
   logic        banks_closed;
 
@@ -479,9 +483,17 @@ module sdram_controller #(
     // with both counts at zero, so the flag drops with each load.
     if (wait_count != '0) wait_count <= wait_count - 1'b1;
     if (step_count != '0) step_count <= step_count - 1'b1;
-    waited <= wait_count <= 15'd1 && step_count <= 6'd1;
+    waited <= wait_ending && step_count <= 6'd1;
 
-    if (refresh_timer != '0) refresh_timer <= refresh_timer - 1'b1;
+    // the compares with the power-up count are made on its next value and
+    // registered, so the start-up decisions meet single flops
+    wait_ending       <= wait_count <= 15'd2;
+    wait_past_write   <= wait_count <= 15'(INIT_CYCLES - T_WR + 1);
+    wait_refresh_room <= wait_count > 15'(2 * T_RFC + 1);
+
+    // the timer's zero test is registered a cycle ahead
+    refresh_tick <= refresh_timer == 11'd1;
+    if (!refresh_tick) refresh_timer <= refresh_timer - 1'b1;
     else begin
       refresh_timer <= 11'(REFRESH_INTERVAL - 1);
       if (in_run) refresh_due <= 1'b1;
@@ -497,11 +509,11 @@ module sdram_controller #(
       if (waited && stream_primed) begin
         state[POWER_UP] <= 1'b0;
         state[INIT_PRECHARGE] <= 1'b1;
-      end else if (mode_loaded && !banks_closed && wait_count <= 15'(INIT_CYCLES - T_WR)) begin
+      end else if (mode_loaded && !banks_closed && wait_past_write) begin
         command          = COMMAND_PRECHARGE;
         init_address[10] <= 1'b1;
         banks_closed     <= 1'b1;
-      end else if (mode_loaded && banks_closed && refresh_timer == '0 && wait_count > 15'(2 * T_RFC)) begin
+      end else if (mode_loaded && banks_closed && refresh_tick && wait_refresh_room) begin
         command = COMMAND_REFRESH;
       end
     end
@@ -688,9 +700,13 @@ module sdram_controller #(
     if (reset) begin
       state                  <= STATES'(1) << POWER_UP;
       wait_count             <= 15'(INIT_CYCLES);
+      wait_ending            <= INIT_CYCLES <= 1;
+      wait_past_write        <= 1'b0;
+      wait_refresh_room      <= INIT_CYCLES > 2 * T_RFC;
       step_count             <= '0;
       waited                 <= 1'b0;
       refresh_timer          <= 11'(REFRESH_INTERVAL - 1);
+      refresh_tick           <= 1'b0;
       refresh_due            <= 1'b0;
       banks_closed           <= 1'b0;
       refresh_steps          <= '0;

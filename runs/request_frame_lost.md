@@ -45,10 +45,12 @@ before the next boundary), and a wait of 22 cycles split them. The checks of the
 | 99ee0e9 | 11 cycles | tag 0 | tags 1 and 2 | pass |
 | 533bf63 | 11 cycles | tag 0 | tags 1 and 2 | pass |
 | 5c224a2 | 11 cycles | tag 0 | tags 1 and 2 | pass |
+| 69a025a | 11 cycles | not traced | not traced | pass |
 
 Every run was at seed 1. The rows of 533bf63 come from the traced copy of the testbench. The others are
 `tests/run model_request_frame_lost` on a checkout of the commit, except the fixed row of 99ee0e9, which
-ran the testbench of 6161ac8 with `RTL_DIR` set to the RTL of 99ee0e9.
+ran the testbench of 6161ac8 with `RTL_DIR` set to the RTL of 99ee0e9, and the fixed row of 69a025a, whose
+checkout took the script of 6161ac8.
 
 ## Checks on bad inputs
 

@@ -171,6 +171,14 @@ stated mismatch is kept.
      - 0.25
      - 0.25
      - assumed
+   * - I/O input register setup, as nextpnr models it
+     - 0.10
+     - 0.10
+     - assumed
+   * - I/O input register hold
+     - 0.30
+     - 0.30
+     - assumed
    * - SoC data valid window per lane at the card's pins
      - 1.50
      - 1.50
@@ -186,7 +194,7 @@ stated mismatch is kept.
 
 The figures of the SDRAM, the bridge and the flash are in their sections. All of them are assumed.
 
-.. list-table:: Budget results, ``make io-budget`` on seed 2 at commit fa03a04
+.. list-table:: Budget results, ``make io-budget`` on seed 2 at commit 5c224a2
    :header-rows: 1
    :widths: 62 14 24
 
@@ -208,52 +216,47 @@ The figures of the SDRAM, the bridge and the flash are in their sections. All of
    * - LVDS transmit, lane to clock skew at the pins, every port
      - 0.04
      - ODDRX2F skew (data sheet)
-   * - SDRAM, command and write setup, I/O register outputs
-     - 1.70
-     -
-   * - SDRAM, command and write setup, ``sdram_address[12]``
-     - -4.43
-     - fabric flop 5.3 ns from its pad
+   * - SDRAM, command and write setup, every output and output enable
+     - 0.66
+     - phase of mem_forward, shared with the read
    * - SDRAM, command and write hold
-     - 2.40
+     - 3.19
      -
    * - SDRAM, read capture setup
-     - -0.42
-     - routed spread of the capture flops
+     - 0.64
+     - SDRAM tAC and the assumed I/O delays
    * - SDRAM, read capture hold
-     - -0.47
-     - routed spread of the capture flops
-   * - bridge, input setup
-     - 7.81
-     -
+     - 0.66
+     - SDRAM tOH and the assumed I/O delays
+   * - bridge, input setup on the falling edge
+     - 1.53
+     - bridge clock to output (assumed)
    * - bridge, input hold
-     - -0.85
-     - primary clock insertion (assumed)
+     - 6.28
+     -
    * - bridge, outputs valid at the pins
-     - -0.97
+     - 1.22
      - primary clock insertion (assumed)
    * - bridge, output hold
-     - 5.02
+     - 4.55
      -
    * - flash, ``flash_mosi`` setup
-     - 8.46
+     - 9.30
      -
    * - flash, ``flash_mosi`` hold
-     - 4.97
+     - 4.12
      - USRMCLK (assumed)
    * - flash, ``flash_miso`` setup
-     - 3.27
+     - 2.03
      - USRMCLK (assumed)
    * - flash, ``flash_miso`` hold
-     - 9.90
+     - 11.11
      -
 
-nextpnr left three clock nets without routing on this run: ``core_clock``, ``mem_clock`` and
-``bridge_clock``. Its global router gives a clock that also feeds a block RAM clock or a PLL input only
-global networks 0 to 7, and ten of the eleven primary clocks of the design do, so it skips the last
-three without a message. Its timing then treats them as routed, so the timing report passes. The
-budgets through these clocks are computed with their routing left out, and ``make io-budget`` fails
-on them until the clocks are routed.
+Every global clock net was routed on this run. nextpnr gives a global net zero delay whether or not
+it has routing, and its global router can leave a clock unrouted without a message (clock and reset
+plan, section "Global clock networks"), so ``make io-budget`` fails on a run in which a clock that a
+budget passes through has no routing.
 
 
 LVDS ports
@@ -464,14 +467,49 @@ tWR after the last write, and a refresh follows every 1,000 cycles through the w
      - 8,192 rows in 64 ms
      - one every 1,000 cycles
 
-Command, address and write data leave the card from I/O registers on the rising edge of ``mem``.
-``sdram_clock`` is ``mem`` inverted and forwarded through an identical I/O register, so it rises half a
-period after the data changes at the pins. The two paths share the I/O register's clock to pad, and
-differ by their routed clock and pad connections, 0.1 ns of register mismatch, 0.15 ns of primary clock
-skew and 0.2 ns of trace mismatch. ``sdram_address[12]`` is the exception. Its pin (T3) has no output
-register in the bitstream database, so it leaves from a fabric flop through the fabric output buffer.
+Command, address, write data and the output enable of each DQ pin leave the card from I/O registers
+on the rising edge of ``mem``. ``sdram_clock`` leaves from an ODDRX1F on ``mem_forward``, which PLL_L
+sets 42 of 48 phase steps after ``mem`` (clock and reset plan, section "Clocks"), so it rises at its
+pin 3.75 + 6.5625 - 7.5 = 2.81 ns after a ``mem`` edge plus its clock-to-pin delay, 0.94 ns ahead of
+the middle of the cycle. The command paths and the clock path share the I/O register's clock to pad
+and differ by their routed clock and pad connections, 0.1 ns of register mismatch, 0.15 ns of primary
+clock skew, 0.1 ns of phase error between the two PLL outputs and 0.2 ns of trace mismatch. The
+output enables are copies of one flag, one in each DQ pin's cell, so the first word of a write is
+driven as early as its data.
 
-.. list-table:: Command and write budget at the SDRAM (ns)
+Read data for a command sampled at SDRAM clock edge E0 is valid at the SDRAM pins from
+E0 + 2 tCK + tAC to E0 + 3 tCK + tOH, a window of 4.8 ns. It is taken by the input register of each
+DQ pin's cell on ``mem``, the clock of the write register in the same cell, so no routing lies
+between the pad and the register. At the registers the window is shifted by the round trip, whose
+spread narrows it.
+
+.. list-table:: SDRAM budget on seed 2 at commit 5c224a2, relative to the mem edge that launched the command (ns)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Latest
+     - Earliest
+   * - ``sdram_clock`` at its pin, 2.81 plus routing, 1.8 to 3.2 of clock to pad and 0.1 of PLL error
+     - 6.56
+     - 4.76
+   * - data valid at the SDRAM from E0 + 20.4 until E0 + 25.2, with the trace out
+     - 27.46
+     - 30.46
+   * - trace back with 0.2 of mismatch, LVCMOS33 input buffer
+     - 1.90
+     - 0.90
+   * - window at the I/O input registers
+     - 29.36
+     - 31.36
+   * - register clock at mem edge n + 4, routed, with 0.15 of skew
+     - 30.10
+     - 30.40
+   * - margin, after 0.1 of setup and 0.3 of hold
+     - 0.64
+     - 0.66
+
+.. list-table:: Command and write budget at the SDRAM on the same run (ns)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -479,61 +517,16 @@ register in the bitstream database, so it leaves from a fabric flop through the 
      - Setup
      - Hold
      - Needed
-   * - from I/O registers
-     - 1.70
-     - 2.40
-     - 1.5, 0.8
-   * - ``sdram_address[12]``, routed 5.27 to 5.33 from its flop to the pad
-     - -4.43
-     - 5.87
+   * - commands, addresses, write data and output enables, worst
+     - 0.66
+     - 3.19
      - 1.5, 0.8
 
-The A12 flop is placed 5.3 ns of routing away from its pad, because nextpnr has no output constraint
-to pull it closer, and its setup at the SDRAM is 4.43 ns short. Any command that changes A12 (row
-addresses with bit 12 set, the mode register load) can be taken wrongly.
-
-Read data for a command sampled at SDRAM clock edge E0 is valid at the SDRAM pins from
-E0 + 2 tCK + tAC to E0 + 3 tCK + tOH, a window of 4.8 ns. At the card's capture flops the window is
-shifted by the round trip, whose spread narrows it: the clock and data buffers, the trace mismatch and
-the routed spread of the 32 pad-to-flop connections.
-
-.. list-table:: Read capture budget, relative to the mem edge that launched the command (ns)
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Item
-     - Latest start
-     - Earliest end
-   * - ``sdram_clock`` at its pin, half a period plus 1.95 to 3.55
-     - 7.30
-     - 5.70
-   * - trace to the SDRAM
-     - 0.50
-     - 0.50
-   * - data valid from E0 + 20.4, until E0 + 25.2
-     - 20.40
-     - 25.20
-   * - trace back, with 0.2 of mismatch
-     - 0.70
-     - 0.30
-   * - LVCMOS33 input buffer
-     - 1.20
-     - 0.60
-   * - routed pad to capture flop, over the 32 bits
-     - 3.28
-     - 1.04
-   * - window at the capture flops
-     - 33.38
-     - 33.34
-
-The window has closed before the flop's setup (0.29 ns, nextpnr) and hold (0.25 ns) are counted, by
-the routed spread of 2.24 ns between the DQ bits. The capture flops sit in the fabric, because the I/O
-cell of a DQ pin already holds the write register on ``mem``, and nextpnr places them without regard to
-their pads. ``mem_capture`` (CLKOS3 of PLL_L) is set 20 steps (3.125 ns) after ``mem``, which puts its
-edge after ``mem`` edge n + 4 in the middle of the window, and the margins are -0.42 ns of setup and
--0.47 ns of hold. The controller measures the read latency in whole cycles with its pattern at
-initialisation, so the phase only has to place the edge within the window, not in a given cycle. The
-read capture closes when the 32 capture flops are placed within about 0.5 ns of routing of their pads.
+The phase of ``mem_forward`` moves the command margins and the read window together, and 42 steps
+is the phase at which the worst of the four margins is largest. ``make io-budget`` prints that phase
+for every run. The controller measures the read latency in whole cycles with its pattern at
+initialisation (8 cycles from its command to the word at the controller), so the phase only has to
+place a ``mem`` edge inside the window. ``sdram_cke`` is constant and not timed.
 
 A write that follows a read waits until the read data has left the bus, to avoid the card and the SDRAM
 driving ``sdram_dq`` together.
@@ -562,40 +555,42 @@ cycle before ``bridge_rd_n``, and the card drives ``bridge_data`` only while ``b
      - 0 ns
 
 Relative to ``bridge_clock`` at the card's pin, the inputs change between 0.8 and 7.35 ns after a rising
-edge. The bridge clock enters on a PCLK pin and reaches the input flops through its pad buffer, 0.25 ns
-of routing to its DCCA and the primary tree, 1.75 to 3.05 ns in all. The data reach the same flops
-through their pad buffers and 1.05 to 1.77 ns of routing. The outputs leave from fabric flops and LUTs
-through the fabric output buffers, and must be valid at the card's pins no later than
-16.67 - 0.5 - 8.0 - 0.5 = 7.67 ns after the rising edge there.
+edge. The bridge clock enters on a PCLK pin and reaches the I/O registers through its pad buffer, its
+routing to the DCCA and the primary tree. The inputs are taken by the input registers of their I/O
+cells on the falling edge, half a period after the bridge launched them, and move into the fabric at
+the next rising edge, which is the edge at which they were taken before. A register on the rising
+edge would see them change again 0.8 ns after the clock at the pin, before the clock itself has
+arrived. The strobes and the write data leave from the output registers of their cells, and must be
+valid at the card's pins no later than 16.67 - 0.5 - 8.0 - 0.5 = 7.67 ns after the rising edge there.
+The data output enable stays in the fabric, because the card drives the bus for a cycle before the
+first WR# strobe.
 
-.. list-table:: Bridge budget (ns)
+.. list-table:: Bridge budget on seed 2 at commit 5c224a2 (ns)
    :header-rows: 1
    :widths: 64 18 18
 
    * - Check
      - Worst pin
      - Margin
-   * - input setup, 16.67 + 1.75 - 7.35 - 1.20 - 1.77 - 0.29
-     - ``bridge_data[6]``
-     - 7.81
-   * - input hold, 0.80 + 0.60 + 1.05 - 3.05 - 0.25
-     - ``bridge_txe_n``
-     - -0.85
-   * - output valid at the pin by 7.67, 3.05 + 2.78 + 2.80 = 8.63
-     - ``bridge_oe_n``
-     - -0.97
-   * - output hold at the bridge, 1.75 + 1.07 + 1.40 + 1.0 of traces - 0.2
+   * - input setup at the falling edge, 8.33 + clock arrival - 7.35 - 1.20 - 0.1
      - ``bridge_data[0]``
-     - 5.02
+     - 1.53
+   * - input hold, until the change after the next rising edge
+     - ``bridge_data[0]``
+     - 6.28
+   * - output valid at the pin by 7.67, clock arrival and 1.8 to 3.2 of clock to pad
+     - ``bridge_data[0]`` at 6.45
+     - 1.22
+   * - output hold at the bridge, earliest change at 3.75 and 1.0 of traces - 0.2
+     - ``bridge_data[0]``
+     - 4.55
 
-Both failures come from the primary tree's insertion delay, which the input data do not see and the
-outputs add to their own. An input register in the I/O cell with a zero-hold input delay, or output
-registers in the I/O cells, would remove them. The bridge clock was not routed on this run (see
-`Timing budgets`_), so its routed spine is missing from these figures.
+The falling-edge inputs rely on a bridge clock near 50 % duty. The bridge figures give none, and a
+high time of 7.5 ns would leave about 0.7 ns of input setup.
 
 Reads from the bridge run at one byte a cycle. Writes to the bridge run at one byte every two cycles,
 because the card offers the next byte only after it has seen ``bridge_txe_n`` at the edge that took
-the last one. ``bridge_txe_n`` reaches the card's input register one cycle after that edge, and by then
+the last one. ``bridge_txe_n`` reaches the card's fabric one cycle after that edge, and by then
 ``bridge_wr_n`` and the data for the following edge already leave from their output registers. A
 second byte offered in that cycle could be taken while the first was refused, and the host would
 receive them out of order. With the input and output figures above, ``bridge_wr_n`` cannot follow
@@ -715,29 +710,25 @@ The flash is assumed to need 2 ns of setup and 5 ns of hold, and to drive its ou
    * - Check
      - Value
      - Margin
-   * - flash clock at the configuration clock ball after its core edge, routed 3.91 to 3.98 from
-       its flop to USRMCLK and 1.0 to 5.0 through USRMCLK (assumed)
-     - 5.06 to 9.13
-     -
-   * - ``flash_mosi`` at its pin, routed 4.57 to 4.64 and the output buffer
-     - 5.97 to 7.74
+   * - flash clock at the configuration clock ball after its core edge, routed from its flop to
+       USRMCLK and 1.0 to 5.0 through USRMCLK (assumed)
+     - 5.86 to 9.93
      -
    * - ``flash_mosi`` setup at the flash, one core period after it changes
-     - 13.33 + 5.06 - 0.2 - 7.74 - 2.0
-     - 8.46
+     - one core period, the clock, the trace mismatch and 2.0 of setup
+     - 9.30
    * - ``flash_mosi`` hold at the flash
-     - 13.33 + 5.97 - 9.13 - 0.2 - 5.0
-     - 4.97
+     - one core period, the clock, the trace mismatch and 5.0 of hold
+     - 4.12
    * - ``flash_miso`` setup, sampled two core edges after the clock fell
-     - 26.67 - 23.11 - 0.29
-     - 3.27
+     - two core periods, the clock, 8.0 of flash output delay, the traces and the buffer
+     - 2.03
    * - ``flash_miso`` hold
      -
-     - 9.90
+     - 11.11
 
-The USRMCLK delay is the largest unknown, and the budget holds over its whole assumed range. The core
-clock was not routed on this run (see `Timing budgets`_), so its routed spine is missing from these
-figures.
+The USRMCLK delay is the largest unknown, and the budget holds over its whole assumed range. The
+figures are from seed 2 at commit 5c224a2.
 
 The host drives the flash through the REG_FLASH registers (specification, sections "Register map" and
 "Flash and configuration"). The engine accepts only the opcodes and addresses listed there. Neither the

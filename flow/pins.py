@@ -225,7 +225,9 @@ def write_pinout(signals):
             "These pins are ordinary user I/O after configuration because the bitstream does not make "
             "the SPI port persistent, so no SYSCONFIG setting is needed. "
             "Sites Y2 and W1 (D2 and D3) stay unused for the flash's WP# and HOLD#. "
-            "The eight other bank 8 pins carry the SDRAM signals that change least often.", "",
+            "The eight other bank 8 pins carry the SDRAM signals that change least often. T3 carries the constant "
+            "CKE, because its tile has no output register in the bitstream database and every other SDRAM "
+            "output leaves from one.", "",
             rule, line(headings), rule]
     text += [line(row) for row in rows]
     text += [rule, ""]

@@ -419,15 +419,16 @@ Crossing table
 ==============
 
 The table below is the summary that ``make crossings`` (``flow/crossings.py``) printed for the
-routing of the committed seed 2 at commit e29a042, made with the static placer, router2 and the
-quadrant floorplan, which meets every timed clock. It is kept in ``runs/crossings_seed2.txt`` without
-the list of first stages that the script also writes.
+routing of the committed seed 2 at commit 34d7fe5 in its release run, made with the static placer,
+router2 and the quadrant floorplan, which meets every timed clock. It is kept in
+``runs/crossings_seed2.txt`` without the list of first stages that the script also writes.
 
-``flow/crossings.py`` found 222 crossings: 24 RAM crossings (the storage of every FIFO), 50 gray
-pointers, 50 handshakes, 25 held buses, 14 levels, 2 pulses and 57 reset synchronizers. Every first
+``flow/crossings.py`` found 216 crossings: 23 RAM crossings (the storage of every FIFO), 48 gray
+pointers, 50 handshakes, 25 held buses, 14 levels, 2 pulses and 54 reset synchronizers. Every first
 stage is in a cell of rtl/cdc made for its kind, none is unsynchronized, and no routed arrival or
 skew reaches its bound. The port clocks are named by their DCCA inputs (``divided_clock`` of each
-receiver, ``left_sclk_source`` and ``right_sclk_source``, ``capture_source``).
+receiver, ``left_sclk_source`` and ``right_sclk_source``). The SDRAM read data no longer crosses a
+clock, so the capture FIFO and its reset synchronizer of earlier runs are gone.
 
 .. literalinclude:: ../runs/crossings_seed2.txt
    :language: none

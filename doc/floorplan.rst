@@ -55,7 +55,7 @@ spread and the share of cells inside the unit's box, and draws the placement.
 
 .. figure:: floorplan.png
 
-   Placement by tile of the committed seed 2 at commit e29a042. Port 0 is blue, port 1 cyan, port 2 red, port 3
+   Placement by tile of the committed seed 2 at commit 34d7fe5, from its release run. Port 0 is blue, port 1 cyan, port 2 red, port 3
    orange, the memory system green, the host, register file and flash engine purple, the log merge
    brown and everything else grey. Block RAM tiles are black.
 

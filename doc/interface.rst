@@ -194,7 +194,7 @@ stated mismatch is kept.
 
 The figures of the SDRAM, the bridge and the flash are in their sections. All of them are assumed.
 
-.. list-table:: Budget results, ``make io-budget`` on seed 2 at commit 5c224a2
+.. list-table:: Budget results, ``make io-budget`` on seed 2 at commit 34d7fe5 (release run)
    :header-rows: 1
    :widths: 62 14 24
 
@@ -241,16 +241,16 @@ The figures of the SDRAM, the bridge and the flash are in their sections. All of
      - 4.55
      -
    * - flash, ``flash_mosi`` setup
-     - 9.30
+     - 8.88
      -
    * - flash, ``flash_mosi`` hold
-     - 4.12
+     - 4.53
      - USRMCLK (assumed)
    * - flash, ``flash_miso`` setup
-     - 2.03
+     - 3.03
      - USRMCLK (assumed)
    * - flash, ``flash_miso`` hold
-     - 11.11
+     - 10.12
      -
 
 Every global clock net was routed on this run. nextpnr gives a global net zero delay whether or not
@@ -483,7 +483,7 @@ DQ pin's cell on ``mem``, the clock of the write register in the same cell, so n
 between the pad and the register. At the registers the window is shifted by the round trip, whose
 spread narrows it.
 
-.. list-table:: SDRAM budget on seed 2 at commit 5c224a2, relative to the mem edge that launched the command (ns)
+.. list-table:: SDRAM budget on seed 2 at commit 34d7fe5, relative to the mem edge that launched the command (ns)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -565,7 +565,7 @@ valid at the card's pins no later than 16.67 - 0.5 - 8.0 - 0.5 = 7.67 ns after t
 The data output enable stays in the fabric, because the card drives the bus for a cycle before the
 first WR# strobe.
 
-.. list-table:: Bridge budget on seed 2 at commit 5c224a2 (ns)
+.. list-table:: Bridge budget on seed 2 at commit 34d7fe5 (ns)
    :header-rows: 1
    :widths: 64 18 18
 
@@ -712,23 +712,23 @@ The flash is assumed to need 2 ns of setup and 5 ns of hold, and to drive its ou
      - Margin
    * - flash clock at the configuration clock ball after its core edge, routed from its flop to
        USRMCLK and 1.0 to 5.0 through USRMCLK (assumed)
-     - 5.86 to 9.93
+     - 5.22 to 9.30
      -
    * - ``flash_mosi`` setup at the flash, one core period after it changes
      - one core period, the clock, the trace mismatch and 2.0 of setup
-     - 9.30
+     - 8.88
    * - ``flash_mosi`` hold at the flash
      - one core period, the clock, the trace mismatch and 5.0 of hold
-     - 4.12
+     - 4.53
    * - ``flash_miso`` setup, sampled two core edges after the clock fell
      - two core periods, the clock, 8.0 of flash output delay, the traces and the buffer
-     - 2.03
+     - 3.03
    * - ``flash_miso`` hold
      -
-     - 11.11
+     - 10.12
 
 The USRMCLK delay is the largest unknown, and the budget holds over its whole assumed range. The
-figures are from seed 2 at commit 5c224a2.
+figures are from seed 2 at commit 34d7fe5, in its release run.
 
 The host drives the flash through the REG_FLASH registers (specification, sections "Register map" and
 "Flash and configuration"). The engine accepts only the opcodes and addresses listed there. Neither the

@@ -10,75 +10,73 @@ carry no point, so pulse_sync, receive_phy and transmit_phy do not appear. Every
 reports each rtl/ folder and module, lists the unreached lines from the annotated sources and fails
 under 90 %.
 
-The run below is `JOBS=3 make coverage` at 67b89c3, whose RTL is that of f6a87d9 with the initial
-values of bit_sync. All 61 runs passed (40 top-level tests of the `ci` and `finding` sets, the
-scoreboard bench's random run and its 20 case files), each wrote its data file, and the target passed
-in about 29 minutes on a shared machine. An earlier run on the RTL of f6a87d9 itself gave the same
-unreached lines (3029 of 3123, 96.99 %). Note that smoke and reset_port alone already reach 92.99 %
-(`flow/coverage build/coverage_check smoke reset_port`), so the 90 % bar says little on its own, and
-the list below is the more useful result.
+The run below is `make coverage` (4 jobs) in the release run of 34d7fe5. It judged 85 runs (52
+top-level tests of the `ci` and `finding` sets, the scoreboard bench's random run and its 20 case
+files, and the twelve tests of tests/lists/coverage.list), of which 83 passed and 2 failed, the two
+listed in tests/known_misses, and every run wrote its data file. The target passed in 1,785 s on a
+machine shared with the rest of the release run. Note that smoke and reset_port alone reached 92.99 %
+in an earlier run, so the 90 % bar says little on its own, and the list below is the more useful
+result.
 
 ```
-total: 3031 of 3125 lines of rtl/ reached, 96.99 % (target 90 %)
+total: 3252 of 3286 lines of rtl/ reached, 98.97 % (target 90 %)
 sources with no line points (instances and assignments only): rtl/cdc/pulse_sync.sv rtl/link/receive_phy.sv rtl/link/transmit_phy.sv
 ```
 
 | Folder | Lines | Reached | Coverage |
 |---|---|---|---|
 | rtl/cdc | 102 | 102 | 100.0 % |
-| rtl/engine | 385 | 361 | 93.8 % |
-| rtl/host | 562 | 514 | 91.5 % |
-| rtl/judge | 566 | 564 | 99.6 % |
-| rtl/link | 577 | 568 | 98.4 % |
-| rtl/log | 280 | 278 | 99.3 % |
-| rtl/memory | 471 | 466 | 98.9 % |
-| rtl/stats | 122 | 118 | 96.7 % |
+| rtl/engine | 387 | 385 | 99.5 % |
+| rtl/host | 588 | 572 | 97.3 % |
+| rtl/judge | 571 | 569 | 99.6 % |
+| rtl/link | 594 | 588 | 99.0 % |
+| rtl/log | 315 | 314 | 99.7 % |
+| rtl/memory | 536 | 533 | 99.4 % |
+| rtl/stats | 133 | 129 | 97.0 % |
 | rtl/top | 60 | 60 | 100.0 % |
-| Total | 3125 | 3031 | 97.0 % |
+| Total | 3286 | 3252 | 99.0 % |
 
 Modules below 100 % are listed next. Every other module reaches all its lines.
 
 | Module | Lines | Reached | Coverage |
 |---|---|---|---|
-| bus_engine | 237 | 213 | 89.9 % |
-| host_interface | 253 | 211 | 83.4 % |
-| register_file | 199 | 194 | 97.5 % |
+| bus_engine | 239 | 237 | 99.2 % |
 | flash_programmer | 70 | 69 | 98.6 % |
-| scoreboard | 550 | 548 | 99.6 % |
-| frame_parser | 75 | 70 | 93.3 % |
+| host_interface | 268 | 256 | 95.5 % |
+| register_file | 210 | 207 | 98.6 % |
+| scoreboard | 555 | 553 | 99.6 % |
+| frame_parser | 75 | 72 | 96.0 % |
 | frame_receiver | 104 | 103 | 99.0 % |
-| lane_aligner | 167 | 164 | 98.2 % |
-| log_merge | 190 | 188 | 98.9 % |
-| memory_port | 44 | 43 | 97.7 % |
-| sdram_capture | 12 | 11 | 91.7 % |
-| sdram_controller | 336 | 333 | 99.1 % |
-| statistics | 122 | 118 | 96.7 % |
+| lane_aligner | 172 | 170 | 98.8 % |
+| log_builder | 83 | 82 | 98.8 % |
+| memory_port | 50 | 49 | 98.0 % |
+| sdram_controller | 381 | 379 | 99.5 % |
+| statistics | 133 | 129 | 97.0 % |
 
-The log, judge, engine, memory and host units are being changed, so these figures will be taken
-again at the release. Note that the lcov file of `verilator_coverage` places some points one line
-above their statement, so the line numbers below come from its annotated sources, which the report
-checks against the lcov counts.
+The twelve tests of the coverage list were written from the specification and the interface manual
+for the groups that the previous run left unreached and that matter: host command errors, register
+accesses across core resets, script error stops and a host stop, descriptor fetches and host
+transfers cut by memory resets, ill-formed frames and a lane that never aligns. Five of them failed
+on the RTL they were written against. Three were fixed in the RTL (a packet behind a refused
+MEM_WRITE lost its first byte, a frame MALFORMED record carried the epoch, a MEM_READ cut by a memory
+reset sent a torn word), and `nested_loop_stop` and `loop_stop_pointer` fail on 34d7fe5 and are
+listed in tests/known_misses. Note that the lcov file of `verilator_coverage` places some points one
+line above their statement, so the line numbers below come from its annotated sources.
 
 ### Unreached lines
 
 | Group | Lines | Why no test reaches them | Matters |
 |---|---|---|---|
-| Default arms of fully decoded case statements | bus_engine 193, 527; host_interface 260, 598, 698; register_file 385, 408, 435; flash_programmer 173; frame_parser 148; frame_receiver 131; memory_port 144; sdram_controller 627 | every value of the state or address is decoded by its own arm | no |
-| Host command errors | host_interface 417-421, 458, 468-469, 532-535, 560-561, 572-575, 579-586 | no test sends an unknown opcode, a word count out of range, or a memory command while the memory is not ready or is reset during the transfer, so no error reply and no skip of a refused payload is made | yes, the error replies are part of the bridge protocol |
-| Register access across a core reset | host_interface 485-489, 495-497, 509-513 | `reset_core` reads only after the reset ends, so no request is cleared from the crossing and sent again, and no register access times out | yes, this is the reset rule of the requirements |
-| Script error stops and a host stop | bus_engine 381, 460-465, 467, 470-472, 474-476, 560-561, 565 | no script has a bad opcode, a bad loop, a block crossing or a third failed repair, and no test stops a script that is still running | yes, error_stop and its code are seen at the registers |
-| Descriptor with a count of zero | bus_engine 500-501 | no script contains one | little |
-| Memory reset during a descriptor fetch | bus_engine 198-199, 208 | the memory reset of `reset_memory` never lands while a fetch is in flight | yes, the command must be fetched again |
-| Link faults that the SoC model does not make | lane_aligner 195, 243, 260; frame_parser 114-116, 146; scoreboard 727-728 | the lanes always align and a frame with a good CRC always holds well-formed completion messages, so no lane fails and no MALFORMED record is given | yes for MALFORMED, which is a judged class |
-| Statistics overflow and one register | statistics 84, 283-284, 292 | the event queue never fills at the tested rates, and no test reads LATENCY_SUM_HIGH | little |
-| Memory start-up faults | sdram_controller 577-578; sdram_capture 63 | the SDRAM model always answers at the expected latency, so calibration never fails and the capture stream never slips | little in simulation, the failure is reported in REG_MEM_STATUS |
-| Ring wrap and a short batch | log_merge 352, 360 | the ring never wrapped in the tests of this run, which came before `ring_wrap_overwrite`, `ring_wrap_keep` and `ring_wrap_poll` (not measured since), and a port's FIFO never runs empty inside a batch | yes for the wrap count |
-| Register writes and reads not made | register_file 307, 400 | no test reads PORT_SCRIPT_POINTER or writes an outstanding limit of 0 | little |
-
-Four tests would reach most of the lines that matter: host command errors (unknown opcode, counts of 0
-and 1025, memory access during a memory reset), a register access held across a core reset for longer
-than its time limit, scripts with each error stop and a host stop in mid-run, and a memory reset timed
-to land inside a descriptor fetch. The ring-wrap tests of the review set will reach the wrap count.
+| Default arms of fully decoded case statements | bus_engine 195; host_interface 289, 636, 735; register_file 400, 423, 452; flash_programmer 173; frame_parser 148; frame_receiver 131; memory_port 145 | every value of the state or address is decoded by its own arm | no |
+| Register access timed out on the register bus | host_interface 543-547 | the register bus answers every access it takes, and a core reset sends a held access back to be sent again, which `register_core_reset` reaches | little |
+| Memory reset after the last word of a MEM_WRITE | host_interface 610-613 | `host_write_memory_reset` cuts the packet while its words still arrive, and the few cycles between the last word and the SDRAM's done are not hit | little, the reply is the same `0xEE 0x04` |
+| Start while a fetch command waits for its grant | bus_engine 210 | no test starts a port while a fetch of its earlier run still waits for the arbiter | little |
+| Frame parser skip paths | frame_parser 116, 146 | the ill-formed message of `malformed_frames` is always the last in its frame, and no frame arrives before the table is ready | yes, the messages after an ill-formed one must be dropped |
+| Message that is not a completion at the scoreboard | scoreboard 736-737 | the frame parser drops such messages, so none reaches the scoreboard | no |
+| Aligner conflict and verify failure | lane_aligner 205, 270 | a stuck lane fails at the centre step, and no lane changes its rotation within a run or fails verification | little |
+| Statistics overflow and latency refresh | statistics 96, 318-319, 327 | the event queue never fills at the tested rates, and no test reads LATENCY_SUM_HIGH of a set being refreshed | little |
+| Log builder filter end | log_builder 74 | the filter window after a clear never runs out while filtering | little |
+| Memory calibration failure | sdram_controller 647-648 | the SDRAM model always answers at the expected latency | little in simulation, reported in REG_MEM_STATUS |
 
 ## Four-state run
 

@@ -287,7 +287,7 @@ M1 to M4 its minor ones.
        enters it under its real repair key.
      - ``dropped_write_repairs``, several dropped writes of one ID and length 25 us apart; the
        full-length ``detection`` run
-     - ``dropped_write_repairs`` passed (94d0439, release run); it failed with the old address-0 entry planted in the reference. DETECTION_STATUS
+     - ``dropped_write_repairs`` passed (94d0439, release run); it failed with the old address-0 entry planted in the reference. The full-length ``detection`` run passed at 94d0439 and at 34d7fe5 (14,245 of 14,245 faults reported)
    * - D2
      - A repair issued just before link_down never left the card, the flush retired it as RETRAIN
        and the scoreboard counted the attempt. Three such retrains stopped the script with
@@ -389,7 +389,8 @@ seed 2 of the routing at 533bf63 with the bridge data reset of 5c224a2. Rows E1 
        write data and fails when one comes from the fabric.
      - ``make io-budget``
      - fixed in 5c224a2; the budget stopped on the routing of 533bf63 with "the output enable of
-       sdram_dq[0] does not come from an I/O register". RELEASE_E1
+       sdram_dq[0] does not come from an I/O register". ``make io-budget`` passed in the release run
+       of 34d7fe5, with 0.66 ns of write setup including the enables
    * - E2
      - The clock and reset plan said that ten primary clocks feed a block RAM or a PLL input, where
        the netlist and the plan's own table have four (core, mem, bridge and osc).

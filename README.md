@@ -84,61 +84,60 @@ row must then come out as not caught.
 
 ## Status
 
-Figures below name the commit or run that gave them. The RTL was last changed in commit e29a042.
-Its changes after 94d0439 are for timing only, registers on unit boundaries and flags computed a
-cycle early, and they add a cycle of latency in two places (known issue 2; runs/release_1.0.md,
-runs/timing_log.md, runs/repair_and_fold_paths.md). `make release` ran from a clean checkout of
-94d0439 and failed on timing (runs/release_1.0.md). The full-length test set passed on 94d0439 and was
-not repeated on e29a042, whose RTL was checked by the `ci` and `finding` sets in CI, the netlist smoke
-test, the four-state run and `make seeds`. Device figures come from `make seeds` (static placer,
-router2, quadrant floorplan) and unit figures from `flow/ooc`, a third above each unit's clock.
+Figures below name the commit or run that gave them. The release commit is 34d7fe5, whose RTL is
+the last change to rtl/. `make release` ran from a clean checkout of it (runs/release_1.0.md) and
+ended with two steps failed: `make test-full`, because of the two tests listed in tests/known_misses
+(known issue 1), and `make ooc`, which stopped on a clock that the memory unit no longer loads while
+every unit met its target (fixed in flow/ooc_units.tsv after the release commit and run again on the
+same RTL). Device figures come from `make seeds` (static placer, router2, quadrant floorplan) and
+unit figures from `flow/ooc`, a third above each unit's clock. Later commits change documents, run
+records, tests/known_misses, the text that flow/pins.py writes into the pinout and that one flow table
+only.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| 20 M judged completions/s per port, 4-byte reads at 128 outstanding, all four ports | 22.11 M/s on each port | `full_rate_reads`, 94d0439 (runs/release_1.0.md) |
-| minimum-size traffic within 70 % of the SDRAM's 533 MB/s, replayed scripts | 22.3 MB/s of 373 MB/s, 22.11 M/s a port | `memory_budget`, 94d0439 |
-| minimum-size traffic from scripts streamed from SDRAM, host reading the ring, error storm on one port | 22.22 M/s a port from first to last completion, 154.4 of 373 MB/s, no record lost on the clean ports, the storm port capped at 50.29 MB/s with every drop counted | `memory_worst`, 94d0439 |
-| log cap of 50 MB/s per port, storms on two and on four ports | each storming port 3.08 to 3.12 M records/s, clean ports keep every error record, SDRAM 207.4 MB/s with four storms | `storm_two_ports`, `storm_four_ports`, 94d0439 |
-| request rate at line rate with the specified SoC pool (R6) | 22.14 M/s against 22.2 M/s, pool peak 8 | `credit_pool_rate`, 94d0439 |
-| 99.9 % of the SoC model's injected protocol errors reported, each miss printed | 13,905 of 13,908 (99.978 %) over every fault kind, 71 clock losses among them, no difference from the reference | `detection`, 94d0439 |
-| under one false flag per million clean completions | 0 in 3,636,000 (three shards) and 0 in the 510,499 clean completions of `detection` | `false_flags_shard1` to `3`, 94d0439 |
-| port retrains alone within 50 us | 21.1 us after the clock returns, other ports undisturbed | `reset_port`, `retrain_timing` (figures of ffdc61c, both pass at 94d0439) |
-| outstanding tags retired within the specification's time after a loss | 4.15 us after a clock loss (limit 4.4), 4.13 us after bad frames (6.86), 14.25 us after silence (14.4), 4.08 us after the far end goes back to training (4.4) | `retrain_timing`, ffdc61c |
-| review findings R1 to R16, C1 to C5, D1 to D4 and M1 to M4, notes N1 to N3 | each covering test passes | doc/design_review.rst; `make test-full` 83 of 83 at 94d0439 |
-| ring wrap at the pins in overwrite and keep mode, one consistent position across a wrap | 3 wraps of a 2^10 ring with every overwrite counted; 111 polls over 2 wraps | `ring_wrap_overwrite`, `ring_wrap_keep`, `ring_wrap_poll`, 94d0439 |
-| resets of core, memory, bridge, one port and one transmit side alone, mid-traffic, access right after | all pass | `reset_core`, `reset_memory`, `reset_memory_open_rows`, `reset_bridge`, `reset_port`, `reset_transmit` |
-| protocol models, smallest colliding size, each within five minutes | five configurations pass in 17 to 85 s, eleven planted faults found | `make model`, 94d0439 (model/findings.rst) |
+| 20 M judged completions/s per port, 4-byte reads at 128 outstanding, all four ports | 22.12 M/s on each port | `full_rate_reads`, release run of 34d7fe5 |
+| minimum-size traffic within 70 % of the SDRAM's 533 MB/s, replayed scripts | 22.3 MB/s of 373 MB/s, 22.12 M/s a port | `memory_budget`, 34d7fe5 |
+| minimum-size traffic from scripts streamed from SDRAM, host reading the ring, error storm on one port | 22.22 M/s a port from first to last completion, 154.5 of 373 MB/s (fetch 4 x 14.39, log 66.51, host 30.39), no record lost on the clean ports, the storm port capped at 50.32 MB/s with every drop counted | `memory_worst`, 34d7fe5 |
+| log cap of 50 MB/s per port, storms on four ports | each port 3.08 to 3.12 M records/s (49.3 to 49.9 MB/s), SDRAM 207.8 MB/s | `storm_four_ports`, 34d7fe5 |
+| request rate at line rate with the specified SoC pool | 22.12 M/s against 22.2 M/s, pool peak 8 | `credit_pool_rate`, 34d7fe5 |
+| 99.9 % of the SoC model's injected protocol errors reported, each miss printed | 14,245 of 14,245 (100.000 %) over every fault kind, 77 clock losses among them, no difference from the reference; 364 of 364 in `detection_retrains` | `detection`, 34d7fe5 |
+| under one false flag per million clean completions | 0 in 3,636,000 (three shards) and 0 in the 510,144 clean completions of `detection` | `false_flags_shard1` to `3` and `detection`, 34d7fe5 |
+| port retrains alone within 50 us, outstanding tags retired within the specification's time | 21.1 us after the clock returns; tags retired 4.15 us after a clock loss (limit 4.4) | `reset_port`, `retrain_timing` (figures of ffdc61c, both pass at 34d7fe5) |
+| review findings R1 to R16, C1 to C5, D1 to D4, M1 to M4 and E1 to E2, notes N1 to N3 | each covering test or check passes | doc/design_review.rst; release run of 34d7fe5 |
+| resets of core, memory, bridge, one port and one transmit side alone, mid-traffic, access right after | all pass | `reset_core`, `reset_memory`, `reset_memory_open_rows`, `reset_bridge`, `reset_port`, `reset_transmit`, `register_core_reset`, `fetch_memory_reset`, `host_write_memory_reset` at 34d7fe5 |
+| protocol models, smallest colliding size, each within five minutes | five configurations pass, eleven planted faults found | `make model`, 34d7fe5 (588 s in all) |
 | SoC model self-test | 8 of 8 cases, run in CI | `tests/tb/soc/selftest/run` |
 | every pin placed with its I/O standard | 118 ports, 0 errors | `flow/check_constraints.py` in CI |
-| every clock on a routed global network | 11 of 11 on every seed, core, mem, bridge and osc on globals 0 to 3 | `flow/timing_report.py`, `make seeds` at 94d0439 and e29a042 |
-| every timed clock and hold on the committed seed and one of three others | seed 2: core 77.48, mem 143.06, rx_sclk 136.95 to 143.62, tx_sclk 113.22 and 116.97, bridge 114.92 MHz; seeds 3 and 4 meet every clock too (core 80.87 and 79.59, mem 137.29 and 138.48 MHz); no hold violation on any seed | `make seeds`, e29a042 (runs/release_1.0.md) |
-| every clock crossing listed, synchronized and within its bound | 222 crossings, 0 unsynchronized, 0 over bound | `make crossings`, seed 2 of e29a042 (runs/crossings_seed2.txt) |
-| the bitstream packs from a routing that meets every timed clock | 1,425,287 bytes compressed | `make bitstream`, seed 2 of e29a042 |
-| line coverage of the RTL by the top-level testbench | 96.99 %, 3,031 of 3,125 lines | `make coverage`, 67b89c3 (runs/coverage.md) |
-| the smoke test passes on the synthesized netlist | passes, bench built in 703 s, smoke in 307 s | `make netlist-smoke`, be8de50 (RTL of e29a042; runs/coverage.md) |
-| no unknown control output after reset in a four-state run | 0 unknown SDRAM, bridge, flash, LVDS, LED or trigger outputs to 48.7 us | `make four-state`, be8de50 and 94d0439 |
-| planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics, memory, host and the constraints | every row caught by its named check; row 8 retired with its deleted logic and row 13 drawn; row 10 shown equivalent | `.ci/run` on a clean clone of e29a042, 96 passed, 0 failed |
-| CI within its twenty-minute aim | 14 min 34 s for the whole `.ci/run` on a clean clone, 15 cores, otherwise idle (tests 870 s beside synthesis 448 s and the planted faults 871 s) | `.ci/run` of c517210 (RTL of e29a042), 96 passed, 0 failed |
+| every timed clock and hold on the committed seed and on all three others | seed 2: core 81.56, mem 163.56, rx_sclk 136.67 to 154.39, tx_sclk 112.64 and 114.63, bridge 105.41 MHz; seeds 1, 3 and 4: core 85.05, 84.71, 85.81 and mem 152.51, 159.54, 158.93 MHz; no hold violation; 11 of 11 global clocks routed on every seed | `make seeds`, 34d7fe5 (runs/release_1.0.md) |
+| every clock crossing listed, synchronized and within its bound | 216 crossings, 0 unsynchronized, 0 over bound | `make crossings`, seed 2 of 34d7fe5 (runs/crossings_seed2.txt) |
+| a timing budget for each external interface, assumed figures marked | 26 margins, none negative: SDRAM command setup 0.66 and read capture 0.64 and 0.66 ns, bridge 1.53 ns input setup and 1.22 ns output setup, LVDS transmit transfer 1.46 ns, flash `flash_miso` setup 3.03 ns | `make io-budget`, seed 2 of 34d7fe5 (interface manual, "Timing budgets") |
+| the bitstream packs from a routing that meets every timed clock | 1,430,854 bytes compressed | `make bitstream`, seed 2 of 34d7fe5 |
+| golden and production images with the jump table | boot pointer at 0x00_0000, golden image at 0x10_0000 and update slot at 0x50_0000 (2,157,463 bytes each), jump table at 0xFF_FF00, in a 16 MB image; the golden build met every clock on seed 2 (core 83.17, mem 154.23 MHz) | `make flash-image`, 34d7fe5 |
+| line coverage of the RTL by the top-level testbench | 98.97 %, 3,252 of 3,286 lines | `make coverage`, 34d7fe5 (runs/coverage.md) |
+| the smoke test passes on the synthesized netlist | passes, bench built in 663 s, smoke ran 247 s | `make netlist-smoke`, 34d7fe5 |
+| no unknown control output after reset in a four-state run | 0 unknown SDRAM, bridge, flash, LVDS, LED or trigger outputs | `make four-state`, 34d7fe5 (154 s) |
+| planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics, memory, host and the constraints | 11 of 11 rows caught by their named checks; row 8 retired with its deleted logic, row 10 shown equivalent | `.ci/run` on a clean clone of 34d7fe5, 106 passed, 2 failed (the two listed known misses) |
 
 ### Utilisation
 
-`make pack` of e29a042 on the LFE5U-85F. Synthesis gave 37,405 LUT4, 5,587 CCU2C and 1,054
+`make pack` of 34d7fe5 on the LFE5U-85F. Synthesis gave 37,921 LUT4, 5,581 CCU2C and 1,046
 TRELLIS_DPR16X4 against the customer's estimate of about 46,000 LUTs, and 99 DP16KD against 116.
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
-| TRELLIS_COMB (LUT4, carry and LUT RAM halves) | 58,337 | 83,640 | 69.7 % |
-| TRELLIS_FF | 39,534 | 83,640 | 47.3 % |
+| TRELLIS_COMB (LUT4, carry and LUT RAM halves) | 58,787 | 83,640 | 70.3 % |
+| TRELLIS_FF | 39,494 | 83,640 | 47.2 % |
 | DP16KD | 99 | 208 | 47.6 % |
 | EHXPLLL | 3 | 4 | 75.0 % |
 | ECLKSYNCB / CLKDIVF | 8 / 4 | 10 / 4 | |
 | DCCA | 11 | 56 | 19.6 % |
 | TRELLIS_IO | 118 | 365 | 32.3 % |
-| IOLOGIC / SIOLOGIC | 36 / 52 | 224 / 141 | |
+| IOLOGIC / SIOLOGIC | 36 / 66 | 224 / 141 | |
 
-Unit sizes against the estimates are in item 10 of the known issues.
+Unit sizes against the estimates are in item 9 of the known issues.
 
 ### Open
 
@@ -148,92 +147,74 @@ Every item of the known issues below is open.
 
 Each item stays until it is met, with its best figure and what limits it.
 
-1. Seed 1 of e29a042 misses the mem clock at 133.24 MHz against 133.33, by 0.005 ns, on the SDRAM
-   controller's state decode. Yosys no longer re-encodes that state machine because its register has
-   an initial value (POWER_UP), given so that the four-state run sees no unknown command pin. The
-   committed seed 2 and seeds 3 and 4 meet every timed clock (runs/release_1.0.md). Three attempts
-   this round moved the mem paths: the reset tree (seed 4 of c9a00b5 at 130.94 MHz), the wait
-   counter and the command pop (seed 1 of 7701e71 at 119.49 MHz), and the registered pin inhibit
-   (seed 1 of e29a042 at 133.24 MHz).
-2. The full-length set (`detection`, the false-flag shards, `memory_worst`, `memory_budget`,
-   `full_rate_reads`, `credit_pool_rate`) passed on 94d0439 and was not repeated on e29a042. The
-   timing changes of e29a042 move no figure at the pins except that the engine takes new requests one
-   cycle after link_up and each memory port pops its command a cycle after the grant, inside the
-   arbiter's quiet cycles. They were checked by the `ci` and `finding` sets, the unit benches and
-   the netlist smoke test.
-3. `make release` has not passed on one commit. On 94d0439 it stopped at the seeds, and the
-   bitstream, crossings, I/O budgets, out-of-context runs, flash image and netlist smoke test were not
-   run there (runs/release_1.0.md). On e29a042 the seeds, crossings, bitstream, I/O budgets, CI,
-   netlist smoke and four-state run were run one by one from clean checkouts, not by `make release`,
-   and `make ooc`, `make model`, `make coverage` and the golden build were not run on it.
-4. `make io-budget` fails on seed 2 of e29a042 with 5 of 26 margins negative. The 32 SDRAM capture
-   flops sit 1.11 to 3.00 ns of routing from their pads, which closes the read window (setup -0.24 ns,
-   hold -0.30 ns, with mem_capture 3.125 ns after mem), `sdram_address[12]` leaves from a fabric flop
-   about 5.4 ns from its pad because its pin's tile has no output register in the bitstream database
-   (setup -4.54 ns at the SDRAM), and the bridge's input hold (-1.05 ns on `bridge_txe_n`) and output
-   setup (-0.40 ns on `bridge_wr_n`) fail by the assumed insertion delay of the primary clock. The LVDS
-   and flash budgets pass. The tx_sclk to tx_eclk transfer, the design's named risk, has 1.46 ns left
-   of an assumed 2.2 ns tolerance on every port, and that tolerance is itself assumed. Every board,
-   SoC, SDRAM, bridge and flash figure in the budgets is assumed (interface manual, section "Timing
-   budgets").
-5. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time, and
+1. Two tests fail and are listed in tests/known_misses. In `nested_loop_stop` a LOOP whose body holds
+   another LOOP replays its body up to the inner LOOP before its error stop (12 requests issued
+   against 8), and in `loop_stop_pointer` PORT_SCRIPT_POINTER gives the start of the loop body after a
+   bad LOOP stop, not the LOOP itself, where the specification is silent. Neither was traced in the
+   bus engine, which was not changed for them.
+2. `make release` of 34d7fe5 failed in two steps: `make test-full` by the two tests of item 1, and
+   `make ooc` because flow/ooc_units.tsv still listed `mem_forward_clock` for the memory unit, which
+   has no load on it out of context. Every unit met its target in that run, and the memory unit met
+   again with the fixed table (runs/release_1.0.md).
+3. Every board, SoC, SDRAM, bridge and flash figure in the interface budgets is assumed (interface
+   manual, section "Timing budgets"), and so is the 2.2 ns tolerance of the tx_sclk to tx_eclk transfer,
+   the design's named risk, which has 1.46 ns left on every port. The SDRAM's worst margin is 0.64 ns,
+   set by the assumed 1.8 to 3.2 ns clock-to-pin spread of the I/O registers. The bridge inputs are
+   taken on the falling edge and assume a bridge clock near 50 % duty, which the bridge figures do not
+   give (about 0.7 ns of setup is left at a 7.5 ns high time).
+4. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time, and
    `flow/timing_report.py` prints them as not timed. Clock insertion delays through the PLL, DCCA,
    ECLKSYNCB and CLKDIVF are not given by nextpnr and are assumed in the budgets.
-6. The reference judge works from the pins, so it cannot see the card's issue handshake. Within
+5. The reference judge works from the pins, so it cannot see the card's issue handshake. Within
    1.6 us of a tag's reuse it accepts DUPLICATE or LATE for a late copy, once a tag's quarantine has
    ended it accepts a primary or secondary STALE_EPOCH, for a piece within 1.6 us of its deadline it
    accepts the on-time records or TIMEOUT and LATE, and for a repair whose deadline falls inside that
    band at a retrain it accepts a REPAIR_FAILED or none (specification, sections "Quarantine" and
    "Timeout, late and sweep"). A card fault that only changes the class inside those bands is not
-   detected by the bench. The three misses of `detection` were not traced.
-7. The host reads the log ring at up to 30 MB/s, half the bridge's 60 MB/s. The card confirms each
-   byte written to the bridge before it offers the next, because `bridge_txe_n` reaches it a cycle
-   late and a byte offered behind a refused one could be taken out of order. A host reading 4 KB
-   blocks gets about 29.7 MB/s (interface manual, section "USB FIFO bridge"), 30.37 MB/s in
-   `memory_worst`. That is above the 22.2 MB/s the log writes at minimum-size traffic.
-8. A host that falls a whole ring behind in overwrite mode can read a record that the merge then
+   detected by the bench. The misses of `detection` were not traced.
+6. The host reads the log ring at up to 30 MB/s, half the bridge's 60 MB/s. The card confirms each
+   byte written to the bridge before it offers the next, because `bridge_txe_n` reaches the fabric a
+   cycle late and a byte offered behind a refused one could be taken out of order. A host reading 4 KB
+   blocks gets about 29.7 MB/s (interface manual, section "USB FIFO bridge"). That is above the
+   22.2 MB/s the log writes at minimum-size traffic.
+7. A host that falls a whole ring behind in overwrite mode can read a record that the merge then
    overwrites before the host's REG_LOG_READ write, so records read plus REG_LOG_OVERRUN can exceed
    the records written by a few (interface manual, "Where requests meet"). `ring_wrap_poll` runs the
    log at 22 MB/s, which the host keeps up with.
-9. A run whose repairs are cut by retrains again and again does not end, because a repair retired
+8. A run whose repairs are cut by retrains again and again does not end, because a repair retired
    by RETRAIN keeps its attempt number (specification, section "Write repair"). Only a core reset ends
    such a run.
-10. Units above the customer's estimates, out of context (`flow/ooc` by unit, in the run records of
-    this round): log 4 x 883 + 1,958 = 5,490 TRELLIS_COMB and 32 DP16KD against 3,600 and 16
-    (runs/timing_log.md; the builders doubled their block RAM to write two records a cycle),
-    statistics 1,770 and 4 DP16KD against 800 and 2 (runs/repair_and_fold_paths.md), memory system
-    4,104 against 2,400, host interface and register file 1,163 + 3,176 against 2,200, LVDS port
-    1,815 against 1,400, plus the 1,054 LUT RAM cells that took the port clocks' memories out of block
-    RAM. The scoreboard (3,895 against 4,200) and the bus engine (2,416 against 2,600) are below. The
-    estimates are neither padded nor cut to. `make ooc` was not run on e29a042 as a whole.
-11. The golden build (GOLDEN=1) missed timing on seed 2 of 94d0439 (core 72.25 MHz) and on seed 2 of
-    006a234 (mem 123.30 MHz), and it was not built from e29a042, so `make flash-image` has not
-    produced a flash image. flash_update writes the layout of an image made from the 006a234 routing
-    (header, first and last pages, boot pointer, jump table). `flash_update_whole`, which writes the
-    whole 2.1 MB image through the pins, would take four to five days of simulation and is in no set.
-12. The golden-image fallback relies on the ECP5 dual-boot mechanism and cannot be shown without a
+9. Units above the customer's estimates, out of context (`make ooc` in the release run of 34d7fe5):
+   log 4 x 883 + 1,958 = 5,490 LUT4 and 32 DP16KD against 3,600 and 16 (the builders doubled their
+   block RAM to write two records a cycle), statistics 1,796 LUT4 and 4 DP16KD against 800 and 2,
+   memory system 4,023 against 2,400, host interface and register file 1,167 + 3,161 against 2,200, LVDS
+   port 3,559 against 1,400, plus the 1,046 LUT RAM cells that took the port clocks' memories out of
+   block RAM. The scoreboard (3,806 against 4,200) and the bus engine (2,416 against 2,600) are below.
+   The estimates are neither padded nor cut to.
+10. The golden-image fallback relies on the ECP5 dual-boot mechanism and cannot be shown without a
     board, nor can the jump command at address 0 (specification, "Flash and configuration").
-13. The field upgrade (160 tags per port and per-port latency histograms) is not built. The
+    `flash_update_whole`, which writes the whole 2.1 MB image through the pins, would take four to
+    five days of simulation and is in no set.
+11. The field upgrade (160 tags per port and per-port latency histograms) is not built. The
     outstanding limit register already takes 160, and the histogram window reads 0xDEAD_BEEF.
-14. The changes of this round have had no independent review: the two-bank builder FIFO, the cap per
-    port, REG_LOG_RING_SIZE and REG_LOG_WRITTEN, the retrain rule for repairs, LUT RAM and DCCAs for the
-    port clocks, and the timing changes of e29a042.
-15. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s; the
-    20 M completions/s figure holds for reads (22.2 M/s), as the specification records.
-16. Edge-clock assignment: a zero-tap DELAYF on the transmit pins of ports 1 and 3 makes nextpnr give
+12. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s; the
+    20 M completions/s figure holds for reads, as the specification records.
+13. Edge-clock assignment: a zero-tap DELAYF on the transmit pins of ports 1 and 3 makes nextpnr give
     each side's receive clocks both CLKDIVF indices, and the global clock plan relies on nextpnr
     serving the DCCAs it inserts before those of the netlist (clock and reset plan, "Global clock
     networks"). Both depend on nextpnr's internal order; `flow/timing_report.py` fails a run in which a
     global clock net is left unrouted.
-17. Host packets shorter than 16 words at the full host rate are outside the specification's cycle
+14. Host packets shorter than 16 words at the full host rate are outside the specification's cycle
     budget; the log then drops records and counts them. The memory controller's client-generation
-    check fires only in the controller-level case of the memory unit bench, because in the whole
-    unit every client link reset outlasts the read latency.
-18. Lines not reached by the testbench that matter (runs/coverage.md): host command errors, a
-    register access held across a core reset past its time limit, the script's error stops and a
-    host stop while a script runs, a memory reset during a descriptor fetch, MALFORMED records and an
-    aligner failure. No test was added for them.
-19. The four-state run simulates Yosys' elaboration of the top level in Icarus, because Icarus cannot
-    read the RTL itself, and it ends at 48.7 us, before the SDRAM's 200 us power-up wait, so no SDRAM
-    traffic is checked for unknowns. The netlist smoke test uses the project's own DP16KD model,
-    because the one installed with Yosys has no simulation body.
+    check is reached only by the memory unit bench's controller case.
+15. Lines not reached by the testbench that matter (runs/coverage.md): the frame parser's drop of
+    the messages after an ill-formed one in the same frame, a register access timed out on the
+    register bus, a memory reset between the last word of a MEM_WRITE and its done, a port start while
+    a fetch of its earlier run waits for its grant, and a failed calibration. No test reaches them.
+16. The four-state run simulates Yosys' elaboration of the top level in Icarus, because Icarus cannot
+    read the RTL itself, and it ends before the SDRAM's 200 us power-up wait, so no SDRAM traffic is
+    checked for unknowns. The netlist smoke test uses the project's own DP16KD model, because the one
+    installed with Yosys has no simulation body.
+17. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
+    The DQ output enable fault of the design review's row E1 could not be seen in simulation.
+18. CI took @@CI@@.

@@ -1,12 +1,101 @@
 # Release run 1.0
 
+`make release` ran from a clean checkout of commit 34d7fe5 (`git clone` of main, work tree clean,
+Yosys 0.69+post, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13.0, Rumur v2025.02.02-1, `TEST_JOBS=8`)
+on a machine of 15 cores that also ran one CI of the same commit for its first hour. It ended
+`12 passed, 2 failed` in about 92 minutes. The runs of earlier commits follow below.
+
+## Steps of 34d7fe5
+
+| Step | Result | Time | Figures |
+|---|---|---|---|
+| lint | passed | 5 s | |
+| model | passed | 588 s | five configurations pass (pipeline 52, 26 and 116 s, link 82 and 35 s), eleven planted faults found |
+| four-state | passed | 154 s | 0 unknown control outputs after reset, 0 traffic errors |
+| seeds | passed | 1,950 s | 4 of 4 seeds meet every timed clock and hold, table below |
+| golden-pnr | passed | 1,985 s | seed 2 of the golden build meets every clock: core 83.17, mem 154.23 MHz |
+| pack | passed | 24 s | 58,787 TRELLIS_COMB (70.3 %), 39,494 TRELLIS_FF, 1,046 TRELLIS_RAMW, 99 DP16KD, 36 IOLOGIC and 66 SIOLOGIC |
+| bitstream | passed | 15 s | 1,430,854 bytes compressed |
+| crossings | passed | 55 s | 216 crossings, 0 unsynchronized, 0 over bound (runs/crossings_seed2.txt) |
+| io-budget | passed | 96 s | 26 margins, none negative (interface manual, "Timing budgets") |
+| ooc | failed | 628 s | every unit met its target; the memory unit failed on `mem_forward_clock not reported` |
+| coverage | passed | 1,785 s | 98.97 %, 3,252 of 3,286 lines (runs/coverage.md) |
+| flash-image | passed | 33 s | boot pointer 0x00_0000, golden 0x10_0000, update slot 0x50_0000 (2,157,463 bytes each), jump table 0xFF_FF00 |
+| test-full | failed | 4,246 s | 93 passed, 2 failed, the two listed in tests/known_misses |
+| netlist-smoke | passed | 919 s | bench built in 663 s, smoke ran 247 s |
+
+| Clock (target MHz) | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core (75) | 81.56 | 85.05 | 84.71 | 85.81 |
+| mem (133.33) | 163.56 | 152.51 | 159.54 | 158.93 |
+| rx_sclk, worst port (100) | 136.67 | 135.63 | 132.73 | 134.26 |
+| tx_sclk, worst side (100) | 112.64 | 119.59 | 122.12 | 123.67 |
+| bridge (60) | 105.41 | 106.35 | 102.23 | 106.01 |
+
+No seed had a hold violation, and all eleven global clock nets were routed on every seed, with osc,
+bridge, mem and core on globals 0 to 3 and mem_forward on 10. The forwarded SDRAM clock has no data
+path and is printed as not timed, as are the edge clocks.
+
+![placement, seed 2 of 34d7fe5](release_1.0.png)
+
+The two failures:
+
+- `make ooc` stopped on the memory unit, whose table in flow/ooc_units.tsv still named
+  `mem_forward_clock`. With the I/O cells exposed out of context that clock has no load, so nextpnr
+  gave it no figure. The table was fixed after the release commit, and `UNITS=memory_system flow/ooc`
+  on the same RTL then met every clock (mem 222.67, core 188.54, bridge 195.50 MHz against 177.8,
+  100 and 80). The other units of the release run, each a third above its clock:
+
+  | Unit | LUT4 | DP16KD | Clock (MHz) | Target |
+  |---|---|---|---|---|
+  | scoreboard | 3,806 | 7 | 124.81 | 100 |
+  | bus_engine | 2,416 | 4 | 117.22 | 100 |
+  | log_builder | 883 | 8 | 132.38 | 100 |
+  | log_merge | 1,958 | 0 | 121.15 | 100 |
+  | statistics | 1,796 | 4 | 109.97 | 100 |
+  | register_file | 3,161 | 0 | 153.23 | 100 |
+  | lvds_port | 3,559 | 0 | 150.88, tx_sclk 171.29, rx 176.21 | 100, 133.3, 133.3 |
+  | memory_system | 4,023 | 5 | mem 222.67 | 177.8 |
+  | host_interface | 1,167 | 0 | bridge 119.49, core 326.80 | 80, 100 |
+
+- `make test-full` failed on `nested_loop_stop` and `loop_stop_pointer`, tests written this round
+  from the specification and listed in tests/known_misses:
+
+  ```
+  [tb_top] 267484085 ERROR port 0 loop inside a loop body: 12 requests issued, 8 expected
+  [tb_top] 347001622 ERROR port 0 PORT_SCRIPT_POINTER 001008, descriptor at 001110 stopped the script
+  ```
+
+### Full-length set of 34d7fe5
+
+| Test | Result | Figures |
+|---|---|---|
+| detection | passed | 14,245 of 14,245 injected faults reported (100.000 %), every kind scored, 77 clock losses, 0 hidden by a retrain, 0 false flags in 510,144 clean completions |
+| false_flags_shard1 to 3 | passed | 0 false flags in 3 x 1,212,000 = 3,636,000 clean completions (`sum_shards.py`: 0.000 per million) |
+| memory_worst | passed | 22.22 M judged completions/s on every port, first to last completion; SDRAM 154.5 of 373 MB/s (fetch 4 x 14.39, log 66.51, host 30.39); storm port 50.32 MB/s of log with 86,970 records dropped and counted; clean ports 0 dropped |
+| memory_budget | passed | 22.3 MB/s of 373 MB/s at 22.12 M/s a port |
+| full_rate_reads | passed | 22.12 M judged completions/s on each port |
+| credit_pool_rate | passed | 22.12 M/s against a line rate of 22.2 M/s, pool peak 8 |
+| storm_four_ports | passed | each port 3.08 to 3.12 M records/s (49.3 to 49.9 MB/s), SDRAM 207.8 MB/s |
+| detection_retrains | passed | 364 of 364 faults, 0 false flags in 24,352 clean completions |
+
+The three misses of 94d0439 did not recur. They were never traced, and the only change to the judge
+between the two commits is the epoch field of frame MALFORMED records, so the new figure says little
+about them.
+
+Not run in the release: the out-of-context memory unit with its fixed table (run separately, above),
+a whole `.ci/run` (run beside it, and again on an idle machine, README), every figure that the
+interface manual marks as assumed, and anything on a board.
+
+## Earlier run of 94d0439
+
 `make release` ran from a clean checkout of commit 94d0439 (`git clone -b integ`, work tree clean,
 Yosys 0.69+post, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13.0, Rumur v2025.02.02-1) on a machine of
 15 cores that also ran other jobs. It did not pass. Every seed missed a timed clock, so the steps that
 need a routed committed seed were stopped by hand after the seeds, and the design was changed for
 timing before a second set of runs (below).
 
-## Steps of 94d0439
+### Steps of 94d0439
 
 | Step | Result | Time | Figures |
 |---|---|---|---|
@@ -122,8 +211,6 @@ steps were run one by one from clean checkouts, not through `make release`.
 | mem_capture (133.33) | 275.71 | 297.18 | 257.00 | 274.88 |
 
 No seed had a hold violation, and every global clock net was routed.
-
-![placement, seed 2 of e29a042](release_1.0.png)
 
 Seed 1 misses mem by 0.005 ns on
 the SDRAM controller's state decode, which Yosys no longer re-encodes because the state register has

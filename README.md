@@ -120,6 +120,7 @@ only.
 | the smoke test passes on the synthesized netlist | passes, bench built in 663 s, smoke ran 247 s | `make netlist-smoke`, 34d7fe5 |
 | no unknown control output after reset in a four-state run | 0 unknown SDRAM, bridge, flash, LVDS, LED or trigger outputs | `make four-state`, 34d7fe5 (154 s) |
 | planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics, memory, host and the constraints | 11 of 11 rows caught by their named checks; row 8 retired with its deleted logic, row 10 shown equivalent | `.ci/run` on a clean clone of 34d7fe5, 106 passed, 2 failed (the two listed known misses) |
+| CI within its twenty-minute aim | 16 min 31 s for the whole `.ci/run` on a clean clone, 15 cores, otherwise idle (tests 983 s beside synthesis and packing 441 s, the SoC self-test 183 s and the planted faults 985 s) | `.ci/run` of 67f2d7b (RTL of 34d7fe5), 106 passed, 2 failed (the known misses), exit status 0 |
 
 ### Utilisation
 
@@ -217,4 +218,3 @@ Each item stays until it is met, with its best figure and what limits it.
     installed with Yosys has no simulation body.
 17. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
     The DQ output enable fault of the design review's row E1 could not be seen in simulation.
-18. CI took @@CI@@.

@@ -298,7 +298,7 @@ M1 to M4 its minor ones.
        engine which retirements were retrains.
      - ``retrain_cut_repairs``, three clock losses that each cut the repair of one write; the
        scoreboard cases ``scoreboard_retrain_repair``; the engine bench case ``repair_retrain``
-     - passed (94d0439): no REPAIR_FAILED, every repair issued as attempt 1. It failed on the previous scoreboard with attempts 1, 2, 3 and an error stop
+     - passed (94d0439, and again in the release run of 34d7fe5): no REPAIR_FAILED, every repair issued as attempt 1. It failed on the previous scoreboard with attempts 1, 2, 3 and an error stop
    * - D3
      - Write acknowledgements of one ID held 2 us past TIMEOUT and returned eight to a frame gave
        TIMEOUT and LATE in each of eight consecutive cycles. The log builder wrote one record a cycle
@@ -308,7 +308,7 @@ M1 to M4 its minor ones.
        only a full FIFO, the rate cap, a disabled log or a frozen ring drop records.
      - ``late_ack_pairs``, every TIMEOUT and LATE record in the ring and LOG_DROPPED at 0; log unit
        bench case ``pairs``
-     - passed (94d0439): 32 TIMEOUT and 32 LATE records in the ring, LOG_DROPPED 0. It failed on the previous builder with 14 LATE records dropped
+     - passed (94d0439, and again in the release run of 34d7fe5): 32 TIMEOUT and 32 LATE records in the ring, LOG_DROPPED 0. It failed on the previous builder with 14 LATE records dropped
    * - D4
      - REG_LOG_POINTER and REG_LOG_WRAPS were read at two moments. A four-record command that crossed
        the wrap between the two reads made the host count a whole ring of records that were never
@@ -320,7 +320,7 @@ M1 to M4 its minor ones.
        clear, so a wrap can be tested at the pins.
      - ``ring_wrap_poll``, ``ring_wrap_overwrite`` and ``ring_wrap_keep`` on a ring of 2^10
        records; the log register bench, with a wrap in each cycle of a pointer read
-     - passed (94d0439): 111 polls over two wraps with no position out of step, and in overwrite mode REG_LOG_OVERRUN and REG_LOG_READ both 3,067 after three wraps
+     - passed (94d0439, and again in the release run of 34d7fe5): 111 polls over two wraps with no position out of step, and in overwrite mode REG_LOG_OVERRUN and REG_LOG_READ both 3,067 after three wraps
    * - M1
      - A retrain during the remaining pieces of a gap-retired read gave one primary STALE_EPOCH per
        late piece.
@@ -328,7 +328,7 @@ M1 to M4 its minor ones.
      - STALE_EPOCH is secondary for a gap-retired entry of the same generation and epoch, in the
        scoreboard, the reference judge and the pipeline model.
      - ``gap_retired_retrain``; scoreboard case ``scoreboard_gap_stale``; ``make model``
-     - passed (94d0439): 9 secondary STALE_EPOCH; the previous scoreboard gave 9 primary ones
+     - passed (94d0439, and again in the release run of 34d7fe5): 9 secondary STALE_EPOCH; the previous scoreboard gave 9 primary ones
    * - M2
      - Records queued in the builder FIFOs survived a log clear and landed after the clear's MARK
        with older time stamps. An event made in the clear cycle could also reach the new ring.
@@ -336,7 +336,7 @@ M1 to M4 its minor ones.
      - A log clear empties the builder FIFOs, and events stamped before the clear are discarded
        without being counted as dropped.
      - ``log_clear_mid_traffic``; log unit bench case ``clear``
-     - passed (94d0439): no record in the new ring older than the clear MARK; the previous builder left 2,048 old records after the clear
+     - passed (94d0439, and again in the release run of 34d7fe5): no record in the new ring older than the clear MARK; the previous builder left 2,048 old records after the clear
    * - M3
      - A port's LOG_DROPPED cleared on a log clear, against the register map's rule for counters.
      - minor
@@ -351,7 +351,7 @@ M1 to M4 its minor ones.
        POST_COUNT.
      - ``trigger_post_storm``, 12.45 M records/s after the MARK; log unit bench case
        ``trigger_storm``
-     - passed (94d0439); the previous merge wrote 9.87 M records/s after the trigger
+     - passed (94d0439, and again in the release run of 34d7fe5); the previous merge wrote 9.87 M records/s after the trigger
 
 
 Review of the I/O cell changes

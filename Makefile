@@ -6,6 +6,8 @@ DEVICE  := --85k --package CABGA381 --speed 8
 PLACER  ?= static
 ROUTER  ?= router2
 FLOORPLAN_UNITS ?= link judge engine log stats
+# 1 builds the field upgrade, 0 the release 1.0 configuration
+FIELD_UPGRADE ?= 1
 
 PACKAGES := rtl/pkg/serenje_pkg.sv $(filter-out rtl/pkg/serenje_pkg.sv,$(sort $(shell find rtl -name '*_pkg.sv')))
 RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(shell find rtl -name '*.sv')))
@@ -41,7 +43,7 @@ four-state:
 synth: $(SYNTH)
 $(SYNTH): FORCE
 	flow/stage synth $@ -- $(RTL) flow/synth.tcl -- \
-	  env TOP=$(TOP) OUTPUT=$@ SOURCES="$(RTL)" $(if $(GOLDEN),GOLDEN=$(GOLDEN)) \
+	  env TOP=$(TOP) OUTPUT=$@ SOURCES="$(RTL)" FIELD_UPGRADE=$(FIELD_UPGRADE) $(if $(GOLDEN),GOLDEN=$(GOLDEN)) \
 	  yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
 pack: $(SYNTH)
@@ -75,10 +77,10 @@ flash-image: pnr golden-pnr
 	ecppack $(BUILD)/golden/pnr/seed$(GOLDEN_SEED)/routed.config $(BUILD)/flash/golden.bit
 	flow/flash_image.py $(BUILD)/flash/production.bit $(BUILD)/flash/golden.bit $(BUILD)/flash
 
-# the golden build is its own synthesis and place and route, because GOLDEN changes the register file
+# the golden build is its own synthesis and place and route of the release 1.0 configuration
 GOLDEN_SEED ?= $(SEED)
 golden-pnr:
-	$(MAKE) BUILD=$(BUILD)/golden GOLDEN=1 SEED=$(GOLDEN_SEED) pnr
+	$(MAKE) BUILD=$(BUILD)/golden GOLDEN=1 FIELD_UPGRADE=0 SEED=$(GOLDEN_SEED) pnr
 
 ooc:
 	flow/ooc $(BUILD)/ooc

@@ -5,10 +5,12 @@ set output $::env(OUTPUT)
 set sources [split [string trim $::env(SOURCES)]]
 set cells [file join [exec yosys-config --datdir] ecp5]
 
-# the golden build differs only in its top-level GOLDEN parameter
+# the images differ only in their top-level parameters
 set parameters {}
-if {[info exists ::env(GOLDEN)]} {
-  set parameters [list -G GOLDEN=$::env(GOLDEN)]
+foreach parameter {GOLDEN FIELD_UPGRADE} {
+  if {[info exists ::env($parameter)]} {
+    lappend parameters -G $parameter=$::env($parameter)
+  }
 }
 
 read_verilog -lib $cells/cells_io.vh

@@ -1,7 +1,8 @@
 module sequencer_core
   import serenje_pkg::*;
 #(
-  parameter bit GOLDEN = 1'b0
+  parameter bit GOLDEN        = 1'b0,
+  parameter bit FIELD_UPGRADE = 1'b1
 ) (
   input  logic              core_clock,
   input  logic              core_reset,
@@ -685,7 +686,10 @@ module sequencer_core
   );
 
   // registers
-  register_file #(.BOOT_IMAGE({31'd0, GOLDEN})) registers (
+  register_file #(
+    .VERSION    (FIELD_UPGRADE ? 32'h0002_0001 : 32'h0001_0000),
+    .BOOT_IMAGE ({31'd0, GOLDEN})
+  ) registers (
     .clock                      (core_clock),
     .reset                      (core_reset),
     .reg_valid                  (reg_valid),

@@ -1,5 +1,6 @@
 module serenje_top #(
-  parameter bit GOLDEN = 1'b0
+  parameter bit GOLDEN        = 1'b0,
+  parameter bit FIELD_UPGRADE = 1'b1
 ) (
   input  logic        osc_clock,
 
@@ -150,7 +151,7 @@ module serenje_top #(
   assign unused = ^{power_on_reset, link_up};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  sequencer_core #(.GOLDEN(GOLDEN)) core (
+  sequencer_core #(.GOLDEN(GOLDEN), .FIELD_UPGRADE(FIELD_UPGRADE)) core (
     .core_clock                (core_clock),
     .core_reset                (core_reset),
     .core_power_on_reset       (core_power_on_reset),

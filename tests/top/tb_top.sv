@@ -4,7 +4,9 @@
 `define FLASH_CLOCK card.core.flash.serial_clock_output.mclk
 `endif
 
-module tb_top;
+module tb_top #(
+  parameter bit FIELD_UPGRADE = 1'b1
+);
   import serenje_pkg::*;
   import tb_pkg::*;
   import soc_pkg::*;
@@ -33,7 +35,7 @@ module tb_top;
   wire        trigger_out;
   logic       trigger_in = 1'b0;
 
-  serenje_top card (
+  serenje_top #(.FIELD_UPGRADE(FIELD_UPGRADE)) card (
     .osc_clock  (osc),
     .rx_clock_p (soc_tx_clock),
     .rx_lane_p  (soc_tx_lane),

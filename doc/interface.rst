@@ -786,10 +786,13 @@ Where requests meet
    * - Case
      - Outcome
    * - a tag is reused while an old completion for it is still due
-     - The free list is FIFO and error retirements pass through quarantine. Reuse needs at least 96
-       other allocations. The old copy carries the old generation or epoch and gives DUPLICATE, LATE
-       or STALE_EPOCH without touching the live entry. Copies older than 16 reuses (69 us at full
-       rate with 160 live) can alias, and the SoC model keeps its delays below that.
+     - The free list is FIFO and error retirements pass through quarantine. In steady traffic a tag
+       that finishes cleanly is reused after at least 96 other allocations. A retrain with 160
+       requests live puts all 160 tags in quarantine, the next 96 requests take the free list, and
+       each tag released from quarantine (QUARANTINE after the retrain) can then be issued again at
+       once. The old copy carries the old generation or epoch and gives DUPLICATE, LATE or
+       STALE_EPOCH without touching the live entry. Copies older than 16 reuses (69 us at full rate
+       with 160 live) can alias, and the SoC model keeps its delays below that.
    * - two frames carry the same completion piece
      - Pieces are judged in arrival order. The first is judged normally and the second gives
        DUPLICATE. If the first frame failed its CRC, it does not arrive and the second is judged
@@ -842,6 +845,22 @@ Where requests meet
    * - reading counters while a port runs
      - Each register is read as it is at the access. Only REG_TIME_LOW with REG_TIME_HIGH and SUM_LOW
        with SUM_HIGH are read as a pair. A consistent set needs the port stopped.
+   * - a histogram bin read and an increment of the same bin
+     - The read is an operation of the bin pipeline. It returns every increment taken before it, and
+       with clear on read set it empties the bin in the same operation, so a later increment lands in
+       the emptied bin. No count is lost or returned twice, and the read answers in a fixed time.
+   * - a write of PORT_HISTOGRAM_CONTROL or PORT_HISTOGRAM_OFFSET while requests finish
+     - Counts already in the bins stay. A request whose last piece landed more than 2 us before the
+       write is binned by the old settings and one that landed after the write's answer by the new
+       ones. Between the two it can be either.
+   * - a histogram clear (PORT_HISTOGRAM_CONTROL bit 31) while requests finish
+     - Every bin of the port reads 0 from the next cycle. A request that landed within 2 us before
+       the clear is in the emptied bins or in the new ones. The latency statistics, the error counters
+       and other ports' bins are untouched, so the bins' sum can fall short of the COUNT words.
+   * - a burst of done requests while the host reads statistics
+     - Done requests wait in a queue of 64 while register reads go first. A request that finds it full
+       is counted in PORT_STATISTICS_LOST. The specification's bound keeps it below full at 160
+       outstanding.
    * - host and ports on the SDRAM
      - The arbiter serialises commands, and each command is done whole. A host packet that starts on
        a multiple of 8 words keeps each descriptor in one command, and a fetch sees each

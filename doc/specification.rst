@@ -1519,6 +1519,82 @@ Counters wrap. At 22.2 M/s on one ID the count wraps after 193 s and the sum, at
 11.7 hours. The unit forwards its read-modify-writes by ID and direction, and back-to-back completions
 of one ID are all counted.
 
+The latency table is 32 rows of 144 bits in four DP16KD, one row per ID and direction. Each request
+that finishes in time is put in a done queue of 64 entries, and a read-modify-write pipeline of three
+stages takes it from there, with the row written in the cycle before forwarded to the next operation
+on it. A register read of the statistics is an operation of the same pipeline and goes ahead of the
+done queue, so its answer time is fixed and a read never waits for traffic. A request that finds the
+done queue full is counted in PORT_STATISTICS_LOST and in neither the latency statistics nor the
+histogram. A statistics clear and a core reset empty the queue, and the requests in it are counted
+nowhere.
+
+Latency histogram
+-----------------
+
+The field upgrade adds a latency histogram of 512 bins of 32 bits to each port's statistics unit. It
+counts the event of the latency statistics, a request whose last piece landed in time, with the same
+latency in core cycles, while PORT_HISTOGRAM_CONTROL enables it and the request passes its filter. The
+filter takes every request, those of one direction (match direction set), those of one ID in both
+directions (match ID set) or those of one ID and direction (both set).
+
+With offset O from PORT_HISTOGRAM_OFFSET and width k from PORT_HISTOGRAM_CONTROL, a request of latency
+L is counted in one bin.
+
+.. list-table:: Histogram bins
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bin
+     - Latencies counted
+   * - 0
+     - L < O
+   * - 1 + floor((L - O) / 2^k), 1 to 510
+     - O <= L < O + 510 x 2^k
+   * - 511
+     - L >= O + 510 x 2^k
+
+The bin edges are computed in 33 bits, so a bin whose lower edge lies at or above 2^32 stays empty. A
+bin saturates at 2^32 - 1 and never wraps. At 22.2 M/s into one bin it saturates after 193 s. The reset
+values (enabled, every request, O = 0, k = 2) give 4-cycle bins from 0 to 2,040 cycles (27.2 us), which
+covers the reset TIMEOUT of 1,500 cycles.
+
+The bins take rows 32 to 159 of the latency table's four DP16KD, four to a row. Bin b is held in row
+32 + floor(b / 4), in the 36-bit lane b mod 4 of the row, with 4 bits unused. Each of the 128 rows has a
+valid bit in flip-flops, and a row that is not valid reads as four empty bins. A clear therefore empties
+every bin in one cycle, and no walk holds the pipeline.
+
+A done request takes two operations of the pipeline, one on its latency row and one on its bin row,
+in consecutive slots, and a register read takes one. With clear on read set (PORT_HISTOGRAM_CONTROL
+bit 1) a bin read is a read-modify-write that returns the count and writes 0, forwarded like an
+increment. An increment that the pipeline took before the read is in the count returned, and one taken
+after it is in the emptied bin, so every count is returned by exactly one read. A read with clear on
+read cleared returns the bin with every increment taken before it and changes nothing.
+
+The done queue drains at one request every two core cycles (37.5 M/s), less one slot per statistics
+read. A burst of N done requests arriving at up to 40 M/s (write acknowledgements, eight to a frame),
+with R statistics reads in the same time, leaves a backlog of at most N/16 + 4 + R/2. At 160
+outstanding the SoC can hold 160 write acknowledgements and release them while the engine refills the
+freed tags at 15.4 M/s, which gives about 260 acknowledgements in 6.5 us. The register file takes a
+statistics read at most once per access of seven core cycles, 70 in 6.5 us. The backlog then stays at
+or below 16.3 + 4 + 35 = 56 of 64 entries, and no request is lost. Drained at this worst rate a full
+backlog takes 1.8 us, below the 2 us band given for settings changes and clears.
+
+PORT_HISTOGRAM_CONTROL and PORT_HISTOGRAM_OFFSET can be written at any time. A change does not move,
+clear or rescale counts already in the bins. Each request is binned with the settings in force when
+the pipeline takes it from the done queue. A request whose last piece landed more than 2 us before the
+register write is therefore binned by the old settings, and one that landed after the write's answer
+by the new ones.
+
+The per-port clear (PORT_HISTOGRAM_CONTROL bit 31) empties the port's bins and leaves its latency
+statistics and error counters and every other port untouched. It applies between two operations of
+the pipeline. A request whose bin operation came before it is emptied with the bins, and one whose bin
+operation came after it is counted in the new bins, so a request that landed within 2 us before the
+clear can be in either. A statistics clear and a core reset empty the bins of every port together with
+the latency statistics. Bins read 0 from the first cycle after any of these clears.
+
+In the release 1.0 configuration the statistics unit has no histogram. PORT_HISTOGRAM_CONTROL,
+PORT_HISTOGRAM_OFFSET and the histogram window read ``0xDEAD_BEEF`` and ignore writes.
+
 
 Memory
 ======
@@ -1738,8 +1814,9 @@ cleared by a core reset and by the statistics clear bit, and wrap.
    * - ``0x0004``
      - REG_VERSION
      - RO
-     - ``0x0001_0000``
-     - 31:16 version (1), 0 histograms present (0 in this image)
+     - see bits
+     - 31:16 version, 0 histograms present. ``0x0001_0000`` in the release 1.0 configuration and
+       ``0x0002_0001`` in the field upgrade
    * - ``0x0008``
      - REG_CONTROL
      - SC
@@ -1952,21 +2029,40 @@ have no effect.
      - RO
      - 0
      - 23:0 word address of the descriptor being executed
+   * - ``0x044``
+     - PORT_HISTOGRAM_CONTROL
+     - RW, SC
+     - ``0x0002_0001``
+     - field upgrade only: 0 enable, 1 clear on read, 2 match direction, 3 match ID, 4 direction
+       (0 read, 1 write), 11:8 ID, 19:16 width k (bins of 2^k core cycles), 31 clear this port's bins
+       (SC)
+   * - ``0x048``
+     - PORT_HISTOGRAM_OFFSET
+     - RW
+     - 0
+     - field upgrade only: 31:0 offset in core cycles
    * - ``0x100`` + 4c
      - PORT_ERROR_COUNT
      - RO
      - 0
      - records of class c (c = 0 to 15, where 13 to 15 read 0)
+   * - ``0x140``
+     - PORT_STATISTICS_LOST
+     - RO
+     - 0
+     - requests that found the statistics unit's done queue full
    * - ``0x400`` + 32s + 4i
      - PORT_LATENCY
      - RO
      - see text
      - latency statistics, see below
-   * - ``0x800`` to ``0xFFF``
+   * - ``0x800`` + 4b
      - PORT_HISTOGRAM
-     - none
-     -
-     - reserved for the field upgrade, reads ``0xDEAD_BEEF``
+     - RO
+     - 0
+     - field upgrade only: bin b (b = 0 to 511) of the latency histogram, emptied by the read while
+       clear on read is set (section `Latency histogram`_). Reads ``0xDEAD_BEEF`` in the release 1.0
+       configuration
 
 The latency window holds one 8-word set per ID and direction, s = 2 x id + op. Word i of a set is
 MIN (i = 0, reset ``0xFFFF_FFFF``), MAX (1), SUM_LOW (2), SUM_HIGH (3, bits 15:0) and COUNT (4). Words 5
@@ -2309,19 +2405,72 @@ after it.
 Field upgrade
 =============
 
-A later image, shipped in the update slot beside the golden image, raises the outstanding limit to 160
-per port and adds a latency histogram per port. This image already prepares for it.
+One source tree builds two images, selected by the top-level parameter ``FIELD_UPGRADE``. The golden
+image is the release 1.0 configuration built with ``GOLDEN`` set, and the field upgrade goes into the
+update slot.
 
-* The tag table has 256 entries, the free list and quarantine FIFO 256 places, and the outstanding limit
-  register takes 1 to 160. The scoreboard keeps its RAM sizes. With 160 live, 96 tags remain for the
-  free list and quarantine.
-* Sequence numbers (16 bits, window 256 under a half range of 32,768), the hazard filter's read count
-  (8 bits) and the SoC pool of 128 (a 5.8 us credit loop) all hold at 160.
-* The histogram appears at PORT_HISTOGRAM (``0x800`` to ``0xFFF``), up to 512 32-bit bins per port,
-  and REG_VERSION bit 0 reports it. Until then the window reads ``0xDEAD_BEEF``.
-* The growth budget is a tenth of the scoreboard and statistics, 0.1 x (4,200 + 800) = 500 LUTs and
-  1.4 block RAMs per port. One 512 x 36 block RAM per port holds the bins.
-* Pins and clocks stay as they are.
+.. list-table:: Configurations
+   :header-rows: 1
+   :widths: 18 12 16 16 22 16
+
+   * - Configuration
+     - ``FIELD_UPGRADE``
+     - REG_VERSION
+     - Outstanding limit
+     - Latency histogram
+     - Flash slot
+   * - release 1.0
+     - 0
+     - ``0x0001_0000``
+     - 1 to 160
+     - none, the window reads ``0xDEAD_BEEF``
+     - golden image
+   * - field upgrade
+     - 1 (default)
+     - ``0x0002_0001``
+     - 1 to 160
+     - 512 bins per port
+     - update slot
+
+The release 1.0 configuration keeps the behaviour of release 1.0, including an outstanding limit
+register that takes 160. Release 1.0 was never run at full length with 160 outstanding, and the field
+upgrade is the image verified at 160.
+
+The field upgrade only adds to release 1.0. The flash layout, boot pointer, jump table, host packet
+protocol, flash commands, log record format and every register of release 1.0 stay as they were,
+apart from the version in REG_VERSION, and the upgrade adds PORT_HISTOGRAM_CONTROL,
+PORT_HISTOGRAM_OFFSET and the histogram window. A card of release 1.0 takes the upgrade through its own
+flash update (section `Update`_), and host software of release 1.0 runs on it unchanged. Pins, I/O
+standards, PLL settings and clock frequencies are identical in both images, which share one LPF.
+
+With 160 requests live, 96 of the 256 tags remain for the free list and quarantine, and the table,
+free list and quarantine FIFO keep their 256 places. At 22.2 M/s a limit of 128 sustains full rate up
+to a round trip of 5.8 us and 160 up to 7.2 us. The sizes that 160 live requests set are derived in
+`Sizes and margins`_, and they are the same in both configurations.
+
+The upgrade may grow the scoreboard and the statistics unit by a tenth each. The growth is measured
+out of context (``make ooc``, TRELLIS_COMB and DP16KD as nextpnr reports them) against the same unit of
+the release run of 34d7fe5.
+
+.. list-table:: Growth limits per unit
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Unit
+     - Release 1.0
+     - Limit
+     - DP16KD
+   * - statistics
+     - 1,796 TRELLIS_COMB
+     - 1,975
+     - 4, no more
+   * - scoreboard
+     - 3,806 TRELLIS_COMB
+     - 4,186
+     - 7, no more
+
+The register file and the whole device are reported beside these figures and have no limit of their
+own.
 
 
 Sizes and margins
@@ -2346,9 +2495,22 @@ Sizes and margins
    * - clearing walk, flush
      - 3.4 us
      - 256 entries at one per cycle
+   * - live requests
+     - 160
+     - the outstanding limit's top in both configurations
+   * - spare tags
+     - 96
+     - 256 tags less 160 live, shared by the free list and quarantine
    * - quarantine
      - 40 us reset value
-     - above the longest lateness tested (30 us), 15 of the 96 spare tags at a 1% drop rate
+     - above the longest lateness tested (30 us), 19 of the 96 spare tags at a 1% drop rate and full
+       load (section `Quarantine`_)
+   * - sequence window
+     - 256 of 32,768
+     - 16-bit sequence numbers with at most 160 live, under the half range
+   * - hazard filter read count
+     - 8 bits
+     - at most 160 reads live on one slot
    * - timeout
      - 20 us reset value
      - 1 to 110,000 cycles, the range of an exact order check
@@ -2367,6 +2529,13 @@ Sizes and margins
    * - record FIFO per port
      - 512 records
      - a flush of 160 RETRAIN records while the cap drains 11, three times over
+   * - statistics done queue
+     - 64 requests
+     - backlog of at most 56 after 160 held write acknowledgements with the host reading statistics
+       (section `Latency histogram`_)
+   * - histogram rows
+     - 128 of 480 free
+     - 512 bins of 32 bits, four to a 144-bit row of the latency table's DP16KD
    * - log ring reserve
      - 2^(k-5) records
      - the ring's last 1/32 kept for errors in keep mode, 65,536 records in the full ring or 21 ms of

@@ -125,7 +125,7 @@ only.
 ### Utilisation
 
 `make pack` of 34d7fe5 on the LFE5U-85F. Synthesis gave 37,921 LUT4, 5,581 CCU2C and 1,046
-TRELLIS_DPR16X4 against the customer's estimate of about 46,000 LUTs, and 99 DP16KD against 116.
+TRELLIS_DPR16X4 against the specification's estimate of about 46,000 LUTs, and 99 DP16KD against 116.
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
@@ -185,7 +185,7 @@ Each item stays until it is met, with its best figure and what limits it.
 8. A run whose repairs are cut by retrains again and again does not end, because a repair retired
    by RETRAIN keeps its attempt number (specification, section "Write repair"). Only a core reset ends
    such a run.
-9. Units above the customer's estimates, out of context (`make ooc` in the release run of 34d7fe5):
+9. Units above the specification's estimates, out of context (`make ooc` in the release run of 34d7fe5):
    log 4 x 883 + 1,958 = 5,490 LUT4 and 32 DP16KD against 3,600 and 16 (the builders doubled their
    block RAM to write two records a cycle), statistics 1,796 LUT4 and 4 DP16KD against 800 and 2,
    memory system 4,023 against 2,400, host interface and register file 1,167 + 3,161 against 2,200, LVDS

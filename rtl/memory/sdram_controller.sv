@@ -829,6 +829,7 @@ module sdram_controller #(
     line_write <= line_write + 1'b1;
     line_delay <= return_latency - 5'd1;
     delayed    <= delay_line[line_write - line_delay];
+    if (reset) line_write <= '0;
   end
 
   // responses

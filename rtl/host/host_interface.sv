@@ -91,7 +91,6 @@ module host_interface #(
   // pin registers
   logic [7:0] data_sampled;
   logic       rxf_sampled;
-  logic       txe_sampled;
   logic       read_strobe_seen;
 
   // The inputs are taken by the I/O cells on the falling edge, half a period
@@ -117,7 +116,6 @@ module host_interface #(
   always_ff @(posedge bridge_clock) begin
     data_sampled <= data_falling;
     rxf_sampled  <= rxf_falling;
-    txe_sampled  <= txe_falling;
   end
 
   // byte queues
@@ -177,13 +175,10 @@ module host_interface #(
     BUS_READ_TURN,
     BUS_READ,
     BUS_READ_END,
-    BUS_WRITE_OFFER,
-    BUS_WRITE_STROBE,
-    BUS_WRITE_CHECK
+    BUS_WRITE
   } bus_state_t;
 
   bus_state_t bus_state;
-  logic       held_valid;
   logic       tx_waiting;
 
   // the read strobe was low at the last edge
@@ -205,32 +200,51 @@ module host_interface #(
   assign oe_n     = pin_oe_n;
   assign data_out = pin_data;
 
-  assign tx_waiting = held_valid || tx_valid;
-  assign tx_pop     = tx_valid && (
-                        (bus_state == BUS_WRITE_OFFER && !held_valid) ||
-                        (bus_state == BUS_WRITE_CHECK && !txe_sampled));
+  // write side
+  // txe_falling holds TXE# as the bridge shows it at the coming rising edge,
+  // so that edge already knows whether the byte on the pins is taken, and a
+  // refused byte stays on the pins with WR# low. This is a half-cycle path
+  // from the falling-edge input register, which nextpnr times as a full
+  // cycle, so the I/O budget checks it. The bytes ahead of the pins sit in
+  // two fabric registers, which keeps the queue counters out of that path.
+  logic       offering;
+  logic       pins_free;
+  logic       feed;
+  logic [7:0] ahead [2];
+  logic [1:0] ahead_count;
 
-  // a byte is written only when TXE# was low at the strobe edge, which is
-  // seen one cycle later. each byte is confirmed before the next is offered,
-  // because a byte offered behind a refused one could be taken out of order.
+  assign pins_free  = !offering || !txe_falling;
+  assign feed       = bus_state == BUS_WRITE && pins_free && ahead_count != '0;
+  assign tx_pop     = tx_valid && ahead_count != 2'd2;
+  assign tx_waiting = offering || ahead_count != '0 || tx_valid;
+
+  always_ff @(posedge bridge_clock) begin
+    if (feed) ahead[0] <= tx_pop ? tx_byte : ahead[1];
+    else if (tx_pop && ahead_count == '0) ahead[0] <= tx_byte;
+    if (tx_pop && !feed && ahead_count == 2'd1) ahead[1] <= tx_byte;
+  end
+
   // the bus is reset asynchronously, because after a cable pull the reset
   // comes while the bridge clock is stopped and the strobes must be off
   // before its first edge returns.
   always_ff @(posedge bridge_clock or posedge interface_reset) begin
     if (interface_reset) begin
       bus_state          <= BUS_IDLE;
-      held_valid         <= 1'b0;
+      offering           <= 1'b0;
+      ahead_count        <= '0;
       pin_data           <= '0;
       data_output_enable <= 1'b0;
       pin_oe_n           <= 1'b1;
       pin_rd_n           <= 1'b1;
       pin_wr_n           <= 1'b1;
     end else begin
+      ahead_count <= ahead_count + 2'(tx_pop) - 2'(feed);
+
       case (bus_state)
         BUS_IDLE: begin
           if (tx_waiting) begin
             data_output_enable <= 1'b1;
-            bus_state          <= BUS_WRITE_OFFER;
+            bus_state          <= BUS_WRITE;
           end else if (!rxf_sampled && rx_count <= 5'd8) begin
             pin_oe_n  <= 1'b0;
             bus_state <= BUS_READ_TURN;
@@ -254,34 +268,16 @@ module host_interface #(
           bus_state <= BUS_IDLE;
         end
 
-        BUS_WRITE_OFFER: begin
-          if (!held_valid && tx_valid) begin
-            held_valid <= 1'b1;
-            pin_data   <= tx_byte;
-          end else if (held_valid && !txe_sampled) begin
-            pin_wr_n  <= 1'b0;
-            bus_state <= BUS_WRITE_STROBE;
-          end else if (!held_valid) begin
+        // the bus has been driven for a cycle before the first strobe
+        BUS_WRITE: begin
+          if (pins_free) begin
+            offering <= ahead_count != '0;
+            pin_wr_n <= ahead_count == '0;
+            if (ahead_count != '0) pin_data <= ahead[0];
+          end
+          if (!offering && ahead_count == '0 && !tx_valid) begin
             data_output_enable <= 1'b0;
             bus_state          <= BUS_IDLE;
-          end
-        end
-
-        BUS_WRITE_STROBE: begin
-          pin_wr_n  <= 1'b1;
-          bus_state <= BUS_WRITE_CHECK;
-        end
-
-        BUS_WRITE_CHECK: begin
-          bus_state <= BUS_WRITE_OFFER;
-          if (!txe_sampled) begin
-            held_valid <= 1'b0;
-            if (tx_valid) begin
-              held_valid <= 1'b1;
-              pin_data   <= tx_byte;
-              pin_wr_n   <= 1'b0;
-              bus_state  <= BUS_WRITE_STROBE;
-            end
           end
         end
 

@@ -25,6 +25,9 @@ module fifo_bridge_model #(
   assign data = drive ? data_out : 'z;
 
   initial begin
+    void'($value$plusargs("bridge_refuse_percent=%d", host.refuse_percent));
+    void'($value$plusargs("bridge_refuse_min=%d", host.refuse_min));
+    void'($value$plusargs("bridge_refuse_max=%d", host.refuse_max));
     clock_out = 0;
     receive_full_n = 1;
     transmit_empty_n = 1;
@@ -61,6 +64,7 @@ module fifo_bridge_model #(
       host.from_card.push_back(data);
       bytes_from_card++;
     end
+    if (transmit_empty_n && !write_n) host.refused_bytes++;
     if (!output_enable_n && !write_n) begin
       errors++;
       host.errors++;
@@ -69,7 +73,7 @@ module fifo_bridge_model #(
 
     // host stalls hold off either direction for a cycle
     next_full_n = !(host.to_card.size() > 0 && !host.stalled());
-    next_empty_n = host.stalled() || host.from_card.size() >= TRANSMIT_ROOM;
+    next_empty_n = host.refusing() | host.stalled() | host.from_card.size() >= TRANSMIT_ROOM;
     next_drive = !output_enable_n;
     next_data = host.to_card.size() > 0 ? host.to_card[0] : 8'h00;
     fork

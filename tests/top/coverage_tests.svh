@@ -4,6 +4,7 @@
         "host_command_errors": test_host_command_errors();
         "host_read_memory_reset":  test_host_read_memory_reset();
         "host_write_memory_reset": test_host_write_memory_reset();
+        "host_read_rate":      test_host_read_rate();
         "host_packet_after_skip": test_host_packet_after_skip();
         "register_core_reset": test_register_core_reset();
         "script_error_stops":  test_script_error_stops();
@@ -186,6 +187,51 @@
     endtask
 
     // a lock loss of PLL_L resets the memory while a packet runs
+    // Ring blocks of 4 KB read back to back, then with the pointer read that a ring reader adds to each
+    // block, then with TXE# refusing now and then. Only the first figure is held to the target.
+    localparam real HOST_READ_TARGET = 54.0e6;
+    localparam int  RATE_BLOCKS = 16;
+
+    task timed_ring_read(string what, bit poll, word_list_t expected, output real rate);
+      word_list_t words, block;
+      logic [31:0] pointer;
+      realtime started = $realtime;
+      bit ok;
+      words = {};
+      for (int b = 0; b < RATE_BLOCKS; b++) begin
+        if (poll) read_register(REG_LOG_POINTER, pointer);
+        host.mem_read(32'(SDRAM_LOG_BASE) + 32'(1024 * b), 1024, block, ok);
+        if (!ok) fail($sformatf("%s: block %0d not read", what, b));
+        words = {words, block};
+      end
+      rate = 4096.0 * RATE_BLOCKS / (($realtime - started) / 1.0e12);
+      $display("[tb_top] %s: %0d blocks of 4 KB at %0.2f MB/s", what, RATE_BLOCKS, rate / 1.0e6);
+      compare_words(what, words, expected);
+    endtask
+
+    task test_host_read_rate();
+      word_list_t expected;
+      longint refused;
+      real rate;
+      bit ok;
+
+      expected = pattern(32'(SDRAM_LOG_BASE), 1024 * RATE_BLOCKS, 32'h5A);
+      host.mem_write(32'(SDRAM_LOG_BASE), expected, ok);
+      if (!ok) fail("ring area not written");
+
+      timed_ring_read("MEM_READ blocks", 0, expected, rate);
+      if (rate < HOST_READ_TARGET)
+        fail($sformatf("host read rate %0.2f MB/s below %0.1f MB/s", rate / 1.0e6, HOST_READ_TARGET / 1.0e6));
+      timed_ring_read("REG_READ and MEM_READ blocks", 1, expected, rate);
+
+      host.set_refusals(2, 1, 12);
+      refused = host.refused_bytes;
+      timed_ring_read("MEM_READ blocks with TXE# refusals", 0, expected, rate);
+      host.set_refusals(0, 1, 1);
+      $display("[tb_top] %0d bytes refused", host.refused_bytes - refused);
+      if (host.refused_bytes == refused) fail("no byte was refused");
+    endtask
+
     task test_host_read_memory_reset();
       word_list_t expected, words;
       bit ok;

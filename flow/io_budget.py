@@ -51,6 +51,7 @@ FIGURES = {
     "bridge_output": ((1.00, 7.15), "assumed", "bridge clock to rxf_n, txe_n and read data"),
     "bridge_setup": ((8.00, 8.00), "assumed", "bridge setup of rd_n, wr_n and write data"),
     "bridge_hold": ((0.00, 0.00), "assumed", "bridge hold"),
+    "bridge_high": ((7.50, 9.17), "assumed", "bridge clock high time, 45 to 55 % of the period"),
     "flash_setup": ((2.00, 2.00), "assumed", "flash input setup"),
     "flash_hold": ((5.00, 5.00), "assumed", "flash input hold"),
     "flash_valid": ((0.00, 8.00), "assumed", "flash output hold and valid after the clock falls"),
@@ -69,6 +70,16 @@ PIN_SKEW_UI = 5
 TX_OUTPUT_SKEW = 0.2
 SDRAM_CAS = 3
 PHASE_STEPS_PER_CYCLE = 48
+
+
+# cell pins that pass a path on, and those that end it at a register
+COMB_INPUTS = {"A", "B", "C", "D", "M", "FCI", "FXA", "FXB", "F1"}
+REGISTER_INPUTS = {
+    "TRELLIS_FF": {"DI", "M", "CE", "LSR"},
+    "TRELLIS_COMB": {"WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE"},
+    "IOLOGIC": {"TXDATA0", "TXDATA1", "CE", "LSR", "TSDATA0"},
+    "SIOLOGIC": {"TXDATA0", "TXDATA1", "CE", "LSR", "TSDATA0"},
+}
 
 
 class Unreadable(Exception):
@@ -148,6 +159,30 @@ class Netlist:
         if value is None:
             raise Unreadable("%s has no parameter %s" % (cell, name))
         return int(value, 2) if re.fullmatch(r"[01]+", value) else int(value)
+
+    def register_cone(self, bit):
+        """Every register input that a net reaches through LUTs and carries alone."""
+        found = set()
+        seen = set()
+        pending = [bit]
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, port in self.sinks.get(net, []):
+                kind = self.cells[cell]["type"]
+                if kind == "TRELLIS_COMB" and port in COMB_INPUTS:
+                    for output in ("F", "OFX", "FCO"):
+                        downstream = self.bit(cell, output)
+                        if downstream is not None:
+                            pending.append(downstream)
+                elif kind in REGISTER_INPUTS and port in REGISTER_INPUTS[kind]:
+                    found.add((cell, port))
+                else:
+                    raise Unreadable("the cone of net %d reaches %s.%s (%s), which the budget does not take"
+                                     % (bit, cell, port, kind))
+        return sorted(found)
 
     def launching_flop(self, bit, depth=3):
         """The flop behind a net, through at most depth LUTs."""
@@ -393,6 +428,13 @@ def evaluate(folder):
     clocks += [(logic, "CLK") for logic, _ in list(capture.values()) + list(bridge_in.values())]
     clocks += [(cell, "CLK") for cell, _ in miso]
 
+    # registers that the falling-edge TXE# register reaches within half a period
+    txe_register = bridge_in["bridge_txe_n"][0]
+    turn = netlist.register_cone(netlist.bit(txe_register, "INFF"))
+    if not turn:
+        raise Unreadable("bridge_txe_n reaches no register")
+    clocks += [(cell, "CLK") for cell, _ in turn]
+
     bridge_out = {}
     for pin in bridge_outputs:
         pad = netlist.pad(pin)
@@ -442,6 +484,7 @@ def evaluate(folder):
     transmit(budget, netlist, tx_pins, rx_lanes, clock, connection)
     sdram(budget, netlist, report, sdram_registered, sdram_fabric, constant, capture, clock, connection)
     bridge(budget, netlist, report, bridge_in, bridge_out, clock, connection)
+    bridge_turn(budget, netlist, report, txe_register, turn, clock)
     flash(budget, netlist, report, usrmclk, flash_clock_flop, flash_out, miso, clock)
     return budget
 
@@ -700,6 +743,32 @@ def bridge(budget, netlist, report, inputs, outputs, clock, connection):
     budget.check("output setup at the bridge, worst %s at %.3f ns" % latest, limit - latest[1])
     budget.check("output hold at the bridge, earliest %s at %.3f ns" % earliest,
                  earliest[1] + 2 * trace + match[0] - figure("bridge_hold")[0])
+
+
+# nextpnr takes every I/O register as clocked on the rising edge, so it times the paths from the
+# falling-edge TXE# register as whole periods. Its arrivals at their ends are the latest from any
+# bridge launch, which can only overstate the TXE# part.
+def bridge_turn(budget, netlist, report, launch, ends, clock):
+    high = figure("bridge_high")[1]
+    skew = figure("primary_skew")[1]
+    launch_route = hop_sum(clock(launch))[1]
+    worst = None
+    for cell, port in ends:
+        entry = report.arrivals.get((cell, port))
+        if not entry:
+            raise Unreadable("no routed arrival at %s.%s in report.json" % (cell, port))
+        arrival = max(late for _, late in entry.values())
+        if netlist.cells[cell]["type"] == "TRELLIS_FF":
+            setup = report.flop_setup()
+        else:
+            setup = figure("io_input_setup")[0]
+        capture_route = hop_sum(clock(cell))[0]
+        margin = BRIDGE_PERIOD - high - arrival - setup - (launch_route - capture_route) - skew
+        if worst is None or margin < worst[2]:
+            worst = ("%s.%s" % (cell, port), arrival, margin)
+    budget.line("bridge_txe_n reaches %d register inputs from the falling edge, latest arrival %.2f ns at %s"
+                % (len(ends), worst[1], worst[0]))
+    budget.check("TXE# turn within the low time of %.2f ns" % (BRIDGE_PERIOD - high), worst[2])
 
 
 def flash(budget, netlist, report, usrmclk, clock_flop, outputs, miso, clock):

@@ -240,6 +240,9 @@ The figures of the SDRAM, the bridge and the flash are in their sections. All of
    * - bridge, output hold
      - 4.55
      -
+   * - bridge, ``bridge_txe_n`` turn to the output registers within the low time
+     - not in that run
+     - low time at 55 % duty (assumed)
    * - flash, ``flash_mosi`` setup
      - 8.88
      -
@@ -585,46 +588,59 @@ first WR# strobe.
      - ``bridge_data[0]``
      - 4.55
 
-The falling-edge inputs rely on a bridge clock near 50 % duty. The bridge figures give none, and a
-high time of 7.5 ns would leave about 0.7 ns of input setup.
+The bridge figures give no duty cycle, and the budgets assume a high time of 7.50 to 9.17 ns (45 to
+55 %). The falling-edge inputs keep about 0.7 ns of setup at the shortest high time, and the
+``bridge_txe_n`` turn below must fit in the low time that is left at the longest.
 
-Reads from the bridge run at one byte a cycle. Writes to the bridge run at one byte every two cycles,
-because the card offers the next byte only after it has seen ``bridge_txe_n`` at the edge that took
-the last one. ``bridge_txe_n`` reaches the card's fabric one cycle after that edge, and by then
-``bridge_wr_n`` and the data for the following edge already leave from their output registers. A
-second byte offered in that cycle could be taken while the first was refused, and the host would
-receive them out of order. With the input and output figures above, ``bridge_wr_n`` cannot follow
-``bridge_txe_n`` within one cycle, so the card keeps to 30 MB/s towards the host.
+Reads from the bridge and writes to it both run at one byte a cycle. ``bridge_txe_n`` is taken on the
+falling edge, half a period before the rising edge at which the bridge takes or refuses the byte on the
+pins, so the card already knows at that edge whether the byte was taken. It then loads the output
+registers as below.
 
-.. list-table:: Host read of the log ring, one MEM_READ of 1,024 words and one REG_READ a block
+.. list-table:: Write outputs after a rising edge at which ``bridge_wr_n`` was low
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 30 35 35
 
-   * - Item
-     - Bytes
-     - Bridge cycles
-   * - REG_READ of REG_LOG_POINTER, request and response
-     - 5 + 5
-     - about 50
-   * - MEM_READ request
-     - 7
-     - about 10
-   * - first word from the SDRAM, through both crossings
-     -
-     - about 30
-   * - response code and 1,024 words, two cycles a byte
-     - 4,097
-     - 8,194
-   * - **block of 4 KB**
-     -
-     - **about 8,284 (138 us)**
+   * - ``bridge_txe_n`` at that edge
+     - ``bridge_data``
+     - ``bridge_wr_n``
+   * - low, the byte was taken
+     - the next byte of the reply, or unchanged if there is none yet
+     - low if there is a next byte, otherwise high
+   * - high, the byte was refused
+     - the same byte
+     - low
 
-A host that reads the ring in 4 KB blocks therefore gets about 4,096 bytes / 138 us = 29.7 MB/s, which
-is above the 22.2 MB/s that the log writes at minimum-size traffic. The cycles of the first three rows
-are estimates from the packet lengths and the crossings. A trace of ``tests/run memory_worst_short`` at
-commit c9a00b5 (run record "Memory reset tree and host read rate") shows the write side at exactly two cycles a byte, with the
-transmit queue full in half of the cycles in which a MEM_READ had words to send and the read buffer
-empty in 0.3% of them, so the bus and not the SDRAM sets the rate.
+A refused byte is offered again at every edge until the bridge takes it, and the next byte is never
+put on the pins before that. The host therefore receives every byte exactly once and in the order of
+the reply, whatever the pattern of refusals. ``bridge_wr_n`` goes high when the card has no byte
+ready, and the card then releases ``bridge_data`` one cycle after the edge that took the last byte.
+
+The path from the falling-edge ``bridge_txe_n`` register to the output registers and to the two
+registers that hold the next bytes must settle within the low time of the clock (7.50 ns). nextpnr takes every I/O register as clocked on the rising edge and gives that path a whole
+period, so ``make io-budget`` checks it on its own. It takes nextpnr's latest arrival at each of those
+registers from any bridge launch, which can only overstate the path, and subtracts the register setup,
+the routed clock difference and the primary clock skew. The check has not yet been run on a routing of
+this logic.
+
+A host that reads the log ring in 4 KB blocks is limited by the bridge bus. The 4,096 bytes of a block
+take 68.27 us at one byte a cycle, and each block adds about 37 cycles for its 7 request bytes, the
+turn of the bus from reading to writing, the first word from the SDRAM through both crossings and the
+response code. ``tests/run host_read_rate`` at commit 83dd23c measured the rates below over 16 blocks
+of the ring, with every word checked.
+
+.. list-table:: Host read of the log ring, MEM_READ packets of 1,024 words
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Host behaviour
+     - Rate
+   * - MEM_READ packets back to back
+     - 59.47 MB/s
+   * - a REG_READ of REG_LOG_POINTER before each block
+     - 58.97 MB/s
+   * - the bridge refusing runs of 1 to 12 cycles, each cycle starting one with a 2 % chance (9,188 bytes refused)
+     - 52.22 MB/s
 
 When ``bridge_clock`` stops, the card holds its bridge logic in reset until the clock is seen running
 again, and loses any packet in progress.

@@ -1710,8 +1710,11 @@ packet into commands of 16 words from its start address, and a last shorter one.
 on a multiple of 4 words therefore keeps each log record in one command, and one that starts on a
 multiple of 8 keeps each descriptor in one command.
 
-The bridge gives bytes to the host at half the rate at which it takes them, which bounds how fast the
-host can read the log ring. The interface manual derives the rate in section "USB FIFO bridge".
+The bridge gives bytes to the host at one a bridge cycle, as fast as it takes them. A byte that the
+bridge refuses stays on the pins until it is taken, so the host receives every byte of a reply exactly
+once and in order under any pattern of refusals. A host that reads the log ring in MEM_READ packets of
+1,024 words must get at least 54 MB/s, nine tenths of the bridge's 60 MB/s. The interface manual gives
+the pin behaviour and the measured rate in section "USB FIFO bridge".
 
 Register map
 ------------

@@ -85,7 +85,7 @@ row must then come out as not caught.
 ## Status
 
 Figures below name the commit or run that gave them. The release commit is 34d7fe5, whose RTL is
-the last change to rtl/. `make release` ran from a clean checkout of it (runs/release_1.0.md) and
+the last change to rtl/ except the bridge's write side of 1b74abf (known issue 6). `make release` ran from a clean checkout of it (runs/release_1.0.md) and
 ended with two steps failed: `make test-full`, because of the two tests listed in tests/known_misses
 (known issue 1), and `make ooc`, which stopped on a clock that the memory unit no longer loads while
 every unit met its target (fixed in flow/ooc_units.tsv after the release commit and run again on the
@@ -173,11 +173,12 @@ Each item stays until it is met, with its best figure and what limits it.
    band at a retrain it accepts a REPAIR_FAILED or none (specification, sections "Quarantine" and
    "Timeout, late and sweep"). A card fault that only changes the class inside those bands is not
    detected by the bench. The misses of `detection` were not traced.
-6. The host reads the log ring at up to 30 MB/s, half the bridge's 60 MB/s. The card confirms each
-   byte written to the bridge before it offers the next, because `bridge_txe_n` reaches the fabric a
-   cycle late and a byte offered behind a refused one could be taken out of order. A host reading 4 KB
-   blocks gets about 29.7 MB/s (interface manual, section "USB FIFO bridge"). That is above the
-   22.2 MB/s the log writes at minimum-size traffic.
+6. The bridge takes a byte every cycle since commit 1b74abf, and `host_read_rate` reads 4 KB ring
+   blocks at 59.47 MB/s against the specification's 54 MB/s. The card decides at each rising edge from
+   the falling-edge `bridge_txe_n` register, a half-cycle path that nextpnr times as a whole period.
+   `make io-budget` checks it against the low time at an assumed 55 % duty, but no place and route
+   has been run since the change, so that margin and the bridge clock's frequency are not known
+   (run record "Host write rate").
 7. A host that falls a whole ring behind in overwrite mode can read a record that the merge then
    overwrites before the host's REG_LOG_READ write, so records read plus REG_LOG_OVERRUN can exceed
    the records written by a few (interface manual, "Where requests meet"). `ring_wrap_poll` runs the

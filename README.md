@@ -178,7 +178,9 @@ Each item stays until it is met, with its best figure and what limits it.
    the falling-edge `bridge_txe_n` register, a half-cycle path that nextpnr times as a whole period.
    `make io-budget` checks it against the low time at an assumed 55 % duty, but no place and route
    has been run since the change, so that margin and the bridge clock's frequency are not known
-   (run record "Host write rate").
+   (run record "Host write rate"). Since the change `log_clear_mid_traffic` fails at seed 1, with
+   port 2 holding one record more in its ring and drop count than the bench counted from its own
+   clear. It passes at bcda41d and is listed in tests/known_misses, not traced.
 7. A host that falls a whole ring behind in overwrite mode can read a record that the merge then
    overwrites before the host's REG_LOG_READ write, so records read plus REG_LOG_OVERRUN can exceed
    the records written by a few (interface manual, "Where requests meet"). `ring_wrap_poll` runs the

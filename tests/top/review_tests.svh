@@ -424,6 +424,8 @@
         begin
           wait_traffic(150 * MICROSECOND);
           foreach (counters[p]) reference.clear_counters(p);
+          // the card judges a completion up to 2 us after the reference saw it at the pins
+          #(2 * MICROSECOND);
           write_register(REG_CONTROL, 32'h4);
           write_register(REG_LOG_CONTROL, 32'h5);
         end

@@ -2305,6 +2305,102 @@ requests sent after the new link-up arrive intact with the credits balanced. The
 power-on, which each test starts from, and the four-state run checks that no control output is unknown
 after it.
 
+Four-state run
+--------------
+
+``make four-state`` simulates the whole card in Icarus from power-on, with every register that has
+no initial value unknown until it is reset or loaded. Icarus cannot read the RTL, so Yosys elaborates
+the same sources with read_slang, as synthesis does, and writes them as Verilog after ``proc`` and
+before any optimisation or mapping. Icarus runs that with the project's models of the ECP5 clock and
+I/O cells. The elaborated design holds a multiplexer for every if and case, so an unknown select gives
+an unknown result where the RTL would take one arm, and the run is stricter than one of the RTL.
+
+The testbench drives the 25 MHz oscillator, the 60 MHz bridge clock and a 200 MHz forwarded clock with
+idle lanes on every receiver, so no link comes up. It models the SDRAM at CAS latency 3 and burst length
+1, the bridge, and a flash that answers identification (``0x9F``) and read (``0x03``). The controller
+keeps its full power-up count, so the run goes through the 200 us wait as the device does.
+``sdram_dq`` and ``bridge_data`` are pulled down in the testbench, because the constraints give those
+pins no PULLMODE and the ECP5 default is DOWN. A bus that nobody drives therefore reads 0 at the card.
+Without the pull-down the read calibration compares undriven cycles with its pattern, and its result
+is unknown.
+
+.. list-table:: Four-state run traffic
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Traffic
+   * - registers
+     - once every reset has ended, REG_ID, REG_TIME_LOW and eight writes of REG_LOG_POST_COUNT, each
+       read back and followed by a REG_STATUS read
+   * - initialisation
+     - REG_MEM_STATUS read every microsecond until it gives ready with the calibration passed
+   * - reset MARK
+     - REG_LOG_WRITTEN read until it gives 1, then a MEM_READ of ring slot 0, which must hold the MARK
+       of reason 1
+   * - scripts
+     - a MEM_WRITE of 128 words at ``0x1000`` and a MEM_READ of them, one script for each port (DELAY,
+       READ with count 0, FENCE and END), every port started and REG_STATUS read until all four are
+       done, and REG_MEM_BYTES of each fetch client at least 128
+   * - log clear and trigger
+     - a log clear, then a host trigger, then a MEM_READ of ring slots 0 and 1, which must hold the
+       MARKs of reasons 3 and 2
+   * - flash
+     - identification, which must give ``EF 40 18``, and a read of 4 bytes at ``0x10_0000``
+
+The run ends 5 us after the last step, at about 283 us.
+
+.. list-table:: Four-state checks
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Outputs
+     - Checked
+   * - ``sdram_clock``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
+       ``sdram_we_n``, ``sdram_dqm``, ``bridge_rd_n``, ``bridge_wr_n``, ``bridge_oe_n``,
+       ``flash_cs_n``, the flash clock at USRMCLK, the LVDS clocks and lanes, ``led`` and
+       ``trigger_out``
+     - whenever one of them changes
+   * - ``sdram_bank`` and ``sdram_address``
+     - at each SDRAM clock edge with a command, except refresh and a precharge of all banks, which
+       take no address
+   * - ``sdram_dq`` at a write, log ring writes (banks 2 and 3) counted apart
+     - each write command, with every DQ pin driven by the card
+   * - ``sdram_dq`` in other cycles
+     - no bit at x, which would be an unknown drive or both ends driving
+   * - ``bridge_data``
+     - each byte that the bridge takes, and the card never driving it while ``bridge_oe_n`` is low
+   * - ``flash_mosi``
+     - each rising flash clock while the flash is selected
+   * - host responses
+     - every response code, register value and MEM_READ word known and as expected
+
+An output is unknown when it is x or z. The checks start once every reset has ended and run to the end.
+The run passes with no unknown, every response as expected and at least 12 log record words (three
+MARKs) written to the SDRAM. ``flow/four_state --plant`` forces the log merge's write data to x for
+2 us from the flush cycle of the log clear, and passes only when the log record check reports it.
+
+.. list-table:: Four-state results
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make four-state`` on the RTL of bcda41d
+     - fails, with the first unknown at 214.30 us in the reply to a REG_LOG_WRITTEN read, and every
+       checked output unknown from 214.96 us (130 s)
+   * - the same with ``line_write`` of sdram_controller starting at 0, in a scratch copy
+     - passes with 12 log record words, 130 other words written and 270 reads (91 s)
+   * - the same scratch copy with ``--plant``
+     - caught, eight log record words unknown from 256.95 us (107 s)
+
+The write pointer ``line_write`` of the controller's return delay line has neither a reset nor an
+initial value. In the device it starts at 0 and any start value works, but in the run every marker
+read back from the line is unknown. Once the calibration sets ``initialised`` at 211.79 us the
+responses to every memory client are unknown, and the unknown spreads through the host interface to
+the register bus and every output. The run record "Four-state run through SDRAM traffic" gives the
+details.
+
 
 Field upgrade
 =============

@@ -2369,7 +2369,8 @@ The run ends 5 us after the last step, at about 283 us.
    * - ``sdram_dq`` in other cycles
      - no bit at x, which would be an unknown drive or both ends driving
    * - ``bridge_data``
-     - each byte that the bridge takes, and the card never driving it while ``bridge_oe_n`` is low
+     - each byte that the bridge takes, which the card must drive, and the card never driving it
+       while ``bridge_oe_n`` is low
    * - ``flash_mosi``
      - each rising flash clock while the flash is selected
    * - host responses
@@ -2388,11 +2389,11 @@ MARKs) written to the SDRAM. ``flow/four_state --plant`` forces the log merge's 
      - Result
    * - ``make four-state`` on the RTL of bcda41d
      - fails, with the first unknown at 214.30 us in the reply to a REG_LOG_WRITTEN read, and every
-       checked output unknown from 214.96 us (130 s)
+       checked output unknown from 214.96 us (172 s)
    * - the same with ``line_write`` of sdram_controller starting at 0, in a scratch copy
-     - passes with 12 log record words, 130 other words written and 270 reads (91 s)
+     - passes with 12 log record words, 130 other words written and 270 reads (83 s)
    * - the same scratch copy with ``--plant``
-     - caught, eight log record words unknown from 256.95 us (107 s)
+     - caught, eight log record words unknown from 256.95 us (120 s)
 
 The write pointer ``line_write`` of the controller's return delay line has neither a reset nor an
 initial value. In the device it starts at 0 and any start value works, but in the run every marker

@@ -133,7 +133,8 @@ module four_state_bench;
                        card.tx_reset !== 4'b0;
 
   // SDRAM buses, as the SDRAM samples them
-  wire sdram_command = sdram_cke === 1'b1 && sdram_cs_n === 1'b0 && {sdram_ras_n, sdram_cas_n, sdram_we_n} !== 3'b111;
+  wire sdram_command = sdram_cke === 1'b1 && sdram_cs_n === 1'b0 &&
+                       {sdram_ras_n, sdram_cas_n, sdram_we_n} !== 3'b111;
   wire sdram_write = sdram_command && {sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b100;
   wire sdram_read = sdram_command && {sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b101;
   // refresh takes no address, and a precharge of all banks takes A10 alone
@@ -168,7 +169,7 @@ module four_state_bench;
         if (^sdram_dq === 1'bx) report_unknown(7, sdram_dq, 32);
       end
       if (sdram_read) reads = reads + 1;
-      // a bit at x, not z, means an unknown drive or both ends driving
+      // outside a write, an x bit means an unknown drive or both ends driving
       if (!sdram_write && driven_unknown(sdram_dq))
         report_unknown(8, sdram_dq, 32);
     end
@@ -183,8 +184,9 @@ module four_state_bench;
   assign bridge_data = bridge_drive ? bridge_out : 8'bz;
 
   always @(posedge bridge_clock) begin
-    if (armed && bridge_txe_n === 1'b0 && bridge_wr_n === 1'b0 && ^bridge_data === 1'bx)
-      report_unknown(9, {24'b0, bridge_data}, 8);
+    if (armed && bridge_txe_n === 1'b0 && bridge_wr_n === 1'b0 &&
+        (^bridge_data === 1'bx || card.bridge_data_output_enable !== 1'b1))
+      report_unknown(9, {23'b0, card.bridge_data_output_enable, bridge_data}, 9);
     if (armed && bridge_oe_n === 1'b0 && card.bridge_data_output_enable !== 1'b0)
       report_unknown(10, {24'b0, bridge_data}, 8);
     if (bridge_rxf_n === 1'b0 && bridge_rd_n === 1'b0 && bridge_oe_n === 1'b0) to_card_head = to_card_head + 1;

@@ -6,7 +6,8 @@ full power-up count. After the wait it reads the reset MARK from the ring, write
 script for each port through the host, runs the four scripts (a fetch on each port), makes a clear
 and a trigger MARK, and reads the flash identification and four bytes. The specification's section
 "Four-state run" lists the traffic and the checks. The run takes about 1.5 minutes on one core, so
-the power-up count did not need a shorter setting.
+the power-up count did not need a shorter setting. Times below are wall clock on a shared machine,
+Yosys' elaboration included.
 
 ## Undriven data bus
 
@@ -30,7 +31,7 @@ With the pull-down in place the run fails on the RTL of bcda41d:
 
 ```
 four_state_bench: REG_MEM_STATUS 00000801 at 213733117 ps
-ERROR 214299761 ps: unknown bridge data written to the host, 000000000000000000000000xxxxxxxx
+ERROR 214299761 ps: unknown bridge data written to the host, 000000000000000000000001xxxxxxxx
 ERROR 214416423 ps: register 0018 read as 0000000000xxxxxxxxxxxxxxxxxxxxxx
 ERROR 214699745 ps: unknown bridge strobe or output enable, 000000000000000000000000000001x1
 ERROR 214790000 ps: unknown SDRAM command or clock, 0000000000000000000000000010xxx0
@@ -50,9 +51,9 @@ no other register without an initial value reaches a checked output.
 | Run | Unknown outputs | First unknown | Result | Time |
 |---|---|---|---|---|
 | bench without pull-down, RTL of bcda41d | 528,153 | SDRAM command pins at 211.77 us | fail | 124 s |
-| `make four-state`, RTL of bcda41d | 2,157,254 | bridge data at 214.30 us | fail | 130 s |
-| scratch copy, `line_write` starting at 0 | 0 | none | pass | 91 s |
-| scratch copy, `flow/four_state --plant` | 48 (8 log record words, 8 read back on the data bus, 32 bridge bytes) | log record word at 256.95 us | caught | 107 s |
+| `make four-state`, RTL of bcda41d | 2,157,254 | bridge data at 214.30 us | fail | 172 s |
+| scratch copy, `line_write` starting at 0 | 0 | none | pass | 83 s |
+| scratch copy, `flow/four_state --plant` | 48 (8 log record words, 8 read back on the data bus, 32 bridge bytes) | log record word at 256.95 us | caught | 120 s |
 
 The first row's bench also shared a loop variable between two blocks, which cost one register
 read-back check and was corrected with the pull-down.
@@ -69,6 +70,11 @@ ERROR 256950313 ps: unknown log record word written to SDRAM, xxxxxxxxxxxxxxxxxx
 ERROR 260531245 ps: ring slot 0 holds xxxxxxxx xxxxxxxx xxxxxxxx xxxxxxxx, a MARK of reason 3 expected
 four-state: the planted unknown was caught
 ```
+
+Four more checks were each seen to fail once in the scratch copy, by forces from a module that was
+compiled beside the bench for that run only. The card releasing DQ 0 during a write, driving
+`bridge_data` while `bridge_oe_n` was low, not driving it under `bridge_wr_n`, and an unknown
+`flash_mosi` during the identification gave 2, 1, 1 and 32 reports in those checks.
 
 ## Not checked
 

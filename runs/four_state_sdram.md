@@ -5,7 +5,7 @@ never saw a memory command beyond the wait. The bench now runs to about 283 us w
 full power-up count. After the wait it reads the reset MARK from the ring, writes and reads back a
 script for each port through the host, runs the four scripts (a fetch on each port), makes a clear
 and a trigger MARK, and reads the flash identification and four bytes. The specification's section
-"Four-state run" lists the traffic and the checks. The run takes about 1.5 minutes on one core, so
+"Four-state run" lists the traffic and the checks. A passing run takes about 1.5 minutes on one core, so
 the power-up count did not need a shorter setting. Times below are wall clock on a shared machine,
 Yosys' elaboration included.
 
@@ -19,8 +19,8 @@ four_state_bench: REG_MEM_STATUS 0000Xx0X at 213549791 ps
 
 The calibration compares `sdram_dq` with its pattern in every cycle of its window, and in most of them
 nothing drives the bus. The bench left the bus at z, which the pin model passes on as an unknown
-compare. In the device these pins have the default PULLMODE, which the Trellis database gives as
-DOWN for every PIO, because flow/serenje.lpf sets none for `sdram_dq` or `bridge_data`. The bench now
+compare. flow/serenje.lpf sets no PULLMODE for `sdram_dq` or `bridge_data`, so in the device these
+pins keep the default, which the Trellis database gives as DOWN for every PIO. The bench now
 declares both buses with a pull-down, and the calibration measures 8 cycles
 (`REG_MEM_STATUS 00000801`). Each write command also checks that the card drives every DQ pin, which
 the pull-down would otherwise hide.

@@ -84,3 +84,10 @@ rows and columns into 64 Ki words and checks no SDRAM timing. Only the default b
 1, not the golden build) was run. A refresh at 211.82 us in the scratch copy carries an unknown bank and
 address, which a refresh ignores, so the address check leaves refreshes and precharges of all banks
 out.
+
+## After the fix
+
+The pointer was then given a synchronous reset with the controller's other state (commit 1107663), and
+the run passes on main at 9425a3a merged with this bench: 0 unknown outputs and 0 traffic errors in
+111 s. `flow/four_state --plant` on the same tree reports 48 unknown outputs and 10 traffic errors and
+counts the planted unknown as caught.

@@ -78,6 +78,9 @@ module sdram_model #(
   longint      bytes_written;
   longint      refreshes;
 
+  // data lines shorted low on the board, so the bits set here read back as 0
+  logic [31:0] stuck_low_data = '0;
+
   // burst in progress
   bit          burst_write;
   int          burst_left;
@@ -403,7 +406,7 @@ module sdram_model #(
         begin
           #(T_AC);
           data_drive = drive;
-          data_out = word;
+          data_out = word & ~stuck_low_data;
         end
       join_none
     end

@@ -178,6 +178,35 @@ module tb_top #(
     end
   end
 
+  // sdram and bridge knobs, and the bridge's transmit counts
+  always @(posedge osc) if (bench != null) begin
+    memory.stuck_low_data = bench.sdram_stuck_low_data;
+    bridge.refuse_percent = bench.bridge_refuse_percent;
+    bridge.refuse_burst_period = bench.bridge_refuse_burst_period;
+    bridge.refuse_burst_cycles = bench.bridge_refuse_burst_cycles;
+    bench.bridge_bytes_refused = bridge.bytes_refused;
+    bench.bridge_back_to_back_writes = bridge.back_to_back_writes;
+  end
+
+  // a memory reset timed by the write of one word at the sdram pins
+  always @(posedge sdram_clock) if (bench != null && bench.write_watch_armed)
+    if (!sdram_cs_n && sdram_ras_n && !sdram_cas_n && !sdram_we_n && sdram_bank == bench.write_watch_bank &&
+        sdram_address[8:0] == bench.write_watch_column) begin
+      bench.write_watch_armed = 0;
+      bench.lose_left_lock = 1;
+    end
+
+  // requests at the issue handshake, and starts that meet a fetch of the run before
+  for (genvar p = 0; p < PORTS; p++) begin : restart_watch
+    always @(posedge card.core_clock) if (bench != null) begin
+      if (bench.watching_issues && card.core.port[p].issue_valid && card.core.port[p].issue_ready)
+        bench.issued_addresses[p].push_back(card.core.port[p].issue_address);
+      if (card.core.port[p].engine.start && !card.core.port[p].engine.running &&
+          card.core.port[p].engine.fetch_state != 0)
+        bench.starts_during_fetch[p]++;
+    end
+  end
+
 `endif
 
   // settings reach the soc models at time 0, before they start

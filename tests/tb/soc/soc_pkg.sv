@@ -257,6 +257,7 @@ package soc_pkg;
 
     // directed link faults outside the fault list
     int  malformed_frames = 0;
+    int  malformed_middle_frames = 0;
     int  stuck_lane = -1;
 
     longint seed = 1;
@@ -336,6 +337,7 @@ package soc_pkg;
     longint stale_frames;
     longint malformed;
     longint malformed_sent;
+    longint malformed_middle_sent;
     longint protocol_errors;
     longint credits_healed;
     longint pool_peak;
@@ -683,6 +685,19 @@ package soc_pkg;
         endcase
         cfg.malformed_frames--;
         statistics.malformed_sent++;
+      end
+
+      // A frame of completions gets a request header behind them and a copy of its first completion behind
+      // that. The card must deliver the completions and drop the rest, so the copy gives no DUPLICATE.
+      if (messages.size() > 0 && cfg.malformed_middle_frames > 0 && messages.size() + 2 <= MAX_MESSAGES &&
+          body.size() + 2 + messages[0].payload.size() <= 2 * MAX_MESSAGES + MAX_PAYLOAD_WORDS) begin
+        logic [31:0] ill_formed[$] = body;
+        ill_formed.push_back(32'h4000_0000);
+        ill_formed.push_back(32'(messages[0].header));
+        foreach (messages[0].payload[i]) ill_formed.push_back(messages[0].payload[i]);
+        frame_words = build_frame(FRAME_DATA, messages.size() + 2, epoch, returned, ill_formed);
+        cfg.malformed_middle_frames--;
+        statistics.malformed_middle_sent++;
       end
       frame_index = 0;
       frame_messages = messages;

@@ -13,7 +13,8 @@ module tb_host;
     #4ns;
     forever #3.75ns mem_forward_clock = ~mem_forward_clock;
   end
-  always #6.667ns core_clock = ~core_clock;
+  bit   core_running = 1;
+  always #6.667ns if (core_running) core_clock = ~core_clock;
   always begin
     #8.333ns;
     if (bridge_running) bridge_clock = ~bridge_clock;
@@ -690,6 +691,38 @@ module tb_host;
     expect_value("register read while the core stays in reset", {reply[0], reply[1]}, 16'hEE03);
     core_reset_source = 0;
     check_register(32'(REG_ID), ID_VALUE);
+
+    // The core clock stops while the register bus holds a read and the core stays out of reset, so the
+    // read times out in REGISTER_WAIT. In the card the core clock comes from PLL_C, whose lock loss also
+    // resets the core, so this wait is reached only here.
+    begin
+      realtime sent;
+      fork
+        begin
+          send('{HOST_REG_READ, 8'h00, 8'h00, 8'h00, 8'h00});
+          sent = $realtime;
+          // receive waits on the core clock, which is stopped here
+          while (bridge.from_card.size() < 2 && $realtime < sent + 100us) @(posedge bridge_clock);
+          reply = new[2];
+          foreach (reply[i]) reply[i] = bridge.from_card.size() > 0 ? bridge.from_card.pop_front() : 8'h00;
+        end
+        begin
+          wait (reg_valid);
+          core_running = 0;
+        end
+      join
+      expect_value("register read with the core clock stopped", {reply[0], reply[1]}, 16'hEE03);
+      $display("register read with the core clock stopped answered after %0.1f us", ($realtime - sent) / 1us);
+      if ($realtime - sent < 4096 * 16.667ns) begin
+        failures++;
+        $display("FAIL register timeout after %0.1f us, under 4,096 bridge cycles", ($realtime - sent) / 1us);
+      end
+      core_running = 1;
+      #2us;
+      check_register(32'(REG_ID), ID_VALUE);
+      register_write(32'(REG_LOG_POST_COUNT), 32'h0000_4321);
+      check_register(32'(REG_LOG_POST_COUNT), 32'h0000_4321);
+    end
 
     $display("bridge model: refused strobes %0d, errors %0d; sdram model errors %0d", bridge.refused,
              bridge.errors, sdram.errors);

@@ -91,6 +91,7 @@ module engine_bench;
   int          fetch_sent = 0;
   logic [23:0] fetch_address;
   bit          drop_memory_once = 0;
+  bit          hold_grant = 0;
 
   always @(posedge clock) begin
     mem_rdata_valid <= 1'b0;
@@ -100,7 +101,7 @@ module engine_bench;
       mem_cmd_ready <= 1'b0;
       fetch_words   <= 0;
     end else if (fetch_words == 0) begin
-      mem_cmd_ready <= 1'b1;
+      mem_cmd_ready <= !hold_grant;
       if (mem_cmd_valid && mem_cmd_ready) begin
         fetch_commands++;
         if (mem_cmd_write) begin
@@ -775,6 +776,62 @@ module engine_bench;
             errors++;
           end
         end
+      end
+      // The fetch command of the first run is held ungranted across its stop and the next start. In the card
+      // the engine's command is taken at once and waits for its grant in the memory port, so this arm is
+      // reached there only by a start in the first cycle of a memory reset.
+      "start_fetch_waiting": begin
+        int limit;
+        for (int d = 0; d < 100; d++)
+          put_descriptor(d, DESC_READ, 0, 0, 0, ADDRESS_LINEAR, 0, 1, 32'h8000 + 32'(16 * d), 1, 0, 0);
+        put_descriptor(100, DESC_END, 0, 0, 0, ADDRESS_LINEAR, 0, 0, 0, 0, 0, 0);
+        @(posedge clock);
+        start <= 1'b1;
+        @(posedge clock);
+        start <= 1'b0;
+        repeat (1500) @(posedge clock);
+        hold_grant = 1;
+        limit = 2000;
+        while (!(mem_cmd_valid && !mem_cmd_ready) && limit > 0) begin
+          @(posedge clock);
+          limit--;
+        end
+        stop <= 1'b1;
+        @(posedge clock);
+        stop <= 1'b0;
+        limit = 20000;
+        while (running && limit > 0) begin
+          @(posedge clock);
+          limit--;
+        end
+        if (running || !(mem_cmd_valid && !mem_cmd_ready)) begin
+          $display("ERROR no fetch waiting for its grant when the run ended, running %0d", running);
+          errors++;
+        end
+        $display("start_fetch_waiting: %0d requests before the stop, fetch index %0d held", issued_queue.size(),
+                 engine.fetch_index);
+        issued_queue.delete();
+        messages = 0;
+        expand_script();
+
+        // the grant comes in the cycle after the start, when a command left waiting still carries the old
+        // run's address
+        @(negedge clock);
+        hold_grant = 0;
+        @(posedge clock);
+        start <= 1'b1;
+        @(posedge clock);
+        start <= 1'b0;
+        limit = 20000;
+        while ((running || live_count != 0) && limit > 0) begin
+          @(posedge clock);
+          limit--;
+        end
+        repeat (50) @(posedge clock);
+        compare_issues();
+        check_end(0, 0);
+        if (issued_queue.size() > 0) $display("start_fetch_waiting: first request of the new run to %08h",
+                                              issued_queue[0].address);
       end
       default: begin
         $display("ERROR unknown test %s", test_name);

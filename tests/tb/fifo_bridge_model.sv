@@ -22,23 +22,12 @@ module fifo_bridge_model #(
   logic [7:0] data_out;
   bit         drive;
 
-  // transmit refusal, at random and in bursts of refused cycles once a period
-  int         refuse_percent;
-  int         refuse_burst_period;
-  int         refuse_burst_cycles;
-  longint     transmit_cycle;
-  longint     bytes_refused;
-  longint     back_to_back_writes;
-  bit         took_write;
-
-  function automatic bit refused();
-    if (refuse_burst_period > 0 && transmit_cycle % refuse_burst_period < refuse_burst_cycles) return 1;
-    return refuse_percent > 0 && int'($urandom() % 100) < refuse_percent;
-  endfunction
-
   assign data = drive ? data_out : 'z;
 
   initial begin
+    void'($value$plusargs("bridge_refuse_percent=%d", host.refuse_percent));
+    void'($value$plusargs("bridge_refuse_min=%d", host.refuse_min));
+    void'($value$plusargs("bridge_refuse_max=%d", host.refuse_max));
     clock_out = 0;
     receive_full_n = 1;
     transmit_empty_n = 1;
@@ -75,10 +64,7 @@ module fifo_bridge_model #(
       host.from_card.push_back(data);
       bytes_from_card++;
     end
-    if (transmit_empty_n && !write_n) bytes_refused++;
-    if (take_write && took_write) back_to_back_writes++;
-    took_write = take_write;
-    transmit_cycle++;
+    if (transmit_empty_n && !write_n) host.refused_bytes++;
     if (!output_enable_n && !write_n) begin
       errors++;
       host.errors++;
@@ -87,7 +73,7 @@ module fifo_bridge_model #(
 
     // host stalls hold off either direction for a cycle
     next_full_n = !(host.to_card.size() > 0 && !host.stalled());
-    next_empty_n = host.stalled() || host.from_card.size() >= TRANSMIT_ROOM || refused();
+    next_empty_n = host.refusing() | host.stalled() | host.from_card.size() >= TRANSMIT_ROOM;
     next_drive = !output_enable_n;
     next_data = host.to_card.size() > 0 ? host.to_card[0] : 8'h00;
     fork

@@ -44,6 +44,14 @@ package tb_pkg;
     bit         busy;
     longint     errors;
     int         stall_percent;
+    // TXE# refusals: refuse_percent is the chance in each cycle that a run of refuse_min to refuse_max refused
+    // cycles starts (also +bridge_refuse_percent, +bridge_refuse_min, +bridge_refuse_max), and refused_bytes
+    // counts the edges at which WR# was low and TXE# high
+    int         refuse_percent;
+    int         refuse_min = 1;
+    int         refuse_max = 1;
+    int         refuse_left;
+    longint     refused_bytes;
     realtime    clock_period = 16667;
     realtime    response_timeout = 200_000_000;
 
@@ -61,6 +69,22 @@ package tb_pkg;
     function bit stalled();
       if (stall_percent == 0) return 0;
       return int'($urandom() % 100) < stall_percent;
+    endfunction
+
+    function void set_refusals(int percent, int shortest, int longest);
+      refuse_percent = percent;
+      refuse_min = shortest;
+      refuse_max = longest;
+      refuse_left = 0;
+    endfunction
+
+    // called once a cycle, for TXE# at the next edge
+    function bit refusing();
+      if (refuse_left == 0 && refuse_percent > 0 && int'($urandom() % 100) < refuse_percent)
+        refuse_left = refuse_min + int'($urandom() % (refuse_max - refuse_min + 1));
+      if (refuse_left == 0) return 0;
+      refuse_left--;
+      return 1;
     endfunction
 
     // cable pull: clkout stops and the chip's buffers are lost

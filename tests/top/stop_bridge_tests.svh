@@ -19,11 +19,6 @@
     bit          watching_issues;
     logic [31:0] issued_addresses[PORTS][$];
     int          starts_during_fetch[PORTS];
-    int          bridge_refuse_percent;
-    int          bridge_refuse_burst_period;
-    int          bridge_refuse_burst_cycles;
-    longint      bridge_bytes_refused;
-    longint      bridge_back_to_back_writes;
 
     localparam realtime BRIDGE_CYCLE = 16667.0;
     localparam real     RING_READ_TARGET = 54.0e6;
@@ -391,7 +386,7 @@
     task test_bridge_refusal();
       localparam int BLOCKS = 3;
       realtime elapsed, memory_time;
-      longint refused, back_to_back;
+      longint refused;
       real rate, memory_rate;
       bit ok;
 
@@ -403,38 +398,33 @@
       end
 
       // rate with no refusal
-      back_to_back = bridge_back_to_back_writes;
       read_ring_blocks("no refusal", BLOCKS, elapsed, memory_time);
       rate = real'(4096 * BLOCKS) / (elapsed / 1.0e12);
       memory_rate = real'(4096 * BLOCKS) / (memory_time / 1.0e12);
-      back_to_back = bridge_back_to_back_writes - back_to_back;
-      $display("[tb_top] ring read in 4 KB blocks %0.1f MB/s with a REG_LOG_POINTER read each, %0.1f MB/s of MEM_READ alone, %0d bytes taken right behind another",
-               rate / 1.0e6, memory_rate / 1.0e6, back_to_back);
-      if (rate < RING_READ_TARGET) fail($sformatf("ring read at %0.1f MB/s, below %0.0f MB/s", rate / 1.0e6,
+      $display("[tb_top] ring read in 4 KB blocks at %0.2f MB/s with a REG_LOG_POINTER read each, %0.2f MB/s of MEM_READ alone",
+               rate / 1.0e6, memory_rate / 1.0e6);
+      if (rate < RING_READ_TARGET) fail($sformatf("ring read at %0.2f MB/s, below %0.0f MB/s", rate / 1.0e6,
                                                   RING_READ_TARGET / 1.0e6));
       check_registers("no refusal");
 
-      // refusal at random
-      refused = bridge_bytes_refused;
-      bridge_refuse_percent = 30;
+      // single refused cycles at random
+      refused = host.refused_bytes;
+      host.set_refusals(30, 1, 1);
       check_registers("random refusal");
       read_ring_blocks("random refusal", BLOCKS, elapsed, memory_time);
-      bridge_refuse_percent = 0;
-      $display("[tb_top] random refusal: %0d strobes refused, %0.1f MB/s", bridge_bytes_refused - refused,
+      host.set_refusals(0, 1, 1);
+      $display("[tb_top] random refusal: %0d strobes refused, %0.2f MB/s", host.refused_bytes - refused,
                real'(4096 * BLOCKS) / (elapsed / 1.0e6));
-      if (bridge_bytes_refused == refused) fail("no byte was refused at random");
+      if (host.refused_bytes == refused) fail("no byte was refused at random");
 
-      // refusal in bursts, with single refusals between them
-      refused = bridge_bytes_refused;
-      bridge_refuse_burst_period = 97;
-      bridge_refuse_burst_cycles = 23;
-      bridge_refuse_percent = 5;
+      // bursts of 2 to 40 refused cycles
+      refused = host.refused_bytes;
+      host.set_refusals(3, 2, 40);
       check_registers("burst refusal");
       read_ring_blocks("burst refusal", BLOCKS, elapsed, memory_time);
-      bridge_refuse_burst_period = 0;
-      bridge_refuse_percent = 0;
-      $display("[tb_top] burst refusal: %0d strobes refused, %0.1f MB/s", bridge_bytes_refused - refused,
+      host.set_refusals(0, 1, 1);
+      $display("[tb_top] burst refusal: %0d strobes refused, %0.2f MB/s", host.refused_bytes - refused,
                real'(4096 * BLOCKS) / (elapsed / 1.0e6));
-      if (bridge_bytes_refused == refused) fail("no byte was refused in bursts");
+      if (host.refused_bytes == refused) fail("no byte was refused in bursts");
       check_registers("after the refusals");
     endtask

@@ -178,15 +178,8 @@ module tb_top #(
     end
   end
 
-  // sdram and bridge knobs, and the bridge's transmit counts
-  always @(posedge osc) if (bench != null) begin
-    memory.stuck_low_data = bench.sdram_stuck_low_data;
-    bridge.refuse_percent = bench.bridge_refuse_percent;
-    bridge.refuse_burst_period = bench.bridge_refuse_burst_period;
-    bridge.refuse_burst_cycles = bench.bridge_refuse_burst_cycles;
-    bench.bridge_bytes_refused = bridge.bytes_refused;
-    bench.bridge_back_to_back_writes = bridge.back_to_back_writes;
-  end
+  // data lines held low at the sdram
+  always @(posedge osc) if (bench != null) memory.stuck_low_data = bench.sdram_stuck_low_data;
 
   // a memory reset timed by the write of one word at the sdram pins
   always @(posedge sdram_clock) if (bench != null && bench.write_watch_armed)

@@ -208,13 +208,27 @@ Each item stays until it is met, with its best figure and what limits it.
 14. Host packets shorter than 16 words at the full host rate are outside the specification's cycle
     budget; the log then drops records and counts them. The memory controller's client-generation
     check is reached only by the memory unit bench's controller case.
-15. Lines not reached by the testbench that matter (runs/coverage.md): the frame parser's drop of
-    the messages after an ill-formed one in the same frame, a register access timed out on the
-    register bus, a memory reset between the last word of a MEM_WRITE and its done, a port start while
-    a fetch of its earlier run waits for its grant, and a failed calibration. No test reaches them.
+15. Two lines that matter are not reached by the top-level testbench (runs/coverage.md). A register
+    access timed out on the register bus needs a core clock that stops without a core reset, which the
+    lock loss of PLL_C never allows. A start that finds the bus engine's fetch command not yet taken
+    needs the start in the one core cycle in which a memory reset has reached the fetch's memory port
+    but not the engine. The host unit bench and the bus engine bench (`start_fetch_waiting`) reach
+    them instead. The top-level tests `malformed_mid_frame`, `host_write_drain_reset` and
+    `calibration_failure` reach the other three lines of the release run's list.
 16. The four-state run simulates Yosys' elaboration of the top level in Icarus, because Icarus cannot
     read the RTL itself, and it ends before the SDRAM's 200 us power-up wait, so no SDRAM traffic is
     checked for unknowns. The netlist smoke test uses the project's own DP16KD model, because the one
     installed with Yosys has no simulation body.
 17. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
     The DQ output enable fault of the design review's row E1 could not be seen in simulation.
+18. `calibration_failure` fails and is listed in tests/known_misses. After a failed read calibration
+    the SDRAM controller idles with bank 0 open and issues no refresh until the next memory reset, so
+    the SDRAM model reports tRAS(max) 100 us after the activate and eight refreshes overdue soon after.
+    The specification gives no behaviour after a failed calibration beyond bit 1 of REG_MEM_STATUS.
+    A failure that the host resets within 20 us passes, and the next calibration restores the ready
+    state, the measured latency and the other words.
+19. `repair_cut_limit` checks that the fourth cut of a write's repairs by retrains ends them, with stop
+    reason 5 and a REPAIR_FAILED record whose detail_b is 4, and `bridge_refusal` that the log ring is
+    read at 54 MB/s or more in 4 KB blocks, with every byte that the bridge refuses offered again and
+    received once and in order. This RTL has neither rule (items 6 and 8), so both tests fail and are
+    listed in tests/known_misses.

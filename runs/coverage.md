@@ -78,6 +78,35 @@ line above their statement, so the line numbers below come from its annotated so
 | Log builder filter end | log_builder 74 | the filter window after a clear never runs out while filtering | little |
 | Memory calibration failure | sdram_controller 647-648 | the SDRAM model always answers at the expected latency | little in simulation, reported in REG_MEM_STATUS |
 
+### Tests for the unreached lines
+
+Five of the groups above that matter were later given tests written from the specification and the
+interface manual. Three reach their lines at the pins. The other two cannot, and unit benches reach
+them. The counts come from `JOBS=3 flow/coverage build/cov16` with the six tests of
+tests/lists/stop_bridge.list on the RTL of 34d7fe5, and from the two unit benches built with
+`--coverage-line` and annotated with `verilator_coverage`. The coverage run failed as a whole, because
+`calibration_failure` stops at the SDRAM model's first timing error and writes no coverage data, so
+that test was run again with `+verilator+error+limit+1000` to give its counts.
+
+| Lines | Test | Hits | Verdict |
+|---|---|---|---|
+| frame_parser 115 and 145, the rest of a frame dropped after a message that is not a completion | `malformed_mid_frame` | 6 | pass |
+| host_interface 609-612, a memory reset between the last word of a MEM_WRITE and its done | `host_write_drain_reset` | 2 | pass |
+| sdram_controller 646-647, a failed read calibration | `calibration_failure` | 2 | fail, tRAS(max) and refresh errors |
+| host_interface 542-546, a register access timed out in REGISTER_WAIT | host unit bench, core clock stopped | 1 | pass |
+| bus_engine 208-209, a start while the fetch command waits for mem_cmd_ready | bus engine bench `start_fetch_waiting` | 1 | pass |
+
+In the card the host interface waits in REGISTER_WAIT only for a register bus that has taken the access,
+and the register file answers every access a few core cycles after taking it. The access times out only
+if the core clock stops without a core reset, which the lock loss of PLL_C never allows. The fetch
+command of a bus engine is taken by its memory port at once and waits for the arbiter's grant there, so
+mem_cmd_ready is low with a command offered only in the core cycle in which a memory reset reaches the
+port before the engine. The top-level `start_fetch_waiting` restarts a port while a fetch of its earlier
+run is still in flight at the memory port (three of four restarts in its run), and the unit bench holds
+the engine's command instead. With the cancel at lines 208-209 removed, the unit bench fetches
+descriptor 53 as the new run's first descriptor and fails. Line numbers in this section are those of the
+source files.
+
 ## Four-state run
 
 Icarus 13 cannot read the RTL as it stands. It rejects the named assignment patterns of

@@ -11,7 +11,7 @@
       endcase
     endtask
 
-    // knobs and counts that tb_top carries to and from the models and the card
+    // knobs and probes that tb_top carries between the models, the card and these tests
     logic [31:0] sdram_stuck_low_data = '0;
     bit          write_watch_armed;
     logic [1:0]  write_watch_bank;
@@ -20,7 +20,6 @@
     logic [31:0] issued_addresses[PORTS][$];
     int          starts_during_fetch[PORTS];
 
-    localparam realtime BRIDGE_CYCLE = 16667.0;
     localparam real     RING_READ_TARGET = 54.0e6;
 
     // frame records are not predicted by the reference, so they are counted and taken out of the ring

@@ -7,6 +7,8 @@ TESTS := full_rate_reads small_writes write_readback crossing nested_loop write_
 # the package declares sizes that not every unit uses
 LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDPARAM
 
+TESTS += start_fetch_waiting
+
 .PHONY: all lint sim xcheck ooc
 all: lint sim xcheck
 

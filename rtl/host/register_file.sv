@@ -1,6 +1,7 @@
 module register_file
   import serenje_pkg::*;
 #(
+  parameter bit          HISTOGRAM        = 1'b1,
   parameter logic [31:0] VERSION          = 32'h0001_0000,
   parameter logic [31:0] BOOT_IMAGE       = 32'h0000_0000,
   parameter logic [31:0] TIMEOUT_RESET    = 32'd1500,
@@ -37,6 +38,9 @@ module register_file
   output logic [PORTS-1:0][31:0] quarantine,
   output logic [PORTS-1:0][4:0]  sample_shift,
   output logic [PORTS-1:0][15:0] trigger_mask,
+  output histogram_control_t [PORTS-1:0] histogram_control,
+  output logic [PORTS-1:0][31:0] histogram_offset,
+  output logic [PORTS-1:0]       histogram_clear,
 
   input  logic [PORTS-1:0]       link_up,
   input  logic [PORTS-1:0]       running,
@@ -175,6 +179,7 @@ module register_file
     GATHER,
     SETTLE,
     COLLECT,
+    EXTEND,
     RESPOND
   } access_state_t;
 
@@ -230,7 +235,7 @@ module register_file
   assign is_port       = address[15:12] >= 4'd1 && address[15:12] <= 4'd4;
   assign port          = 2'(address[15:12] - 4'd1);
   assign offset        = address[11:0];
-  assign is_statistics = is_port && offset >= PORT_ERROR_COUNT && offset < PORT_HISTOGRAM;
+  assign is_statistics = is_port && offset >= PORT_ERROR_COUNT && (HISTOGRAM || offset < PORT_HISTOGRAM);
   assign is_flash_data = address == REG_FLASH_DATA;
 
   // statistics and flash requests
@@ -288,6 +293,11 @@ module register_file
     end
   end
 
+  function automatic logic [31:0] histogram_control_word(histogram_control_t control);
+    return {12'd0, control.width, 4'd0, control.id, 3'd0, control.direction, control.match_id,
+            control.match_direction, control.clear_on_read, control.enable};
+  endfunction
+
   // port windows
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -312,6 +322,9 @@ module register_file
           PORT_LOG_DROPPED:       port_value[p][h] = log_dropped_sample[p];
           PORT_FRAMES:            port_value[p][h] = frames_sample[p];
           PORT_SCRIPT_POINTER:    port_value[p][h] = {8'd0, script_pointer_sample[p]};
+          PORT_HISTOGRAM_CONTROL: port_value[p][h] = HISTOGRAM ? histogram_control_word(histogram_control[p])
+                                                               : UNMAPPED;
+          PORT_HISTOGRAM_OFFSET:  port_value[p][h] = HISTOGRAM ? histogram_offset[p] : UNMAPPED;
           default:                port_value[p][h] = UNMAPPED;
         endcase
       end
@@ -345,6 +358,7 @@ module register_file
     log_read_write       <= 1'b0;
     flash_control_write  <= 1'b0;
     flash_data_write     <= 1'b0;
+    histogram_clear      <= '0;
     reg_rvalid           <= 1'b0;
 
     if (core_reset_delay != '0) begin
@@ -419,6 +433,13 @@ module register_file
             PORT_QUARANTINE:   if (port_idle) quarantine[port] <= {1'b0, cycles};
             PORT_SAMPLE_SHIFT: sample_shift[port] <= wdata[4:0];
             PORT_TRIGGER_MASK: trigger_mask[port] <= wdata[15:0];
+            PORT_HISTOGRAM_CONTROL: if (HISTOGRAM) begin
+              histogram_control[port] <= '{width: wdata[19:16], id: wdata[11:8], direction: op_t'(wdata[4]),
+                                           match_id: wdata[3], match_direction: wdata[2],
+                                           clear_on_read: wdata[1], enable: wdata[0]};
+              histogram_clear[port]   <= wdata[31];
+            end
+            PORT_HISTOGRAM_OFFSET: if (HISTOGRAM) histogram_offset[port] <= wdata;
             default: ;
           endcase
         end
@@ -436,7 +457,10 @@ module register_file
 
       SETTLE: state <= COLLECT;
 
-      COLLECT: state <= RESPOND;
+      // with the histogram they answer a cycle later, because a read is an operation of the bin pipeline
+      COLLECT: state <= (HISTOGRAM && statistics_pending) ? EXTEND : RESPOND;
+
+      EXTEND: state <= RESPOND;
 
       RESPOND: begin
         reg_rvalid <= 1'b1;
@@ -471,6 +495,8 @@ module register_file
         quarantine[p]        <= QUARANTINE_RESET;
         sample_shift[p]      <= 5'd6;
         trigger_mask[p]      <= '0;
+        histogram_control[p] <= HISTOGRAM_CONTROL_RESET;
+        histogram_offset[p]  <= '0;
       end
     end
   end

@@ -274,6 +274,8 @@ package serenje_pkg;
   localparam logic [11:0] PORT_LOG_DROPPED       = 12'h038;
   localparam logic [11:0] PORT_FRAMES            = 12'h03C;
   localparam logic [11:0] PORT_SCRIPT_POINTER    = 12'h040;
+  localparam logic [11:0] PORT_HISTOGRAM_CONTROL = 12'h044;
+  localparam logic [11:0] PORT_HISTOGRAM_OFFSET  = 12'h048;
   localparam logic [11:0] PORT_ERROR_COUNT       = 12'h100;
   localparam logic [11:0] PORT_LATENCY           = 12'h400;
   localparam logic [11:0] PORT_HISTOGRAM         = 12'h800;
@@ -283,6 +285,22 @@ package serenje_pkg;
   localparam int LATENCY_SUM_LOW = 2;
   localparam int LATENCY_SUM_HIGH = 3;
   localparam int LATENCY_COUNT   = 4;
+
+  // PORT_HISTOGRAM_CONTROL without its self-clearing bit 31
+  typedef struct packed {
+    logic [3:0] width;
+    id_t        id;
+    op_t        direction;
+    logic       match_id;
+    logic       match_direction;
+    logic       clear_on_read;
+    logic       enable;
+  } histogram_control_t;
+
+  localparam histogram_control_t HISTOGRAM_CONTROL_RESET = '{
+    width: 4'd2, id: '0, direction: OP_READ, match_id: 1'b0, match_direction: 1'b0, clear_on_read: 1'b0,
+    enable: 1'b1
+  };
 
   /* verilator lint_on UNUSEDPARAM */
 

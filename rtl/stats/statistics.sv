@@ -1,28 +1,41 @@
 module statistics
   import serenje_pkg::*;
-(
-  input  logic         clock,
-  input  logic         reset,
-  input  logic         clear,
+#(
+  parameter bit HISTOGRAM = 1'b1
+) (
+  input  logic               clock,
+  input  logic               reset,
+  input  logic               clear,
 
-  input  logic         done_valid,
-  input  id_t          done_id,
-  input  op_t          done_op,
-  input  logic [31:0]  done_latency,
+  // verilator lint_off UNUSEDSIGNAL
+  // the release 1.0 configuration has no histogram
+  input  histogram_control_t histogram_control,
+  input  logic [31:0]        histogram_offset,
+  input  logic               histogram_clear,
+  // verilator lint_on UNUSEDSIGNAL
 
-  input  logic [1:0]   event_valid,
-  input  judge_event_t events [2],
+  input  logic               done_valid,
+  input  id_t                done_id,
+  input  op_t                done_op,
+  input  logic [31:0]        done_latency,
 
-  input  logic         read_valid,
-  input  logic [9:0]   read_address,
-  output logic [31:0]  read_data,
-  output logic         read_data_valid
+  input  logic [1:0]         event_valid,
+  input  judge_event_t       events [2],
+
+  input  logic               read_valid,
+  input  logic [9:0]         read_address,
+  output logic [31:0]        read_data,
+  output logic               read_data_valid
 );
 
   localparam int CLASSES = 13;
   localparam logic [9:0] ERROR_WORD   = 10'(PORT_ERROR_COUNT >> 2);
   localparam logic [9:0] LATENCY_WORD = 10'(PORT_LATENCY >> 2);
   localparam logic [9:0] LOST_WORD    = ERROR_WORD + 10'd16;
+
+  // release 1.0 kept 16 done requests, and its configuration keeps them
+  localparam int QUEUE_DEPTH = HISTOGRAM ? 64 : 16;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   typedef struct packed {
     logic [31:0] minimum;
@@ -65,20 +78,18 @@ module statistics
   assign read_field   = request_address[2:0];
   assign read_class   = request_address[3:0];
 
-  // done queue, drained whenever a register read does not need the table
-  // every latency read but SUM_HIGH takes a fresh snapshot of its entry, so SUM_HIGH is latched by SUM_LOW
-  logic [36:0] done_queue [16];
-  logic [3:0]  queue_read;
-  logic [3:0]  queue_write;
-  logic [4:0]  queue_count;
-  logic        queue_push;
-  logic        queue_pop;
-  logic [31:0] lost;
-  logic [36:0] queue_head;
+  // done queue
+  (* ram_style = "distributed" *)
+  logic [36:0]           done_queue [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS:0]   queue_count;
+  logic                  queue_push;
+  logic                  queue_pop;
+  logic [31:0]           lost;
+  logic [36:0]           queue_head;
 
-  assign queue_push = done_valid && (queue_count != 5'd16 || queue_pop);
-  assign queue_pop  = queue_count != '0 && !read_refresh;
-  assign queue_head = done_queue[queue_read];
+  assign queue_push = done_valid && (queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH) || queue_pop);
 
   always_ff @(posedge clock) begin
     if (queue_push)
@@ -87,10 +98,10 @@ module statistics
 
   always_ff @(posedge clock) begin
     if (queue_push)
-      queue_write <= queue_write + 4'd1;
+      queue_write <= queue_write + 1'b1;
     if (queue_pop)
-      queue_read <= queue_read + 4'd1;
-    queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
+      queue_read <= queue_read + 1'b1;
+    queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_pop);
     if (done_valid && !queue_push)
       lost <= lost + 32'd1;
     if (reset || clear) begin
@@ -98,77 +109,6 @@ module statistics
       queue_write <= '0;
       queue_count <= '0;
       lost        <= '0;
-    end
-  end
-
-  // latency table, read-modify-write in three stages with forwarding
-  (* ram_style = "block" *)
-  latency_t    table_ram [32];
-  latency_t    ram_q;
-  logic [31:0] entry_valid;
-  logic [4:0]  table_address;
-  logic        update_read;
-  logic [4:0]  update_entry_read;
-  logic [31:0] update_latency_read;
-  logic        update;
-  logic [4:0]  update_entry;
-  logic [31:0] update_latency;
-  latency_t    stored;
-  latency_t    current;
-  latency_t    updated;
-  logic        last_write;
-  logic [4:0]  last_entry;
-  latency_t    last_value;
-
-  assign table_address = read_refresh ? read_entry : queue_head[36:32];
-
-  always_ff @(posedge clock) begin
-    ram_q <= table_ram[table_address];
-  end
-
-  // the block ram output is registered before use, with the write of the cycle before forwarded
-  always_ff @(posedge clock) begin
-    update_read         <= queue_pop;
-    update_entry_read   <= table_address;
-    update_latency_read <= queue_head[31:0];
-    update              <= update_read;
-    update_entry        <= update_entry_read;
-    update_latency      <= update_latency_read;
-    if (last_write && last_entry == update_entry_read)
-      stored <= last_value;
-    else if (entry_valid[update_entry_read])
-      stored <= ram_q;
-    else
-      stored <= EMPTY;
-    if (reset || clear) begin
-      update_read <= 1'b0;
-      update      <= 1'b0;
-    end
-  end
-
-  always_comb begin
-    current         = (last_write && last_entry == update_entry) ? last_value : stored;
-    updated         = current;
-    updated.minimum = (update_latency < current.minimum) ? update_latency : current.minimum;
-    updated.maximum = (update_latency > current.maximum) ? update_latency : current.maximum;
-    updated.sum     = current.sum + 48'(update_latency);
-    updated.count   = current.count + 32'd1;
-  end
-
-  always_ff @(posedge clock) begin
-    if (update)
-      table_ram[update_entry] <= updated;
-  end
-
-  always_ff @(posedge clock) begin
-    last_write <= update;
-    last_entry <= update_entry;
-    last_value <= updated;
-    if (update)
-      entry_valid[update_entry] <= 1'b1;
-    if (reset || clear) begin
-      last_write  <= 1'b0;
-      entry_valid <= '0;
     end
   end
 
@@ -261,20 +201,19 @@ module statistics
     end
   end
 
-  // register read, two cycles
+  // register read, first stage
   logic        read_stage;
   logic        read_stage_latency;
   logic        read_stage_refresh;
   logic        read_stage_error;
   logic        read_stage_lost;
-  logic        read_stage_valid_entry;
   logic [2:0]  read_stage_field;
   logic [27:0] read_stage_high;
   logic [2:0]  read_stage_pending;
   logic [1:0]  in_flight;
   logic [3:0]  read_stage_low;
   logic [15:0] snapshot_high;
-  latency_t    fresh;
+  logic [31:0] counter_value;
 
   assign in_flight = (fold_valid && fold_class == read_class) ? fold_pending : 2'd0;
 
@@ -294,41 +233,428 @@ module statistics
         read_stage_low     <= low[index];
       end
     if (read_refresh) begin
-      read_stage_valid_entry <= entry_valid[read_entry];
-      snapshot_entry         <= read_entry;
-      snapshot_valid         <= 1'b1;
+      snapshot_entry <= read_entry;
+      snapshot_valid <= 1'b1;
     end
-    if (read_stage_refresh) snapshot_high <= fresh.sum[47:32];
     if (reset || clear)
       snapshot_valid <= 1'b0;
     if (reset)
       read_stage <= 1'b0;
   end
 
-  // Latency words are selected straight from the RAM output, and only the
-  // upper sum is kept for a SUM_HIGH read that follows its SUM_LOW.
-  assign fresh = read_stage_valid_entry ? ram_q : EMPTY;
-
-  always_ff @(posedge clock) begin
-    read_data_valid <= read_stage;
-    read_data       <= '0;
+  always_comb begin
+    counter_value = '0;
     if (read_stage_error)
-      read_data <= {read_stage_high + 28'(read_stage_pending), read_stage_low};
+      counter_value = {read_stage_high + 28'(read_stage_pending), read_stage_low};
     else if (read_stage_lost)
-      read_data <= lost;
-    else if (read_stage_latency && !read_stage_refresh)
-      read_data <= {16'b0, snapshot_high};
-    else if (read_stage_latency)
-      case (read_stage_field)
-        3'(LATENCY_MIN):      read_data <= fresh.minimum;
-        3'(LATENCY_MAX):      read_data <= fresh.maximum;
-        3'(LATENCY_SUM_LOW):  read_data <= fresh.sum[31:0];
-        3'(LATENCY_SUM_HIGH): read_data <= {16'b0, fresh.sum[47:32]};
-        3'(LATENCY_COUNT):    read_data <= fresh.count;
-        default:              read_data <= '0;
+      counter_value = lost;
+  end
+
+  if (!HISTOGRAM) begin : latency_only
+
+    // latency table, read-modify-write in three stages with forwarding
+    (* ram_style = "block" *)
+    latency_t    table_ram [32];
+    latency_t    ram_q;
+    logic [31:0] entry_valid;
+    logic [4:0]  table_address;
+    logic        update_read;
+    logic [4:0]  update_entry_read;
+    logic [31:0] update_latency_read;
+    logic        update;
+    logic [4:0]  update_entry;
+    logic [31:0] update_latency;
+    latency_t    stored;
+    latency_t    current;
+    latency_t    updated;
+    logic        last_write;
+    logic [4:0]  last_entry;
+    latency_t    last_value;
+    logic        read_stage_valid_entry;
+    latency_t    fresh;
+
+    // the queue drains whenever a register read does not need the table
+    assign queue_pop     = queue_count != '0 && !read_refresh;
+    assign queue_head    = done_queue[queue_read];
+    assign table_address = read_refresh ? read_entry : queue_head[36:32];
+
+    always_ff @(posedge clock) begin
+      ram_q <= table_ram[table_address];
+    end
+
+    // the block ram output is registered before use, with the write of the cycle before forwarded
+    always_ff @(posedge clock) begin
+      update_read         <= queue_pop;
+      update_entry_read   <= table_address;
+      update_latency_read <= queue_head[31:0];
+      update              <= update_read;
+      update_entry        <= update_entry_read;
+      update_latency      <= update_latency_read;
+      if (last_write && last_entry == update_entry_read)
+        stored <= last_value;
+      else if (entry_valid[update_entry_read])
+        stored <= ram_q;
+      else
+        stored <= EMPTY;
+      if (reset || clear) begin
+        update_read <= 1'b0;
+        update      <= 1'b0;
+      end
+    end
+
+    always_comb begin
+      current         = (last_write && last_entry == update_entry) ? last_value : stored;
+      updated         = current;
+      updated.minimum = (update_latency < current.minimum) ? update_latency : current.minimum;
+      updated.maximum = (update_latency > current.maximum) ? update_latency : current.maximum;
+      updated.sum     = current.sum + 48'(update_latency);
+      updated.count   = current.count + 32'd1;
+    end
+
+    always_ff @(posedge clock) begin
+      if (update)
+        table_ram[update_entry] <= updated;
+    end
+
+    always_ff @(posedge clock) begin
+      last_write <= update;
+      last_entry <= update_entry;
+      last_value <= updated;
+      if (update)
+        entry_valid[update_entry] <= 1'b1;
+      if (reset || clear) begin
+        last_write  <= 1'b0;
+        entry_valid <= '0;
+      end
+    end
+
+    // every latency read but SUM_HIGH takes a fresh snapshot of its entry, so SUM_HIGH is latched by
+    // SUM_LOW. The words are selected straight from the ram output.
+    always_ff @(posedge clock) begin
+      if (read_refresh) read_stage_valid_entry <= entry_valid[read_entry];
+      if (read_stage_refresh) snapshot_high <= fresh.sum[47:32];
+    end
+
+    assign fresh = read_stage_valid_entry ? ram_q : EMPTY;
+
+    always_ff @(posedge clock) begin
+      read_data_valid <= read_stage;
+      read_data       <= counter_value;
+      if (read_stage_latency && !read_stage_refresh)
+        read_data <= {16'b0, snapshot_high};
+      else if (read_stage_latency)
+        case (read_stage_field)
+          3'(LATENCY_MIN):      read_data <= fresh.minimum;
+          3'(LATENCY_MAX):      read_data <= fresh.maximum;
+          3'(LATENCY_SUM_LOW):  read_data <= fresh.sum[31:0];
+          3'(LATENCY_SUM_HIGH): read_data <= {16'b0, fresh.sum[47:32]};
+          3'(LATENCY_COUNT):    read_data <= fresh.count;
+          default:              read_data <= '0;
+        endcase
+      if (reset)
+        read_data_valid <= 1'b0;
+    end
+
+  end else begin : binned
+
+    // Rows 0 to 31 hold the latency entries and rows 32 to 159 the bins, four 36-bit lanes to a row
+    // with 4 bits of each lane unused. The minimum is kept inverted, so that an empty row of either
+    // kind is all zeros.
+    typedef struct packed {
+      logic [31:0] minimum_inverse;
+      logic [31:0] maximum;
+      logic [47:0] sum;
+      logic [31:0] count;
+    } row_t;
+
+    // a row is named by its kind and its index among the rows of that kind
+    typedef struct packed {
+      logic       bin;
+      logic [6:0] index;
+    } row_name_t;
+
+    function automatic logic [7:0] row_address(row_name_t row);
+      return row.bin ? 8'(row.index) + 8'd32 : 8'(row.index);
+    endfunction
+
+    (* ram_style = "block" *)
+    row_t        table_ram [160];
+    row_t        ram_q;
+    logic [31:0] entry_valid;
+    logic [127:0] bin_valid;
+    logic [7:0]  table_address;
+
+    logic read_bin;
+    logic read_stage_bin;
+
+    assign read_bin = request && request_address[9];
+
+    always_ff @(posedge clock) begin
+      read_stage_bin <= read_bin;
+    end
+
+    // every register read takes a slot ahead of the queue, and a request leaves the queue only when
+    // no bin waits for its slot
+    logic       bins_empty;
+    logic       bin_issue;
+
+    assign queue_pop  = queue_count != '0 && !request && bins_empty;
+    assign queue_head = done_queue[queue_read];
+
+    // slot
+    logic        issue_read;
+    logic        issue_latency;
+    logic        issue_increment;
+    row_name_t   issue_row;
+    logic [1:0]  issue_lane;
+    logic        bin_count;
+    logic [8:0]  bin_number;
+
+    always_comb begin
+      issue_read      = request;
+      issue_latency   = 1'b0;
+      issue_increment = 1'b0;
+      issue_row       = '{bin: 1'b0, index: 7'(queue_head[36:32])};
+      issue_lane      = bin_number[1:0];
+      if (request) begin
+        issue_row  = read_bin ? '{bin: 1'b1, index: request_address[8:2]} : '{bin: 1'b0, index: 7'(read_entry)};
+        issue_lane = request_address[1:0];
+      end else if (bin_issue) begin
+        issue_increment = bin_count;
+        issue_row       = '{bin: 1'b1, index: bin_number[8:2]};
+      end else begin
+        issue_latency = queue_pop;
+      end
+    end
+
+    assign table_address = row_address(issue_row);
+
+    always_ff @(posedge clock) begin
+      ram_q <= table_ram[table_address];
+    end
+
+    // capture, with the write of the cycle before forwarded
+    logic        capture_read;
+    logic        capture_latency;
+    logic        capture_increment;
+    row_name_t   capture_row;
+    logic [1:0]  capture_lane;
+    logic [31:0] capture_value;
+    logic        capture_valid;
+    logic        capture_blocked;
+    row_t        stored;
+
+    logic        update_read;
+    logic        update_latency;
+    logic        update_increment;
+    row_name_t   update_row;
+    logic [1:0]  update_lane;
+    logic [31:0] update_value;
+    logic        update_write;
+    row_t        current;
+    row_t        updated;
+    logic [31:0] lane_value;
+    logic [31:0] bin_value;
+
+    logic        last_write;
+    row_name_t   last_row;
+    row_t        last_value;
+
+    always_ff @(posedge clock) begin
+      capture_read      <= issue_read;
+      capture_latency   <= issue_latency;
+      capture_increment <= issue_increment;
+      capture_row       <= issue_row;
+      capture_lane      <= issue_lane;
+      capture_value     <= queue_head[31:0];
+      if (reset || clear) begin
+        capture_latency   <= 1'b0;
+        capture_increment <= 1'b0;
+      end
+    end
+
+    // The bin is computed from the latency row's operation in its capture cycle and waits for a slot.
+    // A request leaves the queue only while no bin waits, so at most two do.
+    logic [32:0] distance;
+    logic [31:0] scaled;
+    logic [8:0]  bin_taken;
+    logic        counted;
+    logic [1:0]  bins_waiting;
+    logic [9:0]  bin_slot [2];
+
+    assign distance = {1'b0, capture_value} - {1'b0, histogram_offset};
+    assign scaled   = distance[31:0] >> histogram_control.width;
+
+    always_comb begin
+      if (distance[32])
+        bin_taken = 9'd0;
+      else if (scaled >= 32'd510)
+        bin_taken = 9'd511;
+      else
+        bin_taken = 9'(scaled) + 9'd1;
+      counted = histogram_control.enable
+             && (!histogram_control.match_direction || op_t'(capture_row.index[0]) == histogram_control.direction)
+             && (!histogram_control.match_id || capture_row.index[4:1] == histogram_control.id);
+    end
+
+    assign bins_empty = bins_waiting == 2'd0;
+    assign bin_issue  = !bins_empty && !request;
+    assign {bin_count, bin_number} = bin_slot[0];
+
+    always_ff @(posedge clock) begin
+      case ({capture_latency, bin_issue})
+        2'b01: begin
+          bin_slot[0]  <= bin_slot[1];
+          bins_waiting <= bins_waiting - 2'd1;
+        end
+        2'b10: begin
+          bin_slot[bins_waiting[0]] <= {counted, bin_taken};
+          bins_waiting <= bins_waiting + 2'd1;
+        end
+        2'b11: begin
+          if (bins_waiting == 2'd1) begin
+            bin_slot[0] <= {counted, bin_taken};
+          end else begin
+            bin_slot[0] <= bin_slot[1];
+            bin_slot[1] <= {counted, bin_taken};
+          end
+        end
+        default: ;
       endcase
-    if (reset)
-      read_data_valid <= 1'b0;
+      if (reset || clear)
+        bins_waiting <= '0;
+    end
+
+    // A histogram clear in the capture cycle empties the row being captured, because neither the
+    // forwarded write nor the valid bit seen in that cycle outlives the clear.
+    assign capture_valid   = capture_row.bin ? bin_valid[capture_row.index] : entry_valid[capture_row.index[4:0]];
+    assign capture_blocked = histogram_clear && capture_row.bin;
+
+    always_ff @(posedge clock) begin
+      if (last_write && last_row == capture_row && !capture_blocked)
+        stored <= last_value;
+      else if (capture_valid && !capture_blocked)
+        stored <= ram_q;
+      else
+        stored <= '0;
+    end
+
+    // update
+    always_ff @(posedge clock) begin
+      update_read      <= capture_read;
+      update_latency   <= capture_latency;
+      update_increment <= capture_increment;
+      update_row       <= capture_row;
+      update_lane      <= capture_lane;
+      update_value     <= capture_value;
+      if (reset || clear) begin
+        update_latency   <= 1'b0;
+        update_increment <= 1'b0;
+      end
+    end
+
+    assign current = (last_write && last_row == update_row) ? last_value : stored;
+
+    always_comb begin
+      case (update_lane)
+        2'd0:    lane_value = current[31:0];
+        2'd1:    lane_value = current[67:36];
+        2'd2:    lane_value = current[103:72];
+        default: lane_value = current[139:108];
+      endcase
+    end
+
+    // a bin saturates, and a clear on read writes 0 in the same operation
+    always_comb begin
+      bin_value = (lane_value == 32'hFFFF_FFFF) ? lane_value : lane_value + 32'd1;
+      if (update_read)
+        bin_value = '0;
+      updated = current;
+      if (update_latency) begin
+        updated.minimum_inverse = (update_value < ~current.minimum_inverse) ? ~update_value
+                                                                             : current.minimum_inverse;
+        updated.maximum = (update_value > current.maximum) ? update_value : current.maximum;
+        updated.sum     = current.sum + 48'(update_value);
+        updated.count   = current.count + 32'd1;
+      end else begin
+        for (int lane = 0; lane < 4; lane++)
+          if (update_lane == 2'(lane))
+            updated[36 * lane +: 32] = bin_value;
+      end
+      update_write = update_latency || update_increment
+                  || (update_read && update_row.bin && histogram_control.clear_on_read);
+    end
+
+    always_ff @(posedge clock) begin
+      if (update_write)
+        table_ram[row_address(update_row)] <= updated;
+    end
+
+    // A histogram clear lets the write of its cycle reach the ram but drops its valid bit and its
+    // forwarding, so that operation counts as one before the clear.
+    always_ff @(posedge clock) begin
+      last_write <= update_write && !(histogram_clear && update_row.bin);
+      last_row   <= update_row;
+      last_value <= updated;
+      if (update_write) begin
+        if (update_row.bin)
+          bin_valid[update_row.index] <= 1'b1;
+        else
+          entry_valid[update_row.index[4:0]] <= 1'b1;
+      end
+      if (histogram_clear)
+        bin_valid <= '0;
+      if (reset || clear) begin
+        last_write  <= 1'b0;
+        entry_valid <= '0;
+        bin_valid   <= '0;
+      end
+    end
+
+    // Register reads answer one cycle later than in release 1.0, from the update stage, so that a
+    // read sees every operation ahead of it. Counter values wait a cycle to match.
+    logic        answer_stage;
+    logic        answer_latency;
+    logic        answer_refresh;
+    logic        answer_bin;
+    logic [2:0]  answer_field;
+    logic [31:0] answer_counter;
+    logic [31:0] minimum;
+
+    always_ff @(posedge clock) begin
+      answer_stage   <= read_stage;
+      answer_latency <= read_stage_latency;
+      answer_refresh <= read_stage_refresh;
+      answer_bin     <= read_stage_bin;
+      answer_field   <= read_stage_field;
+      answer_counter <= counter_value;
+      if (answer_refresh) snapshot_high <= current.sum[47:32];
+      if (reset)
+        answer_stage <= 1'b0;
+    end
+
+    assign minimum = ~current.minimum_inverse;
+
+    always_ff @(posedge clock) begin
+      read_data_valid <= answer_stage;
+      read_data       <= answer_counter;
+      if (answer_bin)
+        read_data <= lane_value;
+      else if (answer_latency && !answer_refresh)
+        read_data <= {16'b0, snapshot_high};
+      else if (answer_latency)
+        case (answer_field)
+          3'(LATENCY_MIN):      read_data <= minimum;
+          3'(LATENCY_MAX):      read_data <= current.maximum;
+          3'(LATENCY_SUM_LOW):  read_data <= current.sum[31:0];
+          3'(LATENCY_SUM_HIGH): read_data <= {16'b0, current.sum[47:32]};
+          3'(LATENCY_COUNT):    read_data <= current.count;
+          default:              read_data <= '0;
+        endcase
+      if (reset)
+        read_data_valid <= 1'b0;
+    end
+
   end
 
 endmodule

@@ -73,6 +73,9 @@ module sequencer_core
   logic [PORTS-1:0][31:0]  quarantine;
   logic [PORTS-1:0][4:0]   sample_shift;
   logic [PORTS-1:0][15:0]  trigger_mask;
+  histogram_control_t [PORTS-1:0] histogram_control;
+  logic [PORTS-1:0][31:0]  histogram_offset;
+  logic [PORTS-1:0]        histogram_clear;
   logic                    pointer_unlock;
   logic                    pointer_written;
 
@@ -145,6 +148,9 @@ module sequencer_core
     logic [31:0]  local_quarantine;
     logic [4:0]   local_sample_shift;
     logic [15:0]  local_trigger_mask;
+    histogram_control_t local_histogram_control;
+    logic [31:0]  local_histogram_offset;
+    logic         local_histogram_clear;
     time_t        local_now;
 
     logic         relay_enable;
@@ -159,6 +165,9 @@ module sequencer_core
     logic [31:0]  relay_quarantine;
     logic [4:0]   relay_sample_shift;
     logic [15:0]  relay_trigger_mask;
+    histogram_control_t relay_histogram_control;
+    logic [31:0]  relay_histogram_offset;
+    logic         relay_histogram_clear;
 
     (* keep *) always_ff @(posedge core_clock) begin
       relay_enable            <= port_enable[p];
@@ -173,6 +182,9 @@ module sequencer_core
       relay_quarantine        <= quarantine[p];
       relay_sample_shift      <= sample_shift[p];
       relay_trigger_mask      <= trigger_mask[p];
+      relay_histogram_control <= histogram_control[p];
+      relay_histogram_offset  <= histogram_offset[p];
+      relay_histogram_clear   <= histogram_clear[p];
     end
 
     (* keep *) always_ff @(posedge core_clock) begin
@@ -188,6 +200,9 @@ module sequencer_core
       local_quarantine        <= relay_quarantine;
       local_sample_shift      <= relay_sample_shift;
       local_trigger_mask      <= relay_trigger_mask;
+      local_histogram_control <= relay_histogram_control;
+      local_histogram_offset  <= relay_histogram_offset;
+      local_histogram_clear   <= relay_histogram_clear;
     end
 
     // the port counts its own copy of the time, which equals the register file's because both
@@ -439,20 +454,25 @@ module sequencer_core
       .dropped      (log_dropped[p])
     );
 
-    statistics stats (
-      .clock           (core_clock),
-      .reset           (core_reset),
-      .clear           (local_statistics_clear),
-      .done_valid      (stats_done_valid),
-      .done_id         (stats_done_id),
-      .done_op         (stats_done_op),
-      .done_latency    (stats_done_latency),
-      .event_valid     (stats_event_valid),
-      .events          (stats_events),
-      .read_valid      (statistics_read_valid[p]),
-      .read_address    (statistics_read_address),
-      .read_data       (statistics_read_data[p]),
-      .read_data_valid (statistics_read_data_valid[p])
+    statistics #(
+      .HISTOGRAM (FIELD_UPGRADE)
+    ) stats (
+      .clock             (core_clock),
+      .reset             (core_reset),
+      .clear             (local_statistics_clear),
+      .histogram_control (local_histogram_control),
+      .histogram_offset  (local_histogram_offset),
+      .histogram_clear   (local_histogram_clear),
+      .done_valid        (stats_done_valid),
+      .done_id           (stats_done_id),
+      .done_op           (stats_done_op),
+      .done_latency      (stats_done_latency),
+      .event_valid       (stats_event_valid),
+      .events            (stats_events),
+      .read_valid        (statistics_read_valid[p]),
+      .read_address      (statistics_read_address),
+      .read_data         (statistics_read_data[p]),
+      .read_data_valid   (statistics_read_data_valid[p])
     );
 
   end
@@ -687,6 +707,7 @@ module sequencer_core
 
   // registers
   register_file #(
+    .HISTOGRAM  (FIELD_UPGRADE),
     .VERSION    (FIELD_UPGRADE ? 32'h0002_0001 : 32'h0001_0000),
     .BOOT_IMAGE ({31'd0, GOLDEN})
   ) registers (
@@ -714,6 +735,9 @@ module sequencer_core
     .quarantine                 (quarantine),
     .sample_shift               (sample_shift),
     .trigger_mask               (trigger_mask),
+    .histogram_control          (histogram_control),
+    .histogram_offset           (histogram_offset),
+    .histogram_clear            (histogram_clear),
     .link_up                    (link_up),
     .running                    (running),
     .done                       (done),

@@ -11,6 +11,9 @@ module stats_bench;
   int    errors = 0;
 
   logic         clear = 0;
+  histogram_control_t histogram_control = HISTOGRAM_CONTROL_RESET;
+  logic [31:0]  histogram_offset = 0;
+  logic         histogram_clear = 0;
   logic         done_valid = 0;
   id_t          done_id = 0;
   op_t          done_op = OP_READ;
@@ -22,7 +25,7 @@ module stats_bench;
   logic [31:0]  read_data;
   logic         read_data_valid;
 
-  statistics dut (.*);
+  statistics #(.HISTOGRAM(0)) dut (.*);
 
   // reference
   longint unsigned minimum [32], maximum [32], sum [32], count [32];

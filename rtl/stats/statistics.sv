@@ -357,17 +357,8 @@ module statistics
 
   end else begin : binned
 
-    // Rows 0 to 31 hold the latency entries and rows 32 to 159 the bins, four 36-bit lanes to a row
-    // with 4 bits of each lane unused. The minimum is kept inverted, so that an empty row of either
-    // kind is all zeros.
-    typedef struct packed {
-      logic [31:0] minimum_inverse;
-      logic [31:0] maximum;
-      logic [47:0] sum;
-      logic [31:0] count;
-    } row_t;
-
-    // a row is named by its kind and its index among the rows of that kind
+    // Rows 0 to 31 hold the latency entries across all four lanes. Rows 32 to 159 hold the bins, one
+    // bin in each 36-bit lane, where bit 32 marks a lane written since the row became valid.
     typedef struct packed {
       logic       bin;
       logic [6:0] index;
@@ -377,12 +368,24 @@ module statistics
       return row.bin ? 8'(row.index) + 8'd32 : 8'(row.index);
     endfunction
 
-    (* ram_style = "block" *)
-    row_t        table_ram [160];
-    row_t        ram_q;
-    logic [31:0] entry_valid;
-    logic [127:0] bin_valid;
-    logic [7:0]  table_address;
+    logic [3:0][35:0] ram_q;
+    logic [3:0][35:0] write_data;
+    logic [3:0]       write_lanes;
+    logic [7:0]       table_address;
+    logic [7:0]       write_address;
+    logic [31:0]      entry_valid;
+    logic [127:0]     bin_valid;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : lanes
+      (* ram_style = "block" *)
+      logic [35:0] lane_ram [160];
+
+      always_ff @(posedge clock) begin
+        ram_q[lane] <= lane_ram[table_address];
+        if (write_lanes[lane])
+          lane_ram[write_address] <= write_data[lane];
+      end
+    end
 
     logic read_bin;
     logic read_stage_bin;
@@ -429,36 +432,13 @@ module statistics
 
     assign table_address = row_address(issue_row);
 
-    always_ff @(posedge clock) begin
-      ram_q <= table_ram[table_address];
-    end
-
-    // capture, with the write of the cycle before forwarded
+    // capture
     logic        capture_read;
     logic        capture_latency;
     logic        capture_increment;
     row_name_t   capture_row;
     logic [1:0]  capture_lane;
     logic [31:0] capture_value;
-    logic        capture_valid;
-    logic        capture_blocked;
-    row_t        stored;
-
-    logic        update_read;
-    logic        update_latency;
-    logic        update_increment;
-    row_name_t   update_row;
-    logic [1:0]  update_lane;
-    logic [31:0] update_value;
-    logic        update_write;
-    row_t        current;
-    row_t        updated;
-    logic [31:0] lane_value;
-    logic [31:0] bin_value;
-
-    logic        last_write;
-    row_name_t   last_row;
-    row_t        last_value;
 
     always_ff @(posedge clock) begin
       capture_read      <= issue_read;
@@ -476,22 +456,24 @@ module statistics
     // The bin is computed from the latency row's operation in its capture cycle and waits for a slot.
     // A request leaves the queue only while no bin waits, so at most two do.
     logic [32:0] distance;
-    logic [31:0] scaled;
+    logic [8:0]  scaled;
+    logic        beyond;
     logic [8:0]  bin_taken;
     logic        counted;
     logic [1:0]  bins_waiting;
     logic [9:0]  bin_slot [2];
 
     assign distance = {1'b0, capture_value} - {1'b0, histogram_offset};
-    assign scaled   = distance[31:0] >> histogram_control.width;
+    assign scaled   = 9'(distance[31:0] >> histogram_control.width);
+    assign beyond   = &scaled[8:1] || |(distance[31:0] & (32'hFFFF_FE00 << histogram_control.width));
 
     always_comb begin
       if (distance[32])
         bin_taken = 9'd0;
-      else if (scaled >= 32'd510)
+      else if (beyond)
         bin_taken = 9'd511;
       else
-        bin_taken = 9'(scaled) + 9'd1;
+        bin_taken = scaled + 9'd1;
       counted = histogram_control.enable
              && (!histogram_control.match_direction || op_t'(capture_row.index[0]) == histogram_control.direction)
              && (!histogram_control.match_id || capture_row.index[4:1] == histogram_control.id);
@@ -525,21 +507,69 @@ module statistics
         bins_waiting <= '0;
     end
 
+    // the write of the cycle before is forwarded, a whole row for a latency entry and one lane for a bin
+    logic        last_write;
+    logic        last_fresh;
+    row_name_t   last_row;
+    logic [1:0]  last_lane;
+    latency_t    last_value;
+    logic [31:0] last_bin;
+
+    logic        capture_valid;
+    logic        capture_blocked;
+    logic        capture_hit;
+    logic [32:0] capture_lane_word;
+    latency_t    stored;
+    logic [31:0] stored_bin;
+    logic        stored_valid;
+
     // A histogram clear in the capture cycle empties the row being captured, because neither the
-    // forwarded write nor the valid bit seen in that cycle outlives the clear.
-    assign capture_valid   = capture_row.bin ? bin_valid[capture_row.index] : entry_valid[capture_row.index[4:0]];
-    assign capture_blocked = histogram_clear && capture_row.bin;
+    // forwarded write nor the valid bit seen in that cycle outlives the clear. A write that found its
+    // row empty wrote all four lanes, so the other lanes of that row read 0 although the ram still
+    // returns their old words in this cycle.
+    assign capture_valid     = capture_row.bin ? bin_valid[capture_row.index] : entry_valid[capture_row.index[4:0]];
+    assign capture_blocked   = histogram_clear && capture_row.bin;
+    assign capture_hit       = last_write && last_row == capture_row;
+    assign capture_lane_word = ram_q[capture_lane][32:0];
 
     always_ff @(posedge clock) begin
-      if (last_write && last_row == capture_row && !capture_blocked)
+      if (capture_hit)
         stored <= last_value;
-      else if (capture_valid && !capture_blocked)
+      else if (capture_valid)
         stored <= ram_q;
       else
-        stored <= '0;
+        stored <= EMPTY;
+
+      if (capture_blocked)
+        stored_bin <= '0;
+      else if (capture_hit && last_lane == capture_lane)
+        stored_bin <= last_bin;
+      else if (capture_valid && capture_lane_word[32] && !(capture_hit && last_fresh))
+        stored_bin <= capture_lane_word[31:0];
+      else
+        stored_bin <= '0;
+
+      stored_valid <= capture_valid && !capture_blocked;
     end
 
     // update
+    logic        update_read;
+    logic        update_latency;
+    logic        update_increment;
+    row_name_t   update_row;
+    logic [1:0]  update_lane;
+    logic [31:0] update_value;
+    logic        update_hit;
+    logic        update_lane_hit;
+    logic        update_write;
+    logic        update_fresh;
+    latency_t    current;
+    latency_t    updated;
+    // The bin value is kept as a net of its own. Without that, synthesis folds the increment into the
+    // write data of all four lanes and the unit grows by several hundred LUTs.
+    (* keep *) logic [31:0] current_bin;
+    (* keep *) logic [31:0] bin_value;
+
     always_ff @(posedge clock) begin
       update_read      <= capture_read;
       update_latency   <= capture_latency;
@@ -553,49 +583,51 @@ module statistics
       end
     end
 
-    assign current = (last_write && last_row == update_row) ? last_value : stored;
-
-    always_comb begin
-      case (update_lane)
-        2'd0:    lane_value = current[31:0];
-        2'd1:    lane_value = current[67:36];
-        2'd2:    lane_value = current[103:72];
-        default: lane_value = current[139:108];
-      endcase
+    always_ff @(posedge clock) begin
+      update_hit  <= update_write && !(histogram_clear && update_row.bin) && capture_row == update_row;
+      update_lane_hit <= capture_lane == update_lane;
+      if (reset || clear)
+        update_hit <= 1'b0;
     end
+
+    assign update_fresh = !stored_valid && !update_hit;
+    assign current      = update_hit ? last_value : stored;
+    assign current_bin  = (update_hit && update_lane_hit) ? last_bin : stored_bin;
 
     // a bin saturates, and a clear on read writes 0 in the same operation
     always_comb begin
-      bin_value = (lane_value == 32'hFFFF_FFFF) ? lane_value : lane_value + 32'd1;
+      updated         = current;
+      updated.minimum = (update_value < current.minimum) ? update_value : current.minimum;
+      updated.maximum = (update_value > current.maximum) ? update_value : current.maximum;
+      updated.sum     = current.sum + 48'(update_value);
+      updated.count   = current.count + 32'd1;
+      bin_value       = current_bin + 32'(current_bin != 32'hFFFF_FFFF);
       if (update_read)
         bin_value = '0;
-      updated = current;
-      if (update_latency) begin
-        updated.minimum_inverse = (update_value < ~current.minimum_inverse) ? ~update_value
-                                                                             : current.minimum_inverse;
-        updated.maximum = (update_value > current.maximum) ? update_value : current.maximum;
-        updated.sum     = current.sum + 48'(update_value);
-        updated.count   = current.count + 32'd1;
-      end else begin
-        for (int lane = 0; lane < 4; lane++)
-          if (update_lane == 2'(lane))
-            updated[36 * lane +: 32] = bin_value;
-      end
       update_write = update_latency || update_increment
                   || (update_read && update_row.bin && histogram_control.clear_on_read);
     end
 
-    always_ff @(posedge clock) begin
-      if (update_write)
-        table_ram[row_address(update_row)] <= updated;
+    // a bin write covers its own lane, or all four when its row was empty
+    always_comb begin
+      write_address = row_address(update_row);
+      write_lanes   = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        write_data[lane] = update_latency ? updated[36 * lane +: 36] : {3'b000, update_lane == 2'(lane), bin_value};
+        if (update_write && (update_latency || update_fresh || update_lane == 2'(lane)))
+          write_lanes[lane] = 1'b1;
+      end
     end
 
     // A histogram clear lets the write of its cycle reach the ram but drops its valid bit and its
     // forwarding, so that operation counts as one before the clear.
     always_ff @(posedge clock) begin
       last_write <= update_write && !(histogram_clear && update_row.bin);
+      last_fresh <= update_fresh;
       last_row   <= update_row;
+      last_lane  <= update_lane;
       last_value <= updated;
+      last_bin   <= bin_value;
       if (update_write) begin
         if (update_row.bin)
           bin_valid[update_row.index] <= 1'b1;
@@ -619,7 +651,6 @@ module statistics
     logic        answer_bin;
     logic [2:0]  answer_field;
     logic [31:0] answer_counter;
-    logic [31:0] minimum;
 
     always_ff @(posedge clock) begin
       answer_stage   <= read_stage;
@@ -633,18 +664,16 @@ module statistics
         answer_stage <= 1'b0;
     end
 
-    assign minimum = ~current.minimum_inverse;
-
     always_ff @(posedge clock) begin
       read_data_valid <= answer_stage;
       read_data       <= answer_counter;
       if (answer_bin)
-        read_data <= lane_value;
+        read_data <= current_bin;
       else if (answer_latency && !answer_refresh)
         read_data <= {16'b0, snapshot_high};
       else if (answer_latency)
         case (answer_field)
-          3'(LATENCY_MIN):      read_data <= minimum;
+          3'(LATENCY_MIN):      read_data <= current.minimum;
           3'(LATENCY_MAX):      read_data <= current.maximum;
           3'(LATENCY_SUM_LOW):  read_data <= current.sum[31:0];
           3'(LATENCY_SUM_HIGH): read_data <= {16'b0, current.sum[47:32]};

@@ -850,11 +850,11 @@ Where requests meet
        with clear on read set it empties the bin in the same operation, so a later increment lands in
        the emptied bin. No count is lost or returned twice, and the read answers in a fixed time.
    * - a write of PORT_HISTOGRAM_CONTROL or PORT_HISTOGRAM_OFFSET while requests finish
-     - Counts already in the bins stay. A request whose last piece landed more than 2 us before the
-       write is binned by the old settings and one that landed after the write's answer by the new
+     - Counts already in the bins stay. A request whose last piece landed more than 2.1 us before
+       the write is binned by the old settings and one that landed after the write's answer by the new
        ones. Between the two it can be either.
    * - a histogram clear (PORT_HISTOGRAM_CONTROL bit 31) while requests finish
-     - Every bin of the port reads 0 from the next cycle. A request that landed within 2 us before
+     - Every bin of the port reads 0 from the next cycle. A request that landed within 2.1 us before
        the clear is in the emptied bins or in the new ones. The latency statistics, the error counters
        and other ports' bins are untouched, so the bins' sum can fall short of the COUNT words.
    * - a burst of done requests while the host reads statistics

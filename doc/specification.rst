@@ -1520,9 +1520,9 @@ Counters wrap. At 22.2 M/s on one ID the count wraps after 193 s and the sum, at
 of one ID are all counted.
 
 The latency table is 32 rows of 144 bits in four DP16KD, one row per ID and direction. Each request
-that finishes in time is put in a done queue of 64 entries, and a read-modify-write pipeline of three
-stages takes it from there, with the row written in the cycle before forwarded to the next operation
-on it. A register read of the statistics is an operation of the same pipeline and goes ahead of the
+that finishes in time is put in a done queue of 64 entries (16 in the release 1.0 configuration), and a
+read-modify-write pipeline of three stages takes it from there, with the row written in the cycle
+before forwarded to the next operation on it. A register read of the statistics is an operation of the same pipeline and goes ahead of the
 done queue, so its answer time is fixed and a read never waits for traffic. A request that finds the
 done queue full is counted in PORT_STATISTICS_LOST and in neither the latency statistics nor the
 histogram. A statistics clear and a core reset empty the queue, and the requests in it are counted
@@ -1559,41 +1559,55 @@ values (enabled, every request, O = 0, k = 2) give 4-cycle bins from 0 to 2,040 
 covers the reset TIMEOUT of 1,500 cycles.
 
 The bins take rows 32 to 159 of the latency table's four DP16KD, four to a row. Bin b is held in row
-32 + floor(b / 4), in the 36-bit lane b mod 4 of the row, with 4 bits unused. Each of the 128 rows has a
-valid bit in flip-flops, and a row that is not valid reads as four empty bins. A clear therefore empties
-every bin in one cycle, and no walk holds the pipeline.
+32 + floor(b / 4), in the 36-bit lane b mod 4 of the row. Bits 31:0 of the lane hold the count, and bit
+32 marks a lane written since its row became valid. Each of the 128 rows has a valid bit in flip-flops,
+and a row that is not valid reads as four empty bins. A clear therefore empties every bin in one cycle,
+and no walk holds the pipeline. Each DP16KD holds one lane and has a write enable of its own, so a bin
+write covers its own lane only. The first write to a row that is not valid covers all four lanes and
+clears the mark of the other three.
 
-A done request takes two operations of the pipeline, one on its latency row and one on its bin row,
-in consecutive slots, and a register read takes one. With clear on read set (PORT_HISTOGRAM_CONTROL
-bit 1) a bin read is a read-modify-write that returns the count and writes 0, forwarded like an
-increment. An increment that the pipeline took before the read is in the count returned, and one taken
+A done request takes two operations of the pipeline, one on its latency row and a later one on its
+bin row, and a register read takes one. The bin is computed in the cycle after the latency row's
+operation and waits for a free slot. The queue gives out a request only while no bin waits, so the
+operations of two requests can interleave (latency, latency, bin, bin). A register read goes ahead of
+both. With clear on read set (PORT_HISTOGRAM_CONTROL bit 1) a bin read is a read-modify-write that
+returns the count and writes 0, forwarded like an increment. An increment that the pipeline took before the read is in the count returned, and one taken
 after it is in the emptied bin, so every count is returned by exactly one read. A read with clear on
 read cleared returns the bin with every increment taken before it and changes nothing.
 
 The done queue drains at one request every two core cycles (37.5 M/s), less one slot per statistics
-read. A burst of N done requests arriving at up to 40 M/s (write acknowledgements, eight to a frame),
+read. Every statistics read takes a slot, whether or not it needs the table. A burst of N done requests arriving at up to 40 M/s (write acknowledgements, eight to a frame),
 with R statistics reads in the same time, leaves a backlog of at most N/16 + 4 + R/2. At 160
 outstanding the SoC can hold 160 write acknowledgements and release them while the engine refills the
-freed tags at 15.4 M/s, which gives about 260 acknowledgements in 6.5 us. The register file takes a
-statistics read at most once per access of seven core cycles, 70 in 6.5 us. The backlog then stays at
-or below 16.3 + 4 + 35 = 56 of 64 entries, and no request is lost. Drained at this worst rate a full
-backlog takes 1.8 us, below the 2 us band given for settings changes and clears.
+freed tags at 15.4 M/s, which gives about 260 acknowledgements in 6.5 us. In the field upgrade a
+statistics read is an access of eight core cycles, because its answer comes from the last stage of
+the pipeline, one cycle later than in release 1.0. The register file therefore takes at most 61
+statistics reads in 6.5 us. The backlog then stays at or below 16.3 + 4 + 30.5 = 51 of 64 entries, and
+no request is lost.
+
+A request waits longest behind a full queue and two waiting bins, which is 130 slots. With a
+statistics read in one slot of eight this takes 149 core cycles. The paths from the judge into the
+queue and from the register file to the unit add about 6 cycles, so a request is binned at most
+155 cycles (2.1 us) after it landed. This is the band given below for settings changes and clears.
 
 PORT_HISTOGRAM_CONTROL and PORT_HISTOGRAM_OFFSET can be written at any time. A change does not move,
-clear or rescale counts already in the bins. Each request is binned with the settings in force when
-the pipeline takes it from the done queue. A request whose last piece landed more than 2 us before the
-register write is therefore binned by the old settings, and one that landed after the write's answer
-by the new ones.
+clear or rescale counts already in the bins. Each request is binned with the settings in force in the
+cycle after the pipeline takes it from the done queue. A request whose last piece landed more than
+2.1 us before the register write is therefore binned by the old settings, and one that landed after
+the write's answer by the new ones.
 
 The per-port clear (PORT_HISTOGRAM_CONTROL bit 31) empties the port's bins and leaves its latency
 statistics and error counters and every other port untouched. It applies between two operations of
 the pipeline. A request whose bin operation came before it is emptied with the bins, and one whose bin
-operation came after it is counted in the new bins, so a request that landed within 2 us before the
+operation came after it is counted in the new bins, so a request that landed within 2.1 us before the
 clear can be in either. A statistics clear and a core reset empty the bins of every port together with
 the latency statistics. Bins read 0 from the first cycle after any of these clears.
 
 In the release 1.0 configuration the statistics unit has no histogram. PORT_HISTOGRAM_CONTROL,
-PORT_HISTOGRAM_OFFSET and the histogram window read ``0xDEAD_BEEF`` and ignore writes.
+PORT_HISTOGRAM_OFFSET and the histogram window read ``0xDEAD_BEEF`` and ignore writes. The unit keeps
+the released done queue of 16, so the burst above can lose requests there, each counted in
+PORT_STATISTICS_LOST. It answers a statistics read in an access of seven core cycles, and only the
+register reads that need the latency table hold its queue.
 
 
 Memory
@@ -2531,8 +2545,8 @@ Sizes and margins
      - a flush of 160 RETRAIN records while the cap drains 11, three times over
    * - statistics done queue
      - 64 requests
-     - backlog of at most 56 after 160 held write acknowledgements with the host reading statistics
-       (section `Latency histogram`_)
+     - backlog of at most 51 after 160 held write acknowledgements with the host reading statistics
+       (section `Latency histogram`_). The release 1.0 configuration keeps the released 16.
    * - histogram rows
      - 128 of 480 free
      - 512 bins of 32 bits, four to a 144-bit row of the latency table's DP16KD

@@ -196,8 +196,8 @@ Each item stays until it is met, with its best figure and what limits it.
     board, nor can the jump command at address 0 (specification, "Flash and configuration").
     `flash_update_whole`, which writes the whole 2.1 MB image through the pins, would take four to
     five days of simulation and is in no set.
-11. The field upgrade (160 tags per port and per-port latency histograms) is not built. The
-    outstanding limit register already takes 160, and the histogram window reads 0xDEAD_BEEF.
+11. The field upgrade's 160 tags per port are not built. The outstanding limit register already
+    takes 160. Its latency histogram is built, with the miss of item 18.
 12. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s; the
     20 M completions/s figure holds for reads, as the specification records.
 13. Edge-clock assignment: a zero-tap DELAYF on the transmit pins of ports 1 and 3 makes nextpnr give
@@ -218,3 +218,8 @@ Each item stays until it is met, with its best figure and what limits it.
     installed with Yosys has no simulation body.
 17. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
     The DQ output enable fault of the design review's row E1 could not be seen in simulation.
+18. The statistics unit with the latency histogram misses its growth limit: 2,980 TRELLIS_COMB and
+    4 DP16KD out of context at 009a683 against 1,975 and 4, at 116.33 MHz against 100 MHz. The row
+    valid bits, the done queue of 64 and the bin computation each cost more than the allowance of
+    179, and three attempts are recorded in runs/histogram_growth.md. The register file grew from
+    3,161 to 3,413 and has no limit of its own. The histogram has no top-level test yet.

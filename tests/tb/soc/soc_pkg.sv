@@ -237,6 +237,7 @@ package soc_pkg;
     int  latency_tail_ns = 5000;
     int  read_latency_ns = -1;
     int  write_latency_ns = -1;
+    int  id_latency_ns[IDS][2] = '{default: '{default: -1}};
     real split_chance = 0.3;
     int  piece_words = 0;
     int  piece_gap_max_ns = 80;
@@ -410,6 +411,7 @@ package soc_pkg;
     int          pool_count;
     longint      next_accept;
     bit          fabric_hold;
+    bit          completion_hold;
 
     // fabric
     soc_request  order_queue[IDS * 2][$];
@@ -1043,7 +1045,9 @@ package soc_pkg;
 
     function longint draw_latency(soc_request request);
       int latency;
-      if (request.header.op == OP_READ && cfg.read_latency_ns >= 0) latency = cfg.read_latency_ns;
+      if (cfg.id_latency_ns[request.header.id][request.header.op] >= 0)
+        latency = cfg.id_latency_ns[request.header.id][request.header.op];
+      else if (request.header.op == OP_READ && cfg.read_latency_ns >= 0) latency = cfg.read_latency_ns;
       else if (request.header.op == OP_WRITE && cfg.write_latency_ns >= 0) latency = cfg.write_latency_ns;
       else if (random.chance(cfg.latency_tail_chance))
         latency = random.between(cfg.latency_max_ns, cfg.latency_tail_ns);
@@ -1172,11 +1176,17 @@ package soc_pkg;
 
     function void try_start(int queue_number, longint now);
       soc_request head;
-      if (order_queue[queue_number].size() == 0) return;
+      if (order_queue[queue_number].size() == 0 || completion_hold) return;
       head = order_queue[queue_number][0];
       if (!head.ready || head.started) return;
       head.started = 1;
       build_pieces(head, now);
+    endfunction
+
+    // completions held ready by completion_hold all start at once
+    function void release_completions(longint now);
+      completion_hold = 0;
+      foreach (order_queue[q]) try_start(q, now);
     endfunction
 
     // pieces in offset order

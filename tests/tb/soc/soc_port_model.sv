@@ -177,6 +177,12 @@ module soc_port_model
     engine.fabric_hold = hold;
   endtask
 
+  task automatic hold_completions(bit hold);
+    wait_started();
+    if (hold) engine.completion_hold = 1;
+    else engine.release_completions(longint'($time));
+  endtask
+
   task automatic wait_link_up();
     wait_started();
     wait (link_up);

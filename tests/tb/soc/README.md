@@ -96,7 +96,8 @@ the card must then make in `predicted_retrains`.
 
 Each accepted request gets a latency, uniform between `latency_min_ns` and `latency_max_ns`, or up to
 `latency_tail_ns` with probability `latency_tail_chance`. A non-negative `read_latency_ns` or
-`write_latency_ns` fixes it for that direction. Requests of one ID and direction complete in arrival
+`write_latency_ns` fixes it for that direction, and a non-negative `id_latency_ns[id][op]` fixes it for one
+ID and direction ahead of both. Requests of one ID and direction complete in arrival
 order, and every other order is free, so reads pass writes of the same ID and different IDs interleave.
 A read of more than one word is split with probability `split_chance` into pieces of random size, sent
 in offset order at random gaps of up to `piece_gap_max_ns`. With `piece_words` above 0, every read longer
@@ -170,6 +171,7 @@ could alias a reused tag.
 | `latency_min_ns`, `latency_max_ns` | 200, 2000 | service latency |
 | `latency_tail_chance`, `latency_tail_ns` | 0.0, 5000 | long tail of the latency |
 | `read_latency_ns`, `write_latency_ns` | -1, -1 | fixed latency per direction when not negative |
+| `id_latency_ns[16][2]` | all -1 | fixed latency per ID and direction when not negative |
 | `split_chance` | 0.3 | chance that a read of two words or more is split |
 | `piece_words` | 0 | fixed piece size of split reads when above 0 |
 | `piece_gap_max_ns` | 80 | largest gap between pieces |
@@ -202,6 +204,7 @@ directly.
 | `stop_clock(duration_ns)` | stop the forwarded clock now |
 | `plan_clock_loss(after_ns, duration_ns)` | stop it later, keeping random faults clear of the retrain |
 | `hold_fabric(hold)` | keep every request in the pool, so that no credit returns |
+| `hold_completions(hold)` | let requests become ready in the fabric but start none, and on release start every ready one at once, so that their completions leave back to back (`engine.completion_hold` and `engine.release_completions(now)`). A completion held past the clean limit is sent late as described above. |
 | `engine.corrupt_frames(count)` | invert a CRC bit in each of the next `count` frames, idle ones included |
 | `engine.mute(now, duration_ns)` | send no frame for `duration_ns` while the link is up, only words that are no length word |
 | `wait_link_up()` | wait for `link_up` |

@@ -115,6 +115,21 @@ module tb_top #(
       end
   end
 
+  // receive resets released and the next register access, for the histogram retrain test
+  for (genvar p = 0; p < PORTS; p++) begin : receive_watch
+    always @(posedge card.core_clock) if (bench != null) begin
+      if (bench.receive_held[p] && !card.core.port[p].link.rx_hold) begin
+        bench.receive_releases[p]++;
+        bench.receive_released_at[p] = card.core.now;
+      end
+      bench.receive_held[p] = card.core.port[p].link.rx_hold;
+      if (bench.receive_access_pending[p] && card.core.reg_valid) begin
+        bench.receive_access_pending[p] = 0;
+        bench.receive_access_cycles[p] = card.core.now - bench.receive_released_at[p];
+      end
+    end
+  end
+
   // trigger pins
   always @(posedge osc) if (bench != null) trigger_in <= bench.trigger_level;
   always @(posedge card.core_clock) if (bench != null) bench.trigger_out_level = trigger_out;

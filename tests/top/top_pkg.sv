@@ -773,6 +773,7 @@ package top_pkg;
           if (!found) run_full_test(name, found);
           if (!found) run_review_test(name, found);
           if (!found) run_coverage_test(name, found);
+          if (!found) run_histogram_test(name, found);
           if (!found) fail($sformatf("unknown test %s", name));
         end
       endcase
@@ -784,6 +785,7 @@ package top_pkg;
     `include "full_tests.svh"
     `include "review_tests.svh"
     `include "coverage_tests.svh"
+    `include "histogram_tests.svh"
   endclass
 
 endpackage

@@ -349,15 +349,25 @@ module histogram_bench;
     end
   endtask
 
-  // Bins are preloaded through the hierarchy, so that saturation is reached without 2^32 requests. Bin b
-  // is lane b mod 4 (bits 36l+31 to 36l) of row 32 + b / 4, and a row that was not valid is zeroed first.
+  // Bins are preloaded through the hierarchy, so that saturation is reached without 2^32 requests. Bin b is
+  // lane b mod 4 of row 32 + b / 4, bit 32 of a lane marks it written since its row became valid, and the
+  // other lanes of a row that was not valid are cleared first.
+  task automatic write_lane(int lane, int row, logic [35:0] word);
+    case (lane)
+      0: dut.binned.lanes[0].lane_ram[row] = word;
+      1: dut.binned.lanes[1].lane_ram[row] = word;
+      2: dut.binned.lanes[2].lane_ram[row] = word;
+      default: dut.binned.lanes[3].lane_ram[row] = word;
+    endcase
+  endtask
+
   task automatic preload(int bin, longint unsigned value);
     int row = bin / 4;
     if (!dut.binned.bin_valid[row]) begin
-      dut.binned.table_ram[32 + row] = '0;
+      for (int lane = 0; lane < 4; lane++) write_lane(lane, 32 + row, '0);
       dut.binned.bin_valid[row] = 1'b1;
     end
-    dut.binned.table_ram[32 + row][36 * (bin % 4) +: 32] = 32'(value);
+    write_lane(bin % 4, 32 + row, {3'b0, 1'b1, 32'(value)});
     base_value[bin] = value;
     base_seen[bin] = seen[bin];
   endtask

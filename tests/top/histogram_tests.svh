@@ -79,7 +79,7 @@
       return total;
     endfunction
 
-    // the specification's bin of a latency, with the edges in more than 33 bits
+    // bin of a latency, with the edges computed in 64 bits
     function int bin_of(longint latency, longint offset, int width);
       longint top = offset + (longint'(510) << width);
       if (latency < offset) return 0;

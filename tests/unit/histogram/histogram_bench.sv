@@ -37,7 +37,7 @@ module histogram_bench;
     if (errors <= 20 || $test$plusargs("all_errors")) $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
-  // reference of the specification's bins
+  // reference bins
   function automatic int bin_of(longint unsigned latency, longint unsigned offset, int width);
     longint unsigned top = offset + (longint'(510) << width);
     if (latency < offset) return 0;
@@ -314,7 +314,7 @@ module histogram_bench;
     end
   endtask
 
-  // the specification's worst burst: 260 write acknowledgements at 40 M/s, eight a frame, with a statistics
+  // worst burst of done requests: 260 write acknowledgements at 40 M/s, eight a frame, with a statistics
   // read every seven cycles
   task automatic test_done_queue_bound();
     longint unsigned value;

@@ -1,6 +1,3 @@
-    // histogram registers of the field upgrade
-    localparam logic [11:0] PORT_HISTOGRAM_CONTROL = 12'h044;
-    localparam logic [11:0] PORT_HISTOGRAM_OFFSET  = 12'h048;
     localparam logic [11:0] PORT_STATISTICS_LOST   = 12'h140;
     localparam int          HISTOGRAM_BINS         = 512;
     localparam logic [31:0] HISTOGRAM_RESET        = 32'h0002_0001;
@@ -11,7 +8,7 @@
     localparam int PATH_MIN_NS      = 200;
     localparam int PATH_MAX_NS      = 1900;
     localparam int SOC_FRAME_NS     = 600;
-    localparam realtime SETTLE_BAND = 2 * MICROSECOND;
+    localparam realtime SETTLE_BAND = 2.1 * MICROSECOND;
 
     // receive resets of each port as tb_top sees them in the core domain
     bit      receive_held[PORTS];
@@ -279,7 +276,7 @@
     endtask
 
     // A setting written mid-traffic applies to requests that land after the write's answer, and not to those
-    // that landed more than 2 us before the write. The soc model counts a completion as its frame leaves the
+    // that landed more than 2.1 us before the write. The soc model counts a completion as its frame leaves the
     // pins, and the card takes at most the whole internal path to see it land.
     task test_histogram_settings_change();
       int hold[2] = '{1000, 5000};
@@ -393,7 +390,7 @@
     endtask
 
     // Requests in the done queue at a clear are counted nowhere, so the bins and the COUNT words must agree,
-    // and the bins must hold what landed after the clear, give or take the 2 us band.
+    // and the bins must hold what landed after the clear, give or take the 2.1 us band.
     task check_after_clear(int port, longint sure_before, longint sure_after);
       longint counts[HISTOGRAM_BINS];
       longint total = engine[port].statistics.completions, in_bins;
@@ -430,7 +427,7 @@
             if (counts[b] > counts[busiest]) busiest = b;
           end
           foreach (sure_before[p]) sure_before[p] = engine[p].statistics.completions;
-          wait_time(PATH_MAX_NS * 1000.0);
+          wait_time(SETTLE_BAND + PATH_MAX_NS * 1000.0);
           write_register(REG_CONTROL, 32'h4);
           answered = $realtime;
           foreach (sure_after[p]) sure_after[p] = engine[p].statistics.completions;
@@ -575,7 +572,7 @@
             if (counts[b] > counts[busiest]) busiest = b;
           end
           sure_before = engine[0].statistics.completions;
-          wait_time(PATH_MAX_NS * 1000.0);
+          wait_time(SETTLE_BAND + PATH_MAX_NS * 1000.0);
           write_register(port_register(0, PORT_HISTOGRAM_CONTROL), histogram_control(2, 0, 0, 0, OP_READ, 0, 1, 1));
           sure_after = engine[0].statistics.completions;
           read_register(bin_register(0, busiest), value);

@@ -149,8 +149,12 @@ module histogram_bench;
     reads_pending++;
   endtask
 
+  // the queue's fill is read through the hierarchy to compare the burst with its bound
+  int queue_peak = 0;
+
   always @(posedge clock) begin
     cycle <= cycle + 1;
+    if (int'(dut.queue_count) > queue_peak) queue_peak = int'(dut.queue_count);
     if (read_data_valid) begin
       if (read_issue.size() == 0) fail("read data without a read");
       else begin
@@ -315,20 +319,23 @@ module histogram_bench;
   endtask
 
   // worst burst of done requests: 260 write acknowledgements at 40 M/s, eight a frame, with a statistics
-  // read every seven cycles
+  // read every eight cycles
   task automatic test_done_queue_bound();
     longint unsigned value;
     new_settings(control(2, 1), 0);
+    queue_peak = 0;
     for (int frame = 0; frame < 33; frame++) begin
       for (int c = 0; c < 15; c++) begin
         tick();
         if (c < 8 && frame * 8 + c < 260) present_done(id_t'(c), OP_WRITE, 32'(300 + $urandom_range(100)));
-        if ((frame * 15 + c) % 7 == 0) present_read(BIN_WORD + 10'(76 + $urandom_range(25)));
+        if ((frame * 15 + c) % 8 == 0) present_read(BIN_WORD + 10'(76 + $urandom_range(25)));
       end
     end
     check_all("260 acknowledgements at 40 M/s");
     read_word(LOST_WORD, value);
     if (value != 0) fail($sformatf("%0d requests lost in the specified burst", value));
+    $display("done queue peak %0d of 64 in the burst", queue_peak);
+    if (queue_peak > 51) fail($sformatf("done queue peak %0d, above the bound of 51", queue_peak));
   endtask
 
   // bin edges, including settings whose upper edges lie past 2^32

@@ -774,6 +774,7 @@ package top_pkg;
           if (!found) run_review_test(name, found);
           if (!found) run_coverage_test(name, found);
           if (!found) run_stop_bridge_test(name, found);
+          if (!found) run_histogram_test(name, found);
           if (!found) fail($sformatf("unknown test %s", name));
         end
       endcase
@@ -786,6 +787,7 @@ package top_pkg;
     `include "review_tests.svh"
     `include "coverage_tests.svh"
     `include "stop_bridge_tests.svh"
+    `include "histogram_tests.svh"
   endclass
 
 endpackage

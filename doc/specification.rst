@@ -692,7 +692,8 @@ The engine fetches descriptors into a window of 64 on chip and executes them in 
 The script stops with ``error_stop`` set and the reason in the port's STATUS when it meets an unknown
 op, a LOOP whose body is 0, above 32, reaches before the script start or contains another LOOP, a
 request that would cross a 64-byte block, or a failed repair. The offending request or descriptor is
-not executed. After an error stop the engine issues nothing more, and each pending repair is taken
+not executed. A LOOP is checked when it is first reached, so a LOOP whose body holds another LOOP
+stops the script before any of its body is replayed. After an error stop the engine issues nothing more, and each pending repair is taken
 and dropped when the scoreboard offers it. ``running`` falls once no request is outstanding and no
 repair is pending, and ``done`` stays clear.
 

@@ -122,6 +122,9 @@ module bus_engine
   logic         loop_active;
   logic [23:0]  loop_index;
   logic [31:0]  loop_remaining;
+  logic         loop_seen;
+  logic [23:0]  last_loop_index;
+  logic         bad_loop;
   logic         stop_now;
   logic [3:0]   stop_code;
 
@@ -464,6 +467,13 @@ module bus_engine
   assign loop_count_now = loop_active ? loop_remaining : descriptor.count;
   assign loop_target    = exec_index - descriptor.loop_body[23:0];
 
+  // the descriptors of a body were all decoded before its LOOP was reached, and the body holds another
+  // LOOP when the last LOOP decoded lies inside it
+  assign bad_loop = descriptor.op == DESC_LOOP && !loop_active
+                 && (descriptor.loop_body == '0 || descriptor.loop_body > 32'(MAX_LOOP_BODY)
+                     || descriptor.loop_body[23:0] > exec_index
+                     || (loop_seen && exec_index - last_loop_index <= descriptor.loop_body[23:0]));
+
   always_comb begin
     stop_now  = 1'b0;
     stop_code = ERROR_NONE;
@@ -474,10 +484,7 @@ module bus_engine
       stop_now  = 1'b1;
       stop_code = ERROR_BLOCK_CROSSING;
     end else if (exec_state == EXEC_DECODE) begin
-      if (descriptor.op == DESC_LOOP
-          && (descriptor.loop_body == '0 || descriptor.loop_body > 32'(MAX_LOOP_BODY)
-              || descriptor.loop_body[23:0] > exec_index || descriptor.loop_body[31:24] != '0
-              || (loop_active && loop_index != exec_index))) begin
+      if (bad_loop) begin
         stop_now  = 1'b1;
         stop_code = ERROR_LOOP;
       end else if (descriptor.op != DESC_END && descriptor.op != DESC_READ && descriptor.op != DESC_WRITE
@@ -512,7 +519,9 @@ module bus_engine
             end else begin
               exec_state <= EXEC_RUN;
             end
-          DESC_LOOP:
+          DESC_LOOP: begin
+            loop_seen       <= 1'b1;
+            last_loop_index <= exec_index;
             if (loop_count_now == '0) begin
               loop_active <= 1'b0;
               exec_index  <= exec_index + 24'd1;
@@ -524,6 +533,7 @@ module bus_engine
               exec_index     <= loop_target;
               exec_state     <= EXEC_WAIT;
             end
+          end
           DESC_FENCE:
             exec_state <= EXEC_FENCE;
           DESC_DELAY: begin
@@ -582,6 +592,7 @@ module bus_engine
       error_code      <= ERROR_NONE;
       exec_index      <= '0;
       loop_active     <= 1'b0;
+      loop_seen       <= 1'b0;
       gap_timer       <= '0;
       exec_state      <= EXEC_WAIT;
     end
@@ -595,6 +606,7 @@ module bus_engine
       error_code      <= ERROR_NONE;
       exec_index      <= '0;
       loop_active     <= 1'b0;
+      loop_seen       <= 1'b0;
       gap_timer       <= '0;
       load_step       <= '0;
     end

@@ -189,10 +189,13 @@ module engine_bench;
           index++;
         end
         DESC_LOOP: begin
-          if (loop_at >= 0 && loop_at != index) begin
-            expected_error = 4;
-            return;
-          end
+          // a LOOP whose body holds another LOOP stops before it replays anything
+          if (loop_at < 0)
+            for (int b = index - int'(d.loop_body); b < index; b++)
+              if (b >= 0 && read_descriptor(b).op == DESC_LOOP) begin
+                expected_error = 3;
+                return;
+              end
           if (loop_at < 0) begin
             loop_at = index;
             loop_left = d.count;

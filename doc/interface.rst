@@ -830,6 +830,11 @@ Where requests meet
      - The run holds ``running`` high and ``done`` low until the repair of that write has retired
        cleanly or failed for the third time by timeout, gap or bad status. The new run then starts
        with no repair due, and its write and read-back of the same word give no record.
+   * - an error stop while requests are outstanding
+     - The descriptor or request that stops the script is not executed, and PORT_SCRIPT_POINTER keeps
+       the word address of that descriptor (for a bad LOOP, the LOOP itself) until the next start.
+       Outstanding requests retire, pending repairs are taken and dropped, and ``running`` then falls
+       with ``done`` clear.
    * - stop, retrain or enable cleared while the port runs
      - Stop ends issuing at the next request boundary and lets outstanding requests and pending
        repairs finish. Retrain

@@ -693,7 +693,9 @@ The script stops with ``error_stop`` set and the reason in the port's STATUS whe
 op, a LOOP whose body is 0, above 32, reaches before the script start or contains another LOOP, a
 request that would cross a 64-byte block, or a failed repair. The offending request or descriptor is
 not executed. A LOOP is checked when it is first reached, so a LOOP whose body holds another LOOP
-stops the script before any of its body is replayed. After an error stop the engine issues nothing more, and each pending repair is taken
+stops the script before any of its body is replayed. After an error stop PORT_SCRIPT_POINTER holds
+the word address of the descriptor that stopped the script until the next start. For a bad LOOP that
+is the LOOP itself, and for a failed repair it is the descriptor that was being executed. After an error stop the engine issues nothing more, and each pending repair is taken
 and dropped when the scoreboard offers it. ``running`` falls once no request is outstanding and no
 repair is pending, and ``done`` stays clear.
 
@@ -1952,7 +1954,8 @@ have no effect.
      - PORT_SCRIPT_POINTER
      - RO
      - 0
-     - 23:0 word address of the descriptor being executed
+     - 23:0 word address of the descriptor being executed, and after an error stop that of the
+       descriptor that stopped the script
    * - ``0x100`` + 4c
      - PORT_ERROR_COUNT
      - RO

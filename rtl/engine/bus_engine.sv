@@ -576,9 +576,12 @@ module bus_engine
       default: ;
     endcase
 
+    // the pointer stays on the descriptor at which the script stopped, which for a bad LOOP is the
+    // LOOP itself and not its jump target
     if (stop_now) begin
       error_stop <= 1'b1;
       error_code <= stop_code;
+      exec_index <= exec_index;
     end
 
     if ((stop_now || stop) && running && exec_state != EXEC_DRAIN)

@@ -148,11 +148,11 @@ Every item of the known issues below is open.
 
 Each item stays until it is met, with its best figure and what limits it.
 
-1. `loop_stop_pointer` fails and is listed in tests/known_misses. After a bad LOOP stop
-   PORT_SCRIPT_POINTER gives the start of the loop body, not the LOOP itself, where the specification
-   is silent. `nested_loop_stop`, the other miss of the release run, passes since the bus engine
-   checks a LOOP body for another LOOP before the first replay. The release figures predate that
-   change, and `make release` has not been run again.
+1. The two known misses of the release run pass since the bus engine was changed after it.
+   `nested_loop_stop` passes because a LOOP body is checked for another LOOP before the first
+   replay, and `loop_stop_pointer` because PORT_SCRIPT_POINTER now keeps the descriptor that stopped
+   the script (specification, "Execution"). The release figures predate both changes, and `make
+   release` has not been run again.
 2. `make release` of 34d7fe5 failed in two steps: `make test-full` by the two tests of item 1, and
    `make ooc` because flow/ooc_units.tsv still listed `mem_forward_clock` for the memory unit, which
    has no load on it out of context. Every unit met its target in that run, and the memory unit met

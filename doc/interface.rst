@@ -828,8 +828,9 @@ Where requests meet
        and ``done`` rises with its fall, so a start made when ``done`` is seen is always taken.
    * - a write retired with an error near the end of a script, and a new start
      - The run holds ``running`` high and ``done`` low until the repair of that write has retired
-       cleanly or failed for the third time by timeout, gap or bad status. The new run then starts
-       with no repair due, and its write and read-back of the same word give no record.
+       cleanly, failed for the third time by timeout, gap or bad status, or been cut by a retrain for
+       the fourth time. The new run then starts with no repair due, and its write and read-back of the
+       same word give no record.
    * - an error stop while requests are outstanding
      - The descriptor or request that stops the script is not executed, and PORT_SCRIPT_POINTER keeps
        the word address of that descriptor (for a bad LOOP, the LOOP itself) until the next start.
@@ -840,8 +841,10 @@ Where requests meet
        repairs finish. Retrain
        takes the link down, retires all outstanding requests as RETRAIN and lets the script continue
        after link-up. A repair retired this way is issued again after link-up with the same attempt
-       number, and retrains alone never give REPAIR_FAILED. Clearing enable takes the link down until
-       enable is set again, and the script waits.
+       number, up to three times for one write. The fourth such cut ends the repairs of the write. It
+       stops the script with stop reason 5 (repair cut by retrains), the words stay held, and the tag
+       gives REPAIR_FAILED with detail_b 4 when it leaves quarantine. Other ports run on. Clearing
+       enable takes the link down until enable is set again, and the script waits.
    * - two retrain causes at once
      - One retrain, counted once in PORT_RETRAINS.
    * - reading counters while a port runs

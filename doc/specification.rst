@@ -691,13 +691,14 @@ The engine fetches descriptors into a window of 64 on chip and executes them in 
 
 The script stops with ``error_stop`` set and the reason in the port's STATUS when it meets an unknown
 op, a LOOP whose body is 0, above 32, reaches before the script start or contains another LOOP, a
-request that would cross a 64-byte block, or a failed repair. The offending request or descriptor is
-not executed. A LOOP is checked when it is first reached, so a LOOP whose body holds another LOOP
-stops the script before any of its body is replayed. After an error stop PORT_SCRIPT_POINTER holds
-the word address of the descriptor that stopped the script until the next start. For a bad LOOP that
-is the LOOP itself, and for a failed repair it is the descriptor that was being executed. After an error stop the engine issues nothing more, and each pending repair is taken
-and dropped when the scoreboard offers it. ``running`` falls once no request is outstanding and no
-repair is pending, and ``done`` stays clear.
+request that would cross a 64-byte block, or a write whose repairs have ended (see `Write repair`_).
+The offending request or descriptor is not executed. A LOOP is checked when it is first reached, so a
+LOOP whose body holds another LOOP stops the script before any of its body is replayed. After an error
+stop PORT_SCRIPT_POINTER holds the word address of the descriptor that stopped the script until the
+next start. For a bad LOOP that is the LOOP itself, and for a failed repair it is the descriptor that
+was being executed. After an error stop the engine issues nothing more, and each pending repair is
+taken and dropped when the scoreboard offers it. ``running`` falls once no request is outstanding and
+no repair is pending, and ``done`` stays clear.
 
 Addresses
 ---------
@@ -778,38 +779,47 @@ Write repair
 
 A write that is retired with an error (timeout, retrain, gap or bad status) leaves its words unknown.
 Its words stay held in the filter. When its tag leaves quarantine, the scoreboard emits a repair request
-with the write's ID, address, length, seed and attempt number. The engine reissues the same write with a
-fresh tag, ahead of the script and without taking the filter again. A clean retirement of the repair
-releases the words. A late execution of the original write stores the same data and does no harm.
+with the write's ID, address, length, seed, attempt number and cut count. The engine reissues the same
+write with a fresh tag, ahead of the script and without taking the filter again, and passes the attempt
+number and cut count back with the issue. A clean retirement of the repair releases the words. A late
+execution of the original write stores the same data and does no harm.
 
 A repair is attempted up to 3 times. Each failed attempt gives an error record of its class, and a
 failure by timeout, gap or bad status counts toward the three. A repair that the retrain flush retires
 is issued again with the same attempt number, because the request sender empties its queue while the
-link is down and the repair may never have reached the SoC. A retrain therefore never brings a write
-nearer to REPAIR_FAILED. A script write that the flush retires is repaired as attempt 1, as after any
-other error. After the third counted failure the scoreboard gives a REPAIR_FAILED record, the script
-stops with ``error_stop``, and the words stay held.
+link is down and the repair may never have reached the SoC. Such a retirement of a repair (attempt 1
+to 3) is a cut. The scoreboard counts the cuts of each write beside its attempt number, and the count
+is kept across attempts. A script write that the flush retires is not cut and is repaired as attempt
+1, as after any other error.
 
-The scoreboard marks a retirement by the flush with ``retire_retrain``. The engine expects a repair
-after every error retirement of a write except an unmarked one of attempt 3, at which it stops the
-script. The scoreboard flags that retirement with ``retire_exhausted`` in the same cycle, and the engine
-stops on this flag alone.
+The repairs of a write end at its third counted failure or at its fourth cut. The retirement that ends
+them still gives its own record (a RETRAIN for a cut), no further repair is issued, and the words stay
+held. The script stops with ``error_stop`` and stop reason 4 after the third counted failure, or 5
+after the fourth cut. When the tag leaves quarantine the scoreboard gives a REPAIR_FAILED record,
+whose detail_b is 0 after the third counted failure and 4 (the cut count) after the fourth cut. Other
+ports run on, and a core reset clears every count.
 
-.. list-table:: Attempt number of the next repair
+The scoreboard marks a retirement by the flush with ``retire_retrain``, and flags the retirement that
+ends the repairs of a write with ``retire_exhausted`` in the same cycle. That is an unmarked error
+retirement of attempt 3, or a marked one of a repair whose cut count is already 3. The engine expects a
+repair after every other error retirement of a write. It stops the script on ``retire_exhausted``
+alone, and takes the stop reason from ``retire_retrain``.
+
+.. list-table:: Attempt number and cut count of the next repair (write retired at attempt a with c cuts)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 35 35
 
    * - Retired attempt
      - by RETRAIN
      - by TIMEOUT, gap or bad status
    * - 0 (the script write)
-     - 1
-     - 1
+     - 1, with 0 cuts
+     - 1, with 0 cuts
    * - 1 or 2
-     - the same
-     - one more
+     - a, with c + 1 cuts, or none and REPAIR_FAILED when c is 3
+     - a + 1, with c cuts
    * - 3
-     - 3
+     - 3, with c + 1 cuts, or none and REPAIR_FAILED when c is 3
      - none, REPAIR_FAILED
 
 A repair belongs to the run that issued its write, and a run does not end while one of its repairs is
@@ -818,9 +828,8 @@ repair request, and the reissued write is then outstanding until it retires. END
 stop therefore clear ``running`` only after the last repair has retired, and END sets ``done`` in the
 same cycle. Start is taken only while ``running`` is low. It clears the filter, and at that point no
 tag of the previous run is in quarantine with a repair due, so a repair can never clear a hazard bit
-of a later run's write. The only state that a run leaves behind is in the quarantine FIFO, where a
-tag of a write retired for the third counted time gives its REPAIR_FAILED record on release and
-issues nothing.
+of a later run's write. The only state that a run leaves behind is in the quarantine FIFO, where the
+tag of a write whose repairs have ended gives its REPAIR_FAILED record on release and issues nothing.
 
 The time from the issue of an attempt to the next repair request is bounded as follows, at the reset
 values. The attempt is retired at the latest when the sweep finds it past its deadline, TIMEOUT + one
@@ -828,14 +837,15 @@ sweep period (47.3 us) after its issue. A flush gives TIMEOUT to an entry past i
 RETRAIN retirement always comes earlier. The quarantine FIFO releases only its head, and a tag retired
 for a gap or a bad status is released QUARANTINE after its own deadline, which can lie up to TIMEOUT
 after its retirement. A tag pushed at time t is therefore released by t + TIMEOUT + QUARANTINE at the
-latest, and an attempt leads to the next repair request within 47.3 + 20 + 40 = 107.3 us. The third
-counted repair retires at most 47.3 us after its issue. A run whose last write fails every time
-therefore ends at most (3 + R) x 107.3 + 47.3 us after that write was issued, where R is the number of
-retrains that cut one of its repairs, which is 369 us with no retrain. Time with the link down is added,
-because a repair is issued only while the link is up. Retrains have no such bound, so a link that
-retrains while each repair is outstanding keeps the run open. Stop waits for the repair as well, and
-only a core reset ends such a run.
+latest, and an attempt leads to the next repair request within 47.3 + 20 + 40 = 107.3 us.
 
+A write is issued at most seven times: by the script, as attempts 1, 2 and 3, and again after each of
+the first three cuts. The issue that ends its repairs, a third counted failure or a fourth cut,
+retires at most 47.3 us after it was made, and the run then ends, because no repair is due. A run
+whose last write fails every time therefore ends at most (3 + 3) x 107.3 + 47.3 = 691.1 us after that
+write was issued, or 3 x 107.3 + 47.3 = 369.2 us when no retrain cuts its repairs. Time with the link
+down is added, because a repair is issued only while the link is up. Stop waits for pending repairs as
+well.
 
 Scoreboard
 ==========
@@ -895,12 +905,15 @@ rows are used, and the field upgrade needs no other RAM sizes.
    * - repair_attempt
      - 2
      - 0 for a script request, 1 to 3 for a repair
+   * - repair_cuts
+     - 2
+     - cuts of the write's repairs before this issue (0 to 3)
    * - order_reported
      - 1
      - an ORDER record has been given for this request
    * - **total**
-     - **142**
-     - 2 bits spare
+     - **144**
+     - no bits spare
 
 Tag life cycle
 --------------
@@ -1192,8 +1205,8 @@ Record classes
    * - REPAIR_FAILED
      - 11
      - no
-     - third counted failure of a repair
-     - request address / 0
+     - third counted failure of a repair, or fourth cut
+     - request address / 0, or 4 after the fourth cut
    * - MALFORMED
      - 12
      - yes
@@ -2014,7 +2027,9 @@ to 7 read 0. Reading SUM_LOW latches SUM_HIGH of the same set.
    * - 3
      - bad LOOP
    * - 4
-     - repair failed
+     - repair failed (third counted failure)
+   * - 5
+     - repair cut by retrains (fourth cut)
 
 With ``enable`` clear, the port holds its link down and sends pattern A. Start is taken only while the
 port is not running, and clears ``done``, ``error_stop`` and the stop reason. Stop ends issuing at the

@@ -50,6 +50,7 @@ module bus_engine
   output logic [31:0] issue_address,
   output logic [31:0] issue_seed,
   output logic [1:0]  issue_repair_attempt,
+  output logic [1:0]  issue_repair_cuts,
 
   input  logic        retire_valid,
   input  op_t         retire_op,
@@ -57,7 +58,6 @@ module bus_engine
   input  logic [3:0]  retire_length,
   input  logic        retire_error,
   input  logic        retire_retrain,
-  input  logic [1:0]  retire_repair_attempt,
   input  logic        retire_exhausted,
 
   input  logic        repair_valid,
@@ -66,7 +66,8 @@ module bus_engine
   input  logic [31:0] repair_address,
   input  logic [3:0]  repair_length,
   input  logic [31:0] repair_seed,
-  input  logic [1:0]  repair_attempt
+  input  logic [1:0]  repair_attempt,
+  input  logic [1:0]  repair_cuts
 );
 
   localparam int WINDOW = 64;
@@ -77,6 +78,7 @@ module bus_engine
   localparam logic [3:0] ERROR_BAD_OPCODE     = 4'd2;
   localparam logic [3:0] ERROR_LOOP           = 4'd3;
   localparam logic [3:0] ERROR_REPAIR_FAILED  = 4'd4;
+  localparam logic [3:0] ERROR_REPAIR_CUT     = 4'd5;
 
   typedef enum logic [2:0] {
     EXEC_IDLE,
@@ -313,9 +315,7 @@ module bus_engine
 
   // a write retired with an error keeps its words held until a repair of it succeeds
   assign release_valid   = retire_valid && !(retire_error && retire_op == OP_WRITE);
-  // a repair cut by a retrain is issued again under the same number, so even a third one is still due
-  assign repair_expected = retire_valid && retire_error && retire_op == OP_WRITE
-                        && (retire_retrain || retire_repair_attempt != 2'd3);
+  assign repair_expected = retire_valid && retire_error && retire_op == OP_WRITE && !retire_exhausted;
 
   hazard_filter filter (
     .clock,
@@ -400,6 +400,7 @@ module bus_engine
       issue_address        <= repair_address;
       issue_seed           <= repair_seed;
       issue_repair_attempt <= repair_attempt;
+      issue_repair_cuts    <= repair_cuts;
     end else if (result_pass) begin
       issue_full           <= 1'b1;
       issue_op             <= descriptor_kind;
@@ -408,6 +409,7 @@ module bus_engine
       issue_address        <= candidate_address[0];
       issue_seed           <= descriptor.seed;
       issue_repair_attempt <= 2'd0;
+      issue_repair_cuts    <= 2'd0;
     end
     if (reset)
       issue_full <= 1'b0;
@@ -479,7 +481,7 @@ module bus_engine
     stop_code = ERROR_NONE;
     if (repair_failed) begin
       stop_now  = 1'b1;
-      stop_code = ERROR_REPAIR_FAILED;
+      stop_code = retire_retrain ? ERROR_REPAIR_CUT : ERROR_REPAIR_FAILED;
     end else if (crossing_stop) begin
       stop_now  = 1'b1;
       stop_code = ERROR_BLOCK_CROSSING;

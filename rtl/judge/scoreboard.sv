@@ -28,6 +28,7 @@ module scoreboard
   input  logic [31:0]  issue_address,
   input  logic [31:0]  issue_seed,
   input  logic [1:0]   issue_repair_attempt,
+  input  logic [1:0]   issue_repair_cuts,
 
   output logic         retire_valid,
   output op_t          retire_op,
@@ -35,7 +36,6 @@ module scoreboard
   output logic [3:0]   retire_length,
   output logic         retire_error,
   output logic         retire_retrain,
-  output logic [1:0]   retire_repair_attempt,
   output logic         retire_exhausted,
 
   output logic         repair_valid,
@@ -45,6 +45,7 @@ module scoreboard
   output logic [3:0]   repair_length,
   output logic [31:0]  repair_seed,
   output logic [1:0]   repair_attempt,
+  output logic [1:0]   repair_cuts,
   output logic         repair_failed,
 
   output logic [1:0]   event_valid,
@@ -92,6 +93,7 @@ module scoreboard
     error_t              error;
     logic                flagged;
     logic [1:0]          attempt;
+    logic [1:0]          cuts;
     logic [SEQ_BITS-1:0] seq;
     logic [31:0]         address;
     logic [31:0]         seed;
@@ -123,6 +125,7 @@ module scoreboard
     id_t         id;
     logic [3:0]  length;
     logic [1:0]  attempt;
+    logic [1:0]  cuts;
     logic [4:0]  piece_end;
     logic [31:0] word;
     logic [31:0] address;
@@ -344,6 +347,7 @@ module scoreboard
       pending.id <= issue_id;
       pending.length <= issue_length;
       pending.attempt <= issue_repair_attempt;
+      pending.cuts <= issue_repair_cuts;
       pending.address <= issue_address;
       pending.seed <= issue_seed;
       pending.now <= now;
@@ -653,6 +657,7 @@ module scoreboard
   logic                retrain_cut;
   logic                attempt_kept;
   logic [2:0]          attempt_next;
+  logic                cuts_exhausted;
 
   logic [1:0] offset_order;
   logic       gen_same;
@@ -691,10 +696,11 @@ module scoreboard
   assign late = late_c;
   assign elapsed = stage_c.now - entry.deadline + timeout;
 
-  // a repair retired by the flush is issued again under the same attempt number, so that a retrain
-  // never brings a write nearer to REPAIR_FAILED
+  // A repair retired by the flush is issued again under the same attempt number, because it may never
+  // have reached the SoC. Such cuts are counted apart, and the fourth ends the repairs of the write.
   assign attempt_kept = entry.error == ERROR_RETRAIN && entry.attempt != 2'd0;
   assign attempt_next = {1'b0, entry.attempt} + 3'(!attempt_kept);
+  assign cuts_exhausted = attempt_kept && entry.cuts == 2'd3;
 
   // both order verdicts are formed from registers and the late forward only selects
   logic highest_forward;
@@ -842,7 +848,7 @@ module scoreboard
       KIND_RELEASE: begin
         to_free = 1'b1;
         if (entry.op == OP_WRITE) begin
-          if (attempt_next > 3'd3) begin
+          if (attempt_next > 3'd3 || cuts_exhausted) begin
             slot[0].valid = 1'b1;
             slot[0].record_class = CLASS_REPAIR_FAILED;
             slot[0].primary = 1'b0;
@@ -863,6 +869,7 @@ module scoreboard
         next_entry.epoch = epoch;
         next_entry.length = stage_c.length;
         next_entry.attempt = stage_c.attempt;
+        next_entry.cuts = stage_c.cuts;
         next_entry.seq = issue_seq_c;
         next_entry.address = stage_c.address;
         next_entry.seed = stage_c.seed;
@@ -979,7 +986,8 @@ module scoreboard
       completed <= '0;
     end else begin
       retire_valid <= retire;
-      retire_exhausted <= retire && retire_failed && entry.op == OP_WRITE && !retrain_cut && entry.attempt == 2'd3;
+      retire_exhausted <= retire && retire_failed && entry.op == OP_WRITE &&
+                          (retrain_cut ? entry.attempt != 2'd0 && entry.cuts == 2'd3 : entry.attempt == 2'd3);
       done_valid <= finished;
       repair_failed <= repair_exhausted;
       if (repair_start) repair_valid <= 1'b1;
@@ -993,7 +1001,6 @@ module scoreboard
     retire_length <= entry.length;
     retire_error <= retire_failed;
     retire_retrain <= retrain_cut;
-    retire_repair_attempt <= entry.attempt;
     done_id <= entry.id;
     done_op <= entry.op;
     done_latency <= elapsed;
@@ -1003,6 +1010,7 @@ module scoreboard
       repair_length <= entry.length;
       repair_seed <= entry.seed;
       repair_attempt <= attempt_next[1:0];
+      repair_cuts <= entry.cuts + 2'(attempt_kept);
     end
   end
 
@@ -1101,6 +1109,7 @@ module scoreboard
   time_t           record_deadline;
   time_t           record_now;
   time_t           record_elapsed;
+  logic            record_cut_out;
 
   always_ff @(posedge clock) begin
     record_header <= header;
@@ -1113,6 +1122,7 @@ module scoreboard
     record_deadline <= entry.deadline;
     record_elapsed <= elapsed;
     record_now <= stage_c.now;
+    record_cut_out <= cuts_exhausted;
   end
 
 
@@ -1137,7 +1147,8 @@ module scoreboard
     case (record_class)
       CLASS_LATE, CLASS_TRACE: value.detail_b = record_elapsed;
       CLASS_TIMEOUT: value.detail_b = timeout;
-      CLASS_RETRAIN, CLASS_REPAIR_FAILED, CLASS_MALFORMED, CLASS_UNEXPECTED_TAG: value.detail_b = '0;
+      CLASS_REPAIR_FAILED: value.detail_b = record_cut_out ? 32'd4 : 32'd0;
+      CLASS_RETRAIN, CLASS_MALFORMED, CLASS_UNEXPECTED_TAG: value.detail_b = '0;
       default: value.detail_b = record_address;
     endcase
     return value;

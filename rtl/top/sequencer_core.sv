@@ -221,13 +221,13 @@ module sequencer_core
     logic [31:0]  issue_address;
     logic [31:0]  issue_seed;
     logic [1:0]   issue_repair_attempt;
+    logic [1:0]   issue_repair_cuts;
     logic         retire_valid;
     op_t          retire_op;
     logic [31:0]  retire_address;
     logic [3:0]   retire_length;
     logic         retire_error;
     logic         retire_retrain;
-    logic [1:0]   retire_repair_attempt;
     logic         retire_exhausted;
     logic         repair_valid;
     logic         repair_ready;
@@ -236,6 +236,7 @@ module sequencer_core
     logic [3:0]   repair_length;
     logic [31:0]  repair_seed;
     logic [1:0]   repair_attempt;
+    logic [1:0]   repair_cuts;
 
     // judge outputs
     logic [1:0]   event_valid;
@@ -327,13 +328,13 @@ module sequencer_core
       .issue_address         (issue_address),
       .issue_seed            (issue_seed),
       .issue_repair_attempt  (issue_repair_attempt),
+      .issue_repair_cuts     (issue_repair_cuts),
       .retire_valid          (retire_valid),
       .retire_op             (retire_op),
       .retire_address        (retire_address),
       .retire_length         (retire_length),
       .retire_error          (retire_error),
       .retire_retrain        (retire_retrain),
-      .retire_repair_attempt (retire_repair_attempt),
       .retire_exhausted      (retire_exhausted),
       .repair_valid          (repair_valid),
       .repair_ready          (repair_ready),
@@ -342,6 +343,7 @@ module sequencer_core
       .repair_length         (repair_length),
       .repair_seed           (repair_seed),
       .repair_attempt        (repair_attempt),
+      .repair_cuts           (repair_cuts),
       .event_valid           (event_valid),
       .events                (events),
       .done_valid            (done_valid),
@@ -401,13 +403,13 @@ module sequencer_core
       .issue_address         (issue_address),
       .issue_seed            (issue_seed),
       .issue_repair_attempt  (issue_repair_attempt),
+      .issue_repair_cuts     (issue_repair_cuts),
       .retire_valid          (retire_valid),
       .retire_op             (retire_op),
       .retire_address        (retire_address),
       .retire_length         (retire_length),
       .retire_error          (retire_error),
       .retire_retrain        (retire_retrain),
-      .retire_repair_attempt (retire_repair_attempt),
       .retire_exhausted      (retire_exhausted),
       .repair_valid          (repair_valid),
       .repair_ready          (repair_ready),
@@ -415,7 +417,8 @@ module sequencer_core
       .repair_address        (repair_address),
       .repair_length         (repair_length),
       .repair_seed           (repair_seed),
-      .repair_attempt        (repair_attempt)
+      .repair_attempt        (repair_attempt),
+      .repair_cuts           (repair_cuts)
     );
 
     log_builder #(.PORT(2'(p))) log (

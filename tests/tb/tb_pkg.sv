@@ -213,6 +213,8 @@ package tb_pkg;
     bit           maybe_retrained;
     int           repair_attempt;
     int           repair_spread;
+    int           repair_cuts;
+    int           repair_cut_spread;
   } entry_t;
 
   class expected_record;
@@ -278,6 +280,7 @@ package tb_pkg;
     // pieces sent this long before a link goes down may be lost inside the card
     longint  loss_window = 150;
     int      repair_limit = 3;
+    int      cut_limit = 3;
     // a bad-status request whose last piece lands in time is counted, as the words of the statistics read
     bit      count_bad_status_finish = 1;
     bit      verbose;
@@ -339,6 +342,8 @@ package tb_pkg;
       logic [3:0]  length;
       int          attempt;
       int          spread;
+      int          cuts;
+      int          cut_spread;
     } repair_t;
     repair_t pending_repair[PORTS][$];
 
@@ -496,6 +501,8 @@ package tb_pkg;
               pending_repair[port][i].length == header.length) begin
             entry.repair_attempt = pending_repair[port][i].attempt;
             entry.repair_spread = pending_repair[port][i].spread;
+            entry.repair_cuts = pending_repair[port][i].cuts;
+            entry.repair_cut_spread = pending_repair[port][i].cut_spread;
             pending_repair[port].delete(i);
             break;
           end
@@ -531,8 +538,9 @@ package tb_pkg;
       table_entry[port][tag].timed_out = 1;
     endfunction
 
-    // A repair retired by RETRAIN is issued again with the same attempt number. Where the flush may have timed
-    // a repair out instead, the attempt count is carried as a range and a REPAIR_FAILED inside it is optional.
+    // A repair retired by RETRAIN is issued again with the same attempt number, and the fourth such cut ends
+    // the repairs of the write. Where the flush may have timed a repair out instead, the attempt and cut counts
+    // are carried as ranges and a REPAIR_FAILED inside them is optional.
     function void retire_with_error(int port, tag_t tag, longint cycle, bit by_retrain, bit maybe_timeout = 0);
       entry_t entry = table_entry[port][tag];
       table_entry[port][tag].state = ENTRY_QUARANTINED;
@@ -541,20 +549,28 @@ package tb_pkg;
       if (entry.op == OP_WRITE) begin
         repair_t repair;
         bit repair_cut = by_retrain && entry.repair_attempt > 0;
+        bit attempts_out, cuts_out;
         repair.id = entry.id;
         repair.address = entry.address;
         repair.length = entry.length;
         repair.attempt = entry.repair_attempt + (repair_cut ? 0 : 1);
         repair.spread = entry.repair_spread + (repair_cut && maybe_timeout ? 1 : 0);
-        if (repair.attempt + repair.spread > config_value.repair_limit) begin
+        repair.cuts = entry.repair_cuts + (repair_cut && !maybe_timeout ? 1 : 0);
+        repair.cut_spread = entry.repair_cut_spread + (repair_cut && maybe_timeout ? 1 : 0);
+        attempts_out = repair.attempt + repair.spread > config_value.repair_limit;
+        cuts_out = repair.cuts + repair.cut_spread > config_value.cut_limit;
+        if (attempts_out || cuts_out) begin
           // given when the tag leaves quarantine, so its time is left open
-          expected_record record = add_record(port, CLASS_REPAIR_FAILED, 0, tag, cycle, repair.address, 32'h0,
-                                              "third repair failed");
+          expected_record record = add_record(port, CLASS_REPAIR_FAILED, 0, tag, cycle, repair.address,
+                                              cuts_out ? 32'd4 : 32'd0,
+                                              cuts_out ? "repair cut by retrains" : "third repair failed");
           record.care &= ~CARE_TIME;
           if (!entry.address_known) record.care &= ~CARE_DETAIL_A;
-          record.optional = repair.attempt <= config_value.repair_limit;
+          if (attempts_out && cuts_out) record.care &= ~CARE_DETAIL_B;
+          record.optional = repair.attempt <= config_value.repair_limit && repair.cuts <= config_value.cut_limit;
         end
-        if (repair.attempt <= config_value.repair_limit) pending_repair[port].push_back(repair);
+        if (repair.attempt <= config_value.repair_limit && repair.cuts <= config_value.cut_limit)
+          pending_repair[port].push_back(repair);
       end
     endfunction
 

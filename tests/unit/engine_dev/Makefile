@@ -2,7 +2,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/engine
 RTL   := $(ROOT)/rtl/pkg/serenje_pkg.sv $(ROOT)/rtl/engine/hazard_filter.sv \
          $(ROOT)/rtl/engine/request_sender.sv $(ROOT)/rtl/engine/bus_engine.sv
-TESTS := full_rate_reads small_writes write_readback crossing nested_loop write_repair repair_failed repair_retrain link_down memory_reset stop_start long_script gap aliasing random_example streamed_reads write_rate final_write_repair
+TESTS := full_rate_reads small_writes write_readback crossing nested_loop write_repair repair_failed repair_retrain repair_cut_out link_down memory_reset stop_start long_script gap aliasing random_example streamed_reads write_rate final_write_repair
 
 # the package declares sizes that not every unit uses
 LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDPARAM

@@ -53,19 +53,20 @@ module engine_bench;
   logic [3:0]  issue_length;
   logic [31:0] issue_address, issue_seed;
   logic [1:0]  issue_repair_attempt;
+  logic [1:0]  issue_repair_cuts;
   logic        retire_valid = 0;
   op_t         retire_op = OP_READ;
   logic [31:0] retire_address = 0;
   logic [3:0]  retire_length = 0;
   logic        retire_error = 0;
   logic        retire_retrain = 0;
-  logic [1:0]  retire_repair_attempt = 0;
   logic        retire_exhausted = 0;
   logic        repair_valid = 0, repair_ready;
   id_t         repair_id = 0;
   logic [31:0] repair_address = 0, repair_seed = 0;
   logic [3:0]  repair_length = 0;
   logic [1:0]  repair_attempt = 0;
+  logic [1:0]  repair_cuts = 0;
 
   bus_engine engine (.*);
 
@@ -223,6 +224,7 @@ module engine_bench;
     logic [31:0] address;
     logic [31:0] seed;
     logic [1:0]  attempt;
+    logic [1:0]  cuts;
     int          retire_at;
     bit          fail;
     bit          cut;
@@ -241,6 +243,7 @@ module engine_bench;
   int     repair_queue [$];
   int     repair_release [$];
   logic [1:0] repair_next [$];
+  logic [1:0] repair_next_cuts [$];
   int     repaired_ok = 0;
 
   assign offer_valid = (free_tags.size() > 0) && (live_count < outstanding_limit) && !reset;
@@ -283,6 +286,7 @@ module engine_bench;
         end
         table_entries[tag] = '{live: 1, held: 0, op: issue_op, id: issue_id, length: issue_length,
                                address: issue_address, seed: issue_seed, attempt: issue_repair_attempt,
+                               cuts: issue_repair_cuts,
                                retire_at: cycle + $urandom_range(latency_max, latency_min), fail: 0, cut: 0,
                                sent: 0};
         if (issue_op == OP_WRITE && failures_made < fail_write_tag_count && issue_repair_attempt == 0) begin
@@ -339,17 +343,17 @@ module engine_bench;
         retire_length <= e.length;
         retire_error <= e.fail;
         retire_retrain <= e.fail && e.cut;
-        retire_repair_attempt <= e.attempt;
-        retire_exhausted <= e.fail && !e.cut && e.op == OP_WRITE && e.attempt == 2'd3;
+        retire_exhausted <= e.fail && e.op == OP_WRITE && (e.cut ? e.attempt != 0 && e.cuts == 2'd3 : e.attempt == 2'd3);
         table_entries[pick].live = 0;
 
-        // a repair cut by a retrain goes out again under its own number
+        // a repair cut by a retrain goes out again under its own number, up to the fourth cut
         if (e.fail && e.op == OP_WRITE) begin
           table_entries[pick].held = 1;
-          if ((e.cut && e.attempt != 0) || e.attempt < 3) begin
+          if (e.cut && e.attempt != 0 ? e.cuts != 2'd3 : e.attempt < 3) begin
             repair_queue.push_back(pick);
             repair_release.push_back(cycle + quarantine_cycles);
             repair_next.push_back(e.cut && e.attempt != 0 ? e.attempt : e.attempt + 2'd1);
+            repair_next_cuts.push_back(e.cut && e.attempt != 0 ? e.cuts + 2'd1 : e.cuts);
           end
         end
         if (!e.fail && e.attempt != 0) repaired_ok++;
@@ -370,6 +374,7 @@ module engine_bench;
         t = repair_queue.pop_front();
         void'(repair_release.pop_front());
         repair_attempt <= repair_next.pop_front();
+        repair_cuts <= repair_next_cuts.pop_front();
         repair_valid <= 1'b1;
         repair_id <= table_entries[t].id;
         repair_address <= table_entries[t].address;
@@ -482,7 +487,7 @@ module engine_bench;
       free_tags.push_back(t);
       generation[t] = 0;
       table_entries[t] = '{live: 0, held: 0, op: OP_READ, id: 0, length: 0, address: 0, seed: 0,
-                           attempt: 0, retire_at: 0, fail: 0, cut: 0, sent: 0};
+                           attempt: 0, cuts: 0, retire_at: 0, fail: 0, cut: 0, sent: 0};
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "mixed";
     repeat (5) @(posedge clock);
@@ -590,6 +595,23 @@ module engine_bench;
         $display("repair_retrain: %0d repairs issued, %0d succeeded, %0d cuts left", repair_count, repaired_ok,
                  cuts_left);
         if (cuts_left != 0 || repaired_ok != 1 || repair_count != 6) begin
+          $display("ERROR repair count");
+          errors++;
+        end
+      end
+      "repair_cut_out": begin
+        // the first repair of a write is cut by four retrains, and the fourth stops the script
+        fail_write_tag_count = 1; cut_attempt = 1; cuts_left = 4;
+        latency_min = 100; latency_max = 200;
+        put_descriptor(0, DESC_WRITE, 0, 0, 0, ADDRESS_LINEAR, 0, 4, 32'h6000, 1, 32'h3, 0);
+        put_descriptor(1, DESC_DELAY, 0, 0, 0, ADDRESS_LINEAR, 0, 100000, 0, 0, 0, 0);
+        put_descriptor(2, DESC_END, 0, 0, 0, ADDRESS_LINEAR, 0, 0, 0, 0, 0, 0);
+        run_script(200000);
+        compare_issues();
+        check_end(1, 5);
+        $display("repair_cut_out: %0d repairs issued, %0d succeeded, %0d cuts left", repair_count, repaired_ok,
+                 cuts_left);
+        if (cuts_left != 0 || repaired_ok != 0 || repair_count != 4) begin
           $display("ERROR repair count");
           errors++;
         end

@@ -27,6 +27,7 @@ module reset_xcheck;
   logic [3:0]  issue_length;
   logic [31:0] issue_address, issue_seed;
   logic [1:0]  issue_repair_attempt;
+  logic [1:0]  issue_repair_cuts;
 
   bus_engine engine (
     .clock, .reset,
@@ -39,12 +40,12 @@ module reset_xcheck;
     .request_data, .request_valid, .request_last, .request_ready (1'b1),
     .offer_valid (1'b1), .offer_tag ('0), .offer_gen ('0),
     .issue_valid, .issue_ready (1'b1), .issue_op, .issue_id, .issue_length, .issue_address, .issue_seed,
-    .issue_repair_attempt,
+    .issue_repair_attempt, .issue_repair_cuts,
     .retire_valid (1'b0), .retire_op (OP_READ), .retire_address ('0), .retire_length ('0),
-    .retire_error (1'b0), .retire_retrain (1'b0), .retire_repair_attempt ('0),
+    .retire_error (1'b0), .retire_retrain (1'b0),
     .retire_exhausted (1'b0),
     .repair_valid (1'b0), .repair_ready, .repair_id ('0), .repair_address ('0), .repair_length ('0),
-    .repair_seed ('0), .repair_attempt ('0)
+    .repair_seed ('0), .repair_attempt ('0), .repair_cuts ('0)
   );
 
   // log builder and merge with no events

@@ -32,13 +32,13 @@ module scoreboard_bench;
   logic [31:0] issue_address = '0;
   logic [31:0] issue_seed = '0;
   logic [1:0]  issue_repair_attempt = '0;
+  logic [1:0]  issue_repair_cuts = '0;
   logic        retire_valid;
   op_t         retire_op;
   logic [31:0] retire_address;
   logic [3:0]  retire_length;
   logic        retire_error;
   logic        retire_retrain;
-  logic [1:0]  retire_repair_attempt;
   logic        retire_exhausted;
   logic        repair_valid;
   logic        repair_ready = 1'b0;
@@ -47,6 +47,7 @@ module scoreboard_bench;
   logic [3:0]  repair_length;
   logic [31:0] repair_seed;
   logic [1:0]  repair_attempt;
+  logic [1:0]  repair_cuts;
   logic        repair_failed;
   logic [1:0]  event_valid;
   judge_event_t events [2];
@@ -86,12 +87,19 @@ module scoreboard_bench;
     return longint'(now);
   endfunction
 
-  // the engine stops on retire_exhausted alone, so it must match the retirement it stands for
+  // The engine stops on retire_exhausted alone, so it must flag an error retirement of a write, and each
+  // flag must be followed by one REPAIR_FAILED record, with detail_b 4 when a retrain cut the repairs short.
+  int exhausted_flags;
+  int exhausted_by_cuts;
+
   always @(posedge clock)
-    if (!reset && retire_exhausted != (retire_valid && retire_error && retire_op == OP_WRITE && !retire_retrain
-                                       && retire_repair_attempt == 2'd3)) begin
-      $display("ERROR %0d: retire_exhausted %b does not match the retirement", now, retire_exhausted);
-      errors++;
+    if (!reset && retire_exhausted) begin
+      exhausted_flags++;
+      if (retire_retrain) exhausted_by_cuts++;
+      if (!(retire_valid && retire_error && retire_op == OP_WRITE)) begin
+        $display("ERROR %0d: retire_exhausted without an error retirement of a write", now);
+        errors++;
+      end
     end
 
   // events and statistics as the card gives them
@@ -287,6 +295,7 @@ module scoreboard_bench;
     logic [31:0] address, seed_value;
     logic [3:0] length;
     int attempt;
+    int cuts;
     forever begin
       @(posedge clock);
       if (repair_valid) begin
@@ -295,6 +304,7 @@ module scoreboard_bench;
         length = repair_length;
         seed_value = repair_seed;
         attempt = int'(repair_attempt);
+        cuts = int'(repair_cuts);
         @(negedge clock);
         repair_ready = 1'b1;
         @(negedge clock);
@@ -310,10 +320,12 @@ module scoreboard_bench;
         issue_address = address;
         issue_seed = seed_value;
         issue_repair_attempt = 2'(attempt);
+        issue_repair_cuts = 2'(cuts);
         do @(posedge clock); while (!issue_ready);
         tag = issue_taken();
         @(negedge clock);
         issue_valid = 1'b0;
+        issue_repair_cuts = '0;
         issue_busy = 1'b0;
         // answered after the same delay as the script's requests, so that same-ID order holds
         if (repair_drops > 0) repair_drops--;
@@ -1001,6 +1013,20 @@ module scoreboard_bench;
     card.issued = issued;
     difference = reference.compare_log(0, card_records, 0, 0);
     difference += reference.compare_counters(0, card);
+    begin
+      int failed_records = 0;
+      int cut_records = 0;
+      foreach (card_records[r])
+        if (card_records[r].record_class == CLASS_REPAIR_FAILED) begin
+          failed_records++;
+          if (card_records[r].detail_b == 32'd4) cut_records++;
+        end
+      if (failed_records != exhausted_flags || cut_records != exhausted_by_cuts) begin
+        $display("ERROR %s: %0d REPAIR_FAILED (%0d with detail_b 4) for %0d retire_exhausted flags (%0d by retrains)",
+                 label, failed_records, cut_records, exhausted_flags, exhausted_by_cuts);
+        difference++;
+      end
+    end
     if (retirements + live_count != reference.known_issued[0] && live_count == 0) begin
       $display("ERROR %s: %0d retirements for %0d issues", label, retirements, reference.known_issued[0]);
       difference++;
@@ -1038,6 +1064,8 @@ module scoreboard_bench;
     card = new;
     retirements = 0;
     error_retirements = 0;
+    exhausted_flags = 0;
+    exhausted_by_cuts = 0;
     expected_counts.delete();
     expected_primary.delete();
   endtask

@@ -182,9 +182,11 @@ Each item stays until it is met, with its best figure and what limits it.
    overwrites before the host's REG_LOG_READ write, so records read plus REG_LOG_OVERRUN can exceed
    the records written by a few (interface manual, "Where requests meet"). `ring_wrap_poll` runs the
    log at 22 MB/s, which the host keeps up with.
-8. A run whose repairs are cut by retrains again and again does not end, because a repair retired
-   by RETRAIN keeps its attempt number (specification, section "Write repair"). Only a core reset ends
-   such a run.
+8. The repairs of a write now end at its fourth cut by the retrain flush, with stop reason 5 and a
+   REPAIR_FAILED record whose detail_b is 4, so a run whose repairs are cut again and again ends
+   within (3 + 3) x 107.3 + 47.3 = 691.1 us plus link-down time (specification, section "Write
+   repair"). The rule is checked by the scoreboard bench (`scoreboard_retrain_cut_out.events`) and the
+   bus engine bench (`repair_cut_out`). No top-level test drives a write through four cuts yet.
 9. Units above the customer's estimates, out of context (`make ooc` in the release run of 34d7fe5):
    log 4 x 883 + 1,958 = 5,490 LUT4 and 32 DP16KD against 3,600 and 16 (the builders doubled their
    block RAM to write two records a cycle), statistics 1,796 LUT4 and 4 DP16KD against 800 and 2,

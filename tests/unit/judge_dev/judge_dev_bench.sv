@@ -27,13 +27,13 @@ module judge_dev_bench;
   logic [31:0]  issue_address = '0;
   logic [31:0]  issue_seed = '0;
   logic [1:0]   issue_repair_attempt = '0;
+  logic [1:0]   issue_repair_cuts = '0;
   logic         retire_valid;
   op_t          retire_op;
   logic [31:0]  retire_address;
   logic [3:0]   retire_length;
   logic         retire_error;
   logic         retire_retrain;
-  logic [1:0]   retire_repair_attempt;
   logic         retire_exhausted;
   logic         repair_valid;
   logic         repair_ready = 1'b1;
@@ -42,6 +42,7 @@ module judge_dev_bench;
   logic [3:0]   repair_length;
   logic [31:0]  repair_seed;
   logic [1:0]   repair_attempt;
+  logic [1:0]   repair_cuts;
   logic         repair_failed;
   logic [1:0]   event_valid;
   judge_event_t events [2];
@@ -71,15 +72,27 @@ module judge_dev_bench;
   int ready_drops = 0;
   bit quiet = 1'b0;
   int repair_attempts [$];
+  int repair_cut_counts [$];
+  logic [31:0] failed_detail;
   int retrain_retirements = 0;
   int stale_primaries = 0;
 
-  // the engine stops on retire_exhausted alone, so it must match the retirement it stands for
+  // The engine stops on retire_exhausted alone, so it must match the retirement it stands for. Writes of this
+  // bench use an address each, which keys the attempt and cut count they were issued with.
+  int issued_attempt [logic [31:0]];
+  int issued_cuts [logic [31:0]];
+
   always @(posedge clock)
-    if (!reset && retire_exhausted != (retire_valid && retire_error && retire_op == OP_WRITE && !retire_retrain
-                                       && retire_repair_attempt == 2'd3)) begin
-      $display("ERROR %0d: retire_exhausted %b does not match the retirement", now, retire_exhausted);
-      errors++;
+    if (!reset) begin
+      bit attempt_ended;
+      int attempt, cuts;
+      attempt = issued_attempt.exists(retire_address) ? issued_attempt[retire_address] : 0;
+      cuts = issued_cuts.exists(retire_address) ? issued_cuts[retire_address] : 0;
+      attempt_ended = retire_retrain ? attempt != 0 && cuts == 3 : attempt == 3;
+      if (retire_exhausted != (retire_valid && retire_error && retire_op == OP_WRITE && attempt_ended)) begin
+        $display("ERROR %0d: retire_exhausted %b does not match the retirement", now, retire_exhausted);
+        errors++;
+      end
     end
 
   always @(posedge clock) if (!reset) begin
@@ -87,6 +100,7 @@ module judge_dev_bench;
       if (event_valid[k]) begin
         seen[events[k].record_class]++;
         last_record = events[k];
+        if (events[k].record_class == CLASS_REPAIR_FAILED) failed_detail = events[k].detail_b;
         if (events[k].record_class == CLASS_TIMEOUT) timeout_stamps.push_back(events[k].time_stamp);
         if (!quiet)
           $display("%0d: %s%s tag %0d gen %0d id %0d offset %0d a %08h b %08h t %0d", now,
@@ -97,6 +111,7 @@ module judge_dev_bench;
     if (repair_valid && repair_ready) begin
       repairs++;
       repair_attempts.push_back(int'(repair_attempt));
+      repair_cut_counts.push_back(int'(repair_cuts));
     end
     if (retire_valid && retire_error && retire_retrain) retrain_retirements++;
     for (int k = 0; k < 2; k++)
@@ -114,11 +129,16 @@ module judge_dev_bench;
   endtask
 
   task automatic issue(op_t op, id_t id, int length, logic [31:0] address, logic [31:0] seed,
-                       output tag_t tag, output gen_t gen, input int attempt = 0);
+                       output tag_t tag, output gen_t gen, input int attempt = 0, input int cuts = 0);
     while (!offer_valid) @(posedge clock);
     @(negedge clock);
     issue_valid = 1'b1;
     issue_repair_attempt = 2'(attempt);
+    issue_repair_cuts = 2'(cuts);
+    if (op == OP_WRITE) begin
+      issued_attempt[address] = attempt;
+      issued_cuts[address] = cuts;
+    end
     issue_op = op;
     issue_id = id;
     issue_length = 4'(length);
@@ -130,6 +150,7 @@ module judge_dev_bench;
     @(negedge clock);
     issue_valid = 1'b0;
     issue_repair_attempt = '0;
+    issue_repair_cuts = '0;
   endtask
 
   task automatic link_down();
@@ -406,6 +427,27 @@ module judge_dev_bench;
     expect_count("gap then retrain", CLASS_STALE_EPOCH, 2);
     if (stale_primaries != 0) begin
       $display("FAIL gap then retrain: %0d of the STALE_EPOCH records primary, 0 expected", stale_primaries);
+      errors++;
+    end
+
+    // a repair already cut three times is cut again, which ends its repairs, while one cut twice goes out again
+    clear_counts();
+    repair_attempts = {};
+    repair_cut_counts = {};
+    retrain_retirements = 0;
+    issue(OP_WRITE, 4'd13, 0, 32'hB50, 32'h2, tags[0], gens[0], 2, 3);
+    issue(OP_WRITE, 4'd13, 0, 32'hB60, 32'h2, tags[1], gens[1], 2, 2);
+    link_down();
+    idle(TAGS + 20);
+    expect_count("fourth cut", CLASS_RETRAIN, 2);
+    epoch = 4'd6;
+    link_up = 1'b1;
+    idle(int'(quarantine) + 50);
+    expect_count("fourth cut", CLASS_REPAIR_FAILED, 1);
+    expect_attempts("fourth cut", '{2});
+    if (repair_cut_counts.size() != 1 || repair_cut_counts[0] != 3 || failed_detail != 32'd4) begin
+      $display("FAIL fourth cut: repairs with cut counts %p, REPAIR_FAILED detail_b %0d, {3} and 4 expected",
+               repair_cut_counts, failed_detail);
       errors++;
     end
 

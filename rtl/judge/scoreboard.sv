@@ -1122,7 +1122,7 @@ module scoreboard
     record_deadline <= entry.deadline;
     record_elapsed <= elapsed;
     record_now <= stage_c.now;
-    record_cut_out <= cuts_exhausted;
+    record_cut_out <= stage_c.kind == KIND_RELEASE && cuts_exhausted;
   end
 
 
@@ -1147,10 +1147,12 @@ module scoreboard
     case (record_class)
       CLASS_LATE, CLASS_TRACE: value.detail_b = record_elapsed;
       CLASS_TIMEOUT: value.detail_b = timeout;
-      CLASS_REPAIR_FAILED: value.detail_b = record_cut_out ? 32'd4 : 32'd0;
-      CLASS_RETRAIN, CLASS_MALFORMED, CLASS_UNEXPECTED_TAG: value.detail_b = '0;
+      CLASS_RETRAIN, CLASS_REPAIR_FAILED, CLASS_MALFORMED, CLASS_UNEXPECTED_TAG: value.detail_b = '0;
       default: value.detail_b = record_address;
     endcase
+    // the flag is set only in the cycle of a REPAIR_FAILED record, whose detail_b is otherwise 0, and
+    // merging it here keeps the 32-bit detail mux as it was
+    value.detail_b[2] = value.detail_b[2] | record_cut_out;
     return value;
   endfunction
   lane_t       word_event;

@@ -540,7 +540,8 @@ package tb_pkg;
 
     // A repair retired by RETRAIN is issued again with the same attempt number, and the fourth such cut ends
     // the repairs of the write. Where the flush may have timed a repair out instead, the attempt and cut counts
-    // are carried as ranges and a REPAIR_FAILED inside them is optional.
+    // are carried as ranges and a REPAIR_FAILED inside them is optional. A cut of a repair that never reached
+    // the soc is not seen here, so the count can fall short of the card's.
     function void retire_with_error(int port, tag_t tag, longint cycle, bit by_retrain, bit maybe_timeout = 0);
       entry_t entry = table_entry[port][tag];
       table_entry[port][tag].state = ENTRY_QUARANTINED;

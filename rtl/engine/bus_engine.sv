@@ -50,6 +50,7 @@ module bus_engine
   output logic [31:0] issue_address,
   output logic [31:0] issue_seed,
   output logic [1:0]  issue_repair_attempt,
+  output logic [1:0]  issue_repair_cuts,
 
   input  logic        retire_valid,
   input  op_t         retire_op,
@@ -57,7 +58,6 @@ module bus_engine
   input  logic [3:0]  retire_length,
   input  logic        retire_error,
   input  logic        retire_retrain,
-  input  logic [1:0]  retire_repair_attempt,
   input  logic        retire_exhausted,
 
   input  logic        repair_valid,
@@ -66,7 +66,8 @@ module bus_engine
   input  logic [31:0] repair_address,
   input  logic [3:0]  repair_length,
   input  logic [31:0] repair_seed,
-  input  logic [1:0]  repair_attempt
+  input  logic [1:0]  repair_attempt,
+  input  logic [1:0]  repair_cuts
 );
 
   localparam int WINDOW = 64;
@@ -77,6 +78,7 @@ module bus_engine
   localparam logic [3:0] ERROR_BAD_OPCODE     = 4'd2;
   localparam logic [3:0] ERROR_LOOP           = 4'd3;
   localparam logic [3:0] ERROR_REPAIR_FAILED  = 4'd4;
+  localparam logic [3:0] ERROR_REPAIR_CUT     = 4'd5;
 
   typedef enum logic [2:0] {
     EXEC_IDLE,
@@ -122,6 +124,9 @@ module bus_engine
   logic         loop_active;
   logic [23:0]  loop_index;
   logic [31:0]  loop_remaining;
+  logic         loop_seen;
+  logic [23:0]  last_loop_index;
+  logic         bad_loop;
   logic         stop_now;
   logic [3:0]   stop_code;
 
@@ -310,9 +315,7 @@ module bus_engine
 
   // a write retired with an error keeps its words held until a repair of it succeeds
   assign release_valid   = retire_valid && !(retire_error && retire_op == OP_WRITE);
-  // a repair cut by a retrain is issued again under the same number, so even a third one is still due
-  assign repair_expected = retire_valid && retire_error && retire_op == OP_WRITE
-                        && (retire_retrain || retire_repair_attempt != 2'd3);
+  assign repair_expected = retire_valid && retire_error && retire_op == OP_WRITE && !retire_exhausted;
 
   hazard_filter filter (
     .clock,
@@ -397,6 +400,7 @@ module bus_engine
       issue_address        <= repair_address;
       issue_seed           <= repair_seed;
       issue_repair_attempt <= repair_attempt;
+      issue_repair_cuts    <= repair_cuts;
     end else if (result_pass) begin
       issue_full           <= 1'b1;
       issue_op             <= descriptor_kind;
@@ -405,6 +409,7 @@ module bus_engine
       issue_address        <= candidate_address[0];
       issue_seed           <= descriptor.seed;
       issue_repair_attempt <= 2'd0;
+      issue_repair_cuts    <= 2'd0;
     end
     if (reset)
       issue_full <= 1'b0;
@@ -464,20 +469,24 @@ module bus_engine
   assign loop_count_now = loop_active ? loop_remaining : descriptor.count;
   assign loop_target    = exec_index - descriptor.loop_body[23:0];
 
+  // the descriptors of a body were all decoded before its LOOP was reached, and the body holds another
+  // LOOP when the last LOOP decoded lies inside it
+  assign bad_loop = descriptor.op == DESC_LOOP && !loop_active
+                 && (descriptor.loop_body == '0 || descriptor.loop_body > 32'(MAX_LOOP_BODY)
+                     || descriptor.loop_body[23:0] > exec_index
+                     || (loop_seen && exec_index - last_loop_index <= descriptor.loop_body[23:0]));
+
   always_comb begin
     stop_now  = 1'b0;
     stop_code = ERROR_NONE;
     if (repair_failed) begin
       stop_now  = 1'b1;
-      stop_code = ERROR_REPAIR_FAILED;
+      stop_code = retire_retrain ? ERROR_REPAIR_CUT : ERROR_REPAIR_FAILED;
     end else if (crossing_stop) begin
       stop_now  = 1'b1;
       stop_code = ERROR_BLOCK_CROSSING;
     end else if (exec_state == EXEC_DECODE) begin
-      if (descriptor.op == DESC_LOOP
-          && (descriptor.loop_body == '0 || descriptor.loop_body > 32'(MAX_LOOP_BODY)
-              || descriptor.loop_body[23:0] > exec_index || descriptor.loop_body[31:24] != '0
-              || (loop_active && loop_index != exec_index))) begin
+      if (bad_loop) begin
         stop_now  = 1'b1;
         stop_code = ERROR_LOOP;
       end else if (descriptor.op != DESC_END && descriptor.op != DESC_READ && descriptor.op != DESC_WRITE
@@ -512,7 +521,9 @@ module bus_engine
             end else begin
               exec_state <= EXEC_RUN;
             end
-          DESC_LOOP:
+          DESC_LOOP: begin
+            loop_seen       <= 1'b1;
+            last_loop_index <= exec_index;
             if (loop_count_now == '0) begin
               loop_active <= 1'b0;
               exec_index  <= exec_index + 24'd1;
@@ -524,6 +535,7 @@ module bus_engine
               exec_index     <= loop_target;
               exec_state     <= EXEC_WAIT;
             end
+          end
           DESC_FENCE:
             exec_state <= EXEC_FENCE;
           DESC_DELAY: begin
@@ -566,9 +578,12 @@ module bus_engine
       default: ;
     endcase
 
+    // the pointer stays on the descriptor at which the script stopped, which for a bad LOOP is the
+    // LOOP itself and not its jump target
     if (stop_now) begin
       error_stop <= 1'b1;
       error_code <= stop_code;
+      exec_index <= exec_index;
     end
 
     if ((stop_now || stop) && running && exec_state != EXEC_DRAIN)
@@ -582,6 +597,7 @@ module bus_engine
       error_code      <= ERROR_NONE;
       exec_index      <= '0;
       loop_active     <= 1'b0;
+      loop_seen       <= 1'b0;
       gap_timer       <= '0;
       exec_state      <= EXEC_WAIT;
     end
@@ -595,6 +611,7 @@ module bus_engine
       error_code      <= ERROR_NONE;
       exec_index      <= '0;
       loop_active     <= 1'b0;
+      loop_seen       <= 1'b0;
       gap_timer       <= '0;
       load_step       <= '0;
     end

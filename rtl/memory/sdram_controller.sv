@@ -88,6 +88,7 @@ module sdram_controller #(
     CAL_RESTORE,
     CAL_CLOSE,
     CAL_SETTLE,
+    CAL_FAILED,
     RUN
   } state_bit_t;
 
@@ -183,6 +184,13 @@ module sdram_controller #(
   // calibration store
   logic [31:0] saved_words [WINDOW];
   logic [31:0] restore_word;
+
+  // a failed calibration has no latency of its own, so word 0 is written
+  // back from the sample at the last latency that passed. like the mode
+  // flag it is kept through a memory reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0]  restore_latency = 5'd0;
+  /* verilator lint_on PROCASSINIT */
   logic        pattern_seen;
   logic [4:0]  previous_index;
 
@@ -264,7 +272,7 @@ module sdram_controller #(
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock) begin
-    if (state[CAL_SETTLE] && waited) in_run <= 1'b1;
+    if (state[CAL_SETTLE] && waited && pattern_found) in_run <= 1'b1;
     if (reset) in_run <= 1'b0;
   end
 
@@ -621,8 +629,9 @@ module sdram_controller #(
     if (state[CAL_CHECK_WINDOW]) begin
       window_index <= window_index + 1'b1;
       if (!pattern_found && pattern_seen && previous_index != '0 && window_index != '0) begin
-        pattern_found  <= 1'b1;
-        return_latency <= previous_index;
+        pattern_found   <= 1'b1;
+        return_latency  <= previous_index;
+        restore_latency <= previous_index;
       end
       if (window_index == 5'(WINDOW - 1)) begin
         step_count <= 6'd1;
@@ -633,7 +642,7 @@ module sdram_controller #(
     end
 
     if (state[CAL_RESTORE]) begin
-      if (waited && pattern_found) begin
+      if (waited) begin
         command                = COMMAND_WRITE;
         init_dq                <= restore_word;
         init_dq_enable         <= 1'b1;
@@ -641,10 +650,6 @@ module sdram_controller #(
         waited                 <= 1'b0;
         state[CAL_RESTORE] <= 1'b0;
         state[CAL_CLOSE] <= 1'b1;
-      end else if (waited) begin
-        // no state bit is left set, so the controller idles until reset
-        calibration_failed <= 1'b1;
-        state[CAL_RESTORE] <= 1'b0;
       end
     end
 
@@ -660,12 +665,22 @@ module sdram_controller #(
     end
 
     if (state[CAL_SETTLE]) begin
-      if (waited) begin
+      if (waited && pattern_found) begin
         initialised <= 1'b1;
         refresh_due <= 1'b1;
         state[CAL_SETTLE] <= 1'b0;
         state[RUN] <= 1'b1;
+      end else if (waited) begin
+        calibration_failed <= 1'b1;
+        state[CAL_SETTLE] <= 1'b0;
+        state[CAL_FAILED] <= 1'b1;
       end
+    end
+
+    // a failed calibration leaves every bank closed and keeps the device
+    // refreshed until the next memory reset, which starts over
+    if (state[CAL_FAILED]) begin
+      if (refresh_tick) command = COMMAND_REFRESH;
     end
 
     if (state[RUN]) begin
@@ -796,7 +811,7 @@ module sdram_controller #(
     pattern_seen   <= stream_data == CALIBRATION_PATTERN;
     previous_index <= window_index;
     if (state[CAL_SAVE_WINDOW]) saved_words[window_index] <= stream_data;
-    restore_word <= saved_words[return_latency];
+    restore_word <= saved_words[restore_latency];
   end
 
   // client generations

@@ -438,6 +438,12 @@ burst length 1). It then writes a known pattern to one word, reads it back to me
 and restores the word. After a memory reset the first command is a precharge of all banks, at least
 tWR after the last write, and a refresh follows every 1,000 cycles through the wait.
 
+If the pattern is not read back, the calibration has failed. The controller still restores the word
+and precharges all banks, and then gives only an auto refresh every 1,000 cycles, with no activate,
+read or write, until the next memory reset. REG_MEM_STATUS reads ``0x0000_0002`` in that state. A
+MEM_READ is answered with ``0xEE 0x04`` alone, and a MEM_WRITE consumes its data and answers
+``0xEE 0x04``.
+
 .. list-table:: SDRAM figures (assumed, typical of 512 Mb x32 PC133 parts)
    :header-rows: 1
    :widths: 40 20 40

@@ -1768,6 +1768,33 @@ and registers between the engine and the arbiter add about 0.37 us, taken from t
 33 core cycles that an idle memory gave in memory_worst_short (run record "Streamed-script rate"). The
 worst round trip is therefore about 1.6 us and leaves 0.5 us in hand.
 
+Read calibration
+----------------
+
+Once the mode register is loaded, the controller measures its read latency on word 0. It reads the
+word and keeps the 32 cycles that follow the read, writes the pattern ``0xA55A_3CC3`` to the word,
+reads it again and takes the first of the 32 cycles that returns the pattern as the latency. It then
+writes the word back from the sample kept at that latency and precharges all banks. REG_MEM_STATUS
+gives the latency in bits 12:8 and sets bit 0, and the controller starts to serve its clients.
+
+The calibration fails when no cycle returns the pattern, for example because a data line is stuck.
+The controller then still writes word 0 back and precharges all banks. It sets bit 1 of
+REG_MEM_STATUS and leaves bit 0 and bits 12:8 at 0. From then on it issues nothing but an auto refresh
+every 1,000 cycles, so the SDRAM keeps its contents and no row stays open. It stays failed until the
+mem domain is reset again (power-on, lock loss of PLL_L or bit 1 of REG_CONTROL), which runs the
+power-up sequence and the calibration again. A core reset does not end it.
+
+A failed calibration has no latency of its own, so word 0 is written back from the sample at the
+latency of the last calibration that passed since configuration. That sample was read through the
+same faulty lines, and the bits of a stuck line are lost from word 0. If no calibration has passed
+since configuration, the word written back is undefined.
+
+While the calibration has failed the memory is not ready, and the clients are held as during the
+wait after a memory reset (section "Memory reset"). The bus engines issue no fetch, the log builders
+keep records in their FIFOs and count what does not fit as dropped, and the host receives error
+``0x04`` for a MEM_READ or MEM_WRITE (interface manual, section "Host packets"). Bit 20 of REG_STATUS
+stays 0.
+
 Host interface
 ==============
 
@@ -1902,7 +1929,8 @@ cleared by a core reset and by the statistics clear bit, and wrap.
      - REG_MEM_STATUS
      - RO
      - 0
-     - 0 ready, 1 read calibration failed, 12:8 measured read latency in mem cycles
+     - 0 ready, 1 read calibration failed (held until the next memory reset, with bits 0 and 12:8 at
+       0), 12:8 measured read latency in mem cycles
    * - ``0x0044`` + 4c
      - REG_MEM_BYTES
      - RO
@@ -2349,8 +2377,8 @@ controller waits 3 cycles for the write recovery time and precharges all banks a
 It then issues a refresh every 1,000 cycles through the 200 us wait, because the SDRAM may fall at most
 eight refreshes (70.3 us) behind, and an auto refresh must never reach an open bank. After the wait it
 runs the power-on sequence (precharge of all banks, eight auto-refresh commands and the mode register)
-and measures its read latency with a pattern that it writes to one word and restores afterwards. The
-contents of every other word are kept. At power-on no bank is open and no refresh is issued during the
+and measures its read latency with a pattern that it writes to one word and restores afterwards
+(section "Read calibration"). The contents of every other word are kept. At power-on no bank is open and no refresh is issued during the
 wait.
 
 Each client retires a command only on the controller's ``done``, and when ``mem_ready`` falls every

@@ -224,13 +224,7 @@ Each item stays until it is met, with its best figure and what limits it.
     installed with Yosys has no simulation body.
 17. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
     The DQ output enable fault of the design review's row E1 could not be seen in simulation.
-18. `calibration_failure` fails and is listed in tests/known_misses. After a failed read calibration
-    the SDRAM controller idles with bank 0 open and issues no refresh until the next memory reset, so
-    the SDRAM model reports tRAS(max) 100 us after the activate and eight refreshes overdue soon after.
-    The specification gives no behaviour after a failed calibration beyond bit 1 of REG_MEM_STATUS.
-    A failure that the host resets within 20 us passes, and the next calibration restores the ready
-    state, the measured latency and the other words.
-19. `repair_cut_limit` checks that the fourth cut of a write's repairs by retrains ends them, with stop
+18. `repair_cut_limit` checks that the fourth cut of a write's repairs by retrains ends them, with stop
     reason 5 and a REPAIR_FAILED record whose detail_b is 4, and `bridge_refusal` that the log ring is
     read at 54 MB/s or more in 4 KB blocks, with every byte that the bridge refuses offered again and
     received once and in order. This RTL has neither rule (items 6 and 8), so both tests fail and are

@@ -2378,8 +2378,8 @@ It then issues a refresh every 1,000 cycles through the 200 us wait, because the
 eight refreshes (70.3 us) behind, and an auto refresh must never reach an open bank. After the wait it
 runs the power-on sequence (precharge of all banks, eight auto-refresh commands and the mode register)
 and measures its read latency with a pattern that it writes to one word and restores afterwards
-(section "Read calibration"). The contents of every other word are kept. At power-on no bank is open and no refresh is issued during the
-wait.
+(section "Read calibration"). The contents of every other word are kept. At power-on no bank is open
+and no refresh is issued during the wait.
 
 Each client retires a command only on the controller's ``done``, and when ``mem_ready`` falls every
 unfinished command is void. The fetch client sends its command again. The log merge counts each voided

@@ -9,6 +9,8 @@
         "detection_retrains": begin length_scale = 4; full_length = 0; clock_loss_rate = 10.0; test_detection(); end
         "false_flags_short":  begin length_scale = 2; test_false_flags(); end
         "memory_worst_short": begin length_scale = 2; test_memory_worst(); end
+        "long_round_trip_128": test_long_round_trip(128);
+        "long_round_trip_160": test_long_round_trip(160);
         default:
           if (shard > 0) test_false_flags();
           else found = 0;
@@ -80,6 +82,7 @@
     task test_detection();
       longint found, missed, hidden, false_flags, clean;
       real rate;
+      use_full_outstanding();
       timeout_cycles = 3750;
       foreach (soc_settings[p]) begin
         soc_settings[p].timeout_ns = timeout_cycles * 40 / 3;
@@ -106,6 +109,7 @@
 
     task test_false_flags();
       longint found, missed, hidden, false_flags, clean;
+      use_full_outstanding();
       sample_shift = 6;
       run_traffic("false_flags", 1000_000 * MICROSECOND);
       report_rates();
@@ -233,6 +237,7 @@
       longint descriptors[PORTS], blocks, moved[6];
       real seconds, total, rate;
 
+      use_full_outstanding();
       foreach (soc_settings[p]) begin
         soc_settings[p].split_chance = 0.0;
         soc_settings[p].latency_min_ns = 200;
@@ -294,4 +299,35 @@
       end
       if (ring_dropped != 0) fail($sformatf("%0d records voided in the merge", ring_dropped));
       if (counters[storm].log_dropped == 0) fail($sformatf("the storm on port %0d never reached its log cap", storm));
+    endtask
+
+    // Every read spends ROUND_TRIP_FABRIC in the SoC fabric, so that the round trip at the pins is about
+    // 6.5 us. That is above the 5.8 us that 128 outstanding cover at line rate and below the 7.2 us of 160.
+    // The run at 128 fails if it reaches 20 M/s, because it would then show nothing about the limit.
+    localparam int ROUND_TRIP_FABRIC_NS = 5500;
+
+    task test_long_round_trip(int limit);
+      real seconds, rate, lowest = 0.0;
+      foreach (outstanding_limit[p]) outstanding_limit[p] = limit;
+      foreach (soc_settings[p]) begin
+        soc_settings[p].split_chance = 0.0;
+        soc_settings[p].read_latency_ns = ROUND_TRIP_FABRIC_NS;
+      end
+      sample_shift = 6;
+      run_traffic("full_rate_reads", 1000_000 * MICROSECOND);
+      report_rates();
+      finish_and_judge();
+
+      seconds = (run_ended - run_started) / 1.0e12;
+      foreach (port_used[p]) if (port_used[p]) begin
+        rate = real'(reference.judged_pieces[p]) / seconds;
+        if (lowest == 0.0 || rate < lowest) lowest = rate;
+        $display("[tb_top] port %0d: %0.2f M judged completions/s at %0d outstanding", p, rate / 1.0e6, limit);
+        if (limit <= 128) $display("[tb_top] port %0d: round trip %0.2f us at the pins", p, real'(limit) / rate * 1.0e6);
+      end
+      if (limit > 128 && lowest < 20.0e6) fail($sformatf("%0.2f M judged completions/s at %0d outstanding, below 20 M/s",
+                                                         lowest / 1.0e6, limit));
+      if (limit <= 128 && lowest >= 20.0e6)
+        fail($sformatf("%0.2f M/s at %0d outstanding, so the round trip is too short to show the limit", lowest / 1.0e6,
+                       limit));
     endtask

@@ -293,28 +293,40 @@
 
     // retirement after a clock or alignment loss, with the loss on the card's receive pins
 
+    // The field upgrade holds 160 reads on tags 96 to 255 and release 1.0 holds 64 on tags 192 to 255. The
+    // held reads wait in the SoC's request pool, which is widened to take 160, and the timeout is raised so that
+    // the earliest of 160 cannot time out before a silence is detected.
     task test_retrain_timing();
       string   cause[4] = '{"clock loss", "bad frames", "silence", "far end training"};
       longint  limit_cycles[4] = '{330, 515, 1080, 330};
-      realtime loss_at[4], up_at[4];
+      realtime loss_at[4], up_at[4], usable[4];
       longint  last_retrain[4];
+      int      held = full_outstanding == 160 ? 160 : 64;
       trace_enable = 0;
+      if (held == 160) begin
+        use_full_outstanding();
+        timeout_cycles = 3750;
+        foreach (soc_settings[p]) begin
+          soc_settings[p].timeout_ns = timeout_cycles * 40 / 3;
+          soc_settings[p].pool_size = 256;
+        end
+      end
       align_time_exactly();
       fork
-        run_traffic("retrain_timing", 3000 * MICROSECOND);
+        run_traffic(held == 160 ? "retrain_timing_160" : "retrain_timing", 3000 * MICROSECOND);
         begin
           logic [31:0] value;
           wait_traffic(1 * MICROSECOND);
           for (int p = 0; p < 4; p++) begin
             realtime limit = $realtime + 200 * MICROSECOND;
-            while (engine[p].statistics.finished < 192 && $realtime < limit) #(100_000);
+            while (engine[p].statistics.finished < TAGS - held && $realtime < limit) #(100_000);
             hold_soc_fabric(p, 1);
           end
           for (int p = 0; p < 4; p++) begin
             realtime limit = $realtime + 100 * MICROSECOND;
             do read_register(port_register(p, PORT_OUTSTANDING), value);
-            while (value[8:0] != 9'd64 && $realtime < limit);
-            if (value[8:0] != 9'd64) fail($sformatf("port %0d: %0d outstanding, 64 wanted", p, value[8:0]));
+            while (int'(value[8:0]) != held && $realtime < limit);
+            if (int'(value[8:0]) != held) fail($sformatf("port %0d: %0d outstanding, %0d wanted", p, value[8:0], held));
           end
           stop_soc_clock(0, 2000);
           engine[1].corrupt_frames(4);
@@ -354,8 +366,8 @@
             last_tag = int'(ring[p][r].tag);
           end
         if (last_tag != TAGS - 1) fail($sformatf("port %0d: the flush ended on tag %0d, not on a live tag 255", p, last_tag));
-        if (class_total(CLASS_RETRAIN, p) != 64) fail($sformatf("port %0d: %0d RETRAIN for 64 held reads", p,
-                                                                class_total(CLASS_RETRAIN, p)));
+        if (class_total(CLASS_RETRAIN, p) != held) fail($sformatf("port %0d: %0d RETRAIN for %0d held reads", p,
+                                                                  class_total(CLASS_RETRAIN, p), held));
         if (last_retrain[p] < 0 || loss_at[p] <= 0) begin
           fail($sformatf("port %0d: no loss or no RETRAIN record to time", p));
           continue;
@@ -365,6 +377,11 @@
                  limit_cycles[p], (up_at[p] - loss_at[p]) / MICROSECOND);
         if (last_retrain[p] - loss_cycle > limit_cycles[p])
           fail($sformatf("port %0d: retirement after %s beyond the specification's limit", p, cause[p]));
+
+        // the 50 us of a clock loss run from the clock's return
+        usable[p] = up_at[p] - loss_at[p] - (p == 0 ? 2 * MICROSECOND : 0);
+        if (up_at[p] > 0 && usable[p] > 50 * MICROSECOND)
+          fail($sformatf("port %0d: link usable %0.1f us after %s, above 50 us", p, usable[p] / MICROSECOND, cause[p]));
       end
     endtask
 
@@ -380,11 +397,60 @@
         "model_request_frame_lost": test_model_request_frame_lost();
         "model_retrain_pool":       test_model_retrain_pool();
         "retrain_timing":           test_retrain_timing();
+        "late_copy_after_retrain":  test_late_copy_after_retrain();
         "retrain_cut_message":      test_retrain_cut_message();
         "split_gap":                test_split_gap(8);
         "split_gap_loaded":         test_split_gap(128);
         default: found = 0;
       endcase
+    endtask
+
+    // A retrain of 160 live tags puts every one in quarantine, and the next 96 requests empty the free list,
+    // so each tag leaving quarantine is issued again at once. The 160 old reads are let into the fabric while
+    // the link is down and answer 50 us later, after their tags have been issued in the new epoch. The new
+    // reads take 15 us, so that none returns its tag before the quarantine ends.
+    task test_late_copy_after_retrain();
+      logic [31:0] value;
+      int primary = 0, secondary = 0;
+      trace_enable = 0;
+      foreach (outstanding_limit[p]) outstanding_limit[p] = 160;
+      timeout_cycles = 3750;
+      soc_settings[0].timeout_ns = timeout_cycles * 40 / 3;
+      soc_settings[0].pool_size = 256;
+      soc_settings[0].split_chance = 0.0;
+      fork
+        run_traffic("late_copy_after_retrain", 3000 * MICROSECOND);
+        begin
+          realtime limit;
+          wait_traffic(1 * MICROSECOND);
+          limit = $realtime + 200 * MICROSECOND;
+          while (engine[0].statistics.finished < 96 && $realtime < limit) #(100_000);
+          hold_soc_fabric(0, 1);
+          limit = $realtime + 100 * MICROSECOND;
+          do read_register(port_register(0, PORT_OUTSTANDING), value);
+          while (value[8:0] != 9'd160 && $realtime < limit);
+          if (value[8:0] != 9'd160) fail($sformatf("%0d outstanding, 160 wanted", value[8:0]));
+          soc_settings[0].read_latency_ns = 50_000;
+          stop_soc_clock(0, 2000);
+          wait_time(1 * MICROSECOND);
+          hold_soc_fabric(0, 0);
+          wait_time(1 * MICROSECOND);
+          soc_settings[0].read_latency_ns = 15_000;
+        end
+      join
+      finish_and_judge();
+
+      foreach (ring[0][r]) if (ring[0][r].record_class == CLASS_STALE_EPOCH) begin
+        if (ring[0][r].primary) primary++;
+        else secondary++;
+      end
+      $display("[tb_top] %0d RETRAIN, %0d primary and %0d secondary STALE_EPOCH, %0d DUPLICATE, %0d LATE",
+               class_total(CLASS_RETRAIN, 0), primary, secondary, class_total(CLASS_DUPLICATE, 0),
+               class_total(CLASS_LATE, 0));
+      if (class_total(CLASS_RETRAIN, 0) != 160) fail($sformatf("%0d RETRAIN for 160 live tags", class_total(CLASS_RETRAIN, 0)));
+      if (primary == 0) fail("no old copy met its tag issued again");
+      if (class_total(CLASS_TIMEOUT, 0) != 0 || class_total(CLASS_MISCOMPARE, 0) != 0)
+        fail("a request of the new epoch was disturbed by an old copy");
     endtask
 
     // every read comes back in pieces and eight of them lose or misplace one

@@ -515,6 +515,7 @@
       realtime opened, closed;
       real seconds, traffic_rate;
 
+      use_full_outstanding();
       sample_shift = 6;
       foreach (soc_settings[p]) soc_settings[p].set_rate(FAULT_DATA_CORRUPT, storming[p] ? 0.5 : 0.002);
       fork

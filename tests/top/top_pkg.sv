@@ -33,6 +33,7 @@ package top_pkg;
     int             timeout_cycles;
     int             quarantine_cycles;
     int             outstanding_limit[PORTS];
+    int             full_outstanding = 128;
     int             sample_shift;
     bit             trace_enable;
     bit             bridge_errors_expected;
@@ -105,7 +106,16 @@ package top_pkg;
         if (!value[0]) wait_time(10 * MICROSECOND);
       end while (!value[0] && $realtime < limit);
       if (!value[0]) fail("memory never ready");
+
+      // the field upgrade sets bit 0 and is the image verified at 160 outstanding
+      read_register(REG_VERSION, value);
+      full_outstanding = value[0] ? 160 : 128;
       align_time();
+    endtask
+
+    task use_full_outstanding();
+      foreach (outstanding_limit[p]) outstanding_limit[p] = full_outstanding;
+      $display("[tb_top] %0d outstanding per port", full_outstanding);
     endtask
 
     task configure_port(int port);
@@ -728,6 +738,7 @@ package top_pkg;
     endtask
 
     task test_full_rate_reads();
+      use_full_outstanding();
       foreach (soc_settings[p]) begin
         soc_settings[p].split_chance = 0.0;
         soc_settings[p].latency_min_ns = 200;

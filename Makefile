@@ -14,7 +14,7 @@ RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(shell find rtl -name '
 LPF     := flow/serenje.lpf
 SYNTH   := $(BUILD)/synth/$(TOP).json
 
-.PHONY: print-rtl all lint model test test-full coverage netlist-smoke four-state synth pack pnr seeds bitstream golden-pnr flash-image ooc crossings io-budget mutants ci release clean
+.PHONY: print-rtl all lint model test test-full coverage netlist-smoke four-state synth pack pnr seeds bitstream golden-pnr pack-release1 check-unchanged flash-image ooc crossings io-budget mutants ci release clean
 
 all: lint test synth pack
 
@@ -73,14 +73,23 @@ bitstream: pnr
 # the images are uncompressed because the slots are sized for a whole bitstream
 flash-image: pnr golden-pnr
 	mkdir -p $(BUILD)/flash
-	ecppack $(BUILD)/pnr/seed$(SEED)/routed.config $(BUILD)/flash/production.bit
+	ecppack $(BUILD)/pnr/seed$(SEED)/routed.config $(BUILD)/flash/upgrade.bit
 	ecppack $(BUILD)/golden/pnr/seed$(GOLDEN_SEED)/routed.config $(BUILD)/flash/golden.bit
-	flow/flash_image.py $(BUILD)/flash/production.bit $(BUILD)/flash/golden.bit $(BUILD)/flash
+	flow/flash_image.py $(BUILD)/flash/upgrade.bit $(BUILD)/flash/golden.bit $(BUILD)/flash
 
-# the golden build is its own synthesis and place and route of the release 1.0 configuration
-GOLDEN_SEED ?= $(SEED)
+# the golden build is its own synthesis and place and route of the release 1.0 configuration, on its own seed
+GOLDEN_SEED ?= $(shell cat flow/golden_seed)
 golden-pnr:
 	$(MAKE) BUILD=$(BUILD)/golden GOLDEN=1 FIELD_UPGRADE=0 SEED=$(GOLDEN_SEED) pnr
+
+# the release 1.0 configuration as it goes into CI, without the golden setting
+pack-release1:
+	$(MAKE) BUILD=$(BUILD)/release1 FIELD_UPGRADE=0 pack
+
+# pins, I/O standards and PLL settings against the release commit
+RELEASE_COMMIT ?= 34d7fe5
+check-unchanged:
+	flow/check_unchanged.py $(RELEASE_COMMIT)
 
 ooc:
 	flow/ooc $(BUILD)/ooc

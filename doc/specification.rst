@@ -2147,21 +2147,22 @@ jump command held in the last 256 bytes of the flash and loads the golden image 
 Images
 ------
 
-``make flash-image`` builds the flash contents in ``build/flash``. The production image is packed by
-ecppack from the routed configuration of the committed seed. The golden image comes from its own
-synthesis and place and route of the same sources with the top-level parameter ``GOLDEN`` set to 1,
-which is the only difference between the two builds, and it uses the committed seed unless
-``GOLDEN_SEED`` names another. A golden build reads bit 0 of REG_BOOT as 1, so the host can tell that a
-fallback has happened. The golden run must meet timing on its own, because its netlist is not the
-production netlist, and ``make flash-image`` stops when it does not. On the committed seed 2 the golden
-netlist reaches 123.30 MHz on ``mem_clock`` against 133.33 MHz (``make golden-pnr`` at commit 7d10f23), so a golden image
-needs another seed.
+``make flash-image`` builds the flash contents in ``build/flash``. The update slot holds the field
+upgrade (``FIELD_UPGRADE`` 1), packed by ecppack from the routed configuration of the committed seed. The
+golden image is the release 1.0 configuration (``FIELD_UPGRADE`` 0) with the top-level parameter
+``GOLDEN`` set to 1. It comes from its own synthesis and place and route on the seed in
+``flow/golden_seed`` unless ``GOLDEN_SEED`` names another. A golden build reads bit 0 of REG_BOOT as 1, so
+the host can tell that a fallback has happened. The golden run must meet every clock on its own seed,
+because its netlist is not the upgrade's, and ``make flash-image`` stops when it does not. Seed 2 is
+committed for it because the golden build met every clock there in the release run of 34d7fe5 (core
+83.17, mem 154.23 MHz), whose RTL the release 1.0 configuration keeps unchanged.
 
 Both images are uncompressed, and each is placed after one erased page of 256 bytes, as the vendor
 tools and ecpmulti place it. The configuration frames of an LFE5U-85F take 1,927,725 bytes whatever the
-design, and the block RAM contents add the rest. The production bitstream of the committed seed is
-2,138,663 bytes (ecppack of the ``make pnr`` routing at commit 7d10f23), so its image fills 2,138,919 bytes or 51% of
-the 4 MB slot, which leaves room for the field upgrade's larger units.
+design, and the block RAM contents add the rest. In the release run of 34d7fe5 each image took
+2,157,463 bytes with its lead page, 51% of the 4 MB slot, which leaves room for the field upgrade's
+larger units.
+
 ``flow/flash_image.py`` lays out the images and writes the jump commands. Each jump command is 58 bytes:
 16 dummy bytes, the preamble ``0xFFFF_BDB3``, 4 dummy bytes, a zero write to control register 0, the
 JUMP command (``0x7E``) with read opcode ``0x03`` and the 24-bit target address, and 18 dummy bytes.
@@ -2173,8 +2174,8 @@ JUMP command (``0x7E``) with read opcode ``0x03`` and the 24-bit target address,
    * - File
      - Content
    * - ``flash.bin``
-     - the whole 16 MB flash as shipped: pointer to the update slot, golden image, production image in
-       the update slot and the jump table
+     - the whole 16 MB flash as shipped: pointer to the update slot, golden image, field upgrade in the
+       update slot and the jump table
    * - ``update.bin``
      - the update slot contents, written at ``0x50_0000`` by a field update
    * - ``pointer.bin``
@@ -2227,7 +2228,7 @@ Verification
 
 The ``flash_update`` test (CI set) starts from a flash that holds the golden image's first two pages,
 the jump table and a jump to the golden image at address 0. It checks that REG_BOOT bit 0 reads 0 in
-the production build and that 14 commands are refused without reaching the flash: programs and erases
+both configurations without ``GOLDEN`` and that 14 commands are refused without reaching the flash: programs and erases
 aimed at the golden image, the jump table and the pointer block without the unlock or outside every
 region, and the chip erases (``0xC7``, ``0x60``) and the 32 KB erase (``0x52``). It then runs a whole
 update and a second update cut by a core reset at each step. The pages it writes come from

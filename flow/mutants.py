@@ -155,6 +155,15 @@ def apply(row, root):
 
 
 def draw(arguments):
+    # --lines FIRST:LAST keeps the draw to one stretch of each file, such as a unit's generate block
+    first, last = 1, None
+    if "--lines" in arguments:
+        index = arguments.index("--lines")
+        match = re.fullmatch(r"(\d+):(\d+)", arguments[index + 1] if index + 1 < len(arguments) else "")
+        if not match:
+            sys.exit("mutants.py draw: --lines takes FIRST:LAST")
+        first, last = int(match.group(1)), int(match.group(2))
+        del arguments[index:index + 2]
     count, seed, operator_names, checks, files = int(arguments[0]), int(arguments[1]), arguments[2], \
         arguments[3], arguments[4:]
     generator = random.Random(seed)
@@ -165,6 +174,8 @@ def draw(arguments):
         lines = open(name).read().split("\n")
         for index, text in enumerate(lines):
             stripped = text.strip()
+            if index + 1 < first or (last is not None and index + 1 > last):
+                continue
             if not stripped or stripped.startswith("//") or stripped.startswith("#"):
                 continue
             for operator in operator_names.split(","):
@@ -339,7 +350,8 @@ def run(arguments):
 
 def main():
     if len(sys.argv) < 2 or sys.argv[1] not in ("draw", "run"):
-        sys.exit("usage: mutants.py draw COUNT SEED OPERATORS CHECKS FILE... | mutants.py run [--unplanted] [OUT [ID...]]")
+        sys.exit("usage: mutants.py draw [--lines FIRST:LAST] COUNT SEED OPERATORS CHECKS FILE... | "
+                 "mutants.py run [--unplanted] [OUT [ID...]]")
     (draw if sys.argv[1] == "draw" else run)(sys.argv[2:])
 
 

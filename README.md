@@ -28,8 +28,9 @@ Rumur.
 ## Building and testing
 
 The test command is `flow/ci`. After checking that the tools are present, it starts, side by side:
-lint, synthesis, the pin constraint check and packing on one core each; the SoC model's self-test on
-one core; the top-level tests of the `ci` and `finding` sets at their short length with the scoreboard
+lint, synthesis, the pin constraint check and packing on one core each, with the release 1.0
+configuration synthesized, checked and packed in build/release1 on the lint core after lint; the SoC
+model's self-test on one core; the top-level tests of the `ci` and `finding` sets at their short length with the scoreboard
 unit bench (`tests/run --ci`) on three fifths of the cores (`CI_TEST_JOBS` changes this); and the
 planted faults of `flow/mutants.tsv` on the rest. Each planted fault must be caught. Every check is
 counted as passed or failed, and the run ends with one line 'N passed, N failed'. A failure listed in
@@ -48,6 +49,17 @@ The options are as follows.
 | `--full` | every listed test, with the `full` set at `LENGTH` (100 by default) |
 | `--first-failure` | stop at the first failing test and kill the others, leaving out the tests listed in tests/known_misses |
 | `--reuse` | take a kept verdict for the same content instead of running the test again |
+
+The bench builds the field upgrade unless `FIELD_UPGRADE=0` is given, which builds the release 1.0
+configuration in build/bench-release1. A test learns which image it drives from bit 0 of REG_VERSION,
+read at power-up. In the field upgrade (bit 0 set) `full_rate_reads`, `detection`, the false-flag
+shards, `memory_worst`, both storms, their short forms and `retrain_timing` run at 160 outstanding per
+port, and in the release 1.0 configuration at 128 as before. `retrain_timing` then holds 160 reads on
+tags 96 to 255 instead of 64 on tags 192 to 255. Three tests set their own limit in both images.
+`long_round_trip_128` and `long_round_trip_160` give every read a 5.5 us fabric latency, a round trip
+of about 6.6 us at the pins, and pass only if 128 outstanding stay below 20 M judged completions/s and
+160 reach it. `late_copy_after_retrain` retrains 160 live tags and lets their old copies land after the
+tags have been issued again in the new epoch.
 
 A planted fault names its checks in its row. Each fault is planted in a copy of its own, where it is
 caught when one of its checks fails, and every check must also pass on the unchanged design (its
@@ -73,12 +85,14 @@ row must then come out as not caught.
 | `make synth`, `make pack` | synthesis and packing of the whole device |
 | `make pnr` | place and route on the committed seed (flow/seed) |
 | `make seeds` | the committed seed and three others side by side |
-| `make ooc` | out-of-context timing of each unit a third above its clock |
+| `make ooc` | out-of-context timing of each unit a third above its clock, and each unit's size against the release run of 34d7fe5 with the specification's growth limits |
 | `make crossings` | every clock crossing with its routed delay and bound |
 | `make io-budget` | the LVDS, SDRAM, bridge and flash timing budgets from the committed seed's routing, failing on a negative margin |
 | `make bitstream` | ecppack of the committed seed |
-| `make flash-image` | golden and production images, boot pointer and jump table in build/flash (the golden build is a second synthesis and place and route, `GOLDEN_SEED`) |
-| `make release` | every full-size result from a clean checkout, through `flow/release` |
+| `make flash-image` | golden image (release 1.0 configuration) and the field upgrade in the update slot, boot pointer and jump table in build/flash (the golden build is a second synthesis and place and route, on the seed in flow/golden_seed or `GOLDEN_SEED`) |
+| `make pack-release1` | synthesis and packing of the release 1.0 configuration in build/release1 |
+| `make check-unchanged` | the LPF and the PLL settings against the release commit 34d7fe5, failing on any difference |
+| `make release` | every full-size result from a clean checkout, through `flow/release`, with the release 1.0 configuration's `ci` set beside it |
 
 `build/` holds every output; stages rerun when the content of their inputs changes.
 
@@ -99,6 +113,8 @@ only.
 | Target | Figure | Run |
 |---|---|---|
 | 20 M judged completions/s per port, 4-byte reads at 128 outstanding, all four ports | 22.12 M/s on each port | `full_rate_reads`, release run of 34d7fe5 |
+| field upgrade at 160 outstanding: 20 M judged completions/s per port, also at a round trip of 6.64 us where 128 outstanding give 19.27 M/s | 22.12 M/s on each port, and 22.10 M/s at the long round trip | `full_rate_reads`, `long_round_trip_128` and `long_round_trip_160`, 76f7046 (runs/upgrade_160.md) |
+| field upgrade at 160 outstanding: detection, false flags, memory budget, retrain and a late copy after a 160-tag retrain | 14,065 of 14,067 (99.986 %), 0 false flags in 3,636,000, `memory_worst` 154.4 of 373 MB/s, 160 tags retired 4.15 us after a clock loss, old copies give STALE_EPOCH on their reissued tags | `detection`, `false_flags_shard1` to `3`, `memory_worst`, `storm_four_ports`, `retrain_timing`, `late_copy_after_retrain`, 76f7046 (runs/upgrade_160.md) |
 | minimum-size traffic within 70 % of the SDRAM's 533 MB/s, replayed scripts | 22.3 MB/s of 373 MB/s, 22.12 M/s a port | `memory_budget`, 34d7fe5 |
 | minimum-size traffic from scripts streamed from SDRAM, host reading the ring, error storm on one port | 22.22 M/s a port from first to last completion, 154.5 of 373 MB/s (fetch 4 x 14.39, log 66.51, host 30.39), no record lost on the clean ports, the storm port capped at 50.32 MB/s with every drop counted | `memory_worst`, 34d7fe5 |
 | log cap of 50 MB/s per port, storms on four ports | each port 3.08 to 3.12 M records/s (49.3 to 49.9 MB/s), SDRAM 207.8 MB/s | `storm_four_ports`, 34d7fe5 |
@@ -196,8 +212,10 @@ Each item stays until it is met, with its best figure and what limits it.
     board, nor can the jump command at address 0 (specification, "Flash and configuration").
     `flash_update_whole`, which writes the whole 2.1 MB image through the pins, would take four to
     five days of simulation and is in no set.
-11. The field upgrade (160 tags per port and per-port latency histograms) is not built. The
-    outstanding limit register already takes 160, and the histogram window reads 0xDEAD_BEEF.
+11. The field upgrade's per-port latency histograms are not built, and the histogram window reads
+    0xDEAD_BEEF. Its 160 outstanding per port ran at full length on the RTL without them
+    (runs/upgrade_160.md), and those figures are to be taken again in the upgrade's release run. The
+    two detection misses of that run were not traced.
 12. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s; the
     20 M completions/s figure holds for reads, as the specification records.
 13. Edge-clock assignment: a zero-tap DELAYF on the transmit pins of ports 1 and 3 makes nextpnr give
@@ -218,3 +236,6 @@ Each item stays until it is met, with its best figure and what limits it.
     installed with Yosys has no simulation body.
 17. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
     The DQ output enable fault of the design review's row E1 could not be seen in simulation.
+18. Release 1.0 accepts 160 in the outstanding limit register but was never run at full length with
+    160 outstanding, and its configuration keeps that behaviour. The field upgrade is the image verified
+    at 160, and the release 1.0 configuration's full-length tests stay at 128.

@@ -71,7 +71,8 @@ Faults judged by a top-level bench start first, with `FAULT_JOBS` cores each (1 
 logic was deleted from the design is listed in flow/mutants_retired.tsv and one shown equivalent in
 flow/mutants_equivalent.tsv, each with its reason, and another row is drawn for it. `flow/mutants.py
 run OUT ID...` runs the named rows only, and with `--unplanted` the copies are left unchanged, so every
-row must then come out as not caught.
+row must then come out as not caught. `flow/mutants.py draw --lines FIRST:LAST` draws only from those
+lines of each file, for logic that shares a file with other logic.
 
 | Target | What it does |
 |---|---|

@@ -215,8 +215,10 @@ Each item stays until it is met, with its best figure and what limits it.
     five days of simulation and is in no set.
 11. The field upgrade's per-port latency histograms are not built, and the histogram window reads
     0xDEAD_BEEF. Its 160 outstanding per port ran at full length on the RTL without them
-    (runs/upgrade_160.md), and those figures are to be taken again in the upgrade's release run. The
-    two detection misses of that run were not traced.
+    (runs/upgrade_160.md), and those figures are to be taken again in the upgrade's release run. Of the
+    two detection misses of that run, the late copy was reported by the card and lost in the score,
+    which bounds a fault's claim on a record of its tag and generation from below only. The other, a
+    completion frame fault, was not traced.
 12. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s; the
     20 M completions/s figure holds for reads, as the specification records.
 13. Edge-clock assignment: a zero-tap DELAYF on the transmit pins of ports 1 and 3 makes nextpnr give

@@ -31,10 +31,16 @@ their whole run.
 | retrain_timing | 160 held | passed | 160 RETRAIN a port; last tag retired 4.15, 4.13, 14.25 and 4.07 us after a clock loss, bad frames, silence and far-end training (limits 4.4, 6.87, 14.4 and 4.4 us); link usable 21.1 us after the clock returned and 21.4, 31.5 and 21.3 us after the alignment losses | 40 s |
 | late_copy_after_retrain | 160 | passed | 160 RETRAIN, then 64 primary and 74 secondary STALE_EPOCH from the old copies, no TIMEOUT or MISCOMPARE in the new epoch | 27 s |
 
-The two detection misses, as the reference printed them, were not traced. The first is a late copy for
-which the reference itself predicted no primary record. The second is a completion frame fault that
-the port's CRC_ERRORS count does not cover. The release runs of 94d0439 and 34d7fe5 had 3 and 0 misses at
-128.
+The two detection misses are printed below. The first was followed with `+show_tag=216` in a second run
+of the same bench and seed, which reproduced the run. The card reported the late copy as the
+reference predicted it, with a TIMEOUT of tag 216 generation 3 at core cycle 691,485 and a secondary LATE
+at 691,861, so the miss lies in the score. The score lets a fault claim the first unclaimed primary
+record of its tag and generation that is not too early, with no bound on how late it may be. An earlier
+fault on tag 216 generation 3 can therefore have taken this TIMEOUT from a later use of the tag, which
+would also explain why the reference shows no primary record left for it. The fault list was not
+printed, so that earlier fault was not identified. The second miss is a completion frame fault that
+the port's CRC_ERRORS count does not cover, and it was not traced. The release runs of 94d0439 and
+34d7fe5 had 3 and 0 misses at 128.
 
 ```
 [judge_reference] MISS port 0 FAULT_LATE tag 216 gen 3 detail 2711 at 9181862491 (no primary record predicted)

@@ -1514,8 +1514,8 @@ drops the records below it, which are counted in REG_LOG_OVERRUN. It then writes
 REG_LOG_READ.
 
 Every record that is not written is counted. A port's LOG_DROPPED counts its records that did not reach
-the merge (record FIFO full under the rate cap, log disabled, ring frozen). Like the other port
-counters it is cleared by a core reset and by the statistics clear bit, and a log clear leaves it.
+the merge (record FIFO full under the rate cap, log disabled, ring frozen). It is cleared by a core
+reset and by the statistics clear bit, and a log clear leaves it.
 REG_LOG_DROPPED counts records that reached the merge but whose write was voided by a memory reset.
 REG_LOG_OVERRUN counts the records lost to a full ring, MARKs included. The statistics count all
 events before the log and stay exact. When statistics and log are cleared together, the per-class
@@ -1855,7 +1855,10 @@ Register map
 Registers are 32 bits at byte addresses. Reading an address that is not listed returns ``0xDEAD_BEEF``,
 and writing it has no effect. Each access is acknowledged. Writes to read-only registers and to
 read-only bits have no effect. Self-clearing bits (SC) read 0. Unless stated otherwise, counters are
-cleared by a core reset and by the statistics clear bit, and wrap.
+cleared by a core reset and wrap. The statistics clear bit clears PORT_LOG_DROPPED, the error counts,
+PORT_STATISTICS_LOST, the latency statistics and the histogram. PORT_ISSUED, PORT_COMPLETED,
+PORT_CRC_ERRORS, PORT_RETRAINS and PORT_FRAMES count from the last core reset and are not cleared by
+it, as in release 1.0.
 
 .. list-table:: Global registers
    :header-rows: 1

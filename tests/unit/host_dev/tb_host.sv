@@ -153,19 +153,23 @@ module tb_host;
   logic              flash_mosi;
   logic              flash_miso;
 
-  // statistics answer three cycles after the request, as the unit does
+  // statistics answer four cycles after the request, as the unit with the histogram does
   logic [3:0]       statistics_request;
   logic [9:0]       statistics_request_address;
   logic [3:0]       statistics_stage;
   logic [9:0]       statistics_address_stage;
+  logic [3:0]       statistics_answer;
+  logic [9:0]       statistics_answer_address;
 
   always_ff @(posedge core_clock) begin
     statistics_request         <= statistics_read_valid;
     statistics_request_address <= statistics_read_address;
     statistics_stage           <= statistics_request;
     statistics_address_stage   <= statistics_request_address;
-    statistics_read_data_valid <= statistics_stage;
-    for (int p = 0; p < 4; p++) statistics_read_data[p] <= {16'h5000 + 16'(p), 6'd0, statistics_address_stage};
+    statistics_answer          <= statistics_stage;
+    statistics_answer_address  <= statistics_address_stage;
+    statistics_read_data_valid <= statistics_answer;
+    for (int p = 0; p < 4; p++) statistics_read_data[p] <= {16'h5000 + 16'(p), 6'd0, statistics_answer_address};
   end
 
   register_file registers (

@@ -389,10 +389,11 @@ module bus_engine
   always_ff @(posedge clock) begin
     if (issue_fire)
       issue_full <= 1'b0;
-    // an error stop drops a request that has not gone out yet, and the next start clears its filter entry
+    // An error stop drops a request that has not gone out yet, and a repair or script request taken in
+    // the cycle of the stop as well. The next start clears their filter entries.
     if (stop_now)
       issue_full <= 1'b0;
-    if (repair_valid && repair_ready && !error_stop) begin
+    else if (repair_valid && repair_ready && !error_stop) begin
       issue_full           <= 1'b1;
       issue_op             <= op_t'(OP_WRITE);
       issue_id             <= repair_id;
@@ -582,9 +583,10 @@ module bus_engine
     // LOOP itself and not its jump target
     if (stop_now) begin
       error_stop <= 1'b1;
-      error_code <= stop_code;
       exec_index <= exec_index;
     end
+    if (stop_now && !error_stop)
+      error_code <= stop_code;
 
     if ((stop_now || stop) && running && exec_state != EXEC_DRAIN)
       exec_state <= EXEC_DRAIN;

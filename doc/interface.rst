@@ -809,7 +809,8 @@ Where requests meet
      - Outcome
    * - a tag is reused while an old completion for it is still due
      - The free list is FIFO and error retirements pass through quarantine. In steady traffic a tag
-       that finishes cleanly is reused after at least 96 other allocations. A retrain with 160
+       that finishes cleanly is reused after at least 96 - Q other allocations, where Q tags are in
+       quarantine (19 at a 1 % drop rate and full load, so 77). A retrain with 160
        requests live puts all 160 tags in quarantine, the next 96 requests take the free list, and
        each tag released from quarantine (QUARANTINE after the retrain) can then be issued again at
        once. The old copy carries the old generation or epoch and gives DUPLICATE, LATE or
@@ -847,7 +848,8 @@ Where requests meet
    * - a write to TIMEOUT, QUARANTINE, OUTSTANDING_LIMIT or SCRIPT_BASE while the port runs
      - Ignored. These registers change only while the port is stopped with nothing outstanding.
    * - a write to SAMPLE_SHIFT, TRIGGER_MASK or trace enable while the port runs
-     - Applies from the next record. A record made in the cycle of the write uses the old value.
+     - Applies from the record made two core cycles after the register file takes the write, which is
+       the relay to the port. A record made before that uses the old value.
    * - start while the port runs
      - Ignored. ``running`` stays high after END or stop until every repair of the run has retired,
        and ``done`` rises with its fall, so a start made when ``done`` is seen is always taken.

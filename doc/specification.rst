@@ -1834,8 +1834,8 @@ reaches the register bus through the core with one access in flight.
 
 The register file sits with the bridge and the memory unit along the top of the device, away from the
 ports. Each port takes its settings, its start, stop and retrain pulses and the statistics clear through
-one plain register placed beside it, so every one of them reaches the port one core cycle after the
-register file holds it, and their order is kept. Each port also counts its own copy of the core cycle
+two plain registers, a relay and one placed beside the port, so every one of them reaches the port two
+core cycles after the register file holds it, and their order is kept. Each port also counts its own copy of the core cycle
 counter from the same core reset, so the time stamps of its records equal ``REG_TIME_LOW`` in every
 cycle. The register file samples every status input on arrival, so a read returns the status of one
 core cycle before the access. The host DMA splits a memory
@@ -2116,6 +2116,11 @@ have no effect.
      - RO
      - 0
      - requests that found the statistics unit's done queue full
+   * - ``0x144`` to ``0x3FC``
+     - none
+     - RO
+     - 0
+     - inside the statistics window, read 0 in both configurations, as in release 1.0
    * - ``0x400`` + 32s + 4i
      - PORT_LATENCY
      - RO

@@ -408,3 +408,238 @@ output hold, each byte moved once in each direction, and the log cap, builder FI
 and repair rule as the specification gives them. Note that the falling-edge bridge inputs rely on a
 bridge clock near 50 % duty, which the bridge figures do not give. A high time of 7.5 ns would leave
 about 0.7 ns of input setup.
+
+
+Faults found in release 1.0
+===========================
+
+Release 1.0 was closed with two listed test failures and five open defects in its known issues. The
+field upgrade is built from the RTL that fixes them, and rows K1 to K7 give each defect with its fix
+and the test that now covers it. K6 and K7 were found by tests added for K5 and by the four-state run
+through SDRAM traffic.
+
+.. list-table:: Faults of release 1.0
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - A LOOP whose body held another LOOP replayed its body up to the inner LOOP before its error
+       stop, so ``nested_loop_stop`` saw 12 requests against 8. The specification's "Execution" section
+       decides that a bad LOOP is not executed.
+     - major
+     - The engine remembers the last LOOP it decoded and stops on an outer LOOP whose body contains it
+       when the outer LOOP is first reached.
+     - ``nested_loop_stop``; engine unit bench
+     - fixed in 638d21d; passed in the release run of RELEASE
+   * - K2
+     - After a bad LOOP stop PORT_SCRIPT_POINTER gave the start of the loop body, which can lie before
+       the script.
+     - minor
+     - After any error stop the pointer keeps the descriptor that stopped the script, and the register
+       map says so.
+     - ``loop_stop_pointer``
+     - fixed in 4929c49; passed in the release run of RELEASE
+   * - K3
+     - A repair retired by RETRAIN kept its attempt number, so a link that retrained while each repair
+       was outstanding kept the run open, and only a core reset ended it.
+     - major
+     - The scoreboard counts the cuts of a write's repairs in its tag entry. The fourth cut ends the
+       repairs, the script stops with reason 5 and REPAIR_FAILED gives detail_b 4, so a run ends within
+       691.1 us plus the time with the link down.
+     - ``repair_cut_limit`` (five clock losses); scoreboard case ``scoreboard_retrain_cut_out``; engine
+       unit bench ``repair_cut_out``
+     - fixed in 06368f4; passed in the release run of RELEASE
+   * - K4
+     - The card confirmed each byte written to the bridge before it offered the next, so the host read
+       the ring at 29.7 MB/s of the bridge's 60 MB/s.
+     - major
+     - The card decides at each rising edge from the falling-edge ``bridge_txe_n`` register, keeps a
+       refused byte on the pins with WR# low and holds two bytes behind it.
+     - ``host_read_rate`` (59.47 MB/s in 4 KB blocks at 1b74abf); ``bridge_refusal`` (random and
+       burst refusal, every byte once and in order); ``make io-budget`` (TXE# turn within the low time)
+     - fixed in 1b74abf; passed in the release run of RELEASE
+   * - K5
+     - The frame parser's drop after an ill-formed message, a register bus timeout, a memory reset
+       between the last word of a MEM_WRITE and its done, a start while a fetch waits for its grant and
+       a failed calibration were reached by no test.
+     - minor
+     - Tests written from the specification for each.
+     - ``malformed_mid_frame``, ``host_write_drain_reset``, ``start_fetch_waiting``,
+       ``calibration_failure``; host and engine unit bench cases for the timeout and the held fetch
+     - passed in the release run of RELEASE
+   * - K6
+     - After a failed read calibration the controller idled with bank 0 open and stopped refreshing,
+       so the SDRAM model flagged tRAS(max) about 100 us later.
+     - major
+     - A failed calibration restores word 0, closes every bank and keeps refreshing in a state of its
+       own until a memory reset, and the specification states it.
+     - ``calibration_failure``
+     - fixed in bce13d3; passed in the release run of RELEASE
+   * - K7
+     - The return delay line's write pointer in the SDRAM controller had no reset, so a four-state run
+       carried an unknown into every memory response from the end of calibration.
+     - minor
+     - The pointer is reset with the controller's other state.
+     - ``make four-state`` through SDRAM initialisation and traffic
+     - fixed in 1107663; passed in the release run of RELEASE
+
+
+Review of the field upgrade
+===========================
+
+The plan's field upgrade and the specification's sections on it were reviewed at the RTL of release
+1.0 before the histogram was built. Rows U1 to U4 are its cases and U5 to U10 its minor notes.
+
+.. list-table:: Review findings of the field upgrade
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - U1
+     - With the bins in the latency table's block RAMs a done request needs two reads, so the done
+       queue drains at 37.5 M/s. 160 held write acknowledgements released at 40 M/s with the host
+       reading bins left a backlog of about 24 against a queue of 16, and requests were lost from the
+       statistics and the histogram.
+     - major
+     - A done queue of 64 in the field upgrade, with the bound N/16 + 4 + R/2 stated in the
+       specification (51 of 64 at 160 outstanding with a statistics read every 8 core cycles).
+     - ``histogram_write_burst`` (160 held, PORT_STATISTICS_LOST 0, every request counted); unit bench
+       ``done_queue_bound`` (peak 49 of 64)
+     - passed in the release run of RELEASE
+   * - U2
+     - A growth budget pooled over the scoreboard and the statistics let the statistics grow by a
+       third.
+     - major
+     - Each unit is judged out of context against its own release 1.0 figure, statistics 1,975 and
+       scoreboard 4,186 TRELLIS_COMB, and ``make ooc`` fails past them.
+     - ``make ooc`` in the release run
+     - not met for the statistics unit (see the README's known issues); the scoreboard is within its
+       limit
+   * - U3
+     - A read-clear in a fixed three-cycle answer could meet an increment of its bin and lose a count.
+     - minor
+     - A read-clear is an operation of the bin pipeline, forwarded like an increment, and statistics
+       reads in the field upgrade answer a cycle later.
+     - unit bench ``read_clear``; ``histogram_clear_on_read`` (22,528 read, equal to the COUNT words and
+       PORT_COMPLETED)
+     - passed in the release run of RELEASE
+   * - U4
+     - A golden image rebuilt with a limit of 128 would differ from release 1.0 in the field.
+     - minor
+     - The release 1.0 configuration keeps the released behaviour, with a limit of 1 to 160 and a done
+       queue of 16, and the README says that release 1.0 was never run at full length at 160.
+     - the ``ci`` set with ``FIELD_UPGRADE=0``, ``flash_update`` and ``histogram_release1`` in it
+     - passed in the release run of RELEASE
+   * - U5
+     - Emptying 128 bin rows by a walk would hold the pipeline for 128 cycles.
+     - minor
+     - Per-row valid bits in flip-flops, cleared in one cycle.
+     - unit bench ``clears``; ``histogram_statistics_clear``
+     - passed in the release run of RELEASE
+   * - U6
+     - The statistics clear is global, so restarting one port's histogram cleared every port.
+     - minor
+     - PORT_HISTOGRAM_CONTROL bit 31 clears one port's bins only.
+     - ``histogram_port_clear``
+     - passed in the release run of RELEASE
+   * - U7
+     - The interface manual said reuse needs at least 96 other allocations, which fails after a retrain
+       of 160 tags.
+     - minor
+     - The tag reuse row gives the rule after a 160-tag retrain and with tags in quarantine.
+     - ``late_copy_after_retrain``
+     - passed in the release run of RELEASE
+   * - U8
+     - The sizes table gave 15 quarantined tags at a 1 % drop rate where the text computes 19.
+     - minor
+     - The table gives 19.
+     - reading of the specification
+     - fixed in da5c25c
+   * - U9
+     - With a large bin width, offset + 510 x 2^k can pass 2^32.
+     - minor
+     - Bin edges are computed in 33 bits, and a bin whose lower edge lies at or above 2^32 stays empty.
+     - unit bench ``edges``
+     - passed in the release run of RELEASE
+   * - U10
+     - The growth limit counted unnamed cells.
+     - minor
+     - The specification gives one limit per unit and names the cells, TRELLIS_COMB and DP16KD as
+       ``make ooc`` reports them.
+     - ``make ooc``
+     - fixed in da5c25c
+
+
+Review of the round's changes
+=============================
+
+The histogram as built, the bridge write path, the bound on repairs cut by retrains, the controller
+after a failed calibration and the nested LOOP check were reviewed from the requirements, the plan,
+the specification, the interface manual and the RTL at commit fcb9235. The histogram unit bench was
+run. Rows H1 to H6 are its cases.
+
+.. list-table:: Review findings of the round's changes
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - Merges had dropped two branches' README changes, so the statistics unit's growth miss was not
+       listed and items described tests that no longer failed.
+     - major
+     - The README was rewritten from the run records, and every test it names as failing is in
+       tests/known_misses.
+     - reading of the README against tests/known_misses
+     - fixed in the README of this release
+   * - H2
+     - The design review had no rows for the review of the field upgrade.
+     - minor
+     - Rows U1 to U10.
+     - this document
+     - fixed
+   * - H3
+     - The retirement that exhausted one write's repairs could meet another write's repair request in
+       one cycle, which was then issued after the error stop. An attempt-3 repair failing after a bad
+       LOOP stop overwrote stop reason 3 with 4.
+     - minor
+     - A repair or script request taken in the cycle of a stop is dropped, and the first stop reason
+       is kept.
+     - engine unit bench and top-level test of the stop reason
+     - fixed in 6096300; TESTS_H3
+   * - H4
+     - The specification said settings reach a port one core cycle after the register file holds them,
+       where the relay takes two.
+     - minor
+     - The text gives two cycles, and the interface manual's row for settings changes too.
+     - reading of the documents
+     - fixed in f68ebca
+   * - H5
+     - The interface manual said a cleanly finished tag is reused after 96 other allocations, which is
+       96 - Q with Q tags in quarantine.
+     - minor
+     - The row gives 96 - Q (77 at a 1 % drop rate).
+     - reading of the documents
+     - fixed in f68ebca
+   * - H6
+     - Port offsets 0x144 to 0x3FC read 0, not ``0xDEAD_BEEF`` as the register map's general rule says.
+       This is released behaviour.
+     - minor
+     - The register map lists the range as reading 0 in both configurations.
+     - ``histogram_release1``
+     - fixed in f68ebca

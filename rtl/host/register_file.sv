@@ -340,10 +340,61 @@ module register_file
     flash_word            <= flash_read_data;
   end
 
-  // idle only settings
-  logic port_idle;
+  // write strobes
+  // the decode of a write is registered in DECODE and the write lands in
+  // SELECT. the address, the offset compares and the idle test of the port
+  // together with the enables of every setting do not fit in one core cycle
+  // once the register file is spread across the device.
+  logic             set_control;
+  logic             set_log_control;
+  logic             set_log_post_count;
+  logic             set_log_ring_size;
+  logic             set_log_read;
+  logic             set_flash_control;
+  logic             set_flash_data;
+  logic             set_boot;
+  logic [PORTS-1:0] set_port_control;
+  logic [PORTS-1:0] set_script_base;
+  logic [PORTS-1:0] set_outstanding_limit;
+  logic [PORTS-1:0] set_timeout;
+  logic [PORTS-1:0] set_quarantine;
+  logic [PORTS-1:0] set_sample_shift;
+  logic [PORTS-1:0] set_trigger_mask;
+  logic [PORTS-1:0] set_histogram_control;
+  logic [PORTS-1:0] set_histogram_offset;
 
-  assign port_idle = !running_sample[port] && outstanding_sample[port] == '0;
+  always_ff @(posedge clock) begin
+    logic             global_write;
+    logic [PORTS-1:0] port_write;
+    logic [PORTS-1:0] idle_write;
+
+    global_write = state == DECODE && !reset && write && !is_port;
+    for (int p = 0; p < PORTS; p++) begin
+      port_write[p] = state == DECODE && !reset && write && is_port && port == 2'(p);
+      idle_write[p] = port_write[p] && !running_sample[p] && outstanding_sample[p] == '0;
+    end
+
+    set_control        <= global_write && address == REG_CONTROL;
+    set_log_control    <= global_write && address == REG_LOG_CONTROL;
+    set_log_post_count <= global_write && address == REG_LOG_POST_COUNT;
+    set_log_ring_size  <= global_write && address == REG_LOG_RING_SIZE;
+    set_log_read       <= global_write && address == REG_LOG_READ;
+    set_flash_control  <= global_write && address == REG_FLASH_CONTROL;
+    set_flash_data     <= global_write && address == REG_FLASH_DATA;
+    set_boot           <= global_write && address == REG_BOOT;
+
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_control[p]      <= port_write[p] && offset == PORT_CONTROL;
+      set_script_base[p]       <= idle_write[p] && offset == PORT_SCRIPT_BASE;
+      set_outstanding_limit[p] <= idle_write[p] && offset == PORT_OUTSTANDING_LIMIT;
+      set_timeout[p]           <= idle_write[p] && offset == PORT_TIMEOUT;
+      set_quarantine[p]        <= idle_write[p] && offset == PORT_QUARANTINE;
+      set_sample_shift[p]      <= port_write[p] && offset == PORT_SAMPLE_SHIFT;
+      set_trigger_mask[p]      <= port_write[p] && offset == PORT_TRIGGER_MASK;
+      set_histogram_control[p] <= HISTOGRAM && port_write[p] && offset == PORT_HISTOGRAM_CONTROL;
+      set_histogram_offset[p]  <= HISTOGRAM && port_write[p] && offset == PORT_HISTOGRAM_OFFSET;
+    end
+  end
 
   // a core reset requested by a register write waits until the write's
   // response has crossed to the bridge, because the reset clears that path.
@@ -386,70 +437,64 @@ module register_file
         // the pointer read in this cycle and the wrap count latched with it come from one sample
         if (!write && address == REG_LOG_POINTER) log_wraps_latched <= log_wraps_sample;
 
-        if (write && !is_port) begin
-          case (address)
-            REG_CONTROL: begin
-              if (wdata[0]) core_reset_delay <= 6'd32;
-              memory_reset_request <= wdata[1];
-              statistics_clear     <= wdata[2];
-            end
-            REG_LOG_CONTROL: begin
-              log_control       <= wdata;
-              log_control_write <= 1'b1;
-            end
-            REG_LOG_POST_COUNT: log_post_count <= {11'd0, wdata[20:0]};
-            REG_LOG_RING_SIZE: begin
-              if (wdata < 32'd10) log_ring_size <= 5'd10;
-              else if (wdata > 32'd21) log_ring_size <= 5'd21;
-              else log_ring_size <= wdata[4:0];
-            end
-            REG_LOG_READ: begin
-              log_read_value <= wdata[21:0];
-              log_read_write <= 1'b1;
-            end
-            REG_FLASH_CONTROL:  flash_control_write <= 1'b1;
-            REG_FLASH_DATA:     flash_data_write <= 1'b1;
-            REG_BOOT:           pointer_unlock <= wdata[1];
-            default: ;
-          endcase
-        end
-
-        if (write && is_port) begin
-          case (offset)
-            PORT_CONTROL: begin
-              port_enable[port]       <= wdata[0];
-              port_start[port]        <= wdata[1];
-              port_stop[port]         <= wdata[2];
-              port_retrain[port]      <= wdata[3];
-              port_trace_enable[port] <= wdata[4];
-            end
-            PORT_SCRIPT_BASE: if (port_idle) script_base[port] <= {wdata[23:3], 3'd0};
-            PORT_OUTSTANDING_LIMIT: if (port_idle) begin
-              if (wdata == '0) outstanding_limit[port] <= 9'd1;
-              else if (wdata > 32'(OUTSTANDING_MAX)) outstanding_limit[port] <= 9'(OUTSTANDING_MAX);
-              else outstanding_limit[port] <= wdata[8:0];
-            end
-            PORT_TIMEOUT:      if (port_idle) timeout[port]    <= {1'b0, cycles};
-            PORT_QUARANTINE:   if (port_idle) quarantine[port] <= {1'b0, cycles};
-            PORT_SAMPLE_SHIFT: sample_shift[port] <= wdata[4:0];
-            PORT_TRIGGER_MASK: trigger_mask[port] <= wdata[15:0];
-            PORT_HISTOGRAM_CONTROL: if (HISTOGRAM) begin
-              histogram_control[port] <= '{width: wdata[19:16], id: wdata[11:8], direction: op_t'(wdata[4]),
-                                           match_id: wdata[3], match_direction: wdata[2],
-                                           clear_on_read: wdata[1], enable: wdata[0]};
-              histogram_clear[port]   <= wdata[31];
-            end
-            PORT_HISTOGRAM_OFFSET: if (HISTOGRAM) histogram_offset[port] <= wdata;
-            default: ;
-          endcase
-        end
-
         state <= SELECT;
       end
 
       SELECT: begin
         local_value <= is_port ? port_word[port][offset[5]] : global_word[address[6:5]];
         state       <= GATHER;
+
+        // global writes
+        if (set_control) begin
+          if (wdata[0]) core_reset_delay <= 6'd32;
+          memory_reset_request <= wdata[1];
+          statistics_clear     <= wdata[2];
+        end
+        if (set_log_control) begin
+          log_control       <= wdata;
+          log_control_write <= 1'b1;
+        end
+        if (set_log_post_count) log_post_count <= {11'd0, wdata[20:0]};
+        if (set_log_ring_size) begin
+          if (wdata < 32'd10) log_ring_size <= 5'd10;
+          else if (wdata > 32'd21) log_ring_size <= 5'd21;
+          else log_ring_size <= wdata[4:0];
+        end
+        if (set_log_read) begin
+          log_read_value <= wdata[21:0];
+          log_read_write <= 1'b1;
+        end
+        if (set_flash_control) flash_control_write <= 1'b1;
+        if (set_flash_data) flash_data_write <= 1'b1;
+        if (set_boot) pointer_unlock <= wdata[1];
+
+        // port writes
+        for (int p = 0; p < PORTS; p++) begin
+          if (set_port_control[p]) begin
+            port_enable[p]       <= wdata[0];
+            port_start[p]        <= wdata[1];
+            port_stop[p]         <= wdata[2];
+            port_retrain[p]      <= wdata[3];
+            port_trace_enable[p] <= wdata[4];
+          end
+          if (set_script_base[p]) script_base[p] <= {wdata[23:3], 3'd0};
+          if (set_outstanding_limit[p]) begin
+            if (wdata == '0) outstanding_limit[p] <= 9'd1;
+            else if (wdata > 32'(OUTSTANDING_MAX)) outstanding_limit[p] <= 9'(OUTSTANDING_MAX);
+            else outstanding_limit[p] <= wdata[8:0];
+          end
+          if (set_timeout[p]) timeout[p] <= {1'b0, cycles};
+          if (set_quarantine[p]) quarantine[p] <= {1'b0, cycles};
+          if (set_sample_shift[p]) sample_shift[p] <= wdata[4:0];
+          if (set_trigger_mask[p]) trigger_mask[p] <= wdata[15:0];
+          if (set_histogram_control[p]) begin
+            histogram_control[p] <= '{width: wdata[19:16], id: wdata[11:8], direction: op_t'(wdata[4]),
+                                      match_id: wdata[3], match_direction: wdata[2],
+                                      clear_on_read: wdata[1], enable: wdata[0]};
+            histogram_clear[p]   <= wdata[31];
+          end
+          if (set_histogram_offset[p]) histogram_offset[p] <= wdata;
+        end
       end
 
       // statistics answer three cycles after their request in SELECT

@@ -123,13 +123,17 @@ module log_merge
   assign wrap_batch         = ((written_plus_batch ^ written_count) & ring_records) != '0;
 
   // unread records
-  // the count is registered, so a decision waits one cycle after a host
-  // write, and decisions are at least five cycles apart. it never exceeds
-  // the ring, so its top bit alone marks a full ring.
+  // the compares on the unread count are made from the counters and
+  // registered, so the take decision starts from flops and waits one cycle
+  // after a host write. decisions are at least five cycles apart. the count
+  // never exceeds the ring, so a bit above the ring mask marks a full ring.
+  // the compares still hold the old limits in the cycle after a size change,
+  // so nothing is taken in that cycle.
   logic [RING_BITS:0] read_count;
-  logic [RING_BITS:0] unread;
+  logic [RING_BITS:0] unread_next;
   logic [RING_BITS:0] read_distance;
   logic               read_settling;
+  logic               limits_settling;
   logic               ring_full;
   logic               ring_reserve;
   logic               batch_room;
@@ -138,11 +142,16 @@ module log_merge
   logic               overwrite;
 
   assign read_distance = issue_count - (RING_BITS + 1)'(read_value);
-  assign ring_full     = (unread & ~{1'b0, ring_mask}) != '0;
-  assign ring_reserve  = unread >= reserve_limit;
-  assign batch_room    = unread <= room_limit;
-  assign near_full     = unread >= near_limit;
-  assign gap           = 3'd0 - unread[2:0];
+  assign unread_next   = issue_count - read_count;
+
+  always_ff @(posedge clock) begin
+    limits_settling <= size_take;
+    gap             <= 3'd0 - unread_next[2:0];
+    ring_full       <= (unread_next & ~{1'b0, ring_mask}) != '0;
+    ring_reserve    <= unread_next >= reserve_limit;
+    batch_room      <= unread_next <= room_limit;
+    near_full       <= unread_next >= near_limit;
+  end
 
   // reset and clear marks
   always_ff @(posedge clock) begin
@@ -284,7 +293,7 @@ module log_merge
 
   assign idle         = batch_left == '0 && !current_valid && !mark_sending && record_ready == '0 && !mem_cmd_valid;
   assign can_start    = idle && mem_ready && !restart_pending && log_enable && !frozen && !read_write && !read_settling &&
-                        in_flight <= 5'(MAX_IN_FLIGHT - BATCH) && commands != 3'(MAX_COMMANDS);
+                        !limits_settling && in_flight <= 5'(MAX_IN_FLIGHT - BATCH) && commands != 3'(MAX_COMMANDS);
   assign mark_take    = can_start && (reset_mark_pending || trigger_mark_pending || clear_mark_pending) &&
                         !(keep_unread && ring_full);
   assign overrun_take = can_start && !mark_take && record_valid != '0 && keep_unread &&
@@ -383,8 +392,6 @@ module log_merge
       read_count    <= (RING_BITS + 1)'(read_value);
       read_settling <= 1'b1;
     end
-    unread <= issue_count - read_count;
-
     if (record_take) begin
       record_ready[chosen] <= 1'b1;
       batch_port           <= chosen;

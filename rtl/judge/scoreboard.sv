@@ -109,14 +109,6 @@ module scoreboard
     KIND_RELEASE    = 3'd5
   } kind_t;
 
-  // where stage C takes its entry from
-  typedef enum logic [1:0] {
-    FROM_RAM = 2'd0,
-    FROM_D   = 2'd1,
-    FROM_E   = 2'd2,
-    FROM_F   = 2'd3
-  } source_t;
-
   typedef struct packed {
     kind_t       kind;
     tag_t        tag;
@@ -430,9 +422,11 @@ module scoreboard
   logic                  stage_e_write;
   tag_t                  stage_e_tag;
   entry_t                stage_e_entry;
-  entry_t                stage_f_entry;
-  source_t               source_c;
-  entry_t                stage_c_read;
+  logic                  newer_e_b;
+  logic                  newer_f_b;
+  entry_t                stored_c;
+  logic                  bypass_b;
+  logic [3:0]            bypass_c;
   logic                  stage_d_issue;
   logic                  stage_e_issue;
   entry_t                read_b;
@@ -461,12 +455,8 @@ module scoreboard
   op_t                   highest_pending_op;
   logic                  shape_bad_c;
   logic                  closes_c;
-  logic [1:0]            offset_ram_c;
-  logic [1:0]            offset_e_c;
-  logic [1:0]            offset_f_c;
-  logic                  gen_same_ram_c;
-  logic                  gen_same_e_c;
-  logic                  gen_same_f_c;
+  logic [1:0]            offset_stored_c;
+  logic                  gen_same_stored_c;
   logic                  op_differs_c;
   logic                  late_c;
   id_t                   pair_id_c;
@@ -571,14 +561,19 @@ module scoreboard
     issue_seq_c <= issue_seq_b;
     piece_end_c <= stage_b.piece_end + 5'd1;
 
-    // offset against received for every source the forwarding mux can pick,
-    // so C only selects a result
-    offset_ram_c <= {{1'b0, header_b.offset} < read_b.received, {1'b0, header_b.offset} > read_b.received};
-    offset_e_c <= {{1'b0, header_b.offset} < stage_d_entry.received, {1'b0, header_b.offset} > stage_d_entry.received};
-    offset_f_c <= {{1'b0, header_b.offset} < stage_e_entry.received, {1'b0, header_b.offset} > stage_e_entry.received};
-    gen_same_ram_c <= header_b.gen == read_b.gen;
-    gen_same_e_c <= header_b.gen == stage_d_entry.gen;
-    gen_same_f_c <= header_b.gen == stage_e_entry.gen;
+    // offset and generation against each older source, so only a result is selected
+    if (newer_e_b) begin
+      offset_stored_c <= {{1'b0, header_b.offset} < stage_d_entry.received,
+                          {1'b0, header_b.offset} > stage_d_entry.received};
+      gen_same_stored_c <= header_b.gen == stage_d_entry.gen;
+    end else if (newer_f_b) begin
+      offset_stored_c <= {{1'b0, header_b.offset} < stage_e_entry.received,
+                          {1'b0, header_b.offset} > stage_e_entry.received};
+      gen_same_stored_c <= header_b.gen == stage_e_entry.gen;
+    end else begin
+      offset_stored_c <= {{1'b0, header_b.offset} < read_b.received, {1'b0, header_b.offset} > read_b.received};
+      gen_same_stored_c <= header_b.gen == read_b.gen;
+    end
 
     // The order state is read here and written one cycle after its update
     // is decided, so the updates of the two operations ahead are forwarded.
@@ -615,20 +610,24 @@ module scoreboard
     end
     word_b_data <= completion_data;
     word_c_data <= word_b_data;
-    stage_c_read <= read_b;
+    stored_c <= newer_e_b ? stage_d_entry : newer_f_b ? stage_e_entry : read_b;
+  end
 
-    // Forwarding source, chosen one stage early against the three writes
-    // that this read cannot see. D is taken even when its operation made no
-    // write, since it then holds the newest entry unchanged, but never after
-    // an idle slot of the clearing walk.
-    if (stage_c.kind != KIND_NONE && stage_b.tag == stage_c.tag)
-      source_c <= FROM_D;
-    else if (stage_d_write && stage_b.tag == stage_d_tag)
-      source_c <= FROM_E;
-    else if (stage_e_write && stage_b.tag == stage_e_tag)
-      source_c <= FROM_F;
-    else
-      source_c <= FROM_RAM;
+  // Forwarding against the three writes that this read cannot see. The two
+  // older ones are applied here, and C only chooses between the result and
+  // D. D is taken even when its operation made no write, since it then holds
+  // the newest entry unchanged, but never after an idle slot of the clearing
+  // walk.
+  assign newer_e_b = stage_d_write && stage_b.tag == stage_d_tag;
+  assign newer_f_b = stage_e_write && stage_b.tag == stage_e_tag;
+
+  // The bypass select reaches every entry bit, so it is kept in four copies,
+  // one for the fields that decide and one for each wide group. keep stops
+  // synthesis from merging them.
+  assign bypass_b = stage_c.kind != KIND_NONE && stage_b.tag == stage_c.tag;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : bypass_copy
+    (* keep *) always_ff @(posedge clock) bypass_c[copy] <= bypass_b;
   end
 
   // stage C, forward and decide
@@ -651,7 +650,6 @@ module scoreboard
   logic                finished;
   logic                to_free;
   logic                to_held;
-  logic                held_from_now;
   logic                repair_start;
   logic                repair_exhausted;
   logic                retrain_cut;
@@ -662,30 +660,26 @@ module scoreboard
   logic [1:0] offset_order;
   logic       gen_same;
 
+  localparam int ADDRESS_LOW = 32 + TIME_BITS;
+  localparam int DECIDE_LOW = ADDRESS_LOW + 32 + SEQ_BITS;
+
+  // decide fields, then sequence and address, seed and deadline
+  assign entry[ENTRY_BITS-1:DECIDE_LOW] = bypass_c[0] ? stage_d_entry[ENTRY_BITS-1:DECIDE_LOW]
+                                                      : stored_c[ENTRY_BITS-1:DECIDE_LOW];
+  assign entry[DECIDE_LOW-1:ADDRESS_LOW] = bypass_c[1] ? stage_d_entry[DECIDE_LOW-1:ADDRESS_LOW]
+                                                       : stored_c[DECIDE_LOW-1:ADDRESS_LOW];
+  assign entry.seed = bypass_c[2] ? stage_d_entry.seed : stored_c.seed;
+  assign entry.deadline = bypass_c[3] ? stage_d_entry.deadline : stored_c.deadline;
+
   always_comb begin
-    case (source_c)
-      FROM_D: begin
-        entry = stage_d_entry;
-        offset_order = {{1'b0, header.offset} < stage_d_entry.received,
-                        {1'b0, header.offset} > stage_d_entry.received};
-        gen_same = header.gen == stage_d_entry.gen;
-      end
-      FROM_E: begin
-        entry = stage_e_entry;
-        offset_order = offset_e_c;
-        gen_same = gen_same_e_c;
-      end
-      FROM_F: begin
-        entry = stage_f_entry;
-        offset_order = offset_f_c;
-        gen_same = gen_same_f_c;
-      end
-      default: begin
-        entry = stage_c_read;
-        offset_order = offset_ram_c;
-        gen_same = gen_same_ram_c;
-      end
-    endcase
+    if (bypass_c[0]) begin
+      offset_order = {{1'b0, header.offset} < stage_d_entry.received,
+                      {1'b0, header.offset} > stage_d_entry.received};
+      gen_same = header.gen == stage_d_entry.gen;
+    end else begin
+      offset_order = offset_stored_c;
+      gen_same = gen_same_stored_c;
+    end
   end
 
   assign header = completion_header_t'(stage_c.word);
@@ -727,7 +721,6 @@ module scoreboard
     finished = 1'b0;
     to_free = 1'b0;
     to_held = 1'b0;
-    held_from_now = 1'b0;
     repair_start = 1'b0;
     repair_exhausted = 1'b0;
     retrain_cut = 1'b0;
@@ -837,7 +830,6 @@ module scoreboard
           end else begin
             slot[0].record_class = CLASS_RETRAIN;
             next_entry.error = ERROR_RETRAIN;
-            held_from_now = 1'b1;
             retrain_cut = 1'b1;
           end
         end
@@ -962,10 +954,12 @@ module scoreboard
     stage_d_entry <= next_entry;
     stage_e_tag <= stage_d_tag;
     stage_e_entry <= stage_d_entry;
-    stage_f_entry <= stage_e_entry;
     held_tag_d <= stage_c.tag;
     held_gen_d <= entry.gen;
-    held_base_d <= held_from_now ? stage_c.now : entry.deadline;
+    // The base is pushed only with a retirement, and a flush retires only a
+    // LIVE entry, so the entry state is left out of this select to keep it
+    // off the forwarding path.
+    held_base_d <= stage_c.kind == KIND_FLUSH && !late ? stage_c.now : entry.deadline;
     free_push_data <= table_ready ? {stage_c.tag, entry.gen + 1'b1} : {walk_pointer[TAG_BITS-1:0], GEN_BITS'(0)};
   end
 

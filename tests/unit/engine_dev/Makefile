@@ -7,7 +7,7 @@ TESTS := full_rate_reads small_writes write_readback crossing nested_loop write_
 # the package declares sizes that not every unit uses
 LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDPARAM
 
-TESTS += start_fetch_waiting
+TESTS += start_fetch_waiting repair_at_exhaustion
 
 .PHONY: all lint sim xcheck ooc
 all: lint sim xcheck

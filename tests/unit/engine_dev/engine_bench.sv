@@ -25,6 +25,15 @@ module engine_bench;
   int  cut_attempt = 0;
   int  cuts_left = 0;
 
+  // The retirement that ends one write's repairs and another write's repair request are held back and let
+  // out together in the cycle meet_cycle, so that the engine takes the repair as the script stops.
+  bit          meet_exhaustion = 0;
+  logic [31:0] exhausted_address = 0;
+  int          meet_cycle = -1;
+  int          met_cycle = -1;
+  int          issued_after_stop = 0;
+  int          taken_after_stop = 0;
+
   // device under test
   logic [23:0] script_base = 24'h00_1000;
   logic        start = 0, stop = 0;
@@ -324,6 +333,14 @@ module engine_bench;
         end
   end
 
+  function automatic bit exhausting(entry_t e);
+    return e.fail && e.op == OP_WRITE && (e.cut ? e.attempt != 0 && e.cuts == 2'd3 : e.attempt == 2'd3);
+  endfunction
+
+  function automatic bit due(int t);
+    return table_entries[t].live && table_entries[t].sent && table_entries[t].retire_at <= cycle;
+  endfunction
+
   // retire stream, one per cycle at most, oldest due first
   always @(posedge clock) begin
     retire_valid <= 1'b0;
@@ -333,9 +350,12 @@ module engine_bench;
       entry_t e;
       pick = -1;
       for (int t = 0; t < 256; t++)
-        if (table_entries[t].live && table_entries[t].sent && table_entries[t].retire_at <= cycle
+        if (due(t) && !(meet_exhaustion && exhausting(table_entries[t]) && cycle != meet_cycle)
             && (pick < 0 || table_entries[t].retire_at < table_entries[pick].retire_at))
           pick = t;
+      if (meet_exhaustion && cycle == meet_cycle)
+        for (int t = 0; t < 256; t++)
+          if (due(t) && exhausting(table_entries[t])) pick = t;
       if (pick >= 0) begin
         e = table_entries[pick];
         retire_valid <= 1'b1;
@@ -344,7 +364,7 @@ module engine_bench;
         retire_length <= e.length;
         retire_error <= e.fail;
         retire_retrain <= e.fail && e.cut;
-        retire_exhausted <= e.fail && e.op == OP_WRITE && (e.cut ? e.attempt != 0 && e.cuts == 2'd3 : e.attempt == 2'd3);
+        retire_exhausted <= exhausting(e);
         table_entries[pick].live = 0;
 
         // a repair cut by a retrain goes out again under its own number, up to the fourth cut
@@ -370,7 +390,11 @@ module engine_bench;
     if (repair_valid && repair_ready)
       repair_valid <= 1'b0;
     if (!repair_valid || (repair_valid && repair_ready)) begin
-      if (repair_queue.size() > 0 && repair_release[0] <= cycle && $urandom_range(15) == 0) begin
+      bit held, meeting;
+      held = repair_queue.size() > 0 && meet_exhaustion && (meet_cycle < 0 || cycle < meet_cycle)
+             && table_entries[repair_queue[0]].address != exhausted_address;
+      meeting = meet_exhaustion && cycle == meet_cycle;
+      if (repair_queue.size() > 0 && repair_release[0] <= cycle && !held && (meeting || $urandom_range(15) == 0)) begin
         int t;
         t = repair_queue.pop_front();
         void'(repair_release.pop_front());
@@ -382,6 +406,27 @@ module engine_bench;
         repair_length <= table_entries[t].length;
         repair_seed <= table_entries[t].seed;
       end
+    end
+  end
+
+  // meeting planned two cycles ahead, once both sides wait
+  always @(posedge clock) if (meet_exhaustion && !reset) begin
+    if (meet_cycle < 0 && !repair_valid && repair_queue.size() > 0 && repair_release[0] <= cycle
+        && table_entries[repair_queue[0]].address != exhausted_address)
+      for (int t = 0; t < 256; t++)
+        if (due(t) && exhausting(table_entries[t])) meet_cycle = cycle + 2;
+    if (retire_valid && retire_exhausted && repair_valid && repair_ready) begin
+      met_cycle = cycle;
+      $display("repair_at_exhaustion: repair of %08h taken in cycle %0d with the retirement that ends the repairs of %08h",
+               repair_address, cycle, retire_address);
+    end
+    if (met_cycle >= 0 && cycle > met_cycle && repair_valid && repair_ready)
+      taken_after_stop++;
+    if (met_cycle >= 0 && cycle > met_cycle && issue_valid && issue_ready) begin
+      $display("ERROR %s of %08h (attempt %0d) issued in cycle %0d, after the error stop in cycle %0d",
+               issue_op.name(), issue_address, issue_repair_attempt, cycle, met_cycle);
+      issued_after_stop++;
+      errors++;
     end
   end
 
@@ -800,6 +845,38 @@ module engine_bench;
             $display("ERROR a repair of the first run was issued during the second");
             errors++;
           end
+        end
+      end
+      // Write A fails at every attempt, and B and C fail once. The retirement of A's attempt 3, which ends its
+      // repairs, is given in the cycle in which the engine takes B's repair. C's repair follows the stop.
+      "repair_at_exhaustion": begin
+        fail_write_tag_count = 3; repair_failures = 3; latency_min = 10; latency_max = 50;
+        meet_exhaustion = 1; exhausted_address = 32'h6000;
+        put_descriptor(0, DESC_WRITE, 0, 0, 0, ADDRESS_LINEAR, 0, 1, 32'h6000, 1, 32'h3, 0);
+        put_descriptor(1, DESC_DELAY, 0, 0, 0, ADDRESS_LINEAR, 0, 3000, 0, 0, 0, 0);
+        put_descriptor(2, DESC_WRITE, 0, 1, 1, ADDRESS_LINEAR, 0, 2, 32'h6100, 16, 32'h4, 0);
+        put_descriptor(3, DESC_DELAY, 0, 0, 0, ADDRESS_LINEAR, 0, 100000, 0, 0, 0, 0);
+        put_descriptor(4, DESC_END, 0, 0, 0, ADDRESS_LINEAR, 0, 0, 0, 0, 0, 0);
+        run_script(50000);
+        compare_issues();
+        check_end(1, 4);
+        $display("repair_at_exhaustion: %0d repairs issued, %0d issues and %0d repairs taken after the stop, running %0d",
+                 repair_count, issued_after_stop, taken_after_stop, running);
+        if (met_cycle < 0) begin
+          $display("ERROR no repair was taken in the cycle of the retirement that ends a write's repairs");
+          errors++;
+        end
+        if (repair_count != 3) begin
+          $display("ERROR %0d repairs issued, only the three of the first write expected", repair_count);
+          errors++;
+        end
+        if (taken_after_stop != 1) begin
+          $display("ERROR %0d repairs taken after the stop, the repair of the third write expected", taken_after_stop);
+          errors++;
+        end
+        if (running || repair_queue.size() != 0 || repair_valid) begin
+          $display("ERROR run not ended or a repair not taken after the stop");
+          errors++;
         end
       end
       // The fetch command of the first run is held ungranted across its stop and the next start. In the card

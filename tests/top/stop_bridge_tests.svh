@@ -7,6 +7,7 @@
         "calibration_failure":    test_calibration_failure();
         "repair_cut_limit":       test_repair_cut_limit();
         "bridge_refusal":         test_bridge_refusal();
+        "loop_stop_repair_failed": test_loop_stop_repair_failed();
         default: found = 0;
       endcase
     endtask
@@ -341,6 +342,68 @@
       if (counters[1].retrains != 0) fail($sformatf("port 1 retrained %0d times", counters[1].retrains));
       compare_with_reference(1);
       check_soc_models();
+    endtask
+
+    // A write and its first three repairs are dropped. Each attempt leaves about TIMEOUT + QUARANTINE (140 us)
+    // after the one before, and the DELAY brings the bad LOOP about half way through the 100 us in which
+    // attempt 3 is outstanding. Its timeout then ends the write's repairs after the script has stopped.
+    task test_loop_stop_repair_failed();
+      localparam logic [31:0] WRITE_ADDRESS = 32'h0019_0000;
+      localparam logic [31:0] SCRIPT = 32'h1000;
+      logic [31:0] status, timeouts, failed;
+      realtime limit;
+      int attempts;
+
+      timeout_cycles = 7500;
+      soc_settings[0].timeout_ns = timeout_cycles * 40 / 3;
+      write_script(0, SCRIPT, {descriptor(DESC_WRITE, 1, WRITE_ADDRESS, 0, 2, 1, 1, 32'h35),
+                               descriptor(DESC_DELAY, 35_250),
+                               descriptor(DESC_LOOP, 1),
+                               descriptor(DESC_END)});
+      configure_port(0);
+      bring_links_up();
+      clear_statistics_and_log();
+      set_judge_settings();
+      arm_fault(0, FAULT_DROP, 4);
+      start_port(0);
+
+      // the bad LOOP stop
+      limit = $realtime + 800 * MICROSECOND;
+      do begin
+        read_register(port_register(0, PORT_STATUS), status);
+        if (!status[3]) wait_time(2 * MICROSECOND);
+      end while (!status[3] && $realtime < limit);
+      attempts = repair_attempts[0].size();
+      read_register(port_register(0, PORT_ERROR_COUNT + 12'(4 * CLASS_TIMEOUT)), timeouts);
+      $display("[tb_top] error stop at %0.1f us: status %08h, repairs issued with attempts%s, %0d TIMEOUT",
+               ($realtime - run_started) / MICROSECOND, status, attempt_list(0), timeouts);
+      if (!status[3]) begin
+        fail("the script never stopped");
+        return;
+      end
+      if (attempts != 3 || repair_attempts[0][attempts - 1] != 3 || timeouts != 3 || !status[1])
+        fail("the script did not stop while attempt 3 was outstanding, so the case was not reached");
+      if (status[11:8] != 4'd3) fail($sformatf("stop reason %0d at the bad LOOP, 3 expected", status[11:8]));
+
+      // attempt 3 times out, and REPAIR_FAILED follows as its tag leaves quarantine
+      limit = $realtime + 400 * MICROSECOND;
+      do begin
+        read_register(port_register(0, PORT_ERROR_COUNT + 12'(4 * CLASS_REPAIR_FAILED)), failed);
+        if (failed == 0) wait_time(5 * MICROSECOND);
+      end while (failed == 0 && $realtime < limit);
+      $display("[tb_top] %0d REPAIR_FAILED at %0.1f us", failed, ($realtime - run_started) / MICROSECOND);
+      if (failed != 1) fail($sformatf("%0d REPAIR_FAILED for a write whose three repairs were dropped", failed));
+      check_end(0, "bad LOOP, then the third failed repair", 0, 1, 3, 4);
+      check_pointer(0, SCRIPT + 16);
+
+      finish_and_judge();
+      if (class_total(CLASS_TIMEOUT, 0) != 4) fail($sformatf("%0d TIMEOUT for a write and three repairs dropped",
+                                                            class_total(CLASS_TIMEOUT, 0)));
+      foreach (ring[0][r])
+        if (ring[0][r].record_class == CLASS_REPAIR_FAILED &&
+            (ring[0][r].detail_a != WRITE_ADDRESS || ring[0][r].detail_b != 0))
+          fail($sformatf("REPAIR_FAILED with details %08h %08h, %08h 0 expected", ring[0][r].detail_a,
+                         ring[0][r].detail_b, WRITE_ADDRESS));
     endtask
 
     // 4 KB blocks of the log ring, each with a read of REG_LOG_POINTER before it as a host polling the ring does

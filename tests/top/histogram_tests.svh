@@ -669,6 +669,11 @@
         end
         read_register(port_register(p, PORT_STATISTICS_LOST), value);
         if (value != 0) fail($sformatf("port %0d PORT_STATISTICS_LOST %08h", p, value));
+
+        // a statistics window address that is no counter
+        read_register(port_register(p, 12'h144), value);
+        if (value != 0) fail($sformatf("port %0d offset 144 reads %08h in release 1.0", p, value));
+
         write_register(port_register(p, PORT_OUTSTANDING_LIMIT), 32'd200);
         read_register(port_register(p, PORT_OUTSTANDING_LIMIT), value);
         if (value != 32'd160) fail($sformatf("port %0d PORT_OUTSTANDING_LIMIT %0d after writing 200", p, value));

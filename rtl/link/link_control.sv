@@ -189,13 +189,22 @@ module link_control
     end
   end
 
+  // link_up is state == UP held in a flop of its own, set from the conditions
+  // that enter and leave UP, so the engine's issue path starts at a register
+  always_ff @(posedge clock) begin
+    if (reset)
+      link_up <= 1'b0;
+    else
+      link_up <= enable && (state == UP || (state == CONFIRM && mode_sent == SEND_DATA && epoch_sent == epoch))
+                 && !(clock_lost || give_up || retrain || retrain_request || tx_in_reset);
+  end
+
   // registered because it crosses into rx_sclk through bit_sync
   always_ff @(posedge clock) begin
     if (reset) monitor_enable <= 1'b0;
     else monitor_enable <= state == UP;
   end
 
-  assign link_up        = state == UP;
   assign expect_ack     = state == READY;
   assign ready_epoch    = epoch + 1'b1;
 

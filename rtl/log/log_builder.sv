@@ -89,7 +89,6 @@ module log_builder
   judge_event_t first_event;
   judge_event_t second_event;
   logic         sampling;
-  logic [29:0]  sample_mask;
   logic [15:0]  trigger_mask_q;
   logic         restart_q;
 
@@ -99,7 +98,6 @@ module log_builder
     first_event    <= first_in;
     second_event   <= second_in;
     sampling       <= trace_enable && sample_shift != 5'd31;
-    sample_mask    <= ~(30'h3FFF_FFFF << sample_shift);
     trigger_mask_q <= trigger_mask;
     restart_q      <= sample_restart;
     // events arriving with the clear were made before it
@@ -114,23 +112,29 @@ module log_builder
   // trace sampling
   // candidate n is kept when n mod 2^k is 0. the second lane's candidate is
   // n + 1, which is kept when n mod 2^k is 2^k - 1, so no adder sits on the path.
+  // The phase compares are made a cycle early on the next count, so the record
+  // select into the fifo's block ram does not wait for them.
   logic [29:0] trace_count;
-  logic [29:0] phase;
+  logic [29:0] count_next;
+  logic [29:0] mask_next;
+  logic        phase_zero;
+  logic        phase_full;
   logic [1:0]  is_trace;
   logic [1:0]  keep;
 
-  assign phase = trace_count & sample_mask;
+  assign mask_next  = ~(30'h3FFF_FFFF << sample_shift);
+  assign count_next = (reset || restart_q) ? 30'd0 : trace_count + 30'(is_trace[0]) + 30'(is_trace[1]);
 
   assign is_trace[0] = event_valid_q[0] && first_event.record_class == CLASS_TRACE;
   assign is_trace[1] = event_valid_q[1] && second_event.record_class == CLASS_TRACE;
-  assign keep[0]     = event_valid_q[0] && !stale[0] && (!is_trace[0] || (sampling && phase == '0));
+  assign keep[0]     = event_valid_q[0] && !stale[0] && (!is_trace[0] || (sampling && phase_zero));
   assign keep[1]     = event_valid_q[1] && !stale[1] &&
-                       (!is_trace[1] || (sampling && (is_trace[0] ? phase == sample_mask : phase == '0)));
+                       (!is_trace[1] || (sampling && (is_trace[0] ? phase_full : phase_zero)));
 
   always_ff @(posedge clock) begin
-    trace_count <= trace_count + 30'(is_trace[0]) + 30'(is_trace[1]);
-    if (reset || restart_q)
-      trace_count <= '0;
+    trace_count <= count_next;
+    phase_zero  <= (count_next & mask_next) == '0;
+    phase_full  <= (count_next & mask_next) == mask_next;
   end
 
   // trigger

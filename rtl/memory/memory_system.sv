@@ -94,6 +94,15 @@ module memory_system #(
     system_reset <= system_relay;
   end
 
+  // the byte counters sit with the register file, so they take a copy of the reset of their own
+  /* verilator lint_off PROCASSINIT */
+  logic count_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge mem_clock) begin
+    count_reset <= system_relay;
+  end
+
   localparam int CLIENTS = 6;
   localparam int LOG     = 4;
   localparam int HOST    = 5;
@@ -477,7 +486,7 @@ module memory_system #(
 
   always_ff @(posedge mem_clock) begin
     for (int c = 0; c < CLIENTS; c++) begin
-      if (system_reset) bytes[c] <= '0;
+      if (count_reset) bytes[c] <= '0;
       else if (word_issued[c]) bytes[c] <= bytes[c] + 32'd4;
     end
   end
@@ -487,7 +496,7 @@ module memory_system #(
       .WIDTH (32)
     ) bytes_sync (
       .source_clock      (mem_clock),
-      .source_reset      (system_reset),
+      .source_reset      (count_reset),
       .source_value      (bytes[c]),
       .destination_clock (core_clock),
       .destination_reset (core_reset),

@@ -1002,8 +1002,8 @@ the records of one slot keep the order in which decide and compare made them.
 
 The block RAM returns the old contents when one address is read and written on the same edge. An
 operation that follows another on the same tag by one, two or three cycles therefore reads a stale
-entry, and decide forwards from the write stage and from the two entries written before it. Back-to-back
-pieces of one tag so see each other's updates.
+entry. The RAM-output stage replaces it with the newer of the two entries written before the write stage,
+and decide forwards from the write stage alone. Back-to-back pieces of one tag so see each other's updates.
 
 Completion headers reach the pipeline at most 40 M/s (eight write acknowledgements per 20 link words),
 issues at most 22.2 M/s and the sweep needs 9.4 M slots/s. The worst sum is 64.8 M of the 75 M slots.

@@ -206,7 +206,9 @@ def write_pinout(signals):
             "Pinout", "======", "",
             "Every pin of serenje_top on the LFE5U-85F-8BG381 is listed below as the pin script places it. "
             "Banks 2, 3, 6 and 7 run at 2.5 V and banks 0, 1 and 8 at 3.3 V. "
-            "An LVDS pair is constrained on its true pin, and its complement is shown in the pair column.", "",
+            "An LVDS pair is constrained on its true pin, and its complement is shown in the pair column. "
+            "Both images, the field upgrade and the golden image of the release 1.0 configuration, "
+            "use these pins and I/O standards from one LPF.", "",
             "Each LVDS port owns one bank: port 0 bank 7, port 1 bank 6, port 2 bank 2 and port 3 bank 3. "
             "The five transmit pairs use A/B pairs, which carry the true LVDS drivers, "
             "with the forwarded clock in the middle of its lanes. "

@@ -116,7 +116,8 @@ e0db1a5 registers the trace phase compares a cycle early on the next count, hold
 set from the conditions that enter and leave UP (the same value as `state == UP` in every cycle), and
 gives the byte counters a kept reset copy of their own, loaded from the same relay as the unit's
 reset. `make seeds` at e0db1a5 then met every timed clock and hold on seeds 2, 3 and 4 and missed on
-seed 1 by 1.4 %.
+seed 1 by 1.4 %, in the merge's own take path (`issue_count` to `issue_count`, 13.52 ns of which
+11.65 ns is routing), the path that 99b3685 shortens.
 
 | Seed | core 561e89b | core e0db1a5 | mem 561e89b | mem e0db1a5 |
 |---|---|---|---|---|

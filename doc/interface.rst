@@ -544,13 +544,13 @@ driving ``sdram_dq`` together.
 USB FIFO bridge
 ===============
 
-The bridge is an FT232H-class device in its FT245-style synchronous FIFO mode. It drives
+The bridge is a USB bridge in its synchronous FIFO mode. It drives
 ``bridge_clock`` at 60 MHz (16.67 ns). The card reads a byte in each cycle in which ``bridge_rxf_n`` is low
 and it holds ``bridge_oe_n`` and ``bridge_rd_n`` low, and writes a byte in each cycle in which
 ``bridge_txe_n`` is low and it holds ``bridge_wr_n`` low with the data driven. ``bridge_oe_n`` goes low one
 cycle before ``bridge_rd_n``, and the card drives ``bridge_data`` only while ``bridge_oe_n`` is high.
 
-.. list-table:: Bridge figures (assumed, from the FT232H datasheet, FT245 synchronous FIFO timing)
+.. list-table:: Bridge figures (assumed, typical of a USB bridge in synchronous FIFO mode)
    :header-rows: 1
    :widths: 60 40
 

@@ -60,7 +60,7 @@ Clocks
      - engines, scoreboards, logs, statistics, register bus, training control, flash engine
    * - bridge
      - 60 MHz
-     - CLKOUT of the FT232H-class bridge on a PCLK pin in bank 1
+     - clock output of the USB FIFO bridge on a PCLK pin in bank 1
      - FIFO pins, packet parser, host DMA
 
 Each transmit side takes its 100 MHz clock from a PLL output instead of a divider, because the four

@@ -63,8 +63,9 @@ $(BUILD)/pnr/seed%/routed.json: $(SYNTH) FORCE
 	    --placed-svg $(BUILD)/pnr/seed$*/placed.svg -l $(BUILD)/pnr/seed$*/nextpnr.log
 	flow/timing_report.py $(BUILD)/pnr/seed$*
 
+# a seed that misses stops only its own run; the summary then judges the committed seed and the others
 seeds:
-	$(MAKE) -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/routed.json)
+	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/routed.json)
 	flow/timing_report.py --summary $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 
 bitstream: pnr

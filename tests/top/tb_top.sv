@@ -35,7 +35,12 @@ module tb_top #(
   wire        trigger_out;
   logic       trigger_in = 1'b0;
 
+  // a synthesized netlist has its parameters built in
+`ifdef NETLIST
+  serenje_top card (
+`else
   serenje_top #(.FIELD_UPGRADE(FIELD_UPGRADE)) card (
+`endif
     .osc_clock  (osc),
     .rx_clock_p (soc_tx_clock),
     .rx_lane_p  (soc_tx_lane),

@@ -419,9 +419,12 @@ Crossing table
 ==============
 
 The table below is the summary that ``make crossings`` (``flow/crossings.py``) printed for the
-routing of the committed seed 2 at commit 34d7fe5 in its release run, made with the static placer,
-router2 and the quadrant floorplan, which meets every timed clock. It is kept in
-``runs/crossings_seed2.txt`` without the list of first stages that the script also writes.
+routing of the committed seed 2 at commit f8a3db4 in the release run of the field upgrade, made with
+the static placer, router2 and the quadrant floorplan, which meets every timed clock. It is kept in
+``runs/crossings_seed2.txt`` without the list of first stages that the script also writes. Both images
+have the same clocks and crossings, because the histogram's settings and clears reach the statistics
+units in the core domain through the same relay as the other port settings, and the release 1.0
+configuration differs only inside the core domain.
 
 ``flow/crossings.py`` found 216 crossings: 23 RAM crossings (the storage of every FIFO), 48 gray
 pointers, 50 handshakes, 25 held buses, 14 levels, 2 pulses and 54 reset synchronizers. Every first

@@ -436,7 +436,7 @@ through SDRAM traffic.
      - The engine remembers the last LOOP it decoded and stops on an outer LOOP whose body contains it
        when the outer LOOP is first reached.
      - ``nested_loop_stop``; engine unit bench
-     - fixed in 638d21d; passed in the release run of RELEASE
+     - fixed in 638d21d; passed in the release run of f8a3db4
    * - K2
      - After a bad LOOP stop PORT_SCRIPT_POINTER gave the start of the loop body, which can lie before
        the script.
@@ -444,7 +444,7 @@ through SDRAM traffic.
      - After any error stop the pointer keeps the descriptor that stopped the script, and the register
        map says so.
      - ``loop_stop_pointer``
-     - fixed in 4929c49; passed in the release run of RELEASE
+     - fixed in 4929c49; passed in the release run of f8a3db4
    * - K3
      - A repair retired by RETRAIN kept its attempt number, so a link that retrained while each repair
        was outstanding kept the run open, and only a core reset ended it.
@@ -454,7 +454,7 @@ through SDRAM traffic.
        691.1 us plus the time with the link down.
      - ``repair_cut_limit`` (five clock losses); scoreboard case ``scoreboard_retrain_cut_out``; engine
        unit bench ``repair_cut_out``
-     - fixed in 06368f4; passed in the release run of RELEASE
+     - fixed in 06368f4; passed in the release run of f8a3db4
    * - K4
      - The card confirmed each byte written to the bridge before it offered the next, so the host read
        the ring at 29.7 MB/s of the bridge's 60 MB/s.
@@ -463,7 +463,7 @@ through SDRAM traffic.
        refused byte on the pins with WR# low and holds two bytes behind it.
      - ``host_read_rate`` (59.47 MB/s in 4 KB blocks at 1b74abf); ``bridge_refusal`` (random and
        burst refusal, every byte once and in order); ``make io-budget`` (TXE# turn within the low time)
-     - fixed in 1b74abf; passed in the release run of RELEASE
+     - fixed in 1b74abf; passed in the release run of f8a3db4
    * - K5
      - The frame parser's drop after an ill-formed message, a register bus timeout, a memory reset
        between the last word of a MEM_WRITE and its done, a start while a fetch waits for its grant and
@@ -472,7 +472,7 @@ through SDRAM traffic.
      - Tests written from the specification for each.
      - ``malformed_mid_frame``, ``host_write_drain_reset``, ``start_fetch_waiting``,
        ``calibration_failure``; host and engine unit bench cases for the timeout and the held fetch
-     - passed in the release run of RELEASE
+     - passed in the release run of f8a3db4
    * - K6
      - After a failed read calibration the controller idled with bank 0 open and stopped refreshing,
        so the SDRAM model flagged tRAS(max) about 100 us later.
@@ -480,14 +480,14 @@ through SDRAM traffic.
      - A failed calibration restores word 0, closes every bank and keeps refreshing in a state of its
        own until a memory reset, and the specification states it.
      - ``calibration_failure``
-     - fixed in bce13d3; passed in the release run of RELEASE
+     - fixed in bce13d3; passed in the release run of f8a3db4
    * - K7
      - The return delay line's write pointer in the SDRAM controller had no reset, so a four-state run
        carried an unknown into every memory response from the end of calibration.
      - minor
      - The pointer is reset with the controller's other state.
      - ``make four-state`` through SDRAM initialisation and traffic
-     - fixed in 1107663; passed in the release run of RELEASE
+     - fixed in 1107663; passed in the release run of f8a3db4
 
 
 Review of the field upgrade
@@ -516,7 +516,7 @@ The plan's field upgrade and the specification's sections on it were reviewed at
        specification (51 of 64 at 160 outstanding with a statistics read every 8 core cycles).
      - ``histogram_write_burst`` (160 held, PORT_STATISTICS_LOST 0, every request counted); unit bench
        ``done_queue_bound`` (peak 49 of 64)
-     - passed in the release run of RELEASE
+     - passed in the release run of f8a3db4
    * - U2
      - A growth budget pooled over the scoreboard and the statistics let the statistics grow by a
        third.
@@ -533,33 +533,33 @@ The plan's field upgrade and the specification's sections on it were reviewed at
        reads in the field upgrade answer a cycle later.
      - unit bench ``read_clear``; ``histogram_clear_on_read`` (22,528 read, equal to the COUNT words and
        PORT_COMPLETED)
-     - passed in the release run of RELEASE
+     - passed in the release run of f8a3db4
    * - U4
      - A golden image rebuilt with a limit of 128 would differ from release 1.0 in the field.
      - minor
      - The release 1.0 configuration keeps the released behaviour, with a limit of 1 to 160 and a done
        queue of 16, and the README says that release 1.0 was never run at full length at 160.
      - the ``ci`` set with ``FIELD_UPGRADE=0``, ``flash_update`` and ``histogram_release1`` in it
-     - passed in the release run of RELEASE
+     - passed in the release run of f8a3db4
    * - U5
      - Emptying 128 bin rows by a walk would hold the pipeline for 128 cycles.
      - minor
      - Per-row valid bits in flip-flops, cleared in one cycle.
      - unit bench ``clears``; ``histogram_statistics_clear``
-     - passed in the release run of RELEASE
+     - passed in the release run of f8a3db4
    * - U6
      - The statistics clear is global, so restarting one port's histogram cleared every port.
      - minor
      - PORT_HISTOGRAM_CONTROL bit 31 clears one port's bins only.
      - ``histogram_port_clear``
-     - passed in the release run of RELEASE
+     - passed in the release run of f8a3db4
    * - U7
      - The interface manual said reuse needs at least 96 other allocations, which fails after a retrain
        of 160 tags.
      - minor
      - The tag reuse row gives the rule after a 160-tag retrain and with tags in quarantine.
      - ``late_copy_after_retrain``
-     - passed in the release run of RELEASE
+     - passed in the release run of f8a3db4
    * - U8
      - The sizes table gave 15 quarantined tags at a 1 % drop rate where the text computes 19.
      - minor
@@ -571,7 +571,7 @@ The plan's field upgrade and the specification's sections on it were reviewed at
      - minor
      - Bin edges are computed in 33 bits, and a bin whose lower edge lies at or above 2^32 stays empty.
      - unit bench ``edges``
-     - passed in the release run of RELEASE
+     - passed in the release run of f8a3db4
    * - U10
      - The growth limit counted unnamed cells.
      - minor
@@ -621,7 +621,7 @@ run. Rows H1 to H6 are its cases.
      - A repair or script request taken in the cycle of a stop is dropped, and the first stop reason
        is kept.
      - engine unit bench and top-level test of the stop reason
-     - fixed in 6096300; TESTS_H3
+     - fixed in 6096300; `repair_at_exhaustion` and `loop_stop_repair_failed` passed at f8a3db4 and each failed on the engine before the fix
    * - H4
      - The specification said settings reach a port one core cycle after the register file holds them,
        where the relay takes two.

@@ -42,7 +42,8 @@ Regions
 A quadrant holds about 20,900 LUT4, against some 8,800 to 9,500 used by one port (link 2,400, judge
 3,700, engine 2,000, statistics 1,700, log builder 800, as placed at commit 7e79fb1), so it is filled
 to about 45 % by its own port and leaves room for the shared units that the placer puts at its inner
-corner. Each port's block RAMs (23 DP16KD: judge 7, log builder 8, engine 4, statistics 4) are a fraction of the RAM columns in its quadrant.
+corner. In the field upgrade each statistics unit holds about 2,900 LUT4 (2,896 to 2,919 as placed at
+commit f8a3db4), which fills a quadrant to about half. Each port's block RAMs (23 DP16KD: judge 7, log builder 8, engine 4, statistics 4) are a fraction of the RAM columns in its quadrant.
 
 The boxes are kept in ``flow/floorplan.py`` (``REGIONS``). ``make pnr`` gives the script to nextpnr as
 ``--pre-place flow/floorplan.py``, and ``FLOORPLAN_UNITS`` names the per-port units to box. Only the
@@ -55,7 +56,8 @@ spread and the share of cells inside the unit's box, and draws the placement.
 
 .. figure:: floorplan.png
 
-   Placement by tile of the committed seed 2 at commit 34d7fe5, from its release run. Port 0 is blue, port 1 cyan, port 2 red, port 3
+   Placement by tile of the committed seed 2 at commit f8a3db4 (field upgrade), from its release run.
+   The golden build of the release 1.0 configuration is placed with the same boxes. Port 0 is blue, port 1 cyan, port 2 red, port 3
    orange, the memory system green, the host, register file and flash engine purple, the log merge
    brown and everything else grey. Block RAM tiles are black.
 

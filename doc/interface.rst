@@ -194,7 +194,7 @@ stated mismatch is kept.
 
 The figures of the SDRAM, the bridge and the flash are in their sections. All of them are assumed.
 
-.. list-table:: Budget results, ``make io-budget`` on seed 2 at commit 34d7fe5 (release run)
+.. list-table:: Budget results, ``make io-budget`` on seed 2 at commit f8a3db4 (release run of the field upgrade)
    :header-rows: 1
    :widths: 62 14 24
 
@@ -241,19 +241,19 @@ The figures of the SDRAM, the bridge and the flash are in their sections. All of
      - 4.55
      -
    * - bridge, ``bridge_txe_n`` turn to the output registers within the low time
-     - not in that run
+     - 2.58
      - low time at 55 % duty (assumed)
    * - flash, ``flash_mosi`` setup
-     - 8.88
+     - 9.25
      -
    * - flash, ``flash_mosi`` hold
-     - 4.53
+     - 4.16
      - USRMCLK (assumed)
    * - flash, ``flash_miso`` setup
-     - 3.03
+     - 2.30
      - USRMCLK (assumed)
    * - flash, ``flash_miso`` hold
-     - 10.12
+     - 10.85
      -
 
 Every global clock net was routed on this run. nextpnr gives a global net zero delay whether or not
@@ -492,7 +492,7 @@ DQ pin's cell on ``mem``, the clock of the write register in the same cell, so n
 between the pad and the register. At the registers the window is shifted by the round trip, whose
 spread narrows it.
 
-.. list-table:: SDRAM budget on seed 2 at commit 34d7fe5, relative to the mem edge that launched the command (ns)
+.. list-table:: SDRAM budget on seed 2 at commit f8a3db4, relative to the mem edge that launched the command (ns)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -574,7 +574,7 @@ valid at the card's pins no later than 16.67 - 0.5 - 8.0 - 0.5 = 7.67 ns after t
 The data output enable stays in the fabric, because the card drives the bus for a cycle before the
 first WR# strobe.
 
-.. list-table:: Bridge budget on seed 2 at commit 34d7fe5 (ns)
+.. list-table:: Bridge budget on seed 2 at commit f8a3db4 (ns)
    :header-rows: 1
    :widths: 64 18 18
 
@@ -626,8 +626,8 @@ The path from the falling-edge ``bridge_txe_n`` register to the output registers
 registers that hold the next bytes must settle within the low time of the clock (7.50 ns). nextpnr takes every I/O register as clocked on the rising edge and gives that path a whole
 period, so ``make io-budget`` checks it on its own. It takes nextpnr's latest arrival at each of those
 registers from any bridge launch, which can only overstate the path, and subtracts the register setup,
-the routed clock difference and the primary clock skew. The check has not yet been run on a routing of
-this logic.
+the routed clock difference and the primary clock skew. On seed 2 of f8a3db4 the latest arrival left
+2.58 ns of the low time.
 
 A host that reads the log ring in 4 KB blocks is limited by the bridge bus. The 4,096 bytes of a block
 take 68.27 us at one byte a cycle, and each block adds about 37 cycles for its 7 request bytes, the
@@ -734,23 +734,23 @@ The flash is assumed to need 2 ns of setup and 5 ns of hold, and to drive its ou
      - Margin
    * - flash clock at the configuration clock ball after its core edge, routed from its flop to
        USRMCLK and 1.0 to 5.0 through USRMCLK (assumed)
-     - 5.22 to 9.30
+     - 5.38 to 9.45
      -
    * - ``flash_mosi`` setup at the flash, one core period after it changes
      - one core period, the clock, the trace mismatch and 2.0 of setup
-     - 8.88
+     - 9.25
    * - ``flash_mosi`` hold at the flash
      - one core period, the clock, the trace mismatch and 5.0 of hold
-     - 4.53
+     - 4.16
    * - ``flash_miso`` setup, sampled two core edges after the clock fell
      - two core periods, the clock, 8.0 of flash output delay, the traces and the buffer
-     - 3.03
+     - 2.30
    * - ``flash_miso`` hold
      -
-     - 10.12
+     - 10.85
 
 The USRMCLK delay is the largest unknown, and the budget holds over its whole assumed range. The
-figures are from seed 2 at commit 34d7fe5, in its release run.
+figures are from seed 2 at commit f8a3db4, in the release run of the field upgrade.
 
 The host drives the flash through the REG_FLASH registers (specification, sections "Register map" and
 "Flash and configuration"). The engine accepts only the opcodes and addresses listed there. Neither the

@@ -2227,13 +2227,13 @@ golden image is the release 1.0 configuration (``FIELD_UPGRADE`` 0) with the top
 the host can tell that a fallback has happened. The golden run must meet every clock on its own seed,
 because its netlist is not the upgrade's, and ``make flash-image`` stops when it does not. Seed 2 is
 committed for it because the golden build met every clock there in the release run of 34d7fe5 (core
-83.17, mem 154.23 MHz), whose RTL the release 1.0 configuration keeps unchanged.
+83.17, mem 154.23 MHz) and again in the release run of the field upgrade at f8a3db4 (core 77.14, mem
+134.55 MHz).
 
 Both images are uncompressed, and each is placed after one erased page of 256 bytes, as the vendor
 tools and ecpmulti place it. The configuration frames of an LFE5U-85F take 1,927,725 bytes whatever the
-design, and the block RAM contents add the rest. In the release run of 34d7fe5 each image took
-2,157,463 bytes with its lead page, 51% of the 4 MB slot, which leaves room for the field upgrade's
-larger units.
+design, and the block RAM contents add the rest. In the release runs of 34d7fe5 and f8a3db4 each
+image took 2,157,463 bytes with its lead page, 51% of the 4 MB slot.
 
 ``flow/flash_image.py`` lays out the images and writes the jump commands. Each jump command is 58 bytes:
 16 dummy bytes, the preamble ``0xFFFF_BDB3``, 4 dummy bytes, a zero write to control register 0, the
@@ -2602,8 +2602,11 @@ update slot.
      - 512 bins per port
      - update slot
 
-The release 1.0 configuration keeps the behaviour of release 1.0, including an outstanding limit
-register that takes 160. Release 1.0 was never run at full length with 160 outstanding, and the field
+The release 1.0 configuration keeps the registers, limits and formats of release 1.0, including an
+outstanding limit register that takes 160. It is built from the same corrected sources as the field
+upgrade, so it carries the fixes of the faults found in release 1.0 (the nested LOOP stop, the pointer
+after an error stop, the bound on repairs cut by retrains, the bridge writing a byte every cycle and
+the controller after a failed calibration). Release 1.0 was never run at full length with 160 outstanding, and the field
 upgrade is the image verified at 160.
 
 The field upgrade only adds to release 1.0. The flash layout, boot pointer, jump table, host packet
@@ -2640,7 +2643,9 @@ the release run of 34d7fe5.
      - 7, no more
 
 The register file and the whole device are reported beside these figures and have no limit of their
-own.
+own. In the release run of the field upgrade (f8a3db4) the statistics unit took 2,980 TRELLIS_COMB and
+4 DP16KD, over its limit, and the scoreboard 3,789 and 7. The register file grew from 3,161 to 3,433
+and the device from 58,787 to 63,359 TRELLIS_COMB with 99 DP16KD in both.
 
 
 Sizes and margins

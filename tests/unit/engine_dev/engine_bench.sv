@@ -649,7 +649,7 @@ module engine_bench;
         // the first repair of a write is cut by four retrains, and the fourth stops the script
         fail_write_tag_count = 1; cut_attempt = 1; cuts_left = 4;
         latency_min = 100; latency_max = 200;
-        put_descriptor(0, DESC_WRITE, 0, 0, 0, ADDRESS_LINEAR, 0, 4, 32'h6000, 1, 32'h3, 0);
+        put_descriptor(0, DESC_WRITE, 0, 0, 0, ADDRESS_LINEAR, 0, 1, 32'h6000, 1, 32'h3, 0);
         put_descriptor(1, DESC_DELAY, 0, 0, 0, ADDRESS_LINEAR, 0, 100000, 0, 0, 0, 0);
         put_descriptor(2, DESC_END, 0, 0, 0, ADDRESS_LINEAR, 0, 0, 0, 0, 0, 0);
         run_script(200000);

@@ -244,9 +244,7 @@ Each item stays until it is met, with its best figure and what limits it.
 13. Two lines are reached only by unit benches, because the pins cannot reach them: a register access
     timed out on the register bus (the lock loss of PLL_C always resets the core) and a start that
     finds the bus engine's fetch command not yet taken (host and bus engine unit benches,
-    runs/coverage.md). The bus engine unit bench is not run by CI, and its case `repair_cut_out`
-    fails at its default seed ("done 1, error_stop 0, 7 repairs issued"), a failure of the bench's
-    random stream that was not traced.
+    runs/coverage.md). The bus engine unit bench runs in CI only as the check of planted fault row 3.
 14. The four-state run simulates Yosys' elaboration of the top level in Icarus, with simpler SDRAM,
     bridge and flash models of its own, and the links stay down, so no request, completion or
     scoreboard record is checked for unknowns. The netlist smoke test uses the project's own DP16KD

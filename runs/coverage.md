@@ -278,3 +278,29 @@ JOBS=3 flow/netlist_smoke build/bad/serenje_top.json build/bad/netlist
 
 The LUT (INIT 16'hf00f) computes one bit of the CRC of port 0. This run was made before the DP16KD
 model existed, and it was stopped during the simulation, so it shows nothing about the test.
+
+## Field upgrade, release run of f8a3db4
+
+`make coverage` of the field upgrade reached 3,413 of 3,442 lines (99.16 %) over the `ci` and `finding`
+sets, with the histogram tests among them. The statistics unit, with the histogram, reached 225 of
+232 lines (97.0 %). Its unreached lines are the done queue's reset branch (107), the shift of a second
+waiting bin into the first slot (500 to 502), a forward of the capture stage to the same lane (544 to
+545) and the COUNT word of a latency read (680). The second waiting bin needs a register read in each
+of two slots that bins are waiting for, which the host's access rate at the pins does not give. The
+histogram unit bench reaches the bin-slot lines and checks the result against its reference.
+
+| Unit folder | Lines | Reached |
+|---|---|---|
+| rtl/engine | 394 | 99.5 % |
+| rtl/host | 616 | 98.2 % |
+| rtl/judge | 567 | 99.6 % |
+| rtl/link | 599 | 99.2 % |
+| rtl/log | 321 | 99.7 % |
+| rtl/memory | 545 | 99.8 % |
+| rtl/stats | 232 | 97.0 % |
+
+Unreached lines of the run, by file: bus_engine 200 and 215, flash_programmer 173, host_interface 285,
+539 to 543, 632 and 731, register_file 327 and 521, scoreboard 735 and 736, frame_parser 108 and 148,
+frame_receiver 131, lane_aligner 205 and 270, log_builder 74, memory_port 145 and statistics as above.
+Of the lines of the release 1.0 list, the register bus timeout (host_interface 539 to 543) and the
+fetch waiting for its grant are reached by the host and bus engine unit benches, not by this count.

@@ -287,7 +287,8 @@ sets, with the histogram tests among them. The statistics unit, with the histogr
 waiting bin into the first slot (500 to 502), a forward of the capture stage to the same lane (544 to
 545) and the COUNT word of a latency read (680). The second waiting bin needs a register read in each
 of two slots that bins are waiting for, which the host's access rate at the pins does not give. The
-histogram unit bench reaches the bin-slot lines and checks the result against its reference.
+histogram unit bench reads every 8 cycles under a burst, but its line coverage was not measured, so
+whether it reaches these lines is not known.
 
 | Unit folder | Lines | Reached |
 |---|---|---|

@@ -454,7 +454,8 @@ through SDRAM traffic.
        691.1 us plus the time with the link down.
      - ``repair_cut_limit`` (five clock losses); scoreboard case ``scoreboard_retrain_cut_out``; engine
        unit bench ``repair_cut_out``
-     - fixed in 06368f4; passed in the release run of f8a3db4
+     - fixed in 06368f4; ``repair_cut_limit`` and the scoreboard case passed in the release run of
+       f8a3db4; the engine case passed once its stimulus issued a single write (fa177a5)
    * - K4
      - The card confirmed each byte written to the bridge before it offered the next, so the host read
        the ring at 29.7 MB/s of the bridge's 60 MB/s.

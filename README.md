@@ -148,8 +148,8 @@ release 1.0 configuration's full-length figures are those of its own release run
 | line coverage of the RTL by the top-level testbench | 99.16 %, 3,413 of 3,442 lines, field upgrade | `make coverage`, f8a3db4 |
 | the smoke test passes on the synthesized netlist | passes, bench built in 364 s, smoke ran 141 s | `make netlist-smoke` on the netlist of f8a3db4 with the corrected bench |
 | no unknown output after reset in a four-state run through SDRAM traffic | 0 unknown SDRAM, bridge, flash or log outputs through initialisation, script fetches, log MARKs and host block transfers; a planted unknown is caught | `make four-state`, f8a3db4 (93 s); runs/four_state_sdram.md |
-| planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics (one in the histogram), memory, host and the constraints | CI_MUTANTS | `.ci/run` on a clean clone of CI_COMMIT |
-| CI within its twenty-minute aim | CI_TIME | `.ci/run` of CI_COMMIT |
+| planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics (one in the histogram), memory, host and the constraints | 12 of 12 rows caught by their named checks, row 14 in the histogram logic; row 8 retired with its deleted logic, row 10 shown equivalent | `.ci/run` on a clean clone of fa177a5, 132 passed, 0 failed |
+| CI within its twenty-minute aim | 8 min 25 s for the whole `.ci/run` on a clean clone, 15 cores, otherwise idle (tests 483 s beside synthesis and packing of the field upgrade in 249 s and of the release 1.0 configuration in 224 s with lint, the SoC self-test 81 s, the histogram unit bench 20 s and the planted faults 503 s) | `.ci/run` of fa177a5, 132 passed, 0 failed, exit status 0 |
 
 ### Utilisation
 

@@ -111,8 +111,11 @@ although the committed seed and two others met every clock (the Makefile rule wa
 release commit), `make ooc`, on the statistics unit's growth limit (known issue 1), and
 `make netlist-smoke`, whose bench did not build against a netlist without the top-level parameter
 (corrected in tests/top/tb_top.sv after the release commit, and run again on the same netlist).
-Later commits change documents, run records, the Makefile's seeds rule, that testbench line and the
-text that flow/pins.py writes into the pinout. Device figures come from `make seeds` (static placer,
+Later commits change documents, run records, the Makefile's seeds rule, that testbench line, the
+stimulus of one bus engine unit bench case (`repair_cut_out`, which failed at its default seed and
+stopped CI's baseline of planted fault row 3) and the text that flow/pins.py writes into the pinout.
+The release 1.0 configuration is built from the same corrected sources, so it carries the fixes of
+the faults found in release 1.0 (design review, rows K1 to K7 and H3). Device figures come from `make seeds` (static placer,
 router2, quadrant floorplan) and unit figures from `flow/ooc`, a third above each unit's clock. The
 release 1.0 configuration's full-length figures are those of its own release run of 34d7fe5
 (runs/release_1.0.md).

@@ -255,8 +255,8 @@ Each item stays until it is met, with its best figure and what limits it.
 15. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
 16. Some rules of the histogram and the scoreboard rest on reasoning with no assertion: the done queue
     never holds more than two waiting bins, two latency updates are never two slots apart, the order of
-    the two older forwarded writes in the scoreboard, and its quarantine base select (runs
-    "scoreboard_bypass_select" and "histogram_growth"). At the pins the host reads statistics far
+    the two older forwarded writes in the scoreboard, and its quarantine base select
+    (runs/scoreboard_bypass_select.md, runs/histogram_growth.md). At the pins the host reads statistics far
     below the specification's worst case (about 19 reads in 15 us against 61 in 6.5 us), so the done
     queue's bound is shown at its worst only in the histogram unit bench, and a histogram access in
     the first cycle after a reset only there.

@@ -35,6 +35,48 @@ package tb_pkg;
     endfunction
   endclass
 
+  // events read inside the card by the top-level monitor, in core cycles of the port's own time
+  typedef struct {
+    int          port;
+    tag_t        tag;
+    gen_t        gen;
+    epoch_t      epoch;
+    op_t         op;
+    id_t         id;
+    logic [3:0]  length;
+    logic [31:0] address;
+    logic [31:0] seed;
+    int          repair_attempt;
+    int          repair_cuts;
+    longint      cycle;
+    realtime     at;
+  } issue_event_t;
+
+  typedef enum int {
+    CARD_LINK_DOWN,
+    CARD_LINK_UP,
+    CARD_MALFORMED,
+    CARD_RECEIVE_HOLD,
+    CARD_RECEIVE_RELEASE,
+    CARD_CORE_RESET_END
+  } card_event_t;
+
+  // the monitor calls every registered observer, issues before takes within one cycle
+  class card_observer;
+    virtual function void issued(issue_event_t issue);
+    endfunction
+    virtual function void header_taken(int port, completion_header_t header, longint cycle, realtime at);
+    endfunction
+    virtual function void piece_taken(int port, completion_header_t header, logic [31:0] payload[$],
+                                      longint header_cycle, longint last_cycle, realtime at);
+    endfunction
+    virtual function void card_event(int port, card_event_t kind, longint cycle, realtime at);
+    endfunction
+  endclass
+
+  card_observer card_observers[$];
+  bit           card_monitor_present;
+
   // host side of the fifo bridge, whose pins the bridge model drives
   class bridge_host;
     logic [7:0] to_card[$];

@@ -80,6 +80,9 @@ module tb_top #(
   // the synthesized netlist is flat, so the probes below are left out of its build
 `ifndef NETLIST
 
+  // issue handshakes and scoreboard takes for the reference and the sequence checks
+  card_monitor monitor ();
+
   // core reset and the first register access after it, for the reset tests
   always @(posedge card.core_clock) if (bench != null) begin
     if (!card.core_reset && bench.core_in_reset) begin

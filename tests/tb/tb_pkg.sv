@@ -35,6 +35,33 @@ package tb_pkg;
     endfunction
   endclass
 
+  // several observers of the soc models' link side
+  class link_observer_list extends link_observer;
+    link_observer members[$];
+
+    virtual function void request_received(int port, request_header_t header, logic [31:0] address,
+                                           logic [31:0] payload[$], realtime at);
+      foreach (members[i]) members[i].request_received(port, header, address, payload, at);
+    endfunction
+    virtual function void completion_sent(int port, completion_header_t header, logic [31:0] payload[$],
+                                          bit delivered, realtime at);
+      foreach (members[i]) members[i].completion_sent(port, header, payload, delivered, at);
+    endfunction
+    virtual function void fault_injected(int port, fault_t fault, tag_t tag, gen_t gen, int detail,
+                                         realtime at);
+      foreach (members[i]) members[i].fault_injected(port, fault, tag, gen, detail, at);
+    endfunction
+    virtual function void request_lost(int port, request_header_t header, logic [31:0] address, realtime at);
+      foreach (members[i]) members[i].request_lost(port, header, address, at);
+    endfunction
+    virtual function void link_event(int port, bit up, epoch_t epoch, realtime at);
+      foreach (members[i]) members[i].link_event(port, up, epoch, at);
+    endfunction
+    virtual function void fault_voided(int port, fault_t fault, tag_t tag, gen_t gen, realtime at);
+      foreach (members[i]) members[i].fault_voided(port, fault, tag, gen, at);
+    endfunction
+  endclass
+
   // events read inside the card by the top-level monitor, in core cycles of the port's own time
   typedef struct {
     int          port;

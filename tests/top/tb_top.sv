@@ -252,10 +252,12 @@ module tb_top #(
     soc[1].model.configuration = bench.soc_settings[1];
     soc[2].model.configuration = bench.soc_settings[2];
     soc[3].model.configuration = bench.soc_settings[3];
-    soc[0].model.observer = bench.reference;
-    soc[1].model.observer = bench.reference;
-    soc[2].model.observer = bench.reference;
-    soc[3].model.observer = bench.reference;
+    bench.link_observers = new;
+    bench.link_observers.members.push_back(bench.reference);
+    soc[0].model.observer = bench.link_observers;
+    soc[1].model.observer = bench.link_observers;
+    soc[2].model.observer = bench.link_observers;
+    soc[3].model.observer = bench.link_observers;
 
     // the soc engines exist from time 1
     #2;

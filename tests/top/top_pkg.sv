@@ -23,6 +23,7 @@ package top_pkg;
     int             shard;
     judge_config    judge_settings;
     judge_reference reference;
+    link_observer_list link_observers;
     soc_config      soc_settings[PORTS];
     port_counters   counters[PORTS];
     log_record_t    ring[PORTS][$];

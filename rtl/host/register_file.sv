@@ -270,7 +270,7 @@ module register_file
                                                4'(running_sample), 4'(link_up_sample)};
         REG_TIME_LOW:       global_value[g] = time_counter[31:0];
         REG_TIME_HIGH:      global_value[g] = time_high_latched;
-        REG_LOG_CONTROL:    global_value[g] = {27'd0, log_control[4], 2'd0, log_control[1:0]};
+        REG_LOG_CONTROL:    global_value[g] = {26'd0, log_control[5:4], 2'd0, log_control[1:0]};
         REG_LOG_POINTER:    global_value[g] = log_pointer_sample;
         REG_LOG_WRAPS:      global_value[g] = log_wraps_latched;
         REG_LOG_WRITTEN:    global_value[g] = log_written_sample;
@@ -450,8 +450,9 @@ module register_file
           memory_reset_request <= wdata[1];
           statistics_clear     <= wdata[2];
         end
+        // bit 5 is a field of the upgrade only
         if (set_log_control) begin
-          log_control       <= wdata;
+          log_control       <= {wdata[31:6], HISTOGRAM && wdata[5], wdata[4:0]};
           log_control_write <= 1'b1;
         end
         if (set_log_post_count) log_post_count <= {11'd0, wdata[20:0]};

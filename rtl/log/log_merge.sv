@@ -19,8 +19,10 @@ module log_merge
   input  logic         trigger_arm,
   input  logic         trigger_request,
   input  logic         log_restart,
+  input  logic         clear_statistics,
   input  logic [4:0]   ring_size,
   output logic         flush,
+  output logic         statistics_flush,
   input  logic         keep_unread,
   input  logic         read_write,
   input  logic [$clog2(RING_RECORDS):0] read_value,
@@ -71,6 +73,7 @@ module log_merge
   logic        mark_take;
   logic        record_take;
   logic        restart_pending;
+  logic        restart_statistics;
   logic        restart_now;
 
   // ring size
@@ -463,11 +466,19 @@ module log_merge
       log_dropped     <= log_dropped + 32'(lost_records);
     end
 
-    flush <= restart_now;
+    // joint clear
+    // the class counts and the port drop counts are cleared in the flush cycle, so they start
+    // where the builders stop taking old events
+    flush            <= restart_now;
+    statistics_flush <= restart_now && restart_statistics;
     if (log_restart)
       restart_pending <= 1'b1;
-    if (flush)
-      restart_pending <= 1'b0;
+    if (log_restart && clear_statistics)
+      restart_statistics <= 1'b1;
+    if (flush) begin
+      restart_pending    <= 1'b0;
+      restart_statistics <= 1'b0;
+    end
     if (restart_now) begin
       issue_count     <= '0;
       written_count   <= '0;
@@ -494,8 +505,10 @@ module log_merge
       commands        <= '0;
       in_flight       <= '0;
       issue_count     <= written_count;
-      restart_pending <= 1'b0;
-      flush           <= 1'b0;
+      restart_pending    <= 1'b0;
+      restart_statistics <= 1'b0;
+      flush              <= 1'b0;
+      statistics_flush   <= 1'b0;
     end
     if (por_reset) begin
       issue_count   <= '0;

@@ -6,6 +6,8 @@ module statistics
   input  logic               clock,
   input  logic               reset,
   input  logic               clear,
+  input  logic               class_clear,
+  input  time_t              now,
 
   // verilator lint_off UNUSEDSIGNAL
   // the release 1.0 configuration has no histogram
@@ -154,7 +156,7 @@ module statistics
       fold_class   <= serve;
       fold_pending <= served_pending;
     end
-    if (reset || clear)
+    if (reset || clear || class_clear)
       fold_valid <= 1'b0;
   end
 
@@ -169,12 +171,12 @@ module statistics
   always_ff @(posedge clock) begin
     if (fold_write)
       high_valid[fold_class] <= 1'b1;
-    if (reset || clear)
+    if (reset || clear || class_clear)
       high_valid <= '0;
   end
 
   // verilator lint_off UNUSEDSIGNAL
-  // only the class of an event is counted
+  // only the class and time of an event are looked at
   judge_event_t first_event;
   judge_event_t second_event;
   // verilator lint_on UNUSEDSIGNAL
@@ -182,19 +184,45 @@ module statistics
   assign first_event  = events[0];
   assign second_event = events[1];
 
+  // events stamped before a joint clear
+  // after a log clear that also clears the class counts, the counts skip the events that the log
+  // builders discard as stamped before the flush, with the same cutoff and the same 2^20 cycles
+  time_t       cutoff;
+  logic        filtering;
+  logic [19:0] filter_left;
+  logic [1:0]  event_counted;
+
+  assign event_counted[0] = event_valid[0] && !(filtering && $signed(first_event.time_stamp - cutoff) < 0);
+  assign event_counted[1] = event_valid[1] && !(filtering && $signed(second_event.time_stamp - cutoff) < 0);
+
+  always_ff @(posedge clock) begin
+    if (filtering) begin
+      filter_left <= filter_left - 1'b1;
+      if (filter_left == '0)
+        filtering <= 1'b0;
+    end
+    if (class_clear) begin
+      cutoff      <= now;
+      filtering   <= 1'b1;
+      filter_left <= '1;
+    end
+    if (reset)
+      filtering <= 1'b0;
+  end
+
   for (genvar index = 0; index < CLASSES; index++) begin : counter
     logic [1:0] increment;
     logic [4:0] low_sum;
 
-    assign increment      = 2'(event_valid[0] && first_event.record_class == record_class_t'(index))
-                          + 2'(event_valid[1] && second_event.record_class == record_class_t'(index));
+    assign increment      = 2'(event_counted[0] && first_event.record_class == record_class_t'(index))
+                          + 2'(event_counted[1] && second_event.record_class == record_class_t'(index));
     assign low_sum        = {1'b0, low[index]} + {3'b000, increment};
     assign waiting[index] = pending[index] != 2'd0;
 
     always_ff @(posedge clock) begin
       low[index]     <= low_sum[3:0];
       pending[index] <= ((serving && serve == 4'(index)) ? 2'd0 : pending[index]) + 2'(low_sum[4]);
-      if (reset || clear) begin
+      if (reset || clear || class_clear) begin
         low[index]     <= '0;
         pending[index] <= '0;
       end

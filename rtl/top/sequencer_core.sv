@@ -124,6 +124,7 @@ module sequencer_core
   log_record_t             records [PORTS];
   logic                    log_clear;
   logic                    log_flush;
+  logic                    statistics_flush;
   logic                    log_discard;
   logic [PORTS-1:0]        record_ready;
   logic [PORTS-1:0]        port_trigger;
@@ -440,7 +441,7 @@ module sequencer_core
       .clock          (core_clock),
       .reset          (core_reset),
       .clear          (log_flush),
-      .statistics_clear (local_statistics_clear),
+      .statistics_clear (local_statistics_clear || statistics_flush),
       .now            (local_now),
       .sample_restart (local_start),
       .discard        (log_discard),
@@ -463,6 +464,8 @@ module sequencer_core
       .clock             (core_clock),
       .reset             (core_reset),
       .clear             (local_statistics_clear),
+      .class_clear       (statistics_flush),
+      .now               (local_now),
       .histogram_control (local_histogram_control),
       .histogram_offset  (local_histogram_offset),
       .histogram_clear   (local_histogram_clear),
@@ -535,8 +538,10 @@ module sequencer_core
     .trigger_arm     (log_control[1]),
     .trigger_request (host_trigger),
     .log_restart     (log_clear),
+    .clear_statistics (log_control[5]),
     .ring_size       (log_ring_size),
     .flush           (log_flush),
+    .statistics_flush (statistics_flush),
     .keep_unread     (log_control[4]),
     .read_write      (log_read_write),
     .read_value      (log_read_value),

@@ -76,6 +76,7 @@ module reset_xcheck;
     .clock, .reset, .por_reset (reset), .now ('0),
     .record_valid, .records, .record_ready, .trigger, .discard,
     .log_enable (1'b1), .trigger_arm (1'b1), .trigger_request (1'b0), .log_restart (1'b0),
+    .clear_statistics (1'b0),
     .post_count (32'd4),
     .log_pointer, .log_wraps, .log_trigger, .post_remaining, .log_dropped, .triggered, .frozen,
     .mem_cmd_valid (log_cmd_valid), .mem_cmd_ready (1'b1), .mem_cmd_write (log_cmd_write),
@@ -90,7 +91,7 @@ module reset_xcheck;
   logic        read_data_valid;
 
   statistics stats (
-    .clock, .reset, .clear (1'b0),
+    .clock, .reset, .clear (1'b0), .class_clear (1'b0), .now ('0),
     .done_valid (1'b0), .done_id ('0), .done_op (OP_READ), .done_latency ('0),
     .event_valid ('0), .events,
     .read_valid, .read_address (10'h100), .read_data, .read_data_valid

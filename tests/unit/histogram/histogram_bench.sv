@@ -16,6 +16,8 @@ module histogram_bench;
   int    errors = 0;
 
   logic               clear = 0;
+  logic               class_clear = 0;
+  time_t              now = 0;
   histogram_control_t histogram_control = HISTOGRAM_CONTROL_RESET;
   logic [31:0]        histogram_offset = 0;
   logic               histogram_clear = 0;

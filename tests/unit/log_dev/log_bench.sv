@@ -25,7 +25,10 @@ module log_bench;
   logic [15:0] trigger_mask = 16'h0000;
   int          port_percent [4] = '{-1, -1, -1, -1};
   int          pair_cycles = 0;
+  int          backdate_percent = 0;
   logic        statistics_clear = 1'b0;
+  logic        clear_statistics = 1'b0;
+  logic        statistics_flush;
 
   // builders
   logic [1:0]   event_valid [4];
@@ -37,7 +40,7 @@ module log_bench;
 
   for (genvar port = 0; port < 4; port++) begin : builder
     log_builder #(.PORT(2'(port))) unit (
-      .clock, .reset, .clear (flush), .statistics_clear, .now,
+      .clock, .reset, .clear (flush), .statistics_clear (statistics_clear || statistics_flush), .now,
       .event_valid  (event_valid[port]),
       .events       (events[port]),
       .trace_enable,
@@ -78,6 +81,41 @@ module log_bench;
   int RESERVE = 1_024;
 
   log_merge merge (.*);
+
+  // class counts beside each builder, fed the same events
+  logic [3:0]  count_read = '0;
+  logic [9:0]  count_address = '0;
+  logic [31:0] count_data [4];
+  logic [3:0]  count_data_valid;
+
+  for (genvar port = 0; port < 4; port++) begin : counts
+    statistics unit (
+      .clock, .reset, .clear (statistics_clear), .class_clear (statistics_flush), .now,
+      .histogram_control (HISTOGRAM_CONTROL_RESET), .histogram_offset ('0), .histogram_clear (1'b0),
+      .done_valid (1'b0), .done_id ('0), .done_op (OP_READ), .done_latency ('0),
+      .event_valid (event_valid[port]), .events (events[port]),
+      .read_valid (count_read[port]), .read_address (count_address),
+      .read_data (count_data[port]), .read_data_valid (count_data_valid[port])
+    );
+  end
+
+  task automatic read_count(int port, int class_index, output longint value);
+    int waited = 0;
+    @(posedge clock);
+    count_read[port] <= 1'b1;
+    count_address    <= 10'((PORT_ERROR_COUNT >> 2) + class_index);
+    @(posedge clock);
+    count_read[port] <= 1'b0;
+    while (!count_data_valid[port] && waited < 20) begin
+      @(posedge clock);
+      waited++;
+    end
+    if (!count_data_valid[port]) begin
+      $display("ERROR port %0d class %0d count never answered", port, class_index);
+      errors++;
+    end
+    value = longint'(count_data[port]);
+  endtask
 
   // records taken by the merge from each builder, and the cap on them
   int taken [4] = '{0, 0, 0, 0};
@@ -150,6 +188,9 @@ module log_bench;
             e.tag = 8'($urandom());
             e.id = 4'($urandom());
             e.time_stamp = now;
+            // as a TIMEOUT carries its deadline
+            if ($urandom_range(99) < backdate_percent) e.time_stamp = now - 32'($urandom_range(400, 1));
+            if (clear_seen && $signed(e.time_stamp - clear_time) < 0) stale_sent++;
             e.detail_a = $urandom();
             e.detail_b = events_sent;
             events_sent++;
@@ -180,6 +221,9 @@ module log_bench;
 
   int            inject_port = -1;
   record_class_t inject_class;
+  bit            clear_seen = 0;
+  time_t         clear_time;
+  int            stale_sent = 0;
 
   task automatic inject(int port, record_class_t kind);
     inject_class = kind;
@@ -356,6 +400,104 @@ module log_bench;
     for (int c = 0; c < 200000 && quiet < 200; c++) begin
       @(posedge clock);
       quiet = (record_valid == 4'b0000 && in_flight.size() == 0 && !mem_cmd_valid) ? quiet + 1 : 0;
+    end
+  endtask
+
+  // a log clear that also clears the class counts, with one port storming, records back-dated
+  // across the clear, memory resets voiding writes and a host reading a small ring too slowly.
+  // every count must equal that class's records in the new ring plus the records missing from it,
+  // and the missing records must equal the drop counts.
+  task automatic joint_clear(bit keep);
+    longint made [4][16];
+    longint in_ring [4][16];
+    longint missing = 0;
+    longint counters = 0;
+    longint value;
+    int     marks_read = 0;
+    int     flushes = 0;
+    sample_shift = 5'd0; trace_percent = 60; event_percent = 8; backdate_percent = 20;
+    port_percent = '{100, -1, -1, -1};
+    memory_resets = 1;
+    ring_size = 5'd10;
+    keep_unread = keep;
+    repeat (6000) @(posedge clock);
+
+    clear_statistics <= 1'b1;
+    log_restart <= 1'b1;
+    @(posedge clock);
+    log_restart <= 1'b0;
+    while (!flush) begin
+      @(posedge clock);
+      flushes++;
+    end
+    clear_time = now;
+    clear_seen = 1;
+    if (!statistics_flush) begin
+      $display("ERROR the flush did not clear the statistics");
+      errors++;
+    end
+    clear_statistics <= 1'b0;
+    RING = 1024;
+    RESERVE = 32;
+    host_count = 0;
+    ring.delete();
+    $display("clear: flush %0d cycles after the write, port 0 fifo held %0d, dropped %0d", flushes,
+             int'(builder[0].unit.fifo.stored), dropped[0]);
+
+    repeat (8) begin
+      repeat (5000) @(posedge clock);
+      read_once();
+    end
+    memory_resets = 0;
+    port_percent = '{-1, -1, -1, -1};
+    drain();
+    read_once();
+
+    // the old log leaves the reference
+    kept_total = 0;
+    for (int port = 0; port < 4; port++) begin
+      log_record_t kept [$];
+      foreach (expected[port][k])
+        if ($signed(expected[port][k].time_stamp - clear_time) >= 0) kept.push_back(expected[port][k]);
+      expected[port] = kept;
+      kept_total += kept.size();
+      for (int c = 0; c < 16; c++) begin
+        made[port][c] = 0;
+        in_ring[port][c] = 0;
+      end
+      foreach (kept[k]) made[port][int'(kept[k].record_class)]++;
+    end
+    foreach (ring[index])
+      if (ring[index].record_class == CLASS_MARK) marks_read++;
+      else in_ring[int'(ring[index].port)][int'(ring[index].record_class)]++;
+    marks_made = 1;
+    check_ring(1);
+
+    for (int port = 0; port < 4; port++) begin
+      counters += dropped[port];
+      for (int c = 0; c < 13; c++) begin
+        read_count(port, c, value);
+        missing += made[port][c] - in_ring[port][c];
+        if (value != made[port][c] || in_ring[port][c] > made[port][c]) begin
+          $display("ERROR port %0d class %0d: count %0d, made %0d, in the ring %0d", port, c, value, made[port][c],
+                   in_ring[port][c]);
+          errors++;
+        end
+      end
+    end
+    counters += longint'(log_dropped) + longint'(log_overrun);
+    $display("joint: %0d made since the clear, %0d missing from the ring, drop counts %0d (ports %0d %0d %0d %0d, merge %0d, overrun %0d), %0d back-dated across the clear, %0d memory resets",
+             kept_total, missing, counters, dropped[0], dropped[1], dropped[2], dropped[3], log_dropped, log_overrun,
+             stale_sent, memory_resets_done);
+
+    // the clear mark can be overrun or voided too, and is then counted with the records
+    if (missing + 1 - marks_read != counters) begin
+      $display("ERROR %0d records missing from the ring against %0d counted", missing, counters);
+      errors++;
+    end
+    if (dropped[0] == 0 || log_overrun == 0 || log_dropped == 0 || stale_sent == 0) begin
+      $display("ERROR the case did not reach every drop count and a back-dated event");
+      errors++;
     end
   endtask
 
@@ -703,6 +845,8 @@ module log_bench;
         end
         check_ring(1);
       end
+      "joint_keep": joint_clear(1);
+      "joint_overwrite": joint_clear(0);
       default: begin
         $display("ERROR unknown test %s", test_name);
         errors++;

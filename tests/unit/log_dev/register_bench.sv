@@ -23,11 +23,26 @@ module register_bench;
   logic [31:0] log_written = '0;
   logic [4:0]  log_ring_size;
 
+  logic [31:0] log_control;
+
+  // the release 1.0 configuration beside it, on the same bus
+  logic        release1_ready;
+  logic        release1_rvalid;
+  logic [31:0] release1_rdata;
+  logic [31:0] release1_result;
+  logic [31:0] release1_control;
+
   /* verilator lint_off PINMISSING */
   register_file registers (
     .clock, .reset,
     .reg_valid, .reg_ready, .reg_write, .reg_address, .reg_wdata, .reg_rvalid, .reg_rdata,
-    .log_pointer, .log_wraps, .log_written, .log_ring_size
+    .log_pointer, .log_wraps, .log_written, .log_ring_size, .log_control
+  );
+
+  register_file #(.HISTOGRAM (1'b0)) release1 (
+    .clock, .reset,
+    .reg_valid, .reg_ready (release1_ready), .reg_write, .reg_address, .reg_wdata,
+    .reg_rvalid (release1_rvalid), .reg_rdata (release1_rdata), .log_control (release1_control)
   );
   /* verilator lint_on PINMISSING */
 
@@ -42,6 +57,11 @@ module register_bench;
     reg_valid <= 1'b0;
     while (!reg_rvalid) @(posedge clock);
     result = reg_rdata;
+    release1_result = release1_rdata;
+    if (!release1_rvalid) begin
+      $display("ERROR the release 1.0 register file answered %h in another cycle", address);
+      errors++;
+    end
     @(posedge clock);
   endtask
 
@@ -124,6 +144,22 @@ module register_bench;
         $display("ERROR change %0d cycles after the read: wraps %0d with pointer %h", offset, wraps, pointer);
         errors++;
       end
+    end
+
+    // joint clear field, upgrade only
+    expect_read(REG_LOG_CONTROL, 32'h0000_0001, "log control after reset");
+    write(REG_LOG_CONTROL, 32'h0000_0031);
+    expect_read(REG_LOG_CONTROL, 32'h0000_0031, "log control with the joint clear");
+    if (release1_result !== 32'h0000_0011 || release1_control[5] || !log_control[5]) begin
+      $display("ERROR joint clear field: release 1.0 reads %h, outputs %b and %b", release1_result,
+               release1_control[5], log_control[5]);
+      errors++;
+    end
+    write(REG_LOG_CONTROL, 32'h0000_0025);
+    expect_read(REG_LOG_CONTROL, 32'h0000_0021, "log control after a joint clear");
+    if (release1_result !== 32'h0000_0001) begin
+      $display("ERROR release 1.0 log control reads %h after a joint clear", release1_result);
+      errors++;
     end
 
     if (errors == 0) $display("PASS registers");

@@ -308,21 +308,16 @@ module log_merge
   assign dropped_now  = (record_ready & record_valid) != '0 && dropping;
 
   // records that overwrite unread ones
-  // both outcomes are summed ahead of the take decision, as for the ring counters
-  logic [2:0]         over_one;
-  logic [2:0]         over_batch;
-  logic [RING_BITS:0] read_after_one;
-  logic [RING_BITS:0] read_after_batch;
-  logic [31:0]        overrun_after_one;
-  logic [31:0]        overrun_after_batch;
+  // the take registers only how many it overwrites, and the read count and the overrun count
+  // move on in the next cycle, to keep their adders off the take path. the compares on the
+  // unread count follow a cycle later, still well ahead of the next decision.
+  logic [2:0] over_one;
+  logic [2:0] over_batch;
+  logic [2:0] overwritten;
 
-  assign overwrite           = !keep_unread && (mark_take || record_take);
-  assign over_one            = near_full && 3'd1 > gap ? 3'd1 - gap : 3'd0;
-  assign over_batch          = near_full && 3'(BATCH) > gap ? 3'(BATCH) - gap : 3'd0;
-  assign read_after_one      = read_count + (RING_BITS + 1)'(over_one);
-  assign read_after_batch    = read_count + (RING_BITS + 1)'(over_batch);
-  assign overrun_after_one   = log_overrun + 32'(over_one);
-  assign overrun_after_batch = log_overrun + 32'(over_batch);
+  assign overwrite  = !keep_unread && (mark_take || record_take);
+  assign over_one   = near_full && 3'd1 > gap ? 3'd1 - gap : 3'd0;
+  assign over_batch = near_full && 3'(BATCH) > gap ? 3'(BATCH) - gap : 3'd0;
   assign restart_now = restart_pending && !flush && in_flight == '0 && commands == '0 && idle;
 
   // record sizes of the commands awaiting done
@@ -381,15 +376,14 @@ module log_merge
       turn                 <= chosen + 2'd1;
       dropping             <= 1'b1;
     end
-    if (dropped_now) begin
-      dropping    <= 1'b0;
-      log_overrun <= log_overrun + 32'd1;
-    end
+    if (dropped_now)
+      dropping <= 1'b0;
 
-    if (overwrite) begin
-      read_count  <= record_take && batch_four ? read_after_batch : read_after_one;
-      log_overrun <= record_take && batch_four ? overrun_after_batch : overrun_after_one;
-    end
+    overwritten <= !overwrite ? 3'd0 : record_take && batch_four ? over_batch : over_one;
+    log_overrun <= log_overrun + 32'(overwritten) + 32'(dropped_now);
+    read_count  <= read_count + (RING_BITS + 1)'(overwritten);
+
+    // a host write in the same cycle wins
     read_settling <= 1'b0;
     if (read_write && read_distance <= ring_records) begin
       read_count    <= (RING_BITS + 1)'(read_value);

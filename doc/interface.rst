@@ -794,6 +794,10 @@ specification's register map.
    * - REG_LOG_CONTROL bit 4
      - 0 to overwrite the oldest unread records (with the trigger), 1 to keep them and discard new
        records, trace first.
+   * - REG_LOG_CONTROL bit 5
+     - Set it in the write that clears the log (bit 2) to clear every port's class counts and
+       PORT_LOG_DROPPED at the same boundary (field upgrade only). Counts and ring then reconcile with
+       traffic running.
 
 At minimum-size traffic the log writes 22.2 MB/s, so a host that reads at that rate loses nothing.
 
@@ -916,9 +920,17 @@ Where requests meet
        write that would put REG_LOG_READ ahead of the merge or more than 2^k records behind it is
        ignored.
    * - a record overwritten between the host's REG_LOG_READ read and its REG_LOG_READ write
-     - The record is counted in REG_LOG_OVERRUN even when the host read it before it was written over.
-       A host that is a whole ring behind in overwrite mode can therefore find the records it read
-       plus REG_LOG_OVERRUN a few more than the records written.
+     - The record is counted in REG_LOG_OVERRUN although the host read it before it was written over,
+       so records read plus REG_LOG_OVERRUN can exceed the records written. The card cannot tell such
+       a record from one the host dropped, because the read has no effect and the write carries only
+       the host's count. For one read returning R and the following write of C, the excess is
+       min(C, R') - R, or 0 if that is negative, where R' is REG_LOG_READ as the write arrives. It is
+       0 when the ring keeps a free slot between the two accesses, and always 0 in keep mode. It is at
+       most the records that the merge takes between the two accesses, which the ports' caps hold to
+       32 plus one for every 6 core cycles. It is also at most the rise of REG_LOG_OVERRUN from a read
+       just before the REG_LOG_READ read to one just after the write, which a host can measure.
+       Over a run the excess is the sum over the host's read and write pairs, and records read plus
+       REG_LOG_OVERRUN never fall short of the records written.
    * - a REG_LOG_POINTER read and a command that crosses the end of the ring
      - The pointer and the wrap count latched by the read are taken in one cycle, so
        REG_LOG_WRAPS x 2^k + REG_LOG_POINTER is a position the merge has held, and REG_LOG_WRAPS
@@ -930,6 +942,17 @@ Where requests meet
        record waiting in a builder and every event stamped before the flush cycle belongs to the old
        log and is not written or counted as dropped. Events made in the flush cycle or later are in
        the new log after its clear MARK.
+   * - a joint clear (REG_LOG_CONTROL bits 2 and 5) while traffic runs
+     - Class counts and PORT_LOG_DROPPED of every port are cleared in the flush cycle, and for 2^20
+       cycles the class counts leave out events stamped before it, as the builders do. For every port
+       and class, the records in the new ring plus those counted in PORT_LOG_DROPPED, REG_LOG_DROPPED
+       and REG_LOG_OVERRUN equal the class count (for TRACE, the sampled candidates). A MARK lost to a
+       full ring or a memory reset is in the drop counts too. The latency statistics and histogram are
+       not cleared.
+   * - a statistics clear (REG_CONTROL bit 2) and a log clear without bit 5, one after the other
+     - Two boundaries. Records made between the statistics clear and the log's flush cycle are counted
+       by the statistics and emptied by the flush, so the counts can exceed the ring and the drop
+       counts. This is the only form in the release 1.0 configuration.
    * - two records of one port in one cycle
      - Both are kept, in the scoreboard's order, unless the port's record FIFO is full.
    * - a port's records above its cap of one record per 24 core cycles

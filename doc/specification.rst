@@ -1461,6 +1461,14 @@ event made in the flush cycle or later goes to the new log, so no record in the 
 before its clear MARK. Note that a TIMEOUT record carries its deadline, so a timeout found after the
 clear whose deadline lies before the flush is discarded.
 
+In the field upgrade a log clear written with bit 5 of REG_LOG_CONTROL set is a joint clear. Its flush
+cycle also clears the class counts of every port and every port's LOG_DROPPED, and for the same 2^20
+cycles each port's class counts leave out the events that its builder discards as stamped before the
+flush. The statistics and the log then restart at one boundary (section "Unread records"). The merge
+holds the joint request from the clear's write until the flush. A write of bit 5 without bit 2 does
+not change a clear that is already waiting, and two clear writes served by one flush make a joint clear
+if either had bit 5 set. A clear write without bit 5 leaves the statistics as they are.
+
 A clean request is a trace candidate. The scoreboard gives a TRACE event for every candidate, and the
 port's TRACE counter counts them all. When trace is enabled, candidate n of a port since its script
 started (n = 0, 1, 2 and so on) is written to the log when n mod 2^k = 0, where k is the port's
@@ -1515,15 +1523,25 @@ REG_LOG_READ.
 
 Every record that is not written is counted. A port's LOG_DROPPED counts its records that did not reach
 the merge (record FIFO full under the rate cap, log disabled, ring frozen). It is cleared by a core
-reset and by the statistics clear bit, and a log clear leaves it.
+reset, by the statistics clear bit and by a joint clear, and any other log clear leaves it.
 REG_LOG_DROPPED counts records that reached the merge but whose write was voided by a memory reset.
 REG_LOG_OVERRUN counts the records lost to a full ring, MARKs included. The statistics count all
-events before the log and stay exact. When statistics and log are cleared together, the per-class
-counts of the error classes of all ports plus the MARKs equal the error and MARK records that the host
-read from the ring plus all drop counts and REG_LOG_OVERRUN, and the TRACE records read are the sampled
-subset of the TRACE counts. This holds only when no event is made between the clears and the log's
-flush cycle (with the ports stopped, for example), because the records that a log clear empties or
-discards are not counted.
+events before the log and stay exact.
+
+After a joint clear the log accounts for every record with traffic running. For every port and class,
+the records of that class in the new ring plus those of it counted in the drop counts (the ports'
+LOG_DROPPED, REG_LOG_DROPPED and REG_LOG_OVERRUN) equal the port's count of the class. A MARK lost to a
+full ring or a memory reset is counted in the drop counts as well. The TRACE count includes the
+candidates that sampling leaves out, so for TRACE the equality holds for the sampled candidates, which
+are all of them at SAMPLE_SHIFT 0. The records that the flush empties and the events discarded as
+stamped before it predate the boundary and are counted nowhere. A record that the host has read counts
+as in the ring, and in overwrite mode a host can count a few records both as read and in
+REG_LOG_OVERRUN (interface manual, section "Where requests meet").
+
+The statistics clear bit and a log clear without bit 5 are two separate boundaries. After both, the
+equality holds only when no event is made between the statistics clear and the log's flush cycle (with
+the ports stopped, for example), because records made in between are counted by the statistics and
+then emptied by the flush. The release 1.0 configuration has only these two clears.
 
 Statistics
 ----------
@@ -1534,6 +1552,11 @@ counter per record class. Latency is the time from issue to the end of the reque
 Counters wrap. At 22.2 M/s on one ID the count wraps after 193 s and the sum, at a 4 us latency, after
 11.7 hours. The unit forwards its read-modify-writes by ID and direction, and back-to-back completions
 of one ID are all counted.
+
+The class counters are cleared by a core reset, by the statistics clear bit and by a joint clear
+(section "Ring, trace and trigger"). A joint clear reaches them in the log's flush cycle, together with
+the builders, and the events at the unit's inputs in that cycle are not counted. It leaves the latency
+statistics, PORT_STATISTICS_LOST and the histogram as they are.
 
 The latency table is 32 rows of 144 bits in four DP16KD, one row per ID and direction. Each request
 that finishes in time is put in a done queue of 64 entries (16 in the release 1.0 configuration), and a
@@ -1835,7 +1858,9 @@ reaches the register bus through the core with one access in flight.
 The register file sits with the bridge and the memory unit along the top of the device, away from the
 ports. Each port takes its settings, its start, stop and retrain pulses and the statistics clear through
 two plain registers, a relay and one placed beside the port, so every one of them reaches the port two
-core cycles after the register file holds it, and their order is kept. Each port also counts its own copy of the core cycle
+core cycles after the register file holds it, and their order is kept. The flush of a log clear does not
+take the relay. The log merge drives it to every log builder and, for a joint clear, to every
+statistics unit in the flush cycle itself, because both must change over on the same event. Each port also counts its own copy of the core cycle
 counter from the same core reset, so the time stamps of its records equal ``REG_TIME_LOW`` in every
 cycle. The register file samples every status input on arrival, so a read returns the status of one
 core cycle before the access. The host DMA splits a memory
@@ -1856,7 +1881,8 @@ Registers are 32 bits at byte addresses. Reading an address that is not listed r
 and writing it has no effect. Each access is acknowledged. Writes to read-only registers and to
 read-only bits have no effect. Self-clearing bits (SC) read 0. Unless stated otherwise, counters are
 cleared by a core reset and wrap. The statistics clear bit clears PORT_LOG_DROPPED, the error counts,
-PORT_STATISTICS_LOST, the latency statistics and the histogram. PORT_ISSUED, PORT_COMPLETED,
+PORT_STATISTICS_LOST, the latency statistics and the histogram. A joint clear (bits 2 and 5 of
+REG_LOG_CONTROL) clears PORT_LOG_DROPPED and the error counts only. PORT_ISSUED, PORT_COMPLETED,
 PORT_CRC_ERRORS, PORT_RETRAINS and PORT_FRAMES count from the last core reset and are not cleared by
 it, as in release 1.0.
 
@@ -1918,7 +1944,8 @@ it, as in release 1.0.
      - RW
      - ``0x0000_0001``
      - 0 enable, 1 arm trigger, 2 clear (SC), 3 host trigger (SC), 4 keep unread records (section
-       "Unread records")
+       "Unread records"), 5 a clear also clears the class counts and PORT_LOG_DROPPED (field upgrade
+       only, reads 0 in the release 1.0 configuration, section "Ring, trace and trigger")
    * - ``0x0024``
      - REG_LOG_POINTER
      - RO
@@ -2612,7 +2639,7 @@ upgrade is the image verified at 160.
 The field upgrade only adds to release 1.0. The flash layout, boot pointer, jump table, host packet
 protocol, flash commands, log record format and every register of release 1.0 stay as they were,
 apart from the version in REG_VERSION, and the upgrade adds PORT_HISTOGRAM_CONTROL,
-PORT_HISTOGRAM_OFFSET and the histogram window. A card of release 1.0 takes the upgrade through its own
+PORT_HISTOGRAM_OFFSET, the histogram window and bit 5 of REG_LOG_CONTROL. A card of release 1.0 takes the upgrade through its own
 flash update (section `Update`_), and host software of release 1.0 runs on it unchanged. Pins, I/O
 standards, PLL settings and clock frequencies are identical in both images, which share one LPF.
 

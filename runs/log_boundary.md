@@ -94,6 +94,8 @@ Each was planted in a throwaway copy and run with the log unit bench.
 | log unit bench (`make -C tests/unit/log_dev sim`), register bench included | baf3c6a | 16 of 16 passed |
 | `JOBS=1 tests/run` of log_clear_mid_traffic, log_ring_overrun, log_trigger, register_core_reset, ring_wrap_keep, ring_wrap_overwrite, ring_wrap_poll, smoke, storm_two_ports, storm_four_ports | baf3c6a | 10 passed, 0 failed |
 | the same with `FIELD_UPGRADE=0`, and histogram_release1 | baf3c6a | 11 passed, 0 failed |
+| `tests/run --ci`, field upgrade (`JOBS=1`, then `JOBS=2 --reuse` on the same content) | baf3c6a | 104 passed, 0 failed |
+| histogram unit bench, statistics unit bench | baf3c6a | 8 of 8, 6 of 6 passed |
 
 The register bench reads bit 5 of REG_LOG_CONTROL back in the field upgrade and as 0 from a release 1.0
 register file on the same bus. `log_clear_mid_traffic` still clears the statistics and the log with two

@@ -1,6 +1,7 @@
 module memory_arbiter #(
-  parameter int                    CLIENTS = 6,
-  parameter logic [CLIENTS*16-1:0] RATES   = '0
+  parameter int                    CLIENTS       = 6,
+  parameter logic [CLIENTS*16-1:0] RATES         = '0,
+  parameter logic [CLIENTS-1:0]    CYCLE_CHARGED = '0
 ) (
   input  logic                             clock,
   input  logic                             reset,
@@ -23,8 +24,13 @@ module memory_arbiter #(
   input  logic                             offer_take
 );
 
-  // tokens in words with 16 fraction bits
+  // tokens in words, or in mem cycles for a client charged in cycles, with 16 fraction bits
   localparam int FRACTION = 16;
+
+  // the cycles that a command can take beyond its words, for the turnaround and a row change, and
+  // again for a step into the next row. a client charged in cycles pays them on every command,
+  // because the arbiter cannot tell which rows are open.
+  localparam int COMMAND_OVERHEAD = 8;
 
   logic [CLIENTS-1:0][15:0] rate;
   logic [CLIENTS-1:0]       filled;
@@ -32,7 +38,9 @@ module memory_arbiter #(
   logic [CLIENTS-1:0][21:0] change;
   logic [CLIENTS-1:0]       eligible;
   logic [CLIENTS-1:0]       ready;
-  logic [CLIENTS-1:0][4:0]  words;
+  logic [CLIENTS-1:0][5:0]  need;
+  logic [CLIENTS-1:0]       crossing;
+  logic [CLIENTS-1:0][5:0]  charge;
   logic [CLIENTS-1:0][4:0]  entries;
   logic                     found;
   logic [2:0]               chosen;
@@ -44,8 +52,11 @@ module memory_arbiter #(
   // a client is ready when its tokens and response space cover the command
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
+      crossing[c] = CYCLE_CHARGED[c] && 10'(command_address[c][8:0]) + 10'(command_length[c]) > 10'd511;
+      need[c]     = 6'(command_length[c]);
+      if (CYCLE_CHARGED[c]) need[c] = need[c] + 6'(COMMAND_OVERHEAD) + (crossing[c] ? 6'(COMMAND_OVERHEAD) : '0);
       ready[c] = command_valid[c] && !client_reset[c] &&
-                 6'(tokens[c] >> FRACTION) > 6'(command_length[c]) &&
+                 6'(tokens[c] >> FRACTION) > need[c] &&
                  response_space[c] > (command_write[c] ? '0 : 7'(command_length[c]));
     end
   end
@@ -87,7 +98,7 @@ module memory_arbiter #(
   always_ff @(posedge clock) begin
     eligible     <= ready;
     for (int c = 0; c < CLIENTS; c++) begin
-      words[c]   <= 5'(command_length[c]) + 5'd1;
+      charge[c]  <= need[c] + 6'd1;
       entries[c] <= command_write[c] ? 5'd1 : 5'(command_length[c]) + 5'd1;
     end
     chosen_select <= pick;
@@ -96,10 +107,10 @@ module memory_arbiter #(
     if (cooldown != '0) cooldown <= cooldown - 1'b1;
 
     // the change is formed a cycle ahead, so each bucket takes one add.
-    // filling stops at 32 words, and the debit of a grant lands one cycle
+    // filling stops at 32, and the debit of a grant lands one cycle
     // late, which the quiet cycles after a grant cover.
     for (int c = 0; c < CLIENTS; c++) begin
-      change[c] <= {grant && chosen_select[c] ? -6'(words[c]) : 6'd0, filled[c] ? 16'd0 : rate[c]};
+      change[c] <= {grant && chosen_select[c] ? -charge[c] : 6'd0, filled[c] ? 16'd0 : rate[c]};
       tokens[c] <= tokens[c] + change[c];
     end
 

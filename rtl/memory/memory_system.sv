@@ -123,9 +123,11 @@ module memory_system #(
     assign port_reset[c] = copy;
   end
 
-  // caps in words per mem cycle with 16 fraction bits, rounded down:
-  // fetch 15 MB/s is 1843, log 200 MB/s is 24576, host 60 MB/s is 7372.
-  localparam logic [CLIENTS*16-1:0] RATES = {16'd7372, 16'd24576, 16'd1843, 16'd1843, 16'd1843, 16'd1843};
+  // caps per mem cycle with 16 fraction bits, rounded down. fetch 15 MB/s is 1843 and log 200 MB/s
+  // is 24576 in words. the host is charged in mem cycles instead, so that short commands cannot take
+  // the cycles of the others, and its 22.5 M cycles/s (11059) carry 60 MB/s in 16-word commands.
+  localparam logic [CLIENTS*16-1:0] RATES = {16'd11059, 16'd24576, 16'd1843, 16'd1843, 16'd1843, 16'd1843};
+  localparam logic [CLIENTS-1:0]    CYCLE_CHARGED = 6'b100000;
 
   logic                             initialised;
   logic                             calibration_failed;
@@ -274,8 +276,9 @@ module memory_system #(
   );
 
   memory_arbiter #(
-    .CLIENTS (CLIENTS),
-    .RATES   (RATES)
+    .CLIENTS       (CLIENTS),
+    .RATES         (RATES),
+    .CYCLE_CHARGED (CYCLE_CHARGED)
   ) arbiter (
     .clock            (mem_clock),
     .reset            (system_reset),

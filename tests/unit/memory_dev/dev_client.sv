@@ -7,7 +7,8 @@ module dev_client #(
   parameter bit          WRITES    = 1,
   parameter bit          PRELOADED = 0,
   parameter int          LENGTH    = 0,
-  parameter bit          SEQUENTIAL = 0
+  parameter bit          SEQUENTIAL = 0,
+  parameter bit          STRADDLE  = 0
 ) (
   input  logic        clock,
   input  logic        reset,
@@ -138,7 +139,9 @@ module dev_client #(
           else if (enable && queue.size() < 8) begin
             current.write  = WRITES && (!READS || next_random() % 2 == 1);
             current.length = LENGTH != 0 ? LENGTH : next_random() % 16 + 1;
-            if (!SEQUENTIAL) current.offset = next_random() % (SPAN - current.length);
+            // a straddling command runs across a 512-word boundary into the next row
+            if (STRADDLE) current.offset = (next_random() % (SPAN / 512 - 1) + 1) * 512 - current.length / 2;
+            else if (!SEQUENTIAL) current.offset = next_random() % (SPAN - current.length);
             else current.offset = next_offset + current.length > SPAN ? 0 : next_offset;
             next_offset = current.offset + current.length;
             current.received = 0;

@@ -1,30 +1,47 @@
 #!/bin/sh
-# builds and runs the memory development bench, normal and worst case, after a lint of the unit
+# builds and runs the memory development bench after a lint of the unit. arguments name the cases to
+# run, all of them by default: normal, worst (16-word host commands), host_word (1-word host commands),
+# host_straddle (2-word host commands across row ends) and generation.
 cd "$(dirname "$0")/../../.."
 out=build/memhost/memory_dev
 mkdir -p $out
+cases=${*:-normal worst host_word host_straddle generation}
 
 verilator --lint-only -Wall --timescale 1ns/1ps sim/ecp5/models.vlt rtl/cdc/*.sv sim/ecp5/ODDRX1F.sv rtl/memory/*.sv rtl/host/clock_monitor.sv \
   --top-module memory_system || exit 1
 
 status=0
-for worst in 0 1; do
+for name in $cases; do
+  case $name in
+    normal)        options="-GWORST_CASE=0" ;;
+    worst)         options="-GWORST_CASE=1" ;;
+    host_word)     options="-GWORST_CASE=1 -GWORST_HOST_LENGTH=1" ;;
+    host_straddle) options="-GWORST_CASE=1 -GWORST_HOST_LENGTH=2 -GHOST_STRADDLE=1" ;;
+    generation)    continue ;;
+    *) echo "unknown case $name"; exit 1 ;;
+  esac
+
   verilator --binary --timing -j ${JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module tb_memory -GWORST_CASE=$worst -Mdir $out/obj$worst \
+    --top-module tb_memory $options -Mdir $out/$name \
     rtl/cdc/*.sv sim/ecp5/ODDRX1F.sv rtl/memory/*.sv rtl/host/clock_monitor.sv \
     tests/unit/memory_dev/dev_sdram.sv tests/unit/memory_dev/dev_client.sv \
-    tests/unit/memory_dev/tb_memory.sv > $out/build$worst.log 2>&1 || exit 1
+    tests/unit/memory_dev/tb_memory.sv > $out/build_$name.log 2>&1 || { echo "$name: build failed"; exit 1; }
 
-  $out/obj$worst/Vtb_memory | tee $out/tb_memory$worst.log
-  grep -qx PASS $out/tb_memory$worst.log || status=1
+  echo "case $name"
+  $out/$name/Vtb_memory | tee $out/tb_memory_$name.log
+  grep -qx PASS $out/tb_memory_$name.log || status=1
 done
 
 # client reset shorter than the read latency, on the controller alone
-verilator --binary --timing -j ${JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_generation -Mdir $out/generation \
-  rtl/cdc/*.sv rtl/memory/sdram_controller.sv rtl/memory/sdram_capture.sv \
-  tests/unit/memory_dev/dev_sdram.sv tests/unit/memory_dev/tb_generation.sv > $out/build_generation.log 2>&1 || exit 1
+case " $cases " in
+  *" generation "*)
+    verilator --binary --timing -j ${JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      --top-module tb_generation -Mdir $out/generation \
+      rtl/cdc/*.sv rtl/memory/sdram_controller.sv rtl/memory/sdram_capture.sv \
+      tests/unit/memory_dev/dev_sdram.sv tests/unit/memory_dev/tb_generation.sv > $out/build_generation.log 2>&1 || exit 1
 
-$out/generation/Vtb_generation | tee $out/tb_generation.log
-grep -qx PASS $out/tb_generation.log || status=1
+    $out/generation/Vtb_generation | tee $out/tb_generation.log
+    grep -qx PASS $out/tb_generation.log || status=1
+    ;;
+esac
 exit $status

@@ -8,7 +8,11 @@ module tb_memory #(
   // reads, log in 16-word writes spread over 64 rows, host in 16-word commands on one row
   // of the log banks
   parameter bit WORST_CASE       = 0,
-  parameter int WORST_LOG_LENGTH = 16
+  parameter int WORST_LOG_LENGTH = 16,
+  // host command length in the worst case, and whether each command crosses into the next row.
+  // host commands shorter than 16 words are spread over 32 rows of the log banks.
+  parameter int WORST_HOST_LENGTH = 16,
+  parameter bit HOST_STRADDLE     = 0
 );
 
   // the device may fall eight refreshes behind its 7.8125 us interval
@@ -189,9 +193,11 @@ module tb_memory #(
 
   dev_client #(
     .SEED     (6),
-    .BASE     (WORST_CASE ? 24'hC0_0000 : 24'h40_0000),
-    .IDLE_MAX (WORST_CASE ? 0 : 8),
-    .LENGTH   (WORST_CASE ? 16 : 0)
+    .BASE      (WORST_CASE ? 24'hC0_0000 : 24'h40_0000),
+    .IDLE_MAX  (WORST_CASE ? 0 : 8),
+    .LENGTH    (WORST_CASE ? WORST_HOST_LENGTH : 0),
+    .SPAN_LOG2 (WORST_CASE && WORST_HOST_LENGTH < 16 ? 14 : 10),
+    .STRADDLE  (HOST_STRADDLE)
   ) host_client (
     .clock       (bridge_clock),
     .reset       (bridge_reset),
@@ -232,18 +238,95 @@ module tb_memory #(
     end
   end
 
+  // host charge in mem cycles: the words, the turnaround and row change, and a second row change for
+  // a command that crosses into the next row
+  localparam int  HOST_CHARGE    = WORST_HOST_LENGTH + 8 + (HOST_STRADDLE ? 8 : 0);
+  localparam real HOST_ALLOWANCE = 11059.0 / 65536.0 * 133.333e6;
+  localparam real HOST_CAP       = HOST_ALLOWANCE / HOST_CHARGE * WORST_HOST_LENGTH * 4.0 / 1.0e6;
+
   // caps in MB/s: fetch 0 to 3, log, host
-  localparam real CAPS [6] = '{15.0, 15.0, 15.0, 15.0, 200.0, 60.0};
+  localparam real CAPS [6] = '{15.0, 15.0, 15.0, 15.0, 200.0, WORST_CASE ? HOST_CAP : 60.0};
 
   task automatic report_rates(string label, realtime span, logic [5:0][31:0] start);
     for (int c = 0; c < 6; c++) begin
       real rate;
       rate = real'(mem_bytes[c] - start[c]) / (span / 1s) / 1.0e6;
-      $display("  %s client %0d: %0.1f MB/s", label, c, rate);
+      $display("  %s client %0d: %0.2f MB/s", label, c, rate);
       if (WORST_CASE && rate < 0.97 * CAPS[c]) begin
         failures++;
-        $display("FAIL client %0d below 97%% of its %0.0f MB/s cap", c, CAPS[c]);
+        $display("FAIL client %0d below 97%% of its %0.2f MB/s cap", c, CAPS[c]);
       end
+      if (WORST_CASE && rate > 1.02 * CAPS[c]) begin
+        failures++;
+        $display("FAIL client %0d above its %0.2f MB/s cap by more than 2%%", c, CAPS[c]);
+      end
+    end
+  endtask
+
+  // mem cycles by owner
+  // a cycle belongs to the client whose command the controller holds or takes in it. a refresh owns
+  // the cycles from its request until the activate wait after it ends, and the rest are idle.
+  localparam int REFRESH = 6;
+  localparam int IDLE    = 7;
+
+  longint      owned [8];
+  bit          refresh_hold = 0;
+  int          span;
+  int          span_bound;
+  logic [2:0]  span_client;
+  int          longest_span [6];
+  int          longest_bound [6];
+  int          span_overruns = 0;
+
+  initial begin
+    for (int c = 0; c < 8; c++) owned[c] = 0;
+    for (int c = 0; c < 6; c++) begin
+      longest_span[c] = 0;
+      longest_bound[c] = 0;
+    end
+  end
+
+  always @(posedge mem_clock) begin
+    if (dut.controller.in_run && !mem_reset) begin
+      if (refresh_hold || (!dut.controller.active && dut.controller.refresh_due)) owned[REFRESH]++;
+      else if (dut.controller.offer_take) owned[dut.controller.offer_client]++;
+      else if (dut.controller.active) owned[dut.controller.client]++;
+      else owned[IDLE]++;
+
+      // a command's span runs from its take to its last word, refresh cycles left out, and must stay
+      // within its words, 8 cycles, and 8 more for a step into the next row
+      if (dut.controller.offer_take) begin
+        span        = 1;
+        span_client = dut.controller.offer_client;
+        span_bound  = int'(dut.controller.offer_length) + 9 +
+                      (int'(dut.controller.offer_address[8:0]) + int'(dut.controller.offer_length) > 511 ? 8 : 0);
+      end else if (dut.controller.active && !refresh_hold) begin
+        span++;
+      end
+      if (dut.controller.finishing) begin
+        if (span > longest_span[span_client]) begin
+          longest_span[span_client] = span;
+          longest_bound[span_client] = span_bound;
+        end
+        if (span > span_bound) begin
+          span_overruns++;
+          if (span_overruns <= 5) $display("%t client %0d command took %0d cycles, above its %0d", $realtime,
+                                           span_client, span, span_bound);
+        end
+      end
+
+      if (dut.controller.refresh_command) refresh_hold = 1;
+      else if (dut.controller.act_ok) refresh_hold = 0;
+    end
+  end
+
+  task automatic report_cycles(realtime span_time, longint start [8]);
+    string names [8] = '{"fetch 0", "fetch 1", "fetch 2", "fetch 3", "log", "host", "refresh", "idle"};
+    for (int c = 0; c < 8; c++) begin
+      $display("  cycles %-8s %6.2f M/s", names[c], real'(owned[c] - start[c]) / (span_time / 1s) / 1.0e6);
+    end
+    for (int c = 0; c < 6; c++) begin
+      $display("  longest command of %-8s %0d cycles (bound %0d)", names[c], longest_span[c], longest_bound[c]);
     end
   endtask
 
@@ -273,6 +356,8 @@ module tb_memory #(
     realtime          started;
     int               activates;
     int               commands;
+    longint           owned_start [8];
+    int               host_commands;
 
     // fetch regions hold a known pattern, written behind the controller
     for (int c = 0; c < 4; c++) begin
@@ -306,10 +391,18 @@ module tb_memory #(
     started = $realtime;
     activates = memory.activates;
     commands = commands_total();
+    owned_start = owned;
+    host_commands = host_client.commands_done;
     #100us;
     $display("rates under full load:");
     report_rates("load", $realtime - started, start);
     $display("  %0d activates for %0d commands", memory.activates - activates, commands_total() - commands);
+    $display("  host %0.3f M commands/s", real'(host_client.commands_done - host_commands) / (($realtime - started) / 1s) / 1.0e6);
+    report_cycles($realtime - started, owned_start);
+    if (span_overruns != 0) begin
+      failures++;
+      $display("FAIL %0d commands took longer than their bound", span_overruns);
+    end
 
     // memory reset in mid-traffic, with rows open in at least two banks
     wait ($countones(memory.bank_open) >= 2);

@@ -41,6 +41,11 @@ module memory_arbiter #(
   logic [CLIENTS-1:0][5:0]  need;
   logic [CLIENTS-1:0]       crossing;
   logic [CLIENTS-1:0][5:0]  charge;
+  logic [CLIENTS-1:0]       covered;
+  logic [CLIENTS-1:0][5:0]  spare;
+  logic [CLIENTS-1:0][5:0]  spare_crossing;
+  logic [CLIENTS-1:0]       spare_ok;
+  logic [CLIENTS-1:0]       spare_crossing_ok;
   logic [CLIENTS-1:0][4:0]  entries;
   logic                     found;
   logic [2:0]               chosen;
@@ -52,11 +57,17 @@ module memory_arbiter #(
   // a client is ready when its tokens and response space cover the command
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      crossing[c] = CYCLE_CHARGED[c] && 10'(command_address[c][8:0]) + 10'(command_length[c]) > 10'd511;
+      // a command of at most 16 words can only cross from the last 16 columns of a row
+      crossing[c] = CYCLE_CHARGED[c] && &command_address[c][8:4] &&
+                    5'(command_address[c][3:0]) + 5'(command_length[c]) > 5'd15;
       need[c]     = 6'(command_length[c]);
-      if (CYCLE_CHARGED[c]) need[c] = need[c] + 6'(COMMAND_OVERHEAD) + (crossing[c] ? 6'(COMMAND_OVERHEAD) : '0);
-      ready[c] = command_valid[c] && !client_reset[c] &&
-                 6'(tokens[c] >> FRACTION) > need[c] &&
+      if (CYCLE_CHARGED[c]) need[c] = need[c] + 6'(crossing[c] ? 2 * COMMAND_OVERHEAD : COMMAND_OVERHEAD);
+
+      if (!CYCLE_CHARGED[c]) covered[c] = 6'(tokens[c] >> FRACTION) > 6'(command_length[c]);
+      else if (crossing[c]) covered[c] = spare_crossing_ok[c] && spare_crossing[c] > 6'(command_length[c]);
+      else covered[c] = spare_ok[c] && spare[c] > 6'(command_length[c]);
+
+      ready[c] = command_valid[c] && !client_reset[c] && covered[c] &&
                  response_space[c] > (command_write[c] ? '0 : 7'(command_length[c]));
     end
   end
@@ -106,6 +117,16 @@ module memory_arbiter #(
 
     if (cooldown != '0) cooldown <= cooldown - 1'b1;
 
+    // the tokens less the overhead are registered, which keeps the subtraction off the path from the
+    // command to the readiness. they trail the tokens by a cycle, and the readiness that the next
+    // grant uses, three cycles after the last grant, already sees its debit.
+    for (int c = 0; c < CLIENTS; c++) begin
+      spare[c]             <= 6'(tokens[c] >> FRACTION) - 6'(COMMAND_OVERHEAD);
+      spare_crossing[c]    <= 6'(tokens[c] >> FRACTION) - 6'(2 * COMMAND_OVERHEAD);
+      spare_ok[c]          <= 6'(tokens[c] >> FRACTION) >= 6'(COMMAND_OVERHEAD);
+      spare_crossing_ok[c] <= 6'(tokens[c] >> FRACTION) >= 6'(2 * COMMAND_OVERHEAD);
+    end
+
     // the change is formed a cycle ahead, so each bucket takes one add.
     // filling stops at 32, and the debit of a grant lands one cycle
     // late, which the quiet cycles after a grant cover.
@@ -128,13 +149,15 @@ module memory_arbiter #(
     end
 
     if (reset) begin
-      tokens       <= '0;
-      change       <= '0;
-      eligible     <= '0;
-      offer_valid  <= 1'b0;
-      grant_next   <= 1'b0;
-      cooldown     <= '0;
-      after_last   <= '1;
+      tokens            <= '0;
+      change            <= '0;
+      spare_ok          <= '0;
+      spare_crossing_ok <= '0;
+      eligible          <= '0;
+      offer_valid       <= 1'b0;
+      grant_next        <= 1'b0;
+      cooldown          <= '0;
+      after_last        <= '1;
     end
   end
 

@@ -320,6 +320,19 @@ module tb_memory #(
     end
   end
 
+  // the host's tokens must cover every debit, or the bucket wraps and the host runs unchecked
+  int token_underflows = 0;
+
+  always @(posedge mem_clock) begin
+    int debit;
+    debit = dut.arbiter.change[5][21:16] == 0 ? 0 : 64 - int'(dut.arbiter.change[5][21:16]);
+    if (!mem_reset && int'(dut.arbiter.tokens[5] >> 16) < debit) begin
+      token_underflows++;
+      if (token_underflows <= 5) $display("%t host tokens %0d below the debit of %0d", $realtime,
+                                          dut.arbiter.tokens[5] >> 16, debit);
+    end
+  end
+
   task automatic report_cycles(realtime span_time, longint start [8]);
     string names [8] = '{"fetch 0", "fetch 1", "fetch 2", "fetch 3", "log", "host", "refresh", "idle"};
     for (int c = 0; c < 8; c++) begin
@@ -399,6 +412,10 @@ module tb_memory #(
     $display("  %0d activates for %0d commands", memory.activates - activates, commands_total() - commands);
     $display("  host %0.3f M commands/s", real'(host_client.commands_done - host_commands) / (($realtime - started) / 1s) / 1.0e6);
     report_cycles($realtime - started, owned_start);
+    if (token_underflows != 0) begin
+      failures++;
+      $display("FAIL host tokens fell below a debit %0d times", token_underflows);
+    end
     if (span_overruns != 0) begin
       failures++;
       $display("FAIL %0d commands took longer than their bound", span_overruns);

@@ -648,6 +648,10 @@ of the ring, with every word checked.
    * - the bridge refusing runs of 1 to 12 cycles, each cycle starting one with a 2 % chance (9,188 bytes refused)
      - 52.22 MB/s
 
+The host's share of the SDRAM is counted in mem cycles, so MEM_READ and MEM_WRITE packets shorter
+than 16 words can move fewer bytes than the bridge carries. Packets of one word get at most 10 MB/s
+(specification, section "Host charge").
+
 When ``bridge_clock`` stops, the card holds its bridge logic in reset until the clock is seen running
 again, and loses any packet in progress.
 

@@ -1668,7 +1668,7 @@ The peak is 133.33 MHz x 4 bytes = 533 MB/s, and descriptor fetch, logging and h
      - Basis
    * - host DMA
      - 60 MB/s
-     - line rate of the 8-bit FIFO at 60 MHz
+     - line rate of the 8-bit FIFO at 60 MHz, reached in 16-word commands (section `Host charge`_)
    * - descriptor fetch
      - 4 x 15 MB/s
      - 32-byte descriptors, loops replayed from the window
@@ -1697,9 +1697,35 @@ left and its row is looked up in the next cycle. A row change adds 6 cycles, the
 (3 cycles) and the activate with tRCD (3 cycles). After a write the precharge must also wait tWR
 (3 cycles) from the last word. The two turnaround cycles of the next command fall in that wait, so
 there are tWR + tRP + tRCD = 9 cycles from the last word of a write to the first word of the next
-command in another row, and a command with a row change takes N + 8 cycles. A refresh every 1,000
-cycles costs at most 25 cycles, counting the precharge of all banks, tRFC and the four rows opened again
-afterwards.
+command in another row, and a command with a row change takes N + 8 cycles. A command that runs from
+the last column of a row into the next row changes row again in its middle. The controller waits
+2 cycles for its row flags and then spends tRP and tRCD once more, so such a command takes up to
+N + 16 cycles. A refresh every 1,000 cycles costs at most 25 cycles, counting the precharge of all
+banks, tRFC and the four rows opened again afterwards.
+
+.. list-table:: Cycles of one command of N words
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Row state
+     - Cycles
+     - 1 word
+   * - row open
+     - N + 2
+     - 3
+   * - row change
+     - N + 8
+     - 9
+   * - row change and a row end
+     - N + 16
+     - 17
+
+Each client has its own worst command mix. Descriptor fetch reads 8 words from a multiple of 8, so
+it never reaches a row end and its worst command takes 16 cycles. The log merge writes one record or
+four records of 4 words each from a multiple of 4 words, and at its cap it writes in fours (see
+below). Its records are written in ring order, so a four-record command crosses a row end at most
+once in 512 words, which adds 8 cycles to one command in 32. The host is charged in cycles, with its
+worst case for every command (section `Host charge`_), so its share is fixed at 22.5 M cycles/s.
 
 In the worst case every client runs at its cap and every command changes row.
 
@@ -1714,10 +1740,10 @@ In the worst case every client runs at its cap and every command changes row.
      - Cycles each
      - M cycles/s
    * - host DMA
-     - 60 MB/s
-     - 16 words
-     - 0.94 M
-     - 24
+     - 22.5 M cycles/s
+     - any
+     -
+     - charged
      - 22.5
    * - descriptor fetch
      - 4 x 15 MB/s
@@ -1729,8 +1755,8 @@ In the worst case every client runs at its cap and every command changes row.
      - 200 MB/s
      - 16 words
      - 3.13 M
-     - 24
-     - 75.0
+     - 24, and 32 at a row end
+     - 75.8
    * - refresh
      -
      -
@@ -1742,11 +1768,12 @@ In the worst case every client runs at its cap and every command changes row.
      -
      -
      -
-     - **130.8 of 133.3**
+     - **131.6 of 133.3**
 
-The caps are therefore met in cycles, with 2.5 M cycles/s to spare. With one record per command the log
-would need 12.5 M x 12 = 150 M cycles/s on its own. The other clients leave it 133.3 - 22.5 - 30.0 -
-3.3 = 77.5 M cycles/s, which carry 6.5 M single records/s (103 MB/s).
+The log's row ends come to 3.13 M / 32 x 8 = 0.8 M cycles/s. The caps are therefore met in cycles,
+with 1.7 M cycles/s to spare, whatever the sizes and addresses of the host's packets. With one record
+per command the log would need 12.5 M x 12 = 150 M cycles/s on its own. The other clients leave it
+133.3 - 22.5 - 30.0 - 3.3 = 77.5 M cycles/s, which carry 6.5 M single records/s (103 MB/s).
 
 The log merge therefore writes four consecutive records of one port in one 16-word command whenever
 that port's record FIFO holds at least five records behind the one at its output and its cap allows
@@ -1758,13 +1785,67 @@ never runs past the end of the ring or past the records that remain of POST_COUN
 The log has banks 2 and 3 to itself, so in practice its rows change only once every 32 commands or
 after a host access to the ring, and the real margin is larger.
 
-The host figure assumes 16-word commands. The host DMA splits each packet into 16-word commands, so
-only the last command of a packet is shorter. Packets of fewer than 16 words at the full host rate cost
-up to 9 cycles a word, and can take the log below its cap while they last. The records that do not fit
-are then dropped and counted.
+Host charge
+-----------
 
-The memory unit bench checks this budget in its worst-case run, with every client at its cap and a row
-change on nearly every command, and fails when any client falls below 97% of its cap.
+The arbiter charges the host in mem cycles and the other clients in words. A host command of N words
+is charged N + 8 cycles, or N + 16 when it runs into the next row, which the arbiter finds from the
+column of its start address and N. The arbiter cannot see which rows are open, so a host command that
+finds its row open still pays for a row change. The host's tokens grow by 11,059/65,536 of a cycle in
+every mem cycle, which is 22.5 M cycles/s, and stop growing at 32 cycles. A command is granted only
+when the tokens cover its whole charge.
+
+The allowance is what 16-word commands need at the bridge's 60 MB/s (0.94 M commands/s x 24 cycles),
+so packets of 16 words or more keep the bridge's rate. Shorter commands get fewer bytes from the same
+cycles, and a host that sends short packets slows itself without taking cycles from the log or the
+fetches.
+
+.. list-table:: Host rate at its allowance
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Host commands
+     - Charge (cycles)
+     - Commands/s
+     - Rate
+   * - 16 words
+     - 24
+     - 0.94 M
+     - 60.0 MB/s
+   * - 16 words across a row end
+     - 32
+     - 0.70 M
+     - 45.0 MB/s
+   * - 4 words
+     - 12
+     - 1.88 M
+     - 30.0 MB/s
+   * - 2 words across a row end
+     - 18
+     - 1.25 M
+     - 10.0 MB/s
+   * - 1 word
+     - 9
+     - 2.50 M
+     - 10.0 MB/s
+
+The host DMA splits a packet into 16-word commands from its start address (section "Host
+interface"), so a packet of 1,024 words from a start that is not a multiple of 16 words crosses two
+row ends, which costs it about 1% of its rate. A read of the log ring in 4 KB blocks starts on a
+multiple of 1,024 words and needs at least 54 MB/s. The old byte cap of 60 MB/s (15 M words/s) read
+as 15 M cycles/s would give such reads 40 MB/s, which is why the allowance is 22.5 M cycles/s.
+
+The charge is a fix of the budget and is built into both configurations. In release 1.0 the host was
+charged by words, so packets of fewer than 16 words at the full host rate cost up to 9 cycles a word
+and could take the log below its cap. The fix changes no register. REG_MEM_BYTES still counts the
+bytes that each client moved, and a host that sends short packets only sees them answered later.
+
+The memory unit bench checks this budget in its worst-case runs, with every client at its cap and a
+row change on nearly every command. The host sends 16-word commands in one run, 1-word reads and
+writes spread over 32 rows in another, and 2-word commands that each cross a row end in a third. The
+bench fails when any client falls below 97% of its cap, when the host moves more than 102% of the
+rate in the table above, when a command takes more cycles than its row state allows, or when the
+host's tokens do not cover a debit.
 
 Client resets
 -------------
@@ -1792,11 +1873,12 @@ densest script that the specification allows, and the fetch runs 1.3% below its 
 
 Because only one command is in flight, the fetch keeps up only while its round trip stays below
 2.16 us. A fetch command waits at most for the command in progress, one command of each of the five
-other clients (round robin) and one refresh. With a row change on each, that is 24 + 24 + 24 +
-3 x 16 + 25 = 145 cycles (1.09 us), and its own command takes 16 cycles (0.12 us) more. The crossings
-and registers between the engine and the arbiter add about 0.37 us, taken from the round trip of 30 to
-33 core cycles that an idle memory gave in memory_worst_short (run record "Streamed-script rate"). The
-worst round trip is therefore about 1.6 us and leaves 0.5 us in hand.
+other clients (round robin) and one refresh. A host or log command of 16 words that changes row and
+crosses a row end takes 32 cycles, so that is 32 + 32 + 32 + 3 x 16 + 25 = 169 cycles (1.27 us), and
+its own command takes 16 cycles (0.12 us) more. The crossings and registers between the engine and
+the arbiter add about 0.37 us, taken from the round trip of 30 to 33 core cycles that an idle memory
+gave in memory_worst_short (run record "Streamed-script rate"). The worst round trip is therefore
+about 1.8 us and leaves 0.4 us in hand.
 
 Read calibration
 ----------------
@@ -2605,8 +2687,8 @@ update slot.
 The release 1.0 configuration keeps the registers, limits and formats of release 1.0, including an
 outstanding limit register that takes 160. It is built from the same corrected sources as the field
 upgrade, so it carries the fixes of the faults found in release 1.0 (the nested LOOP stop, the pointer
-after an error stop, the bound on repairs cut by retrains, the bridge writing a byte every cycle and
-the controller after a failed calibration). Release 1.0 was never run at full length with 160 outstanding, and the field
+after an error stop, the bound on repairs cut by retrains, the bridge writing a byte every cycle,
+the controller after a failed calibration and the host's charge in mem cycles). Release 1.0 was never run at full length with 160 outstanding, and the field
 upgrade is the image verified at 160.
 
 The field upgrade only adds to release 1.0. The flash layout, boot pointer, jump table, host packet
@@ -2735,8 +2817,9 @@ stated and the arithmetic recorded here.
   half-and-half mix 18.2 M/s, so 20 M/s holds for reads only (see `Rates`_).
 * 160 pins of 205: four ports of ten pairs (80 pins), SDRAM 54, bridge 14, flash 3 and the oscillator
   1 give 152, and the LEDs and trigger pins of bank 7 bring the total to about 160.
-* 70% of 533 MB/s: 373 MB/s against caps of 320 MB/s (86%), and 130.8 M of 133.3 M cycles/s in the
-  worst case of row changes with tWR counted (see `Cycle budget`_).
+* 70% of 533 MB/s: 373 MB/s against caps of 320 MB/s (86%), and 131.6 M of 133.3 M cycles/s in the
+  worst case of row changes with tWR and row ends counted, whatever the host's packets (see
+  `Cycle budget`_).
 
 
 Protocol model results

@@ -1,7 +1,5 @@
 #!/bin/sh
-# builds and runs the memory development bench after a lint of the unit. arguments name the cases to
-# run, all of them by default: normal, worst (16-word host commands), host_word (1-word host commands),
-# host_straddle (2-word host commands across row ends) and generation.
+# usage: tests/unit/memory_dev/run_bench.sh [CASE...], every case by default
 cd "$(dirname "$0")/../../.."
 out=build/memhost/memory_dev
 mkdir -p $out

@@ -14,7 +14,7 @@ RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(shell find rtl -name '
 LPF     := flow/serenje.lpf
 SYNTH   := $(BUILD)/synth/$(TOP).json
 
-.PHONY: print-rtl all lint model test test-full coverage netlist-smoke four-state synth pack pnr seeds bitstream golden-pnr pack-release1 check-unchanged flash-image ooc crossings io-budget mutants ci release clean
+.PHONY: print-rtl all lint model test test-full coverage netlist-smoke four-state synth pack pnr seeds bitstream golden-pnr golden-seeds pack-release1 check-unchanged flash-image ooc crossings io-budget mutants ci release clean
 
 all: lint test synth pack
 
@@ -82,6 +82,10 @@ flash-image: pnr golden-pnr
 GOLDEN_SEED ?= $(shell cat flow/golden_seed)
 golden-pnr:
 	$(MAKE) BUILD=$(BUILD)/golden GOLDEN=1 FIELD_UPGRADE=0 SEED=$(GOLDEN_SEED) pnr
+
+# the golden build on its own seed and three others, judged by the same rule as the upgrade
+golden-seeds:
+	$(MAKE) BUILD=$(BUILD)/golden GOLDEN=1 FIELD_UPGRADE=0 SEED=$(GOLDEN_SEED) seeds
 
 # the release 1.0 configuration as it goes into CI, without the golden setting
 pack-release1:

@@ -1878,8 +1878,9 @@ it, as in release 1.0.
      - REG_VERSION
      - RO
      - see bits
-     - 31:16 version, 0 histograms present. ``0x0001_0000`` in the release 1.0 configuration and
-       ``0x0002_0001`` in the field upgrade
+     - 31:16 version, 15:8 minor version, 0 histograms present. ``0x0001_0000`` in the release 1.0
+       configuration and ``0x0002_0101`` in the field upgrade (release 2.1, ``0x0002_0001`` in
+       release 2.0)
    * - ``0x0008``
      - REG_CONTROL
      - SC
@@ -2597,7 +2598,7 @@ update slot.
      - golden image
    * - field upgrade
      - 1 (default)
-     - ``0x0002_0001``
+     - ``0x0002_0101``
      - 1 to 160
      - 512 bins per port
      - update slot

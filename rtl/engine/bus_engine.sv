@@ -386,14 +386,12 @@ module bus_engine
     end
   end
 
+  // The request registers are read only while issue_full is set, so they load without regard to the
+  // stop. This keeps stop_now and its loop compares off the enables of about a hundred flops.
   always_ff @(posedge clock) begin
     if (issue_fire)
       issue_full <= 1'b0;
-    // An error stop drops a request that has not gone out yet, and a repair or script request taken in
-    // the cycle of the stop as well. The next start clears their filter entries.
-    if (stop_now)
-      issue_full <= 1'b0;
-    else if (repair_valid && repair_ready && !error_stop) begin
+    if (repair_valid && repair_ready && !error_stop) begin
       issue_full           <= 1'b1;
       issue_op             <= op_t'(OP_WRITE);
       issue_id             <= repair_id;
@@ -412,7 +410,10 @@ module bus_engine
       issue_repair_attempt <= 2'd0;
       issue_repair_cuts    <= 2'd0;
     end
-    if (reset)
+
+    // An error stop drops a request that has not gone out yet, and a repair or script request taken in
+    // the cycle of the stop as well. The next start clears their filter entries.
+    if (stop_now || reset)
       issue_full <= 1'b0;
   end
 

@@ -499,6 +499,28 @@ module log_bench;
       $display("ERROR the case did not reach every drop count and a back-dated event");
       errors++;
     end
+
+    // bit 5 set and cleared again with no log clear between, then a plain log clear
+    clear_statistics <= 1'b1;
+    repeat (4) @(posedge clock);
+    clear_statistics <= 1'b0;
+    @(posedge clock);
+    log_restart <= 1'b1;
+    @(posedge clock);
+    log_restart <= 1'b0;
+    while (!flush) @(posedge clock);
+    if (statistics_flush) begin
+      $display("ERROR a plain log clear cleared the class counts");
+      errors++;
+    end
+    repeat (4) @(posedge clock);
+    for (int c = 0; c < 13; c++) begin
+      read_count(0, c, value);
+      if (value < made[0][c]) begin
+        $display("ERROR port 0 class %0d: count %0d after a plain log clear, %0d before", c, value, made[0][c]);
+        errors++;
+      end
+    end
   endtask
 
   initial begin

@@ -161,4 +161,20 @@ module memory_arbiter #(
     end
   end
 
+`ifndef SYNTHESIS
+  // grant spacing
+  // the readiness, the registered spare tokens and the debit all trail a grant, and are right only
+  // because the next grant comes five or more cycles later
+  int cycles_since_grant;
+
+  always_ff @(posedge clock) begin
+    if (reset) cycles_since_grant <= 5;
+    else if (grant) cycles_since_grant <= 1;
+    else if (cycles_since_grant < 5) cycles_since_grant <= cycles_since_grant + 1;
+    if (!reset && grant)
+      assert (cycles_since_grant >= 5)
+        else $error("memory arbiter: grant %0d cycles after the last one", cycles_since_grant);
+  end
+`endif
+
 endmodule

@@ -19,7 +19,7 @@ for name in $cases; do
     *) echo "unknown case $name"; exit 1 ;;
   esac
 
-  verilator --binary --timing -j ${JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j ${JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_memory $options -Mdir $out/$name \
     rtl/cdc/*.sv sim/ecp5/ODDRX1F.sv rtl/memory/*.sv rtl/host/clock_monitor.sv \
     tests/unit/memory_dev/dev_sdram.sv tests/unit/memory_dev/dev_client.sv \
@@ -33,7 +33,7 @@ done
 # client reset shorter than the read latency, on the controller alone
 case " $cases " in
   *" generation "*)
-    verilator --binary --timing -j ${JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing --assert -j ${JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module tb_generation -Mdir $out/generation \
       rtl/cdc/*.sv rtl/memory/sdram_controller.sv rtl/memory/sdram_capture.sv \
       tests/unit/memory_dev/dev_sdram.sv tests/unit/memory_dev/tb_generation.sv > $out/build_generation.log 2>&1 || exit 1

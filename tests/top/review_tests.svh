@@ -5,7 +5,7 @@
         "ring_wrap_overwrite":   test_ring_wrap_overwrite();
         "ring_wrap_keep":        test_ring_wrap_keep();
         "ring_wrap_poll":        test_ring_wrap_poll();
-        "log_clear_mid_traffic": test_log_clear_mid_traffic();
+        "log_clear_mid_traffic_release1": test_log_clear_mid_traffic();
         "storm_two_ports":       test_storm('{1, 1, 0, 0});
         "storm_four_ports":      test_storm('{1, 1, 1, 1});
         "trigger_post_storm":    test_trigger_post_storm();

@@ -787,6 +787,7 @@ package top_pkg;
           if (!found) run_coverage_test(name, found);
           if (!found) run_stop_bridge_test(name, found);
           if (!found) run_histogram_test(name, found);
+          if (!found) run_log_host_test(name, found);
           if (!found) fail($sformatf("unknown test %s", name));
         end
       endcase
@@ -800,6 +801,7 @@ package top_pkg;
     `include "coverage_tests.svh"
     `include "stop_bridge_tests.svh"
     `include "histogram_tests.svh"
+    `include "log_host_tests.svh"
   endclass
 
 endpackage

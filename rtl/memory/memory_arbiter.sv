@@ -1,6 +1,7 @@
 module memory_arbiter #(
-  parameter int                    CLIENTS = 6,
-  parameter logic [CLIENTS*16-1:0] RATES   = '0
+  parameter int                    CLIENTS       = 6,
+  parameter logic [CLIENTS*16-1:0] RATES         = '0,
+  parameter logic [CLIENTS-1:0]    CYCLE_CHARGED = '0
 ) (
   input  logic                             clock,
   input  logic                             reset,
@@ -23,8 +24,13 @@ module memory_arbiter #(
   input  logic                             offer_take
 );
 
-  // tokens in words with 16 fraction bits
+  // tokens in words, or in mem cycles for a client charged in cycles, with 16 fraction bits
   localparam int FRACTION = 16;
+
+  // the cycles that a command can take beyond its words, for the turnaround and a row change, and
+  // again for a step into the next row. a client charged in cycles pays them on every command,
+  // because the arbiter cannot tell which rows are open.
+  localparam int COMMAND_OVERHEAD = 8;
 
   logic [CLIENTS-1:0][15:0] rate;
   logic [CLIENTS-1:0]       filled;
@@ -32,7 +38,14 @@ module memory_arbiter #(
   logic [CLIENTS-1:0][21:0] change;
   logic [CLIENTS-1:0]       eligible;
   logic [CLIENTS-1:0]       ready;
-  logic [CLIENTS-1:0][4:0]  words;
+  logic [CLIENTS-1:0][5:0]  need;
+  logic [CLIENTS-1:0]       crossing;
+  logic [CLIENTS-1:0][5:0]  charge;
+  logic [CLIENTS-1:0]       covered;
+  logic [CLIENTS-1:0][5:0]  spare;
+  logic [CLIENTS-1:0][5:0]  spare_crossing;
+  logic [CLIENTS-1:0]       spare_ok;
+  logic [CLIENTS-1:0]       spare_crossing_ok;
   logic [CLIENTS-1:0][4:0]  entries;
   logic                     found;
   logic [2:0]               chosen;
@@ -44,8 +57,17 @@ module memory_arbiter #(
   // a client is ready when its tokens and response space cover the command
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      ready[c] = command_valid[c] && !client_reset[c] &&
-                 6'(tokens[c] >> FRACTION) > 6'(command_length[c]) &&
+      // a command of at most 16 words can only cross from the last 16 columns of a row
+      crossing[c] = CYCLE_CHARGED[c] && &command_address[c][8:4] &&
+                    5'(command_address[c][3:0]) + 5'(command_length[c]) > 5'd15;
+      need[c]     = 6'(command_length[c]);
+      if (CYCLE_CHARGED[c]) need[c] = need[c] + 6'(crossing[c] ? 2 * COMMAND_OVERHEAD : COMMAND_OVERHEAD);
+
+      if (!CYCLE_CHARGED[c]) covered[c] = 6'(tokens[c] >> FRACTION) > 6'(command_length[c]);
+      else if (crossing[c]) covered[c] = spare_crossing_ok[c] && spare_crossing[c] > 6'(command_length[c]);
+      else covered[c] = spare_ok[c] && spare[c] > 6'(command_length[c]);
+
+      ready[c] = command_valid[c] && !client_reset[c] && covered[c] &&
                  response_space[c] > (command_write[c] ? '0 : 7'(command_length[c]));
     end
   end
@@ -87,7 +109,7 @@ module memory_arbiter #(
   always_ff @(posedge clock) begin
     eligible     <= ready;
     for (int c = 0; c < CLIENTS; c++) begin
-      words[c]   <= 5'(command_length[c]) + 5'd1;
+      charge[c]  <= need[c] + 6'd1;
       entries[c] <= command_write[c] ? 5'd1 : 5'(command_length[c]) + 5'd1;
     end
     chosen_select <= pick;
@@ -95,11 +117,21 @@ module memory_arbiter #(
 
     if (cooldown != '0) cooldown <= cooldown - 1'b1;
 
+    // the tokens less the overhead are registered, which keeps the subtraction off the path from the
+    // command to the readiness. they trail the tokens by a cycle, and the readiness that the next
+    // grant uses, three cycles after the last grant, already sees its debit.
+    for (int c = 0; c < CLIENTS; c++) begin
+      spare[c]             <= 6'(tokens[c] >> FRACTION) - 6'(COMMAND_OVERHEAD);
+      spare_crossing[c]    <= 6'(tokens[c] >> FRACTION) - 6'(2 * COMMAND_OVERHEAD);
+      spare_ok[c]          <= 6'(tokens[c] >> FRACTION) >= 6'(COMMAND_OVERHEAD);
+      spare_crossing_ok[c] <= 6'(tokens[c] >> FRACTION) >= 6'(2 * COMMAND_OVERHEAD);
+    end
+
     // the change is formed a cycle ahead, so each bucket takes one add.
-    // filling stops at 32 words, and the debit of a grant lands one cycle
+    // filling stops at 32, and the debit of a grant lands one cycle
     // late, which the quiet cycles after a grant cover.
     for (int c = 0; c < CLIENTS; c++) begin
-      change[c] <= {grant && chosen_select[c] ? -6'(words[c]) : 6'd0, filled[c] ? 16'd0 : rate[c]};
+      change[c] <= {grant && chosen_select[c] ? -charge[c] : 6'd0, filled[c] ? 16'd0 : rate[c]};
       tokens[c] <= tokens[c] + change[c];
     end
 
@@ -117,13 +149,15 @@ module memory_arbiter #(
     end
 
     if (reset) begin
-      tokens       <= '0;
-      change       <= '0;
-      eligible     <= '0;
-      offer_valid  <= 1'b0;
-      grant_next   <= 1'b0;
-      cooldown     <= '0;
-      after_last   <= '1;
+      tokens            <= '0;
+      change            <= '0;
+      spare_ok          <= '0;
+      spare_crossing_ok <= '0;
+      eligible          <= '0;
+      offer_valid       <= 1'b0;
+      grant_next        <= 1'b0;
+      cooldown          <= '0;
+      after_last        <= '1;
     end
   end
 

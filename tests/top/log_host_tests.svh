@@ -17,7 +17,7 @@
     localparam int          JOINT_STORM_PORT  = 2;
     localparam int          NEVER_SAMPLED     = 31;
 
-    // candidates from..to-1 of a port's sampler that are written at 2^shift
+    // how many of the candidates from up to to - 1 are sampled at 2^shift
     function longint sampled_between(longint from, longint to, int shift);
       longint step = 64'd1 << shift;
       if (to <= from) return 0;
@@ -50,10 +50,8 @@
       if (older > 0) fail($sformatf("%0d records of the old log in the new ring", older));
     endtask
 
-    // No class may have more records in the ring than were made, and the shortfall of all classes together
-    // must be the port's drop count. A port that drops nothing, or whose records are all of one class, is
-    // then exact class by class. Trace is taken as the sampled candidates of its count, because the sampler
-    // runs on from the script start and the reference has counted every candidate since then.
+    // trace is taken as the sampled candidates among the last ones counted, because the sampler runs on from
+    // the script start and the reference has counted every candidate since then
     task check_port_classes(log_record_t records[$], int port, int shift);
       longint in_ring[16], candidates, expected_traces, lost = 0;
       string text = "";
@@ -78,9 +76,7 @@
                        counters[port].log_dropped));
     endtask
 
-    // Ports 0 and 1 write every trace candidate and port 2 only errors, all three above their caps with full
-    // record fifos. Port 3 traces 1 in 8 below its cap with a few errors. The joint clear comes in mid-traffic,
-    // twice, on a fresh start of the scripts each time.
+    // drops are not counted by class, so each port that drops logs one class only
     localparam int JOINT_SEGMENTS = 2;
 
     task test_joint_clear_storm();
@@ -141,9 +137,6 @@
       foreach (soc_settings[p]) soc_settings[p].set_rate(FAULT_DATA_CORRUPT, 0.0);
     endtask
 
-    // Keep mode in a ring of 1,024 that nobody reads. Trace stops at the reserve, errors fill it, and the
-    // full ring discards. The joint clear then empties the ring in mid-traffic, which fills and discards again
-    // before the scripts end.
     task test_joint_clear_keep();
       log_record_t records[$];
       logic [31:0] value;
@@ -205,8 +198,7 @@
                        made_total, written, port_dropped, dropped, overrun));
     endtask
 
-    // Keep mode discards records in the merge and counts them in REG_LOG_OVERRUN for all ports together, so a
-    // port's own sum only bounds each class from above.
+    // REG_LOG_OVERRUN is shared by the ports, so each class is bounded from above only
     task check_port_classes_keep(log_record_t records[$], int port, output longint made);
       longint in_ring[16], candidates, expected_traces;
       count_classes(records, port, in_ring);
@@ -265,8 +257,7 @@
       value = ok ? host.from_card.pop_front() : 8'h00;
     endtask
 
-    // Even packets write one word and odd ones read one back from the read area. The turn is given up between
-    // batches so that the test's register reads get through.
+    // the turn is given up between batches, or the test's register reads would never get through
     task hammer_single_words();
       longint index = 0;
       logic [31:0] addresses[$];
@@ -335,15 +326,13 @@
       host_bytes = value;
     endtask
 
-    // All four ports storm at their caps while the host writes and reads single words as fast as the bridge
-    // takes them. Every port must still reach its cap, so a drop is the cap's own.
     task test_storm_host_single_words();
       log_record_t records[$];
       longint first, last, host_first, host_last, commands_first, commands_last, dropped, overrun;
       longint bytes_first, bytes_last;
       realtime opened, closed, traffic_end;
       real seconds, traffic_rate;
-      int passes = (full_length ? length_scale : 4) + 1;
+      int passes = (full_length ? length_scale : 9) + 1;
 
       use_full_outstanding();
       sample_shift = 6;
@@ -409,10 +398,8 @@
       count = near + (longint'(value[21:0]) - near % WRITTEN_MODULO + WRITTEN_MODULO) % WRITTEN_MODULO;
     endtask
 
-    // Two ports log at their caps, 100 MB/s in all, and the host reads the ring of 1,024 through the bridge as
-    // the interface manual gives it, so it stays about a ring behind. A record kept by the host can be
-    // overwritten before its REG_LOG_READ write lands and is then counted in REG_LOG_OVERRUN too. Such a
-    // record was written between the host's REG_LOG_READ read and its write, which bounds the excess.
+    // a record that the host kept can be overwritten before its REG_LOG_READ write lands, and is then in
+    // REG_LOG_OVERRUN as well. The rise of REG_LOG_OVERRUN across the read and the write bounds that excess.
     localparam int BEHIND_BLOCK = 128;
 
     task test_log_overwrite_behind();

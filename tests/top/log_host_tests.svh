@@ -147,7 +147,7 @@
         fail("the joint clear is a field of the upgrade");
         return;
       end
-      sample_shift = 3;
+      sample_shift = 0;
       load_scripts("ring_wrap");
       foreach (port_used[p]) if (port_used[p]) configure_port(p);
       bring_links_up();

@@ -147,7 +147,7 @@
         fail("the joint clear is a field of the upgrade");
         return;
       end
-      sample_shift = 0;
+      sample_shift = 3;
       load_scripts("ring_wrap");
       foreach (port_used[p]) if (port_used[p]) configure_port(p);
       bring_links_up();
@@ -159,10 +159,7 @@
       start_ports();
 
       // fill, then errors beyond the reserve
-      wait_time(250 * MICROSECOND);
-      for (int p = 0; p < 2; p++) arm_fault(p, FAULT_DATA_CORRUPT, 2 * SMALL_RESERVE);
-      wait_time(40 * MICROSECOND);
-      written_since_clear(before_clear);
+      fill_keep_ring(before_clear);
       read_register(REG_LOG_OVERRUN, value);
       overrun_before = value;
       $display("[tb_top] before the clear: %0d records written, REG_LOG_OVERRUN %0d", before_clear, overrun_before);
@@ -173,10 +170,10 @@
       foreach (counters[p]) reference.clear_counters(p);
       #(2 * MICROSECOND);
       write_register(REG_LOG_CONTROL, LOG_JOINT_CLEAR | LOG_KEEP | LOG_CLEAR | LOG_ENABLE);
-      wait_time(250 * MICROSECOND);
-      for (int p = 0; p < 2; p++) arm_fault(p, FAULT_DATA_CORRUPT, 2 * SMALL_RESERVE);
+      fill_keep_ring(written);
       wait_ports_idle(3000 * MICROSECOND);
       drain();
+      settle_discards();
 
       written_since_clear(written);
       read_global_log(dropped, overrun);
@@ -196,6 +193,35 @@
       if (made_total + 1 != written + port_dropped + dropped + overrun)
         fail($sformatf("%0d records made and one MARK, %0d written, %0d dropped, %0d voided and %0d discarded",
                        made_total, written, port_dropped, dropped, overrun));
+    endtask
+
+    // Trace fills the ring up to the reserve and errors then fill it. The fifos are full of trace, so the
+    // errors take up to 164 us to reach the merge.
+    task fill_keep_ring(output longint written);
+      realtime limit = $realtime + 600 * MICROSECOND;
+      written = 0;
+      do begin
+        wait_time(5 * MICROSECOND);
+        written_since_clear(written);
+      end while (written < SMALL_RING - SMALL_RESERVE && $realtime < limit);
+      for (int p = 0; p < 2; p++) arm_fault(p, FAULT_DATA_CORRUPT, 2 * SMALL_RESERVE);
+      do begin
+        wait_time(5 * MICROSECOND);
+        written_since_clear(written);
+      end while (written < SMALL_RING && $realtime < limit);
+    endtask
+
+    // the merge discards what the fifos still hold at the caps after the pointer has stopped
+    task settle_discards();
+      logic [31:0] earlier, latest;
+      realtime limit = $realtime + 1000 * MICROSECOND;
+      read_register(REG_LOG_OVERRUN, latest);
+      do begin
+        earlier = latest;
+        wait_time(10 * MICROSECOND);
+        read_register(REG_LOG_OVERRUN, latest);
+      end while (latest != earlier && $realtime < limit);
+      if (latest != earlier) fail("REG_LOG_OVERRUN never settled");
     endtask
 
     // REG_LOG_OVERRUN is shared by the ports, so each class is bounded from above only

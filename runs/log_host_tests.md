@@ -78,6 +78,12 @@ the cycle charge. Commands are `tests/run TEST` with
 `JOBS=1` or `JOBS=2`, `LENGTH=100` (the default) for the full form and `FIELD_UPGRADE=0` for the release
 1.0 configuration.
 
+The short tests were run again at 88faec5, which merges the later documents of both branches with the
+same RTL, and gave the same figures: `JOBS=2 tests/run log_clear_mid_traffic log_clear_keep_full
+storm_host_single_words log_overwrite_behind` ended with 4 passed, 0 failed, and `FIELD_UPGRADE=0 JOBS=2
+tests/run log_clear_mid_traffic_release1 storm_host_single_words log_overwrite_behind` with 3 passed,
+0 failed (12 min 49 s for both).
+
 | Test | RTL of 79a357d | Merged RTL | Figures with the merged RTL | Commit | Wall time |
 |---|---|---|---|---|---|
 | `log_clear_mid_traffic` | fail: REG_LOG_CONTROL reads 1, port 3 has 294 records made and not in the ring | pass | ports 0 to 2 exact with 1,740 to 1,773 dropped, port 3 exact with none | 37960db | 179 s |

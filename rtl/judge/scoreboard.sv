@@ -966,6 +966,30 @@ module scoreboard
   assign held_push = to_held_d;
   assign held_push_data = {held_tag_d, held_gen_d, held_base_d + quarantine};
 
+`ifndef SYNTHESIS
+  // forwarding and quarantine base checks
+
+  // A shadow of every table write gives the entry that C must see once the forwards of D and E are
+  // applied, so a wrong order of the two shows as a mismatch.
+  entry_t written [TAGS];
+  time_t  held_base_expected;
+
+  always_ff @(posedge clock) begin
+    if (write_enable) written[write_tag] <= entry_t'(write_entry);
+    held_base_expected <= retrain_cut ? stage_c.now : entry.deadline;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset && table_ready && stage_c.kind != KIND_NONE && !bypass_c[0])
+      assert (stored_c == written[stage_c.tag])
+        else $error("scoreboard: tag %0d in C is not its newest write (kind %0d)", stage_c.tag, stage_c.kind);
+    if (!reset && to_held_d)
+      assert (held_base_d == held_base_expected)
+        else $error("scoreboard: quarantine base of tag %0d is %0d, the retrain decision gives %0d",
+                    held_tag_d, held_base_d, held_base_expected);
+  end
+`endif
+
   // retire, done and repair
 
   always_ff @(posedge clock) begin

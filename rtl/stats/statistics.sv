@@ -684,6 +684,19 @@ module statistics
         read_data_valid <= 1'b0;
     end
 
+`ifndef SYNTHESIS
+    // slot rules of the binned pipeline
+
+    // a request leaves the queue only while no bin waits, so at most two bins wait
+    assert property (@(posedge clock) disable iff (reset) bins_waiting <= 2'd2)
+      else $error("statistics: %0d bins waiting", bins_waiting);
+
+    // the row forward at capture is built for register reads only, so no latency update may follow
+    // another two slots behind
+    assert property (@(posedge clock) disable iff (reset) update_latency |=> !capture_latency)
+      else $error("statistics: latency update two slots behind another");
+`endif
+
   end
 
 endmodule

@@ -9,7 +9,7 @@ all: sim
 
 $(BUILD)/bench/Vhistogram_bench: $(RTL) histogram_bench.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir $(BUILD)/bench \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir $(BUILD)/bench \
 	  --top-module histogram_bench $(RTL) histogram_bench.sv > $(BUILD)/bench.log 2>&1 || \
 	  { grep -m 5 '%Error' $(BUILD)/bench.log; exit 1; }
 
@@ -18,5 +18,5 @@ sim: $(BUILD)/bench/Vhistogram_bench
 	@passed=0; failed=0; for t in $(TESTS); do \
 	  $(BUILD)/bench/Vhistogram_bench +test=$$t +verilator+seed+1 > $(BUILD)/$$t.log 2>&1; \
 	  if grep -q "^PASS $$t$$" $(BUILD)/$$t.log; then echo "PASS $$t"; passed=$$((passed + 1)); \
-	  else echo "FAIL $$t, log $(BUILD)/$$t.log"; grep -m 5 -E "^(ERROR|FAIL)" $(BUILD)/$$t.log; failed=$$((failed + 1)); fi; \
+	  else echo "FAIL $$t, log $(BUILD)/$$t.log"; grep -m 5 -E "^(ERROR|FAIL)|%Error" $(BUILD)/$$t.log; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

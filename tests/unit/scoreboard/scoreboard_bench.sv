@@ -940,11 +940,24 @@ module scoreboard_bench;
 
   int running_events;
 
+  // reads that find their tag in both older forwarded writes, D and E
+  int double_forwards;
+
+  always @(posedge clock) if (dut.newer_e_b && dut.newer_f_b) double_forwards++;
+
   task automatic model_expect(string path, string line, longint start_cycle);
     string class_name = value_of(line, "class");
     string names[$];
     int found = 0;
     names_of(value_of(line, "request"), names);
+    if (value_of(line, "double_forwards") != "") begin
+      if (double_forwards < number_of(value_of(line, "double_forwards"), 1)) begin
+        $display("ERROR %s: %0d reads found their tag in both older forwarded writes, at least %s expected", path,
+                 double_forwards, value_of(line, "double_forwards"));
+        errors++;
+      end
+      return;
+    end
     if (value_of(line, "offer_valid") != "") begin
       longint from = number_of(value_of(line, "from"), 0);
       longint up_to = number_of(value_of(line, "until"), 0);

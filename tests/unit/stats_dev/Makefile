@@ -14,13 +14,13 @@ lint:
 
 $(BUILD)/bench/Vstats_bench: $(RTL) stats_bench.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir $(BUILD)/bench \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir $(BUILD)/bench \
 	  --top-module stats_bench $(RTL) stats_bench.sv > $(BUILD)/bench.log 2>&1
 
 sim: $(BUILD)/bench/Vstats_bench
 	@fail=0; for t in $(TESTS); do \
 	  $(BUILD)/bench/Vstats_bench +test=$$t > $(BUILD)/$$t.log 2>&1; \
-	  grep -E "^(PASS|FAIL|ERROR|lost)" $(BUILD)/$$t.log | head -5; \
+	  grep -E "^(PASS|FAIL|ERROR|lost)|%Error" $(BUILD)/$$t.log | head -5; \
 	  grep -q "^PASS" $(BUILD)/$$t.log || fail=1; \
 	done; exit $$fail
 

@@ -2,7 +2,8 @@
 """usage: ooc_growth.py OOC_FOLDER [UNIT...]
 
 Size of each unit out of context against its figure in the release run of 34d7fe5 (flow/ooc_release1.tsv),
-failing when a unit passes its growth limit or when a limited unit has no report."""
+failing when a unit passes its growth limit or when a limited unit has no report. A unit that release 1.0
+did not have is listed with - in every column and only its size is printed."""
 import glob
 import json
 import os
@@ -21,7 +22,12 @@ def read_table():
             sys.exit("%s: unparsed row %r" % (TABLE, line))
         unit, comb, ram, comb_limit, ram_limit = fields
         limit = None if comb_limit == "-" else (int(comb_limit), int(ram_limit))
-        rows[unit] = (int(comb), int(ram), limit)
+        if comb == "-":
+            if limit is not None:
+                sys.exit("%s: a limit needs a release figure, row %r" % (TABLE, line))
+            rows[unit] = (None, None, None)
+        else:
+            rows[unit] = (int(comb), int(ram), limit)
     return rows
 
 
@@ -59,6 +65,9 @@ def main():
             failed = True
             continue
         comb, ram = figures
+        if comb_before is None:
+            print("%-16s %12d %8s %8s %8d      new since release 1.0" % (unit, comb, "-", "-", ram))
+            continue
         growth = 100.0 * (comb - comb_before) / comb_before
         if limit is None:
             verdict = "none"

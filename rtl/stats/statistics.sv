@@ -455,29 +455,10 @@ module statistics
 
     // The bin is computed from the latency row's operation in its capture cycle and waits for a slot.
     // A request leaves the queue only while no bin waits, so at most two do.
-    logic [32:0] distance;
-    logic [8:0]  scaled;
-    logic        beyond;
     logic [8:0]  bin_taken;
     logic        counted;
     logic [1:0]  bins_waiting;
     logic [9:0]  bin_slot [2];
-
-    assign distance = {1'b0, capture_value} - {1'b0, histogram_offset};
-    assign scaled   = 9'(distance[31:0] >> histogram_control.width);
-    assign beyond   = &scaled[8:1] || |(distance[31:0] & (32'hFFFF_FE00 << histogram_control.width));
-
-    always_comb begin
-      if (distance[32])
-        bin_taken = 9'd0;
-      else if (beyond)
-        bin_taken = 9'd511;
-      else
-        bin_taken = scaled + 9'd1;
-      counted = histogram_control.enable
-             && (!histogram_control.match_direction || op_t'(capture_row.index[0]) == histogram_control.direction)
-             && (!histogram_control.match_id || capture_row.index[4:1] == histogram_control.id);
-    end
 
     assign bins_empty = bins_waiting == 2'd0;
     assign bin_issue  = !bins_empty && !request;
@@ -513,14 +494,11 @@ module statistics
     row_name_t   last_row;
     logic [1:0]  last_lane;
     latency_t    last_value;
-    logic [31:0] last_bin;
 
     logic        capture_valid;
     logic        capture_blocked;
     logic        capture_hit;
-    logic [32:0] capture_lane_word;
     latency_t    stored;
-    logic [31:0] stored_bin;
     logic        stored_valid;
 
     // A histogram clear in the capture cycle empties the row being captured, because neither the
@@ -530,7 +508,6 @@ module statistics
     assign capture_valid     = capture_row.bin ? bin_valid[capture_row.index] : entry_valid[capture_row.index[4:0]];
     assign capture_blocked   = histogram_clear && capture_row.bin;
     assign capture_hit       = last_write && last_row == capture_row;
-    assign capture_lane_word = ram_q[capture_lane][32:0];
 
     always_ff @(posedge clock) begin
       if (capture_hit)
@@ -539,15 +516,6 @@ module statistics
         stored <= ram_q;
       else
         stored <= EMPTY;
-
-      if (capture_blocked)
-        stored_bin <= '0;
-      else if (capture_hit && last_lane == capture_lane)
-        stored_bin <= last_bin;
-      else if (capture_valid && capture_lane_word[32] && !(capture_hit && last_fresh))
-        stored_bin <= capture_lane_word[31:0];
-      else
-        stored_bin <= '0;
 
       stored_valid <= capture_valid && !capture_blocked;
     end
@@ -560,7 +528,6 @@ module statistics
     logic [1:0]  update_lane;
     logic [31:0] update_value;
     logic        update_hit;
-    logic        update_lane_hit;
     logic        update_write;
     logic        update_fresh;
     latency_t    current;
@@ -569,6 +536,28 @@ module statistics
     // write data of all four lanes and the unit grows by several hundred LUTs.
     (* keep *) logic [31:0] current_bin;
     (* keep *) logic [31:0] bin_value;
+
+    histogram_bins bin_path (
+      .clock             (clock),
+      .histogram_control (histogram_control),
+      .histogram_offset  (histogram_offset),
+      .capture_value     (capture_value),
+      .capture_entry     (capture_row.index[4:0]),
+      .ram_q             (ram_q),
+      .capture_lane      (capture_lane),
+      .capture_valid     (capture_valid),
+      .capture_blocked   (capture_blocked),
+      .capture_hit       (capture_hit),
+      .last_fresh        (last_fresh),
+      .last_lane         (last_lane),
+      .bin_taken         (bin_taken),
+      .counted           (counted),
+      .update_hit        (update_hit),
+      .update_lane       (update_lane),
+      .update_read       (update_read),
+      .current_bin       (current_bin),
+      .bin_value         (bin_value)
+    );
 
     always_ff @(posedge clock) begin
       update_read      <= capture_read;
@@ -585,25 +574,19 @@ module statistics
 
     always_ff @(posedge clock) begin
       update_hit  <= update_write && !(histogram_clear && update_row.bin) && capture_row == update_row;
-      update_lane_hit <= capture_lane == update_lane;
       if (reset || clear)
         update_hit <= 1'b0;
     end
 
     assign update_fresh = !stored_valid && !update_hit;
     assign current      = update_hit ? last_value : stored;
-    assign current_bin  = (update_hit && update_lane_hit) ? last_bin : stored_bin;
 
-    // a bin saturates, and a clear on read writes 0 in the same operation
     always_comb begin
       updated         = current;
       updated.minimum = (update_value < current.minimum) ? update_value : current.minimum;
       updated.maximum = (update_value > current.maximum) ? update_value : current.maximum;
       updated.sum     = current.sum + 48'(update_value);
       updated.count   = current.count + 32'd1;
-      bin_value       = current_bin + 32'(current_bin != 32'hFFFF_FFFF);
-      if (update_read)
-        bin_value = '0;
       update_write = update_latency || update_increment
                   || (update_read && update_row.bin && histogram_control.clear_on_read);
     end
@@ -627,7 +610,6 @@ module statistics
       last_row   <= update_row;
       last_lane  <= update_lane;
       last_value <= updated;
-      last_bin   <= bin_value;
       if (update_write) begin
         if (update_row.bin)
           bin_valid[update_row.index] <= 1'b1;

@@ -33,7 +33,7 @@ ooc:
 xcheck:
 	mkdir -p $(BUILD)/xcheck
 	iverilog -g2012 -o $(BUILD)/xcheck/reset_xcheck $(RTL) $(ROOT)/rtl/log/record_fifo.sv \
-	  $(ROOT)/rtl/log/log_builder.sv $(ROOT)/rtl/log/log_merge.sv $(ROOT)/rtl/stats/statistics.sv \
+	  $(ROOT)/rtl/log/log_builder.sv $(ROOT)/rtl/log/log_merge.sv $(ROOT)/rtl/stats/histogram_bins.sv $(ROOT)/rtl/stats/statistics.sv \
 	  reset_xcheck.sv 2> $(BUILD)/xcheck/iverilog.log
 	vvp -n $(BUILD)/xcheck/reset_xcheck | tee $(BUILD)/xcheck/run.log | grep -E "^(PASS|FAIL|ERROR)"
 	grep -q "^PASS" $(BUILD)/xcheck/run.log

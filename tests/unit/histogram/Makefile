@@ -1,7 +1,7 @@
 ROOT  := ../../..
 RTL_DIR ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/unit/histogram
-RTL   := $(RTL_DIR)/pkg/serenje_pkg.sv $(RTL_DIR)/stats/statistics.sv
+RTL   := $(RTL_DIR)/pkg/serenje_pkg.sv $(RTL_DIR)/stats/histogram_bins.sv $(RTL_DIR)/stats/statistics.sv
 TESTS := random one_bin read_clear done_queue_bound edges saturation clears overload
 
 .PHONY: all sim

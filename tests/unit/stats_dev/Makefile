@@ -1,6 +1,6 @@
 ROOT  := ../../..
 BUILD := $(ROOT)/build/engine/stats
-RTL   := $(ROOT)/rtl/pkg/serenje_pkg.sv $(ROOT)/rtl/stats/statistics.sv
+RTL   := $(ROOT)/rtl/pkg/serenje_pkg.sv $(ROOT)/rtl/stats/histogram_bins.sv $(ROOT)/rtl/stats/statistics.sv
 TESTS := random single_id_burst flush_with_reads overload clear counter_reads
 
 # the package declares sizes that not every unit uses

@@ -1004,6 +1004,9 @@ The block RAM returns the old contents when one address is read and written on t
 operation that follows another on the same tag by one, two or three cycles therefore reads a stale
 entry. The RAM-output stage replaces it with the newer of the two entries written before the write stage,
 and decide forwards from the write stage alone. Back-to-back pieces of one tag so see each other's updates.
+In simulation an assertion compares the entry that decide takes from the RAM-output stage with a copy of
+every table write, which catches a wrong choice between the two older writes. The assertion is left
+out of synthesis.
 
 Completion headers reach the pipeline at most 40 M/s (eight write acknowledgements per 20 link words),
 issues at most 22.2 M/s and the sweep needs 9.4 M slots/s. The worst sum is 64.8 M of the 75 M slots.
@@ -1307,7 +1310,9 @@ A tag retired with an error is held out of the free list until at least QUARANTI
 deadline for a timeout, a gap or a bad status, and after the retrain for a retrain. The quarantine
 FIFO holds ``{tag, generation, release time}`` for up to 256 tags, and its head is released one cycle
 after the current time reaches its release time. The release reads the entry, which tells a write to
-repair from the rest. Only the head is released, and tags are pushed in retirement order. The sweep
+repair from the rest. The base of the release time is chosen by the slot alone (the retrain time for
+a flush slot that is not late, the deadline otherwise), because a flush retires only a live entry. An
+assertion checks every push against the retrain decision in simulation. Only the head is released, and tags are pushed in retirement order. The sweep
 retires entries up to one sweep period (27.3 us) after their deadline, and a tag retired for a gap or
 a bad status is released from a deadline up to TIMEOUT (20 us) after its retirement, so a tag can be
 held up to 47.3 us longer behind the tags pushed before it. Tags that finish cleanly go straight to the
@@ -1586,7 +1591,9 @@ A done request takes two operations of the pipeline, one on its latency row and 
 bin row, and a register read takes one. The bin is computed in the cycle after the latency row's
 operation and waits for a free slot. The queue gives out a request only while no bin waits, so the
 operations of two requests can interleave (latency, latency, bin, bin). A register read goes ahead of
-both. With clear on read set (PORT_HISTOGRAM_CONTROL bit 1) a bin read is a read-modify-write that
+both. At most two bins therefore wait, and a latency operation never follows another two slots
+behind, so the forward of a whole latency row at capture serves register reads only. Both rules are
+assertions in every simulation of the field upgrade and are left out of synthesis. With clear on read set (PORT_HISTOGRAM_CONTROL bit 1) a bin read is a read-modify-write that
 returns the count and writes 0, forwarded like an increment. An increment that the pipeline took before the read is in the count returned, and one taken
 after it is in the emptied bin, so every count is returned by exactly one read. A read with clear on
 read cleared returns the bin with every increment taken before it and changes nothing.

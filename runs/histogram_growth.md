@@ -63,3 +63,58 @@ in the README's known issues. The register file, which has no limit of its own, 
 
 Not run: the whole device, so the histogram's effect on the device's timing and the floorplan
 quadrants is unknown. Attempt 3 was placed but never simulated.
+
+## The bin path alone
+
+To see what limits any arrangement, the histogram's own logic was placed without the rest of the
+unit. The bin path of the `binned` block (filter, bin computation, lane select, the saturating
+increment with its two forwards, and the bin word that a register read returns) is now the module
+`histogram_bins`, which the statistics unit instantiates. The move keeps the unit's behaviour. Beside
+the unit as it was at 79a357d, all eight tests of the histogram unit bench on seeds 1 to 3 gave the
+same `read_data` and `read_data_valid` in every cycle, in a one-off build that was not kept.
+
+`histogram_core` (tests/unit/histogram/histogram_core.sv) wraps `histogram_bins` with every bin read
+as written since the last clear. The valid bits and their gating of the stored bin then drop out, and
+what is left is the filter, the bin computation, the increment with forwarding and the read path.
+Neither holds the done queue, the bin wait places, the row address or the forward compares of the rows,
+which the latency rows share. The bins use the lanes of the latency table's four DP16KD, so neither
+module holds a block RAM. A bin table of its own would need one DP16KD (512 x 36). Both modules are
+rows of flow/ooc_units.tsv, so `make ooc` places them with the other units.
+
+Figures from `UNITS="statistics histogram_bins histogram_core" OOC_SEEDS="1 2" OOC_UNITS_AT_ONCE=1
+flow/ooc build/ooc` at 199379b, and for 79a357d the same command on the unit alone. The last two rows
+are one-off variants of the wrapper, not kept.
+
+```
+statistics: 2994 LUT4, 4 DP16KD
+  clock                  113.57 MHz, target   100.00  met  (seeds 113.57 111.53)
+histogram_bins: 479 LUT4, 0 DP16KD
+  clock                  149.32 MHz, target   100.00  met  (seeds 141.28 149.32)
+histogram_core: 400 LUT4, 0 DP16KD
+  clock                  152.53 MHz, target   100.00  met  (seeds 143.39 152.53)
+```
+
+| Build | TRELLIS_COMB | DP16KD | Best MHz (seeds 1, 2) |
+|---|---|---|---|
+| statistics, 79a357d (as at 009a683) | 2,980 | 4 | 116.33 |
+| statistics with `histogram_bins`, 199379b | 2,994 | 4 | 113.57 |
+| `histogram_bins` | 479 | 0 | 149.32 |
+| `histogram_core`, without the clear | 400 | 0 | 152.53 |
+| `histogram_core` with the bin computation and filter unconnected | 215 | 0 | 138.66 |
+| `histogram_core` with the lane fixed, as for a bin table of its own | 359 | 0 | 148.74 |
+
+The irreducible part costs 400 TRELLIS_COMB, more than twice the allowance of 179. The increment with
+its forwards and the read path alone take 215, and the bin computation with the filter about 185 (the
+difference, not placed alone). So no arrangement that adds the histogram to the release 1.0 unit meets
+the limit unless it shares logic with that unit, and sharing the count adder was found to cost more
+(attempt 3). A bin table of its own would save the lane select (41) and cost a DP16KD. The clear's
+gating of the stored bin accounts for 79 of `histogram_bins`.
+
+The split itself costs the unit 14 TRELLIS_COMB and 2.8 MHz out of context. The logic is the same, so
+the difference comes from synthesis of the changed structure, which was not traced further. Without
+`keep` on the module's outputs the unit took 3,206.
+
+`make synth` of the whole device at 199379b gives 41,055 LUT4 and 5,842 CCU2C against 41,127 and 5,849
+at 79a357d, with the same 41,449 TRELLIS_FF and 99 DP16KD. The device was not placed.
+
+Not run: seed 3 of any unit, and the placement of the whole device with the split unit.

@@ -37,5 +37,5 @@ that a stop drops exactly as before. The engine unit bench (21 cases) and the to
 
 With the engine change every seed of both images met every timed clock with no hold violation. These
 scratch merges are not commits of main, and the figures of record are those of the release run. The
-golden build's core clock on its committed seed moved between 75.04 and 77.65 MHz with changes that
-do not touch its core logic paths, so its margin there is mostly placement.
+golden build's core clock on its committed seed was 75.04 MHz at 7bf5e94, 0.05 % above its target, and
+77.65 MHz with the engine change alone, so its margin there moves with placement more than with logic.

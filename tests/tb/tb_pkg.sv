@@ -16,6 +16,18 @@ package tb_pkg;
     FAULT_UNEXPECTED_TAG
   } fault_t;
 
+  // a frame the soc model sent or cut, reported before the completion_sent of its messages, as
+  // request_frame comes before the request_received or request_lost of a received frame's requests
+  typedef struct {
+    frame_header_t header;
+    int            words;
+    int            messages;
+    bit            complete;
+    bit            delivered;
+    bit            corrupted;
+    realtime       at;
+  } sent_frame_t;
+
   // the soc port model calls these, the reference judge overrides them
   class link_observer;
     virtual function void request_received(int port, request_header_t header, logic [31:0] address,
@@ -32,6 +44,10 @@ package tb_pkg;
     virtual function void link_event(int port, bit up, epoch_t epoch, realtime at);
     endfunction
     virtual function void fault_voided(int port, fault_t fault, tag_t tag, gen_t gen, realtime at);
+    endfunction
+    virtual function void frame_sent(int port, sent_frame_t frame);
+    endfunction
+    virtual function void request_frame(int port, frame_header_t header, int words, bit dropped, realtime at);
     endfunction
   endclass
 
@@ -59,6 +75,12 @@ package tb_pkg;
     endfunction
     virtual function void fault_voided(int port, fault_t fault, tag_t tag, gen_t gen, realtime at);
       foreach (members[i]) members[i].fault_voided(port, fault, tag, gen, at);
+    endfunction
+    virtual function void frame_sent(int port, sent_frame_t frame);
+      foreach (members[i]) members[i].frame_sent(port, frame);
+    endfunction
+    virtual function void request_frame(int port, frame_header_t header, int words, bit dropped, realtime at);
+      foreach (members[i]) members[i].request_frame(port, header, words, dropped, at);
     endfunction
   endclass
 

@@ -83,6 +83,10 @@ module tb_top #(
   // issue handshakes and scoreboard takes for the reference and the sequence checks
   card_monitor monitor ();
 
+  sequence_check_pkg::sequence_checker sequence_checks;
+
+  always @(posedge card.core_reset) if (sequence_checks != null) sequence_checks.core_reset_started($realtime);
+
   // core reset and the first register access after it, for the reset tests
   always @(posedge card.core_clock) if (bench != null) begin
     if (!card.core_reset && bench.core_in_reset) begin
@@ -254,6 +258,11 @@ module tb_top #(
     soc[3].model.configuration = bench.soc_settings[3];
     bench.link_observers = new;
     bench.link_observers.members.push_back(bench.reference);
+`ifndef NETLIST
+    sequence_checks = new;
+    card_observers.push_back(sequence_checks.card);
+    bench.link_observers.members.push_back(sequence_checks.pins);
+`endif
     soc[0].model.observer = bench.link_observers;
     soc[1].model.observer = bench.link_observers;
     soc[2].model.observer = bench.link_observers;
@@ -266,6 +275,11 @@ module tb_top #(
     bench.engine[2] = soc[2].model.engine;
     bench.engine[3] = soc[3].model.engine;
     bench.run(test_name);
+`ifndef NETLIST
+    sequence_checks.finish();
+    if (sequence_checks.errors != 0)
+      bench.fail($sformatf("%0d errors in the sequences between the pins and the monitor's taps", sequence_checks.errors));
+`endif
 
     // models on the memory, bridge and flash pins
     if (memory.violations != 0) bench.fail($sformatf("%0d sdram timing violations", memory.violations));

@@ -390,6 +390,7 @@ package soc_pkg;
     int          frame_index;
     soc_message  frame_messages[$];
     bit          frame_delivered;
+    bit          frame_corrupted;
     longint      clock_stopped_until;
     longint      transmit_words;
     longint      last_frame_fault;
@@ -626,6 +627,7 @@ package soc_pkg;
       frame_words = build_frame(FRAME_READY_ACK, 0, ack_epoch, 16'(cfg.pool_size), none);
       frame_index = 0;
       frame_messages = {};
+      frame_corrupted = 0;
       if (!link_up) begin
         link_up = 1;
         statistics.links_up++;
@@ -703,6 +705,7 @@ package soc_pkg;
       end
       frame_index = 0;
       frame_messages = messages;
+      frame_corrupted = 0;
       if (messages.size() == 0) statistics.idle_frames++;
 
       // frame faults only on frames whose messages carry no other fault, and spaced so that the card never
@@ -739,6 +742,7 @@ package soc_pkg;
         if (faulty) begin
           corrupt_frame(fault, now);
           last_frame_fault = transmit_words;
+          frame_corrupted = 1;
         end
       end
 
@@ -748,6 +752,7 @@ package soc_pkg;
         frame_words[last][0] ^= 1'b1;
         if (loss_started < 0) loss_started = now + longint'(last) * WORD_PS;
         crc_burst--;
+        frame_corrupted = 1;
       end
 
       // shadow of the card's receiver
@@ -790,6 +795,17 @@ package soc_pkg;
 
     // a duplicate is timed from the moment its original has left
     function void frame_sent(longint now, bit complete);
+      if (observer != null && frame_words.size() > 2 && (complete || frame_index < frame_words.size())) begin
+        sent_frame_t frame;
+        frame.header = {frame_words[1], frame_words[2]};
+        frame.words = frame_words.size();
+        frame.messages = frame_messages.size();
+        frame.complete = complete;
+        frame.delivered = complete && frame_delivered;
+        frame.corrupted = frame_corrupted;
+        frame.at = stamp(now);
+        observer.frame_sent(port, frame);
+      end
       foreach (frame_messages[i]) begin
         soc_message message = frame_messages[i];
         bit delivered = complete && frame_delivered;
@@ -951,6 +967,7 @@ package soc_pkg;
         end
         if (!drop && !quiet(now)) drop = random.chance(cfg.fault_rate[FAULT_CRC_REQUEST_FRAME]);
       end
+      if (observer != null && requests.size() > 0) observer.request_frame(port, header, words.size(), drop, stamp(now));
       if (drop) begin
         statistics.frames_dropped++;
         foreach (requests[i]) begin

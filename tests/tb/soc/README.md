@@ -92,6 +92,12 @@ one lost. The shadow also counts bad frames by the card's retrain rule. A false 
 second one inside the same hit frame reaches four bad frames, and the model records each retrain that
 the card must then make in `predicted_retrains`.
 
+Each frame that the transmitter finishes or cuts is reported through `observer.frame_sent` with its
+header, length, message count and the shadow's verdict, ahead of the `completion_sent` of its messages,
+and marked corrupted when a frame fault or a directed CRC burst hit it. Each received request frame is
+reported through `observer.request_frame` with its length, ahead of its requests. The top-level
+testbench's sequence checks read both.
+
 ## Fabric
 
 Each accepted request gets a latency, uniform between `latency_min_ns` and `latency_max_ns`, or up to

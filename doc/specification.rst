@@ -400,6 +400,47 @@ request to the credit for it reaching the engine again.
 At 22.2 M requests/s the loop needs 22.2 M/s x 2.78 us = 62 pool entries. The pool is 128 entries,
 which covers a loop of 5.8 us, twice the budget. The SoC model uses this pool size.
 
+Request delay
+-------------
+
+Requests leave the port in issue order, with the fields and payload they had at the issue handshake
+with the scoreboard. A request is ready at that handshake or, when the credit rule holds it, once the
+credit for it is back. Request n of an epoch, counted from 1, needs a returned count of at least
+n - pool. The port sees that count 0.25 us after the end at the pins of the first SoC frame that
+carries it (the last line of the credit loop), so a credit that the SoC holds is no delay of the card.
+
+The frame that carries a request starts at the far end no later than 1.2 us after the request was
+ready, or 0.4 us after the end of the frame that carried the request before it if that is later,
+because a line that is busy with earlier requests sends them first.
+
+.. list-table:: Request delay on an idle line
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time (us)
+   * - issue handshake to the transmit FIFO (sender queue, output register, credit check)
+     - 0.04
+   * - staging of the longest request, 18 words at one per core cycle
+     - 0.24
+   * - transmit FIFO crossing into tx_sclk
+     - 0.04
+   * - frame already on the line (68 link words)
+     - 0.68
+   * - idle frame decided while the request was still being staged (4 link words)
+     - 0.04
+   * - serializer, flight and far-end alignment (assumed, as in the credit loop)
+     - 0.15
+   * - **total**
+     - **1.19**
+
+On a busy line a request goes in the frame after the one that carries its predecessor, unless that
+frame was decided while the request was still being staged. The gap is then at most the staging
+(0.24 us), the crossing (0.04 us) and two idle frames (0.08 us), 0.36 us in all. The testbench checks
+every request against both bounds, rounded up to 1.2 us and 0.4 us. A request that a link loss or a
+core reset cuts off before it is sent is never sent in a later epoch, and the testbench accepts such a
+cut only when the loss comes before the request's bound.
+
 Epochs, tags and generations
 ----------------------------
 
@@ -1299,6 +1340,26 @@ the nominal round trip and each late one at least 2 us above it. The verdict is 
 piece that lands closer than 1.6 us to its deadline at the pins, which happens when the completion
 link is held full for longer than the guard band, can be judged either way. A model that judges from
 the pins must accept for it either its on-time records, data checks included, or TIMEOUT and LATE.
+
+The receive part of that path has a bound of its own. The scoreboard takes the last word of a
+completion piece no later than 0.6 us after the CRC word of its frame leaves the far end. Of this,
+0.25 us is flight, the receive pipeline and the crossing into the core (as in the credit loop), and
+0.35 us is the 26 FIFO entries of the longest completion frame read at one per core cycle. A frame
+that lands while an earlier one is still being read waits less than that, because each entry takes
+two link words (20 ns) on the line and one core cycle (13.3 ns) to read. Every piece of a frame that
+the receive path accepts reaches the scoreboard once, in the order sent, with its payload. The
+receive path accepts a frame that passes its CRC in sync (section "Receiving frames") while the link
+is up in the frame's epoch. It discards the following:
+
+* a frame with a corrupted word, a frame cut by a link loss and a frame overlapped by a false start,
+* the messages from a malformed one to the end of its frame,
+* every frame that lands during a core reset or a retrain, until the next link-up,
+* a frame of another epoch.
+
+A frame that ends within 0.6 us before a link-up, a link loss or the start of a core reset can be
+delivered or discarded, whole or from any message on. The testbench decides each of these cases from
+what the SoC model sent and when, counts the discards by their rule, and checks every other piece
+against the scoreboard's intake.
 
 Quarantine
 ----------

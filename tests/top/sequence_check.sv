@@ -179,9 +179,10 @@ package sequence_check_pkg;
     endfunction
 
     function string request_text(issue_event_t issue);
+      string op = "read";
+      if (issue.op == OP_WRITE) op = "write";
       return $sformatf("tag %0d gen %0d epoch %0d %s id %0d length %0d address %08h issued at %s", issue.tag,
-                       issue.gen, issue.epoch, issue.op == OP_WRITE ? "write" : "read", issue.id, issue.length,
-                       issue.address, time_text(issue.at));
+                       issue.gen, issue.epoch, op, issue.id, issue.length, issue.address, time_text(issue.at));
     endfunction
 
     // an unsent request is excused only by a link loss within its bound, counted from the later of its
@@ -374,8 +375,10 @@ package sequence_check_pkg;
     endfunction
 
     function string piece_text(completion_header_t header);
-      return $sformatf("tag %0d gen %0d epoch %0d offset %0d length %0d%s", header.tag, header.gen, header.epoch,
-                       header.offset, header.length, header.last ? " last" : "");
+      string text = $sformatf("tag %0d gen %0d epoch %0d offset %0d length %0d", header.tag, header.gen, header.epoch,
+                              header.offset, header.length);
+      if (header.last) text = {text, " last"};
+      return text;
     endfunction
 
     function void taken(int port, expected_piece piece, realtime at);

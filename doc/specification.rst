@@ -439,7 +439,7 @@ frame was decided while the request was still being staged. The gap is then at m
 (0.24 us), the crossing (0.04 us) and two idle frames (0.08 us), 0.36 us in all. The testbench checks
 every request against both bounds, rounded up to 1.2 us and 0.4 us. A request that a link loss or a
 core reset cuts off before it is sent is never sent in a later epoch, and the testbench accepts such a
-cut only when the loss comes before the request's bound.
+cut only when the loss comes no later than the request's bound plus one longest frame (0.68 us).
 
 Epochs, tags and generations
 ----------------------------

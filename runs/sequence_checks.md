@@ -38,6 +38,7 @@ Every run below used `JOBS=3`. The logs are in `build/bench/logs` and `build/ben
 | `tests/run --ci`, field upgrade | first version, not committed | 103 passed, 1 failed (`detection_short`, below), 29 min 48 s |
 | `FIELD_UPGRADE=0 tests/run --ci` | 0a8faab, comments aside | 96 passed, 0 failed, 24 min 39 s, 0 sequence errors in 71 top-level tests |
 | `tests/run --ci detection_retrains`, field upgrade | 8db186c | 105 passed, 0 failed, 30 min 28 s, 0 sequence errors in 80 top-level tests |
+| `FIELD_UPGRADE=0 tests/run detection_retrains reset_core malformed_mid_frame` | ab2b597 | 3 passed, 0 failed, 0 sequence errors |
 
 The first field upgrade run failed `detection_short` with one sequence error, a fault of the checker.
 
@@ -52,13 +53,14 @@ and `detection_short`, `header_resync` and `request_crc_loss` passed after the c
 The measured delays stay inside the bounds. Over the last two runs the frame of a ready request
 started at most 0.389 us after it was ready (`model_request_frame_lost`), a request on a busy line at
 most 0.170 us after the frame before it (`detection_short` and others), and pieces were taken 0.178 to
-0.501 us after their frame ended (`detection_retrains`, `split_gap_loaded`, `write_repair`). No piece of
+0.503 us after their frame ended (`detection_retrains`, `split_gap_loaded`, `write_repair`). No piece of
 a frame at a window's edge was taken in any test, and no frame was discarded for a false start or for
 another epoch, so those two rules were never exercised.
 
 The discards counted in the three tests of the review's V4 are listed below, as frames and messages.
-`reset_core` and `malformed_mid_frame` gave the same counts in both configurations, and
-`detection_retrains` was run in the field upgrade.
+`reset_core` and `malformed_mid_frame` gave the same counts in both configurations. The counts of
+`detection_retrains` are those of the field upgrade, and the release 1.0 configuration's run of it
+discarded 12 to 20 frames a port under the same rules.
 
 | Test | Port | Requests lost on the line | Requests cut | Corrupted by the SoC | Cut by the SoC's link loss | Core reset | Retrain hold | After a malformed message |
 |---|---|---|---|---|---|---|---|---|
@@ -117,7 +119,6 @@ accepted either way, and the windows rest on the card's own link events, so a ca
 down without cause drops frames by rule here and is judged by the retrain checks instead. The number of
 MALFORMED pulses is left to the reference. The package is compiled into the netlist smoke bench but not
 created there, because that bench has no monitor, and `make netlist-smoke` was not run.
-`detection_retrains` was run in the field upgrade only.
 
 The checks cost no time that could be measured on the shared machine. Three tests run side by side on
 the bench before the checks (`build/base`) and on the one of 8db186c took 106.9, 85.3 and 70.4 s and

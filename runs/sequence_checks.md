@@ -50,7 +50,7 @@ A header bit fault had hit the kind field of a completion frame, and the checker
 kind and dropped the frame's record. It now reads no field of a frame that the shadow did not deliver,
 and `detection_short`, `header_resync` and `request_crc_loss` passed after the change.
 
-The measured delays stay inside the bounds. Over the last two runs the frame of a ready request
+The measured delays stay inside the bounds. Over the last three runs the frame of a ready request
 started at most 0.389 us after it was ready (`model_request_frame_lost`), a request on a busy line at
 most 0.170 us after the frame before it (`detection_short` and others), and pieces were taken 0.178 to
 0.503 us after their frame ended (`detection_retrains`, `split_gap_loaded`, `write_repair`). No piece of
@@ -60,7 +60,7 @@ another epoch, so those two rules were never exercised.
 The discards counted in the three tests of the review's V4 are listed below, as frames and messages.
 `reset_core` and `malformed_mid_frame` gave the same counts in both configurations. The counts of
 `detection_retrains` are those of the field upgrade, and the release 1.0 configuration's run of it
-discarded 12 to 20 frames a port under the same rules.
+discarded 13 to 16 frames a port under the same rules.
 
 | Test | Port | Requests lost on the line | Requests cut | Corrupted by the SoC | Cut by the SoC's link loss | Core reset | Retrain hold | After a malformed message |
 |---|---|---|---|---|---|---|---|---|

@@ -24,8 +24,9 @@ package tb_pkg;
     virtual function void completion_sent(int port, completion_header_t header, logic [31:0] payload[$],
                                           bit delivered, realtime at);
     endfunction
+    // request_at is when the soc received the faulted request, or negative for a fault on no request
     virtual function void fault_injected(int port, fault_t fault, tag_t tag, gen_t gen, int detail,
-                                         realtime at);
+                                         realtime at, realtime request_at);
     endfunction
     virtual function void request_lost(int port, request_header_t header, logic [31:0] address, realtime at);
     endfunction
@@ -48,8 +49,8 @@ package tb_pkg;
       foreach (members[i]) members[i].completion_sent(port, header, payload, delivered, at);
     endfunction
     virtual function void fault_injected(int port, fault_t fault, tag_t tag, gen_t gen, int detail,
-                                         realtime at);
-      foreach (members[i]) members[i].fault_injected(port, fault, tag, gen, detail, at);
+                                         realtime at, realtime request_at);
+      foreach (members[i]) members[i].fault_injected(port, fault, tag, gen, detail, at, request_at);
     endfunction
     virtual function void request_lost(int port, request_header_t header, logic [31:0] address, realtime at);
       foreach (members[i]) members[i].request_lost(port, header, address, at);
@@ -98,6 +99,10 @@ package tb_pkg;
                                       longint header_cycle, longint last_cycle, realtime at);
     endfunction
     virtual function void card_event(int port, card_event_t kind, longint cycle, realtime at);
+    endfunction
+    virtual function void repair_taken(int port, longint cycle, realtime at);
+    endfunction
+    virtual function void epoch_changed(int port, epoch_t epoch, longint cycle, realtime at);
     endfunction
   endclass
 
@@ -308,6 +313,9 @@ package tb_pkg;
     int           repair_spread;
     int           repair_cuts;
     int           repair_cut_spread;
+    int           error;
+    logic [31:0]  seed;
+    longint       request;
   } entry_t;
 
   class expected_record;
@@ -321,6 +329,7 @@ package tb_pkg;
     bit            optional;
     int            matched = -1;
     bit            claimed;
+    longint        request = -1;
     string         cause;
 
     function string describe();
@@ -339,6 +348,7 @@ package tb_pkg;
     int      detail;
     realtime at;
     longint  cycle;
+    longint  request = -1;
     int      record = -1;
     bit      found;
     bit      hidden;
@@ -377,6 +387,51 @@ package tb_pkg;
     // a bad-status request whose last piece lands in time is counted, as the words of the statistics read
     bit      count_bad_status_finish = 1;
     bit      verbose;
+  endclass
+
+  typedef class judge_reference;
+
+  // passes the card monitor's events to the reference
+  class reference_tap extends card_observer;
+    judge_reference reference;
+
+    function new(judge_reference owner);
+      reference = owner;
+    endfunction
+
+    virtual function void issued(issue_event_t issue);
+      reference.tap_issue(issue);
+    endfunction
+    virtual function void header_taken(int port, completion_header_t header, longint cycle, realtime at);
+      reference.tap_header(port, header, cycle);
+    endfunction
+    virtual function void piece_taken(int port, completion_header_t header, logic [31:0] payload[$],
+                                      longint header_cycle, longint last_cycle, realtime at);
+      reference.tap_piece(port, payload, header_cycle, last_cycle);
+    endfunction
+    virtual function void card_event(int port, card_event_t kind, longint cycle, realtime at);
+      reference.tap_card_event(port, kind, cycle);
+    endfunction
+    virtual function void repair_taken(int port, longint cycle, realtime at);
+      reference.tap_repair_taken(port, cycle);
+    endfunction
+    virtual function void epoch_changed(int port, epoch_t epoch, longint cycle, realtime at);
+      reference.tap_epoch(port, epoch, cycle);
+    endfunction
+  endclass
+
+  // what the scoreboard's select stage sees in one core cycle
+  class card_cycle;
+    longint             cycle;
+    bit                 header_valid;
+    completion_header_t header;
+    bit                 piece_done;
+    logic [31:0]        payload[$];
+    bit                 issue_valid;
+    issue_event_t       issue;
+    longint             request;
+    bit                 link_down;
+    bit                 repair_taken;
   endclass
 
   class judge_reference extends link_observer;
@@ -440,9 +495,593 @@ package tb_pkg;
     } repair_t;
     repair_t pending_repair[PORTS][$];
 
+    // exact mode, fed by the card monitor
+    reference_tap tap;
+    bit      pins_only;
+    bit      halted[PORTS];
+    longint  late_inputs;
+
+    typedef struct {
+      gen_t    gen;
+      realtime at;
+      longint  request;
+    } issued_t;
+    issued_t issue_history[PORTS][TAGS][$];
+    longint  request_count[PORTS];
+
+    localparam int KIND_NONE       = 0;
+    localparam int KIND_COMPLETION = 1;
+    localparam int KIND_ISSUE      = 2;
+    localparam int KIND_SWEEP      = 3;
+    localparam int KIND_FLUSH      = 4;
+    localparam int KIND_RELEASE    = 5;
+
+    localparam int ERROR_NONE       = 0;
+    localparam int ERROR_BAD_STATUS = 1;
+    localparam int ERROR_TIMEOUT    = 2;
+    localparam int ERROR_GAP        = 3;
+    localparam int ERROR_RETRAIN    = 4;
+
+    typedef struct {
+      tag_t   tag;
+      gen_t   gen;
+      longint release_time;
+      longint cycle;
+    } held_t;
+
+    typedef struct {
+      longint cycle;
+      epoch_t epoch;
+    } epoch_change_t;
+
+    // select stage of the scoreboard, one core cycle at a time
+    card_cycle waiting[PORTS][$];
+    card_cycle open_piece[PORTS];
+    longint  model_next[PORTS];
+    longint  table_ready_at[PORTS];
+    bit      issue_pending[PORTS];
+    issue_event_t pending_issue[PORTS];
+    longint  pending_request[PORTS];
+    bit      flushing[PORTS];
+    int      flush_pointer[PORTS];
+    longint  down_time[PORTS];
+    int      sweep_pointer[PORTS];
+    int      sweep_wait[PORTS];
+    held_t   held_memory[PORTS][$];
+    held_t   held_scheduled[PORTS][$];
+    bit      held_head_valid[PORTS];
+    held_t   held_head[PORTS];
+    bit      release_reached[PORTS];
+    bit      repair_valid[PORTS];
+    longint  repair_rise[PORTS];
+    int      kind_b[PORTS];
+    int      kind_c[PORTS];
+    epoch_change_t epoch_changes[PORTS][$];
+    bit      miscompared[PORTS][TAGS];
+
+    // pins times, for the latency statistics only
+    longint  pins_issue_cycle[PORTS][TAGS];
+    gen_t    pins_issue_gen[PORTS][TAGS];
+    longint  pins_sent[PORTS][int][$];
+
+    function bit exact();
+      return card_monitor_present && !pins_only;
+    endfunction
+
+    function void reset_model(int port);
+      waiting[port] = {};
+      open_piece[port] = null;
+      model_next[port] = 0;
+      table_ready_at[port] = TAGS;
+      issue_pending[port] = 0;
+      flushing[port] = 0;
+      flush_pointer[port] = 0;
+      down_time[port] = 0;
+      sweep_pointer[port] = 0;
+      sweep_wait[port] = 0;
+      held_memory[port] = {};
+      held_scheduled[port] = {};
+      held_head_valid[port] = 0;
+      release_reached[port] = 0;
+      repair_valid[port] = 0;
+      repair_rise[port] = -1;
+      kind_b[port] = KIND_NONE;
+      kind_c[port] = KIND_NONE;
+      for (int t = 0; t < TAGS; t++) miscompared[port][t] = 0;
+      if (epoch_changes[port].size() == 0) epoch_changes[port].push_back('{cycle: -1, epoch: '0});
+      else epoch_changes[port] = '{'{cycle: -1, epoch: epoch_changes[port][$].epoch}};
+    endfunction
+
+    function longint note_issue(int port, tag_t tag, gen_t gen, realtime at);
+      issued_t item;
+      item.gen = gen;
+      item.at = at;
+      item.request = request_count[port]++;
+      issue_history[port][tag].push_back(item);
+      if (issue_history[port][tag].size() > 32) void'(issue_history[port][tag].pop_front());
+      return item.request;
+    endfunction
+
+    // the newest issue of a tag and generation at or before a time
+    function longint find_request(int port, tag_t tag, gen_t gen, realtime limit_at = -1);
+      for (int i = issue_history[port][tag].size() - 1; i >= 0; i--)
+        if (issue_history[port][tag][i].gen == gen && (limit_at < 0 || issue_history[port][tag][i].at <= limit_at))
+          return issue_history[port][tag][i].request;
+      return -1;
+    endfunction
+
+    function card_cycle cycle_inputs(int port, longint cycle);
+      card_cycle item;
+      if (waiting[port].size() > 0 && waiting[port][$].cycle == cycle) return waiting[port][$];
+      if (cycle < model_next[port]) begin
+        if (late_inputs < 10)
+          $display("[judge_reference] port %0d: input of cycle %0d came after the model passed it", port, cycle);
+        late_inputs++;
+      end
+      item = new;
+      item.cycle = cycle;
+      waiting[port].push_back(item);
+      return item;
+    endfunction
+
+    function void tap_issue(issue_event_t issue);
+      card_cycle item;
+      if (!exact()) return;
+      item = cycle_inputs(issue.port, issue.cycle);
+      item.issue_valid = 1;
+      item.issue = issue;
+      item.request = note_issue(issue.port, issue.tag, issue.gen, issue.at);
+      known_issued[issue.port]++;
+      run_model(issue.port, issue.cycle - 3);
+    endfunction
+
+    function void tap_header(int port, completion_header_t header, longint cycle);
+      card_cycle item;
+      if (!exact()) return;
+      item = cycle_inputs(port, cycle);
+      item.header_valid = 1;
+      item.header = header;
+      open_piece[port] = item;
+      run_model(port, cycle - 3);
+    endfunction
+
+    function void tap_piece(int port, logic [31:0] payload[$], longint header_cycle, longint last_cycle);
+      if (!exact()) return;
+      if (open_piece[port] != null && open_piece[port].cycle == header_cycle) begin
+        open_piece[port].payload = payload;
+        open_piece[port].piece_done = 1;
+        open_piece[port] = null;
+      end
+      run_model(port, last_cycle - 3);
+    endfunction
+
+    function void tap_card_event(int port, card_event_t kind, longint cycle);
+      card_cycle item;
+      if (!exact()) return;
+      if (kind == CARD_LINK_DOWN) begin
+        item = cycle_inputs(port, cycle);
+        item.link_down = 1;
+        run_model(port, cycle - 3);
+      end else if (kind == CARD_CORE_RESET_END) begin
+        reset_model(port);
+        clear_port_table(port);
+        halted[port] = 0;
+      end
+    endfunction
+
+    function void tap_repair_taken(int port, longint cycle);
+      card_cycle item;
+      if (!exact()) return;
+      item = cycle_inputs(port, cycle);
+      item.repair_taken = 1;
+      run_model(port, cycle - 3);
+    endfunction
+
+    function void tap_epoch(int port, epoch_t value, longint cycle);
+      if (!exact()) return;
+      epoch_changes[port].push_back('{cycle: cycle, epoch: value});
+      if (epoch_changes[port].size() > 8) void'(epoch_changes[port].pop_front());
+      run_model(port, cycle - 3);
+    endfunction
+
+    function epoch_t epoch_at(int port, longint cycle);
+      for (int i = epoch_changes[port].size() - 1; i > 0; i--)
+        if (epoch_changes[port][i].cycle <= cycle) return epoch_changes[port][i].epoch;
+      return epoch_changes[port][0].epoch;
+    endfunction
+
+    // Cycles are stepped three behind the newest event, because the decide stage reads the epoch two cycles
+    // after the select. A header waits for its payload, so that trace samples keep the card's order.
+    function void run_model(int port, longint upto);
+      if (halted[port]) return;
+      while (model_next[port] <= upto) begin
+        card_cycle item = null;
+        if (waiting[port].size() > 0 && waiting[port][0].cycle <= model_next[port]) begin
+          item = waiting[port][0];
+          if (item.header_valid && !item.piece_done && item == open_piece[port]) return;
+          void'(waiting[port].pop_front());
+        end
+        step(port, model_next[port], item);
+        model_next[port]++;
+      end
+    endfunction
+
+    function void step(int port, longint c, card_cycle item);
+      bit ready = c >= table_ready_at[port];
+      bit forced = sweep_wait[port] == 7;
+      bit in_flight = kind_b[port] == KIND_RELEASE || kind_c[port] == KIND_RELEASE;
+      bit due;
+      bit fetch;
+      bit reached;
+      int kind = KIND_SWEEP;
+      logic [31:0] wait_value;
+      longint down_next = (item != null && item.link_down) ? c : down_time[port];
+      longint late_now = flushing[port] ? down_next : c;
+
+      if (c == repair_rise[port]) repair_valid[port] = 1;
+      due = release_reached[port] && held_head_valid[port] && !repair_valid[port] && !in_flight;
+      if (!ready) kind = KIND_NONE;
+      else if (item != null && item.header_valid) kind = KIND_COMPLETION;
+      else if (forced) kind = KIND_SWEEP;
+      else if (issue_pending[port]) kind = KIND_ISSUE;
+      else if (flushing[port]) kind = KIND_FLUSH;
+      else if (due) kind = KIND_RELEASE;
+
+      case (kind)
+        KIND_COMPLETION: exact_piece(port, item, c, late_now);
+        KIND_SWEEP:      exact_sweep(port, tag_t'(sweep_pointer[port]), c, late_now);
+        KIND_ISSUE:      exact_issue(port, c);
+        KIND_FLUSH:      exact_flush(port, tag_t'(flush_pointer[port]), c, late_now);
+        KIND_RELEASE:    exact_release(port, held_head[port].tag, c);
+        default: ;
+      endcase
+
+      // quarantine fifo, whose head is a registered read
+      wait_value = 32'(c) - 32'(held_head[port].release_time);
+      reached = held_head_valid[port] && !wait_value[31];
+      fetch = held_memory[port].size() > 0 && (!held_head_valid[port] || kind == KIND_RELEASE);
+      if (fetch) begin
+        held_head[port] = held_memory[port].pop_front();
+        held_head_valid[port] = 1;
+      end else if (kind == KIND_RELEASE) begin
+        held_head_valid[port] = 0;
+      end
+      while (held_scheduled[port].size() > 0 && held_scheduled[port][0].cycle <= c)
+        held_memory[port].push_back(held_scheduled[port].pop_front());
+      release_reached[port] = reached;
+
+      // sweep and flush pointers
+      if (kind == KIND_SWEEP) begin
+        sweep_pointer[port] = (sweep_pointer[port] + 1) % TAGS;
+        sweep_wait[port] = 0;
+      end else if (ready && !forced) begin
+        sweep_wait[port]++;
+      end
+      if (kind == KIND_FLUSH) begin
+        if (flush_pointer[port] == TAGS - 1) flushing[port] = 0;
+        flush_pointer[port] = (flush_pointer[port] + 1) % TAGS;
+      end
+      if (item != null && item.link_down) begin
+        flushing[port] = 1;
+        flush_pointer[port] = 0;
+      end
+      down_time[port] = down_next;
+
+      // issue buffer and repair handshake
+      if (item != null && item.issue_valid) begin
+        pending_issue[port] = item.issue;
+        pending_request[port] = item.request;
+        issue_pending[port] = 1;
+      end else if (kind == KIND_ISSUE) begin
+        issue_pending[port] = 0;
+      end
+      if (item != null && item.repair_taken) repair_valid[port] = 0;
+      kind_c[port] = kind_b[port];
+      kind_b[port] = kind;
+    endfunction
+
+    function bit reached_deadline(longint now_value, longint deadline);
+      logic [31:0] past = 32'(now_value) - 32'(deadline);
+      return !past[31];
+    endfunction
+
+    // a record as the scoreboard formats it, from the entry before the operation changes it
+    function expected_record exact_record(int port, record_class_t record_class, bit primary, tag_t tag,
+                                          longint stamp, bit from_entry, completion_header_t header,
+                                          logic [31:0] detail_a, logic [31:0] detail_b, string cause);
+      expected_record record = new;
+      entry_t entry = table_entry[port][tag];
+      record.port = port;
+      record.event_value = '0;
+      record.event_value.record_class = record_class;
+      record.event_value.primary = primary;
+      record.event_value.tag = tag;
+      record.event_value.id = entry.id;
+      record.event_value.time_stamp = 32'(stamp);
+      record.event_value.detail_a = detail_a;
+      record.event_value.detail_b = detail_b;
+      if (from_entry) begin
+        record.event_value.op = entry.op;
+        record.event_value.gen = entry.gen;
+        record.event_value.epoch = entry.epoch;
+        record.request = entry.request;
+      end else begin
+        record.event_value.op = header.op;
+        record.event_value.gen = header.gen;
+        record.event_value.epoch = header.epoch;
+        record.event_value.offset = header.offset;
+        if (entry.state != ENTRY_INVALID && entry.gen == header.gen) record.request = entry.request;
+        else record.request = find_request(port, tag, header.gen);
+      end
+      record.care = CARE_ALL;
+      record.time_tolerance = 0;
+      record.cause = cause;
+      predicted[port].push_back(record);
+      by_tag[port][tag].push_back(predicted[port].size() - 1);
+      if (record_class != CLASS_TRACE) expected[port].class_count[record_class]++;
+      if (config_value.verbose) $display("[judge_reference] expect %s", record.describe());
+      return record;
+    endfunction
+
+    function void exact_retire(int port, tag_t tag, longint cycle, int error, longint base);
+      held_t item;
+      table_entry[port][tag].state = ENTRY_QUARANTINED;
+      table_entry[port][tag].error = error;
+      table_entry[port][tag].timed_out = error == ERROR_TIMEOUT;
+      table_entry[port][tag].gap_retired = error == ERROR_GAP;
+      table_entry[port][tag].retired_by_retrain = error == ERROR_RETRAIN;
+      table_entry[port][tag].retired_cycle = cycle;
+      item.tag = tag;
+      item.gen = table_entry[port][tag].gen;
+      item.release_time = base + (config_value.quarantine == 0 ? 1 : config_value.quarantine);
+      item.cycle = cycle + 3;
+      held_scheduled[port].push_back(item);
+    endfunction
+
+    function void exact_timeout(int port, tag_t tag, longint cycle, string cause);
+      entry_t entry = table_entry[port][tag];
+      void'(exact_record(port, CLASS_TIMEOUT, 1, tag, entry.deadline, 1, '0, entry.address,
+                         32'(config_value.timeout), cause));
+      exact_retire(port, tag, cycle, ERROR_TIMEOUT, entry.deadline);
+    endfunction
+
+    function void exact_sweep(int port, tag_t tag, longint cycle, longint late_now);
+      entry_t entry = table_entry[port][tag];
+      if (entry.state == ENTRY_LIVE && reached_deadline(late_now, entry.deadline))
+        exact_timeout(port, tag, cycle, "sweep");
+    endfunction
+
+    function void exact_flush(int port, tag_t tag, longint cycle, longint late_now);
+      entry_t entry = table_entry[port][tag];
+      if (entry.state != ENTRY_LIVE) return;
+      if (reached_deadline(late_now, entry.deadline)) begin
+        exact_timeout(port, tag, cycle, "deadline before the link went down");
+        return;
+      end
+      void'(exact_record(port, CLASS_RETRAIN, 1, tag, cycle, 1, '0, entry.address, 32'h0, "retrain"));
+      exact_retire(port, tag, cycle, ERROR_RETRAIN, cycle);
+    endfunction
+
+    // a retrain keeps a repair's attempt number and counts a cut, and the fourth cut ends the write's repairs
+    function void exact_release(int port, tag_t tag, longint cycle);
+      entry_t entry = table_entry[port][tag];
+      bit kept = entry.error == ERROR_RETRAIN && entry.repair_attempt != 0;
+      int attempt = entry.repair_attempt + (kept ? 0 : 1);
+      bit cut_out = kept && entry.repair_cuts == 3;
+      if (entry.op != OP_WRITE) return;
+      if (attempt > 3 || cut_out)
+        void'(exact_record(port, CLASS_REPAIR_FAILED, 0, tag, cycle, 1, '0, entry.address,
+                           cut_out ? 32'd4 : 32'd0, cut_out ? "repair cut by retrains" : "third repair failed"));
+      else
+        repair_rise[port] = cycle + 3;
+    endfunction
+
+    function void exact_issue(int port, longint cycle);
+      issue_event_t issue = pending_issue[port];
+      entry_t entry;
+      int d = int'(issue.op);
+      entry = '{state: ENTRY_LIVE, op: issue.op, default: 0};
+      entry.gen = issue.gen;
+      entry.id = issue.id;
+      entry.length = issue.length;
+      entry.address = issue.address;
+      entry.address_known = 1;
+      entry.seed = issue.seed;
+      entry.epoch = epoch_at(port, cycle + 2);
+      entry.issue_cycle = issue.cycle;
+      entry.deadline = issue.cycle + config_value.timeout;
+      entry.repair_attempt = issue.repair_attempt;
+      entry.repair_cuts = issue.repair_cuts;
+      entry.request = pending_request[port];
+      entry.sequence_number = next_issue[port][issue.id][d];
+      next_issue[port][issue.id][d] = next_issue[port][issue.id][d] + 1'b1;
+      if (SEQ_BITS'(next_issue[port][issue.id][d] - highest_landed[port][issue.id][d]) > SEQ_BITS'(256))
+        highest_landed[port][issue.id][d] = next_issue[port][issue.id][d] - SEQ_BITS'(256);
+      table_entry[port][issue.tag] = entry;
+    endfunction
+
+    function int sent_key(completion_header_t header);
+      return {header.epoch, header.tag, header.gen, header.offset};
+    endfunction
+
+    // the pins time of the piece that the card took at cycle, or the cycle itself when the soc sent none
+    function longint pins_completion(int port, completion_header_t header, longint cycle);
+      int key = sent_key(header);
+      if (!pins_sent[port].exists(key)) return cycle;
+      while (pins_sent[port][key].size() > 0 && pins_sent[port][key][0] < cycle - 1000)
+        void'(pins_sent[port][key].pop_front());
+      if (pins_sent[port][key].size() > 0 && pins_sent[port][key][0] <= cycle + 300)
+        return pins_sent[port][key].pop_front();
+      return cycle;
+    endfunction
+
+    function void exact_trace(int port, tag_t tag, longint cycle, completion_header_t header, logic [31:0] elapsed);
+      clean_completions[port]++;
+      expected[port].class_count[CLASS_TRACE]++;
+      if (config_value.trace_enable &&
+          (trace_candidates[port] & ((64'd1 << config_value.sample_shift) - 1)) == 0)
+        void'(exact_record(port, CLASS_TRACE, 0, tag, cycle, 0, header, table_entry[port][tag].address, elapsed,
+                           "trace sample"));
+      trace_candidates[port]++;
+    endfunction
+
+    // one completion header in the scoreboard's decision order
+    function void exact_piece(int port, card_cycle item, longint c, longint late_now);
+      completion_header_t header = item.header;
+      tag_t tag = header.tag;
+      entry_t entry = table_entry[port][tag];
+      logic [31:0] word = header;
+      logic [31:0] elapsed = 32'(c - entry.deadline + config_value.timeout);
+      bit gen_same = header.gen == entry.gen;
+      int piece_end = int'(header.offset) + int'(header.length);
+      bit closes = entry.op == OP_WRITE || (header.last && piece_end >= int'(entry.length));
+      bit below = int'(header.offset) < entry.received;
+      bit above = int'(header.offset) > entry.received;
+      bit shape_bad;
+      bit ordered;
+      bit compare;
+      bit trace_candidate;
+      bit request_missed;
+      bit mismatch = 0;
+      longint sent;
+      expected_record record;
+
+      if (entry.op == OP_WRITE) shape_bad = header.length != 0 || header.offset != 0 || !header.last;
+      else shape_bad = piece_end > int'(entry.length) || header.last != (piece_end == int'(entry.length));
+
+      // 0 not a completion message
+      if (header.message != MESSAGE_COMPLETION) begin
+        record = exact_record(port, CLASS_MALFORMED, 1, tag, c, 0, header, word, 32'h0, "not a completion");
+        record.care &= ~CARE_DETAIL_B;
+        return;
+      end
+      sent = pins_completion(port, header, c);
+
+      // 1 stale epoch
+      if (header.epoch != epoch_at(port, c + 2)) begin
+        bit secondary = entry.state == ENTRY_QUARANTINED && gen_same && entry.epoch == header.epoch &&
+                        (entry.error == ERROR_RETRAIN || entry.error == ERROR_GAP);
+        void'(exact_record(port, CLASS_STALE_EPOCH, !secondary, tag, c, 0, header, word, entry.address,
+                           "stale epoch"));
+        return;
+      end
+
+      // 2 never issued since the clearing walk
+      if (entry.state == ENTRY_INVALID) begin
+        void'(exact_record(port, CLASS_UNEXPECTED_TAG, 1, tag, c, 0, header, word, 32'h0, "never issued"));
+        return;
+      end
+
+      // 3 other generation or finished
+      if (!gen_same || entry.state == ENTRY_FREE) begin
+        void'(exact_record(port, CLASS_DUPLICATE, 1, tag, c, 0, header, word, entry.address, "duplicate"));
+        return;
+      end
+
+      // 4 quarantined
+      if (entry.state == ENTRY_QUARANTINED) begin
+        if (entry.error == ERROR_TIMEOUT) begin
+          void'(exact_record(port, CLASS_LATE, 0, tag, c, 0, header, entry.address, elapsed,
+                             "late after retirement"));
+        end else if (entry.error == ERROR_GAP && !below) begin
+          if (closes) table_entry[port][tag].received = 16;
+        end else begin
+          void'(exact_record(port, CLASS_DUPLICATE, 1, tag, c, 0, header, word, entry.address,
+                             "piece of a retired request"));
+        end
+        return;
+      end
+
+      // 5 live past its deadline
+      if (reached_deadline(late_now, entry.deadline)) begin
+        exact_timeout(port, tag, c, "late piece");
+        void'(exact_record(port, CLASS_LATE, 0, tag, c, 0, header, entry.address, elapsed, "late piece"));
+        return;
+      end
+
+      // 6 operation
+      if (header.op != entry.op) begin
+        record = exact_record(port, CLASS_MALFORMED, 1, tag, c, 0, header, word, 32'h0, "op differs");
+        record.care &= ~CARE_DETAIL_B;
+        return;
+      end
+
+      // 7 split checks
+      if (below) begin
+        void'(exact_record(port, CLASS_DUPLICATE, 1, tag, c, 0, header, word, entry.address, "piece again"));
+        return;
+      end
+      if (above || shape_bad) begin
+        void'(exact_record(port, CLASS_GAP_OVERRUN, 1, tag, c, 0, header, word, entry.address, "gap or overrun"));
+        exact_retire(port, tag, c, ERROR_GAP, entry.deadline);
+        if (closes) table_entry[port][tag].received = 16;
+        return;
+      end
+      table_entry[port][tag].received = piece_end + 1;
+      land(port, tag);
+      if (entry.op == OP_READ && header.offset == 0) miscompared[port][tag] = 0;
+
+      // 8 status, once per request
+      if (header.status != STATUS_OKAY && entry.error != ERROR_BAD_STATUS) begin
+        void'(exact_record(port, CLASS_BAD_STATUS, 1, tag, c, 0, header, word, entry.address, "bad status"));
+        table_entry[port][tag].error = ERROR_BAD_STATUS;
+        table_entry[port][tag].bad_status = 1;
+        if (header.last) begin
+          exact_latency(port, tag, sent);
+          exact_retire(port, tag, c, ERROR_BAD_STATUS, entry.deadline);
+        end
+        return;
+      end
+
+      // 9 same-id order per direction
+      ordered = older(entry.sequence_number, highest_landed_before) && !entry.order_reported;
+      if (ordered) begin
+        void'(exact_record(port, CLASS_ORDER, 1, tag, c, 0, header, word, entry.address, "same-id order"));
+        table_entry[port][tag].order_reported = 1;
+      end
+
+      // 10 data, from the request's seed
+      compare = entry.op == OP_READ && entry.error != ERROR_BAD_STATUS;
+      request_missed = header.offset != 0 && miscompared[port][tag];
+      if (compare)
+        for (int i = 0; i < item.payload.size() && i <= int'(header.length); i++) begin
+          logic [31:0] want = payload_word(entry.seed, entry.address + 32'(header.offset) + 32'(i));
+          if (item.payload[i] !== want) begin
+            void'(exact_record(port, CLASS_MISCOMPARE, !ordered, tag, c, 0, header, item.payload[i], want,
+                               "miscompare"));
+            miscompared[port][tag] = 1;
+            mismatch = 1;
+            break;
+          end
+        end
+
+      // request done
+      if (header.last) begin
+        trace_candidate = entry.error != ERROR_BAD_STATUS && !entry.order_reported && !ordered;
+        exact_latency(port, tag, sent);
+        if (entry.error == ERROR_BAD_STATUS) exact_retire(port, tag, c, ERROR_BAD_STATUS, entry.deadline);
+        else table_entry[port][tag].state = ENTRY_FREE;
+        if (trace_candidate && (entry.op == OP_WRITE || (item.piece_done && !mismatch && !request_missed)))
+          exact_trace(port, tag, c, header, elapsed);
+      end
+    endfunction
+
+    // latency statistics from the pins times, as in the pins mode
+    function void exact_latency(int port, tag_t tag, longint sent);
+      entry_t entry = table_entry[port][tag];
+      longint issued_at = entry.issue_cycle;
+      if (pins_issue_gen[port][tag] == entry.gen && pins_issue_cycle[port][tag] >= 0)
+        issued_at = pins_issue_cycle[port][tag];
+      add_latency(port, entry.id, entry.op, sent - issued_at);
+    endfunction
+
     function new(judge_config config_in = null);
       if (config_in == null) config_in = new;
       config_value = config_in;
+      pins_only = $test$plusargs("pins_reference");
+      tap = new(this);
+      card_observers.push_back(tap);
+      for (int p = 0; p < PORTS; p++) reset_model(p);
       for (int p = 0; p < PORTS; p++) epoch[p] = '0;
       clear_table();
       for (int p = 0; p < PORTS; p++) clear_counters(p);
@@ -456,18 +1095,22 @@ package tb_pkg;
 
     // the clearing walk leaves every entry invalid with generation 0
     function void clear_table();
-      for (int p = 0; p < PORTS; p++) begin
-        for (int t = 0; t < TAGS; t++) begin
-          table_entry[p][t] = '{state: ENTRY_INVALID, gen: '0, op: OP_READ, default: 0};
-        end
-        for (int i = 0; i < IDS; i++)
-          for (int d = 0; d < 2; d++) begin
-            next_issue[p][i][d] = '0;
-            highest_landed[p][i][d] = '0 - SEQ_BITS'(256);
-          end
-        live_queue[p] = {};
-        pending_repair[p] = {};
+      for (int p = 0; p < PORTS; p++) clear_port_table(p);
+    endfunction
+
+    function void clear_port_table(int port);
+      for (int t = 0; t < TAGS; t++) begin
+        table_entry[port][t] = '{state: ENTRY_INVALID, gen: '0, op: OP_READ, default: 0};
+        table_entry[port][t].request = -1;
+        pins_issue_cycle[port][t] = -1;
       end
+      for (int i = 0; i < IDS; i++)
+        for (int d = 0; d < 2; d++) begin
+          next_issue[port][i][d] = '0;
+          highest_landed[port][i][d] = '0 - SEQ_BITS'(256);
+        end
+      live_queue[port] = {};
+      pending_repair[port] = {};
     endfunction
 
     // statistics clear: counters and the records predicted so far
@@ -507,6 +1150,7 @@ package tb_pkg;
       end
       config_value.core_zero = at;
       after_core_reset = 1;
+      if (exact()) foreach (halted[p]) halted[p] = 1;
       foreach (faults[i]) faults[i].void_by_reset = 1;
     endfunction
 
@@ -536,8 +1180,14 @@ package tb_pkg;
         record.event_value.epoch = header.epoch;
         record.event_value.offset = header.offset;
         record.event_value.id = entry.id;
-        if (entry.state == ENTRY_INVALID || entry.gen != header.gen) record.care &= ~CARE_ID;
+        if (entry.state == ENTRY_INVALID || entry.gen != header.gen) begin
+          record.care &= ~CARE_ID;
+          record.request = find_request(port, tag, header.gen);
+        end else begin
+          record.request = entry.request;
+        end
       end else begin
+        record.request = entry.request;
         record.event_value.op = entry.op;
         record.event_value.gen = entry.gen;
         record.event_value.epoch = entry.epoch;
@@ -564,16 +1214,23 @@ package tb_pkg;
                                            logic [31:0] payload[$], realtime at);
       longint cycle = to_cycle(at - config_value.request_latency);
 
+      // the exact mode takes its issues from the card and keeps only the pins time for the statistics
+      if (exact()) begin
+        pins_issue_cycle[port][header.tag] = cycle;
+        pins_issue_gen[port][header.tag] = header.gen;
+        return;
+      end
+
       // a request still on the line when the card reset or retrained belongs to no table
       if (!link_up[port]) return;
       advance(port, cycle);
-      issue(port, header, address, 1, cycle);
+      issue(port, header, address, 1, cycle, at);
       if (header.op == OP_WRITE)
         foreach (payload[i]) memory[port][address + 32'(i)] = payload[i];
     endfunction
 
     function void issue(int port, request_header_t header, logic [31:0] address, bit address_known,
-                        longint cycle);
+                        longint cycle, realtime at);
       entry_t entry;
       int d = int'(header.op);
       entry = '{state: ENTRY_LIVE, op: header.op, default: 0};
@@ -586,6 +1243,7 @@ package tb_pkg;
       entry.issue_cycle = cycle;
       entry.deadline = cycle + config_value.timeout;
       entry.sequence_number = next_issue[port][header.id][d];
+      entry.request = note_issue(port, header.tag, header.gen, at);
 
       // a repair carries the id, address and length of the failed write
       if (header.op == OP_WRITE)
@@ -670,13 +1328,16 @@ package tb_pkg;
 
     function void count_latency(int port, tag_t tag, longint cycle);
       entry_t entry = table_entry[port][tag];
-      longint latency = cycle - entry.issue_cycle;
-      int d = int'(entry.op);
+      add_latency(port, entry.id, entry.op, cycle - entry.issue_cycle);
+    endfunction
+
+    function void add_latency(int port, id_t id, op_t op, longint latency);
+      int d = int'(op);
       expected[port].completed++;
-      expected[port].latency_count[entry.id][d]++;
-      expected[port].latency_sum[entry.id][d] += latency;
-      if (latency < expected[port].latency_min[entry.id][d]) expected[port].latency_min[entry.id][d] = latency;
-      if (latency > expected[port].latency_max[entry.id][d]) expected[port].latency_max[entry.id][d] = latency;
+      expected[port].latency_count[id][d]++;
+      expected[port].latency_sum[id][d] += latency;
+      if (latency < expected[port].latency_min[id][d]) expected[port].latency_min[id][d] = latency;
+      if (latency > expected[port].latency_max[id][d]) expected[port].latency_max[id][d] = latency;
     endfunction
 
     // completion side, in the decision order of the judge
@@ -685,6 +1346,11 @@ package tb_pkg;
       longint cycle = to_cycle(at + config_value.completion_latency);
       logic [31:0] header_word = header;
       if (!delivered || !link_up[port]) return;
+      if (exact()) begin
+        judged_pieces[port]++;
+        pins_sent[port][sent_key(header)].push_back(cycle);
+        return;
+      end
       advance(port, cycle);
       judged_pieces[port]++;
       begin
@@ -911,8 +1577,9 @@ package tb_pkg;
       return behind != 0 && behind < SEQ_BITS'(2 ** (SEQ_BITS - 1));
     endfunction
 
+    // a fault on a request is bound to the newest issue of its tag and generation before the soc received it
     virtual function void fault_injected(int port, fault_t fault, tag_t tag, gen_t gen, int detail,
-                                         realtime at);
+                                         realtime at, realtime request_at);
       fault_entry entry = new;
       entry.port = port;
       entry.fault = fault;
@@ -921,6 +1588,7 @@ package tb_pkg;
       entry.detail = detail;
       entry.at = at;
       entry.cycle = to_cycle(at);
+      if (request_at >= 0) entry.request = find_request(port, tag, gen, request_at);
       faults.push_back(entry);
     endfunction
 
@@ -929,10 +1597,11 @@ package tb_pkg;
     virtual function void request_lost(int port, request_header_t header, logic [31:0] address, realtime at);
       longint cycle = to_cycle(at - config_value.request_latency);
       if (!link_up[port]) return;
+      if (exact()) return;
       if (table_entry[port][header.tag].state == ENTRY_LIVE && table_entry[port][header.tag].gen == header.gen)
         return;
       advance(port, cycle);
-      issue(port, header, address, 1, cycle);
+      issue(port, header, address, 1, cycle, at);
     endfunction
 
     // a fault whose request the soc model had to hold past the timeout gives the records of a late completion
@@ -948,6 +1617,10 @@ package tb_pkg;
     virtual function void link_event(int port, bit up, epoch_t epoch_in, realtime at);
       longint cycle = to_cycle(at);
       longint window = config_value.time_tolerance;
+      if (exact()) begin
+        link_up[port] = up;
+        return;
+      end
       if (up) begin
         advance(port, cycle);
         epoch[port] = epoch_in;
@@ -996,7 +1669,13 @@ package tb_pkg;
     endfunction
 
     function void finish(realtime at);
-      for (int p = 0; p < PORTS; p++) advance(p, to_cycle(at));
+      for (int p = 0; p < PORTS; p++)
+        if (exact()) begin
+          open_piece[p] = null;
+          run_model(p, to_cycle(at));
+        end else begin
+          advance(p, to_cycle(at));
+        end
     endfunction
 
     // comparison with the card's log
@@ -1165,6 +1844,14 @@ package tb_pkg;
       endcase
     endfunction
 
+    // A fault on a request claims records of that request alone. A fabricated completion has no request, and
+    // claims a record of its tag and generation within a timeout of its injection.
+    function bit bound(fault_entry x, expected_record e, longint window);
+      longint stamp = longint'(e.event_value.time_stamp);
+      if (x.request >= 0) return e.request == x.request;
+      return e.event_value.gen == x.gen && stamp + window >= x.cycle && stamp <= x.cycle + window;
+    endfunction
+
     function bit counted_fault(fault_t fault);
       return fault inside {FAULT_CRC_COMPLETION_FRAME, FAULT_HEADER_BIT, FAULT_CLOCK_LOSS};
     endfunction
@@ -1175,6 +1862,7 @@ package tb_pkg;
       longint frame_faults = 0;
       longint clock_faults = 0;
       longint window = config_value.timeout + 2 * config_value.time_tolerance;
+      int shown_tag;
       foreach (predicted[port][i]) predicted[port][i].claimed = 0;
 
       foreach (faults[f]) begin
@@ -1197,7 +1885,7 @@ package tb_pkg;
             int i = by_tag[port][x.tag][k];
             expected_record e = predicted[port][i];
             if (!e.claimed && e.event_value.primary && fault_wants(x.fault, e.event_value.record_class) &&
-                e.event_value.gen == x.gen && longint'(e.event_value.time_stamp) + window >= x.cycle) begin
+                bound(x, e, window)) begin
               e.claimed = 1;
               x.record = i;
               x.found = e.matched >= 0;
@@ -1210,13 +1898,17 @@ package tb_pkg;
             foreach (by_tag[port][x.tag][k]) begin
               expected_record e = predicted[port][by_tag[port][x.tag][k]];
               if (e.event_value.record_class == CLASS_RETRAIN && e.event_value.primary && e.matched >= 0 &&
-                  e.event_value.gen == x.gen && longint'(e.event_value.time_stamp) + window >= x.cycle) begin
+                  bound(x, e, window)) begin
                 e.claimed = 1;
                 x.hidden = 1;
                 break;
               end
             end
         end
+        if ($value$plusargs("show_tag=%d", shown_tag) && shown_tag == int'(x.tag))
+          $display("[judge_reference] fault port %0d %s tag %0d gen %0d detail %0d at %0t cycle %0d, record %0d%s%s",
+                   port, x.fault.name(), x.tag, x.gen, x.detail, x.at, x.cycle, x.record, x.found ? " found" : "",
+                   x.hidden ? " hidden" : "");
         if (x.hidden) continue;
         if (x.found) found++;
         else begin
@@ -1241,7 +1933,7 @@ package tb_pkg;
             if (x.cycle <= longint'(e.event_value.time_stamp) + config_value.time_tolerance &&
                 x.cycle + window >= longint'(e.event_value.time_stamp))
               caused = 1;
-          end else if (x.tag == e.event_value.tag && x.gen == e.event_value.gen) begin
+          end else if (x.tag == e.event_value.tag && bound(x, e, window)) begin
             caused = 1;
           end
           if (caused) break;

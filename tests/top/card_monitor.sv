@@ -14,6 +14,7 @@ module card_monitor;
     bit                 in_piece;
     bit                 link_was_up;
     bit                 hold_was_set;
+    int                 epoch_was = -1;
 
     always @(posedge tb_top.card.core_clock) if (!tb_top.card.core_reset) begin
       automatic longint cycle = longint'(tb_top.card.core.port[p].local_now);
@@ -54,6 +55,15 @@ module card_monitor;
         end
       end
 
+      // repair handshake, which holds back the quarantine release while it waits
+      if (tb_top.card.core.port[p].repair_valid && tb_top.card.core.port[p].repair_ready)
+        foreach (card_observers[i]) card_observers[i].repair_taken(p, cycle, $realtime);
+
+      // the epoch as the scoreboard reads it
+      if (int'(tb_top.card.core.epoch[p]) != epoch_was)
+        foreach (card_observers[i]) card_observers[i].epoch_changed(p, tb_top.card.core.epoch[p], cycle, $realtime);
+      epoch_was = int'(tb_top.card.core.epoch[p]);
+
       // link and receive state
       if (tb_top.card.core.port[p].link_down_pulse)
         foreach (card_observers[i]) card_observers[i].card_event(p, CARD_LINK_DOWN, cycle, $realtime);
@@ -69,6 +79,7 @@ module card_monitor;
     end else begin
       in_piece = 0;
       link_was_up = 0;
+      epoch_was = -1;
     end
   end
 

@@ -311,6 +311,7 @@ package top_pkg;
 
     task judge_ports();
       int tag;
+      $display("[tb_top] reference fed from %s", reference.exact() ? "the card monitor, exact" : "the pins, with bands");
       foreach (port_used[p]) begin
         int difference;
         if (port_used[p] && $value$plusargs("show_tag=%d", tag)) show_tag(p, tag);

@@ -494,7 +494,9 @@ package soc_pkg;
       events[key] = item;
     endfunction
 
-    function void record_fault(fault_t fault, tag_t tag, gen_t gen, int detail, longint now, bit forced = 0);
+    // received is the arrival of the faulted request here, negative for a fault on no request
+    function void record_fault(fault_t fault, tag_t tag, gen_t gen, int detail, longint now, bit forced = 0,
+                               longint received = -1);
       injection_t item;
       item.fault = fault;
       item.tag = tag;
@@ -508,7 +510,8 @@ package soc_pkg;
       if (cfg.verbose)
         $display("%t soc %0d: fault %s tag %0d gen %0d detail %0d%s", stamp(now), port, fault.name(), tag, gen,
                  detail, forced ? " (forced)" : "");
-      if (observer != null) observer.fault_injected(port, fault, tag, gen, detail, stamp(now));
+      if (observer != null)
+        observer.fault_injected(port, fault, tag, gen, detail, stamp(now), received < 0 ? -1.0 : stamp(received));
     endfunction
 
     // directed faults
@@ -956,7 +959,7 @@ package soc_pkg;
         foreach (requests[i]) begin
           if (observer != null) observer.request_lost(port, requests[i].header, requests[i].address, stamp(now));
           record_fault(FAULT_CRC_REQUEST_FRAME, requests[i].header.tag, requests[i].header.gen,
-                       int'(requests[i].header), now);
+                       int'(requests[i].header), now, 0, now);
         end
         return;
       end
@@ -1037,7 +1040,7 @@ package soc_pkg;
               transmit_queue.push_front(item.message);
               if (item.message.request.forced) statistics.voided++;
               else record_fault(FAULT_DUPLICATE, item.message.header.tag, item.message.header.gen,
-                                item.message.duplicate_delay_ns, now);
+                                item.message.duplicate_delay_ns, now, 0, item.message.request.received);
             end else statistics.voided++;
           end
           EVENT_FINISH: finish(item.request, now);
@@ -1148,7 +1151,7 @@ package soc_pkg;
       if (request.has_fault) begin
         case (request.fault)
           FAULT_DROP: begin
-            record_fault(FAULT_DROP, request.header.tag, request.header.gen, 0, now);
+            record_fault(FAULT_DROP, request.header.tag, request.header.gen, 0, now, 0, request.received);
             schedule(ready, EVENT_FINISH, request);
             return;
           end
@@ -1160,7 +1163,7 @@ package soc_pkg;
                        cfg.guard_ns);
               lateness = cfg.guard_ns;
             end
-            record_fault(FAULT_LATE, request.header.tag, request.header.gen, lateness, now);
+            record_fault(FAULT_LATE, request.header.tag, request.header.gen, lateness, now, 0, request.received);
             request.withheld = 1;
             request.order_done = 1;
             schedule(request.received + (longint'(cfg.timeout_ns) + longint'(lateness)) * NANOSECOND, EVENT_RELEASE,
@@ -1172,7 +1175,8 @@ package soc_pkg;
             soc_request older = order_queue[request.queue_index][$];
             older.victim = 1;
             request.passed = older;
-            record_fault(FAULT_SAME_ID_REORDER, older.header.tag, older.header.gen, int'(request.header.tag), now);
+            record_fault(FAULT_SAME_ID_REORDER, older.header.tag, older.header.gen, int'(request.header.tag), now, 0,
+                         older.received);
             order_queue[request.queue_index].insert(order_queue[request.queue_index].size() - 1, request);
             schedule(ready, EVENT_READY, request);
             return;
@@ -1244,14 +1248,14 @@ package soc_pkg;
           FAULT_BAD_STATUS: begin
             status_t status = random.chance(0.5) ? STATUS_SLVERR : STATUS_DECERR;
             pieces[which].header.status = status;
-            record_fault(fault, request.header.tag, request.header.gen, int'(status), now);
+            record_fault(fault, request.header.tag, request.header.gen, int'(status), now, 0, request.received);
           end
           FAULT_DATA_CORRUPT: begin
             int word = random.below(pieces[which].payload.size());
             int position = random.below(32);
             pieces[which].payload[word][position] ^= 1'b1;
             record_fault(fault, request.header.tag, request.header.gen,
-                         int'(pieces[which].header.offset) + word, now);
+                         int'(pieces[which].header.offset) + word, now, 0, request.received);
           end
           FAULT_SPLIT_GAP: begin
             if (variant == 0) begin
@@ -1269,7 +1273,7 @@ package soc_pkg;
               if (pieces.size() > 1) pieces[random.below(pieces.size() - 1)].header.last = 1'b1;
               else pieces[0].header.last = 1'b0;
             end
-            record_fault(fault, request.header.tag, request.header.gen, variant, now);
+            record_fault(fault, request.header.tag, request.header.gen, variant, now, 0, request.received);
           end
           FAULT_DUPLICATE: begin
             pieces[which].duplicate_delay_ns = request.detail > 0 ? request.detail :
@@ -1386,7 +1390,7 @@ package soc_pkg;
       end
       schedule(request.received + (longint'(cfg.timeout_ns) + longint'(cfg.guard_ns)) * NANOSECOND, EVENT_RELEASE,
                request);
-      record_fault(FAULT_LATE, request.header.tag, request.header.gen, cfg.guard_ns, now, 1);
+      record_fault(FAULT_LATE, request.header.tag, request.header.gen, cfg.guard_ns, now, 1, request.received);
     endfunction
 
     function void void_fault(fault_t fault, soc_request request);

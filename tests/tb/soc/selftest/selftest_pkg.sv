@@ -510,7 +510,7 @@ package selftest_pkg;
     endfunction
 
     virtual function void fault_injected(int port, fault_t fault, tag_t tag, gen_t gen, int detail,
-                                         realtime at);
+                                         realtime at, realtime request_at);
       fault_report_t item;
       item.port = port;
       item.fault = fault;
@@ -551,9 +551,9 @@ package selftest_pkg;
     endfunction
 
     virtual function void fault_injected(int port, fault_t fault, tag_t tag, gen_t gen, int detail,
-                                         realtime at);
-      first.fault_injected(port, fault, tag, gen, detail, at);
-      second.fault_injected(port, fault, tag, gen, detail, at);
+                                         realtime at, realtime request_at);
+      first.fault_injected(port, fault, tag, gen, detail, at, request_at);
+      second.fault_injected(port, fault, tag, gen, detail, at, request_at);
     endfunction
 
     virtual function void request_lost(int port, request_header_t header, logic [31:0] address, realtime at);

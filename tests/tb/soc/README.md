@@ -119,7 +119,10 @@ the settings assume (`forced_late` counts it).
 ## Faults
 
 Each injected fault is reported once through `observer.fault_injected` and appended to
-`engine.injections`. Faults are injected only on requests of the current epoch while the link is up, at
+`engine.injections`. The report carries the time at which the faulted request arrived at the model
+(`request_at`), which together with the tag and generation names the request, so a score can bind the
+fault to that request alone. A fault on no request (clock loss, completion frame, header bit, unexpected
+tag) gives a negative `request_at`. Faults are injected only on requests of the current epoch while the link is up, at
 most one per request. A frame fault is applied only to a frame whose messages carry no other fault, and
 frame faults are spaced by at least twice `bad_frame_window` link words so that they never add up to a
 retrain. Random faults keep clear of a coming clock loss by the timeout plus the longest hold.

@@ -624,9 +624,10 @@ package tb_pkg;
       return item;
     endfunction
 
+    // events between a core reset's write and its end belong to no table
     function void tap_issue(issue_event_t issue);
       card_cycle item;
-      if (!exact()) return;
+      if (!exact() || halted[issue.port]) return;
       item = cycle_inputs(issue.port, issue.cycle);
       item.issue_valid = 1;
       item.issue = issue;
@@ -637,7 +638,7 @@ package tb_pkg;
 
     function void tap_header(int port, completion_header_t header, longint cycle);
       card_cycle item;
-      if (!exact()) return;
+      if (!exact() || halted[port]) return;
       item = cycle_inputs(port, cycle);
       item.header_valid = 1;
       item.header = header;
@@ -646,7 +647,7 @@ package tb_pkg;
     endfunction
 
     function void tap_piece(int port, logic [31:0] payload[$], longint header_cycle, longint last_cycle);
-      if (!exact()) return;
+      if (!exact() || halted[port]) return;
       if (open_piece[port] != null && open_piece[port].cycle == header_cycle) begin
         open_piece[port].payload = payload;
         open_piece[port].piece_done = 1;
@@ -658,20 +659,21 @@ package tb_pkg;
     function void tap_card_event(int port, card_event_t kind, longint cycle);
       card_cycle item;
       if (!exact()) return;
-      if (kind == CARD_LINK_DOWN) begin
+      if (kind == CARD_LINK_DOWN && !halted[port]) begin
         item = cycle_inputs(port, cycle);
         item.link_down = 1;
         run_model(port, cycle - 3);
       end else if (kind == CARD_CORE_RESET_END) begin
         reset_model(port);
         clear_port_table(port);
+        known_issued[port] = 0;
         halted[port] = 0;
       end
     endfunction
 
     function void tap_repair_taken(int port, longint cycle);
       card_cycle item;
-      if (!exact()) return;
+      if (!exact() || halted[port]) return;
       item = cycle_inputs(port, cycle);
       item.repair_taken = 1;
       run_model(port, cycle - 3);
@@ -1710,8 +1712,8 @@ package tb_pkg;
                        r.offset, r.time_stamp, r.detail_a, r.detail_b);
     endfunction
 
-    // one port's ring records without MARKs, against the prediction. Up to unseen extra RETRAIN records are
-    // accepted, for requests lost on the line before the soc saw them.
+    // One port's ring records without MARKs, against the prediction. Fed from the pins, up to unseen extra
+    // RETRAIN records are accepted, for requests lost on the line before the soc saw them.
     function int compare_log(int port, log_record_t records[$], longint dropped, longint unseen);
       int errors = 0;
       int extra_retrains = 0;
@@ -1735,7 +1737,7 @@ package tb_pkg;
         while (first_open[port][tag] < by_tag[port][tag].size() &&
                predicted[port][by_tag[port][tag][first_open[port][tag]]].matched >= 0)
           first_open[port][tag]++;
-        if (!found && records[r].record_class == CLASS_RETRAIN && extra_retrains < unseen) begin
+        if (!found && !exact() && records[r].record_class == CLASS_RETRAIN && extra_retrains < unseen) begin
           extra_retrains++;
           found = 1;
         end

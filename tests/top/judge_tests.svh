@@ -385,6 +385,51 @@
       end
     endtask
 
+    // A late completion whose request a retrain retires first, then a drop on the same tag and generation
+    // sixteen uses later. Bound by tag and generation alone, the first fault took the second's TIMEOUT.
+    task test_score_bound_to_request();
+      localparam tag_t TAG = 36;
+      longint found, missed, hidden, false_flags, clean;
+      gen_t late_gen;
+      realtime limit;
+      trace_enable = 0;
+      fork
+        run_traffic("score_bound_to_request", 3000 * MICROSECOND);
+        begin
+          wait_traffic(10 * MICROSECOND);
+          engine[0].fault_on_tag(TAG, FAULT_LATE, 3000);
+          limit = $realtime + 100 * MICROSECOND;
+          while (engine[0].statistics.injected[FAULT_LATE] == 0 && $realtime < limit) #(100_000);
+          late_gen = engine[0].injections[engine[0].injections.size() - 1].gen;
+          stop_soc_clock(0, 2000);
+
+          // the request after the one with the generation before the late one's
+          limit = $realtime + 2000 * MICROSECOND;
+          while (!(reference.table_entry[0][TAG].gen == late_gen - 1'b1 &&
+                   reference.table_entry[0][TAG].state != ENTRY_LIVE) && $realtime < limit)
+            #(100_000);
+          engine[0].fault_on_tag(TAG, FAULT_DROP);
+        end
+      join
+      finish_and_judge();
+      score_faults(0, found, missed, hidden, false_flags, clean);
+      $display("[tb_top] %0d found, %0d missed, %0d hidden, %0d false flags", found, missed, hidden, false_flags);
+      foreach (reference.faults[f]) begin
+        fault_entry x = reference.faults[f];
+        if (x.fault == FAULT_LATE && !x.hidden) fail("the late completion's request was not retired by the retrain");
+        if (x.fault == FAULT_DROP && (x.gen != late_gen || !x.found))
+          fail($sformatf("the drop on generation %0d (late one %0d) was not found", x.gen, late_gen));
+      end
+      if (engine[0].statistics.injected[FAULT_DROP] != 1) fail("the drop was not injected");
+      if (missed != 0 || false_flags != 0) fail("missed faults or false flags");
+    endtask
+
+    // the netlist has no monitor, so the reference that judges it from the pins is kept in the ci set
+    task test_smoke_pins_reference();
+      reference.pins_only = 1;
+      test_smoke();
+    endtask
+
     task run_judge_test(string name, output bit found);
       found = 1;
       case (name)
@@ -399,6 +444,8 @@
         "retrain_timing":           test_retrain_timing();
         "late_copy_after_retrain":  test_late_copy_after_retrain();
         "retrain_cut_message":      test_retrain_cut_message();
+        "smoke_pins_reference":     test_smoke_pins_reference();
+        "score_bound_to_request":   test_score_bound_to_request();
         "split_gap":                test_split_gap(8);
         "split_gap_loaded":         test_split_gap(128);
         default: found = 0;

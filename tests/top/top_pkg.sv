@@ -311,7 +311,8 @@ package top_pkg;
 
     task judge_ports();
       int tag;
-      $display("[tb_top] reference fed from %s", reference.exact() ? "the card monitor, exact" : "the pins, with bands");
+      if (reference.exact()) $display("[tb_top] reference fed from the card monitor, exact");
+      else $display("[tb_top] reference fed from the pins, with bands");
       foreach (port_used[p]) begin
         int difference;
         if (port_used[p] && $value$plusargs("show_tag=%d", tag)) show_tag(p, tag);

@@ -1117,6 +1117,7 @@ package tb_pkg;
 
     // statistics clear: counters and the records predicted so far
     function void clear_counters(int port);
+      catch_up(port);
       expected[port] = new;
       for (int i = 0; i < IDS; i++)
         for (int d = 0; d < 2; d++) expected[port].latency_min[i][d] = 32'hFFFF_FFFF;
@@ -1138,8 +1139,21 @@ package tb_pkg;
       unexpected_count[port] = 0;
     endfunction
 
+    // the exact model lags the card by a few cycles, so it catches up before the host restarts a count
     function void script_started(int port);
+      catch_up(port);
       trace_candidates[port] = 0;
+    endfunction
+
+    function void catch_up(int port);
+      if (exact() && waiting[port].size() > 0) run_model(port, waiting[port][$].cycle);
+    endfunction
+
+    // Before a comparison the model also runs up to the present, less the 30 cycles by which the time zero
+    // taken from a register read can be off, for tests that compare without a drain.
+    function void settle(int port);
+      catch_up(port);
+      if (exact()) run_model(port, to_cycle($realtime) - 30);
     endfunction
 
     // a core reset clears table and counters, never the epochs
@@ -1719,6 +1733,7 @@ package tb_pkg;
       int extra_retrains = 0;
       longint missing = 0;
       int shown = 0;
+      settle(port);
       foreach (predicted[port][i]) predicted[port][i].matched = -1;
       for (int t = 0; t < TAGS; t++) first_open[port][t] = 0;
       unexpected_count[port] = 0;
@@ -1770,6 +1785,7 @@ package tb_pkg;
       int errors = 0;
       longint unseen = card.issued - known_issued[port];
       longint optional_count[16];
+      settle(port);
       foreach (optional_count[c]) optional_count[c] = 0;
       foreach (predicted[port][i])
         if (predicted[port][i].optional) optional_count[predicted[port][i].event_value.record_class]++;

@@ -1292,9 +1292,11 @@ requests in 27 core cycles and at most 160 can be issued and not yet sent, so T 
 but the order verdict of a request outstanding that long is not defined. The reset values
 are 1,500 cycles (20 us) for TIMEOUT and 3,000 cycles (40 us) for QUARANTINE.
 
-The reference model judges from times seen at the link pins. The card's internal path adds between 0.2 us
-and 1.9 us to a turnaround (transmit FIFO, frame waits, framing of the completion and its crossing), a
-spread of 1.6 us. The SoC model therefore keeps each clean turnaround at least 2 us below TIMEOUT minus
+The testbench's reference model normally takes each issue and completion header inside the card and
+predicts every verdict exactly (see `Reference model`_). Judged from times seen at the link pins
+instead, as for the synthesized netlist, the verdict near a deadline is open. The card's internal path
+adds between 0.2 us and 1.9 us to a turnaround (transmit FIFO, frame waits, framing of the
+completion and its crossing), a spread of 1.6 us. The SoC model therefore keeps each clean turnaround at least 2 us below TIMEOUT minus
 the nominal round trip and each late one at least 2 us above it. The verdict is then predictable. A
 piece that lands closer than 1.6 us to its deadline at the pins, which happens when the completion
 link is held full for longer than the guard band, can be judged either way. A model that judges from
@@ -1328,6 +1330,95 @@ A model that judges from the pins must accept DUPLICATE or LATE for a copy that 
 that lands after its tag has left quarantine can likewise find the tag issued again. It then gives a
 primary STALE_EPOCH with the new request's ID, and a model that judges from the pins must accept that
 in place of the secondary one.
+
+Reference model
+---------------
+
+The top-level testbench predicts every record, count and latency figure of each port with a reference
+model of the scoreboard. A card monitor bound into the top level reads, and never drives, the events
+below. Each carries the port's own core cycle (``local_now``).
+
+.. list-table:: Events that feed the reference model
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Event
+     - Taken at
+     - Used for
+   * - issue
+     - the issue handshake (``issue_valid`` and ``issue_ready``), repairs included
+     - tag, generation, op, ID, length, address, seed, repair attempt and cuts, ``issue_time``
+   * - completion header
+     - the cycle in which the scoreboard takes it
+     - the piece to judge, with its payload words as they follow
+   * - ``link_down_pulse``
+     - its cycle
+     - start of the retrain flush and the latched deadline comparison
+   * - repair handshake
+     - ``repair_valid`` and ``repair_ready``
+     - end of the wait that holds quarantine releases
+   * - epoch
+     - each change of the port's epoch
+     - the epoch that decide compares with, two cycles after select
+
+From these the model steps the select stage cycle by cycle: the priority of header, forced sweep,
+buffered issue, flush and release, the sweep and flush pointers, the one-entry issue buffer, and the
+quarantine FIFO with its registered head, released one cycle after its release time and pushed three
+cycles after the select of the retirement. Each operation is applied whole in its select cycle, which is
+what the forwarding of the pipeline guarantees. The model runs three cycles behind the newest event, and
+a header waits for its payload words, so that its data compare and trace sample are decided in the
+card's order. Expected read data is ``payload_word(seed, address + offset + i)`` with the seed of the
+issue.
+
+The testbench compares class, tag, generation and time stamp of every record with no tolerance and no
+alternative class, and also primary, op, ID, epoch, offset and both details. The one exception is
+detail_b of a MALFORMED record from step 6, which `Record classes`_ gives as the request address while
+the card writes 0. This difference is open and is not compared. The count of every class is compared
+exactly. The latency statistics are still compared with the times at the link pins (request
+seen by the SoC model less 0.7 us, completion sent plus 0.3 us), within 150 cycles for the minimum and
+maximum and 150 cycles a completion for the sum, so a delay between the pins and the monitor's events
+shows there. Records of malformed frames are counted by their own tests and not predicted, because each
+waits for a free event lane.
+
+The synthesized netlist has no monitor, so ``make netlist-smoke`` and the ``smoke_pins_reference``
+test (and any test run with ``+pins_reference``) use the model fed from the pins, with the bands below.
+
+.. list-table:: Bands of the model fed from the pins
+   :header-rows: 1
+   :widths: 40 28 32
+
+   * - Case
+     - Cause
+     - Accepted
+   * - copy within 1.6 us of the next issue of its tag
+     - reuse at the issue handshake, before the request reaches the link (`Quarantine`_)
+     - DUPLICATE or LATE
+   * - old-epoch copy after its tag has left quarantine
+     - the tag may have been issued again
+     - primary or secondary STALE_EPOCH
+   * - piece within 1.6 us of its deadline
+     - spread of the card's internal path (`Timeout, late and sweep`_)
+     - its on-time records, or TIMEOUT and LATE
+   * - repair whose deadline falls in that band at a retrain
+     - the flush may time the repair out instead
+     - REPAIR_FAILED or none
+   * - piece sent within 150 cycles before a link goes down
+     - it may be lost in the receive path
+     - its records or none
+   * - any time stamp
+     - the pins give no cycle of the card
+     - within 150 cycles, RETRAIN within 406 cycles, REPAIR_FAILED not compared
+
+Fed from the pins, the model also counts a cut of a repair only when the repair reached the SoC, so a
+REPAIR_FAILED after cuts that never left the card is not predicted.
+
+The detection score binds each injected fault to the request on which it was injected. The SoC model
+reports with each fault the time at which it received the request, and the fault is bound to the newest
+issue of that tag and generation at or before that time. A fault may only claim a primary record of that
+request, and a fault whose request was retired by a retrain before its own record is counted as hidden.
+A fabricated completion belongs to no request and claims a record of its tag and generation within one
+TIMEOUT and 300 cycles of its injection. Frame faults and clock losses are counted against CRC_ERRORS and
+RETRAINS.
 
 
 Log and statistics

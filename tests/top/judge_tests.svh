@@ -424,6 +424,28 @@
       if (missed != 0 || false_flags != 0) fail("missed faults or false flags");
     endtask
 
+    // One bit of the length word hit in 16 frames, each spaced as the soc model spaces frame faults. A length
+    // word error costs its frame and at most the one its false start overlaps, and never a retrain.
+    task test_length_word_bit();
+      int position = 1;
+      void'($value$plusargs("length_bit=%d", position));
+      soc_settings[0].header_bit_position = position;
+      fork
+        run_traffic("header_resync", 3000 * MICROSECOND);
+        begin
+          wait_traffic(20 * MICROSECOND);
+          arm_fault(0, FAULT_HEADER_BIT, 16);
+        end
+      join
+      finish_and_judge();
+      $display("[tb_top] length word bit %0d hit in 16 frames: %0d CRC errors, %0d retrains", position,
+               counters[0].crc_errors, counters[0].retrains);
+      if (engine[0].statistics.injected[FAULT_HEADER_BIT] != 16) fail("not every header bit fault was injected");
+      if (counters[0].retrains != 0) fail($sformatf("%0d retrains for 16 length word errors", counters[0].retrains));
+      if (counters[0].crc_errors < 16 || counters[0].crc_errors > 32)
+        fail($sformatf("%0d CRC errors for 16 length word errors", counters[0].crc_errors));
+    endtask
+
     // the netlist has no monitor, so the reference that judges it from the pins is kept in the ci set
     task test_smoke_pins_reference();
       reference.pins_only = 1;
@@ -446,6 +468,7 @@
         "retrain_cut_message":      test_retrain_cut_message();
         "smoke_pins_reference":     test_smoke_pins_reference();
         "score_bound_to_request":   test_score_bound_to_request();
+        "length_word_bit":          test_length_word_bit();
         "split_gap":                test_split_gap(8);
         "split_gap_loaded":         test_split_gap(128);
         default: found = 0;

@@ -255,6 +255,8 @@ package soc_pkg;
     int  clock_loss_ns = 2000;
     int  gap_piece = -1;
     real length_word_share = 1.0 / 3.0;
+    // a header bit fault hits this bit of the frame's first words when not negative (0 to 15 the length word)
+    int  header_bit_position = -1;
 
     // directed link faults outside the fault list
     int  malformed_frames = 0;
@@ -784,7 +786,8 @@ package soc_pkg;
         position = random.below(16);
         frame_words[last][position] ^= 1'b1;
       end else begin
-        position = random.chance(cfg.length_word_share) ? random.below(16) : 16 + random.below(32);
+        if (cfg.header_bit_position >= 0) position = cfg.header_bit_position;
+        else position = random.chance(cfg.length_word_share) ? random.below(16) : 16 + random.below(32);
         if (position < 16) frame_words[0][position] ^= 1'b1;
         else frame_words[1 + (position - 16) / 16][(position - 16) % 16] ^= 1'b1;
       end

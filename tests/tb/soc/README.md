@@ -187,6 +187,7 @@ could alias a reused tag.
 | `clock_loss_ns` | 2000 | stop time of a random clock loss |
 | `gap_piece` | -1 | index of the piece that a split gap of variant 0 leaves out, random when negative |
 | `length_word_share` | 1/3 | share of header bit faults in the length word |
+| `header_bit_position` | -1 | bit hit by every header bit fault (0 to 15 in the length word), random when negative |
 | `malformed_frames` | 0 | idle frames still to be replaced by ill-formed ones, see below |
 | `stuck_lane` | -1 | transmit lane held low when 0 to 3, so that the card's training of it fails |
 | `seed` | 1 | random seed, mixed with `PORT` |

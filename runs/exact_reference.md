@@ -14,11 +14,11 @@ The detection score now binds each fault to its request. The SoC model reports w
 at which it received the request, and the fault may only claim a record of the newest issue of that tag
 and generation before that time.
 
-## The three untraced misses
+## Three misses
 
 | Miss | Run | Verdict | Fix and replay |
 |---|---|---|---|
-| port 2 FAULT_DROP tag 36 gen 8 | release run of f8a3db4, `LENGTH=100 tests/run detection`, reproduced at 38277a1 with `+show_tag=36` | score | binding by request; `score_bound_to_request` (finding) |
+| port 2 FAULT_DROP tag 36 gen 8 | release run of f8a3db4, `LENGTH=100 tests/run detection`, reproduced at 79a357d with `+show_tag=36` | score | binding by request; `score_bound_to_request` (finding) |
 | port 0 FAULT_LATE tag 216 gen 3 | runs/upgrade_160.md (76f7046), reproduced with the same bench and seed | score | binding by request; the same replay |
 | port 0 FAULT_CRC_COMPLETION_FRAME tag 215 gen 7 | the same run | not settled (see below) | none |
 
@@ -26,7 +26,7 @@ At f8a3db4 a FAULT_LATE on tag 36 generation 8 of port 2 (epoch 0, injected at c
 its request retired by a clock loss (RETRAIN at 960,424). The score first looked for a TIMEOUT of that
 tag and generation that was not too early, and found the TIMEOUT of the next use of the same tag and
 generation (epoch 1, deadline 1,003,584), which was the record of a FAULT_DROP injected at 999,929. The
-drop was then printed as the miss. At 76f7046 the same order of tests did the same with tag 216
+drop was then printed as the miss. At 76f7046 the same claim order did the same with tag 216
 generation 3 of port 0: a FAULT_DROP at 351,912 whose request met a RETRAIN at 352,610 took the TIMEOUT
 at 691,485 of the FAULT_LATE at 687,861.
 
@@ -95,7 +95,7 @@ tags leave quarantine.
 ## Before and after
 
 The "before" column is the release run of f8a3db4 (runs/release_2.0.md), whose bench and seed gave the
-same detection figures again at 38277a1. The "after" column is this branch, `LENGTH=100
+same detection figures again at 79a357d. The "after" column is this branch, `LENGTH=100
 BENCH_DIR=build/dev JOBS=1 tests/run detection` and the commands below.
 
 | Figure | Reference fed from the pins | Exact reference |
@@ -106,3 +106,29 @@ BENCH_DIR=build/dev JOBS=1 tests/run detection` and the commands below.
 | false flags in `detection` | 0 in 510,543 clean completions | 0 in 510,471 clean completions |
 | throwaway card with DUPLICATE for LATE near reuse | passes `read_write_overload` | fails it, 48 differences |
 | `score_bound_to_request` | fails with the old claim rule | passes |
+
+`detection` took 23 minutes of wall time with the bench build, beside two other simulations, against
+16 minutes for the pins-fed run at 76f7046. `detection_retrains` gave 441 of 441 with 0 false flags in
+24,183 clean completions. The `ci` and `finding` sets passed in the release 1.0 configuration
+(`FIELD_UPGRADE=0 JOBS=2 tests/run --ci`, 98 passed, 0 failed, at 9780a83, with `length_word_bit` run
+apart). In the field upgrade the first pass at 34c4130, stopped after 40 tests, failed `reset_core`,
+`script_error_stops` and `nested_loop_stop`, and the next whole pass failed `ring_wrap_poll` (105
+passed, 1 failed). All four failures were in the model's bookkeeping (events between a core reset's
+write and its end, and the lag of the model before a trace restart or a compare without a drain), and
+the four passed after the fixes of 86af399 and 9780a83.
+
+`make netlist-smoke` (`JOBS=1`, synthesis of this branch's unchanged RTL) built the bench without the
+monitor in 904 s and passed `smoke` in 138 s, judged by the reference fed from the pins
+(`reference fed from the pins, with bands`).
+
+## Not done or not checked
+
+* The cause of the unforeseen retrain behind the completion frame miss is open, and no test replays it.
+* detail_b of a MALFORMED record from step 6 is 0 in the card and the request address in the
+  specification's record class table. The exact reference leaves it uncompared.
+* Records of malformed frames are not predicted in either mode. The tests that make them count them.
+* The path between the pins and the monitor's events is judged only through the latency statistics
+  until the sequence checks of the testbench land.
+* The other full-length tests (`full_rate_reads`, the false-flag shards, `memory_worst`, the long round
+  trips, `credit_pool_rate`, `memory_budget`) were not run with the exact reference, nor was `detection`
+  in the release 1.0 configuration.

@@ -117,6 +117,9 @@ passed, 1 failed). All four failures were in the model's bookkeeping (events bet
 write and its end, and the lag of the model before a trace restart or a compare without a drain), and
 the four passed after the fixes of 86af399 and 9780a83.
 
+At 0a7affa the field upgrade's `ci` and `finding` sets passed whole (`JOBS=2 tests/run --ci`, 107
+passed, 0 failed, with `smoke_pins_reference`, `score_bound_to_request` and `length_word_bit`).
+
 `make netlist-smoke` (`JOBS=1`, synthesis of this branch's unchanged RTL) built the bench without the
 monitor in 904 s and passed `smoke` in 138 s, judged by the reference fed from the pins
 (`reference fed from the pins, with bands`).

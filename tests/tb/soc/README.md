@@ -125,7 +125,10 @@ the settings assume (`forced_late` counts it).
 ## Faults
 
 Each injected fault is reported once through `observer.fault_injected` and appended to
-`engine.injections`. Faults are injected only on requests of the current epoch while the link is up, at
+`engine.injections`. The report carries the time at which the faulted request arrived at the model
+(`request_at`), which together with the tag and generation names the request, so a score can bind the
+fault to that request alone. A fault on no request (clock loss, completion frame, header bit, unexpected
+tag) gives a negative `request_at`. Faults are injected only on requests of the current epoch while the link is up, at
 most one per request. A frame fault is applied only to a frame whose messages carry no other fault, and
 frame faults are spaced by at least twice `bad_frame_window` link words so that they never add up to a
 retrain. Random faults keep clear of a coming clock loss by the timeout plus the longest hold.
@@ -190,6 +193,7 @@ could alias a reused tag.
 | `clock_loss_ns` | 2000 | stop time of a random clock loss |
 | `gap_piece` | -1 | index of the piece that a split gap of variant 0 leaves out, random when negative |
 | `length_word_share` | 1/3 | share of header bit faults in the length word |
+| `header_bit_position` | -1 | bit hit by every header bit fault (0 to 15 in the length word), random when negative |
 | `malformed_frames` | 0 | idle frames still to be replaced by ill-formed ones, see below |
 | `stuck_lane` | -1 | transmit lane held low when 0 to 3, so that the card's training of it fails |
 | `seed` | 1 | random seed, mixed with `PORT` |

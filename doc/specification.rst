@@ -1255,7 +1255,7 @@ Record classes
      - 12
      - yes
      - step 6, or a malformed frame
-     - header word / request address, or 0 / 0 for a frame
+     - header word / 0, or 0 / 0 for a frame
    * - MARK
      - 13
      - no
@@ -1437,10 +1437,8 @@ card's order. Expected read data is ``payload_word(seed, address + offset + i)``
 issue.
 
 The testbench compares class, tag, generation and time stamp of every record with no tolerance and no
-alternative class, and also primary, op, ID, epoch, offset and both details. The one exception is
-detail_b of a MALFORMED record from step 6, which `Record classes`_ gives as the request address while
-the card writes 0. This difference is open and is not compared. The count of every class is compared
-exactly. The latency statistics are still compared with the times at the link pins (request
+alternative class, and also primary, op, ID, epoch, offset and both details. The count of every class
+is compared exactly. The latency statistics are still compared with the times at the link pins (request
 seen by the SoC model less 0.7 us, completion sent plus 0.3 us), within 150 cycles for the minimum and
 maximum and 150 cycles a completion for the sum, so a delay between the pins and the monitor's events
 shows there. Records of malformed frames are counted by their own tests and not predicted, because each

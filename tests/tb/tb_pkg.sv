@@ -976,7 +976,6 @@ package tb_pkg;
       // 0 not a completion message
       if (header.message != MESSAGE_COMPLETION) begin
         record = exact_record(port, CLASS_MALFORMED, 1, tag, c, 0, header, word, 32'h0, "not a completion");
-        record.care &= ~CARE_DETAIL_B;
         return;
       end
       sent = pins_completion(port, header, c);
@@ -1026,7 +1025,6 @@ package tb_pkg;
       // 6 operation
       if (header.op != entry.op) begin
         record = exact_record(port, CLASS_MALFORMED, 1, tag, c, 0, header, word, 32'h0, "op differs");
-        record.care &= ~CARE_DETAIL_B;
         return;
       end
 

@@ -644,3 +644,120 @@ run. Rows H1 to H6 are its cases.
      - The register map lists the range as reading 0 in both configurations.
      - ``histogram_release1``
      - fixed in f68ebca
+
+
+Review of release 2.1
+=====================
+
+The plan's section on release 2.1 was reviewed from the requirements, the earlier reviews and the
+project at release 2.0 (commit 38277a1): the specification's sections on the log, the arbiter,
+quarantine, timeouts and statistics, the interface manual, the log, memory, scoreboard and statistics
+RTL, the testbench's reference model and score, and the run records. Nothing was run for the review.
+Rows V1 to V5 are its findings. Rows T1 to T3 are the three detection misses that release 2.0 left
+untraced, and rows W1 to W3 are faults found while the fixes were built.
+
+.. list-table:: Review findings of release 2.1
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - A statistics clear at S and a log clear at a later flush F are two boundaries. In
+       ``log_clear_mid_traffic`` port 2 storms with a full record FIFO of 512, so nearly every record
+       emptied at F was made before S, and counting them gives about 1,530 against 1,022 made.
+     - major
+     - In the upgrade, bit 5 of REG_LOG_CONTROL makes a log clear also clear the class counts and
+       PORT_LOG_DROPPED in its flush cycle, and the class counts skip events stamped before the flush
+       as the builders do. The release 1.0 configuration keeps its two clears.
+     - ``log_clear_mid_traffic`` (storm on one port, trace on the others) and ``log_clear_keep_full``
+       (keep mode, full ring), both exact; log unit bench ``joint_keep`` and ``joint_overwrite``
+     - fixed in ac21b7c; both tests exact at 88faec5 and failing on the RTL of release 2.0
+   * - V2
+     - With issues and completions taken inside the card, a card that holds a request 3 us before the
+       pins, or swaps two pieces of one ID after a dropped frame, is predicted exactly and passes.
+     - major
+     - Sequence checks in every top-level test: requests at the pins follow the issue events in order
+       and content within the bounds of the specification's "Request delay", and every piece of an
+       accepted frame reaches the scoreboard once, in order, with its payload, within 0.6 us.
+     - the sequence checks, seen to fail on a card holding one request 3 us (``smoke``) and on two
+       swapped pieces after a CRC-dropped frame (``single_id_burst``), runs/sequence_checks.md
+     - fixed in 0a8faab
+   * - V3
+     - The netlist has no issue handshake or scoreboard take, so the monitor does not build and the
+       reference has no events.
+     - major
+     - The model fed from the pins, with its bands, stays as a mode and is used without the monitor.
+     - ``make netlist-smoke``; ``smoke_pins_reference`` in the ``ci`` set
+     - fixed in 0a7affa; netlist smoke passed on the netlist of 0a7affa (runs/exact_reference.md)
+   * - V4
+     - In ``reset_core`` and at clock losses, completions that passed their CRC are legally never
+       delivered, and an exactly-once check would fail on them.
+     - minor
+     - Exactly once applies to frames the receive path accepted by the specification's rules (link up
+       in the frame's epoch, no core reset, shadow deframer delivers). Each discard is counted by rule.
+     - ``reset_core``, ``detection_retrains`` and ``malformed_mid_frame`` with the checks on
+     - fixed in 0a8faab; the three pass in both configurations. The SoC model holds its completions
+       at its own link loss, so 14 to 24 messages a port are discarded in ``reset_core`` rather than
+       the 160 of the failing case.
+   * - V5
+     - The golden build's mem clock fell to 134.55 MHz on its one seed, and release 2.1 changes the
+       mem-domain arbiter in both images.
+     - minor
+     - ``make golden-seeds`` places and routes the golden build on its committed seed and three others
+       in ``make release``, all four reported.
+     - the release run's golden seed table
+     - fixed in 8f32e6d
+   * - T1
+     - ``detection`` at f8a3db4 printed port 2 FAULT_DROP tag 36 generation 8 as missed. A FAULT_LATE on
+       the same tag and generation, whose request a retrain retired first, took the TIMEOUT of the next
+       use of that tag and generation, which was the drop's record.
+     - major
+     - The score was wrong. Each fault is bound to its request (the newest issue of its tag and
+       generation when the SoC model received it) and claims only that request's records.
+     - ``score_bound_to_request`` (replays the claim, fails with the old rule)
+     - fixed in 86af399; ``detection`` at full length found 13,991 of 13,991 with the exact reference
+   * - T2
+     - The run at 160 of runs/upgrade_160.md printed port 0 FAULT_LATE tag 216 generation 3, by the same
+       claim of a drop whose request met a retrain.
+     - major
+     - The score was wrong, fixed as T1.
+     - ``score_bound_to_request``
+     - fixed in 86af399
+   * - T3
+     - The same run printed port 0 FAULT_CRC_COMPLETION_FRAME tag 215 generation 7. A length word hit
+       by a header bit fault reached the card's bad-frame count when the link was already down, so it
+       was not counted, and the port retrained once more than the SoC model's clock losses.
+     - major
+     - CRC errors are counted only with the link up, so the card followed its rule at the count. The
+       cause of the extra retrain is in known issue 5.
+     - ``length_word_bit`` (16 length-word faults, 16 CRC errors, no retrain)
+     - open
+   * - W1
+     - With the host charged by bytes, 2-word host commands across row ends took the log to 80 % of its
+       cap in the memory unit bench, and the specification's cycle budget did not count a step into
+       the next row within a command.
+     - major
+     - The arbiter charges the host by the mem cycles a command can take (its words plus 8, plus 8
+       more across a row end) at 22.5 M cycles/s, and the budget counts row ends: 131.6 of 133.3 M
+       cycles/s whatever the host's packets.
+     - memory unit bench ``host_word`` and ``host_straddle``; ``storm_host_single_words`` at the pins
+     - fixed in 2e6f81c and 5be267e; runs/host_cycle_charge.md
+   * - W2
+     - Seed 3 of a scratch merge missed the core clock at 72.71 MHz in the bus engine: the loop compares
+       behind ``stop_now`` gated the enables of about a hundred request registers.
+     - minor
+     - The request registers load without the stop, which only clears ``issue_full``.
+     - engine unit bench and the engine's top-level tests; the release run's seeds
+     - fixed in 3a24b64; runs/engine_stop_gate.md
+   * - W3
+     - The specification gave the request address as detail_b of a MALFORMED record from step 6 of the
+       judge. The card of releases 1.0 and 2.0 writes 0.
+     - minor
+     - The record class table gives 0, the released behaviour, and the exact reference compares it.
+     - exact reference in every top-level test
+     - fixed in the specification after 6b35f72

@@ -760,4 +760,4 @@ untraced, and rows W1 to W3 are faults found while the fixes were built.
      - minor
      - The record class table gives 0, the released behaviour, and the exact reference compares it.
      - exact reference in every top-level test
-     - fixed in the specification after 6b35f72
+     - fixed in 984613f

@@ -1,7 +1,7 @@
 ROOT  := ../../..
 BUILD := $(ROOT)/build/engine/log
 RTL   := $(ROOT)/rtl/pkg/serenje_pkg.sv $(ROOT)/rtl/log/record_fifo.sv \
-         $(ROOT)/rtl/log/log_builder.sv $(ROOT)/rtl/log/log_merge.sv $(ROOT)/rtl/stats/statistics.sv
+         $(ROOT)/rtl/log/log_builder.sv $(ROOT)/rtl/log/log_merge.sv $(ROOT)/rtl/stats/histogram_bins.sv $(ROOT)/rtl/stats/statistics.sv
 TESTS := stream overload rate keep overwrite memory_reset trigger disabled pairs cap clear wrap trigger_storm \
          joint_keep joint_overwrite
 

@@ -53,6 +53,17 @@ The options are as follows.
 | `--first-failure` | stop at the first failing test and kill the others, leaving out the tests listed in tests/known_misses |
 | `--reuse` | take a kept verdict for the same content instead of running the test again |
 
+Each top-level test is judged in three ways. A card monitor (tests/top/card_monitor.sv) reads the
+issue handshake and the scoreboard's completion intake and feeds the reference model, which predicts
+the class, tag, generation and time stamp of every record exactly (specification, "Reference model").
+Sequence checks (tests/top/sequence_check.sv) match the requests at the pins against the issue events,
+and every piece of a frame that the receive path accepted against the scoreboard's takes, each within
+the delay that the specification states ("Request delay" and "Timeout, late and sweep"), and count
+the discards that it allows. Assertions in the RTL are built with `--assert` and left out of
+synthesis, and a log with a `%Error` line fails its test. The synthesized netlist has no monitor, so
+`make netlist-smoke` and the `smoke_pins_reference` test use the model fed from the pins, with the
+bands that the specification lists.
+
 The bench builds the field upgrade unless `FIELD_UPGRADE=0` is given, which builds the release 1.0
 configuration in build/bench-release1. A test learns which image it drives from bit 0 of REG_VERSION,
 read at power-up. In the field upgrade (bit 0 set) `full_rate_reads`, `detection`, the false-flag
@@ -96,9 +107,10 @@ lines of each file, for logic that shares a file with other logic.
 | `make io-budget` | the LVDS, SDRAM, bridge and flash timing budgets from the committed seed's routing, failing on a negative margin |
 | `make bitstream` | ecppack of the committed seed |
 | `make flash-image` | golden image (release 1.0 configuration) and the field upgrade in the update slot, boot pointer and jump table in build/flash (the golden build is a second synthesis and place and route, on the seed in flow/golden_seed or `GOLDEN_SEED`) |
+| `make golden-seeds` | the golden build on its seed and three others, judged like `make seeds` |
 | `make pack-release1` | synthesis and packing of the release 1.0 configuration in build/release1 |
 | `make check-unchanged` | the LPF and the PLL settings against the release commit 34d7fe5, failing on any difference |
-| `make release` | every full-size result from a clean checkout, through `flow/release`, with the release 1.0 configuration's `ci` set beside it |
+| `make release` | every full-size result from a clean checkout, through `flow/release`: both images on four seeds each and the full-length sets of both |
 
 `build/` holds every output; stages rerun when the content of their inputs changes.
 

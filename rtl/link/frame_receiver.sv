@@ -174,31 +174,37 @@ module frame_receiver
   // link health, armed only while the link is up
   localparam int SILENCE_BITS = $clog2(SILENCE_WORDS + 1);
 
-  logic [15:0]                   word_count;
-  logic [BURST_FRAMES-2:0][15:0] bad_time;
-  logic [BURST_FRAMES-2:0]       bad_recorded;
-  logic [SILENCE_BITS-1:0]       silence;
+  // the age of each of the last three bad frames in link words, held at BURST_WORDS once it leaves
+  // the window. A difference of free-running word counts wraps and would take four bad frames
+  // 65,536 words apart for a burst.
+  localparam int AGE_BITS = $clog2(BURST_WORDS + 1);
+
+  logic [BURST_FRAMES-2:0][AGE_BITS-1:0] bad_age;
+  logic [BURST_FRAMES-2:0][AGE_BITS-1:0] bad_age_next;
+  logic [SILENCE_BITS-1:0]               silence;
+
+  always_comb begin
+    for (int i = 0; i < BURST_FRAMES - 1; i++)
+      bad_age_next[i] = bad_age[i] + AGE_BITS'(bad_age[i] != AGE_BITS'(BURST_WORDS));
+  end
 
   always_ff @(posedge clock) begin
     if (reset || !monitor_enable) begin
-      word_count   <= '0;
-      bad_time     <= '0;
-      bad_recorded <= '0;
-      silence      <= '0;
-      fault        <= 1'b0;
+      bad_age <= {(BURST_FRAMES - 1){AGE_BITS'(BURST_WORDS)}};
+      silence <= '0;
+      fault   <= 1'b0;
       if (reset) bad_frames <= '0;
     end else begin
-      word_count <= word_count + 16'd1;
+      bad_age <= bad_age_next;
 
       if (good_frame) silence <= '0;
       else if (silence != SILENCE_BITS'(SILENCE_WORDS)) silence <= silence + 1'b1;
       if (silence == SILENCE_BITS'(SILENCE_WORDS) || pattern_run == 4'(FAR_TRAIN_WORDS)) fault <= 1'b1;
 
       if (bad_frame) begin
-        bad_frames   <= bad_frames + 16'd1;
-        bad_time     <= {bad_time[BURST_FRAMES-3:0], word_count};
-        bad_recorded <= {bad_recorded[BURST_FRAMES-3:0], 1'b1};
-        if (bad_recorded[BURST_FRAMES-2] && word_count - bad_time[BURST_FRAMES-2] < 16'(BURST_WORDS))
+        bad_frames <= bad_frames + 16'd1;
+        bad_age    <= {bad_age_next[BURST_FRAMES-3:0], AGE_BITS'(1)};
+        if (bad_age[BURST_FRAMES-2] < AGE_BITS'(BURST_WORDS))
           fault <= 1'b1;
       end
     end

@@ -446,6 +446,36 @@
         fail($sformatf("%0d CRC errors for 16 length word errors", counters[0].crc_errors));
     endtask
 
+    // Four CRC words hit on an idle link, the last one less than 256 link words past 65,536 after the first.
+    // They are no burst, so the card must count four CRC errors and stay up. A window taken from a 16-bit
+    // word count sees the first and the last as close together.
+    task test_bad_frames_far_apart();
+      longint hit[4];
+      longint target;
+      run_traffic("header_resync", 3000 * MICROSECOND);
+
+      for (int h = 0; h < 4; h++) begin
+        if (h == 0) target = engine[0].transmit_words;
+        else if (h < 3) target = hit[0] + 20_000 * h;
+        else target = hit[0] + 65_536 + 16;
+        while (engine[0].transmit_words < target) wait_time(10_000);
+        engine[0].corrupt_frames(1);
+        while (engine[0].crc_burst > 0) wait_time(10_000);
+        hit[h] = engine[0].crc_hit_word;
+      end
+      wait_time(20 * MICROSECOND);
+      finish_and_judge();
+
+      $display("[tb_top] CRC words hit at link words %0d, %0d, %0d and %0d: %0d CRC errors, %0d retrains", hit[0],
+               hit[1], hit[2], hit[3], counters[0].crc_errors, counters[0].retrains);
+      if (hit[3] - hit[0] < 65_536 || hit[3] - hit[0] >= 65_536 + 256 || hit[1] - hit[0] < 256 ||
+          hit[2] - hit[1] < 256)
+        fail("the hits are not where the case needs them");
+      if (counters[0].retrains != 0)
+        fail($sformatf("%0d retrains for four bad frames far apart", counters[0].retrains));
+      if (counters[0].crc_errors != 4) fail($sformatf("%0d CRC errors for four hit CRC words", counters[0].crc_errors));
+    endtask
+
     // the netlist has no monitor, so the reference that judges it from the pins is kept in the ci set
     task test_smoke_pins_reference();
       reference.pins_only = 1;
@@ -469,6 +499,7 @@
         "smoke_pins_reference":     test_smoke_pins_reference();
         "score_bound_to_request":   test_score_bound_to_request();
         "length_word_bit":          test_length_word_bit();
+        "bad_frames_far_apart":     test_bad_frames_far_apart();
         "split_gap":                test_split_gap(8);
         "split_gap_loaded":         test_split_gap(128);
         default: found = 0;

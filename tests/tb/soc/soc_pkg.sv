@@ -399,6 +399,7 @@ package soc_pkg;
     longint      last_receive_edge;
     longint      last_clock_edge;
     int          crc_burst;
+    longint      crc_hit_word;
     longint      mute_until;
     longint      loss_started;
 
@@ -756,6 +757,7 @@ package soc_pkg;
         int last = frame_words.size() - 1;
         frame_words[last][0] ^= 1'b1;
         if (loss_started < 0) loss_started = now + longint'(last) * WORD_PS;
+        crc_hit_word = transmit_words - 1;
         crc_burst--;
         frame_corrupted = 1;
       end

@@ -228,6 +228,10 @@ MALFORMED record for each. These frames are not reported to the observer, and
 
 The engine keeps the time of the last forwarded clock edge in `last_clock_edge`, and the time of the first
 corrupted link word of a burst, or of the end of the last frame before a mute, in `loss_started`.
+`crc_hit_word` holds the position of the latest CRC word that `corrupt_frames` hit, counted in link words
+of data frames sent (`transmit_words`). While the link is up, and neither muted nor answering READY frames,
+every word sent belongs to a data frame, so the difference of two positions is the distance that the
+card's receiver sees.
 
 ## Self-test
 

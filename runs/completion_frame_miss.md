@@ -98,23 +98,30 @@ end
 ```
 
 `bad_age_next` adds one to each age below `BURST_WORDS`, and reset or a link that is down sets every
-age to `BURST_WORDS`. With this change in a throwaway copy, `make lint` was clean, and
-`tests/run bad_frames_far_apart retrain_timing length_word_bit header_resync` passed, 4 of 4.
-`retrain_timing` still retrained port 1 on its burst of four bad frames, with the last tag retired 310
-core cycles after the loss against a limit of 515. Yosys `synth_ecp5` of `frame_receiver` alone gave
-162 TRELLIS_FF, 191 LUT4 and 43 CCU2C, against 202, 184 and 48 for the present code.
+age to `BURST_WORDS`. The checks below were run on a throwaway copy of the RTL of 6b35f72 with this
+change. `retrain_timing` still retrained port 1 on its burst of four bad frames, with the last tag
+retired 310 core cycles after the loss against a limit of 515. Yosys `synth_ecp5` of `frame_receiver`
+alone gave 162 TRELLIS_FF, 191 LUT4 and 43 CCU2C, against 202, 184 and 48 for the present code.
 
 | Check with the proposed fix | Result |
 |---|---|
 | `bad_frames_far_apart` | pass, 4 CRC errors, 0 retrains |
-| `retrain_timing` | pass |
-| `length_word_bit`, `header_resync` | pass |
+| `retrain_timing`, `length_word_bit`, `header_resync` | pass |
+| 13 more top-level tests of the link and its retrains (below) | pass, 13 of 13 |
+| `tests/unit/link/run` | lint, `narrow`, `wide_skew` and the planted loss pass |
+| planted fault row 2 (`reset && !monitor_enable`) in the link unit bench | caught |
 | `make lint` | clean |
+
+The 13 tests were `smoke clock_loss_held request_crc_loss malformed_frames lane_never_aligns
+detection_short histogram_retrain detection_overload retrain_cut_message retrain_cut_repairs
+gap_retired_retrain malformed_mid_frame late_copy_after_retrain`, run with `JOBS=2` and `RTL_DIR` set to
+the throwaway copy.
 
 ## Not checked
 
-The fix was not synthesized in the whole design, placed or timed, and the `ci` and `finding` sets were
-not run with it. The release 1.0 configuration was not run with it. The retrain of port 2 in the release
-run of f8a3db4 (24 retrains against 23 clock losses) shows the same pattern but was not traced. The
+The fix was not synthesized in the whole design, placed or timed, and the whole `ci` and `finding`
+sets were not run with it. The release 1.0 configuration was not run with it. The retrain of port 2 in
+the release run of f8a3db4 (24 retrains against 23 clock losses) shows the same pattern but was not
+traced. The
 score still counts an unforeseen retrain as a found clock loss, so a retrain without a cause is seen
 only when it swallows a frame fault.

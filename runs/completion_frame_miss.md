@@ -117,6 +117,22 @@ detection_short histogram_retrain detection_overload retrain_cut_message retrain
 gap_retired_retrain malformed_mid_frame late_copy_after_retrain`, run with `JOBS=2` and `RTL_DIR` set to
 the throwaway copy.
 
+The full-length run was repeated at 76f7046 with the proposed fix in a throwaway copy of that RTL
+(`LENGTH=100 tests/run detection` with `RTL_DIR` and `BENCH_DIR` set, seed 1, 160 outstanding). Port 0
+stayed up at 4,708 us, so the run departs from the original one there, and the SoC models drew other
+faults after that point. The FAULT_LATE miss did not come back only because its case did not arise again.
+The score binds that fault by request on today's main.
+
+| RTL of 76f7046 | Faults reported | Misses | Retrains, clock losses | False flags |
+|---|---|---|---|---|
+| as it is | 14,065 of 14,067 (99.986 %) | FAULT_LATE tag 216, FAULT_CRC_COMPLETION_FRAME tag 215 | 70, 69 | 0 in 511,324 |
+| with the proposed fix | 14,245 of 14,245 (100.000 %) | none | 63, 63 | 0 in 511,496 |
+
+```
+[tb_top] FAULT_CRC_COMPLETION_FRAME         318       318         0         0   100.000
+[tb_top] detection 100.000 % (14245 of 14245, 0 hidden), 0 false flags in 511496 clean completions
+```
+
 ## Not checked
 
 The fix was not synthesized in the whole design, placed or timed, and the whole `ci` and `finding`

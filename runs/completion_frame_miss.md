@@ -24,8 +24,8 @@ bad frame that has three predecessors since the last retrain, and whose third pr
 such a retrain retires every outstanding tag of the port as a RETRAIN error.
 
 Port 0 had retrained on a clock loss at 3,599 us. The seven bad frames that followed are listed below.
-At the seventh, a length word hit in bit 1 (0x1A23 received as 0x1A21), the third bad frame back was the
-fourth one, 65,633 link words earlier, and the wrapped difference was 43,056 - 42,959 = 97.
+The seventh was a length word hit in bit 1 (0x1A23 received as 0x1A21). Its third predecessor, the
+fourth of the list, lay 65,633 link words earlier, and the wrapped difference was 43,056 - 42,959 = 97.
 
 | Bad frame | Time (us) | `word_count` | Dropped for |
 |---|---|---|---|

@@ -733,10 +733,13 @@ untraced, and rows W1 to W3 are faults found while the fixes were built.
        by a header bit fault reached the card's bad-frame count when the link was already down, so it
        was not counted, and the port retrained once more than the SoC model's clock losses.
      - major
-     - CRC errors are counted only with the link up, so the card followed its rule at the count. The
-       cause of the extra retrain is in known issue 5.
-     - ``length_word_bit`` (16 length-word faults, 16 CRC errors, no retrain)
-     - open
+     - The card was wrong. The receiver's bad-frame window compared differences of a 16-bit link word
+       count, so the bad frame three back, 65,633 words earlier, looked 97 words away and the port
+       retrained against the rule of four bad frames in 256 words. Each bad frame now keeps a
+       saturating age in link words.
+     - ``bad_frames_far_apart`` (four CRC hits, the fourth 65,558 words after the first; failed on the
+       card with one retrain and three CRC errors), runs/completion_frame_miss.md
+     - fixed in 2c907db; the test passes in both configurations
    * - W1
      - With the host charged by bytes, 2-word host commands across row ends took the log to 80 % of its
        cap in the memory unit bench, and the specification's cycle budget did not count a step into

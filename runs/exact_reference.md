@@ -126,7 +126,9 @@ monitor in 904 s and passed `smoke` in 138 s, judged by the reference fed from t
 
 ## Not done or not checked
 
-* The cause of the unforeseen retrain behind the completion frame miss is open, and no test replays it.
+* The cause of the unforeseen retrain behind the completion frame miss was open here. It was traced
+  later to the receiver's bad-frame window (run record "Completion frame miss of the 160-tag detection
+  run"), which corrects the reading above: the four-in-256 rule did fire, on a wrapped word count.
 * detail_b of a MALFORMED record from step 6 is 0 in the card and the request address in the
   specification's record class table. The exact reference leaves it uncompared.
 * Records of malformed frames are not predicted in either mode. The tests that make them count them.

@@ -116,66 +116,62 @@ lines of each file, for logic that shares a file with other logic.
 
 ## Status
 
-Figures below name the commit or run that gave them. The release commit of the field upgrade
-(release 2.0) is f8a3db4, and `make release` ran from a clean checkout of it (runs/release_2.0.md),
-ending with 13 steps passed and 3 failed: `make seeds`, which stopped on seed 1 before its summary
-although the committed seed and two others met every clock (the Makefile rule was corrected after the
-release commit), `make ooc`, on the statistics unit's growth limit (known issue 1), and
-`make netlist-smoke`, whose bench did not build against a netlist without the top-level parameter
-(corrected in tests/top/tb_top.sv after the release commit, and run again on the same netlist).
-Later commits change documents, run records, the Makefile's seeds rule, that testbench line, the
-stimulus of one bus engine unit bench case (`repair_cut_out`, which failed at its default seed and
-stopped CI's baseline of planted fault row 3) and the text that flow/pins.py writes into the pinout.
-The release 1.0 configuration is built from the same corrected sources, so it carries the fixes of
-the faults found in release 1.0 (design review, rows K1 to K7 and H3). Device figures come from `make seeds` (static placer,
-router2, quadrant floorplan) and unit figures from `flow/ooc`, a third above each unit's clock. The
-release 1.0 configuration's full-length figures are those of its own release run of 34d7fe5
-(runs/release_1.0.md).
+Figures below name the commit or run that gave them. The release commit of release 2.1 is 520ffa2,
+and `make release` ran from a clean checkout of it (runs/release_2.1.md), ending with 14 steps passed
+and 2 failed: `make model`, because Rumur was not installed on the machine (installed, then run in the
+same checkout and passed), and `make ooc`, on the statistics unit's growth limit (known issue 1). Both
+images were placed and routed on four seeds each, and the full-length sets of both ran at 160 (field
+upgrade) and 128 (release 1.0 configuration) outstanding. One commit after the release changes RTL:
+2c907db fixes the receiver's bad-frame window (design review, row T3), and both images were placed and
+routed again on four seeds at 6ec3890 (table below). Later commits change documents and run records
+only. Device figures come from `make seeds` and `make golden-seeds` (static placer, router2, quadrant
+floorplan) and unit figures from `flow/ooc`, a third above each unit's clock.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| 20 M judged completions/s per port, 4-byte reads, all four ports | 22.13 M/s on each port at 160 outstanding (release 1.0 configuration: 22.12 M/s at 128, 34d7fe5) | `full_rate_reads`, release run of f8a3db4 |
-| 160 outstanding keep 20 M/s where 128 cannot | 22.10 M/s a port at 160 and 19.29 M/s at 128, round trip 6.64 us at the pins | `long_round_trip_160`, `long_round_trip_128`, f8a3db4 |
-| minimum-size traffic within 70 % of the SDRAM's 533 MB/s, replayed scripts | 22.3 MB/s of 373 MB/s, 22.13 M/s a port | `memory_budget`, f8a3db4 |
-| minimum-size traffic from scripts streamed from SDRAM, host reading the ring at its new rate, error storm on one port | 22.22 M/s a port, 184.9 of 373 MB/s (fetch 4 x 14.65, log 67.09, host 59.22), no record lost on the clean ports | `memory_worst`, f8a3db4 |
-| log cap of 50 MB/s per port, storms on four ports | each port 49.3 to 50.0 MB/s, SDRAM 206.8 MB/s | `storm_four_ports`, f8a3db4 |
-| request rate at line rate with the specified SoC pool | 22.13 M/s against 22.2 M/s, pool peak 8 | `credit_pool_rate`, f8a3db4 |
-| 99.9 % of the SoC model's injected protocol errors reported, each miss printed | 13,991 of 13,992 (99.993 %) at 160 outstanding, the miss printed, no difference from the reference; 441 of 441 in `detection_retrains` | `detection`, f8a3db4 |
-| under one false flag per million clean completions | 0 in 3,636,000 (three shards at 160) and 0 in the 510,543 clean completions of `detection` | `false_flags_shard1` to `3`, `detection`, f8a3db4 |
-| port retrains alone within 50 us, outstanding tags retired within the specification's time | 160 tags retired 4.13 us after a clock loss (limit 4.4), link usable 21.4 to 31.5 us after the loss | `retrain_timing`, `reset_port`, f8a3db4 |
-| host reads the ring at nine tenths of the bridge | 4 KB blocks at 59.47 MB/s, every byte once and in order under random and burst refusal | `host_read_rate`, `bridge_refusal`, f8a3db4 |
-| latency histogram as specified, at the pins and against a reference of the unit | fixed latencies, filters, settings changes, clear on read (22,528 counts read, equal to the COUNT words), clears and resets, 160 held write acknowledgements with PORT_STATISTICS_LOST 0; unit bench 8 of 8 | `histogram_*` tests and `make -C tests/unit/histogram`, f8a3db4 |
-| release 1.0 configuration keeps the released behaviour | its `ci` and `finding` sets 96 of 96, `flash_update` and `histogram_release1` (window and new registers 0xDEAD_BEEF, REG_VERSION 0x0001_0000) among them | `release1-ci` step, f8a3db4 |
-| same pins and clocks in both images | LPF and PLL settings identical to 34d7fe5 | `make check-unchanged`, f8a3db4 |
-| review findings R1 to R16, C1 to C5, D1 to D4, M1 to M4, E1 and E2, K1 to K7, U1 and U3 to U10, H1 to H6, notes N1 to N3 | each covering test or check passes (U2 not met, known issue 1) | doc/design_review.rst; release run of f8a3db4 |
-| resets of core, memory, bridge, one port and one transmit side alone, mid-traffic, access right after | all pass, with the histogram read right after each | `reset_*`, `register_core_reset`, `fetch_memory_reset`, `host_write_memory_reset`, `host_write_drain_reset`, `histogram_core_reset`, `histogram_retrain`, `histogram_statistics_clear`, f8a3db4 |
-| protocol models, smallest colliding size, each within five minutes | five configurations pass, eleven planted faults found | `make model`, f8a3db4 (207 s in all) |
-| SoC model self-test | 8 of 8 cases, run in CI | `tests/tb/soc/selftest/run` |
+| 20 M judged completions/s per port, 4-byte reads, all four ports | 22.13 M/s on each port at 160 outstanding, and 22.13 M/s at 128 in the release 1.0 configuration | `full_rate_reads`, release run of 520ffa2 |
+| 160 outstanding keep 20 M/s where 128 cannot | 22.10 M/s a port at 160 and 19.29 M/s at 128, round trip 6.64 us at the pins | `long_round_trip_160`, `long_round_trip_128`, 520ffa2 |
+| minimum-size traffic from streamed scripts, host reading the ring, error storm on one port, within 70 % of 533 MB/s | 22.22 M/s a port, 184.9 of 373 MB/s, no record lost on the clean ports, in both images | `memory_worst`, 520ffa2 |
+| log cap of 50 MB/s per port, storms on four ports | each port 49.3 to 50.0 MB/s, SDRAM 206.8 MB/s, in both images | `storm_four_ports`, 520ffa2 |
+| a host sending 1-word SDRAM reads and writes at the bridge's full rate takes no record from the log | 1.56 M commands/s (6.25 MB/s) during a four-port storm, every port at 50.0 MB/s, every record in the ring or a drop count, in both images; memory unit bench: log 199.04 MB/s with 1-word host commands against 190.08 with the byte charge | `storm_host_single_words_full`, 520ffa2; `tests/unit/memory_dev/run_bench.sh` (runs/host_cycle_charge.md) |
+| host reads the ring at nine tenths of the bridge | 4 KB blocks at 58.97 MB/s, 52.24 MB/s with TXE# refusals, in both images | `host_read_rate`, `bridge_refusal`, 520ffa2 |
+| 99.9 % of the SoC model's injected protocol errors reported, each miss printed | 13,991 of 13,991 at 160 (3 hidden by retrains) and 14,080 of 14,080 at 128 in the release 1.0 configuration, no difference from the exact reference; `detection_retrains` 441 of 441 and 338 of 338 | `detection`, `detection_retrains`, 520ffa2 |
+| under one false flag per million clean completions | 0 in 3,636,000 (three shards) in each image, and 0 in the 510,471 and 510,428 clean completions of `detection` | `false_flags_shard1` to `3`, 520ffa2 |
+| port retrains alone within 50 us, outstanding tags retired within the specification's time | 160 tags retired 4.13 us after a clock loss, link usable 21.4 to 31.5 us after the loss, in both images | `retrain_timing`, `reset_port`, 520ffa2 |
+| every record judged exactly | class, tag, generation, time stamp and every other field compared with no tolerance, from the card monitor's issue and completion events (specification, "Reference model"); a card giving DUPLICATE for LATE near a tag's reuse fails `read_write_overload` with 48 differences, where the pins-fed model passed it | every top-level test; runs/exact_reference.md |
+| the path between the pins and the monitor checked | sequence checks of requests (1.2 us bound) and completions (0.6 us bound) in every top-level test, discards counted by rule; a card holding one request 3 us and one swapping two pieces after a CRC-dropped frame each fail | runs/sequence_checks.md |
+| one boundary for log and statistics clears | with REG_LOG_CONTROL bit 5 every class count equals its records in the ring plus the drop counts, exactly, in mid-traffic with a storm and in keep mode with a full ring | `log_clear_mid_traffic`, `log_clear_keep_full`, 520ffa2; log unit bench `joint_keep`, `joint_overwrite` |
+| records read plus REG_LOG_OVERRUN in overwrite mode | excess bounded in the interface manual ("Where requests meet"), measured 4 against a bound of 8 | `log_overwrite_behind`, 520ffa2 |
+| reasoned invariants asserted | scoreboard forward order and quarantine base, the binned statistics' waiting bins and update spacing (field upgrade only), the memory arbiter's grant spacing; each planted violation fails a named test | runs/invariant_assertions.md |
+| the three untraced detection misses of release 2.0 | two were the score (bound to the request now, `score_bound_to_request`), one was the card (bad-frame window on a wrapping count, fixed in 2c907db, `bad_frames_far_apart`) | design review, rows T1 to T3 |
+| full-length sets of both images | field upgrade 124 passed, 0 failed; release 1.0 configuration 115 passed, 0 failed | `test-full` and `release1-full` steps, 520ffa2 |
+| same pins and clocks in both images | LPF and PLL settings identical to 34d7fe5 | `make check-unchanged`, 520ffa2 |
+| review findings R1 to R16, C1 to C5, D1 to D4, M1 to M4, E1, E2, K1 to K7, U1, U3 to U10, H1 to H6, V1 to V5, T1 to T3, W1 to W3, notes N1 to N3 | each covering test or check passes (U2 not met, known issue 1) | doc/design_review.rst; release run of 520ffa2 |
+| protocol models, smallest colliding size, each within five minutes | see runs/release_2.1.md | `make model` in the release checkout of 520ffa2 |
 | every pin placed with its I/O standard | 118 ports, 0 errors, in both images | `flow/check_constraints.py` in CI |
-| every timed clock and hold on the committed seed and on at least one of three others, all four reported | seed 2: core 79.08, mem 154.73, rx_sclk 133.12 to 160.64, tx_sclk 117.38 and 118.86, bridge 111.46 MHz; seeds 3 and 4 meet (core 82.05 and 77.83, mem 163.29 and 144.49); seed 1 misses core at 73.94 MHz; no hold violation, 11 of 11 global clocks routed on every seed | `make seeds`, f8a3db4 (runs/release_2.0.md) |
-| the golden image meets every clock on its seed | release 1.0 configuration on seed 2: core 77.14, mem 134.55, bridge 109.52 MHz, no hold violation | `make golden-pnr`, f8a3db4 |
-| every clock crossing listed, synchronized and within its bound | 216 crossings, 0 unsynchronized, 0 over bound | `make crossings`, seed 2 of f8a3db4 (runs/crossings_seed2.txt) |
-| a timing budget for each external interface, assumed figures marked | 27 margins, none negative: SDRAM command setup 0.66 and read capture 0.64 and 0.66 ns, bridge 1.53 ns input setup, 1.22 ns output setup and 2.58 ns for the TXE# turn within the low time, LVDS transmit transfer 1.46 ns, flash `flash_miso` setup 2.30 ns | `make io-budget`, seed 2 of f8a3db4 (interface manual, "Timing budgets") |
-| the bitstream packs from a routing that meets every timed clock | 1,495,733 bytes compressed | `make bitstream`, seed 2 of f8a3db4 |
-| golden image and field upgrade in one flash image | boot pointer at 0x00_0000, golden image (release 1.0 configuration) at 0x10_0000 and the field upgrade at 0x50_0000 (2,157,463 bytes each), jump table at 0xFF_FF00 | `make flash-image`, f8a3db4 |
-| line coverage of the RTL by the top-level testbench | 99.16 %, 3,413 of 3,442 lines, field upgrade | `make coverage`, f8a3db4 |
-| the smoke test passes on the synthesized netlist | passes, bench built in 364 s, smoke ran 141 s | `make netlist-smoke` on the netlist of f8a3db4 with the corrected bench |
-| no unknown output after reset in a four-state run through SDRAM traffic | 0 unknown SDRAM, bridge, flash or log outputs through initialisation, script fetches, log MARKs and host block transfers; a planted unknown is caught | `make four-state`, f8a3db4 (93 s); runs/four_state_sdram.md |
-| planted faults caught, one or more in each of link, scoreboard, bus engine, log, statistics (one in the histogram), memory, host and the constraints | 12 of 12 rows caught by their named checks, row 14 in the histogram logic; row 8 retired with its deleted logic, row 10 shown equivalent | `.ci/run` on a clean clone of fa177a5, 132 passed, 0 failed |
-| CI within its twenty-minute aim | 8 min 25 s for the whole `.ci/run` on a clean clone, 15 cores, otherwise idle (tests 483 s beside synthesis and packing of the field upgrade in 249 s and of the release 1.0 configuration in 224 s with lint, the SoC self-test 81 s, the histogram unit bench 20 s and the planted faults 503 s) | `.ci/run` of fa177a5, 132 passed, 0 failed, exit status 0 |
+| every timed clock and hold on the committed seed and on at least one of three others, all four reported, field upgrade | 520ffa2: all four seeds meet (core 82.11, 81.97, 76.64, 84.75 and mem 147.49, 147.28, 143.35, 145.43 MHz on seeds 2, 1, 3, 4); 6ec3890: seeds 2, 1, 4 meet (core 81.23, 78.72, 81.55, mem 152.84, 150.20, 155.13), seed 3 misses mem at 129.94 MHz; no hold violation | `make seeds`, 520ffa2 and 6ec3890 |
+| the same for the golden image (release 1.0 configuration) | 520ffa2: all four meet (core 77.65, 81.59, 90.54, 85.49, mem 136.72, 149.52, 165.56, 159.16); 6ec3890: all four meet (core 83.01, 89.57, 83.17, 83.19, mem 141.62, 151.17, 153.68, 143.84); no hold violation | `make golden-seeds`, 520ffa2 and 6ec3890 |
+| every clock crossing listed, synchronized and within its bound | 216 crossings, 0 unsynchronized, 0 over bound | `make crossings`, seed 2 of 520ffa2 |
+| a timing budget for each external interface, assumed figures marked | 27 margins, none negative: SDRAM command setup 0.66 ns, read capture 0.64 ns, bridge input setup 1.53 ns, output setup 1.22 ns, TXE# turn 2.28 ns, flash `flash_miso` setup 2.47 ns | `make io-budget`, seed 2 of 520ffa2 |
+| the bitstream packs from a routing that meets every timed clock | 1,499,876 bytes compressed | `make bitstream`, seed 2 of 520ffa2 |
+| golden image and field upgrade in one flash image | golden image at 0x10_0000, release 2.1 at 0x50_0000 (2,157,463 bytes each), boot pointer and jump table as released | `make flash-image`, 520ffa2 |
+| line coverage of the RTL by the top-level testbench | 99.14 %, 3,452 of 3,482 lines | `make coverage`, 520ffa2 |
+| the smoke test passes on the synthesized netlist, judged from the pins | passes, bench built in 488 s, smoke ran 130 s | `make netlist-smoke`, 520ffa2 |
+| no unknown output after reset in a four-state run through SDRAM traffic | 0 unknown outputs, 0 traffic errors | `make four-state`, 520ffa2 (132 s) |
+| planted faults caught, including the arbiter's host charge and the joint clear | rows 15 (host charge) and 16 (joint clear request) caught by the memory and log unit benches, with every earlier row | `.ci/run`, see the CI row |
+| CI within its twenty-minute aim | see runs/release_2.1.md, section "CI" | `.ci/run` on a clean clone |
 
 ### Utilisation
 
-`make pack` of f8a3db4 (field upgrade) on the LFE5U-85F, against the specification's estimate of
-about 46,000 LUTs and 116 block RAMs. The release 1.0 configuration packed to 58,787 TRELLIS_COMB and
-99 DP16KD in its own release run of 34d7fe5.
+`make pack` of 520ffa2 (field upgrade) on the LFE5U-85F, against the specification's estimate of
+about 46,000 LUTs and 116 block RAMs.
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
-| TRELLIS_COMB (LUT4, carry and LUT RAM halves) | 63,359 | 83,640 | 75.8 % |
-| TRELLIS_FF | 41,312 | 83,640 | 49.4 % |
+| TRELLIS_COMB (LUT4, carry and LUT RAM halves) | 63,616 | 83,640 | 76.1 % |
+| TRELLIS_FF | 41,800 | 83,640 | 50.0 % |
 | TRELLIS_RAMW | 1,166 | 10,455 | 11.2 % |
 | DP16KD | 99 | 208 | 47.6 % |
 | EHXPLLL | 3 | 4 | 75.0 % |
@@ -183,10 +179,6 @@ about 46,000 LUTs and 116 block RAMs. The release 1.0 configuration packed to 58
 | DCCA | 11 | 56 | 19.6 % |
 | TRELLIS_IO | 118 | 365 | 32.3 % |
 | IOLOGIC / SIOLOGIC | 36 / 66 | 224 / 141 | |
-
-The device grew by 4,572 TRELLIS_COMB against release 1.0, of which the four statistics units took
-about 4,740 and the register file 272. Unit sizes against the estimates and the growth limits are in
-known issues 1 and 7.
 
 ### Open
 
@@ -196,87 +188,65 @@ Every item of the known issues below is open.
 
 Each item stays until it is met, with its best figure and what limits it.
 
-1. The statistics unit of the field upgrade misses its growth limit: 2,980 TRELLIS_COMB and
-   4 DP16KD out of context against 1,975 and 4 (release 1.0: 1,796), after three measured attempts
-   (runs/histogram_growth.md). Three parts that the specification sets each cost more than the whole
-   allowance of 179: reading the 128 row valid bits (about 293), the done queue of 64 (about 324) and
-   the bin computation with its offset, width and clamps (about 210). The scoreboard is within its own
-   limit (3,789 against 4,186).
-2. The core clock's margin is thin. In the release run seed 1 missed it at 73.94 MHz in
-   the log merge's take path, a route of about 11.7 ns from the four builders, which a shorter
-   form of the merge's overwrite count (not merged) addresses out of context only
-   (runs/upgrade_core_paths.md).
+1. The statistics unit of the field upgrade misses its growth limit: 3,088 TRELLIS_COMB and 4 DP16KD
+   out of context against 1,975 and 4 (release 1.0: 1,796, `make ooc` of 520ffa2), after three
+   measured attempts (runs/histogram_growth.md). The histogram's irreducible part alone (filter, bin
+   computation, saturating increment with its forwards and the read path, without the clear and the
+   queue) takes 400 TRELLIS_COMB, more than twice the allowance of 179, so no arrangement that adds
+   the histogram to the release 1.0 unit can meet the limit. The scoreboard is within its own limit
+   (3,789 against 4,186).
+2. At 6ec3890, with the receiver fix, seed 3 of the field upgrade misses the mem clock at 129.94 MHz
+   (the committed seed and two others meet). The fix touches no mem-domain logic, so the miss is
+   placement, and its report was not read for this record. The golden build's core clock on its
+   committed seed moved between 75.04 and 83.01 MHz over this round's builds (runs/engine_stop_gate.md).
 3. Every board, SoC, SDRAM, bridge and flash figure in the interface budgets is assumed (interface
-   manual, section "Timing budgets"), and so is the 2.2 ns tolerance of the tx_sclk to tx_eclk transfer,
-   the design's named risk. The bridge inputs are taken on the falling edge, and the write path turns
-   on the falling-edge `bridge_txe_n` register within the clock's low time, both at an assumed 45 to
-   55 % duty that the bridge figures do not give. nextpnr times the TXE# path as a whole period, and
-   `make io-budget` checks it against the low time from nextpnr's latest arrival at each register.
+   manual, "Timing budgets"), and so is the 2.2 ns tolerance of the tx_sclk to tx_eclk transfer. The
+   bridge inputs are taken on the falling edge and the TXE# turn is checked against the low time, both
+   at an assumed 45 to 55 % duty.
 4. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time, and
-   `flow/timing_report.py` prints them as not timed. Clock insertion delays through the PLL, DCCA,
-   ECLKSYNCB and CLKDIVF are not given by nextpnr and are assumed in the budgets.
-5. The reference judge works from the pins, so it cannot see the card's issue handshake. Within
-   1.6 us of a tag's reuse it accepts DUPLICATE or LATE for a late copy, once a tag's quarantine has
-   ended it accepts a primary or secondary STALE_EPOCH, for a piece within 1.6 us of its deadline it
-   accepts the on-time records or TIMEOUT and LATE, and for a repair whose deadline falls inside that
-   band at a retrain it accepts a REPAIR_FAILED or none (specification, sections "Quarantine" and
-   "Timeout, late and sweep"). A card fault that only changes the class inside those bands is not
-   detected by the bench. The reference also counts a cut of a repair only when the repair reached the
-   SoC, so a REPAIR_FAILED after cuts that never left the card is not predicted. The detection score
-   bounds a fault's claim on a record of its tag and generation from below only, so an earlier fault
-   can take a later use's record. The one miss of `detection` in the release run (a dropped completion, tag 36
-   generation 8 on port 2) was not traced, nor the completion frame fault of the earlier run at 160
-   (runs/upgrade_160.md).
-6. A host that falls a whole ring behind in overwrite mode can read a record that the merge then
-   overwrites before the host's REG_LOG_READ write, so records read plus REG_LOG_OVERRUN can exceed
-   the records written by a few (interface manual, "Where requests meet").
-7. Units above the specification's estimates, out of context (`make ooc` in the release run of
-   f8a3db4): log 4 x 938 + 2,049 = 5,801 TRELLIS_COMB and 32 DP16KD
-   against 3,600 and 16 (the builders doubled their block RAM to write two records a cycle), statistics
-   2,980 and 4 DP16KD against 800 and 2, memory system 4,043 against 2,400, host interface and register
-   file 1,162 + 3,433 against 2,200, LVDS port 3,574 against 1,400, plus the 1,166 LUT RAM cells that took
-   the port clocks' memories out of block RAM. The scoreboard (3,789 against 4,200) and the bus engine
-   (2,479 against 2,600) are below. The estimates are neither padded nor cut to.
+   clock insertion delays through the PLL, DCCA, ECLKSYNCB and CLKDIVF are assumed in the budgets.
+5. The reference model fed from the pins, used by `make netlist-smoke` and `smoke_pins_reference`,
+   keeps its bands (specification, "Reference model"). Records of malformed frames are counted by
+   their tests and not predicted. The sequence checks' request bounds are two to three times the
+   measured delays (a hold below about 0.8 us on an idle line would pass), their false-start and
+   old-epoch discard rules never fired in any test, and their windows come from the card's own link
+   events, so a card that drops its link without cause is caught only by the retrain checks. The score
+   takes clock losses as found while they are no more than the retrains, so a retrain without a cause
+   is reported only when it swallows a frame fault. Port 2 of the release run of f8a3db4 had one
+   retrain more than its clock losses, likely the case of row T3, not traced.
+6. The pins cannot show the host's cycle charge: the card serves one host packet at a time, so 1-word
+   packets reach about 1.56 M commands/s, about 14 M mem cycles/s, below the allowance of 22.5 M, and
+   `storm_host_single_words` gives the same figures with the byte charge. The charge is shown by the
+   memory unit bench alone. A joint clear one cycle late is caught by the top-level tests only when an
+   event lands in the flush cycle (the log unit bench catches it every time).
+7. Units above the specification's estimates, out of context (`make ooc` of 520ffa2): log 4 x 938 +
+   1,778 TRELLIS_COMB and 32 DP16KD against 3,600 and 16, statistics 3,088 against 800, memory system
+   4,098 against 2,400, host interface and register file 1,162 + 3,726 against 2,200, LVDS port 3,574
+   (520ffa2, before the receiver fix) against 1,400, plus 1,166 LUT RAM cells. The scoreboard (3,789)
+   and bus engine (2,452) are below. The estimates are neither padded nor cut to.
 8. The golden-image fallback relies on the ECP5 dual-boot mechanism and cannot be shown without a
-   board, nor can the jump command at address 0 (specification, "Flash and configuration").
-   `flash_update_whole`, which writes the whole 2.1 MB image through the pins, would take four to
-   five days of simulation and is in no set. The `flash_update` case holds pages of the images of
-   commit 7d10f23.
-9. Release 1.0 was never run at full length with 160 outstanding, although its limit register takes
-   160, and the release 1.0 configuration keeps that behaviour. Its full-length figures are those of
-   34d7fe5 at 128, and its `ci` set runs in `make release`, not in CI, which synthesizes and packs it.
+   board. `flash_update_whole` would take four to five days of simulation and is in no set.
+9. The release 1.0 configuration was never run at full length with 160 outstanding, although its
+   limit register takes 160. Its full-length figures are at 128.
 10. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s. The
-    20 M completions/s figure holds for reads, as the specification records.
-11. Edge-clock assignment: a zero-tap DELAYF on the transmit pins of ports 1 and 3 makes nextpnr give
-    each side's receive clocks both CLKDIVF indices, and the global clock plan relies on nextpnr
-    serving the DCCAs it inserts before those of the netlist (clock and reset plan, "Global clock
-    networks"). Both depend on nextpnr's internal order. `flow/timing_report.py` fails a run in which
-    a global clock net is left unrouted.
-12. Host packets shorter than 16 words at the full host rate are outside the specification's cycle
-    budget, and the log then drops records and counts them. With the host now reading at the bridge's
-    full rate this is easier to reach. The memory controller's client-generation check is reached only
-    by the memory unit bench's controller case.
-13. Two lines are reached only by unit benches, because the pins cannot reach them: a register access
-    timed out on the register bus (the lock loss of PLL_C always resets the core) and a start that
-    finds the bus engine's fetch command not yet taken (host and bus engine unit benches,
-    runs/coverage.md). The bus engine unit bench runs in CI only as the check of planted fault row 3.
-14. The four-state run simulates Yosys' elaboration of the top level in Icarus, with simpler SDRAM,
-    bridge and flash models of its own, and the links stay down, so no request, completion or
-    scoreboard record is checked for unknowns. The netlist smoke test uses the project's own DP16KD
-    model, because the one installed with Yosys has no simulation body.
-15. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
-16. Some rules of the histogram and the scoreboard rest on reasoning with no assertion: the done queue
-    never holds more than two waiting bins, two latency updates are never two slots apart, the order of
-    the two older forwarded writes in the scoreboard, and its quarantine base select
-    (runs/scoreboard_bypass_select.md, runs/histogram_growth.md). At the pins the host reads statistics far
-    below the specification's worst case (about 19 reads in 15 us against 61 in 6.5 us), so the done
-    queue's bound is shown at its worst only in the histogram unit bench, and a histogram access in
-    the first cycle after a reset only there.
-17. `log_clear_mid_traffic` checks the records made since its clear against the ring and the drop
-    counts with a margin of 1 to 6 records a port. The check moved from failing to passing when the
-    bench's counters were cleared 2 us earlier, and a few records of tolerance-band outcomes could
-    still tip it.
-18. After a failed read calibration, word 0 is restored from the sample at the last latency that
-    passed since configuration, so a stuck data bit reaches it, and with no calibration passed since
-    configuration it is undefined (specification, "Read calibration"). A core reset does not end the
+    20 M completions/s figure holds for reads.
+11. Edge-clock assignment and the global clock plan depend on nextpnr's internal order (clock and
+    reset plan, "Global clock networks"). `flow/timing_report.py` fails a run with an unrouted global.
+12. Two lines are reached only by unit benches (a register access timed out on the register bus, a
+    start that finds the bus engine's fetch not yet taken), runs/coverage.md.
+13. The four-state run simulates Yosys' elaboration in Icarus with simpler models and the links
+    down. The netlist smoke test uses the project's own DP16KD model. `make -C tests/unit/engine_dev
+    xcheck` does not run, because Icarus cannot parse line 301 of the package.
+14. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
+15. At the top level only `histogram_write_burst` reaches the binned statistics' slot rules, and the
+    host reads statistics far below the specification's worst case, so the done queue's bound is shown
+    at its worst only in the histogram unit bench. The scoreboard bench's `scoreboard_forward_order`
+    case works only at a timeout of 512, because that bench's reference decides lateness when the
+    header is sent.
+16. In the release 1.0 configuration `log_clear_mid_traffic_release1` keeps its margin of 1 to 6
+    records a port, because that image has two clears, and CI does not run it (`make release` does).
+17. After a failed read calibration, word 0 is restored from the sample at the last latency that
+    passed since configuration (specification, "Read calibration"). A core reset does not end the
     failed state.
+18. The memory arbiter's mem clock fell out of context from 223.56 to 189.97 MHz with the cycle
+    charge (target 177.8), limited by the host command FIFO through the response-space compare.

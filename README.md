@@ -149,7 +149,7 @@ floorplan) and unit figures from `flow/ooc`, a third above each unit's clock.
 | full-length sets of both images | field upgrade 124 passed, 0 failed; release 1.0 configuration 115 passed, 0 failed | `test-full` and `release1-full` steps, 520ffa2 |
 | same pins and clocks in both images | LPF and PLL settings identical to 34d7fe5 | `make check-unchanged`, 520ffa2 |
 | review findings R1 to R16, C1 to C5, D1 to D4, M1 to M4, E1, E2, K1 to K7, U1, U3 to U10, H1 to H6, V1 to V5, T1 to T3, W1 to W3, notes N1 to N3 | each covering test or check passes (U2 not met, known issue 1) | doc/design_review.rst; release run of 520ffa2 |
-| protocol models, smallest colliding size, each within five minutes | see runs/release_2.1.md | `make model` in the release checkout of 520ffa2 |
+| protocol models, smallest colliding size, each within five minutes | five configurations pass (longest 77 s), eleven planted faults found | `make model` in the release checkout of 520ffa2, after installing Rumur (361 s) |
 | every pin placed with its I/O standard | 118 ports, 0 errors, in both images | `flow/check_constraints.py` in CI |
 | every timed clock and hold on the committed seed and on at least one of three others, all four reported, field upgrade | 520ffa2: all four seeds meet (core 82.11, 81.97, 76.64, 84.75 and mem 147.49, 147.28, 143.35, 145.43 MHz on seeds 2, 1, 3, 4); 6ec3890: seeds 2, 1, 4 meet (core 81.23, 78.72, 81.55, mem 152.84, 150.20, 155.13), seed 3 misses mem at 129.94 MHz; no hold violation | `make seeds`, 520ffa2 and 6ec3890 |
 | the same for the golden image (release 1.0 configuration) | 520ffa2: all four meet (core 77.65, 81.59, 90.54, 85.49, mem 136.72, 149.52, 165.56, 159.16); 6ec3890: all four meet (core 83.01, 89.57, 83.17, 83.19, mem 141.62, 151.17, 153.68, 143.84); no hold violation | `make golden-seeds`, 520ffa2 and 6ec3890 |
@@ -160,8 +160,8 @@ floorplan) and unit figures from `flow/ooc`, a third above each unit's clock.
 | line coverage of the RTL by the top-level testbench | 99.14 %, 3,452 of 3,482 lines | `make coverage`, 520ffa2 |
 | the smoke test passes on the synthesized netlist, judged from the pins | passes, bench built in 488 s, smoke ran 130 s | `make netlist-smoke`, 520ffa2 |
 | no unknown output after reset in a four-state run through SDRAM traffic | 0 unknown outputs, 0 traffic errors | `make four-state`, 520ffa2 (132 s) |
-| planted faults caught, including the arbiter's host charge and the joint clear | rows 15 (host charge) and 16 (joint clear request) caught by the memory and log unit benches, with every earlier row | `.ci/run`, see the CI row |
-| CI within its twenty-minute aim | see runs/release_2.1.md, section "CI" | `.ci/run` on a clean clone |
+| planted faults caught, including the arbiter's host charge and the joint clear | 14 of 14 rows caught, rows 15 (host charge) and 16 (joint clear request) by the memory and log unit benches | `.ci/run` of 6ec3890 |
+| CI within its twenty-minute aim | 14 min 4 s for the whole `.ci/run`, 142 passed, 0 failed | `.ci/run` on a clean clone of 6ec3890 |
 
 ### Utilisation
 

@@ -81,3 +81,11 @@ unit's, found by searching the C++ that Verilator generated for each configurati
 Not run: `make coverage`, in which the assertions' lines can count as uncovered, `make netlist-smoke`,
 the whole planted-fault set and CI. The whole device was synthesized but not placed with the
 assertions or with the split statistics unit (runs/histogram_growth.md).
+
+## Memory arbiter grant spacing
+
+The arbiter's readiness, registered spare tokens and late debit are right only because two grants are
+five or more cycles apart. An assertion in `memory_arbiter.sv` (simulation only) checks the spacing,
+and the memory unit bench now builds with `--assert`. In a throwaway copy with the cooldown after a
+grant set to 3, `tests/unit/memory_dev/run_bench.sh host_word` stopped with
+`memory arbiter: grant 4 cycles after the last one`. The unchanged arbiter passed `host_word`.

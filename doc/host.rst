@@ -55,8 +55,8 @@ because the program only selects the synchronous FIFO bit mode.
 After a change to ``rtl/pkg/serenje_pkg.sv`` the register map is written again with
 ``flow/host_registers.py``. CI runs ``flow/host_registers.py --check``, which prints the difference
 and fails when the committed map is not what the package gives, or when the package cannot be parsed.
-The port register PORT_STATISTICS_LOST (offset ``0x140``) is not named in the package, so the program
-takes its offset from the specification's register map.
+Every register offset, bit field, flash command and REG_VERSION value that the program uses comes from
+that map.
 
 
 Connecting
@@ -208,9 +208,11 @@ Commands
      - sets bit 0 or bit 1 of REG_CONTROL and waits for REG_ID or for memory ready
 
 The program reads REG_VERSION first and offers only what the running image has. Histograms and the
-joint clear (bit 5 of REG_LOG_CONTROL) are used when bit 0 of REG_VERSION is set. In the release 1.0
-configuration, which includes the golden image, ``run`` clears with the statistics clear and a plain
-log clear, and ``stats --histograms`` is refused. Every command exits with status 1 and a message that
+joint clear (bit 5 of REG_LOG_CONTROL) are used when bit 0 of REG_VERSION is set. Every build of the
+release 1.0 configuration reads version 1 with bit 0 clear and is treated alike, whatever its minor
+version (``0x0001_0000`` in the released golden image, ``0x0001_0300`` from release 2.3). In the
+release 1.0 configuration, which includes the golden image, ``run`` clears with the statistics clear
+and a plain log clear, and ``stats --histograms`` is refused. Every command exits with status 1 and a message that
 names the error when anything fails.
 
 Running

@@ -2143,9 +2143,11 @@ it, as in release 1.0.
      - REG_VERSION
      - RO
      - see bits
-     - 31:16 version, 15:8 minor version, 0 histograms present. ``0x0001_0000`` in the release 1.0
-       configuration in every release, and ``0x0002_0201`` in the field upgrade (release 2.2,
-       ``0x0002_0101`` in release 2.1 and ``0x0002_0001`` in release 2.0)
+     - 31:16 version, 15:8 minor version, 0 histograms present. ``0x0002_0301`` in the field upgrade
+       (release 2.3, ``0x0002_0201`` in release 2.2, ``0x0002_0101`` in release 2.1 and ``0x0002_0001``
+       in release 2.0) and ``0x0001_0300`` in the release 1.0 configuration (release 2.3,
+       ``0x0001_0000`` before it and in the released golden image). Every build of the release 1.0
+       configuration reads version 1 with bit 0 clear, and only the minor version tells them apart
    * - ``0x0008``
      - REG_CONTROL
      - SC
@@ -2858,13 +2860,13 @@ update slot.
      - Flash slot
    * - release 1.0
      - 0
-     - ``0x0001_0000``
+     - ``0x0001_0300``
      - 1 to 160
      - none, the window reads ``0xDEAD_BEEF``
      - golden image
    * - field upgrade
      - 1 (default)
-     - ``0x0002_0201``
+     - ``0x0002_0301``
      - 1 to 160
      - 512 bins per port
      - update slot

@@ -10,10 +10,21 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PACKAGE = os.path.join(ROOT, "rtl", "pkg", "serenje_pkg.sv")
 OUTPUT = os.path.join(ROOT, "host", "serenje", "registers.py")
 
-WANTED = re.compile(r"(REG_\w+|PORT_\w+|HOST_\w+|LATENCY_\w+|SDRAM_LOG_BASE|ID_VALUE|PORTS)$")
-LOCALPARAM = re.compile(r"^\s*localparam\s+(?:int|logic\s*(?:\[[^\]]*\])?)\s+(\w+)\s*=\s*([^;]+);")
+WANTED = re.compile(r"(REG_\w+|PORT_\w+|HOST_\w+|LATENCY_\w+|VERSION_\w+|FLASH_\w+|SDRAM_LOG_BASE|ID_VALUE|PORTS)$")
+LOCALPARAM = re.compile(r"^\s*localparam\s+(int|logic\s*(?:\[\s*(\d+)\s*:\s*0\s*\])?)\s+(\w+)\s*=\s*([^;]+);")
 ENUM = re.compile(r"typedef\s+enum\s+logic\s*\[[^\]]*\]\s*\{([^}]*)\}\s*record_class_t\s*;", re.S)
 MEMBER = re.compile(r"^\s*(CLASS_\w+)\s*=\s*(\S+?)\s*$")
+INTEGER = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", re.M)
+TYPEDEF = re.compile(r"typedef\s+(?:enum\s+)?logic\s*(?:\[([^\]:]+):\s*0\s*\])?\s*(?:\{[^}]*\})?\s*(\w+)\s*;")
+RECORD = re.compile(r"typedef\s+struct\s+packed\s*\{([^}]*)\}\s*log_record_t\s*;")
+RECORD_FIELD = re.compile(r"^\s*(logic\s*(?:\[([^\]:]+):\s*0\s*\])?|\w+_t)\s+(\w+)\s*$")
+
+
+# the host program reads these, so a package without one cannot give its map
+REQUIRED = ("REG_ID", "REG_VERSION", "REG_LOG_WRITTEN", "REG_MEM_STATUS", "PORT_BASE", "PORT_STRIDE", "PORT_CONTROL",
+            "PORT_STATISTICS_LOST", "HOST_REG_READ", "HOST_ERROR", "SDRAM_LOG_BASE", "ID_VALUE",
+            "VERSION_FIELD_UPGRADE", "VERSION_RELEASE1", "REG_VERSION_HISTOGRAM_BIT", "REG_MEM_STATUS_READY_BIT",
+            "PORT_STATUS_RUNNING_BIT", "FLASH_UPDATE_BASE")
 
 
 class ParseError(Exception):
@@ -37,11 +48,18 @@ def parse(path):
         raise ParseError("%s: %s" % (path, error.strerror))
     source = re.sub(r"//[^\n]*", "", source)
 
+    # a constant keeps its declared width, so that it is written with as many hex digits
     constants = {}
+    widths = {}
     for number, line in enumerate(source.split("\n"), 1):
         match = LOCALPARAM.match(line)
-        if match and WANTED.match(match.group(1)):
-            constants[match.group(1)] = literal(match.group(2), "%s:%d" % (path, number))
+        if match and WANTED.match(match.group(3)):
+            name = match.group(3)
+            constants[name] = literal(match.group(4), "%s:%d" % (path, number))
+            if match.group(1) != "int":
+                widths[name] = int(match.group(2) or 0) + 1
+        elif re.match(r"^\s*localparam\b[^=]*\b(%s)\s*=" % WANTED.pattern[:-1], line):
+            raise ParseError("%s:%d: localparam is not int or logic [N:0] NAME = literal" % (path, number))
 
     enum = ENUM.search(source)
     if not enum:
@@ -55,31 +73,101 @@ def parse(path):
             raise ParseError("%s: record_class_t member '%s' is not NAME = VALUE" % (path, item.strip()))
         classes[match.group(1)] = literal(match.group(2), path)
 
-    for name in ("REG_ID", "REG_VERSION", "REG_LOG_WRITTEN", "REG_MEM_STATUS", "PORT_BASE", "PORT_STRIDE",
-                 "PORT_CONTROL", "HOST_REG_READ", "HOST_ERROR", "SDRAM_LOG_BASE", "ID_VALUE"):
+    record = record_fields(source, path)
+
+    for name in REQUIRED:
         if name not in constants:
             raise ParseError("%s: no localparam %s" % (path, name))
     if "CLASS_MARK" not in classes:
         raise ParseError("%s: record_class_t has no CLASS_MARK" % path)
-    return constants, classes
+    return constants, widths, classes, record
 
 
-def render(constants, classes):
+def width(text, sizes, where):
+    # a bound such as 31 or TAG_BITS-1
+    match = re.fullmatch(r"\s*(\d+|\w+)\s*(?:-\s*1)?\s*", text)
+    if not match:
+        raise ParseError("%s: bound '%s' is not N or NAME-1" % (where, text.strip()))
+    if match.group(1).isdigit():
+        return int(match.group(1)) + 1
+    if match.group(1) not in sizes:
+        raise ParseError("%s: bound '%s' names no localparam int" % (where, text.strip()))
+    return sizes[match.group(1)]
+
+
+def record_fields(source, path):
+    sizes = {name: int(value) for name, value in INTEGER.findall(source)}
+    types = {}
+    for bound, name in TYPEDEF.findall(source):
+        types[name] = width(bound, sizes, path) if bound else 1
+
+    match = RECORD.search(source)
+    if not match:
+        raise ParseError("%s: no log_record_t struct" % path)
+    fields = []
+    for item in match.group(1).split(";"):
+        if not item.strip():
+            continue
+        field = RECORD_FIELD.match(item)
+        if not field:
+            raise ParseError("%s: log_record_t member '%s' is not TYPE NAME" % (path, item.strip()))
+        kind, bound, name = field.groups()
+        if kind.startswith("logic"):
+            bits = width(bound, sizes, path) if bound else 1
+        elif kind in types:
+            bits = types[kind]
+        else:
+            raise ParseError("%s: log_record_t member %s has the unknown type %s" % (path, name, kind))
+        fields.append((name, bits))
+
+    # a packed struct lists its fields from the top bit down, and word 0 of a record is bits 31:0
+    total = sum(bits for _, bits in fields)
+    if total != 128:
+        raise ParseError("%s: log_record_t is %d bits, not 128" % (path, total))
+    layout = {}
+    shift = total
+    for name, bits in fields:
+        shift -= bits
+        layout[name] = (shift, bits)
+    return layout
+
+
+def render(constants, widths, classes, record):
     lines = ["# generated by flow/host_registers.py from rtl/pkg/serenje_pkg.sv, not edited by hand", ""]
-    groups = [("global registers", "REG_", "0x%04X"), ("port registers, offsets from the port base", "PORT_", "0x%03X"),
-              ("host packet bytes", "HOST_", "0x%02X"), ("latency window words", "LATENCY_", "%d")]
+    groups = [("global registers", lambda name: name.startswith("REG_") and name in widths),
+              ("global register fields", lambda name: name.startswith("REG_")),
+              ("port registers, offsets from the port base", lambda name: name.startswith("PORT_") and name in widths),
+              ("port register fields", lambda name: name.startswith("PORT_")),
+              ("host packet bytes", lambda name: name.startswith("HOST_")),
+              ("latency window words", lambda name: name.startswith("LATENCY_")),
+              ("REG_VERSION of each configuration", lambda name: name.startswith("VERSION_")),
+              ("flash commands and layout", lambda name: name.startswith("FLASH_")),
+              ("sizes and values", lambda name: True)]
     taken = set()
-    for title, prefix, form in groups:
+    for title, member in groups:
         lines.append("# " + title)
         for name, value in constants.items():
-            if name.startswith(prefix):
-                lines.append("%s = %s" % (name, form % value))
-                taken.add(name)
+            if name in taken or not member(name):
+                continue
+            if name in widths:
+                lines.append("%s = 0x%0*X" % (name, (widths[name] + 3) // 4, value))
+            else:
+                lines.append("%s = %d" % (name, value))
+            taken.add(name)
         lines.append("")
-    lines.append("# sizes and values")
-    for name, value in constants.items():
-        if name not in taken:
-            lines.append("%s = %s" % (name, "0x%X" % value if value > 9 else "%d" % value))
+    registers = [name for name in constants if name.startswith("REG_") and name in widths]
+    ports = [name for name in constants
+             if name.startswith("PORT_") and name in widths and name not in ("PORT_BASE", "PORT_STRIDE")]
+    for title, names in (("GLOBAL_REGISTERS", registers), ("PORT_REGISTERS", ports)):
+        lines.append("%s = (" % title)
+        lines.extend("    \"%s\"," % name for name in names)
+        lines.append(")")
+        lines.append("")
+    lines.append("# log_record_t, bit positions in the 128-bit record")
+    for name, (shift, bits) in sorted(record.items(), key=lambda item: item[1][0]):
+        name = name.upper().replace("RECORD_", "")
+        lines.append("RECORD_%s_SHIFT = %d" % (name, shift))
+        lines.append("RECORD_%s_BITS = %d" % (name, bits))
     lines.append("")
     lines.append("# record_class_t")
     for name, value in classes.items():
@@ -93,6 +181,10 @@ def render(constants, classes):
     lines.append("")
     lines.append("def port_register(port, offset):")
     lines.append("    return PORT_BASE + port * PORT_STRIDE + offset")
+    lines.append("")
+    lines.append("")
+    lines.append("def field(value, shift, bits):")
+    lines.append("    return value >> shift & ((1 << bits) - 1)")
     return "\n".join(lines) + "\n"
 
 

@@ -11,28 +11,28 @@ from .transport import TransportError, open_transport
 
 CORE_HZ = 75_000_000
 MICROSECOND_CYCLES = 60
-# the RTL package does not name this port register, so its offset is taken from the register map
-PORT_STATISTICS_LOST = 0x140
-HISTOGRAM_BINS = 512
 MEMORY_READY_CYCLES = 120_000
 IDS = 16
+WORD_BITS = 32
 
-CONTROL_CORE_RESET = 1 << 0
-CONTROL_MEMORY_RESET = 1 << 1
-CONTROL_STATISTICS_CLEAR = 1 << 2
-LOG_ENABLE = 1 << 0
-LOG_ARM = 1 << 1
-LOG_CLEAR = 1 << 2
-LOG_KEEP = 1 << 4
-LOG_JOINT = 1 << 5
-PORT_ENABLE = 1 << 0
-PORT_START = 1 << 1
-PORT_STOP = 1 << 2
-PORT_TRACE = 1 << 4
-STATUS_LINK_UP = 1 << 0
-STATUS_RUNNING = 1 << 1
-STATUS_DONE = 1 << 2
-STATUS_ERROR_STOP = 1 << 3
+CONTROL_CORE_RESET = 1 << reg.REG_CONTROL_CORE_RESET_BIT
+CONTROL_MEMORY_RESET = 1 << reg.REG_CONTROL_MEMORY_RESET_BIT
+CONTROL_STATISTICS_CLEAR = 1 << reg.REG_CONTROL_STATISTICS_CLEAR_BIT
+LOG_ENABLE = 1 << reg.REG_LOG_CONTROL_ENABLE_BIT
+LOG_ARM = 1 << reg.REG_LOG_CONTROL_ARM_BIT
+LOG_CLEAR = 1 << reg.REG_LOG_CONTROL_CLEAR_BIT
+LOG_KEEP = 1 << reg.REG_LOG_CONTROL_KEEP_BIT
+LOG_JOINT = 1 << reg.REG_LOG_CONTROL_JOINT_CLEAR_BIT
+PORT_ENABLE = 1 << reg.PORT_CONTROL_ENABLE_BIT
+PORT_START = 1 << reg.PORT_CONTROL_START_BIT
+PORT_STOP = 1 << reg.PORT_CONTROL_STOP_BIT
+PORT_TRACE = 1 << reg.PORT_CONTROL_TRACE_BIT
+STATUS_LINK_UP = 1 << reg.PORT_STATUS_LINK_UP_BIT
+STATUS_RUNNING = 1 << reg.PORT_STATUS_RUNNING_BIT
+STATUS_DONE = 1 << reg.PORT_STATUS_DONE_BIT
+STATUS_ERROR_STOP = 1 << reg.PORT_STATUS_ERROR_STOP_BIT
+MEMORY_READY = 1 << reg.REG_MEM_STATUS_READY_BIT
+MEMORY_CALIBRATION_FAILED = 1 << reg.REG_MEM_STATUS_CALIBRATION_FAILED_BIT
 
 STOP_REASONS = {0: "none", 1: "request would cross a 64-byte block", 2: "unknown descriptor op", 3: "bad LOOP",
                 4: "repair failed", 5: "repair cut by retrains"}
@@ -43,6 +43,22 @@ TRAINING_STATES = {0: "link disabled", 1: "receive path in reset", 2: "waiting f
 
 class CommandError(Exception):
     pass
+
+
+def training_state(status):
+    return reg.field(status, reg.PORT_STATUS_TRAINING_STATE_SHIFT, reg.PORT_STATUS_TRAINING_STATE_BITS)
+
+
+def stop_reason(status):
+    return reg.field(status, reg.PORT_STATUS_STOP_REASON_SHIFT, reg.PORT_STATUS_STOP_REASON_BITS)
+
+
+def memory_latency(status):
+    return reg.field(status, reg.REG_MEM_STATUS_LATENCY_SHIFT, reg.REG_MEM_STATUS_LATENCY_BITS)
+
+
+def log_frozen(status):
+    return status >> reg.REG_STATUS_LOG_FROZEN_BIT & 1
 
 
 def bridge_cycles(core_cycles):
@@ -83,9 +99,9 @@ def usb_id(text):
 
 def register_address(text):
     name, _, port = text.partition(":")
-    if name.upper().startswith("REG_") and hasattr(reg, name.upper()):
+    if name.upper() in reg.GLOBAL_REGISTERS:
         return getattr(reg, name.upper())
-    if name.upper().startswith("PORT_") and port and hasattr(reg, name.upper()):
+    if name.upper() in reg.PORT_REGISTERS and port:
         return reg.port_register(port_list(port)[0], getattr(reg, name.upper()))
     return number(text)
 
@@ -98,16 +114,23 @@ class Session:
             [RegRead(reg.REG_VERSION), RegRead(reg.REG_ID), RegRead(reg.REG_BOOT)])
         if identifier != reg.ID_VALUE:
             raise CommandError(f"REG_ID reads 0x{identifier:08X}, not 0x{reg.ID_VALUE:08X}, so this is no serenje card")
-        self.histograms = bool(self.version & 1)
-        self.golden = bool(self.boot & 1)
+        self.histograms = bool(self.version >> reg.REG_VERSION_HISTOGRAM_BIT & 1)
+        self.golden = bool(self.boot >> reg.REG_BOOT_GOLDEN_BIT & 1)
+
+    def release(self):
+        return (reg.field(self.version, reg.REG_VERSION_MAJOR_SHIFT, reg.REG_VERSION_MAJOR_BITS),
+                reg.field(self.version, reg.REG_VERSION_MINOR_SHIFT, reg.REG_VERSION_MINOR_BITS))
 
     def image(self):
-        major, minor = self.version >> 16, self.version >> 8 & 0xFF
-        if self.golden:
-            return f"golden image (release {major}.{minor} configuration)"
-        if self.histograms:
-            return f"field upgrade (release {major}.{minor})"
-        return f"release {major}.{minor} configuration"
+        # every build of the release 1.0 configuration is version 1 with bit 0 clear, whatever its minor version
+        major, minor = self.release()
+        if not self.histograms and major == 1:
+            name = "release 1.0 configuration"
+        elif self.histograms:
+            name = f"field upgrade (release {major}.{minor})"
+        else:
+            name = f"release {major}.{minor} configuration"
+        return f"golden image ({name})" if self.golden else name
 
     def read(self, *addresses):
         return self.card.transact([RegRead(address) for address in addresses])
@@ -131,9 +154,9 @@ class Session:
         start = self.transport.cycles()
         while True:
             status = self.card.reg_read(reg.REG_MEM_STATUS)
-            if status & 2:
+            if status & MEMORY_CALIBRATION_FAILED:
                 raise CommandError("the SDRAM read calibration failed (REG_MEM_STATUS bit 1)")
-            if status & 1:
+            if status & MEMORY_READY:
                 return
             if self.transport.cycles() - start > limit_cycles:
                 raise CommandError(f"the SDRAM was not ready within {limit_cycles} bridge cycles")
@@ -153,22 +176,23 @@ def info_command(arguments, session):
     report = {
         "identifier": reg.ID_VALUE, "version": session.version, "boot": session.boot,
         "image": session.image(), "golden": session.golden, "fallback": session.golden,
-        "histograms": session.histograms, "pointer_unlock": bool(session.boot & 2),
-        "memory_ready": bool(memory & 1), "memory_calibration_failed": bool(memory & 2),
-        "memory_read_latency": memory >> 8 & 0x1F, "log_frozen": bool(status >> 21 & 1),
+        "histograms": session.histograms, "pointer_unlock": bool(session.boot >> reg.REG_BOOT_POINTER_UNLOCK_BIT & 1),
+        "memory_ready": bool(memory & MEMORY_READY),
+        "memory_calibration_failed": bool(memory & MEMORY_CALIBRATION_FAILED),
+        "memory_read_latency": memory_latency(memory), "log_frozen": bool(log_frozen(status)),
         "log_ring_size": ring_size, "log_control": log_control, "log_written": written,
         "log_overrun": overrun, "log_dropped": dropped, "log_trigger": trigger,
         "ports": [{"port": port, "status": value, "link_up": bool(value & STATUS_LINK_UP),
                    "running": bool(value & STATUS_RUNNING), "done": bool(value & STATUS_DONE),
-                   "error_stop": bool(value & STATUS_ERROR_STOP), "training_state": value >> 5 & 7,
-                   "stop_reason": value >> 8 & 0xF} for port, value in enumerate(ports)],
+                   "error_stop": bool(value & STATUS_ERROR_STOP), "training_state": training_state(value),
+                   "stop_reason": stop_reason(value)} for port, value in enumerate(ports)],
     }
     if arguments.json:
         print(json.dumps(report))
         return 0
 
-    major, minor = session.version >> 16, session.version >> 8 & 0xFF
-    print(f"version        0x{session.version:08X} (release {major}.{minor}, histograms "
+    major, minor = session.release()
+    print(f"version        0x{session.version:08X} (version {major}, minor {minor}, histograms "
           f"{'present' if session.histograms else 'absent'})")
     print(f"image          {session.image()}")
     if session.golden:
@@ -176,19 +200,20 @@ def info_command(arguments, session):
               " or the pointer must be written again")
     else:
         print("fallback       no")
-    print(f"boot           0x{session.boot:08X}, pointer unlock {session.boot >> 1 & 1}")
-    if memory & 2:
+    print(f"boot           0x{session.boot:08X}, pointer unlock {session.boot >> reg.REG_BOOT_POINTER_UNLOCK_BIT & 1}")
+    if memory & MEMORY_CALIBRATION_FAILED:
         print("memory         read calibration failed")
     else:
-        print(f"memory         {'ready' if memory & 1 else 'not ready'}, read latency {memory >> 8 & 0x1F} mem cycles")
+        state = "ready" if memory & MEMORY_READY else "not ready"
+        print(f"memory         {state}, read latency {memory_latency(memory)} mem cycles")
     print(f"log            ring size {ring_size} for the next clear, {'keep' if log_control & LOG_KEEP else 'overwrite'}"
           f" mode, {written} written, {overrun} overrun, {dropped} voided"
-          f"{', frozen' if status >> 21 & 1 else ''}")
+          f"{', frozen' if log_frozen(status) else ''}")
     for port, value in enumerate(ports):
-        state = TRAINING_STATES[value >> 5 & 7]
+        state = TRAINING_STATES[training_state(value)]
         flags = [name for bit, name in ((STATUS_RUNNING, "running"), (STATUS_DONE, "done"),
                                         (STATUS_ERROR_STOP, "error stop")) if value & bit]
-        reason = value >> 8 & 0xF
+        reason = stop_reason(value)
         text = f"port {port}         {state}"
         if flags:
             text += ", " + ", ".join(flags)
@@ -262,7 +287,7 @@ def run_command(arguments, session):
 
     # ring size and the run's own log clear
     session.write((reg.REG_LOG_RING_SIZE, arguments.ring_size))
-    ring_size = session.card.reg_read(reg.REG_LOG_RING_SIZE) & 0x1F
+    ring_size = reg.field(session.card.reg_read(reg.REG_LOG_RING_SIZE), 0, reg.REG_LOG_RING_SIZE_BITS)
     if arguments.trigger_mask:
         session.write((reg.REG_LOG_POST_COUNT, arguments.post_count))
     if session.histograms:
@@ -335,7 +360,7 @@ def run_command(arguments, session):
     if keep and not log_control & LOG_KEEP:
         print("note           the log is in overwrite mode again, so a core reset came during the run")
     for port, status in zip(ports, statuses):
-        reason = status >> 8 & 0xF
+        reason = stop_reason(status)
         state = "running" if status & STATUS_RUNNING else "done" if status & STATUS_DONE else \
             "error stop" if status & STATUS_ERROR_STOP else "stopped"
         print(f"port {port}         {state}, stop reason {reason} ({STOP_REASONS.get(reason, 'unknown')})")
@@ -373,33 +398,36 @@ def log_command(arguments):
 SINGLE_VALUES = [("issued", reg.PORT_ISSUED), ("completed", reg.PORT_COMPLETED),
                  ("outstanding", reg.PORT_OUTSTANDING), ("crc_errors", reg.PORT_CRC_ERRORS),
                  ("retrains", reg.PORT_RETRAINS), ("log_dropped", reg.PORT_LOG_DROPPED),
-                 ("frames", reg.PORT_FRAMES), ("statistics_lost", PORT_STATISTICS_LOST), ("epoch", reg.PORT_EPOCH)]
+                 ("frames", reg.PORT_FRAMES), ("statistics_lost", reg.PORT_STATISTICS_LOST), ("epoch", reg.PORT_EPOCH)]
 LATENCY_ORDER = [reg.LATENCY_COUNT, reg.LATENCY_MIN, reg.LATENCY_MAX, reg.LATENCY_SUM_LOW, reg.LATENCY_SUM_HIGH]
 
 
 def read_statistics(session, port, histograms):
     addresses = [reg.port_register(port, offset) for _, offset in SINGLE_VALUES]
-    addresses += [reg.port_register(port, reg.PORT_ERROR_COUNT + 4 * code) for code in range(16)]
+    addresses += [reg.port_register(port, reg.PORT_ERROR_COUNT + 4 * code)
+                  for code in range(reg.PORT_ERROR_COUNT_CLASSES)]
     # reading SUM_LOW latches SUM_HIGH of its set, so the two stay in this order
     for identifier in range(IDS):
         for op in range(2):
-            base = reg.PORT_LATENCY + 32 * (2 * identifier + op)
+            base = reg.PORT_LATENCY + reg.PORT_LATENCY_SET_BYTES * (2 * identifier + op)
             addresses += [reg.port_register(port, base + 4 * word) for word in LATENCY_ORDER]
     if histograms:
-        addresses += [reg.port_register(port, reg.PORT_HISTOGRAM + 4 * index) for index in range(HISTOGRAM_BINS)]
+        addresses += [reg.port_register(port, reg.PORT_HISTOGRAM + 4 * index)
+                      for index in range(reg.PORT_HISTOGRAM_BINS)]
     values = session.read(*addresses)
 
     statistics = {"port": port}
     for (name, _), value in zip(SINGLE_VALUES, values):
         statistics[name] = value
     position = len(SINGLE_VALUES)
-    statistics["class"] = [[code, values[position + code]] for code in range(16)]
-    position += 16
+    statistics["class"] = [[code, values[position + code]] for code in range(reg.PORT_ERROR_COUNT_CLASSES)]
+    position += reg.PORT_ERROR_COUNT_CLASSES
     latency = []
     for identifier in range(IDS):
         for op in range(2):
             count, minimum, maximum, low, high = values[position:position + 5]
-            latency.append([identifier, op, minimum, maximum, (high & 0xFFFF) << 32 | low, count])
+            total = reg.field(high, 0, reg.LATENCY_SUM_HIGH_BITS) << WORD_BITS | low
+            latency.append([identifier, op, minimum, maximum, total, count])
             position += 5
     statistics["latency"] = latency
     if histograms:

@@ -2,27 +2,28 @@ from . import registers as reg
 from .image import PAGE, PREAMBLE, SLOT_BYTES, ImageError, check_image
 from .packets import RegRead, RegWrite
 
-SLOT = 0x50_0000
-POINTER = 0x00_0000
+SLOT = reg.FLASH_UPDATE_BASE
+POINTER = reg.FLASH_POINTER_BASE
 SECTOR = 4096
 BLOCK = 65536
 POINTER_BYTES = 58
 RUN_BYTES = 256
 
-READ = 0x03
-READ_STATUS = 0x05
-WRITE_ENABLE = 0x06
-PAGE_PROGRAM = 0x02
-SECTOR_ERASE = 0x20
-BLOCK_ERASE = 0xD8
+READ = reg.FLASH_READ
+READ_STATUS = reg.FLASH_READ_STATUS
+WRITE_ENABLE = reg.FLASH_WRITE_ENABLE
+PAGE_PROGRAM = reg.FLASH_PAGE_PROGRAM
+SECTOR_ERASE = reg.FLASH_SECTOR_ERASE
+BLOCK_ERASE = reg.FLASH_BLOCK_ERASE
+# a bitstream command inside the pointer file, not a flash opcode
 JUMP = 0x7E
 
-CONTROL_SELECT = 1 << 0
-CONTROL_START = 1 << 1
-CONTROL_CAPTURE = 1 << 2
-STATUS_BUSY = 1 << 0
-STATUS_REFUSED = 1 << 1
-BOOT_UNLOCK = 1 << 1
+CONTROL_SELECT = 1 << reg.REG_FLASH_CONTROL_SELECT_BIT
+CONTROL_START = 1 << reg.REG_FLASH_CONTROL_START_BIT
+CONTROL_CAPTURE = 1 << reg.REG_FLASH_CONTROL_CAPTURE_BIT
+STATUS_BUSY = 1 << reg.REG_FLASH_STATUS_BUSY_BIT
+STATUS_REFUSED = 1 << reg.REG_FLASH_STATUS_REFUSED_BIT
+BOOT_UNLOCK = 1 << reg.REG_BOOT_POINTER_UNLOCK_BIT
 
 # limits for a real part with margin: page program 0.7 ms typical, 64 KB erase up to 2 s
 PROGRAM_CYCLES = 5 * 60_000
@@ -61,18 +62,19 @@ class Flash:
     def shift(self, data, count=None, capture=False):
         count = len(data) if count is None else count
         packets = [RegWrite(reg.REG_FLASH_DATA, byte) for byte in data]
-        packets.append(RegWrite(reg.REG_FLASH_CONTROL, CONTROL_SELECT | CONTROL_START
-                                | (CONTROL_CAPTURE if capture else 0) | (count - 1) << 16))
+        control = CONTROL_SELECT | CONTROL_START | (CONTROL_CAPTURE if capture else 0)
+        packets.append(RegWrite(reg.REG_FLASH_CONTROL, control | (count - 1) << reg.REG_FLASH_CONTROL_COUNT_SHIFT))
         self.card.transact(packets)
         status = self._status_wait()
         if status & STATUS_REFUSED:
             return None
         if not capture:
             return b""
-        received = status >> 16 & 0x1FF
+        received = reg.field(status, reg.REG_FLASH_STATUS_RECEIVE_SHIFT, reg.REG_FLASH_STATUS_COUNT_BITS)
         if received != count:
             raise FlashError(f"{received} bytes in the receive buffer after a run of {count}")
-        return bytes(value & 0xFF for value in self.card.transact([RegRead(reg.REG_FLASH_DATA)] * count))
+        data = self.card.transact([RegRead(reg.REG_FLASH_DATA)] * count)
+        return bytes(reg.field(value, 0, reg.REG_FLASH_DATA_BITS) for value in data)
 
     def deselect(self):
         self.card.reg_write(reg.REG_FLASH_CONTROL, 0)

@@ -61,27 +61,34 @@ class Record:
         return {name: value for name, value in zip(names, (self.detail_a, self.detail_b)) if name}
 
 
+def layout(name):
+    key = name.replace("record_", "").upper()
+    return getattr(registers, f"RECORD_{key}_SHIFT"), getattr(registers, f"RECORD_{key}_BITS")
+
+
+FIELDS = {name: layout(name) for name in ("record_class", "port", "primary", "op", "tag", "gen", "id", "epoch",
+                                          "offset", "time_stamp", "detail_a", "detail_b")}
+
+
 def decode(data, index=None):
     if isinstance(data, (bytes, bytearray, memoryview)):
         if len(data) != RECORD_BYTES:
             raise ValueError(f"a record is {RECORD_BYTES} bytes, not {len(data)}")
-        words = struct.unpack("<4I", data)
     else:
         words = list(data)
         if len(words) != 4:
             raise ValueError(f"a record is 4 words, not {len(words)}")
-    head = words[0]
-    return Record(record_class=head >> 28 & 0xF, port=head >> 26 & 0x3, primary=head >> 25 & 1, op=head >> 24 & 1,
-                  tag=head >> 16 & 0xFF, gen=head >> 12 & 0xF, id=head >> 8 & 0xF, epoch=head >> 4 & 0xF,
-                  offset=head & 0xF, time_stamp=words[1], detail_a=words[2], detail_b=words[3], index=index)
+        data = struct.pack("<4I", *words)
+    value = int.from_bytes(data, "little")
+    fields = {name: registers.field(value, shift, bits) for name, (shift, bits) in FIELDS.items()}
+    return Record(**fields, index=index)
 
 
 def encode(record):
-    head = ((record.record_class & 0xF) << 28 | (record.port & 0x3) << 26 | (record.primary & 1) << 25
-            | (record.op & 1) << 24 | (record.tag & 0xFF) << 16 | (record.gen & 0xF) << 12 | (record.id & 0xF) << 8
-            | (record.epoch & 0xF) << 4 | record.offset & 0xF)
-    return struct.pack("<4I", head, record.time_stamp & 0xFFFFFFFF, record.detail_a & 0xFFFFFFFF,
-                       record.detail_b & 0xFFFFFFFF)
+    value = 0
+    for name, (shift, bits) in FIELDS.items():
+        value |= (getattr(record, name) & ((1 << bits) - 1)) << shift
+    return value.to_bytes(RECORD_BYTES, "little")
 
 
 def to_text(record):

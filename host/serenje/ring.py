@@ -3,7 +3,7 @@ import json
 from . import registers
 from .packets import Card, CardError, MemRead, RegRead, RegWrite
 
-COUNT_MASK = (1 << 22) - 1
+COUNT_MASK = (1 << registers.REG_LOG_COUNT_BITS) - 1
 RECORD_WORDS = 4
 RECORD_BYTES = 16
 BLOCK_RECORDS = 256
@@ -25,8 +25,9 @@ def unwrap(raw, reference):
 
 class RingReader:
     def __init__(self, link, ring_size, output, mode="overwrite", first_index=0, timeout_cycles=None):
-        if not 10 <= ring_size <= 21:
-            raise ValueError(f"ring size {ring_size} is not 10 to 21")
+        if not registers.REG_LOG_RING_SIZE_MIN <= ring_size <= registers.REG_LOG_RING_SIZE_MAX:
+            raise ValueError(f"ring size {ring_size} is not {registers.REG_LOG_RING_SIZE_MIN} to "
+                             f"{registers.REG_LOG_RING_SIZE_MAX}")
         self.card = link if isinstance(link, Card) else Card(link, timeout_cycles)
         self.transport = self.card.transport
         self.ring_size = ring_size
@@ -141,9 +142,9 @@ class RingReader:
         start = self.transport.cycles()
         while True:
             status = self._registers([RegRead(registers.REG_MEM_STATUS)])[0]
-            if status & 1:
+            if status >> registers.REG_MEM_STATUS_READY_BIT & 1:
                 return
-            if status & 2:
+            if status >> registers.REG_MEM_STATUS_CALIBRATION_FAILED_BIT & 1:
                 raise RingError("the SDRAM read calibration failed (REG_MEM_STATUS bit 1)")
             if self.transport.cycles() - start > MEMORY_READY_CYCLES:
                 raise RingError(f"the SDRAM was not ready within {MEMORY_READY_CYCLES} bridge cycles")

@@ -1,4 +1,6 @@
-module flash_programmer (
+module flash_programmer
+  import serenje_pkg::*;
+(
   input  logic        clock,
   input  logic        reset,
 
@@ -80,7 +82,7 @@ module flash_programmer (
     .count     (rx_count)
   );
 
-  assign tx_pop  = state == IDLE && control_write && wdata[1] || state == STORE && bytes_left != '0;
+  assign tx_pop  = state == IDLE && control_write && wdata[REG_FLASH_CONTROL_START_BIT] || state == STORE && bytes_left != '0;
   assign rx_push = state == STORE && capture && !refused;
 
   // the first byte after select is the opcode and the second the top of the
@@ -92,15 +94,18 @@ module flash_programmer (
 
   always_comb begin
     case (next_byte)
-      8'h03, 8'h05, 8'h06, 8'h04, 8'h9F, 8'hAB: free_opcode = 1'b1;
-      default:                                  free_opcode = 1'b0;
+      FLASH_READ, FLASH_READ_STATUS, FLASH_WRITE_ENABLE, FLASH_WRITE_DISABLE, FLASH_READ_ID,
+      FLASH_RELEASE_POWER_DOWN: free_opcode = 1'b1;
+      default:                  free_opcode = 1'b0;
     endcase
-    guarded_opcode = next_byte == 8'h02 || next_byte == 8'h20 || next_byte == 8'hD8;
+    guarded_opcode = next_byte == FLASH_PAGE_PROGRAM || next_byte == FLASH_SECTOR_ERASE
+                     || next_byte == FLASH_BLOCK_ERASE;
 
     byte_refused = 1'b0;
     if (position == 2'd0) byte_refused = !free_opcode && !guarded_opcode;
     if (position == 2'd1 && erase_or_program) begin
-      byte_refused = !(next_byte >= 8'h50 && next_byte <= 8'h8F) && !(next_byte == 8'h00 && pointer_unlock);
+      byte_refused = !(next_byte >= FLASH_UPDATE_BASE[23:16] && next_byte <= FLASH_UPDATE_LAST[23:16])
+                     && !(next_byte == FLASH_POINTER_BASE[23:16] && pointer_unlock);
     end
   end
 
@@ -112,17 +117,17 @@ module flash_programmer (
     case (state)
       IDLE: begin
         if (control_write) begin
-          select      <= wdata[0];
-          capture     <= wdata[2];
-          count_field <= wdata[23:16];
-          if (!wdata[0]) begin
+          select      <= wdata[REG_FLASH_CONTROL_SELECT_BIT];
+          capture     <= wdata[REG_FLASH_CONTROL_CAPTURE_BIT];
+          count_field <= wdata[REG_FLASH_CONTROL_COUNT_SHIFT +: REG_FLASH_CONTROL_COUNT_BITS];
+          if (!wdata[REG_FLASH_CONTROL_SELECT_BIT]) begin
             refused          <= 1'b0;
             erase_or_program <= 1'b0;
             pointer_command  <= 1'b0;
             pointer_written  <= pointer_command;
           end
-          if (wdata[1]) begin
-            bytes_left   <= wdata[23:16];
+          if (wdata[REG_FLASH_CONTROL_START_BIT]) begin
+            bytes_left   <= wdata[REG_FLASH_CONTROL_COUNT_SHIFT +: REG_FLASH_CONTROL_COUNT_BITS];
             tx_was_empty <= tx_count == '0;
             state        <= LOAD;
           end

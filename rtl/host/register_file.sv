@@ -285,7 +285,7 @@ module register_file
         REG_FLASH_STATUS:   global_value[g] = flash_status_sample;
         REG_BOOT:           global_value[g] = {BOOT_IMAGE[31:2], pointer_unlock, BOOT_IMAGE[0]};
         default: begin
-          for (int c = 0; c < 6; c++) begin
+          for (int c = 0; c < REG_MEM_BYTES_CLIENTS; c++) begin
             if (where == REG_MEM_BYTES + 16'(4 * c)) global_value[g] = mem_bytes_sample[c];
           end
         end
@@ -446,37 +446,38 @@ module register_file
 
         // global writes
         if (set_control) begin
-          if (wdata[0]) core_reset_delay <= 6'd32;
-          memory_reset_request <= wdata[1];
-          statistics_clear     <= wdata[2];
+          if (wdata[REG_CONTROL_CORE_RESET_BIT]) core_reset_delay <= 6'd32;
+          memory_reset_request <= wdata[REG_CONTROL_MEMORY_RESET_BIT];
+          statistics_clear     <= wdata[REG_CONTROL_STATISTICS_CLEAR_BIT];
         end
-        // bit 5 is a field of the upgrade only
+        // the joint clear is a field of the upgrade only
         if (set_log_control) begin
-          log_control       <= {wdata[31:6], HISTOGRAM && wdata[5], wdata[4:0]};
+          log_control <= wdata;
+          log_control[REG_LOG_CONTROL_JOINT_CLEAR_BIT] <= HISTOGRAM && wdata[REG_LOG_CONTROL_JOINT_CLEAR_BIT];
           log_control_write <= 1'b1;
         end
-        if (set_log_post_count) log_post_count <= {11'd0, wdata[20:0]};
+        if (set_log_post_count) log_post_count <= 32'(wdata[REG_LOG_POST_COUNT_BITS-1:0]);
         if (set_log_ring_size) begin
-          if (wdata < 32'd10) log_ring_size <= 5'd10;
-          else if (wdata > 32'd21) log_ring_size <= 5'd21;
-          else log_ring_size <= wdata[4:0];
+          if (wdata < 32'(REG_LOG_RING_SIZE_MIN)) log_ring_size <= 5'(REG_LOG_RING_SIZE_MIN);
+          else if (wdata > 32'(REG_LOG_RING_SIZE_MAX)) log_ring_size <= 5'(REG_LOG_RING_SIZE_MAX);
+          else log_ring_size <= wdata[REG_LOG_RING_SIZE_BITS-1:0];
         end
         if (set_log_read) begin
-          log_read_value <= wdata[21:0];
+          log_read_value <= wdata[REG_LOG_COUNT_BITS-1:0];
           log_read_write <= 1'b1;
         end
         if (set_flash_control) flash_control_write <= 1'b1;
         if (set_flash_data) flash_data_write <= 1'b1;
-        if (set_boot) pointer_unlock <= wdata[1];
+        if (set_boot) pointer_unlock <= wdata[REG_BOOT_POINTER_UNLOCK_BIT];
 
         // port writes
         for (int p = 0; p < PORTS; p++) begin
           if (set_port_control[p]) begin
-            port_enable[p]       <= wdata[0];
-            port_start[p]        <= wdata[1];
-            port_stop[p]         <= wdata[2];
-            port_retrain[p]      <= wdata[3];
-            port_trace_enable[p] <= wdata[4];
+            port_enable[p]       <= wdata[PORT_CONTROL_ENABLE_BIT];
+            port_start[p]        <= wdata[PORT_CONTROL_START_BIT];
+            port_stop[p]         <= wdata[PORT_CONTROL_STOP_BIT];
+            port_retrain[p]      <= wdata[PORT_CONTROL_RETRAIN_BIT];
+            port_trace_enable[p] <= wdata[PORT_CONTROL_TRACE_BIT];
           end
           if (set_script_base[p]) script_base[p] <= {wdata[23:3], 3'd0};
           if (set_outstanding_limit[p]) begin
@@ -489,10 +490,16 @@ module register_file
           if (set_sample_shift[p]) sample_shift[p] <= wdata[4:0];
           if (set_trigger_mask[p]) trigger_mask[p] <= wdata[15:0];
           if (set_histogram_control[p]) begin
-            histogram_control[p] <= '{width: wdata[19:16], id: wdata[11:8], direction: op_t'(wdata[4]),
-                                      match_id: wdata[3], match_direction: wdata[2],
-                                      clear_on_read: wdata[1], enable: wdata[0]};
-            histogram_clear[p]   <= wdata[31];
+            histogram_control[p] <= '{
+              width:           wdata[PORT_HISTOGRAM_CONTROL_WIDTH_SHIFT +: 4],
+              id:              wdata[PORT_HISTOGRAM_CONTROL_ID_SHIFT +: ID_BITS],
+              direction:       op_t'(wdata[PORT_HISTOGRAM_CONTROL_DIRECTION_BIT]),
+              match_id:        wdata[PORT_HISTOGRAM_CONTROL_MATCH_ID_BIT],
+              match_direction: wdata[PORT_HISTOGRAM_CONTROL_MATCH_DIRECTION_BIT],
+              clear_on_read:   wdata[PORT_HISTOGRAM_CONTROL_CLEAR_ON_READ_BIT],
+              enable:          wdata[PORT_HISTOGRAM_CONTROL_ENABLE_BIT]
+            };
+            histogram_clear[p]   <= wdata[PORT_HISTOGRAM_CONTROL_CLEAR_BIT];
           end
           if (set_histogram_offset[p]) histogram_offset[p] <= wdata;
         end
@@ -528,7 +535,7 @@ module register_file
       core_reset_request <= 1'b0;
       time_high_latched  <= '0;
       log_wraps_latched  <= '0;
-      log_ring_size      <= 5'd21;
+      log_ring_size      <= 5'(REG_LOG_RING_SIZE_MAX);
       log_control        <= 32'h0000_0001;
       log_post_count     <= 32'h0010_0000;
       pointer_unlock     <= 1'b0;

@@ -254,6 +254,79 @@ package serenje_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5345_5131;
 
+  // release 1.0 configuration builds keep version 1 with bit 0 clear and differ in the minor version
+  // only, so the released golden image (32'h0001_0000) stays apart from later builds of it
+  localparam logic [31:0] VERSION_FIELD_UPGRADE = 32'h0002_0301;
+  localparam logic [31:0] VERSION_RELEASE1      = 32'h0001_0300;
+
+  // global register fields
+  localparam int REG_VERSION_MAJOR_SHIFT             = 16;
+  localparam int REG_VERSION_MAJOR_BITS              = 16;
+  localparam int REG_VERSION_MINOR_SHIFT             = 8;
+  localparam int REG_VERSION_MINOR_BITS              = 8;
+  localparam int REG_VERSION_HISTOGRAM_BIT           = 0;
+
+  localparam int REG_CONTROL_CORE_RESET_BIT          = 0;
+  localparam int REG_CONTROL_MEMORY_RESET_BIT        = 1;
+  localparam int REG_CONTROL_STATISTICS_CLEAR_BIT    = 2;
+
+  localparam int REG_STATUS_LINK_UP_SHIFT            = 0;
+  localparam int REG_STATUS_RUNNING_SHIFT            = 4;
+  localparam int REG_STATUS_DONE_SHIFT               = 8;
+  localparam int REG_STATUS_ERROR_STOP_SHIFT         = 12;
+  localparam int REG_STATUS_TABLE_READY_SHIFT        = 16;
+  localparam int REG_STATUS_MEMORY_READY_BIT         = 20;
+  localparam int REG_STATUS_LOG_FROZEN_BIT           = 21;
+
+  localparam int REG_LOG_COUNT_BITS                  = 22;
+  localparam int REG_LOG_RING_SIZE_BITS              = 5;
+  localparam int REG_LOG_RING_SIZE_MIN               = 10;
+  localparam int REG_LOG_RING_SIZE_MAX               = 21;
+
+  localparam int REG_LOG_CONTROL_ENABLE_BIT          = 0;
+  localparam int REG_LOG_CONTROL_ARM_BIT             = 1;
+  localparam int REG_LOG_CONTROL_CLEAR_BIT           = 2;
+  localparam int REG_LOG_CONTROL_HOST_TRIGGER_BIT    = 3;
+  localparam int REG_LOG_CONTROL_KEEP_BIT            = 4;
+  localparam int REG_LOG_CONTROL_JOINT_CLEAR_BIT     = 5;
+
+  localparam int REG_LOG_POST_COUNT_BITS             = 21;
+
+  localparam int REG_MEM_STATUS_READY_BIT            = 0;
+  localparam int REG_MEM_STATUS_CALIBRATION_FAILED_BIT = 1;
+  localparam int REG_MEM_STATUS_LATENCY_SHIFT        = 8;
+  localparam int REG_MEM_STATUS_LATENCY_BITS         = 5;
+  localparam int REG_MEM_BYTES_CLIENTS               = 6;
+
+  localparam int REG_FLASH_CONTROL_SELECT_BIT        = 0;
+  localparam int REG_FLASH_CONTROL_START_BIT         = 1;
+  localparam int REG_FLASH_CONTROL_CAPTURE_BIT       = 2;
+  localparam int REG_FLASH_CONTROL_COUNT_SHIFT       = 16;
+  localparam int REG_FLASH_CONTROL_COUNT_BITS        = 8;
+  localparam int REG_FLASH_DATA_BITS                 = 8;
+  localparam int REG_FLASH_STATUS_BUSY_BIT           = 0;
+  localparam int REG_FLASH_STATUS_REFUSED_BIT        = 1;
+  localparam int REG_FLASH_STATUS_TRANSMIT_SHIFT     = 4;
+  localparam int REG_FLASH_STATUS_RECEIVE_SHIFT      = 16;
+  localparam int REG_FLASH_STATUS_COUNT_BITS         = 9;
+
+  localparam int REG_BOOT_GOLDEN_BIT                 = 0;
+  localparam int REG_BOOT_POINTER_UNLOCK_BIT         = 1;
+
+  // flash commands and layout, byte addresses
+  localparam logic [7:0]  FLASH_PAGE_PROGRAM      = 8'h02;
+  localparam logic [7:0]  FLASH_READ              = 8'h03;
+  localparam logic [7:0]  FLASH_WRITE_DISABLE     = 8'h04;
+  localparam logic [7:0]  FLASH_READ_STATUS       = 8'h05;
+  localparam logic [7:0]  FLASH_WRITE_ENABLE      = 8'h06;
+  localparam logic [7:0]  FLASH_SECTOR_ERASE      = 8'h20;
+  localparam logic [7:0]  FLASH_READ_ID           = 8'h9F;
+  localparam logic [7:0]  FLASH_RELEASE_POWER_DOWN = 8'hAB;
+  localparam logic [7:0]  FLASH_BLOCK_ERASE       = 8'hD8;
+  localparam logic [23:0] FLASH_POINTER_BASE      = 24'h00_0000;
+  localparam logic [23:0] FLASH_UPDATE_BASE       = 24'h50_0000;
+  localparam logic [23:0] FLASH_UPDATE_LAST       = 24'h8F_FFFF;
+
   localparam logic [15:0] PORT_BASE   = 16'h1000;
   localparam logic [15:0] PORT_STRIDE = 16'h1000;
 
@@ -277,6 +350,7 @@ package serenje_pkg;
   localparam logic [11:0] PORT_HISTOGRAM_CONTROL = 12'h044;
   localparam logic [11:0] PORT_HISTOGRAM_OFFSET  = 12'h048;
   localparam logic [11:0] PORT_ERROR_COUNT       = 12'h100;
+  localparam logic [11:0] PORT_STATISTICS_LOST   = 12'h140;
   localparam logic [11:0] PORT_LATENCY           = 12'h400;
   localparam logic [11:0] PORT_HISTOGRAM         = 12'h800;
 
@@ -285,6 +359,37 @@ package serenje_pkg;
   localparam int LATENCY_SUM_LOW = 2;
   localparam int LATENCY_SUM_HIGH = 3;
   localparam int LATENCY_COUNT   = 4;
+  localparam int LATENCY_SUM_HIGH_BITS = 16;
+
+  // port register fields
+  localparam int PORT_CONTROL_ENABLE_BIT             = 0;
+  localparam int PORT_CONTROL_START_BIT              = 1;
+  localparam int PORT_CONTROL_STOP_BIT               = 2;
+  localparam int PORT_CONTROL_RETRAIN_BIT            = 3;
+  localparam int PORT_CONTROL_TRACE_BIT              = 4;
+
+  localparam int PORT_STATUS_LINK_UP_BIT             = 0;
+  localparam int PORT_STATUS_RUNNING_BIT             = 1;
+  localparam int PORT_STATUS_DONE_BIT                = 2;
+  localparam int PORT_STATUS_ERROR_STOP_BIT          = 3;
+  localparam int PORT_STATUS_TABLE_READY_BIT         = 4;
+  localparam int PORT_STATUS_TRAINING_STATE_SHIFT    = 5;
+  localparam int PORT_STATUS_TRAINING_STATE_BITS     = 3;
+  localparam int PORT_STATUS_STOP_REASON_SHIFT       = 8;
+  localparam int PORT_STATUS_STOP_REASON_BITS        = 4;
+
+  localparam int PORT_HISTOGRAM_CONTROL_ENABLE_BIT          = 0;
+  localparam int PORT_HISTOGRAM_CONTROL_CLEAR_ON_READ_BIT   = 1;
+  localparam int PORT_HISTOGRAM_CONTROL_MATCH_DIRECTION_BIT = 2;
+  localparam int PORT_HISTOGRAM_CONTROL_MATCH_ID_BIT        = 3;
+  localparam int PORT_HISTOGRAM_CONTROL_DIRECTION_BIT       = 4;
+  localparam int PORT_HISTOGRAM_CONTROL_ID_SHIFT            = 8;
+  localparam int PORT_HISTOGRAM_CONTROL_WIDTH_SHIFT         = 16;
+  localparam int PORT_HISTOGRAM_CONTROL_CLEAR_BIT           = 31;
+
+  localparam int PORT_ERROR_COUNT_CLASSES = 16;
+  localparam int PORT_LATENCY_SET_BYTES   = 32;
+  localparam int PORT_HISTOGRAM_BINS      = 512;
 
   // PORT_HISTOGRAM_CONTROL without its self-clearing bit 31
   typedef struct packed {

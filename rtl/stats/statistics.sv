@@ -33,7 +33,7 @@ module statistics
   localparam int CLASSES = 13;
   localparam logic [9:0] ERROR_WORD   = 10'(PORT_ERROR_COUNT >> 2);
   localparam logic [9:0] LATENCY_WORD = 10'(PORT_LATENCY >> 2);
-  localparam logic [9:0] LOST_WORD    = ERROR_WORD + 10'd16;
+  localparam logic [9:0] LOST_WORD    = 10'(PORT_STATISTICS_LOST >> 2);
 
   // release 1.0 kept 16 done requests, and its configuration keeps them
   localparam int QUEUE_DEPTH = HISTOGRAM ? 64 : 16;

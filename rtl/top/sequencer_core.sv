@@ -716,7 +716,7 @@ module sequencer_core
   // registers
   register_file #(
     .HISTOGRAM  (FIELD_UPGRADE),
-    .VERSION    (FIELD_UPGRADE ? 32'h0002_0201 : 32'h0001_0000),
+    .VERSION    (FIELD_UPGRADE ? VERSION_FIELD_UPGRADE : VERSION_RELEASE1),
     .BOOT_IMAGE ({31'd0, GOLDEN})
   ) registers (
     .clock                      (core_clock),

@@ -1,4 +1,3 @@
-    localparam logic [11:0] PORT_STATISTICS_LOST   = 12'h140;
     localparam int          HISTOGRAM_BINS         = 512;
     localparam logic [31:0] HISTOGRAM_RESET        = 32'h0002_0001;
 
@@ -179,7 +178,7 @@
       logic [31:0] value;
 
       read_register(REG_VERSION, value);
-      if (value != 32'h0002_0201) fail($sformatf("REG_VERSION %08h in the field upgrade", value));
+      if (value != 32'h0002_0301) fail($sformatf("REG_VERSION %08h in the field upgrade", value));
       foreach (soc_settings[p]) begin
         soc_settings[p].read_latency_ns = read_hold[p];
         soc_settings[p].write_latency_ns = write_hold[p];
@@ -654,7 +653,8 @@
       logic [31:0] value;
       logic [15:0] addresses[$];
       read_register(REG_VERSION, value);
-      if (value != 32'h0001_0000) begin
+      // every build of the release 1.0 configuration reads version 1 with bit 0 clear, whatever its minor version
+      if (value[31:16] != 16'd1 || value[REG_VERSION_HISTOGRAM_BIT]) begin
         fail($sformatf("REG_VERSION %08h, the test runs in the release 1.0 configuration only", value));
         return;
       end

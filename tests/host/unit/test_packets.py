@@ -57,7 +57,7 @@ class Responses(unittest.TestCase):
             RegRead(REG_VERSION),
         ])
         self.assertEqual(results, [None, 5, None, payload, ID_VALUE,
-                                   [0x1000_0000 + i for i in range(16)], 0x0002_0101])
+                                   [0x1000_0000 + i for i in range(16)], 0x0002_0301])
         self.assertGreaterEqual(fake.in_flight_most, 2, "packets were sent one at a time")
 
     def test_many_register_reads_in_order(self):
@@ -138,7 +138,7 @@ class ErrorCodes(unittest.TestCase):
                 self.assertIn(error.cause, str(error))
 
                 # every response was read, so the next packet gets its own answer
-                self.assertEqual(card.reg_read(REG_VERSION), 0x0002_0101)
+                self.assertEqual(card.reg_read(REG_VERSION), 0x0002_0301)
 
     def test_errors_as_results(self):
         card, fake = card_with()

@@ -41,3 +41,31 @@ all 14 image tests failed with `RuntimeError: SERENJE_UPDATE_BIN is not set and 
 ecppack cannot be found`.
 
 The keep mode of the ring, the USB transport and the commands of the program have no unit test here.
+
+## The register map check on a changed bit
+
+The package now names every register field, the flash commands and layout and the log record layout,
+and `flow/host_registers.py` writes them all into the host's map. On a scratch copy of the package in
+which PORT_STATUS_RUNNING_BIT was changed from 1 to 2, the check failed with exit status 1:
+
+```
+$ flow/host_registers.py --check --package build/scratch/serenje_pkg.sv
+--- /work/wt/regmap/host/serenje/registers.py
++++ generated from build/scratch/serenje_pkg.sv
+@@ -104,7 +104,7 @@
+-PORT_STATUS_RUNNING_BIT = 1
++PORT_STATUS_RUNNING_BIT = 2
+host_registers: /work/wt/regmap/host/serenje/registers.py differs from what build/scratch/serenje_pkg.sv gives
+```
+
+A copy with the `port` and `primary` fields of log_record_t swapped also failed with status 1, on the
+record field positions. A copy with one field declared `localparam bit [3:0]` and one with `port` made
+three bits wide stopped with status 2 (`localparam is not int or logic [N:0] NAME = literal` and
+`log_record_t is 129 bits, not 128`). The unit tests `test_changed_bit_fails` and
+`test_changed_record_field_fails` repeat the first two cases.
+
+The unit test `test_program_has_no_register_literals` looks for shifts by a number and masks other
+than 1 in the modules of the program that reach the card. It failed on a copy of the program whose
+`info` command took the stop reason as `value >> 8 & 0xF` (`match='>> 8'`). It does not look for offsets
+written as numbers, and it skips packets.py, transport.py, image.py and script.py, whose formats are
+their own.

@@ -1,7 +1,9 @@
 from dataclasses import dataclass, field
 
+from . import registers
+
 PAGE = 256
-SLOT_BYTES = 0x40_0000
+SLOT_BYTES = registers.FLASH_UPDATE_LAST - registers.FLASH_UPDATE_BASE + 1
 PREAMBLE = bytes.fromhex("ffffbdb3")
 IDCODE = 0x41113043
 FRAMES = 13294

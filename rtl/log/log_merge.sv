@@ -83,7 +83,6 @@ module log_merge
   logic [RING_BITS-1:0] ring_mask;
   logic [RING_BITS:0]   reserve_limit;
   logic [RING_BITS:0]   room_limit;
-  logic [RING_BITS:0]   near_limit;
   logic                 size_take;
   logic [4:0]           size_bits;
 
@@ -98,7 +97,6 @@ module log_merge
       ring_mask     <= RING_BITS'(size - 1'b1);
       reserve_limit <= size - (size >> 5);
       room_limit    <= size - (size >> 5) - (RING_BITS + 1)'(BATCH);
-      near_limit    <= size - (RING_BITS + 1)'(BATCH);
     end
   end
 
@@ -132,10 +130,10 @@ module log_merge
   // unread records
   // the compares on the unread count are made from the counters and
   // registered, so the take decision starts from flops and waits one cycle
-  // after a host write. decisions are at least five cycles apart. the count
-  // never exceeds the ring, so a bit above the ring mask marks a full ring.
-  // the compares still hold the old limits in the cycle after a size change,
-  // so nothing is taken in that cycle.
+  // after a host write. decisions are at least five cycles apart. in keep
+  // mode the count never exceeds the ring, so a bit above the ring mask marks
+  // a full ring. the compares still hold the old limits in the cycle after a
+  // size change, so nothing is taken in that cycle.
   logic [RING_BITS:0] read_count;
   logic [RING_BITS:0] unread_next;
   logic [RING_BITS:0] read_distance;
@@ -144,20 +142,68 @@ module log_merge
   logic               ring_full;
   logic               ring_reserve;
   logic               batch_room;
-  logic               near_full;
-  logic [2:0]         gap;
-  logic               overwrite;
+  logic               read_accept;
+  logic [RING_BITS:0] handed_count;
 
-  assign read_distance = issue_count - (RING_BITS + 1)'(read_value);
+  assign read_distance = handed_count - (RING_BITS + 1)'(read_value);
+  assign read_accept   = read_write && read_distance <= ring_records;
   assign unread_next   = issue_count - read_count;
 
   always_ff @(posedge clock) begin
     limits_settling <= size_take;
-    gap             <= 3'd0 - unread_next[2:0];
     ring_full       <= (unread_next & ~{1'b0, ring_mask}) != '0;
     ring_reserve    <= unread_next >= reserve_limit;
     batch_room      <= unread_next <= room_limit;
-    near_full       <= unread_next >= near_limit;
+  end
+
+  // records handed to the memory
+  // the port releases no write before it holds the last word, so the slots of
+  // a command can change only after that word is taken. the read count is
+  // then pulled up to the handed count less the ring, and every record it
+  // passes is counted as overrun. a command that a reset voids before its
+  // last word moves neither count. the handed count only moves forward,
+  // because after a reset the merge writes again from the last done.
+  logic [RING_BITS:0] command_end;
+  logic [RING_BITS:0] wdata_end;
+  logic               wdata_last;
+  logic               handover;
+  logic               handed;
+  logic               handed_late;
+  logic               handed_ahead;
+  logic [RING_BITS:0] handed_end;
+  logic [RING_BITS:0] floor_count;
+  logic [RING_BITS:0] excess;
+  logic               read_moved;
+  logic               read_moved_late;
+  logic               catch_up;
+
+  assign handover = mem_wdata_valid && mem_wdata_ready && wdata_last;
+  assign catch_up = excess[RING_BITS:3] == '0 && excess[2:0] != '0 && !read_moved && !read_moved_late &&
+                    !read_accept;
+
+  always_ff @(posedge clock) begin
+    logic [RING_BITS:0] step;
+    step = handed_end - handed_count;
+
+    handed       <= handover;
+    handed_late  <= handed;
+    handed_ahead <= step != '0 && !step[RING_BITS];
+    if (handover)
+      handed_end <= wdata_end;
+    if (handed_late && handed_ahead)
+      handed_count <= handed_end;
+
+    // the excess is two cycles behind the read count, so it waits two cycles after every move
+    floor_count     <= handed_count - ring_records;
+    excess          <= floor_count - read_count;
+    read_moved      <= read_accept || catch_up || size_take;
+    read_moved_late <= read_moved;
+
+    if (por_reset || restart_now) begin
+      handed       <= 1'b0;
+      handed_late  <= 1'b0;
+      handed_count <= '0;
+    end
   end
 
   // reset and clear marks
@@ -311,17 +357,6 @@ module log_merge
   assign capture      = (record_ready & record_valid) != '0 && !discard && !dropping;
   assign dropped_now  = (record_ready & record_valid) != '0 && dropping;
 
-  // records that overwrite unread ones
-  // the take registers only how many it overwrites, and the read count and the overrun count
-  // move on in the next cycle, to keep their adders off the take path. the compares on the
-  // unread count follow a cycle later, still well ahead of the next decision.
-  logic [2:0] over_one;
-  logic [2:0] over_batch;
-  logic [2:0] overwritten;
-
-  assign overwrite  = !keep_unread && (mark_take || record_take);
-  assign over_one   = near_full && 3'd1 > gap ? 3'd1 - gap : 3'd0;
-  assign over_batch = near_full && 3'(BATCH) > gap ? 3'(BATCH) - gap : 3'd0;
   assign restart_now = restart_pending && !flush && in_flight == '0 && commands == '0 && idle;
 
   // record sizes of the commands awaiting done
@@ -387,16 +422,17 @@ module log_merge
     if (dropped_now)
       dropping <= 1'b0;
 
-    overwritten <= !overwrite ? 3'd0 : record_take && batch_four ? over_batch : over_one;
-    log_overrun <= log_overrun + 32'(overwritten) + 32'(dropped_now);
-    read_count  <= read_count + (RING_BITS + 1)'(overwritten);
+    log_overrun <= log_overrun + 32'(catch_up ? excess[2:0] : 3'd0) + 32'(dropped_now);
+    if (catch_up)
+      read_count <= read_count + (RING_BITS + 1)'(excess[2:0]);
 
-    // a host write in the same cycle wins
     read_settling <= 1'b0;
-    if (read_write && read_distance <= ring_records) begin
+    if (read_accept) begin
       read_count    <= (RING_BITS + 1)'(read_value);
       read_settling <= 1'b1;
     end
+    if (mark_take || record_take)
+      command_end <= record_take && batch_four ? issue_plus_batch : issue_plus_one;
     if (record_take) begin
       record_ready[chosen] <= 1'b1;
       batch_port           <= chosen;
@@ -413,6 +449,7 @@ module log_merge
       if (words_allowed) begin
         mem_wdata       <= records[batch_port][31:0];
         mem_wdata_valid <= 1'b1;
+        wdata_last      <= 1'b0;
         word            <= 2'd1;
       end else begin
         word <= 2'd0;
@@ -422,12 +459,16 @@ module log_merge
     end else if (mark_sending && words_allowed) begin
       mem_wdata       <= mark_held[32 * word +: 32];
       mem_wdata_valid <= 1'b1;
+      wdata_last      <= word == 2'd3;
+      wdata_end       <= command_end;
       word            <= word + 2'd1;
       if (word == 2'd3)
         mark_sending <= 1'b0;
     end else if (current_valid && words_allowed) begin
       mem_wdata       <= current[32 * word +: 32];
       mem_wdata_valid <= 1'b1;
+      wdata_last      <= word == 2'd3 && batch_left == '0;
+      wdata_end       <= command_end;
       word            <= word + 2'd1;
       if (word == 2'd3) begin
         current_valid <= 1'b0;
@@ -546,6 +587,35 @@ module log_merge
     if (!reset && !por_reset && (mark_take || record_take || overrun_take))
       assert (cycles_since_take >= 3)
         else $error("log merge: take %0d cycles after the last one", cycles_since_take);
+  end
+
+  // unread slots
+  // the read count reaches the handed count less the ring within eight cycles of a handover, and
+  // never trails it by more than a command. no done, before or after a reset, lands on a slot that
+  // the counts still call unread, and the written count never passes the records handed over.
+  logic [RING_BITS:0] trail;
+  logic [RING_BITS:0] done_trail;
+  logic [RING_BITS:0] handed_ahead_of_written;
+  int                 trail_cycles;
+
+  assign trail                   = handed_count - ring_records - read_count;
+  assign done_trail              = (done_batch ? written_plus_batch : written_plus_one) - ring_records - read_count;
+  assign handed_ahead_of_written = handed_count - written_count;
+
+  always_ff @(posedge clock) begin
+    if (por_reset || restart_now || trail == '0 || trail[RING_BITS]) trail_cycles <= 0;
+    else trail_cycles <= trail_cycles + 1;
+    if (!por_reset && !restart_now && !flush && !limits_settling) begin
+      assert (trail == '0 || trail[RING_BITS] || trail <= (RING_BITS + 1)'(BATCH))
+        else $error("log merge: read count %0d trails the handed count %0d by %0d", read_count, handed_count, trail);
+      assert (trail_cycles <= 8)
+        else $error("log merge: read count trails the handed count for %0d cycles", trail_cycles);
+      assert (handed_ahead_of_written <= (RING_BITS + 1)'(MAX_IN_FLIGHT))
+        else $error("log merge: written count %0d ahead of the handed count %0d", written_count, handed_count);
+      if (done_counted)
+        assert (done_trail == '0 || done_trail[RING_BITS])
+          else $error("log merge: a done lands on unread record %0d", read_count);
+    end
   end
 `endif
 

@@ -17,7 +17,7 @@ lint:
 
 $(BUILD)/bench/Vlog_bench: $(RTL) log_bench.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir $(BUILD)/bench \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir $(BUILD)/bench \
 	  --top-module log_bench $(RTL) log_bench.sv > $(BUILD)/bench.log 2>&1
 
 $(BUILD)/registers/Vregister_bench: $(ROOT)/rtl/pkg/serenje_pkg.sv $(ROOT)/rtl/host/register_file.sv register_bench.sv

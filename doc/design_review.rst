@@ -862,14 +862,15 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
      - ``false_start_length_67`` (failed on the 5-bit count in both configurations)
      - fixed in 3d06bcc
    * - Y2
-     - After a core reset, REG_LOG_READ and REG_LOG_OVERRUN keep the advance of the records in flight
-       that the reset voided, so a host drops up to one command's records that are still in the ring
-       (record 1,577 of 2,601 in ``ring_core_reset``).
+     - After a core reset, REG_LOG_READ and REG_LOG_OVERRUN keep the advance that the merge gave them
+       when it took commands that the reset then voided, so a host skips up to 16 records (four
+       commands of four) that are still in the ring (record 1,577 of 2,601 in ``ring_core_reset``).
      - minor
-     - None in this release. The loss is at most four records a core reset, and the bookkeeping still
-       balances.
-     - ``ring_core_reset`` shows it (runs/host_end_to_end.md)
-     - open, known issue
+     - REG_LOG_READ and REG_LOG_OVERRUN move when a command's last word is handed to the memory port,
+       and a command voided before then moves neither (row Z1).
+     - ``log_reset_in_write``, ``ring_core_reset``; log unit bench with the merge's assertions on the
+       read count (runs/log_counts.md)
+     - fixed in 1646fd4
    * - Y3
      - Seed 3 of the field upgrade missed the mem clock at 129.94 MHz: the CAL_WRITE state bit of the
        SDRAM controller fanned out to the 32 multiplexers of the start-up data beside the data pins.
@@ -916,3 +917,37 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
      - the release run's seeds (runs/closure_2_2.md)
      - open, known issue
 
+
+Review of release 2.3
+=====================
+
+The plan's section on release 2.3 was reviewed against the project at commit 7b6d106, by reading only.
+
+.. list-table:: Review findings of release 2.3
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Z1
+     - Overwrite mode, a ring of 2^10 full, the log at its cap. The write of records 3,072 to 3,075
+       into slots 0 to 3 reaches the SDRAM while those slots still hold unread records 2,048 to 2,051,
+       and its done returns about 0.23 us later. A core reset in that window voids the command, and
+       the controller can cut the burst. If the counts moved only on the done, REG_LOG_READ would stay
+       at 2,048 and the host would file records 3,073 to 3,075, or a torn mix, as 2,049 to 2,051.
+     - major
+     - REG_LOG_READ and REG_LOG_OVERRUN move when the command's last word is handed to the memory
+       port. REG_LOG_WRITTEN, REG_LOG_POINTER and REG_LOG_WRAPS move on the done, so a slot in flight
+       is neither unread as its old record nor written as its new one. A reset gives back the commands
+       not yet handed over, and the slots of a cut write are counted as overwritten. The review also
+       moved REG_LOG_WRITTEN to the handover. That was not done, because it names a cut slot as
+       written, and only moving REG_LOG_READ past every older unread record would hide it again.
+     - ``log_reset_in_write`` (a core reset between a granted log write and its done),
+       ``ring_core_reset`` in both modes, a memory reset with the ring full in overwrite mode; the
+       merge's assertions that no done lands on an unread record and that REG_LOG_READ reaches the
+       handed count less 2^k within 8 core cycles
+     - fixed in 1646fd4

@@ -921,9 +921,15 @@ Where requests meet
        once 2^(k-5) free slots or fewer remain (65,536 in the full ring). Either way
        REG_LOG_OVERRUN counts the loss.
    * - a REG_LOG_READ write and a record that overwrites an unread one
-     - The merge takes no record in the cycle of the write or the next, so the write applies first. A
-       write that would put REG_LOG_READ ahead of the merge or more than 2^k records behind it is
-       ignored.
+     - The write applies first, and REG_LOG_READ is moved past the overwritten records two cycles
+       later, counting in REG_LOG_OVERRUN only those that the written value leaves unread. A write that
+       would put REG_LOG_READ ahead of the records handed to the memory or more than 2^k records behind
+       them is ignored.
+   * - a core reset or memory reset while log writes are in flight
+     - REG_LOG_READ and REG_LOG_OVERRUN keep what the commands handed to the memory port gave them,
+       and REG_LOG_WRITTEN stays at the last confirmed record. Every slot between the two holds the
+       whole record that its number names, and the ring continues after the last confirmed record
+       (specification, section "Counts of the ring").
    * - a record overwritten between the host's REG_LOG_READ read and its REG_LOG_READ write
      - The record is counted in REG_LOG_OVERRUN although the host read it before it was written over,
        so records read plus REG_LOG_OVERRUN can exceed the records written. The card cannot tell such

@@ -1646,8 +1646,8 @@ written since the last log clear with the same modulus, so one read gives the me
 n mod 2^k. The same position is also REG_LOG_WRAPS x 2^k + REG_LOG_POINTER, because a read of
 REG_LOG_POINTER latches the wrap count of the same cycle into REG_LOG_WRAPS, which then reads the
 latched value (as REG_TIME_LOW latches REG_TIME_HIGH). A write that would put REG_LOG_READ ahead of the
-merge or more than 2^k records behind it is ignored. Bit 4 of REG_LOG_CONTROL decides what happens when
-the ring is full of unread records.
+records handed to the memory or more than 2^k records behind them is ignored. Bit 4 of REG_LOG_CONTROL
+decides what happens when the ring is full of unread records.
 
 .. list-table:: Full ring
    :header-rows: 1
@@ -1656,9 +1656,9 @@ the ring is full of unread records.
    * - Bit 4
      - Behaviour
    * - 0 (overwrite)
-     - The ring keeps the newest records. Each record written over an unread one moves REG_LOG_READ on
-       by one and counts one in REG_LOG_OVERRUN. This is the mode for the trigger, where the records
-       before the trigger are the ones wanted.
+     - The ring keeps the newest records. Each record handed to the memory over an unread one moves
+       REG_LOG_READ on by one and counts one in REG_LOG_OVERRUN. This is the mode for the trigger,
+       where the records before the trigger are the ones wanted.
    * - 1 (keep)
      - Unread records are never overwritten. Once 2^(k-5) free slots or fewer remain (65,536 in the
        full ring), TRACE records are discarded, so the last 1/32 of the ring is kept for error and MARK
@@ -1675,6 +1675,49 @@ The host reads the ring with MEM_READ packets that start on a multiple of 4 word
 overwrite can land while a packet is in progress, the host reads REG_LOG_READ after each packet and
 drops the records below it, which are counted in REG_LOG_OVERRUN. It then writes its new count to
 REG_LOG_READ.
+
+Counts of the ring
+------------------
+
+The counts of the ring follow two points in the life of a command. A command is handed over when the
+memory port takes its last word. The port releases no write to the arbiter before that, so no slot
+changes earlier. A command is confirmed by its ``done``, which follows the last word's write to the
+SDRAM by about 0.23 us.
+
+.. list-table:: When the ring's counts move
+   :header-rows: 1
+   :widths: 32 20 48
+
+   * - Register
+     - Moves at
+     - Rule
+   * - REG_LOG_READ, REG_LOG_OVERRUN
+     - handover
+     - Within 8 core cycles of a handover, REG_LOG_READ is at least the records handed over less
+       2^k. Each record that it passes in this way counts one in REG_LOG_OVERRUN.
+   * - REG_LOG_WRITTEN, REG_LOG_POINTER, REG_LOG_WRAPS
+     - done
+     - A slot is named as written only once its write is complete.
+
+A slot whose command has been handed over but not confirmed is therefore neither unread as its old
+record nor written as its new one. The merge hands over at most 16 records (four commands of four)
+that are not yet confirmed.
+
+A core reset or a memory reset voids every command of the log that is not confirmed, and the merge
+writes again from the last confirmed record, after a core reset starting with its reset MARK. A
+command that was not yet handed over has moved no count. A command that was handed over can have been
+written in full, in part or not at all, because a core reset empties the log's queues in the memory
+port and cuts the burst in the controller. Its slots are counted as overwritten. Their old records
+were passed by REG_LOG_READ and counted in REG_LOG_OVERRUN at the handover, and the new records are
+never counted by REG_LOG_WRITTEN. After either reset, every slot from REG_LOG_READ up to
+REG_LOG_WRITTEN holds the whole record that its number names.
+
+Note that the merge cannot tell a cut write from one that never started. In overwrite mode with a full
+ring, a reset can therefore cost the host up to 16 old records that were still whole in the ring, and
+each of them is counted in REG_LOG_OVERRUN. In keep mode no unread record is lost this way, because
+the merge hands over no command into a slot that is still unread. The records of the voided commands
+are counted in REG_LOG_DROPPED after a memory reset. After a core reset they are counted nowhere,
+because the reset also clears the class counts.
 
 Every record that is not written is counted. A port's LOG_DROPPED counts its records that did not reach
 the merge (record FIFO full under the rate cap, log disabled, ring frozen). It is cleared by a core
@@ -2664,7 +2707,8 @@ acknowledged before the reset starts. The reset is held for at least 16 core cyc
 Some state sits outside the core reset. The epoch counters are cleared only at power-on. The log ring
 pointer, its wrap count, REG_LOG_DROPPED, REG_LOG_READ, REG_LOG_OVERRUN and the trigger state are
 cleared only at power-on or by a log clear. REG_LOG_CONTROL is not, so a core reset returns the ring to
-overwrite mode. Every register of the register file returns to its reset value, so the ports are disabled and
+overwrite mode. A core reset voids the log's commands that are not confirmed as a memory reset does,
+and the ring continues after the last confirmed record (section "Counts of the ring"). Every register of the register file returns to its reset value, so the ports are disabled and
 their scripts stopped, and the host enables and starts them again. A core reset sends all
 ports through training into a new epoch once they are enabled. Each receive path delivers nothing until the new epoch is set
 and the clearing walk (256 entries, 3.4 us) has finished, so no completion of a request issued before
@@ -2692,8 +2736,9 @@ and no refresh is issued during the wait.
 
 Each client retires a command only on the controller's ``done``, and when ``mem_ready`` falls every
 unfinished command is void. The fetch client sends its command again. The log merge counts each voided
-record in REG_LOG_DROPPED and leaves its ring slot with its old contents. The ring pointer lives in the
-core, and the ring continues where it was. The host DMA ends its packet with an error and the host sends
+record in REG_LOG_DROPPED. A slot whose write the reset cut can hold old, new or mixed words, and is
+counted as overwritten (section "Counts of the ring"). The ring pointer lives in the core, and the ring
+continues after the last confirmed record. The host DMA ends its packet with an error and the host sends
 the packet again. A request presented in the first mem cycle after the reset waits in its client FIFO,
 which accepts it only once ``mem_ready`` is set. During the 200 us the log builders keep records in
 their FIFOs of 512 and count what does not fit as dropped.

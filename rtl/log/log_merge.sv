@@ -179,7 +179,7 @@ module log_merge
 
   assign handover = mem_wdata_valid && mem_wdata_ready && wdata_last;
   assign catch_up = excess[RING_BITS:3] == '0 && excess[2:0] != '0 && !read_moved && !read_moved_late &&
-                    !read_accept;
+                    !read_write;
 
   always_ff @(posedge clock) begin
     logic [RING_BITS:0] step;

@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/engine/log
 RTL   := $(ROOT)/rtl/pkg/serenje_pkg.sv $(ROOT)/rtl/log/record_fifo.sv \
          $(ROOT)/rtl/log/log_builder.sv $(ROOT)/rtl/log/log_merge.sv $(ROOT)/rtl/stats/histogram_bins.sv $(ROOT)/rtl/stats/statistics.sv
 TESTS := stream overload rate keep overwrite memory_reset trigger disabled pairs cap clear wrap trigger_storm \
-         joint_keep joint_overwrite
+         joint_keep joint_overwrite reset_in_write
 
 # the package declares sizes that not every unit uses
 LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDPARAM
@@ -31,7 +31,7 @@ sim: $(BUILD)/bench/Vlog_bench $(BUILD)/registers/Vregister_bench
 	grep -q "^PASS" $(BUILD)/register_bench.log || fail=1; \
 	for t in $(TESTS); do \
 	  $(BUILD)/bench/Vlog_bench +test=$$t > $(BUILD)/$$t.log 2>&1; \
-	  grep -E "^(PASS|FAIL|ERROR|kept|trigger|rate|commands|full|wraps|pairs|cap|clear|wrap|joint)" $(BUILD)/$$t.log | head -8; \
+	  grep -E "^(PASS|FAIL|ERROR|kept|trigger|rate|commands|full|wraps|pairs|cap|clear|wrap|joint|reset_in_write)" $(BUILD)/$$t.log | head -8; \
 	  grep -q "^PASS" $(BUILD)/$$t.log || fail=1; \
 	done; exit $$fail
 

@@ -240,6 +240,11 @@ module log_bench;
   int          receive_words = -1;
   int          cycle = 0;
   int          memory_resets_done = 0;
+  int          done_delay = 0;
+  bit          tear = 0;
+  write_t      landed [$];
+  int          voided_after_landing = 0;
+  int          bursts_cut = 0;
   int          batches = 0;
   int          commands_seen = 0;
 
@@ -280,10 +285,26 @@ module log_bench;
         write_t w;
         w = in_flight.pop_front();
         for (int k = 0; k < w.words; k++) ring_words[w.address + 24'(k)] = w.data[k];
+        if (done_delay == 0) begin
+          mem_done <= 1'b1;
+        end else begin
+          w.due = cycle + done_delay;
+          landed.push_back(w);
+        end
+      end
+      if (landed.size() > 0 && landed[0].due <= cycle) begin
+        void'(landed.pop_front());
         mem_done <= 1'b1;
       end
-      if (memory_resets && $urandom_range(3000) == 0 && in_flight.size() > 0) begin
+      if (memory_resets && $urandom_range(3000) == 0 && (in_flight.size() > 0 || landed.size() > 0)) begin
+        if (landed.size() > 0) voided_after_landing++;
+        if (tear && in_flight.size() > 0) begin
+          int cut = $urandom_range(in_flight[0].words - 1);
+          for (int k = 0; k < cut; k++) ring_words[in_flight[0].address + 24'(k)] = in_flight[0].data[k];
+          bursts_cut++;
+        end
         mem_ready <= 1'b0;
+        landed.delete();
         in_flight.delete();
         receive_words = -1;
         memory_resets_done++;
@@ -531,6 +552,11 @@ module log_bench;
       trace_seen[port] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "stream";
+    if (test_name == "reset_in_write") begin
+      ring_size = 5'd10;
+      RING = 1024;
+      RESERVE = 32;
+    end
     repeat (4) @(posedge clock);
     reset <= 1'b0;
 
@@ -864,6 +890,26 @@ module log_bench;
             $display("ERROR post-trigger records went singly");
             errors++;
           end
+        end
+        check_ring(1);
+      end
+      // writes land 30 cycles before their done, and a memory reset voids the landed ones and cuts
+      // the burst in progress. the host must keep no record that is torn, voided or out of order.
+      "reset_in_write": begin
+        event_percent = 20; trace_percent = 70; marks_made = 1;
+        memory_resets = 1; done_delay = 30; tear = 1;
+        repeat (40) begin
+          repeat (8000) @(posedge clock);
+          read_once();
+        end
+        memory_resets = 0;
+        drain();
+        read_once();
+        $display("reset_in_write: %0d memory resets, %0d after a write landed, %0d bursts cut, wraps %0d, overrun %0d",
+                 memory_resets_done, voided_after_landing, bursts_cut, log_wraps, log_overrun);
+        if (voided_after_landing == 0 || bursts_cut == 0 || log_wraps < 2) begin
+          $display("ERROR the case did not reach a landed write, a cut burst and a wrapped ring");
+          errors++;
         end
         check_ring(1);
       end

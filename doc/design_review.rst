@@ -868,8 +868,8 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
      - minor
      - REG_LOG_READ and REG_LOG_OVERRUN move when a command's last word is handed to the memory port,
        and a command voided before then moves neither (row Z1).
-     - ``log_reset_in_write``, ``ring_core_reset``; log unit bench with the merge's assertions on the
-       read count (runs/log_counts.md)
+     - ``log_reset_in_write``, ``ring_core_reset``; log unit bench ``reset_in_write``, which counted
+       8 records twice on the merge before the fix (runs/log_counts.md)
      - fixed in 1646fd4
    * - Y3
      - Seed 3 of the field upgrade missed the mem clock at 129.94 MHz: the CAL_WRITE state bit of the
@@ -947,7 +947,8 @@ The plan's section on release 2.3 was reviewed against the project at commit 7b6
        moved REG_LOG_WRITTEN to the handover. That was not done, because it names a cut slot as
        written, and only moving REG_LOG_READ past every older unread record would hide it again.
      - ``log_reset_in_write`` (a core reset between a granted log write and its done),
-       ``ring_core_reset`` in both modes, a memory reset with the ring full in overwrite mode; the
-       merge's assertions that no done lands on an unread record and that REG_LOG_READ reaches the
-       handed count less 2^k within 8 core cycles
-     - fixed in 1646fd4
+       ``ring_core_reset`` in both modes, a memory reset with the ring full in overwrite mode; log unit
+       bench ``reset_in_write`` (memory resets after writes landed and within bursts), which fails on a
+       written count that moves at the handover; the merge's assertions that no done lands on an
+       unread record and that REG_LOG_READ reaches the handed count less 2^k within 10 core cycles of a handover
+     - fixed in 1646fd4 and 6bcc0c8

@@ -1693,7 +1693,7 @@ SDRAM by about 0.23 us.
      - Rule
    * - REG_LOG_READ, REG_LOG_OVERRUN
      - handover
-     - Within 8 core cycles of a handover, REG_LOG_READ is at least the records handed over less
+     - Within 10 core cycles of a handover, REG_LOG_READ is at least the records handed over less
        2^k. Each record that it passes in this way counts one in REG_LOG_OVERRUN.
    * - REG_LOG_WRITTEN, REG_LOG_POINTER, REG_LOG_WRAPS
      - done

@@ -590,8 +590,8 @@ module log_merge
   end
 
   // unread slots
-  // the read count reaches the handed count less the ring within eight cycles of a handover, and
-  // never trails it by more than a command. no done, before or after a reset, lands on a slot that
+  // the handed count moves three cycles after a handover, and the read count follows within seven
+  // more, so it never trails by more than a command. no done, before or after a reset, lands on a slot that
   // the counts still call unread, and the written count never passes the records handed over.
   logic [RING_BITS:0] trail;
   logic [RING_BITS:0] done_trail;
@@ -608,10 +608,11 @@ module log_merge
     if (!por_reset && !restart_now && !flush && !limits_settling) begin
       assert (trail == '0 || trail[RING_BITS] || trail <= (RING_BITS + 1)'(BATCH))
         else $error("log merge: read count %0d trails the handed count %0d by %0d", read_count, handed_count, trail);
-      assert (trail_cycles <= 8)
+      assert (trail_cycles <= 7)
         else $error("log merge: read count trails the handed count for %0d cycles", trail_cycles);
       assert (handed_ahead_of_written <= (RING_BITS + 1)'(MAX_IN_FLIGHT))
-        else $error("log merge: written count %0d ahead of the handed count %0d", written_count, handed_count);
+        else $error("log merge: written count %0d not within 16 records below the handed count %0d", written_count,
+                    handed_count);
       if (done_counted)
         assert (done_trail == '0 || done_trail[RING_BITS])
           else $error("log merge: a done lands on unread record %0d", read_count);

@@ -278,10 +278,11 @@ Each item stays until it is met, with its best figure and what limits it.
     libftdi1 interface and only seen to load the library. Its window of 512 request bytes in flight
     was never tested against a real bridge's buffer, because the bridge model's host-to-card buffer
     has no limit.
-20. After a core reset, REG_LOG_READ and REG_LOG_OVERRUN keep the advance of the records in flight
-    that the reset voided, so a host drops up to one command's records that are still in the ring
-    (design review, row Y2; record 1,577 of 2,601 in `ring_core_reset`). A memory reset with the ring
-    full in overwrite mode may do the same, which no test reaches.
+20. In overwrite mode with a full ring, a core reset or memory reset counts as overwritten the old
+    records of every slot whose write was handed to the memory port but not confirmed, up to 16
+    records, even where the write never started and the old record is still whole. The merge cannot
+    tell a cut write from one that never started (specification, "Counts of the ring"; design review,
+    rows Y2 and Z1).
 21. The packet layer gives a MEM_READ that ends a call 256 bridge cycles for its trailing 0xEE 0x04, and
     a later one is raised by the next call, after the zeros were returned as data (row Y4). It cannot
     send an unknown command byte, and after an 0xEE 0x01 it would stay one response behind (row Y5).

@@ -1676,6 +1676,28 @@ overwrite can land while a packet is in progress, the host reads REG_LOG_READ af
 drops the records below it, which are counted in REG_LOG_OVERRUN. It then writes its new count to
 REG_LOG_READ.
 
+Every record that is not written is counted. A port's LOG_DROPPED counts its records that did not reach
+the merge (record FIFO full under the rate cap, log disabled, ring frozen). It is cleared by a core
+reset, by the statistics clear bit and by a joint clear, and any other log clear leaves it.
+REG_LOG_DROPPED counts records that reached the merge but whose write was voided by a memory reset.
+REG_LOG_OVERRUN counts the records lost to a full ring, MARKs included. The statistics count all
+events before the log and stay exact.
+
+After a joint clear the log accounts for every record with traffic running. For every port and class,
+the records of that class in the new ring plus those of it counted in the drop counts (the ports'
+LOG_DROPPED, REG_LOG_DROPPED and REG_LOG_OVERRUN) equal the port's count of the class. A MARK lost to a
+full ring or a memory reset is counted in the drop counts as well. The TRACE count includes the
+candidates that sampling leaves out, so for TRACE the equality holds for the sampled candidates, which
+are all of them at SAMPLE_SHIFT 0. The records that the flush empties and the events discarded as
+stamped before it predate the boundary and are counted nowhere. A record that the host has read counts
+as in the ring, and in overwrite mode a host can count a few records both as read and in
+REG_LOG_OVERRUN (interface manual, section "Where requests meet").
+
+The statistics clear bit and a log clear without bit 5 are two separate boundaries. After both, the
+equality holds only when no event is made between the statistics clear and the log's flush cycle (with
+the ports stopped, for example), because records made in between are counted by the statistics and
+then emptied by the flush. The release 1.0 configuration has only these two clears.
+
 Counts of the ring
 ------------------
 
@@ -1718,28 +1740,6 @@ each of them is counted in REG_LOG_OVERRUN. In keep mode no unread record is los
 the merge hands over no command into a slot that is still unread. The records of the voided commands
 are counted in REG_LOG_DROPPED after a memory reset. After a core reset they are counted nowhere,
 because the reset also clears the class counts.
-
-Every record that is not written is counted. A port's LOG_DROPPED counts its records that did not reach
-the merge (record FIFO full under the rate cap, log disabled, ring frozen). It is cleared by a core
-reset, by the statistics clear bit and by a joint clear, and any other log clear leaves it.
-REG_LOG_DROPPED counts records that reached the merge but whose write was voided by a memory reset.
-REG_LOG_OVERRUN counts the records lost to a full ring, MARKs included. The statistics count all
-events before the log and stay exact.
-
-After a joint clear the log accounts for every record with traffic running. For every port and class,
-the records of that class in the new ring plus those of it counted in the drop counts (the ports'
-LOG_DROPPED, REG_LOG_DROPPED and REG_LOG_OVERRUN) equal the port's count of the class. A MARK lost to a
-full ring or a memory reset is counted in the drop counts as well. The TRACE count includes the
-candidates that sampling leaves out, so for TRACE the equality holds for the sampled candidates, which
-are all of them at SAMPLE_SHIFT 0. The records that the flush empties and the events discarded as
-stamped before it predate the boundary and are counted nowhere. A record that the host has read counts
-as in the ring, and in overwrite mode a host can count a few records both as read and in
-REG_LOG_OVERRUN (interface manual, section "Where requests meet").
-
-The statistics clear bit and a log clear without bit 5 are two separate boundaries. After both, the
-equality holds only when no event is made between the statistics clear and the log's flush cycle (with
-the ports stopped, for example), because records made in between are counted by the statistics and
-then emptied by the flush. The release 1.0 configuration has only these two clears.
 
 Statistics
 ----------

@@ -870,7 +870,7 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
        and a command voided before then moves neither (row Z1).
      - ``log_reset_in_write``, ``ring_core_reset``; log unit bench ``reset_in_write``, which counted
        8 records twice on the merge before the fix (runs/log_counts.md)
-     - fixed in 1646fd4
+     - fixed in 1646fd4; ``log_reset_in_write`` and ``ring_core_reset`` were not run on the fix
    * - Y3
      - Seed 3 of the field upgrade missed the mem clock at 129.94 MHz: the CAL_WRITE state bit of the
        SDRAM controller fanned out to the 32 multiplexers of the start-up data beside the data pins.
@@ -950,5 +950,6 @@ The plan's section on release 2.3 was reviewed against the project at commit 7b6
        ``ring_core_reset`` in both modes, a memory reset with the ring full in overwrite mode; log unit
        bench ``reset_in_write`` (memory resets after writes landed and within bursts), which fails on a
        written count that moves at the handover; the merge's assertions that no done lands on an
-       unread record and that REG_LOG_READ reaches the handed count less 2^k within 10 core cycles of a handover
-     - fixed in 1646fd4 and 6bcc0c8
+       unread record and that REG_LOG_READ reaches the handed count less 2^k within 10 core cycles of
+       a handover (runs/log_counts.md)
+     - fixed in 1646fd4 and 6bcc0c8; the top-level tests named here were not run on the fix

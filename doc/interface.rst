@@ -921,8 +921,8 @@ Where requests meet
        once 2^(k-5) free slots or fewer remain (65,536 in the full ring). Either way
        REG_LOG_OVERRUN counts the loss.
    * - a REG_LOG_READ write and a record that overwrites an unread one
-     - The write applies first, and REG_LOG_READ is moved past the overwritten records two cycles
-       later, counting in REG_LOG_OVERRUN only those that the written value leaves unread. A write that
+     - The write applies first, and REG_LOG_READ is moved past the overwritten records up to three
+       cycles later, counting in REG_LOG_OVERRUN only those that the written value leaves unread. A write that
        would put REG_LOG_READ ahead of the records handed to the memory or more than 2^k records behind
        them is ignored.
    * - a core reset or memory reset while log writes are in flight

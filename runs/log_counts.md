@@ -53,12 +53,15 @@ The case was seen to fail on three merges built from the same bench (assertions 
 With `--assert`, the last of these stops the `overwrite` case first, at
 `log merge: read count trails the handed count for 9 cycles` (bound then 8).
 
-`tests/run` with `JOBS=2`, on 6bcc0c8, ran a subset of the top-level tests that touch the log and the
+`tests/run` with `JOBS=2`, on the RTL of 6bcc0c8 (the assertion bound was 8 cycles then), ran a subset of the top-level tests that touch the log and the
 resets, not the whole `--ci` set:
 
 | Configuration | Tests | Result |
 |---|---|---|
 | field upgrade | smoke, reset_core, reset_memory, reset_memory_open_rows, log_trigger, log_ring_overrun, log_overwrite_behind, ring_wrap_overwrite, ring_wrap_keep, ring_wrap_poll, log_clear_mid_traffic, log_clear_keep_full | 12 passed, 0 failed |
+| release 1.0 (`FIELD_UPGRADE=0`) | the same, with log_clear_mid_traffic_release1 in place of the two clears | 11 passed, 0 failed |
+
+Both configurations print the same ring figures:
 
 ```
 [tb_top] 4091 records written, 3 wraps, pointer 1019, REG_LOG_READ 3067, REG_LOG_OVERRUN 3067

@@ -81,10 +81,20 @@ At 7b6d106 the critical path ran from `written_count` to the enable of `log_wrap
 from `issue_count` to the command size queue, through logic that the change did not touch. Out of context
 these figures come from one seed each and say nothing of the routed core clock in the whole design.
 
+`make synth pack` of the field upgrade at f4d7f3e took 4 min 36 s on a loaded machine. Against the
+release run of 2a47e96, whose RTL is that of 7b6d106:
+
+| Field upgrade, packed | 2a47e96 | f4d7f3e |
+|---|---|---|
+| TRELLIS_COMB | 63,506 | 63,620 |
+| TRELLIS_FF | 41,656 | 41,767 |
+| TRELLIS_RAMW | 1,166 | 1,166 |
+| DP16KD | 99 | 99 |
+
 ## Not run
 
-The whole `tests/run --ci` set was not run in either configuration, nor `make synth` of the whole
-design, nor any placement of it. The top-level test `log_reset_in_write`, which places a core reset
+The whole `tests/run --ci` set was not run in either configuration, nor the release 1.0 synthesis, nor
+any placement, so the routed core clock with the new logic is not known. The top-level test `log_reset_in_write`, which places a core reset
 between a granted log write and its done, is written separately and was not run here. The log unit
 bench has no core reset apart from power-on, so a core reset that cuts a write is covered only by the
 merge's assertions in the top-level tests above. The unit bench is not part of `flow/ci`.

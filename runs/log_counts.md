@@ -69,6 +69,20 @@ Both configurations print the same ring figures:
 [tb_top] read plus overrun exceeds written by 0, bound 8
 ```
 
+`JOBS=1 tests/host/run ring_core_reset` at 19a03b5 ran the host program against the simulated card
+across a core reset, with 2,601 records written into a ring of 2^10, and passed in both configurations
+(the host unit tests, 103, passed too). Record 1,577, which release 2.2 counted as overwritten while it
+was still in the ring (runs/host_end_to_end.md), is now read:
+
+| ring_core_reset | Read, release 2.2 | Read, 19a03b5 | Last gap, 19a03b5 |
+|---|---|---|---|
+| field upgrade | 1,858 of 2,601 | 1,860 of 2,601 | records 1,024 to 1,576 |
+| release 1.0 | 1,858 of 2,601 | 1,859 of 2,601 | records 1,024 to 1,576 |
+
+```
+[host_driven] bookkeeping: 2601 written from 0, 1860 read, 741 overwritten in 2 gaps, overrun 743, dropped 0
+```
+
 Out of context (`tests/unit/engine_dev/ooc.sh log_merge`, seed 1, 100 MHz target):
 
 | log_merge | TRELLIS_COMB | TRELLIS_FF | Max frequency |
@@ -95,6 +109,8 @@ release run of 2a47e96, whose RTL is that of 7b6d106:
 
 The whole `tests/run --ci` set was not run in either configuration, nor the release 1.0 synthesis, nor
 any placement, so the routed core clock with the new logic is not known. The top-level test `log_reset_in_write`, which places a core reset
-between a granted log write and its done, is written separately and was not run here. The log unit
+between a granted log write and its done, is written separately and was not run here. The host
+end-to-end judge still excuses a gap after any reset, so `ring_core_reset` passing does not by itself
+show that no whole record was skipped; the gap bounds above were read from its log. The log unit
 bench has no core reset apart from power-on, so a core reset that cuts a write is covered only by the
 merge's assertions in the top-level tests above. The unit bench is not part of `flow/ci`.

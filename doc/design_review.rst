@@ -870,7 +870,8 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
        and a command voided before then moves neither (row Z1).
      - ``log_reset_in_write``, ``ring_core_reset``; log unit bench ``reset_in_write``, which counted
        8 records twice on the merge before the fix (runs/log_counts.md)
-     - fixed in 1646fd4; ``log_reset_in_write`` and ``ring_core_reset`` were not run on the fix
+     - fixed in 1646fd4; ``ring_core_reset`` reads record 1,577 in both configurations, and
+       ``log_reset_in_write`` was not run on the fix
    * - Y3
      - Seed 3 of the field upgrade missed the mem clock at 129.94 MHz: the CAL_WRITE state bit of the
        SDRAM controller fanned out to the 32 multiplexers of the start-up data beside the data pins.
@@ -952,4 +953,5 @@ The plan's section on release 2.3 was reviewed against the project at commit 7b6
        written count that moves at the handover; the merge's assertions that no done lands on an
        unread record and that REG_LOG_READ reaches the handed count less 2^k within 10 core cycles of
        a handover (runs/log_counts.md)
-     - fixed in 1646fd4 and 6bcc0c8; the top-level tests named here were not run on the fix
+     - fixed in 1646fd4 and 6bcc0c8; ``ring_core_reset`` passed in both configurations, and the
+       other top-level cases named here were not run on the fix

@@ -105,10 +105,24 @@ release run of 2a47e96, whose RTL is that of 7b6d106:
 | TRELLIS_RAMW | 1,166 | 1,166 |
 | DP16KD | 99 | 99 |
 
+`make pnr` of that netlist on the committed seed 2 met every clock with no hold violation. The core
+clock's worst path is in port 2's histogram (`capture_row` to `stored_bin`), not in the log merge.
+
+| Seed 2, field upgrade (MHz) | Target | 2a47e96 | 19a03b5 |
+|---|---|---|---|
+| core | 75 | 82.69 | 80.34 |
+| mem | 133.33 | 134.73 | 157.65 |
+| bridge | 60 | 86.13 | 89.15 |
+
+A further `tests/run` with `JOBS=1` in the field upgrade passed register_core_reset,
+host_read_memory_reset, fetch_memory_reset, host_write_drain_reset, memory_worst_short and
+histogram_core_reset (6 passed, 0 failed).
+
 ## Not run
 
 The whole `tests/run --ci` set was not run in either configuration, nor the release 1.0 synthesis, nor
-any placement, so the routed core clock with the new logic is not known. The top-level test `log_reset_in_write`, which places a core reset
+seeds 1, 3 and 4. One seed says little about the core clock's margin, and the drop from 82.69 to
+80.34 MHz on seed 2 cannot be laid on the log merge from this run alone. The top-level test `log_reset_in_write`, which places a core reset
 between a granted log write and its done, is written separately and was not run here. The host
 end-to-end judge still excuses a gap after any reset, so `ring_core_reset` passing does not by itself
 show that no whole record was skipped; the gap bounds above were read from its log. The log unit

@@ -922,9 +922,9 @@ Where requests meet
        REG_LOG_OVERRUN counts the loss.
    * - a REG_LOG_READ write and a record that overwrites an unread one
      - The write applies first, and REG_LOG_READ is moved past the overwritten records up to three
-       cycles later, counting in REG_LOG_OVERRUN only those that the written value leaves unread. A write that
-       would put REG_LOG_READ ahead of the records handed to the memory or more than 2^k records behind
-       them is ignored.
+       cycles later, counting in REG_LOG_OVERRUN only those that the written value leaves unread. A
+       write that would put REG_LOG_READ ahead of the records handed to the memory or more than 2^k
+       records behind them is ignored.
    * - a core reset or memory reset while log writes are in flight
      - REG_LOG_READ and REG_LOG_OVERRUN keep what the commands handed to the memory port gave them,
        and REG_LOG_WRITTEN stays at the last confirmed record. Every slot between the two holds the
@@ -937,8 +937,9 @@ Where requests meet
        the host's count. For one read returning R and the following write of C, the excess is
        min(C, R') - R, or 0 if that is negative, where R' is REG_LOG_READ as the write arrives. It is
        0 when the ring keeps a free slot between the two accesses, and always 0 in keep mode. It is at
-       most the records that the merge takes between the two accesses, which the ports' caps hold to
-       32 plus one for every 6 core cycles. It is also at most the rise of REG_LOG_OVERRUN from a read
+       most the records that the merge hands to the memory between the two accesses. The ports' caps
+       hold these to 36 plus one for every 6 core cycles, because at most one command of four is taken
+       and not yet handed over. It is also at most the rise of REG_LOG_OVERRUN from a read
        just before the REG_LOG_READ read to one just after the write, which a host can measure.
        Over a run the excess is the sum over the host's read and write pairs, and records read plus
        REG_LOG_OVERRUN never fall short of the records written.

@@ -938,8 +938,8 @@ Where requests meet
        min(C, R') - R, or 0 if that is negative, where R' is REG_LOG_READ as the write arrives. It is
        0 when the ring keeps a free slot between the two accesses, and always 0 in keep mode. It is at
        most the records that the merge hands to the memory between the two accesses. The ports' caps
-       hold these to 36 plus one for every 6 core cycles, because at most one command of four is taken
-       and not yet handed over. It is also at most the rise of REG_LOG_OVERRUN from a read
+       hold these to 40 plus one for every 6 core cycles, because at most two commands of four are
+       taken and not yet handed over. It is also at most the rise of REG_LOG_OVERRUN from a read
        just before the REG_LOG_READ read to one just after the write, which a host can measure.
        Over a run the excess is the sum over the host's read and write pairs, and records read plus
        REG_LOG_OVERRUN never fall short of the records written.

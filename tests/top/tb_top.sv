@@ -233,6 +233,47 @@ module tb_top #(
     end
   end
 
+  // log merge at its memory port, for the log reset tests
+  always @(posedge card.core_clock) if (bench != null && bench.log_watch)
+    bench.log_port_cycle(card.core.merge.reset, card.core.merge.mem_ready, card.core.merge.flush,
+                         card.core.merge.mem_cmd_valid && card.core.merge.mem_cmd_ready, card.core.merge.mem_cmd_address,
+                         card.core.merge.mem_cmd_length, card.core.merge.mem_wdata_valid && card.core.merge.mem_wdata_ready,
+                         card.core.merge.mem_wdata, card.core.merge.mem_done);
+
+  // resets that those tests place. Each request is forced across two core edges, because a release in the
+  // same time step as the edge that should take it races with that edge.
+  int log_core_reset_edges;
+  int log_memory_reset_edges;
+
+  always @(posedge card.core_clock) if (bench != null) begin
+    if (log_core_reset_edges == 1) release card.core_reset_request;
+    if (log_memory_reset_edges == 1) release card.memory_reset_request;
+    if (log_core_reset_edges > 0) log_core_reset_edges--;
+    if (log_memory_reset_edges > 0) log_memory_reset_edges--;
+    if (bench.core_reset_now) begin
+      force card.core_reset_request = 1'b1;
+      log_core_reset_edges = 2;
+    end
+    if (bench.memory_reset_now) begin
+      force card.memory_reset_request = 1'b1;
+      log_memory_reset_edges = 2;
+    end
+    bench.core_reset_now = 0;
+    bench.memory_reset_now = 0;
+  end
+
+  // sdram writes of the command that a log reset test watches
+  always @(posedge sdram_clock) if (bench != null && bench.burst_watched)
+    if (!sdram_cs_n && sdram_ras_n && !sdram_cas_n && !sdram_we_n && sdram_bank == bench.burst_bank &&
+        sdram_address[8:0] >= bench.burst_column && 32'(sdram_address[8:0]) < 32'(bench.burst_column) + bench.burst_length)
+    begin
+      bench.burst_words++;
+      if (bench.burst_reset_armed) begin
+        bench.burst_reset_armed = 0;
+        bench.core_reset_now = 1;
+      end
+    end
+
 `endif
 
   // settings reach the soc models at time 0, before they start

@@ -791,6 +791,7 @@ package top_pkg;
           if (!found) run_histogram_test(name, found);
           if (!found) run_log_host_test(name, found);
           if (!found) run_retrain_test(name, found);
+          if (!found) run_log_reset_test(name, found);
           if (!found) fail($sformatf("unknown test %s", name));
         end
       endcase
@@ -806,6 +807,7 @@ package top_pkg;
     `include "histogram_tests.svh"
     `include "log_host_tests.svh"
     `include "retrain_tests.svh"
+    `include "log_reset_tests.svh"
   endclass
 
 endpackage

@@ -81,6 +81,10 @@
       handed_position = 0;
     endfunction
 
+    function string records_text(longint first, int count);
+      return count == 1 ? $sformatf("%0d", first) : $sformatf("%0d to %0d", first, first + count - 1);
+    endfunction
+
     // slots behind the furthest position are rewrites, those ahead are new
     function longint slot_position(int slot);
       longint delta = (longint'(slot) - handed_position % watched_ring + watched_ring) % watched_ring;
@@ -111,7 +115,7 @@
           end
           if (command.serial == reset_target) target_cut = 1;
           cut_records += command.records;
-          cut_text = {cut_text, $sformatf(" %0d to %0d", command.position, command.position + command.records - 1)};
+          cut_text = {cut_text, " ", records_text(command.position, command.records)};
         end
         commands_handed = {};
         commands_open = {};
@@ -340,9 +344,8 @@
 
       // only the reset MARK follows, because the ports are stopped
       settle_log();
-      $display("[tb_top] core reset on the command of records %0d to %0d, %0d of its %0d words written at the pins",
-               reset_target_position, reset_target_position + reset_target_records - 1, burst_words,
-               4 * reset_target_records);
+      $display("[tb_top] core reset on the command of records %s, %0d of its %0d words written at the pins",
+               records_text(reset_target_position, reset_target_records), burst_words, 4 * reset_target_records);
       if (!target_cut) fail("the command's done came before the core reset");
       if (plan == RESET_IN_BURST && (burst_words == 0 || burst_words >= 16))
         fail($sformatf("the core reset did not cut the burst part way (%0d words written)", burst_words));
@@ -375,8 +378,8 @@
       start_ports();
       wait_reset_fired(800 * MICROSECOND);
       if (!reset_seen) return;
-      $display("[tb_top] memory reset on the command of records %0d to %0d, %0d of its 16 words written at the pins",
-               reset_target_position, reset_target_position + 3, burst_words);
+      $display("[tb_top] memory reset on the command of records %s, %0d of its 16 words written at the pins",
+               records_text(reset_target_position, reset_target_records), burst_words);
       if (!target_cut) fail("the command's done came before the memory reset");
 
       read_register(REG_MEM_STATUS, value);

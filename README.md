@@ -280,8 +280,11 @@ Each item stays until it is met, with its best figure and what limits it.
     has no limit.
 20. After a core reset, REG_LOG_READ and REG_LOG_OVERRUN keep the advance of the records in flight
     that the reset voided, so a host drops up to one command's records that are still in the ring
-    (design review, row Y2; record 1,577 of 2,601 in `ring_core_reset`). A memory reset with the ring
-    full in overwrite mode may do the same, which no test reaches.
+    (design review, row Y2; record 1,577 of 2,601 in `ring_core_reset`). REG_LOG_WRITTEN counts a
+    record only at its done, so after a core reset or a memory reset it leaves out the commands already
+    handed to the memory port. `log_reset_in_write`, `log_reset_in_write_keep`, `log_reset_in_burst`
+    and `log_memory_reset_full` fail on this and are listed in tests/known_misses
+    (runs/log_reset_counts.md).
 21. The packet layer gives a MEM_READ that ends a call 256 bridge cycles for its trailing 0xEE 0x04, and
     a later one is raised by the next call, after the zeros were returned as data (row Y4). It cannot
     send an unknown command byte, and after an 0xEE 0x01 it would stay one response behind (row Y5).

@@ -24,9 +24,9 @@ after the restart and has then been disabled.
 
 ## Run on the RTL of 7b6d106
 
-Tests of 2296f70, `JOBS=2 tests/run log_reset_in_write log_reset_in_write_keep log_reset_in_burst
+Tests of 93f99d6, `JOBS=2 tests/run log_reset_in_write log_reset_in_write_keep log_reset_in_burst
 log_memory_reset_full`, and the same with `FIELD_UPGRADE=0`. Both configurations give the same lines,
-and every test fails. Each takes 36 to 55 s of wall time for 0.66 to 0.97 ms simulated.
+and every test fails. Each takes 37 to 58 s of wall time for 0.66 to 0.97 ms simulated, two at a time.
 
 ```
 [tb_top] core reset on the command of records 2044 to 2047, 0 of its 16 words written at the pins

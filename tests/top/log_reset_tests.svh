@@ -38,6 +38,7 @@
     merge_command_t commands_handed[$];
     longint         command_serial;
     longint         handed_position;
+    longint         confirmed_position;
     bit             reset_seen;
 
     // the reset placed on one handed-over command, and what it cut
@@ -79,6 +80,7 @@
       words_open = {};
       commands_handed = {};
       handed_position = 0;
+      confirmed_position = 0;
     endfunction
 
     function string records_text(longint first, int count);
@@ -97,6 +99,8 @@
 
       if (done && commands_handed.size() > 0) begin
         merge_command_t command = commands_handed.pop_front();
+        if (command.position + command.records > confirmed_position)
+          confirmed_position = command.position + command.records;
         for (int r = 0; r < command.records; r++) begin
           int slot = (command.slot + r) % watched_ring;
           if (slot_serial[slot] == command.serial) slot_state[slot] = SLOT_DONE;
@@ -254,18 +258,19 @@
       counts.dropped = value;
     endtask
 
-    // The counts include every command whose last word reached the memory port, none that did not, and
-    // lose at most the records whose writes the reset cut. The host never writes REG_LOG_READ here.
+    // REG_LOG_WRITTEN names the records whose writes were confirmed, so a reset takes back the commands
+    // handed over without a done. REG_LOG_READ and REG_LOG_OVERRUN move at the handover and lose at most
+    // the records whose writes the reset cut. The host never writes REG_LOG_READ here.
     task check_ring_counts(string where, ring_counts_t counts, bit keep);
-      longint handed = handed_position % WRITTEN_MODULO;
+      longint confirmed = confirmed_position % WRITTEN_MODULO;
       longint oldest = handed_position > watched_ring ? handed_position - watched_ring : 0;
       $display("[tb_top] %s: REG_LOG_WRITTEN %0d, POINTER %0d, WRAPS %0d, READ %0d, OVERRUN %0d, DROPPED %0d", where,
                counts.written, counts.pointer, counts.wraps, counts.read_count, counts.overrun, counts.dropped);
-      $display("[tb_top] %s: %0d records handed to the memory port, %0d before the reset, %0d cut:%s", where,
-               handed_position, handed_at_reset, cut_records, cut_text);
-      if (counts.written != handed)
-        fail($sformatf("%s: REG_LOG_WRITTEN %0d, %0d records handed to the memory port", where, counts.written,
-                       handed));
+      $display("[tb_top] %s: %0d records handed to the memory port, %0d before the reset, %0d confirmed, %0d cut:%s",
+               where, handed_position, handed_at_reset, confirmed_position, cut_records, cut_text);
+      if (counts.written != confirmed)
+        fail($sformatf("%s: REG_LOG_WRITTEN %0d, %0d records confirmed by their done", where, counts.written,
+                       confirmed));
       if (counts.wraps * watched_ring + counts.pointer != counts.written)
         fail($sformatf("%s: REG_LOG_WRAPS %0d and REG_LOG_POINTER %0d against REG_LOG_WRITTEN %0d", where, counts.wraps,
                        counts.pointer, counts.written));

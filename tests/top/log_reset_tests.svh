@@ -277,8 +277,8 @@
       if (counts.read_count > counts.written || counts.written - counts.read_count > watched_ring)
         fail($sformatf("%s: REG_LOG_READ %0d with REG_LOG_WRITTEN %0d in a ring of %0d", where, counts.read_count,
                        counts.written, watched_ring));
-      if (counts.read_count > oldest + cut_records)
-        fail($sformatf("%s: REG_LOG_READ %0d, so %0d records still in the ring are skipped beyond the %0d cut", where,
+      if (counts.read_count > oldest)
+        fail($sformatf("%s: REG_LOG_READ %0d, so %0d records still in the ring are skipped (%0d cut)", where,
                        counts.read_count, counts.read_count - oldest, cut_records));
       if (counts.overrun < counts.read_count || (!keep && counts.overrun > counts.read_count + cut_records))
         fail($sformatf("%s: REG_LOG_OVERRUN %0d with REG_LOG_READ %0d moved by the card and %0d records cut", where,

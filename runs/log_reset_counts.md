@@ -13,56 +13,62 @@ of 1,024 records that nobody reads.
 | `log_memory_reset_full` | memory | the first four-record command handed over from record 2,048 on |
 
 After the reset each test reads REG_LOG_WRITTEN, REG_LOG_POINTER, REG_LOG_WRAPS, REG_LOG_READ and
-REG_LOG_OVERRUN and requires the following. REG_LOG_WRITTEN equals the records whose command's last
-word reached the memory port, and REG_LOG_WRAPS x 1,024 + REG_LOG_POINTER equals it. REG_LOG_READ lies
-at most one ring behind and skips no more records than the reset cut. Every slot from REG_LOG_READ to
-REG_LOG_WRITTEN holds the words last handed over to it, from a command that was not cut, and each port
-record among them matches a prediction of the reference made before the reset, in its port's order.
-The core reset tests also want the reset MARK among those records. The memory reset test reads the
-counts during the 200 us restart, and again with the whole ring once the log has written for 5 us
-after the restart and has then been disabled.
+REG_LOG_OVERRUN and requires the following, from the specification's section "Counts of the ring".
+REG_LOG_WRITTEN equals the records whose commands were confirmed by their done, and REG_LOG_WRAPS x
+1,024 + REG_LOG_POINTER equals it. REG_LOG_READ lies at most one ring behind REG_LOG_WRITTEN and passes
+no record still in the ring beyond those that the commands handed over before the reset overwrote
+(records handed over less 1,024). REG_LOG_OVERRUN is at least REG_LOG_READ. Every slot from
+REG_LOG_READ to REG_LOG_WRITTEN holds the words last handed over to it, from a command that was not
+cut, and each port record among them matches a prediction of the reference made before the reset, in
+its port's order. The core reset tests also want the reset MARK among those records. The memory reset
+test reads the counts during the 200 us restart, and again with the whole ring once the log has
+written for 5 us after the restart and has then been disabled.
 
 ## Run on the RTL of 7b6d106
 
-Tests of 93f99d6, `JOBS=2 tests/run log_reset_in_write log_reset_in_write_keep log_reset_in_burst
-log_memory_reset_full`, and the same with `FIELD_UPGRADE=0`. Both configurations give the same lines,
-and every test fails. Each takes 37 to 58 s of wall time for 0.66 to 0.97 ms simulated, two at a time.
+`JOBS=4 tests/run log_reset_in_write log_reset_in_write_keep log_reset_in_burst log_memory_reset_full`
+on the RTL of 7b6d106, and the same with `FIELD_UPGRADE=0`. Both configurations give the same lines,
+and every test fails on REG_LOG_READ. Each takes 37 to 58 s of wall time for 0.66 to 0.97 ms
+simulated.
 
 ```
 [tb_top] core reset on the command of records 2044 to 2047, 0 of its 16 words written at the pins
 [tb_top] after the core reset: REG_LOG_WRITTEN 2041, POINTER 1017, WRAPS 1, READ 1029, OVERRUN 1029, DROPPED 0
-[tb_top] after the core reset: 2048 records handed to the memory port, 2048 before the reset, 8 cut: 2040 to 2043 2044 to 2047
-[tb_top] 469327507 ERROR after the core reset: REG_LOG_WRITTEN 2041, 2048 records handed to the memory port
+[tb_top] 469327507 ERROR after the core reset: REG_LOG_READ 1029, so 5 records still in the ring are skipped (8 cut)
 
 [tb_top] core reset on the command of records 1023, 0 of its 4 words written at the pins
 [tb_top] after the core reset: REG_LOG_WRITTEN 1021, POINTER 1021, WRAPS 0, READ 1, OVERRUN 1, DROPPED 0
-[tb_top] 387967507 ERROR after the core reset: REG_LOG_WRITTEN 1021, 1024 records handed to the memory port
+[tb_top] 387967507 ERROR after the core reset: REG_LOG_READ 1, so 1 records still in the ring are skipped (4 cut)
 
 [tb_top] core reset on the command of records 2044 to 2047, 7 of its 16 words written at the pins
 [tb_top] after the core reset: REG_LOG_WRITTEN 2045, POINTER 1021, WRAPS 1, READ 1029, OVERRUN 1029, DROPPED 0
-[tb_top] 469600173 ERROR after the core reset: REG_LOG_WRITTEN 2045, 2048 records handed to the memory port
-[tb_top] 469600173 ERROR after the core reset: REG_LOG_READ 1029, so 5 records still in the ring are skipped beyond the 4 cut
+[tb_top] 469600173 ERROR after the core reset: REG_LOG_READ 1029, so 5 records still in the ring are skipped (4 cut)
 
 [tb_top] memory reset on the command of records 2044 to 2047, 0 of its 16 words written at the pins
-[tb_top] during the memory restart: REG_LOG_WRITTEN 2040, POINTER 1016, WRAPS 1, READ 1028, OVERRUN 1028, DROPPED 9
-[tb_top] 457927483 ERROR during the memory restart: REG_LOG_WRITTEN 2040, 2048 records handed to the memory port
+[tb_top] 457927483 ERROR during the memory restart: REG_LOG_READ 1028, so 4 records still in the ring are skipped (8 cut)
 ```
 
-| Test | Unread slots judged | Failing checks on 7b6d106 |
-|---|---|---|
-| `log_reset_in_write` | 1,012, all whole and predicted | REG_LOG_WRITTEN 7 short |
-| `log_reset_in_write_keep` | 1,020, all whole and predicted | REG_LOG_WRITTEN 3 short |
-| `log_reset_in_burst` | 1,016, all whole and predicted | REG_LOG_WRITTEN 3 short, REG_LOG_READ 5 records ahead |
-| `log_memory_reset_full` | 1,024 after the restart, all whole and predicted | REG_LOG_WRITTEN 8 short during the restart |
+The merge of 7b6d106 moves REG_LOG_READ and REG_LOG_OVERRUN when it takes a record, so they count
+records that were taken but never handed over, five of them in the core reset cases. In keep mode they
+read 1 although only 1,020 records were unread, because the merge's registered compares still held the
+full ring of before the reset when the MARK was taken. Every unread slot was whole and predicted (1,012
+to 1,024 a test), because a reset rolls the ring back to the last done.
 
-The merge counts a record as written at its done, and moves REG_LOG_READ and REG_LOG_OVERRUN when it
-takes the record. A core reset rolls the ring back to the last done and the reset MARK goes into the
-first cut slot, so every slot that the counts call unread is whole, but the commands already handed
-over are given back. REG_LOG_READ also counts records that were taken but never handed over, five of them
-in the burst case. In keep mode REG_LOG_READ and REG_LOG_OVERRUN read 1 although only 1,020 records were
-unread, because the merge's registered compares still held the full ring of before the reset when the
-MARK was taken. After the memory restart the counts agree with the handed-over records again, because
-the log rewrites the voided slots under the same numbers and then runs past them.
+A first form of these tests required REG_LOG_WRITTEN to equal the records handed over. The
+specification counts a record as written at its done instead, because a slot handed over but not
+confirmed may be cut by a reset and must never be named as written, so the tests judge REG_LOG_WRITTEN
+against the confirmed records. On 7b6d106 that check passes, and REG_LOG_READ fails as above.
+
+## Run on the RTL that counts at the handover
+
+The same four tests on the merge that moves REG_LOG_READ and REG_LOG_OVERRUN at the handover pass in
+both configurations (4 passed, 0 failed each).
+
+```
+[tb_top] after the core reset: REG_LOG_WRITTEN 2041, POINTER 1017, WRAPS 1, READ 1024, OVERRUN 1024, DROPPED 0
+[tb_top] after the core reset: 2048 records handed to the memory port, 2048 before the reset, 2041 confirmed, 8 cut: 2040 to 2043 2044 to 2047
+[tb_top] after the core reset: REG_LOG_WRITTEN 1021, POINTER 1021, WRAPS 0, READ 0, OVERRUN 0, DROPPED 0
+```
 
 ## The slot checks on a bad input
 
@@ -82,11 +88,8 @@ read there is a mix of two. `log_reset_in_write` failed the same way on 8 slots.
 
 ## Not run or not checked
 
-The tests were not run on the RTL that counts at the handover, which is built apart. A slot cut by a
-core reset lies just below REG_LOG_WRITTEN, so REG_LOG_READ cannot pass it without skipping every
-older record, and these tests pass only if the merge writes each cut slot again with a whole record.
-Near the full ring in keep mode the merge writes single records, so the keep test cuts a four-word
-command.
-The records made are not reconciled with the ring and the drop counts across a core reset, because
-the reset clears the class counts and empties the builders. REG_LOG_DROPPED after the memory reset is
-reported and not checked. Every run used seed 1.
+Near the full ring in keep mode the merge writes single records, so the keep test cuts a single-record
+command. The records made are not reconciled with the ring and the drop counts across a core reset,
+because the reset clears the class counts and empties the builders. REG_LOG_DROPPED after the memory
+reset is reported and not checked. Every run used seed 1, so each reset lands on records 2,044 to
+2,047 (1,023 in keep mode).

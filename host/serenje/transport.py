@@ -20,10 +20,17 @@ class CardBusy(TransportError):
     pass
 
 
+# Sizes of the bridge part's two buffers. The packet layer keeps no more request bytes in flight than the
+# host-to-card buffer holds, because a host blocked in a write stops reading, and the card then stalls on a
+# full card-to-host buffer without taking the rest of the write.
+HOST_TO_CARD_BYTES = 1024
+CARD_TO_HOST_BYTES = 1024
+
+
 class Transport:
     clock_hz = 60_000_000
     allows_short_image = True
-    window_bytes = 8192
+    window_bytes = HOST_TO_CARD_BYTES
     trailer_cycles = 256
 
     def send(self, data):
@@ -49,8 +56,11 @@ class Transport:
 
 
 class SocketTransport(Transport):
-    PROTOCOL = 1
+    PROTOCOL = 2
     WANT_ANY = 0xFFFFFFFF
+    # longest time with a full host-to-card buffer, well above the memory restart of about 12,000 cycles
+    # in which the card takes nothing
+    WRITE_LIMIT_CYCLES = 65_536
 
     def __init__(self, path):
         self.path = path
@@ -89,10 +99,7 @@ class SocketTransport(Transport):
         return bytes(data)
 
     def _wait(self, max_cycles, want):
-        try:
-            self.socket.sendall(struct.pack("<cQI", b"W", max_cycles, want))
-        except OSError as error:
-            raise TransportError(f"simulated card socket: {error.strerror}") from None
+        self._post(struct.pack("<cQI", b"W", max_cycles, want))
         kind = self._exact(1)
         if kind != b"R":
             raise TransportError(f"the simulated card answered a wait with {kind!r}")
@@ -100,11 +107,34 @@ class SocketTransport(Transport):
         if count:
             self.buffer += self._exact(count)
 
-    def send(self, data):
+    def _post(self, message):
         try:
-            self.socket.sendall(struct.pack("<cI", b"D", len(data)) + bytes(data))
+            self.socket.sendall(message)
         except OSError as error:
             raise TransportError(f"simulated card socket: {error.strerror}") from None
+
+    # the bench takes the bytes as they fit, and stops when none has fitted for limit_cycles
+    def write(self, data, limit_cycles):
+        self._post(struct.pack("<cQI", b"D", limit_cycles, len(data)) + bytes(data))
+        kind = self._exact(1)
+        if kind != b"T":
+            raise TransportError(f"the simulated card answered a write with {kind!r}")
+        self.bench_cycles, taken = struct.unpack("<QI", self._exact(12))
+        return taken
+
+    def send(self, data):
+        taken = self.write(data, self.WRITE_LIMIT_CYCLES)
+        if taken < len(data):
+            raise TransportTimeout(f"the host-to-card buffer stayed full for {self.WRITE_LIMIT_CYCLES} bridge cycles"
+                                   f" with {len(data) - taken} of {len(data)} bytes left to write",
+                                   self.WRITE_LIMIT_CYCLES)
+
+    def purge(self):
+        self._post(b"P")
+        kind = self._exact(1)
+        if kind != b"P":
+            raise TransportError(f"the simulated card answered a purge with {kind!r}")
+        (self.bench_cycles,) = struct.unpack("<Q", self._exact(8))
 
     def receive(self, count, timeout_cycles):
         start = self.bench_cycles
@@ -128,10 +158,7 @@ class SocketTransport(Transport):
 
     def control(self, text):
         data = text.encode("ascii")
-        try:
-            self.socket.sendall(struct.pack("<cI", b"C", len(data)) + data)
-        except OSError as error:
-            raise TransportError(f"simulated card socket: {error.strerror}") from None
+        self._post(struct.pack("<cI", b"C", len(data)) + data)
         kind = self._exact(1)
         if kind != b"K":
             raise TransportError(f"the simulated card answered a control command with {kind!r}")

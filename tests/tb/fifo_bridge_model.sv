@@ -1,9 +1,14 @@
 `timescale 1ps/1ps
 
 // ft232h-class 245 synchronous fifo, seen from the card's pins
+//
+// Both buffers hold 1 Kbyte, the size given in the part's announcement, which is taken as assumed. The
+// socket keeps the host's writes within RECEIVE_ROOM, while the bench's own tasks place whole requests in
+// to_card directly.
 module fifo_bridge_model #(
   parameter realtime OUTPUT_DELAY = 5000,
-  parameter int      TRANSMIT_ROOM = 64
+  parameter int      RECEIVE_ROOM = 1024,
+  parameter int      TRANSMIT_ROOM = 1024
 ) (
   output logic       clock_out,
   inout  wire  [7:0] data,

@@ -5,6 +5,8 @@
   import "DPI-C" function int    host_socket_wait(input longint cycles, output longint max_cycles, output longint want);
   import "DPI-C" function string host_socket_command();
   import "DPI-C" function int    host_socket_take();
+  import "DPI-C" function int    host_socket_taken(input longint cycles, input int taken);
+  import "DPI-C" function int    host_socket_purged(input longint cycles);
   import "DPI-C" function void   host_socket_card_byte(input int value);
   import "DPI-C" function int    host_socket_held();
   import "DPI-C" function int    host_socket_reply(input longint cycles);
@@ -13,6 +15,10 @@
 
   longint bridge_cycles;
   always @(posedge bridge_clock) bridge_cycles++;
+
+  longint host_buffer_full_cycles;
+  always @(posedge bridge_clock)
+    if (host_mode && bridge.host.to_card.size() >= bridge.RECEIVE_ROOM) host_buffer_full_cycles++;
 
   bit     host_mode;
   string  host_case = "clean";
@@ -158,34 +164,69 @@
 
   // bytes between the socket and the bridge model
 
-  function automatic void take_host_bytes();
+  function automatic int take_host_bytes();
     int value;
-    for (value = host_socket_take(); value >= 0; value = host_socket_take()) begin
+    int taken = 0;
+    while (bridge.host.to_card.size() < bridge.RECEIVE_ROOM) begin
+      value = host_socket_take();
+      if (value < 0) break;
       bridge.host.to_card.push_back(8'(value));
       track_request(8'(value));
+      taken++;
     end
+    return taken;
   endfunction
 
-  function automatic void give_card_bytes();
-    while (bridge.host.from_card.size() > 0) begin
+  function automatic void give_card_bytes(longint want);
+    while (bridge.host.from_card.size() > 0 && host_socket_held() < want) begin
       logic [7:0] value = bridge.host.from_card.pop_front();
       host_socket_card_byte(int'(value));
       track_answer(value);
     end
   endfunction
 
-  // Card bytes are moved at the falling edge, after the bridge model has taken them at the rising one. The
-  // bridge model's own room of 64 bytes never fills, because the program's side has no limit.
-  task automatic serve_wait(longint max_cycles, longint want);
-    longint start = bridge_cycles;
-    take_host_bytes();
-    give_card_bytes();
-    while (host_socket_held() < want && bridge_cycles - start < max_cycles) begin
+  // A write takes what fits, and bench time runs while the host-to-card buffer is full, until every byte is
+  // taken or none has been for max_cycles. Card bytes stay in the card-to-host buffer meanwhile, because no
+  // read is pending.
+  task automatic serve_write(longint max_cycles, longint count);
+    longint taken = take_host_bytes();
+    longint progress = bridge_cycles;
+    while (taken < count && bridge_cycles - progress < max_cycles) begin
       @(negedge bridge_clock);
-      give_card_bytes();
+      if (bridge.host.to_card.size() < bridge.RECEIVE_ROOM) begin
+        taken += take_host_bytes();
+        progress = bridge_cycles;
+      end
+      if (bridge_cycles % 1024 == 0) host_socket_poll_busy();
+    end
+    void'(host_socket_taken(bridge_cycles, int'(taken)));
+  endtask
+
+  // Card bytes are moved at the falling edge, after the bridge model has taken them at the rising one. A wait
+  // for no bytes runs the whole time and moves none.
+  task automatic serve_read(longint max_cycles, longint want);
+    longint start = bridge_cycles;
+    give_card_bytes(want);
+    while ((want == 0 || host_socket_held() < want) && bridge_cycles - start < max_cycles) begin
+      @(negedge bridge_clock);
+      give_card_bytes(want);
       if (bridge_cycles % 1024 == 0) host_socket_poll_busy();
     end
     void'(host_socket_reply(bridge_cycles));
+  endtask
+
+  // dropped bytes leave the packet trackers out of step, so they start again
+  task automatic purge_buffers();
+    if (bridge.host.to_card.size() > 0 || bridge.host.from_card.size() > 0) begin
+      $display("[host_driven] %0t purge dropped %0d host bytes and %0d card bytes", $realtime,
+               bridge.host.to_card.size(), bridge.host.from_card.size());
+      bridge.host.to_card.delete();
+      bridge.host.from_card.delete();
+      request_bytes = {};
+      host_requests = {};
+      answer_state = ANSWER_START;
+    end
+    void'(host_socket_purged(bridge_cycles));
   endtask
 
   // bench events of a scenario
@@ -229,15 +270,19 @@
 
     forever begin
       kind = host_socket_wait(bridge_cycles, max_cycles, want);
-      take_host_bytes();
-      if (kind == "W") begin
-        serve_wait(max_cycles, want);
+      if (kind == "D") begin
+        serve_write(max_cycles, want);
+      end else if (kind == "W") begin
+        serve_read(max_cycles, want);
+      end else if (kind == "P") begin
+        purge_buffers();
       end else if (kind == "C") begin
         text = host_socket_command();
         control(text, answer);
         void'(host_socket_answer(answer));
       end else if (kind == "X") begin
-        $display("[host_driven] %0t client closed after %0d bridge cycles", $realtime, bridge_cycles);
+        $display("[host_driven] %0t client closed after %0d bridge cycles, host-to-card buffer full for %0d",
+                 $realtime, bridge_cycles, host_buffer_full_cycles);
         if (finish_requested) break;
       end else begin
         bench.fail("the host socket failed");
@@ -249,4 +294,5 @@
     if (stray_bytes != 0) bench.fail($sformatf("%0d card bytes answered no packet", stray_bytes));
     $display("[host_driven] %0d packets sent, %0d answered, %0d log reads, %0d cut by a memory reset, %0d bridge cycles",
              packets_sent, packets_answered, log_reads, cut_reads, bridge_cycles);
+    $display("[host_driven] host-to-card buffer full for %0d bridge cycles", host_buffer_full_cycles);
   endtask

@@ -13,11 +13,12 @@
 extern "C" {
 #endif
 
-#define PROTOCOL_VERSION 1
+#define PROTOCOL_VERSION 2
 
 static int listener = -1;
 static int client = -1;
 
+// payload of the last write, of which the bench takes what fits in the bridge model's buffer
 static uint8_t *to_card;
 static size_t to_card_size, to_card_taken, to_card_room;
 
@@ -136,9 +137,8 @@ void host_socket_close(const char *path)
     unlink(path);
 }
 
-// Blocks until the client asks for something that needs the simulation: a W or a C. D messages are
-// buffered on the way. Returns 'W', 'C', 'X' when the client closed (the next call waits for
-// another), or -1 when the socket failed.
+// Blocks until the client asks for something that needs the simulation. Returns 'D', 'W', 'C', 'P', 'X'
+// when the client closed (the next call waits for another), or -1 when the socket failed.
 int host_socket_wait(long long cycles, long long *max_cycles, long long *want)
 {
     for (;;) {
@@ -184,19 +184,23 @@ int host_socket_wait(long long cycles, long long *max_cycles, long long *want)
         uint8_t head[12];
         switch (kind) {
         case 'D': {
-            if (receive_all(head, 4) < 0) break;
-            uint32_t count = get_u32(head);
-            if (to_card_taken == to_card_size) to_card_taken = to_card_size = 0;
-            grow(&to_card, &to_card_room, to_card_size + count);
-            if (receive_all(to_card + to_card_size, count) < 0) break;
-            to_card_size += count;
-            continue;
+            if (receive_all(head, 12) < 0) break;
+            *max_cycles = (long long)get_u64(head);
+            uint32_t count = get_u32(head + 8);
+            to_card_taken = to_card_size = 0;
+            grow(&to_card, &to_card_room, count);
+            if (receive_all(to_card, count) < 0) break;
+            to_card_size = count;
+            *want = count;
+            return 'D';
         }
         case 'W':
             if (receive_all(head, 12) < 0) break;
             *max_cycles = (long long)get_u64(head);
             *want = (long long)get_u32(head + 8);
             return 'W';
+        case 'P':
+            return 'P';
         case 'C': {
             if (receive_all(head, 4) < 0) break;
             uint32_t count = get_u32(head);
@@ -222,11 +226,38 @@ const char *host_socket_command(void)
     return command;
 }
 
-// next host-to-card byte, or -1 when none is waiting
+// next byte of the last write, or -1 when none is left
 int host_socket_take(void)
 {
     if (to_card_taken >= to_card_size) return -1;
     return to_card[to_card_taken++];
+}
+
+// the rest of the write is dropped, and the client is told how many bytes the bench took
+int host_socket_taken(long long cycles, int taken)
+{
+    uint8_t head[13];
+    head[0] = 'T';
+    put_u64(head + 1, (uint64_t)cycles);
+    put_u32(head + 9, (uint32_t)taken);
+    to_card_taken = to_card_size = 0;
+    if (client < 0 || send_all(client, head, sizeof(head)) < 0) {
+        drop_client();
+        return -1;
+    }
+    return 0;
+}
+
+int host_socket_purged(long long cycles)
+{
+    uint8_t head[9];
+    head[0] = 'P';
+    put_u64(head + 1, (uint64_t)cycles);
+    if (client < 0 || send_all(client, head, sizeof(head)) < 0) {
+        drop_client();
+        return -1;
+    }
+    return 0;
 }
 
 void host_socket_card_byte(int value)

@@ -22,7 +22,7 @@ def read_exactly(connection, count):
 
 class FakeBench:
     # card bytes are scheduled by bench cycle, and the bench runs only while it serves a wait
-    def __init__(self, schedule=(), wall_delay=0.0, busy=False, start_cycles=0):
+    def __init__(self, schedule=(), wall_delay=0.0, busy=False, start_cycles=0, room=None):
         self.folder = tempfile.TemporaryDirectory()
         self.path = os.path.join(self.folder.name, "card")
         self.schedule = sorted(schedule)
@@ -30,6 +30,8 @@ class FakeBench:
         self.busy = busy
         self.cycles = start_cycles
         self.host_bytes = bytearray()
+        self.room = room
+        self.writes = []
         self.waits = []
         self.controls = []
         self.listener = socket.socket(socket.AF_UNIX, socket.SOCK_STREAM)
@@ -47,13 +49,21 @@ class FakeBench:
             if self.busy:
                 connection.sendall(b"B")
                 return
-            connection.sendall(b"H" + struct.pack("<IQ", 1, self.cycles))
+            connection.sendall(b"H" + struct.pack("<IQ", 2, self.cycles))
             try:
                 while True:
                     kind = read_exactly(connection, 1)
                     if kind == b"D":
-                        (count,) = struct.unpack("<I", read_exactly(connection, 4))
-                        self.host_bytes += read_exactly(connection, count)
+                        limit, count = struct.unpack("<QI", read_exactly(connection, 12))
+                        data = read_exactly(connection, count)
+                        taken = count if self.room is None else min(count, self.room - len(self.host_bytes))
+                        self.host_bytes += data[:taken]
+                        self.writes.append((limit, count))
+                        if taken < count:
+                            self.cycles += limit
+                        connection.sendall(b"T" + struct.pack("<QI", self.cycles, taken))
+                    elif kind == b"P":
+                        connection.sendall(b"P" + struct.pack("<Q", self.cycles))
                     elif kind == b"W":
                         limit, want = struct.unpack("<QI", read_exactly(connection, 12))
                         self.waits.append((limit, want))
@@ -133,6 +143,20 @@ class SocketTransportTest(unittest.TestCase):
         self.addCleanup(bench.close)
         with self.assertRaises(CardBusy):
             SocketTransport(bench.path).receive(1, 10)
+
+    def test_write_into_a_full_buffer_times_out(self):
+        bench, transport = self.open(room=1024)
+        transport.send(bytes(1000))
+        with self.assertRaises(TransportTimeout) as caught:
+            transport.send(bytes(100))
+        self.assertIn("76 of 100 bytes left", str(caught.exception))
+        self.assertEqual(len(bench.host_bytes), 1024)
+        self.assertEqual(bench.cycles, SocketTransport.WRITE_LIMIT_CYCLES)
+
+    def test_purge(self):
+        bench, transport = self.open(start_cycles=77)
+        transport.purge()
+        self.assertEqual(transport.cycles(), 77)
 
     def test_usb_refuses_short_image(self):
         self.assertIs(UsbTransport.allows_short_image, False)

@@ -171,20 +171,24 @@ class SocketTransport(Transport):
 
 class UsbTransport(Transport):
     allows_short_image = False
-    # a write blocks while the chip's receive buffer is full, and the card only drains it between
-    # its own responses, so little is sent ahead
-    window_bytes = 512
     LIBRARY = "libftdi1.so.2"
     INTERFACE_A = 1
     BITMODE_RESET = 0x00
     BITMODE_SYNCFF = 0x40
-    CHUNK = 65536
+    # the part's shortest latency timer, so that a tail of a read that fills no packet waits least
+    LATENCY_MS = 1
+    # Each read transfer asks for eight packets. A transfer ends when it is full or when a short packet comes,
+    # and the part sends a short packet only at a latency-timer expiry, so a transfer larger than the stream
+    # in flight waits for one.
+    READ_CHUNK = 4096
+    WRITE_CHUNK = 4096
 
-    def __init__(self, serial=None, vendor=0x0403, product=0x6014, latency_ms=2):
+    def __init__(self, serial=None, vendor=0x0403, product=0x6014, latency_ms=LATENCY_MS, library=None):
+        path = library or os.environ.get("SERENJE_FTDI_LIBRARY") or self.LIBRARY
         try:
-            self.library = ctypes.CDLL(self.LIBRARY)
+            self.library = ctypes.CDLL(path)
         except OSError as error:
-            raise TransportError(f"cannot load {self.LIBRARY}: {error}") from None
+            raise TransportError(f"cannot load {path}: {error}") from None
         library = self.library
         library.ftdi_new.restype = ctypes.c_void_p
         library.ftdi_get_error_string.restype = ctypes.c_char_p
@@ -201,14 +205,22 @@ class UsbTransport(Transport):
         for name in ("ftdi_read_data_set_chunksize", "ftdi_write_data_set_chunksize"):
             getattr(library, name).argtypes = [ctypes.c_void_p, ctypes.c_uint]
 
+        # a stand-in for the simulated card gives the bench's bridge cycles as the clock
+        self.standin = hasattr(library, "serenje_standin_cycles")
+        if self.standin:
+            library.serenje_standin_cycles.restype = ctypes.c_longlong
+            library.serenje_standin_cycles.argtypes = [ctypes.c_void_p]
+            library.serenje_standin_idle.argtypes = [ctypes.c_void_p, ctypes.c_longlong]
+            library.serenje_standin_control.argtypes = [ctypes.c_void_p, ctypes.c_char_p, ctypes.c_char_p,
+                                                        ctypes.c_int]
+            self.allows_short_image = True
+
         self.context = library.ftdi_new()
         if not self.context:
             raise TransportError("ftdi_new failed")
         self.buffer = bytearray()
-        self.pending = bytearray()
+        self.space = ctypes.create_string_buffer(self.READ_CHUNK)
         self.latency_cycles = latency_ms * self.clock_hz // 1000
-        # the chip holds a short tail until its latency timer runs out, so a trailing error can come that late
-        self.trailer_cycles = 2 * self.latency_cycles
         description = f"USB bridge {vendor:04x}:{product:04x}" + (f" serial {serial}" if serial else "")
         try:
             self._call("ftdi_set_interface", library.ftdi_set_interface(self.context, self.INTERFACE_A))
@@ -217,8 +229,8 @@ class UsbTransport(Transport):
             self._call("bit mode reset", library.ftdi_set_bitmode(self.context, 0xFF, self.BITMODE_RESET))
             self._call("sync FIFO mode", library.ftdi_set_bitmode(self.context, 0xFF, self.BITMODE_SYNCFF))
             self._call("latency timer", library.ftdi_set_latency_timer(self.context, latency_ms))
-            self._call("read chunk", library.ftdi_read_data_set_chunksize(self.context, self.CHUNK))
-            self._call("write chunk", library.ftdi_write_data_set_chunksize(self.context, self.CHUNK))
+            self._call("read chunk", library.ftdi_read_data_set_chunksize(self.context, self.READ_CHUNK))
+            self._call("write chunk", library.ftdi_write_data_set_chunksize(self.context, self.WRITE_CHUNK))
             # RTS/CTS flow control is required for the synchronous FIFO mode
             self._call("flow control", library.ftdi_setflowctrl(self.context, 0x0100))
             self._call("flush", library.ftdi_tcioflush(self.context))
@@ -235,44 +247,56 @@ class UsbTransport(Transport):
         return result
 
     def cycles(self):
+        if self.standin:
+            return self.library.serenje_standin_cycles(self.context)
         return int((time.monotonic() - self.opened) * self.clock_hz)
 
-    def _pump(self):
-        while self.pending:
-            chunk = bytes(self.pending[:self.window_bytes])
-            written = self._call("write", self.library.ftdi_write_data(self.context, chunk, len(chunk)))
-            del self.pending[:written]
-            if written < len(chunk):
-                break
-        space = ctypes.create_string_buffer(self.CHUNK)
-        count = self._call("read", self.library.ftdi_read_data(self.context, space, self.CHUNK))
-        self.buffer += space.raw[:count]
-        return count
-
+    # The packet layer keeps the request bytes in flight within window_bytes, so a write never waits on a card
+    # that is stalled by its own unread responses.
     def send(self, data):
-        self.pending += data
-        self._pump()
+        data = bytes(data)
+        self._call("write", self.library.ftdi_write_data(self.context, data, len(data)))
 
+    # Only the bytes still expected are asked for, because a read of more ends only at the part's next
+    # latency-timer expiry. Bytes that the card sends within its limit can wait in the part for one expiry
+    # more, so a wait ends at the limit only after a read has come back empty, which the part does at an
+    # expiry, and at one expiry past the limit in any case.
     def receive(self, count, timeout_cycles):
         start = self.cycles()
         while len(self.buffer) < count:
             waited = self.cycles() - start
-            if waited >= timeout_cycles:
-                received = bytes(self.buffer)
-                self.buffer.clear()
-                raise TransportTimeout(f"{len(received)} of {count} bytes from the card in {waited} bridge cycles",
-                                       waited, received)
-            if self._pump() == 0:
-                time.sleep(0.0001)
+            if waited >= timeout_cycles + self.latency_cycles:
+                self._timeout(count, waited)
+            want = min(count - len(self.buffer), self.READ_CHUNK)
+            got = self._call("read", self.library.ftdi_read_data(self.context, self.space, want))
+            self.buffer += self.space.raw[:got]
+            if got == 0 and self.cycles() - start >= timeout_cycles:
+                self._timeout(count, self.cycles() - start)
         data = bytes(self.buffer[:count])
         del self.buffer[:count]
         return data
 
+    def _timeout(self, count, waited):
+        received = bytes(self.buffer)
+        self.buffer.clear()
+        raise TransportTimeout(f"{len(received)} of {count} bytes from the card in {waited} bridge cycles", waited,
+                               received)
+
     def idle(self, cycles):
+        if self.standin:
+            self._call("idle", self.library.serenje_standin_idle(self.context, cycles))
+            return
         end = self.cycles() + cycles
         while self.cycles() < end:
-            self._pump()
             time.sleep(min(0.001, max(0.0, (end - self.cycles()) / self.clock_hz)))
+
+    def control(self, text):
+        if not self.standin:
+            raise TransportError("bench control commands need the stand-in library")
+        answer = ctypes.create_string_buffer(65536)
+        self._call("bench control", self.library.serenje_standin_control(self.context, text.encode("ascii"), answer,
+                                                                          len(answer)))
+        return answer.value.decode("ascii", "replace")
 
     def close(self):
         if self.context:

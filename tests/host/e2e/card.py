@@ -13,6 +13,12 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 WALL_LIMIT = int(os.environ.get("HOST_TEST_WALL_LIMIT", "3600"))
 PACKAGE = os.environ.get("SERENJE_PYTHONPATH", os.path.join(ROOT, "host"))
 WORK = os.environ.get("HOST_TEST_WORK", os.path.join(ROOT, "build", "host-e2e"))
+# the USB transport runs against the bench through the libftdi1 stand-in that tests/host/run builds
+TRANSPORT = os.environ.get("HOST_TEST_TRANSPORT", "socket")
+STANDIN = os.environ.get("SERENJE_FTDI_LIBRARY", os.path.join(WORK, "libftdi1-standin.so"))
+# A MEM_READ that ends a call waits one latency-timer expiry of 1 ms for a trailing 0xEE 0x04 on USB, and
+# the readback of each script that load makes is one, so the bench gets that much more card time.
+USB_EXTRA_US = 8000
 CLASSES = ["TRACE", "UNEXPECTED_TAG", "DUPLICATE", "STALE_EPOCH", "GAP_OVERRUN", "ORDER", "MISCOMPARE", "BAD_STATUS",
            "LATE", "TIMEOUT", "RETRAIN", "REPAIR_FAILED", "MALFORMED", "MARK"]
 
@@ -31,7 +37,7 @@ class Session:
     def __init__(self, name, configuration, case, limit_us, plusargs=()):
         self.name = name
         self.configuration = configuration
-        self.work = os.path.join(WORK, f"{name}-{configuration}")
+        self.work = os.path.join(WORK, f"{name}-{configuration}" + ("-usb" if TRANSPORT == "usb" else ""))
         shutil.rmtree(self.work, ignore_errors=True)
         os.makedirs(self.work)
         bench = os.environ.get("HOST_BENCH_" + configuration.upper(),
@@ -41,9 +47,12 @@ class Session:
         # unix socket paths are limited to 107 bytes, so the socket lives in /tmp
         self.socket_folder = tempfile.mkdtemp(prefix="serenje-")
         self.socket_path = os.path.join(self.socket_folder, "card.sock")
+        if TRANSPORT == "usb":
+            limit_us += USB_EXTRA_US
         self.arguments = [self.simulator, "+test=host_driven", f"+host_socket={self.socket_path}",
                           f"+host_case={case}", f"+limit_us={limit_us}", *plusargs]
         self.failures = []
+        self.full_cycles = None
         self.process = None
         self.commands = 0
         self.link = None
@@ -68,7 +77,11 @@ class Session:
         self.commands += 1
         output = output or self.path(f"command{self.commands}.txt")
         environment = dict(os.environ, PYTHONPATH=PACKAGE)
-        command = [sys.executable, "-m", "serenje", "--socket", self.socket_path, *arguments]
+        if TRANSPORT == "usb":
+            environment.update(SERENJE_SOCKET=self.socket_path, SERENJE_FTDI_LIBRARY=STANDIN)
+            command = [sys.executable, "-m", "serenje", "--usb", *arguments]
+        else:
+            command = [sys.executable, "-m", "serenje", "--socket", self.socket_path, *arguments]
         with open(output, "w") as stdout, open(output + ".stderr", "w") as stderr:
             try:
                 status = subprocess.run(command, stdout=stdout, stderr=stderr, env=environment, cwd=ROOT,
@@ -85,8 +98,12 @@ class Session:
     def card(self, timeout_cycles=None):
         """the package's packet layer on its own socket transport, which owns the card until closed"""
         from serenje.packets import Card
-        from serenje.transport import SocketTransport
-        self.link = SocketTransport(self.socket_path)
+        from serenje.transport import SocketTransport, UsbTransport
+        if TRANSPORT == "usb":
+            os.environ["SERENJE_SOCKET"] = self.socket_path
+            self.link = UsbTransport(library=STANDIN)
+        else:
+            self.link = SocketTransport(self.socket_path)
         return Card(self.link, timeout_cycles)
 
     def close_card(self):
@@ -220,6 +237,8 @@ class Session:
         elif "%Error" in text:
             self.failures.append(f"bench: %Error in {self.path('simulation.log')}")
         for line in lines:
+            if line.startswith("[host_driven] host-to-card buffer full for"):
+                self.full_cycles = int(line.split()[-3])
             if line.startswith("- Verilator: $finish at"):
                 with open(self.path("time.txt"), "w") as output:
                     output.write(line[2:] + "\n")
@@ -239,6 +258,7 @@ def main(test):
     """each test file calls this with its own function of (session factory, configuration)"""
     configuration = sys.argv[1] if len(sys.argv) > 1 else "upgrade"
     name = os.path.splitext(os.path.basename(sys.modules["__main__"].__file__))[0]
+    title = name + ("@usb" if TRANSPORT == "usb" else "")
     sessions = []
 
     def session(case, limit_us, plusargs=(), label=None):
@@ -259,9 +279,11 @@ def main(test):
             made.finish()
             failures += [f"{made.name}: {text}" for text in made.failures]
     wall = time.monotonic() - started
+    full = sum(made.full_cycles or 0 for made in sessions)
+    summary = f"{wall:.0f} s, host-to-card buffer full for {full} bridge cycles"
     if failures:
-        print(f"FAIL {name} {configuration} ({wall:.0f} s)")
+        print(f"FAIL {title} {configuration} ({summary})")
         for text in failures:
             print("    " + text.replace("\n", "\n    "))
         sys.exit(1)
-    print(f"PASS {name} {configuration} ({wall:.0f} s)")
+    print(f"PASS {title} {configuration} ({summary})")

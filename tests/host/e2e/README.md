@@ -13,23 +13,45 @@ program's files. The shared helpers are in `card.py`.
 
 ## Socket protocol
 
-This is version 1 of the protocol. Integers are little-endian. A bridge cycle is one rising edge of the
-bridge model's clock while it runs, counted from 0 at the start of the simulation.
+This is version 2 of the protocol. Integers are little-endian. A bridge cycle is one rising edge of the
+bridge model's clock while it runs, counted from 0 at the start of the simulation. The bridge model's
+host-to-card and card-to-host buffers hold 1,024 bytes each (interface manual, section "Buffers and USB
+packets"), and the socket keeps to them as the part does.
 
 | Message | Direction | Fields | Meaning |
 |---|---|---|---|
 | `H` (0x48) | bench to client | u32 version, u64 bridge cycles | sent on accept |
 | `B` (0x42) | bench to client | none | sent to a client that connects while another is connected, which is then closed |
-| `D` (0x44) | client to bench | u32 n, n bytes | bytes appended to the bridge's host-to-card buffer, with no answer |
-| `W` (0x57) | client to bench | u64 max_cycles, u32 want | run until at least `want` card bytes are held or `max_cycles` bridge cycles have passed, then answer R |
-| `R` (0x52) | bench to client | u64 bridge cycles, u32 n, n bytes | every byte the card wrote to the bridge since the last R |
+| `D` (0x44) | client to bench | u64 max_cycles, u32 n, n bytes | write, answered by T |
+| `T` (0x54) | bench to client | u64 bridge cycles, u32 taken | the first `taken` bytes of the write are in the host-to-card buffer, the rest were dropped |
+| `W` (0x57) | client to bench | u64 max_cycles, u32 want | read, answered by R |
+| `R` (0x52) | bench to client | u64 bridge cycles, u32 n, n bytes | the card bytes that left the card-to-host buffer during the read |
+| `P` (0x50) | client to bench | none | purge, answered by P |
+| `P` (0x50) | bench to client | u64 bridge cycles | both buffers are empty |
 | `C` (0x43) | client to bench | u32 n, n bytes of ASCII | control command of the test harness, answered by K |
 | `K` (0x4B) | bench to client | u32 n, n bytes of ASCII | answer to C |
 
-With `max_cycles` 0 the bench answers at once. When a client closes, the bench waits, frozen, for the next
-one, and bytes that the card wrote after the last R are kept for it. The bridge model's refusals and
-stalls apply as in every other test. The bench moves card bytes at each falling edge of the bridge clock,
-after the bridge model has taken them, and its own buffer of 64 bytes never fills.
+A write takes the bytes that fit at once, and then runs bench time while the host-to-card buffer is full,
+taking bytes as the card makes room, until all are taken or none has been for `max_cycles`. Card bytes
+stay in the card-to-host buffer meanwhile, because no read is pending, so a client that writes too far
+ahead of its reads sees a write come back short. A read moves card bytes at each falling edge of the
+bridge clock, after the bridge model has taken them, until `want` bytes have moved or `max_cycles` have
+passed. A read for 0 bytes runs its whole time and moves none, and a read for 0xFFFFFFFF bytes moves
+every byte that comes. With `max_cycles` 0 the bench answers at once. `bridge_txe_n` is high while the
+card-to-host buffer holds 1,024 bytes. When a client closes, the bench waits, frozen, for the next one,
+and bytes left in the card-to-host buffer are kept for it. The bridge model's refusals and stalls apply
+as in every other test.
+
+The bench counts the bridge cycles at which the host-to-card buffer was full, prints them when a client
+closes and at the end, and `card.py` adds them to the test's PASS or FAIL line.
+
+## USB transport through the stand-in
+
+A test listed with `@usb` after its name runs the same file with the `serenje` commands given `--usb`
+in place of `--socket`, and `Session.card()` opens the package's `UsbTransport`. The transport then
+loads `libftdi1-standin.so`, built by `tests/host/run` from `tests/host/ftdi/standin.c`, in place of
+libftdi1 (`SERENJE_FTDI_LIBRARY`), and the stand-in connects to the bench at `SERENJE_SOCKET`. Its
+files are kept in `build/host-e2e/TEST-CONFIGURATION-usb/`.
 
 ## Running
 
@@ -45,6 +67,7 @@ changed. A test that cannot run (no bench, no test file, a command that hangs pa
 | `SERENJE_PYTHONPATH` | where the `serenje` package is taken from (`host` by default) |
 | `HOST_BENCH_UPGRADE`, `HOST_BENCH_RELEASE1` | bench folders, `build/host-bench-upgrade` and `build/host-bench-release1` by default |
 | `HOST_TEST_WALL_LIMIT` | wall-time limit in seconds of every command, 3600 by default |
+| `SERENJE_FTDI_LIBRARY` | the libftdi1 stand-in of the `@usb` runs, `build/host-e2e/libftdi1-standin.so` by default |
 
 The tests and their sets are listed in `tests.list`, one test a line with its set (`ci` or `full`) and
 the configurations it runs in (`upgrade` for the field upgrade, `release1` for the release 1.0
@@ -88,7 +111,8 @@ far for the records written before it.
 ## Control commands
 
 The harness sends these as C messages on a connection of its own, after the program has closed its
-connection. Each is answered with one K message.
+connection, or on the connection of the transport that it holds open (through the stand-in's
+`serenje_standin_control` for the USB transport). Each is answered with one K message.
 
 | Command | Answer |
 |---|---|

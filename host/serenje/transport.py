@@ -258,29 +258,24 @@ class UsbTransport(Transport):
         self._call("write", self.library.ftdi_write_data(self.context, data, len(data)))
 
     # Only the bytes still expected are asked for, because a read of more ends only at the part's next
-    # latency-timer expiry. Bytes that the card sends within its limit can wait in the part for one expiry
-    # more, so a wait ends at the limit only after a read has come back empty, which the part does at an
-    # expiry, and at one expiry past the limit in any case.
+    # latency-timer expiry. Bytes that the card sent within its limit can wait in the part for one expiry
+    # more, and the host can be descheduled for longer than a limit, so a wait ends only when a read past
+    # the limit comes back empty, which the part makes happen at an expiry.
     def receive(self, count, timeout_cycles):
         start = self.cycles()
         while len(self.buffer) < count:
-            waited = self.cycles() - start
-            if waited >= timeout_cycles + self.latency_cycles:
-                self._timeout(count, waited)
             want = min(count - len(self.buffer), self.READ_CHUNK)
             got = self._call("read", self.library.ftdi_read_data(self.context, self.space, want))
             self.buffer += self.space.raw[:got]
-            if got == 0 and self.cycles() - start >= timeout_cycles:
-                self._timeout(count, self.cycles() - start)
+            waited = self.cycles() - start
+            if got == 0 and waited >= timeout_cycles:
+                received = bytes(self.buffer)
+                self.buffer.clear()
+                raise TransportTimeout(f"{len(received)} of {count} bytes from the card in {waited} bridge cycles",
+                                       waited, received)
         data = bytes(self.buffer[:count])
         del self.buffer[:count]
         return data
-
-    def _timeout(self, count, waited):
-        received = bytes(self.buffer)
-        self.buffer.clear()
-        raise TransportTimeout(f"{len(received)} of {count} bytes from the card in {waited} bridge cycles", waited,
-                               received)
 
     def idle(self, cycles):
         if self.standin:

@@ -916,3 +916,51 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
      - the release run's seeds (runs/closure_2_2.md)
      - open, known issue
 
+
+Review of release 2.3
+=====================
+
+The plan's section on release 2.3 was reviewed against the project at commit 7b6d106, by reading only.
+Rows Z2 and Z3 are its findings on the hardware transport.
+
+.. list-table:: Review findings of release 2.3
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Z2
+     - A USB transport with an 8,192-byte window sends a 1,024-word MEM_READ, a REG_READ and a 1,024-word
+       MEM_WRITE together, 4,115 bytes. On a board the card stalls on a full card-to-host buffer while
+       the host's write blocks on a full host-to-card buffer, about 1 KB each, until the USB write times
+       out. The socket took every byte into unlimited buffers, so a test through it passed.
+     - major
+     - The bridge model's buffers hold 1,024 bytes each, and socket protocol 2 enforces them: a write
+       takes the bytes that fit, with bench time running while the buffer is full, and card bytes leave
+       only during a read. Both transports keep a window of 1,024 request bytes. The USB transport runs
+       against the bench through a libftdi1 stand-in whose write fails as libftdi1 does when the bench
+       takes no byte for 65,536 bridge cycles.
+     - ``bridge_buffers`` through both transports in both configurations, and the other end-to-end
+       tests through the stand-in; a planted 8,192-byte window fails ``bridge_buffers@usb``
+       (runs/host_usb_transport.md)
+     - fixed in 1ae5cae and 8cc35a9
+   * - Z3
+     - A transport with a 2 ms latency timer that asks for 65,536 bytes a read waits at least one
+       expiry each time, about four for a ring block, so it reads about 0.5 MB/s against the log's
+       22.2 MB/s. A REG_READ limit of 4,362 bridge cycles (73 us) is shorter than one expiry. The bench
+       cannot model 2 ms expiries, and the planned rate was measured without the transport.
+     - major
+     - The transport reads only the bytes still expected, in transfers of eight packets, sets the
+       latency timer to 1 ms and ends a wait only when a read past its limit comes back empty, so every
+       limit counts one expiry. Its ring-reading rate is measured
+       through its own code against a host-only stand-in of the part's packet and latency-timer rules,
+       in the release flow's ``host-rates`` step.
+     - ``host-rates`` (runs/host_usb_rate.md); unit tests of the USB transport (reads of the expected
+       bytes only, a limit extended to the next empty read)
+     - transport fixed in 8cc35a9 and a2fe401; rate open, known issue: 15.3 MB/s at best, because the
+       reading loop lets the stream stop twice a pass of 16 blocks and each stop waits one expiry
+

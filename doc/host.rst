@@ -37,9 +37,11 @@ program. The register map, packet formats and ring rules that the program relies
 the serenje-seq specification (sections "Register map", "Ring, trace and trigger" and "Unread
 records") and in the serenje-seq interface manual (sections "Host packets" and "Log ring").
 
-The USB transport has never been run against a board. It was written to the libftdi1 interface, and
-on the development machine it has only been seen to load the library and report that no device is
-present. Every figure below comes from the simulated card or from a replayed ring.
+The USB transport has never been run against a board. Its own code runs end to end against the
+simulated card through a stand-in for the libftdi1 calls that it makes, and its ring-reading rate is
+measured against a second stand-in that applies the bridge part's USB packet and latency-timer rules
+(section "What was run"). Every figure below comes from the simulated card, a stand-in or a replayed
+ring.
 
 
 Installing
@@ -48,9 +50,10 @@ Installing
 The program needs Python 3.11 and its standard library. It runs from the checkout with
 ``PYTHONPATH=host python3 -m serenje``, which is how the tests call it, or is installed with
 ``python3 -m pip install --no-build-isolation -e host``, which gives the ``serenje`` command. The USB
-transport loads ``libftdi1.so.2`` (Debian package ``libftdi1-2``) through ctypes, and the user must
-have access to the USB device. The bridge must be configured for FIFO mode in its own EEPROM,
-because the program only selects the synchronous FIFO bit mode.
+transport loads ``libftdi1.so.2`` (Debian package ``libftdi1-2``) through ctypes, or the library named
+by ``SERENJE_FTDI_LIBRARY`` in its place, and the user must have access to the USB device. The bridge
+must be configured for FIFO mode in its own EEPROM, because the program only selects the synchronous
+FIFO bit mode.
 
 After a change to ``rtl/pkg/serenje_pkg.sv`` the register map is written again with
 ``flow/host_registers.py``. CI runs ``flow/host_registers.py --check``, which prints the difference
@@ -83,30 +86,23 @@ Every command takes the card options ahead of the command name.
 
 A second client of the simulated card is refused with ``CardBusy``. Every timeout and poll limit is
 counted in bridge cycles of 60 MHz. The socket carries the bench's own bridge-cycle count, so a slow
-simulation never looks like a lost packet, and the USB transport converts wall time at 60 MHz. A
-timeout raises ``TransportTimeout`` and nothing is sent again.
+simulation never looks like a lost packet, and the USB transport converts wall time at 60 MHz, or takes
+the bench's count from the stand-in when it runs against the simulated card. A timeout raises
+``TransportTimeout`` and nothing is sent again.
 
 Packets
 -------
 
 The card executes packets strictly in order and finishes each before it starts the next, so a few
 packets in flight are enough to keep the bridge bus busy. The program keeps at most 8 packets in
-flight. The request bytes sent ahead of the packet being answered stay within the transport's
-window, and the responses due stay within two MEM_READ blocks of 1,024 words (8,258 bytes).
+flight. The request bytes sent ahead of the packet being answered stay within the transport's window,
+and the responses due stay within two MEM_READ blocks of 1,024 words (8,258 bytes).
 
-.. list-table:: Windows by transport
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Transport
-     - Request window
-     - Reason
-   * - socket
-     - 8,192 bytes
-     - the bench buffers every byte it is sent
-   * - USB
-     - 512 bytes
-     - a write blocks while the chip's receive buffer is full, and the card drains it only between its own responses
+Both transports have a window of 1,024 bytes (``HOST_TO_CARD_BYTES`` in ``serenje.transport``), the
+size of the bridge part's host-to-card buffer. The card takes no request while its response waits on a
+full card-to-host buffer, so a write of more bytes than the buffer holds, with a response still unread,
+blocks the program and stalls the card for good. The packet being answered is always sent whole,
+because every response before it has then been read, which lets a MEM_WRITE of 4,103 bytes through.
 
 The limit of each response is derived from its length and the card's known latencies. It is counted
 from the end of the previous response, because that is when the card starts the packet.
@@ -123,15 +119,36 @@ from the end of the previous response, because that is when the card starts the 
      - 2 x (request bytes + response bytes) + 16,384 (the controller's 200 us restart after a memory reset) + 256
 
 A 1,024-word MEM_READ therefore has 24,848 cycles against the 4,100 that it takes at one byte a
-cycle, and a register packet has 4,362.
+cycle, and a register packet has 4,362. On USB every limit is in effect one latency-timer period
+longer, because bytes that the card sent in time can wait that long in the part.
+
+USB transport
+-------------
+
+The USB transport opens interface A of the bridge, selects the synchronous FIFO bit mode, sets the
+latency timer to its shortest, 1 ms (60,000 bridge cycles), and purges both buffers. It writes every
+request batch with one ``ftdi_write_data`` call, which returns only when the part has taken every byte.
+It reads only the bytes that the packet layer still expects, at most 4,096 a call, because a read of
+more than the card will send ends only at the next latency-timer expiry. For the same reason, libftdi1
+asks the part for 4,096 bytes (eight packets) a transfer, which a continuous stream fills without
+waiting for an expiry. A wait ends only when a read past its limit comes back empty, which the part
+makes happen at an expiry, so neither bytes held in the part nor a host descheduled past the limit end
+it early.
+
+The packet layer keeps two ring blocks in flight within a call, so the card-to-host stream does not
+stop between blocks. It stops at the end of each call, where the last response's tail waits for one
+expiry (section "What was run").
+
+Errors
+------
 
 Each ``0xEE`` response is raised as ``CardError`` with its code, its cause and the packet. A MEM_READ
 cut by a memory reset sends its words and then ``0xEE 0x04``, which a refused MEM packet right after
 it could also send. The program therefore never sends a MEM packet directly after a MEM_READ. It puts
 a REG_READ of REG_MEM_STATUS between them, also across calls, so an ``0xEE 0x04`` after a read's data
 is always that read's own and the read's ``CardError`` carries the words received. A MEM_READ that is
-the last packet of a batch waits a further 256 bridge cycles (two latency periods, 240,000 cycles, on
-USB) for a trailing ``0xEE 0x04``. A register packet never answers ``0x04``, so one that does is
+the last packet of a batch waits a further 256 bridge cycles (and one latency period on USB) for a
+trailing ``0xEE 0x04``. A register packet never answers ``0x04``, so one that does is
 reported as the late tail of the MEM_READ before it.
 
 
@@ -549,7 +566,60 @@ all 29 end-to-end runs passed.
    * - ``loaded_machine``
      - one session run twice, once with every core busy, with the same outputs byte for byte
 
-Every test runs in both configurations except ``loaded_machine``. In CI the ``ci`` set of
-``tests/host/e2e/tests.list`` runs. ``run`` leaves trace disabled unless ``--trace`` is given, so the
-memory reset tests give it to make enough records for their ring reads. The USB transport, the update
-of a whole image and the timing of a real flash part have not been run.
+Every test runs in both configurations except ``loaded_machine``, and ``bridge_buffers`` sends a
+1,024-word MEM_READ, a REG_READ and a 1,024-word MEM_WRITE in one call, which fills the host-to-card
+buffer while a response is due. In CI the ``ci`` set of ``tests/host/e2e/tests.list`` runs. ``run``
+leaves trace disabled unless ``--trace`` is given, so the memory reset tests give it to make enough
+records for their ring reads. The update of a whole image
+and the timing of a real flash part have not been run.
+
+Through the stand-ins
+---------------------
+
+The USB transport's own code runs against the simulated card through ``libftdi1-standin.so``, a C
+library that ``tests/host/run`` builds from ``tests/host/ftdi/standin.c``. It exports the libftdi1 calls
+that the transport makes, with libftdi1's signatures, and serves them from the bench's socket. A test
+listed as ``NAME@usb`` runs the commands with ``--usb`` and ``SERENJE_FTDI_LIBRARY`` naming the stand-in,
+which finds the bench at ``SERENJE_SOCKET``. The stand-in also exports three calls of its own, which
+the transport takes as its clock, its idle wait and the harness's control commands, so a verdict
+depends on the bytes sent alone. The transport allows ``--short-image`` only through the stand-in.
+
+.. list-table:: What each stand-in models
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Behaviour
+     - Bench stand-in
+     - Rate stand-in
+   * - 1,024-byte buffers, a write that blocks while the host-to-card buffer is full
+     - yes, in the bridge model
+     - the card-to-host buffer is not modelled, because the USB side is the slower
+   * - write timeout
+     - 65,536 bridge cycles without a byte taken, in place of libftdi1's 5 s
+     - not reached
+   * - packets of 510 data bytes at up to 40 MB/s
+     - no, bytes leave the buffer during a read at once
+     - yes
+   * - latency timer
+     - a read returns short once a whole period (60,000 bridge cycles at 1 ms) brings no byte
+     - a short packet at each expiry since the last packet sent
+   * - transfers of ``READ_CHUNK`` bytes ended by a short packet
+     - no
+     - yes
+   * - card
+     - the top-level testbench
+     - a ring replayed by ``tests/host/unit/replay.py`` at 37 bridge cycles a packet and one byte a cycle
+
+Every ``@usb`` test of ``tests/host/run --full`` passed in both configurations at commit 8cc35a9 or on
+its transport, and a window of 8,192 bytes planted in a copy of the package failed ``bridge_buffers@usb``
+(runs/host_usb_transport.md). Against the rate stand-in, the transport keeps up with a log of 15.3 MB/s
+at best, not the 22.2 MB/s of minimum-size traffic (runs/host_usb_rate.md). The reading loop lets the
+stream stop at the end of its REG_LOG_WRITTEN call and of each pass of 16 blocks, and each stop waits
+one expiry of 1 ms.
+
+The USB transport has not run against a board, the real libftdi1, libusb or the kernel's USB stack, and
+the part's own timing (USB transfer turnaround, microframes, its FIFO clock) is not modelled by either
+stand-in. The bench's expiries cost card time as a board's do, so a USB run needs one more millisecond
+of simulated time for every MEM_READ that ends a call, and the harness gives every USB session 8 ms
+more than the socket one.
+

@@ -655,6 +655,47 @@ than 16 words can move fewer bytes than the bridge carries. Packets of one word 
 When ``bridge_clock`` stops, the card holds its bridge logic in reset until the clock is seen running
 again, and loses any packet in progress.
 
+Buffers and USB packets
+-----------------------
+
+The part holds the bytes in each direction in a buffer of its own. ``bridge_rxf_n`` is low while the
+host-to-card buffer holds a byte, and ``bridge_txe_n`` is high while the card-to-host buffer is full. The
+part sends the card's bytes to the host in USB 2.0 high-speed bulk packets of 512 bytes, of which the
+first two are modem status, so a packet carries at most 510 bytes of the card's. A packet leaves when
+the buffer holds a full one, or when the part's latency timer expires. The timer runs from the last
+packet sent to the host, so the tail of a response that fills no packet waits for one expiry, while a
+continuous stream does not. With nothing to send, the part still sends a packet of status bytes only
+at each expiry, and libftdi1 then ends a read early with the bytes received so far.
+
+.. list-table:: Bridge part figures used by the host program and the bridge model
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Source
+   * - host-to-card buffer
+     - 1,024 bytes (assumed)
+     - FTDI's product announcement of the FT232H
+   * - card-to-host buffer
+     - 1,024 bytes (assumed)
+     - FTDI's product announcement of the FT232H
+   * - rate in synchronous FIFO mode
+     - up to 40 MB/s (assumed)
+     - FTDI's product announcement of the FT232H
+   * - USB packet, of which data
+     - 512 bytes, 510 bytes
+     - USB 2.0 high-speed bulk endpoint, two status bytes a packet
+   * - latency timer
+     - 16 ms by default, 1 to 255 ms
+     - FTDI application note AN232B-04, "Data Throughput, Latency and Handshaking", section "Small
+       Amounts of Data and End of Buffer Conditions"
+
+The buffer sizes and the rate are marked assumed because they come from the part's announcement, not
+from its datasheet. A host must not write more request bytes ahead of their responses than the
+host-to-card buffer holds. The card takes no further request while its response waits on a full
+card-to-host buffer, so a host blocked in such a write stops reading and neither side moves again.
+
 
 Host packets
 ============

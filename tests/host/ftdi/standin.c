@@ -11,7 +11,7 @@
 #define BRIDGE_CYCLES_PER_MS 60000
 #define BITMODE_SYNCFF 0x40
 
-// The bench runs about 10^5 times slower than the card, so libftdi1's write timeout of 5 s would be days of
+// The bench runs about 50,000 times slower than the card, so libftdi1's write timeout of 5 s would be days of
 // simulation. A write fails instead when the bench has taken no byte for this long, which is still far above
 // any stall of a working card.
 #define WRITE_TIMEOUT_CYCLES 65536
@@ -31,7 +31,7 @@ struct ftdi_context {
     size_t held_room;
 };
 
-// error codes and texts as libftdi1 returns them
+// libftdi1 keeps its last error text in the context
 #define FAIL(context, code, text) \
     do { \
         (context)->error = (text); \

@@ -29,8 +29,9 @@ Rumur.
 | runs/ | records of the place-and-route runs that decided something |
 
 The host program runs from the checkout with `PYTHONPATH=host python3 -m serenje`. Its USB transport
-has never been run against a board. The rest of the program is run against the simulated card of the
-top-level testbench (user guide of the host program, section "What was run").
+has never been run against a board, only against stand-ins for libftdi1 and the bridge part. The
+program is run against the simulated card of the top-level testbench (user guide of the host program,
+section "What was run").
 
 ## Building and testing
 
@@ -274,10 +275,12 @@ Each item stays until it is met, with its best figure and what limits it.
 18. The memory system's mem clock out of context is 191.17 MHz at best (seeds 184.30, 191.17 and
     169.64 MHz against a target of 177.8, `make ooc` of 2a47e96), down from 223.56 before the cycle
     charge.
-19. The USB transport of the host program has never been run against a board. It was written to the
-    libftdi1 interface and only seen to load the library. Its window of 512 request bytes in flight
-    was never tested against a real bridge's buffer, because the bridge model's host-to-card buffer
-    has no limit.
+19. The USB transport of the host program has never been run against a board. It runs end to end
+    against the simulated card through a stand-in for libftdi1 and the bridge model's 1,024-byte
+    buffers. Against a host-only stand-in of the bridge part's USB packets and 1 ms latency timer it
+    reads a replayed ring at 15.3 MB/s at most, short of the log's 22.2 MB/s, because the reading
+    loop lets the card-to-host stream stop twice in every pass of 16 blocks (after its REG_LOG_WRITTEN
+    read and at the pass's end), and each stop waits one expiry (runs/host_usb_rate.md).
 20. After a core reset, REG_LOG_READ and REG_LOG_OVERRUN keep the advance of the records in flight
     that the reset voided, so a host drops up to one command's records that are still in the ring
     (design review, row Y2; record 1,577 of 2,601 in `ring_core_reset`). A memory reset with the ring
@@ -291,6 +294,6 @@ Each item stays until it is met, with its best figure and what limits it.
     compared, predictions made before a core reset may go unmatched, and the gap check is not made
     after a reset. The unit tests of the reading loop replay a ring against the wall clock, so a heavily
     loaded machine can fail them, as in the release run. No unit test covers the ring's keep mode, the
-    USB transport, the flash update or the commands, which the end-to-end tests cover except for USB.
+    flash update or the commands, which the end-to-end tests cover.
 23. PORT_STATISTICS_LOST is not named in the RTL package, so the host program keeps its offset
     (0x140) itself.

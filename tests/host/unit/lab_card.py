@@ -90,6 +90,7 @@ class Port:
         self.interval = 40
         self.made = 0
         self.candidates = 0
+        self.fifo_full_every = None
         self.settings = {PORT_SCRIPT_BASE: 0, PORT_OUTSTANDING_LIMIT: 128, PORT_TIMEOUT: 1_500,
                          PORT_QUARANTINE: 3_000, PORT_SAMPLE_SHIFT: 6, PORT_TRIGGER_MASK: 0}
         self.class_counts = [0] * 16
@@ -330,7 +331,8 @@ class LabCard(transport.Transport):
         self.history = []
         self.history_first = 0
         self.clears = []
-        self.keep_violation = False
+        self.voided_every = None
+        self.offered = 0
 
         self.flash = flash or SpiFlash()
         self.engine = FlashEngine(self.flash, self)
@@ -713,6 +715,10 @@ class LabCard(transport.Transport):
         if not self.log_control & 1:
             self.ports[port].log_dropped += code != MARK
             return
+        self.offered += 1
+        if self.voided_every and self.offered % self.voided_every == 0:
+            self.log_dropped += 1
+            return
         slots = 1 << self.ring_bits
         unread = self.written - self.host_read
         if self.log_control & 0x10:
@@ -745,6 +751,10 @@ class LabCard(transport.Transport):
     def make_event(self, port, moment):
         index = port.made
         port.made += 1
+        if port.fifo_full_every and index % port.fifo_full_every == port.fifo_full_every - 1:
+            port.class_counts[TRACE if index % 5 != 4 else ERROR_CLASSES[index // 5 % len(ERROR_CLASSES)]] += 1
+            port.log_dropped += 1
+            return
         if index % 5 == 4:
             code = ERROR_CLASSES[index // 5 % len(ERROR_CLASSES)]
             port.class_counts[code] += 1

@@ -137,6 +137,7 @@ class SpiFlash:
         self.programs = []
         self.cut_after_programs = None
         self.command = bytearray()
+        self.commands = []
 
     def read_byte(self, address):
         address %= self.size
@@ -165,6 +166,8 @@ class SpiFlash:
         if not command or moment < self.busy_until:
             return
         opcode = command[0]
+        if len(command) >= 4:
+            self.commands.append((opcode, int.from_bytes(command[1:4], "big")))
         if opcode == 0x06 and len(command) == 1:
             self.write_enable = True
         elif opcode == 0x04 and len(command) == 1:
@@ -289,7 +292,6 @@ class FlashEngine:
 class LabCard(transport.Transport):
     # bridge cycles pass only while the host waits or idles, so every verdict follows from the bytes sent
     clock_hz = 60_000_000
-    allows_short_image = True
 
     def __init__(self, version=VERSION_UPGRADE, boot=0, flash=None):
         self.now = 0
@@ -780,6 +782,11 @@ class LabCard(transport.Transport):
 
     def record_bytes(self, number):
         return struct.pack("<4I", *self.history[number])
+
+
+# the USB transport's own class with this card behind it, since no board is attached
+class UsbLabCard(LabCard, transport.UsbTransport):
+    pass
 
 
 # the command line against a card of this module in place of the socket or USB device

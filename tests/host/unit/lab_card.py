@@ -313,6 +313,8 @@ class LabCard(transport.Transport):
         self.memory_reset_cycles = 12_000
         self.register_bus_down = False
         self.cut_reads = {}
+        self.lost_writes = set()
+        self.silent = False
 
         self.ports = [Port(p) for p in range(4)]
         self.statistics = {}
@@ -433,6 +435,8 @@ class LabCard(transport.Transport):
         return max(self.input_time, self.output_time + 1)
 
     def answer(self, data, latency):
+        if self.silent:
+            return
         first = self.start() + latency
         self.outbox.append((first, bytes(data)))
         self.output_time = first + len(data) - 1
@@ -494,7 +498,8 @@ class LabCard(transport.Transport):
             return
         base = address & 0xFF_FFFF
         for i, word in enumerate(words):
-            self.memory[(base + i) % MEM_WORDS] = word
+            if (base + i) % MEM_WORDS not in self.lost_writes:
+                self.memory[(base + i) % MEM_WORDS] = word
         self.answer(b"\xA1", MEMORY_LATENCY + len(words))
 
     # registers
@@ -797,8 +802,14 @@ def serenje(card, *arguments):
 
     from serenje import cli
 
+    # each call is a session of its own, as one client after another on the socket
+    if card is not None:
+        card.closed = False
     output, errors = io.StringIO(), io.StringIO()
     with mock.patch.object(cli, "open_transport", lambda *given, **named: card), \
             contextlib.redirect_stdout(output), contextlib.redirect_stderr(errors):
-        status = cli.main(["--socket", "lab"] + [str(argument) for argument in arguments])
+        try:
+            status = cli.main(["--socket", "lab"] + [str(argument) for argument in arguments])
+        except SystemExit as leaving:
+            status = leaving.code
     return status, output.getvalue(), errors.getvalue()

@@ -60,7 +60,7 @@ class Info(unittest.TestCase):
 
     def test_json(self):
         lab = LabCard(boot=1)
-        lab.ports[2].enabled, lab.ports[2].enabled_at = True, 0
+        lab.boot = 3
         status, output, errors = serenje(lab, "info", "--json")
         self.assertEqual(status, 0, errors)
         found = json.loads(output)
@@ -77,7 +77,7 @@ class Info(unittest.TestCase):
 
         everything = list(values(found))
         self.assertIn(VERSION_UPGRADE, everything)
-        self.assertIn(True, everything)
+        self.assertIn(3, everything, "REG_BOOT missing")
 
 
 class Load(unittest.TestCase):
@@ -89,8 +89,9 @@ class Load(unittest.TestCase):
             self.assertEqual([lab.memory.get(base + i) for i in range(len(words))], words, "port %d" % port)
             self.assertEqual(lab.ports[port].settings[PORT_SCRIPT_BASE], base)
         self.assertEqual(lab.ports[1].settings[PORT_SCRIPT_BASE], 0)
-        written = position(lab, "MEM_WRITE", 0x1000)
-        self.assertLess(written, position(lab, "MEM_READ", 0x1000), "port 0's words were not read back")
+        read = lab.first("MEM_READ", 0x1000)
+        self.assertIsNotNone(read, "port 0's words were not read back")
+        self.assertLess(lab.first("MEM_WRITE", 0x1000), read)
 
     def test_read_back_mismatch_fails(self):
         lab = LabCard()

@@ -43,15 +43,15 @@ class KeepMode(unittest.TestCase):
         self.assertEqual(lab.clears[0][2], RING_SIZE)
 
     def test_ring_full_before_the_first_read(self):
-        # four records a bridge cycle fill the ring long before the loop's first pass
+        # every event lands at the start, so the loop's first pass finds the ring exactly full
         lab = LabCard()
-        traffic(lab, 2_000, 1)
+        traffic(lab, 400, 0)
         data, book = follow(self, lab, "--keep")
         self.assertGreater(lab.overrun, 0, "the ring never filled")
         self.check_complete(lab, data, book)
         self.assertGreaterEqual(book["read"], SLOTS)
         self.assertEqual(book["overrun"], lab.overrun)
-        self.assertEqual(book["written"] + book["overrun"], 1 + 4 * 2_000)
+        self.assertEqual(book["written"] + book["overrun"], 1 + 4 * 400)
 
     def test_log_faster_than_the_bridge(self):
         lab = LabCard()

@@ -251,8 +251,11 @@ class WholeImage(unittest.TestCase):
         erased = {SLOT + page for page in pages if image[page:page + PAGE] == b"\xff" * len(image[page:page + PAGE])}
         programmed = {address for address in device.programs if address >= SLOT}
         self.assertEqual(programmed, {SLOT + page for page in pages} - erased)
-        read = {address & ~(PAGE - 1) for code, address in device.commands if code == READ and address >= SLOT}
-        self.assertTrue({SLOT + page for page in pages} <= read, "pages not read back")
+        last_program = max(i for i, (code, address) in enumerate(device.commands)
+                           if code == PAGE_PROGRAM and address >= SLOT)
+        read = {address & ~(PAGE - 1) for code, address in device.commands[last_program:]
+                if code == READ and address >= SLOT}
+        self.assertTrue({SLOT + page for page in pages} <= read, "pages not read back after programming")
 
 
 if __name__ == "__main__":

@@ -118,9 +118,13 @@ A further `tests/run` with `JOBS=1` in the field upgrade passed register_core_re
 host_read_memory_reset, fetch_memory_reset, host_write_drain_reset, memory_worst_short and
 histogram_core_reset (6 passed, 0 failed).
 
+`JOBS=2 tests/run --ci --reuse` in the field upgrade at 4d326c7 was stopped at the due time after 112
+verdicts, all PASS (6 of them reused from the run above), and none failed. It had not reached its
+closing count, so the whole set is not claimed.
+
 ## Not run
 
-The whole `tests/run --ci` set was not run in either configuration, nor the release 1.0 synthesis, nor
+The whole `tests/run --ci` set was not completed in either configuration, nor the release 1.0 synthesis, nor
 seeds 1, 3 and 4. One seed says little about the core clock's margin, and the drop from 82.69 to
 80.34 MHz on seed 2 cannot be laid on the log merge from this run alone. The top-level test `log_reset_in_write`, which places a core reset
 between a granted log write and its done, is written separately and was not run here. The host

@@ -23,8 +23,12 @@ With the names alone the netlist is the same as before. Every cell keeps its nam
 and connections, and only the source line attributes differ. The version value alone moves 504 LUT4
 and 319 PFUMX. It sets one more constant bit (bit 8) in the register file's read multiplexer, and the
 rest of the change is in how synthesis maps the flattened design, which was not traced cell by cell.
-The flip-flops and block RAMs do not move. The
-release 1.0 configuration was not synthesized for this comparison.
+The flip-flops and block RAMs do not move.
+
+The release 1.0 configuration (`FIELD_UPGRADE=0`) was synthesized on 7b6d106 and on the names-only
+tree. Both give 37,353 LUT4, 4,802 PFUMX, 389 L6MUX21, 5,628 CCU2C, 39,013 TRELLIS_FF and 99 DP16KD,
+with the same cells and connections. The release 1.0 configuration with its new version 0x0001_0300
+was not synthesized.
 
 Because the new version moves the placement, the closure runs of release 2.3 must start from this
 commit or a later one.

@@ -47,6 +47,11 @@ class MemWrite:
     words: list
 
 
+@dataclass
+class RawCommand:
+    byte: int
+
+
 def describe(packet):
     if isinstance(packet, RegRead):
         return f"REG_READ 0x{packet.address:04X}"
@@ -56,19 +61,22 @@ def describe(packet):
         return f"MEM_READ 0x{packet.address:06X} count {packet.count}"
     if isinstance(packet, MemWrite):
         return f"MEM_WRITE 0x{packet.address:06X} count {len(packet.words)}"
+    if isinstance(packet, RawCommand):
+        return f"command byte 0x{packet.byte & 0xFF:02X}"
     return "no packet"
 
 
 class CardError(Exception):
-    def __init__(self, code, packet=None, words=None, late=False):
+    def __init__(self, code, packet=None, words=None, before=None):
         self.code = code
         self.cause = ERROR_CAUSES.get(code, "an error code the interface does not define")
         self.packet = packet
         self.words = words
-        self.late = late
-        text = f"card error 0x{code:02X} ({self.cause}) on {describe(packet)}"
-        if late:
-            text += ", reported after the read had been returned"
+        self.before = before
+        if before is not None:
+            text = f"card error 0x{code:02X} ({self.cause}) on a byte that no packet sent, ahead of {describe(before)}"
+        else:
+            text = f"card error 0x{code:02X} ({self.cause}) on {describe(packet)}"
         super().__init__(text)
 
 
@@ -97,13 +105,17 @@ def encode(packet):
     if isinstance(packet, MemWrite):
         return (struct.pack("<BIH", registers.HOST_MEM_WRITE, packet.address & 0xFFFFFFFF, len(packet.words))
                 + words_to_bytes(packet.words))
+    if isinstance(packet, RawCommand):
+        if not 0 <= packet.byte <= 0xFF or packet.byte in COMMAND_BYTES:
+            raise ValueError(f"0x{packet.byte:X} is not a byte outside the four commands")
+        return bytes([packet.byte])
     raise TypeError(f"not a host packet: {packet!r}")
 
 
-REG_READ, REG_WRITE, MEM_READ, MEM_WRITE = range(4)
-KINDS = {RegRead: REG_READ, RegWrite: REG_WRITE, MemRead: MEM_READ, MemWrite: MEM_WRITE}
-RESPONSE_CODES = [command | registers.HOST_RESPONSE for command in (registers.HOST_REG_READ, registers.HOST_REG_WRITE,
-                                                                    registers.HOST_MEM_READ, registers.HOST_MEM_WRITE)]
+REG_READ, REG_WRITE, MEM_READ, MEM_WRITE, RAW = range(5)
+KINDS = {RegRead: REG_READ, RegWrite: REG_WRITE, MemRead: MEM_READ, MemWrite: MEM_WRITE, RawCommand: RAW}
+COMMAND_BYTES = (registers.HOST_REG_READ, registers.HOST_REG_WRITE, registers.HOST_MEM_READ, registers.HOST_MEM_WRITE)
+RESPONSE_CODES = [command | registers.HOST_RESPONSE for command in COMMAND_BYTES] + [registers.HOST_ERROR]
 
 
 def response_length(packet):
@@ -111,12 +123,14 @@ def response_length(packet):
         return 5
     if isinstance(packet, MemRead):
         return 1 + 4 * packet.count
+    if isinstance(packet, RawCommand):
+        return 2
     return 1
 
 
 def limit_cycles(packet, request_bytes):
     # cycles from the end of the previous response to the end of this one; the card runs one packet at a time
-    if isinstance(packet, (RegRead, RegWrite)):
+    if isinstance(packet, (RegRead, RegWrite, RawCommand)):
         return request_bytes + REGISTER_BUS_CYCLES + response_length(packet) + MARGIN_CYCLES
     return 2 * (request_bytes + response_length(packet)) + MEMORY_RESTART_CYCLES + MARGIN_CYCLES
 
@@ -126,8 +140,7 @@ class Card:
         self.transport = transport
         self.timeout_cycles = timeout_cycles
         self.sent = []
-        self.late_errors = []
-        self.after_mem_read = None
+        self.unassigned = []
         self.pushed = bytearray()
         self.trailer_cycles = getattr(transport, "trailer_cycles", Transport.trailer_cycles)
 
@@ -153,14 +166,14 @@ class Card:
             timeout.received = head + timeout.received
             raise
 
+    # every MEM_READ is followed by a status read, within the call, so its trailing 0xEE 0x04 is never left to
+    # a later call
     def _plan(self, packets):
         plan = []
         for index, packet in enumerate(packets):
-            kind = KINDS[type(packet)]
-            if kind >= MEM_READ and self.after_mem_read is not None:
-                plan.append(self._entry(RegRead(registers.REG_MEM_STATUS), None))
             plan.append(self._entry(packet, index))
-            self.after_mem_read = packet if kind == MEM_READ else None
+            if isinstance(packet, MemRead):
+                plan.append(self._entry(RegRead(registers.REG_MEM_STATUS), None))
         return plan
 
     def _entry(self, packet, index):
@@ -168,20 +181,19 @@ class Card:
         return packet, index, request, KINDS[type(packet)], response_length(packet), self._limit(packet, len(request))
 
     def transact(self, packets, raise_errors=True):
-        previous_mem_read = self.after_mem_read
         plan = self._plan(packets)
         results = [None] * len(packets)
         window = getattr(self.transport, "window_bytes", Transport.window_bytes)
         sent = 0
         request_bytes = 0
         response_bytes = 0
-        hidden = []
+        self.unassigned = []
 
         try:
             for current, entry in enumerate(plan):
                 packet, index, request, kind, length, _ = entry
 
-                # keep several packets in flight, and always the one after a MEM_READ
+                # keep several packets in flight, and always the status read behind a MEM_READ
                 batch = []
                 while sent < len(plan):
                     following = plan[sent]
@@ -197,35 +209,34 @@ class Card:
                 if batch:
                     self.transport.send(b"".join(batch))
 
-                result = self._response(entry, plan[current + 1] if current + 1 < len(plan) else None,
-                                        previous_mem_read)
+                result = self._response(entry, plan[current + 1] if kind == MEM_READ else None)
                 request_bytes -= len(request)
                 response_bytes -= length
-                previous_mem_read = packet if kind == MEM_READ else None
+                # a status read's own error says nothing of the packets that the caller gave
                 if index is not None:
                     results[index] = result
-                elif isinstance(result, CardError):
-                    hidden.append(result)
         except TransportError:
-            self.after_mem_read = None
             self.pushed.clear()
             raise
 
         if raise_errors:
-            for error in self.late_errors + [result for result in results if isinstance(result, CardError)] + hidden:
-                self.late_errors.clear()
-                raise error
+            errors = [result for result in results if isinstance(result, CardError)] + self.unassigned
+            self.unassigned = []
+            if errors:
+                raise errors[0]
         return results
 
-    def _response(self, entry, following, previous_mem_read):
+    def _response(self, entry, status_read):
         packet, _, _, kind, _, limit = entry
-        code = self._take(1, limit)[0]
-        if code == registers.HOST_ERROR:
-            error = self._take(1, MARGIN_CYCLES)[0]
-            if error == 0x04 and kind <= REG_WRITE and previous_mem_read is not None:
-                # a register packet never answers 0x04, so this is the tail of the read before it
-                self.late_errors.append(CardError(0x04, previous_mem_read, late=True))
-                return self._response(entry, following, None)
+        while True:
+            code = self._take(1, limit)[0]
+            if code != registers.HOST_ERROR:
+                break
+            error = self._take(1, MARGIN_CYCLES + self.trailer_cycles)[0]
+            if error == 0x01 and kind != RAW:
+                # the card skipped a byte sent ahead of this packet, and the packet's own answer follows
+                self.unassigned.append(CardError(0x01, before=packet))
+                continue
             return CardError(error, packet, [] if kind == MEM_READ else None)
         if code != RESPONSE_CODES[kind]:
             raise TransportError(f"response 0x{code:02X} to {describe(packet)}, expected 0x{RESPONSE_CODES[kind]:02X}")
@@ -235,16 +246,12 @@ class Card:
         if kind != MEM_READ:
             return None
 
-        # an 0xEE 0x04 right after the words belongs to this read, because the packet after it is never a MEM packet
+        # The status read never answers 0x04, so an 0xEE 0x04 between the words and its answer is the read's own.
+        # A cut read can send it as late as the controller's restart.
         data = self._take(4 * packet.count, limit)
-        try:
-            head = self._take(1, following[5] if following else self.trailer_cycles)
-        except TransportTimeout as timeout:
-            if following or timeout.received:
-                raise
-            head = b""
-        if head and head[0] == registers.HOST_ERROR:
-            head += self._take(1, MARGIN_CYCLES)
+        head = self._take(1, status_read[5] + MEMORY_RESTART_CYCLES + self.trailer_cycles)
+        if head[0] == registers.HOST_ERROR:
+            head += self._take(1, MARGIN_CYCLES + self.trailer_cycles)
             if head[1] == 0x04:
                 return CardError(0x04, packet, bytes_to_words(data))
         self.pushed[:0] = head

@@ -57,6 +57,7 @@ class FakeCard(transport.Transport):
         self.memory = {}
         self.ready_at = 0
         self.cut_reads = {}
+        self.late_tails = {}
         self.reset_after_reads = {}
         self.injected = {}
         self.stalled = set()
@@ -152,7 +153,7 @@ class FakeCard(transport.Transport):
             self.requests.append(request)
             self.execute(request)
 
-    def answer(self, request, data, latency):
+    def answer(self, request, data, latency, pause_at=None, pause=0):
         if request.index in self.stalled:
             self.output_time = float("inf")
             return
@@ -162,6 +163,8 @@ class FakeCard(transport.Transport):
             gate = time.monotonic() + self.wall_delays[request.index]
         for i, byte in enumerate(data):
             last = request.index if i == len(data) - 1 else None
+            if i == pause_at:
+                start += pause
             self.outbox.append((start + i, byte, gate if i == 0 else None, last))
         self.output_time = start + len(data) - 1
 
@@ -217,9 +220,11 @@ class FakeCard(transport.Transport):
             else:
                 words.append(self.memory.get(self.word_address(address, i), 0))
         data = b"\xA0" + words_to_bytes(words)
+        pause_at = None
         if cut is not None:
+            pause_at = len(data)
             data += b"\xEE\x04"
-        self.answer(request, data, self.memory_latency)
+        self.answer(request, data, self.memory_latency, pause_at, self.late_tails.pop(address, 0))
         recovery = self.reset_after_reads.pop(address, None)
         if recovery is not None:
             self.ready_at = self.output_time + recovery

@@ -4,7 +4,7 @@ import unittest
 import common  # noqa: F401
 from fake_card import FakeCard, ID_VALUE, REG_ID, REG_MEM_STATUS, REG_VERSION
 from serenje import packets
-from serenje.packets import Card, CardError, MemRead, MemWrite, RegRead, RegWrite
+from serenje.packets import Card, CardError, MemRead, MemWrite, RawCommand, RegRead, RegWrite
 
 LIMIT = 200_000
 STATUS_READ = RegRead(REG_MEM_STATUS)
@@ -38,7 +38,8 @@ class RequestBytes(unittest.TestCase):
         card, fake = card_with()
         sent = [RegWrite(0x101C, 0x8), RegRead(0x101C), MemWrite(0x40, [7, 8, 9]), MemRead(0x40, 3)]
         card.transact(sent)
-        self.assertEqual([request.raw for request in fake.requests], [packets.encode(p) for p in sent])
+        self.assertEqual([request.raw for request in fake.requests],
+                         [packets.encode(p) for p in sent + [STATUS_READ]])
 
 
 class Responses(unittest.TestCase):
@@ -103,7 +104,7 @@ CAUSE_WORDS = {
 
 # packets that can meet each code on the card
 ERROR_PACKETS = {
-    0x01: RegRead(REG_VERSION),
+    0x01: RawCommand(0x55),
     0x02: MemRead(0x10, 4),
     0x03: RegWrite(0x1000, 1),
     0x04: MemWrite(0x10, [1, 2, 3, 4]),
@@ -126,7 +127,8 @@ class ErrorCodes(unittest.TestCase):
         for code in CAUSE_WORDS:
             with self.subTest(code=code):
                 card, fake = card_with()
-                fake.injected[1] = code
+                if code != 0x01:
+                    fake.injected[1] = code
                 sent = [RegRead(REG_ID), ERROR_PACKETS[code], RegRead(REG_ID)]
                 with self.assertRaises(CardError) as caught:
                     card.transact(sent)
@@ -153,9 +155,8 @@ class ErrorCodes(unittest.TestCase):
 
     def test_first_error_is_raised(self):
         card, fake = card_with()
-        fake.injected[1] = 0x01
         fake.injected[3] = 0x03
-        sent = [RegRead(REG_ID), RegRead(0x4), RegRead(0x8), RegRead(0xC), RegRead(REG_ID)]
+        sent = [RegRead(REG_ID), RawCommand(0xC3), RegRead(0x8), RegRead(0xC), RegRead(REG_ID)]
         with self.assertRaises(CardError) as caught:
             card.transact(sent)
         self.assertEqual((caught.exception.code, caught.exception.packet), (0x01, sent[1]))
@@ -274,9 +275,10 @@ class StatusReadBetweenMemoryPackets(unittest.TestCase):
         card, fake = card_with()
         results = card.transact([MemRead(0x10, 4), MemRead(0x20, 4), MemWrite(0x30, [1]), MemRead(0x40, 2)])
         self.assertEqual(card.sent, [MemRead(0x10, 4), STATUS_READ, MemRead(0x20, 4), STATUS_READ,
-                                     MemWrite(0x30, [1]), MemRead(0x40, 2)])
+                                     MemWrite(0x30, [1]), MemRead(0x40, 2), STATUS_READ])
         self.assertEqual(self.wire(fake), [("MEM_READ", 0x10), ("REG_READ", REG_MEM_STATUS), ("MEM_READ", 0x20),
-                                           ("REG_READ", REG_MEM_STATUS), ("MEM_WRITE", 0x30), ("MEM_READ", 0x40)])
+                                           ("REG_READ", REG_MEM_STATUS), ("MEM_WRITE", 0x30), ("MEM_READ", 0x40),
+                                           ("REG_READ", REG_MEM_STATUS)])
         self.assertEqual(len(results), 4)
         self.assertEqual(results[2], None)
 
@@ -287,11 +289,11 @@ class StatusReadBetweenMemoryPackets(unittest.TestCase):
         card.mem_read(0x40, 1)
         card.mem_read(0x50, 1)
         self.assertEqual(card.sent, [RegRead(REG_ID), MemRead(0x10, 4), STATUS_READ, MemWrite(0x30, [1, 2]),
-                                     MemRead(0x40, 1), STATUS_READ, MemRead(0x50, 1)])
+                                     MemRead(0x40, 1), STATUS_READ, MemRead(0x50, 1), STATUS_READ])
         self.assertEqual(self.wire(fake)[2], ("REG_READ", REG_MEM_STATUS))
         self.assertEqual(self.wire(fake)[5], ("REG_READ", REG_MEM_STATUS))
 
-    def test_not_after_other_packets(self):
+    def test_only_after_reads(self):
         card, fake = card_with()
         sent = [RegRead(REG_ID), MemWrite(0x10, [1]), MemWrite(0x20, [2]), MemRead(0x10, 1), RegWrite(0x20, 0),
                 MemRead(0x20, 1), RegRead(REG_ID), MemWrite(0x30, [3]), MemRead(0x30, 1)]
@@ -299,9 +301,9 @@ class StatusReadBetweenMemoryPackets(unittest.TestCase):
         card.transact([RegRead(REG_VERSION), MemRead(0x40, 1)])
         card.reg_write(0x1000, 0)
         card.mem_write(0x50, [5])
-        self.assertEqual(card.sent, sent + [RegRead(REG_VERSION), MemRead(0x40, 1), RegWrite(0x1000, 0),
-                                            MemWrite(0x50, [5])])
-        self.assertNotIn(("REG_READ", REG_MEM_STATUS), self.wire(fake))
+        self.assertEqual(card.sent, sent[:4] + [STATUS_READ] + sent[4:6] + [STATUS_READ] + sent[6:] + [STATUS_READ]
+                         + [RegRead(REG_VERSION), MemRead(0x40, 1), STATUS_READ, RegWrite(0x1000, 0),
+                            MemWrite(0x50, [5])])
 
     def test_inserted_reads_leave_results_alone(self):
         card, fake = card_with()
@@ -309,6 +311,63 @@ class StatusReadBetweenMemoryPackets(unittest.TestCase):
             fake.memory[0x100 + i] = i + 1
         results = card.transact([MemRead(0x100, 4), MemRead(0x104, 4), RegRead(REG_ID)])
         self.assertEqual(results, [[1, 2, 3, 4], [5, 6, 7, 8], ID_VALUE])
+
+
+class LateTailOfACutRead(unittest.TestCase):
+    def setUp(self):
+        self.card, self.fake = card_with()
+        self.words = [0x6000_0000 + i for i in range(8)]
+        for i, word in enumerate(self.words):
+            self.fake.memory[0x800 + i] = word
+
+    def test_read_that_ends_a_call(self):
+        self.fake.cut_reads[0x800] = 5
+        self.fake.late_tails[0x800] = 9_000
+        with self.assertRaises(CardError) as caught:
+            self.card.mem_read(0x800, 8)
+        self.assertEqual((caught.exception.code, caught.exception.packet), (0x04, MemRead(0x800, 8)))
+        self.assertEqual(caught.exception.words, self.words[:5] + [0] * 3)
+        self.assertEqual(self.card.reg_read(REG_ID), ID_VALUE)
+
+    def test_zeros_are_never_returned_as_data(self):
+        self.fake.cut_reads[0x800] = 0
+        self.fake.late_tails[0x800] = 12_000
+        results = self.card.transact([MemRead(0x800, 8)], raise_errors=False)
+        self.assertIsInstance(results[0], CardError)
+        self.assertEqual(results[0].words, [0] * 8)
+        self.assertEqual(self.card.transact([RegRead(REG_ID)]), [ID_VALUE])
+
+
+class UnknownCommandByte(unittest.TestCase):
+    def test_raw_command(self):
+        card, fake = card_with()
+        results = card.transact([RawCommand(0x55), RegRead(REG_ID)], raise_errors=False)
+        self.assertEqual((results[0].code, results[0].packet), (0x01, RawCommand(0x55)))
+        self.assertEqual(results[1], ID_VALUE)
+        self.assertEqual(card.unassigned, [])
+
+    def test_command_bytes_are_refused(self):
+        card, fake = card_with()
+        for byte in (0x10, 0x11, 0x20, 0x21, 0x100):
+            with self.subTest(byte=byte):
+                with self.assertRaises(ValueError):
+                    card.transact([RawCommand(byte)])
+        self.assertEqual(fake.requests, [])
+
+    def test_realigned_after_a_stray_byte(self):
+        card, fake = card_with()
+        fake.memory[0x10] = 0x1234_5678
+        fake.send(b"\x55")
+        results = card.transact([RegRead(REG_ID), MemRead(0x10, 1), RegRead(REG_VERSION)], raise_errors=False)
+        self.assertEqual(results, [ID_VALUE, [0x1234_5678], 0x0002_0101])
+        self.assertEqual([(error.code, error.before) for error in card.unassigned], [(0x01, RegRead(REG_ID))])
+
+        fake.send(b"\x77")
+        with self.assertRaises(CardError) as caught:
+            card.transact([RegRead(REG_VERSION)])
+        self.assertEqual((caught.exception.code, caught.exception.packet), (0x01, None))
+        self.assertIn("no packet sent", str(caught.exception))
+        self.assertEqual(card.reg_read(REG_ID), ID_VALUE)
 
 
 if __name__ == "__main__":

@@ -24,11 +24,12 @@ def unwrap(raw, reference):
 
 
 class RingReader:
-    def __init__(self, link, ring_size, output, mode="overwrite", first_index=0, timeout_cycles=None):
+    def __init__(self, link, ring_size, output, mode="overwrite", first_index=0, timeout_cycles=None, clock=None):
         if not 10 <= ring_size <= 21:
             raise ValueError(f"ring size {ring_size} is not 10 to 21")
         self.card = link if isinstance(link, Card) else Card(link, timeout_cycles)
         self.transport = self.card.transport
+        self.clock = clock or self.transport
         self.ring_size = ring_size
         self.slots = 1 << ring_size
         self.mode = mode
@@ -41,7 +42,7 @@ class RingReader:
         self.gaps = []
         self.recoveries = []
         self.failures = 0
-        self.start_cycles = self.transport.cycles()
+        self.start_cycles = self.clock.cycles()
         self.end_cycles = self.start_cycles
 
     def _gap(self, first, count):
@@ -62,7 +63,7 @@ class RingReader:
                 return results
             if any(error.code != 0x03 for error in errors):
                 raise errors[0]
-            self.card.idle(IDLE_CYCLES)
+            self.clock.idle(IDLE_CYCLES)
         raise errors[0]
 
     def poll(self):
@@ -114,7 +115,7 @@ class RingReader:
                 self._gap(self.next, floor - self.next)
                 self.next = floor
         self.failures = 0
-        self.end_cycles = self.transport.cycles()
+        self.end_cycles = self.clock.cycles()
         return kept
 
     def _recover(self, first, error):
@@ -134,35 +135,35 @@ class RingReader:
         floor = max(unwrap(readback, start), self.written - self.slots)
         self._gap(start, floor - start)
         self.next = max(start, floor)
-        self.recoveries.append({"cycles": self.transport.cycles(), "code": error.code, "first_record": start,
+        self.recoveries.append({"cycles": self.clock.cycles(), "code": error.code, "first_record": start,
                                 "lost": max(0, floor - start)})
 
     def wait_memory_ready(self):
-        start = self.transport.cycles()
+        start = self.clock.cycles()
         while True:
             status = self._registers([RegRead(registers.REG_MEM_STATUS)])[0]
             if status & 1:
                 return
             if status & 2:
                 raise RingError("the SDRAM read calibration failed (REG_MEM_STATUS bit 1)")
-            if self.transport.cycles() - start > MEMORY_READY_CYCLES:
+            if self.clock.cycles() - start > MEMORY_READY_CYCLES:
                 raise RingError(f"the SDRAM was not ready within {MEMORY_READY_CYCLES} bridge cycles")
-            self.card.idle(SETTLE_CYCLES)
+            self.clock.idle(SETTLE_CYCLES)
 
     def follow(self, until, check_cycles=IDLE_CYCLES):
-        checked = self.transport.cycles()
+        checked = self.clock.cycles()
         while True:
             kept = self.poll()
-            now = self.transport.cycles()
+            now = self.clock.cycles()
             if now - checked >= check_cycles or kept < BLOCK_RECORDS:
                 checked = now
                 if until():
                     return
             if kept < BLOCK_RECORDS:
-                self.card.idle(IDLE_CYCLES)
+                self.clock.idle(IDLE_CYCLES)
 
     def finish(self, settle_cycles=SETTLE_CYCLES, limit_cycles=SETTLE_LIMIT_CYCLES):
-        start = self.transport.cycles()
+        start = self.clock.cycles()
         previous = None
         while True:
             self.poll()
@@ -170,11 +171,11 @@ class RingReader:
                 if self.written == previous:
                     break
                 previous = self.written
-                self.card.idle(settle_cycles)
-            if self.transport.cycles() - start > limit_cycles:
+                self.clock.idle(settle_cycles)
+            if self.clock.cycles() - start > limit_cycles:
                 raise RingError(f"the log was still being written {limit_cycles} bridge cycles after the ports stopped")
         self.output.flush()
-        self.end_cycles = self.transport.cycles()
+        self.end_cycles = self.clock.cycles()
 
     def bookkeeping(self, **extra):
         book = {"version": extra.pop("version", None), "boot": extra.pop("boot", None),

@@ -1,11 +1,13 @@
+import functools
 import os
 import random
 import struct
 import time
 from pathlib import Path
 
+from common import build_folder
 from fake_card import ID_VALUE, timeout_error
-from serenje import transport
+from serenje import ring, transport
 
 COUNT_MASK = (1 << 22) - 1
 LOG_BASE = 0x80_0000
@@ -54,14 +56,52 @@ def recorded_ring():
     return Path(path) if path else None
 
 
+LOG_RATE = 22.2e6
+SOURCE_RECORDS = 3 * (1 << 16) + 7
+
+
+class WallClock:
+    def seconds(self):
+        return time.monotonic()
+
+    def sleep(self, seconds):
+        time.sleep(max(0.0, seconds))
+
+    def move(self, count):
+        pass
+
+    def cycles(self):
+        return int(self.seconds() * BRIDGE_HZ)
+
+    def idle(self, cycles):
+        self.sleep(cycles / BRIDGE_HZ)
+
+
+class OwnClock(WallClock):
+    # Time passes only for the bytes that the bridge moves, one a cycle, and for the loop's own waits, so a
+    # verdict never depends on the speed or load of the machine.
+    def __init__(self):
+        self.now = 0.0
+
+    def seconds(self):
+        return self.now
+
+    def sleep(self, seconds):
+        self.now += max(0.0, seconds)
+
+    def move(self, count):
+        self.now += count / BRIDGE_HZ
+
+
 class ReplayCard(transport.Transport):
     # record n of the log is record n mod R of an odd-length source, so a record read from the wrong lap
     # or slot never matches
     clock_hz = BRIDGE_HZ
     allows_short_image = False
 
-    def __init__(self, source, total, bytes_per_second, ring_size, keep=False):
+    def __init__(self, source, total, bytes_per_second, ring_size, keep=False, clock=None):
         assert len(source) % 16 == 0 and ring_size >= 10
+        self.clock = clock or WallClock()
         self.source = source + source
         self.period = len(source) // 16
         self.total = total
@@ -82,14 +122,14 @@ class ReplayCard(transport.Transport):
         self.recovery = 0.0
         self.ready_after = 0.0
         self.cuts = 0
-        self.started = time.monotonic()
+        self.started = self.clock.seconds()
 
     def start(self):
-        self.started = time.monotonic()
+        self.started = self.clock.seconds()
         self.written = 0
 
     def advance(self):
-        written = min(self.total, int((time.monotonic() - self.started) * self.rate))
+        written = min(self.total, int((self.clock.seconds() - self.started) * self.rate))
         if written > self.written:
             self.written = written
             excess = self.written - self.card_read - self.slots
@@ -116,6 +156,7 @@ class ReplayCard(transport.Transport):
     # transport interface
 
     def send(self, data):
+        self.clock.move(len(data))
         self.pending += data
         pending = self.pending
         position = 0
@@ -149,12 +190,13 @@ class ReplayCard(transport.Transport):
 
     def receive(self, count, timeout_cycles):
         if len(self.outbox) - self.offset < count:
-            time.sleep(timeout_cycles / BRIDGE_HZ)
+            self.clock.sleep(timeout_cycles / BRIDGE_HZ)
             received = bytes(self.outbox[self.offset:])
             self.outbox.clear()
             self.offset = 0
             raise timeout_error(timeout_cycles, received)
         data = bytes(self.outbox[self.offset:self.offset + count])
+        self.clock.move(count)
         self.offset += count
         if self.offset > 1 << 20:
             del self.outbox[:self.offset]
@@ -162,10 +204,10 @@ class ReplayCard(transport.Transport):
         return data
 
     def cycles(self):
-        return int((time.monotonic() - self.started) * BRIDGE_HZ)
+        return int((self.clock.seconds() - self.started) * BRIDGE_HZ)
 
     def idle(self, cycles):
-        time.sleep(cycles / BRIDGE_HZ)
+        self.clock.sleep(cycles / BRIDGE_HZ)
 
     def close(self):
         pass
@@ -217,7 +259,7 @@ class ReplayCard(transport.Transport):
                 self.card_read = self.written - behind
 
     def memory_ready(self):
-        return time.monotonic() >= self.ready_after
+        return self.clock.seconds() >= self.ready_after
 
     # a memory reset cuts the chosen read after half its words and keeps the memory from being ready for a
     # while, and the ring keeps its records because no log write is voided here
@@ -228,7 +270,7 @@ class ReplayCard(transport.Transport):
         self.mem_reads += 1
         if self.mem_reads == self.cut_read:
             self.cuts += 1
-            self.ready_after = time.monotonic() + self.recovery
+            self.ready_after = self.clock.seconds() + self.recovery
             half = count // 2 * 4
             return b"\xA0" + data[:half] + bytes(len(data) - half) + b"\xEE\x04"
         return b"\xA0" + data
@@ -257,3 +299,53 @@ class ReplayCard(transport.Transport):
             records -= run
             slot = (slot + run) % self.slots
         return b"".join(parts)
+
+
+@functools.lru_cache(maxsize=None)
+def source():
+    path = recorded_ring()
+    if path:
+        data = path.read_bytes()
+        count = len(data) // 16
+        count -= 1 - count % 2
+        if count < 15:
+            raise ValueError("%s holds %d records, too few to replay" % (path, count))
+        return data[:16 * count], str(path)
+    return generated_records(SOURCE_RECORDS), "generated"
+
+
+# the reading loop's calls are not in the fixed interface, so they are kept to this one place
+def follow(replay, path, ring_size):
+    reader = ring.RingReader(replay, ring_size, str(path), mode="overwrite", clock=replay.clock)
+    replay.start()
+    reader.follow(replay.finished)
+    reader.finish()
+    reader.write_bookkeeping(str(path) + ".json")
+    book = reader.bookkeeping()
+    reader.close()
+    return book
+
+
+def mismatches(replay, path):
+    found = 0
+    with open(path, "rb") as raw:
+        position = 0
+        while True:
+            chunk = raw.read(16 << 16)
+            if not chunk:
+                break
+            if chunk != replay.stream(position, len(chunk) // 16):
+                found += 1
+            position += len(chunk) // 16
+    return found
+
+
+def replay_run(rate, seconds, ring_size, name, clock=None, **settings):
+    data, _ = source()
+    total = int(rate * seconds / 16)
+    replay = ReplayCard(data, total, rate, ring_size, clock=clock)
+    for key, value in settings.items():
+        setattr(replay, key, value)
+    path = build_folder() / ("%s.ring" % name)
+    book = follow(replay, path, ring_size)
+    return replay, path, book, total

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """usage: tests/host/unit/ring_rate.py [--seconds S] [--ring-size K] [--output runs/host_ring_rate.md]
 
-Replays a log ring to the reading loop at rising rates and finds the highest rate at which it loses
-no record. Each rate runs for S seconds of wall time in overwrite mode.
+Replays a log ring to the reading loop on the wall clock at rising rates, prints the highest rate at
+which it loses no record, and fails when the loop loses records at 22.2 MB/s.
 """
 import argparse
 import json
@@ -17,12 +17,12 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
 from common import TREE, package_tree  # noqa: E402
+from replay import LOG_RATE, WallClock, mismatches, replay_run, source  # noqa: E402
 from serenje import records  # noqa: E402
-from test_ring import LOG_RATE, mismatches, replay_run, source  # noqa: E402
 
 
 def trial(rate, seconds, ring_size):
-    replay, path, book, total = replay_run(rate, seconds, ring_size, "rate")
+    replay, path, book, total = replay_run(rate, seconds, ring_size, "rate", WallClock())
     clean = (book["overwritten"] == 0 and book["read"] == total and mismatches(replay, path) == 0)
     cycles = book["end_cycles"] - book["start_cycles"]
     path.unlink()

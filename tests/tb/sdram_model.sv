@@ -133,7 +133,7 @@ module sdram_model #(
     return {row, 2'(b), column};
   endfunction
 
-  // backdoor for the model's own checks only
+  // backdoor for the checks of the bench
   function automatic logic [31:0] peek(int unsigned index);
     if (storage.exists(int'(index))) return storage[int'(index)];
     return 32'h0;

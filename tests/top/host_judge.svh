@@ -47,6 +47,7 @@
       log_taken = 0;
     end
     if (card.core.merge.restart_now) begin
+      foreach (kept_before_reset[p]) kept_before_reset[p] = {};
       logged.delete();
       log_commands = {};
       log_words = {};
@@ -54,6 +55,64 @@
       log_issue = 0;
       log_written_total = 0;
       log_clears++;
+    end
+  end
+
+  // records that each builder keeps up to the first core reset, so that a prediction made before the
+  // reset can be found among those that the reset voided
+
+  log_record_t kept_before_reset[PORTS][$];
+  bit          core_reset_started;
+  longint      statistics_lost_now[PORTS];
+
+  function automatic log_record_t kept_record(int port, judge_event_t source);
+    log_record_t record;
+    record.detail_b = source.detail_b;
+    record.detail_a = source.detail_a;
+    record.time_stamp = source.time_stamp;
+    record.record_class = source.record_class;
+    record.port = 2'(port);
+    record.primary = source.primary;
+    record.op = source.op;
+    record.tag = source.tag;
+    record.gen = source.gen;
+    record.id = source.id;
+    record.epoch = source.epoch;
+    record.offset = source.offset;
+    return record;
+  endfunction
+
+  for (genvar p = 0; p < PORTS; p++) begin : judge_tap
+    always @(posedge card.core_clock) if (host_mode) begin
+      statistics_lost_now[p] = longint'(card.core.port[p].stats.lost);
+      if (!core_reset_started) begin
+        if (card.core.port[p].log.keep[0]) kept_before_reset[p].push_back(kept_record(p, card.core.port[p].log.first_event));
+        if (card.core.port[p].log.keep[1]) kept_before_reset[p].push_back(kept_record(p, card.core.port[p].log.second_event));
+      end
+    end
+  end
+
+  // link changes and good frames sent, for PORT_FRAMES
+
+  localparam realtime FRAME_WINDOW = 0.6 * MICROSECOND;
+
+  frame_count frames_sent = new;
+  realtime    link_changed_at[PORTS][$];
+  bit         link_state[PORTS][$];
+  epoch_t     link_epoch[PORTS][$];
+  bit         link_was[PORTS];
+  realtime    last_core_reset;
+
+  always @(posedge card.core_clock) if (host_mode) begin
+    for (int p = 0; p < PORTS; p++) if (card.core.link_up[p] != link_was[p]) begin
+      link_was[p] = card.core.link_up[p];
+      link_changed_at[p].push_back($realtime);
+      link_state[p].push_back(link_was[p]);
+      link_epoch[p].push_back(card.core.registers.epoch[p]);
+    end
+    if (card.core_reset && core_resets > 0 && !core_reset_started) begin
+      core_reset_started = 1;
+      last_core_reset = $realtime;
     end
   end
 
@@ -94,8 +153,11 @@
     $display("[host_driven] %0t statistics cleared by %s", $realtime, cause);
   endfunction
 
+  longint reset_time_stamp = -1;
+
   // a core reset clears the reference, so its predictions so far are kept for the records before the reset
   function automatic void core_reset_seen();
+    if (reset_time_stamp < 0) reset_time_stamp = longint'(card.core.now);
     for (int p = 0; p < PORTS; p++) begin
       bench.reference.catch_up(p);
       before_reset[p] = bench.reference.predicted[p];
@@ -110,6 +172,10 @@
     if (card.core.log_control_write && card.core.log_control[2] && card.core.log_control[5])
       statistics_cleared("the joint log clear");
     if (card.core_reset_request) core_reset_seen();
+
+    // the program's register writes can take a link down, as the bench's own writes can
+    if (card.core.reg_valid && card.core.reg_ready && card.core.reg_write)
+      bridge.host.retrain_causes_of_write(32'(card.core.reg_address), card.core.reg_wdata);
     if (card.memory_reset_request && !memory_request_was) memory_reset_requests++;
     memory_request_was = card.memory_reset_request;
   end
@@ -119,10 +185,11 @@
   int reset_records = 2600;
 
   function automatic bit prepare_case();
+    bench.link_observers.members.push_back(frames_sent);
     void'($value$plusargs("host_reset_records=%d", reset_records));
     case (host_case)
       "clean": ;
-      "faults", "ring", "ring_core_reset", "histogram":
+      "faults", "ring", "ring_core_reset", "memory_reset_ring_full", "histogram":
         foreach (bench.soc_settings[p]) bench.soc_settings[p].stall_chance = 0.01;
       "memory_reset_inside": begin
         reset_inside_read = 1;
@@ -158,7 +225,7 @@
         #(5 * MICROSECOND);
         for (int p = 0; p < PORTS; p++) bench.faults_of_each_kind(p, 1);
       end
-      "ring", "ring_core_reset": begin
+      "ring", "ring_core_reset", "memory_reset_ring_full": begin
         #(20 * MICROSECOND);
         for (int p = 0; p < 2; p++) begin
           bench.arm_fault(p, FAULT_DATA_CORRUPT, 40);
@@ -167,6 +234,12 @@
         if (host_case == "ring_core_reset") begin
           wait (log_written_total >= reset_records);
           force_core_reset();
+        end
+        if (host_case == "memory_reset_ring_full") begin
+          wait (log_written_total >= reset_records);
+          $display("[host_driven] %0t memory reset forced with %0d records written, the ring holding %0d", $realtime,
+                   log_written_total, card.core.merge.ring_records);
+          -> memory_reset_now;
         end
       end
       "memory_reset_inside", "memory_reset_between": begin
@@ -382,11 +455,23 @@
 
   longint ring_records_now;
 
+  // record n as the SDRAM holds it in its ring slot at the end
+  function automatic bit slot_holds(longint n);
+    logic [31:0] words[4];
+    longint base = longint'(SDRAM_LOG_BASE) + 4 * (n % ring_records_now);
+    if (!logged.exists(n)) return 0;
+    foreach (words[i]) begin
+      logic [23:0] address = 24'(base + i);
+      words[i] = memory.peek({address[22:10], address[23], address[9], address[8:0]});
+    end
+    return {words[3], words[2], words[1], words[0]} === logged[n];
+  endfunction
+
   task automatic check_book(book_t book, indexed_record_t records[$]);
     longint written = book.values["written"], first = book.values["first_index"], overwritten = 0, card_value;
     longint previous = first - 1, covered[longint];
-    int shown = 0;
-    bit keep = card.core.log_control[4];
+    int shown = 0, whole_gaps = 0;
+    bit keep = book.mode == "keep";
 
     ring_records_now = longint'(card.core.merge.ring_records);
     if (written != log_written_total)
@@ -394,8 +479,9 @@
     if (longint'(1) << book.values["ring_size"] != ring_records_now)
       judge_fail($sformatf("bookkeeping: ring size %0d, the card's ring has %0d records", book.values["ring_size"],
                            ring_records_now));
-    if ((book.mode == "keep") != keep) judge_fail($sformatf("bookkeeping: mode %s, REG_LOG_CONTROL bit 4 is %0d",
-                                                             book.mode, keep));
+    // a core reset returns the ring to overwrite mode
+    if (keep != card.core.log_control[4] && !(keep && core_resets > 0))
+      judge_fail($sformatf("bookkeeping: mode %s, REG_LOG_CONTROL bit 4 is %0d", book.mode, card.core.log_control[4]));
     card_value = longint'(card.core.merge.log_overrun);
     if (book.values["overrun"] != card_value)
       judge_fail($sformatf("bookkeeping: overrun %0d, REG_LOG_OVERRUN %0d", book.values["overrun"], card_value));
@@ -428,18 +514,23 @@
       end
     end
     if (shown > 10) judge_fail($sformatf("%0d records differ from the card's in all", shown));
+    // After a reset a slot whose write the reset cut is counted overwritten, so a gap in the last lap of the
+    // ring is allowed only where the slot does not hold its record whole. In keep mode the reset MARK can
+    // write over an unread record, because the reset returns the ring to overwrite mode.
     foreach (book.gaps[g]) begin
       overwritten += book.gaps[g][1];
-      if (keep) judge_fail($sformatf("gap of %0d records at %0d in keep mode", book.gaps[g][1], book.gaps[g][0]));
+      if (keep && core_resets == 0)
+        judge_fail($sformatf("gap of %0d records at %0d in keep mode", book.gaps[g][1], book.gaps[g][0]));
       for (longint n = book.gaps[g][0]; n < book.gaps[g][0] + book.gaps[g][1]; n++) begin
         if (covered.exists(n)) judge_fail($sformatf("record %0d is both read and in a gap", n));
         covered[n] = 1;
-        // A record still in the ring at the end can be read, unless a reset voided the batch that had moved
-        // REG_LOG_READ past it at its take.
-        if (memory_reset_requests == 0 && core_resets == 0 && n >= written - ring_records_now)
-          judge_fail($sformatf("record %0d counted overwritten, but it is in the ring at the end", n));
+        if (n >= written - ring_records_now && (memory_reset_requests == 0 && core_resets == 0 || slot_holds(n)))
+        begin
+          if (whole_gaps++ < 5) judge_fail($sformatf("record %0d counted overwritten, but it is whole in the ring at the end", n));
+        end
       end
     end
+    if (whole_gaps > 5) judge_fail($sformatf("%0d records counted overwritten while whole in the ring", whole_gaps));
     if (overwritten != book.values["overwritten"])
       judge_fail($sformatf("bookkeeping: %0d overwritten, the gaps hold %0d", book.values["overwritten"], overwritten));
     if (book.values["read"] + book.values["overwritten"] != written)
@@ -470,6 +561,7 @@
       card_values["retrains"] = card.core.registers.retrains[p];
       card_values["log_dropped"] = card.core.registers.log_dropped[p];
       card_values["epoch"] = card.core.registers.epoch[p];
+      card_values["statistics_lost"] = statistics_lost_now[p];
       foreach (card_values[name])
         if (statistics[p].single[name] != card_values[name])
           judge_fail($sformatf("port %0d %s: %0d in the statistics, %0d in the card", p, name, statistics[p].single[name],
@@ -536,13 +628,22 @@
              port, card_total, counted, samples, width, offset);
   endtask
 
-  // the records before a core reset against what the reference had predicted by then
+  // The records before a core reset against what the reference had predicted by then. A prediction with no
+  // record in the ring must be one that its builder kept and the reset voided, or that a full FIFO dropped.
+  // An event stamped less than PIPELINE_CYCLES before the reset request can still be on its way to the
+  // builder, where the reset empties it without a count.
+  localparam longint PIPELINE_CYCLES = 8;
+
   function automatic int match_before_reset(int port, log_record_t records[$]);
-    int by_tag[TAGS][$], differences = 0;
+    int by_tag[TAGS][$], differences = 0, voided = 0, in_pipeline = 0;
     bit taken[int];
+    int written_copies[logic [127:0]];
+    log_record_t unwritten[$];
+    bit used[int];
     foreach (before_reset[port][i]) by_tag[int'(before_reset[port][i].event_value.tag)].push_back(i);
     foreach (records[r]) begin
       bit found = 0;
+      written_copies[records[r]]++;
       foreach (by_tag[int'(records[r].tag)][k]) begin
         int i = by_tag[int'(records[r].tag)][k];
         if (!taken.exists(i) && bench.reference.record_matches(before_reset[port][i], records[r])) begin
@@ -557,9 +658,84 @@
         differences++;
       end
     end
-    $display("[host_driven] port %0d before the core reset: %0d records, %0d predicted, %0d matched", port,
-             records.size(), before_reset[port].size(), taken.num());
+
+    foreach (kept_before_reset[port][k]) begin
+      logic [127:0] bits = kept_before_reset[port][k];
+      if (written_copies.exists(bits) && written_copies[bits] > 0) written_copies[bits]--;
+      else unwritten.push_back(kept_before_reset[port][k]);
+    end
+    foreach (before_reset[port][i]) if (!taken.exists(i) && !before_reset[port][i].optional) begin
+      bit found = 0;
+      foreach (unwritten[u]) if (!used.exists(u) && bench.reference.record_matches(before_reset[port][i], unwritten[u])) begin
+        used[u] = 1;
+        found = 1;
+        voided++;
+        break;
+      end
+      if (!found && longint'(before_reset[port][i].event_value.time_stamp) >= reset_time_stamp - PIPELINE_CYCLES) begin
+        $display("[host_driven] prediction in the pipeline at the core reset: %s", before_reset[port][i].describe());
+        in_pipeline++;
+        found = 1;
+      end
+      if (!found) begin
+        if (differences < 20) $display("[host_driven] prediction before the core reset neither in the ring nor voided by it: %s",
+                                       before_reset[port][i].describe());
+        differences++;
+      end
+    end
+    $display("[host_driven] port %0d before the core reset at time stamp %0d: %0d records, %0d predicted, %0d matched, %0d kept and never written, %0d of them predicted, %0d in the pipeline",
+             port, reset_time_stamp, records.size(), before_reset[port].size(), taken.num(), unwritten.size(), voided,
+             in_pipeline);
     return differences;
+  endfunction
+
+  // PORT_FRAMES against the good data frames that the soc models sent in the card's epoch while its link was
+  // up. A frame that ends within FRAME_WINDOW of a change of the link can be counted or not.
+  function automatic int check_frames(int port, longint counted);
+    longint certain = 0, either = 0;
+    int change = 0;
+    if (card.core.link_up[port]) begin
+      judge_fail($sformatf("port %0d: link still up at the judge, so PORT_FRAMES cannot be compared", port));
+      return 1;
+    end
+    foreach (frames_sent.sent_at[port][i]) begin
+      realtime at = frames_sent.sent_at[port][i];
+      bit up = 0, moved = 0;
+      epoch_t epoch = '0;
+      if (at < last_core_reset) continue;
+      while (change < link_changed_at[port].size() && link_changed_at[port][change] <= at) change++;
+      if (change > 0) begin
+        up = link_state[port][change - 1];
+        epoch = link_epoch[port][change - 1];
+      end
+      moved = change < link_changed_at[port].size() && link_changed_at[port][change] <= at + FRAME_WINDOW;
+      if (moved) either++;
+      else if (up && epoch == frames_sent.sent_epoch[port][i]) certain++;
+    end
+    $display("[host_driven] port %0d: PORT_FRAMES %0d, %0d good data frames sent while the link was up and %0d near a change of the link",
+             port, counted, certain, either);
+    if (counted < certain || counted > certain + either) begin
+      judge_fail($sformatf("port %0d: PORT_FRAMES %0d, the soc models sent %0d to %0d", port, counted, certain,
+                           certain + either));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every request that finished in time is in the latency counts or in PORT_STATISTICS_LOST.
+  function automatic int check_statistics_lost(int port);
+    longint lost = statistics[port].single["statistics_lost"], predicted = 0, counted = 0;
+    for (int i = 0; i < IDS; i++)
+      for (int d = 0; d < 2; d++) begin
+        predicted += bench.reference.expected[port].latency_count[i][d];
+        counted += bench.counters[port].latency_count[i][d];
+      end
+    if (counted + lost > predicted || counted + lost < predicted - bench.reference.ambiguous[port]) begin
+      judge_fail($sformatf("port %0d: PORT_STATISTICS_LOST %0d with %0d latencies counted, the reference finished %0d in time",
+                           port, lost, counted, predicted));
+      return 1;
+    end
+    return 0;
   endfunction
 
   // every record the card wrote since the clear, read or overwritten, against the reference
@@ -586,6 +762,8 @@
       difference += bench.reference.compare_log(p, by_port[p], allowance,
                                                 bench.counters[p].issued - bench.reference.known_issued[p]);
       difference += bench.reference.compare_counters(p, bench.counters[p]);
+      difference += check_statistics_lost(p);
+      difference += check_frames(p, statistics[p].single["frames"]);
       if (difference > 0) judge_fail($sformatf("port %0d: %0d differences from the reference model", p, difference));
       made += bench.records_made(p);
       drops += bench.counters[p].log_dropped;

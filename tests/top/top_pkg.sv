@@ -9,6 +9,18 @@ package top_pkg;
   localparam realtime MICROSECOND = 1_000_000;
   localparam real     LINE_RATE_READS = 22.2e6;
 
+  // good data frames as the soc models send them, for PORT_FRAMES
+  class frame_count extends link_observer;
+    realtime sent_at[PORTS][$];
+    epoch_t  sent_epoch[PORTS][$];
+
+    virtual function void frame_sent(int port, sent_frame_t frame);
+      if (!frame.delivered || frame.header.kind != FRAME_DATA) return;
+      sent_at[port].push_back(frame.at);
+      sent_epoch[port].push_back(frame.header.epoch);
+    endfunction
+  endclass
+
   // every test drives the card through the bridge pins only
   class top_bench;
     bridge_host     host;

@@ -136,6 +136,9 @@ class Session:
 
     def judge(self, raw, histograms=False):
         """the bench compares the decoded records, the statistics and the bookkeeping with its own"""
+        # PORT_FRAMES counts idle frames, so it is compared once every link is down
+        for port in range(4):
+            self.serenje("reg", "write", f"PORT_CONTROL:{port}", "0", output=self.path(f"link_down{port}.txt"))
         records = self.serenje("log", raw, "--format", "text", output=self.path("records.txt"))
         self.compare_formats(records, self.serenje("log", raw, "--format", "json", output=self.path("records.json")))
         statistics = self.statistics(histograms)

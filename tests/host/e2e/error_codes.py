@@ -11,7 +11,7 @@ DATA = 0x90_0000
 
 def test(session, configuration):
     from serenje import registers as reg
-    from serenje.packets import CardError, MemRead, MemWrite, RegRead, RegWrite
+    from serenje.packets import CardError, MemRead, MemWrite, RawCommand, RegRead, RegWrite
 
     bench = session("error_codes", 5000)
     card = bench.card()
@@ -42,17 +42,20 @@ def test(session, configuration):
 
     wait_memory(1)
 
-    # 0x01, which no packet of the package can cause, so the byte goes straight to the transport
+    # 0x01 through the packet layer's raw command byte, and then from a byte sent past it, after which the
+    # layer must take the next packet's own answer
+    raw = RawCommand(UNKNOWN_COMMAND)
+    results = card.transact([raw, RegRead(reg.REG_ID)], raise_errors=False)
+    expect_error(results[0], 0x01, raw, "unknown command byte")
+    bench.expect(results[1] == reg.ID_VALUE, f"REG_ID after the unknown command byte reads {results[1]!r}")
     card.transport.send(bytes([UNKNOWN_COMMAND]))
     try:
-        card.transact([RegRead(reg.REG_ID)])
-        bench.failures.append("unknown command byte: no error raised")
+        value = card.reg_read(reg.REG_ID)
+        bench.failures.append(f"stray command byte: no error raised, REG_ID read 0x{value:08X}")
     except CardError as error:
-        expect_error(error, 0x01, None, "unknown command byte")
-    leftover = card.transport.receive(5, 1000)
-    bench.expect(leftover == bytes([reg.HOST_REG_READ | reg.HOST_RESPONSE]) + reg.ID_VALUE.to_bytes(4, "little"),
-                 f"the REG_READ after the unknown byte was answered {leftover.hex()}")
-    answered("the unknown command byte")
+        expect_error(error, 0x01, None, "stray command byte")
+        bench.expect(error.before == RegRead(reg.REG_ID), f"stray command byte placed ahead of {error.before}")
+    answered("the stray command byte")
 
     # 0x02, with the refused MEM_WRITE still taking its data and writing none of it
     pattern = [0x5A00_0000 + i for i in range(16)]
@@ -118,7 +121,7 @@ def test(session, configuration):
     answer = bench.control("errors_check")
     print(f"    bench: {answer}", flush=True)
     seen = dict(item.split(":") for item in answer_fields(answer).get("codes", "").split(",") if ":" in item)
-    wanted = {0x01: 1, 0x02: 4, 0x03: 2, 0x04: 3, 0x05: 3}
+    wanted = {0x01: 2, 0x02: 4, 0x03: 2, 0x04: 3, 0x05: 3}
     bench.expect(answer.startswith("PASS"), f"errors_check: {answer}")
     for code, count in wanted.items():
         bench.expect(raised.get(code) == count, f"error 0x{code:02X} raised {raised.get(code)} times, {count} expected")

@@ -59,7 +59,7 @@ every command's output, the raw ring, its bookkeeping and the judge's answer.
 | `+host_socket=PATH` | socket path, which must be shorter than 108 bytes |
 | `+host_case=NAME` | scenario, from the table below (`clean` by default) |
 | `+host_read_number=N` | the ring read that a memory reset of the scenario is timed by (3 by default) |
-| `+host_reset_records=N` | records written since the log clear at which the core reset is forced (2,600 by default) |
+| `+host_reset_records=N` | records written since the log clear at which the reset of `ring_core_reset` or `memory_reset_ring_full` is forced (2,600 by default) |
 | `+limit_us=N` | simulated time after which the bench fails the test |
 | `+bridge_refuse_percent=P`, `+bridge_refuse_min=N`, `+bridge_refuse_max=N` | refusals of the bridge model, as in every test |
 
@@ -75,6 +75,7 @@ which response every card byte belongs to.
 | `faults` | stall chance 0.01 on every port; one fault of each kind on every port 5 us after the first start | none |
 | `ring` | stall chance 0.01; 40 data corruptions and 10 duplicates on ports 0 and 1, 20 us after the first start | none |
 | `ring_core_reset` | as `ring` | core reset once the card has written `+host_reset_records` records |
+| `memory_reset_ring_full` | as `ring` | memory reset once the card has written `+host_reset_records` records |
 | `memory_reset_inside` | 4 data corruptions on every port 10 us after the first start | memory reset when half the data of ring read N has left the card |
 | `memory_reset_between` | as `memory_reset_inside` | memory reset as the last data byte of ring read N leaves the card |
 | `histogram` | as `faults`, with fixed read and write latencies per port (1, 1, 2 and 0.5 us, and 3, 11, 6 and 3 us) | none |
@@ -115,11 +116,13 @@ log clear, including records that are written over later. The judge command then
 | decoded records | every line parses, with every field in its width, and equals the record the card wrote at that number in all 128 bits |
 | JSON records | `serenje log FILE --format json` gives the same records as the text format, field by field, with the code of the class name (checked by `card.py`) |
 | record numbers | rising, and with the gaps they cover every number from `first_index` to `written` once |
-| gaps | none in keep mode, and in overwrite mode none at or above `written - 2^k`, where every record can still be read (not checked after a reset, because a voided batch can leave REG_LOG_READ past records that were never written over) |
+| gaps | none in keep mode before a core reset, and none in the ring's last lap (at or above `written - 2^k`). After a core or memory reset a gap in the last lap is allowed only where the SDRAM model's slot does not hold the record whole, because a slot whose write a reset cut is counted overwritten. A core reset returns the ring to overwrite mode, so a keep-mode book then matches REG_LOG_CONTROL bit 4 of 0 |
 | bookkeeping | `written` equals the card's count, `read + overwritten = written`, `ring_size`, `mode`, `overrun`, `log_dropped` and `port_log_dropped` equal the card's |
 | records against the reference | every record written since the clear, read or written over, through `compare_log` of the exact reference, with the port's and the global drop counts (and REG_LOG_OVERRUN in keep mode) as the records it may miss |
-| records before a core reset | each matches a prediction made before the reset, and predictions left unmatched are allowed, because a core reset drops the records in flight without counting them |
-| statistics | every line parses, every port has every name, class counts and latency statistics through `compare_counters`, and issued, completed, outstanding, CRC errors, retrains, drops and epoch equal the card's registers |
+| records before a core reset | each matches a prediction made before the reset, and every prediction left over matches a record that its builder kept before the reset and that never reached the ring (voided by the reset, dropped or discarded by keep mode), or is stamped less than 8 core cycles before the reset request, on its way to the builder |
+| statistics | every line parses, every port has every name, class counts and latency statistics through `compare_counters`, and issued, completed, outstanding, CRC errors, retrains, drops, PORT_STATISTICS_LOST and epoch equal the card's registers |
+| PORT_STATISTICS_LOST | latencies counted plus PORT_STATISTICS_LOST equal the requests that the reference finished in time, less at most its ambiguous ones |
+| PORT_FRAMES | read with every link down (the harness clears each PORT_CONTROL before `stats`), and between the good data frames that the SoC models sent in the card's epoch while its link was up since the last core reset, and that count plus the frames ending within 0.6 us before a change of the link |
 | every record accounted | records made (class counts and sampled trace) and MARKs equal records written plus PORT_LOG_DROPPED, REG_LOG_DROPPED and, in keep mode, REG_LOG_OVERRUN (not after a core reset) |
 | histograms | bins add up to the COUNT words of the selected sets, the bins of MIN and MAX are occupied and none outside them, and the cumulative counts lie within those of the reference's latencies shifted by the time tolerance |
 
@@ -127,7 +130,7 @@ log clear, including records that are written over later. The judge command then
 
 A test file defines `test(session, configuration)` and calls `card.main(test)`. `session(case, limit_us,
 plusargs)` starts a bench and returns a `Session`, whose `serenje(...)` runs one command and records a
-failure when its exit status is not the expected one, `judge(raw)` decodes the ring file, reads the
+failure when its exit status is not the expected one, `judge(raw)` takes every link down, decodes the ring file, reads the
 statistics and has the bench judge them, `status()` returns the bench's counts and `expect(condition,
 text)` records a failure. Every session is finished and its verdict taken when the test returns. The test
 is then listed in `tests.list`.

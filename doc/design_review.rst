@@ -829,8 +829,7 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
        between them, so an 0xEE 0x04 after a read's words is that read's own.
      - unit tests of the packet layer (the inserted read, across calls, the cut read given to its own
        packet); ``memory_reset_inside``, ``memory_reset_between``, ``error_codes``
-     - fixed in a7ecc43; a MEM_READ that ends a call waits 256 bridge cycles for its error code, and a
-       later one is raised as a late error by the next call (row Y4)
+     - fixed in a7ecc43, and for a MEM_READ that ends a call in 719e6d3 (row Y4)
    * - X5
      - A short simulated image cannot pass a check of the frame count and the closing CRC, and a check
        that passes it would pass a real image cut at a frame boundary, which would be programmed and
@@ -885,16 +884,23 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
      - A MEM_READ at the end of a call whose 0xEE 0x04 arrives more than 256 bridge cycles after its
        words returns the zeros of a cut read as data, and the error is raised only by the next call.
      - minor
-     - None in this release. The reading loop always follows its reads with register packets.
-     - unit probe of the packet layer (not a committed test)
-     - open, known issue
+     - A REG_READ of REG_MEM_STATUS follows every MEM_READ in the same call, the last one included. The
+       read's words are returned only once the status read answers, and an 0xEE 0x04 before that answer
+       is the read's own, so no wait is guessed.
+     - unit tests of the packet layer (a cut read ending a call with its error 9,000 and 12,000 bridge
+       cycles late, a status read behind every MEM_READ); ``memory_reset_inside``,
+       ``memory_reset_between``, ``memory_reset_ring_full``, ``error_codes``
+     - fixed in 719e6d3
    * - Y5
      - The packet layer cannot send an unknown command byte, and after an 0xEE 0x01 that the card sends
        for one it would stay one response behind.
      - minor
-     - None in this release. The program never sends an unknown command byte.
-     - ``error_codes`` writes the byte to the transport directly
-     - open, known issue
+     - ``RawCommand`` sends one byte outside the four commands. An 0xEE 0x01 that arrives for one of the
+       four commands answers a byte sent ahead of it, so the layer keeps it as an unassigned error and
+       reads the packet's own answer after it.
+     - unit tests of the packet layer (a raw byte, command bytes refused, answers after a stray byte);
+       ``error_codes`` (a raw byte, then a stray byte written to the transport)
+     - fixed in 719e6d3
    * - Y6
      - After the receiver fix, seeds 2 and 3 of the field upgrade missed the core clock at 69.93 and
        74.77 MHz in the log merge: the take decision steered the 22-bit issue count's next value, behind

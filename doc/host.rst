@@ -126,13 +126,23 @@ A 1,024-word MEM_READ therefore has 24,848 cycles against the 4,100 that it take
 cycle, and a register packet has 4,362.
 
 Each ``0xEE`` response is raised as ``CardError`` with its code, its cause and the packet. A MEM_READ
-cut by a memory reset sends its words and then ``0xEE 0x04``, which a refused MEM packet right after
-it could also send. The program therefore never sends a MEM packet directly after a MEM_READ. It puts
-a REG_READ of REG_MEM_STATUS between them, also across calls, so an ``0xEE 0x04`` after a read's data
-is always that read's own and the read's ``CardError`` carries the words received. A MEM_READ that is
-the last packet of a batch waits a further 256 bridge cycles (two latency periods, 240,000 cycles, on
-USB) for a trailing ``0xEE 0x04``. A register packet never answers ``0x04``, so one that does is
-reported as the late tail of the MEM_READ before it.
+cut by a memory reset sends its words and then ``0xEE 0x04``, and a MEM packet refused right after it
+could send the same bytes. The program therefore sends a REG_READ of REG_MEM_STATUS behind every
+MEM_READ, in the same call, so the last packet of a call is never a MEM_READ. A register packet never
+answers ``0x04``, so an ``0xEE 0x04`` between a read's words and the status read's answer is always the
+read's own. The program waits for that answer within the status read's limit plus 16,384 bridge cycles
+and the transport's latency allowance, so a late error code needs no guessed wait. The read's
+``CardError`` carries the words received, and the zeros of a cut read are never returned as data. The
+status read's own answer is not returned to the caller.
+
+``RawCommand(byte)`` sends one byte that is none of the four commands, and the card answers
+``0xEE 0x01``, which is returned or raised as that packet's ``CardError``. A command byte is refused on
+the host with ``ValueError``. The card skips an unknown byte and takes the next byte as a command, so
+an ``0xEE 0x01`` that arrives for one of the four commands answers a byte sent ahead of it by other means.
+The program then reads that packet's own answer, which follows, and keeps the stray error in
+``Card.unassigned``. A call that raises errors raises it after those of its packets, and the next call
+gets its own answers. A stray byte that happens to be a command byte cannot be realigned, because the
+card then takes the bytes after it as that command's fields.
 
 
 Descriptor scripts
@@ -306,8 +316,13 @@ the records that the reset voided, which never reach the ring. In the reading lo
 packet answered ``0x03`` during a long core reset is sent again after 2,048 bridge cycles, at most 8
 times.
 
-The reading loop is measured without the card on a replayed ring, and its figures are kept in the
-run record of the reading loop's rate. The log writes 22.2 MB/s at minimum-size traffic
+The reading loop takes its clock from the caller and uses the transport's by default. Its unit tests
+replay a recorded or generated ring through a replay transport on a clock of their own, which moves only
+with the bytes that the bridge carries (one a bridge cycle) and with the loop's own waits, so their
+verdicts never depend on the load of the machine. The rate itself is measured on the wall clock by
+``tests/host/unit/ring_rate.py``, alone and outside the unit tests and CI. It prints the highest rate
+kept up with and fails when the loop loses records at 22.2 MB/s, and its figures are kept in the run
+record of the reading loop's rate. The log writes 22.2 MB/s at minimum-size traffic
 (specification, section "Unread records"), and the loop must keep up with that. In overwrite mode a
 log that outruns the bridge for longer than the ring lasts loses records from the oldest end, which
 the program counts as overwritten. Keep mode keeps them instead and counts the new records in
@@ -521,7 +536,10 @@ The commands were run against the simulated card of the top-level testbench in h
 the end-to-end tests of ``tests/host/run``. Each test decodes the program's ring file and statistics,
 and the bench judges every record, count and drop against its exact reference. The figures are those
 of the ``host-tests`` step of the release run of commit 2a47e96 (``tests/host/run --full``), in which
-all 29 end-to-end runs passed.
+all 29 end-to-end runs passed. ``ring_core_reset_keep`` and ``memory_reset_ring_full`` were added later,
+and the judge now also checks gaps after every reset, PORT_FRAMES and PORT_STATISTICS_LOST. With it,
+``ring_core_reset`` fails on the log of release 2.2 in both configurations, because REG_LOG_READ passes
+over records that are still in the ring (run record of the host program against the simulated card).
 
 .. list-table:: End-to-end tests
    :header-rows: 1
@@ -533,10 +551,12 @@ all 29 end-to-end runs passed.
      - four ports with SoC faults and bridge refusals while ``run`` follows the ring
    * - ``ring_overwrite``, ``ring_keep``
      - a ring of 2^10 wrapping with traffic running, in both ring modes
-   * - ``ring_core_reset``
-     - the same ring across a core reset that the bench forces
+   * - ``ring_core_reset``, ``ring_core_reset_keep``
+     - the same ring across a core reset that the bench forces, in both ring modes
    * - ``memory_reset_inside``, ``memory_reset_between``
      - a memory reset within a ring read and between two
+   * - ``memory_reset_ring_full``
+     - a memory reset that the bench forces with the ring of 2^10 full in overwrite mode
    * - ``statistics``
      - ``stats`` with the histograms (field upgrade) against the reference
    * - ``flash_update``, ``flash_resume``, ``flash_restart``, ``flash_pointer_resume``, ``flash_read_back``

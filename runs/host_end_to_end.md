@@ -125,18 +125,88 @@ reset with the ring full in overwrite mode would likely do the same, which these
 loss is small (the records in flight, up to one batch) and the bookkeeping stays balanced, but a host
 loses records that it could have read.
 
+## Release 2.3 judge
+
+The judge was changed at 8a675f6 and run with `JOBS=2 tests/host/run --ci` (field upgrade and release
+1.0 configuration benches built by the script), which ended with `124 passed, 1 failed` in 13 min 47 s:
+109 unit tests and 15 of the 16 end-to-end runs passed. The new tests were then run in the release 1.0
+configuration as well (`python3 tests/host/e2e/TEST.py release1`, two at a time). The RTL was that of
+7b6d106, so the log still loses records across a core reset (design review row Y2).
+
+The gap check is now made after every reset. Where a core or memory reset came, a gap in the ring's
+last lap is allowed only where the SDRAM model's slot does not hold that record whole at the end, since
+a slot whose write a reset cut is counted overwritten. On 7b6d106 `ring_core_reset` fails in both
+configurations on the records that REG_LOG_READ passed over while they stayed in the ring:
+
+```
+[tb_top] 1516871340 ERROR record 1577 counted overwritten, but it is whole in the ring at the end
+[tb_top] 1516871340 ERROR record 1578 counted overwritten, but it is whole in the ring at the end
+```
+
+The test stays in the `ci` set as a listed miss and must pass once the log counts advance at the
+handover of a command's last word (the plan's section "The log after a reset").
+
+Each prediction made before a core reset is now accounted. It matches a record in the ring, or a
+record that its builder kept before the reset and that never reached the ring, because the reset
+voided it, its FIFO was full, or keep mode discarded it. The first version failed
+`ring_core_reset_keep` on one TRACE prediction stamped 5 core cycles before the reset request, which was
+still on its way to the builder when the reset emptied the pipeline. Predictions stamped less than 8
+core cycles before the request are therefore allowed and printed.
+
+```
+[host_driven] port 0 before the core reset at time stamp 62757: 1299 records, 1629 predicted, 1299 matched, 329 kept and never written, 329 of them predicted, 1 in the pipeline
+```
+
+PORT_FRAMES is compared once the harness has cleared every PORT_CONTROL, which takes the links down,
+and the program's register writes now report their retrain causes to the bench as the bench's own
+writes do (the first run failed `four_ports` on four link losses without a cause). The reference is the
+count of good data frames that the SoC models sent in the card's epoch while its link was up, and a
+frame that ends within 0.6 us before a change of the link may count or not. PORT_STATISTICS_LOST equals
+the card's register, and the latencies counted plus it equal the requests that the reference finished
+in time.
+
+```
+[host_driven] port 0: PORT_FRAMES 11186, 11175 good data frames sent while the link was up and 15 near a change of the link
+```
+
+| Test | Configuration | Before (7b6d106 judge) | After |
+|---|---|---|---|
+| ring_core_reset | upgrade | passed, gaps not checked after a reset | fails on records 1,577 and 1,578 (1,845 of 2,601 read) |
+| ring_core_reset | release1 | passed, gaps not checked after a reset | fails on records 1,577 and 1,578 (1,844 of 2,601 read) |
+| ring_core_reset_keep | upgrade, release1 | not present | passes, 2,601 of 2,601 read, REG_LOG_OVERRUN 655 (upgrade) |
+| memory_reset_ring_full | upgrade | not present | passes, 2,213 of 3,990 read, 1,777 overwritten, REG_LOG_DROPPED 2 |
+| four_ports | upgrade, release1 | passes, PORT_FRAMES and PORT_STATISTICS_LOST not compared | passes with both compared |
+| error_codes | upgrade, release1 | 0x01 by a byte on the transport, the layer one response behind | 0x01 through `RawCommand` and from a stray byte, answers realigned |
+
+A memory reset with the ring full shows a weakness of the reading loop. The reset refused the loop's
+MEM_READ of record 1,576, but the REG_LOG_READ writes of that pass's later blocks were still taken, so
+the card counted records up to 2,600 as read. The loop's write setting the count back to 1,576 came
+after the log had written more than a ring past it and was ignored, and the loop then took the card's
+count as the floor and passed over 1,024 records, most of which were still in the ring. The card's
+REG_LOG_OVERRUN (759) does not count them, while the program's overwritten count (1,777) does, and
+the bookkeeping still balances. The judge passes the test because every record in the ring's last lap
+at the end was read.
+
+## Checks seen to fail in release 2.3
+
+| Bad input | Test | What failed |
+|---|---|---|
+| card RTL of 7b6d106 (row Y2) | ring_core_reset | `record 1577 counted overwritten, but it is whole in the ring at the end` |
+| packet layer of 7b6d106 with a stub `RawCommand` | unit tests of the packet layer | 11 of 34 fail, among them `[0, 0, 0, 0, 0, 0, 0, 0] is not an instance of CardError` for a cut read whose error comes 12,000 bridge cycles late |
+| no margin for events on their way to the builder | ring_core_reset_keep | `prediction before the core reset neither in the ring nor voided by it: port 0 CLASS_TRACE ...` |
+| program's register writes not reported as retrain causes | four_ports | `link lost at 794.380 us (core cycle 58804) without a cause` on each port |
+| package copy whose `stats` reads PORT_FRAMES and PORT_STATISTICS_LOST swapped | four_ports | `port 0 statistics_lost: 11186 in the statistics, 0 in the card`, `PORT_STATISTICS_LOST 11186 with 561 latencies counted, the reference finished 561 in time` and `PORT_FRAMES 0, the soc models sent 11175 to 11190` on every port |
+
 ## Not run or not checked
 
-- The flash update and the error codes are not among these tests.
+- PORT_FRAMES is 0 in both core reset tests, because the ports are not enabled again after the reset,
+  so there it checks only that nothing was counted.
+- The frame reference comes from the SoC models' own deframer, and 15 or 16 frames a port near a link
+  change are taken either way.
+- The reading loop's skip after a memory reset with a full ring, above, is not fixed.
+- The `full` set was not run as a whole. Of it, only the three new tests ran in the release 1.0
+  configuration.
 - The histogram is held against the reference's latencies only within the time tolerance of 150 core
-  cycles, because those latencies come from the pins. A shift of the bins by one was caught by the bins
-  of the card's own MIN and MAX, not by the reference.
-- PORT_FRAMES and PORT_STATISTICS_LOST are parsed but not compared with the card, because frames go on
-  counting on an idle link while the program reads.
-- Across a core reset, predictions made before the reset may go unmatched (1 and 2 on the two ports
-  in the field upgrade, 1 and 1 in the release 1.0 configuration), because the card drops the records in
-  flight without counting them.
-- The gap check is not made after a reset, for the reason in the next section.
+  cycles, because those latencies come from the pins.
 - The bridge model's host-to-card buffer has no limit and the bench takes card bytes at every edge, so
   the program's window of packets in flight is not tested against the room of a real USB bridge.
-- CI (flow/ci) does not yet call `tests/host/run --ci`.

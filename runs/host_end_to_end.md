@@ -187,6 +187,30 @@ REG_LOG_OVERRUN (759) does not count them, while the program's overwritten count
 the bookkeeping still balances. The judge passes the test because every record in the ring's last lap
 at the end was read.
 
+A change of the loop was tried and then dropped. When the count read back in recovery was the loop's
+own claim, the loop took REG_LOG_WRITTEN less a ring as its floor instead, and read REG_LOG_WRITTEN
+after each block below the claim. On a replay at 10 MB/s with 900 records unread at the cut, it passed
+over 152 records instead of 900. In `memory_reset_ring_full` it did worse, because the builders empty
+their FIFOs after the restart faster than the bridge reads, so the loop chased records that the log
+was writing over, while the old floor jumped ahead to records that lasted.
+
+| memory_reset_ring_full, upgrade | Read | Overwritten (program) | REG_LOG_OVERRUN |
+|---|---|---|---|
+| loop of 998cfb5 | 2,213 | 1,777 | 759 |
+| floor from REG_LOG_WRITTEN | 1,847 | 2,143 | 1,125 |
+
+Both versions passed the four memory reset and overwrite tests in both configurations
+(`JOBS=2 tests/host/run memory_reset_ring_full memory_reset_inside memory_reset_between ring_overwrite`,
+118 passed, 0 failed), so the choice is one of policy, and the loop was left as it is.
+
+## With the log count fix
+
+The tree of fd84bc2 with `rtl/log/log_merge.sv` taken from the log count fix (branch head dbb3b86) was
+unpacked under build/ and run with `JOBS=2 tests/host/run ring_core_reset ring_core_reset_keep
+memory_reset_ring_full`, which ended with `115 passed, 0 failed` in 5 min 55 s. `ring_core_reset`,
+`ring_core_reset_keep` and `memory_reset_ring_full` passed in both configurations, so the gap check
+after a reset holds once the counts advance at the handover.
+
 ## Checks seen to fail in release 2.3
 
 | Bad input | Test | What failed |
@@ -204,6 +228,8 @@ at the end was read.
 - The frame reference comes from the SoC models' own deframer, and 15 or 16 frames a port near a link
   change are taken either way.
 - The reading loop's skip after a memory reset with a full ring, above, is not fixed.
+- CI's host step fails on `ring_core_reset` until the log count fix is merged, since host tests have no
+  known-miss list.
 - The `full` set was not run as a whole. Of it, only the three new tests ran in the release 1.0
   configuration.
 - The histogram is held against the reference's latencies only within the time tolerance of 150 core

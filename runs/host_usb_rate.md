@@ -52,3 +52,7 @@ likely waiting in the stand-in, so the transport now ends a wait only when a rea
 back empty.
 
 The script exits 1 on this run and fails the step. At 5 MB/s for 0.5 s it kept up and exited 0.
+
+The step's own command, run by hand at 6b003e2 with the other helpers' jobs still running, took 77 s
+and failed: the reading loop's replay kept up with 120.0 MB/s, the USB transport lost records at
+22.2 MB/s and kept up with 16.6 MB/s at best. The figure moves by about 1 MB/s with the load.

@@ -40,6 +40,11 @@ every USB session 8 ms more, and the wait goes once the packet layer follows eve
 REG_READ. The planted window does not fail the other USB tests, because none of them has more than
 1,024 request bytes behind an unread response, so `bridge_buffers@usb` is in CI.
 
+The bridge model's card-to-host buffer grew from 64 to 1,024 bytes for every top-level test. `smoke`,
+`host_read_rate` and the seven tests of the `stop_bridge` list passed on the host bench of 6b003e2
+(`tests/run --reuse`, 9 passed, 0 failed), and `host_read_rate` gave 59.47, 58.97 and 52.24 MB/s as
+before. The rest of `tests/run --ci` was not run on the changed model.
+
 Not run: any board, the real libftdi1, libusb or the kernel's USB stack. The bench stand-in delivers
 card bytes as soon as a read is pending and does not cut them into USB packets.
 
@@ -59,4 +64,6 @@ the last three on the same transport before the harness gave USB sessions 8 ms m
 
 After the transport's wait rule changed in a2fe401, `bridge_buffers@usb`, `error_codes@usb`,
 `flash_refusals@usb` and `four_ports@usb` passed again in both configurations (119 passed, 0 failed,
-unit tests included, in 9 min 14 s with JOBS=2).
+unit tests included, in 9 min 14 s with JOBS=2). At 6b003e2, `tests/host/run --ci` with JOBS=2 gave
+128 passed, 0 failed in 8 min 53 s: 110 unit tests, the stand-in check and 17 end-to-end runs, of which
+`bridge_buffers`, `bridge_buffers@usb` and `flash_refusals@usb` are new and take about 105 s together.

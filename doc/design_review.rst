@@ -986,9 +986,11 @@ The plan's section on release 2.3 was reviewed against the project at commit 7b6
        latency timer to 1 ms and ends a wait only when a read past its limit comes back empty, so every
        limit counts one expiry. Its ring-reading rate is measured
        through its own code against a host-only stand-in of the part's packet and latency-timer rules,
-       in the release flow's ``host-rates`` step.
+       in the release flow's ``host-rates`` step. The reading loop takes REG_LOG_WRITTEN for its next
+       pass at the end of each pass, so the stream stops once a pass.
      - ``host-rates`` (runs/host_usb_rate.md); unit tests of the USB transport (reads of the expected
        bytes only, a limit extended to the next empty read)
-     - transport fixed in 8cc35a9 and a2fe401; rate open, known issue: 15.3 MB/s at best, because the
-       reading loop lets the stream stop twice a pass of 16 blocks and each stop waits one expiry
+     - transport fixed in 8cc35a9 and a2fe401. The rate was 15.3 MB/s at best while the reading loop
+       stopped the stream twice a pass of 16 blocks. The loop now takes the next pass's REG_LOG_WRITTEN
+       in the same call and sends up to 64 blocks a pass, and keeps up with 22.2 and 25.3 MB/s
 

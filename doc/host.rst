@@ -317,12 +317,13 @@ run writes it. A core reset returns that register to 21 while the ring keeps its
 log clear, and REG_LOG_WRITTEN and REG_LOG_READ keep counting, so the loop carries on across it.
 The time stamps restart at 0 after a core reset, and the MARK with reason 1 shows where.
 
-Each pass reads REG_LOG_WRITTEN, unwraps its 22 bits and reads the complete records in MEM_READ
+Each pass takes REG_LOG_WRITTEN, unwraps its 22 bits and reads the complete records in MEM_READ
 blocks of up to 1,024 words. A block starts on a record, ends at the next multiple of 256 records
 where it can and never crosses the end of the ring. Each block is followed by a REG_READ of
 REG_LOG_READ and a REG_WRITE of the new count. Records of the block below the value of that
-REG_READ were written over while the block was read, and are dropped and counted as overwritten. Up to 16 blocks
-are sent in one pass. The loop only moves raw records to disk and keeps the bookkeeping, and decoding
+REG_READ were written over while the block was read, and are dropped and counted as overwritten. Up to 64 blocks
+are sent in one pass, and the pass ends with a REG_READ of REG_LOG_WRITTEN that the next pass starts
+from, so a pass is one call and the card-to-host stream stops once a pass. The loop only moves raw records to disk and keeps the bookkeeping, and decoding
 is done afterwards by ``log``.
 
 A memory reset during a block gives ``CardError`` 0x04 on its MEM_READ. The loop then waits for
@@ -634,10 +635,9 @@ depends on the bytes sent alone. The transport allows ``--short-image`` only thr
 
 Every ``@usb`` test of ``tests/host/run --full`` passed in both configurations at commit 8cc35a9 or on
 its transport, and a window of 8,192 bytes planted in a copy of the package failed ``bridge_buffers@usb``
-(runs/host_usb_transport.md). Against the rate stand-in, the transport keeps up with a log of 15.3 MB/s
-at best, not the 22.2 MB/s of minimum-size traffic (runs/host_usb_rate.md). The reading loop lets the
-stream stop at the end of its REG_LOG_WRITTEN call and of each pass of 16 blocks, and each stop waits
-one expiry of 1 ms.
+(runs/host_usb_transport.md). Against the rate stand-in, the transport keeps up with the 22.2 MB/s of
+minimum-size traffic and with 25.3 MB/s, the fastest that the replay produced (runs/host_usb_rate.md).
+The stream stops once a pass, at the end of its call, and that stop waits one expiry of 1 ms.
 
 The USB transport has not run against a board, the real libftdi1, libusb or the kernel's USB stack, and
 the part's own timing (USB transfer turnaround, microframes, its FIFO clock) is not modelled by either

@@ -7,7 +7,7 @@ COUNT_MASK = (1 << registers.REG_LOG_COUNT_BITS) - 1
 RECORD_WORDS = 4
 RECORD_BYTES = 16
 BLOCK_RECORDS = 256
-BLOCKS_PER_PASS = 16
+BLOCKS_PER_PASS = 64
 IDLE_CYCLES = 2048
 MEMORY_READY_CYCLES = 120_000
 SETTLE_CYCLES = 600
@@ -38,6 +38,7 @@ class RingReader:
         self.first_index = first_index
         self.next = first_index
         self.written = first_index
+        self.written_ahead = None
         self.read = 0
         self.overwritten = 0
         self.gaps = []
@@ -68,7 +69,12 @@ class RingReader:
         raise errors[0]
 
     def poll(self):
-        self.written = unwrap(self._registers([RegRead(registers.REG_LOG_WRITTEN)])[0], self.written)
+        # the count read at the end of the last pass saves a call, whose tail would wait one latency-timer
+        # expiry on the USB bridge
+        if self.written_ahead is None:
+            self.written_ahead = self._registers([RegRead(registers.REG_LOG_WRITTEN)])[0]
+        self.written = unwrap(self.written_ahead, self.written)
+        self.written_ahead = None
 
         # records more than a ring behind were overwritten before any read could reach them
         if self.written - self.next > self.slots:
@@ -91,6 +97,7 @@ class RingReader:
                                    RECORD_WORDS * count, raw=True))
             packets.append(RegRead(registers.REG_LOG_READ))
             packets.append(RegWrite(registers.REG_LOG_READ, (first + count) & COUNT_MASK))
+        packets.append(RegRead(registers.REG_LOG_WRITTEN))
         results = self.card.transact(packets, raise_errors=False)
 
         kept = 0
@@ -115,6 +122,8 @@ class RingReader:
             if floor > self.next:
                 self._gap(self.next, floor - self.next)
                 self.next = floor
+        if not isinstance(results[-1], CardError):
+            self.written_ahead = results[-1]
         self.failures = 0
         self.end_cycles = self.clock.cycles()
         return kept

@@ -275,12 +275,11 @@ Each item stays until it is met, with its best figure and what limits it.
 18. The memory system's mem clock out of context is 191.17 MHz at best (seeds 184.30, 191.17 and
     169.64 MHz against a target of 177.8, `make ooc` of 2a47e96), down from 223.56 before the cycle
     charge.
-19. The USB transport of the host program has never been run against a board. It runs end to end
-    against the simulated card through a stand-in for libftdi1 and the bridge model's 1,024-byte
-    buffers. Against a host-only stand-in of the bridge part's USB packets and 1 ms latency timer it
-    reads a replayed ring at 15.3 MB/s at most, short of the log's 22.2 MB/s, because the reading
-    loop lets the card-to-host stream stop twice in every pass of 16 blocks (after its REG_LOG_WRITTEN
-    read and at the pass's end), and each stop waits one expiry (runs/host_usb_rate.md).
+19. The USB transport of the host program has never been run against a board, the real libftdi1,
+    libusb or the kernel's USB stack. It runs end to end against the simulated card through a stand-in
+    for libftdi1 and the bridge model's buffers of 1,024 bytes, which are the bridge part's as its
+    product announcement gives them (assumed). Its ring-reading rate is measured against a host-only
+    stand-in of the part's USB packets and 1 ms latency timer, not against the part.
 20. In overwrite mode with a full ring, a core reset or memory reset counts as overwritten the old
     records of every slot whose write was handed to the memory port but not confirmed, up to 16
     records, even where the write never started and the old record is still whole. The merge cannot

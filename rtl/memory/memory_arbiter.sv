@@ -79,13 +79,17 @@ module memory_arbiter #(
   end
 
   // round robin from the client after the last one served
+  // the first eligible client above the last one and the first of all are registered apart, so the
+  // choice takes only the multiplexer between them and its encoder
   logic [CLIENTS-1:0] after_last;
   logic [CLIENTS-1:0] upper;
+  logic [CLIENTS-1:0] upper_first;
+  logic [CLIENTS-1:0] lowest_first;
+  logic               upper_found;
   logic [CLIENTS-1:0] pick;
 
   assign upper = eligible & after_last;
-  assign pick  = upper != '0 ? upper & (~upper + 1'b1) : eligible & (~eligible + 1'b1);
-  assign found = eligible != '0;
+  assign pick  = upper_found ? upper_first : lowest_first;
 
   // the choice is held both one-hot and encoded, so the offer multiplexers
   // take their select straight from a register
@@ -96,10 +100,9 @@ module memory_arbiter #(
     end
   end
 
-  // readiness, the choice and the grant are each registered, and a grant is
-  // followed by four quiet cycles, so the next choice already sees the last
-  // grant in the tokens and the response space. a grant waits for the offer
-  // to be taken but not for a reset to clear it.
+  // readiness, both first clients, the choice and the grant are each registered, and a grant is
+  // followed by five quiet cycles, so the next choice already sees the last grant in the tokens and
+  // the response space. a grant waits for the offer to be taken but not for a reset to clear it.
   assign grant = grant_next;
 
   assign command_pop      = grant ? chosen_select : '0;
@@ -109,6 +112,10 @@ module memory_arbiter #(
 
   always_ff @(posedge clock) begin
     eligible     <= ready;
+    upper_first  <= upper & (~upper + 1'b1);
+    lowest_first <= eligible & (~eligible + 1'b1);
+    upper_found  <= upper != '0;
+    found        <= eligible != '0;
     for (int c = 0; c < CLIENTS; c++) begin
       charge[c]  <= need[c] + 6'd1;
       entries[c] <= command_write[c] ? 5'd1 : 5'(command_length[c]) + 5'd1;
@@ -141,7 +148,7 @@ module memory_arbiter #(
     if (offer_valid && client_reset[offer_client]) offer_valid <= 1'b0;
 
     if (grant) begin
-      cooldown      <= 3'd4;
+      cooldown      <= 3'd5;
       offer_valid   <= 1'b1;
       offer_client  <= chosen;
       offer_write   <= command_write[chosen];
@@ -156,6 +163,7 @@ module memory_arbiter #(
       spare_ok          <= '0;
       spare_crossing_ok <= '0;
       eligible          <= '0;
+      found             <= 1'b0;
       offer_valid       <= 1'b0;
       grant_next        <= 1'b0;
       cooldown          <= '0;
@@ -164,18 +172,27 @@ module memory_arbiter #(
   end
 
 `ifndef SYNTHESIS
-  // grant spacing
-  // the readiness, the registered spare tokens and the debit all trail a grant, and are right only
-  // because the next grant comes five or more cycles later
+  // grant spacing, debit and reservation
+  // the readiness, the registered spare tokens, the debit and the response space all trail a grant,
+  // and are right only because the next grant comes six or more cycles later. the granted client's
+  // tokens and response space must then still cover the command when it is granted.
   int cycles_since_grant;
 
   always_ff @(posedge clock) begin
-    if (reset) cycles_since_grant <= 5;
+    if (reset) cycles_since_grant <= 6;
     else if (grant) cycles_since_grant <= 1;
-    else if (cycles_since_grant < 5) cycles_since_grant <= cycles_since_grant + 1;
-    if (!reset && grant)
-      assert (cycles_since_grant >= 5)
+    else if (cycles_since_grant < 6) cycles_since_grant <= cycles_since_grant + 1;
+
+    if (!reset && grant) begin
+      assert (cycles_since_grant >= 6)
         else $error("memory arbiter: grant %0d cycles after the last one", cycles_since_grant);
+      assert (tokens[chosen][21:16] >= charge[chosen])
+        else $error("memory arbiter: client %0d granted with %0d tokens against a debit of %0d", chosen,
+                    tokens[chosen][21:16], charge[chosen]);
+      assert (client_reset[chosen] || response_space[chosen] >= 7'(entries[chosen]))
+        else $error("memory arbiter: client %0d granted with %0d response entries free for %0d", chosen,
+                    response_space[chosen], entries[chosen]);
+    end
   end
 `endif
 

@@ -238,6 +238,29 @@ module tb_memory #(
     end
   end
 
+  // service record
+  // every command that the controller takes from the start of traffic to the memory reset, and each
+  // client's rate under full load, for the comparison with a reference build
+  int service_file = 0;
+  bit recording = 0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("service=%s", path)) begin
+      service_file = $fopen(path, "w");
+      if (service_file == 0) begin
+        $display("FAIL cannot write the service record %s", path);
+        $finish;
+      end
+    end
+  end
+
+  always @(posedge mem_clock) begin
+    if (service_file != 0 && recording && dut.controller.offer_take)
+      $fdisplay(service_file, "take %0d %h %0d %0d", dut.controller.offer_client, dut.controller.offer_address,
+                dut.controller.offer_length, dut.controller.offer_write);
+  end
+
   // host charge in mem cycles: the words, the turnaround and row change, and a second row change for
   // a command that crosses into the next row
   localparam int  HOST_CHARGE    = WORST_HOST_LENGTH + 8 + (HOST_STRADDLE ? 8 : 0);
@@ -252,6 +275,7 @@ module tb_memory #(
       real rate;
       rate = real'(mem_bytes[c] - start[c]) / (span / 1s) / 1.0e6;
       $display("  %s client %0d: %0.2f MB/s", label, c, rate);
+      if (service_file != 0) $fdisplay(service_file, "rate %0d %0.3f", c, rate);
       if (WORST_CASE && rate < 0.97 * CAPS[c]) begin
         failures++;
         $display("FAIL client %0d below 97%% of its %0.2f MB/s cap", c, CAPS[c]);
@@ -398,6 +422,7 @@ module tb_memory #(
     disable fork;
     $display("%t memory ready, status %h, return latency %0d", $realtime, mem_status, mem_status[12:8]);
     enable = 1;
+    recording = 1;
 
     #20us;
     start = mem_bytes;
@@ -423,6 +448,8 @@ module tb_memory #(
 
     // memory reset in mid-traffic, with rows open in at least two banks
     wait ($countones(memory.bank_open) >= 2);
+    recording = 0;
+    if (service_file != 0) $fclose(service_file);
     $display("%t memory reset", $realtime);
     @(posedge mem_clock);
     mem_reset_source = 1;

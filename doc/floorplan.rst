@@ -10,7 +10,9 @@ configuration pins and seven SDRAM pins (CKE, CS#, DQM, BA0, BA1, A9, A11 and A1
 left.
 
 Each port's logic is kept in the quadrant next to its own bank, and the shared units are placed
-freely, which puts them in the middle of the device between the four quadrants.
+freely, which puts them in the middle of the device between the four quadrants. The mem side of the
+memory system's client ports is held in one box with the arbiter, below the controller, and the
+client side of each port follows its client.
 
 
 Regions
@@ -41,6 +43,11 @@ Regions
    * - the inhibit copy of CS# and DQM (``corner_inhibit_copy``)
      - X 24-40, Y 44-62
      - half way between the controller under the top banks and those pins in bank 8
+   * - mem-clock flops of the arbiter, of the six memory ports and of their reset copies, with the
+       logic that drives them
+     - X 46-78, Y 12-40
+     - the arbiter's pick and grant reach the ports' readiness, queue heads, pops and response-space
+       counts within one mem cycle
 
 A quadrant holds about 20,900 LUT4, against some 8,800 to 9,500 used by one port (link 2,400, judge
 3,700, engine 2,000, statistics 1,700, log builder 800, as placed at commit 7e79fb1), so it is filled
@@ -52,8 +59,13 @@ The boxes are kept in ``flow/floorplan.py`` (``REGIONS``). ``make pnr`` gives th
 ``--pre-place flow/floorplan.py``, and ``FLOORPLAN_UNITS`` names the per-port units to box. Only the
 flops and block RAMs are boxed, and the LUTs follow them, because a LUT may carry the name of
 another port's net while it feeds a flop of this port, and boxing both would split a LUT and flop
-pair that nextpnr packs together. The script stops nextpnr with an error when a named unit matches no
-cell in some quadrant, or when the inhibit copy of bank 8 is not found. The same script reads a routed netlist and reports, per unit, the mean, the
+pair that nextpnr packs together. The memory box takes a flop only when its clock is mem and it sits
+in the arbiter, a memory port or a port's reset copy, so the client side of every port, the controller
+and all block RAMs stay free. It also takes the LUT that drives each such flop, with that LUT's whole
+carry chain or LUT RAM, because nextpnr packs a flop with its driver. With the flops alone, the static
+placer's final legalisation ran for over ten minutes on some seeds and was stopped, as the box of whole
+units had done before. The script stops nextpnr with an error when a named unit matches no cell in some
+quadrant, when the inhibit copy of bank 8 is not found, or when no flop matches the memory box. The same script reads a routed netlist and reports, per unit, the mean, the
 spread and the share of cells inside the unit's box, and draws the placement.
 
 
@@ -114,8 +126,12 @@ halfway.
    * - memory reset within the memory system
      - one shared register, then two kept chains, one for the controller and one for the rest of the
        unit, and a kept last stage for each memory port beside its client
+   * - a memory port's command queue, write-data queue and response credits
+     - the gray pointers, the popped count and the held reset of each port cross from the client to
+       its mem side in the memory box, within the 7.5 ns bound of the crossings check (clock and reset
+       plan, section "Crossings")
    * - the arbiter's grant to a memory port's command queue
-     - registered beside the queue, which pops a cycle after the grant
+     - registered beside the queue, which pops a cycle after the grant, both in the memory box
 
 
 Placement history

@@ -1883,6 +1883,10 @@ the last column of a row into the next row changes row again in its middle. The 
 N + 16 cycles. A refresh every 1,000 cycles costs at most 25 cycles, counting the precharge of all
 banks, tRFC and the four rows opened again afterwards.
 
+The arbiter grants at most one command every six mem cycles, or 22.2 M commands/s. The densest mix of
+clients needs 7.5 M commands/s (1.875 M of fetch, 3.125 M of four-record log commands at the log's cap
+and 2.5 M of host single words), so the spacing limits no client.
+
 .. list-table:: Cycles of one command of N words
    :header-rows: 1
    :widths: 40 30 30

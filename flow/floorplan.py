@@ -36,8 +36,13 @@ REGIONS = collections.OrderedDict([
     ("port[3]", (63, 47, 124, 93)),
     ("top", (42, 1, 83, 31)),
     ("corner", (24, 44, 40, 62)),
+    ("mem_side", (46, 12, 78, 40)),
 ])
 TOP_UNITS = ("memory", "host", "merge", "registers", "flash")
+
+# the mem-clock flops that the arbiter's pick and grant reach in one cycle
+MEM_SIDE = re.compile(r"^core\.memory\.(arbiter|core_client\[\d\]\.port|host_port|port_reset_copy\[\d\])\.")
+MEM_CLOCK = ("mem_clock", "$glbnet$mem_clock")
 
 EMPTY = (255, 255, 255)
 BLOCK_RAM = (0, 0, 0)
@@ -151,6 +156,41 @@ def inside_share(unit, xs, ys):
     return 100.0 * sum(inside) / len(inside)
 
 
+def clock_of(cell):
+    port = cell.ports["CLK"] if "CLK" in cell.ports else None
+    return str(port.net.name) if port is not None and port.net is not None else None
+
+
+def driving_groups(cells, flops):
+    """The LUT that drives each flop's data input, with every cell of its carry chain or LUT RAM."""
+    group = set()
+    pending = []
+    for name in flops:
+        port = cells[name].ports["DI"] if "DI" in cells[name].ports else None
+        driver = port.net.driver.cell if port is not None and port.net is not None else None
+        if driver is not None and str(driver.type) == "TRELLIS_COMB":
+            pending.append(str(driver.name))
+    while pending:
+        name = pending.pop()
+        if name in group:
+            continue
+        group.add(name)
+        for port_name in ("FCI", "FCO", "WAD0", "WAD1", "WAD2", "WAD3", "WD0", "WD1", "WD2", "WD3",
+                          "WDI0", "WDI1", "WDI2", "WDI3", "WADO0", "WADO1", "WADO2", "WADO3",
+                          "WDO0", "WDO1", "WDO2", "WDO3"):
+            if port_name not in cells[name].ports or cells[name].ports[port_name].net is None:
+                continue
+            # nextpnr's iterators take no second iter(), so no comprehension is used here
+            net = cells[name].ports[port_name].net
+            neighbours = [net.driver.cell]
+            for user in net.users:
+                neighbours.append(user.cell)
+            for other in neighbours:
+                if other is not None and str(other.type) in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+                    pending.append(str(other.name))
+    return group
+
+
 def constrain(context, units):
     """Region constraints for a --pre-place script, limited to the named units."""
     for region, (x0, y0, x1, y1) in REGIONS.items():
@@ -160,7 +200,10 @@ def constrain(context, units):
     # another port's net while it feeds this port's flop, and boxing both would split a pair that
     # nextpnr places as one.
     counts = collections.Counter()
+    boxed = set()
+    cells = {}
     for name, cell in context.cells:
+        cells[name] = cell
         unit = unit_of(name)
         region = region_of(unit) if unit else None
         if str(cell.type) not in ("TRELLIS_FF",) + tuple(MEMORY):
@@ -174,10 +217,23 @@ def constrain(context, units):
         if "corner_inhibit_copy" in name:
             context.constrainCellToRegion(name, "corner")
             counts["corner"] += 1
+
+        # only the mem side of the memory ports joins the arbiter, so the clients' own flops and every
+        # block RAM stay free, and the distance to a client is crossed by the queues' pointers
+        if MEM_SIDE.match(name) and clock_of(cell) in MEM_CLOCK:
+            boxed.add(name)
+
+    # nextpnr packs a flop with the LUT, carry chain or LUT RAM that drives it. with the flops boxed alone
+    # the final legalisation did not end on some seeds, so each flop's whole group is boxed with it.
+    for name in sorted(boxed | driving_groups(cells, boxed)):
+        context.constrainCellToRegion(name, "mem_side")
+        counts["mem_side"] += 1
     for region, count in sorted(counts.items()):
         print("floorplan: %d cells constrained to %s %s" % (count, region, REGIONS[region]))
     if not counts["corner"]:
         raise RuntimeError("floorplan: no corner_inhibit_copy flop for the corner region")
+    if not counts["mem_side"]:
+        raise RuntimeError("floorplan: no mem-clock flop of the arbiter or the memory ports for the mem_side region")
     empty = [region for region in REGIONS if region.startswith("port") and not counts[region]]
     if units and empty:
         raise RuntimeError("floorplan: no cell of %s matched for %s" % (" ".join(units), " ".join(empty)))

@@ -908,11 +908,15 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
    * - Y7
      - With the core clock met, seeds 1, 3 and 4 of the field upgrade miss the mem clock at 126.17 to
        132.21 MHz on the memory arbiter's pick: its eligibility flops are placed with their clients,
-       3 ns of routing from the pick. The route from the pin inhibit to CS# in bank 8 limited seed 1
-       before it had its own copy.
+       3 ns of routing from the pick, and on seed 4 the grant reaches a client's pop through 6.61 ns
+       of routing. Out of context the pick limits the memory system to 169.64 MHz on seed 3.
      - minor
-     - CS# and DQM in bank 8 take a copy of the inhibit held half way to that corner (4209015). The pick
-       is not changed in this release.
-     - the release run's seeds (runs/closure_2_2.md)
-     - open, known issue
+     - The arbiter registers the first eligible client above the last one and the first of all, and
+       grants come six cycles apart (68b536f). The mem-clock flops of the arbiter and the memory ports,
+       with the logic that drives them, are boxed below the controller (058ec79). CS# and DQM in bank 8
+       keep their own inhibit copy (4209015).
+     - arbiter assertions of grant spacing, token debit and response-space reservation; the memory
+       unit bench's comparison with release 2.2's order of service and rates; both images on four
+       seeds and the memory system out of context on four seeds (runs/closure_2_3.md)
+     - fixed in 058ec79, full-length rates not yet measured again
 

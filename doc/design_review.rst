@@ -870,7 +870,8 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
      - ``log_reset_in_write``, ``ring_core_reset``; log unit bench ``reset_in_write``, which counted
        8 records twice on the merge before the fix (runs/log_counts.md)
      - fixed in 1646fd4; ``ring_core_reset`` reads record 1,577 in both configurations, and
-       ``log_reset_in_write`` was not run on the fix
+       ``log_reset_in_write`` failed on 7b6d106 (REG_LOG_READ skipped 5 records still in the ring)
+       and passes on the fix in both configurations (runs/log_reset_counts.md)
    * - Y3
      - Seed 3 of the field upgrade missed the mem clock at 129.94 MHz: the CAL_WRITE state bit of the
        SDRAM controller fanned out to the 32 multiplexers of the start-up data beside the data pins.
@@ -963,8 +964,11 @@ The plan's section on release 2.3 was reviewed against the project at commit 7b6
        written count that moves at the handover; the merge's assertions that no done lands on an
        unread record and that REG_LOG_READ reaches the handed count less 2^k within 10 core cycles of
        a handover (runs/log_counts.md)
-     - fixed in 1646fd4 and 6bcc0c8; ``ring_core_reset`` passed in both configurations, and the
-       other top-level cases named here were not run on the fix
+     - fixed in 1646fd4 and 6bcc0c8. ``log_reset_in_write``, ``log_reset_in_write_keep``,
+       ``log_reset_in_burst`` and ``log_memory_reset_full`` failed on 7b6d106 in both configurations
+       (REG_LOG_READ skipped 1 to 5 records still in the ring) and pass on the fix; ``ring_core_reset``,
+       ``ring_core_reset_keep`` and ``memory_reset_ring_full`` pass in both configurations
+       (runs/log_reset_counts.md, runs/host_end_to_end.md)
    * - Z2
      - A USB transport with an 8,192-byte window sends a 1,024-word MEM_READ, a REG_READ and a 1,024-word
        MEM_WRITE together, 4,115 bytes. On a board the card stalls on a full card-to-host buffer while

@@ -18,7 +18,7 @@ TREE = HERE.parents[2]
 sys.path.insert(0, str(HERE.parent / "unit"))
 sys.path.insert(0, str(TREE / "host"))
 
-from replay import ReplayCard, generated_records, recorded_ring  # noqa: E402
+from replay import ReplayCard, WallClock, generated_records, recorded_ring  # noqa: E402
 from serenje import ring, transport  # noqa: E402
 
 LOG_RATE = 22.2e6
@@ -48,22 +48,54 @@ def request_length(data, position):
     return 1
 
 
+class HostClock(WallClock):
+    """Wall time less the stand-in's own work. On a host the part, the USB host controller and the card work
+    beside the program, while here the stand-in and the replayed card run in the program's thread, so the
+    time that their code takes is taken out of the clock that both of them and the log's rate follow. Their
+    waits for a packet's moment are not taken out, because a read on a host waits for them too."""
+
+    def __init__(self):
+        self.excluded = 0.0
+        self.waited = 0.0
+
+    def seconds(self):
+        return time.monotonic() - self.excluded
+
+    # sleeping overshoots by tens of microseconds, a packet time, so the last stretch is spun
+    def wait(self, moment):
+        begun = time.monotonic()
+        left = moment - self.seconds()
+        if left > 0.0005:
+            time.sleep(left - 0.0003)
+        while self.seconds() < moment:
+            pass
+        self.waited += time.monotonic() - begun
+
+
 class Entry:
-    # takes the restype and argtypes that the transport sets on a library function
-    def __init__(self, function):
+    # takes the restype and argtypes that the transport sets on a library function, and takes the stand-in's
+    # own time out of the clock
+    def __init__(self, function, clock):
         self.function = function
+        self.clock = clock
 
     def __call__(self, *arguments):
-        return self.function(*arguments)
+        begun = time.monotonic()
+        waited = self.clock.waited
+        try:
+            return self.function(*arguments)
+        finally:
+            self.clock.excluded += time.monotonic() - begun - (self.clock.waited - waited)
 
 
 class Part:
     """the libftdi1 calls of the USB transport, answered by the part's packet and latency-timer rules"""
 
-    def __init__(self, card):
+    def __init__(self, card, clock):
+        self.clock = clock
         for name in dir(self):
             if name.startswith("ftdi_"):
-                setattr(self, name, Entry(getattr(self, name)))
+                setattr(self, name, Entry(getattr(self, name), clock))
         self.card = card
         self.latency = 0.016
         self.read_chunk = 4096
@@ -93,7 +125,7 @@ class Part:
         return 0
 
     def ftdi_usb_open_desc(self, context, vendor, product, description, serial):
-        self.card_time = self.last_packet = time.monotonic()
+        self.card_time = self.last_packet = self.clock.seconds()
         return 0
 
     def ftdi_usb_close(self, context):
@@ -122,7 +154,7 @@ class Part:
 
     def ftdi_write_data(self, context, data, size):
         data = bytes(data[:size])
-        now = time.monotonic()
+        now = self.clock.seconds()
         position = 0
         while position < len(data):
             length = request_length(data, position)
@@ -190,7 +222,7 @@ class Part:
     # the part's side of one bulk transfer: full packets until the chunk is filled, or a short one
 
     def transfer(self):
-        start = time.monotonic()
+        start = self.clock.seconds()
         data = bytearray()
         for _ in range(max(1, self.read_chunk // PACKET_BYTES)):
             full = self.ready_at(PACKET_DATA)
@@ -212,17 +244,8 @@ class Part:
                 if count == 0:
                     self.status_only += 1
                 break
-        wait(self.last_packet)
+        self.clock.wait(self.last_packet)
         return bytes(data)
-
-
-# sleeping overshoots by tens of microseconds, a packet time, so the last stretch is spun
-def wait(moment):
-    left = moment - time.monotonic()
-    if left > 0.0005:
-        time.sleep(left - 0.0003)
-    while time.monotonic() < moment:
-        pass
 
 
 def source():
@@ -238,8 +261,9 @@ def source():
 def run(rate, seconds, ring_size, output):
     data, origin = source()
     total = int(rate * seconds / 16)
-    replay = ReplayCard(data, total, rate, ring_size)
-    part = Part(replay)
+    clock = HostClock()
+    replay = ReplayCard(data, total, rate, ring_size, clock=clock)
+    part = Part(replay, clock)
     loader = transport.ctypes.CDLL
     transport.ctypes.CDLL = lambda path: part
     try:
@@ -249,6 +273,7 @@ def run(rate, seconds, ring_size, output):
     reader = ring.RingReader(link, ring_size, str(output), mode="overwrite")
     replay.start()
     started = time.monotonic()
+    excluded = clock.excluded
     reader.follow(replay.finished)
     failure = None
     try:
@@ -256,6 +281,7 @@ def run(rate, seconds, ring_size, output):
     except ring.RingError as error:
         failure = str(error)
     wall = time.monotonic() - started
+    standin = clock.excluded - excluded
     book = reader.bookkeeping()
     reader.close()
     link.close()
@@ -269,7 +295,7 @@ def run(rate, seconds, ring_size, output):
                 wrong += chunk != replay.stream(position, len(chunk) // 16)
                 position += len(chunk) // 16
     clean = failure is None and book["overwritten"] == 0 and book["read"] == total and wrong == 0
-    return {"rate": rate, "total": total, "book": book, "wrong": wrong, "wall": wall, "part": part,
+    return {"rate": rate, "total": total, "book": book, "wrong": wrong, "wall": wall, "standin": standin, "part": part,
             "origin": origin, "records": len(data) // 16, "clean": clean, "failure": failure}
 
 
@@ -280,7 +306,7 @@ def describe(result):
     if not book["overwritten"]:
         text += f"  mismatched chunks {result['wrong']}"
     text += (f"  packets {part.packets}  short {part.short_packets}  status only {part.status_only}"
-             f"  wall {result['wall']:.2f} s")
+             f"  wall {result['wall']:.2f} s, stand-in {result['standin']:.2f} s of it")
     if result["failure"]:
         text += f"  ({result['failure']})"
     return text

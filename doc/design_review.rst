@@ -927,7 +927,12 @@ Rows Y1 to Y7 are faults found while release 2.2 was built.
      - arbiter assertions of grant spacing, token debit and response-space reservation; the memory
        unit bench's comparison with release 2.2's order of service and rates; both images on four
        seeds and the memory system out of context on four seeds (runs/closure_2_3.md)
-     - fixed in 058ec79, full-length rates not yet measured again
+     - fixed in 058ec79. In the release run of 92aee26 both images meet every clock and hold on seeds 1
+       to 4 (field upgrade mem 151.75 to 174.31 MHz, golden 158.86 to 167.06 MHz), the memory system
+       out of context 191.68 MHz on its worst seed, and ``memory_worst``, ``storm_four_ports``,
+       ``storm_host_single_words_full`` and ``host_read_rate`` pass at full length; the host's
+       one-word commands reach 1.52 M/s against 1.56 M/s at release 2.2, a drop that was not traced
+       (runs/release_2.3.md)
 
 
 Review of release 2.3
@@ -1000,5 +1005,10 @@ The plan's section on release 2.3 was reviewed against the project at commit 7b6
        bytes only, a limit extended to the next empty read)
      - transport fixed in 8cc35a9 and a2fe401. The rate was 15.3 MB/s at best while the reading loop
        stopped the stream twice a pass of 16 blocks. The loop now takes the next pass's REG_LOG_WRITTEN
-       in the same call and sends up to 64 blocks a pass, and keeps up with 22.2 and 25.3 MB/s
+       in the same call and sends up to 64 blocks a pass (f1aa37a). In the release run of 92aee26 the
+       ``host-rates`` step failed, 18.7 MB/s at best, while the stand-in and the replayed card ran
+       their own work in the program's thread on the wall clock. With their work taken out of the
+       stand-in's clock (15bfacd), the step passed alone from a clean checkout: 22.2 MB/s kept up,
+       29.5 MB/s at best, and a transport planted with 64 KB reads kept up with 3.5 MB/s at best
+       (runs/release_2.3.md, runs/host_usb_rate.md)
 

@@ -636,8 +636,12 @@ depends on the bytes sent alone. The transport allows ``--short-image`` only thr
 Every ``@usb`` test of ``tests/host/run --full`` passed in both configurations at commit 8cc35a9 or on
 its transport, and a window of 8,192 bytes planted in a copy of the package failed ``bridge_buffers@usb``
 (runs/host_usb_transport.md). Against the rate stand-in, the transport keeps up with the 22.2 MB/s of
-minimum-size traffic and with 25.3 MB/s, the fastest that the replay produced (runs/host_usb_rate.md).
-The stream stops once a pass, at the end of its call, and that stop waits one expiry of 1 ms.
+minimum-size traffic, and with 29.5 MB/s at best, in the release flow's ``host-rates`` step at commit
+15bfacd (runs/host_usb_rate.md). The rate stand-in and the replayed card run in the program's
+thread, so their own work is taken out of the clock that they and the log's rate follow, as a part and
+a card would work beside the program; their waits for a packet's moment stay in it. A write costs
+nothing in the rate stand-in. The stream stops once a pass, at the end of its call, and that stop
+waits one expiry of 1 ms.
 
 The USB transport has not run against a board, the real libftdi1, libusb or the kernel's USB stack, and
 the part's own timing (USB transfer turnaround, microframes, its FIFO clock) is not modelled by either

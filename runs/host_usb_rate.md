@@ -78,3 +78,41 @@ The replay in the same process produces at most about 25 MB/s, so 25.3 MB/s is t
 that this stand-in can show, and the transport kept up with it. With 64 blocks a pass the short
 packets fall to about one a pass. The `host-rates` step of the release flow makes the figure that the
 README quotes.
+
+## The stand-in's own work out of its clock
+
+In the release run of 92aee26 the `host-rates` step failed. The USB transport lost records at
+22.2 MB/s and kept up with 18.7 MB/s at best, on a machine where the reading loop alone kept up with
+66.6 MB/s (104.8 MB/s on the machine of the runs above). A profile of a 2 s run at 22.2 MB/s with
+cProfile gave about half of the process's time to the stand-in's `ftdi_read_data`, `ftdi_write_data`
+and packet code and to the replayed card's answers, all in the program's thread. On a host the part,
+the USB host controller and the card do that work beside the program.
+
+The stand-in (15bfacd) now keeps a clock of wall time less the time spent in its own calls, the
+replayed card's among them, and both it and the replayed log follow that clock. Its waits for a
+packet's moment, and the sleeps inside them, stay in the clock, because a read on a host waits for
+them too. The program's own code, the packet layer, the transport and the reading loop, is timed in
+full. The rules of the table above are unchanged. Each line gives the wall time and the stand-in's
+share of it.
+
+Command: the release flow's `host-rates` step by hand, from a clean checkout of 15bfacd, nothing
+else running (load average 0.8 at the start), then `python3 tests/host/ftdi/usb_rate.py --rate 35`.
+
+```
+ 22.2 MB/s  kept up       read  5550000  overwritten        0  mismatched chunks 0  packets 175407  short 1808  status only 1  wall 6.38 s, stand-in 2.37 s of it
+ 35.0 MB/s  lost records  read  1483192  overwritten  7266808  packets 239162  short 931  status only 6  wall 7.08 s, stand-in 2.93 s of it
+ 28.4 MB/s  kept up       read  7109375  overwritten        0  mismatched chunks 0  packets 224132  short 891  status only 3  wall 6.73 s, stand-in 2.71 s of it
+ 29.5 MB/s  kept up       read  7382812  overwritten        0  mismatched chunks 0  packets 232720  short 951  status only 6  wall 6.59 s, stand-in 2.50 s of it
+ 30.1 MB/s  lost records  read  5630023  overwritten  1889508  packets 236084  short 924  status only 2  wall 6.93 s, stand-in 2.79 s of it
+```
+
+The step passed: the reading loop kept up with 72.8 MB/s at best and the USB transport with 22.2 MB/s,
+and 29.5 MB/s at best. The short packets are about one a pass of 64 blocks.
+
+The same stand-in was seen to fail on a bad transport. A copy of the transport that asks for 65,536
+bytes on every read, as before row Z3 was fixed, was run through the script at 15bfacd's content
+(`--seconds 2`, on the machine loaded by the release run): it lost records at 22.2 MB/s and kept up
+with 3.5 MB/s at best, with 896 reads that brought status bytes only.
+
+Not modelled, as before: a write's own bulk transfer, which costs nothing here while the transport
+writes about once a packet, four times a ring block.

@@ -236,3 +236,11 @@ after a reset holds once the counts advance at the handover.
   cycles, because those latencies come from the pins.
 - The bridge model's host-to-card buffer has no limit and the bench takes card bytes at every edge, so
   the program's window of packets in flight is not tested against the room of a real USB bridge.
+
+## In the release run of 92aee26
+
+The log count fix and the bridge model's 1,024-byte buffers are on main, and the `host-tests` step of
+`make release` ran the whole `full` set in both configurations: 242 passed, 0 failed, 51 end-to-end
+runs among them, `ring_core_reset`, `ring_core_reset_keep` and `memory_reset_ring_full` included
+(runs/release_2.3.md). The items above about CI's host step failing on `ring_core_reset`, the `full`
+set not run as a whole and the bridge model's unlimited buffer no longer hold. The others stand.

@@ -39,7 +39,7 @@ The test command is `flow/ci`. After checking that the tools are present, it sta
 lint, synthesis, the pin constraint check and packing on one core each, with the release 1.0
 configuration synthesized, checked and packed in build/release1 on the lint core after lint; the SoC
 model's self-test on one core; the top-level tests of the `ci` and `finding` sets at their short length with the scoreboard
-unit bench (`tests/run --ci`) on three fifths of the cores (`CI_TEST_JOBS` changes this); and the
+unit bench (`tests/run --ci`) on two thirds of the cores (`CI_TEST_JOBS` changes this); and the
 planted faults of `flow/mutants.tsv` on the rest. The histogram's reference unit bench
 (`make -C tests/unit/histogram`) follows the self-test on its core. The host program's unit tests and
 its end-to-end tests against the simulated card (`tests/host/run --ci`, both configurations) run on
@@ -49,8 +49,11 @@ counted as passed or failed, and the run ends with one line 'N passed, N failed'
 tests/known_misses is counted as failed but does not fail the run. `JOBS` sets the number of cores (all
 of them by default). `.ci/run` installs the Debian packages it needs and calls `flow/ci`.
 
-`tests/run` builds each bench once, runs the tests side by side (`JOBS` at a time) and judges each as
-it ends. Every verdict is kept in build/test-results under a digest of what the benches read: the RTL,
+`tests/run` builds each bench once (the model's C++ at -O2), runs the tests side by side (`JOBS` at a
+time), starting with those that tests/start_first.txt names as the longest (written by
+`flow/start_order.py` from a CI run's logs), and judges each as it ends. Where ccache is installed it
+serves the C++ objects that a bench shares with an earlier build (`CCACHE_DIR`, build/ccache unless
+set; CI keeps one cache for the tree and every planted fault's copy). Every verdict is kept in build/test-results under a digest of what the benches read: the RTL,
 the cell models, the testbench, the cases and lists, the script itself, the seed, the length and the
 Verilator version. A time-out is judged but not kept, because it depends on the load of the machine.
 The options are as follows.
@@ -113,7 +116,7 @@ lines of each file, for logic that shares a file with other logic.
 | `make synth`, `make pack` | synthesis and packing of the whole device |
 | `make pnr` | place and route on the committed seed (flow/seed) |
 | `make seeds` | the committed seed and three others side by side |
-| `make ooc` | out-of-context timing of each unit a third above its clock, and each unit's size against the release run of 34d7fe5 with the specification's growth limits |
+| `make ooc` | out-of-context timing of each unit a third above its clock on each of three seeds, a clock met only when every seed meets it, and each unit's size against the release run of 34d7fe5 with the specification's growth limits |
 | `make crossings` | every clock crossing with its routed delay and bound |
 | `make io-budget` | the LVDS, SDRAM, bridge and flash timing budgets from the committed seed's routing, failing on a negative margin |
 | `make bitstream` | ecppack of the committed seed |
@@ -121,73 +124,82 @@ lines of each file, for logic that shares a file with other logic.
 | `make golden-seeds` | the golden build on its seed and three others, judged like `make seeds` |
 | `make pack-release1` | synthesis and packing of the release 1.0 configuration in build/release1 |
 | `make check-unchanged` | the LPF and the PLL settings against the release commit 34d7fe5, failing on any difference |
-| `make release` | every full-size result from a clean checkout, through `flow/release`: the packages of flow/packages and a check of every tool, both images on four seeds each, the full-length sets of both and the host program's full set |
+| `make release` | every full-size result from a clean checkout, through `flow/release`: the packages of flow/packages and a check of every tool, the host program's ring-reading rates on the wall clock with nothing beside them (`host-rates`), both images on four seeds each, the full-length sets of both and the host program's full set |
 
 `build/` holds every output; stages rerun when the content of their inputs changes.
 
 ## Status
 
-Figures below name the commit or run that gave them. The release commit of release 2.2 is 2a47e96,
-and `make release` ran from a clean checkout of it (runs/release_2.2.md), ending with 32 steps passed
-and 3 failed: `seeds`, because the field upgrade meets every clock on its committed seed 2 only (known
-issue 2), `ooc`, on the statistics unit's growth limit (known issue 1), and `host-tests`, on one unit
-test of the reading loop that replays a ring against the wall clock and lost 1,007 records on the
-loaded machine. That test was changed afterwards (5b09979) and is the only change to a test after the
-release commit. Later commits change documents and run records only. Device figures come from `make
-seeds` and `make golden-seeds` (static placer, router2, quadrant floorplan) and unit figures from
-`flow/ooc`, a third above each unit's clock.
+Figures below name the commit or run that gave them. The release commit of release 2.3 is 92aee26, and
+`make release` ran from a clean checkout of it (runs/release_2.3.md), ending with 34 steps passed and 2
+failed: `ooc`, on the statistics unit's growth limit (known issue 1), and `host-rates`, where the USB
+transport lost records at 22.2 MB/s against its rate stand-in, which ran its own work in the program's
+thread on the wall clock. The stand-in was changed to take its own work out of its clock (15bfacd), and
+the step's command, run again alone from a clean checkout of 15bfacd, passed (runs/release_2.3.md). No
+RTL changed after the release commit. Later commits change that stand-in, the test runner's C++
+optimisation and start order, the host set's choice of CI runs, documents and run records, and no file
+that the images are built from. Device figures come from `make seeds` and `make golden-seeds` (static
+placer, router2, quadrant floorplan with the memory ports' mem side boxed below the controller) and unit
+figures from `flow/ooc`, a third above each unit's clock on every seed.
 
-Release 2.2 adds the host program `serenje` (host/, user guide doc/host.rst) and the simulated card
-that it is tested against, and REG_VERSION reads 0x0002_0201 in the field upgrade. The release 1.0
-configuration keeps 0x0001_0000.
+Release 2.3 places the mem side of the memory arbiter and ports together and picks over two registered
+candidates, so both images meet every clock on four seeds; REG_LOG_READ and REG_LOG_OVERRUN move when a
+command is handed to the memory port, so that after a core reset or memory reset every slot that the
+counts call unread holds a whole record; every register and bit field that the host program uses is
+named in the RTL package; and the host program's USB transport runs end to end through a libftdi1
+stand-in at the bridge part's buffer sizes. REG_VERSION reads 0x0002_0301 in the field upgrade and
+0x0001_0300 in every build of the release 1.0 configuration, the golden build among them, so that both
+differ from the golden image released with 1.0, which reads 0x0001_0000.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| 20 M judged completions/s per port, 4-byte reads, all four ports | 22.13 M/s on each port at 160 outstanding, and 22.13 M/s at 128 in the release 1.0 configuration | `full_rate_reads`, release run of 2a47e96 |
-| 160 outstanding keep 20 M/s where 128 cannot | 22.10 M/s a port at 160 and 19.29 M/s at 128 | `long_round_trip_160`, `long_round_trip_128`, 2a47e96 |
-| minimum-size traffic from streamed scripts, host reading the ring, error storm on one port, within 70 % of 533 MB/s | 184.9 of 373 MB/s, no record lost on the clean ports | `memory_worst`, 2a47e96 |
-| log cap of 50 MB/s per port, storms on four ports | each port 49.3 to 50.0 MB/s, SDRAM 206.8 MB/s | `storm_four_ports`, 2a47e96 |
-| a host sending 1-word SDRAM reads and writes at the bridge's full rate takes no record from the log | 1.56 M commands/s (6.25 MB/s) during a four-port storm, every port at 50.0 MB/s, SDRAM 206.5 MB/s | `storm_host_single_words_full`, 2a47e96 |
-| host reads the ring at nine tenths of the bridge | 4 KB blocks at 58.97 MB/s, 52.24 MB/s with TXE# refusals | `host_read_rate`, `bridge_refusal`, 2a47e96 |
-| 99.9 % of the SoC model's injected protocol errors reported, each miss printed | 14,054 of 14,054 at 160 (none hidden) and 14,016 of 14,016 at 128 in the release 1.0 configuration, exact reference; `detection_retrains` 441 of 441 and 338 of 338 | `detection`, `detection_retrains`, 2a47e96 |
-| under one false flag per million clean completions | 0 in 3,636,000 (three shards) in the field upgrade, 0 in 3,636,000 in the release 1.0 configuration, and 0 in the 510,595 clean completions of `detection` | `false_flags_shard1` to `3`, 2a47e96 |
-| port retrains alone within 50 us, outstanding tags retired within the specification's time | 160 tags retired 4.13 us after a clock loss, link usable 21.4 to 31.5 us after the loss | `retrain_timing`, 2a47e96 |
+| 20 M judged completions/s per port, 4-byte reads, all four ports | 22.13 M/s on each port at 160 outstanding, and 22.13 M/s at 128 in the release 1.0 configuration | `full_rate_reads`, release run of 92aee26 |
+| 160 outstanding keep 20 M/s where 128 cannot | 22.10 M/s a port at 160 and 19.29 M/s at 128 | `long_round_trip_160`, `long_round_trip_128`, 92aee26 |
+| minimum-size traffic from streamed scripts, host reading the ring, error storm on one port, within 70 % of 533 MB/s | 184.9 of 373 MB/s, no record lost on the clean ports, host 59.20 MB/s | `memory_worst`, 92aee26 |
+| log cap of 50 MB/s per port, storms on four ports | each port 49.3 to 50.0 MB/s, SDRAM 206.8 MB/s | `storm_four_ports`, 92aee26 |
+| a host sending 1-word SDRAM reads and writes at the bridge's full rate takes no record from the log | 1.52 M commands/s (6.08 MB/s) during a four-port storm, every port at 50.0 MB/s, SDRAM 206.3 MB/s (1.56 M/s at release 2.2; the drop was not traced, and grants now come six cycles apart instead of five) | `storm_host_single_words_full`, 92aee26 |
+| host reads the ring at nine tenths of the bridge | 4 KB blocks at 58.96 MB/s with a REG_READ each, 52.23 MB/s with TXE# refusals | `host_read_rate`, `bridge_refusal`, 92aee26 |
+| 99.9 % of the SoC model's injected protocol errors reported, each miss printed | 14,054 of 14,054 at 160 (none hidden) and 14,016 of 14,016 at 128 in the release 1.0 configuration, exact reference; `detection_retrains` 441 of 441 and 338 of 338 | `detection`, `detection_retrains`, 92aee26 |
+| under one false flag per million clean completions | 0 in 3,636,000 (three shards) in the field upgrade, 0 in 3,636,000 in the release 1.0 configuration, and 0 in the 510,595 clean completions of `detection` | `false_flags_shard1` to `3`, 92aee26 |
+| port retrains alone within 50 us, outstanding tags retired within the specification's time | 160 tags retired 4.07 to 14.25 us after a loss (4.15 us after a clock loss), each within its limit, link usable 21.4 to 31.5 us after the loss | `retrain_timing`, 92aee26 |
 | every retrain has a cause | every link loss of the card matches a cause that the SoC model injected or the test commanded, in every top-level test; a card retraining at its 5,000th frame fails `smoke` | runs/retrain_causes.md |
 | the sequence checks' discard rules each fire | false-start rule 10 frames for 8 aimed false starts, old-epoch rule 4 frames (7 messages), each rule removed fails its test | `false_start_discards`, `old_epoch_discards`, runs/sequence_checks.md |
 | every record judged exactly | class, tag, generation, time stamp and every other field, from the card monitor's events (specification, "Reference model") | every top-level test; runs/exact_reference.md |
-| the host program run as a lab would, against the simulated card | 29 end-to-end runs in both configurations: four ports with faults and bridge refusals, a ring of 2^10 in both modes and across a core reset, memory resets within and between ring reads, statistics and histograms, the short flash update with resume, restart and read-back faults, the engine's refusals, error codes 0x01 to 0x05, and the same outputs on a loaded machine; every decoded record, count and drop judged by the bench's exact reference | `host-tests` step (`tests/host/run --full`), 2a47e96; runs/host_end_to_end.md, runs/host_flash_errors.md |
-| the host program's unit tests, written from the specification | 102 of 103 in the release run (the failing one changed in 5b09979, below), 103 of 103 in CI; the image check on the release's update.bin | `host-tests` step, 2a47e96; runs/host_checks.md |
-| the reading loop keeps up with the log at minimum-size traffic | no record lost at 22.2 MB/s, highest replayed rate kept 90.2 MB/s | runs/host_ring_rate.md |
-| one register map | flow/host_registers.py writes host/serenje/registers.py from the RTL package, and CI fails when they differ | CI |
-| full-length sets of both images | field upgrade 128 passed, 0 failed; release 1.0 configuration 119 passed, 0 failed | `test-full` and `release1-full` steps, 2a47e96 |
-| same pins and clocks in both images | LPF and PLL settings identical to 34d7fe5 | `make check-unchanged`, 2a47e96 |
-| review findings R1 to R16, C1 to C5, D1 to D4, M1 to M4, E1, E2, K1 to K7, U1, U3 to U10, H1 to H6, V1 to V5, T1 to T3, W1 to W3, X1 to X6, Y1, Y3, Y6, notes N1 to N3 | each covering test or check passes (U2, Y2, Y4, Y5 and Y7 open, known issues) | doc/design_review.rst; release run of 2a47e96 |
-| protocol models, smallest colliding size, each within five minutes | five configurations pass, eleven planted faults found | `make model`, 2a47e96 (259 s) |
+| the log's counts across a core reset or memory reset name only whole records as unread | a core reset between a granted log write and its done in overwrite and keep mode and inside the burst, and a memory reset with the ring full: every slot that the counts call unread holds the record that they name, in both configurations; the same tests failed on the counts of 7b6d106 | `log_reset_in_write`, `log_reset_in_write_keep`, `log_reset_in_burst`, `log_memory_reset_full`, 92aee26; runs/log_reset_counts.md |
+| the host program run as a lab would, against the simulated card | 51 end-to-end runs, 16 of them through the USB transport and the libftdi1 stand-in: four ports with faults and bridge refusals, the bridge part's 1,024-byte buffers filled, a ring of 2^10 in both modes and across core resets, memory resets within and between ring reads and with the ring full, statistics and histograms, the short flash update with resume, restart and read-back faults, the engine's refusals, error codes 0x01 to 0x05, and the same outputs on a loaded machine; every decoded record, count and drop, PORT_STATISTICS_LOST and PORT_FRAMES judged by the bench's exact reference, with the gap check after every reset | `host-tests` step (`tests/host/run --full`), 92aee26; runs/host_end_to_end.md, runs/host_usb_transport.md |
+| the host program's unit tests, written from the specification | 190 of 190, among them the packet order of a MEM_READ's status read and the realignment after a stray byte, the keep mode, the flash update's steps and the commands' options; the image check on the release's update.bin | `host-tests` step, 92aee26; runs/host_checks.md |
+| the reading loop and the USB transport keep up with the log at minimum-size traffic | reading loop 72.8 MB/s at best (66.6 MB/s in the release run of 92aee26); USB transport against the rate stand-in 22.2 MB/s kept up, 29.5 MB/s at best, with the stand-in's own work taken out of its clock | `host-rates` step, 15bfacd; runs/release_2.3.md, runs/host_usb_rate.md |
+| one register map | every register and bit field that the host program uses, PORT_STATISTICS_LOST and the flash layout among them, is named in the RTL package, and flow/host_registers.py writes host/serenje/registers.py from it; host/serenje holds no offset or bit of its own, and `--check` failed on a changed bit | CI; runs/register_names.md |
+| full-length sets of both images | field upgrade 132 passed, 0 failed; release 1.0 configuration 123 passed, 0 failed | `test-full` and `release1-full` steps, 92aee26 |
+| same pins and clocks in both images | LPF and PLL settings identical to 34d7fe5 | `make check-unchanged`, 92aee26 |
+| review findings R1 to R16, C1 to C5, D1 to D4, M1 to M4, E1, E2, K1 to K7, U1, U3 to U10, H1 to H6, V1 to V5, T1 to T3, W1 to W3, X1 to X6, Y1 to Y7, Z1 to Z3, notes N1 to N3 | each covering test or check passes (U2 open, known issue 1) | doc/design_review.rst; release run of 92aee26 |
+| protocol models, smallest colliding size, each within five minutes | five configurations pass, eleven planted faults found | `make model`, 92aee26 (411 s) |
 | every pin placed with its I/O standard | 118 ports, 0 errors, in both images | `flow/check_constraints.py` in CI |
-| every timed clock and hold on the committed seed, field upgrade | seed 2 meets (core 82.69, mem 134.73, bridge 86.13 MHz); seeds 1, 3 and 4 miss mem (known issue 2); no hold violation | `make seeds`, 2a47e96 |
-| every timed clock and hold on the committed seed and at least one other, golden image (release 1.0 configuration) | all four meet (core 87.28, 83.54, 90.81, 90.20 and mem 162.26, 154.01, 168.27, 146.01 MHz on seeds 2, 1, 3, 4); no hold violation | `make golden-seeds`, 2a47e96 |
-| every clock crossing listed, synchronized and within its bound | 216 crossings, 0 unsynchronized, 0 over bound | `make crossings`, seed 2 of 2a47e96 |
-| a timing budget for each external interface, assumed figures marked | 27 margins, none negative | `make io-budget`, seed 2 of 2a47e96 |
-| the bitstream packs from a routing that meets every timed clock | 1,499,225 bytes compressed | `make bitstream`, seed 2 of 2a47e96 |
-| golden image and field upgrade in one flash image, and the flash update test's pages taken from it | golden image at 0x10_0000, release 2.2 at 0x50_0000 (2,157,463 bytes each); tests/cases/flash_update.txt matches the images | `make flash-image`, 2a47e96 |
-| line coverage of the RTL by the top-level testbench | 99.17 %, 3,479 of 3,508 lines | `make coverage`, 2a47e96 |
-| the smoke test passes on the synthesized netlist, judged from the pins | passes, bench built in 509 s, smoke ran 174 s | `make netlist-smoke`, 2a47e96 |
-| no unknown output after reset in a four-state run through SDRAM traffic | 0 unknown outputs, 0 traffic errors; the engine unit's four-state check runs too | `make four-state`, 2a47e96 (152 s); `make -C tests/unit/engine_dev xcheck` |
-| planted faults caught | 14 of 14 rows | `.ci/run` on a clean clone of e2a1f35 |
-| CI within its twenty-minute aim | 14 min 6 s for the whole `.ci/run`, 265 passed, 0 failed, the host tests among them | `.ci/run` on a clean clone of e2a1f35 |
-| a release flow that installs what it runs | the packages of flow/packages installed after `apt-get update`, every tool checked before the first step | `make release`, 2a47e96 |
+| every timed clock and hold on the committed seed and at least one other, field upgrade | all four meet (core 86.45, 79.49, 84.39, 83.97, mem 151.75, 164.39, 174.31, 157.70 and bridge 93.43, 85.72, 85.14, 93.65 MHz on seeds 2, 1, 3, 4); no hold violation | `make seeds`, 92aee26 |
+| every timed clock and hold on the committed seed and at least one other, golden image (release 1.0 configuration) | all four meet (core 85.99, 86.87, 87.53, 86.90 and mem 165.34, 165.65, 158.86, 167.06 MHz on seeds 2, 1, 3, 4); no hold violation | `make golden-seeds`, 92aee26 |
+| every unit a third above its clock out of context, on every seed | every unit on each of three seeds; memory system mem 191.79, 194.74, 191.68 MHz against 177.8 | `make ooc`, 92aee26 |
+| every clock crossing listed, synchronized and within its bound | 216 crossings, 0 unsynchronized, 0 over bound | `make crossings`, seed 2 of 92aee26 |
+| a timing budget for each external interface, assumed figures marked | 27 margins, none negative | `make io-budget`, seed 2 of 92aee26 |
+| the bitstream packs from a routing that meets every timed clock | 1,503,769 bytes compressed | `make bitstream`, seed 2 of 92aee26 |
+| golden image and field upgrade in one flash image, and the flash update test's pages taken from it | golden image at 0x10_0000, release 2.3 at 0x50_0000 (2,157,463 bytes each); tests/cases/flash_update.txt matches the images | `make flash-image`, 92aee26 |
+| line coverage of the RTL by the top-level testbench | 99.18 %, 3,516 of 3,545 lines | `make coverage`, 92aee26 |
+| the smoke test passes on the synthesized netlist, judged from the pins | passes, bench built in 804 s, smoke ran 260 s | `make netlist-smoke`, 92aee26 |
+| no unknown output after reset in a four-state run through SDRAM traffic | 0 unknown outputs, 0 traffic errors; the engine unit's four-state check runs too | `make four-state`, 92aee26 (599 s); `make -C tests/unit/engine_dev xcheck` |
+| planted faults caught | @@MUT@@ | `.ci/run` on a clean clone of @@CICOMMIT@@ |
+| CI within its twenty-minute aim | @@CI@@ | `.ci/run` on a clean clone of @@CICOMMIT@@ |
+| a release flow that installs what it runs | the packages of flow/packages installed after `apt-get update`, every tool checked before the first step | `make release`, 92aee26 |
 
 ### Utilisation
 
-`make pack` of 2a47e96 (field upgrade) on the LFE5U-85F, against the specification's estimate of
+`make pack` of 92aee26 (field upgrade) on the LFE5U-85F, against the specification's estimate of
 about 46,000 LUTs and 116 block RAMs.
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
-| TRELLIS_COMB (LUT4, carry and LUT RAM halves) | 63,506 | 83,640 | 75.9 % |
-| TRELLIS_FF | 41,656 | 83,640 | 49.8 % |
+| TRELLIS_COMB (LUT4, carry and LUT RAM halves) | 63,886 | 83,640 | 76.4 % |
+| TRELLIS_FF | 41,781 | 83,640 | 50.0 % |
 | TRELLIS_RAMW | 1,166 | 10,455 | 11.2 % |
 | DP16KD | 99 | 208 | 47.6 % |
 | EHXPLLL | 3 | 4 | 75.0 % |
@@ -205,29 +217,20 @@ Every item of the known issues below is open.
 Each item stays until it is met, with its best figure and what limits it.
 
 1. The statistics unit of the field upgrade misses its growth limit: 3,088 TRELLIS_COMB and 4 DP16KD
-   out of context against 1,975 and 4 (release 1.0: 1,796, `make ooc` of 520ffa2), after three
+   out of context against 1,975 and 4 (`make ooc` of 92aee26; release 1.0: 1,796, `make ooc` of
+   520ffa2), after three
    measured attempts (runs/histogram_growth.md). The histogram's irreducible part alone (filter, bin
    computation, saturating increment with its forwards and the read path, without the clear and the
    queue) takes 400 TRELLIS_COMB, more than twice the allowance of 179, so no arrangement that adds
    the histogram to the release 1.0 unit can meet the limit. The scoreboard is within its own limit
    (3,789 against 4,186).
-2. The field upgrade meets every clock on its committed seed 2 only. Seeds 1, 3 and 4 miss the mem
-   clock at 126.17, 132.21 and 130.67 MHz (release run of 2a47e96), on the memory arbiter's pick, whose
-   eligibility flops the placer puts with their clients about 3 ns of routing away, and on its change
-   flags (design review, row Y7). The requirement of at least one other seed is not met. Three
-   attempts of this release each moved the limit: registered start-up data decisions (9fc30ad) met
-   every seed of their own netlist, the log merge's registered issue step (3215911) cleared the core
-   clock on every seed, and the corner inhibit copy (4209015) cleared the route to CS# in bank 8
-   (runs/mem_domain.md, runs/closure_2_2.md). A registered copy of the eligibility beside the arbiter
-   is the next attempt. Boxing the memory system and the merge in the top region kept nextpnr in its
-   legaliser for over 30 minutes and was dropped.
-3. Every board, SoC, SDRAM, bridge and flash figure in the interface budgets is assumed (interface
+2. Every board, SoC, SDRAM, bridge and flash figure in the interface budgets is assumed (interface
    manual, "Timing budgets"), and so is the 2.2 ns tolerance of the tx_sclk to tx_eclk transfer. The
    bridge inputs are taken on the falling edge and the TXE# turn is checked against the low time, both
    at an assumed 45 to 55 % duty.
-4. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time, and
+3. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time, and
    clock insertion delays through the PLL, DCCA, ECLKSYNCB and CLKDIVF are assumed in the budgets.
-5. The reference model fed from the pins, used by `make netlist-smoke` and `smoke_pins_reference`,
+4. The reference model fed from the pins, used by `make netlist-smoke` and `smoke_pins_reference`,
    keeps its bands (specification, "Reference model"). Records of malformed frames are counted by
    their tests and not predicted. The sequence checks' request bounds are two to three times the
    measured delays (a hold below about 0.8 us on an idle line would pass), and their windows come from
@@ -236,64 +239,79 @@ Each item stays until it is met, with its best figure and what limits it.
    spurious loss inside one passes (runs/retrain_causes.md). The false-start rule is exercised only by
    the directed scenario of `false_start_discards`. The extra retrain of port 2 in the release run of
    f8a3db4 was the wrapped bad-frame window of row T3, traced in a replay with the cause check.
-6. The pins cannot show the host's cycle charge: the card serves one host packet at a time, so 1-word
-   packets reach about 1.56 M commands/s, about 14 M mem cycles/s, below the allowance of 22.5 M, and
-   `storm_host_single_words` gives the same figures with the byte charge. The charge is shown by the
+5. The pins cannot show the host's cycle charge: the card serves one host packet at a time, so 1-word
+   packets reach about 1.52 M commands/s (release run of 92aee26), about 14 M mem cycles/s, below the
+   allowance of 22.5 M, and `storm_host_single_words` gives the same figures with the byte charge. The charge is shown by the
    memory unit bench alone. A joint clear one cycle late is caught by the top-level tests only when an
    event lands in the flush cycle (the log unit bench catches it every time).
-7. Units above the specification's estimates, out of context (`make ooc` of 2a47e96): log 4 x 938 +
-   1,758 TRELLIS_COMB and 32 DP16KD against 3,600 and 16, statistics 3,088 against 800, memory system
-   4,043 against 2,400, host interface and register file 1,162 + 3,726 against 2,200, LVDS port 3,597
+6. Units above the specification's estimates, out of context (`make ooc` of 92aee26): log 4 x 938 +
+   1,845 TRELLIS_COMB and 32 DP16KD against 3,600 and 16, statistics 3,088 against 800, memory system
+   4,068 against 2,400, host interface and register file 1,162 + 3,726 against 2,200, LVDS port 3,597
    against 1,400, plus 1,166 LUT RAM cells. The scoreboard (3,789) and bus engine (2,452) are below. The
    estimates are neither padded nor cut to.
-8. The golden-image fallback relies on the ECP5 dual-boot mechanism and cannot be shown without a
+7. The golden-image fallback relies on the ECP5 dual-boot mechanism and cannot be shown without a
    board. `flash_update_whole` and a whole-image update through the host program would take four to
    five days of simulation and were not run.
-9. The release 1.0 configuration was never run at full length with 160 outstanding, although its
+8. The release 1.0 configuration was never run at full length with 160 outstanding, although its
    limit register takes 160. Its full-length figures are at 128.
-10. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s. The
-    20 M completions/s figure holds for reads.
-11. Edge-clock assignment and the global clock plan depend on nextpnr's internal order (clock and
+9. 4-byte writes reach 15.4 M/s per port by the link format, and a read/write mix 18.2 M/s. The
+   20 M completions/s figure holds for reads.
+10. Edge-clock assignment and the global clock plan depend on nextpnr's internal order (clock and
     reset plan, "Global clock networks"). `flow/timing_report.py` fails a run with an unrouted global.
-12. Two lines are reached only by unit benches (a register access timed out on the register bus, a
+11. Two lines are reached only by unit benches (a register access timed out on the register bus, a
     start that finds the bus engine's fetch not yet taken), runs/coverage.md.
-13. The four-state run simulates Yosys' elaboration in Icarus with simpler models and the links
+12. The four-state run simulates Yosys' elaboration in Icarus with simpler models and the links
     down, and so does the engine unit's check (`make -C tests/unit/engine_dev xcheck`), because Icarus
     cannot read the statistics unit's patterns and assertions. The netlist smoke test uses the
     project's own DP16KD model.
-14. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
-15. At the top level only `histogram_write_burst` reaches the binned statistics' slot rules, and the
+13. The testbench has no board delays, so the SDRAM and bridge timing is shown by the budgets alone.
+14. At the top level only `histogram_write_burst` reaches the binned statistics' slot rules, and the
     host reads statistics far below the specification's worst case, so the done queue's bound is shown
     at its worst only in the histogram unit bench. The scoreboard bench's `scoreboard_forward_order`
     case works only at a timeout of 512, because that bench's reference decides lateness when the
     header is sent.
-16. In the release 1.0 configuration `log_clear_mid_traffic_release1` keeps its margin of 1 to 6
+15. In the release 1.0 configuration `log_clear_mid_traffic_release1` keeps its margin of 1 to 6
     records a port, because that image has two clears, and CI does not run it (`make release` does).
-17. After a failed read calibration, word 0 is restored from the sample at the last latency that
+16. After a failed read calibration, word 0 is restored from the sample at the last latency that
     passed since configuration (specification, "Read calibration"). A core reset does not end the
     failed state.
-18. The memory system's mem clock out of context is 191.17 MHz at best (seeds 184.30, 191.17 and
-    169.64 MHz against a target of 177.8, `make ooc` of 2a47e96), down from 223.56 before the cycle
-    charge.
-19. The USB transport of the host program has never been run against a board, the real libftdi1,
+17. The USB transport of the host program has never been run against a board, the real libftdi1,
     libusb or the kernel's USB stack. It runs end to end against the simulated card through a stand-in
     for libftdi1 and the bridge model's buffers of 1,024 bytes, which are the bridge part's as its
     product announcement gives them (assumed). Its ring-reading rate is measured against a host-only
-    stand-in of the part's USB packets and 1 ms latency timer, not against the part.
-20. In overwrite mode with a full ring, a core reset or memory reset counts as overwritten the old
+    stand-in of the part's USB packets and 1 ms latency timer, not against the part. That stand-in
+    takes its own work and the replayed card's out of its clock, and it charges nothing for a write:
+    the transport writes as the window opens, about one write a packet and four a ring block, and on
+    a host each is a bulk transfer of its own, whose cost was not measured. A session through the libftdi1 stand-in runs
+    8 ms of simulated time longer than one through the socket, for the latency-timer expiries it waits
+    out.
+18. The rates of the reading loop and of the USB transport are measured on the wall clock by the
+    release flow's `host-rates` step alone, with nothing running beside it. CI does not check them, so
+    a change that slows either is found only by the next release run.
+19. In overwrite mode with a full ring, a core reset or memory reset counts as overwritten the old
     records of every slot whose write was handed to the memory port but not confirmed, up to 16
     records, even where the write never started and the old record is still whole. The merge cannot
     tell a cut write from one that never started (specification, "Counts of the ring"; design review,
     rows Y2 and Z1).
-21. The packet layer gives a MEM_READ that ends a call 256 bridge cycles for its trailing 0xEE 0x04, and
-    a later one is raised by the next call, after the zeros were returned as data (row Y4). It cannot
-    send an unknown command byte, and after an 0xEE 0x01 it would stay one response behind (row Y5).
+20. REG_LOG_WRITTEN, REG_LOG_POINTER and REG_LOG_WRAPS move when a command's done returns, not when
+    its last word is handed to the memory port as REG_LOG_READ and REG_LOG_OVERRUN do. Moving the
+    written count at the handover would name a slot that a reset cut as written, so the ring's counts
+    keep it at the done (specification, "Counts of the ring"; design review, row Z1). The release's
+    aim that every host-visible count of the ring moves at the handover is therefore not met for
+    these three, and between a handover and its done, about 0.23 us, REG_LOG_READ can pass
+    REG_LOG_WRITTEN less a ring by up to 16 records.
+21. After a memory reset with the ring full in overwrite mode, the reading loop can pass over up to a
+    ring of records that REG_LOG_OVERRUN does not count: the reset refuses its MEM_READ, the card
+    keeps the later REG_LOG_READ writes of that pass, and the loop's write setting the count back
+    comes too late to be taken. The program counts those records as overwritten, so its bookkeeping
+    balances (`memory_reset_ring_full`: 2,213 read, 1,777 overwritten, REG_LOG_OVERRUN 759). A floor
+    taken from REG_LOG_WRITTEN was tried and lost more records (runs/host_end_to_end.md).
 22. The host end-to-end tests compare the histogram with the reference's latencies within 150 core
     cycles, because those latencies come from the pins, and a shift of the bins is caught by the
-    check against the card's own MIN and MAX. PORT_FRAMES and PORT_STATISTICS_LOST are read but not
-    compared, predictions made before a core reset may go unmatched, and the gap check is not made
-    after a reset. The unit tests of the reading loop replay a ring against the wall clock, so a heavily
-    loaded machine can fail them, as in the release run. No unit test covers the ring's keep mode, the
-    flash update or the commands, which the end-to-end tests cover.
-23. PORT_STATISTICS_LOST is not named in the RTL package, so the host program keeps its offset
-    (0x140) itself.
+    check against the card's own MIN and MAX. PORT_FRAMES is compared once the harness has taken the
+    links down, and in the two core reset tests only as 0, since their ports are not enabled again.
+    The flash update's poll limits of 5 ms, 0.4 s and 3 s are not tested, because the fake flash part
+    of the unit tests is far faster than a real one, and resume, restart and the read-back fault are
+    unit-tested with the short image only. Two differences between the user guide and the program are
+    accepted by the unit tests: `run` writes `--trigger-mask` only to the ports that it runs, and an
+    unknown register name ends `reg` with status 2 rather than 1 (runs/host_checks.md).

@@ -40,7 +40,7 @@ lint, synthesis, the pin constraint check and packing on one core each, with the
 configuration synthesized, checked and packed in build/release1 on the lint core after lint; the SoC
 model's self-test on one core; the top-level tests of the `ci` and `finding` sets at their short length with the scoreboard
 unit bench (`tests/run --ci`) on four fifths of the cores (`CI_TEST_JOBS` changes this); and the
-planted faults of `flow/mutants.tsv` on four fifteenths (`CI_MUTANT_JOBS`), the machine shared out by the scheduler. The histogram's reference unit bench
+planted faults of `flow/mutants.tsv` on a third (`CI_MUTANT_JOBS`), the machine shared out by the scheduler. The histogram's reference unit bench
 (`make -C tests/unit/histogram`) follows the self-test on its core. The host program's unit tests and
 its end-to-end tests against the simulated card (`tests/host/run --ci`, both configurations) run on
 three more cores (`CI_HOST_JOBS`), and `flow/host_registers.py --check` compares the host's register

@@ -554,12 +554,13 @@ What was run
 
 The commands were run against the simulated card of the top-level testbench in host-driven mode, by
 the end-to-end tests of ``tests/host/run``. Each test decodes the program's ring file and statistics,
-and the bench judges every record, count and drop against its exact reference. The figures are those
-of the ``host-tests`` step of the release run of commit 2a47e96 (``tests/host/run --full``), in which
-all 29 end-to-end runs passed. ``ring_core_reset_keep`` and ``memory_reset_ring_full`` were added later,
-and the judge now also checks gaps after every reset, PORT_FRAMES and PORT_STATISTICS_LOST. With it,
-``ring_core_reset`` fails on the log of release 2.2 in both configurations, because REG_LOG_READ passes
-over records that are still in the ring (run record of the host program against the simulated card).
+and the bench judges every record, count and drop against its exact reference, checks the gaps after
+every reset and compares PORT_FRAMES and PORT_STATISTICS_LOST. In the ``host-tests`` step of the release
+run of commit 92aee26 (``tests/host/run --full``), all 51 end-to-end runs passed, 16 of them through the
+USB transport, together with the 190 unit tests. ``ring_core_reset`` fails on the log of release 2.2 in
+both configurations, because REG_LOG_READ passed over records that were still in the ring (run record
+of the host program against the simulated card). CI runs a subset of the end-to-end runs, the ``ci``
+lines of ``tests/host/e2e/tests.list``.
 
 .. list-table:: End-to-end tests
    :header-rows: 1

@@ -40,7 +40,7 @@ lint, synthesis, the pin constraint check and packing on one core each, with the
 configuration synthesized, checked and packed in build/release1 on the lint core after lint; the SoC
 model's self-test on one core; the top-level tests of the `ci` and `finding` sets at their short length with the scoreboard
 unit bench (`tests/run --ci`) on four fifths of the cores (`CI_TEST_JOBS` changes this); and the
-planted faults of `flow/mutants.tsv` on a third (`CI_MUTANT_JOBS`), the machine shared out by the scheduler. The histogram's reference unit bench
+planted faults of `flow/mutants.tsv` on four fifteenths (`CI_MUTANT_JOBS`), the machine shared out by the scheduler. The histogram's reference unit bench
 (`make -C tests/unit/histogram`) follows the self-test on its core. The host program's unit tests and
 its end-to-end tests against the simulated card (`tests/host/run --ci`, both configurations) run on
 three more cores (`CI_HOST_JOBS`), and `flow/host_registers.py --check` compares the host's register
@@ -187,8 +187,7 @@ differ from the golden image released with 1.0, which reads 0x0001_0000.
 | line coverage of the RTL by the top-level testbench | 99.18 %, 3,516 of 3,545 lines | `make coverage`, 92aee26 |
 | the smoke test passes on the synthesized netlist, judged from the pins | passes, bench built in 804 s, smoke ran 260 s | `make netlist-smoke`, 92aee26 |
 | no unknown output after reset in a four-state run through SDRAM traffic | 0 unknown outputs, 0 traffic errors; the engine unit's four-state check runs too | `make four-state`, 92aee26 (599 s); `make -C tests/unit/engine_dev xcheck` |
-| planted faults caught | @@MUT@@ | `.ci/run` on a clean clone of @@CICOMMIT@@ |
-| CI within its twenty-minute aim | @@CI@@ | `.ci/run` on a clean clone of @@CICOMMIT@@ |
+| planted faults caught | 14 of 14 rows | `.ci/run` on clean clones of ee40be6 and f5f79ed |
 | a release flow that installs what it runs | the packages of flow/packages installed after `apt-get update`, every tool checked before the first step | `make release`, 92aee26 |
 
 ### Utilisation
@@ -282,9 +281,9 @@ Each item stays until it is met, with its best figure and what limits it.
     stand-in of the part's USB packets and 1 ms latency timer, not against the part. That stand-in
     takes its own work and the replayed card's out of its clock, and it charges nothing for a write:
     the transport writes as the window opens, about one write a packet and four a ring block, and on
-    a host each is a bulk transfer of its own, whose cost was not measured. A session through the libftdi1 stand-in runs
-    8 ms of simulated time longer than one through the socket, for the latency-timer expiries it waits
-    out.
+    a host each is a bulk transfer of its own, whose cost was not measured. A session through the
+    libftdi1 stand-in runs 8 ms of simulated time longer than one through the socket, for the
+    latency-timer expiries it waits out.
 18. The rates of the reading loop and of the USB transport are measured on the wall clock by the
     release flow's `host-rates` step alone, with nothing running beside it. CI does not check them, so
     a change that slows either is found only by the next release run.
@@ -315,3 +314,13 @@ Each item stays until it is met, with its best figure and what limits it.
     unit-tested with the short image only. Two differences between the user guide and the program are
     accepted by the unit tests: `run` writes `--trigger-mask` only to the ports that it runs, and an
     unknown register name ends `reg` with status 2 rather than 1 (runs/host_checks.md).
+23. CI runs 16 of the host set's 51 end-to-end runs, two of them through the USB transport, to stay
+    within its aim. The others, `ring_keep`, `flash_resume`, `memory_reset_between`, the flash
+    update's other steps, `loaded_machine`, most runs of the release 1.0 configuration and 14 of the
+    16 USB runs among them, run in the release flow's `host-tests` step only.
+24. CI misses its twenty-minute aim on this machine by seconds: 20 min 7 s at best (`.ci/run` on a
+    clean clone of ee40be6, 359 passed, 0 failed), and 21 min 4 s with the planted faults on a third
+    of the cores (f5f79ed), whose split was then set back to that of ee40be6. The run needs about 270
+    CPU minutes, 18 minutes of the 15 cores, and the machine is about 1.5 times slower than the one of
+    release 2.2's records (runs/release_2.3.md). C++ at -O2, the longest tests first, ccache for the
+    planted faults' copies and three host runs moved to the release flow took it from 24 min 46 s.

@@ -137,3 +137,23 @@ the reading loop kept up with 72.8 MB/s at best, and the USB transport with 22.2
 The host set was not run again after 15bfacd, which changes no file that it uses. The golden build's
 seeds were read clock by clock and not path by path. The release 1.0 configuration's full-length
 figures other than those in the table were not read.
+
+## CI
+
+`.ci/run` on clean clones of main with `CI=true` and an empty HOME, nothing else running. The
+machine is slower than the one of release 2.2's records: the same netlist smoke bench built in 804 s
+against 509 s, and the model step took 411 s against 259 s.
+
+| Commit | Wall time | Result | What changed before it |
+|---|---|---|---|
+| 15bfacd | 24 min 46 s | 362 passed, 0 failed | top-level tests 1,448 s on nine cores; the set ended on long tests started last |
+| 7617026 | 22 min 17 s | 359 passed, 0 failed | C++ of the benches at -O2, the longest tests first, three host runs moved to the full set |
+| af9ddfb | 20 min 35 s | 359 passed, 0 failed | ccache for the benches, shared with the planted faults' copies; tests on two thirds of the cores |
+| ee40be6 | 20 min 7 s | 359 passed, 0 failed | tests on four fifths of the cores, faults on four fifteenths; the tests ended at 1,098 s, the faults at 1,203 s |
+| f5f79ed | 21 min 4 s | 359 passed, 0 failed | faults on a third of the cores; the tests ended at 1,219 s, the faults at 1,260 s, and 287 CPU minutes against 268, so the split of ee40be6 was set back |
+
+In the run of 15bfacd the simulations of the top-level tests took 10,329 CPU seconds and those of the
+host set 2,137. The whole run took 302 CPU minutes, more than 20 minutes of the 15 cores. The host set's
+`ring_keep`, `flash_resume` and the release 1.0 configuration's `flash_update` now run in its full set
+only, which the release runs. The planted faults' copies built their benches from ccache: a copy with
+one changed line of the statistics unit built in 39 CPU seconds against 272 for the first build.

@@ -134,21 +134,15 @@ module serenje_top #(
   end
 
   // status lights
-  logic [24:0] heartbeat;
+  logic [3:0] link_up;
 
-  always_ff @(posedge core_clock) begin
-    if (core_reset) heartbeat <= '0;
-    else heartbeat <= heartbeat + 1'b1;
-  end
-
-  assign led = {heartbeat[24], core_pll_locked};
+  assign led = link_up;
 
   // units
   /* verilator lint_off UNUSEDSIGNAL */
-  logic       unused;
-  logic [3:0] link_up;
+  logic unused;
 
-  assign unused = ^{power_on_reset, link_up};
+  assign unused = ^{power_on_reset, core_pll_locked};
   /* verilator lint_on UNUSEDSIGNAL */
 
   sequencer_core #(.GOLDEN(GOLDEN), .FIELD_UPGRADE(FIELD_UPGRADE)) core (

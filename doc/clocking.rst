@@ -348,8 +348,9 @@ Every crossing is made by one of the cells below. The synchronizing flop of ``bi
      - the value, taken only when the request toggle has settled
      - B, arrival and skew
    * - gray
-     - ``async_fifo`` and ``commit_fifo``, ``write_pointer_sync.meta`` and ``read_pointer_sync.meta``
-     - FIFO pointers in gray code
+     - ``async_fifo`` and ``commit_fifo``, ``write_pointer_sync.meta`` and ``read_pointer_sync.meta``;
+       ``bit_sync``, ``bad_frames_count_sync.meta``
+     - FIFO pointers and the receiver's bad-frame count in gray code
      - B, arrival and skew
    * - RAM
      - ``async_fifo`` and ``commit_fifo``, ``storage`` into ``fetched_data``

@@ -335,7 +335,7 @@ def instance_of(cell):
 
 def crossing_kind(instance):
     leaf = instance.rsplit(".", 1)[-1]
-    if leaf in ("write_pointer_sync", "read_pointer_sync"):
+    if leaf in ("write_pointer_sync", "read_pointer_sync", "bad_frames_count_sync"):
         return "gray"
     if leaf in ("request_sync", "acknowledge_sync"):
         return "handshake"

@@ -19,7 +19,7 @@ module frame_receiver
   output logic        fifo_rewind,
   input  logic        fifo_room,
 
-  output logic [15:0] bad_frames,
+  output logic [15:0] bad_frames_gray,
   output logic        fault
 );
 
@@ -188,12 +188,20 @@ module frame_receiver
       bad_age_next[i] = bad_age[i] + AGE_BITS'(bad_age[i] != AGE_BITS'(BURST_WORDS));
   end
 
+  // The count is kept through receive resets and crosses in gray code, so that the core sees the frames
+  // of a bad-frame burst as soon as the fault that they raise, and a reset never moves it.
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0] bad_frames = '0;
+  logic [15:0] bad_gray   = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign bad_frames_gray = bad_gray;
+
   always_ff @(posedge clock) begin
     if (reset || !monitor_enable) begin
       bad_age <= {(BURST_FRAMES - 1){AGE_BITS'(BURST_WORDS)}};
       silence <= '0;
       fault   <= 1'b0;
-      if (reset) bad_frames <= '0;
     end else begin
       bad_age <= bad_age_next;
 
@@ -203,6 +211,7 @@ module frame_receiver
 
       if (bad_frame) begin
         bad_frames <= bad_frames + 16'd1;
+        bad_gray   <= (bad_frames + 16'd1) ^ ((bad_frames + 16'd1) >> 1);
         bad_age    <= {bad_age_next[BURST_FRAMES-3:0], AGE_BITS'(1)};
         if (bad_age[BURST_FRAMES-2] < AGE_BITS'(BURST_WORDS))
           fault <= 1'b1;

@@ -264,13 +264,12 @@ module link_control
   logic [15:0] bad_last;
 
   always_ff @(posedge clock) begin
+    bad_last <= rx_bad_frames;
     if (reset) begin
-      bad_last        <= '0;
       crc_errors      <= '0;
       frames_received <= '0;
     end else begin
-      bad_last <= rx_bad_frames;
-      if (link_up) crc_errors <= crc_errors + 32'(16'(rx_bad_frames - bad_last));
+      crc_errors <= crc_errors + 32'(16'(rx_bad_frames - bad_last));
       if (data_frame) frames_received <= frames_received + 32'd1;
     end
   end

@@ -101,7 +101,7 @@ module lvds_port
   logic            fifo_commit;
   logic            fifo_rewind;
   logic            fifo_room;
-  logic [15:0]     bad_frames;
+  logic [15:0]     bad_frames_gray;
   logic            frame_fault;
   logic [2:0]      clock_divider;
 
@@ -134,18 +134,18 @@ module lvds_port
   );
 
   frame_receiver framer (
-    .clock          (rx_sclk),
-    .reset          (rx_reset),
-    .aligned        (aligned),
-    .word           (rx_word),
-    .monitor_enable (monitor_enable_rx),
-    .fifo_write     (fifo_write),
-    .fifo_data      (fifo_write_data),
-    .fifo_commit    (fifo_commit),
-    .fifo_rewind    (fifo_rewind),
-    .fifo_room      (fifo_room),
-    .bad_frames     (bad_frames),
-    .fault          (frame_fault)
+    .clock           (rx_sclk),
+    .reset           (rx_reset),
+    .aligned         (aligned),
+    .word            (rx_word),
+    .monitor_enable  (monitor_enable_rx),
+    .fifo_write      (fifo_write),
+    .fifo_data       (fifo_write_data),
+    .fifo_commit     (fifo_commit),
+    .fifo_rewind     (fifo_rewind),
+    .fifo_room       (fifo_room),
+    .bad_frames_gray (bad_frames_gray),
+    .fault           (frame_fault)
   );
 
   always_ff @(posedge rx_sclk) begin
@@ -161,6 +161,7 @@ module lvds_port
   logic        rx_failed;
   logic        rx_pattern_b;
   logic        rx_fault;
+  logic [15:0] rx_bad_frames_gray;
   logic [15:0] rx_bad_frames;
   logic        monitor_enable;
 
@@ -189,14 +190,20 @@ module lvds_port
     .data_out ({rx_toggle, rx_aligned, rx_failed, rx_pattern_b, rx_fault})
   );
 
-  value_sync #(.WIDTH(16)) bad_frames_sync (
-    .source_clock      (rx_sclk),
-    .source_reset      (rx_reset),
-    .source_value      (bad_frames),
-    .destination_clock (clock),
-    .destination_reset (reset),
-    .destination_value (rx_bad_frames)
+  bit_sync #(.WIDTH(16)) bad_frames_count_sync (
+    .clock    (clock),
+    .data_in  (bad_frames_gray),
+    .data_out (rx_bad_frames_gray)
   );
+
+  function automatic logic [15:0] binary_of(input logic [15:0] gray);
+    logic [15:0] binary;
+    binary[15] = gray[15];
+    for (int position = 14; position >= 0; position--) binary[position] = binary[position+1] ^ gray[position];
+    return binary;
+  endfunction
+
+  assign rx_bad_frames = binary_of(rx_bad_frames_gray);
 
   bit_sync monitor_enable_sync (
     .clock    (rx_sclk),

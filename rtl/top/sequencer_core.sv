@@ -443,7 +443,7 @@ module sequencer_core
       .clear          (log_flush),
       .statistics_clear (local_statistics_clear || statistics_flush),
       .now            (local_now),
-      .sample_restart (local_start),
+      .sample_restart (local_start && !running[p]),
       .discard        (log_discard),
       .event_valid  (log_event_valid),
       .events       (log_events),

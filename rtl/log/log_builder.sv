@@ -16,10 +16,12 @@ module log_builder
   input  logic         sample_restart,
   input  logic [4:0]   sample_shift,
   input  logic [15:0]  trigger_mask,
+  input  logic         trigger_armed,
 
   output logic         record_valid,
   output log_record_t  record,
   output logic         record_many,
+  output logic         record_raised,
   input  logic         record_ready,
   input  logic         discard,
 
@@ -90,6 +92,7 @@ module log_builder
   judge_event_t second_event;
   logic         sampling;
   logic [15:0]  trigger_mask_q;
+  logic         armed_q;
   logic         restart_q;
 
   always_ff @(posedge clock) begin
@@ -99,6 +102,7 @@ module log_builder
     second_event   <= second_in;
     sampling       <= trace_enable && sample_shift != 5'd31;
     trigger_mask_q <= trigger_mask;
+    armed_q        <= trigger_armed;
     restart_q      <= sample_restart;
     // events arriving with the clear were made before it
     if (clear)
@@ -137,30 +141,52 @@ module log_builder
     phase_full  <= (count_next & mask_next) == mask_next;
   end
 
-  // trigger
-  always_ff @(posedge clock) begin
-    trigger <= ((keep[0] && trigger_mask_q[first_event.record_class])
-            || (keep[1] && trigger_mask_q[second_event.record_class])) && !clear;
-    if (reset)
-      trigger <= 1'b0;
-  end
-
   // both records of a cycle go to the fifo
   logic [1:0]  write_valid;
-  log_record_t write_first;
-  log_record_t write_second;
+  logic [$bits(log_record_t):0] write_first;
+  logic [$bits(log_record_t):0] write_second;
   logic        room_one;
   logic        room_two;
   logic [1:0]  lost;
   logic [1:0]  lost_q;
   logic        discarded_q;
 
+  logic [1:0]  raises;
+  logic [1:0]  written;
+
+  assign raises[0]    = armed_q && keep[0] && trigger_mask_q[first_event.record_class];
+  assign raises[1]    = armed_q && keep[1] && trigger_mask_q[second_event.record_class];
   assign write_valid  = {keep[0] && keep[1], keep[0] || keep[1]};
-  assign write_first  = keep[0] ? record_of(first_event) : record_of(second_event);
-  assign write_second = record_of(second_event);
+  assign write_first  = keep[0] ? {raises[0], record_of(first_event)} : {raises[1], record_of(second_event)};
+  assign write_second = {raises[1], record_of(second_event)};
+  assign written      = {write_valid[1] && room_one && room_two, write_valid[0] && room_one};
   assign lost         = !write_valid[0] ? 2'd0 :
                         !room_one ? (write_valid[1] ? 2'd2 : 2'd1) :
                         (write_valid[1] && !room_two) ? 2'd1 : 2'd0;
+
+  // trigger
+  // the merge writes its mark only after the record that raised it, so the
+  // record is flagged in the fifo and never taken in a batch of four
+  logic [1:0] raised_in;
+  logic [4:0] raised_waiting;
+  logic       raised_out;
+  logic       no_raised;
+
+  assign raised_in  = {written[1] && raises[1], written[0] && (keep[0] ? raises[0] : raises[1])};
+  assign raised_out = fifo_valid && fifo_ready && fifo_raised;
+
+  always_ff @(posedge clock) begin
+    logic [4:0] next;
+    next = raised_waiting + 5'(raised_in[0]) + 5'(raised_in[1]) - 5'(raised_out);
+    trigger        <= raised_in != '0 && !clear;
+    raised_waiting <= next;
+    no_raised      <= next == '0;
+    if (reset || clear) begin
+      trigger        <= 1'b0;
+      raised_waiting <= '0;
+      no_raised      <= 1'b1;
+    end
+  end
 
   // rate cap
   // with five or more records waiting a port is offered only in fours, so a
@@ -173,11 +199,12 @@ module log_builder
   logic       offer;
   logic       fifo_valid;
   logic       fifo_many;
+  logic       fifo_raised;
   logic       fifo_ready;
   logic       taken;
 
   assign record_valid = fifo_valid && (offer || discard);
-  assign record_many  = fifo_many && allow_four;
+  assign record_many  = fifo_many && allow_four && no_raised;
   assign fifo_ready   = record_ready && (offer || discard);
   assign taken        = fifo_valid && fifo_ready && !discard;
 
@@ -222,7 +249,9 @@ module log_builder
     end
   end
 
-  record_fifo #(.WIDTH($bits(log_record_t)), .DEPTH_LOG2(9)) fifo (
+  assign record_raised = fifo_raised;
+
+  record_fifo #(.WIDTH($bits(log_record_t) + 1), .DEPTH_LOG2(9)) fifo (
     .clock,
     .reset,
     .flush        (clear),
@@ -233,7 +262,7 @@ module log_builder
     .room_two,
     .many         (fifo_many),
     .read_valid   (fifo_valid),
-    .read_data    (record),
+    .read_data    ({fifo_raised, record}),
     .read_ready   (fifo_ready)
   );
 

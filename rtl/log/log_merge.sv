@@ -10,6 +10,7 @@ module log_merge
 
   input  logic [3:0]   record_valid,
   input  logic [3:0]   record_many,
+  input  logic [3:0]   record_raised,
   input  log_record_t  records [4],
   output logic [3:0]   record_ready,
   input  logic [3:0]   trigger,
@@ -67,6 +68,7 @@ module log_merge
   localparam logic [31:0] MARK_CLEAR   = 32'd3;
 
   logic        trigger_mark_pending;
+  logic        trigger_mark_ready;
   logic        reset_mark_pending;
   logic        clear_mark_pending;
   time_t       clear_mark_time;
@@ -210,7 +212,7 @@ module log_merge
   always_ff @(posedge clock) begin
     if (mark_take && reset_mark_pending)
       reset_mark_pending <= 1'b0;
-    else if (mark_take && clear_mark_pending && !trigger_mark_pending)
+    else if (mark_take && clear_mark_pending && !trigger_mark_ready)
       clear_mark_pending <= 1'b0;
     // the builders empty their fifos in the flush cycle and keep only events
     // stamped from then on, so the mark carries the same time
@@ -227,6 +229,7 @@ module log_merge
   // trigger and freeze
   time_t                trigger_time;
   logic [3:0]           trigger_ports;
+  logic [3:0]           awaited;
   logic [1:0]           trigger_port;
   logic [RING_BITS-1:0] trigger_index;
   logic                 fire;
@@ -248,18 +251,25 @@ module log_merge
   assign counted_take = record_take && triggered && !trigger_mark_pending;
   assign post_four    = !trigger_mark_pending && post_left[20:2] != '0;
 
+  // the mark waits until each port that raised the trigger has given up its
+  // raising record, which that port offers only on its own
   always_ff @(posedge clock) begin
+    logic [3:0] awaited_next;
+    logic       pending_next;
+    awaited_next = awaited & ~(record_ready & record_valid & record_raised);
+    pending_next = trigger_mark_pending;
     if (fire) begin
       triggered            <= 1'b1;
-      trigger_mark_pending <= 1'b1;
       trigger_time         <= now;
       trigger_ports        <= trigger;
       trigger_port         <= trigger[0] ? 2'd0 : trigger[1] ? 2'd1 : trigger[2] ? 2'd2 : trigger[3] ? 2'd3 : 2'd0;
       post_left            <= post_count[20:0];
+      awaited_next         = trigger;
+      pending_next         = 1'b1;
     end
-    if (trigger_mark_pending && mark_take && !reset_mark_pending) begin
-      trigger_mark_pending <= 1'b0;
-      trigger_index        <= issue_index;
+    if (trigger_mark_ready && mark_take && !reset_mark_pending) begin
+      pending_next  = 1'b0;
+      trigger_index <= issue_index;
       if (post_count == '0)
         frozen <= 1'b1;
     end else if (counted_take) begin
@@ -267,16 +277,23 @@ module log_merge
       if (batch_four ? post_last_batch : post_last_one)
         frozen <= 1'b1;
     end
+    // a reset or a flush empties the builders' fifos
+    if (reset || flush)
+      awaited_next = '0;
     // the trigger state outlives a core reset
     if (por_reset || restart_now) begin
-      triggered            <= 1'b0;
-      trigger_mark_pending <= 1'b0;
-      trigger_ports        <= '0;
-      trigger_port         <= '0;
-      trigger_index        <= '0;
-      post_left            <= '0;
-      frozen               <= 1'b0;
+      triggered     <= 1'b0;
+      pending_next  = 1'b0;
+      awaited_next  = '0;
+      trigger_ports <= '0;
+      trigger_port  <= '0;
+      trigger_index <= '0;
+      post_left     <= '0;
+      frozen        <= 1'b0;
     end
+    awaited              <= awaited_next;
+    trigger_mark_pending <= pending_next;
+    trigger_mark_ready   <= pending_next && awaited_next == '0;
   end
 
   // marks
@@ -288,7 +305,7 @@ module log_merge
     if (reset_mark_pending) begin
       mark.time_stamp = now;
       mark.detail_a   = MARK_RESET;
-    end else if (trigger_mark_pending) begin
+    end else if (trigger_mark_ready) begin
       mark.port       = trigger_port;
       mark.tag        = {4'b0, trigger_ports};
       mark.time_stamp = trigger_time;
@@ -347,7 +364,7 @@ module log_merge
   assign idle         = batch_left == '0 && !current_valid && !mark_sending && record_ready == '0 && !mem_cmd_valid;
   assign can_start    = idle && mem_ready && !restart_pending && log_enable && !frozen && !read_write && !read_settling &&
                         !limits_settling && in_flight <= 5'(MAX_IN_FLIGHT - BATCH) && commands != 3'(MAX_COMMANDS);
-  assign mark_take    = can_start && (reset_mark_pending || trigger_mark_pending || clear_mark_pending) &&
+  assign mark_take    = can_start && (reset_mark_pending || trigger_mark_ready || clear_mark_pending) &&
                         !(keep_unread && ring_full);
   assign overrun_take = can_start && !mark_take && record_valid != '0 && keep_unread &&
                         (ring_full || (ring_reserve && trace_waiting[chosen]));

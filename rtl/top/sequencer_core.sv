@@ -121,6 +121,8 @@ module sequencer_core
   // log records toward the merge
   logic [PORTS-1:0]        record_valid;
   logic [PORTS-1:0]        record_many;
+  logic [PORTS-1:0]        record_raised;
+  logic                    trigger_armed;
   log_record_t             records [PORTS];
   logic                    log_clear;
   logic                    log_flush;
@@ -450,10 +452,12 @@ module sequencer_core
       .trace_enable (local_trace_enable),
       .sample_shift (local_sample_shift),
       .trigger_mask (local_trigger_mask),
+      .trigger_armed (trigger_armed),
       .record_valid (record_valid[p]),
       .record       (records[p]),
       .record_ready (record_ready[p]),
       .record_many  (record_many[p]),
+      .record_raised (record_raised[p]),
       .trigger      (port_trigger[p]),
       .dropped      (log_dropped[p])
     );
@@ -522,6 +526,8 @@ module sequencer_core
 
   assign log_clear = log_control_write && log_control[2];
 
+  always_ff @(posedge core_clock) trigger_armed <= log_control[1] && !log_triggered;
+
   /* verilator lint_off PINCONNECTEMPTY */
   log_merge merge (
     .clock           (core_clock),
@@ -533,6 +539,7 @@ module sequencer_core
     .records         (records),
     .record_ready    (record_ready),
     .record_many     (record_many),
+    .record_raised   (record_raised),
     .trigger         (port_trigger),
     .log_enable      (log_control[0]),
     .trigger_arm     (log_control[1]),

@@ -411,9 +411,10 @@ module bus_engine
       issue_repair_cuts    <= 2'd0;
     end
 
-    // An error stop drops a request that has not gone out yet, and a repair or script request taken in
-    // the cycle of the stop as well. The next start clears their filter entries.
-    if (stop_now || reset)
+    // A request that passed its checks before a script's error stop still goes out. A failed repair
+    // drops the waiting request, and any stop drops a repair taken in its own cycle. The next start
+    // clears the dropped requests' filter entries.
+    if ((stop_now && (repair_failed || !issue_full)) || reset)
       issue_full <= 1'b0;
   end
 

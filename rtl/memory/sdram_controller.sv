@@ -840,11 +840,27 @@ module sdram_controller #(
     early_dqm <= reset || state[POWER_UP];
   end
 
+  // A memory reset between the pattern write and the restore leaves the pattern in word 0, so the
+  // next calibration keeps the words saved before the cut and restores word 0 from them. The flag is
+  // cleared only once the restore has reached the pins.
+  /* verilator lint_off PROCASSINIT */
+  logic word_at_risk = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic restore_issued;
+  logic restore_at_pins;
+
+  always_ff @(posedge clock) begin
+    restore_issued  <= state[CAL_RESTORE] && waited && !reset;
+    restore_at_pins <= restore_issued && !reset;
+    if (state[CAL_WRITE]) word_at_risk <= 1'b1;
+    if (restore_at_pins) word_at_risk <= 1'b0;
+  end
+
   // calibration store, with the pattern compare a cycle behind the window
   always_ff @(posedge clock) begin
     pattern_seen   <= stream_data == CALIBRATION_PATTERN;
     previous_index <= window_index;
-    if (state[CAL_SAVE_WINDOW]) saved_words[window_index] <= stream_data;
+    if (state[CAL_SAVE_WINDOW] && !word_at_risk) saved_words[window_index] <= stream_data;
     restore_word <= saved_words[restore_latency];
   end
 

@@ -288,8 +288,9 @@ their configured values.
      - ``clocks.mem_reset_sync``
      - power-on, PLL_L lock loss, memory reset bit
    * - bridge
-     - ``clocks.bridge_reset_sync``
-     - power-on
+     - ``clocks.bridge_reset_sync``, then ``core.host.interface_reset_sync`` and
+       ``core.memory.host_reset_sync``
+     - power-on, and each bridge clock monitor while the clock is stopped
    * - epoch counters (core)
      - ``core.port[p].link.epoch_reset_sync``
      - ``core_power_on_reset`` only, so a core reset keeps the epoch
@@ -297,8 +298,9 @@ their configured values.
 A transmit reset reaches the port's link control through ``tx_reset_seen_sync`` (``bit_sync``). An up
 link goes down at once and the control waits in its hold state until the reset has ended, because the
 framer restarts its request count and the far end would otherwise take the new counts against the old
-ones. The other side's PLL and ports are not involved. The bridge domain is reset at power-on only,
-and no monitor of the bridge clock drives its reset.
+ones. The other side's PLL and ports are not involved. Two monitors of the bridge clock in core, one
+in the host interface and one in the memory host port, hold the host interface's and the memory host
+port's parts of the bridge domain in reset separately while the clock is stopped.
 
 The CLKDIVF of each port is reset by ``divider_hold`` from the core-domain link control at the start of
 every retrain, so that rx_sclk restarts in a known phase. The receive logic stays in reset until the
@@ -337,7 +339,9 @@ Every crossing is made by one of the cells below. The synchronizing flop of ``bi
      - B for a clocked source, none for a pin or PLL lock
    * - pulse
      - ``pulse_sync``, ``toggle_sync.meta``
-     - single events at least four destination cycles apart
+     - single events at least four destination cycles apart, delivered two to three destination cycles
+       after the source edge. A pulse during a source reset is not sent, and one that reaches the
+       destination during its reset is lost.
      - B
    * - handshake
      - ``value_sync``, ``request_sync.meta`` and ``acknowledge_sync.meta``

@@ -436,7 +436,8 @@ within the 7.8 us that 8,192 rows in 64 ms need) and masks all four byte lanes t
 precharges all banks, gives eight auto-refresh commands and loads the mode register (CAS latency 3,
 burst length 1). It then writes a known pattern to one word, reads it back to measure its read latency,
 and restores the word. After a memory reset the first command is a precharge of all banks, at least
-tWR after the last write, and a refresh follows every 1,000 cycles through the wait.
+tWR after the last write, and a refresh follows every 1,000 cycles through the wait. A memory reset before the mode register has first been loaded
+acts as power-on, with no command during its wait.
 
 If the pattern is not read back, the calibration has failed. The controller still restores the word
 and precharges all banks, and then gives only an auto refresh every 1,000 cycles, with no activate,

@@ -298,7 +298,7 @@ After an accepted ``FRAME_DATA`` frame the port parses its messages. A message w
 ``MESSAGE_COMPLETION`` or whose payload runs past the end of the frame makes the rest of the frame
 unusable, and the port drops it. The messages before it are delivered normally. The port raises
 ``malformed_pulse`` once for such a frame, and also for a frame whose message count differs from the
-messages it holds. The scoreboard turns each pulse into one primary MALFORMED record whose header
+messages it holds, and every message that such a frame holds is delivered. The scoreboard turns each pulse into one primary MALFORMED record whose header
 fields and details are 0.
 
 Rates
@@ -636,11 +636,11 @@ For the clock loss the first line is the toggle's period. ``clock_divider[2]`` o
 40 ns, so the last change is seen at most 40 ns before the clock stops. A test of a loss must show the
 port's last RETRAIN record of the flush stamped no later than 4.4 us (330 core cycles) after a clock
 loss or after the far end goes back to training (from its decision, so its own transmit delay is
-counted in) and 14.4 us (1,080 core cycles) after the frames stop, with the loss converted to the core cycle
-counter of the record time stamps. A TIMEOUT record of the flush is stamped with its deadline, which
+counted in) and 14.5 us (1,088 core cycles) after the frames stop, at a receive clock up to 1 % slow,
+with the loss converted to the core cycle counter of the record time stamps. A TIMEOUT record of the flush is stamped with its deadline, which
 is earlier. A burst of bad frames whose length words are hit sends the receiver hunting. It then
-counts no bad frames and is caught by the silence limit, so 14.4 us is the bound for every alignment
-loss.
+counts no bad frames and is caught by the silence limit, so 14.5 us at a receive clock up to 1 % slow
+is the bound for every alignment loss.
 
 
 Bus engine
@@ -729,6 +729,9 @@ The engine fetches descriptors into a window of 64 on chip and executes them in 
 * DELAY waits ``count`` core cycles.
 * END stops issuing. The run ends, with ``done`` set and ``running`` cleared, once no request is
   outstanding and no repair is pending (see `Write repair`_).
+
+A descriptor costs the engine about 11 core cycles besides its requests, so 4-byte reads keep 20 M/s
+only in descriptors of 16 requests or more, streamed or replayed.
 
 The script stops with ``error_stop`` set and the reason in the port's STATUS when it meets an unknown
 op, a LOOP whose body is 0, above 32, reaches before the script start or contains another LOOP, a
@@ -1631,7 +1634,8 @@ SAMPLE_SHIFT, and SAMPLE_SHIFT 31 writes none.
 
 The trigger fires, when armed, on the first record whose class is set in its port's TRIGGER_MASK, or
 on a host trigger (bit 3 of REG_LOG_CONTROL or a rising edge on the ``trigger_in`` pin). The merge then
-writes a MARK, writes POST_COUNT more records of any port, and freezes the ring for all four ports.
+writes the triggering record, a MARK and POST_COUNT more records of any port, and freezes the ring for
+all four ports.
 After the MARK a command still carries four records of one port while at least four of POST_COUNT
 remain, and single records after that, so POST_COUNT is kept exactly. When two ports' triggering
 records arrive in one cycle, the lower port number is the trigger.
@@ -2170,7 +2174,8 @@ cleared by a core reset and wrap. The statistics clear bit clears PORT_LOG_DROPP
 PORT_STATISTICS_LOST, the latency statistics and the histogram. A joint clear (bits 2 and 5 of
 REG_LOG_CONTROL) clears PORT_LOG_DROPPED and the error counts only. PORT_ISSUED, PORT_COMPLETED,
 PORT_CRC_ERRORS, PORT_RETRAINS and PORT_FRAMES count from the last core reset and are not cleared by
-it, as in release 1.0.
+it, as in release 1.0. The clamps of REG_LOG_RING_SIZE and PORT_OUTSTANDING_LIMIT compare the whole
+written word, and TIMEOUT and QUARANTINE take bits 30:0 of it.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -2594,7 +2599,9 @@ identification (``0x9F``) and release from power-down (``0xAB``) are accepted fr
 in the update slot, or in the boot pointer block while the pointer unlock bit of REG_BOOT is set. The
 address is checked before its last byte is shifted. Any other opcode or address is refused. The chip
 select is then released before the command is complete, REG_FLASH_STATUS reports refused, and nothing
-more is shifted until select is cleared.
+more is shifted until select is cleared. The refused run takes the rest of its bytes from the transmit
+buffer unshifted. Bytes beyond the run stay there, and a run started while refused takes its count
+from the buffer without shifting it.
 
 Update
 ------

@@ -435,8 +435,10 @@ within the 7.8 us that 8,192 rows in 64 ms need) and masks all four byte lanes t
 ``sdram_dqm``. After power-on and after each memory reset it waits 200 us with ``sdram_dqm`` high,
 precharges all banks, gives eight auto-refresh commands and loads the mode register (CAS latency 3,
 burst length 1). It then writes a known pattern to one word, reads it back to measure its read latency,
-and restores the word. After a memory reset the first command is a precharge of all banks, at least
-tWR after the last write, and a refresh follows every 1,000 cycles through the wait. A memory reset before the mode register has first been loaded
+and restores the word. A memory reset that cuts a calibration after its pattern write and before the
+restore leaves the saved word to the next calibration, which restores it. After a memory reset the
+first command is a precharge of all banks, at least tWR after the last write, and a refresh follows
+every 1,000 cycles through the wait. A memory reset before the mode register has first been loaded
 acts as power-on, with no command during its wait.
 
 If the pattern is not read back, the calibration has failed. The controller still restores the word
@@ -912,8 +914,9 @@ Where requests meet
    * - an error stop while requests are outstanding
      - The descriptor or request that stops the script is not executed, and PORT_SCRIPT_POINTER keeps
        the word address of that descriptor (for a bad LOOP, the LOOP itself) until the next start.
-       Outstanding requests retire, pending repairs are taken and dropped, and ``running`` then falls
-       with ``done`` clear.
+       A request that passed its checks before it and waits for a tag is still issued, unless the stop
+       is a failed repair. Outstanding requests retire, pending repairs are taken and dropped, and
+       ``running`` then falls with ``done`` clear.
    * - stop, retrain or enable cleared while the port runs
      - Stop ends issuing at the next request boundary and lets outstanding requests and pending
        repairs finish. Retrain

@@ -740,8 +740,9 @@ The offending request or descriptor is not executed. A LOOP is checked when it i
 LOOP whose body holds another LOOP stops the script before any of its body is replayed. After an error
 stop PORT_SCRIPT_POINTER holds the word address of the descriptor that stopped the script until the
 next start. For a bad LOOP that is the LOOP itself, and for a failed repair it is the descriptor that
-was being executed. After an error stop the engine issues nothing more, and each pending repair is
-taken and dropped when the scoreboard offers it. ``running`` falls once no request is outstanding and
+was being executed. A request that passed its checks before the offending one is still issued,
+except after a failed repair. Apart from it the engine issues nothing after an error stop, and each
+pending repair is taken and dropped when the scoreboard offers it. ``running`` falls once no request is outstanding and
 no repair is pending, and ``done`` stays clear.
 
 Addresses
@@ -1638,7 +1639,7 @@ writes the triggering record, a MARK and POST_COUNT more records of any port, an
 all four ports.
 After the MARK a command still carries four records of one port while at least four of POST_COUNT
 remain, and single records after that, so POST_COUNT is kept exactly. When two ports' triggering
-records arrive in one cycle, the lower port number is the trigger.
+records arrive in one cycle, the lower port number is the trigger and both records go before the MARK.
 
 Unread records
 --------------

@@ -26,6 +26,7 @@ module log_builder
   input  logic         discard,
 
   output logic         trigger,
+  output logic         trigger_queued,
   output logic [31:0]  dropped
 );
 
@@ -166,7 +167,8 @@ module log_builder
 
   // trigger
   // the merge writes its mark only after the record that raised it, so the
-  // record is flagged in the fifo and never taken in a batch of four
+  // record is flagged in the fifo and never taken in a batch of four. a
+  // raising record that finds the fifo full still fires the trigger.
   logic [1:0] raised_in;
   logic [4:0] raised_waiting;
   logic       raised_out;
@@ -178,11 +180,13 @@ module log_builder
   always_ff @(posedge clock) begin
     logic [4:0] next;
     next = raised_waiting + 5'(raised_in[0]) + 5'(raised_in[1]) - 5'(raised_out);
-    trigger        <= raised_in != '0 && !clear;
+    trigger        <= raises != '0 && !clear;
+    trigger_queued <= raised_in != '0 && !clear;
     raised_waiting <= next;
     no_raised      <= next == '0;
     if (reset || clear) begin
       trigger        <= 1'b0;
+      trigger_queued <= 1'b0;
       raised_waiting <= '0;
       no_raised      <= 1'b1;
     end

@@ -14,6 +14,7 @@ module log_merge
   input  log_record_t  records [4],
   output logic [3:0]   record_ready,
   input  logic [3:0]   trigger,
+  input  logic [3:0]   trigger_queued,
   output logic         discard,
 
   input  logic         log_enable,
@@ -264,7 +265,7 @@ module log_merge
       trigger_ports        <= trigger;
       trigger_port         <= trigger[0] ? 2'd0 : trigger[1] ? 2'd1 : trigger[2] ? 2'd2 : trigger[3] ? 2'd3 : 2'd0;
       post_left            <= post_count[20:0];
-      awaited_next         = trigger;
+      awaited_next         = trigger & trigger_queued;
       pending_next         = 1'b1;
     end
     if (trigger_mark_ready && mark_take && !reset_mark_pending) begin

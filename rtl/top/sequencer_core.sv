@@ -130,6 +130,7 @@ module sequencer_core
   logic                    log_discard;
   logic [PORTS-1:0]        record_ready;
   logic [PORTS-1:0]        port_trigger;
+  logic [PORTS-1:0]        port_trigger_queued;
 
   // outputs left open are kept for unit benches and later registers
   /* verilator lint_off PINCONNECTEMPTY */
@@ -459,6 +460,7 @@ module sequencer_core
       .record_many  (record_many[p]),
       .record_raised (record_raised[p]),
       .trigger      (port_trigger[p]),
+      .trigger_queued (port_trigger_queued[p]),
       .dropped      (log_dropped[p])
     );
 
@@ -541,6 +543,7 @@ module sequencer_core
     .record_many     (record_many),
     .record_raised   (record_raised),
     .trigger         (port_trigger),
+    .trigger_queued  (port_trigger_queued),
     .log_enable      (log_control[0]),
     .trigger_arm     (log_control[1]),
     .trigger_request (host_trigger),

@@ -56,6 +56,8 @@ module xcheck_top
   log_record_t  records [4];
   logic [3:0]   record_ready;
   logic [3:0]   record_many;
+  logic [3:0]   record_raised;
+  logic [3:0]   trigger_queued;
 
   assign events[0] = '0;
   assign events[1] = '0;
@@ -64,15 +66,16 @@ module xcheck_top
     log_builder #(.PORT(2'(port))) unit (
       .clock, .reset, .clear (flush), .statistics_clear (statistics_flush), .now ('0),
       .event_valid ('0), .events, .trace_enable (1'b1), .sample_restart (1'b0), .sample_shift (5'd6),
-      .trigger_mask (16'hFFFF),
+      .trigger_mask (16'hFFFF), .trigger_armed (!triggered), .record_raised (record_raised[port]),
       .record_valid (record_valid[port]), .record (records[port]), .record_many (record_many[port]),
-      .record_ready (record_ready[port]), .discard, .trigger (trigger[port]), .dropped ()
+      .record_ready (record_ready[port]), .discard, .trigger (trigger[port]),
+      .trigger_queued (trigger_queued[port]), .dropped ()
     );
   end
 
   log_merge merge (
     .clock, .reset, .por_reset (reset), .now ('0),
-    .record_valid, .record_many, .records, .record_ready, .trigger, .discard,
+    .record_valid, .record_many, .record_raised, .records, .record_ready, .trigger, .trigger_queued, .discard,
     .log_enable (1'b1), .trigger_arm (1'b1), .trigger_request (1'b0), .log_restart (1'b0),
     .clear_statistics (1'b0), .ring_size (5'd21), .flush, .statistics_flush,
     .keep_unread (1'b0), .read_write (1'b0), .read_value ('0), .post_count (32'd4),

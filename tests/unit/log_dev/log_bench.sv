@@ -33,7 +33,8 @@ module log_bench;
   // builders
   logic [1:0]   event_valid [4];
   judge_event_t events [4][2];
-  logic [3:0]   record_valid, record_many, record_ready, trigger;
+  logic [3:0]   record_valid, record_many, record_raised, record_ready, trigger, trigger_queued;
+  logic         trigger_armed;
   logic         discard;
   log_record_t  records [4];
   logic [31:0]  dropped [4];
@@ -47,12 +48,15 @@ module log_bench;
       .sample_restart (1'b0),
       .sample_shift,
       .trigger_mask,
+      .trigger_armed,
       .record_valid (record_valid[port]),
       .record       (records[port]),
       .record_many  (record_many[port]),
+      .record_raised (record_raised[port]),
       .record_ready (record_ready[port]),
       .discard,
       .trigger      (trigger[port]),
+      .trigger_queued (trigger_queued[port]),
       .dropped      (dropped[port])
     );
   end
@@ -79,6 +83,8 @@ module log_bench;
   // a small ring, so that the tests can fill it
   int RING    = 32_768;
   int RESERVE = 1_024;
+
+  always_ff @(posedge clock) trigger_armed <= trigger_arm && !triggered;
 
   log_merge merge (.*);
 

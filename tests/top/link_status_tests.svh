@@ -1,7 +1,8 @@
     task run_link_status_test(string name, output bit found);
       found = 1;
       case (name)
-        "led_link_state": test_led_link_state();
+        "led_link_state":     test_led_link_state();
+        "crc_errors_retrain": test_crc_errors_retrain();
         default: found = 0;
       endcase
     endtask
@@ -73,4 +74,78 @@
       check_led("port 3 clock lost", 4'h5);
       wait_link_state(3, 1, 100 * MICROSECOND);
       check_led("port 3 retrained", 4'hD);
+    endtask
+
+    // Bursts of CRC-hit idle frames on port 0, below, at and above the four frames in 256 link words that
+    // make the port retrain. A burst starts 300 link words after the last hit, or a few microseconds after
+    // the link is up again, and the second burst of four meets the clock crossings at another phase.
+    longint burst_last_hit = -1;
+
+    task bad_frame_burst(int frames, output longint first, output longint last);
+      realtime limit = $realtime + 100 * MICROSECOND;
+      longint idle_before = engine[0].statistics.idle_frames;
+      longint target = burst_last_hit < 0 ? engine[0].transmit_words : burst_last_hit + 300;
+
+      while (engine[0].transmit_words < target) wait_time(10_000);
+      first = engine[0].transmit_words;
+      engine[0].corrupt_frames(frames);
+      while (engine[0].crc_burst > 0 && $realtime < limit) wait_time(10_000);
+      last = engine[0].crc_hit_word;
+      burst_last_hit = last;
+      if (engine[0].crc_burst > 0) fail($sformatf("burst of %0d: %0d frames never sent", frames, engine[0].crc_burst));
+      if (last - first >= 4 * frames || engine[0].statistics.idle_frames - idle_before < frames)
+        fail($sformatf("burst of %0d: not %0d idle frames back to back (link words %0d to %0d)", frames, frames,
+                       first, last));
+    endtask
+
+    task test_crc_errors_retrain();
+      int          bursts[7] = '{1, 2, 3, 4, 3, 5, 4};
+      logic [31:0] value, errors_before, retrains_before;
+      longint      first, last;
+
+      port_used[0] = 1;
+      bring_links_up();
+      wait_time(5 * MICROSECOND);
+      read_register(port_register(0, PORT_CRC_ERRORS), errors_before);
+      read_register(port_register(0, PORT_RETRAINS), retrains_before);
+      $display("[tb_top] port 0 up, CRC_ERRORS %0d, RETRAINS %0d", errors_before, retrains_before);
+
+      foreach (bursts[b]) begin
+        logic [31:0] errors, retrains;
+        int          frames = bursts[b];
+        bit          retrain = frames >= 4;
+
+        bad_frame_burst(frames, first, last);
+        if (retrain) begin
+          wait_link_state(0, 0, 5 * MICROSECOND);
+          wait_link_state(0, 1, 100 * MICROSECOND);
+          burst_last_hit = -1;
+        end
+        wait_time(5 * MICROSECOND);
+        read_register(port_register(0, PORT_CRC_ERRORS), errors);
+        read_register(port_register(0, PORT_RETRAINS), retrains);
+        read_register(port_register(0, PORT_STATUS), value);
+        $display("[tb_top] burst of %0d bad frames at link words %0d to %0d: CRC_ERRORS +%0d, RETRAINS +%0d, status %08h",
+                 frames, first, last, errors - errors_before, retrains - retrains_before, value);
+
+        // a fifth frame lands within a few link words of the retrain decision, so it may count or not
+        if (frames == 5 ? (errors - errors_before < 4 || errors - errors_before > 5) : errors - errors_before != frames)
+          fail($sformatf("burst of %0d bad frames: PORT_CRC_ERRORS +%0d, expected +%s", frames, errors - errors_before,
+                         frames == 5 ? "4 or 5" : $sformatf("%0d", frames)));
+        if (retrains - retrains_before != 32'(retrain))
+          fail($sformatf("burst of %0d bad frames: PORT_RETRAINS +%0d, expected +%0d", frames,
+                         retrains - retrains_before, retrain));
+        if (!value[0]) fail($sformatf("burst of %0d bad frames: port 0 down at the end, status %08h", frames, value));
+
+        // the count must hold still across the link-up that follows a retrain
+        if (retrain) begin
+          wait_time(10 * MICROSECOND);
+          read_register(port_register(0, PORT_CRC_ERRORS), value);
+          if (value != errors)
+            fail($sformatf("PORT_CRC_ERRORS moved from %0d to %0d on an idle link after the retrain", errors, value));
+          errors = value;
+        end
+        errors_before = errors;
+        retrains_before = retrains;
+      end
     endtask

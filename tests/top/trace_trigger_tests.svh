@@ -2,6 +2,8 @@
       found = 1;
       case (name)
         "trace_start_while_running": test_trace_start_while_running();
+        "trigger_record_post_zero":  test_trigger_record(0, 0);
+        "trigger_record_post_count": test_trigger_record(3, 1);
         default: found = 0;
       endcase
     endtask
@@ -123,4 +125,112 @@
                                                        counters[0].log_dropped));
       read_ring_in_order(records, pointer);
       check_sampled_candidates("second run", 0, TRACE_SHIFT, records);
+    endtask
+
+    // The first BAD_STATUS of port 0 fires the trigger. The ring must then hold that record, the trigger
+    // MARK right after it and POST_COUNT more records. A second BAD_STATUS, made once the ring is frozen,
+    // must be dropped and counted. With other traffic, port 1 traces every candidate and so gives records of
+    // another port around the MARK.
+    task test_trigger_record(int post_count, bit other_traffic);
+      log_record_t records[$];
+      logic [31:0] value, pointer;
+      realtime limit;
+      int shifts[PORTS] = '{31, 0, 31, 31};
+      int mark_index = -1, in_ring[PORTS], bad_status[PORTS];
+
+      load_scripts(other_traffic ? "trigger_record_traffic" : "trigger_record");
+      foreach (port_used[p]) if (port_used[p]) begin
+        configure_port(p);
+        write_register(port_register(p, PORT_SAMPLE_SHIFT), 32'(shifts[p]));
+      end
+      bring_links_up();
+      clear_statistics_and_log();
+      write_register(REG_LOG_POST_COUNT, 32'(post_count));
+      write_register(port_register(0, PORT_TRIGGER_MASK), 32'(1) << CLASS_BAD_STATUS);
+      write_register(REG_LOG_CONTROL, 32'h3);
+      start_ports();
+
+      // bad status on one of the 5th to 30th requests
+      limit = $realtime + 20 * MICROSECOND;
+      while (engine[0].statistics.requests < 5 && $realtime < limit) #(10_000);
+      arm_fault(0, FAULT_BAD_STATUS);
+
+      // a second one once the ring is frozen
+      limit = $realtime + 40 * MICROSECOND;
+      do read_register(REG_LOG_TRIGGER, value); while (!value[2] && $realtime < limit);
+      if (!value[2]) begin
+        fail($sformatf("the ring did not freeze, REG_LOG_TRIGGER %08h", value));
+        return;
+      end
+      arm_fault(0, FAULT_BAD_STATUS);
+
+      wait_ports_idle(1000 * MICROSECOND);
+      settle_log();
+      if (engine[0].statistics.injected[FAULT_BAD_STATUS] != 2)
+        fail($sformatf("the soc sent %0d bad statuses, 2 wanted", engine[0].statistics.injected[FAULT_BAD_STATUS]));
+
+      read_ring_in_order(records, pointer);
+      foreach (in_ring[p]) begin
+        in_ring[p] = 0;
+        bad_status[p] = 0;
+      end
+      foreach (records[r]) begin
+        if (records[r].record_class == CLASS_MARK) begin
+          if (records[r].detail_a != 2) continue;
+          if (mark_index >= 0) fail($sformatf("second trigger MARK at ring slot %0d", r));
+          else mark_index = r;
+        end else begin
+          in_ring[records[r].port]++;
+          if (records[r].record_class == CLASS_BAD_STATUS) begin
+            bad_status[records[r].port]++;
+            $display("[tb_top] BAD_STATUS of port %0d at ring slot %0d", records[r].port, r);
+          end
+        end
+      end
+      if (mark_index < 0) begin
+        fail("no trigger MARK in the ring");
+        return;
+      end
+      $display("[tb_top] %0d ring slots, trigger MARK at slot %0d names port %0d, %0d records after it", records.size(),
+               mark_index, records[mark_index].detail_b, records.size() - mark_index - 1);
+
+      // triggering record, MARK, POST_COUNT records
+      if (records[mark_index].detail_b != 0)
+        fail($sformatf("the trigger MARK names port %0d, port 0 wanted", records[mark_index].detail_b));
+      if (mark_index == 0 || records[mark_index - 1].record_class != CLASS_BAD_STATUS ||
+          records[mark_index - 1].port != 0)
+        fail($sformatf("ring slot %0d before the trigger MARK holds %s, the BAD_STATUS of port 0 that fired it wanted",
+                       mark_index - 1, mark_index == 0 ? "nothing" : reference.record_text(records[mark_index - 1])));
+      if (bad_status[0] != 1)
+        fail($sformatf("%0d BAD_STATUS records of port 0 in the ring, the triggering one alone wanted", bad_status[0]));
+      if (records.size() - mark_index - 1 != post_count)
+        fail($sformatf("%0d records after the trigger MARK, POST_COUNT is %0d", records.size() - mark_index - 1,
+                       post_count));
+
+      // every record is in the ring or dropped, and port 0 drops only the one made after the freeze
+      foreach (port_used[p]) if (port_used[p]) begin
+        longint made = 0;
+        read_counters(p);
+        for (int c = 0; c < 16; c++) if (c != CLASS_MARK && c != CLASS_TRACE) made += counters[p].class_count[c];
+        if (shifts[p] == 0) made += counters[p].class_count[CLASS_TRACE];
+        $display("[tb_top] port %0d: %0d records made, %0d in the ring, PORT_LOG_DROPPED %0d", p, made, in_ring[p],
+                 counters[p].log_dropped);
+        if (made != in_ring[p] + counters[p].log_dropped)
+          fail($sformatf("port %0d made %0d records, %0d are in the ring and %0d dropped", p, made, in_ring[p],
+                         counters[p].log_dropped));
+      end
+      if (counters[0].class_count[CLASS_BAD_STATUS] != 2)
+        fail($sformatf("port 0 counts %0d BAD_STATUS, 2 sent", counters[0].class_count[CLASS_BAD_STATUS]));
+      if (counters[0].log_dropped != 1)
+        fail($sformatf("port 0 PORT_LOG_DROPPED %0d, 1 wanted for the BAD_STATUS made while frozen",
+                       counters[0].log_dropped));
+
+      // register, status and pin
+      read_register(REG_LOG_TRIGGER, value);
+      $display("[tb_top] REG_LOG_TRIGGER %08h", value);
+      if (!value[1] || !value[2] || value[3] || value[5:4] != 2'd0 || value[31:11] != 21'(mark_index))
+        fail($sformatf("REG_LOG_TRIGGER %08h, wanted triggered, frozen, port 0 and MARK slot %0d", value, mark_index));
+      read_register(REG_STATUS, value);
+      if (!value[21]) fail("REG_STATUS does not show the log frozen");
+      if (!trigger_out_level) fail("trigger_out low after the trigger");
     endtask

@@ -4,6 +4,7 @@
         "trace_start_while_running": test_trace_start_while_running();
         "trigger_record_post_zero":  test_trigger_record(0, 0);
         "trigger_record_post_count": test_trigger_record(3, 1);
+        "trigger_two_ports":         test_trigger_two_ports();
         default: found = 0;
       endcase
     endtask
@@ -233,4 +234,121 @@
       read_register(REG_STATUS, value);
       if (!value[21]) fail("REG_STATUS does not show the log frozen");
       if (!trigger_out_level) fail("trigger_out low after the trigger");
+    endtask
+
+    // time stamp of the reference's first BAD_STATUS of a port, or -1
+    function longint predicted_bad_status(int port);
+      reference.settle(port);
+      foreach (reference.predicted[port][i])
+        if (reference.predicted[port][i].event_value.record_class == CLASS_BAD_STATUS)
+          return longint'(reference.predicted[port][i].event_value.time_stamp);
+      return -1;
+    endfunction
+
+    // Ports 0 and 1 each send one read, whose completion the soc holds and answers with a bad status. The
+    // two holds are let go together, and the release of port 1 is moved by the difference of the time stamps
+    // until both BAD_STATUS records are made in one core cycle. With POST_COUNT 0 the ring must then end on
+    // both records and the trigger MARK of port 0.
+    localparam int TWO_PORT_ATTEMPTS = 12;
+
+    task test_trigger_two_ports();
+      log_record_t records[$];
+      logic [31:0] value, pointer;
+      realtime offset = 0, limit;
+      longint stamps[2];
+      int attempt, mark_index = -1, triggering[$];
+
+      sample_shift = 31;
+      if (!reference.exact()) begin
+        fail("the cycle of each BAD_STATUS needs the reference fed from the card monitor");
+        return;
+      end
+      foreach (soc_settings[p]) soc_settings[p].read_latency_ns = 300;
+      load_scripts("trigger_two_ports");
+      for (int p = 0; p < 2; p++) configure_port(p);
+      bring_links_up();
+
+      for (attempt = 1; attempt <= TWO_PORT_ATTEMPTS; attempt++) begin
+        clear_statistics_and_log();
+        write_register(REG_LOG_POST_COUNT, 32'h0);
+        for (int p = 0; p < 2; p++) begin
+          write_register(port_register(p, PORT_TRIGGER_MASK), 32'(1) << CLASS_BAD_STATUS);
+          engine[p].completion_hold = 1;
+          arm_fault(p, FAULT_BAD_STATUS);
+        end
+        write_register(REG_LOG_CONTROL, 32'h3);
+        start_ports();
+        limit = $realtime + 30 * MICROSECOND;
+        while ((engine[0].outstanding.num() == 0 || engine[1].outstanding.num() == 0) && $realtime < limit)
+          wait_time(0.5 * MICROSECOND);
+        wait_time(1 * MICROSECOND);
+        if (engine[0].outstanding.num() != 1 || engine[1].outstanding.num() != 1) begin
+          fail($sformatf("attempt %0d: %0d and %0d reads held in the soc, one each wanted", attempt,
+                         engine[0].outstanding.num(), engine[1].outstanding.num()));
+          return;
+        end
+
+        // release, port 1 moved by the offset
+        fork
+          begin
+            if (offset < 0) wait_time(-offset);
+            engine[0].release_completions(longint'($time));
+          end
+          begin
+            if (offset > 0) wait_time(offset);
+            engine[1].release_completions(longint'($time));
+          end
+        join
+        wait_ports_idle(100 * MICROSECOND);
+        wait_time(5 * MICROSECOND);
+        if (engine[0].statistics.injected[FAULT_BAD_STATUS] != attempt ||
+            engine[1].statistics.injected[FAULT_BAD_STATUS] != attempt) begin
+          fail($sformatf("attempt %0d: the bad statuses were not sent", attempt));
+          return;
+        end
+        for (int p = 0; p < 2; p++) stamps[p] = predicted_bad_status(p);
+        $display("[tb_top] attempt %0d, port 1 released %0.1f ns after port 0: BAD_STATUS made at cycles %0d and %0d",
+                 attempt, offset / 1000.0, stamps[0], stamps[1]);
+        if (stamps[0] < 0 || stamps[1] < 0) begin
+          fail($sformatf("attempt %0d: the reference made no BAD_STATUS", attempt));
+          return;
+        end
+        if (stamps[0] == stamps[1]) break;
+        offset -= real'(stamps[1] - stamps[0]) * CORE_PERIOD;
+        if (offset > 1 * MICROSECOND || offset < -1 * MICROSECOND) offset = 0;
+      end
+      if (attempt > TWO_PORT_ATTEMPTS) begin
+        fail($sformatf("the two BAD_STATUS records were never made in one core cycle in %0d attempts",
+                       TWO_PORT_ATTEMPTS));
+        return;
+      end
+
+      // both triggering records, then the MARK of port 0 and nothing more
+      read_ring_in_order(records, pointer);
+      foreach (records[r]) begin
+        if (records[r].record_class == CLASS_MARK && records[r].detail_a == 2) mark_index = r;
+        $display("[tb_top] ring slot %0d: %s", r, reference.record_text(records[r]));
+      end
+      if (mark_index < 0) begin
+        fail("no trigger MARK in the ring");
+        return;
+      end
+      if (records[mark_index].detail_b != 0)
+        fail($sformatf("the trigger MARK names port %0d, port 0 wanted", records[mark_index].detail_b));
+      for (int r = mark_index - 2; r < mark_index; r++)
+        if (r >= 0 && records[r].record_class == CLASS_BAD_STATUS) triggering.push_back(int'(records[r].port));
+      triggering.sort();
+      if (triggering.size() != 2 || triggering[0] != 0 || triggering[1] != 1)
+        fail($sformatf("the two slots before the trigger MARK at slot %0d hold BAD_STATUS of ports %s, those of ports 0 and 1 wanted",
+                       mark_index, number_list(triggering)));
+      if (records.size() - mark_index - 1 != 0)
+        fail($sformatf("%0d records after the trigger MARK, POST_COUNT is 0", records.size() - mark_index - 1));
+      for (int p = 0; p < 2; p++) begin
+        read_register(port_register(p, PORT_LOG_DROPPED), value);
+        if (value != 0) fail($sformatf("port %0d PORT_LOG_DROPPED %0d, its BAD_STATUS must be written", p, value));
+      end
+      read_register(REG_LOG_TRIGGER, value);
+      $display("[tb_top] REG_LOG_TRIGGER %08h", value);
+      if (!value[1] || !value[2] || value[3] || value[5:4] != 2'd0 || value[31:11] != 21'(mark_index))
+        fail($sformatf("REG_LOG_TRIGGER %08h, wanted triggered, frozen, port 0 and MARK slot %0d", value, mark_index));
     endtask

@@ -805,6 +805,7 @@ package top_pkg;
           if (!found) run_retrain_test(name, found);
           if (!found) run_log_reset_test(name, found);
           if (!found) run_link_status_test(name, found);
+          if (!found) run_trace_trigger_test(name, found);
           if (!found) fail($sformatf("unknown test %s", name));
         end
       endcase
@@ -822,6 +823,7 @@ package top_pkg;
     `include "retrain_tests.svh"
     `include "log_reset_tests.svh"
     `include "link_status_tests.svh"
+    `include "trace_trigger_tests.svh"
   endclass
 
 endpackage

@@ -804,6 +804,7 @@ package top_pkg;
           if (!found) run_log_host_test(name, found);
           if (!found) run_retrain_test(name, found);
           if (!found) run_log_reset_test(name, found);
+          if (!found) run_stop_calibration_test(name, found);
           if (!found) fail($sformatf("unknown test %s", name));
         end
       endcase
@@ -820,6 +821,7 @@ package top_pkg;
     `include "log_host_tests.svh"
     `include "retrain_tests.svh"
     `include "log_reset_tests.svh"
+    `include "stop_calibration_tests.svh"
   endclass
 
 endpackage

@@ -3,6 +3,7 @@
       case (name)
         "error_stop_waiting_request":  test_error_stop_waiting_request();
         "error_stop_bad_descriptor":   test_error_stop_bad_descriptor();
+        "memory_reset_in_calibration": test_memory_reset_in_calibration();
         default: found = 0;
       endcase
     endtask
@@ -272,4 +273,142 @@
                            reads_of(addresses), reason, pointer, 1);
       end
       check_stop_log();
+    endtask
+
+    // read calibration and memory resets
+
+    localparam logic [31:0] CALIBRATION_PATTERN = 32'hA55A_3CC3;
+
+    realtime     word_zero_writes[$];
+    bit          word_zero_watch;
+    logic [31:0] kept_addresses[$] = '{32'h00_0000, 32'h00_0001, 32'h00_01FF, 32'h00_0200, 32'h00_0400,
+                                       32'h40_0000, 32'h7F_FFF8};
+    logic [31:0] memory_latency;
+
+    // writes of bank 0 column 0 at the sdram pins, which only the calibration makes while watched
+    task watch_word_zero();
+      int counted = 0;
+      word_zero_writes = {};
+      burst_bank = 2'd0;
+      burst_column = 9'd0;
+      burst_length = 1;
+      burst_reset_armed = 0;
+      burst_words = 0;
+      burst_watched = 1;
+      word_zero_watch = 1;
+      fork
+        while (word_zero_watch) begin
+          if (burst_words != counted) begin
+            counted = burst_words;
+            word_zero_writes.push_back($realtime);
+          end
+          #(2500);
+        end
+      join_none
+    endtask
+
+    task wait_word_zero_writes(int count, realtime limit_time);
+      realtime limit = $realtime + limit_time;
+      while (word_zero_writes.size() < count && $realtime < limit) #(2500);
+    endtask
+
+    function int word_zero_writes_between(realtime from, realtime to);
+      int count = 0;
+      foreach (word_zero_writes[i]) if (word_zero_writes[i] >= from && word_zero_writes[i] < to) count++;
+      return count;
+    endfunction
+
+    task request_memory_reset(output realtime requested);
+      requested = $realtime;
+      write_register(REG_CONTROL, 32'h2);
+    endtask
+
+    task wait_calibrated(string where, output bit ready);
+      logic [31:0] value;
+      realtime limit = $realtime + 400 * MICROSECOND;
+      do begin
+        wait_time(5 * MICROSECOND);
+        read_register(REG_MEM_STATUS, value);
+      end while (!value[0] && !value[1] && $realtime < limit);
+      ready = value[0];
+      if (!value[0] || value[1] || value[12:8] != memory_latency[12:8])
+        fail($sformatf("%s: REG_MEM_STATUS %08h, expected ready with the latency of power-on (%0d)", where, value,
+                       memory_latency[12:8]));
+    endtask
+
+    function logic [31:0] kept_value(logic [31:0] address);
+      return payload_word(32'hCA11_B8A7, address);
+    endfunction
+
+    task check_kept_words(string where);
+      foreach (kept_addresses[i]) begin
+        logic [31:0] words[$];
+        logic [31:0] expected = kept_value(kept_addresses[i]);
+        bit ok;
+        host.mem_read(kept_addresses[i], 1, words, ok);
+        if (!ok) fail($sformatf("%s: word %06h not read", where, kept_addresses[i]));
+        else if (words[0] !== expected)
+          fail($sformatf("%s: word %06h reads %08h%s, %08h was written before the resets", where, kept_addresses[i],
+                         words[0], words[0] == CALIBRATION_PATTERN ? " (the calibration pattern)" : "", expected));
+      end
+    endtask
+
+    // Each reset after the first lands in the calibration of the one before it. The second and the fourth
+    // follow the writes of word 0 at the pins, which relies on a REG_CONTROL write resetting the memory
+    // sooner than the calibration restores the word, and the count of writes of each calibration confirms
+    // where every reset landed. The words are read once at the end, to save three more 200 us waits.
+    task test_memory_reset_in_calibration();
+      realtime requested[4], pattern_delay, window;
+      int      writes[4];
+      string   placement[4] = '{"", "just after the restore", "before the pattern write",
+                                "between the pattern write and the restore"};
+      int      writes_before_next[3] = '{2, 0, 1};
+      bit      ready;
+
+      read_register(REG_MEM_STATUS, memory_latency);
+      foreach (kept_addresses[i]) begin
+        bit ok;
+        host.mem_write(kept_addresses[i], '{kept_value(kept_addresses[i])}, ok);
+        if (!ok) fail($sformatf("word %06h not written", kept_addresses[i]));
+      end
+      check_kept_words("before the resets");
+      watch_word_zero();
+
+      // the second reset once the first calibration has restored word 0
+      request_memory_reset(requested[0]);
+      wait_word_zero_writes(2, 400 * MICROSECOND);
+      if (word_zero_writes.size() < 2) begin
+        fail($sformatf("%0d writes of word 0 at the pins after a memory reset, 2 expected", word_zero_writes.size()));
+        word_zero_watch = 0;
+        return;
+      end
+      pattern_delay = word_zero_writes[0] - requested[0];
+      window = word_zero_writes[1] - word_zero_writes[0];
+      $display("[tb_top] pattern written %0.3f us after the reset request, restored %0.0f ns later",
+               pattern_delay / MICROSECOND, window / 1000);
+      request_memory_reset(requested[1]);
+
+      // the third a window and 50 ns ahead of the second's pattern write
+      if (requested[1] + pattern_delay - window - 50_000 > $realtime)
+        wait_time(requested[1] + pattern_delay - window - 50_000 - $realtime);
+      request_memory_reset(requested[2]);
+
+      // the fourth as soon as the third has written its pattern
+      wait_word_zero_writes(3, 400 * MICROSECOND);
+      request_memory_reset(requested[3]);
+      wait_calibrated("after the fourth reset", ready);
+      word_zero_watch = 0;
+      burst_watched = 0;
+
+      foreach (requested[k]) begin
+        realtime next = k < 3 ? requested[k + 1] + 100 * MICROSECOND : $realtime + 1;
+        string aimed = k == 0 ? "" : $sformatf(", aimed %s of calibration %0d", placement[k], k);
+        writes[k] = word_zero_writes_between(requested[k] + 100 * MICROSECOND, next);
+        $display("[tb_top] reset %0d requested at %0.3f us%s, and calibration %0d wrote word 0 %0d times", k + 1,
+                 requested[k] / MICROSECOND, aimed, k + 1, writes[k]);
+      end
+      foreach (writes_before_next[k]) if (writes[k] != writes_before_next[k])
+        fail($sformatf("reset %0d aimed %s, but calibration %0d wrote word 0 %0d times, %0d expected", k + 2,
+                       placement[k + 1], k + 1, writes[k], writes_before_next[k]));
+      if (ready) check_kept_words("after resets just after the restore, before the pattern write and between the two");
     endtask

@@ -806,6 +806,7 @@ package top_pkg;
           if (!found) run_log_reset_test(name, found);
           if (!found) run_link_status_test(name, found);
           if (!found) run_trace_trigger_test(name, found);
+          if (!found) run_stop_calibration_test(name, found);
           if (!found) fail($sformatf("unknown test %s", name));
         end
       endcase
@@ -824,6 +825,7 @@ package top_pkg;
     `include "log_reset_tests.svh"
     `include "link_status_tests.svh"
     `include "trace_trigger_tests.svh"
+    `include "stop_calibration_tests.svh"
   endclass
 
 endpackage

@@ -14,7 +14,7 @@ RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(shell find rtl -name '
 LPF     := flow/serenje.lpf
 SYNTH   := $(BUILD)/synth/$(TOP).json
 
-.PHONY: print-rtl all lint model test host-test test-full coverage netlist-smoke four-state synth pack pnr seeds bitstream golden-pnr golden-seeds pack-release1 check-unchanged flash-image ooc crossings io-budget mutants ci release clean
+.PHONY: print-rtl all lint model test host-test test-full coverage netlist-smoke four-state synth pack pnr seeds bitstream golden-pnr golden-seeds golden-crossings golden-io-budget golden-netlist-smoke golden-four-state pack-release1 check-unchanged flash-image ooc crossings io-budget mutants ci release clean
 
 all: lint test synth pack
 
@@ -41,7 +41,7 @@ netlist-smoke: $(SYNTH)
 	flow/netlist_smoke $(SYNTH) $(BUILD)/netlist
 
 four-state:
-	flow/four_state $(BUILD)/four_state
+	env FIELD_UPGRADE=$(FIELD_UPGRADE) $(if $(GOLDEN),GOLDEN=$(GOLDEN)) flow/four_state $(BUILD)/four_state
 
 synth: $(SYNTH)
 $(SYNTH): FORCE
@@ -91,6 +91,10 @@ golden-pnr:
 # the golden build on its own seed and three others, judged by the same rule as the upgrade
 golden-seeds:
 	$(MAKE) BUILD=$(BUILD)/golden GOLDEN=1 FIELD_UPGRADE=0 SEED=$(GOLDEN_SEED) seeds
+
+# the golden build's own routing, netlist and configuration through the checks of the upgrade
+golden-crossings golden-io-budget golden-netlist-smoke golden-four-state:
+	$(MAKE) BUILD=$(BUILD)/golden GOLDEN=1 FIELD_UPGRADE=0 SEED=$(GOLDEN_SEED) $(@:golden-%=%)
 
 # the release 1.0 configuration as it goes into CI, without the golden setting
 pack-release1:

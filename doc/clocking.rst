@@ -406,7 +406,8 @@ later stages still hold 1, so the release order of the three flops cannot shorte
 Inputs from pins that are sampled by an ordinary flop are not crossings. They are timed against their
 interface budgets in the interface manual.
 
-The script is run as ``make crossings``, or directly on a run folder that holds ``routed.json`` and
+The script is run on the committed seed of the field upgrade by ``make crossings`` and on that of the
+golden build by ``make golden-crossings``, or directly on a run folder that holds ``routed.json`` and
 ``report.json``. It prints one row per synchronizer instance and writes the same table, followed by
 every first stage with its source cell and arrival, to ``crossings.txt`` in that folder.
 
@@ -424,7 +425,10 @@ the static placer, router2 and the quadrant floorplan, which meets every timed c
 ``runs/crossings_seed2.txt`` without the list of first stages that the script also writes. Both images
 have the same clocks and crossings, because the histogram's settings and clears reach the statistics
 units in the core domain through the same relay as the other port settings, and the release 1.0
-configuration differs only inside the core domain.
+configuration differs only inside the core domain. On seed 2 of both images at commit a6c3874 the script
+listed the same 216 instances with the same clocks, none unsynchronized or over its bound. The arrival
+closest to its bound was 3.38 of 10 ns (``core.port[3].link.tx_reset_seen_sync``) in the field upgrade
+and 3.08 of 7.5 ns (``core.memory.byte_count[4].bytes_sync``, skew 2.12 ns) in the golden build.
 
 ``flow/crossings.py`` found 216 crossings: 23 RAM crossings (the storage of every FIFO), 48 gray
 pointers, 50 handshakes, 25 held buses, 14 levels, 2 pulses and 54 reset synchronizers. Every first

@@ -1444,8 +1444,10 @@ maximum and 150 cycles a completion for the sum, so a delay between the pins and
 shows there. Records of malformed frames are counted by their own tests and not predicted, because each
 waits for a free event lane.
 
-The synthesized netlist has no monitor, so ``make netlist-smoke`` and the ``smoke_pins_reference``
-test (and any test run with ``+pins_reference``) use the model fed from the pins, with the bands below.
+The synthesized netlist has no monitor, so ``make netlist-smoke`` and ``make golden-netlist-smoke``
+(the smoke test on the netlists of the field upgrade and the golden build) and the
+``smoke_pins_reference`` test (and any test run with ``+pins_reference``) use the model fed from the
+pins, with the bands below.
 
 .. list-table:: Bands of the model fed from the pins
    :header-rows: 1
@@ -2801,6 +2803,9 @@ the same sources with read_slang, as synthesis does, and writes them as Verilog 
 before any optimisation or mapping. Icarus runs that with the project's models of the ECP5 clock and
 I/O cells. The elaborated design holds a multiplexer for every if and case, so an unknown select gives
 an unknown result where the RTL would take one arm, and the run is stricter than one of the RTL.
+``make four-state`` elaborates the field upgrade and ``make golden-four-state`` the golden build
+(``GOLDEN=1 FIELD_UPGRADE=0``). The script hands the configuration to the testbench as well, which
+fails unless bit 0 of REG_VERSION and of REG_BOOT read back as that configuration sets them.
 
 The testbench drives the 25 MHz oscillator, the 60 MHz bridge clock and a 200 MHz forwarded clock with
 idle lanes on every receiver, so no link comes up. It models the SDRAM at CAS latency 3 and burst length
@@ -2818,8 +2823,8 @@ is unknown.
    * - Step
      - Traffic
    * - registers
-     - once every reset has ended, REG_ID, REG_TIME_LOW and eight writes of REG_LOG_POST_COUNT, each
-       read back and followed by a REG_STATUS read
+     - once every reset has ended, REG_ID, REG_VERSION, REG_BOOT, REG_TIME_LOW and eight writes of
+       REG_LOG_POST_COUNT, each read back and followed by a REG_STATUS read
    * - initialisation
      - REG_MEM_STATUS read every microsecond until it gives ready with the calibration passed
    * - reset MARK
@@ -2881,6 +2886,11 @@ MARKs) written to the SDRAM. ``flow/four_state --plant`` forces the log merge's 
      - passes with 12 log record words, 130 other words written and 270 reads (83 s)
    * - the same scratch copy with ``--plant``
      - caught, eight log record words unknown from 256.95 us (120 s)
+   * - ``make four-state`` and ``make golden-four-state`` on the RTL of a6c3874
+     - both pass with 12 log record words, 130 other words written and 270 reads, REG_VERSION
+       ``0x0002_0301`` and ``0x0001_0300``, REG_BOOT 0 and 1 (225 s and 228 s)
+   * - the golden build's expectations on an elaboration of the field upgrade, in a scratch copy
+     - fails with ``REG_VERSION 00020301 and REG_BOOT 00000000 are not those of GOLDEN=1 FIELD_UPGRADE=0``
 
 The write pointer ``line_write`` of the controller's return delay line has neither a reset nor an
 initial value. In the device it starts at 0 and any start value works, but in the run every marker

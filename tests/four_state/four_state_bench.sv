@@ -352,6 +352,7 @@ module four_state_bench;
 
   // registers
   localparam [15:0] REG_ID = 16'h0000;
+  localparam [15:0] REG_VERSION = 16'h0004;
   localparam [15:0] REG_STATUS = 16'h000C;
   localparam [15:0] REG_TIME_LOW = 16'h0010;
   localparam [15:0] REG_LOG_WRITTEN = 16'h0018;
@@ -362,6 +363,7 @@ module four_state_bench;
   localparam [15:0] REG_FLASH_CONTROL = 16'h0060;
   localparam [15:0] REG_FLASH_DATA = 16'h0064;
   localparam [15:0] REG_FLASH_STATUS = 16'h0068;
+  localparam [15:0] REG_BOOT = 16'h006C;
   localparam [15:0] PORT_CONTROL = 16'h1000;
   localparam [15:0] PORT_SCRIPT_BASE = 16'h1008;
 
@@ -370,8 +372,17 @@ module four_state_bench;
 
   reg [31:0] value;
   reg [31:0] earlier;
+  reg [31:0] boot;
   integer    waited;
   integer    port;
+
+  // the configuration that flow/four_state elaborated, the field upgrade unless told otherwise
+  integer golden;
+  integer field_upgrade;
+  initial begin
+    if (!$value$plusargs("golden=%d", golden)) golden = 0;
+    if (!$value$plusargs("field_upgrade=%d", field_upgrade)) field_upgrade = 1;
+  end
 
   task wait_log_written(input [31:0] count);
     begin
@@ -452,6 +463,14 @@ module four_state_bench;
     // registers
     register_read(REG_ID, value);
     $display("four_state_bench: REG_ID %h", value);
+    register_read(REG_VERSION, value);
+    register_read(REG_BOOT, boot);
+    $display("four_state_bench: REG_VERSION %h, REG_BOOT %h", value, boot);
+    if (value[0] !== field_upgrade[0] || boot[0] !== golden[0]) begin
+      $display("ERROR REG_VERSION %h and REG_BOOT %h are not those of GOLDEN=%0d FIELD_UPGRADE=%0d", value, boot,
+               golden, field_upgrade);
+      errors = errors + 1;
+    end
     register_read(REG_TIME_LOW, earlier);
     for (i = 0; i < 8; i = i + 1) begin
       register_write(REG_LOG_POST_COUNT, 32'h0001_0000 + i * 32'h0000_1111);

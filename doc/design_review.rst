@@ -463,7 +463,7 @@ through SDRAM traffic.
      - The card decides at each rising edge from the falling-edge ``bridge_txe_n`` register, keeps a
        refused byte on the pins with WR# low and holds two bytes behind it.
      - ``host_read_rate`` (59.47 MB/s in 4 KB blocks at 1b74abf); ``bridge_refusal`` (random and
-       burst refusal, every byte once and in order); ``make io-budget`` (TXE# turn within the low time)
+       burst refusal, every byte once and in order); ``make io-budget`` and ``make golden-io-budget`` (``txe_falling`` within the low time)
      - fixed in 1b74abf; passed in the release run of f8a3db4
    * - K5
      - The frame parser's drop after an ill-formed message, a register bus timeout, a memory reset

@@ -74,9 +74,10 @@ Timing budgets
 ==============
 
 Every external interface has a timing budget in its section below. ``make io-budget`` works them out
-on the routing of the committed seed (``flow/io_budget.py`` on ``build/pnr/seed$(SEED)``). It prints
-every figure with its margin and fails when a margin is negative, when a cell, figure or report
-section cannot be read, or when a clock that a budget passes through has no routing.
+on the routing of the field upgrade's committed seed (``flow/io_budget.py`` on ``build/pnr/seed$(SEED)``),
+and ``make golden-io-budget`` on that of the golden build (``build/golden/pnr/seed$(GOLDEN_SEED)``). The
+script prints every figure with its margin and fails when a margin is negative, when a cell, register,
+figure or report section cannot be read, or when a clock that a budget passes through has no routing.
 
 nextpnr gives the routed delay of every fabric path that starts or ends at a flop or a pad, in its
 detailed timing report and with its own model of the speed grade 8 flops and LUTs. It gives much less
@@ -194,69 +195,100 @@ stated mismatch is kept.
 
 The figures of the SDRAM, the bridge and the flash are in their sections. All of them are assumed.
 
-.. list-table:: Budget results, ``make io-budget`` on seed 2 at commit f8a3db4 (release run of the field upgrade)
+.. list-table:: Budget results on seed 2 of both images at commit a6c3874 (``make io-budget`` and ``make golden-io-budget``)
    :header-rows: 1
-   :widths: 62 14 24
+   :widths: 50 12 12 26
 
    * - Budget
-     - Margin (ns)
+     - Upgrade (ns)
+     - Golden (ns)
      - Limited by
    * - LVDS receive, delay line reach beyond one unit interval and the smallest eye
+     - 0.50
      - 0.50
      - DELAYF reach (assumed tap)
    * - LVDS receive, sampling point to the nearer eye edge after training
      - 0.28
+     - 0.28
      - SoC eye (assumed)
    * - LVDS receive, lane skew of 5 UI at the pins, every port
+     - 1.80
      - 1.80
      - DELAYF reach
    * - LVDS transmit, tx_sclk to tx_eclk transfer, every port
      - 1.46
+     - 1.46
      - ECLKSYNCB and CLKDIVF delays (assumed)
    * - LVDS transmit, lane to clock skew at the pins, every port
+     - 0.04
      - 0.04
      - ODDRX2F skew (data sheet)
    * - SDRAM, command and write setup, every output and output enable
      - 0.66
+     - 0.66
      - phase of mem_forward, shared with the read
    * - SDRAM, command and write hold
+     - 3.19
      - 3.19
      -
    * - SDRAM, read capture setup
      - 0.64
+     - 0.64
      - SDRAM tAC and the assumed I/O delays
    * - SDRAM, read capture hold
+     - 0.66
      - 0.66
      - SDRAM tOH and the assumed I/O delays
    * - bridge, input setup on the falling edge
      - 1.53
+     - 1.53
      - bridge clock to output (assumed)
    * - bridge, input hold
+     - 6.28
      - 6.28
      -
    * - bridge, outputs valid at the pins
      - 1.22
+     - 1.22
      - primary clock insertion (assumed)
    * - bridge, output hold
      - 4.55
+     - 4.55
      -
-   * - bridge, ``bridge_txe_n`` turn to the output registers within the low time
-     - 2.58
+   * - bridge, ``data_falling`` to ``data_sampled`` within the low time, worst of eight
+     - 5.39
+     - 5.25
+     - low time at 55 % duty (assumed)
+   * - bridge, ``rxf_falling`` to ``rxf_sampled`` within the low time
+     - 5.73
+     - 5.57
+     - low time at 55 % duty (assumed)
+   * - bridge, ``txe_falling`` turn to the output registers within the low time
+     - 3.28
+     - 3.30
      - low time at 55 % duty (assumed)
    * - flash, ``flash_mosi`` setup
-     - 9.25
+     - 9.61
+     - 9.04
      -
    * - flash, ``flash_mosi`` hold
-     - 4.16
+     - 3.80
+     - 4.38
      - USRMCLK (assumed)
    * - flash, ``flash_miso`` setup
-     - 2.30
+     - 1.48
+     - 0.87
      - USRMCLK (assumed)
    * - flash, ``flash_miso`` hold
-     - 10.85
+     - 11.66
+     - 12.28
      -
 
-Every global clock net was routed on this run. nextpnr gives a global net zero delay whether or not
+The script prints 36 margins for each image, one for each of the ten falling-edge bridge registers.
+The I/O registers and clock routes of the LVDS ports, the SDRAM and the bridge are placed alike in
+both images, so only the falling-edge paths and the flash, whose registers are in the fabric, differ.
+
+Every global clock net was routed on both runs. nextpnr gives a global net zero delay whether or not
 it has routing, and its global router can leave a clock unrouted without a message (clock and reset
 plan, section "Global clock networks"), so ``make io-budget`` fails on a run in which a clock that a
 budget passes through has no routing.
@@ -574,7 +606,7 @@ valid at the card's pins no later than 16.67 - 0.5 - 8.0 - 0.5 = 7.67 ns after t
 The data output enable stays in the fabric, because the card drives the bus for a cycle before the
 first WR# strobe.
 
-.. list-table:: Bridge budget on seed 2 at commit f8a3db4 (ns)
+.. list-table:: Bridge budget on seed 2 of either image at commit a6c3874 (ns)
    :header-rows: 1
    :widths: 64 18 18
 
@@ -595,8 +627,8 @@ first WR# strobe.
      - 4.55
 
 The bridge figures give no duty cycle, and the budgets assume a high time of 7.50 to 9.17 ns (45 to
-55 %). The falling-edge inputs keep about 0.7 ns of setup at the shortest high time, and the
-``bridge_txe_n`` turn below must fit in the low time that is left at the longest.
+55 %). The falling-edge inputs keep about 0.7 ns of setup at the shortest high time, and their paths
+into the fabric below must fit in the low time that is left at the longest.
 
 Reads from the bridge and writes to it both run at one byte a cycle. ``bridge_txe_n`` is taken on the
 falling edge, half a period before the rising edge at which the bridge takes or refuses the byte on the
@@ -622,12 +654,17 @@ put on the pins before that. The host therefore receives every byte exactly once
 the reply, whatever the pattern of refusals. ``bridge_wr_n`` goes high when the card has no byte
 ready, and the card then releases ``bridge_data`` one cycle after the edge that took the last byte.
 
-The path from the falling-edge ``bridge_txe_n`` register to the output registers and to the two
-registers that hold the next bytes must settle within the low time of the clock (7.50 ns). nextpnr takes every I/O register as clocked on the rising edge and gives that path a whole
-period, so ``make io-budget`` checks it on its own. It takes nextpnr's latest arrival at each of those
-registers from any bridge launch, which can only overstate the path, and subtracts the register setup,
-the routed clock difference and the primary clock skew. On seed 2 of f8a3db4 the latest arrival left
-2.58 ns of the low time.
+Each of the ten falling-edge registers (``data_falling[7:0]``, ``rxf_falling`` and ``txe_falling``) must
+reach the registers that take it at the next rising edge within the low time of the clock (7.50 ns).
+``data_falling`` and ``rxf_falling`` go straight to ``data_sampled`` and ``rxf_sampled``. ``txe_falling``
+goes through the write decision to the output registers and to the two registers that hold the next
+bytes. nextpnr takes every I/O register as clocked on the rising edge and gives these paths a whole
+period, so ``make io-budget`` and ``make golden-io-budget`` check the register cone of each of the ten
+and print one margin for each. The check takes nextpnr's latest arrival at each end from any bridge
+launch, which can only overstate the path, and subtracts the register setup, the routed clock
+difference and the primary clock skew. It fails when one of the ten registers is missing from the
+routing, is not the input register of its pin, samples on the rising edge or reaches no register, and
+when an end has no routed arrival. The margins are in the budget results (section `Timing budgets`_).
 
 A host that reads the log ring in 4 KB blocks is limited by the bridge bus. The 4,096 bytes of a block
 take 68.27 us at one byte a cycle, and each block adds about 37 cycles for its 7 request bytes, the

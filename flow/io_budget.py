@@ -71,6 +71,11 @@ TX_OUTPUT_SKEW = 0.2
 SDRAM_CAS = 3
 PHASE_STEPS_PER_CYCLE = 48
 
+# the bridge input registers of rtl/host/host_interface.sv, each with its pin, all on the falling edge
+HOST = "core.host."
+FALLING_REGISTERS = [("bridge_data[%d]" % i, "data_falling[%d]" % i) for i in range(8)] + \
+    [("bridge_rxf_n", "rxf_falling"), ("bridge_txe_n", "txe_falling")]
+
 
 # cell pins that pass a path on, and those that end it at a register
 COMB_INPUTS = {"A", "B", "C", "D", "M", "FCI", "FXA", "FXB", "F1"}
@@ -97,6 +102,11 @@ class Netlist:
             raise Unreadable("routed.json must hold exactly one module")
         top = next(iter(modules.values()))
         self.cells = top["cells"]
+        self.nets = {}
+        for name, net in top.get("netnames", {}).items():
+            for bit in net["bits"]:
+                if isinstance(bit, int):
+                    self.nets.setdefault(name, bit)
         self.port_bits = {}
         for name, port in top["ports"].items():
             for index, bit in enumerate(port["bits"]):
@@ -428,12 +438,22 @@ def evaluate(folder):
     clocks += [(logic, "CLK") for logic, _ in list(capture.values()) + list(bridge_in.values())]
     clocks += [(cell, "CLK") for cell, _ in miso]
 
-    # registers that the falling-edge TXE# register reaches within half a period
-    txe_register = bridge_in["bridge_txe_n"][0]
-    turn = netlist.register_cone(netlist.bit(txe_register, "INFF"))
-    if not turn:
-        raise Unreadable("bridge_txe_n reaches no register")
-    clocks += [(cell, "CLK") for cell, _ in turn]
+    # registers that each falling-edge input register reaches at the next rising edge
+    falling_cones = []
+    for pin, register in FALLING_REGISTERS:
+        bit = netlist.nets.get(HOST + register)
+        if bit is None:
+            raise Unreadable("no net %s%s in the routing" % (HOST, register))
+        logic, falling = bridge_in[pin]
+        if netlist.driver.get(bit) != (logic, "INFF"):
+            raise Unreadable("%s%s is not the input register of %s" % (HOST, register, pin))
+        if not falling:
+            raise Unreadable("%s%s does not sample on the falling edge" % (HOST, register))
+        ends = netlist.register_cone(bit)
+        if not ends:
+            raise Unreadable("%s%s reaches no register" % (HOST, register))
+        falling_cones.append((register, logic, ends))
+        clocks += [(cell, "CLK") for cell, _ in ends]
 
     bridge_out = {}
     for pin in bridge_outputs:
@@ -484,7 +504,7 @@ def evaluate(folder):
     transmit(budget, netlist, tx_pins, rx_lanes, clock, connection)
     sdram(budget, netlist, report, sdram_registered, sdram_fabric, constant, capture, clock, connection)
     bridge(budget, netlist, report, bridge_in, bridge_out, clock, connection)
-    bridge_turn(budget, netlist, report, txe_register, turn, clock)
+    falling_paths(budget, netlist, report, falling_cones, clock)
     flash(budget, netlist, report, usrmclk, flash_clock_flop, flash_out, miso, clock)
     return budget
 
@@ -746,29 +766,31 @@ def bridge(budget, netlist, report, inputs, outputs, clock, connection):
 
 
 # nextpnr takes every I/O register as clocked on the rising edge, so it times the paths from the
-# falling-edge TXE# register as whole periods. Its arrivals at their ends are the latest from any
-# bridge launch, which can only overstate the TXE# part.
-def bridge_turn(budget, netlist, report, launch, ends, clock):
-    high = figure("bridge_high")[1]
+# falling-edge input registers as whole periods. Its arrival at each end is the latest from any bridge
+# launch, which can only overstate the falling-edge part.
+def falling_paths(budget, netlist, report, cones, clock):
+    low_time = BRIDGE_PERIOD - figure("bridge_high")[1]
     skew = figure("primary_skew")[1]
-    launch_route = hop_sum(clock(launch))[1]
-    worst = None
-    for cell, port in ends:
-        entry = report.arrivals.get((cell, port))
-        if not entry:
-            raise Unreadable("no routed arrival at %s.%s in report.json" % (cell, port))
-        arrival = max(late for _, late in entry.values())
-        if netlist.cells[cell]["type"] == "TRELLIS_FF":
-            setup = report.flop_setup()
-        else:
-            setup = figure("io_input_setup")[0]
-        capture_route = hop_sum(clock(cell))[0]
-        margin = BRIDGE_PERIOD - high - arrival - setup - (launch_route - capture_route) - skew
-        if worst is None or margin < worst[2]:
-            worst = ("%s.%s" % (cell, port), arrival, margin)
-    budget.line("bridge_txe_n reaches %d register inputs from the falling edge, latest arrival %.2f ns at %s"
-                % (len(ends), worst[1], worst[0]))
-    budget.check("TXE# turn within the low time of %.2f ns" % (BRIDGE_PERIOD - high), worst[2])
+    budget.line("each falling-edge register must reach the next rising edge within the low time of %.2f ns"
+                % low_time)
+    for register, launch, ends in cones:
+        launch_route = hop_sum(clock(launch))[1]
+        worst = None
+        for cell, port in ends:
+            entry = report.arrivals.get((cell, port))
+            if not entry:
+                raise Unreadable("no routed arrival at %s.%s in report.json" % (cell, port))
+            arrival = max(late for _, late in entry.values())
+            if netlist.cells[cell]["type"] == "TRELLIS_FF":
+                setup = report.flop_setup()
+            else:
+                setup = figure("io_input_setup")[0]
+            capture_route = hop_sum(clock(cell))[0]
+            margin = low_time - arrival - setup - (launch_route - capture_route) - skew
+            if worst is None or margin < worst[2]:
+                worst = ("%s.%s" % (cell, port), arrival, margin)
+        budget.check("%s, latest of %d ends at %.2f ns" % (register, len(ends), worst[1]), worst[2],
+                     worst[0])
 
 
 def flash(budget, netlist, report, usrmclk, clock_flop, outputs, miso, clock):

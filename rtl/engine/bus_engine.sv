@@ -286,6 +286,7 @@ module bus_engine
   logic        filter_ready;
   logic        release_valid;
   logic        issue_full;
+  logic        repair_failed;
   logic        issue_fire;
   logic        sender_space;
   logic        sender_empty;
@@ -459,7 +460,6 @@ module bus_engine
   logic [31:0] delay_count;
   logic [23:0] loop_target;
   logic [31:0] loop_count_now;
-  logic        repair_failed;
   logic        crossing_stop;
   logic        end_reached;
 

@@ -152,6 +152,9 @@ module log_builder
   logic [1:0]  lost_q;
   logic        discarded_q;
 
+  logic        fifo_valid;
+  logic        fifo_ready;
+  logic        fifo_raised;
   logic [1:0]  raises;
   logic [1:0]  written;
 
@@ -201,10 +204,7 @@ module log_builder
   logic       allow_four;
   logic [1:0] batch_rest;
   logic       offer;
-  logic       fifo_valid;
   logic       fifo_many;
-  logic       fifo_raised;
-  logic       fifo_ready;
   logic       taken;
 
   assign record_valid = fifo_valid && (offer || discard);

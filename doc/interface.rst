@@ -601,7 +601,7 @@ cycle before ``bridge_rd_n``, and the card drives ``bridge_data`` only while ``b
 Relative to ``bridge_clock`` at the card's pin, the inputs change between 0.8 and 7.35 ns after a rising
 edge. The bridge clock enters on a PCLK pin and reaches the I/O registers through its pad buffer, its
 routing to the DCCA and the primary tree. The inputs are taken by the input registers of their I/O
-cells on the falling edge, half a period after the bridge launched them, and move into the fabric at
+cells on the falling edge, a high time after the bridge launched them, and move into the fabric at
 the next rising edge, which is the edge at which they were taken before. A register on the rising
 edge would see them change again 0.8 ns after the clock at the pin, before the clock itself has
 arrived. The strobes and the write data leave from the output registers of their cells, and must be
@@ -616,10 +616,10 @@ first WR# strobe.
    * - Check
      - Worst pin
      - Margin
-   * - input setup at the falling edge, 8.33 + clock arrival - 7.35 - 1.20 - 0.1
+   * - input setup at the falling edge, 7.50 + clock arrival - 7.35 - 1.20 - 0.1
      - ``bridge_data[0]``
      - 1.53
-   * - input hold, until the change after the next rising edge
+   * - input hold at the falling edge of a 9.17 high time, until the change after the next rising edge
      - ``bridge_data[0]``
      - 6.28
    * - output valid at the pin by 7.67, clock arrival and 1.8 to 3.2 of clock to pad
@@ -630,8 +630,8 @@ first WR# strobe.
      - 4.55
 
 The bridge figures give no duty cycle, and the budgets assume a high time of 7.50 to 9.17 ns (45 to
-55 %). The falling-edge inputs keep about 0.7 ns of setup at the shortest high time, and their paths
-into the fabric below must fit in the low time that is left at the longest.
+55 %). The falling-edge inputs are checked for setup at the shortest high time and for hold at the
+longest, and their paths into the fabric below must fit in the low time that is left at the longest.
 
 Reads from the bridge and writes to it both run at one byte a cycle. ``bridge_txe_n`` is taken on the
 falling edge, half a period before the rising edge at which the bridge takes or refuses the byte on the

@@ -726,16 +726,18 @@ def bridge(budget, netlist, report, inputs, outputs, clock, connection):
     changes = (figure("bridge_output")[0] + match[0], figure("bridge_output")[1] + match[1])
     budget.line("inputs change %.2f to %.2f ns after the clock at the card's pin" % changes)
 
-    # an input launched at one bridge edge is sampled half a period later on a falling edge, or
-    # a period later, and must not change again before the next edge's output delay
+    # an input launched at one bridge edge is sampled a high time later on a falling edge, or a
+    # period later, and must not change again before the next edge's output delay. setup takes the
+    # shortest high time and hold the longest.
     worst_setup = worst_hold = None
     for pin, (logic, falling) in sorted(inputs.items()):
         edge = clock_arrival(logic)
-        sample = BRIDGE_PERIOD / 2 if falling else BRIDGE_PERIOD
+        setup_sample = figure("bridge_high")[0] if falling else BRIDGE_PERIOD
+        hold_sample = figure("bridge_high")[1] if falling else BRIDGE_PERIOD
         data_low = changes[0] + figure("lvcmos33_in")[0]
         data_high = changes[1] + figure("lvcmos33_in")[1]
-        setup_margin = sample + edge[0] - data_high - io_setup
-        hold_margin = BRIDGE_PERIOD + data_low - sample - edge[1] - io_hold
+        setup_margin = setup_sample + edge[0] - data_high - io_setup
+        hold_margin = BRIDGE_PERIOD + data_low - hold_sample - edge[1] - io_hold
         if worst_setup is None or setup_margin < worst_setup[1]:
             worst_setup = (pin, setup_margin)
         if worst_hold is None or hold_margin < worst_hold[1]:

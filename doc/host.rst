@@ -237,9 +237,9 @@ Commands
 The program reads REG_VERSION first and offers only what the running image has. Histograms and the
 joint clear (bit 5 of REG_LOG_CONTROL) are used when bit 0 of REG_VERSION is set. Every build of the
 release 1.0 configuration reads version 1 with bit 0 clear and is treated alike, whatever its minor
-version (``0x0001_0000`` in the released golden image, ``0x0001_0300`` from release 2.3). In the
-release 1.0 configuration, which includes the golden image, ``run`` clears with the statistics clear
-and a plain log clear, and ``stats --histograms`` is refused. Every command exits with status 1 and a message that
+version (``0x0001_0000`` in the released golden image, ``0x0001_0300`` in release 2.3 and
+``0x0001_0400`` from release 2.4). In the release 1.0 configuration, which includes the golden image,
+``run`` clears with the statistics clear and a plain log clear, and ``stats --histograms`` is refused. Every command exits with status 1 and a message that
 names the error when anything fails.
 
 Running

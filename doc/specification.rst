@@ -2198,10 +2198,11 @@ written word, and TIMEOUT and QUARANTINE take bits 30:0 of it.
      - REG_VERSION
      - RO
      - see bits
-     - 31:16 version, 15:8 minor version, 0 histograms present. ``0x0002_0301`` in the field upgrade
-       (release 2.3, ``0x0002_0201`` in release 2.2, ``0x0002_0101`` in release 2.1 and ``0x0002_0001``
-       in release 2.0) and ``0x0001_0300`` in the release 1.0 configuration (release 2.3,
-       ``0x0001_0000`` before it and in the released golden image). Every build of the release 1.0
+     - 31:16 version, 15:8 minor version, 0 histograms present. ``0x0002_0401`` in the field upgrade
+       (release 2.4, ``0x0002_0301`` in release 2.3, ``0x0002_0201`` in release 2.2, ``0x0002_0101`` in
+       release 2.1 and ``0x0002_0001`` in release 2.0) and ``0x0001_0400`` in the release 1.0
+       configuration (release 2.4, ``0x0001_0300`` in release 2.3, ``0x0001_0000`` before it and in
+       the released golden image). Every build of the release 1.0
        configuration reads version 1 with bit 0 clear, and only the minor version tells them apart
    * - ``0x0008``
      - REG_CONTROL
@@ -2927,13 +2928,13 @@ update slot.
      - Flash slot
    * - release 1.0
      - 0
-     - ``0x0001_0300``
+     - ``0x0001_0400``
      - 1 to 160
      - none, the window reads ``0xDEAD_BEEF``
      - golden image
    * - field upgrade
      - 1 (default)
-     - ``0x0002_0301``
+     - ``0x0002_0401``
      - 1 to 160
      - 512 bins per port
      - update slot

@@ -256,8 +256,8 @@ package serenje_pkg;
 
   // release 1.0 configuration builds keep version 1 with bit 0 clear and differ in the minor version
   // only, so the released golden image (32'h0001_0000) stays apart from later builds of it
-  localparam logic [31:0] VERSION_FIELD_UPGRADE = 32'h0002_0301;
-  localparam logic [31:0] VERSION_RELEASE1      = 32'h0001_0300;
+  localparam logic [31:0] VERSION_FIELD_UPGRADE = 32'h0002_0401;
+  localparam logic [31:0] VERSION_RELEASE1      = 32'h0001_0400;
 
   // global register fields
   localparam int REG_VERSION_MAJOR_SHIFT             = 16;

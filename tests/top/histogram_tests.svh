@@ -178,7 +178,7 @@
       logic [31:0] value;
 
       read_register(REG_VERSION, value);
-      if (value != 32'h0002_0301) fail($sformatf("REG_VERSION %08h in the field upgrade", value));
+      if (value != 32'h0002_0401) fail($sformatf("REG_VERSION %08h in the field upgrade", value));
       foreach (soc_settings[p]) begin
         soc_settings[p].read_latency_ns = read_hold[p];
         soc_settings[p].write_latency_ns = write_hold[p];

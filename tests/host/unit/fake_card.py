@@ -53,7 +53,7 @@ class FakeCard(transport.Transport):
         self.requests = []
         self.answered = 0
         self.in_flight_most = 0
-        self.registers = {REG_ID: ID_VALUE, REG_VERSION: 0x0002_0301, REG_MEM_STATUS: 0x0000_0301}
+        self.registers = {REG_ID: ID_VALUE, REG_VERSION: 0x0002_0401, REG_MEM_STATUS: 0x0000_0301}
         self.memory = {}
         self.ready_at = 0
         self.cut_reads = {}

@@ -220,7 +220,7 @@ class ReplayCard(transport.Transport):
         if address == REG_ID:
             return ID_VALUE
         if address == REG_VERSION:
-            return 0x0002_0301
+            return 0x0002_0401
         if address == REG_BOOT:
             return 0
         if address == REG_STATUS:

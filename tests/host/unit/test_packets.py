@@ -58,7 +58,7 @@ class Responses(unittest.TestCase):
             RegRead(REG_VERSION),
         ])
         self.assertEqual(results, [None, 5, None, payload, ID_VALUE,
-                                   [0x1000_0000 + i for i in range(16)], 0x0002_0301])
+                                   [0x1000_0000 + i for i in range(16)], 0x0002_0401])
         self.assertGreaterEqual(fake.in_flight_most, 2, "packets were sent one at a time")
 
     def test_many_register_reads_in_order(self):
@@ -140,7 +140,7 @@ class ErrorCodes(unittest.TestCase):
                 self.assertIn(error.cause, str(error))
 
                 # every response was read, so the next packet gets its own answer
-                self.assertEqual(card.reg_read(REG_VERSION), 0x0002_0301)
+                self.assertEqual(card.reg_read(REG_VERSION), 0x0002_0401)
 
     def test_errors_as_results(self):
         card, fake = card_with()
@@ -359,7 +359,7 @@ class UnknownCommandByte(unittest.TestCase):
         fake.memory[0x10] = 0x1234_5678
         fake.send(b"\x55")
         results = card.transact([RegRead(REG_ID), MemRead(0x10, 1), RegRead(REG_VERSION)], raise_errors=False)
-        self.assertEqual(results, [ID_VALUE, [0x1234_5678], 0x0002_0301])
+        self.assertEqual(results, [ID_VALUE, [0x1234_5678], 0x0002_0401])
         self.assertEqual([(error.code, error.before) for error in card.unassigned], [(0x01, RegRead(REG_ID))])
 
         fake.send(b"\x77")

@@ -234,7 +234,7 @@ class RingFile(unittest.TestCase):
 
     def bookkeeping(self, read, gaps):
         overwritten = sum(count for _, count in gaps)
-        return {"version": 0x0002_0301, "boot": 0, "ring_size": 10, "mode": "overwrite", "first_index": 0,
+        return {"version": 0x0002_0401, "boot": 0, "ring_size": 10, "mode": "overwrite", "first_index": 0,
                 "written": read + overwritten, "read": read, "overwritten": overwritten, "gaps": gaps,
                 "overrun": overwritten, "log_dropped": 0, "port_log_dropped": [0, 0, 0, 0],
                 "start_cycles": 100, "end_cycles": 90_000}

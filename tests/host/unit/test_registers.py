@@ -59,7 +59,7 @@ class RegisterMap(unittest.TestCase):
 
     def test_fields_from_the_manuals(self):
         self.assertEqual(registers.PORT_STATISTICS_LOST, 0x140)
-        self.assertEqual((registers.VERSION_FIELD_UPGRADE, registers.VERSION_RELEASE1), (0x0002_0301, 0x0001_0300))
+        self.assertEqual((registers.VERSION_FIELD_UPGRADE, registers.VERSION_RELEASE1), (0x0002_0401, 0x0001_0400))
         self.assertEqual((registers.REG_VERSION_MAJOR_SHIFT, registers.REG_VERSION_MINOR_SHIFT,
                           registers.REG_VERSION_HISTOGRAM_BIT), (16, 8, 0))
         self.assertEqual((registers.REG_CONTROL_CORE_RESET_BIT, registers.REG_CONTROL_MEMORY_RESET_BIT,

@@ -25,7 +25,7 @@ class CycleLimits(unittest.TestCase):
             fake.wall_delays[index] = 0.6
         card = Card(fake, timeout_cycles=LIMIT)
         results = card.transact([RegRead(REG_ID), RegRead(REG_VERSION), MemRead(0x10, 16)] * 4)
-        self.assertEqual(results[:3], [ID_VALUE, 0x0002_0301, [0] * 16])
+        self.assertEqual(results[:3], [ID_VALUE, 0x0002_0401, [0] * 16])
         self.assertEqual(len(fake.requests), 16, "twelve packets and a status read behind each MEM_READ")
 
     def test_response_within_the_limit(self):

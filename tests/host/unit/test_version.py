@@ -20,7 +20,7 @@ def session_for(version, boot=0):
 class Version(unittest.TestCase):
     def test_release1_builds_alike(self):
         # the released golden image and every later build of the release 1.0 configuration
-        for version in (0x0001_0000, 0x0001_0300, 0x0001_FF00):
+        for version in (0x0001_0000, 0x0001_0400, 0x0001_FF00):
             with self.subTest(version=hex(version)):
                 session = session_for(version)
                 self.assertFalse(session.histograms)

@@ -147,8 +147,8 @@ candidates, so both images meet every clock on four seeds; REG_LOG_READ and REG_
 command is handed to the memory port, so that after a core reset or memory reset every slot that the
 counts call unread holds a whole record; every register and bit field that the host program uses is
 named in the RTL package; and the host program's USB transport runs end to end through a libftdi1
-stand-in at the bridge part's buffer sizes. REG_VERSION reads 0x0002_0301 in the field upgrade and
-0x0001_0300 in every build of the release 1.0 configuration, the golden build among them, so that both
+stand-in at the bridge part's buffer sizes. REG_VERSION reads 0x0002_0401 in the field upgrade and
+0x0001_0400 in every build of the release 1.0 configuration, the golden build among them, so that both
 differ from the golden image released with 1.0, which reads 0x0001_0000.
 
 ### Met

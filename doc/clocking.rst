@@ -425,22 +425,22 @@ Crossing table
 ==============
 
 The table below is the summary that ``make crossings`` (``flow/crossings.py``) printed for the
-routing of the committed seed 2 at commit f8a3db4 in the release run of the field upgrade, made with
-the static placer, router2 and the quadrant floorplan, which meets every timed clock. It is kept in
+routing of the committed seed 2 in the release run of 396a3f6 (field upgrade), made with the static
+placer, router2 and the quadrant floorplan, which meets every timed clock. It is kept in
 ``runs/crossings_seed2.txt`` without the list of first stages that the script also writes. Both images
 have the same clocks and crossings, because the histogram's settings and clears reach the statistics
 units in the core domain through the same relay as the other port settings, and the release 1.0
-configuration differs only inside the core domain. On seed 2 of both images at commit a6c3874 the script
-listed the same 216 instances with the same clocks, none unsynchronized or over its bound. The arrival
-closest to its bound was 3.38 of 10 ns (``core.port[3].link.tx_reset_seen_sync``) in the field upgrade
-and 3.08 of 7.5 ns (``core.memory.byte_count[4].bytes_sync``, skew 2.12 ns) in the golden build.
+configuration differs only inside the core domain. ``make golden-crossings`` listed the same 207
+instances with the same clocks on seed 2 of the golden build in the same run.
 
-``flow/crossings.py`` found 216 crossings: 23 RAM crossings (the storage of every FIFO), 48 gray
-pointers, 50 handshakes, 25 held buses, 14 levels, 2 pulses and 54 reset synchronizers. Every first
-stage is in a cell of rtl/cdc made for its kind, none is unsynchronized, and no routed arrival or
-skew reaches its bound. The port clocks are named by their DCCA inputs (``divided_clock`` of each
-receiver, ``left_sclk_source`` and ``right_sclk_source``). The SDRAM read data no longer crosses a
-clock, so the capture FIFO and its reset synchronizer of earlier runs are gone.
+``flow/crossings.py`` found 207 crossings in each image: 23 RAM crossings (the storage of every FIFO),
+52 gray crossings (FIFO pointers and the receivers' bad-frame counts), 42 handshakes, 21 held buses, 13
+levels, 2 pulses and 54 reset synchronizers. Every first stage is in a cell of rtl/cdc made for its
+kind, none is unsynchronized, and no routed arrival or skew reaches its bound. The arrival closest to
+its bound is 2.45 of 7.5 ns (``core.memory.byte_count[5].bytes_sync``, skew 1.53 ns) in the field
+upgrade and 2.97 of 10 ns (``core.port[1].link.tx_reset_seen_sync``) in the golden build. The port
+clocks are named by their DCCA inputs (``divided_clock`` of each receiver, ``left_sclk_source`` and
+``right_sclk_source``).
 
 .. literalinclude:: ../runs/crossings_seed2.txt
    :language: none

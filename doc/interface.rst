@@ -64,7 +64,7 @@ and trigger 6, 158 of the device's 205. The transmit pairs sit on A/B pairs, whi
 drivers, and the receive pairs on C/D pairs with the receive clock on the bank's PCLK pair. The receive
 pairs are terminated with 100 ohm on the board (assumed).
 
-``led[p]`` is lit while port p's link is up. ``trigger_out`` goes high when the log trigger fires and
+``led[p]`` is high (lit) while port p's link is up. ``trigger_out`` goes high when the log trigger fires and
 stays high until the log is cleared. A rising edge on ``trigger_in`` acts as a host trigger when the
 trigger is armed. It passes through ``bit_sync`` and must stay high for at least two core cycles
 (27 ns).
@@ -195,7 +195,7 @@ stated mismatch is kept.
 
 The figures of the SDRAM, the bridge and the flash are in their sections. All of them are assumed.
 
-.. list-table:: Budget results on seed 2 of both images at commit a6c3874 (``make io-budget`` and ``make golden-io-budget``)
+.. list-table:: Budget results on seed 2 of both images in the release run of 396a3f6 (``make io-budget`` and ``make golden-io-budget``)
    :header-rows: 1
    :widths: 50 12 12 26
 
@@ -240,12 +240,12 @@ The figures of the SDRAM, the bridge and the flash are in their sections. All of
      - 0.66
      - SDRAM tOH and the assumed I/O delays
    * - bridge, input setup on the falling edge
-     - 1.53
-     - 1.53
+     - 0.70
+     - 0.70
      - bridge clock to output (assumed)
    * - bridge, input hold
-     - 6.28
-     - 6.28
+     - 5.45
+     - 5.45
      -
    * - bridge, outputs valid at the pins
      - 1.22
@@ -256,32 +256,32 @@ The figures of the SDRAM, the bridge and the flash are in their sections. All of
      - 4.55
      -
    * - bridge, ``data_falling`` to ``data_sampled`` within the low time, worst of eight
-     - 5.39
-     - 5.25
+     - 5.37
+     - 5.43
      - low time at 55 % duty (assumed)
    * - bridge, ``rxf_falling`` to ``rxf_sampled`` within the low time
      - 5.73
-     - 5.57
+     - 5.89
      - low time at 55 % duty (assumed)
    * - bridge, ``txe_falling`` turn to the output registers within the low time
-     - 3.28
-     - 3.30
+     - 3.04
+     - 2.71
      - low time at 55 % duty (assumed)
    * - flash, ``flash_mosi`` setup
-     - 9.61
-     - 9.04
+     - 9.70
+     - 8.93
      -
    * - flash, ``flash_mosi`` hold
-     - 3.80
-     - 4.38
+     - 3.71
+     - 4.48
      - USRMCLK (assumed)
    * - flash, ``flash_miso`` setup
-     - 1.48
-     - 0.87
+     - 2.14
+     - 2.31
      - USRMCLK (assumed)
    * - flash, ``flash_miso`` hold
-     - 11.66
-     - 12.28
+     - 11.01
+     - 10.84
      -
 
 The script prints 36 margins for each image, one for each of the ten falling-edge bridge registers.
@@ -609,7 +609,7 @@ valid at the card's pins no later than 16.67 - 0.5 - 8.0 - 0.5 = 7.67 ns after t
 The data output enable stays in the fabric, because the card drives the bus for a cycle before the
 first WR# strobe.
 
-.. list-table:: Bridge budget on seed 2 of either image at commit a6c3874 (ns)
+.. list-table:: Bridge budget on seed 2 of either image in the release run of 396a3f6 (ns)
    :header-rows: 1
    :widths: 64 18 18
 
@@ -618,10 +618,10 @@ first WR# strobe.
      - Margin
    * - input setup at the falling edge, 7.50 + clock arrival - 7.35 - 1.20 - 0.1
      - ``bridge_data[0]``
-     - 1.53
+     - 0.70
    * - input hold at the falling edge of a 9.17 high time, until the change after the next rising edge
      - ``bridge_data[0]``
-     - 6.28
+     - 5.45
    * - output valid at the pin by 7.67, clock arrival and 1.8 to 3.2 of clock to pad
      - ``bridge_data[0]`` at 6.45
      - 1.22

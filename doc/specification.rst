@@ -1558,7 +1558,8 @@ log builder turns them into ``log_record_t`` records of four words.
      - by class
 
 MARK records are made by the log merge with detail_a giving the reason: 1 after a core reset, 2 at a
-trigger (detail_b is the triggering port, or 4 for the host), 3 after a log clear.
+trigger (detail_b is the triggering port, or 4 for the host, and the tag holds bit p for each port p
+whose record fired it), 3 after a log clear.
 
 Each builder keeps its records in a record FIFO of 512 records, built from two banks of 256 written
 side by side. Record n of the FIFO is held in bank n mod 2, so both records of a cycle (TIMEOUT with

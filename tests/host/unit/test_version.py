@@ -30,8 +30,8 @@ class Version(unittest.TestCase):
     def test_field_upgrade(self):
         session = session_for(registers.VERSION_FIELD_UPGRADE)
         self.assertTrue(session.histograms)
-        self.assertEqual(session.release(), (2, 3))
-        self.assertEqual(session.image(), "field upgrade (release 2.3)")
+        self.assertEqual(session.release(), (2, 4))
+        self.assertEqual(session.image(), "field upgrade (release 2.4)")
 
     def test_package_values(self):
         self.assertEqual(session_for(registers.VERSION_RELEASE1).image(), "release 1.0 configuration")

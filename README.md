@@ -111,94 +111,98 @@ lines of each file, for logic that shares a file with other logic.
 | `make host-test` | the host program's unit tests and every end-to-end test against the simulated card (`tests/host/run --full`) |
 | `make coverage` | line coverage of rtl/ over the `ci` and `finding` sets, per unit, failing under 90 % |
 | `make netlist-smoke` | the `smoke` test on the synthesized netlist with the installed ECP5 cell models |
-| `make four-state` | Icarus run of the elaborated top level after reset, failing on any unknown control output |
+| `make four-state` | Icarus run of the elaborated top level after reset, failing on any unknown control output or on a REG_VERSION and REG_BOOT that are not those of the configuration given |
 | `make model` | both Murphi models, every configuration and every planted fault (outside CI) |
 | `make synth`, `make pack` | synthesis and packing of the whole device |
 | `make pnr` | place and route on the committed seed (flow/seed) |
 | `make seeds` | the committed seed and three others side by side |
 | `make ooc` | out-of-context timing of each unit a third above its clock on each of three seeds, a clock met only when every seed meets it, and each unit's size against the release run of 34d7fe5 with the specification's growth limits |
 | `make crossings` | every clock crossing with its routed delay and bound |
-| `make io-budget` | the LVDS, SDRAM, bridge and flash timing budgets from the committed seed's routing, failing on a negative margin |
+| `make io-budget` | the LVDS, SDRAM, bridge and flash timing budgets from the committed seed's routing, with each of the ten falling-edge bridge registers against the low time, failing on a negative margin |
+| `make golden-crossings`, `make golden-io-budget` | the crossing check and the interface budgets on the golden build's routing (build/golden/pnr/seed$(GOLDEN_SEED)) |
+| `make golden-netlist-smoke`, `make golden-four-state` | the netlist smoke test and the four-state run on the golden build (`GOLDEN=1 FIELD_UPGRADE=0`) |
 | `make bitstream` | ecppack of the committed seed |
 | `make flash-image` | golden image (release 1.0 configuration) and the field upgrade in the update slot, boot pointer and jump table in build/flash (the golden build is a second synthesis and place and route, on the seed in flow/golden_seed or `GOLDEN_SEED`) |
 | `make golden-seeds` | the golden build on its seed and three others, judged like `make seeds` |
 | `make pack-release1` | synthesis and packing of the release 1.0 configuration in build/release1 |
 | `make check-unchanged` | the LPF and the PLL settings against the release commit 34d7fe5, failing on any difference |
-| `make release` | every full-size result from a clean checkout, through `flow/release`: the packages of flow/packages and a check of every tool, the host program's ring-reading rates on the wall clock with nothing beside them (`host-rates`), both images on four seeds each, the full-length sets of both and the host program's full set |
+| `make release` | every full-size result from a clean checkout, through `flow/release`: the packages of flow/packages and a check of every tool, the host program's ring-reading rates on the wall clock with nothing beside them (`host-rates`), both images on four seeds each, the crossings, budgets, netlist smoke test and four-state run of both, the full-length sets of both and the host program's full set |
 
 `build/` holds every output; stages rerun when the content of their inputs changes.
 
 ## Status
 
-Figures below name the commit or run that gave them. The release commit of release 2.3 is 92aee26, and
-`make release` ran from a clean checkout of it (runs/release_2.3.md), ending with 34 steps passed and 2
-failed: `ooc`, on the statistics unit's growth limit (known issue 1), and `host-rates`, where the USB
-transport lost records at 22.2 MB/s against its rate stand-in, which ran its own work in the program's
-thread on the wall clock. The stand-in was changed to take its own work out of its clock (15bfacd), and
-the step's command, run again alone from a clean checkout of 15bfacd, passed (runs/release_2.3.md). No
-RTL changed after the release commit. Later commits change that stand-in, the test runner's C++
-optimisation and start order, the host set's choice of CI runs, documents and run records, and no file
-that the images are built from. Device figures come from `make seeds` and `make golden-seeds` (static
-placer, router2, quadrant floorplan with the memory ports' mem side boxed below the controller) and unit
-figures from `flow/ooc`, a third above each unit's clock on every seed.
+Figures below name the commit or run that gave them. The release commit of release 2.4 is 396a3f6, and
+`make release` ran from a clean checkout of it (runs/release_2.4.md), ending with 38 steps passed and 2
+failed: `ooc`, on the statistics unit's growth limit (known issue 1), and `host-tests`, on the host
+program's unit test of the version, which still named REG_VERSION 0x0002_0401 release 2.3. The test was
+mended in f4b1de7, and the step's command, run again alone from a clean checkout of f4b1de7, passed
+with 242 tests. Later commits change that test, the test start order, documents and run records, and
+no file that the images are built from. Device figures come from `make seeds` and `make golden-seeds`
+(static placer, router2, quadrant floorplan with the memory ports' mem side boxed below the controller)
+and unit figures from `flow/ooc`, a third above each unit's clock on every seed.
 
-Release 2.3 places the mem side of the memory arbiter and ports together and picks over two registered
-candidates, so both images meet every clock on four seeds; REG_LOG_READ and REG_LOG_OVERRUN move when a
-command is handed to the memory port, so that after a core reset or memory reset every slot that the
-counts call unread holds a whole record; every register and bit field that the host program uses is
-named in the RTL package; and the host program's USB transport runs end to end through a libftdi1
-stand-in at the bridge part's buffer sizes. REG_VERSION reads 0x0002_0401 in the field upgrade and
-0x0001_0400 in every build of the release 1.0 configuration, the golden build among them, so that both
-differ from the golden image released with 1.0, which reads 0x0001_0000.
+Release 2.4 mends six defects that release 2.3 showed at its pins, each with a top-level test that
+failed on release 2.3 and passes now (runs/release_2.4.md): `led[p]` shows port p's link, PORT_CRC_ERRORS
+counts every frame of a bad-frame burst, a start written while the port runs keeps the trace sampling
+count, the record that fires the trigger is written before the trigger MARK at every POST_COUNT, a
+request that passed its checks before a script's error stop is issued, and a memory reset during the
+read calibration leaves SDRAM word 0 as it was. The golden image's routing, netlist and configuration
+now go through the crossing check, the interface budgets, the netlist smoke test and the four-state
+run, and the budgets check each of the ten falling-edge bridge registers against the low time.
+REG_VERSION reads 0x0002_0401 in the field upgrade and 0x0001_0400 in every build of the release 1.0
+configuration, the golden build among them (0x0002_0301 and 0x0001_0300 in release 2.3, and
+0x0001_0000 in the golden image released with 1.0).
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| 20 M judged completions/s per port, 4-byte reads in descriptors of 16 requests or more (the test replays one of 1,000), all four ports | 22.13 M/s on each port at 160 outstanding, and 22.13 M/s at 128 in the release 1.0 configuration | `full_rate_reads`, release run of 92aee26 |
-| 160 outstanding keep 20 M/s where 128 cannot | 22.10 M/s a port at 160 and 19.29 M/s at 128 | `long_round_trip_160`, `long_round_trip_128`, 92aee26 |
-| minimum-size traffic from streamed scripts, host reading the ring, error storm on one port, within 70 % of 533 MB/s | 184.9 of 373 MB/s, no record lost on the clean ports, host 59.20 MB/s | `memory_worst`, 92aee26 |
-| log cap of 50 MB/s per port, storms on four ports | each port 49.3 to 50.0 MB/s, SDRAM 206.8 MB/s | `storm_four_ports`, 92aee26 |
-| a host sending 1-word SDRAM reads and writes at the bridge's full rate takes no record from the log | 1.52 M commands/s (6.08 MB/s) during a four-port storm, every port at 50.0 MB/s, SDRAM 206.3 MB/s (1.56 M/s at release 2.2; the drop was not traced, and grants now come six cycles apart instead of five) | `storm_host_single_words_full`, 92aee26 |
-| host reads the ring at nine tenths of the bridge | 4 KB blocks at 58.96 MB/s with a REG_READ each, 52.23 MB/s with TXE# refusals | `host_read_rate`, `bridge_refusal`, 92aee26 |
-| 99.9 % of the SoC model's injected protocol errors reported, each miss printed | 14,054 of 14,054 at 160 (none hidden) and 14,016 of 14,016 at 128 in the release 1.0 configuration, exact reference; `detection_retrains` 441 of 441 and 338 of 338 | `detection`, `detection_retrains`, 92aee26 |
-| under one false flag per million clean completions | 0 in 3,636,000 (three shards) in the field upgrade, 0 in 3,636,000 in the release 1.0 configuration, and 0 in the 510,595 clean completions of `detection` | `false_flags_shard1` to `3`, 92aee26 |
-| port retrains alone within 50 us, outstanding tags retired within the specification's time | 160 tags retired 4.07 to 14.25 us after a loss (4.15 us after a clock loss), each within its limit, link usable 21.4 to 31.5 us after the loss | `retrain_timing`, 92aee26 |
+| 20 M judged completions/s per port, 4-byte reads in descriptors of 16 requests or more (the test replays one of 1,000), all four ports | 22.13 M/s on each port at 160 outstanding, and 22.13 M/s at 128 in the release 1.0 configuration | `full_rate_reads`, release run of 396a3f6 |
+| 160 outstanding keep 20 M/s where 128 cannot | 22.10 M/s a port at 160 and 19.29 M/s at 128 | `long_round_trip_160`, `long_round_trip_128`, 396a3f6 |
+| minimum-size traffic from streamed scripts, host reading the ring, error storm on one port, within 70 % of 533 MB/s | 184.9 of 373 MB/s, no record lost on the clean ports, host 59.20 MB/s | `memory_worst`, 396a3f6 |
+| log cap of 50 MB/s per port, storms on four ports | each port 49.3 to 50.0 MB/s, SDRAM 206.8 MB/s | `storm_four_ports`, 396a3f6 |
+| a host sending 1-word SDRAM reads and writes at the bridge's full rate takes no record from the log | 1.52 M commands/s (6.08 MB/s) during a four-port storm, every port at 50.0 MB/s, SDRAM 206.3 MB/s (1.56 M/s at release 2.2; the drop was not traced) | `storm_host_single_words_full`, 396a3f6 |
+| host reads the ring at nine tenths of the bridge | 4 KB blocks at 58.96 MB/s with a REG_READ each, 52.23 MB/s with TXE# refusals | `host_read_rate`, `bridge_refusal`, 396a3f6 |
+| 99.9 % of the SoC model's injected protocol errors reported, each miss printed | 14,054 of 14,054 at 160 (none hidden) and 14,016 of 14,016 at 128 in the release 1.0 configuration, exact reference; `detection_retrains` 441 of 441 and 338 of 338 | `detection`, `detection_retrains`, 396a3f6 |
+| under one false flag per million clean completions | 0 in 3,636,000 (three shards) in the field upgrade, 0 in 3,636,000 in the release 1.0 configuration, and 0 in the 510,595 clean completions of `detection` | `false_flags_shard1` to `3`, 396a3f6 |
+| port retrains alone within 50 us, outstanding tags retired within the specification's time | 160 tags retired 4.07 to 14.25 us after a loss (4.15 us after a clock loss), each within its limit, link usable 21.4 to 31.5 us after the loss | `retrain_timing`, 396a3f6 |
 | every retrain has a cause | every link loss of the card matches a cause that the SoC model injected or the test commanded, in every top-level test; a card retraining at its 5,000th frame fails `smoke` | runs/retrain_causes.md |
 | the sequence checks' discard rules each fire | false-start rule 10 frames for 8 aimed false starts, old-epoch rule 4 frames (7 messages), each rule removed fails its test | `false_start_discards`, `old_epoch_discards`, runs/sequence_checks.md |
+| the six defects that release 2.3 showed at its pins mended | `led_link_state`, `crc_errors_retrain`, `trace_start_while_running`, `trigger_record_post_zero`, `trigger_record_post_count`, `trigger_two_ports`, `error_stop_waiting_request`, `error_stop_bad_descriptor` and `memory_reset_in_calibration` failed on the RTL of release 2.3 and pass in both configurations | CI set; release run of 396a3f6; runs/release_2.4.md |
 | every record judged exactly | class, tag, generation, time stamp and every other field, from the card monitor's events (specification, "Reference model") | every top-level test; runs/exact_reference.md |
-| the log's counts across a core reset or memory reset name only whole records as unread | a core reset between a granted log write and its done in overwrite and keep mode and inside the burst, and a memory reset with the ring full: every slot that the counts call unread holds the record that they name, in both configurations; the same tests failed on the counts of 7b6d106 | `log_reset_in_write`, `log_reset_in_write_keep`, `log_reset_in_burst`, `log_memory_reset_full`, 92aee26; runs/log_reset_counts.md |
-| the host program run as a lab would, against the simulated card | 51 end-to-end runs, 16 of them through the USB transport and the libftdi1 stand-in: four ports with faults and bridge refusals, the bridge part's 1,024-byte buffers filled, a ring of 2^10 in both modes and across core resets, memory resets within and between ring reads and with the ring full, statistics and histograms, the short flash update with resume, restart and read-back faults, the engine's refusals, error codes 0x01 to 0x05, and the same outputs on a loaded machine; every decoded record, count and drop, PORT_STATISTICS_LOST and PORT_FRAMES judged by the bench's exact reference, with the gap check after every reset | `host-tests` step (`tests/host/run --full`), 92aee26; runs/host_end_to_end.md, runs/host_usb_transport.md |
-| the host program's unit tests, written from the specification | 190 of 190, among them the packet order of a MEM_READ's status read and the realignment after a stray byte, the keep mode, the flash update's steps and the commands' options; the image check on the release's update.bin | `host-tests` step, 92aee26; runs/host_checks.md |
-| the reading loop and the USB transport keep up with the log at minimum-size traffic | reading loop 72.8 MB/s at best (66.6 MB/s in the release run of 92aee26); USB transport against the rate stand-in 22.2 MB/s kept up, 29.5 MB/s at best, with the stand-in's own work taken out of its clock | `host-rates` step, 15bfacd; runs/release_2.3.md, runs/host_usb_rate.md |
+| the log's counts across a core reset or memory reset name only whole records as unread | a core reset between a granted log write and its done in overwrite and keep mode and inside the burst, and a memory reset with the ring full: every slot that the counts call unread holds the record that they name, in both configurations; the same tests failed on the counts of 7b6d106 | `log_reset_in_write`, `log_reset_in_write_keep`, `log_reset_in_burst`, `log_memory_reset_full`, 396a3f6; runs/log_reset_counts.md |
+| the host program run as a lab would, against the simulated card | 51 end-to-end runs, 16 of them through the USB transport and the libftdi1 stand-in: four ports with faults and bridge refusals, the bridge part's 1,024-byte buffers filled, a ring of 2^10 in both modes and across core resets, memory resets within and between ring reads and with the ring full, statistics and histograms, the short flash update with resume, restart and read-back faults, the engine's refusals, error codes 0x01 to 0x05, and the same outputs on a loaded machine; every decoded record, count and drop, PORT_STATISTICS_LOST and PORT_FRAMES judged by the bench's exact reference, with the gap check after every reset | `host-tests` step run alone from a clean checkout of f4b1de7 (242 passed, 0 failed); runs/host_end_to_end.md, runs/host_usb_transport.md |
+| the host program's unit tests, written from the specification | 190 of 190 (one version test failed in the release run of 396a3f6 and was mended in f4b1de7), among them the packet order of a MEM_READ's status read and the realignment after a stray byte, the keep mode, the flash update's steps and the commands' options; the image check on the release's update.bin | `host-tests` step, f4b1de7; runs/host_checks.md |
+| the reading loop and the USB transport keep up with the log at minimum-size traffic | reading loop 88.8 MB/s at best; USB transport against the rate stand-in 22.2 MB/s kept up, with the stand-in's own work taken out of its clock | `host-rates` step, 396a3f6; runs/release_2.4.md, runs/host_usb_rate.md |
 | one register map | every register and bit field that the host program uses, PORT_STATISTICS_LOST and the flash layout among them, is named in the RTL package, and flow/host_registers.py writes host/serenje/registers.py from it; host/serenje holds no offset or bit of its own, and `--check` failed on a changed bit | CI; runs/register_names.md |
-| full-length sets of both images | field upgrade 132 passed, 0 failed; release 1.0 configuration 123 passed, 0 failed | `test-full` and `release1-full` steps, 92aee26 |
-| same pins and clocks in both images | LPF and PLL settings identical to 34d7fe5 | `make check-unchanged`, 92aee26 |
-| review findings R1 to R16, C1 to C5, D1 to D4, M1 to M4, E1, E2, K1 to K7, U1, U3 to U10, H1 to H6, V1 to V5, T1 to T3, W1 to W3, X1 to X6, Y1 to Y7, Z1 to Z3, notes N1 to N3 | each covering test or check passes (U2 open, known issue 1) | doc/design_review.rst; release run of 92aee26 |
-| protocol models, smallest colliding size, each within five minutes | five configurations pass, eleven planted faults found | `make model`, 92aee26 (411 s) |
+| full-length sets of both images | field upgrade 141 passed, 0 failed; release 1.0 configuration 132 passed, 0 failed | `test-full` and `release1-full` steps, 396a3f6 |
+| same pins and clocks in both images | LPF and PLL settings identical to 34d7fe5 | `make check-unchanged`, 396a3f6 |
+| review findings R1 to R16, C1 to C5, D1 to D4, M1 to M4, E1, E2, K1 to K7, U1, U3 to U10, H1 to H6, V1 to V5, T1 to T3, W1 to W3, X1 to X6, Y1 to Y7, Z1 to Z3, notes N1 to N3 | each covering test or check passes (U2 open, known issue 1) | doc/design_review.rst; release run of 396a3f6 |
+| protocol models, smallest colliding size, each within five minutes | five configurations pass, eleven planted faults found | `make model`, 396a3f6 (329 s) |
 | every pin placed with its I/O standard | 118 ports, 0 errors, in both images | `flow/check_constraints.py` in CI |
-| every timed clock and hold on the committed seed and at least one other, field upgrade | all four meet (core 86.45, 79.49, 84.39, 83.97, mem 151.75, 164.39, 174.31, 157.70 and bridge 93.43, 85.72, 85.14, 93.65 MHz on seeds 2, 1, 3, 4); no hold violation | `make seeds`, 92aee26 |
-| every timed clock and hold on the committed seed and at least one other, golden image (release 1.0 configuration) | all four meet (core 85.99, 86.87, 87.53, 86.90 and mem 165.34, 165.65, 158.86, 167.06 MHz on seeds 2, 1, 3, 4); no hold violation | `make golden-seeds`, 92aee26 |
-| every unit a third above its clock out of context, on every seed | every unit on each of three seeds; memory system mem 191.79, 194.74, 191.68 MHz against 177.8 | `make ooc`, 92aee26 |
-| every clock crossing listed, synchronized and within its bound | 216 crossings, 0 unsynchronized, 0 over bound | `make crossings`, seed 2 of 92aee26 |
-| a timing budget for each external interface, assumed figures marked | 27 margins, none negative | `make io-budget`, seed 2 of 92aee26 |
-| the bitstream packs from a routing that meets every timed clock | 1,503,769 bytes compressed | `make bitstream`, seed 2 of 92aee26 |
-| golden image and field upgrade in one flash image, and the flash update test's pages taken from it | golden image at 0x10_0000, release 2.3 at 0x50_0000 (2,157,463 bytes each); tests/cases/flash_update.txt matches the images | `make flash-image`, 92aee26 |
-| line coverage of the RTL by the top-level testbench | 99.18 %, 3,516 of 3,545 lines | `make coverage`, 92aee26 |
-| the smoke test passes on the synthesized netlist, judged from the pins | passes, bench built in 804 s, smoke ran 260 s | `make netlist-smoke`, 92aee26 |
-| no unknown output after reset in a four-state run through SDRAM traffic | 0 unknown outputs, 0 traffic errors; the engine unit's four-state check runs too | `make four-state`, 92aee26 (599 s); `make -C tests/unit/engine_dev xcheck` |
-| planted faults caught | 14 of 14 rows | `.ci/run` on clean clones of ee40be6 and f5f79ed |
-| a release flow that installs what it runs | the packages of flow/packages installed after `apt-get update`, every tool checked before the first step | `make release`, 92aee26 |
+| every timed clock and hold on the committed seed and at least one other, field upgrade | all four meet (core 86.65, 83.44, 81.55, 87.47, mem 163.19, 158.96, 144.51, 150.33 and bridge 83.81, 86.87, 83.59, 82.62 MHz on seeds 2, 1, 3, 4); no hold violation | `make seeds`, 396a3f6 |
+| every timed clock and hold on the committed seed and at least one other, golden image (release 1.0 configuration) | all four meet (core 88.77, 87.05, 90.84, 82.41 and mem 134.44, 167.14, 171.09, 173.13 MHz on seeds 2, 1, 3, 4; seed 2's mem by 0.8 %, known issue 28); no hold violation | `make golden-seeds`, 396a3f6 |
+| every unit a third above its clock out of context, on every seed | every unit on each of three seeds; memory system mem 212.18, 195.31, 199.36 MHz against 177.8 | `make ooc`, 396a3f6 |
+| every clock crossing listed, synchronized and within its bound | 207 crossings in each image, 0 unsynchronized, 0 over bound | `make crossings` and `make golden-crossings`, seed 2 of 396a3f6 |
+| a timing budget for each external interface, assumed figures marked | 36 margins in each image, none negative, each of the ten falling-edge bridge registers among them | `make io-budget` and `make golden-io-budget`, seed 2 of 396a3f6 |
+| the bitstream packs from a routing that meets every timed clock | 1,498,391 bytes compressed | `make bitstream`, seed 2 of 396a3f6 |
+| golden image and field upgrade in one flash image, and the flash update test's pages taken from it | golden image at 0x10_0000, release 2.4 at 0x50_0000 (2,157,463 bytes each); tests/cases/flash_update.txt matches the images | `make flash-image`, 396a3f6 |
+| line coverage of the RTL by the top-level testbench | 99.19 %, 3,545 of 3,574 lines | `make coverage`, 396a3f6 |
+| the smoke test passes on the synthesized netlist, judged from the pins | passes in both images: field upgrade bench built in 565 s, smoke ran 163 s; golden build 527 s and 158 s | `make netlist-smoke` and `make golden-netlist-smoke`, 396a3f6 |
+| no unknown output after reset in a four-state run through SDRAM traffic | 0 unknown outputs, 0 traffic errors in both configurations, each with its own REG_VERSION and REG_BOOT; the engine unit's four-state check runs too | `make four-state` (202 s) and `make golden-four-state` (228 s), 396a3f6; `make -C tests/unit/engine_dev xcheck` |
+| planted faults caught | 14 of 14 rows | `.ci/run` on a clean clone of 15cfc38 |
+| a release flow that installs what it runs | the packages of flow/packages installed after `apt-get update`, every tool checked before the first step | `make release`, 396a3f6 |
 
 ### Utilisation
 
-`make pack` of 92aee26 (field upgrade) on the LFE5U-85F, against the specification's estimate of
+`make pack` of 396a3f6 (field upgrade) on the LFE5U-85F, against the specification's estimate of
 about 46,000 LUTs and 116 block RAMs.
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
-| TRELLIS_COMB (LUT4, carry and LUT RAM halves) | 63,886 | 83,640 | 76.4 % |
-| TRELLIS_FF | 41,781 | 83,640 | 50.0 % |
+| TRELLIS_COMB (LUT4, carry and LUT RAM halves) | 63,771 | 83,640 | 76.2 % |
+| TRELLIS_FF | 41,828 | 83,640 | 50.0 % |
 | TRELLIS_RAMW | 1,166 | 10,455 | 11.2 % |
 | DP16KD | 99 | 208 | 47.6 % |
 | EHXPLLL | 3 | 4 | 75.0 % |
@@ -216,7 +220,7 @@ Every item of the known issues below is open.
 Each item stays until it is met, with its best figure and what limits it.
 
 1. The statistics unit of the field upgrade misses its growth limit: 3,088 TRELLIS_COMB and 4 DP16KD
-   out of context against 1,975 and 4 (`make ooc` of 92aee26; release 1.0: 1,796, `make ooc` of
+   out of context against 1,975 and 4 (`make ooc` of 396a3f6; release 1.0: 1,796, `make ooc` of
    520ffa2), after three
    measured attempts (runs/histogram_growth.md). The histogram's irreducible part alone (filter, bin
    computation, saturating increment with its forwards and the read path, without the clear and the
@@ -225,8 +229,9 @@ Each item stays until it is met, with its best figure and what limits it.
    (3,789 against 4,186).
 2. Every board, SoC, SDRAM, bridge and flash figure in the interface budgets is assumed (interface
    manual, "Timing budgets"), and so is the 2.2 ns tolerance of the tx_sclk to tx_eclk transfer. The
-   bridge inputs are taken on the falling edge and the TXE# turn is checked against the low time, both
-   at an assumed 45 to 55 % duty.
+   bridge inputs are taken on the falling edge, their setup is checked at the shortest high time and
+   each of the ten falling-edge registers against the low time, all at an assumed 45 to 55 % duty. The
+   inputs' setup margin is then 0.70 ns in both images (release run of 396a3f6).
 3. The 200 MHz edge clocks drive only IDDRX2F and ODDRX2F cells, which nextpnr does not time, and
    clock insertion delays through the PLL, DCCA, ECLKSYNCB and CLKDIVF are assumed in the budgets.
 4. The reference model fed from the pins, used by `make netlist-smoke` and `smoke_pins_reference`,
@@ -239,14 +244,14 @@ Each item stays until it is met, with its best figure and what limits it.
    the directed scenario of `false_start_discards`. The extra retrain of port 2 in the release run of
    f8a3db4 was the wrapped bad-frame window of row T3, traced in a replay with the cause check.
 5. The pins cannot show the host's cycle charge: the card serves one host packet at a time, so 1-word
-   packets reach about 1.52 M commands/s (release run of 92aee26), about 14 M mem cycles/s, below the
+   packets reach about 1.52 M commands/s (release run of 396a3f6), about 14 M mem cycles/s, below the
    allowance of 22.5 M, and `storm_host_single_words` gives the same figures with the byte charge. The charge is shown by the
    memory unit bench alone. A joint clear one cycle late is caught by the top-level tests only when an
    event lands in the flush cycle (the log unit bench catches it every time).
-6. Units above the specification's estimates, out of context (`make ooc` of 92aee26): log 4 x 938 +
-   1,845 TRELLIS_COMB and 32 DP16KD against 3,600 and 16, statistics 3,088 against 800, memory system
-   4,068 against 2,400, host interface and register file 1,162 + 3,726 against 2,200, LVDS port 3,597
-   against 1,400, plus 1,166 LUT RAM cells. The scoreboard (3,789) and bus engine (2,452) are below. The
+6. Units above the specification's estimates, out of context (`make ooc` of 396a3f6): log 4 x 968 +
+   1,891 TRELLIS_COMB and 32 DP16KD against 3,600 and 16, statistics 3,088 against 800, memory system
+   4,059 against 2,400, host interface and register file 1,162 + 3,726 against 2,200, LVDS port 3,613
+   against 1,400, plus 1,166 LUT RAM cells. The scoreboard (3,789) and bus engine (2,524) are below. The
    estimates are neither padded nor cut to.
 7. The golden-image fallback relies on the ECP5 dual-boot mechanism and cannot be shown without a
    board. `flash_update_whole` and a whole-image update through the host program would take four to
@@ -324,3 +329,15 @@ Each item stays until it is met, with its best figure and what limits it.
     CPU minutes, 18 minutes of the 15 cores, and the machine is about 1.5 times slower than the one of
     release 2.2's records (runs/release_2.3.md). C++ at -O2, the longest tests first, ccache for the
     planted faults' copies and three host runs moved to the release flow took it from 24 min 46 s.
+25. The netlist smoke test does not check which configuration its netlist holds. The four-state run
+    checks REG_VERSION and REG_BOOT against its configuration.
+26. The LVDS budgets' routed spreads (clock pad to IDDRX2F, and transmit lane to clock) are 0.000 ns on
+    every port of both images. nextpnr gives the dedicated edge-clock and I/O paths fixed delays, and
+    the path walk of flow/io_delays.py was not checked against a routing with a spread.
+27. `retrain_timing` holds the last RETRAIN record after the frames stop to 1,080 core cycles, below
+    the specification's 1,088 at a receive clock 1 % slow, so it is stricter than the rule. The trace
+    test `trace_start_while_running` numbers the TRACE records by the card monitor's reference, because
+    the judging order of candidates cannot be seen at the pins.
+28. The golden build's committed seed 2 meets the mem clock by 0.8 % (134.44 against 133.33 MHz), on
+    the write enable of a client's read response FIFO with 6.18 ns of routing; its other three seeds
+    reach 167.14 to 173.13 MHz (release run of 396a3f6).

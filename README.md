@@ -182,7 +182,7 @@ configuration, the golden build among them (0x0002_0301 and 0x0001_0300 in relea
 | protocol models, smallest colliding size, each within five minutes | five configurations pass, eleven planted faults found | `make model`, 396a3f6 (329 s) |
 | every pin placed with its I/O standard | 118 ports, 0 errors, in both images | `flow/check_constraints.py` in CI |
 | every timed clock and hold on the committed seed and at least one other, field upgrade | all four meet (core 86.65, 83.44, 81.55, 87.47, mem 163.19, 158.96, 144.51, 150.33 and bridge 83.81, 86.87, 83.59, 82.62 MHz on seeds 2, 1, 3, 4); no hold violation | `make seeds`, 396a3f6 |
-| every timed clock and hold on the committed seed and at least one other, golden image (release 1.0 configuration) | all four meet (core 88.77, 87.05, 90.84, 82.41 and mem 134.44, 167.14, 171.09, 173.13 MHz on seeds 2, 1, 3, 4; seed 2's mem by 0.8 %, known issue 28); no hold violation | `make golden-seeds`, 396a3f6 |
+| every timed clock and hold on the committed seed and at least one other, golden image (release 1.0 configuration) | all four meet (core 88.77, 87.05, 90.84, 82.41 and mem 134.44, 167.14, 171.09, 173.13 MHz on seeds 2, 1, 3, 4; seed 2's mem by 0.8 %, known issue 27); no hold violation | `make golden-seeds`, 396a3f6 |
 | every unit a third above its clock out of context, on every seed | every unit on each of three seeds; memory system mem 212.18, 195.31, 199.36 MHz against 177.8 | `make ooc`, 396a3f6 |
 | every clock crossing listed, synchronized and within its bound | 207 crossings in each image, 0 unsynchronized, 0 over bound | `make crossings` and `make golden-crossings`, seed 2 of 396a3f6 |
 | a timing budget for each external interface, assumed figures marked | 36 margins in each image, none negative, each of the ten falling-edge bridge registers among them | `make io-budget` and `make golden-io-budget`, seed 2 of 396a3f6 |
@@ -191,7 +191,8 @@ configuration, the golden build among them (0x0002_0301 and 0x0001_0300 in relea
 | line coverage of the RTL by the top-level testbench | 99.19 %, 3,545 of 3,574 lines | `make coverage`, 396a3f6 |
 | the smoke test passes on the synthesized netlist, judged from the pins | passes in both images: field upgrade bench built in 565 s, smoke ran 163 s; golden build 527 s and 158 s | `make netlist-smoke` and `make golden-netlist-smoke`, 396a3f6 |
 | no unknown output after reset in a four-state run through SDRAM traffic | 0 unknown outputs, 0 traffic errors in both configurations, each with its own REG_VERSION and REG_BOOT; the engine unit's four-state check runs too | `make four-state` (202 s) and `make golden-four-state` (228 s), 396a3f6; `make -C tests/unit/engine_dev xcheck` |
-| planted faults caught | 14 of 14 rows | `.ci/run` on a clean clone of 15cfc38 |
+| planted faults caught | 14 of 14 rows | `.ci/run` on a clean clone of b8db1ce |
+| CI within twenty minutes | 18 min 1 s, 368 passed, 0 failed, on this machine | `.ci/run` on a clean clone of b8db1ce |
 | a release flow that installs what it runs | the packages of flow/packages installed after `apt-get update`, every tool checked before the first step | `make release`, 396a3f6 |
 
 ### Utilisation
@@ -323,21 +324,15 @@ Each item stays until it is met, with its best figure and what limits it.
     within its aim. The others, `ring_keep`, `flash_resume`, `memory_reset_between`, the flash
     update's other steps, `loaded_machine`, most runs of the release 1.0 configuration and 14 of the
     16 USB runs among them, run in the release flow's `host-tests` step only.
-24. CI misses its twenty-minute aim on this machine by seconds: 20 min 7 s at best (`.ci/run` on a
-    clean clone of ee40be6, 359 passed, 0 failed), and 21 min 4 s with the planted faults on a third
-    of the cores (f5f79ed), whose split was then set back to that of ee40be6. The run needs about 270
-    CPU minutes, 18 minutes of the 15 cores, and the machine is about 1.5 times slower than the one of
-    release 2.2's records (runs/release_2.3.md). C++ at -O2, the longest tests first, ccache for the
-    planted faults' copies and three host runs moved to the release flow took it from 24 min 46 s.
-25. The netlist smoke test does not check which configuration its netlist holds. The four-state run
+24. The netlist smoke test does not check which configuration its netlist holds. The four-state run
     checks REG_VERSION and REG_BOOT against its configuration.
-26. The LVDS budgets' routed spreads (clock pad to IDDRX2F, and transmit lane to clock) are 0.000 ns on
+25. The LVDS budgets' routed spreads (clock pad to IDDRX2F, and transmit lane to clock) are 0.000 ns on
     every port of both images. nextpnr gives the dedicated edge-clock and I/O paths fixed delays, and
     the path walk of flow/io_delays.py was not checked against a routing with a spread.
-27. `retrain_timing` holds the last RETRAIN record after the frames stop to 1,080 core cycles, below
+26. `retrain_timing` holds the last RETRAIN record after the frames stop to 1,080 core cycles, below
     the specification's 1,088 at a receive clock 1 % slow, so it is stricter than the rule. The trace
     test `trace_start_while_running` numbers the TRACE records by the card monitor's reference, because
     the judging order of candidates cannot be seen at the pins.
-28. The golden build's committed seed 2 meets the mem clock by 0.8 % (134.44 against 133.33 MHz), on
+27. The golden build's committed seed 2 meets the mem clock by 0.8 % (134.44 against 133.33 MHz), on
     the write enable of a client's read response FIFO with 6.18 ns of routing; its other three seeds
     reach 167.14 to 173.13 MHz (release run of 396a3f6).

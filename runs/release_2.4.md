@@ -156,3 +156,14 @@ Every full-length figure is the same as in release 2.3, in both configurations:
 
 `retrain_timing` reads PORT_CRC_ERRORS 4 on port 1, whose loss is the bad-frame rule's four frames.
 The empty cells of the release 1.0 configuration passed in its set and were not read for this record.
+
+## CI
+
+| Commit | Wall time | Result | Note |
+|---|---|---|---|
+| 15cfc38 | not timed | 368 passed, 0 failed | ran beside two place and route runs; the start order was written again from its logs |
+| b8db1ce | 18 min 1 s | 368 passed, 0 failed | nothing else running; the top-level and host sets ended at 972 s, the planted faults (14 of 14 caught) at 1,077 s |
+
+The machine of this release is faster than that of release 2.3 (the same `flash_update` test took 231
+CPU seconds against 381), which brings CI within its twenty minutes with the nine new tests in both
+configurations.

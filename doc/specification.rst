@@ -731,7 +731,8 @@ The engine fetches descriptors into a window of 64 on chip and executes them in 
   outstanding and no repair is pending (see `Write repair`_).
 
 A descriptor costs the engine about 11 core cycles besides its requests, so 4-byte reads keep 20 M/s
-only in descriptors of 16 requests or more, streamed or replayed.
+only in descriptors of 16 requests or more replayed from the window, or of 48 or more streamed (see
+`Descriptor fetch`_).
 
 The script stops with ``error_stop`` set and the reason in the port's STATUS when it meets an unknown
 op, a LOOP whose body is 0, above 32, reaches before the script start or contains another LOOP, a

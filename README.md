@@ -158,7 +158,7 @@ configuration, the golden build among them (0x0002_0301 and 0x0001_0300 in relea
 
 | Target | Figure | Run |
 |---|---|---|
-| 20 M judged completions/s per port, 4-byte reads in descriptors of 16 requests or more (the test replays one of 1,000), all four ports | 22.13 M/s on each port at 160 outstanding, and 22.13 M/s at 128 in the release 1.0 configuration | `full_rate_reads`, release run of 396a3f6 |
+| 20 M judged completions/s per port, 4-byte reads in descriptors of 16 requests or more replayed from the window, or of 48 or more streamed (the test replays one of 1,000), all four ports | 22.13 M/s on each port at 160 outstanding, and 22.13 M/s at 128 in the release 1.0 configuration | `full_rate_reads`, release run of 396a3f6 |
 | 160 outstanding keep 20 M/s where 128 cannot | 22.10 M/s a port at 160 and 19.29 M/s at 128 | `long_round_trip_160`, `long_round_trip_128`, 396a3f6 |
 | minimum-size traffic from streamed scripts, host reading the ring, error storm on one port, within 70 % of 533 MB/s | 184.9 of 373 MB/s, no record lost on the clean ports, host 59.20 MB/s | `memory_worst`, 396a3f6 |
 | log cap of 50 MB/s per port, storms on four ports | each port 49.3 to 50.0 MB/s, SDRAM 206.8 MB/s | `storm_four_ports`, 396a3f6 |
